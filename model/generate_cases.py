@@ -1,0 +1,364 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import argparse
+import os
+import random
+import sys
+
+import numpy as np
+
+from block_stream import write_case
+from coding_tree import (IBC, INTER, INTRA, MODE_ONLY_INTER, MODE_ONLY_INTRA, SPLIT_BINARY_HORIZONTAL,
+                         SPLIT_BINARY_VERTICAL, SPLIT_TERNARY_VERTICAL, CodingUnit)
+from picture_model import FilterSettings, Picture, filter_picture
+from tree_builder import TreePolicy, explicit_tree, leaf, random_tree, split, uniform_tree
+
+BV = SPLIT_BINARY_VERTICAL
+BH = SPLIT_BINARY_HORIZONTAL
+TV = SPLIT_TERNARY_VERTICAL
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
+
+
+def quad(first, second, third, fourth):
+    return split(BH, split(BV, first, second), split(BV, third, fourth))
+
+
+# Sample content
+
+def triangle(values, period):
+    return np.abs(values % period - period // 2)
+
+
+def synthesize(rng, picture, units, step=30, noise=6):
+    # Smooth background, a level step per coding unit and noise, so both filters have work
+    height, width = picture.height, picture.width
+    columns = np.arange(width)[None, :]
+    rows = np.arange(height)[:, None]
+    luma = 380 + 2 * triangle(columns, 96) + 2 * triangle(rows, 80)
+    cb = np.full((height // 2, width // 2), 500) + triangle(np.arange(width // 2)[None, :], 40)
+    cr = np.full((height // 2, width // 2), 530) + triangle(np.arange(height // 2)[:, None], 36)
+    luma = luma.astype(np.int64)
+    cb = cb.astype(np.int64)
+    cr = cr.astype(np.int64)
+    for unit in units:
+        x, y, w, h = unit.x, unit.y, unit.width, unit.height
+        luma[y:y + h, x:x + w] += rng.randint(-step, step)
+        cb[y // 2:(y + h) // 2, x // 2:(x + w) // 2] += rng.randint(-step // 2, step // 2)
+        cr[y // 2:(y + h) // 2, x // 2:(x + w) // 2] += rng.randint(-step // 2, step // 2)
+    for plane in (luma, cb, cr):
+        flat = plane.reshape(-1)
+        for index in range(flat.size):
+            flat[index] += rng.randint(-noise, noise)
+        np.clip(plane, 0, 1023, out=plane)
+    picture.luma = luma
+    picture.cb = cb
+    picture.cr = cr
+
+
+def empty_picture(width, height, settings, tile_columns=(), tile_rows=()):
+    return Picture(width=width, height=height, luma=None, cb=None, cr=None, trees=[],
+                   settings=settings, tile_columns=list(tile_columns), tile_rows=list(tile_rows))
+
+
+def unit_positions(picture):
+    for unit_row in range(picture.units_high()):
+        for unit_column in range(picture.units_wide()):
+            yield unit_column, unit_row
+
+
+# Random coding unit parameters
+
+class UnitFactory:
+    def __init__(self, qp_low=22, qp_high=45, slice_qp=32, intra_weight=0.4, ibc_weight=0.1,
+                 cbf_probability=0.5, ats_probability=0.2, motion_classes=4, slice_qp_at=None):
+        self.qp_low = qp_low
+        self.qp_high = qp_high
+        self.slice_qp = slice_qp
+        self.intra_weight = intra_weight
+        self.ibc_weight = ibc_weight
+        self.cbf_probability = cbf_probability
+        self.ats_probability = ats_probability
+        self.motion_classes = motion_classes
+        self.slice_qp_at = slice_qp_at
+
+    def __call__(self, rng, x, y, width, height, constraint):
+        ibc_fits = width <= 16 and height <= 16
+        if constraint == MODE_ONLY_INTRA:
+            mode = IBC if ibc_fits and rng.random() < self.ibc_weight else INTRA
+        elif constraint == MODE_ONLY_INTER:
+            mode = INTER
+        else:
+            pick = rng.random()
+            if pick < self.intra_weight:
+                mode = INTRA
+            elif pick < self.intra_weight + self.ibc_weight and ibc_fits:
+                mode = IBC
+            else:
+                mode = INTER
+        ats_fits = mode == INTER and 8 <= width <= 32 and 8 <= height <= 32
+        slice_qp = self.slice_qp_at(x, y) if self.slice_qp_at else self.slice_qp
+        return CodingUnit(
+            x=x, y=y, width=width, height=height, pred_mode=mode,
+            cbf_luma=rng.random() < self.cbf_probability,
+            ats=ats_fits and rng.random() < self.ats_probability,
+            cu_qp=rng.randint(self.qp_low, self.qp_high),
+            slice_qp=slice_qp,
+            motion=rng.randrange(self.motion_classes) if mode == INTER else 0)
+
+
+def random_picture(rng, width, height, settings, policy, factory, tile_columns=(), step=30, noise=6):
+    picture = empty_picture(width, height, settings, tile_columns)
+    for unit_column, unit_row in unit_positions(picture):
+        picture.trees.append(random_tree(rng, unit_column, unit_row, width, height, policy, factory))
+    synthesize(rng, picture, picture.coding_units(), step, noise)
+    return picture
+
+
+# Cases
+
+def case_addb_random():
+    rng = random.Random(101)
+    settings = FilterSettings(addb=True, htdf=True, alpha_offset=1, beta_offset=2, cb_qp_offset=-2,
+                              cr_qp_offset=3)
+    return [random_picture(rng, 128, 128, settings, TreePolicy(), UnitFactory())]
+
+
+def case_htdf_rules():
+    rng = random.Random(202)
+    settings = FilterSettings(addb=True, htdf=True)
+    picture = empty_picture(192, 128, settings, tile_columns=[128])
+
+    # Unit (0,0): one coding unit per branch of the selection rule. The branch for a side of 128
+    # cannot occur, because units are 64x64.
+    adjacent_intra = quad(leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA, cbf_luma=True),
+                          leaf(pred_mode=INTRA), leaf(pred_mode=INTRA, cbf_luma=True))
+    small_units = split(BH,
+                        split(BV, leaf(pred_mode=IBC, cbf_luma=True), leaf(pred_mode=INTER, motion=1)),
+                        split(BV, split(BV, leaf(pred_mode=INTRA, cbf_luma=True),
+                                        leaf(pred_mode=INTRA, cbf_luma=True)),
+                              leaf(pred_mode=INTRA)))
+    first_quarter = quad(adjacent_intra, leaf(pred_mode=INTRA, cbf_luma=False), small_units,
+                         leaf(pred_mode=INTER, cbf_luma=True, motion=2))
+    branches = quad(first_quarter,
+                    leaf(pred_mode=INTRA, cbf_luma=True),
+                    split(BV, leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                          leaf(pred_mode=INTER, cbf_luma=False, motion=3)),
+                    leaf(pred_mode=INTER, cbf_luma=True, motion=1))
+    picture.trees.append(explicit_tree(branches, 0, 0, cu_qp=34, slice_qp=32))
+
+    # Unit (1,0): a 64x64 intra unit with the lowered table index
+    picture.trees.append(explicit_tree(leaf(pred_mode=INTRA, cbf_luma=True), 1, 0, cu_qp=30, slice_qp=32))
+
+    # Unit (2,0): second tile, slice QP 17, so nothing is filtered by the HTDF
+    picture.trees.append(uniform_tree(2, 0, 16, pred_mode=INTRA, cbf_luma=True, cu_qp=36, slice_qp=17))
+
+    # Units (0,1) and (1,1): filtered units along the top edge and the top-right corner
+    picture.trees.append(uniform_tree(0, 1, 8, pred_mode=INTRA, cbf_luma=True, cu_qp=33, slice_qp=32))
+    top_row = split(BH, split(BV, split(TV, leaf(pred_mode=INTRA), leaf(pred_mode=INTRA, cbf_luma=True),
+                                        leaf(pred_mode=INTRA)),
+                              leaf(pred_mode=INTER, cbf_luma=True, motion=2)),
+                    split(BV, leaf(pred_mode=INTRA), leaf(pred_mode=INTRA, cbf_luma=True)))
+    picture.trees.append(explicit_tree(top_row, 1, 1, cu_qp=38, slice_qp=32))
+
+    # Unit (2,1): second tile again
+    picture.trees.append(uniform_tree(2, 1, 32, pred_mode=INTRA, cbf_luma=True, cu_qp=36, slice_qp=17))
+
+    synthesize(rng, picture, picture.coding_units(), step=24, noise=10)
+    return [picture]
+
+
+def case_addb_narrow_cu():
+    rng = random.Random(303)
+    settings = FilterSettings(addb=True, htdf=True)
+    picture = empty_picture(128, 64, settings)
+
+    # Unit 0: 4-wide units in every form the tree allows, many of them on odd 4-columns
+    inter_4x8 = split(BV, leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                      leaf(pred_mode=INTER, cbf_luma=True, motion=2))
+    intra_4x8 = split(BV, leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA))
+    inter_8x4 = split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=3),
+                      leaf(pred_mode=INTER, motion=0))
+    mixed_4x16 = split(BV, leaf(pred_mode=INTER, cbf_luma=True, motion=1), leaf(pred_mode=INTRA))
+    column_a = split(BH, inter_4x8, intra_4x8)
+    column_b = split(BH, inter_8x4, inter_4x8)
+    block_a = split(BV, column_a, mixed_4x16)
+    block_b = split(BV, mixed_4x16, column_b)
+    block_c = split(TV, leaf(pred_mode=INTER, cbf_luma=True, motion=2), leaf(pred_mode=INTRA),
+                    leaf(pred_mode=INTER, cbf_luma=True, motion=1))
+    quarter = quad(block_a, block_b, block_c, block_a)
+
+    # Intra 8x4 pairs of a 16x4 parent and 4x8 pairs of a 4x16 parent: the luma edge between
+    # them lies on the 8x8 grid, but their chroma is one block of the parent.
+    intra_8x4 = split(BV, leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA))
+    intra_4x8 = split(BH, leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA))
+    inter_tall = split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                       leaf(pred_mode=INTER, cbf_luma=True, motion=2))
+    block_d = split(BH, split(BH, intra_8x4, intra_8x4), split(BH, intra_8x4, intra_8x4))
+    block_e = split(BV, split(BV, intra_4x8, inter_tall), split(BV, inter_tall, intra_4x8))
+    dual_quarter = quad(block_d, block_e, block_c, block_a)
+    picture.trees.append(explicit_tree(quad(quarter, dual_quarter, dual_quarter, quarter), 0, 0,
+                                       cu_qp=36, slice_qp=34))
+
+    # Unit 1: random trees that favour the smallest sizes
+    policy = TreePolicy(split_probability=0.92, ternary_probability=0.35, suco_probability=0.3)
+    factory = UnitFactory(qp_low=30, qp_high=42, slice_qp=34, intra_weight=0.35, cbf_probability=0.7)
+    picture.trees.append(random_tree(rng, 1, 0, 128, 64, policy, factory))
+    synthesize(rng, picture, picture.coding_units())
+    return [picture]
+
+
+CASE_A_CHROMA = [100, 100, 120, 110, 100, 100]
+CASE_A_EXPECTED = [100, 109, 111, 108, 102, 100]
+
+
+def case_a_band():
+    # Right-first splits visit the 4x16 intra units at x=20, 16 ahead of x=8, 12
+    left_half = split(BV, leaf(), split(BV, leaf(), leaf()))
+    right_half = split(BV, split(BV, leaf(), leaf(), suco=True), leaf(), suco=True)
+    case_b = split(BV, leaf(), split(BV, leaf(), split(BV, leaf(), leaf())))
+    return split(BV, split(BV, left_half, right_half, suco=True), case_b)
+
+
+def case_a_unit_tree():
+    band = case_a_band()
+    lower = split(BV, split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                            leaf(pred_mode=INTER, motion=2)),
+                  split(BV, leaf(pred_mode=INTRA), leaf(pred_mode=INTER, cbf_luma=True, motion=3)))
+    return split(BH, split(BH, band, band), lower)
+
+
+def case_a_chroma(plane, rows):
+    # Columns 6..11 carry the review's pattern in every listed row
+    plane[:rows, 6:12] = CASE_A_CHROMA
+
+
+def case_nonaddb_order():
+    rng = random.Random(404)
+    settings = FilterSettings(addb=False, htdf=True, cb_qp_offset=0, cr_qp_offset=0)
+    picture = empty_picture(128, 64, settings)
+    picture.trees.append(explicit_tree(case_a_unit_tree(), 0, 0, pred_mode=INTRA, cbf_luma=True,
+                                       cu_qp=40, slice_qp=32))
+    policy = TreePolicy(split_probability=0.85, suco_probability=0.6)
+    factory = UnitFactory(qp_low=30, qp_high=44, slice_qp=32, ats_probability=0.0)
+    picture.trees.append(random_tree(rng, 1, 0, 128, 64, policy, factory))
+    synthesize(rng, picture, picture.coding_units(), step=20, noise=4)
+
+    # Case A: flat chroma with the review's columns; case B: a luma step at x=60
+    for plane in (picture.cb, picture.cr):
+        plane[:16, :32] = 100
+        case_a_chroma(plane, 16)
+    picture.luma[:32, 48:60] = 400
+    picture.luma[:32, 60:64] = 440
+    return [picture]
+
+
+def case_partial():
+    rng = random.Random(505)
+    settings = FilterSettings(addb=True, htdf=True, alpha_offset=2, beta_offset=1)
+    factory = UnitFactory(qp_low=26, qp_high=44)
+    return [random_picture(rng, 136, 96, settings, TreePolicy(split_probability=0.75), factory,
+                           tile_columns=[64])]
+
+
+def case_suco():
+    rng = random.Random(606)
+    settings = FilterSettings(addb=True, htdf=True)
+    policy = TreePolicy(split_probability=0.8, ternary_probability=0.4, suco_probability=0.85)
+    factory = UnitFactory(qp_low=28, qp_high=42, intra_weight=0.5)
+    return [random_picture(rng, 128, 128, settings, policy, factory)]
+
+
+def case_pictures():
+    rng = random.Random(707)
+    first = random_picture(rng, 128, 64, FilterSettings(addb=True, htdf=True), TreePolicy(),
+                           UnitFactory())
+    second = random_picture(rng, 64, 128,
+                            FilterSettings(addb=True, htdf=False, alpha_offset=3, beta_offset=3,
+                                           cb_qp_offset=2, cr_qp_offset=-3),
+                            TreePolicy(split_probability=0.6), UnitFactory(qp_low=30, qp_high=48))
+    third = random_picture(rng, 72, 40, FilterSettings(addb=True, htdf=True, cb_qp_offset=1),
+                           TreePolicy(split_probability=0.8), UnitFactory(slice_qp=36))
+    return [first, second, third]
+
+
+def case_narrow():
+    rng = random.Random(808)
+    settings = FilterSettings(addb=True, htdf=True)
+    return [random_picture(rng, 64, 192, settings, TreePolicy(), UnitFactory())]
+
+
+def case_bigcu():
+    rng = random.Random(909)
+    settings = FilterSettings(addb=True, htdf=True)
+    picture = empty_picture(128, 128, settings)
+    for unit_column, unit_row in unit_positions(picture):
+        qp = 30 + 3 * (unit_column + 2 * unit_row)
+        picture.trees.append(explicit_tree(leaf(pred_mode=INTRA, cbf_luma=True), unit_column, unit_row,
+                                           cu_qp=qp, slice_qp=34))
+    synthesize(rng, picture, picture.coding_units(), step=24, noise=12)
+    return [picture]
+
+
+def case_workload():
+    rng = random.Random(1010)
+    settings = FilterSettings(addb=True, htdf=True)
+    picture = empty_picture(256, 128, settings)
+    for unit_column, unit_row in unit_positions(picture):
+        picture.trees.append(uniform_tree(unit_column, unit_row, 8, pred_mode=INTRA, cbf_luma=True,
+                                          cu_qp=37, slice_qp=37))
+    for unit in picture.coding_units():
+        unit.cu_qp = rng.randint(35, 39)
+    synthesize(rng, picture, picture.coding_units(), step=20, noise=5)
+    return [picture]
+
+
+CASES = {
+    "addb_random": case_addb_random,
+    "htdf_rules": case_htdf_rules,
+    "addb_narrow_cu": case_addb_narrow_cu,
+    "nonaddb_order": case_nonaddb_order,
+    "partial": case_partial,
+    "suco": case_suco,
+    "pictures": case_pictures,
+    "narrow": case_narrow,
+    "bigcu": case_bigcu,
+    "workload": case_workload,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Generate the testbench cases from the reference model. Each case is written to "
+                    "OUTPUT/NAME as meta.hex, info.hex, sample.hex, expect.hex and regs.hex. The "
+                    "seeds are fixed, so the files are identical on every run.")
+    parser.add_argument("cases", nargs="*", metavar="NAME",
+                        help="cases to generate (default: all of %s)" % ", ".join(CASES))
+    parser.add_argument("--output", default=DEFAULT_OUTPUT,
+                        help="directory that receives one folder per case (default: tests/cases)")
+    parser.add_argument("--list", action="store_true", help="print the case names and exit")
+    arguments = parser.parse_args()
+
+    if arguments.list:
+        print("\n".join(CASES))
+        return 0
+    names = arguments.cases or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+
+    for name in names:
+        print(f"generate {name}", flush=True)
+        pictures = CASES[name]()
+        results = [filter_picture(picture) for picture in pictures]
+        meta = write_case(os.path.join(arguments.output, name), pictures, results)
+        sizes = " ".join(f"{picture.width}x{picture.height}" for picture in pictures)
+        print(f"  {sizes}: {meta[5]} units, {meta[0]} records, {meta[1]} beats in, "
+              f"{meta[2]} beats out", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1593 @@
+// HTDF engine
+
+module htdf_engine #(
+  parameter int LANES = 9
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         unit_start,
+  input  logic         htdf_enable,
+  input  logic         first_col,
+  input  logic         first_row,
+  input  logic         top_ring_valid,
+  input  logic [659:0] top_ring,
+  input  logic         block_written,
+  input  logic [63:0]  block_record,
+  input  logic         block_last,
+  output logic         wide_req,
+  output logic         wide_we,
+  output logic [7:0]   wide_addr,
+  output logic [255:0] wide_wdata,
+  input  logic         wide_gnt,
+  input  logic         wide_rvalid,
+  input  logic [255:0] wide_rdata,
+  output logic         narrow_req,
+  output logic [7:0]   narrow_addr,
+  input  logic         narrow_gnt,
+  input  logic         narrow_rvalid,
+  input  logic [63:0]  narrow_rdata,
+  output logic         unit_done
+);
+
+  localparam int SLOTS = (25 + LANES - 1) / LANES;
+  // Unused lane positions are taken from the first slot, so that the windows
+  // needing the neighbour CUs come as late as possible
+  localparam int OFFSET = SLOTS * LANES - 25;
+  // Fewer lanes let the fill run further ahead of the engine
+  localparam int QUEUE_BITS = (LANES >= 9) ? 5 : 6;
+  localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
+  localparam int BLOCK_DEPTH = 4;
+  localparam logic [4:0] NO_CODE = 5'd31;
+
+  localparam int AV_LE = 0;
+  localparam int AV_RI = 1;
+  localparam int AV_UP = 2;
+  localparam int AV_UP_LE = 3;
+  localparam int AV_UP_RI = 4;
+  localparam int AV_LO_LE = 5;
+  localparam int AV_LO_RI = 6;
+
+  // The nine inner windows go first and the windows on the left border last,
+  // so that a CU waits least for the filtered right column of the CU before it
+  // (window rows and columns are -1..3 around the block)
+  localparam int WINDOW_ROW [25] = '{0, 0, 0, 1, 1, 1, 2, 2, 2,
+                                     -1, -1, -1, -1, 0, 1, 2, 3, 3,
+                                     -1, 0, 1, 2, 3, 3, 3};
+  localparam int WINDOW_COL [25] = '{0, 1, 2, 0, 1, 2, 0, 1, 2,
+                                     0, 1, 2, 3, 3, 3, 3, 3, 2,
+                                     -1, -1, -1, -1, -1, 0, 1};
+
+  function automatic int window_of(input int row, input int col);
+    for (int w = 0; w < 25; w++) begin
+      if (WINDOW_ROW[w] == row && WINDOW_COL[w] == col) begin
+        return w;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Carry-select add of the two carry-save vectors, which bounds the carry
+  // chain to eight bits whatever adder the mapper picks
+  function automatic logic [14:0] add_select(input logic [14:0] a, input logic [14:0] b);
+    logic [7:0] low;
+    logic [7:0] high_zero;
+    logic [7:0] high_one;
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]};
+    high_zero = a[14:7] + b[14:7];
+    high_one = a[14:7] + b[14:7] + 8'd1;
+    return {low[7] ? high_one : high_zero, low[6:0]};
+  endfunction
+
+  // Three-to-two compressor, carry in the upper half
+  function automatic logic [29:0] carry_save(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
+    logic [14:0] sum;
+    logic [14:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Neighbourhood position of sample (row, col), row and col in -1..4
+  function automatic int position(input int row, input int col);
+    return (row + 1) * 6 + col + 1;
+  endfunction
+
+  function automatic logic [35:0] slot_mask(input int slot);
+    logic [35:0] mask;
+    mask = '0;
+    for (int w = slot * LANES - OFFSET; w < (slot + 1) * LANES - OFFSET; w++) begin
+      if (w < 0 || w >= 25) begin
+        continue;
+      end
+      mask[position(WINDOW_ROW[w], WINDOW_COL[w])] = 1'b1;
+      mask[position(WINDOW_ROW[w], WINDOW_COL[w] + 1)] = 1'b1;
+      mask[position(WINDOW_ROW[w] + 1, WINDOW_COL[w])] = 1'b1;
+      mask[position(WINDOW_ROW[w] + 1, WINDOW_COL[w] + 1)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Signals shared across sections
+  logic         gather_advance;
+  logic         wide_seq_step;
+  logic         narrow_seq_step;
+  logic         fallback_taken;
+  logic         fallback_data;
+
+  // Last block read by a fallback, kept because the block row below often needs it too
+  logic [3:0]   fallback_bx;
+  logic [3:0]   fallback_by;
+  logic         fallback_held;
+  logic [159:0] fallback_luma;
+
+  //--------------------------------------------------------------------------
+  // Clock gates
+  //--------------------------------------------------------------------------
+
+  logic lane_enable;
+  logic lane_clk;
+  logic frontier_enable;
+  logic frontier_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  clock_gate u_frontier_gate (
+    .clk         (clk),
+    .enable      (frontier_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frontier_clk)
+  );
+
+  //--------------------------------------------------------------------------
+  // Unit state and block arrival
+  //--------------------------------------------------------------------------
+
+  logic       enable_q;
+  logic       ring_loaded;
+  logic       last_seen;
+  logic [8:0] written_count;
+  logic       unit_busy;
+
+  logic [5:0] record_slice_qp;
+  logic [1:0] record_mode;
+  logic       record_cbf;
+  logic [2:0] record_wl;
+  logic [2:0] record_hl;
+  logic [3:0] record_cu_x;
+  logic [3:0] record_cu_y;
+  logic [3:0] record_blk_x;
+  logic [3:0] record_blk_y;
+  logic [6:0] record_avail;
+
+  assign record_slice_qp = block_record[11:6];
+  assign record_mode = block_record[13:12];
+  assign record_cbf = block_record[14];
+  assign record_wl = block_record[18:16];
+  assign record_hl = block_record[21:19];
+  assign record_cu_x = block_record[25:22];
+  assign record_cu_y = block_record[29:26];
+  assign record_blk_x = block_record[33:30];
+  assign record_blk_y = block_record[37:34];
+  assign record_avail = block_record[51:45];
+
+  // Select the CU by the standard rule, indexed by slice QP
+  logic       record_intra;
+  logic       record_selected;
+  logic [6:0] record_qp;
+  logic [2:0] record_table;
+  logic [6:0] table_step;
+
+  assign record_intra = record_mode == 2'd1;
+
+  always_comb begin
+    logic [2:0] short_log;
+    logic [2:0] long_log;
+    logic       skip;
+
+    short_log = (record_wl < record_hl) ? record_wl : record_hl;
+    long_log = (record_wl < record_hl) ? record_hl : record_wl;
+    skip = record_slice_qp <= 6'd17;
+    if ({1'b0, record_wl} + {1'b0, record_hl} < 4'd2) begin
+      skip = 1'b1;
+    end
+    if (long_log >= 3'd5) begin
+      skip = 1'b1;
+    end
+    if (!record_intra && short_log >= 3'd3) begin
+      skip = 1'b1;
+    end
+    record_qp = {1'b0, record_slice_qp};
+    if (record_intra && record_wl == record_hl && short_log >= 3'd3) begin
+      record_qp = record_qp - 7'd8;
+    end
+    record_selected = enable_q && record_mode != 2'd2 && (record_intra || record_cbf) && !skip;
+    table_step = (record_qp + 7'd4 < 7'd20) ? 7'd0 : ((record_qp + 7'd4 - 7'd20) >> 3);
+    record_table = (table_step > 7'd4) ? 3'd4 : table_step[2:0];
+  end
+
+  logic first_block;
+  logic cu_push;
+
+  assign first_block = record_blk_x == record_cu_x && record_blk_y == record_cu_y;
+  assign cu_push = block_written && enable_q && first_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      ring_loaded <= 1'b0;
+      last_seen <= 1'b0;
+      written_count <= '0;
+      unit_busy <= 1'b0;
+    end else if (unit_start) begin
+      enable_q <= htdf_enable;
+      ring_loaded <= 1'b0;
+      last_seen <= 1'b0;
+      written_count <= '0;
+      unit_busy <= 1'b1;
+    end else begin
+      if (top_ring_valid) begin
+        ring_loaded <= 1'b1;
+      end
+      if (block_written) begin
+        written_count <= written_count + 9'd1;
+        if (block_last) begin
+          last_seen <= 1'b1;
+        end
+      end
+      if (unit_done) begin
+        unit_busy <= 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // CU queue
+  //--------------------------------------------------------------------------
+
+  logic [3:0] queue_x [QUEUE_DEPTH];
+  logic [3:0] queue_y [QUEUE_DEPTH];
+  logic [2:0] queue_wl [QUEUE_DEPTH];
+  logic [2:0] queue_hl [QUEUE_DEPTH];
+  logic       queue_selected [QUEUE_DEPTH];
+  logic [2:0] queue_table [QUEUE_DEPTH];
+  logic [6:0] queue_avail [QUEUE_DEPTH];
+
+  logic [QUEUE_BITS:0] queue_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      queue_tail <= '0;
+    end else if (cu_push) begin
+      queue_tail <= queue_tail + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_push) begin
+      queue_x[queue_tail[QUEUE_BITS-1:0]] <= record_cu_x;
+      queue_y[queue_tail[QUEUE_BITS-1:0]] <= record_cu_y;
+      queue_wl[queue_tail[QUEUE_BITS-1:0]] <= record_wl;
+      queue_hl[queue_tail[QUEUE_BITS-1:0]] <= record_hl;
+      queue_selected[queue_tail[QUEUE_BITS-1:0]] <= record_selected;
+      queue_table[queue_tail[QUEUE_BITS-1:0]] <= record_table;
+      queue_avail[queue_tail[QUEUE_BITS-1:0]] <= record_avail;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Wide read sequence (own blocks, in processing order)
+  //--------------------------------------------------------------------------
+
+  logic [QUEUE_BITS:0] wide_cu;
+  logic [3:0] wide_b;
+  logic [3:0] wide_j;
+  logic       wide_seq_valid;
+  logic       wide_seq_needed;
+  logic       wide_seq_written;
+  logic [3:0] wide_wlast;
+  logic [3:0] wide_hlast;
+  logic       wide_seq_last;
+  logic [8:0] wide_index;
+  logic [7:0] wide_seq_addr;
+
+  // Hold the CU of this sequence in registers, fetched from the queue ahead
+  logic                  wide_valid;
+  logic [3:0]            wide_x0;
+  logic [3:0]            wide_y0;
+  logic                  wide_selected;
+  logic                  wide_leave;
+  logic [QUEUE_BITS:0]   wide_next_cu;
+  logic [QUEUE_BITS-1:0] wide_fetch;
+  logic                  wide_fetch_valid;
+
+  assign wide_next_cu = wide_cu + 1'b1;
+  assign wide_leave = wide_seq_step && wide_seq_last;
+
+  always_comb begin
+    if (wide_valid) begin
+      wide_fetch = wide_next_cu[QUEUE_BITS-1:0];
+      wide_fetch_valid = wide_next_cu != queue_tail;
+    end else begin
+      wide_fetch = wide_cu[QUEUE_BITS-1:0];
+      wide_fetch_valid = wide_cu != queue_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      wide_valid <= 1'b0;
+    end else if (!wide_valid || wide_leave) begin
+      wide_valid <= wide_fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wide_valid || wide_leave) begin
+      wide_wlast <= 4'((5'd1 << queue_wl[wide_fetch]) - 5'd1);
+      wide_hlast <= 4'((5'd1 << queue_hl[wide_fetch]) - 5'd1);
+      wide_x0 <= queue_x[wide_fetch];
+      wide_y0 <= queue_y[wide_fetch];
+      wide_selected <= queue_selected[wide_fetch];
+    end
+  end
+
+  assign wide_seq_valid = ring_loaded && wide_valid;
+  assign wide_seq_needed = wide_selected || wide_b == 4'd0 || wide_j == 4'd0
+                           || wide_b == wide_hlast || wide_j == wide_wlast;
+  assign wide_seq_written = wide_index < written_count;
+  assign wide_seq_last = wide_b == wide_hlast && wide_j == wide_wlast;
+  assign wide_seq_addr = {wide_y0 + wide_b, wide_x0 + wide_j};
+
+  //--------------------------------------------------------------------------
+  // Narrow read sequence (top row of the block below, selected CUs only)
+  //--------------------------------------------------------------------------
+
+  logic [QUEUE_BITS:0] narrow_cu;
+  logic [3:0] narrow_b;
+  logic [3:0] narrow_j;
+  logic       narrow_seq_valid;
+  logic       narrow_seq_needed;
+  logic       narrow_seq_written;
+  logic [3:0] narrow_wlast;
+  logic [3:0] narrow_hlast;
+  logic [8:0] narrow_index;
+  logic [8:0] narrow_seq_index;
+  logic [7:0] narrow_seq_addr;
+
+  // Hold the CU of this sequence in registers, fetched from the queue ahead
+  logic                  narrow_valid;
+  logic [3:0]            narrow_x0;
+  logic [3:0]            narrow_y0;
+  logic                  narrow_selected;
+  logic                  narrow_leave;
+  logic [QUEUE_BITS:0]   narrow_next_cu;
+  logic [QUEUE_BITS-1:0] narrow_fetch;
+  logic                  narrow_fetch_valid;
+
+  assign narrow_next_cu = narrow_cu + 1'b1;
+  assign narrow_leave = narrow_seq_step && (!narrow_selected || (narrow_b == narrow_hlast && narrow_j == narrow_wlast));
+
+  always_comb begin
+    if (narrow_valid) begin
+      narrow_fetch = narrow_next_cu[QUEUE_BITS-1:0];
+      narrow_fetch_valid = narrow_next_cu != queue_tail;
+    end else begin
+      narrow_fetch = narrow_cu[QUEUE_BITS-1:0];
+      narrow_fetch_valid = narrow_cu != queue_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      narrow_valid <= 1'b0;
+    end else if (!narrow_valid || narrow_leave) begin
+      narrow_valid <= narrow_fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!narrow_valid || narrow_leave) begin
+      narrow_wlast <= 4'((5'd1 << queue_wl[narrow_fetch]) - 5'd1);
+      narrow_hlast <= 4'((5'd1 << queue_hl[narrow_fetch]) - 5'd1);
+      narrow_x0 <= queue_x[narrow_fetch];
+      narrow_y0 <= queue_y[narrow_fetch];
+      narrow_selected <= queue_selected[narrow_fetch];
+    end
+  end
+
+  assign narrow_seq_valid = ring_loaded && narrow_valid;
+  assign narrow_seq_needed = narrow_selected && narrow_b != narrow_hlast;
+  assign narrow_seq_index = narrow_index + 9'(narrow_wlast) + 9'd1;
+  assign narrow_seq_written = narrow_seq_index < written_count;
+  assign narrow_seq_addr = {narrow_y0 + narrow_b + 4'd1, narrow_x0 + narrow_j};
+
+  //--------------------------------------------------------------------------
+  // Read data buffers
+  //--------------------------------------------------------------------------
+
+  logic [239:0] wide_fifo [3];
+  logic [1:0]   wide_count;
+  logic [1:0]   wide_head;
+  logic [1:0]   wide_tail;
+  logic [239:0] wide_first;
+  logic [239:0] wide_second;
+  logic [1:0]   wide_inflight;
+  logic [39:0]  narrow_fifo [3];
+  logic [1:0]   narrow_count;
+  logic [1:0]   narrow_head;
+  logic [1:0]   narrow_tail;
+  logic [39:0]  narrow_first;
+  logic [39:0]  narrow_second;
+  logic [1:0]   narrow_inflight;
+
+  logic         read_pipe_valid [2];
+  logic         read_pipe_fallback [2];
+  logic         narrow_pipe_valid [2];
+
+  logic         wide_pop;
+  logic         narrow_pop;
+
+  //--------------------------------------------------------------------------
+  // Frontier of filtered samples
+  //--------------------------------------------------------------------------
+
+  // Lowest filtered sample of columns -1..64 at index column + 1, with code (row + 1) / 4
+  logic [9:0] bottom_value [66];
+  logic [4:0] bottom_code [66];
+
+  // Rightmost filtered sample of each row, with code (column + 1) / 4
+  logic [9:0] right_value [64];
+  logic [4:0] right_code [64];
+
+  // Column 63 of the unit to the left
+  logic [9:0] left_unit [64];
+
+  // Sample diagonal to a concave corner of the decoded region, entry k for
+  // column 4k - 1 (left) or 4k (right), with its row code
+  logic [9:0] corner_left_value [16];
+  logic [4:0] corner_left_code [16];
+  logic [9:0] corner_right_value [16];
+  logic [4:0] corner_right_code [16];
+
+  //--------------------------------------------------------------------------
+  // Gather of the next block
+  //--------------------------------------------------------------------------
+
+  logic [QUEUE_BITS:0] gather_cu;
+  logic [3:0] gather_b;
+  logic [3:0] gather_j;
+  logic [3:0] gather_wlast;
+  logic [3:0] gather_hlast;
+  logic [3:0] gather_x0;
+  logic [3:0] gather_y0;
+  logic       gather_selected;
+  logic [6:0] gather_avail;
+  logic       gather_valid;
+  logic       gather_needed;
+  logic       gather_last;
+
+  // The CU at the gather position is held in registers, so that the queue
+  // read is not in the loop that advances the gather position
+  logic [QUEUE_BITS:0]   gather_next_cu;
+  logic [QUEUE_BITS-1:0] gather_fetch;
+  logic                  gather_fetch_valid;
+  logic [2:0]            gather_table;
+
+  assign gather_next_cu = gather_cu + 1'b1;
+
+  always_comb begin
+    if (gather_valid && !(gather_advance && gather_last)) begin
+      gather_fetch = gather_cu[QUEUE_BITS-1:0];
+      gather_fetch_valid = 1'b0;
+    end else if (gather_valid) begin
+      gather_fetch = gather_next_cu[QUEUE_BITS-1:0];
+      gather_fetch_valid = gather_next_cu != queue_tail;
+    end else begin
+      gather_fetch = gather_cu[QUEUE_BITS-1:0];
+      gather_fetch_valid = gather_cu != queue_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      gather_valid <= 1'b0;
+    end else if (!gather_valid || (gather_advance && gather_last)) begin
+      gather_valid <= gather_fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!gather_valid || (gather_advance && gather_last)) begin
+      gather_wlast <= 4'((5'd1 << queue_wl[gather_fetch]) - 5'd1);
+      gather_hlast <= 4'((5'd1 << queue_hl[gather_fetch]) - 5'd1);
+      gather_x0 <= queue_x[gather_fetch];
+      gather_y0 <= queue_y[gather_fetch];
+      gather_selected <= queue_selected[gather_fetch];
+      gather_avail <= queue_avail[gather_fetch];
+      gather_table <= queue_table[gather_fetch];
+    end
+  end
+  assign gather_needed = gather_selected || gather_b == 4'd0 || gather_j == 4'd0
+                         || gather_b == gather_hlast || gather_j == gather_wlast;
+  assign gather_last = gather_b == gather_hlast && gather_j == gather_wlast;
+
+  // Neighbourhood register of the block being issued
+  logic [9:0]  hood [36];
+  logic [35:0] hood_valid;
+  logic [35:0] hood_ring;
+  logic        hood_full;
+  logic [2:0]  slot;
+  logic [3:0]  hood_b;
+  logic [3:0]  hood_j;
+  logic [3:0]  hood_bx;
+  logic [3:0]  hood_by;
+  logic [3:0]  hood_wlast;
+  logic [3:0]  hood_hlast;
+  logic [2:0]  hood_table;
+  logic [5:0]  hood_x;
+  logic [5:0]  hood_y;
+
+  assign hood_x = {hood_bx, 2'b00};
+  assign hood_y = {hood_by, 2'b00};
+
+  // Output stage
+  logic         out_new;
+  logic [159:0] out_luma;
+  logic [79:0]  out_chroma;
+  logic [3:0]   out_bx;
+  logic [3:0]   out_by;
+  logic [3:0]   out_x0;
+  logic [3:0]   out_y0;
+  logic [3:0]   out_wlast;
+  logic [3:0]   out_hlast;
+  logic         out_held;
+
+  // CU being issued, its carry row and the side samples kept for the block row below
+  logic [3:0]  ring_x0;
+  logic [3:0]  ring_y0;
+  logic [3:0]  ring_wlast;
+  logic [9:0]  top_value [66];
+  logic [9:0]  left_save;
+  logic [9:0]  right_save;
+
+  logic        issue;
+  logic        hold;
+  logic        out_write;
+  logic        issue_last;
+  logic        load_selected;
+  logic        load_pass;
+  logic        load_ready;
+  logic        path_clear;
+
+  // Own block, right block and the narrow rows below, as samples
+  logic [9:0] own [4][4];
+  logic [9:0] right_block [4][4];
+  logic [9:0] below [4];
+  logic [9:0] below_right [4];
+  logic [9:0] previous [4][4];
+
+  for (genvar r = 0; r < 4; r++) begin : g_sources
+    for (genvar c = 0; c < 4; c++) begin : g_col
+      assign own[r][c] = wide_first[10 * (4 * r + c) +: 10];
+      assign right_block[r][c] = wide_second[10 * (4 * r + c) +: 10];
+      assign previous[r][c] = hood[position(r, c)];
+    end
+    assign below[r] = narrow_first[10 * r +: 10];
+    assign below_right[r] = narrow_second[10 * r +: 10];
+  end
+
+  logic       gather_top;
+  logic       gather_bottom;
+  logic       gather_left;
+  logic       gather_right;
+
+  assign gather_top = gather_b == 4'd0;
+  assign gather_bottom = gather_b == gather_hlast;
+  assign gather_left = gather_j == 4'd0;
+  assign gather_right = gather_j == gather_wlast;
+
+  // The bottom row of the block finishing now is carried to the row above in
+  // the same cycle, so the next block reads it through this bypass.
+  logic       carry_write;
+  logic [9:0] top_forward [66];
+
+  assign carry_write = issue_last && hood_b != hood_hlast;
+
+  always_comb begin
+    for (int i = 0; i < 66; i++) begin
+      top_forward[i] = top_value[i];
+    end
+    if (carry_write) begin
+      for (int c = 0; c < 4; c++) begin
+        top_forward[7'(hood_x) + 7'(c + 1)] = hood[position(3, c)];
+      end
+    end
+  end
+
+  // Carry row around the next block, columns X - 1 .. X + 4
+  logic [9:0] gather_above [6];
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      gather_above[c] = '0;
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (gather_x0 + gather_j == 4'(k)) begin
+        for (int c = 0; c < 6; c++) begin
+          gather_above[c] = top_forward[4 * k + c];
+        end
+      end
+    end
+  end
+
+  // Build the neighbourhood of the next block; ring samples are marked and
+  // filled from the frontier once the block is loaded
+  logic [9:0]  next_hood [36];
+  logic [35:0] next_ring;
+
+  always_comb begin
+    for (int p = 0; p < 36; p++) begin
+      next_hood[p] = '0;
+    end
+    next_ring = '0;
+
+    // Own samples
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        next_hood[position(r, c)] = own[r][c];
+      end
+    end
+
+    // Row above
+    for (int c = 0; c < 4; c++) begin
+      if (!gather_top) begin
+        next_hood[position(-1, c)] = gather_above[c + 1];
+      end else if (gather_avail[AV_UP]) begin
+        next_ring[position(-1, c)] = 1'b1;
+      end else begin
+        next_hood[position(-1, c)] = own[0][c];
+      end
+    end
+
+    // Row below
+    for (int c = 0; c < 4; c++) begin
+      next_hood[position(4, c)] = gather_bottom ? own[3][c] : below[c];
+    end
+
+    // Left column
+    for (int r = 0; r < 4; r++) begin
+      if (!gather_left) begin
+        next_hood[position(r, -1)] = previous[r][3];
+      end else if (gather_avail[AV_LE]) begin
+        next_ring[position(r, -1)] = 1'b1;
+      end else begin
+        next_hood[position(r, -1)] = own[r][0];
+      end
+    end
+
+    // Right column
+    for (int r = 0; r < 4; r++) begin
+      if (!gather_right) begin
+        next_hood[position(r, 4)] = right_block[r][0];
+      end else if (gather_avail[AV_RI]) begin
+        next_ring[position(r, 4)] = 1'b1;
+      end else begin
+        next_hood[position(r, 4)] = own[r][3];
+      end
+    end
+
+    // Upper left corner
+    if (!gather_left) begin
+      next_hood[position(-1, -1)] = hood[position(-1, 3)];
+    end else if (gather_top) begin
+      if (gather_avail[AV_UP_LE]) begin
+        next_ring[position(-1, -1)] = 1'b1;
+      end else begin
+        next_hood[position(-1, -1)] = own[0][0];
+      end
+    end else if (gather_avail[AV_LE]) begin
+      next_ring[position(-1, -1)] = 1'b1;
+    end else begin
+      next_hood[position(-1, -1)] = gather_above[1];
+    end
+
+    // Upper right corner
+    if (gather_top) begin
+      if (gather_right ? gather_avail[AV_UP_RI] : gather_avail[AV_UP]) begin
+        next_ring[position(-1, 4)] = 1'b1;
+      end else begin
+        next_hood[position(-1, 4)] = gather_right ? own[0][3] : right_block[0][0];
+      end
+    end else if (!gather_right) begin
+      next_hood[position(-1, 4)] = gather_above[5];
+    end else if (gather_avail[AV_RI]) begin
+      next_ring[position(-1, 4)] = 1'b1;
+    end else begin
+      next_hood[position(-1, 4)] = gather_above[4];
+    end
+
+    // Lower left corner
+    if (!gather_left) begin
+      next_hood[position(4, -1)] = hood[position(4, 3)];
+    end else if (gather_bottom ? gather_avail[AV_LO_LE] : gather_avail[AV_LE]) begin
+      next_ring[position(4, -1)] = 1'b1;
+    end else begin
+      next_hood[position(4, -1)] = gather_bottom ? own[3][0] : below[0];
+    end
+
+    // Lower right corner
+    if (!gather_right) begin
+      next_hood[position(4, 4)] = gather_bottom ? right_block[3][0] : below_right[0];
+    end else if (gather_bottom ? gather_avail[AV_LO_RI] : gather_avail[AV_RI]) begin
+      next_ring[position(4, 4)] = 1'b1;
+    end else begin
+      next_hood[position(4, 4)] = gather_bottom ? own[3][3] : below[3];
+    end
+  end
+
+  // Ring sample of a neighbourhood position of the loaded block, read from the
+  // frontier with a check of its position code
+  logic [9:0]  ring_sample [36];
+  logic [35:0] ring_sample_valid;
+  logic [4:0]  ring_right;
+
+  assign ring_right = {1'b0, ring_x0} + {1'b0, ring_wlast} + 5'd1;
+
+  // Frontier around the loaded block, read by block position (row above at
+  // columns X - 1 .. X + 4, left column at rows Y - 1 .. Y + 4)
+  logic [9:0] above_value [6];
+  logic [4:0] above_code [6];
+  logic [9:0] side_value [6];
+  logic [4:0] side_code [6];
+  logic [9:0] unit_side [6];
+  logic [9:0] corner_value;
+  logic [4:0] corner_code;
+  logic [9:0] corner_unit;
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      above_value[c] = '0;
+      above_code[c] = NO_CODE;
+      side_value[c] = '0;
+      side_code[c] = NO_CODE;
+      unit_side[c] = '0;
+    end
+    corner_value = '0;
+    corner_code = NO_CODE;
+    corner_unit = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (hood_bx == 4'(k)) begin
+        for (int c = 0; c < 6; c++) begin
+          above_value[c] = bottom_value[4 * k + c];
+          above_code[c] = bottom_code[4 * k + c];
+        end
+      end
+      if (hood_by == 4'(k)) begin
+        for (int r = 0; r < 6; r++) begin
+          if (4 * k - 1 + r >= 0 && 4 * k - 1 + r < 64) begin
+            side_value[r] = right_value[4 * k - 1 + r];
+            side_code[r] = right_code[4 * k - 1 + r];
+            unit_side[r] = left_unit[4 * k - 1 + r];
+          end
+        end
+      end
+      if (ring_y0 == 4'(k) && k > 0) begin
+        corner_value = right_value[4 * k - 1];
+        corner_code = right_code[4 * k - 1];
+        corner_unit = left_unit[4 * k - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 36; p++) begin
+      ring_sample[p] = '0;
+      ring_sample_valid[p] = 1'b0;
+    end
+
+    // Row above the CU
+    for (int c = -1; c <= 4; c++) begin
+      ring_sample[position(-1, c)] = above_value[c + 1];
+      ring_sample_valid[position(-1, c)] = above_code[c + 1] == 5'(ring_y0);
+    end
+    if (hood_j == 4'd0 && ring_x0 != 4'd0 && corner_left_code[ring_x0] == 5'(ring_y0)) begin
+      ring_sample[position(-1, -1)] = corner_left_value[ring_x0];
+      ring_sample_valid[position(-1, -1)] = 1'b1;
+    end
+    if (hood_j == 4'd0 && ring_x0 != 4'd0 && ring_y0 != 4'd0 && corner_code == 5'(ring_x0)) begin
+      ring_sample[position(-1, -1)] = corner_value;
+      ring_sample_valid[position(-1, -1)] = 1'b1;
+    end
+    if (hood_j == 4'd0 && ring_x0 == 4'd0 && ring_y0 != 4'd0) begin
+      ring_sample[position(-1, -1)] = corner_unit;
+      ring_sample_valid[position(-1, -1)] = 1'b1;
+    end
+    if (hood_j == ring_wlast && !ring_right[4] && corner_right_code[ring_right[3:0]] == 5'(ring_y0)) begin
+      ring_sample[position(-1, 4)] = corner_right_value[ring_right[3:0]];
+      ring_sample_valid[position(-1, 4)] = 1'b1;
+    end
+
+    // Column left of the CU
+    for (int r = 0; r <= 4; r++) begin
+      if (ring_x0 == 4'd0) begin
+        ring_sample[position(r, -1)] = unit_side[r + 1];
+        ring_sample_valid[position(r, -1)] = !(hood_by == 4'd15 && r == 4);
+      end else begin
+        ring_sample[position(r, -1)] = side_value[r + 1];
+        ring_sample_valid[position(r, -1)] = side_code[r + 1] == 5'(ring_x0);
+      end
+    end
+
+    // Below the top block row the upper corners were kept from the block above
+    if (hood_b != 4'd0) begin
+      ring_sample[position(-1, -1)] = left_save;
+      ring_sample_valid[position(-1, -1)] = 1'b1;
+      ring_sample[position(-1, 4)] = right_save;
+      ring_sample_valid[position(-1, 4)] = 1'b1;
+    end
+
+    // Take a sample straight from the output register or from a fallback read
+    // when either holds the neighbour block
+    for (int p = 0; p < 36; p++) begin
+      logic [6:0] row;
+      logic [6:0] col;
+      row = 7'(hood_y) + 7'(p / 6) - 7'd1;
+      col = 7'(hood_x) + 7'(p % 6) - 7'd1;
+      if (out_held && !row[6] && !col[6] && row[5:2] == out_by && col[5:2] == out_bx) begin
+        ring_sample[p] = out_luma[10 * (4 * int'(row[1:0]) + int'(col[1:0])) +: 10];
+        ring_sample_valid[p] = 1'b1;
+      end
+      if (fallback_held && !row[6] && !col[6] && row[5:2] == fallback_by && col[5:2] == fallback_bx) begin
+        ring_sample[p] = fallback_luma[10 * (4 * int'(row[1:0]) + int'(col[1:0])) +: 10];
+        ring_sample_valid[p] = 1'b1;
+      end
+    end
+  end
+
+  // Slot readiness
+  logic [35:0] slot_need;
+
+  always_comb begin
+    slot_need = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 3'(s)) begin
+        slot_need = slot_mask(s);
+      end
+    end
+  end
+
+  assign issue = hood_full && ((hood_valid & slot_need) == slot_need) && !hold;
+  assign issue_last = issue && slot == 3'(SLOTS - 1);
+
+  // Data needed to load the next block
+  logic wide_enough;
+  logic narrow_enough;
+
+  assign wide_enough = (gather_right || !gather_selected) ? wide_count != 2'd0 : wide_count >= 2'd2;
+  assign narrow_enough = gather_bottom ? 1'b1 : (gather_right ? narrow_count != 2'd0 : narrow_count >= 2'd2);
+
+  assign load_ready = gather_valid && ring_loaded && gather_needed && wide_enough
+                      && (!gather_selected || narrow_enough);
+  assign load_selected = load_ready && gather_selected && (!hood_full || issue_last);
+  assign load_pass = load_ready && !gather_selected && path_clear;
+
+  // Skip blocks of pass-through CUs that do not touch the CU border
+  logic gather_skip;
+
+  assign gather_skip = gather_valid && ring_loaded && !gather_needed;
+  assign gather_advance = load_selected || load_pass || gather_skip;
+
+  assign wide_pop = load_selected || load_pass;
+  assign narrow_pop = load_selected && !gather_bottom;
+
+  //--------------------------------------------------------------------------
+  // Lane inputs and lanes
+  //--------------------------------------------------------------------------
+
+  logic [39:0] lane_window [LANES];
+  logic [51:0] lane_out [LANES];
+  logic [2:0]  lane_table;
+
+  assign lane_table = hood_table;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always_comb begin
+      lane_window[l] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot == 3'(s) && s * LANES + l >= OFFSET) begin
+          lane_window[l] = {hood[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+                            hood[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
+                            hood[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+                            hood[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
+        end
+      end
+    end
+
+    htdf_lane u_lane (
+      .clk          (lane_clk),
+      .window       (lane_window[l]),
+      .table_index  (lane_table),
+      .contribution (lane_out[l])
+    );
+  end
+
+  // Slot tracking along the lane pipeline
+  logic       stage_valid [3];
+  logic [2:0] stage_slot [2];
+  logic [SLOTS-1:0] final_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        stage_valid[k] <= 1'b0;
+      end
+      stage_slot[0] <= '0;
+      stage_slot[1] <= '0;
+    end else if (!hold) begin
+      stage_valid[0] <= issue;
+      stage_slot[0] <= slot;
+      stage_valid[1] <= stage_valid[0];
+      stage_valid[2] <= stage_valid[1];
+      stage_slot[1] <= stage_slot[0];
+      // Decode the slot one stage early for the accumulation
+      for (int s = 0; s < SLOTS; s++) begin
+        final_slot[s] <= stage_slot[1] == 3'(s);
+      end
+    end
+  end
+
+  assign lane_enable = (issue || stage_valid[0] || stage_valid[1] || stage_valid[2]) && !hold;
+
+  //--------------------------------------------------------------------------
+  // Accumulation
+  //--------------------------------------------------------------------------
+
+  logic [14:0] accumulator [16];
+  logic [14:0] accumulated [16];
+  logic [9:0]         filtered [16];
+
+  for (genvar i = 0; i < 4; i++) begin : g_acc_row
+    for (genvar j = 0; j < 4; j++) begin : g_acc_col
+      // Windows covering sample (i, j)
+      localparam int W0 = window_of(i, j);
+      localparam int W1 = window_of(i, j - 1);
+      localparam int W2 = window_of(i - 1, j);
+      localparam int W3 = window_of(i - 1, j - 1);
+
+      logic [14:0] base;
+      logic [14:0] part [4];
+      logic [14:0] sum_a;
+      logic [14:0] carry_a;
+      logic [14:0] sum_b;
+      logic [14:0] carry_b;
+      logic [14:0] sum_c;
+      logic [14:0] carry_c;
+      logic [14:0] sum;
+
+      assign base = final_slot[0] ? 15'd2 : accumulator[4 * i + j];
+      assign part[0] = final_slot[(W0 + OFFSET) / LANES] ? 15'($signed(lane_out[(W0 + OFFSET) % LANES][12:0])) : '0;
+      assign part[1] = final_slot[(W1 + OFFSET) / LANES] ? 15'($signed(lane_out[(W1 + OFFSET) % LANES][25:13])) : '0;
+      assign part[2] = final_slot[(W2 + OFFSET) / LANES] ? 15'($signed(lane_out[(W2 + OFFSET) % LANES][38:26])) : '0;
+      assign part[3] = final_slot[(W3 + OFFSET) / LANES] ? 15'($signed(lane_out[(W3 + OFFSET) % LANES][51:39])) : '0;
+
+      // Add the contributions of the slot
+      assign {carry_a, sum_a} = carry_save(base, part[0], part[1]);
+      assign {carry_b, sum_b} = carry_save(part[2], part[3], sum_a);
+      assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
+      assign sum = add_select(sum_c, carry_c);
+
+      assign accumulated[4 * i + j] = sum;
+      assign filtered[4 * i + j] = sum[14] ? 10'd0 : ((sum[13:12] != 2'b00) ? 10'd1023 : sum[11:2]);
+    end
+  end
+
+  logic accumulate_final;
+  logic accumulate_last;
+
+  // Freeze the lanes while the output still waits for its write, so that the
+  // next block does not overwrite it
+  assign accumulate_final = stage_valid[2] && final_slot[SLOTS - 1];
+  assign hold = accumulate_final && out_write;
+  assign accumulate_last = accumulate_final && !hold;
+
+  always_ff @(posedge lane_clk) begin
+    if (stage_valid[2] && !hold) begin
+      for (int k = 0; k < 16; k++) begin
+        accumulator[k] <= accumulated[k];
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Blocks in flight between load and output
+  //--------------------------------------------------------------------------
+
+  logic [3:0]  flight_bx [BLOCK_DEPTH];
+  logic [3:0]  flight_by [BLOCK_DEPTH];
+  logic [79:0] flight_chroma [BLOCK_DEPTH];
+  logic [2:0]  flight_count;
+  logic [1:0]  flight_head;
+  logic [1:0]  flight_tail;
+
+
+  // Geometry of each block in flight
+  logic [3:0]  flight_x0 [BLOCK_DEPTH];
+  logic [3:0]  flight_y0 [BLOCK_DEPTH];
+  logic [3:0]  flight_wlast [BLOCK_DEPTH];
+  logic [3:0]  flight_hlast [BLOCK_DEPTH];
+
+  logic wide_write_taken;
+
+  assign path_clear = !hood_full && !stage_valid[0] && !stage_valid[1] && !stage_valid[2]
+                      && flight_count == 3'd0 && !out_write;
+
+  always_ff @(posedge clk) begin
+    if (load_selected) begin
+      flight_bx[flight_tail] <= gather_x0 + gather_j;
+      flight_by[flight_tail] <= gather_y0 + gather_b;
+      flight_chroma[flight_tail] <= wide_first[239:160];
+      flight_x0[flight_tail] <= gather_x0;
+      flight_y0[flight_tail] <= gather_y0;
+      flight_wlast[flight_tail] <= gather_wlast;
+      flight_hlast[flight_tail] <= gather_hlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+      flight_head <= '0;
+      flight_tail <= '0;
+      out_new <= 1'b0;
+      out_write <= 1'b0;
+      out_held <= 1'b0;
+    end else begin
+      out_new <= accumulate_last || load_pass;
+      if (unit_start) begin
+        out_held <= 1'b0;
+      end else if (accumulate_last || load_pass) begin
+        out_held <= 1'b1;
+      end
+      if (load_selected) begin
+        flight_tail <= flight_tail + 2'd1;
+      end
+      if (accumulate_last) begin
+        flight_head <= flight_head + 2'd1;
+      end
+      flight_count <= flight_count + 3'(load_selected) - 3'(accumulate_last);
+      if (accumulate_last) begin
+        out_write <= 1'b1;
+      end else if (wide_write_taken) begin
+        out_write <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate_last) begin
+      for (int k = 0; k < 16; k++) begin
+        out_luma[10 * k +: 10] <= filtered[k];
+      end
+      out_chroma <= flight_chroma[flight_head];
+      out_bx <= flight_bx[flight_head];
+      out_by <= flight_by[flight_head];
+      out_x0 <= flight_x0[flight_head];
+      out_y0 <= flight_y0[flight_head];
+      out_wlast <= flight_wlast[flight_head];
+      out_hlast <= flight_hlast[flight_head];
+    end else if (load_pass) begin
+      out_luma <= wide_first[159:0];
+      out_chroma <= wide_first[239:160];
+      out_bx <= gather_x0 + gather_j;
+      out_by <= gather_y0 + gather_b;
+      out_x0 <= gather_x0;
+      out_y0 <= gather_y0;
+      out_wlast <= gather_wlast;
+      out_hlast <= gather_hlast;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Neighbourhood register and gather position
+  //--------------------------------------------------------------------------
+
+  logic [35:0] refresh;
+
+  always_comb begin
+    for (int p = 0; p < 36; p++) begin
+      refresh[p] = hood_ring[p] && !hood_valid[p] && ring_sample_valid[p];
+    end
+  end
+
+  logic cu_first_load;
+
+  assign cu_first_load = load_selected && gather_b == 4'd0 && gather_j == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (load_selected) begin
+      for (int p = 0; p < 36; p++) begin
+        hood[p] <= next_hood[p];
+      end
+      hood_b <= gather_b;
+      hood_j <= gather_j;
+      hood_bx <= gather_x0 + gather_j;
+      hood_by <= gather_y0 + gather_b;
+      hood_wlast <= gather_wlast;
+      hood_hlast <= gather_hlast;
+      hood_table <= gather_table;
+    end else begin
+      for (int p = 0; p < 36; p++) begin
+        if (refresh[p]) begin
+          hood[p] <= ring_sample[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hood_full <= 1'b0;
+      hood_valid <= '0;
+      hood_ring <= '0;
+      slot <= '0;
+    end else begin
+      if (load_selected) begin
+        hood_full <= 1'b1;
+        hood_valid <= ~next_ring;
+        hood_ring <= next_ring;
+        slot <= '0;
+      end else begin
+        hood_valid <= hood_valid | refresh;
+        if (issue_last) begin
+          hood_full <= 1'b0;
+          slot <= '0;
+        end else if (issue) begin
+          slot <= slot + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_cu <= '0;
+      gather_b <= '0;
+      gather_j <= '0;
+    end else if (unit_start) begin
+      gather_cu <= '0;
+      gather_b <= '0;
+      gather_j <= '0;
+    end else if (gather_advance) begin
+      if (gather_last) begin
+        gather_cu <= gather_cu + 1'b1;
+        gather_b <= '0;
+        gather_j <= '0;
+      end else if (gather_right) begin
+        gather_b <= gather_b + 4'd1;
+        gather_j <= '0;
+      end else begin
+        gather_j <= gather_j + 4'd1;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // CU being issued
+  //--------------------------------------------------------------------------
+
+
+
+  // Fallback read of a neighbour block whose border sample no register holds
+  logic       fallback_pending;
+  logic       fallback_request;
+  logic [7:0] fallback_addr;
+  logic       missing_busy;
+
+  // Pick the first ring sample still missing
+  logic       missing;
+  logic [6:0] missing_row;
+  logic [6:0] missing_col;
+
+  always_comb begin
+    missing = 1'b0;
+    missing_row = '0;
+    missing_col = '0;
+    for (int p = 35; p >= 0; p--) begin
+      if (hood_ring[p] && !hood_valid[p] && !refresh[p]) begin
+        missing = 1'b1;
+        missing_row = 7'(hood_y) + 7'(p / 6) - 7'd1;
+        missing_col = 7'(hood_x) + 7'(p % 6) - 7'd1;
+      end
+    end
+  end
+
+  // The bank holds the final value of the missing sample unless its block is
+  // still between load and write, or the frontier is being written this cycle
+  always_comb begin
+    missing_busy = out_new || (out_write && out_by == missing_row[5:2] && out_bx == missing_col[5:2]);
+    for (int k = 0; k < BLOCK_DEPTH; k++) begin
+      if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == missing_row[5:2]
+          && flight_bx[2'(flight_head + 2'(k))] == missing_col[5:2]) begin
+        missing_busy = 1'b1;
+      end
+    end
+  end
+
+  // Register the request, which keeps the search for a missing sample out of
+  // the port arbitration path
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      fallback_request <= 1'b0;
+    end else if (fallback_taken) begin
+      fallback_request <= 1'b0;
+    end else if (!fallback_request) begin
+      fallback_request <= hood_full && missing && !missing_busy && !fallback_pending
+                          && !missing_row[6] && !missing_col[6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fallback_request) begin
+      fallback_addr <= {missing_row[5:2], missing_col[5:2]};
+    end
+  end
+
+  assign fallback_data = wide_rvalid && read_pipe_fallback[1];
+
+  always_ff @(posedge clk) begin
+    if (cu_first_load) begin
+      ring_x0 <= gather_x0;
+      ring_y0 <= gather_y0;
+      ring_wlast <= gather_wlast;
+    end
+  end
+
+  // Carry the unfiltered bottom row of a finished block to the block row
+  // below, and keep its outer side samples as the upper corners there
+  always_ff @(posedge clk) begin
+    if (carry_write) begin
+      for (int c = 0; c < 4; c++) begin
+        top_value[7'(hood_x) + 7'(c + 1)] <= hood[position(3, c)];
+      end
+    end
+    if (issue_last && hood_j == 4'd0) begin
+      left_save <= hood[position(3, -1)];
+    end
+    if (issue_last && hood_j == hood_wlast) begin
+      right_save <= hood[position(3, 4)];
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Frontier update from the output stage
+  //--------------------------------------------------------------------------
+
+  logic out_last_row;
+  logic out_first_col;
+  logic out_last_col;
+  logic [5:0] out_x;
+  logic [5:0] out_y;
+
+  assign out_last_row = out_by == out_y0 + out_hlast;
+  assign out_first_col = out_bx == out_x0;
+  assign out_last_col = out_bx == out_x0 + out_wlast;
+  assign out_x = {out_bx, 2'b00};
+  assign out_y = {out_by, 2'b00};
+
+  assign frontier_enable = out_new || unit_start || top_ring_valid;
+
+  // Frontier around the output block
+  logic [9:0] out_above_value [6];
+  logic [4:0] out_above_code [6];
+  logic [9:0] out_side_value;
+  logic [4:0] out_side_code [2];
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      out_above_value[c] = '0;
+      out_above_code[c] = NO_CODE;
+    end
+    out_side_value = '0;
+    out_side_code[0] = NO_CODE;
+    out_side_code[1] = NO_CODE;
+    for (int k = 0; k < 16; k++) begin
+      if (out_bx == 4'(k)) begin
+        for (int c = 0; c < 6; c++) begin
+          out_above_value[c] = bottom_value[4 * k + c];
+          out_above_code[c] = bottom_code[4 * k + c];
+        end
+      end
+      if (out_by == 4'(k)) begin
+        out_side_value = right_value[4 * k + 3];
+        out_side_code[0] = right_code[4 * k + 3];
+        if (k < 15) begin
+          out_side_code[1] = right_code[4 * k + 4];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge frontier_clk) begin
+    if (unit_start) begin
+      for (int r = 0; r < 64; r++) begin
+        left_unit[r] <= right_value[r];
+        right_code[r] <= '0;
+      end
+      for (int k = 0; k < 16; k++) begin
+        corner_left_code[k] <= NO_CODE;
+        corner_right_code[k] <= NO_CODE;
+      end
+    end else if (top_ring_valid) begin
+      for (int c = 0; c < 66; c++) begin
+        bottom_value[c] <= first_row ? 10'd0 : top_ring[10 * c +: 10];
+        bottom_code[c] <= '0;
+      end
+    end else if (out_new) begin
+      // Keep the corner sample of each concave step that this CU leaves in
+      // the decoded region, for the CU that will later start in that step
+      if (out_last_row && out_last_col) begin
+        if (out_above_code[4] == 5'(out_y0) && out_above_code[5] == 5'(out_y0)
+            && {1'b0, out_x0} + {1'b0, out_wlast} != 5'd15) begin
+          corner_left_value[4'(out_x0 + out_wlast + 4'd1)] <= out_above_value[4];
+          corner_left_code[4'(out_x0 + out_wlast + 4'd1)] <= 5'(out_y0);
+        end
+        if (out_side_code[0] == 5'(out_x0) && out_side_code[1] == 5'(out_x0) && out_x0 != 4'd0) begin
+          corner_left_value[out_x0] <= out_side_value;
+          corner_left_code[out_x0] <= 5'(out_by) + 5'd1;
+        end
+      end
+      if (out_last_row && out_first_col && out_x0 != 4'd0) begin
+        if (out_above_code[1] == 5'(out_y0) && out_above_code[0] == 5'(out_y0)) begin
+          corner_right_value[out_x0] <= out_above_value[1];
+          corner_right_code[out_x0] <= 5'(out_y0);
+        end
+      end
+
+      if (out_last_row) begin
+        for (int c = 0; c < 4; c++) begin
+          bottom_value[7'(out_x) + 7'(c + 1)] <= out_luma[10 * (12 + c) +: 10];
+          bottom_code[7'(out_x) + 7'(c + 1)] <= 5'(out_by) + 5'd1;
+        end
+      end
+      // Keep the rightmost column of each row, so that column 63 remains for the next unit
+      if (out_last_col) begin
+        for (int r = 0; r < 4; r++) begin
+          if (5'(out_bx) + 5'd1 >= right_code[out_y + 6'(r)]) begin
+            right_value[out_y + 6'(r)] <= out_luma[10 * (4 * r + 3) +: 10];
+            right_code[out_y + 6'(r)] <= 5'(out_bx) + 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Port requests and read data
+  //--------------------------------------------------------------------------
+
+  logic wide_read_seq;
+  logic wide_read_fallback;
+  logic wide_seq_space;
+
+  assign wide_seq_space = 3'(wide_count) + 3'(wide_inflight) < 3'd3;
+  assign wide_read_seq = wide_seq_valid && wide_seq_needed && wide_seq_written && wide_seq_space;
+  assign wide_read_fallback = fallback_request;
+
+  always_comb begin
+    wide_req = 1'b0;
+    wide_we = 1'b0;
+    wide_addr = wide_seq_addr;
+    wide_wdata = {16'd0, out_chroma, out_luma};
+    if (out_write) begin
+      wide_req = 1'b1;
+      wide_we = 1'b1;
+      wide_addr = {out_by, out_bx};
+    end else if (wide_read_fallback) begin
+      wide_req = 1'b1;
+      wide_addr = fallback_addr;
+    end else if (wide_read_seq) begin
+      wide_req = 1'b1;
+    end
+  end
+
+  assign wide_write_taken = out_write && wide_gnt;
+  assign wide_seq_step = wide_seq_valid && (!wide_seq_needed || (wide_read_seq && wide_gnt && !out_write
+                                                                  && !wide_read_fallback));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wide_cu <= '0;
+      wide_b <= '0;
+      wide_j <= '0;
+      wide_index <= '0;
+    end else if (unit_start) begin
+      wide_cu <= '0;
+      wide_b <= '0;
+      wide_j <= '0;
+      wide_index <= '0;
+    end else if (wide_seq_step) begin
+      wide_index <= wide_index + 9'd1;
+      if (wide_seq_last) begin
+        wide_cu <= wide_cu + 1'b1;
+        wide_b <= '0;
+        wide_j <= '0;
+      end else if (wide_j == wide_wlast) begin
+        wide_b <= wide_b + 4'd1;
+        wide_j <= '0;
+      end else begin
+        wide_j <= wide_j + 4'd1;
+      end
+    end
+  end
+
+  logic narrow_seq_space;
+
+  assign narrow_seq_space = 3'(narrow_count) + 3'(narrow_inflight) < 3'd3;
+  assign narrow_req = narrow_seq_valid && narrow_seq_needed && narrow_seq_written && narrow_seq_space;
+  assign narrow_addr = narrow_seq_addr;
+  assign narrow_seq_step = narrow_seq_valid && (!narrow_seq_needed || (narrow_req && narrow_gnt));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      narrow_cu <= '0;
+      narrow_b <= '0;
+      narrow_j <= '0;
+      narrow_index <= '0;
+    end else if (unit_start) begin
+      narrow_cu <= '0;
+      narrow_b <= '0;
+      narrow_j <= '0;
+      narrow_index <= '0;
+    end else if (narrow_seq_step) begin
+      // A CU without filtering is passed in one step
+      if (!narrow_selected) begin
+        narrow_index <= narrow_index + 9'(({5'd0, narrow_wlast} + 9'd1) * ({5'd0, narrow_hlast} + 9'd1));
+      end else begin
+        narrow_index <= narrow_index + 9'd1;
+      end
+      if (!narrow_selected || (narrow_b == narrow_hlast && narrow_j == narrow_wlast)) begin
+        narrow_cu <= narrow_cu + 1'b1;
+        narrow_b <= '0;
+        narrow_j <= '0;
+      end else if (narrow_j == narrow_wlast) begin
+        narrow_b <= narrow_b + 4'd1;
+        narrow_j <= '0;
+      end else begin
+        narrow_j <= narrow_j + 4'd1;
+      end
+    end
+  end
+
+  // Track reads in flight so that returning data is steered
+  logic wide_read_taken;
+
+  assign wide_read_taken = wide_req && wide_gnt && !wide_we;
+  assign fallback_taken = wide_read_taken && wide_read_fallback;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pipe_valid[0] <= 1'b0;
+      read_pipe_valid[1] <= 1'b0;
+      read_pipe_fallback[0] <= 1'b0;
+      read_pipe_fallback[1] <= 1'b0;
+      narrow_pipe_valid[0] <= 1'b0;
+      narrow_pipe_valid[1] <= 1'b0;
+      fallback_pending <= 1'b0;
+    end else begin
+      read_pipe_valid[0] <= wide_read_taken;
+      read_pipe_fallback[0] <= fallback_taken;
+      read_pipe_valid[1] <= read_pipe_valid[0];
+      read_pipe_fallback[1] <= read_pipe_fallback[0];
+      narrow_pipe_valid[0] <= narrow_req && narrow_gnt;
+      narrow_pipe_valid[1] <= narrow_pipe_valid[0];
+      if (fallback_taken) begin
+        fallback_pending <= 1'b1;
+      end else if (fallback_data) begin
+        fallback_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fallback_taken) begin
+      fallback_bx <= fallback_addr[3:0];
+      fallback_by <= fallback_addr[7:4];
+    end
+    if (fallback_data) begin
+      fallback_luma <= wide_rdata[159:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start || fallback_taken) begin
+      fallback_held <= 1'b0;
+    end else if (fallback_data) begin
+      fallback_held <= 1'b1;
+    end
+  end
+
+  assign wide_inflight = 2'(read_pipe_valid[0] && !read_pipe_fallback[0])
+                         + 2'(read_pipe_valid[1] && !read_pipe_fallback[1]);
+  assign narrow_inflight = 2'(narrow_pipe_valid[0]) + 2'(narrow_pipe_valid[1]);
+
+  logic wide_push;
+  logic narrow_push;
+
+  assign wide_push = wide_rvalid && !read_pipe_fallback[1];
+  assign narrow_push = narrow_rvalid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      wide_count <= '0;
+      narrow_count <= '0;
+    end else begin
+      wide_count <= wide_count + 2'(wide_push) - 2'(wide_pop);
+      narrow_count <= narrow_count + 2'(narrow_push) - 2'(narrow_pop);
+    end
+  end
+
+  // Circular buffers of three entries, written only by returning read data
+  function automatic logic [1:0] step(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign wide_first = wide_fifo[wide_head];
+  assign wide_second = wide_fifo[step(wide_head)];
+  assign narrow_first = narrow_fifo[narrow_head];
+  assign narrow_second = narrow_fifo[step(narrow_head)];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      wide_head <= '0;
+      wide_tail <= '0;
+      narrow_head <= '0;
+      narrow_tail <= '0;
+    end else begin
+      if (wide_pop) begin
+        wide_head <= step(wide_head);
+      end
+      if (wide_push) begin
+        wide_tail <= step(wide_tail);
+      end
+      if (narrow_pop) begin
+        narrow_head <= step(narrow_head);
+      end
+      if (narrow_push) begin
+        narrow_tail <= step(narrow_tail);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wide_push) begin
+      wide_fifo[wide_tail] <= wide_rdata[239:0];
+    end
+    if (narrow_push) begin
+      narrow_fifo[narrow_tail] <= narrow_rdata[39:0];
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Unit completion
+  //--------------------------------------------------------------------------
+
+  logic done_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      done_sent <= 1'b0;
+    end else if (unit_done) begin
+      done_sent <= 1'b1;
+    end
+  end
+
+  assign unit_done = unit_busy && !done_sent && !unit_start && last_seen && !block_written
+                     && (!enable_q || (gather_cu == queue_tail && path_clear && !out_new));
+
+endmodule

@@ -37,7 +37,7 @@
     "seconds": 5,
     "plusargs": [
       "+test=addb_random",
-      "+test=htdf_rules",
+      "+test=htdf",
       "+test=addb_narrow_cu",
       "+test=suco",
       "+test=partial",

@@ -11,7 +11,8 @@ import numpy as np
 from block_stream import write_case
 from coding_tree import (IBC, INTER, INTRA, MODE_ONLY_INTER, MODE_ONLY_INTRA, SPLIT_BINARY_HORIZONTAL,
                          SPLIT_BINARY_VERTICAL, SPLIT_TERNARY_VERTICAL, CodingUnit)
-from picture_model import FilterSettings, Picture, filter_picture
+from filters import htdf_filter, htdf_table_index
+from picture_model import FilterSettings, Picture, filter_picture, htdf_selected
 from tree_builder import TreePolicy, explicit_tree, leaf, random_tree, split, uniform_tree
 
 BV = SPLIT_BINARY_VERTICAL
@@ -57,6 +58,44 @@ def synthesize(rng, picture, units, step=30, noise=6):
     picture.cb = cb
     picture.cr = cr
 
+
+def peak_tile(rng, table_index, top):
+    # Draw 2x2 tiles with one sample at the range limit until the HTDF of a tiled block leaves the
+    # range. The filter keeps the block mean, so a copy moved away from the limit shows the result
+    # before clipping.
+    margin = 100
+    while True:
+        tile = np.array([[0, rng.randint(0, 700)], [rng.randint(0, 700), rng.randint(0, 700)]])
+        block = np.tile(tile, (5, 5))
+        if top:
+            unclipped = htdf_filter(1023 - margin - block, table_index) + margin
+            if (unclipped > 1023).any():
+                return 1023 - tile
+        else:
+            unclipped = htdf_filter(block + margin, table_index) - margin
+            if (unclipped < 0).any():
+                return tile
+
+
+def contrast_texture(rng, picture, units):
+    # Per coding unit: a tiled pattern with peaks at 1023 or 0, or noise of a random amplitude
+    luma = picture.luma
+    for unit in units:
+        style = rng.choice(("top", "bottom", "noise", "noise"))
+        _, qp = htdf_selected(picture, unit)
+        if style == "noise":
+            amplitude = rng.choice((12, 40, 90, 160, 250))
+            level = rng.randint(200, 820)
+        else:
+            tile = np.roll(peak_tile(rng, htdf_table_index(qp), style == "top"),
+                           (rng.randint(0, 1), rng.randint(0, 1)), axis=(0, 1))
+        for row in range(unit.y, unit.y + unit.height):
+            for column in range(unit.x, unit.x + unit.width):
+                if style == "noise":
+                    luma[row, column] = level + rng.randint(-amplitude, amplitude)
+                else:
+                    luma[row, column] = tile[row % 2, column % 2]
+    np.clip(luma, 0, 1023, out=luma)
 
 def empty_picture(width, height, settings, tile_columns=(), tile_rows=()):
     return Picture(width=width, height=height, luma=None, cb=None, cr=None, trees=[],
@@ -293,14 +332,71 @@ def case_narrow():
 def case_bigcu():
     rng = random.Random(909)
     settings = FilterSettings(addb=True, htdf=True)
-    picture = empty_picture(128, 128, settings)
+    picture = empty_picture(256, 64, settings)
     for unit_column, unit_row in unit_positions(picture):
-        qp = 30 + 3 * (unit_column + 2 * unit_row)
+        qp = 30 + 3 * unit_column
         picture.trees.append(explicit_tree(leaf(pred_mode=INTRA, cbf_luma=True), unit_column, unit_row,
                                            cu_qp=qp, slice_qp=34))
     synthesize(rng, picture, picture.coding_units(), step=24, noise=12)
     return [picture]
 
+
+def left_edge_tree(suco, stacked):
+    # Small coding units down the left edge of the unit, either of mixed sizes, most of them with a
+    # below-left corner, or 16x4 units that start on every block row. A stacked unit codes its right
+    # half first, so that its own column 63 is filtered before the units on its left edge.
+    if stacked:
+        pair = split(BH, leaf(pred_mode=INTRA), leaf(pred_mode=INTER, cbf_luma=True, motion=1))
+        quarter = split(BH, split(BH, pair, pair), split(BH, pair, pair))
+        strip = split(BH, quarter, quarter)
+    else:
+        eights = quad(leaf(pred_mode=INTRA), leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                      leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTER, cbf_luma=True, motion=2))
+        tall = split(BV, leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTER, cbf_luma=True, motion=3))
+        wide = split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=1), leaf(pred_mode=INTRA))
+        strip = split(BH, split(BH, eights, tall), split(BH, wide, eights))
+    middle = split(BH, leaf(pred_mode=INTRA, cbf_luma=True),
+                   split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=2), leaf(pred_mode=INTRA)))
+    right_half = split(BH, leaf(pred_mode=INTRA),
+                       split(BV, leaf(pred_mode=INTER, cbf_luma=True, motion=1), leaf(pred_mode=INTRA)))
+    return split(BV, split(BV, strip, middle, suco=suco), right_half, suco=stacked)
+
+
+def case_htdf_extremes():
+    rng = random.Random(1111)
+    settings = FilterSettings(addb=True, htdf=True)
+    picture = empty_picture(192, 128, settings)
+
+    # One slice QP per unit, so every table index is used. The first column takes random trees,
+    # the others the left-edge tree.
+    slice_qps = {(0, 0): 50, (1, 0): 28, (2, 0): 36, (0, 1): 44, (1, 1): 51, (2, 1): 21}
+    policy = TreePolicy(split_probability=0.8)
+    for unit_column, unit_row in unit_positions(picture):
+        slice_qp = slice_qps[unit_column, unit_row]
+        if unit_column == 0:
+            factory = UnitFactory(qp_low=slice_qp - 6, qp_high=min(51, slice_qp + 3), slice_qp=slice_qp,
+                                  intra_weight=0.6, ibc_weight=0.05, cbf_probability=0.7)
+            tree = random_tree(rng, unit_column, unit_row, 192, 128, policy, factory)
+        else:
+            tree = explicit_tree(left_edge_tree(unit_column == 2, unit_row == 1), unit_column, unit_row,
+                                 cu_qp=slice_qp - 2, slice_qp=slice_qp)
+        picture.trees.append(tree)
+    synthesize(rng, picture, picture.coding_units(), step=24, noise=8)
+
+    # Extreme content in the first unit row
+    first_row = [unit for unit in picture.coding_units() if unit.y < 64]
+    contrast_texture(rng, picture, first_row)
+
+    # Fill the second unit row with low-contrast samples from 456 to 504, which all have bit 6 set,
+    # and give it CU QP 12, where alpha is 0. Deblocking then leaves it alone, and an HTDF ring
+    # sample that loses a high bit shows at the output.
+    for row in range(64, 128):
+        for column in range(192):
+            picture.luma[row, column] = 480 + rng.randint(-24, 24)
+    for unit in picture.coding_units():
+        if unit.y >= 64:
+            unit.cu_qp = 12
+    return [picture]
 
 def case_workload():
     rng = random.Random(1010)
@@ -326,6 +422,7 @@ CASES = {
     "narrow": case_narrow,
     "bigcu": case_bigcu,
     "workload": case_workload,
+    "htdf_extremes": case_htdf_extremes,
 }
 
 

@@ -271,10 +271,13 @@ module edge_decision (
     end
   end
 
-  logic [127:0] luma_next;
-  logic [255:0] chroma_next;
+  // Index stage: strength, segment enables and table indices
+  logic [2:0] index_bs [4];
+  logic       index_edge_on [4];
+  logic       index_chroma_on [4];
+  logic [5:0] index_luma [4][2];
+  logic [5:0] index_chroma [4][2][2];
 
-  // Build the parameter words
   for (genvar s = 0; s < 4; s++) begin : g_segment
     logic [2:0]        bs;
     logic signed [8:0] qp_p;
@@ -314,17 +317,26 @@ module edge_decision (
       end
     end
 
-    assign luma_next[32*s +: 32] = param_word(edge_on[s], bs, luma_index[0], luma_index[1], 1'b0);
-    assign chroma_next[32*(2*s) +: 32] = param_word(chroma_on[s], bs, chroma_index[0][0], chroma_index[0][1], 1'b1);
-    assign chroma_next[32*(2*s+1) +: 32] = param_word(chroma_on[s], bs, chroma_index[1][0], chroma_index[1][1], 1'b1);
-  end
-
-  // Register the words of each window
-  always_ff @(posedge clk) begin
-    if (valid_in) begin
-      luma_param <= luma_next;
-      chroma_param <= chroma_next;
+    // Register the index stage of each window
+    always_ff @(posedge clk) begin
+      if (valid_in) begin
+        index_bs[s] <= bs;
+        index_edge_on[s] <= edge_on[s];
+        index_chroma_on[s] <= chroma_on[s];
+        index_luma[s] <= luma_index;
+        index_chroma[s] <= chroma_index;
+      end
     end
+
+    // Look up the tables
+    // The words are decoded from the index registers without a register of their own. They hold from valid_out
+    // until the next valid_in, and the caller registers them before they reach a filter.
+    assign luma_param[32*s +: 32] = param_word(index_edge_on[s], index_bs[s], index_luma[s][0],
+                                               index_luma[s][1], 1'b0);
+    assign chroma_param[32*(2*s) +: 32] = param_word(index_chroma_on[s], index_bs[s], index_chroma[s][0][0],
+                                                     index_chroma[s][0][1], 1'b1);
+    assign chroma_param[32*(2*s+1) +: 32] = param_word(index_chroma_on[s], index_bs[s], index_chroma[s][1][0],
+                                                       index_chroma[s][1][1], 1'b1);
   end
 
   always_ff @(posedge clk) begin

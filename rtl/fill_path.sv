@@ -17,6 +17,7 @@ module fill_path (
   input  logic         record_open,
   input  logic         beat_open,
   input  logic         record_final,
+  input  logic         queue_ready,
   output logic         record_take,
   output logic         record_last,
   output logic         beat_take,
@@ -52,7 +53,7 @@ module fill_path (
   assign beat_last = sample_data[80];
   assign block_complete = beat_take && (beat_index == 2'd2);
 
-  assign info_ready = record_open && (!record_valid || block_complete);
+  assign info_ready = record_open && queue_ready && (!record_valid || block_complete);
   assign record_take = info_valid && info_ready;
   assign record_last = info_data[64];
 

@@ -158,6 +158,7 @@ module gloucester_dbf #(
   logic              fill_first_row;
   logic              fill_last_col;
   logic              htdf_done;
+  logic              htdf_queue_ready;
   logic              drain_active;
   logic              drain_bank;
   logic              drain_start;
@@ -244,6 +245,7 @@ module gloucester_dbf #(
     .record_open   (record_open),
     .beat_open     (beat_open),
     .record_final  (record_final),
+    .queue_ready   (htdf_queue_ready),
     .record_take   (record_take),
     .record_last   (record_last),
     .beat_take     (beat_take),
@@ -300,6 +302,7 @@ module gloucester_dbf #(
     .narrow_gnt     (htdf_narrow_gnt),
     .narrow_rvalid  (htdf_narrow_rvalid),
     .narrow_rdata   (htdf_narrow_rdata),
+    .queue_ready    (htdf_queue_ready),
     .unit_done      (htdf_done)
   );
 

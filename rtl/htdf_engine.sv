@@ -27,6 +27,7 @@ module htdf_engine #(
   input  logic         narrow_gnt,
   input  logic         narrow_rvalid,
   input  logic [63:0]  narrow_rdata,
+  output logic         queue_ready,
   output logic         unit_done
 );
 
@@ -88,7 +89,7 @@ module htdf_engine #(
     return {carry, sum};
   endfunction
 
-  // Neighbourhood position of sample (row, col), row and col in -1..4
+  // Patch position of sample (row, col), row and col in -1..4
   function automatic int position(input int row, input int col);
     return (row + 1) * 6 + col + 1;
   endfunction
@@ -110,8 +111,8 @@ module htdf_engine #(
 
   // Signals shared across sections
   logic         gather_advance;
-  logic         wide_seq_step;
-  logic         narrow_seq_step;
+  logic         wide_sequence_step;
+  logic         narrow_sequence_step;
   logic         fallback_taken;
   logic         fallback_data;
 
@@ -157,8 +158,8 @@ module htdf_engine #(
   logic [5:0] record_slice_qp;
   logic [1:0] record_mode;
   logic       record_cbf;
-  logic [2:0] record_wl;
-  logic [2:0] record_hl;
+  logic [2:0] record_width_log;
+  logic [2:0] record_height_log;
   logic [3:0] record_cu_x;
   logic [3:0] record_cu_y;
   logic [3:0] record_blk_x;
@@ -168,8 +169,8 @@ module htdf_engine #(
   assign record_slice_qp = block_record[11:6];
   assign record_mode = block_record[13:12];
   assign record_cbf = block_record[14];
-  assign record_wl = block_record[18:16];
-  assign record_hl = block_record[21:19];
+  assign record_width_log = block_record[18:16];
+  assign record_height_log = block_record[21:19];
   assign record_cu_x = block_record[25:22];
   assign record_cu_y = block_record[29:26];
   assign record_blk_x = block_record[33:30];
@@ -190,10 +191,10 @@ module htdf_engine #(
     logic [2:0] long_log;
     logic       skip;
 
-    short_log = (record_wl < record_hl) ? record_wl : record_hl;
-    long_log = (record_wl < record_hl) ? record_hl : record_wl;
+    short_log = (record_width_log < record_height_log) ? record_width_log : record_height_log;
+    long_log = (record_width_log < record_height_log) ? record_height_log : record_width_log;
     skip = record_slice_qp <= 6'd17;
-    if ({1'b0, record_wl} + {1'b0, record_hl} < 4'd2) begin
+    if ({1'b0, record_width_log} + {1'b0, record_height_log} < 4'd2) begin
       skip = 1'b1;
     end
     if (long_log >= 3'd5) begin
@@ -203,7 +204,7 @@ module htdf_engine #(
       skip = 1'b1;
     end
     record_qp = {1'b0, record_slice_qp};
-    if (record_intra && record_wl == record_hl && short_log >= 3'd3) begin
+    if (record_intra && record_width_log == record_height_log && short_log >= 3'd3) begin
       record_qp = record_qp - 7'd8;
     end
     record_selected = enable_q && record_mode != 2'd2 && (record_intra || record_cbf) && !skip;
@@ -252,8 +253,8 @@ module htdf_engine #(
 
   logic [3:0] queue_x [QUEUE_DEPTH];
   logic [3:0] queue_y [QUEUE_DEPTH];
-  logic [2:0] queue_wl [QUEUE_DEPTH];
-  logic [2:0] queue_hl [QUEUE_DEPTH];
+  logic [2:0] queue_width_log [QUEUE_DEPTH];
+  logic [2:0] queue_height_log [QUEUE_DEPTH];
   logic       queue_selected [QUEUE_DEPTH];
   logic [2:0] queue_table [QUEUE_DEPTH];
   logic [6:0] queue_avail [QUEUE_DEPTH];
@@ -272,8 +273,8 @@ module htdf_engine #(
     if (cu_push) begin
       queue_x[queue_tail[QUEUE_BITS-1:0]] <= record_cu_x;
       queue_y[queue_tail[QUEUE_BITS-1:0]] <= record_cu_y;
-      queue_wl[queue_tail[QUEUE_BITS-1:0]] <= record_wl;
-      queue_hl[queue_tail[QUEUE_BITS-1:0]] <= record_hl;
+      queue_width_log[queue_tail[QUEUE_BITS-1:0]] <= record_width_log;
+      queue_height_log[queue_tail[QUEUE_BITS-1:0]] <= record_height_log;
       queue_selected[queue_tail[QUEUE_BITS-1:0]] <= record_selected;
       queue_table[queue_tail[QUEUE_BITS-1:0]] <= record_table;
       queue_avail[queue_tail[QUEUE_BITS-1:0]] <= record_avail;
@@ -287,14 +288,14 @@ module htdf_engine #(
   logic [QUEUE_BITS:0] wide_cu;
   logic [3:0] wide_b;
   logic [3:0] wide_j;
-  logic       wide_seq_valid;
-  logic       wide_seq_needed;
-  logic       wide_seq_written;
-  logic [3:0] wide_wlast;
-  logic [3:0] wide_hlast;
-  logic       wide_seq_last;
+  logic       wide_sequence_valid;
+  logic       wide_sequence_needed;
+  logic       wide_sequence_written;
+  logic [3:0] wide_width_end;
+  logic [3:0] wide_height_end;
+  logic       wide_sequence_last;
   logic [8:0] wide_index;
-  logic [7:0] wide_seq_addr;
+  logic [7:0] wide_sequence_addr;
 
   // Hold the CU of this sequence in registers, fetched from the queue ahead
   logic                  wide_valid;
@@ -307,7 +308,7 @@ module htdf_engine #(
   logic                  wide_fetch_valid;
 
   assign wide_next_cu = wide_cu + 1'b1;
-  assign wide_leave = wide_seq_step && wide_seq_last;
+  assign wide_leave = wide_sequence_step && wide_sequence_last;
 
   always_comb begin
     if (wide_valid) begin
@@ -329,20 +330,20 @@ module htdf_engine #(
 
   always_ff @(posedge clk) begin
     if (!wide_valid || wide_leave) begin
-      wide_wlast <= 4'((5'd1 << queue_wl[wide_fetch]) - 5'd1);
-      wide_hlast <= 4'((5'd1 << queue_hl[wide_fetch]) - 5'd1);
+      wide_width_end <= 4'((5'd1 << queue_width_log[wide_fetch]) - 5'd1);
+      wide_height_end <= 4'((5'd1 << queue_height_log[wide_fetch]) - 5'd1);
       wide_x0 <= queue_x[wide_fetch];
       wide_y0 <= queue_y[wide_fetch];
       wide_selected <= queue_selected[wide_fetch];
     end
   end
 
-  assign wide_seq_valid = ring_loaded && wide_valid;
-  assign wide_seq_needed = wide_selected || wide_b == 4'd0 || wide_j == 4'd0
-                           || wide_b == wide_hlast || wide_j == wide_wlast;
-  assign wide_seq_written = wide_index < written_count;
-  assign wide_seq_last = wide_b == wide_hlast && wide_j == wide_wlast;
-  assign wide_seq_addr = {wide_y0 + wide_b, wide_x0 + wide_j};
+  assign wide_sequence_valid = ring_loaded && wide_valid;
+  assign wide_sequence_needed = wide_selected || wide_b == 4'd0 || wide_j == 4'd0
+                           || wide_b == wide_height_end || wide_j == wide_width_end;
+  assign wide_sequence_written = wide_index < written_count;
+  assign wide_sequence_last = wide_b == wide_height_end && wide_j == wide_width_end;
+  assign wide_sequence_addr = {wide_y0 + wide_b, wide_x0 + wide_j};
 
   //--------------------------------------------------------------------------
   // Narrow read sequence (top row of the block below, selected CUs only)
@@ -351,14 +352,14 @@ module htdf_engine #(
   logic [QUEUE_BITS:0] narrow_cu;
   logic [3:0] narrow_b;
   logic [3:0] narrow_j;
-  logic       narrow_seq_valid;
-  logic       narrow_seq_needed;
-  logic       narrow_seq_written;
-  logic [3:0] narrow_wlast;
-  logic [3:0] narrow_hlast;
+  logic       narrow_sequence_valid;
+  logic       narrow_sequence_needed;
+  logic       narrow_sequence_written;
+  logic [3:0] narrow_width_end;
+  logic [3:0] narrow_height_end;
   logic [8:0] narrow_index;
-  logic [8:0] narrow_seq_index;
-  logic [7:0] narrow_seq_addr;
+  logic [8:0] narrow_sequence_index;
+  logic [7:0] narrow_sequence_addr;
 
   // Hold the CU of this sequence in registers, fetched from the queue ahead
   logic                  narrow_valid;
@@ -371,7 +372,7 @@ module htdf_engine #(
   logic                  narrow_fetch_valid;
 
   assign narrow_next_cu = narrow_cu + 1'b1;
-  assign narrow_leave = narrow_seq_step && (!narrow_selected || (narrow_b == narrow_hlast && narrow_j == narrow_wlast));
+  assign narrow_leave = narrow_sequence_step && (!narrow_selected || (narrow_b == narrow_height_end && narrow_j == narrow_width_end));
 
   always_comb begin
     if (narrow_valid) begin
@@ -393,19 +394,19 @@ module htdf_engine #(
 
   always_ff @(posedge clk) begin
     if (!narrow_valid || narrow_leave) begin
-      narrow_wlast <= 4'((5'd1 << queue_wl[narrow_fetch]) - 5'd1);
-      narrow_hlast <= 4'((5'd1 << queue_hl[narrow_fetch]) - 5'd1);
+      narrow_width_end <= 4'((5'd1 << queue_width_log[narrow_fetch]) - 5'd1);
+      narrow_height_end <= 4'((5'd1 << queue_height_log[narrow_fetch]) - 5'd1);
       narrow_x0 <= queue_x[narrow_fetch];
       narrow_y0 <= queue_y[narrow_fetch];
       narrow_selected <= queue_selected[narrow_fetch];
     end
   end
 
-  assign narrow_seq_valid = ring_loaded && narrow_valid;
-  assign narrow_seq_needed = narrow_selected && narrow_b != narrow_hlast;
-  assign narrow_seq_index = narrow_index + 9'(narrow_wlast) + 9'd1;
-  assign narrow_seq_written = narrow_seq_index < written_count;
-  assign narrow_seq_addr = {narrow_y0 + narrow_b + 4'd1, narrow_x0 + narrow_j};
+  assign narrow_sequence_valid = ring_loaded && narrow_valid;
+  assign narrow_sequence_needed = narrow_selected && narrow_b != narrow_height_end;
+  assign narrow_sequence_index = narrow_index + 9'(narrow_width_end) + 9'd1;
+  assign narrow_sequence_written = narrow_sequence_index < written_count;
+  assign narrow_sequence_addr = {narrow_y0 + narrow_b + 4'd1, narrow_x0 + narrow_j};
 
   //--------------------------------------------------------------------------
   // Read data buffers
@@ -462,8 +463,8 @@ module htdf_engine #(
   logic [QUEUE_BITS:0] gather_cu;
   logic [3:0] gather_b;
   logic [3:0] gather_j;
-  logic [3:0] gather_wlast;
-  logic [3:0] gather_hlast;
+  logic [3:0] gather_width_end;
+  logic [3:0] gather_height_end;
   logic [3:0] gather_x0;
   logic [3:0] gather_y0;
   logic       gather_selected;
@@ -482,10 +483,7 @@ module htdf_engine #(
   assign gather_next_cu = gather_cu + 1'b1;
 
   always_comb begin
-    if (gather_valid && !(gather_advance && gather_last)) begin
-      gather_fetch = gather_cu[QUEUE_BITS-1:0];
-      gather_fetch_valid = 1'b0;
-    end else if (gather_valid) begin
+    if (gather_valid) begin
       gather_fetch = gather_next_cu[QUEUE_BITS-1:0];
       gather_fetch_valid = gather_next_cu != queue_tail;
     end else begin
@@ -504,8 +502,8 @@ module htdf_engine #(
 
   always_ff @(posedge clk) begin
     if (!gather_valid || (gather_advance && gather_last)) begin
-      gather_wlast <= 4'((5'd1 << queue_wl[gather_fetch]) - 5'd1);
-      gather_hlast <= 4'((5'd1 << queue_hl[gather_fetch]) - 5'd1);
+      gather_width_end <= 4'((5'd1 << queue_width_log[gather_fetch]) - 5'd1);
+      gather_height_end <= 4'((5'd1 << queue_height_log[gather_fetch]) - 5'd1);
       gather_x0 <= queue_x[gather_fetch];
       gather_y0 <= queue_y[gather_fetch];
       gather_selected <= queue_selected[gather_fetch];
@@ -514,27 +512,27 @@ module htdf_engine #(
     end
   end
   assign gather_needed = gather_selected || gather_b == 4'd0 || gather_j == 4'd0
-                         || gather_b == gather_hlast || gather_j == gather_wlast;
-  assign gather_last = gather_b == gather_hlast && gather_j == gather_wlast;
+                         || gather_b == gather_height_end || gather_j == gather_width_end;
+  assign gather_last = gather_b == gather_height_end && gather_j == gather_width_end;
 
-  // Neighbourhood register of the block being issued
-  logic [9:0]  hood [36];
-  logic [35:0] hood_valid;
-  logic [35:0] hood_ring;
-  logic        hood_full;
+  // Patch of 6 x 6 samples around the block being issued
+  logic [9:0]  patch [36];
+  logic [35:0] patch_valid;
+  logic [35:0] patch_ring;
+  logic        patch_full;
   logic [2:0]  slot;
-  logic [3:0]  hood_b;
-  logic [3:0]  hood_j;
-  logic [3:0]  hood_bx;
-  logic [3:0]  hood_by;
-  logic [3:0]  hood_wlast;
-  logic [3:0]  hood_hlast;
-  logic [2:0]  hood_table;
-  logic [5:0]  hood_x;
-  logic [5:0]  hood_y;
+  logic [3:0]  patch_b;
+  logic [3:0]  patch_j;
+  logic [3:0]  patch_bx;
+  logic [3:0]  patch_by;
+  logic [3:0]  patch_width_end;
+  logic [3:0]  patch_height_end;
+  logic [2:0]  patch_table;
+  logic [5:0]  patch_x;
+  logic [5:0]  patch_y;
 
-  assign hood_x = {hood_bx, 2'b00};
-  assign hood_y = {hood_by, 2'b00};
+  assign patch_x = {patch_bx, 2'b00};
+  assign patch_y = {patch_by, 2'b00};
 
   // Output stage
   logic         out_new;
@@ -544,15 +542,15 @@ module htdf_engine #(
   logic [3:0]   out_by;
   logic [3:0]   out_x0;
   logic [3:0]   out_y0;
-  logic [3:0]   out_wlast;
-  logic [3:0]   out_hlast;
+  logic [3:0]   out_width_end;
+  logic [3:0]   out_height_end;
   logic         out_held;
 
   // CU being issued, its carry row and the side samples kept for the block row below
   logic [3:0]  ring_x0;
   logic [3:0]  ring_y0;
-  logic [3:0]  ring_wlast;
-  logic [9:0]  top_value [66];
+  logic [3:0]  ring_width_end;
+  logic [9:0]  carry_row [66];
   logic [9:0]  left_save;
   logic [9:0]  right_save;
 
@@ -576,7 +574,7 @@ module htdf_engine #(
     for (genvar c = 0; c < 4; c++) begin : g_col
       assign own[r][c] = wide_first[10 * (4 * r + c) +: 10];
       assign right_block[r][c] = wide_second[10 * (4 * r + c) +: 10];
-      assign previous[r][c] = hood[position(r, c)];
+      assign previous[r][c] = patch[position(r, c)];
     end
     assign below[r] = narrow_first[10 * r +: 10];
     assign below_right[r] = narrow_second[10 * r +: 10];
@@ -588,24 +586,24 @@ module htdf_engine #(
   logic       gather_right;
 
   assign gather_top = gather_b == 4'd0;
-  assign gather_bottom = gather_b == gather_hlast;
+  assign gather_bottom = gather_b == gather_height_end;
   assign gather_left = gather_j == 4'd0;
-  assign gather_right = gather_j == gather_wlast;
+  assign gather_right = gather_j == gather_width_end;
 
-  // The bottom row of the block finishing now is carried to the row above in
-  // the same cycle, so the next block reads it through this bypass.
+  // The unfiltered bottom row of the block finishing now enters the carry row
+  // in this cycle, so the next block reads it through this bypass
   logic       carry_write;
-  logic [9:0] top_forward [66];
+  logic [9:0] carry_forward [66];
 
-  assign carry_write = issue_last && hood_b != hood_hlast;
+  assign carry_write = issue_last && patch_b != patch_height_end;
 
   always_comb begin
     for (int i = 0; i < 66; i++) begin
-      top_forward[i] = top_value[i];
+      carry_forward[i] = carry_row[i];
     end
     if (carry_write) begin
       for (int c = 0; c < 4; c++) begin
-        top_forward[7'(hood_x) + 7'(c + 1)] = hood[position(3, c)];
+        carry_forward[7'(patch_x) + 7'(c + 1)] = patch[position(3, c)];
       end
     end
   end
@@ -620,81 +618,81 @@ module htdf_engine #(
     for (int k = 0; k < 16; k++) begin
       if (gather_x0 + gather_j == 4'(k)) begin
         for (int c = 0; c < 6; c++) begin
-          gather_above[c] = top_forward[4 * k + c];
+          gather_above[c] = carry_forward[4 * k + c];
         end
       end
     end
   end
 
-  // Build the neighbourhood of the next block; ring samples are marked and
+  // Build the patch of the next block. Ring samples are marked here and
   // filled from the frontier once the block is loaded
-  logic [9:0]  next_hood [36];
+  logic [9:0]  next_patch [36];
   logic [35:0] next_ring;
 
   always_comb begin
     for (int p = 0; p < 36; p++) begin
-      next_hood[p] = '0;
+      next_patch[p] = '0;
     end
     next_ring = '0;
 
     // Own samples
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < 4; c++) begin
-        next_hood[position(r, c)] = own[r][c];
+        next_patch[position(r, c)] = own[r][c];
       end
     end
 
     // Row above
     for (int c = 0; c < 4; c++) begin
       if (!gather_top) begin
-        next_hood[position(-1, c)] = gather_above[c + 1];
+        next_patch[position(-1, c)] = gather_above[c + 1];
       end else if (gather_avail[AV_UP]) begin
         next_ring[position(-1, c)] = 1'b1;
       end else begin
-        next_hood[position(-1, c)] = own[0][c];
+        next_patch[position(-1, c)] = own[0][c];
       end
     end
 
     // Row below
     for (int c = 0; c < 4; c++) begin
-      next_hood[position(4, c)] = gather_bottom ? own[3][c] : below[c];
+      next_patch[position(4, c)] = gather_bottom ? own[3][c] : below[c];
     end
 
     // Left column
     for (int r = 0; r < 4; r++) begin
       if (!gather_left) begin
-        next_hood[position(r, -1)] = previous[r][3];
+        next_patch[position(r, -1)] = previous[r][3];
       end else if (gather_avail[AV_LE]) begin
         next_ring[position(r, -1)] = 1'b1;
       end else begin
-        next_hood[position(r, -1)] = own[r][0];
+        next_patch[position(r, -1)] = own[r][0];
       end
     end
 
     // Right column
     for (int r = 0; r < 4; r++) begin
       if (!gather_right) begin
-        next_hood[position(r, 4)] = right_block[r][0];
+        next_patch[position(r, 4)] = right_block[r][0];
       end else if (gather_avail[AV_RI]) begin
         next_ring[position(r, 4)] = 1'b1;
       end else begin
-        next_hood[position(r, 4)] = own[r][3];
+        next_patch[position(r, 4)] = own[r][3];
       end
     end
 
     // Upper left corner
     if (!gather_left) begin
-      next_hood[position(-1, -1)] = hood[position(-1, 3)];
+      next_patch[position(-1, -1)] = patch[position(-1, 3)];
     end else if (gather_top) begin
       if (gather_avail[AV_UP_LE]) begin
         next_ring[position(-1, -1)] = 1'b1;
       end else begin
-        next_hood[position(-1, -1)] = own[0][0];
+        next_patch[position(-1, -1)] = own[0][0];
       end
     end else if (gather_avail[AV_LE]) begin
       next_ring[position(-1, -1)] = 1'b1;
     end else begin
-      next_hood[position(-1, -1)] = gather_above[1];
+      next_patch[position(-1, -1)] = gather_above[1];
     end
 
     // Upper right corner
@@ -702,42 +700,42 @@ module htdf_engine #(
       if (gather_right ? gather_avail[AV_UP_RI] : gather_avail[AV_UP]) begin
         next_ring[position(-1, 4)] = 1'b1;
       end else begin
-        next_hood[position(-1, 4)] = gather_right ? own[0][3] : right_block[0][0];
+        next_patch[position(-1, 4)] = gather_right ? own[0][3] : right_block[0][0];
       end
     end else if (!gather_right) begin
-      next_hood[position(-1, 4)] = gather_above[5];
+      next_patch[position(-1, 4)] = gather_above[5];
     end else if (gather_avail[AV_RI]) begin
       next_ring[position(-1, 4)] = 1'b1;
     end else begin
-      next_hood[position(-1, 4)] = gather_above[4];
+      next_patch[position(-1, 4)] = gather_above[4];
     end
 
     // Lower left corner
     if (!gather_left) begin
-      next_hood[position(4, -1)] = hood[position(4, 3)];
+      next_patch[position(4, -1)] = patch[position(4, 3)];
     end else if (gather_bottom ? gather_avail[AV_LO_LE] : gather_avail[AV_LE]) begin
       next_ring[position(4, -1)] = 1'b1;
     end else begin
-      next_hood[position(4, -1)] = gather_bottom ? own[3][0] : below[0];
+      next_patch[position(4, -1)] = gather_bottom ? own[3][0] : below[0];
     end
 
     // Lower right corner
     if (!gather_right) begin
-      next_hood[position(4, 4)] = gather_bottom ? right_block[3][0] : below_right[0];
+      next_patch[position(4, 4)] = gather_bottom ? right_block[3][0] : below_right[0];
     end else if (gather_bottom ? gather_avail[AV_LO_RI] : gather_avail[AV_RI]) begin
       next_ring[position(4, 4)] = 1'b1;
     end else begin
-      next_hood[position(4, 4)] = gather_bottom ? own[3][3] : below[3];
+      next_patch[position(4, 4)] = gather_bottom ? own[3][3] : below[3];
     end
   end
 
-  // Ring sample of a neighbourhood position of the loaded block, read from the
+  // Ring sample of a patch position of the loaded block, read from the
   // frontier with a check of its position code
   logic [9:0]  ring_sample [36];
   logic [35:0] ring_sample_valid;
   logic [4:0]  ring_right;
 
-  assign ring_right = {1'b0, ring_x0} + {1'b0, ring_wlast} + 5'd1;
+  assign ring_right = {1'b0, ring_x0} + {1'b0, ring_width_end} + 5'd1;
 
   // Frontier around the loaded block, read by block position (row above at
   // columns X - 1 .. X + 4, left column at rows Y - 1 .. Y + 4)
@@ -762,13 +760,13 @@ module htdf_engine #(
     corner_code = NO_CODE;
     corner_unit = '0;
     for (int k = 0; k < 16; k++) begin
-      if (hood_bx == 4'(k)) begin
+      if (patch_bx == 4'(k)) begin
         for (int c = 0; c < 6; c++) begin
           above_value[c] = bottom_value[4 * k + c];
           above_code[c] = bottom_code[4 * k + c];
         end
       end
-      if (hood_by == 4'(k)) begin
+      if (patch_by == 4'(k)) begin
         for (int r = 0; r < 6; r++) begin
           if (4 * k - 1 + r >= 0 && 4 * k - 1 + r < 64) begin
             side_value[r] = right_value[4 * k - 1 + r];
@@ -796,19 +794,19 @@ module htdf_engine #(
       ring_sample[position(-1, c)] = above_value[c + 1];
       ring_sample_valid[position(-1, c)] = above_code[c + 1] == 5'(ring_y0);
     end
-    if (hood_j == 4'd0 && ring_x0 != 4'd0 && corner_left_code[ring_x0] == 5'(ring_y0)) begin
+    if (patch_j == 4'd0 && ring_x0 != 4'd0 && corner_left_code[ring_x0] == 5'(ring_y0)) begin
       ring_sample[position(-1, -1)] = corner_left_value[ring_x0];
       ring_sample_valid[position(-1, -1)] = 1'b1;
     end
-    if (hood_j == 4'd0 && ring_x0 != 4'd0 && ring_y0 != 4'd0 && corner_code == 5'(ring_x0)) begin
+    if (patch_j == 4'd0 && ring_x0 != 4'd0 && ring_y0 != 4'd0 && corner_code == 5'(ring_x0)) begin
       ring_sample[position(-1, -1)] = corner_value;
       ring_sample_valid[position(-1, -1)] = 1'b1;
     end
-    if (hood_j == 4'd0 && ring_x0 == 4'd0 && ring_y0 != 4'd0) begin
+    if (patch_j == 4'd0 && ring_x0 == 4'd0 && ring_y0 != 4'd0) begin
       ring_sample[position(-1, -1)] = corner_unit;
       ring_sample_valid[position(-1, -1)] = 1'b1;
     end
-    if (hood_j == ring_wlast && !ring_right[4] && corner_right_code[ring_right[3:0]] == 5'(ring_y0)) begin
+    if (patch_j == ring_width_end && !ring_right[4] && corner_right_code[ring_right[3:0]] == 5'(ring_y0)) begin
       ring_sample[position(-1, 4)] = corner_right_value[ring_right[3:0]];
       ring_sample_valid[position(-1, 4)] = 1'b1;
     end
@@ -817,7 +815,7 @@ module htdf_engine #(
     for (int r = 0; r <= 4; r++) begin
       if (ring_x0 == 4'd0) begin
         ring_sample[position(r, -1)] = unit_side[r + 1];
-        ring_sample_valid[position(r, -1)] = !(hood_by == 4'd15 && r == 4);
+        ring_sample_valid[position(r, -1)] = !(patch_by == 4'd15 && r == 4);
       end else begin
         ring_sample[position(r, -1)] = side_value[r + 1];
         ring_sample_valid[position(r, -1)] = side_code[r + 1] == 5'(ring_x0);
@@ -825,7 +823,7 @@ module htdf_engine #(
     end
 
     // Below the top block row the upper corners were kept from the block above
-    if (hood_b != 4'd0) begin
+    if (patch_b != 4'd0) begin
       ring_sample[position(-1, -1)] = left_save;
       ring_sample_valid[position(-1, -1)] = 1'b1;
       ring_sample[position(-1, 4)] = right_save;
@@ -837,8 +835,8 @@ module htdf_engine #(
     for (int p = 0; p < 36; p++) begin
       logic [6:0] row;
       logic [6:0] col;
-      row = 7'(hood_y) + 7'(p / 6) - 7'd1;
-      col = 7'(hood_x) + 7'(p % 6) - 7'd1;
+      row = 7'(patch_y) + 7'(p / 6) - 7'd1;
+      col = 7'(patch_x) + 7'(p % 6) - 7'd1;
       if (out_held && !row[6] && !col[6] && row[5:2] == out_by && col[5:2] == out_bx) begin
         ring_sample[p] = out_luma[10 * (4 * int'(row[1:0]) + int'(col[1:0])) +: 10];
         ring_sample_valid[p] = 1'b1;
@@ -862,7 +860,7 @@ module htdf_engine #(
     end
   end
 
-  assign issue = hood_full && ((hood_valid & slot_need) == slot_need) && !hold;
+  assign issue = patch_full && ((patch_valid & slot_need) == slot_need) && !hold;
   assign issue_last = issue && slot == 3'(SLOTS - 1);
 
   // Data needed to load the next block
@@ -874,7 +872,7 @@ module htdf_engine #(
 
   assign load_ready = gather_valid && ring_loaded && gather_needed && wide_enough
                       && (!gather_selected || narrow_enough);
-  assign load_selected = load_ready && gather_selected && (!hood_full || issue_last);
+  assign load_selected = load_ready && gather_selected && (!patch_full || issue_last);
   assign load_pass = load_ready && !gather_selected && path_clear;
 
   // Skip blocks of pass-through CUs that do not touch the CU border
@@ -894,17 +892,17 @@ module htdf_engine #(
   logic [51:0] lane_out [LANES];
   logic [2:0]  lane_table;
 
-  assign lane_table = hood_table;
+  assign lane_table = patch_table;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_comb begin
       lane_window[l] = '0;
       for (int s = 0; s < SLOTS; s++) begin
         if (slot == 3'(s) && s * LANES + l >= OFFSET) begin
-          lane_window[l] = {hood[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
-                            hood[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
-                            hood[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
-                            hood[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
+          lane_window[l] = {patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+                            patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
+                            patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+                            patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
         end
       end
     end
@@ -918,39 +916,48 @@ module htdf_engine #(
   end
 
   // Slot tracking along the lane pipeline
-  logic       stage_valid [3];
-  logic [2:0] stage_slot [2];
+  logic             stage_valid [4];
+  logic [2:0]       stage_slot [2];
   logic [SLOTS-1:0] final_slot;
+  logic             sum_first;
+  logic             sum_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         stage_valid[k] <= 1'b0;
       end
       stage_slot[0] <= '0;
       stage_slot[1] <= '0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
     end else if (!hold) begin
       stage_valid[0] <= issue;
       stage_slot[0] <= slot;
       stage_valid[1] <= stage_valid[0];
       stage_valid[2] <= stage_valid[1];
+      stage_valid[3] <= stage_valid[2];
       stage_slot[1] <= stage_slot[0];
-      // Decode the slot one stage early for the accumulation
+      sum_first <= final_slot[0];
+      sum_last <= final_slot[SLOTS - 1];
+
+      // Decode the slot one stage early for the sums
       for (int s = 0; s < SLOTS; s++) begin
         final_slot[s] <= stage_slot[1] == 3'(s);
       end
     end
   end
 
-  assign lane_enable = (issue || stage_valid[0] || stage_valid[1] || stage_valid[2]) && !hold;
+  assign lane_enable = (issue || stage_valid[0] || stage_valid[1] || stage_valid[2] || stage_valid[3]) && !hold;
 
   //--------------------------------------------------------------------------
-  // Accumulation
+  // Slot sums and accumulation
   //--------------------------------------------------------------------------
 
+  logic [14:0] slot_sum [16];
   logic [14:0] accumulator [16];
   logic [14:0] accumulated [16];
-  logic [9:0]         filtered [16];
+  logic [9:0]  filtered [16];
 
   for (genvar i = 0; i < 4; i++) begin : g_acc_row
     for (genvar j = 0; j < 4; j++) begin : g_acc_col
@@ -960,27 +967,30 @@ module htdf_engine #(
       localparam int W2 = window_of(i - 1, j);
       localparam int W3 = window_of(i - 1, j - 1);
 
-      logic [14:0] base;
       logic [14:0] part [4];
       logic [14:0] sum_a;
       logic [14:0] carry_a;
       logic [14:0] sum_b;
       logic [14:0] carry_b;
-      logic [14:0] sum_c;
-      logic [14:0] carry_c;
       logic [14:0] sum;
 
-      assign base = final_slot[0] ? 15'd2 : accumulator[4 * i + j];
       assign part[0] = final_slot[(W0 + OFFSET) / LANES] ? 15'($signed(lane_out[(W0 + OFFSET) % LANES][12:0])) : '0;
       assign part[1] = final_slot[(W1 + OFFSET) / LANES] ? 15'($signed(lane_out[(W1 + OFFSET) % LANES][25:13])) : '0;
       assign part[2] = final_slot[(W2 + OFFSET) / LANES] ? 15'($signed(lane_out[(W2 + OFFSET) % LANES][38:26])) : '0;
       assign part[3] = final_slot[(W3 + OFFSET) / LANES] ? 15'($signed(lane_out[(W3 + OFFSET) % LANES][51:39])) : '0;
 
       // Add the contributions of the slot
-      assign {carry_a, sum_a} = carry_save(base, part[0], part[1]);
-      assign {carry_b, sum_b} = carry_save(part[2], part[3], sum_a);
-      assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
-      assign sum = add_select(sum_c, carry_c);
+      assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
+      assign {carry_b, sum_b} = carry_save(part[3], carry_a, sum_a);
+
+      always_ff @(posedge lane_clk) begin
+        if (stage_valid[2] && !hold) begin
+          slot_sum[4 * i + j] <= add_select(sum_b, carry_b);
+        end
+      end
+
+      // Accumulate, starting from the rounding offset of 2
+      assign sum = (sum_first ? 15'd2 : accumulator[4 * i + j]) + slot_sum[4 * i + j];
 
       assign accumulated[4 * i + j] = sum;
       assign filtered[4 * i + j] = sum[14] ? 10'd0 : ((sum[13:12] != 2'b00) ? 10'd1023 : sum[11:2]);
@@ -992,12 +1002,12 @@ module htdf_engine #(
 
   // Freeze the lanes while the output still waits for its write, so that the
   // next block does not overwrite it
-  assign accumulate_final = stage_valid[2] && final_slot[SLOTS - 1];
+  assign accumulate_final = stage_valid[3] && sum_last;
   assign hold = accumulate_final && out_write;
   assign accumulate_last = accumulate_final && !hold;
 
   always_ff @(posedge lane_clk) begin
-    if (stage_valid[2] && !hold) begin
+    if (stage_valid[3] && !hold) begin
       for (int k = 0; k < 16; k++) begin
         accumulator[k] <= accumulated[k];
       end
@@ -1019,12 +1029,12 @@ module htdf_engine #(
   // Geometry of each block in flight
   logic [3:0]  flight_x0 [BLOCK_DEPTH];
   logic [3:0]  flight_y0 [BLOCK_DEPTH];
-  logic [3:0]  flight_wlast [BLOCK_DEPTH];
-  logic [3:0]  flight_hlast [BLOCK_DEPTH];
+  logic [3:0]  flight_width_end [BLOCK_DEPTH];
+  logic [3:0]  flight_height_end [BLOCK_DEPTH];
 
   logic wide_write_taken;
 
-  assign path_clear = !hood_full && !stage_valid[0] && !stage_valid[1] && !stage_valid[2]
+  assign path_clear = !patch_full && !stage_valid[0] && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
                       && flight_count == 3'd0 && !out_write;
 
   always_ff @(posedge clk) begin
@@ -1034,8 +1044,8 @@ module htdf_engine #(
       flight_chroma[flight_tail] <= wide_first[239:160];
       flight_x0[flight_tail] <= gather_x0;
       flight_y0[flight_tail] <= gather_y0;
-      flight_wlast[flight_tail] <= gather_wlast;
-      flight_hlast[flight_tail] <= gather_hlast;
+      flight_width_end[flight_tail] <= gather_width_end;
+      flight_height_end[flight_tail] <= gather_height_end;
     end
   end
 
@@ -1079,8 +1089,8 @@ module htdf_engine #(
       out_by <= flight_by[flight_head];
       out_x0 <= flight_x0[flight_head];
       out_y0 <= flight_y0[flight_head];
-      out_wlast <= flight_wlast[flight_head];
-      out_hlast <= flight_hlast[flight_head];
+      out_width_end <= flight_width_end[flight_head];
+      out_height_end <= flight_height_end[flight_head];
     end else if (load_pass) begin
       out_luma <= wide_first[159:0];
       out_chroma <= wide_first[239:160];
@@ -1088,20 +1098,20 @@ module htdf_engine #(
       out_by <= gather_y0 + gather_b;
       out_x0 <= gather_x0;
       out_y0 <= gather_y0;
-      out_wlast <= gather_wlast;
-      out_hlast <= gather_hlast;
+      out_width_end <= gather_width_end;
+      out_height_end <= gather_height_end;
     end
   end
 
   //--------------------------------------------------------------------------
-  // Neighbourhood register and gather position
+  // Patch register and gather position
   //--------------------------------------------------------------------------
 
   logic [35:0] refresh;
 
   always_comb begin
     for (int p = 0; p < 36; p++) begin
-      refresh[p] = hood_ring[p] && !hood_valid[p] && ring_sample_valid[p];
+      refresh[p] = patch_ring[p] && !patch_valid[p] && ring_sample_valid[p];
     end
   end
 
@@ -1112,19 +1122,19 @@ module htdf_engine #(
   always_ff @(posedge clk) begin
     if (load_selected) begin
       for (int p = 0; p < 36; p++) begin
-        hood[p] <= next_hood[p];
+        patch[p] <= next_patch[p];
       end
-      hood_b <= gather_b;
-      hood_j <= gather_j;
-      hood_bx <= gather_x0 + gather_j;
-      hood_by <= gather_y0 + gather_b;
-      hood_wlast <= gather_wlast;
-      hood_hlast <= gather_hlast;
-      hood_table <= gather_table;
+      patch_b <= gather_b;
+      patch_j <= gather_j;
+      patch_bx <= gather_x0 + gather_j;
+      patch_by <= gather_y0 + gather_b;
+      patch_width_end <= gather_width_end;
+      patch_height_end <= gather_height_end;
+      patch_table <= gather_table;
     end else begin
       for (int p = 0; p < 36; p++) begin
         if (refresh[p]) begin
-          hood[p] <= ring_sample[p];
+          patch[p] <= ring_sample[p];
         end
       end
     end
@@ -1132,20 +1142,20 @@ module htdf_engine #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hood_full <= 1'b0;
-      hood_valid <= '0;
-      hood_ring <= '0;
+      patch_full <= 1'b0;
+      patch_valid <= '0;
+      patch_ring <= '0;
       slot <= '0;
     end else begin
       if (load_selected) begin
-        hood_full <= 1'b1;
-        hood_valid <= ~next_ring;
-        hood_ring <= next_ring;
+        patch_full <= 1'b1;
+        patch_valid <= ~next_ring;
+        patch_ring <= next_ring;
         slot <= '0;
       end else begin
-        hood_valid <= hood_valid | refresh;
+        patch_valid <= patch_valid | refresh;
         if (issue_last) begin
-          hood_full <= 1'b0;
+          patch_full <= 1'b0;
           slot <= '0;
         end else if (issue) begin
           slot <= slot + 3'd1;
@@ -1191,21 +1201,29 @@ module htdf_engine #(
 
   // Pick the first ring sample still missing
   logic       missing;
+  logic [5:0] missing_position;
   logic [6:0] missing_row;
   logic [6:0] missing_col;
+  logic [5:0] fallback_position;
+  logic       fallback_cancel;
 
   always_comb begin
     missing = 1'b0;
+    missing_position = '0;
     missing_row = '0;
     missing_col = '0;
     for (int p = 35; p >= 0; p--) begin
-      if (hood_ring[p] && !hood_valid[p] && !refresh[p]) begin
+      if (patch_ring[p] && !patch_valid[p] && !refresh[p]) begin
         missing = 1'b1;
-        missing_row = 7'(hood_y) + 7'(p / 6) - 7'd1;
-        missing_col = 7'(hood_x) + 7'(p % 6) - 7'd1;
+        missing_position = 6'(p);
+        missing_row = 7'(patch_y) + 7'(p / 6) - 7'd1;
+        missing_col = 7'(patch_x) + 7'(p % 6) - 7'd1;
       end
     end
   end
+
+  // Drop a request whose sample has arrived meanwhile from the frontier
+  assign fallback_cancel = patch_valid[fallback_position];
 
   // The bank holds the final value of the missing sample unless its block is
   // still between load and write, or the frontier is being written this cycle
@@ -1224,10 +1242,10 @@ module htdf_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n || unit_start) begin
       fallback_request <= 1'b0;
-    end else if (fallback_taken) begin
+    end else if (fallback_taken || fallback_cancel) begin
       fallback_request <= 1'b0;
     end else if (!fallback_request) begin
-      fallback_request <= hood_full && missing && !missing_busy && !fallback_pending
+      fallback_request <= patch_full && missing && !missing_busy && !fallback_pending
                           && !missing_row[6] && !missing_col[6];
     end
   end
@@ -1235,6 +1253,7 @@ module htdf_engine #(
   always_ff @(posedge clk) begin
     if (!fallback_request) begin
       fallback_addr <= {missing_row[5:2], missing_col[5:2]};
+      fallback_position <= missing_position;
     end
   end
 
@@ -1244,7 +1263,7 @@ module htdf_engine #(
     if (cu_first_load) begin
       ring_x0 <= gather_x0;
       ring_y0 <= gather_y0;
-      ring_wlast <= gather_wlast;
+      ring_width_end <= gather_width_end;
     end
   end
 
@@ -1253,14 +1272,14 @@ module htdf_engine #(
   always_ff @(posedge clk) begin
     if (carry_write) begin
       for (int c = 0; c < 4; c++) begin
-        top_value[7'(hood_x) + 7'(c + 1)] <= hood[position(3, c)];
+        carry_row[7'(patch_x) + 7'(c + 1)] <= patch[position(3, c)];
       end
     end
-    if (issue_last && hood_j == 4'd0) begin
-      left_save <= hood[position(3, -1)];
+    if (issue_last && patch_j == 4'd0) begin
+      left_save <= patch[position(3, -1)];
     end
-    if (issue_last && hood_j == hood_wlast) begin
-      right_save <= hood[position(3, 4)];
+    if (issue_last && patch_j == patch_width_end) begin
+      right_save <= patch[position(3, 4)];
     end
   end
 
@@ -1274,9 +1293,9 @@ module htdf_engine #(
   logic [5:0] out_x;
   logic [5:0] out_y;
 
-  assign out_last_row = out_by == out_y0 + out_hlast;
+  assign out_last_row = out_by == out_y0 + out_height_end;
   assign out_first_col = out_bx == out_x0;
-  assign out_last_col = out_bx == out_x0 + out_wlast;
+  assign out_last_col = out_bx == out_x0 + out_width_end;
   assign out_x = {out_bx, 2'b00};
   assign out_y = {out_by, 2'b00};
 
@@ -1333,9 +1352,9 @@ module htdf_engine #(
       // the decoded region, for the CU that will later start in that step
       if (out_last_row && out_last_col) begin
         if (out_above_code[4] == 5'(out_y0) && out_above_code[5] == 5'(out_y0)
-            && {1'b0, out_x0} + {1'b0, out_wlast} != 5'd15) begin
-          corner_left_value[4'(out_x0 + out_wlast + 4'd1)] <= out_above_value[4];
-          corner_left_code[4'(out_x0 + out_wlast + 4'd1)] <= 5'(out_y0);
+            && {1'b0, out_x0} + {1'b0, out_width_end} != 5'd15) begin
+          corner_left_value[4'(out_x0 + out_width_end + 4'd1)] <= out_above_value[4];
+          corner_left_code[4'(out_x0 + out_width_end + 4'd1)] <= 5'(out_y0);
         end
         if (out_side_code[0] == 5'(out_x0) && out_side_code[1] == 5'(out_x0) && out_x0 != 4'd0) begin
           corner_left_value[out_x0] <= out_side_value;
@@ -1371,18 +1390,18 @@ module htdf_engine #(
   // Port requests and read data
   //--------------------------------------------------------------------------
 
-  logic wide_read_seq;
+  logic wide_read_sequence;
   logic wide_read_fallback;
-  logic wide_seq_space;
+  logic wide_sequence_space;
 
-  assign wide_seq_space = 3'(wide_count) + 3'(wide_inflight) < 3'd3;
-  assign wide_read_seq = wide_seq_valid && wide_seq_needed && wide_seq_written && wide_seq_space;
-  assign wide_read_fallback = fallback_request;
+  assign wide_sequence_space = 3'(wide_count) + 3'(wide_inflight) < 3'd3;
+  assign wide_read_sequence = wide_sequence_valid && wide_sequence_needed && wide_sequence_written && wide_sequence_space;
+  assign wide_read_fallback = fallback_request && !fallback_cancel;
 
   always_comb begin
     wide_req = 1'b0;
     wide_we = 1'b0;
-    wide_addr = wide_seq_addr;
+    wide_addr = wide_sequence_addr;
     wide_wdata = {16'd0, out_chroma, out_luma};
     if (out_write) begin
       wide_req = 1'b1;
@@ -1391,14 +1410,15 @@ module htdf_engine #(
     end else if (wide_read_fallback) begin
       wide_req = 1'b1;
       wide_addr = fallback_addr;
-    end else if (wide_read_seq) begin
+    end else if (wide_read_sequence) begin
       wide_req = 1'b1;
     end
   end
 
   assign wide_write_taken = out_write && wide_gnt;
-  assign wide_seq_step = wide_seq_valid && (!wide_seq_needed || (wide_read_seq && wide_gnt && !out_write
-                                                                  && !wide_read_fallback));
+  assign wide_sequence_step = wide_sequence_valid
+                              && (!wide_sequence_needed
+                                  || (wide_read_sequence && wide_gnt && !out_write && !wide_read_fallback));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1411,13 +1431,13 @@ module htdf_engine #(
       wide_b <= '0;
       wide_j <= '0;
       wide_index <= '0;
-    end else if (wide_seq_step) begin
+    end else if (wide_sequence_step) begin
       wide_index <= wide_index + 9'd1;
-      if (wide_seq_last) begin
+      if (wide_sequence_last) begin
         wide_cu <= wide_cu + 1'b1;
         wide_b <= '0;
         wide_j <= '0;
-      end else if (wide_j == wide_wlast) begin
+      end else if (wide_j == wide_width_end) begin
         wide_b <= wide_b + 4'd1;
         wide_j <= '0;
       end else begin
@@ -1426,12 +1446,12 @@ module htdf_engine #(
     end
   end
 
-  logic narrow_seq_space;
+  logic narrow_sequence_space;
 
-  assign narrow_seq_space = 3'(narrow_count) + 3'(narrow_inflight) < 3'd3;
-  assign narrow_req = narrow_seq_valid && narrow_seq_needed && narrow_seq_written && narrow_seq_space;
-  assign narrow_addr = narrow_seq_addr;
-  assign narrow_seq_step = narrow_seq_valid && (!narrow_seq_needed || (narrow_req && narrow_gnt));
+  assign narrow_sequence_space = 3'(narrow_count) + 3'(narrow_inflight) < 3'd3;
+  assign narrow_req = narrow_sequence_valid && narrow_sequence_needed && narrow_sequence_written && narrow_sequence_space;
+  assign narrow_addr = narrow_sequence_addr;
+  assign narrow_sequence_step = narrow_sequence_valid && (!narrow_sequence_needed || (narrow_req && narrow_gnt));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1444,18 +1464,18 @@ module htdf_engine #(
       narrow_b <= '0;
       narrow_j <= '0;
       narrow_index <= '0;
-    end else if (narrow_seq_step) begin
+    end else if (narrow_sequence_step) begin
       // A CU without filtering is passed in one step
       if (!narrow_selected) begin
-        narrow_index <= narrow_index + 9'(({5'd0, narrow_wlast} + 9'd1) * ({5'd0, narrow_hlast} + 9'd1));
+        narrow_index <= narrow_index + 9'(({5'd0, narrow_width_end} + 9'd1) * ({5'd0, narrow_height_end} + 9'd1));
       end else begin
         narrow_index <= narrow_index + 9'd1;
       end
-      if (!narrow_selected || (narrow_b == narrow_hlast && narrow_j == narrow_wlast)) begin
+      if (!narrow_selected || (narrow_b == narrow_height_end && narrow_j == narrow_width_end)) begin
         narrow_cu <= narrow_cu + 1'b1;
         narrow_b <= '0;
         narrow_j <= '0;
-      end else if (narrow_j == narrow_wlast) begin
+      end else if (narrow_j == narrow_width_end) begin
         narrow_b <= narrow_b + 4'd1;
         narrow_j <= '0;
       end else begin
@@ -1589,5 +1609,19 @@ module htdf_engine #(
 
   assign unit_done = unit_busy && !done_sent && !unit_start && last_seen && !block_written
                      && (!enable_q || (gather_cu == queue_tail && path_clear && !out_new));
+
+  // Hold the fill while the queue is nearly full
+  // The margin of four entries covers the CUs whose records the fill has already taken.
+  logic [QUEUE_BITS:0] queue_used;
+
+  assign queue_used = queue_tail - gather_cu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_ready <= 1'b0;
+    end else begin
+      queue_ready <= queue_used < (QUEUE_BITS+1)'(QUEUE_DEPTH - 4);
+    end
+  end
 
 endmodule

@@ -79,7 +79,9 @@ module transpose_stage (
   typedef enum logic [2:0] {
     STAGE_EMPTY,
     STAGE_DECIDE,
+    STAGE_VERTICAL_LAUNCH,
     STAGE_VERTICAL,
+    STAGE_HORIZONTAL_LAUNCH,
     STAGE_HORIZONTAL,
     STAGE_FULL
   } stage_state_t;
@@ -377,33 +379,23 @@ module transpose_stage (
   );
 
   // Staging registers
+  // The staging registers feed the filters directly in both passes. Each pass writes its result back
+  // transposed, and a pass with no enabled segment transposes the registers in place, so that the next pass
+  // again finds its lines in register order. After both passes the window is back in rows.
   logic [639:0] stage_luma;
   logic [319:0] stage_chroma;
   logic         stage_final;
-  logic [63:0]  horizontal_luma_param;
-  logic [127:0] horizontal_chroma_param;
-  logic         horizontal_luma_on;
-  logic         horizontal_chroma_on;
-  logic         luma_wait;
-  logic         chroma_wait;
-  logic         vertical_luma_on;
-  logic         vertical_chroma_on;
-
-  assign vertical_luma_on = luma_param[0] || luma_param[32];
-  assign vertical_chroma_on = chroma_param[0] || chroma_param[32] || chroma_param[64] || chroma_param[96];
-
-  // Transpose the staging registers for horizontal edges
   logic [639:0] stage_luma_columns;
   logic [319:0] stage_chroma_columns;
   logic [639:0] luma_lines_out;
   logic [319:0] chroma_lines_out;
-  logic [639:0] luma_lines_rows;
-  logic [319:0] chroma_lines_rows;
+  logic [639:0] luma_lines_columns;
+  logic [319:0] chroma_lines_columns;
 
   for (genvar l = 0; l < 8; l++) begin : g_luma_transpose
     for (genvar k = 0; k < 8; k++) begin : g_luma_sample
       assign stage_luma_columns[10*(8*l+k) +: 10] = stage_luma[10*(8*k+l) +: 10];
-      assign luma_lines_rows[10*(8*k+l) +: 10] = luma_lines_out[10*(8*l+k) +: 10];
+      assign luma_lines_columns[10*(8*l+k) +: 10] = luma_lines_out[10*(8*k+l) +: 10];
     end
   end
 
@@ -411,51 +403,55 @@ module transpose_stage (
     for (genvar l = 0; l < 4; l++) begin : g_chroma_line
       for (genvar k = 0; k < 4; k++) begin : g_chroma_sample
         assign stage_chroma_columns[10*(4*(4*comp+l)+k) +: 10] = stage_chroma[10*(4*(4*comp+k)+l) +: 10];
-        assign chroma_lines_rows[10*(4*(4*comp+k)+l) +: 10] = chroma_lines_out[10*(4*(4*comp+l)+k) +: 10];
+        assign chroma_lines_columns[10*(4*(4*comp+l)+k) +: 10] = chroma_lines_out[10*(4*(4*comp+k)+l) +: 10];
       end
     end
   end
 
+  // Pick the parameter words of each pass
+  logic [63:0]  vertical_luma_param;
+  logic [127:0] vertical_chroma_param;
+  logic [63:0]  horizontal_luma_param;
+  logic [127:0] horizontal_chroma_param;
+  logic         vertical_luma_on;
+  logic         vertical_chroma_on;
+  logic         horizontal_luma_on;
+  logic         horizontal_chroma_on;
+
+  assign vertical_luma_param = luma_param[63:0];
+  assign vertical_chroma_param = {chroma_param[127:96], chroma_param[63:32], chroma_param[95:64], chroma_param[31:0]};
+  assign horizontal_luma_param = luma_param[127:64];
+  assign horizontal_chroma_param = {chroma_param[255:224], chroma_param[191:160], chroma_param[223:192],
+                                    chroma_param[159:128]};
+
+  assign vertical_luma_on = vertical_luma_param[0] || vertical_luma_param[32];
+  assign vertical_chroma_on = vertical_chroma_param[0] || vertical_chroma_param[32]
+                              || vertical_chroma_param[64] || vertical_chroma_param[96];
+  assign horizontal_luma_on = horizontal_luma_param[0] || horizontal_luma_param[32];
+  assign horizontal_chroma_on = horizontal_chroma_param[0] || horizontal_chroma_param[32]
+                                || horizontal_chroma_param[64] || horizontal_chroma_param[96];
+
   // Filter vertical edges, then horizontal edges
-  logic         luma_valid_in;
-  logic [639:0] luma_lines_in;
-  logic [63:0]  luma_param_in;
+  logic         luma_launch;
+  logic         chroma_launch;
+  logic [63:0]  pass_luma_param;
+  logic [127:0] pass_chroma_param;
+  logic         pass_luma_on;
+  logic         pass_chroma_on;
   logic         luma_valid_out;
-  logic         chroma_valid_in;
-  logic [319:0] chroma_lines_in;
-  logic [127:0] chroma_param_in;
   logic         chroma_valid_out;
-  logic         horizontal_launch;
-  logic         horizontal_pass;
 
-  assign horizontal_launch = (stage_state == STAGE_VERTICAL) && !luma_wait && !chroma_wait;
-  assign horizontal_pass = (stage_state == STAGE_HORIZONTAL);
-
-  always_comb begin
-    if (stage_state == STAGE_DECIDE) begin
-      luma_valid_in = decision_valid && vertical_luma_on;
-      luma_lines_in = stage_luma;
-      luma_param_in = luma_param[63:0];
-      chroma_valid_in = decision_valid && vertical_chroma_on;
-      chroma_lines_in = stage_chroma;
-      chroma_param_in = {chroma_param[127:96], chroma_param[63:32], chroma_param[95:64], chroma_param[31:0]};
-    end else begin
-      luma_valid_in = horizontal_launch && horizontal_luma_on;
-      luma_lines_in = stage_luma_columns;
-      luma_param_in = horizontal_luma_param;
-      chroma_valid_in = horizontal_launch && horizontal_chroma_on;
-      chroma_lines_in = stage_chroma_columns;
-      chroma_param_in = horizontal_chroma_param;
-    end
-  end
+  assign pass_luma_on = pass_luma_param[0] || pass_luma_param[32];
+  assign pass_chroma_on = pass_chroma_param[0] || pass_chroma_param[32] || pass_chroma_param[64]
+                          || pass_chroma_param[96];
 
   luma_edge_filter u_luma_edge_filter (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .valid_in  (luma_valid_in),
-    .lines_in  (luma_lines_in),
-    .param_in  (luma_param_in),
+    .valid_in  (luma_launch),
+    .lines_in  (stage_luma),
+    .param_in  (pass_luma_param),
     .valid_out (luma_valid_out),
     .lines_out (luma_lines_out)
   );
@@ -464,22 +460,58 @@ module transpose_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .valid_in  (chroma_valid_in),
-    .lines_in  (chroma_lines_in),
-    .param_in  (chroma_param_in),
+    .valid_in  (chroma_launch),
+    .lines_in  (stage_chroma),
+    .param_in  (pass_chroma_param),
     .valid_out (chroma_valid_out),
     .lines_out (chroma_lines_out)
   );
 
   // Step the staging registers
+  // A filter raises valid_out only for a pass with an enabled segment, so a wait flag is set only for such a
+  // pass. The flags are taken from the same words that the filter sees at its valid_in. A skipped pass
+  // transposes at the decision or at the horizontal launch, where no valid_out can arrive in the same cycle.
+  // A window with no vertical segment goes straight to the horizontal launch, and one with no horizontal
+  // segment leaves from there, which saves the launch cycle of an empty pass.
+  logic decision_take;
+  logic vertical_any;
+  logic pass_done;
+  logic vertical_launch;
+  logic vertical_done;
+  logic horizontal_launch;
+  logic horizontal_done;
+  logic luma_wait;
+  logic chroma_wait;
+  logic luma_skip;
+  logic chroma_skip;
   logic drain_load;
+
+  assign decision_take = (stage_state == STAGE_DECIDE) && decision_valid;
+  assign vertical_any = vertical_luma_on || vertical_chroma_on;
+  assign vertical_launch = (stage_state == STAGE_VERTICAL_LAUNCH);
+  assign pass_done = (!luma_wait || luma_valid_out) && (!chroma_wait || chroma_valid_out);
+  assign vertical_done = (stage_state == STAGE_VERTICAL) && pass_done;
+  assign horizontal_launch = (stage_state == STAGE_HORIZONTAL_LAUNCH);
+  assign horizontal_done = (stage_state == STAGE_HORIZONTAL) && pass_done;
+  assign luma_skip = (decision_take && !vertical_luma_on) || (horizontal_launch && !luma_launch);
+  assign chroma_skip = (decision_take && !vertical_chroma_on) || (horizontal_launch && !chroma_launch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_state <= STAGE_EMPTY;
       luma_wait <= 1'b0;
       chroma_wait <= 1'b0;
+      luma_launch <= 1'b0;
+      chroma_launch <= 1'b0;
     end else begin
+      luma_launch <= 1'b0;
+      chroma_launch <= 1'b0;
+      if (luma_valid_out) begin
+        luma_wait <= 1'b0;
+      end
+      if (chroma_valid_out) begin
+        chroma_wait <= 1'b0;
+      end
       case (stage_state)
         STAGE_EMPTY: begin
           if (gather_take) begin
@@ -487,36 +519,42 @@ module transpose_stage (
           end
         end
         STAGE_DECIDE: begin
-          if (decision_valid) begin
-            stage_state <= STAGE_VERTICAL;
+          if (decision_valid && vertical_any) begin
+            stage_state <= STAGE_VERTICAL_LAUNCH;
+            luma_launch <= vertical_luma_on;
+            chroma_launch <= vertical_chroma_on;
             luma_wait <= vertical_luma_on;
             chroma_wait <= vertical_chroma_on;
-          end
-        end
-        STAGE_VERTICAL: begin
-          if (horizontal_launch) begin
-            stage_state <= STAGE_HORIZONTAL;
+          end else if (decision_valid) begin
+            stage_state <= STAGE_HORIZONTAL_LAUNCH;
+            luma_launch <= horizontal_luma_on;
+            chroma_launch <= horizontal_chroma_on;
             luma_wait <= horizontal_luma_on;
             chroma_wait <= horizontal_chroma_on;
+          end
+        end
+        STAGE_VERTICAL_LAUNCH: begin
+          stage_state <= STAGE_VERTICAL;
+        end
+        STAGE_VERTICAL: begin
+          if (vertical_done) begin
+            stage_state <= STAGE_HORIZONTAL_LAUNCH;
+            luma_launch <= pass_luma_on;
+            chroma_launch <= pass_chroma_on;
+            luma_wait <= pass_luma_on;
+            chroma_wait <= pass_chroma_on;
+          end
+        end
+        STAGE_HORIZONTAL_LAUNCH: begin
+          if (luma_launch || chroma_launch) begin
+            stage_state <= STAGE_HORIZONTAL;
           end else begin
-            if (luma_valid_out) begin
-              luma_wait <= 1'b0;
-            end
-            if (chroma_valid_out) begin
-              chroma_wait <= 1'b0;
-            end
+            stage_state <= STAGE_FULL;
           end
         end
         STAGE_HORIZONTAL: begin
-          if (!luma_wait && !chroma_wait) begin
+          if (horizontal_done) begin
             stage_state <= STAGE_FULL;
-          end else begin
-            if (luma_valid_out) begin
-              luma_wait <= 1'b0;
-            end
-            if (chroma_valid_out) begin
-              chroma_wait <= 1'b0;
-            end
           end
         end
         STAGE_FULL: begin
@@ -531,47 +569,66 @@ module transpose_stage (
     end
   end
 
-  // Load and filter the staging registers
-  logic stage_clk;
-  logic stage_enable;
+  // Load the pass parameters
+  // The vertical words are taken with the decision and the horizontal words at the vertical launch, once the
+  // filter has sampled the vertical ones. Without a vertical segment the horizontal words are taken with the
+  // decision. The decision words hold until the next window is taken.
   logic param_clk;
-
-  assign stage_enable = gather_take || luma_valid_out || chroma_valid_out;
-
-  clock_gate u_gate_stage (
-    .clk         (clk),
-    .enable      (stage_enable || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    if (gather_take) begin
-      stage_luma <= gather_window_luma;
-      stage_chroma <= gather_window_chroma;
-      stage_final <= gather_final;
-    end else begin
-      if (luma_valid_out) begin
-        stage_luma <= horizontal_pass ? luma_lines_rows : luma_lines_out;
-      end
-      if (chroma_valid_out) begin
-        stage_chroma <= horizontal_pass ? chroma_lines_rows : chroma_lines_out;
-      end
-    end
-  end
 
   clock_gate u_gate_param (
     .clk         (clk),
-    .enable      (((stage_state == STAGE_DECIDE) && decision_valid) || !rst_n),
+    .enable      (decision_take || vertical_launch || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (param_clk)
   );
 
   always_ff @(posedge param_clk) begin
-    horizontal_luma_param <= luma_param[127:64];
-    horizontal_chroma_param <= {chroma_param[255:224], chroma_param[191:160], chroma_param[223:192], chroma_param[159:128]};
-    horizontal_luma_on <= luma_param[64] || luma_param[96];
-    horizontal_chroma_on <= chroma_param[128] || chroma_param[160] || chroma_param[192] || chroma_param[224];
+    if (decision_take && vertical_any) begin
+      pass_luma_param <= vertical_luma_param;
+      pass_chroma_param <= vertical_chroma_param;
+    end else begin
+      pass_luma_param <= horizontal_luma_param;
+      pass_chroma_param <= horizontal_chroma_param;
+    end
+  end
+
+  // Load and filter the staging registers
+  logic luma_stage_clk;
+  logic chroma_stage_clk;
+
+  clock_gate u_gate_stage_luma (
+    .clk         (clk),
+    .enable      (gather_take || luma_valid_out || luma_skip || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (luma_stage_clk)
+  );
+
+  clock_gate u_gate_stage_chroma (
+    .clk         (clk),
+    .enable      (gather_take || chroma_valid_out || chroma_skip || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chroma_stage_clk)
+  );
+
+  always_ff @(posedge luma_stage_clk) begin
+    if (gather_take) begin
+      stage_luma <= gather_window_luma;
+      stage_final <= gather_final;
+    end else if (luma_valid_out) begin
+      stage_luma <= luma_lines_columns;
+    end else begin
+      stage_luma <= stage_luma_columns;
+    end
+  end
+
+  always_ff @(posedge chroma_stage_clk) begin
+    if (gather_take) begin
+      stage_chroma <= gather_window_chroma;
+    end else if (chroma_valid_out) begin
+      stage_chroma <= chroma_lines_columns;
+    end else begin
+      stage_chroma <= stage_chroma_columns;
+    end
   end
 
   // Drain twelve beats per window

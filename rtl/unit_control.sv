@@ -373,19 +373,37 @@ module unit_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unit_count <= '0;
-      picture_count <= '0;
-    end else begin
-      if (unit_drained) begin
-        unit_count <= unit_count + 32'd1;
-      end
-      if (picture_drained) begin
-        picture_count <= picture_count + 32'd1;
+  // Each count is kept as two 16-bit halves. The upper half steps on a flag that marks an all-ones lower half,
+  // so that no carry runs through all 32 bits in one cycle.
+  logic [1:0]  count_step;
+  logic [31:0] count_value [2];
+
+  assign count_step = {picture_drained, unit_drained};
+
+  for (genvar n = 0; n < 2; n++) begin : g_count
+    logic [15:0] lower;
+    logic [15:0] upper;
+    logic        lower_full;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lower <= '0;
+        upper <= '0;
+        lower_full <= 1'b0;
+      end else if (count_step[n]) begin
+        lower <= lower + 16'd1;
+        lower_full <= (lower == 16'hfffe);
+        if (lower_full) begin
+          upper <= upper + 16'd1;
+        end
       end
     end
+
+    assign count_value[n] = {upper, lower};
   end
+
+  assign unit_count = count_value[0];
+  assign picture_count = count_value[1];
 
   assign picture_active = !(picture_start && (fill_state == FILL_IDLE))
                         || (bank_state[0] != BANK_FREE) || (bank_state[1] != BANK_FREE);

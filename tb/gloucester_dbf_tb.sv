@@ -44,6 +44,7 @@ module gloucester_dbf_tb;
   localparam int MAX_UNITS = 2048;
   localparam int MAX_PICTURES = 64;
   localparam int UNIT_CYCLE_LIMIT = 1000;
+  localparam int PAUSE_CYCLES = 1500;
   localparam longint RUN_CYCLE_LIMIT = 400000;
   localparam longint STALL_CYCLE_LIMIT = 20000;
   localparam int ACCESS_CYCLE_LIMIT = 400;
@@ -305,6 +306,7 @@ module gloucester_dbf_tb;
   int pass_unit_windows_across [MAX_UNITS];
   int pass_unit_last_record [MAX_UNITS];
   int pass_unit_last_beat [MAX_UNITS];
+  int pass_unit_pause [MAX_UNITS];
   longint pass_unit_done_cycle [MAX_UNITS];
   int pass_picture_case [MAX_PICTURES];
   bit pass_picture_commit [MAX_PICTURES];
@@ -362,6 +364,7 @@ module gloucester_dbf_tb;
       pass_unit_windows_across[k] = window_columns(case_picture_width[picture],
                                                    unit - case_picture_first_unit[picture]);
       pass_unit_done_cycle[k] = 0;
+      pass_unit_pause[k] = 0;
 
       // Copy records
       for (int i = case_info_start[unit]; i < case_info_start[unit + 1]; i++) begin
@@ -518,6 +521,12 @@ module gloucester_dbf_tb;
   int info_gap_percent = 0;
   int sample_gap_percent = 0;
   int alf_stall_percent = 0;
+  bit pause_info_link = 1'b0;
+  int info_pause_unit = -1;
+  int info_pause_left = 0;
+  int sample_pause_unit = -1;
+  int sample_pause_left = 0;
+  longint sample_resume_cycle [MAX_UNITS];
 
   always @(posedge clk) begin
     if (recon_info_valid && recon_info_ready === 1'b1) begin
@@ -527,7 +536,18 @@ module gloucester_dbf_tb;
     if (!links_enabled) begin
       recon_info_valid <= 1'b0;
     end else if (!recon_info_valid || recon_info_ready === 1'b1) begin
-      if (info_next < pass_info_total && pass_unit_picture[pass_info_unit[info_next]] < pictures_released
+      // Start a unit's pause at its first record
+      if (pause_info_link && info_next < pass_info_total && pass_info_unit[info_next] != info_pause_unit
+          && pass_unit_pause[pass_info_unit[info_next]] > 0) begin
+        info_pause_unit = pass_info_unit[info_next];
+        info_pause_left = pass_unit_pause[info_pause_unit];
+      end
+
+      if (info_pause_left > 0) begin
+        info_pause_left--;
+        recon_info_valid <= 1'b0;
+      end else if (info_next < pass_info_total
+          && pass_unit_picture[pass_info_unit[info_next]] < pictures_released
           && pass_info_unit[info_next] < unit_limit
           && !chance(0, info_gap_percent)) begin
         recon_info_valid <= 1'b1;
@@ -547,7 +567,22 @@ module gloucester_dbf_tb;
     if (!links_enabled) begin
       recon_sample_valid <= 1'b0;
     end else if (!recon_sample_valid || recon_sample_ready === 1'b1) begin
-      if (sample_next < pass_sample_total && pass_unit_picture[pass_sample_unit[sample_next]] < pictures_released
+      // Start a unit's pause at its first beat
+      if (sample_next < pass_sample_total && pass_sample_unit[sample_next] != sample_pause_unit
+          && pass_unit_pause[pass_sample_unit[sample_next]] > 0) begin
+        sample_pause_unit = pass_sample_unit[sample_next];
+        sample_pause_left = pass_unit_pause[sample_pause_unit];
+        note($sformatf("sample link idle for %0d cycles before unit %0d", sample_pause_left, sample_pause_unit));
+      end
+
+      if (sample_pause_left > 0) begin
+        sample_pause_left--;
+        if (sample_pause_left == 0) begin
+          sample_resume_cycle[sample_pause_unit] = cycle;
+        end
+        recon_sample_valid <= 1'b0;
+      end else if (sample_next < pass_sample_total
+          && pass_unit_picture[pass_sample_unit[sample_next]] < pictures_released
           && pass_sample_unit[sample_next] < unit_limit
           && !chance(1, sample_gap_percent)) begin
         recon_sample_valid <= 1'b1;
@@ -696,6 +731,10 @@ module gloucester_dbf_tb;
     info_next = 0;
     sample_next = 0;
     expect_next = 0;
+    info_pause_unit = -1;
+    info_pause_left = 0;
+    sample_pause_unit = -1;
+    sample_pause_left = 0;
     pictures_released = 0;
     unit_limit = MAX_UNITS;
     configure_done = 1'b0;
@@ -733,7 +772,6 @@ module gloucester_dbf_tb;
   endtask
 
   // Status and counters at rest
-  // The counting rules are not specified yet, so the counters are reported and not checked.
   task automatic check_idle_registers(input string what);
     logic [31:0] status;
     logic [31:0] units;
@@ -742,10 +780,16 @@ module gloucester_dbf_tb;
     if (status[3:0] !== 4'h0) begin
       fail($sformatf("%s: STATUS 0x%08h flags a misplaced last flag", what, status));
     end
+    if (status[8] !== 1'b0) begin
+      fail($sformatf("%s: STATUS 0x%08h shows picture_active with every beat out", what, status));
+    end
     reg_load(REG_UNIT_COUNT, units);
     reg_load(REG_PICTURE_COUNT, pictures);
     note($sformatf("%s: STATUS 0x%08h, UNIT_COUNT %0d, PICTURE_COUNT %0d (bench sent %0d units, %0d pictures)",
                    what, status, units, pictures, units_since_reset, pictures_since_reset));
+    if (units != 32'(units_since_reset) || pictures != 32'(pictures_since_reset)) begin
+      fail($sformatf("%s: counts differ from the units and pictures sent since the last core reset", what));
+    end
   endtask
 
   // Every register at its reset value
@@ -911,6 +955,66 @@ module gloucester_dbf_tb;
     check_idle_registers(name);
   endtask
 
+  // Last-beat interval of one unit against the limit
+  task automatic check_unit_interval(input string label, input int unit);
+    longint interval;
+    interval = pass_unit_done_cycle[unit] - pass_unit_done_cycle[unit - 1];
+    note($sformatf("%s: unit %0d last beat %0d cycles after unit %0d", label, unit, interval, unit - 1));
+    if (interval > UNIT_CYCLE_LIMIT) begin
+      fail($sformatf("%s: unit %0d last beat %0d cycles after unit %0d, limit %0d", label, unit, interval, unit - 1,
+                     UNIT_CYCLE_LIMIT));
+    end
+  endtask
+
+  // Test: one case with the input held idle before every unit of its second unit row
+  // The unit before each pause drains meanwhile and rewrites the line-buffer words that hold the next
+  // unit's above-left samples, so these must come from the corner registers.
+  task automatic run_paused(input string name, input bit both_links);
+    string label;
+    int units_wide;
+    if (both_links) begin
+      label = {name, ", paused on both links"};
+    end else begin
+      label = {name, ", paused on the sample link"};
+    end
+    load_case(name);
+    build_case_pass();
+    units_wide = (case_picture_width[0] + 63) / 64;
+    if (case_pictures != 1 || pass_units < 2 * units_wide) begin
+      fail($sformatf("%s: needs one picture of at least two unit rows", label));
+    end
+    for (int unit = units_wide; unit < 2 * units_wide; unit++) begin
+      pass_unit_pause[unit] = PAUSE_CYCLES;
+      sample_resume_cycle[unit] = 0;
+    end
+    pause_info_link = both_links;
+    start_pass(label);
+    finish_pass(label);
+    pause_info_link = 1'b0;
+
+    // Check that the unit before each pause drained while the link was idle
+    for (int unit = units_wide; unit < 2 * units_wide; unit++) begin
+      if (sample_resume_cycle[unit] == 0 || pass_unit_done_cycle[unit - 1] >= sample_resume_cycle[unit]) begin
+        fail($sformatf("%s: unit %0d was still draining when the link resumed before unit %0d", label, unit - 1,
+                       unit));
+      end
+      note($sformatf("%s: unit %0d drained %0d cycles before unit %0d resumed", label, unit - 1,
+                     sample_resume_cycle[unit] - pass_unit_done_cycle[unit - 1], unit));
+    end
+    check_idle_registers(label);
+  endtask
+
+  // Test: HTDF cases, straight and paused before the second unit row
+  task automatic run_htdf();
+    run_case("htdf_rules");
+    core_reset_idle("htdf, between passes");
+    run_paused("htdf_rules", 1'b0);
+    core_reset_idle("htdf, between passes");
+    run_case("htdf_extremes");
+    core_reset_idle("htdf, between passes");
+    run_paused("htdf_extremes", 1'b1);
+  endtask
+
   // Test: back-to-back pictures, then one without COMMIT after stray writes
   task automatic run_pictures();
     logic [31:0] data;
@@ -919,12 +1023,21 @@ module gloucester_dbf_tb;
     append_picture(case_pictures - 1, 1'b0, 1'b1);
     start_pass("pictures");
 
-    // Report picture_active while a picture runs
+    // Check picture_active while a picture runs
     wait (expect_next > 0);
     reg_load(REG_STATUS, data);
     note($sformatf("pictures: STATUS 0x%08h during the first picture", data));
+    if (data[8] !== 1'b1) begin
+      fail("pictures: picture_active low during the first picture");
+    end
 
     finish_pass("pictures");
+
+    // Check the first unit of each committed picture after the first
+    // It has no unit above, so it must not wait for the previous picture to drain.
+    for (int q = 1; q < case_pictures; q++) begin
+      check_unit_interval($sformatf("pictures, start of picture %0d", q), case_picture_first_unit[q]);
+    end
     reg_expect(REG_PIC_WIDTH, 32'hFFFF_FFFF, 32'd8, "programmed width after the uncommitted writes");
     reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'h0, "pictures, no commit pending");
     check_idle_registers("pictures");
@@ -1330,13 +1443,19 @@ module gloucester_dbf_tb;
     power_on_reset();
 
     case (test_name)
-      "addb_random", "htdf_rules", "addb_narrow_cu", "suco", "partial", "nonaddb_order", "narrow", "bigcu": begin
+      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "suco", "partial", "nonaddb_order", "narrow",
+      "bigcu": begin
         run_case(test_name);
+      end
+      "htdf": begin
+        run_htdf();
       end
       "narrow_bigcu": begin
         run_case("narrow");
         core_reset_idle("between cases");
         run_case("bigcu");
+        // Check an interior unit, since the last column drains 72 windows and would hide phase A
+        check_unit_interval("bigcu", 2);
       end
       "pictures": begin
         run_pictures();

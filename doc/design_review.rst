@@ -1,0 +1,235 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work, from the requirements
+and the plan alone. Each finding below was shown with a failing case, and the
+plan was changed as the fix column says before it became the
+`specification <specification.rst>`__. No requirement was eased. Where the
+design that followed differs from the fix first written into the plan, the
+fix column says so. The last column names the testbench test
+(``+test=NAME``, most of them named after their case in ``tests/cases``), the
+check or the run that covers the finding. Findings R2-1 to R2-6 came from a
+second review of the changed architecture, held in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Intra 8x8 CUs A at (0,0) and B at (8,0), both with residual. B is
+       predicted from the HTDF-filtered column 7 of A, which this block
+       computes and never returns to reconstruction.
+     - serious
+     - None inside the block, because the requirements place the HTDF here
+       and give it no return port. The dependency is stated in the
+       `integration notes <integration.rst>`__ and listed as an open system
+       item.
+     - ``htdf_rules`` (adjacent filtered intra CUs, input taken as the
+       standard's reconstruction)
+   * - DR-2
+     - An intra 16x16 CU with no coded residual at slice QP 32 is filtered
+       by the standard but not by a rule of "blocks with a coded residual".
+     - serious
+     - The standard's selection rule with every branch. It works on the
+       slice QP, which the record carries beside the CU QP.
+     - ``htdf_rules`` (one CU per branch)
+   * - DR-3
+     - The first CU of the unit at (640,320) needs row 319 at columns 639
+       to 648, and a CU at (696,320) needs the corner (704,319). Neither is
+       in the bank during phase A.
+     - serious
+     - Phase A reads luma row 63 of the unit above, columns -1 to 64, from
+       the luma line buffer before the HTDF starts. Column -1 comes from a
+       corner register (R2-4).
+     - ``htdf_rules`` (two unit rows, filtered CUs on the top edge and at
+       the top-right corner)
+   * - DR-4
+     - Two inter 4x8 CUs with residual side by side. In ADDB mode the
+       standard never filters x=4, and the plan did.
+     - serious
+     - ADDB mode uses the 8x8 grid with windows centred on its points. Luma
+       rows 60 to 63 are p3 to p0 of the edge at row 64 and are stored
+       before deblocking. Added later, chroma is filtered only on the edges
+       of chroma blocks, which record bits 52 and 53 mark, because two intra
+       8x4 CUs from a 16x4 region share one chroma block and have a luma
+       edge on the 8x8 grid with no chroma edge.
+     - ``addb_narrow_cu`` (4-wide CUs, and intra 8x4 and 4x8 pairs)
+   * - DR-5
+     - With ``sps_addb_flag`` clear, case A (right-first split, 4-wide intra
+       CUs at x=12, 16, 20, QP 40, chroma columns 6 to 11 of 100, 100, 120,
+       110, 100, 100) gives 100, 109, 111, 108, 102, 100 in the standard's
+       order and 100, 108, 112, 107, 103, 100 in position order. The CUs
+       must be at least 16 high, because shorter intra CUs share their
+       parent's chroma block and have no chroma edge there. In case B
+       an edge at x=60 of unit n-1 changes columns 58 to 61 after unit n
+       has copied them.
+     - serious
+     - The plan's fix is both modes, with edges filtered in the standard's
+       CU visit order and the left margin taken after the previous unit's
+       last edge that changes it. The reference model computes this mode.
+       The specification now plans windows moved by two samples, so that a
+       unit keeps the columns that its edge at x=60 changes, and a chroma
+       band stage that filters vertical chroma edges in the visit order.
+       The RTL implements ADDB mode only, and non-ADDB mode stays open.
+     - ``nonaddb_order`` (cases A and B), expected to fail until the mode
+       is implemented
+   * - DR-6
+     - A toggle handshake loses a pending write when ``rst_n`` alone is
+       asserted after an odd number of accesses, and ``cfg_rst_n`` alone
+       flips the toggle and starts a phantom access.
+     - serious
+     - Four-phase level handshake, idle in reset on both sides, each
+       reset also synchronized into the other domain, and fixed rules for
+       a request that meets either reset.
+     - ``resets`` (each reset alone after odd and even access counts,
+       request pending, request in the first cycle after each reset)
+   * - DR-7
+     - 4320/64 = 67.5. With a height of 68 units the next picture's first
+       unit fills the missing half, and with 67 the last 32 rows are lost.
+     - serious
+     - Width and height in luma samples (multiples of 8), clipped last unit
+       row and column, counts from the clipped size, and a sticky error on
+       a misplaced ``_last``.
+     - ``partial`` (136x96) and ``last_errors``
+   * - DR-8
+     - Width set to 2, then ``rst_n`` alone. The register gate never opens
+       during reset, so the width stays 2, and at power-up gated flops stay
+       unknown.
+     - serious
+     - Every ``clock_gate`` enable is ORed with the inverted synchronized
+       reset, and the specification gives the minimum reset length.
+     - Four-state reset simulation (no control output unknown), and
+       ``resets`` (every register read after a mid-traffic ``rst_n``)
+   * - DR-9
+     - A one-unit picture followed by a 2x1 picture, with the width written
+       during the first picture's phase B, makes its unit not the last of
+       its row.
+     - moderate
+     - Size and mode registers are shadowed, taken up at a picture start
+       and carried with each bank through both phases. The design adds
+       ``COMMIT``, so that the set is taken only when it is complete
+       (R2-6).
+     - ``pictures`` (three sizes back to back, writes in mid-picture)
+   * - DR-10
+     - Sample beats are still accepted on the two or three edges after
+       ``rst_n`` falls.
+     - moderate
+     - The `interface <interface.rst>`__ gives the edge, counted from the
+       pin, at which each port closes and reopens for each reset, and what
+       becomes of beats accepted before it closes.
+     - ``resets`` (each reset in mid-traffic, edges checked)
+   * - DR-11
+     - 512 edge segments at 9 bits are 4,608 bits against 4,160 spare bits
+       in the bank, and double-buffered registers would cost about 9,200
+       flops.
+     - serious
+     - Changed from the plan's fix. Each block keeps a 24-bit compact record
+       in its narrow word next to its top-row copy, 6,144 bits per bank in
+       the 256x64 macro. bS and the activity tests are computed in phase B
+       from the records and samples, so no edge results are stored and no
+       spare words are used.
+     - The word map in the specification, and ``workload`` (every edge
+       filtered)
+   * - DR-12
+     - With 2 um halos a 15 um pin channel leaves rows of 11 um, which the
+       14 um row rule removes, so macro interface registers land far from
+       their pins.
+     - serious
+     - Pin channels of at least 18 um, and the two edge-record macros
+       stacked in one 84 um column.
+     - Floorplan check in CI (row widths, keep-outs, pin sides, macro
+       orientation)
+   * - DR-13
+     - 2,868 macro inputs with 50 ps of hold need about 14,000 buffers,
+       which the cell and area plan left no room for.
+     - moderate
+     - Cells planned at 12,000 to 14,700 um2, outline about 360 x 225 um,
+       and macro clock pins hung about 50 ps ahead of their interface
+       registers. The first synthesis already gives 18,653 um2 of cells,
+       so the outline grew to 386 x 242 um.
+     - Placed cell count and hold-buffer count in ``runs/`` at the first
+       clock tree run
+   * - DR-14
+     - Reading neighbour words for every HTDF block gives about 881
+       accesses in a 780-cycle phase A.
+     - moderate
+     - Changed from the plan's fix. The HTDF works per 4x4 block with 9
+       lanes (3 cycles per block, the fill's rate) and takes neighbours
+       from registers, so a block costs one wide read, one wide write and
+       one narrow read. With the planned 8 lanes a block would take 4
+       cycles and phase A about 1,039. Phase B drains each window directly
+       from its staging registers with no write-back. A picture one unit
+       wide cannot overlap the phases and takes about 1,700 cycles per
+       unit, so the limit applies to pictures at least two units wide.
+     - Port-occupancy table in the specification from the cycle model, and
+       ``workload`` and ``narrow_bigcu``
+   * - DR-15
+     - The IR estimate used the die average (4.3 mV/f). The worst column,
+       a south-wall 256x256 with the logic band above, is about 6.5 mV/f,
+       which at 40% of M7 per rail leaves about 1 mV for vias, M6 and
+       rails.
+     - moderate
+     - Grid sized from the worst column, M6 straps spreading along the
+       macro walls, M7 denser over the 256x256 columns and the band.
+     - Static IR estimate at the first floorplan, and ``signoff`` ir at
+       every full run with sources at the M7 strap ends on the north and
+       south edges
+   * - R2-1
+     - A 128x128 CTU sends its four 64x64 units in z-order, so the unit to
+       the left is no longer the previous unit and the above-right corner
+       rules break.
+     - serious
+     - None in the block. Only 64x64 CTUs are supported, which the
+       specification and the integration notes state. This stays an open
+       item.
+     - None, because the stream is not supported
+   * - R2-2
+     - If the HTDF waits for a complete 64x64 CU, phase A of a unit of
+       such CUs takes about 1,297 cycles.
+     - serious
+     - The HTDF processes a block row of a CU once the next block row of
+       the same CU is in the bank, so it lags the fill by about one CU block
+       row and phase A takes about 868 cycles.
+     - ``narrow_bigcu`` (the ``bigcu`` case, four units of 64x64 intra CUs
+       in a row, with the interval of its last units printed) and the cycle
+       model
+   * - R2-3
+     - With L cycles of HTDF latency per CU, 64 dependent 8x8 CUs take
+       64 (11 + L) cycles.
+     - moderate
+     - The HTDF works per 4x4 block, 25 windows in 3 cycles with 9 lanes,
+       and takes the ring from frontier registers without a bank round
+       trip, so it keeps up with the fill.
+     - ``workload`` (8x8 intra CUs, all HTDF-filtered), 922 cycles per unit
+       measured on the RTL
+   * - R2-4
+     - After a pause on the sample link, the HTDF of unit n reads the
+       above-left sample from line-buffer column 64n-1, which phase B of
+       unit n-1 has rewritten meanwhile. The deblocker's corner block has
+       the same fault.
+     - serious
+     - Unit n-1 keeps the corner sample and the corner block in registers
+       from its line-buffer read.
+     - Pause phase of the testbench (sample link idle for 1,500 cycles
+       before each unit of the second unit row of ``htdf_rules``)
+   * - R2-5
+     - A core reset of the minimum length falls between two ``cfg_clk``
+       edges, and an access executed just before it runs again.
+     - serious
+     - The core's acknowledge flop and the request synchronizer are reset
+       only by the port reset, so the core remembers the executed access.
+     - ``resets`` (minimum-length ``rst_n`` swept over every offset up to
+       the acknowledge)
+   * - R2-6
+     - A picture starts with a mixture of old and new size registers when
+       they are written around its start.
+     - serious
+     - Size, mode and offset registers are taken together at a picture
+       start, and only when ``COMMIT`` is pending.
+     - ``pictures`` (writes without ``COMMIT`` have no effect, back-to-back
+       pictures of different sizes)

@@ -1,0 +1,184 @@
+Gloucester-DBF integration notes
+================================
+
+Gloucester-DBF is delivered as one flat hard block, ``gloucester_dbf``, to be
+placed in the video decoder between reconstruction and the ALF. You get its
+GDS, LEF, Liberty, netlist, SPEF and SDC. These notes give what the chip and
+the rest of the decoder must provide. The ports are described in the
+`interface <interface.rst>`__ and the design in the
+`specification <specification.rst>`__.
+
+
+Placement and pins
+------------------
+
+The block is a rectangle of 1.6:1 with the long side east-west, about
+390 x 245 um from the first synthesis (not yet frozen). Its macros stand
+along the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - West
+     - ``recon_sample_*``, ``recon_info_*``
+   * - East
+     - ``alf_sample_*``
+   * - North
+     - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``, over a span free of macros
+   * - South, middle
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+
+The block routes signals on M2 to M7 and its grid on M1, M6 and M7. The
+product's stack has no metal above M7, so no chip wiring can cross the block.
+You must route around it.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 1.0 GHz
+     - The decoder's core clock, also used by reconstruction and the ALF
+   * - ``cfg_clk``
+     - 125 MHz
+     - Asynchronous to ``clk``, no phase relation needed
+   * - both, test
+     - 100 MHz
+     - Scan shift and capture from the tester
+
+The insertion delay of ``clk`` inside the block is at most 350 ps, from the
+pin to every flop and macro clock pin. Reconstruction and the ALF exchange
+data with the block on single-cycle paths, so you must balance your clock
+tree to their registers against the insertion delay of the block, which the
+Liberty view carries. The uncertainty assumed inside the block is 30 ps for
+setup and 8 ps for hold on ``clk``, and 240 ps on ``cfg_clk``.
+
+
+Port timing
+-----------
+
+The block is constrained with the external delays below, relative to the clock
+of each interface at the block's pin. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 25 25
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``recon_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``alf_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 3.2 ns
+     - 3.2 ns
+
+``rst_n``, ``cfg_rst_n`` and ``test_mode`` are asynchronous and are bounded
+only by the synchronizers behind them.
+
+
+Reset sequencing
+----------------
+
+``rst_n`` resets the core on ``clk`` and ``cfg_rst_n`` the register port on
+``cfg_clk``. Both are active low and may be asserted and released at any
+time, because each is synchronized in its clock domain. Each needs its clock
+running and lasts at least 4 cycles of that clock (4 ns and 32 ns).
+
+At power-up you must assert both resets together and hold both for at least
+32 ns with both clocks running. After that the two can be used alone. A core
+reset alone empties the block, and reconstruction must then start again with
+the first unit of a picture. A port reset alone leaves the picture running.
+The exact edges at the ports are given in the `interface <interface.rst>`__.
+
+``test_mode`` bypasses the reset synchronizers for scan and must be low in
+normal operation.
+
+
+Power and IR drop
+-----------------
+
+The chip's grid feeds the block on M7, at the ends of the block's M7 straps
+along its north and south edges. Those points are the sources of the block's
+IR analysis. The block is held to a static drop of 2.5% per rail
+(17.5 mV at 0.7 V) from its feed points to its cells, with 6 mW for each
+256x256 macro and 2 mW for each 256x64. The drop in the chip's grid down to
+the feed points adds to the block's. You must therefore take the block's
+share out of the chip's total budget and hold your own grid to the rest.
+
+The estimated load at the typical corner is 68 mW of macros and 25 to 30 mW
+of logic, about 140 mA per rail. The measured figure is reported by the
+sign-off run.
+
+
+What the decoder must provide
+-----------------------------
+
+HTDF return path
+~~~~~~~~~~~~~~~~
+
+In the standard, intra prediction reads neighbours that the HTDF has already
+filtered. This block applies the HTDF but has no port that returns filtered
+samples to reconstruction. The decoder's reconstruction therefore needs the
+HTDF-filtered right column and bottom row of every filtered CU from
+elsewhere, or its intra prediction will not match the standard. This is an
+open system item.
+
+Stream limits
+~~~~~~~~~~~~~
+
+The block supports a subset of the main profile. You must keep the stream
+within it:
+
+- CTUs of 64x64 only. A 128x128 CTU is not supported.
+- Pictures up to 7,680 x 4,320, with width and height multiples of 8.
+- One set of deblocking offsets and one mode per picture. Slices of one
+  picture must not signal different alpha or beta offsets.
+- The default chroma QP mapping of the main profile. A signalled chroma QP
+  table is not supported.
+- Deblocking with ``sps_addb_flag`` set. Non-ADDB mode is specified but not
+  yet implemented.
+
+Coding records
+~~~~~~~~~~~~~~
+
+The decoder fills each record from its state, and the block trusts it.
+Note these points:
+
+- ``cu_qp`` is the QP that the standard keeps for the block for deblocking,
+  which is the CU QP when QP deltas are enabled.
+- The motion bits compare reference pictures and the motion vectors before
+  decoder-side refinement, as the standard's ADDB boundary strength does.
+  The non-ADDB test compares reference indices instead, and would need
+  separate bits.
+- ``nofilt_left`` and ``nofilt_top`` must follow the slice and tile
+  boundary flags as the standard defines them. The reference decoder's
+  handling of tile boundaries does not match the flag, so do not copy its
+  behaviour.
+- ``chroma_edge_left`` and ``chroma_edge_top`` follow the decoder's chroma
+  tree, which differs from the luma tree in intra regions coded with
+  separate trees.
+- The HTDF availability bits follow the standard's availability of
+  neighbouring samples (decoded earlier, same tile), including its test of
+  the lower-left and lower-right neighbours at row y+h+w-4 of a CU at
+  (x, y) of size w x h.

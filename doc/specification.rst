@@ -1,0 +1,1110 @@
+Gloucester-DBF specification
+============================
+
+Gloucester-DBF is the in-loop filter stage of the EVC main-profile decoder in
+an 8K TV SoC. It sits in the decoder's single pipe between reconstruction and
+the adaptive loop filter (ALF). Reconstructed 10-bit 4:2:0 samples arrive in
+64x64 units, together with 64 bits of coding information for every 4x4 block.
+The block applies the Hadamard transform domain filter (HTDF) to the luma
+coding units (CUs) that the standard selects, deblocks the luma and chroma
+edges, and sends the filtered picture to the ALF. It runs at 1.0 GHz and is
+closed flat on a seven-layer ASAP7 stack.
+
+The arithmetic, tables and edge rules are those of ISO/IEC 23094-1 (the
+deblocking filter process and the Hadamard transform domain filter of the main
+profile), as the EVC reference decoder implements them. Edges are scheduled in
+cross-shaped groups of four 4x4 blocks, following "A Dual-Mode Deblocking
+Filter Design for HEVC and H.264/AVC" (IEICE Trans. Fundamentals, 2013),
+sections 3.1 to 3.4. Ports, formats and registers are given in the
+`interface <interface.rst>`__, and what the chip must provide in the
+`integration notes <integration.rst>`__.
+
+
+Data flow
+---------
+
+.. code-block:: text
+
+   recon_sample --> sample_link_in --+
+                                     +--> fill --> bank (phase A) <--> htdf_engine
+   recon_info ----> info_link_in ----+                |
+                                                      | phase B
+                                                      v
+      line buffers <--> buffer_access --> transpose_stage <--> edge_decision
+                                               |    ^
+                                               v    |
+                                luma_edge_filter, chroma_edge_filter
+                                               |
+                                               v
+                                       sample_link_out --> alf_sample
+
+   reg_* (cfg_clk) --> register_port --> unit_control (clk)
+
+Every unit passes through two phases on one bank of the working buffer. In
+phase A the fill pairs each coding record with its three sample beats and
+writes the block into the bank, while the HTDF engine follows the fill in
+decoding order and filters the selected CUs in place. In phase B the
+deblocker reads the unit back as windows of four blocks, filters the vertical
+and then the horizontal edge of each window in staging registers, and sends
+the window to the output link as soon as it is final. The line buffers carry
+the bottom block row of each unit to the unit below, and margin stores carry
+the right block column to the unit on the right.
+
+The two banks alternate, so phase A of one unit overlaps phase B of the unit
+before it. All logic runs on the core clock ``clk`` except the capture stage
+of the register port, which runs on ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Unit
+     - Modules
+     - Job
+   * - Links
+     - ``sample_link_in``, ``info_link_in``, ``sample_link_out``
+     - Two-entry skid buffers with registered ready and valid
+   * - Buffer access
+     - ``buffer_access``, ``fill_path``
+     - Fill, bank arbitration, phase B reads, line-buffer and margin
+       access, corner registers, top-ring fetch for the HTDF
+   * - HTDF engine
+     - ``htdf_engine``, ``htdf_lane``
+     - HTDF of the selected CUs, one 4x4 block at a time
+   * - Edge decision
+     - ``edge_decision``
+     - Boundary strength, QP, alpha, beta and tc for each edge segment
+   * - Edge filters
+     - ``luma_edge_filter``, ``chroma_edge_filter``
+     - Eight lines per cycle, per-line decisions and filtering
+   * - Staging
+     - ``transpose_stage``
+     - Window gather, vertical pass, transposed horizontal pass, drain
+   * - Control
+     - ``unit_control``, ``register_port``
+     - Picture and unit sequencing, bank states, counts and errors,
+       register file and its clock crossing
+   * - Wrappers
+     - ``sram_256x256``, ``sram_256x64``, ``clock_gate``,
+       ``synchronizer``, ``reset_synchronizer``
+     - Kit macros and cells
+
+
+Units, blocks and coordinates
+-----------------------------
+
+A sample is 10 bits, unsigned. A unit is one 64x64 luma CTU with its two 32x32
+chroma blocks, and unit (n, m) covers luma columns 64n to 64n+63 and rows 64m
+to 64m+63. Only 64x64 CTUs are supported. A block is a 4x4 luma block with its
+2x2 Cb and 2x2 Cr samples. Its position in the unit is (bx, by), each 0 to 15,
+and its index is ``16*by + bx``. Position -1 stands for the block column to the
+left of the unit (the left margin) or the block row above it (the top
+margin).
+
+The samples of a block are held as two vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Vector
+     - Bits
+     - Sample (row r, column c) at
+   * - Luma
+     - 160
+     - ``[10*(4*r+c) +: 10]``, r and c 0 to 3
+   * - Chroma
+     - 80
+     - Cb at ``[10*(2*r+c) +: 10]``, Cr at ``[40 + 10*(2*r+c) +: 10]``,
+       r and c 0 or 1
+
+
+Phases and banks
+----------------
+
+Unit k of the stream uses bank k mod 2. A bank is one ``sram_256x256`` (the
+wide macro) and one ``sram_256x64`` (the narrow macro), and it moves through
+four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - State
+     - Meaning
+     - Left when
+   * - FREE
+     - Holds nothing
+     - Phase A of the bank's next unit starts
+   * - FILL
+     - Phase A (fill and HTDF)
+     - Every block is written and the HTDF has finished the unit's last CU
+   * - READY
+     - Waits for the deblocker
+     - Phase B of the previous unit has finished
+   * - DRAIN
+     - Phase B (deblocking and drain)
+     - The unit's last window and line-buffer word are written
+
+Phase A of a unit can start only when its bank is FREE, so at most two units
+are inside the block at a time and the input links stall until a bank is
+free. The HTDF visits the unit in decoding order, which is not the raster
+order of the windows, so phase B must wait until phase A has finished. The
+second bank lets the next unit fill meanwhile.
+
+Phase A of a unit reads the line-buffer row that phase B of the unit above
+writes. In a picture two or more units wide the bank rule already orders the
+two. In a picture one unit wide the unit above is the previous unit, so phase
+A also waits for that unit's phase B to finish.
+
+The picture size, mode and offsets that a unit uses are taken at the start of
+its picture and carried with the bank through both phases, so a register
+write does not change a unit in flight.
+
+
+Working buffer
+--------------
+
+A block holds 16 luma and 8 chroma samples, 240 bits, so one wide word holds
+one block and a bank holds one unit of 256 blocks at address
+``16*by + bx``. The margins are not kept in the bank. They come from the line
+buffers, the margin stores and the corner registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Macro
+     - Bits
+     - Content
+   * - wide
+     - ``[159:0]``
+     - Luma vector, unfiltered after the fill and HTDF output once the HTDF
+       has written the block
+   * - wide
+     - ``[239:160]``
+     - Chroma vector
+   * - wide
+     - ``[255:240]``
+     - Zero
+   * - narrow
+     - ``[39:0]``
+     - Luma row 0 of the block as received and unfiltered (read by the
+       HTDF of the block above)
+   * - narrow
+     - ``[63:40]``
+     - Compact record, 24 bits
+
+The compact record keeps what phase B needs of the 64-bit coding record.
+It takes 256 x 24 = 6,144 bits per bank in the narrow macro. No edge results
+are stored, because boundary strength and the filter tests are worked out in
+phase B from the records and the samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``pred_mode``
+     - 0 inter, 1 intra, 2 IBC
+   * - 2
+     - ``cbf_luma``
+     - The CU has a coded luma residual
+   * - 3
+     - ``ats``
+     - Inter ATS is used in the CU
+   * - 9:4
+     - ``cu_qp``
+     - CU QP, 0 to 51
+   * - 10
+     - ``left_first``
+     - The left neighbour precedes this block in decoding order
+   * - 11
+     - ``mv_left``
+     - Motion differs from the left neighbour
+   * - 12
+     - ``mv_top``
+     - Motion differs from the top neighbour
+   * - 13
+     - ``mv_right``
+     - Motion differs from the right neighbour
+   * - 14
+     - ``nofilt_left``
+     - The left edge is a slice or tile boundary that is not filtered
+   * - 15
+     - ``nofilt_top``
+     - The same for the top edge
+   * - 16
+     - ``cu_edge_left``
+     - The left edge of the block is a CU edge (``blk_x`` equals ``cu_x``)
+   * - 17
+     - ``cu_edge_top``
+     - The top edge of the block is a CU edge (``blk_y`` equals ``cu_y``)
+   * - 18
+     - ``chroma_edge_left``
+     - The left edge of the block is an edge of its chroma block
+   * - 19
+     - ``chroma_edge_top``
+     - The top edge of the block is an edge of its chroma block
+   * - 23:20
+     - zero
+     -
+
+A margin block (bx or by equal to -1) gets a compact record built from its
+16-bit line-buffer record, with the four edge bits 0, ``left_first`` 1, the
+motion bits 0 and the ``nofilt`` bits 0. A margin block is always on the P
+side, so these values do not enable any edge.
+
+
+Line buffers
+------------
+
+The line buffers hold the bottom block row (by = 15) of the units in the unit
+row above, for the full picture width of 7,680 luma samples, which is 1,920
+block columns. A line-buffer word is 320 bits, a narrow word above a wide one
+(``{narrow[63:0], wide[255:0]}``), and a pair is one wide and one narrow macro
+at the same address. Block column c counts across the picture from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 25 35
+
+   * - Store
+     - Macros
+     - Block column c
+     - Word content
+   * - Luma
+     - 4 pairs, k = 0 to 3
+     - word w = c >> 1, pair w >> 8, address w & 255
+     - Luma of block 2(c >> 1) in ``[159:0]`` and of block 2(c >> 1)+1 in
+       ``[319:160]``
+   * - Chroma
+     - 2 pairs, k = 0 and 1
+     - word w = c >> 2, pair w >> 8, address w & 255
+     - Chroma of block 4(c >> 2)+i in ``[80*i +: 80]``
+   * - Edge records
+     - 2 narrow macros, k = 0 and 1
+     - word w = c >> 2, macro w >> 8, address w & 255
+     - 16-bit record of block 4(c >> 2)+i in ``[16*i +: 16]``
+
+The luma store needs 960 words and the chroma and edge-record stores 480 each,
+which leaves addresses 192 to 255 of luma pair 3 and 224 to 255 of chroma pair
+1 and edge-record macro 1. The 16-bit record is ``pred_mode`` in ``[1:0]``,
+``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``, ``cu_qp`` in ``[9:4]`` and zero
+in ``[15:10]``.
+
+The left margin of a unit is column bx = 15 of the previous unit. It is kept
+in the spare words in two sets, chosen by unit parity, so that a unit can
+read the column of the previous unit while it writes its own into the other
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Store
+     - Set s at address
+     - Word k holds
+   * - Luma pair 3
+     - 224 + 8s to 231 + 8s
+     - Block (15, 2k) in ``[159:0]``, block (15, 2k+1) in ``[319:160]``
+   * - Chroma pair 1
+     - 224 + 4s to 227 + 4s
+     - Blocks (15, 4k) to (15, 4k+3)
+   * - Edge-record macro 1
+     - 224 + 4s to 227 + 4s
+     - Records of blocks (15, 4k) to (15, 4k+3)
+
+Phase B of unit n writes its bottom row into the block columns that held
+the row above, including block column 16n+15, which unit n+1 still needs as
+the corner block (-1, -1) of its top margin. Phase B of unit n therefore keeps
+that block (luma, chroma and 16-bit record) in a corner register when it
+reads its top margin. In the same way phase A keeps luma sample
+(64n+63, 64m-1) for the HTDF top ring of unit n+1.
+
+Row split
+~~~~~~~~~
+
+In ADDB mode, with ``sps_addb_flag`` set, the horizontal edge at luma row
+64(m+1) has rows 64m+60 to 64m+63 as p3 to p0. The horizontal edge at row
+64m+56 reads rows 64m+52 to 64m+59 and changes at most rows 64m+53 to 64m+58,
+so no horizontal edge of unit (n, m) changes its rows 60 to 63. Their vertical
+edges must be filtered before the edge at row 64(m+1), because the standard
+filters all vertical edges of the picture before any horizontal one. Rows 60 to
+63 are therefore stored after the HTDF and before deblocking, and the unit
+below filters their vertical edges and then the edge at its row 0. For chroma
+the same holds with rows 30 and 31 of the unit (p1 and p0), which the chroma
+edge at row 28 neither reads nor changes. The split in non-ADDB mode is given
+in the section on that mode.
+
+
+HTDF
+----
+
+Selection
+~~~~~~~~~
+
+The HTDF filters a luma CU in place, before deblocking, when
+``MODE.htdf_enable`` is set and the standard's rule selects the CU. The rule
+is that of the reference decoder's HTDF call and skip test. It works on the
+slice QP, not the CU QP. Let w and h be the CU width and height. The tests are
+applied in the order of the table, and the first that matches decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Condition
+     - Result
+   * - ``pred_mode`` is IBC
+     - Not filtered
+   * - Inter and ``cbf_luma`` is 0
+     - Not filtered
+   * - ``slice_qp`` is 17 or less
+     - Not filtered
+   * - w h is less than 64
+     - Not filtered
+   * - max(w, h) is 128 or more
+     - Not filtered (cannot occur with 64x64 CTUs)
+   * - Inter and min(w, h) is 32 or more
+     - Not filtered
+   * - Intra, w equal to h, and w 32 or more
+     - Filtered with qp = ``slice_qp`` - 8
+   * - Any other CU
+     - Filtered with qp = ``slice_qp``
+
+The table index is clip(0, 4, (qp - 16) >> 3) with an arithmetic shift. The
+intra CU with no coded residual is filtered, which is where the rule differs
+from filtering only blocks that have a residual.
+
+Filter
+~~~~~~
+
+The filter builds a (w+2) x (h+2) block T with the CU in its middle and a
+one-sample ring around it. Each ring sample comes from the picture as decoded
+so far, which means already HTDF-filtered, when the matching availability bit
+of the record is set. Otherwise it repeats the nearest edge sample of the CU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Ring part
+     - Bit
+     - Sample when the bit is set
+   * - Left column
+     - LE
+     - Picture column x-1
+   * - Right column
+     - RI
+     - Picture column x+w
+   * - Top row
+     - UP
+     - Picture row y-1
+   * - Bottom row
+     - none
+     - Always the CU's row h-1
+   * - Corners
+     - UP_LE, UP_RI, LO_LE, LO_RI
+     - (x-1, y-1), (x+w, y-1), (x-1, y+h), (x+w, y+h)
+
+A 2x2 window is placed at each of the (h+1)(w+1) positions in T, so each CU
+sample is covered by four windows. Each window goes through a 2x2 Hadamard
+transform. The DC coefficient is kept, and each AC coefficient t with
+\|t\| below the table's threshold is replaced by sign(t) times the table entry
+at the rounded and shifted \|t\|. The inverse transform gives four terms, each
+shifted right by 2 (floor) and added to the accumulator of its sample. The
+output sample is clip(0, 1023, (acc + 2) >> 2). The table and its thresholds
+are the standard's, as the reference decoder lists them for the five
+indices.
+
+Engine
+~~~~~~
+
+The engine works on one 4x4 block at a time, in raster order inside each
+selected CU and in decoding order over the CUs. A block needs the 25 HTDF
+windows whose top-left corner lies at rows and columns -1 to 3 relative to the
+block, which cover its 6x6 neighbourhood. With ``HTDF_LANES`` lanes a block
+takes ceil(25 / ``HTDF_LANES``) cycles. The default of 9 lanes gives 3 cycles
+per block, the rate at which the fill delivers blocks. A block row of a CU is
+processed once the fill has written the next block row of the same CU, so the
+engine lags the fill by about one CU block row.
+
+The engine keeps a queue of the CUs announced by the fill. While fewer than
+four entries are free, the fill stops taking records and
+``recon_info_ready`` stays low, which bounds the queue when a long run of
+small CUs follows a slow stretch of split units coded right to left.
+
+A selected CU's block is read once from the bank and written once with its
+filtered luma (chroma unchanged). The narrow word of the block below is read
+once. A CU that is not selected passes through. Its blocks are read once to
+update the frontier registers and are not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Part of the 6x6 neighbourhood
+     - Source
+   * - The block itself
+     - Bank wide word (unfiltered at that time)
+   * - Left and right block in the same CU
+     - One-block look-ahead register pair (unfiltered)
+   * - Block above in the same CU
+     - Unfiltered-row carry register, one CU width
+   * - Block below in the same CU
+     - Narrow word of the block below (row 0 as received)
+   * - Ring outside the CU, inside the unit
+     - Frontier registers of filtered samples with position tags. They hold
+       the lowest decoded sample of each column -1 to 64 and the rightmost
+       and leftmost decoded sample of each row. On a tag miss the engine
+       reads the neighbour block's wide word from the bank.
+   * - Ring in the unit above
+     - Luma row 63 of the unit above, columns -1 to 64, read from the luma
+       line buffer at the start of phase A. Column -1 comes from the corner
+       register.
+   * - Ring in the unit to the left
+     - Column 63 of the previous unit as the HTDF left it, captured in a
+       register
+
+The leftmost-sample frontier serves CUs that are coded right to left (split
+unit coding order).
+
+
+Deblocking
+----------
+
+Windows
+~~~~~~~
+
+Window (i, j) of unit (n, m) covers luma columns 64n + 8i - 4 to 64n + 8i + 3
+and rows 64m + 8j - 4 to 64m + 8j + 3. It is made of the four blocks
+(2i-1, 2j-1), (2i, 2j-1), (2i-1, 2j) and (2i, 2j), and it holds the matching
+4x4 Cb and 4x4 Cr samples. Its centre is a point of the 8x8 luma grid, so the
+window holds 8 rows of the vertical edge at x = 8i and 8 columns of the
+horizontal edge at y = 8j, crossing at its centre like the cross unit of the
+reference paper (section 3.1).
+
+The windows of a unit are visited in raster order, j outer. In a unit that is
+not in the last unit column, i runs from 0 to 7. In the last unit column, i
+runs from 0 to W/8, where W is the clipped unit width, so that the window
+beyond the picture's right edge flushes its last columns. The range of j
+follows the same rule with the clipped unit height.
+
+Each window goes through three steps:
+
+#. Gather. The four blocks are read (wide and narrow word from the bank, the
+   margins from the line buffers, margin stores and corner register).
+#. Filter. In one cycle the vertical edge at x = 8i is filtered over 8 luma
+   rows (two segments of 4 rows) and 8 chroma lines (4 Cb and 4 Cr rows). In a
+   later cycle the horizontal edge at y = 8j is filtered over 8 luma columns
+   and 8 chroma lines, taken as a transposed view of the same staging
+   registers.
+#. Drain. The window is sent in 12 beats (8 luma rows and 4 chroma beats).
+
+The horizontal pass takes the vertical results from the staging registers,
+not from the bank. Filtering costs no bank access of its own, because each
+block is read once for the drain whether or not its edges are filtered. A
+skipped edge therefore only gates its filter clock. The clock of a filter
+stage is gated off when none of its segments is enabled. With
+``MODE.deblock_enable`` clear no segment is enabled, and the windows pass
+through unchanged.
+
+Independence in ADDB mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ADDB mode luma and chroma edges lie on the 8x8 luma grid. The luma filter
+reads 4 samples and changes at most 3 on each side of an edge, and the
+chroma filter reads 2 and changes 1. The vertical luma edge at x = 8i thus
+reads columns 8i-4 to 8i+3, which are the columns of window i, and
+changes columns 8i-3 to 8i+2. The neighbouring edges at 8i-8 and 8i+8 change
+columns up to 8i-6 and from 8i+5, outside the window. The same holds for
+rows, and for chroma with 2 samples on a 4-sample chroma grid.
+
+Each sample that the horizontal edge of a window reads is therefore changed
+only by the vertical edge of the same window, and after the horizontal edge no
+other edge changes any sample of the window. Each window is final after its two
+filter cycles and no write-back to the bank is needed. This gives the
+standard's picture-level result (all vertical edges, then all horizontal edges)
+in any window order.
+
+Edge rules
+~~~~~~~~~~
+
+The standard filters only CU edges, and in ADDB mode only those on the 8x8
+grid. Chroma is filtered only on the edges of chroma blocks. These are the CU
+edges, except where the standard codes luma and chroma in separate trees. An
+intra or IBC region whose split would give luma CUs of fewer than 64 samples
+keeps one chroma block for the whole region, so a luma edge inside it has no
+chroma edge. For example, two intra 8x4 CUs from a 16x4 region have a luma
+edge at their common x on the 8x8 grid and no chroma edge there.
+
+A window filters a luma segment only when the following hold, with P the
+block on the left or above and Q the block on the right or below. A chroma
+segment takes the same conditions with Q ``chroma_edge_left`` or
+``chroma_edge_top`` in place of the CU edge bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Conditions
+   * - Vertical, x = 8i
+     - Picture column of the edge above 0, Q ``cu_edge_left`` (always true at
+       i = 0), Q ``nofilt_left`` clear, bS above 0. The motion bit is Q
+       ``mv_left`` when Q ``left_first`` is set or i = 0, and P ``mv_right``
+       otherwise.
+   * - Horizontal, y = 8j
+     - Picture row of the edge above 0, Q ``cu_edge_top`` (always true at
+       j = 0), Q ``nofilt_top`` clear, bS above 0. The motion bit is Q
+       ``mv_top``.
+
+The motion bit comes from whichever of P and Q was decoded second, because
+only the later block's record can describe its motion against the earlier
+one. The ``nofilt``
+flags carry the slice and tile boundary rules, which the decoder works out.
+
+The boundary strength of a segment is the first match in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Condition on P and Q
+     - bS
+   * - Either is intra, and the edge is a unit edge (i = 0 for a vertical
+       edge, j = 0 for a horizontal one)
+     - 4
+   * - Either is intra
+     - 3
+   * - Either is IBC
+     - 3
+   * - Either has ``cbf_luma`` or ``ats`` set
+     - 2
+   * - The motion bit is set
+     - 1
+   * - Otherwise
+     - 0
+
+The segment QP is (P ``cu_qp`` + Q ``cu_qp`` + 1) >> 1. For luma,
+indexA = clip(0, 51, qp + ``alpha_offset``) and
+indexB = clip(0, 51, qp + ``beta_offset``), and alpha, beta and tc are the
+standard's ADDB table entries at these indices (tc at indexA and bS), scaled
+to 10 bits. Alpha and beta are scaled by 4, and tc by 2. For each chroma
+component the QP is first mapped through the main profile's default chroma QP
+table after adding ``cb_qp_offset`` or ``cr_qp_offset`` (clipped to -12 to
+57), and the chroma tc is the table entry plus 1, scaled by 2. The offsets
+are signed. Where the reference decoder wraps a negative offset to a large
+unsigned value, the block follows the standard's signed arithmetic.
+
+Each line is filtered only when bS is above 0 and
+\|p0 - q0\| < alpha, \|p1 - p0\| < beta and \|q1 - q0\| < beta. The luma filter
+with bS 4 is the strong filter, which can change p2 to q2. With bS 1 to 3 it
+changes p0 and q0, and p1 or q1 where the side's own activity test passes.
+The chroma filter changes p0 and q0. Every output is clipped to 0 to 1023.
+
+
+Output order and picture edges
+------------------------------
+
+The output follows the windows, so it is shifted 4 luma rows and columns up
+and left (2 for chroma) from the unit grid. The last 4 luma rows of a unit
+leave with the unit below, and its last 4 columns with the unit on the right.
+At the picture's left and top edges the first window reaches 4 samples
+outside the picture, and at the right and bottom edges the flush windows do.
+Samples outside the picture are sent as 0. The beat format and the last-beat
+marker are given in the `interface <interface.rst>`__.
+
+A clipped unit in the last column or row is filled with only the blocks
+inside the picture. Its windows use the clipped size, and blocks outside the
+picture are not read.
+
+
+Throughput and port occupancy
+-----------------------------
+
+Phase A is set by the input link, which delivers a block in 3 beats, 768
+cycles for a full unit. With 9 HTDF lanes the engine also takes 3 cycles per
+block and ends about one CU block row after the fill. Phase B is set by the
+output link. A window needs 12 beats, so a full unit of 64 windows drains in
+768 cycles, and the gather and the two filter cycles of the next window hide
+behind the drain. The unit interval is the longer of the two phases.
+
+The figures below come from the cycle model (``python3 model/cycle_model.py``),
+which follows this schedule with single-port macros, links that never stall
+and HTDF neighbours that are always found in the frontier registers. They are
+estimates, not measurements. The ``workload`` case is 8x8 intra CUs with every
+edge filtered, and ``bigcu`` is 64x64 intra CUs, where the HTDF of a CU's last
+block row cannot start before the CU is complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Phase
+     - Cycles
+   * - Phase A, unit of 8x8 intra CUs (``workload``)
+     - 784
+   * - Phase A, unit of 64x64 intra CUs (``bigcu``)
+     - 868
+   * - Phase B, full unit (64 windows)
+     - 772
+   * - Phase B, full-size unit in the last column or row (72 windows)
+     - 869
+   * - Phase B, full-size unit in the last column and row (81 windows)
+     - 977
+
+The interval of a unit is the longer of its two phases, 784 cycles for an inner
+unit of ``workload`` and 868 for one of ``bigcu``, and at most 977 at the
+picture's corner. Every case stays within the limit of 1,000 cycles per unit.
+An 8K picture is 120 units wide, so the flush windows of the last unit column
+add less than 1% to the average. The ``workload`` run of the testbench measures
+922 cycles per unit on the RTL for its 256x128 picture, where the model gives
+862 as the average over the same eight units. Both figures include the flush
+windows of the last unit column and row, which weigh far more in a picture four
+units wide than in an 8K picture.
+
+Each phase uses one bank, and phase A of a unit runs beside phase B of the
+unit before it on the other bank. The table gives the accesses to each macro
+in one full unit and the fraction of the phase's cycles that they take, for
+the worst unit of ``workload`` and ``bigcu``. A line-buffer pair is used by a
+unit when the pair holds that unit's block columns, and luma pair 3, chroma
+pair 1 and edge-record macro 1 also hold the left-margin store. The other
+line-buffer macros see no access during that unit, and the bank of the
+other phase belongs to the neighbouring unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro
+     - Phase A
+     - Phase B
+     - Accesses in phase B
+   * - Working buffer wide, bank of the phase
+     - 768 (0.98, ``bigcu`` 0.88)
+     - 256 (0.33)
+     - every block read once
+   * - Working buffer narrow, bank of the phase
+     - 384 to 496 (0.49 to 0.57)
+     - 256 (0.33)
+     - every block read once
+   * - Luma line buffer, pair of the unit's columns
+     - 9 (0.01)
+     - 16 (0.02)
+     - 8 reads of the top margin, 8 writes of row 15
+   * - Luma line buffer pair 3, margin store
+     - 0
+     - 16 (0.02)
+     - 8 reads, 8 writes
+   * - Chroma line buffer, pair of the unit's columns
+     - 0
+     - 8 (0.01)
+     - 4 reads, 4 writes
+   * - Chroma line buffer pair 1, margin store
+     - 0
+     - 8 (0.01)
+     - 4 reads, 4 writes
+   * - Edge-record line buffer, macro of the unit's columns
+     - 0
+     - 8 (0.01)
+     - 4 reads, 4 writes
+   * - Edge-record macro 1, margin store
+     - 0
+     - 8 (0.01)
+     - 4 reads, 4 writes
+
+In phase A the wide macro carries one fill write, one HTDF read and one HTDF
+write per block, 3 accesses in the 3 cycles that the link needs per block.
+It is therefore the binding resource of the design. The narrow macro carries
+one fill write per block and one HTDF read for each block with a block of the
+same CU below it. In phase B every block of the bank is read exactly once,
+225 for the windows and 31 for row and column 15, and nothing is written
+back. The line buffers are almost idle.
+
+An HTDF neighbour that is missing from the frontier registers costs one more
+wide read in phase A, which lengthens the phase by about one cycle. The
+interior interval leaves room for about 210 such reads per unit in
+``workload`` and 130 in ``bigcu`` before the limit is reached. The number of
+such reads in real streams is still to be measured on the HTDF engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``HTDF_LANES``
+     - Cycles per block
+     - ``workload`` interval
+     - ``bigcu`` interval
+   * - 6
+     - 5
+     - 1,295
+     - 1,379
+   * - 8
+     - 4
+     - 1,039
+     - 1,123
+   * - 9 to 12
+     - 3
+     - 784
+     - 868
+
+The RTL accepts 6 to 12 lanes, and 9 or more meet the limit. The default
+is 9.
+
+A picture one unit wide is the exception. Phase A of each unit waits for
+phase B of the unit above, so the two phases no longer overlap and a unit
+takes about 1,700 cycles (1,692 in the ``narrow`` case). The limit applies to
+pictures at least two units wide.
+
+The architecture also bounds one loop. A block's vertical-edge result must
+reach the horizontal-edge decision within 8 cycles. Here the horizontal pass
+reads the staging registers that the vertical pass wrote, with no bank access
+between, so the loop is the filter latency and its staging. Its length in
+cycles is to be measured on the RTL.
+
+
+Non-ADDB mode
+-------------
+
+With ``sps_addb_flag`` clear (``MODE.addb`` 0) the main profile uses a short
+four-tap filter on every CU edge of the 4x4 grid. The reference model
+computes this mode at picture level. The RTL implements ADDB mode only, so
+this section states what the mode requires and how the design would carry
+it.
+
+Filter
+~~~~~~
+
+The strength of a segment is a row of the standard's base deblocking table,
+chosen by the first match below and indexed by QP. Rows 1 and 2 are row 0
+less one and less two, floored at 0, and the entry is scaled by 4 for 10-bit
+samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Condition on P and Q
+     - Row
+   * - Either is intra
+     - 0
+   * - Either has ``cbf_luma`` set
+     - 1
+   * - Either is IBC, or the motion bit is set
+     - 2
+   * - Otherwise
+     - 3 (all zero, not filtered)
+
+The differences from ADDB mode are these:
+
+- The QP is the ``cu_qp`` of Q alone, and the alpha and beta offsets are not
+  used.
+- ``ats`` plays no part, and there is no strong intra case.
+- The motion test compares reference indices, where ADDB mode compares
+  reference pictures. Two indices that name the same picture differ here
+  and match in ADDB mode, so the decoder must compute the motion bits with
+  the test of the mode in use.
+- For chroma, QP plus offset is clipped to -12 to 57 and mapped through the
+  chroma QP table, which can give -12 to 54. The reference decoder then
+  reads outside the table row, so this mode clips the mapped value to 0 to
+  51 before the look-up.
+
+A line p1 p0 | q0 q1 is filtered with the segment's strength and no activity
+test. The filter changes all four samples for luma and p0 and q0 for chroma,
+and its divisions truncate toward zero, unlike the arithmetic shifts of ADDB
+mode.
+
+Order
+~~~~~
+
+Luma edges lie at least 4 samples apart and an edge reads and writes 2
+samples on each side, so luma edges in one direction do not interact. Chroma
+edges can lie 2 chroma samples apart, and an edge reads c-2 to c+1 and writes
+c-1 and c, so the result of two neighbouring chroma edges depends on their
+order. The standard filters all vertical edges of the picture first and then
+all horizontal edges. In each pass the CUs are visited in decoding order,
+split units coded right to left included. In the vertical pass a CU filters
+its left edge when its left neighbour has already been visited and its right
+edge when its right neighbour has. The horizontal pass filters the top edge
+of each CU.
+
+Horizontal chroma pairs therefore always go top first, because the CU above
+is always decoded first. Vertical chroma pairs go left first except where
+split-unit coding reverses them. With right-first 4-wide intra CUs at
+x = 12, 16 and 20 (QP 40, each at least 16 high), chroma columns 6 to 11 of
+100, 100, 120, 110, 100, 100 become 100, 109, 111, 108, 102, 100 in the
+standard's order and 100, 108, 112, 107, 103, 100 in position order. A
+reversed chain can be as long as the unit (fifteen 4-wide CUs decoded right
+to left).
+
+Planned implementation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The windows of ADDB mode do not fit as they stand, because the edges at
+x = 8i-4 and 8i+4 lie on the window's border with two columns of their
+footprint on each side. A window moved by two luma samples, owning columns
+and rows 8i-2 to 8i+5 (chroma 4i-1 to 4i+2), holds the whole footprint of
+the luma edges at 8i and 8i+4 and is final after its passes, as in ADDB
+mode. The design would change as follows:
+
+- The staging holds 3x3 blocks and slides along the window row, about 410
+  bank reads for a full unit. Each direction takes two filter cycles (edges
+  at 8i and 8i+4). With the band stage below, the bank sees about 670 reads
+  per unit, within the 768-cycle drain.
+- The output grid is shifted by 2 luma samples (1 chroma sample) instead of
+  4. Keeping the ADDB grid would cost about 2,200 flops of carry.
+- Both edge filters get the short filter as a second line datapath, and the
+  edge decision gets the table rows and the mode's strength.
+- A chroma band stage filters the vertical chroma edges of one block row in
+  the standard's order, sorted by the visit time of the later CU and then
+  left before right, one block row ahead of the windows. It takes at most 17
+  cycles per block row and about 5,500 flops. The windows then skip vertical
+  chroma edges.
+- The record carries an 8-bit CU decoding index in its reserved bits to give
+  the visit time, and the margin records carry the same fields as the
+  unit's own blocks.
+
+The margins follow from the footprints. The luma edge at row 64(m+1) reads
+and writes rows 64m+62 to 64m+65, and the edge at 64m+60 rows 64m+58 to
+64m+61. The chroma edge at unit row 32 reads rows 30 to 33 and writes 31 and
+32, and the edge at row 30 writes 29 and 30. The line buffer therefore keeps
+luma rows 62 and 63 before deblocking (the unit below filters their vertical
+edges), chroma row 31 after the band stage of the unit above, and chroma row
+30 final. Columns follow the same rule. The left-margin store keeps luma
+columns 62 and 63 before deblocking and chroma columns 30 and 31 as the band
+stage left them, taken before any horizontal edge of the unit. Columns 58 to
+61, which the vertical edge at x = 60 changes, stay with their unit.
+The split is exact because each line is decided from its own samples and the
+footprint stays within two samples of the edge.
+
+
+Reset
+-----
+
+Each reset pin passes through a ``reset_synchronizer``, two flops
+without reset that sample the pin, so the synchronized reset follows the pin
+two clock edges later when it asserts and when it releases. Counting edge 1
+as the first edge that samples the pin at its new level, every flop with a
+reset takes its reset value at fall edge 3 and resumes work at rise edge 3.
+The register port also brings each synchronized reset into the other domain
+through a two-flop ``synchronizer``, so that each side of the handshake knows
+when the other side is in reset. The minimum length of each reset is the two
+synchronizer stages plus two cycles of its clock, 4 cycles. The edges at
+which each port closes and reopens are given in the
+`interface <interface.rst>`__.
+
+A core reset alone clears the whole core domain. Records and beats held in
+the link buffers are discarded, both banks return to FREE, the register file,
+``COMMIT``, ``STATUS`` and the counts return to their reset values, and the
+taken set becomes the reset values. The macros keep their contents, which are
+not read before they are written again, because the first unit of a
+picture has no top or left margin. The register port keeps running. An access
+that the core executed before the reset is not executed again, because the
+core's acknowledge level (``done_q``) and its request synchronizer are reset
+only by the port reset, and the acknowledge level is otherwise cleared only
+when the request is withdrawn. The acknowledge level
+serves as the record of an executed access, so no minimum core reset length
+in ``cfg_clk`` cycles is needed.
+
+A port reset alone clears the capture registers, the read-data register and
+the handshake on the ``cfg_clk`` side. The core keeps running, and the
+register file, the links and the datapath are not affected. A request that
+has reached the core completes there without an acknowledge, and a request
+held across the reset is not taken again until ``reg_req`` has been low.
+
+
+Clocking and test
+-----------------
+
+The core clock ``clk`` runs at 1.0 GHz and clocks every macro and every flop
+except the capture stage of the register port. The clock follows from the
+throughput. An 8K picture of 7,680 x 4,320 samples holds 120 x 67.5 units, and
+at 120 pictures a second this allows 1,029 cycles per unit at 1.0 GHz, against
+which the block is held to at most 1,000.
+
+``cfg_clk`` runs at 125 MHz, asynchronous to ``clk``. It clocks only the
+capture registers of the register port, its read-data register and its side
+of the handshake. The register file, the shadow set and the status live in the
+core domain. A request crosses as a four-phase level handshake with address
+and data held, through two-flop synchronizers in each direction. The paths
+into each synchronizer and of the held address and data are bounded to 1.0 ns.
+
+Clocks are gated only through ``clock_gate``, at least per edge-filter stage,
+per HTDF lane group, per macro interface and per register bank. Every flop has
+a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+one. A synchronous reset needs clock edges, so every gate enable is ORed with
+the inverted synchronized reset of its domain
+(``.enable(stage_enable | ~rst_n)``).
+
+The design is full scan with 16 chains of balanced length, inserted in
+layout (the RTL ties ``scan_out`` low). No chain mixes the two clock
+domains or ends on the first stage of a synchronizer. ``scan_en``
+drives the test enable of every clock gate, and ``test_mode`` bypasses both
+reset synchronizers so that the tester drives the resets directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Clocks
+     - Use
+   * - ``func``
+     - ``clk`` 1.0 GHz, ``cfg_clk`` 125 MHz
+     - Normal operation
+   * - ``shift``
+     - both 100 MHz from the tester
+     - Scan shift, ``test_mode`` and ``scan_en`` high
+   * - ``capture``
+     - both 100 MHz from the tester
+     - Stuck-at capture, ``test_mode`` high and ``scan_en`` low
+
+The insertion delay of ``clk`` is at most 350 ps, so that the block balances
+with reconstruction and the ALF on the same clock. The SRAM inputs need
+50 ps of hold at every corner. Their clock pins are therefore taken off the
+tool's macro tree and hung on the register tree about 50 ps ahead of their
+interface registers, which the 1 ns setup paths can afford.
+
+
+Floorplan
+---------
+
+The 18 macros take 29,366 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 20 15 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - ``fakeram7_256x256``
+     - 8
+     - 33.25 x 84
+     - 22,344
+     - 2 working buffer, 4 luma, 2 chroma line buffer
+   * - ``fakeram_256x64``
+     - 10
+     - 16.72 x 42
+     - 7,022
+     - 2 working buffer, 4 luma, 2 chroma, 2 edge-record line buffer
+
+With the macros at about two thirds of the placed area, the cells come to
+about 14,700 um2 after scan, clock tree and repair, and the outline is sized
+for 12,000 to 14,700 um2. At a starting utilization of 52% (cells, taps and
+macros over the core) the core is 79,550 to 84,740 um2, and a 1.6:1
+rectangle with the long side east-west gives the outline below. The
+outline is re-derived from the first synthesis and frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Estimate
+     - 12,000 um2 of cells
+     - 14,700 um2 of cells
+   * - Core area
+     - 79,550 um2
+     - 84,740 um2
+   * - Core width x height
+     - 357 x 223 um
+     - 368 x 230 um
+   * - Central band height (core less two 84 um walls)
+     - 55 um
+     - 62 um
+
+The macros stand in two walls, unrotated or mirrored about the vertical axis,
+so that their M4 pins face east or west. Each 256x256 stands beside its
+256x64 partner, and pin edges face vertical channels of at least 18 um (a
+14 um cell row inside two 2 um halos) that open into the central band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Zone
+     - Contents
+   * - North wall
+     - Luma line buffer, four pairs in two mirrored groups, each group facing
+       one channel. Width about 268 um with channels and halos, which leaves
+       a macro-free span for the register port pins.
+   * - South wall, middle
+     - Working buffer, both banks, nearest the HTDF lanes and the staging
+   * - South wall, ends
+     - Chroma line buffer pairs, and the two edge-record macros stacked in
+       one 84 um column. Width about 217 um of macros.
+   * - Central band
+     - Logic in data-flow order from west to east: input links and fill,
+       HTDF lanes above the working buffer, staging, filters and edge
+       decision, then drain and the output link
+   * - Pins
+     - ``recon_*`` west, ``alf_*`` east, ``reg_*``, ``cfg_clk`` and
+       ``cfg_rst_n`` north, clock, reset and test pins south in the middle
+
+Every macro has a halo, channel mouths carry soft blockages, and no cell row
+beside a macro is shorter than 14 um. The interface registers of each macro
+are placed at its pin channel.
+
+The first synthesis of the full design gives 18,653 um2 of cells before
+scan, clock tree and repair, already above the estimate. At a utilization of
+51.8% the core then becomes 386 x 242 um (93,340 um2), and the central band
+74 um high. The macros take 61% of the placed area instead of two thirds.
+
+.. note::
+
+   The outline above is measured on the first synthesis and is not yet
+   frozen. The cell area after scan, clock tree and repair is to be measured,
+   and the flow records it in ``runs/``.
+
+
+Power grid
+----------
+
+The grid is M1 rails under the cells, M6 straps running east-west and M7
+straps running north-south. M6 and M7 carry signals as well. The block is fed
+by the chip's grid at the ends of its M7 straps on the north and south
+edges. The limit is a static drop of 2.5% per rail, which is 17.5 mV at the
+0.7 V typical supply.
+
+The load is 68 mW of macros (6 mW for each 256x256 and 2 mW for each 256x64)
+and an estimated 25 to 30 mW of logic, about 140 mA per rail. An M7 strap
+fed at both ends and loaded with a current density J over a core height L
+drops J R L\ :sup:`2` / (8 f) at its middle, where R is the sheet resistance
+(0.401 ohm a square on M7) and f is the fraction of M7 that the rail takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Column under the strap
+     - Drop on M7 (estimate)
+   * - Die average
+     - 4.2 to 4.4 mV / f
+   * - A 256x256 in each wall, logic band between
+     - 6.3 to 6.7 mV / f
+   * - The same with M6 spreading each wall's current along the wall
+     - 4.0 to 4.6 mV / f
+
+The worst column is a south-wall 256x256 with the band above it and another
+256x256 above that. At f = 0.4 it alone takes 16 to 17 mV of the 17.5 mV,
+which leaves nothing for vias, M6 and rails. The grid is therefore sized from
+that column. M6 straps run over each macro pair to spread a 256x256's
+current along the wall, which brings the column close to the die average,
+and M7 straps are denser over the 256x256 columns and the band than over
+channels and 256x64 macros. At f = 0.35 to 0.40 per rail the M7 drop is
+then 11 to 13 mV, and 4.5 to 6.5 mV remain for M6, the via stacks to the
+macros' M4 supply stripes and the M1 rails.
+
+.. note::
+
+   These drops are estimates from the planned power, and they change little
+   between the planned and the first measured outline. The logic power and
+   the drop are to be measured by the flow's analysis on the placed design
+   and by the sign-off run.

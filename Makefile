@@ -4,9 +4,10 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/gloucester_dbf.toml
 
-.PHONY: all cases model bench mutants coverage early ci signoff clean
+.PHONY: all cases model bench mutants coverage ci picture signoff clean
 
 all: place
 
@@ -29,6 +30,23 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 include flow/flow.mk
+
+# Continuous integration: bench, flow to placement, early sign-off and the floorplan check
+ci:
+	@echo "ci: bench on the RTL"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+	@echo "ci: flow to placement"
+	$(MAKE) place
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan
+	@echo "ci: early sign-off on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/ci-early
+
+# Layout picture of the placed database
+picture: place
+	PICTURE_DB=$(FLOW_BUILD)/place.odb PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt \
+		openroad -no_init -no_splash -exit scripts/export_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --boxes $(FLOW_BUILD)/boxes.txt --out doc/layout_place.png
 
 clean:
 	rm -rf $(BUILD)/*

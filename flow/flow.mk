@@ -4,7 +4,7 @@ FLOW_BUILD := $(BUILD)/flow
 PLATFORM_BUILD := $(BUILD)/platform/asap7_7layer
 ORFS_WORK := $(ROOT)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/gloucester_dbf/base
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 12
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given on the command line.
@@ -86,4 +86,4 @@ check-floorplan: place
 	CHECK_DB=$(FLOW_BUILD)/place.odb $(OPENROAD) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/early

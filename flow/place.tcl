@@ -61,5 +61,12 @@ dict for {vt count} $counts {
     puts [format "place: %s %d cells (%.1f%%)" ${vt}VT $count [expr {100.0 * $count / max(1, $cells)}]]
 }
 
+# Check that every supply pin reaches the grid
+# check_power_grid stops the stage with an error when a net has an unconnected instance or shape.
+foreach net {VDD VSS} {
+    puts "place: checking the $net grid"
+    check_power_grid -net $net
+}
+
 # Write the stage
 write_db [file join $build place.odb]

@@ -9,7 +9,9 @@ design that followed differs from the fix first written into the plan, the
 fix column says so. The last column names the testbench test
 (``+test=NAME``, most of them named after their case in ``tests/cases``), the
 check or the run that covers the finding. Findings R2-1 to R2-6 came from a
-second review of the changed architecture, held in the same way.
+second review of the changed architecture, held in the same way. Findings L-1
+to L-7 were found later, by the reference model, the testbench, placement and
+synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ second review of the changed architecture, held in the same way.
        and give it no return port. The dependency is stated in the
        `integration notes <integration.rst>`__ and listed as an open system
        item.
-     - ``htdf_rules`` (adjacent filtered intra CUs, input taken as the
+     - ``htdf`` (case ``htdf_rules``: adjacent filtered intra CUs, input taken as the
        standard's reconstruction)
    * - DR-2
      - An intra 16x16 CU with no coded residual at slice QP 32 is filtered
@@ -37,7 +39,7 @@ second review of the changed architecture, held in the same way.
      - serious
      - The standard's selection rule with every branch. It works on the
        slice QP, which the record carries beside the CU QP.
-     - ``htdf_rules`` (one CU per branch)
+     - ``htdf`` (case ``htdf_rules``: one CU per branch)
    * - DR-3
      - The first CU of the unit at (640,320) needs row 319 at columns 639
        to 648, and a CU at (696,320) needs the corner (704,319). Neither is
@@ -46,7 +48,7 @@ second review of the changed architecture, held in the same way.
      - Phase A reads luma row 63 of the unit above, columns -1 to 64, from
        the luma line buffer before the HTDF starts. Column -1 comes from a
        corner register (R2-4).
-     - ``htdf_rules`` (two unit rows, filtered CUs on the top edge and at
+     - ``htdf`` (case ``htdf_rules``: two unit rows, filtered CUs on the top edge and at
        the top-right corner)
    * - DR-4
      - Two inter 4x8 CUs with residual side by side. In ADDB mode the
@@ -196,8 +198,9 @@ second review of the changed architecture, held in the same way.
        the same CU is in the bank, so it lags the fill by about one CU block
        row and phase A takes about 868 cycles.
      - ``narrow_bigcu`` (the ``bigcu`` case, four units of 64x64 intra CUs
-       in a row, with the interval of its last units printed) and the cycle
-       model
+       in a row: the interval between the last beats of the two inner units
+       must be at most 1,000 cycles, 892 measured at commit d2f7a9e) and the
+       cycle model
    * - R2-3
      - With L cycles of HTDF latency per CU, 64 dependent 8x8 CUs take
        64 (11 + L) cycles.
@@ -205,7 +208,7 @@ second review of the changed architecture, held in the same way.
      - The HTDF works per 4x4 block, 25 windows in 3 cycles with 9 lanes,
        and takes the ring from frontier registers without a bank round
        trip, so it keeps up with the fill.
-     - ``workload`` (8x8 intra CUs, all HTDF-filtered), 922 cycles per unit
+     - ``workload`` (8x8 intra CUs, all HTDF-filtered), 955 cycles per unit
        measured on the RTL
    * - R2-4
      - After a pause on the sample link, the HTDF of unit n reads the
@@ -215,8 +218,9 @@ second review of the changed architecture, held in the same way.
      - serious
      - Unit n-1 keeps the corner sample and the corner block in registers
        from its line-buffer read.
-     - Pause phase of the testbench (sample link idle for 1,500 cycles
-       before each unit of the second unit row of ``htdf_rules``)
+     - ``htdf`` (second pass of ``htdf_rules`` with the sample link idle
+       for 1,500 cycles before each unit of the second unit row, and of
+       ``htdf_extremes`` with both links idle)
    * - R2-5
      - A core reset of the minimum length falls between two ``cfg_clk``
        edges, and an access executed just before it runs again.
@@ -233,3 +237,63 @@ second review of the changed architecture, held in the same way.
        start, and only when ``COMMIT`` is pending.
      - ``pictures`` (writes without ``COMMIT`` have no effect, back-to-back
        pictures of different sizes)
+   * - L-1
+     - Intra 8x4 CUs from a 16x4 parent have a luma edge on the 8x8 grid but
+       no chroma edge in the standard, which filters chroma only at the edges
+       of chroma regions. Taking the chroma edge from the CU edge changed 151
+       Cb and 155 Cr samples of ``addb_narrow_cu``.
+     - serious
+     - The record carries a chroma edge flag for the left and the top edge
+       (bits 52 and 53), and the edge decision enables chroma from it.
+     - ``addb_narrow_cu``, ``addb_random``, ``suco``
+   * - L-2
+     - Placement with the first RTL: the vertical or horizontal view of the
+       staging registers was selected in front of the luma filter, so the
+       path from the window state ran through the select and the whole first
+       filter stage (-146 ps at SS).
+     - serious
+     - The staging registers feed the filters directly and each pass writes
+       its result back transposed. The edge decision registers its index
+       stage.
+     - Placement runs 1 and 4 (runs/runs.rst)
+   * - L-3
+     - A long run of small CUs after a slow split-unit stretch can fill the
+       HTDF engine's CU queue (26 of 32 entries seen), and the fill had no
+       way to wait.
+     - serious
+     - The engine gives the fill a ``queue_ready`` that holds the info link
+       while fewer than four entries are free.
+     - Not covered: no case fills the queue, which is listed as a weakness of
+       the testbench
+   * - L-4
+     - The first synthesis of the full RTL has 139,373 cells against about
+       50,000 planned. The HTDF engine is about 66,000 (planned 16,000) and
+       the eight-line luma filter about 24,000 (planned 6,000).
+     - moderate
+     - Open. Fewer HTDF lanes cannot help, because below nine lanes a unit
+       of 8x8 intra CUs needs more than 1,000 cycles. The cell area is within
+       the plan's figure before scan, tree and repair.
+     - Run 3 (runs/runs.rst)
+   * - L-5
+     - The grid estimate on the placed design drops 3.8% on VDD (limit 2.5%)
+       with 66 mW of cells at the tool's default activity.
+     - serious
+     - Open. The grid was widened to 40% of M7 per supply over the 256x256
+       columns. The figure is an estimate until the workload's activity is
+       used.
+     - Run 2 (runs/runs.rst)
+   * - L-6
+     - Non-ADDB mode (``sps_addb_flag`` clear) is not built in the RTL.
+     - serious
+     - Open. The specification states its filter, order and a planned
+       implementation.
+     - ``nonaddb_order`` (fails, listed in signoff/pending)
+   * - L-7
+     - Pictures one unit wide run each unit's phase A after phase B of the
+       unit above (about 1,700 cycles per unit), and the first unit of each
+       unit row of a two-unit-wide picture waits for the unit above right
+       (about 1,700 cycles at each row start).
+     - minor
+     - None. The 8K picture is 120 units wide, where neither case occurs
+       except at the picture edges.
+     - ``narrow_bigcu``, ``pictures`` (intervals printed)

@@ -663,7 +663,7 @@ unit of ``workload`` and 868 for one of ``bigcu``, and at most 977 at the
 picture's corner. Every case stays within the limit of 1,000 cycles per unit.
 An 8K picture is 120 units wide, so the flush windows of the last unit column
 add less than 1% to the average. The ``workload`` run of the testbench measures
-922 cycles per unit on the RTL for its 256x128 picture, where the model gives
+955 cycles per unit on the RTL (commit d2f7a9e) for its 256x128 picture, where the model gives
 862 as the average over the same eight units. Both figures include the flush
 windows of the last unit column and row, which weigh far more in a picture four
 units wide than in an 8K picture.

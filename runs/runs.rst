@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off check that decided something. Timing is at the SS corner
+(0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks before the clock tree. "Overflow" is the
+global placer's routing-overflow estimate; no run has reached global routing yet, so no router overflow or DRC
+count exists. Records of the runs are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - before 101d41d
+     - HTDF engine replaced by a stand-in
+     - placement, one setup repair, sparse grid
+     - -145.7
+     - -41.4
+     - not measured
+     - not measured
+     - not run
+     - 40,041 um2 with macros, 53.3%
+     - `run01_first_placement.rst <run01_first_placement.rst>`__
+   * - 2
+     - before 101d41d
+     - as run 1
+     - placement, final grid
+     - -144.7
+     - -42.9
+     - -193 (reg_* inputs, before the tree)
+     - 4.25% of tiles
+     - not run
+     - 40,078 um2 with macros, 53.3%
+     - `run02_grid.rst <run02_grid.rst>`__
+   * - 3
+     - d2f7a9e
+     - full RTL
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 139,373 cells, 16,951 um2 of cells
+     - `run03_full_synthesis.rst <run03_full_synthesis.rst>`__
+   * - 4
+     - working tree before d2f7a9e
+     - full RTL, filter inputs registered
+     - global placement, before repair
+     - -88.6
+     - not recorded
+     - not measured
+     - not recorded
+     - not run
+     - not recorded
+     - `run04_filter_inputs.rst <run04_filter_inputs.rst>`__

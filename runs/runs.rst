@@ -64,3 +64,14 @@ count exists. Records of the runs are in the files named in the last column.
      - not run
      - not recorded
      - `run04_filter_inputs.rst <run04_filter_inputs.rst>`__
+   * - 5
+     - 83c053a
+     - full RTL
+     - placement (CI, fresh clone)
+     - -40.0
+     - -4.3
+     - -195 (reg_* inputs, before the tree)
+     - 0.193 (placer diverged, see record)
+     - not run
+     - 49,042 um2 with macros, 53%; 142,976 cells
+     - `run05_ci_placement.rst <run05_ci_placement.rst>`__

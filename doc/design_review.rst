@@ -297,3 +297,14 @@ synthesis.
      - None. The 8K picture is 120 units wide, where neither case occurs
        except at the picture edges.
      - ``narrow_bigcu``, ``pictures`` (intervals printed)
+   * - L-8
+     - Split-unit (right-to-left) streams need extra working-buffer reads
+       for HTDF neighbours that no frontier register holds (0.05 to 0.13 per
+       block). In the engine's own tests the worst such unit took 1,017
+       cycles in phase A.
+     - moderate
+     - Open. A frontier register for the left column of the CU on the right
+       (about 960 flops) would remove most of these reads. The limit of
+       1,000 cycles is met on the sustained workload, which is in decoding
+       order without split units.
+     - ``suco`` (function only, interval not checked)

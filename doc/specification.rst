@@ -1060,8 +1060,9 @@ scan, clock tree and repair, already above the estimate. At a utilization of
 .. note::
 
    The outline above is measured on the first synthesis and is not yet
-   frozen. The cell area after scan, clock tree and repair is to be measured,
-   and the flow records it in ``runs/``.
+   frozen. After scan replacement and placement (run 5 in ``runs/``), the
+   cells and taps take 19,676 um2 and the placed utilization is 52.5%. The cell area
+   after the clock tree and hold repair is still to be measured.
 
 
 Power grid
@@ -1105,6 +1106,8 @@ macros' M4 supply stripes and the M1 rails.
 .. note::
 
    These drops are estimates from the planned power, and they change little
-   between the planned and the first measured outline. The logic power and
-   the drop are to be measured by the flow's analysis on the placed design
-   and by the sign-off run.
+   between the planned and the first measured outline. The flow's analysis
+   on an early placed design (run 2 in ``runs/``) estimated 66 mW of cells at
+   the tool's default activity and a drop of 3.8% on VDD, over the limit.
+   The drop from the workload's activity is to be measured by the sign-off
+   run.

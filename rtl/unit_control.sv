@@ -353,10 +353,17 @@ module unit_control (
   assign drain_last_col = bank_last_col[drain_bank];
   assign drain_last_row = bank_last_row[drain_bank];
   assign drain_deblock = bank_deblock[drain_bank];
-  assign drain_alpha_offset = bank_alpha_offset[drain_bank];
-  assign drain_beta_offset = bank_beta_offset[drain_bank];
-  assign drain_cb_qp_offset = bank_cb_qp_offset[drain_bank];
-  assign drain_cr_qp_offset = bank_cr_qp_offset[drain_bank];
+
+  // Register the draining unit's offsets
+  // The edge decision adds them to the QP in its first stage, so they must not pass through the bank select.
+  // drain_bank steps at the end of a drain, and the first window of the next drain reaches the edge decision
+  // several cycles after its start, so the registered copy is always settled.
+  always_ff @(posedge clk) begin
+    drain_alpha_offset <= bank_alpha_offset[drain_bank];
+    drain_beta_offset <= bank_beta_offset[drain_bank];
+    drain_cb_qp_offset <= bank_cb_qp_offset[drain_bank];
+    drain_cr_qp_offset <= bank_cr_qp_offset[drain_bank];
+  end
 
   // Count drained units and pictures
   // The counters take the drain end a cycle late, to keep the drain handshake off their carry chains.

@@ -75,3 +75,14 @@ count exists. Records of the runs are in the files named in the last column.
      - not run
      - 49,042 um2 with macros, 53%; 142,976 cells
      - `run05_ci_placement.rst <run05_ci_placement.rst>`__
+   * - 6
+     - 6b3f4c5
+     - full RTL, offsets registered
+     - placement (CI, fresh clone)
+     - -21.3
+     - -0.41
+     - -190 (reg_* inputs, before the tree)
+     - 0.194 (placer diverged)
+     - not run
+     - 48,948 um2 with macros, 52%; 143,089 cells
+     - `run06_offsets_registered.rst <run06_offsets_registered.rst>`__

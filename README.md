@@ -8,8 +8,8 @@ seven-layer ASAP7 stack (signals on M2 to M7) at 1.0 GHz, with 18 single-port SR
 
 ![Placed layout](doc/layout_place.png)
 
-The picture shows the placed block (run 5, commit 83c053a): SRAM macros in blue, standard cells in grey. The luma line buffer
-stands on the north wall in mirrored pairs, the working buffer and the chroma line buffer on the south wall, the
+The picture shows the placed block (run 6, commit 6b3f4c5): SRAM macros in blue, standard cells in grey. The
+luma line buffer stands on the north wall in mirrored pairs, the working buffer and the chroma line buffer on the south wall, the
 two edge-record macros stacked at the east end, and the logic in the central band.
 
 ## Targets and results
@@ -19,20 +19,20 @@ yet, and the rows marked open are listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, WNS no worse than -50 ps at placement | -40.0 ps, TNS -4.3 ns | run 5 (CI placement), 83c053a | met at placement; routed timing open |
-| throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, d2f7a9e | met |
-| throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, d2f7a9e | met |
-| bench on the RTL | every run passes | 11 of 12 (non-ADDB run fails) | `make ci`, 83c053a | open |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 over the 11 ADDB runs | `signoff --only mutants` on a copy of design.json without the non-ADDB run, d2f7a9e | open (the check needs all runs) |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz, WNS no worse than -50 ps at placement | -21.3 ps, TNS -0.41 ns | run 6 (CI placement), 6b3f4c5 | met at placement; routed timing open |
+| throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
+| throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
+| bench on the RTL | every run passes | 11 of 12 (non-ADDB run fails) | `make ci`, 6b3f4c5 | open |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 over the 11 ADDB runs | `signoff --only mutants` on a copy of design.json without the non-ADDB run, 6b3f4c5 | open (the check needs all runs) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches over the 11 ADDB runs | `signoff --only coverage` on the same copy, d2f7a9e | open (the check needs all runs) |
-| SLVT share | at most 35% of cells | 10.7% | run 5, 83c053a | met |
-| starting utilization, outline 1.6:1 | 52% | 51.8%, core 386.3 x 241.7 um (aspect 1.599) | run 5, 83c053a | met |
-| cells | about 50,000 placed | 142,976 placed (139,373 after synthesis) | run 5, 83c053a | open |
+| SLVT share | at most 35% of cells | 10.8% | run 6, 6b3f4c5 | met |
+| starting utilization, outline 1.6:1 | 52% | 51.8%, core 386.3 x 241.7 um (aspect 1.599) | run 6, 6b3f4c5 | met |
+| cells | about 50,000 placed | 143,089 placed (139,373 after synthesis, run 3) | run 6, 6b3f4c5 | open |
 | static IR drop per rail | at most 2.5% | 3.80% VDD, 3.66% VSS (estimate, default activity) | run 2 | open |
 | core insertion delay | at most 350 ps | no clock tree yet | | open |
-| hold at SS and FF | met | -195 ps on reg_* inputs before the clock tree (ideal clocks) | run 5, 83c053a | open |
-| constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass | run 5, 83c053a | met |
-| floorplan and scan targets (own check) | pass | 15 checks pass; chains not stitched yet | run 5, 83c053a | met |
+| hold at SS and FF | met | -190 ps on reg_* inputs before the clock tree (ideal clocks) | run 6, 6b3f4c5 | open |
+| constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass | run 6, 6b3f4c5 | met |
+| floorplan and scan targets (own check) | pass | 15 checks pass; chains not stitched yet | run 6, 6b3f4c5 | met |
 | routing, DRC, LVS, antennas, GDS without V7/M8/V8/M9 | clean | not reached | | open |
 
 ## Status
@@ -62,7 +62,7 @@ read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
 
 The test command is `make ci`. It runs the bench on the RTL through `signoff run --only lock,design,bench`, the
 flow to the placed database, the floorplan and scan target check, and `signoff run --early` on the placed
-database. `.ci/run` checks the tools and calls it. On this machine it takes about 75 minutes with 12 threads,
+database. `.ci/run` checks the tools and calls it. On this machine it takes about 75 to 80 minutes with 12 threads,
 most of it in placement.
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,

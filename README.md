@@ -62,7 +62,7 @@ read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
 
 The test command is `make ci`. It runs the bench on the RTL through `signoff run --only lock,design,bench`, the
 flow to the placed database, the floorplan and scan target check, and `signoff run --early` on the placed
-database. `.ci/run` checks the tools and calls it. On this machine it takes about 75 to 80 minutes with 12 threads,
+database. `.ci/run` checks the tools and calls it. On this machine it took 62 and 75 minutes with 12 threads (runs 6 and 5),
 most of it in placement.
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,

@@ -2,11 +2,14 @@
 
 # scan_replace crashes on ASAP7, so each DFFHQN is replaced by the SDFH of the same drive and Vt here.
 # Both have only QN, so no inversion changes. SI stays open until the chains are stitched after placement.
+# The first stage of every synchronizer keeps its plain flop: nothing but that flop may sit on the crossing
+# path, and no chain may end on it. These flops are the only ones left off the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept [dict create]
+set sync_first_stage {*sync.stage_q?0?* u_core_reset.stage_q?0?* u_cfg_reset.stage_q?0?*}
 
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -14,6 +17,17 @@ foreach inst [$block getInsts] {
         if {[[$inst getMaster] isSequential]} {
             dict incr kept $master_name
         }
+        continue
+    }
+    set unscanned 0
+    foreach pattern $sync_first_stage {
+        if {[string match $pattern [$inst getName]]} {
+            set unscanned 1
+        }
+    }
+    if {$unscanned} {
+        puts "scan_swap: kept [$inst getName] as $master_name (synchronizer first stage)"
+        dict incr kept $master_name
         continue
     }
     set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${vt}"]

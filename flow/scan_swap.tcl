@@ -9,7 +9,8 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept [dict create]
-set sync_first_stage {*sync.stage_q?0?* u_core_reset.stage_q?0?* u_cfg_reset.stage_q?0?*}
+# Database names keep the netlist's escaped brackets, so the pattern takes them with or without.
+set sync_first_stage {(_sync|^u_core_reset|^u_cfg_reset)\.stage_q\\?\[0\\?\]}
 
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -19,13 +20,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    set unscanned 0
-    foreach pattern $sync_first_stage {
-        if {[string match $pattern [$inst getName]]} {
-            set unscanned 1
-        }
-    }
-    if {$unscanned} {
+    if {[regexp $sync_first_stage [$inst getName]]} {
         puts "scan_swap: kept [$inst getName] as $master_name (synchronizer first stage)"
         dict incr kept $master_name
         continue

@@ -7,7 +7,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/gloucester_dbf.toml
 
-.PHONY: all cases model bench mutants coverage ci picture signoff clean
+.PHONY: all cases model bench mutants coverage ci picture signoff own-checks clean
 
 all: place
 
@@ -47,6 +47,30 @@ picture: place
 	PICTURE_DB=$(FLOW_BUILD)/place.odb PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt \
 		openroad -no_init -no_splash -exit scripts/export_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --boxes $(FLOW_BUILD)/boxes.txt --out doc/layout_place.png
+
+# Own checks on the final layout
+# Every check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := check-final-floorplan check-insertion check-vt-mix check-utilization count-cells check-gds
+
+own-checks: gds
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "own-checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+check-final-floorplan: final
+	CHECK_DB=$(FLOW_BUILD)/final.odb $(CHECK_OPENROAD) -log $(FLOW_BUILD)/check_final.log scripts/check_floorplan.tcl
+
+# Full sign-off from the RTL to the GDS
+# The own checks and the sign-off command both run, and the target fails if either does.
+signoff: gds
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	echo "signoff: checks took $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

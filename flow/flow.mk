@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 STAGE_ENV := PROJECT_ROOT=$(ROOT) FLOW_BUILD=$(ROOT)/$(FLOW_BUILD) PLATFORM_DIR=$(ROOT)/$(PLATFORM_BUILD) \
 	SCAN_ENABLE_FREE=1
 
-.PHONY: platform check-stack synth floorplan pdn place ir check-floorplan early FORCE
+.PHONY: platform check-stack synth floorplan pdn place scan cts grt route final gds ir check-floorplan early FORCE
 
 # Record the content of a stage's inputs
 # The stamp is rewritten only when the content changes, so a touched but unchanged file rebuilds nothing.
@@ -43,6 +43,21 @@ $(FLOW_BUILD)/pdn.inputs: FORCE
 
 $(FLOW_BUILD)/place.inputs: FORCE
 	$(call content_stamp,$@,flow/place.tcl flow/stage_setup.tcl constraints/func.sdc)
+
+$(FLOW_BUILD)/scan.inputs: FORCE
+	$(call content_stamp,$@,flow/scan_stitch.tcl flow/stage_setup.tcl constraints/func.sdc)
+
+$(FLOW_BUILD)/cts.inputs: FORCE
+	$(call content_stamp,$@,flow/cts.tcl flow/corner_setup.tcl constraints/func.sdc)
+
+$(FLOW_BUILD)/grt.inputs: FORCE
+	$(call content_stamp,$@,flow/global_route.tcl flow/corner_setup.tcl constraints/func.sdc)
+
+$(FLOW_BUILD)/route.inputs: FORCE
+	$(call content_stamp,$@,flow/detail_route.tcl flow/stage_setup.tcl)
+
+$(FLOW_BUILD)/final.inputs: FORCE
+	$(call content_stamp,$@,flow/final.tcl flow/corner_setup.tcl constraints/func.sdc)
 
 # Seven-layer platform
 $(PLATFORM_BUILD)/.done: $(FLOW_BUILD)/platform.inputs
@@ -74,9 +89,47 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/pdn.inputs
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/place.inputs
 	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/place.log flow/place.tcl
 
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan.inputs
+	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/scan.log flow/scan_stitch.tcl
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/cts.inputs
+	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
+	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/grt.log flow/global_route.tcl
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.inputs
+	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.inputs
+	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/final.tcl
+
+# Stream out with KLayout
+# The technology file takes absolute LEF paths, so the vias survive wherever the DEF lies. The fakeram macros
+# have an abstract only and stay empty cells in the GDS.
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_BUILD)/.done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_BUILD)/KLayout/asap7.lyt \
+		--output $@ --reference-dir $(ROOT)/$(FLOW_BUILD) \
+		--lef-files $(abspath $(PLATFORM_BUILD)/lef/asap7_tech_1x_201209.lef \
+			$(wildcard $(PLATFORM_BUILD)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+			$(PLATFORM_BUILD)/lef/fakeram7_256x256.lef $(PLATFORM_BUILD)/lef/fakeram_256x64.lef)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz \
+		-rd design_name=gloucester_dbf -rd in_def=$(ROOT)/$(FLOW_BUILD)/final.def \
+		-rd in_files="$(abspath $(wildcard $(PLATFORM_BUILD)/gds/asap7sc7p5t_28_*_220121a.gds))" \
+		-rd seal_file="" -rd out_file=$(ROOT)/$@ -rd tech_file=$(ROOT)/$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/gds.log
+
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+scan: $(FLOW_BUILD)/scan.odb
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 # Checks on the placed design
 ir: place
@@ -87,3 +140,30 @@ check-floorplan: place
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/early
+
+# Own checks on the layout
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+REPORTS := $(FLOW_BUILD)/reports
+
+.PHONY: check-insertion check-vt-mix check-utilization count-cells check-gds check-scan-db
+
+check-insertion: final
+	$(STAGE_ENV) CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef \
+		CHECK_REPORT=$(REPORTS)/insertion.txt $(CHECK_OPENROAD) scripts/check_insertion.tcl
+
+check-vt-mix: final
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_REPORT=$(REPORTS)/vt_mix.txt $(CHECK_OPENROAD) scripts/check_vt_mix.tcl
+
+check-utilization: final
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_START_DB=$(FLOW_BUILD)/pdn.odb CHECK_REPORT=$(REPORTS)/utilization.txt \
+		$(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+count-cells: final
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_REPORT=$(REPORTS)/cells.txt $(CHECK_OPENROAD) scripts/count_cells.tcl
+
+check-gds: gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(FLOW_BUILD)/final.gds --report $(REPORTS)/gds_layers.txt
+
+# Chains and floorplan targets on the stitched database
+check-scan-db: scan
+	CHECK_DB=$(FLOW_BUILD)/scan.odb $(CHECK_OPENROAD) -log $(FLOW_BUILD)/check_scan.log scripts/check_floorplan.tcl

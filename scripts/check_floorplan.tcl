@@ -226,35 +226,150 @@ if {abs($m7_ohms - 0.401) > 0.001} {
     pass [format "M7 sheet resistance %.3f ohm/sq" $m7_ohms]
 }
 
-# Scan: every flop a scan flop with its enable on scan_en
+# Scan: every flop a scan flop with its enable on scan_en, but the synchronizer first stages
+set sync_first_stage {(_sync|^u_core_reset|^u_cfg_reset)\.stage_q\\?\[0\\?\]}
 set plain 0
-set scan 0
+set first_stages 0
+set scan_flops {}
 set loose_enable 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^DFF} $master]} {
-        incr plain
+        if {[regexp $sync_first_stage [$inst getName]]} {
+            incr first_stages
+        } else {
+            incr plain
+        }
     } elseif {[regexp {^SDFH} $master]} {
-        incr scan
+        lappend scan_flops $inst
         set enable [[$inst findITerm SE] getNet]
         if {$enable eq "NULL"} {
             incr loose_enable
         }
     }
 }
-if {$plain > 0 || $scan == 0} {
-    fail "$plain plain flops remain beside $scan scan flops"
+if {$plain > 0 || [llength $scan_flops] == 0 || $first_stages != 6} {
+    fail "$plain plain flops and $first_stages synchronizer first stages beside [llength $scan_flops] scan flops"
 } else {
-    pass "$scan scan flops, no plain flop"
+    pass "[llength $scan_flops] scan flops, plain flops only on the 6 synchronizer first stages"
 }
 if {$loose_enable > 0} {
     fail "$loose_enable scan flops have no scan enable"
 }
+
+# Find the flop or port that drives a net, through buffers and inverters
+proc scan_source {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list none ""]
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^SDFH} $master]} {
+            return [list flop $driver]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return [list logic $driver]
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list none ""]
+        }
+    }
+}
+
+# Find the clock port behind a clock pin, through gates and buffers
+proc clock_port {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+                set next [[$driver findITerm $input] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+}
+
+# Chains: trace each one back from scan_out to scan_in
+# Each chain must be unbroken, hold one clock domain, and together the chains must hold every scan flop.
 set chains [odb::dbIntProperty_find $block scan_chains]
 if {$chains eq "NULL"} {
-    puts "check_floorplan: note scan chains are not stitched in this database, so chain lengths are not checked"
-} elseif {[$chains getValue] != 16} {
-    fail "[$chains getValue] scan chains instead of 16"
+    puts "check_floorplan: note scan chains are not stitched in this database, so chains are not checked"
+} else {
+    set on_chain [dict create]
+    set core_lengths {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        lassign [scan_source [$port getNet]] kind item
+        set length 0
+        set clocks {}
+        set problem ""
+        while {$kind eq "flop"} {
+            if {[dict exists $on_chain [$item getName]]} {
+                set problem "reaches [$item getName] twice"
+                break
+            }
+            dict set on_chain [$item getName] $chain
+            incr length
+            set clock [clock_port [[$item findITerm CLK] getNet]]
+            if {$clock ni $clocks} {
+                lappend clocks $clock
+            }
+            set scan_input [[$item findITerm SI] getNet]
+            if {$scan_input eq "NULL"} {
+                set problem "has an open SI at [$item getName]"
+                break
+            }
+            lassign [scan_source $scan_input] kind item
+        }
+        if {$problem eq "" && !($kind eq "port" && $item eq "scan_in\[$chain\]")} {
+            set problem "starts at $kind $item instead of scan_in\[$chain\]"
+        }
+        if {$problem ne ""} {
+            fail "chain $chain $problem"
+        } elseif {[llength $clocks] != 1} {
+            fail "chain $chain mixes clocks $clocks"
+        } else {
+            pass "chain $chain: $length flops on $clocks"
+            if {$clocks eq "clk"} {
+                lappend core_lengths $length
+            }
+        }
+    }
+    set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
+    if {$missing != 0} {
+        fail "$missing scan flops are on no chain"
+    } else {
+        pass "every scan flop is on a chain"
+    }
+    if {[llength $core_lengths] > 0} {
+        set longest [tcl::mathfunc::max {*}$core_lengths]
+        set shortest [tcl::mathfunc::min {*}$core_lengths]
+        if {$longest - $shortest > 1} {
+            fail "clk chains range from $shortest to $longest flops"
+        } else {
+            pass "clk chains balanced at $shortest to $longest flops"
+        }
+    }
 }
 
 if {$failures > 0} {

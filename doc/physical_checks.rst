@@ -1,0 +1,386 @@
+Physical checks
+===============
+
+The sign-off command does not measure every layout target of the
+specification. Five scripts of the block measure the rest: the core insertion
+delay, the Vt mix, the utilization, the cell counts that design review finding
+DR-13 asks for, and the absence of the removed layers from the GDS. Four run in
+OpenROAD on a database of the flow, and the GDS check runs in the KLayout
+Python module (``$PYTHON_EXE``). Each script prints what it reads and runs,
+prints its figures on lines that begin with the name of the check, writes the
+same lines to a small text report, and exits with status 1 when its limit is
+missed or when it cannot run. A missing file or library, a clock without a
+tree and a count of nothing are failures, never a pass.
+
+
+Running the checks
+------------------
+
+Run every script from the project root. The OpenROAD scripts take their inputs
+from environment variables, and the GDS check from its options.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Script
+     - Inputs (default)
+     - Judges
+   * - ``scripts/check_insertion.tcl``
+     - ``CHECK_DB`` (required, a database with a clock tree),
+       ``CHECK_SDC`` (``constraints/func.sdc``), ``CHECK_SPEF`` (none, so
+       parasitics are estimated), and ``PROJECT_ROOT``, ``FLOW_BUILD`` and
+       ``PLATFORM_DIR`` as the flow stages take them
+     - insertion delay on ``clk`` at most 350 ps
+   * - ``scripts/check_vt_mix.tcl``
+     - ``CHECK_DB`` (``build/flow/place.odb``)
+     - SLVT at most 35% of the standard cells
+   * - ``scripts/check_utilization.tcl``
+     - ``CHECK_DB`` (``build/flow/place.odb``), ``CHECK_START_DB``
+       (``build/flow/pdn.odb``), ``CHECK_LIMITS``
+       (``signoff/gloucester_dbf.limits.toml``)
+     - reported against the 52% start, judged only against a utilization
+       bar in the limits file
+   * - ``scripts/count_cells.tcl``
+     - ``CHECK_DB`` (``build/flow/place.odb``), ``CHECK_CLOCK_PORTS``
+       (``clk cfg_clk``)
+     - reported
+   * - ``scripts/check_gds_layers.py``
+     - ``--gds`` and ``--report`` (required), ``--layer-map``
+       (``$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt``),
+       ``--layer-properties`` (the ``.lyp`` beside the map), ``--top`` (the
+       only top cell)
+     - no shape on V7, M8, V8 or M9
+
+Each OpenROAD script writes its report to ``CHECK_REPORT``, by default
+``build/flow/reports/NAME.txt`` (``insertion``, ``vt_mix``, ``utilization``
+and ``cells``). For example:
+
+.. code-block:: sh
+
+   CHECK_DB=build/flow/place.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_vt_mix.tcl
+   PROJECT_ROOT=$PWD FLOW_BUILD=$PWD/build/flow PLATFORM_DIR=$PWD/build/platform/asap7_7layer \
+       CHECK_DB=build/flow/final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_insertion.tcl
+   $PYTHON_EXE scripts/check_gds_layers.py --gds build/flow/final.gds --report build/flow/reports/gds_layers.txt
+
+The last line of each run carries the verdict, which is ``PASS``, ``FAIL`` or,
+for the utilization without a bar, ``REPORT``:
+
+.. code-block:: text
+
+   insertion: max 670.8 ps over 6869 clk registers and macros, limit 350 ps FAIL
+   vt_mix: slvt share 18.6% of 84613 cells, limit 35% PASS
+   utilization: placed 53.3%, start 51.8% (plan 52%), growth +1.6 points, no bar in gloucester_dbf.limits.toml REPORT
+   cells: placed 84613 standard cells, 0 hold buffers, 0 clock buffers, 18 macros
+   gds_layers: removed layers V7 M8 V8 M9: shapes none PASS
+
+A failure that stops a check early is printed as ``NAME: FAIL`` with its
+reason.
+
+
+Insertion delay
+---------------
+
+The check reads the slow-corner libraries through ``flow/stage_setup.tcl``
+(every Vt and both SRAM views), the database, the parasitics and the
+functional SDC, and times the design with propagated clocks. Without
+``CHECK_SPEF`` it estimates the parasitics from placement, with the clock
+wires at the resistance and capacitance of M5, because the platform's default
+clock resistance is about two and a half times that of M4 or M5, where the
+tree is routed.
+Use a SPEF from extraction wherever one exists.
+
+The insertion delay of a sink is the late arrival of the rising clock edge at
+its clock pin, with the SDC's derates, less the arrival at the clock port.
+This takes off any source latency. The delay of the SDC's driving cell on the
+port net stays in. Every flop of a clock is a register sink. Clock gates are
+traced through and are not sinks. The 18 SRAM clock pins are measured on
+their own. The limit applies to the worst sink of ``clk``, register or macro.
+``cfg_clk`` is reported only.
+
+For each SRAM, the check also finds every register that reaches one of its
+inputs through logic, and reports the macro's arrival less the mean arrival
+of those registers. The plan clocks each macro about 50 ps ahead of its
+interface registers, so this offset should be near -50 ps. It is reported and
+not judged.
+
+Before it measures, the check traces each clock from its port through buffers,
+inverters and clock gates. A clock with no buffer on the way has no tree, and
+the check fails, because the latency of one unbuffered net says nothing about
+a tree. It also fails when a clock pin has no arrival, when a clock reaches no
+register, and when ``clk`` reaches other than 18 SRAM clock pins.
+
+
+Vt mix
+------
+
+The Vt of a cell is the suffix of its master (``_L``, ``_R`` or ``_SL``). The
+share counts every standard cell except taps, fillers and decaps. These carry
+no logic, and the taps are all LVT, so counting them would dilute the SLVT
+share. Tie cells are counted, because they are logic cells whose Vt the tools
+choose. Macros are not standard cells. The check fails on a cell of unknown
+Vt and on a database without standard cells.
+
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells, taps and macros over the core
+area, which is how the floorplan stage sizes the core for its 52% start.
+Fillers and decaps are left out. The check measures the placed database and
+the start database (the floorplan or grid stage) in the same way, prints the
+starting figure that the floorplan stage records in each database, and
+reports the growth in percentage points. When the two cores differ, it notes
+that the growth compares two floorplans.
+
+The limits file sets no utilization bar, so the check reports and exits with
+0. It judges against any key of the limits file whose name contains
+``utilization``, should one be added. It fails when the placed utilization
+cannot be computed (no core area, an unplaced instance, no cells) or an input
+cannot be read.
+
+
+Cell counts
+-----------
+
+The check counts the placed standard cells, which are every cell except taps,
+fillers, decaps and macros, and divides them by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Kind
+     - Recognized by
+   * - flops
+     - master ``SDF*``, ``DFF*`` or ``ASYNC_DFF*``
+   * - clock gates
+     - master ``ICG*``
+   * - clock buffers
+     - a buffer or inverter reached from a clock port through buffers,
+       inverters and clock gates, with a loaded output
+   * - clock dummy loads
+     - the same, with nothing on its output
+   * - hold buffers
+     - instance name ``hold`` and a number, as ``repair_timing -hold`` names
+       them
+   * - repair buffers and clones
+     - instance names ``place``, ``rebuffer``, ``split``, ``wire``,
+       ``load_slew``, ``max_cap``, ``max_length``, ``fanout``, ``buffer`` and
+       ``clone`` with a number
+   * - port buffers
+     - instance names ``input`` and ``output`` with a number
+   * - tie cells
+     - LEF class ``TIEHIGH`` or ``TIELOW``
+
+The last line gives the figures for DR-13 (placed cells and hold buffers),
+which must be recorded in ``runs/`` at the first clock-tree run. The check
+fails when the database has no standard cells, an unplaced standard cell, no
+flops or no macros.
+
+
+GDS layers
+----------
+
+The check takes the GDS numbers of V7, M8, V8 and M9 from the LEF/DEF layer
+map of the kit's KLayout technology file, which is the map that the flow
+streams out with, and prints them. It checks that the kit's layer properties
+file beside the map gives the same layer numbers. A shape on any datatype of
+those layers fails the check, so pins, labels and blockages count too. The
+numbers read from the kit are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer/datatype in the map
+   * - V7
+     - 75/0
+   * - M8
+     - 80/0, 80/2, 80/251
+   * - V8
+     - 85/0
+   * - M9
+     - 90/0, 90/2, 90/251
+
+The shape count of every layer is that of the top cell flattened, computed
+from the number of placements of each cell. The check fails when the GDS, the
+map or the layer properties cannot be read, when the map lacks one of the four
+layers, when the GDS has more than one top cell and ``--top`` is not given,
+and when the top cell holds no shape.
+
+
+Test runs
+---------
+
+No database with a clock tree and no GDS exist yet, so the checks were run on
+these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Input
+     - Contents
+   * - ``build/flow/place.odb``
+     - placed database of the early runs with a stand-in for the HTDF engine
+       (its 40,077 um2 at 53.3% are those of run 2), no clock tree
+   * - ``build/flow/pdn.odb``
+     - grid stage of the full RTL, cells not yet placed
+   * - scratch tree
+     - ``place.odb`` with a stock tree and a small hold repair, made only to
+       exercise the checks (see below)
+   * - scratch GDS
+     - a top cell with arrays of three kit cells and shapes on M2 to M7 and
+       V1, V2 and V6, written with KLayout
+
+The scratch tree read the slow-corner libraries as the flow stages do,
+``constraints/func.sdc`` and the platform's ``setRC.tcl``, and ran
+``set_wire_rc -clock -layer M5``,
+``clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable``,
+``repair_clock_nets``, ``detailed_placement`` and
+``repair_timing -hold -max_buffer_percent 2``. Hold repair inserted 1,737
+buffers and ended at -2.3 ps. The tree builder put the SRAMs and clock gates
+on its own macro tree, as it does by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``place.odb``
+     - scratch tree
+     - ``pdn.odb``
+   * - ``clk`` tree
+     - none
+     - 1,071 buffers, 17 levels, 16 clock gates
+     - not run
+   * - ``clk`` registers (ps)
+     - not measurable
+     - 6,851 pins, max 650.3, min 471.7, mean 550.0, skew 178.5
+     - not run
+   * - SRAM clock pins (ps)
+     - not measurable
+     - 18 pins, max 670.8, min 543.7, mean 606.4, skew 127.1
+     - not run
+   * - ``cfg_clk`` registers (ps)
+     - not measurable
+     - 78 pins, max 71.7, min 70.9, mean 71.3, skew 0.8
+     - not run
+   * - SRAM offset to its driving registers (ps)
+     - not measurable
+     - -68.8 to +98.6, mean +23.1
+     - not run
+   * - insertion, limit 350 ps
+     - FAIL, no clock tree
+     - FAIL, 670.8 ps
+     - not run
+   * - SLVT, LVT, RVT
+     - 18.6%, 28.7%, 52.7% of 84,613
+     - 18.2%, 28.8%, 52.9% of 88,128
+     - 17.4%, 14.0%, 68.6% of 139,355
+   * - utilization
+     - 53.3% (start 51.8% from ``pdn.odb``)
+     - 53.9%
+     - 51.8% as the start
+   * - placed standard cells
+     - 84,613
+     - 88,128
+     - FAIL, not placed
+   * - flops, clock gates, ties
+     - 6,929, 16, 1
+     - 6,929, 16, 1
+     -
+   * - clock buffers, dummy loads
+     - 0, 0
+     - 1,080, 698
+     -
+   * - hold, repair and port buffers
+     - 0, 16,767, 273
+     - 1,737, 16,767, 273
+     -
+
+The clock buffer count of 1,080 covers both clocks (1,071 on ``clk`` and 9
+on ``cfg_clk``). It equals the 1,078 ``clkbuf`` and ``delaybuf`` cells of the
+tree builder and two wire buffers that were added on clock nets after it.
+The insertion figures were the same with parasitics read from a SPEF that the
+scratch database wrote from the same estimate, which exercises the
+``CHECK_SPEF`` path. The worst sink (``u_luma_line_narrow_2``, 670.8 ps)
+equals the maximum of ``report_clock_latency``.
+
+The two utilization databases come from different RTL and different
+floorplans (75,129 and 93,340 um2 of core), so their growth of 1.6 points only
+shows how the check reports. ``place.odb`` records its own start of 51.8%,
+which gives the same growth over its own floorplan.
+
+The stock tree misses the 350 ps cap by 321 ps, and the SRAMs are clocked on
+average 23 ps after their driving registers instead of 50 ps before them.
+These figures come from a scratch tree on the stand-in RTL, not from the
+flow, and they show what the clock-tree stage must change. They are not
+results of the block.
+
+
+Failing runs
+------------
+
+Each check was run on a bad input and failed with exit status 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Bad input
+     - Output
+   * - insertion
+     - ``place.odb``, no clock tree
+     - ``clk tree: 0 buffers, 16 clock gates, 0 buffer levels`` and
+       ``FAIL clock clk has no clock tree in build/flow/place.odb``
+   * - insertion
+     - the scratch tree
+     - ``max 670.8 ps over 6869 clk registers and macros, limit 350 ps FAIL``
+   * - insertion
+     - ``PLATFORM_DIR`` set to a folder without libraries
+     - ``FAIL cannot read the libraries: no files matched glob pattern ...``
+   * - Vt mix
+     - ``place.odb`` with every logic cell swapped to its SLVT master by
+       ``swapMaster``
+     - ``slvt share 100.0% of 84613 cells, limit 35% FAIL``
+   * - utilization
+     - ``build/flow/synth.odb`` as the placed database
+     - ``FAIL build/flow/synth.odb has no core area``
+   * - utilization
+     - ``build/flow/floorplan.odb`` as the placed database
+     - ``FAIL 139355 instances in build/flow/floorplan.odb are not placed``
+   * - utilization
+     - a limits file with ``utilization_pct = 50``
+     - ``placed 53.3%, start 51.8% (plan 52%), growth +1.6 points, limit 50% FAIL``
+   * - cell counts
+     - ``build/flow/floorplan.odb``
+     - ``FAIL 139355 standard cells in build/flow/floorplan.odb are not placed``
+   * - GDS layers
+     - the scratch GDS with one M8 rectangle (80/0) in the top cell
+     - ``shapes 1 on 80/0 M8 FAIL``
+   * - GDS layers
+     - the scratch GDS with one V7 square (75/0) in a cell placed 12 times
+     - ``shapes 12 on 75/0 V7 FAIL``
+   * - GDS layers
+     - the scratch GDS with one M9 label (90/251)
+     - ``shapes 1 on 90/251 M9 FAIL``
+   * - GDS layers
+     - the kit's standard-cell GDS, 212 top cells
+     - ``FAIL ... has 212 top cells, name one with --top``
+
+The scratch GDS without the added shapes passed. The Vt mix check passed on
+``place.odb``, the scratch tree and ``pdn.odb``.
+
+
+Not checked
+-----------
+
+The insertion check has not passed on any input, because no tree yet meets the
+cap. It has not run on a database of the flow's own clock-tree stage or on an
+extracted SPEF, and the GDS check has not run on a GDS of the block, because
+the flow does not reach those stages yet. The hold-buffer names were checked
+only on the scratch tree. The figures of ``place.odb`` are of the stand-in
+RTL, and none of the scratch figures belongs in the run table.

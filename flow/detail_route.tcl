@@ -1,0 +1,29 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] stage_setup.tcl]
+read_db [file join $build grt.odb]
+
+set reports [file join $build reports]
+file mkdir $reports
+
+# Route on M2 to M7
+# The router runs to its default end iteration and writes its markers, which the stage then counts.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drt_violations.rpt] \
+    -drc_report_iter_step 10 -verbose 1
+
+# Check the wiring
+check_antennas -report_file [file join $reports drt_antennas.rpt]
+set violations 0
+if {[file exists [file join $reports drt_violations.rpt]]} {
+    set channel [open [file join $reports drt_violations.rpt] r]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
+}
+puts "detail_route: $violations router violations"
+
+# Write the stage
+write_db [file join $build route.odb]

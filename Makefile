@@ -31,14 +31,15 @@ coverage:
 
 include flow/flow.mk
 
-# Continuous integration: bench, flow to placement, early sign-off and the floorplan check
+# Continuous integration: bench, mutants and coverage, flow to the stitched placement, early sign-off and the
+# floorplan and scan check
 ci:
-	@echo "ci: bench on the RTL"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-bench
-	@echo "ci: flow to placement"
-	$(MAKE) place
+	@echo "ci: bench, mutants and coverage on the RTL"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
+	@echo "ci: flow to the stitched placement"
+	$(MAKE) scan
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) check-floorplan
+	$(MAKE) check-scan-db
 	@echo "ci: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/ci-early
 

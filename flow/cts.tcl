@@ -114,7 +114,8 @@ puts "cts: [llength $tree_drivers] tree buffers"
 
 # Hang each macro on the tree about 50 ps ahead of its interface registers
 # The lead covers the 50 ps hold that every macro input needs, and the 1 ns register-to-macro paths can afford
-# it. The tap is the tree net nearest the macro's clock pin whose arrival is closest to that target.
+# it. The tap is the tree net near the macro's clock pin whose arrival is closest to that target, searched
+# further out until one lies within 15 ps of it.
 set lead_ps 50.0
 set tap_radius [expr {60 * $micron}]
 set macro_report [open [file join $reports cts_macros.rpt] w]
@@ -140,8 +141,8 @@ foreach entry $macro_clocks {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    foreach radius [list $tap_radius [expr {2 * $tap_radius}] [expr {5 * $tap_radius}]] {
-        set best_error 1e9
+    set best_error 1e9
+    foreach radius [list $tap_radius [expr {2 * $tap_radius}] [expr {4 * $tap_radius}]] {
         foreach driver $tree_drivers {
             lassign $driver net x y arrival
             if {abs($x - $pin_x) + abs($y - $pin_y) > $radius} continue
@@ -151,7 +152,7 @@ foreach entry $macro_clocks {
                 set best_error $error
             }
         }
-        if {$best ne ""} break
+        if {$best_error <= 15.0} break
     }
     if {$best eq ""} {
         error "cts: no tree net within reach of $name"
@@ -163,6 +164,12 @@ foreach entry $macro_clocks {
     puts $macro_report $line
 }
 close $macro_report
+
+# Time the ports against the built tree
+# The SDC refers each port budget to the register nearest the mean clock arrival, which it finds only once the
+# tree exists, so it is read again now.
+set ::clock_tree_built 1
+read_sdc [file join $project constraints func.sdc]
 
 # Legalize the tree
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] corner_setup.tcl]
 read_db [file join $build cts.odb]
+set ::clock_tree_built 1
 read_sdc [file join $project constraints func.sdc]
 source [file join $platform setRC.tcl]
 set_dont_use [get_lib_cells $dont_use_patterns]

@@ -941,11 +941,22 @@ one. A synchronous reset needs clock edges, so every gate enable is ORed with
 the inverted synchronized reset of its domain
 (``.enable(stage_enable | ~rst_n)``).
 
-The design is full scan with 16 chains of balanced length, inserted in
-layout (the RTL ties ``scan_out`` low). No chain mixes the two clock
-domains or ends on the first stage of a synchronizer. ``scan_en``
-drives the test enable of every clock gate, and ``test_mode`` bypasses both
-reset synchronizers so that the tester drives the resets directly.
+The design is full scan with 16 chains, inserted in layout (the RTL ties
+``scan_out`` low). ``scan_en`` drives the test enable of every clock gate,
+and ``test_mode`` bypasses both reset synchronizers so that the tester drives
+the resets directly. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
+``cfg_clk`` flops, so no chain mixes the two domains. The first stage of each
+of the six synchronizers stays a plain flop and is on no chain, so no chain
+can end on one and nothing but the sampling flop sits on a crossing. Every
+other flop is a scan flop on a chain.
+
+The flow stitches the chains after placement, by location. The ``clk`` flops
+are split into 15 columns of equal count from west to east, and each chain
+runs north through the west half of its column and back south through the
+east half, so both of its ends lie at the south edge beside the scan ports.
+The ``clk`` chains are therefore balanced to within one flop. ASAP7's scan
+flop has an inverted output only, so a chain of odd length inverts the
+shifted pattern.
 
 .. list-table::
    :header-rows: 1
@@ -969,6 +980,22 @@ with reconstruction and the ALF on the same clock. The SRAM inputs need
 50 ps of hold at every corner. Their clock pins are therefore taken off the
 tool's macro tree and hung on the register tree about 50 ps ahead of their
 interface registers, which the 1 ns setup paths can afford.
+
+The tree builder gives the macros a tree of their own and balances it against
+the registers' tree. The clock-tree stage then measures, for each macro, the
+mean clock arrival of the registers whose paths reach its inputs, and adds
+RVT buffers at the clock pin of every macro that arrives more than 50 ps
+ahead of that mean. Hanging the macros on register-tree nets near their pins
+was tried and rejected: a macro's clock pin loads 25 fF, as much as 40
+register clock pins, and the macros stand along both long walls, so the
+extra load and wire slowed whole branches of the register tree.
+The tree uses SLVT buffers (``BUFx12`` and
+``BUFx16f``, with a ``BUFx24`` root), leaf clusters of at most 30 sinks
+within 80 um, and a buffer at least every 60 um. The clock gates, which
+synthesis maps to ``ICGx1`` RVT, are set to ``ICGx4`` SLVT before the tree
+is built, because the tree builder adds each gate's delay to every free
+branch to balance the gated ones. Clock wires are estimated with the
+resistance and capacitance of M5 and routed on M4 to M7.
 
 
 Floorplan

@@ -15,17 +15,17 @@ file mkdir $reports
 # The tree is routed from M4 up, and the platform's default clock resistance is nearly three times M5's.
 set_wire_rc -clock -layer M5
 
-# Take the macros off the tree builder
-# Left on, they get a macro tree of their own that arrives well before the registers. They are hung on the
-# register tree below, ahead of their own interface registers.
-set macro_clocks {}
+# List the macros
+# The tree builder gives them a tree of their own, balanced against the registers' tree. Hung on register tree
+# nets near their pins instead, their 25 fF clock pins slowed whole branches by up to 60 ps, so each keeps its
+# place on the macro tree and is trimmed below.
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    lappend macro_clocks [list $inst [$clock_pin getNet]]
-    $clock_pin disconnect
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+puts "cts: [llength $macros] macros"
 
 # Speed up the clock gates
 # Synthesis maps every gate to ICGx1 RVT, whose delay the tree builder then adds to every free branch to
@@ -42,7 +42,7 @@ puts "cts: $gates clock gates set to ICGx4_ASAP7_75t_SL"
 
 # Build the register tree
 # Strong SLVT buffers, leaf clusters of up to 30 sinks within 80 um and a buffer at least every 60 um gave
-# the lowest insertion delay of the settings tried on this floorplan.
+# the lowest insertion delay of the eleven settings tried on an earlier placement of this floorplan.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 60 \
     -repair_clock_nets
@@ -52,9 +52,8 @@ report_worst_slack -max -digits 1
 
 # Give the latest rising-edge arrival at a pin in ps
 proc arrival_ps {pin_name} {
-    set pin [get_pins $pin_name]
     set latest ""
-    foreach vertex [$pin vertices] {
+    foreach vertex [[get_pins $pin_name] vertices] {
         set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
         if {$path ne "NULL"} {
             set arrival [expr {[$path arrival] * 1e12}]
@@ -69,59 +68,8 @@ proc arrival_ps {pin_name} {
     return $latest
 }
 
-# Tell whether a clock net hangs on the ungated clk tree
-# Only buffers may stand between it and the port, because every macro is clocked by clk itself.
-proc on_free_tree {net} {
-    while 1 {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "clk"} {
-                return 1
-            }
-        }
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
-                    return 0
-                }
-                set next [[$driver findITerm A] getNet]
-            }
-        }
-        if {$next eq "" || $next eq "NULL"} {
-            return 0
-        }
-        set net $next
-    }
-}
-
-# Collect the clk tree drivers with their arrival
-set tree_drivers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {![regexp {^BUF} [[$driver getMaster] getName]] || ![on_free_tree $net]} continue
-        lassign [$driver getLocation] x y
-        # Skip the tree builder's dummy loads, which have no sinks and so no arrival
-        if {[llength [$net getITerms]] < 2} continue
-        set pin_name "[$driver getName]/[[$iterm getMTerm] getName]"
-        lappend tree_drivers [list $net $x $y [arrival_ps $pin_name]]
-    }
-}
-puts "cts: [llength $tree_drivers] tree buffers"
-
-# Hang each macro on the tree about 50 ps ahead of its interface registers
-# The lead covers the 50 ps hold that every macro input needs, and the 1 ns register-to-macro paths can afford
-# it. The tap is the tree net near the macro's clock pin whose arrival is closest to that target, searched
-# further out until one lies within 15 ps of it.
-set lead_ps 50.0
-set tap_radius [expr {60 * $micron}]
-set macro_report [open [file join $reports cts_macros.rpt] w]
-foreach entry $macro_clocks {
-    lassign $entry inst old_net
-    set name [$inst getName]
+# Give the mean clock arrival of the registers that reach a macro's inputs
+proc interface_arrival {name} {
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set sum 0.0
     set count 0
@@ -134,34 +82,48 @@ foreach entry $macro_clocks {
     if {$count == 0} {
         error "cts: no interface registers found for $name"
     }
-    set register_arrival [expr {$sum / $count}]
-    set target [expr {$register_arrival - $lead_ps}]
+    return [expr {$sum / $count}]
+}
 
-    set box [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_error 1e9
-    foreach radius [list $tap_radius [expr {2 * $tap_radius}] [expr {4 * $tap_radius}]] {
-        foreach driver $tree_drivers {
-            lassign $driver net x y arrival
-            if {abs($x - $pin_x) + abs($y - $pin_y) > $radius} continue
-            set error [expr {abs($arrival - $target)}]
-            if {$error < $best_error} {
-                set best $driver
-                set best_error $error
-            }
+# Delay each early macro to about 50 ps ahead of its interface registers
+# The lead covers the 50 ps hold that every macro input needs, and the 1 ns register-to-macro paths can afford
+# it. RVT buffers at the macro's clock pin add the delay, about 22 ps each. A macro that arrives later than the
+# target keeps its place, and its hold is left to the repair.
+set lead_ps 50.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set macro_report [open [file join $reports cts_macros.rpt] w]
+foreach pass {before after} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach inst $macros {
+        set name [$inst getName]
+        set clock_pin [$inst findITerm clk]
+        set registers [interface_arrival $name]
+        set arrival [arrival_ps "$name/clk"]
+        set offset [expr {$arrival - $registers}]
+        set added [expr {$pass eq "before" ? max(0, round((-$lead_ps - $offset) / 22.0)) : 0}]
+        set line [format "%s %s: interface registers at %.1f ps, macro at %.1f ps, offset %+.1f ps, %d delay buffers" \
+            $pass $name $registers $arrival $offset $added]
+        puts "cts: $line"
+        puts $macro_report $line
+
+        set box [$clock_pin getBBox]
+        set stem [regsub -all {\W} $name _]
+        for {set index 0} {$index < $added} {incr index} {
+            set buffer [odb::dbInst_create $block $delay_master "clkdelay_${stem}_$index"]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "clkdelay_net_${stem}_$index"]
+            $net setSigType CLOCK
+            set tap [$clock_pin getNet]
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $tap
+            [$buffer findITerm Y] connect $net
+            $clock_pin connect $net
         }
-        if {$best_error <= 15.0} break
     }
-    if {$best eq ""} {
-        error "cts: no tree net within reach of $name"
-    }
-    [$inst findITerm clk] connect [lindex $best 0]
-    set line [format "%s interface registers %d at %.1f ps, target %.1f ps, tap %s at %.1f ps" \
-        $name $count $register_arrival $target [[lindex $best 0] getName] [lindex $best 3]]
-    puts "cts: $line"
-    puts $macro_report $line
+    global_connect
+    detailed_placement
 }
 close $macro_report
 

@@ -51,7 +51,8 @@ picture: place
 
 # Own checks on the final layout
 # Every check runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := check-final-floorplan check-insertion check-vt-mix check-utilization count-cells check-gds
+OWN_CHECKS := check-final-floorplan check-insertion check-vt-mix check-utilization count-cells check-gds \
+	reset-sim scan-shift
 
 own-checks: gds
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -167,3 +167,13 @@ check-gds: gds
 # Chains and floorplan targets on the stitched database
 check-scan-db: scan
 	CHECK_DB=$(FLOW_BUILD)/scan.odb $(CHECK_OPENROAD) -log $(FLOW_BUILD)/check_scan.log scripts/check_floorplan.tcl
+
+# Netlist simulations
+.PHONY: reset-sim scan-shift
+
+reset-sim: final
+	$(PYTHON) scripts/reset_sim.py $(FLOW_BUILD)/final.v --build $(BUILD)/sim/reset_final
+
+scan-shift: final
+	$(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
+		--build $(BUILD)/sim/scan_final

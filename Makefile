@@ -66,11 +66,13 @@ check-final-floorplan: final
 	CHECK_DB=$(FLOW_BUILD)/final.odb $(CHECK_OPENROAD) -log $(FLOW_BUILD)/check_final.log scripts/check_floorplan.tcl
 
 # Full sign-off from the RTL to the GDS
-# The own checks and the sign-off command both run, and the target fails if either does.
+# The own checks run beside the sign-off command, and the target fails if either does.
 signoff: gds
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	echo "signoff: checks took $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 

@@ -7,9 +7,10 @@ set reports [file join $build reports]
 file mkdir $reports
 
 # Route on M2 to M7
-# The router runs to its default end iteration and writes its markers, which the stage then counts.
+# The first pass stops after 10 rounds of repair instead of the router's 64, to bound its time at this size,
+# and writes its remaining markers, which the stage then counts.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drt_violations.rpt] \
-    -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter 10 -verbose 1
 
 # Check the wiring
 check_antennas -report_file [file join $reports drt_antennas.rpt]

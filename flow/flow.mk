@@ -177,3 +177,10 @@ reset-sim: final
 scan-shift: final
 	$(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
 		--build $(BUILD)/sim/scan_final
+
+# Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+.PHONY: views
+views: gds
+	for corner in SS TT FF; do \
+		$(STAGE_ENV) VIEW_CORNER=$$corner $(OPENROAD) -log $(FLOW_BUILD)/views_$$corner.log flow/views.tcl || exit 1; \
+	done

@@ -13,41 +13,29 @@ set reports [file join $build reports]
 file mkdir $reports
 
 # Set the routing layers and their capacity
-# M7 carries the supply straps over a fifth to two fifths of its tracks, and M2 the cells' pins, so both
-# keep more of their capacity in reserve than the middle layers.
+# The supply straps take a fifth to two fifths of M7, and the router sees them as blockages, so every layer
+# keeps only a small reserve. With reserves of 0.25 to 0.45 the first global route of the full design was
+# still removing overflow after 45 minutes.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M7 0.30
+set_global_routing_layer_adjustment M2-M7 0.10
 
 # Route
+# The router stops after 30 rounds of overflow removal, so that a congested first pass still reaches detailed
+# routing, where any overflow left shows up as violations.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file [file join $reports grt_congestion.rpt] -verbose
+global_route -congestion_iterations 30 -congestion_report_file [file join $reports grt_congestion.rpt] \
+    -allow_congestion -verbose
 
-# Repair with global-route parasitics
-# Only the nets that the repair changed are routed again.
+# Report the routed estimate
+# Timing is repaired after the tree only. A repair here reroutes every net it touches, which the first pass
+# leaves out to reach detailed routing in time.
 estimate_parasitics -global_routing
-puts "global_route: before repair"
+puts "global_route: routed"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repair.rpt]
-check_placement -verbose
 
 # Report the stage
-estimate_parasitics -global_routing
-puts "global_route: after repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -endpoint_path_count 1 -fields {slew cap fanout} \
     -digits 1 > [file join $reports grt_setup.rpt]
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -endpoint_path_count 1 -digits 1 \

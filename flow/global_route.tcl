@@ -20,11 +20,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # Route
-# The router stops after 30 rounds of overflow removal, so that a congested first pass still reaches detailed
-# routing, where any overflow left shows up as violations.
+# FastRoute was still removing overflow in its maze stage after 45 minutes, with reserves of 0.25 to 0.45 and
+# again with 0.10, so the first pass takes the CUGR router, which leaves the overflow to detailed routing.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file [file join $reports grt_congestion.rpt] \
-    -allow_congestion -verbose
+global_route -use_cugr -allow_congestion -verbose
 
 # Report the routed estimate
 # Timing is repaired after the tree only. A repair here reroutes every net it touches, which the first pass

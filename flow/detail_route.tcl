@@ -9,8 +9,8 @@ file mkdir $reports
 # Route on M2 to M7
 # The first pass stops after 3 rounds of repair instead of the router's 64, to bound its time on a global route
 # that left 86,000 nets with overflow, and writes its remaining markers, which the stage then counts.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drt_violations.rpt] \
-    -droute_end_iter 3 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc [file join $reports drt_violations.rpt] -droute_end_iter 3 -verbose 1
 
 # Check the wiring
 check_antennas -report_file [file join $reports drt_antennas.rpt]

@@ -105,8 +105,12 @@ synthesis.
      - serious
      - Every ``clock_gate`` enable is ORed with the inverted synchronized
        reset, and the specification gives the minimum reset length.
-     - Four-state reset simulation (no control output unknown), and
-       ``resets`` (every register read after a mid-traffic ``rst_n``)
+     - ``scripts/reset_sim.py`` (four-state, no control output unknown
+       after a power-up reset, a mid-traffic ``rst_n`` and a ``cfg_rst_n``)
+       and ``resets`` (every register read after a mid-traffic ``rst_n``).
+       The simulation failed on the frozen RTL (``alf_sample_last``
+       unknown after power-up) and passes with the fix made after freeze
+       (run 8).
    * - DR-9
      - A one-unit picture followed by a 2x1 picture, with the width written
        during the first picture's phase B, makes its unit not the last of
@@ -145,7 +149,8 @@ synthesis.
      - Pin channels of at least 18 um, and the two edge-record macros
        stacked in one 84 um column.
      - Floorplan check in CI (row widths, keep-outs, pin sides, macro
-       orientation)
+       orientation). The first global route (run 8) left heavy overflow,
+       and the pin channels are the first suspect.
    * - DR-13
      - 2,868 macro inputs with 50 ps of hold need about 14,000 buffers,
        which the cell and area plan left no room for.
@@ -154,8 +159,9 @@ synthesis.
        and macro clock pins hung about 50 ps ahead of their interface
        registers. The first synthesis already gives 18,653 um2 of cells,
        so the outline grew to 386 x 242 um.
-     - Placed cell count and hold-buffer count in ``runs/`` at the first
-       clock tree run
+     - ``scripts/count_cells.tcl`` at the first clock-tree run (run 8):
+       157,555 placed cells and 13,148 hold buffers. The macros' clock
+       lead came to about 22 ps instead of 50 ps (run 7 and run 8).
    * - DR-14
      - Reading neighbour words for every HTDF block gives about 881
        accesses in a 780-cycle phase A.
@@ -180,7 +186,7 @@ synthesis.
        macro walls, M7 denser over the 256x256 columns and the band.
      - Static IR estimate at the first floorplan, and ``signoff`` ir at
        every full run with sources at the M7 strap ends on the north and
-       south edges
+       south edges (run 8)
    * - R2-1
      - A 128x128 CTU sends its four 64x64 units in z-order, so the unit to
        the left is no longer the previous unit and the above-right corner

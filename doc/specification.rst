@@ -997,6 +997,16 @@ is built, because the tree builder adds each gate's delay to every free
 branch to balance the gated ones. Clock wires are estimated with the
 resistance and capacitance of M5 and routed on M4 to M7.
 
+.. note::
+
+   The first tree on the full design (run 8) has register insertion delays
+   of 351 to 468 ps and macros at 383 to 479 ps, counted from the start of
+   the edge at the SDC's port driver (49 ps of it), so the 350 ps limit is
+   not met. The tree builder balances the 21 gated branches and the macro
+   tree against the free branch, and the free branch carries the delay
+   buffers that this needs. The macros lead their interface registers by
+   22 ps on average instead of 50 ps.
+
 
 Floorplan
 ---------
@@ -1088,8 +1098,11 @@ scan, clock tree and repair, already above the estimate. At a utilization of
 
    The outline above is measured on the first synthesis and is not yet
    frozen. After scan replacement and placement (run 5 in ``runs/``), the
-   cells and taps take 19,676 um2 and the placed utilization is 52.5%. The cell area
-   after the clock tree and hold repair is still to be measured.
+   cells and taps take 19,676 um2 and the placed utilization is 52.5%. After
+   the clock tree and hold repair (run 8) the design area is 50,420 um2 and
+   the utilization 53.9%, with 157,555 cells of which 13,148 are hold
+   buffers. The outline is frozen at a die of 391.068 x 246.240 um and a
+   core of 386.748 x 241.920 um.
 
 
 Power grid

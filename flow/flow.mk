@@ -184,3 +184,13 @@ views: gds
 	for corner in SS TT FF; do \
 		$(STAGE_ENV) VIEW_CORNER=$$corner $(OPENROAD) -log $(FLOW_BUILD)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+
+# Congestion map: one quick global route of the clock-tree database, drawn over the cells
+.PHONY: congestion-map
+congestion-map: cts
+	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_BUILD)/congestion_map.log scripts/congestion_map.tcl
+	PICTURE_DB=$(FLOW_BUILD)/cts.odb PICTURE_BOXES=$(FLOW_BUILD)/boxes_cts.txt \
+		openroad -no_init -no_splash -exit scripts/export_boxes.tcl
+	$(PYTHON) scripts/congestion_boxes.py --report $(FLOW_BUILD)/reports/congestion_map.rpt \
+		--boxes $(FLOW_BUILD)/boxes_cts.txt
+	$(PYTHON_EXE) scripts/layout_picture.py --boxes $(FLOW_BUILD)/boxes_cts.txt --out doc/congestion_grt.png

@@ -75,8 +75,38 @@ so both runs were stopped. CUGR routed the same database in 46 s and left heavy 
    tns max -507797.4
    worst slack min -321.2
 
-Where the overflow lies was not mapped in this run. The first suspects are the pin channels: a
-``fakeram7_256x256`` has 525 pins on its 84 um pin edge, and the mirrored pairs put two such edges, about 1,050
-signal nets, into each channel of 34 to 37 um, which also holds the interface registers of both macros. The
-placer's own estimate already showed 6.0% of its tiles overflowed (GPL-0042) before it diverged and reverted
-(GPL-0324). The detours explain the timing at global route.
+A quick FastRoute of the same database with one round of overflow removal (``make congestion-map``, 36 s)
+mapped the overflow. The layers are used lightly on average, and the overflow is spread over the central band,
+with a dense line along the west and south edges of ``u_luma_line_wide_2`` (``doc/congestion_grt.png``). M6,
+the only horizontal layer that can cross the macros (their obstructions cover M2 and M4), carries half of it.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2359279        736494           31.22%             4 /  3 / 1659
+   M3             1420561        488713           34.40%             1 /  9 / 8303
+   M4             1937912        529185           27.31%             4 /  2 / 8696
+   M5             1291289        294932           22.84%             1 /  7 / 4018
+   M6             1970981        542481           27.52%             6 /  1 / 23419
+   M7              757698         97237           12.83%             1 /  3 / 914
+   Total          9737720       2689042           27.61%            17 / 25 / 47009
+
+So the overflow is local, in the densest part of the band and where east-west routes cross the north wall,
+rather than a shortage of tracks. The pin channels themselves, with two 256x256 pin edges each, show little of
+it. The next pass should spread the band (a lower placement density there, or soft blockages along the wall's
+inner edge) and let FastRoute run its overflow removal to the end, which took longer than 45 minutes here.
+
+Detailed routing
+----------------
+
+The first attempt stopped at once, because this OpenROAD takes the routing layers from ``set_routing_layers``
+only (DRT-0509). The second started at 18:48 and was still initializing its guides (DRT-0178) an hour later,
+so no routed database, GDS or full sign-off run came out of this pass.
+
+Other checks on the clock-tree database
+---------------------------------------
+
+The scan shift simulation (``scripts/scan_shift.py``) passed on the netlist written from the clock-tree database,
+with the hold buffers in place: all 16 chains shifted 1,154 cycles without a mismatch, each chain with as many
+inversions as flops. The four-state reset simulation failed on the synthesized netlist of this RTL
+(``alf_sample_last`` unknown for 1,147 cycles after power-up), which the first change after freeze fixes.

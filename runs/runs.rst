@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of a sign-off check that decided something. Timing is at the SS corner
-(0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks before the clock tree. "Overflow" is the
-global placer's routing-overflow estimate; no run has reached global routing yet, so no router overflow or DRC
-count exists. Records of the runs are in the files named in the last column.
+(0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks before the clock tree. Hold is the worst
+of the SS and FF corners once both are timed. "Overflow" is the global placer's routing-overflow estimate up to
+run 7 and the global router's count of nets with overflow in run 8. Records of the runs are in the files named in
+the last column.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +87,25 @@ count exists. Records of the runs are in the files named in the last column.
      - not run
      - 48,948 um2 with macros, 52%; 143,089 cells
      - `run06_offsets_registered.rst <run06_offsets_registered.rst>`__
+   * - 7
+     - 9ec6d1c (placement), 43bbbef to b4e2863 (trials)
+     - as run 6
+     - placement and scan stitching (clean clone); clock-tree trials
+     - -20.2 placed, -42.1 stitched
+     - -0.79 placed, -3.20 stitched
+     - not timed before the tree
+     - 6.01% of tiles (placer, routability pass)
+     - not run
+     - 49,105 um2 with macros, 52%
+     - `run07_clock_tree_trials.rst <run07_clock_tree_trials.rst>`__
+   * - 8
+     - 43bbbef to 6574fc4 (``make signoff``, clean clone)
+     - as run 6 (frozen)
+     - clock tree, global route; detailed route not finished
+     - -36.5 after the tree, -1,819 at global route
+     - -1.0 after the tree, -507.8 at global route
+     - +8.8 after the tree, -321 at global route
+     - 85,971 nets (CUGR)
+     - not reached
+     - 50,420 um2 with macros, 54% after the tree; 157,555 cells
+     - `run08_first_full_pass.rst <run08_first_full_pass.rst>`__

@@ -11,6 +11,7 @@ KINDS = {
     "cell": (1, 0xb8b8b8, 0xb8b8b8),
     "tap": (2, 0xe0e0e0, 0xe0e0e0),
     "macro": (3, 0x3b6aa0, 0x1d3550),
+    "congestion": (4, 0xd03030, 0xd03030),
 }
 
 
@@ -46,13 +47,13 @@ def main():
         return 1
     print("layout_picture: " + ", ".join(f"{counts[kind]} {kind}" for kind in KINDS))
 
-    # Draw the kinds, the macros on top
+    # Draw the kinds, overflowed tiles and macros on top
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     view.clear_layers()
-    for kind in ("macro", "cell", "tap", "die"):
+    for kind in ("congestion", "macro", "cell", "tap", "die"):
         number, fill, frame = KINDS[kind]
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0@{index + 1}"

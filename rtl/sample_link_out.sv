@@ -26,7 +26,9 @@ module sample_link_out (
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
-  assign out_data = head_q;
+  // Hold the top bit (the last flag) low while no beat is offered
+  // The data registers have no reset, so without this the flag would be unknown at the port after power-up.
+  assign out_data = {head_q[80] && out_valid, head_q[79:0]};
 
   // Track the occupancy
   // The pair {valid_q, ready_q} is 01 when empty, 11 with one beat, 10 when full and 00 in reset.

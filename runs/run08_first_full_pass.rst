@@ -100,8 +100,10 @@ Detailed routing
 ----------------
 
 The first attempt stopped at once, because this OpenROAD takes the routing layers from ``set_routing_layers``
-only (DRT-0509). The second started at 18:48 and was still initializing its guides (DRT-0178) an hour later,
-so no routed database, GDS or full sign-off run came out of this pass.
+only (DRT-0509). The second started at 18:48 and was stopped at 19:49, still initializing its guides (DRT-0178),
+to leave the machine to the CI check of the landed commit. No routed database, GDS or full sign-off run came out
+of this pass, and ``runs/signoff.csv`` was not recorded. The clock-tree and global-route databases remain the
+starting point of the next pass.
 
 Other checks on the clock-tree database
 ---------------------------------------

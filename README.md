@@ -16,8 +16,8 @@ two edge-record macros stacked at the east end, and the logic in the central ban
 ## Targets and results
 
 Figures are from the run and commit named in each row. The design is not signed off. The first full pass (run 8,
-`make signoff` in a clean clone) reached detailed routing, with heavy overflow after global routing, and its detailed route had not finished when
-these figures were written, and every open row is listed in
+`make signoff` in a clean clone) reached detailed routing, with heavy overflow after global routing, and its detailed route was stopped after an
+hour of guide preparation, so no routed database, GDS or full `signoff run` exists yet, and every open row is listed in
 `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
@@ -86,7 +86,7 @@ scan target check on it (chains traced from the database), and `signoff run --ea
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 is its first run. It started
-from a clean clone and had run for four and a half hours, into detailed routing, when these figures were written.
+from a clean clone and ran for four and a half hours, into detailed routing, where it was stopped (runs/).
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and

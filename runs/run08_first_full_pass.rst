@@ -112,3 +112,6 @@ The scan shift simulation (``scripts/scan_shift.py``) passed on the netlist writ
 with the hold buffers in place: all 16 chains shifted 1,154 cycles without a mismatch, each chain with as many
 inversions as flops. The four-state reset simulation failed on the synthesized netlist of this RTL
 (``alf_sample_last`` unknown for 1,147 cycles after power-up), which the first change after freeze fixes.
+
+``signoff run --early`` on the clock-tree database passed placement (taps for all 157,555 cells), sdc (33 items),
+constrained (26) and exceptions (3), with 110,340 timed endpoints.

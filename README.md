@@ -40,7 +40,7 @@ hour of guide preparation, so no routed database, GDS or full `signoff run` exis
 | routing | no overflow, no router violation | 85,971 nets with overflow after global routing; detailed routing not finished | run 8 | open |
 | GDS without V7/M8/V8/M9, DRC, LVS | clean | not reached | run 8 | open |
 | static IR drop per rail, workload power | at most 2.5% | not measured on the workload; 3.80% VDD and 3.66% VSS estimated at default activity (run 2) | run 8 | open |
-| constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass | run 6, 6b3f4c5 | met |
+| constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass on the placed and on the clock-tree database | runs 6 and 8 | met |
 
 The design is flat, so the sign-off command's flat timing across levels does not apply. The insertion delay is
 counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps of the `BUFx4`

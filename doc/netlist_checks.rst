@@ -351,7 +351,10 @@ The run with the swapped pins prints:
 Not run
 -------
 
-The scan shift has not run on the flow's stitched netlist, and neither
-script has run on a routed netlist with a clock tree. Both netlists that were
-run come from the RTL of run 3, which is older than the current RTL. The
-capture mode is not simulated.
+The scan shift has since run on the flow's own stitched netlist, written from
+the clock-tree database of run 8 with its 13,148 hold buffers, and passed: all
+16 chains shifted 1,154 cycles without a mismatch. The reset simulation has
+run on the synthesized netlist of run 8 (it fails, ``alf_sample_last``) and on
+a synthesis of the fix made after RTL freeze (it passes). Neither script has
+run on a routed netlist, because run 8 did not finish routing. The earlier
+runs above come from the RTL of run 3. The capture mode is not simulated.

@@ -379,8 +379,11 @@ Not checked
 -----------
 
 The insertion check has not passed on any input, because no tree yet meets the
-cap. It has not run on a database of the flow's own clock-tree stage or on an
-extracted SPEF, and the GDS check has not run on a GDS of the block, because
-the flow does not reach those stages yet. The hold-buffer names were checked
-only on the scratch tree. The figures of ``place.odb`` are of the stand-in
-RTL, and none of the scratch figures belongs in the run table.
+cap. It has since run on the clock-tree database of run 8 (registers 350.7 to
+467.9 ps, macros 382.7 to 479.0 ps, FAIL), together with the Vt mix (11.0%
+SLVT, PASS), utilization (53.9%, start 51.8%) and cell counts (157,555 cells,
+13,148 hold buffers); ``runs/run08_first_full_pass.rst`` gives the figures. It
+has not run on an extracted SPEF, and the GDS check has not run on a GDS of the
+block, because run 8 did not finish routing. The figures of ``place.odb``
+above are of the stand-in RTL, and none of the scratch figures belongs in the
+run table.

@@ -28,6 +28,12 @@ stopped (run 7). The third kept the macros on the tree builder's macro tree and 
    tns max -996.8
    worst slack min 8.8
 
+The worst path after the tree (``excerpts/run08_cts_setup.txt``) runs in the HTDF engine from ``ring_x0`` into
+``fallback_request``, and 90 ps of its violation come from the launch register's late clock (464 ps against
+375 ps at the capture register). Nine pins still break the 320 ps slew limit, up to 851 ps, as after placement
+(``excerpts/run08_cts_electrical.txt``). The macro trim and the clock skew report are in
+``excerpts/run08_cts_clock.txt``, the global-route figures in ``excerpts/run08_global_route.txt``.
+
 The one delay buffer added took 99 ps instead of the 22 ps estimated, because a ``BUFx2`` RVT drives the macro's
 25 fF clock pin. The trim should use a buffer sized for that load, and it is left as found in this run.
 

@@ -58,13 +58,15 @@ the frozen RTL. Run 8 does not include it.
 
 Closed: the specification and interface (doc/), the reference model and cycle model (model/), the full RTL with
 all 18 macros at full size, the self-checking testbench with its generated cases, constraints for the func, shift
-and capture modes, the seven-layer stack script, every flow stage from synthesis to the GDS, scan stitching and
-its chain check, the own checks (insertion delay, Vt mix, utilization, cell and hold-buffer counts, GDS layers,
-four-state reset simulation and scan shift simulation), and CI.
+and capture modes, the seven-layer stack script, the flow stages from synthesis to global routing, scan
+stitching and its chain check, the own checks (insertion delay, Vt mix, utilization, cell and hold-buffer counts,
+GDS layers, four-state reset simulation and scan shift simulation), and CI. The detailed-route, final and GDS
+stages are written but have not yet completed a run, so the GDS check has not run on a block GDS.
 
 Open:
-- Routing: the first global route left 85,971 nets with overflow, and the first pass was bounded to reach the
-  GDS (run 8). The floorplan's pin channels are the first suspect and were not yet mapped.
+- Routing: the first global route left 85,971 nets with overflow (run 8). A quick map (the picture above) shows
+  it spread over the central band and along `u_luma_line_wide_2`, with M6, the only horizontal layer over the
+  macros, carrying half of it. FastRoute did not finish its overflow removal in 45 minutes.
 - Timing after routing, insertion delay (over 350 ps) and the macro clock lead (about 22 ps instead of 50).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is not in the RTL. The model computes it and the bench run
   `nonaddb_order` fails, so the mutant and coverage checks cannot pass on the full bench yet.

@@ -97,6 +97,9 @@ the only horizontal layer that can cross the macros (their obstructions cover M2
    M7              757698         97237           12.83%             1 /  3 / 914
    Total          9737720       2689042           27.61%            17 / 25 / 47009
 
+A later FastRoute of the same database with its overflow removal allowed 50 rounds took about 2 minutes a round
+(15 rounds in 34 minutes) and was stopped there, so a full global route of this placement needs well over an hour.
+
 So the overflow is local, in the densest part of the band and where east-west routes cross the north wall,
 rather than a shortage of tracks. The pin channels themselves, with two 256x256 pin edges each, show little of
 it. The next pass should spread the band (a lower placement density there, or soft blockages along the wall's

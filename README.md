@@ -84,7 +84,8 @@ read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
 The test command is `make ci`. It runs the bench, mutant and coverage checks on the RTL through
 `signoff run --only lock,design,bench,mutants,coverage`, the flow to the stitched placement, the floorplan and
 scan target check on it (chains traced from the database), and `signoff run --early` on the placed database.
-`.ci/run` checks the tools and calls it. Up to placement it took 62 and 75 minutes with 12 threads (runs 6 and 5).
+`.ci/run` checks the tools and calls it. On a fresh clone of commit 94f6724 it passed in 70 minutes with 12
+threads, most of it in placement (placed WNS -6.6 ps, chain check 33 of 33).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 is its first run. It started

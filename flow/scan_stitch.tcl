@@ -140,6 +140,34 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $report
 odb::dbIntProperty_create $block scan_chains [llength $chains]
+
+# Buffer each scan input at its pin
+# Placement buffered the ports before the chains existed, when the scan inputs had no load, so three of them
+# reached their first flop with no port buffer in run 10. Each one now gets the port buffer of the other inputs.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {[ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
+    set y [expr {[ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name "scan_in_buffer_$chain" -net_name "scan_in_buffered_$chain"
+}
+puts "scan_stitch: [llength $chains] scan input buffers"
+
+# Give each cfg_clk scan input a buffer of its own
+# The cfg_clk chain needs most of its hold delay on every link (240 ps of hold uncertainty). With the SI on the
+# flop's functional output net, hold repair put that delay ahead of the functional fan-out, and in run 10 it
+# delayed the register port's crossing into clk by 438 ps. Behind its own buffer the SI is the only load that
+# hold repair can delay.
+set si_buffers 0
+foreach member [lrange [lindex $chains end] 1 end] {
+    set inst [lindex $member 0]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/SI"] \
+        -buffer_name "scan_si_buffer_$si_buffers"
+    incr si_buffers
+}
+puts "scan_stitch: $si_buffers cfg_clk scan input buffers"
 puts "scan_stitch: longest chain [tcl::mathfunc::max {*}$lengths], shortest [tcl::mathfunc::min {*}$lengths]"
 
 # Repair the new nets and legalize

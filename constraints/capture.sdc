@@ -42,14 +42,6 @@ set_output_delay {*}$port_arrival 4000 [get_ports {scan_out[15]}]
 # With test_mode high the reset pins bypass the synchronizers, so the tester drives them as data of their own domain.
 set_input_delay {*}$core_arrival 4000 [get_ports rst_n]
 set_input_delay {*}$port_arrival 4000 [get_ports cfg_rst_n]
-# In test mode each reset also reaches the other domain without a synchronizer: rst_n through core_out_of_reset
-# into the cfg_clk request and read-data registers, and cfg_rst_n through port_out_of_reset into the clk side of
-# the register port (rtl/register_port.sv). Such a path starts at the tester's reset edge, 4 ns into the tester
-# cycle, and ends at the other clock's next edge, one tester cycle later. The crossings' one-core-period bound
-# below is for register-to-register paths and would count the 4 ns input delay against 1 ns, so these two paths
-# take the tester cycle instead.
-set_max_delay 10000 -from [get_ports rst_n] -to [get_clocks cfg_clk]
-set_max_delay 10000 -from [get_ports cfg_rst_n] -to [get_clocks clk]
 
 # Functional ports
 set functional_inputs [get_ports -filter "direction == input" {recon_* alf_*}]
@@ -62,7 +54,11 @@ set_output_delay {*}$port_arrival 4000 [get_ports -filter "direction == output" 
 # Clock-domain crossings
 # The tester pulses clk and cfg_clk in separate cycles, so a path between them never launches and captures on one
 # edge. Each direction keeps the functional bound of one core period, and its hold check is cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# The bound starts at the registers. In test mode each reset pin also reaches the other domain without a
+# synchronizer (rst_n through core_out_of_reset into the cfg_clk request and read-data registers, cfg_rst_n through
+# port_out_of_reset into the clk side of rtl/register_port.sv). The tester drives those pins 4 ns into its cycle,
+# and the other clock captures them at its next edge, so they are timed as tester-cycle paths, not bound to 1 ns.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks cfg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -6,9 +6,9 @@ Hadamard transform domain filter (HTDF) to the luma CUs that the standard select
 eight lines per cycle, and sends the filtered picture to the adaptive loop filter. It is implemented flat on a
 seven-layer ASAP7 stack (signals on M2 to M7) at 1.0 GHz, with 18 single-port SRAM macros.
 
-![Routed layout, run 10](doc/layout_routed.png)
+![Routed layout, run 11](doc/layout_routed.png)
 
-The picture shows the routed block of run 10 (`make picture-routed`): the SRAM outlines in dark blue, M2 to M6 in
+The picture shows the routed block of run 11 (`make picture-routed`): the SRAM outlines in dark blue, M2 to M6 in
 colour and the M7 supply straps pale underneath. The luma line buffer stands on the north wall in mirrored pairs,
 the working buffer and the chroma line buffer on the south wall, the two edge-record macros stacked at the east
 end, and the logic in the central band. M6, the only horizontal layer over the macros, covers most of both walls.
@@ -16,41 +16,42 @@ end, and the logic in the central band. M6, the only horizontal layer over the m
 
 ## Targets and results
 
-Figures are from the run and commit named in each row. The design is not signed off. The second full pass (run
-10, `make signoff` in a clean clone of 5d4743f, continued to f4b413a as the routing and final stages were fixed) routed the
-block with no global-route overflow, but detailed routing was bounded to round 2 and left 64,027 violations. Its
-full `signoff run` had judged every check but routing, levels, goals and faults when these figures were
-committed, so `runs/signoff.csv` is not recorded yet. Every open row is listed in `signoff/pending`.
+Figures are from the run and commit named in each row. The design is not signed off. Run 11 is `make signoff`
+from a clean clone of 551db39, run once without being continued, with the sign-off constraints of f0d1f28
+(runs/run11_clean_make_signoff.rst). It routed the block with no global-route overflow, but detailed routing is
+bounded to round 2 and left 63,611 violations. Its full `signoff run` was still judging when these figures were
+committed, so `runs/signoff.csv` is not recorded yet; rows it had not judged by then keep run 10's figures and say
+so. Every open row is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -410.3 ps at func SS, 3,808 endpoints (`signoff` slack, extracted); -17.9 ps placed | run 10 | open |
-| hold at SS and FF | met | -116.1 ps at SS, -123.5 ps at FF (410 endpoints), extracted | run 10 | open |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz -385.9 ps extracted at SS (`flow/final.tcl`), -17.9 ps placed; `signoff` slack in run 10: -410.3 ps at func SS, 3,808 endpoints | run 11 (flow), run 10 (`signoff`) | open |
+| hold at SS and FF | met -111.8 ps extracted (`flow/final.tcl`); `signoff` slack in run 10: -116.1 ps at SS, -123.5 ps at FF (410 endpoints) | run 11 (flow), run 10 (`signoff`) | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 11 of 12 (non-ADDB run fails) | `make ci` | open |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 over the 11 ADDB runs | `signoff --only mutants` on a copy of design.json without the non-ADDB run, 6b3f4c5 | open (the check needs all runs) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches over the 11 ADDB runs | `signoff --only coverage` on the same copy, d2f7a9e | open (the check needs all runs) |
-| no control output unknown after reset (four-state) | pass | passes on run 10's final netlist (7,056 `clk` cycles); failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, run 10 | met |
-| core insertion delay | at most 350 ps | 354.5 to 572.2 ps to the registers (skew 217.7 ps), 326.6 to 478.7 ps to the macros, extracted | `scripts/check_insertion.tcl`, run 10 | open |
-| macro clock lead over interface registers | about 50 ps | 9.9 ps mean, offsets -77.8 to +80.3 ps (extracted) | run 10 | open |
-| SLVT share | at most 35% of cells | 12.4% of 159,149 cells | `scripts/check_vt_mix.tcl`, run 10 | met |
-| utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, run 10 | met |
-| cells | about 50,000 placed | 159,149 routed, with 14,680 hold buffers and 804 clock buffers | `scripts/count_cells.tcl`, run 10 | open |
-| hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10) | runs 8 and 10 | recorded |
-| gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | run 10 | open |
-| equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | run 10 | met |
-| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all pass | run 10 | met |
+| no control output unknown after reset (four-state) | pass passes on run 11's final netlist; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, run 11 | met |
+| core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, run 11 | open |
+| macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | run 11 | open |
+| SLVT share | at most 35% of cells | 12.4% of 159,231 cells | `scripts/check_vt_mix.tcl`, run 11 | met |
+| utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, run 11 | met |
+| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers | `scripts/count_cells.tcl`, run 11 | open |
+| hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (run 11) | runs 8, 10 and 11 | recorded |
+| gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | run 11 | open |
+| equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | run 11 | met |
+| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all pass in run 10; in run 11 shift and capture take new constraints (f0d1f28), which pass sdc, constrained and exceptions in `signoff --early` on run 11's placement | runs 10 and 11 | met |
 | clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 134.1 ps at SS; 522.7 ps at 192 clock pins | run 10 | open |
-| slew and port buffers (`signoff` electrical) | within limits | 2,052 pins over 320 ps at SS; scan_in[3], [7] and [9] unbuffered | run 10 | open |
+| slew and port buffers (`signoff` electrical) | within limits | 2,052 pins over 320 ps at SS; scan_in[3], [7] and [9] unbuffered (run 11 buffers every scan input at its pin) | run 10 | open |
 | RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,540 RTL registers without a partner by name, so 6,087 next states and 56 macro inputs unmatched | run 10 | open |
-| netlist structure (`signoff` structure) | pass | 21 unread inputs, now listed with their reasons; passes with `--only structure` on run 10's layout | run 10 | met |
-| scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes; all 16 chains shift 1,154 cycles on the final netlist | run 10, `make check-scan-db`, `scripts/scan_shift.py` | met |
-| routing | no overflow, no router violation | no overflow after global routing; 64,027 violations after two rounds of detailed routing (shorts and spacing, many against the supply) | run 10 | open |
-| antennas | clean | 0 net and 0 pin violations (`check_antennas`; the kit has no antenna rules) | run 10 | met |
-| GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`); DRC breaks 23 of 26 judged rules and LVS finds 839 shorts, VDD to VSS among them (router violations) | run 10 | open |
+| netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | run 11 | met |
+| scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | run 11, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
+| routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (shorts and spacing, many against the supply) | run 11 | open |
+| antennas | clean | 0 net and 0 pin violations (`check_antennas`; the kit has no antenna rules) | run 11 | met |
+| GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`); DRC breaks 23 of 26 judged rules and LVS finds 844 shorts, VDD to VSS among them (router violations) | run 11 | open |
 | static IR drop per rail, workload power | at most 2.5% | 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS, worst at the east end (`signoff` ir, map in `doc/ir_map_vdd.png`) | run 10 | open |
-| constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass on run 10's placed database | run 10 | met |
+| constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass on run 11's placed database with the constraints of f0d1f28 | run 11 | met |
 
 The design is flat, so the sign-off command's flat timing across levels does not apply. The insertion delay is
 counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps of the `BUFx4`
@@ -62,7 +63,7 @@ The RTL is frozen with `rtl/` as it stood at commit 6b3f4c5, which is the RTL of
 frozen outline is a die of 391.068 x 246.240 um (96,296.6 um2) with a core of 386.748 x 241.920 um (93,562.1 um2).
 A later RTL change needs a reason from a report, a review or a failing test, written in its commit. The first such
 change holds `alf_sample_last` low while no beat is offered, because the four-state reset simulation failed on
-the frozen RTL. Run 8 does not include it, and run 10 does.
+the frozen RTL. Run 8 does not include it, and runs 10 and 11 do.
 
 ## Status
 
@@ -73,16 +74,18 @@ its chain check, the own checks (insertion delay, Vt mix, utilization, cell and 
 four-state reset simulation and scan shift simulation), and CI.
 
 Open:
-- Timing after routing. The estimate at global route is -366.9 ps (run 10). The leaf clock nets are routed on
-  M2 and M3 like signals, and some leaf clusters span a macro, so their routes go round through the band and a
-  few registers see 584 ps of clock slew. Hold buffers for the register port's scan path also delay its
-  crossing into `clk` (-101.2 ps after the tree).
-- Detailed routing: two rounds left 64,027 violations, most of them shorts and spacing, many against the supply
-  straps and stacks, and most in the band above the working-buffer macros (run 10). A full route needs more
+- Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of run 11 (-322.5 ps at
+  global route). The leaf clock nets are routed on M2 and M3 like signals, and some leaf clusters span a macro,
+  so their routes go round through the band and some registers see clock slews of several hundred ps. Since
+  run 11 the register port's crossing no longer carries the hold buffers of its scan path (-57.8 ps after the
+  tree, -101.2 ps in run 10).
+- Detailed routing: two rounds left 63,611 violations (run 11), most of them shorts and spacing, many against
+  the supply straps and stacks, and most in the band above the working-buffer macros. A full route needs more
   rounds, which took about 35 minutes each at 12 threads.
-- Insertion delay (up to 572 ps against 350) and the macro clock lead (about 10 ps instead of 50).
+- Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), run 11.
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (run 10), worst at the east
-  end, where a light M7 column covers the two stacked edge-record macros and the end of the band.
+  end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
+  run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is not in the RTL. The model computes it and the bench run
   `nonaddb_order` fails, so the mutant and coverage checks cannot pass on the full bench yet.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).
@@ -100,11 +103,17 @@ The test command is `make ci`. It runs the bench, mutant and coverage checks on 
 `signoff run --only lock,design,bench,mutants,coverage`, the flow to the stitched placement, the floorplan and
 scan target check on it (chains traced from the database), and `signoff run --early` on the placed database.
 `.ci/run` checks the tools and calls it. On a fresh clone of commit 94f6724 it passed in 70 minutes with 12
-threads, most of it in placement (placed WNS -6.6 ps, chain check 33 of 33).
+threads, most of it in placement (placed WNS -6.6 ps, chain check 33 of 33). Its parts were run again on the
+scripts of f0d1f28, not as one `make ci`: the `--only` run on the RTL ends PARTIAL with exit 0 in 2 minutes
+(bench, coverage and mutants open on `nonaddb_order`), and run 11's stitched database, built by the same targets
+that `make ci` builds, passes the chain check (33 of 33) and `signoff run --early`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
-`signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed routing. Run 10 started from a clean
-clone of 5d4743f and was continued as the routing and final stages were fixed (runs/run10_second_full_pass.rst).
+`signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed
+routing. Run 10 started from a clean clone of 5d4743f and was continued as the routing and final stages were
+fixed (runs/run10_second_full_pass.rst). Run 11 ran it once from a clean clone of 551db39 without being continued:
+synthesis to the GDS took about 3 hours 5 minutes at 12 threads, and the sign-off run then started beside the own
+checks (runs/run11_clean_make_signoff.rst).
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and

@@ -355,5 +355,7 @@ The scan shift has since run on the final netlist of run 10 and passed: all 16
 chains shifted 1,154 cycles without a mismatch, with the 14,680 hold buffers in
 place. The reset simulation failed on the synthesized netlist of the frozen RTL
 (``alf_sample_last``) and passes on run 10's final netlist, which includes the
-fix made after RTL freeze (7,056 ``clk`` cycles). The earlier
+fix made after RTL freeze (7,056 ``clk`` cycles). Both passed again
+on the final netlist of run 11 (16 chains, 1,154 cycles, 14,665 hold buffers;
+no control output unknown after any reset). The earlier
 runs above come from the RTL of run 3. The capture mode is not simulated.

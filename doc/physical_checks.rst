@@ -385,6 +385,10 @@ utilization (53.9%, start 51.8%), cell counts (159,149 cells, 14,680 hold
 buffers) and the GDS check (no shape on V7, M8, V8 or M9, PASS) ran on the same
 layout; ``runs/run10_second_full_pass.rst`` gives the figures. The floorplan
 check first counted the fillers of the final database as placed logic and
-failed at 95.8%; it now leaves them out. The figures of ``place.odb``
+failed at 95.8%; it now leaves them out. On run 11's extracted layout the
+insertion check reads 352.5 to 546.5 ps to the registers and 329.7 to 482.5 ps
+to the macros (FAIL), and the Vt mix (12.4% of 159,231 cells), utilization
+(53.9%), cell counts (14,665 hold buffers), GDS check and floorplan check (33
+of 33) pass or report as before (``runs/run11_clean_make_signoff.rst``). The figures of ``place.odb``
 above are of the stand-in RTL, and none of the scratch figures belongs in the
 run table.

@@ -128,12 +128,16 @@ Sign-off
 --------
 
 The full ``signoff run --record`` started at about 17:10, beside the own checks, and a second run with
-``--only slack,sdc,constrained,exceptions,clocks`` (own ``--out``, 4 cores) started beside it at 17:13 to judge
-the timing checks sooner. By 17:40 the full run had judged these (``build/signoff/full``; the clone has no lock
-to compare, so lock is N/A there):
+``--only slack,sdc,constrained,exceptions,clocks`` (own ``--out``, ``-j 4``) started beside it at 17:13 to judge the
+timing checks sooner. By 18:45 the full run had judged these (``build/signoff/full``; the clone has no lock to
+compare, so lock is N/A there); it had not yet judged routing, ir, clocks, sdc, constrained, exceptions, levels,
+goals and faults, so ``runs/signoff.csv`` is not recorded:
 
 .. code-block:: text
 
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 56 s
    PASS  design       14 of 14 items passed, 64 s
    PASS  structure    7 of 7 items passed, 79 s
@@ -145,11 +149,37 @@ to compare, so lock is N/A there):
    OPEN  gatesim      22 of 24 items passed, 340 s
    OPEN  lvs          6 of 7 items passed, 980 s
    OPEN  drc          3 of 26 items passed, 1088 s
+   OPEN  rtl          4 of 6 items passed, 1831 s
+   PASS  placement    4 of 4 items passed, 3416 s
+   PASS  power        4 of 4 items passed, 4202 s
+   PASS  grid         7 of 7 items passed, 4247 s
+   PASS  crossings    11 of 11 items passed, 4468 s
+   OPEN  electrical   1 of 19 items passed, 4760 s
+   PASS  parasitics   3 of 3 items passed, 4760 s
+   OPEN  slack        38 of 54 items passed, 4770 s
+   PASS  corners      14 of 14 items passed, 4771 s
+   PASS  macros       11 of 11 items passed, 4899 s
+
+The ``--only`` run ended PARTIAL after 4,491 s:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 54 items passed, 2947 s
+   PASS  constrained  26 of 26 items passed, 4488 s
+   OPEN  clocks       18 of 24 items passed, 4488 s
+   PASS  exceptions   3 of 3 items passed, 4488 s
+   PASS  sdc          33 of 33 items passed, 4489 s
 
 Bench, coverage, mutants and gatesim are open only on the non-ADDB run. Structure now passes with the unread
-inputs listed. LVS traces 844 shorts (VDD to VSS among them) and DRC breaks 23 of 26 judged rules, all of them
-the router's unfinished violations.
-
+inputs listed. LVS traces 844 shorts (VDD to VSS among them) and DRC breaks 23 of 26 judged rules, the router's
+unfinished violations. Setup misses by 367.3 ps at func SS (3,545 endpoints, 272.3 ns; run 10 -410.3 ps) and by
+65.4 ps at TT; hold by 94.7 ps at SS and 103.4 ps at FF. The shift and capture miss of 4.24 ns from ``rst_n`` is
+gone; their worst setup is now -82.3 ps at SS on the register-port crossing from ``request_address_q[5]`` into
+``response_rdata_q[1]``, within its 1 ns bound. Minimum pulse width misses by up to 7.4 ps (43.7 ps in run 10).
+Clocks miss on port skew (119.7 ps at FF against 50 ps, 5 of 466 port registers; 130 in run 10) and clock slew
+(477.1 ps at 236 clock pins against 60 ps). Electrical finds 2,149 pins over the slew limit at SS and one output
+over its capacitance limit; six of its items were not printed and were not read. Every miss is in
+``signoff/pending``.
 
 Trials beside the run
 ---------------------

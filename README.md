@@ -25,8 +25,8 @@ so. Every open row is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz -385.9 ps extracted at SS (`flow/final.tcl`), -17.9 ps placed; `signoff` slack in run 10: -410.3 ps at func SS, 3,808 endpoints | run 11 (flow), run 10 (`signoff`) | open |
-| hold at SS and FF | met -111.8 ps extracted (`flow/final.tcl`); `signoff` slack in run 10: -116.1 ps at SS, -123.5 ps at FF (410 endpoints) | run 11 (flow), run 10 (`signoff`) | open |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | run 11 | open |
+| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack) | run 11 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 11 of 12 (non-ADDB run fails) | `make ci` | open |
@@ -41,10 +41,10 @@ so. Every open row is listed in `signoff/pending`.
 | hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (run 11) | runs 8, 10 and 11 | recorded |
 | gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | run 11 | open |
 | equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | run 11 | met |
-| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all pass in run 10; in run 11 shift and capture take new constraints (f0d1f28), which pass sdc, constrained and exceptions in `signoff --early` on run 11's placement | runs 10 and 11 | met |
-| clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 134.1 ps at SS; 522.7 ps at 192 clock pins | run 10 | open |
+| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | power, crossings, grid, placement, macros and corners pass in run 11; sdc, constrained and exceptions pass in run 11 with the constraints of f0d1f28; parasitics passes in run 10 | runs 10 and 11 | met |
+| clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 119.7 ps at FF (5 of 466 port registers); 477.1 ps at 236 clock pins | run 11 | open |
 | slew and port buffers (`signoff` electrical) | within limits | 2,052 pins over 320 ps at SS; scan_in[3], [7] and [9] unbuffered (run 11 buffers every scan input at its pin) | run 10 | open |
-| RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,540 RTL registers without a partner by name, so 6,087 next states and 56 macro inputs unmatched | run 10 | open |
+| RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist names array registers otherwise than the RTL (as in run 10) | run 11 | open |
 | netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | run 11 | met |
 | scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | run 11, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
 | routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (shorts and spacing, many against the supply) | run 11 | open |

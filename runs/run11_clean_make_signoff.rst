@@ -137,7 +137,7 @@ goals and faults, so ``runs/signoff.csv`` is not recorded:
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits to compare in the clone)
    PASS  size         2 of 2 items passed, 56 s
    PASS  design       14 of 14 items passed, 64 s
    PASS  structure    7 of 7 items passed, 79 s

@@ -6,6 +6,8 @@ BUILD := build
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/gloucester_dbf.toml
+# Cores for the full sign-off run (signoff run -j)
+SIGNOFF_JOBS ?= 12
 
 .PHONY: all cases model bench mutants coverage ci picture picture-routed ir-map signoff own-checks clean
 
@@ -82,7 +84,7 @@ check-final-floorplan: final
 signoff: gds
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/own_checks.log; \
 	echo "signoff: checks took $$(( $$(date +%s) - start )) s, status $$status"; \

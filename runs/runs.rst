@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of a sign-off check that decided something. Timing is at the SS corner
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks before the clock tree. Hold is the worst
 of the SS and FF corners once both are timed. "Overflow" is the global placer's routing-overflow estimate up to
-run 7 and the global router's count of nets with overflow in run 8, and its total overflow in runs 9 to 11. Records of the runs are in the files named in
+run 7 and the global router's count of nets with overflow in run 8, and its total overflow in runs 9 to 12. Records of the runs are in the files named in
 the last column.
 
 .. list-table::
@@ -142,3 +142,14 @@ the last column.
      - 63,611 router violations
      - 50,388 um2 with macros, 54% after the tree; 159,231 cells routed
      - `run11_clean_make_signoff.rst <run11_clean_make_signoff.rst>`__
+   * - 12
+     - 71f50bc (``make signoff``, clean clone, not continued; flow and constraints as run 11, sign-off on 12 cores)
+     - as run 10
+     - detailed route bounded to round 2, final, GDS; own checks and full sign-off run
+     - -17.9 placed, -57.8 after the tree, -322.5 at global route, -385.9 extracted
+     - -0.31 placed, -0.45 after the tree, -151.8 at global route, -327.5 extracted
+     - +8.5 after the tree, -124.8 at global route, -111.8 extracted
+     - none (FastRoute); 99 in a trial with reserves of 0.5 on M2, 0.4 on M3 and 0.2 above
+     - 63,611 router violations
+     - 50,388 um2 with macros, 54% after the tree; 159,231 cells routed
+     - `run12_full_signoff.rst <run12_full_signoff.rst>`__

@@ -110,4 +110,56 @@ Own checks
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+The full ``signoff run -j 12 --record`` started at 00:40, beside the own checks (``build/signoff/full``; the clone
+has no lock to compare, so lock is N/A there). By 02:31 it had judged every check but routing, levels and goals:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  design       14 of 14 items passed, 88 s
+   OPEN  coverage     1 of 2 items passed, 103 s
+   OPEN  bench        15 of 16 items passed, 104 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 174 s
+   OPEN  mutants      0 of 1 items passed, 187 s
+   PASS  placement    4 of 4 items passed, 324 s
+   OPEN  gatesim      22 of 24 items passed, 339 s
+   PASS  grid         7 of 7 items passed, 375 s
+   PASS  crossings    11 of 11 items passed, 457 s
+   OPEN  lvs          6 of 7 items passed, 861 s
+   OPEN  drc          3 of 26 items passed, 1094 s
+   OPEN  rtl          4 of 6 items passed, 1681 s
+   PASS  macros       11 of 11 items passed, 1805 s
+   PASS  power        4 of 4 items passed, 3583 s
+   PASS  parasitics   3 of 3 items passed, 4396 s
+   OPEN  electrical   1 of 19 items passed, 4396 s
+   OPEN  slack        38 of 54 items passed, 4402 s
+   PASS  corners      14 of 14 items passed, 4402 s
+   OPEN  ir           0 of 2 items passed, 5932 s
+   PASS  exceptions   3 of 3 items passed, 6607 s
+   PASS  constrained  26 of 26 items passed, 6607 s
+   OPEN  clocks       18 of 24 items passed, 6608 s
+   PASS  sdc          33 of 33 items passed, 6608 s
+
+Every item that failed is one of run 11's, with run 11's figures, and each matched its row in ``signoff/pending``:
+
+- slack: setup -367.3 ps at func SS (3,545 of 36,649 endpoints, 272.3 ns), -65.4 ps at TT (88 endpoints); hold
+  -94.7 ps at SS, -98.9 ps at TT and -103.4 ps at FF (486 endpoints); minimum pulse width -7.4 ps at FF (14 clock
+  pins); shift and capture setup -82.3 ps at SS on the register port's crossing into ``response_rdata_q``.
+- electrical: 2,149 pins over the 320 ps slew limit at SS, 1,284 at TT and 1,091 at FF (worst ``_198859_/A``, 1.111
+  ns at SS), and one output at 56.6 fF against 46.08 fF, in each mode.
+- clocks: port skew 105.8 ps at SS, 113.2 ps at TT and 119.7 ps at FF (5 of 466 port registers); clock slew 477.1
+  ps at TT at 236 of 16,902 clock pins.
+- ir: 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS at ``u_edge_line_1`` (run 10's figures; the grid is
+  unchanged). ``doc/ir_map_vdd.png`` is redrawn from this run's voltages (``make ir-map``).
+- drc 3 of 26, lvs 844 shorts, rtl 4 of 6, and the non-ADDB run in bench, coverage, mutants and gatesim.
+
+The routing check traced the GDS tile by tile, one tile at a time (about 10 to 30 minutes each); it was on its
+sixth tile at 02:31 and had not ended when this record was written, nor had levels, goals and the run's verdict,
+so ``runs/signoff.csv`` is not recorded from run 12 either. A full sign-off run of this layout takes more than two
+hours after the GDS, and with the flow's 3.5 hours more than one working session.
+

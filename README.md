@@ -8,7 +8,7 @@ seven-layer ASAP7 stack (signals on M2 to M7) at 1.0 GHz, with 18 single-port SR
 
 ![Routed layout, run 11](doc/layout_routed.png)
 
-The picture shows the routed block of run 11 (`make picture-routed`): the SRAM outlines in dark blue, M2 to M6 in
+The picture shows the routed block of run 11 (`make picture-routed`; run 12 repeats its layout): the SRAM outlines in dark blue, M2 to M6 in
 colour and the M7 supply straps pale underneath. The luma line buffer stands on the north wall in mirrored pairs,
 the working buffer and the chroma line buffer on the south wall, the two edge-record macros stacked at the east
 end, and the logic in the central band. M6, the only horizontal layer over the macros, covers most of both walls.
@@ -16,41 +16,43 @@ end, and the logic in the central band. M6, the only horizontal layer over the m
 
 ## Targets and results
 
-Figures are from the run and commit named in each row. The design is not signed off. Run 11 is `make signoff`
-from a clean clone of 551db39, run once without being continued, with the sign-off constraints of f0d1f28
-(runs/run11_clean_make_signoff.rst). It routed the block with no global-route overflow, but detailed routing is
-bounded to round 2 and left 63,611 violations. Its full `signoff run` was still judging when these figures were
-committed, so `runs/signoff.csv` is not recorded yet; rows it had not judged by then keep run 10's figures and say
-so. Every open row is listed in `signoff/pending`.
+Figures are from the run and commit named in each row. The design is not signed off. Runs 11 and 12 are `make
+signoff` from clean clones, each run once without being continued: run 11 of 551db39 with the sign-off constraints
+of f0d1f28 (runs/run11_clean_make_signoff.rst), run 12 of 71f50bc, whose flow and constraints are the same and whose
+sign-off run uses 12 cores (runs/run12_full_signoff.rst). Both give the same layout, figure for figure. The block
+routes with no global-route overflow, but detailed routing is bounded to round 2 and leaves 63,611 violations.
+Run 12's full `signoff run` judged every check but routing, levels and goals by 02:31 (111 minutes after the GDS);
+the routing check was still tracing its tiles when these figures were committed, so `runs/signoff.csv` is not
+recorded yet. Every open row is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | run 11 | open |
-| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack) | run 11 | open |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
+| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 11 of 12 (non-ADDB run fails) | `make ci` | open |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 over the 11 ADDB runs | `signoff --only mutants` on a copy of design.json without the non-ADDB run, 6b3f4c5 | open (the check needs all runs) |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches over the 11 ADDB runs | `signoff --only coverage` on the same copy, d2f7a9e | open (the check needs all runs) |
-| no control output unknown after reset (four-state) | pass passes on run 11's final netlist; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, run 11 | met |
-| core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, run 11 | open |
-| macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | run 11 | open |
-| SLVT share | at most 35% of cells | 12.4% of 159,231 cells | `scripts/check_vt_mix.tcl`, run 11 | met |
-| utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, run 11 | met |
-| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers | `scripts/count_cells.tcl`, run 11 | open |
-| hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (run 11) | runs 8, 10 and 11 | recorded |
-| gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | run 11 | open |
-| equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | run 11 | met |
-| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | power, crossings, grid, placement, macros and corners pass in run 11; sdc, constrained and exceptions pass in run 11 with the constraints of f0d1f28; parasitics passes in run 10 | runs 10 and 11 | met |
-| clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 119.7 ps at FF (5 of 466 port registers); 477.1 ps at 236 clock pins | run 11 | open |
-| slew and port buffers (`signoff` electrical) | within limits | 2,052 pins over 320 ps at SS; scan_in[3], [7] and [9] unbuffered (run 11 buffers every scan input at its pin) | run 10 | open |
-| RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist names array registers otherwise than the RTL (as in run 10) | run 11 | open |
-| netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | run 11 | met |
-| scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | run 11, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
-| routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (shorts and spacing, many against the supply) | run 11 | open |
-| antennas | clean | 0 net and 0 pin violations (`check_antennas`; the kit has no antenna rules) | run 11 | met |
-| GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`); DRC breaks 23 of 26 judged rules and LVS finds 844 shorts, VDD to VSS among them (router violations) | run 11 | open |
-| static IR drop per rail, workload power | at most 2.5% | 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS, worst at the east end (`signoff` ir, map in `doc/ir_map_vdd.png`) | run 10 | open |
+| no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
+| core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
+| macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
+| SLVT share | at most 35% of cells | 12.4% of 159,231 cells | `scripts/check_vt_mix.tcl`, runs 11 and 12 | met |
+| utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, runs 11 and 12 | met |
+| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers | `scripts/count_cells.tcl`, runs 11 and 12 | open |
+| hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (runs 11 and 12) | runs 8, 10, 11 and 12 | recorded |
+| gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | runs 11 and 12 | open |
+| equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | runs 11 and 12 | met |
+| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all ten pass in run 12's full sign-off run (sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, power 4 of 4) | run 12 | met |
+| clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 119.7 ps at FF (5 of 466 port registers); 477.1 ps at 236 clock pins | runs 11 and 12 | open |
+| slew and port buffers (`signoff` electrical) | within limits | 2,149 pins over 320 ps at func SS (worst 1.111 ns), one output at 56.6 fF against 46.08 fF; 1 of 19 items pass | runs 11 and 12 | open |
+| RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist names array registers otherwise than the RTL (as in run 10) | runs 11 and 12 | open |
+| netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | runs 11 and 12 | met |
+| scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | runs 11 and 12, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
+| routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (42% of the listed markers touch VDD or VSS, densest beside the working-buffer macros) | runs 11 and 12 | open |
+| antennas | clean | 0 net and 0 pin violations (`check_antennas`; the kit has no antenna rules) | runs 11 and 12 | met |
+| GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`); DRC breaks 23 of 26 judged rules and LVS finds 844 shorts, VDD to VSS among them (router violations) | runs 11 and 12 | open |
+| static IR drop per rail, workload power | at most 2.5% | 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS, worst at the east end (`signoff` ir, map in `doc/ir_map_vdd.png`) | runs 10 and 12 | open |
 | constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass on run 11's placed database with the constraints of f0d1f28 | run 11 | met |
 
 The design is flat, so the sign-off command's flat timing across levels does not apply. The insertion delay is
@@ -74,16 +76,20 @@ its chain check, the own checks (insertion delay, Vt mix, utilization, cell and 
 four-state reset simulation and scan shift simulation), and CI.
 
 Open:
-- Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of run 11 (-322.5 ps at
+- Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of runs 11 and 12 (-322.5 ps at
   global route). The leaf clock nets are routed on M2 and M3 like signals, and some leaf clusters span a macro,
   so their routes go round through the band and some registers see clock slews of several hundred ps. Since
   run 11 the register port's crossing no longer carries the hold buffers of its scan path (-57.8 ps after the
   tree, -101.2 ps in run 10).
-- Detailed routing: two rounds left 63,611 violations (run 11), most of them shorts and spacing, many against
-  the supply straps and stacks, and most in the band above the working-buffer macros. A full route needs more
-  rounds, which took about 35 minutes each at 12 threads.
-- Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), run 11.
-- Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (run 10), worst at the east
+- Detailed routing: two rounds left 63,611 violations (runs 11 and 12), which took about 35 minutes each at 12
+  threads. Of the 45,869 markers that the router lists (`scripts/drt_summary.py`), 41.8% touch VDD or VSS, mostly
+  on M3 and M6, and the densest 20 um square lies on the pin corner of the working-buffer macro `u_work_wide_0`.
+  The grid joins M1 to M7 with 211,550 via stacks, whose pads sit on M2 to M6 at every strap and rail crossing
+  (`scripts/supply_shapes.tcl`), and a global-route trial with larger layer reserves left only 99 overflows, so
+  the misses are local rather than a shortage of tracks (runs/run12_full_signoff.rst). Thinner stacks and room at
+  the working buffers' pins have not been tried.
+- Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), runs 11 and 12.
+- Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is not in the RTL. The model computes it and the bench run
@@ -113,7 +119,11 @@ that `make ci` builds, passes the chain check (33 of 33) and `signoff run --earl
 routing. Run 10 started from a clean clone of 5d4743f and was continued as the routing and final stages were
 fixed (runs/run10_second_full_pass.rst). Run 11 ran it once from a clean clone of 551db39 without being continued:
 synthesis to the GDS took about 3 hours 5 minutes at 12 threads, and the sign-off run then started beside the own
-checks (runs/run11_clean_make_signoff.rst).
+checks (runs/run11_clean_make_signoff.rst). Run 12 ran it again from a clean clone of 71f50bc, which gives the
+sign-off run 12 cores (`SIGNOFF_JOBS`): the GDS after 3 hours 31 minutes, the own checks 50 minutes later, and every
+sign-off check but routing, levels and goals 111 minutes after the GDS; the sign-off run's timing sessions ran one
+at a time, so the cores shortened it little (runs/run12_full_signoff.rst). A whole `make signoff` thus takes
+more than 6 hours.
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and

@@ -186,7 +186,7 @@ synthesis.
        macro walls, M7 denser over the 256x256 columns and the band.
      - Static IR estimate at the first floorplan and on each grid variant
        (run 9), and ``signoff`` ir at every full run with sources at the M7
-       strap ends on the north and south edges (run 10)
+       strap ends on the north and south edges (runs 10 and 12)
    * - R2-1
      - A 128x128 CTU sends its four 64x64 units in z-order, so the unit to
        the left is no longer the previous unit and the above-right corner

@@ -326,3 +326,18 @@ synthesis.
        at the tool's default activity.
      - Run 9 (global routes of run 8's placement) and the global route of
        every full run
+   * - L-10
+     - After two rounds of detailed routing, the band's heavy M7 columns,
+       which join each rail to M7 every 1.344 um, hold 3.5 times as many
+       router markers per area as its light columns (every 2.688 um), at
+       the same cell and pin density; 41.8% of the listed markers touch
+       VDD or VSS. The sign-off routing check finds 62,960 markers and
+       11,193 shorts.
+     - serious
+     - Open. Removing every second stack column of the heavy columns
+       raised the flow's drop estimate by about a tenth, and the drop limit
+       is already missed, so the grid needs a stronger path for the current
+       before it can be thinned.
+     - ``scripts/column_density.tcl`` on run 12's layout,
+       ``scripts/stack_thinning_trial.tcl`` (drop estimate only, not
+       routed), and the routing check of run 13

@@ -1101,8 +1101,11 @@ scan, clock tree and repair, already above the estimate. At a utilization of
    cells and taps take 19,676 um2 and the placed utilization is 52.5%. After
    the clock tree and hold repair (run 8) the design area is 50,420 um2 and
    the utilization 53.9%, with 157,555 cells of which 13,148 are hold
-   buffers. The outline is frozen at a die of 391.068 x 246.240 um and a
-   core of 386.748 x 241.920 um.
+   buffers. The layout of runs 11 and 12 has a die of 391.014 x 246.240 um
+   and a core of 386.694 x 241.920 um, one placement site narrower than
+   the 391.068 and 386.748 um given here before: the floorplan script
+   sizes the core from the synthesized cell area, so the width moves by a
+   site when synthesis changes.
 
 
 Power grid

@@ -153,3 +153,25 @@ the last column.
      - 63,611 router violations
      - 50,388 um2 with macros, 54% after the tree; 159,231 cells routed
      - `run12_full_signoff.rst <run12_full_signoff.rst>`__
+   * - 13
+     - 464e6e3 (full ``signoff run --record`` on run 12's build folder; no flow stage rerun)
+     - as run 10
+     - sign-off only: every check judged, SIGNOFF FAIL (routing had no pending row)
+     - -367.3 at func SS (``signoff`` slack, extracted)
+     - -272.3 at func SS (``signoff`` slack)
+     - -103.4 at FF (``signoff`` slack)
+     - as run 12
+     - 62,960 markers of the router's checker in 41 rules, 11,193 traced shorts, no open
+     - die 96,283.3 um2, cell area 20,710.1 um2
+     - `run13_complete_signoff.rst <run13_complete_signoff.rst>`__
+   * - 14
+     - 986292f (as run 13, with the routing row in ``signoff/pending``)
+     - as run 10
+     - sign-off only, recorded in ``runs/signoff.csv``
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 12
+     - as run 13
+     - as run 13
+     - `run13_complete_signoff.rst <run13_complete_signoff.rst>`__

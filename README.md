@@ -21,9 +21,10 @@ signoff` from clean clones, each run once without being continued: run 11 of 551
 of f0d1f28 (runs/run11_clean_make_signoff.rst), run 12 of 71f50bc, whose flow and constraints are the same and whose
 sign-off run uses 12 cores (runs/run12_full_signoff.rst). Both give the same layout, figure for figure. The block
 routes with no global-route overflow, but detailed routing is bounded to round 2 and leaves 63,611 violations.
-Run 12's full `signoff run` judged every check but routing, levels and goals by 02:31 (111 minutes after the GDS);
-the routing check was still tracing its tiles when these figures were committed, so `runs/signoff.csv` is not
-recorded yet. Every open row is listed in `signoff/pending`.
+Neither sign-off run had ended when its session ended. Runs 13 and 14 are the full `signoff run --record` on run
+12's build folder, at commits 464e6e3 and 986292f, which change no flow input (runs/run13_complete_signoff.rst):
+run 13 judged every check in 2 hours 29 minutes and ended SIGNOFF FAIL, because the routing check had no row in
+`signoff/pending`; run 14 repeats it with that row. Every open row is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -43,13 +44,13 @@ recorded yet. Every open row is listed in `signoff/pending`.
 | hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (runs 11 and 12) | runs 8, 10, 11 and 12 | recorded |
 | gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | runs 11 and 12 | open |
 | equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | runs 11 and 12 | met |
-| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all ten pass in run 12's full sign-off run (sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, power 4 of 4) | run 12 | met |
+| power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all ten pass (sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, power 4 of 4: 157.9 mW at the workload) | runs 12 and 13 | met |
 | clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 119.7 ps at FF (5 of 466 port registers); 477.1 ps at 236 clock pins | runs 11 and 12 | open |
-| slew and port buffers (`signoff` electrical) | within limits | 2,149 pins over 320 ps at func SS (worst 1.111 ns), one output at 56.6 fF against 46.08 fF; 1 of 19 items pass | runs 11 and 12 | open |
+| slew and port buffers (`signoff` electrical) | within limits | 2,149 pins over 320 ps at SS (worst 1.111 ns), 1,284 at TT, 1,091 at FF, alike in all three modes; one output at 56.6 fF against 46.08 fF; 1 of 19 items pass (port buffers) | runs 11 to 13 | open |
 | RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist names array registers otherwise than the RTL (as in run 10) | runs 11 and 12 | open |
 | netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | runs 11 and 12 | met |
 | scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | runs 11 and 12, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
-| routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (42% of the listed markers touch VDD or VSS, densest beside the working-buffer macros) | runs 11 and 12 | open |
+| routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (42% of the listed markers touch VDD or VSS, 3.5 times denser in the band's heavy M7 columns than in its light ones); `signoff` routing: 62,960 markers in 41 rules, 11,193 traced shorts, no open in 162,004 signal nets, 5 of 46 items pass | runs 11 to 13 | open |
 | antennas | clean | 0 net and 0 pin violations (`check_antennas`; the kit has no antenna rules) | runs 11 and 12 | met |
 | GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`); DRC breaks 23 of 26 judged rules and LVS finds 844 shorts, VDD to VSS among them (router violations) | runs 11 and 12 | open |
 | static IR drop per rail, workload power | at most 2.5% | 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS, worst at the east end (`signoff` ir, map in `doc/ir_map_vdd.png`) | runs 10 and 12 | open |
@@ -62,7 +63,10 @@ driver on the port net.
 ## RTL freeze
 
 The RTL is frozen with `rtl/` as it stood at commit 6b3f4c5, which is the RTL of run 8. The
-frozen outline is a die of 391.068 x 246.240 um (96,296.6 um2) with a core of 386.748 x 241.920 um (93,562.1 um2).
+layout of runs 11 and 12, as the sign-off run 13 measures it, has a die of 391.014 x 246.240 um (96,283.3 um2) and a
+core of 386.694 x 241.920 um (93,549.0 um2). The figures that this section gave before (391.068 and 386.748 um wide)
+are one placement site (54 nm) wider: `flow/floorplan.tcl` sizes the core from the synthesized cell area, so
+the width moves by a site when synthesis changes, and the outline is not yet held fixed by the flow.
 A later RTL change needs a reason from a report, a review or a failing test, written in its commit. The first such
 change holds `alf_sample_last` low while no beat is offered, because the four-state reset simulation failed on
 the frozen RTL. Run 8 does not include it, and runs 10 and 11 do.
@@ -82,12 +86,17 @@ Open:
   run 11 the register port's crossing no longer carries the hold buffers of its scan path (-57.8 ps after the
   tree, -101.2 ps in run 10).
 - Detailed routing: two rounds left 63,611 violations (runs 11 and 12), which took about 35 minutes each at 12
-  threads. Of the 45,869 markers that the router lists (`scripts/drt_summary.py`), 41.8% touch VDD or VSS, mostly
-  on M3 and M6, and the densest 20 um square lies on the pin corner of the working-buffer macro `u_work_wide_0`.
-  The grid joins M1 to M7 with 211,550 via stacks, whose pads sit on M2 to M6 at every strap and rail crossing
+  threads; the sign-off routing check finds 62,960 markers and 11,193 shorts (run 13). Of the 45,869 markers
+  that the router lists (`scripts/drt_summary.py`), 41.8% touch VDD or VSS, mostly on M3 and M6, and the densest
+  20 um square lies beside the north-west corner of the working-buffer macro `u_work_wide_0`. The grid joins M1 to
+  M7 with 211,550 via stacks, whose pads sit on M2 to M6 at every strap and rail crossing
   (`scripts/supply_shapes.tcl`), and a global-route trial with larger layer reserves left only 99 overflows, so
-  the misses are local rather than a shortage of tracks (runs/run12_full_signoff.rst). Thinner stacks and room at
-  the working buffers' pins have not been tried.
+  the misses are local rather than a shortage of tracks (runs/run12_full_signoff.rst). In the band between the
+  macro walls, the heavy M7 columns (a stack every 1.344 um along each row) hold 3.5 times as many markers per
+  area as the light ones (every 2.688 um) at the same cell and pin density (`scripts/column_density.tcl`).
+  Removing every second stack column of the heavy columns raised the flow's drop estimate by about a tenth
+  (`scripts/stack_thinning_trial.tcl`, runs/run13_complete_signoff.rst); that trial has not been routed, and the
+  drop limit is already missed, so a thinner grid needs a stronger path for the current first.
 - Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), runs 11 and 12.
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
@@ -122,8 +131,10 @@ synthesis to the GDS took about 3 hours 5 minutes at 12 threads, and the sign-of
 checks (runs/run11_clean_make_signoff.rst). Run 12 ran it again from a clean clone of 71f50bc, which gives the
 sign-off run 12 cores (`SIGNOFF_JOBS`): the GDS after 3 hours 31 minutes, the own checks 50 minutes later, and every
 sign-off check but routing, levels and goals 111 minutes after the GDS; the sign-off run's timing sessions ran one
-at a time, so the cores shortened it little (runs/run12_full_signoff.rst). A whole `make signoff` thus takes
-more than 6 hours.
+at a time, so the cores shortened it little (runs/run12_full_signoff.rst). Neither sign-off run had ended when
+its session ended. Runs 13 and 14 ran the full sign-off run alone on run 12's build folder: 2 hours 29 minutes,
+most of it in the routing check (runs/run13_complete_signoff.rst). A whole `make signoff` thus takes about 6
+hours, and has not yet run to its end in one go.
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and

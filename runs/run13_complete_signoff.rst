@@ -147,3 +147,40 @@ The trial's routing step (round 0 of detailed routing on the thinned copy of the
 compare with run 12's 164,150 violations after round 0) was started after run 13 and stopped after a minute,
 because run 14 needed the memory: the router takes 33.5 GB and the sign-off run up to 23 GB of the machine's 47.
 It has not been run.
+
+Beside run 14, a second variant (``CUT_BAND=1``) thins only where the markers are: the heavy columns' thinned
+straps lose their stacks and their M7 in the band, and keep both over the walls, so that the band has the light
+columns' straps and stacks everywhere and the macros keep the heavy straps to the die edges. A strap is thinned
+only if each of its two wall parts keeps a via of its own (without that rule, three strap parts in the macros'
+halos were left joined to nothing but their feed point, and the drop solver stopped on them). It removed 15,764
+stacks (94,584 vias). ``scripts/ir_compare.py`` compares the flow's estimates of the three grids
+(``excerpts/run14_grid_variants_ir.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst VDD drop
+     - worst VSS drop
+     - band mean (VDD)
+     - walls mean (VDD)
+   * - as built
+     - 47.6 mV
+     - 51.3 mV
+     - 20.43 mV
+     - 15.24 mV
+   * - thinned over the full height
+     - 49.1 mV
+     - 54.5 mV
+     - 23.07 mV
+     - 17.21 mV
+   * - thinned and cut in the band only
+     - 48.9 mV
+     - 52.6 mV
+     - 21.84 mV
+     - 15.65 mV
+
+In this estimate the worst pin lies in the band's light column at x 344 um, which none of the variants changes,
+and it still rises by 1.3 mV with the band cut, since the rails share the band's current between the columns.
+Over the walls the band cut raises the mean drop by 0.41 mV, the full-height thinning by 1.97 mV. Neither variant has been
+routed; the next routing attempt is round 0 on each, against run 12's 164,150 violations.

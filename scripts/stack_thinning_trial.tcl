@@ -6,7 +6,9 @@
 # twice as many stacks. This trial keeps every strap and, in the heavy columns, removes the stacks under the
 # straps of each net that lie less than STEP_UM east of the last strap of that net and column that kept them
 # (2.688 gives the heavy columns the light columns' spacing). A strap loses its stacks only where the macro grid
-# joins it. It then runs round 0 of detailed routing on the global route's guides. It writes OUT/drt_round0.rpt and the log, and no database.
+# joins it. With CUT_BAND=1 only the stacks in the band between the macro walls go, and the thinned straps lose
+# their part in the band, so that the band has the light columns' straps and stacks everywhere and the walls keep
+# the heavy ones. It then runs round 0 of detailed routing on the global route's guides. It writes OUT/drt_round0.rpt and the log, and no database.
 # ROUTE=0 removes the stacks and counts them without routing, and with WRITE=file.odb writes the thinned database,
 # for example for a drop estimate by flow/ir.tcl. STEP_UM=none routes a database that such a call has written.
 foreach name {DB OUT ROUTE STEP_UM} {
@@ -44,6 +46,25 @@ proc column_of {x} {
         incr c
     }
     return "light$c"
+}
+
+# The band between the macro walls, for CUT_BAND=1
+set core [$block getCoreArea]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set cut_band [expr {[info exists ::env(CUT_BAND)] && $::env(CUT_BAND) == 1}]
+if {$cut_band} {
+    puts [format "stack_thinning_trial: CUT_BAND=1: band y %.2f to %.2f um" \
+        [expr {$south_top / double($micron)}] [expr {$north_bottom / double($micron)}]]
 }
 
 proc via_bottom {box} {
@@ -87,12 +108,26 @@ if {$::env(STEP_UM) eq "none"} {
             lappend joined [lindex [$box getViaXY] 0]
         }
         set joined [lsort -integer -unique $joined]
+        # With CUT_BAND=1 each of the strap's two parts over the walls must keep a via of its own
+        set wall_vias [dict create]
+        if {$cut_band} {
+            foreach box $boxes {
+                if {![$box isVia]} continue
+                lassign [$box getViaXY] x y
+                if {$y > $south_top && $y < $north_bottom} continue
+                set side [expr {$y <= $south_top ? "south" : "north"}]
+                foreach strap $straps {
+                    if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} { dict set wall_vias "[lindex $strap 0] $side" 1; break }
+                }
+            }
+        }
         set candidates {}
         foreach strap $straps {
             set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
             if {![string match heavy* [column_of $centre]]} continue
             set low [lsearch -integer -bisect $joined [lindex $strap 1]]
             if {$low < 0 || [lindex $joined $low] < [lindex $strap 0]} continue
+            if {$cut_band && !([dict exists $wall_vias "[lindex $strap 0] south"] && [dict exists $wall_vias "[lindex $strap 0] north"])} continue
             lappend candidates $strap
         }
         # In each heavy column, a strap keeps its stacks when it lies at least STEP_UM east of the last one that kept them
@@ -114,6 +149,7 @@ if {$::env(STEP_UM) eq "none"} {
         set stack_at [dict create]
         foreach key [dict keys $stacks] {
             lassign $key x y
+            if {$cut_band && ($y <= $south_top || $y >= $north_bottom)} continue
             foreach strap $thinned {
                 if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} { dict set stack_at "$x $y" 1; break }
             }
@@ -131,6 +167,26 @@ if {$::env(STEP_UM) eq "none"} {
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
                 if {[dict exists $stack_at "$x $y"]} { odb::dbSBox_destroy $box; incr removed_fill }
             }
+        }
+        # With CUT_BAND=1 a thinned strap also loses its part in the band and keeps its parts over the walls
+        set cut 0
+        if {$cut_band} {
+            set layer [[ord::get_db_tech] findLayer M7]
+            set remaining {}
+            foreach wire [$net getSWires] { lappend remaining {*}[$wire getWires] }
+            foreach box $remaining {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                if {[lsearch -exact $thinned [list [$box xMin] [$box xMax]]] < 0} continue
+                if {[$box yMin] >= $south_top || [$box yMax] <= $north_bottom} continue
+                set swire [$box getSWire]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $south_top STRIPE
+                odb::dbSBox_create $swire $layer $x1 $north_bottom $x2 $y2 STRIPE
+                incr cut
+            }
+            puts "stack_thinning_trial: $net_name: $cut straps cut at the band's edges"
+            if {$cut == 0} { puts "stack_thinning_trial: FAIL: no strap cut on $net_name"; exit 1 }
         }
         puts [format "stack_thinning_trial: %s: %d straps, %d thinned, %d stacks, %d vias and %d fill shapes removed" \
             $net_name [llength $straps] [llength $thinned] [dict size $stack_at] $removed $removed_fill]

@@ -94,9 +94,11 @@ Open:
   the misses are local rather than a shortage of tracks (runs/run12_full_signoff.rst). In the band between the
   macro walls, the heavy M7 columns (a stack every 1.344 um along each row) hold 3.5 times as many markers per
   area as the light ones (every 2.688 um) at the same cell and pin density (`scripts/column_density.tcl`).
-  Removing every second stack column of the heavy columns raised the flow's drop estimate by about a tenth
-  (`scripts/stack_thinning_trial.tcl`, runs/run13_complete_signoff.rst); that trial has not been routed, and the
-  drop limit is already missed, so a thinner grid needs a stronger path for the current first.
+  Removing every second stack column of the heavy columns raised the flow's drop estimate by about a tenth;
+  removing them and their M7 in the band only, so that the band has the light columns' grid, raised the worst
+  estimate by 1.3 mV (`scripts/stack_thinning_trial.tcl`, `scripts/ir_compare.py`,
+  runs/run13_complete_signoff.rst). Neither variant has been routed, and the drop limit is already missed, so a
+  thinner grid needs a stronger path for the current as well.
 - Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), runs 11 and 12.
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside

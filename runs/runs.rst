@@ -167,11 +167,11 @@ the last column.
    * - 14
      - 986292f (as run 13, with the routing row in ``signoff/pending``)
      - as run 10
-     - sign-off only, recorded in ``runs/signoff.csv``
-     - as run 13
-     - as run 13
-     - as run 13
+     - sign-off only, the same full run with the routing row listed; not ended at this commit
+     - not judged yet
+     - not judged yet
+     - not judged yet
      - as run 12
-     - as run 13
-     - as run 13
+     - not judged yet
+     - as run 13 (same layout)
      - `run13_complete_signoff.rst <run13_complete_signoff.rst>`__

@@ -21,10 +21,11 @@ signoff` from clean clones, each run once without being continued: run 11 of 551
 of f0d1f28 (runs/run11_clean_make_signoff.rst), run 12 of 71f50bc, whose flow and constraints are the same and whose
 sign-off run uses 12 cores (runs/run12_full_signoff.rst). Both give the same layout, figure for figure. The block
 routes with no global-route overflow, but detailed routing is bounded to round 2 and leaves 63,611 violations.
-Neither sign-off run had ended when its session ended. Runs 13 and 14 are the full `signoff run --record` on run
-12's build folder, at commits 464e6e3 and 986292f, which change no flow input (runs/run13_complete_signoff.rst):
-run 13 judged every check in 2 hours 29 minutes and ended SIGNOFF FAIL, because the routing check had no row in
-`signoff/pending`; run 14 repeats it with that row. Every open row is listed in `signoff/pending`.
+Neither sign-off run was carried to its end. Runs 13 and 14 are the full `signoff run --record` on run 12's build
+folder, at commits 464e6e3 and 986292f, which change no flow input (runs/run13_complete_signoff.rst): run 13 judged
+every check in 2 hours 29 minutes and ended SIGNOFF FAIL, because the routing check had no row in
+`signoff/pending`, and `runs/signoff.csv` holds its figures; run 14 repeats it with that row and had not ended at
+this commit. Every failing item is now listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -77,7 +78,8 @@ Closed: the specification and interface (doc/), the reference model and cycle mo
 all 18 macros at full size, the self-checking testbench with its generated cases, constraints for the func, shift
 and capture modes, the seven-layer stack script, every flow stage from synthesis to the GDS, scan stitching and
 its chain check, the own checks (insertion delay, Vt mix, utilization, cell and hold-buffer counts, GDS layers,
-four-state reset simulation and scan shift simulation), and CI.
+four-state reset simulation and scan shift simulation), CI, and a sign-off run that judged every check on the
+routed and streamed block (run 13, figures in `runs/signoff.csv`).
 
 Open:
 - Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of runs 11 and 12 (-322.5 ps at
@@ -106,6 +108,10 @@ Open:
 - Non-ADDB deblocking (`sps_addb_flag` clear) is not in the RTL. The model computes it and the bench run
   `nonaddb_order` fails, so the mutant and coverage checks cannot pass on the full bench yet.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).
+- The outline is not held fixed by the flow: `flow/floorplan.tcl` sizes the core from the synthesized cell area.
+- The `signoff` rtl check matches 4 of 6 items: synthesis flattens the RTL's unpacked arrays, so 6,540 RTL
+  registers find no partner by name and their next states rest on the check's random runs (`signoff/pending`).
+- `make signoff` as one command takes about 6 hours and has not yet run to its end in one go.
 - 128x128 CTUs are not supported: units must arrive in raster order of 64x64 units (integration notes).
 - The decoder's intra prediction needs the HTDF-filtered right column and bottom row of each filtered CU, and this
   block has no port to return them. This is an open system item (integration notes).
@@ -133,9 +139,9 @@ synthesis to the GDS took about 3 hours 5 minutes at 12 threads, and the sign-of
 checks (runs/run11_clean_make_signoff.rst). Run 12 ran it again from a clean clone of 71f50bc, which gives the
 sign-off run 12 cores (`SIGNOFF_JOBS`): the GDS after 3 hours 31 minutes, the own checks 50 minutes later, and every
 sign-off check but routing, levels and goals 111 minutes after the GDS; the sign-off run's timing sessions ran one
-at a time, so the cores shortened it little (runs/run12_full_signoff.rst). Neither sign-off run had ended when
-its session ended. Runs 13 and 14 ran the full sign-off run alone on run 12's build folder: 2 hours 29 minutes,
-most of it in the routing check (runs/run13_complete_signoff.rst). A whole `make signoff` thus takes about 6
+at a time, so the cores shortened it little (runs/run12_full_signoff.rst). Neither sign-off run was carried to
+its end. Run 13 ran the full sign-off run alone on run 12's build folder: 2 hours 29 minutes, most of it in the
+routing check (runs/run13_complete_signoff.rst). A whole `make signoff` thus takes about 6
 hours, and has not yet run to its end in one go.
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,

@@ -21,8 +21,8 @@ reads, so the layout, the netlists and the constraints are run 12's. Neither run
      - SIGNOFF FAIL: 16 checks pass, routing fails and had no row in ``signoff/pending``, 11 are open
    * - 14
      - 986292f (the routing row added)
-     - started 06:37 on 2026-12-23
-     - not ended at this commit
+     - 06:37 to 08:58 on 2026-12-23 (2 hours 21 minutes)
+     - SIGNOFF OPEN: 16 checks pass, 12 are open, each failing item on a row of ``signoff/pending``; exit 0
 
 Run 13
 ------
@@ -92,8 +92,13 @@ own ``detailed_routing`` row described the router's result, but no row had the c
 Run 14
 ------
 
-Run 14 started at 06:37 on the same build folder, with the routing row in ``signoff/pending``, and had not
-ended when this record was committed.
+Run 14 ran the same full sign-off run on the same build folder at 986292f, with the routing row in
+``signoff/pending``, from 06:37 to 08:58 (``excerpts/run14_signoff_console.txt``). It ended ``SIGNOFF OPEN
+gloucester_dbf (not signed off): 16 passed; open: bench, coverage, mutants, gatesim, rtl, routing, ir, drc, lvs,
+slack, clocks, electrical``, with exit 0. Every figure and every item text equals run 13's (the bench's
+simulation time aside), and the 14 figures that it wrote to ``runs/signoff.csv`` are run 13's to the last digit,
+so the committed file stands for both runs. The checks ran in another order (routing started 21 minutes in,
+the timing checks after an hour), which made the run 8 minutes shorter.
 
 Where the router's violations lie
 ---------------------------------

@@ -167,11 +167,11 @@ the last column.
    * - 14
      - 986292f (as run 13, with the routing row in ``signoff/pending``)
      - as run 10
-     - sign-off only, the same full run with the routing row listed; not ended at this commit
-     - not judged yet
-     - not judged yet
-     - not judged yet
+     - sign-off only, the same full run with the routing row listed: SIGNOFF OPEN, recorded in ``runs/signoff.csv``
+     - as run 13
+     - as run 13
+     - as run 13
      - as run 12
-     - not judged yet
-     - as run 13 (same layout)
+     - as run 13
+     - as run 13
      - `run13_complete_signoff.rst <run13_complete_signoff.rst>`__

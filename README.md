@@ -24,8 +24,8 @@ routes with no global-route overflow, but detailed routing is bounded to round 2
 Neither sign-off run was carried to its end. Runs 13 and 14 are the full `signoff run --record` on run 12's build
 folder, at commits 464e6e3 and 986292f, which change no flow input (runs/run13_complete_signoff.rst): run 13 judged
 every check in 2 hours 29 minutes and ended SIGNOFF FAIL, because the routing check had no row in
-`signoff/pending`, and `runs/signoff.csv` holds its figures; run 14 repeats it with that row and had not ended at
-this commit. Every failing item is now listed in `signoff/pending`.
+`signoff/pending`; run 14 repeats it with that row and ends SIGNOFF OPEN (exit 0) in 2 hours 21 minutes, with every
+figure equal to run 13's, which `runs/signoff.csv` records. Every failing item is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -78,8 +78,9 @@ Closed: the specification and interface (doc/), the reference model and cycle mo
 all 18 macros at full size, the self-checking testbench with its generated cases, constraints for the func, shift
 and capture modes, the seven-layer stack script, every flow stage from synthesis to the GDS, scan stitching and
 its chain check, the own checks (insertion delay, Vt mix, utilization, cell and hold-buffer counts, GDS layers,
-four-state reset simulation and scan shift simulation), CI, and a sign-off run that judged every check on the
-routed and streamed block (run 13, figures in `runs/signoff.csv`).
+four-state reset simulation and scan shift simulation), CI, and a full sign-off run on the routed and streamed block
+that judges every check and ends SIGNOFF OPEN with every miss in `signoff/pending` (run 14, figures in
+`runs/signoff.csv`).
 
 Open:
 - Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of runs 11 and 12 (-322.5 ps at
@@ -140,8 +141,8 @@ checks (runs/run11_clean_make_signoff.rst). Run 12 ran it again from a clean clo
 sign-off run 12 cores (`SIGNOFF_JOBS`): the GDS after 3 hours 31 minutes, the own checks 50 minutes later, and every
 sign-off check but routing, levels and goals 111 minutes after the GDS; the sign-off run's timing sessions ran one
 at a time, so the cores shortened it little (runs/run12_full_signoff.rst). Neither sign-off run was carried to
-its end. Run 13 ran the full sign-off run alone on run 12's build folder: 2 hours 29 minutes, most of it in the
-routing check (runs/run13_complete_signoff.rst). A whole `make signoff` thus takes about 6
+its end. Runs 13 and 14 ran the full sign-off run alone on run 12's build folder: 2 hours 29 and 2 hours 21
+minutes, most of it in the routing check; run 14 ends SIGNOFF OPEN (runs/run13_complete_signoff.rst). A whole `make signoff` thus takes about 6
 hours, and has not yet run to its end in one go.
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,

@@ -2,7 +2,7 @@ Runs 13 and 14: complete sign-off runs on run 12's layout
 ========================================================
 
 Run 12 (``make signoff`` in a clean clone of 71f50bc, ``run12_full_signoff.rst``) built the routed and streamed
-block and ran the own checks, but its sign-off run had not ended when its working session ended. Its build folder
+block and ran the own checks, but its sign-off run was not carried to its end. Its build folder
 was kept. Runs 13 and 14 are the full ``signoff run signoff/gloucester_dbf.toml -j 12 --record`` on that build
 folder, started in the project's checkout with ``build/`` pointing at it. Between 71f50bc and the commits of
 these runs only documents, run records, analysis scripts and ``signoff/pending`` changed, none of which the flow

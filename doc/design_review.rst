@@ -334,10 +334,11 @@ synthesis.
        VDD or VSS. The sign-off routing check finds 62,960 markers and
        11,193 shorts.
      - serious
-     - Open. Removing every second stack column of the heavy columns
-       raised the flow's drop estimate by about a tenth, and the drop limit
-       is already missed, so the grid needs a stronger path for the current
-       before it can be thinned.
+     - Open. Giving the band the light columns' straps and stacks (and
+       keeping the heavy ones over the walls) left 12.3% fewer violations
+       after round 0 of detailed routing and raised the flow's worst drop
+       estimate by 1.3 mV. The drop limit is already missed, so the grid
+       needs a stronger path for the current as well.
      - ``scripts/column_density.tcl`` on run 12's layout,
-       ``scripts/stack_thinning_trial.tcl`` (drop estimate only, not
-       routed), and the routing check of run 13
+       ``scripts/stack_thinning_trial.tcl`` (drop estimates, and round 0
+       on the band-only variant), and the routing check of run 13

@@ -187,5 +187,9 @@ stacks (94,584 vias). ``scripts/ir_compare.py`` compares the flow's estimates of
 
 In this estimate the worst pin lies in the band's light column at x 344 um, which none of the variants changes,
 and it still rises by 1.3 mV with the band cut, since the rails share the band's current between the columns.
-Over the walls the band cut raises the mean drop by 0.41 mV, the full-height thinning by 1.97 mV. Neither variant has been
-routed; the next routing attempt is round 0 on each, against run 12's 164,150 violations.
+Over the walls the band cut raises the mean drop by 0.41 mV, the full-height thinning by 1.97 mV. After run 14, round 0 of detailed routing ran on the band-cut
+variant (12 threads, 24 minutes, 32.3 GB; ``excerpts/run14_band_cut_round0.txt``): 144,015 violations against run
+12's 164,150 after round 0, 12.3% fewer, and fewer at every tenth of the round (37,743 against 43,244 at 30%,
+75,540 against 86,306 at 60%). Of its listed markers in the band, the heavy columns now hold 135.4 per 100 um2 and
+the light ones 103.2 (34.8 and 19.1 against the supply). Later rounds were not run, and the full-height variant
+was not routed.

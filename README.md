@@ -100,7 +100,8 @@ Open:
   Removing every second stack column of the heavy columns raised the flow's drop estimate by about a tenth;
   removing them and their M7 in the band only, so that the band has the light columns' grid, raised the worst
   estimate by 1.3 mV (`scripts/stack_thinning_trial.tcl`, `scripts/ir_compare.py`,
-  runs/run13_complete_signoff.rst). Neither variant has been routed, and the drop limit is already missed, so a
+  runs/run13_complete_signoff.rst). Round 0 of detailed routing on the band-only variant left 144,015 violations against
+  164,150 with the grid as built (12.3% fewer; later rounds not run). The drop limit is already missed, so a
   thinner grid needs a stronger path for the current as well.
 - Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), runs 11 and 12.
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east

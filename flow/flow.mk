@@ -39,7 +39,7 @@ $(FLOW_BUILD)/floorplan.inputs: FORCE
 	$(call content_stamp,$@,flow/floorplan.tcl flow/scan_swap.tcl flow/stage_setup.tcl)
 
 $(FLOW_BUILD)/pdn.inputs: FORCE
-	$(call content_stamp,$@,flow/pdn.tcl flow/stage_setup.tcl)
+	$(call content_stamp,$@,flow/pdn.tcl flow/rail_stacks.tcl flow/stage_setup.tcl)
 
 $(FLOW_BUILD)/place.inputs: FORCE
 	$(call content_stamp,$@,flow/place.tcl flow/stage_setup.tcl constraints/func.sdc)

@@ -85,6 +85,7 @@ foreach {grid master} {wide_macros fakeram7_256x256 narrow_macros fakeram_256x64
 }
 
 pdngen
+source [file join [file dirname [info script]] rail_stacks.tcl]
 
 # Feed each M7 strap at its ends on the north and south die edges
 # These are the points where the chip grid joins, and the drop analysis takes them as its sources.

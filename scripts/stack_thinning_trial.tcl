@@ -9,6 +9,9 @@
 # joins it. With CUT_BAND=1 only the stacks in the band between the macro walls go, and the thinned straps lose
 # their part in the band, so that the band has the light columns' straps and stacks everywhere and the walls keep
 # the heavy ones. It then runs round 0 of detailed routing on the global route's guides. It writes OUT/drt_round0.rpt and the log, and no database.
+# PATTERN=stagger with K_HEAVY and K_LIGHT instead keeps every strap and removes stacks in every column: rail i keeps
+# its stack under strap j of its net (straps counted west to east) only where i + j is a multiple of the column's K,
+# so that each strap still takes current from every K-th rail and the rails reach a stack every K straps.
 # ROUTE=0 removes the stacks and counts them without routing, and with WRITE=file.odb writes the thinned database,
 # for example for a drop estimate by flow/ir.tcl. STEP_UM=none routes a database that such a call has written.
 foreach name {DB OUT ROUTE STEP_UM} {
@@ -74,7 +77,66 @@ proc via_bottom {box} {
     return [[$via getBottomLayer] getName]
 }
 
-if {$::env(STEP_UM) eq "none"} {
+set stagger [expr {[info exists ::env(PATTERN)] && $::env(PATTERN) eq "stagger"}]
+if {$stagger && $::env(STEP_UM) ne "none"} {
+    # PATTERN=stagger: every strap keeps a share of the stacks
+    foreach name {K_HEAVY K_LIGHT} {
+        if {![info exists ::env($name)] || ![string is integer -strict $::env($name)] || $::env($name) < 1} {
+            puts "stack_thinning_trial: FAIL: PATTERN=stagger needs $name, a whole number of 1 or more"; exit 1
+        }
+    }
+    set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set removed_total 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { puts "stack_thinning_trial: FAIL: no net $net_name"; exit 1 }
+        set straps {}
+        set boxes {}
+        set stacks [dict create]
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                lappend boxes $box
+                if {[$box isVia]} {
+                    if {[via_bottom $box] eq "M1"} { dict set stacks [$box getViaXY] 1 }
+                    continue
+                }
+                if {[[$box getTechLayer] getName] ne "M7"} continue
+                if {[$box getDY] < [expr {100 * $micron}]} continue
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+        set straps [lsort -integer -unique -index 0 $straps]
+        set lefts {}
+        foreach strap $straps { lappend lefts [lindex $strap 0] }
+        # Rail i keeps its stack under strap j of the net when i + j is a multiple of the column's K
+        set stack_at [dict create]
+        foreach key [dict keys $stacks] {
+            lassign $key x y
+            set j [lsearch -integer -bisect $lefts $x]
+            if {$j < 0 || $x > [lindex $straps $j 1]} { puts "stack_thinning_trial: FAIL: stack at $x $y under no strap"; exit 1 }
+            set k [expr {[string match heavy* [column_of $x]] ? $::env(K_HEAVY) : $::env(K_LIGHT)}]
+            set i [expr {round(($y - [$core yMin]) / double($rail_pitch))}]
+            if {($i + $j) % $k != 0} { dict set stack_at "$x $y" 1 }
+        }
+        set removed 0
+        set removed_fill 0
+        foreach box $boxes {
+            if {[$box isVia]} {
+                if {[via_bottom $box] ni {M1 M2 M3 M4 M5 M6}} continue
+                lassign [$box getViaXY] x y
+                if {[dict exists $stack_at "$x $y"]} { odb::dbSBox_destroy $box; incr removed }
+            } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[dict exists $stack_at "$x $y"]} { odb::dbSBox_destroy $box; incr removed_fill }
+            }
+        }
+        puts [format "stack_thinning_trial: %s: %d straps, %d of %d stacks removed (K %d heavy, %d light), %d vias and %d fill shapes" \
+            $net_name [llength $straps] [dict size $stack_at] [dict size $stacks] $::env(K_HEAVY) $::env(K_LIGHT) $removed $removed_fill]
+        if {$removed == 0} { puts "stack_thinning_trial: FAIL: nothing removed on $net_name"; exit 1 }
+        incr removed_total $removed
+    }
+} elseif {$::env(STEP_UM) eq "none"} {
     # The database was thinned by an earlier call with WRITE
     set removed_total 0
     puts "stack_thinning_trial: STEP_UM=none, routing $::env(DB) as it is"

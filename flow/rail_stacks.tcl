@@ -1,0 +1,112 @@
+# Rail stack thinning
+
+# pdngen joins every M1 rail to every M7 strap of its net, which in the heavy columns puts a via stack on M2 to
+# M6 every 1.344 um along each rail, and the detailed router's violations gathered around those stacks. In a heavy
+# column, rail i keeps its stack under strap j of its net (straps counted west to east) only where i + j is a
+# multiple of 4, so that every strap still draws current from every fourth rail and each rail reaches a stack
+# every 5.376 um. A rail keeps both end stacks of each segment, because a short rail beside a macro otherwise
+# loses its only stacks. Light columns keep every stack, since the worst drop lies at the east end in one.
+set stack_period 4
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set segment_gap [expr {round(6.0 * $micron)}]
+
+# Find the heavy columns
+set heavy_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    set box [$inst getBBox]
+    lappend heavy_spans [list [$box xMin] [$box xMax]]
+}
+if {[llength $heavy_spans] == 0} {
+    puts "rail_stacks: FAIL: no fakeram7_256x256 in the design"
+    exit 1
+}
+
+# Thin each net's stacks
+set stacks_removed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set strap_lefts {}
+    set boxes {}
+    set rails [dict create]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            lappend boxes $box
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [[$box getBlockVia] getBottomLayer]
+                } else {
+                    set via [$via getBottomLayer]
+                }
+                if {[$via getName] eq "M1"} {
+                    lassign [$box getViaXY] x y
+                    dict lappend rails $y $x
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getDY] > 100 * $micron} {
+                lappend strap_lefts [$box xMin]
+            }
+        }
+    }
+    set strap_lefts [lsort -integer -unique $strap_lefts]
+
+    # Choose the stacks to remove
+    set removed_at [dict create]
+    set stack_count 0
+    dict for {y xs} $rails {
+        set i [expr {round(($y - $core_bottom) / double($rail_pitch))}]
+        set xs [lsort -integer $xs]
+        set count [llength $xs]
+        incr stack_count $count
+        for {set k 0} {$k < $count} {incr k} {
+            set x [lindex $xs $k]
+            if {$k == 0 || $k == $count - 1} continue
+            if {[lindex $xs $k] - [lindex $xs [expr {$k - 1}]] > $segment_gap} continue
+            if {[lindex $xs [expr {$k + 1}]] - [lindex $xs $k] > $segment_gap} continue
+            set in_heavy 0
+            foreach span $heavy_spans {
+                if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+                    set in_heavy 1
+                    break
+                }
+            }
+            if {!$in_heavy} continue
+            set j [lsearch -integer -bisect $strap_lefts $x]
+            if {$j < 0} {
+                puts "rail_stacks: FAIL: $net_name stack at $x $y lies under no strap"
+                exit 1
+            }
+            if {($i + $j) % $stack_period != 0} {
+                dict set removed_at "$x $y" 1
+            }
+        }
+    }
+
+    # Remove their vias and the fill centred on them
+    set vias_removed 0
+    foreach box $boxes {
+        if {[$box isVia]} {
+            set key [join [$box getViaXY]]
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+            set key "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+        } else {
+            continue
+        }
+        if {[dict exists $removed_at $key]} {
+            if {[$box isVia]} {
+                incr vias_removed
+            }
+            odb::dbSBox_destroy $box
+        }
+    }
+    puts [format "rail_stacks: %s: %d of %d rail stacks removed, %d vias" \
+        $net_name [dict size $removed_at] $stack_count $vias_removed]
+    if {[dict size $removed_at] == 0 || $vias_removed < [dict size $removed_at]} {
+        puts "rail_stacks: FAIL: $net_name lost no stack or a stack without its vias"
+        exit 1
+    }
+    incr stacks_removed [dict size $removed_at]
+}

@@ -33,7 +33,8 @@ $(FLOW_BUILD)/platform.inputs: FORCE
 		lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl rcx_patterns.rules config.mk))
 
 $(FLOW_BUILD)/synth.inputs: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) constraints/func.sdc flow/orfs_config.mk,$(SYNTH_DONT_USE))
+	$(call content_stamp,$@,$(RTL_FILES) constraints/func.sdc flow/orfs_config.mk flow/array_shapes.tcl \
+		flow/array_names.tcl flow/synth_names.tcl,$(SYNTH_DONT_USE))
 
 $(FLOW_BUILD)/floorplan.inputs: FORCE
 	$(call content_stamp,$@,flow/floorplan.tcl flow/scan_swap.tcl flow/stage_setup.tcl)
@@ -70,12 +71,17 @@ platform: $(PLATFORM_BUILD)/.done
 check-stack: platform
 	tclsh scripts/check_stack.tcl $(PLATFORM_BUILD)
 
-# Synthesis in ORFS
-$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs $(PLATFORM_BUILD)/.done
+# Array shapes of the RTL
+$(FLOW_BUILD)/arrays.txt: $(FLOW_BUILD)/synth.inputs $(PLATFORM_BUILD)/.done
+	FLOW_BUILD=$(ROOT)/$(FLOW_BUILD) PLATFORM_DIR=$(ROOT)/$(PLATFORM_BUILD) RTL_FILES="$(abspath $(RTL_FILES))" \
+		yosys -q -l $(FLOW_BUILD)/array_shapes.log -c flow/array_shapes.tcl
+
+# Synthesis in ORFS, then the RTL's names for the flops of arrays
+# The netlist is written from the renamed database rather than copied from ORFS.
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs $(FLOW_BUILD)/arrays.txt $(PLATFORM_BUILD)/.done
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/gloucester_dbf/base $(ORFS_WORK)/objects/asap7/gloucester_dbf/base
 	$(ORFS) synth
-	cp $(ORFS_RESULTS)/1_synth.odb $@
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	$(STAGE_ENV) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb $(OPENROAD) -log $(FLOW_BUILD)/synth_names.log flow/synth_names.tcl
 
 synth: $(FLOW_BUILD)/synth.odb
 

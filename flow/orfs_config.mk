@@ -20,8 +20,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFOR
 # Mapping
 # LVT comes first because it gives the flops and clock buffers. The stock adder map and the second ABC pass
 # inside synth are left out, which gave shorter paths than the full-adder cells at this clock.
+# Registers stay out of the table lookups (-nordff), as the RTL places them. Merged into the edge decision's
+# tables, the index registers became 208 registers of table words that the RTL lacks.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nordff
 export SYNTH_HIERARCHICAL = 0

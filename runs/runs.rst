@@ -175,3 +175,14 @@ the last column.
      - as run 13
      - as run 13
      - `run13_complete_signoff.rst <run13_complete_signoff.rst>`__
+   * - 15
+     - d5b7c51 (rtl, equiv and size on run 12's layout renamed, and rtl on a resynthesis to the floorplan)
+     - as run 10
+     - sign-off checks only: rtl 5 of 6 items renamed, every item with ``-nordff``; equiv 6 of 6
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+     - 139,792 cells synthesized with ``-nordff`` (140,175 before)
+     - `run15_array_names.rst <run15_array_names.rst>`__

@@ -48,7 +48,7 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all ten pass (sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, power 4 of 4: 157.9 mW at the workload) | runs 12 and 13 | met |
 | clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 119.7 ps at FF (5 of 466 port registers); 477.1 ps at 236 clock pins | runs 11 and 12 | open |
 | slew and port buffers (`signoff` electrical) | within limits | 2,149 pins over 320 ps at SS (worst 1.111 ns), 1,284 at TT, 1,091 at FF, alike in all three modes; one output at 56.6 fF against 46.08 fF; 1 of 19 items pass (port buffers) | runs 11 to 13 | open |
-| RTL to final netlist (`signoff` rtl) | pass | 4 of 6: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist names array registers otherwise than the RTL (as in run 10) | runs 11 and 12 | open |
+| RTL to final netlist (`signoff` rtl) | pass | 4 of 6 on the layout of runs 11 and 12: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist named array registers otherwise than the RTL; with the flow's array names and `-nordff` (87eb5df, 02ce2da), every item passes on a resynthesized floorplan database and 5 of 6 on run 12's layout renamed | runs 11, 12 and 15 | open (no routed layout has the new names yet) |
 | netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | runs 11 and 12 | met |
 | scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | runs 11 and 12, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
 | routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (42% of the listed markers touch VDD or VSS, 3.5 times denser in the band's heavy M7 columns than in its light ones); `signoff` routing: 62,960 markers in 41 rules, 11,193 traced shorts, no open in 162,004 signal nets, 5 of 46 items pass | runs 11 to 13 | open |
@@ -111,8 +111,11 @@ Open:
   `nonaddb_order` fails, so the mutant and coverage checks cannot pass on the full bench yet.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).
 - The outline is not held fixed by the flow: `flow/floorplan.tcl` sizes the core from the synthesized cell area.
-- The `signoff` rtl check matches 4 of 6 items: synthesis flattens the RTL's unpacked arrays, so 6,540 RTL
-  registers find no partner by name and their next states rest on the check's random runs (`signoff/pending`).
+- The `signoff` rtl check matched 4 of 6 items on the routed layouts: synthesis flattened the RTL's unpacked
+  arrays and named each flop after its bit of the flat vector, and the edge decision's tables absorbed their index
+  registers. The flow now renames the flops of arrays after synthesis and keeps registers out of the tables
+  (`-nordff`); on a resynthesized floorplan database every item of the check passes (run 15), but no flow run has
+  yet carried these changes to a routed layout.
 - `make signoff` as one command takes about 6 hours and has not yet run to its end in one go.
 - 128x128 CTUs are not supported: units must arrive in raster order of 64x64 units (integration notes).
 - The decoder's intra prediction needs the HTDF-filtered right column and bottom row of each filtered CU, and this

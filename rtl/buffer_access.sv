@@ -54,6 +54,15 @@ module buffer_access (
   output logic [159:0] return_luma,
   output logic [79:0]  return_chroma,
   output logic [23:0]  return_record,
+  output logic [7:0]   return_index,
+
+  // Phase B writes
+  input  logic         bank_write,
+  input  logic [7:0]   bank_write_address,
+  input  logic [255:0] bank_write_data,
+  input  logic         corner_write,
+  input  logic [159:0] corner_write_luma,
+  input  logic [79:0]  corner_write_chroma,
 
   // Phase B line-buffer writes
   input  logic         write_valid,
@@ -76,7 +85,7 @@ module buffer_access (
   logic         work_wide_ce [2];
   logic         work_wide_we [2];
   logic [7:0]   work_wide_addr [2];
-  logic [255:0] work_wide_wdata;
+  logic [255:0] work_wide_wdata [2];
   logic [255:0] work_wide_rdata [2];
   logic         work_narrow_ce [2];
   logic         work_narrow_we [2];
@@ -106,7 +115,7 @@ module buffer_access (
     .ce    (work_wide_ce[0]),
     .we    (work_wide_we[0]),
     .addr  (work_wide_addr[0]),
-    .wdata (work_wide_wdata),
+    .wdata (work_wide_wdata[0]),
     .rdata (work_wide_rdata[0])
   );
 
@@ -115,7 +124,7 @@ module buffer_access (
     .ce    (work_wide_ce[1]),
     .we    (work_wide_we[1]),
     .addr  (work_wide_addr[1]),
-    .wdata (work_wide_wdata),
+    .wdata (work_wide_wdata[1]),
     .rdata (work_wide_rdata[1])
   );
 
@@ -276,16 +285,20 @@ module buffer_access (
   logic drain_select [2];
 
   assign bank_read = read_valid && (read_source == SOURCE_BANK);
-  assign work_wide_wdata = fill_write ? fill_wide : htdf_wide_wdata;
   assign work_narrow_wdata = fill_narrow;
 
+  // Phase B writes only the wide macro of its own bank, in cycles without a phase B read
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [7:0] drain_address;
+
     assign fill_select[b] = fill_active && (fill_bank == b);
     assign drain_select[b] = drain_active && (drain_bank == b);
+    assign drain_address = bank_write ? bank_write_address : read_address;
 
-    assign work_wide_ce[b] = fill_select[b] ? (fill_write || htdf_wide_gnt) : (drain_select[b] && bank_read);
-    assign work_wide_we[b] = fill_select[b] && (fill_write || htdf_wide_we);
-    assign work_wide_addr[b] = !fill_select[b] ? read_address : (fill_write ? fill_address : htdf_wide_addr);
+    assign work_wide_wdata[b] = !fill_select[b] ? bank_write_data : (fill_write ? fill_wide : htdf_wide_wdata);
+    assign work_wide_ce[b] = fill_select[b] ? (fill_write || htdf_wide_gnt) : (drain_select[b] && (bank_read || bank_write));
+    assign work_wide_we[b] = fill_select[b] ? (fill_write || htdf_wide_we) : (drain_select[b] && bank_write);
+    assign work_wide_addr[b] = !fill_select[b] ? drain_address : (fill_write ? fill_address : htdf_wide_addr);
 
     assign work_narrow_ce[b] = fill_select[b] ? (fill_write || htdf_narrow_gnt) : (drain_select[b] && bank_read);
     assign work_narrow_we[b] = fill_select[b] && fill_write;
@@ -500,6 +513,7 @@ module buffer_access (
   logic [159:0] selected_luma;
   logic [79:0]  selected_chroma;
   logic [23:0]  selected_record;
+  logic [7:0]   selected_index;
   logic [159:0] corner_luma;
   logic [79:0]  corner_chroma;
   logic [23:0]  corner_record;
@@ -515,23 +529,27 @@ module buffer_access (
         selected_luma = work_wide_rdata[tag_bank][159:0];
         selected_chroma = work_wide_rdata[tag_bank][239:160];
         selected_record = work_narrow_rdata[tag_bank][63:40];
+        selected_index = work_wide_rdata[tag_bank][247:240];
       end
       SOURCE_LINE, SOURCE_MARGIN: begin
         selected_luma = line_luma_word[160*tag_half +: 160];
         selected_chroma = line_chroma_word[80*tag_quarter +: 80];
         selected_record = {4'd0, line_record16[15:14], line_record16[12], line_record16[10], !line_record16[12],
                            !line_record16[10], 1'b0, line_record16[13], line_record16[11], 1'b1, line_record16[9:0]};
+        selected_index = '0;
       end
       SOURCE_CORNER: begin
         selected_luma = corner_luma;
         selected_chroma = corner_chroma;
         selected_record = corner_record;
+        selected_index = '0;
       end
       // Zero source, for blocks outside the picture
       default: begin
         selected_luma = '0;
         selected_chroma = '0;
         selected_record = '0;
+        selected_index = '0;
       end
     endcase
   end
@@ -541,21 +559,29 @@ module buffer_access (
   assign return_luma = selected_luma;
   assign return_chroma = selected_chroma;
   assign return_record = selected_record;
+  assign return_index = selected_index;
 
   // Keep the corner block for the next unit
   logic corner_clk;
 
   clock_gate u_gate_corner (
     .clk         (clk),
-    .enable      ((tag_valid && tag_keep) || !rst_n),
+    .enable      ((tag_valid && tag_keep) || corner_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (corner_clk)
   );
 
+  // Update the corner
+  // The record is left as it was read, because filtering changes only samples.
   always_ff @(posedge corner_clk) begin
-    corner_luma <= selected_luma;
-    corner_chroma <= selected_chroma;
-    corner_record <= selected_record;
+    if (corner_write) begin
+      corner_luma <= corner_write_luma;
+      corner_chroma <= corner_write_chroma;
+    end else begin
+      corner_luma <= selected_luma;
+      corner_chroma <= selected_chroma;
+      corner_record <= selected_record;
+    end
   end
 
 endmodule

@@ -46,6 +46,9 @@ module fill_path (
   logic        beat0_clk;
   logic        beat1_clk;
   logic        record_clk;
+  logic [7:0]  cu_index;
+  logic [7:0]  cu_count;
+  logic        cu_first;
 
   // Pair one record with three beats
   assign sample_ready = beat_open && ((beat_index != 2'd2) || record_valid);
@@ -109,6 +112,27 @@ module fill_path (
     record_q <= info_data[63:0];
   end
 
+  // Number the CUs
+  // A CU starts at the block at its own position, and the count restarts after the unit's last record. The
+  // number goes into the spare bits of the wide word for the non-ADDB edge order.
+  assign cu_first = (info_data[33:30] == info_data[25:22]) && (info_data[37:34] == info_data[29:26]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cu_count <= '0;
+      cu_index <= '0;
+    end else if (record_take) begin
+      if (cu_first) begin
+        cu_index <= cu_count;
+      end
+      if (record_final) begin
+        cu_count <= '0;
+      end else if (cu_first) begin
+        cu_count <= cu_count + 8'd1;
+      end
+    end
+  end
+
   // Pack the compact record
   assign compact[1:0] = record_q[13:12];
   assign compact[2] = record_q[14];
@@ -124,7 +148,7 @@ module fill_path (
   // Write both words of the block with its last beat
   assign write_valid = block_complete;
   assign write_address = {record_q[37:34], record_q[33:30]};
-  assign write_wide = {16'd0, sample_data[79:0], beat1_q, beat0_q};
+  assign write_wide = {8'd0, cu_index, sample_data[79:0], beat1_q, beat0_q};
   assign write_narrow = {compact, beat0_q[39:0]};
 
   // Announce the block once it is in the bank

@@ -170,6 +170,7 @@ module gloucester_dbf #(
   logic              drain_last_col;
   logic              drain_last_row;
   logic              drain_deblock;
+  logic              drain_addb;
   logic signed [4:0] drain_alpha_offset;
   logic signed [4:0] drain_beta_offset;
   logic signed [4:0] drain_cb_qp_offset;
@@ -224,6 +225,7 @@ module gloucester_dbf #(
     .drain_last_col     (drain_last_col),
     .drain_last_row     (drain_last_row),
     .drain_deblock      (drain_deblock),
+    .drain_addb         (drain_addb),
     .drain_alpha_offset (drain_alpha_offset),
     .drain_beta_offset  (drain_beta_offset),
     .drain_cb_qp_offset (drain_cb_qp_offset),
@@ -320,6 +322,13 @@ module gloucester_dbf #(
   logic [159:0] return_luma;
   logic [79:0]  return_chroma;
   logic [23:0]  return_record;
+  logic [7:0]   return_index;
+  logic         bank_write;
+  logic [7:0]   bank_write_address;
+  logic [255:0] bank_write_data;
+  logic         corner_write;
+  logic [159:0] corner_write_luma;
+  logic [79:0]  corner_write_chroma;
   logic         line_write;
   logic         line_write_chroma;
   logic         line_write_margin;
@@ -374,6 +383,13 @@ module gloucester_dbf #(
     .return_luma        (return_luma),
     .return_chroma      (return_chroma),
     .return_record      (return_record),
+    .return_index       (return_index),
+    .bank_write         (bank_write),
+    .bank_write_address (bank_write_address),
+    .bank_write_data    (bank_write_data),
+    .corner_write       (corner_write),
+    .corner_write_luma  (corner_write_luma),
+    .corner_write_chroma (corner_write_chroma),
     .write_valid        (line_write),
     .write_chroma       (line_write_chroma),
     .write_margin       (line_write_margin),
@@ -404,6 +420,7 @@ module gloucester_dbf #(
     .last_col          (drain_last_col),
     .last_row          (drain_last_row),
     .deblock           (drain_deblock),
+    .addb              (drain_addb),
     .alpha_offset      (drain_alpha_offset),
     .beta_offset       (drain_beta_offset),
     .cb_qp_offset      (drain_cb_qp_offset),
@@ -422,6 +439,13 @@ module gloucester_dbf #(
     .return_luma       (return_luma),
     .return_chroma     (return_chroma),
     .return_record     (return_record),
+    .return_index      (return_index),
+    .bank_write        (bank_write),
+    .bank_write_address (bank_write_address),
+    .bank_write_data   (bank_write_data),
+    .corner_write      (corner_write),
+    .corner_write_luma (corner_write_luma),
+    .corner_write_chroma (corner_write_chroma),
     .write_valid       (line_write),
     .write_chroma      (line_write_chroma),
     .write_margin      (line_write_margin),

@@ -412,12 +412,12 @@ module htdf_engine #(
   // Read data buffers
   //--------------------------------------------------------------------------
 
-  logic [239:0] wide_fifo [3];
+  logic [247:0] wide_fifo [3];
   logic [1:0]   wide_count;
   logic [1:0]   wide_head;
   logic [1:0]   wide_tail;
-  logic [239:0] wide_first;
-  logic [239:0] wide_second;
+  logic [247:0] wide_first;
+  logic [247:0] wide_second;
   logic [1:0]   wide_inflight;
   logic [39:0]  narrow_fifo [3];
   logic [1:0]   narrow_count;
@@ -538,6 +538,7 @@ module htdf_engine #(
   logic         out_new;
   logic [159:0] out_luma;
   logic [79:0]  out_chroma;
+  logic [7:0]   out_index;
   logic [3:0]   out_bx;
   logic [3:0]   out_by;
   logic [3:0]   out_x0;
@@ -1021,6 +1022,7 @@ module htdf_engine #(
   logic [3:0]  flight_bx [BLOCK_DEPTH];
   logic [3:0]  flight_by [BLOCK_DEPTH];
   logic [79:0] flight_chroma [BLOCK_DEPTH];
+  logic [7:0]  flight_index [BLOCK_DEPTH];
   logic [2:0]  flight_count;
   logic [1:0]  flight_head;
   logic [1:0]  flight_tail;
@@ -1042,6 +1044,7 @@ module htdf_engine #(
       flight_bx[flight_tail] <= gather_x0 + gather_j;
       flight_by[flight_tail] <= gather_y0 + gather_b;
       flight_chroma[flight_tail] <= wide_first[239:160];
+      flight_index[flight_tail] <= wide_first[247:240];
       flight_x0[flight_tail] <= gather_x0;
       flight_y0[flight_tail] <= gather_y0;
       flight_width_end[flight_tail] <= gather_width_end;
@@ -1085,6 +1088,7 @@ module htdf_engine #(
         out_luma[10 * k +: 10] <= filtered[k];
       end
       out_chroma <= flight_chroma[flight_head];
+      out_index <= flight_index[flight_head];
       out_bx <= flight_bx[flight_head];
       out_by <= flight_by[flight_head];
       out_x0 <= flight_x0[flight_head];
@@ -1094,6 +1098,7 @@ module htdf_engine #(
     end else if (load_pass) begin
       out_luma <= wide_first[159:0];
       out_chroma <= wide_first[239:160];
+      out_index <= wide_first[247:240];
       out_bx <= gather_x0 + gather_j;
       out_by <= gather_y0 + gather_b;
       out_x0 <= gather_x0;
@@ -1402,7 +1407,7 @@ module htdf_engine #(
     wide_req = 1'b0;
     wide_we = 1'b0;
     wide_addr = wide_sequence_addr;
-    wide_wdata = {16'd0, out_chroma, out_luma};
+    wide_wdata = {8'd0, out_index, out_chroma, out_luma};
     if (out_write) begin
       wide_req = 1'b1;
       wide_we = 1'b1;
@@ -1586,7 +1591,7 @@ module htdf_engine #(
 
   always_ff @(posedge clk) begin
     if (wide_push) begin
-      wide_fifo[wide_tail] <= wide_rdata[239:0];
+      wide_fifo[wide_tail] <= wide_rdata[247:0];
     end
     if (narrow_push) begin
       narrow_fifo[narrow_tail] <= narrow_rdata[39:0];

@@ -16,6 +16,7 @@ module transpose_stage (
   input  logic              last_col,
   input  logic              last_row,
   input  logic              deblock,
+  input  logic              addb,
   input  logic signed [4:0] alpha_offset,
   input  logic signed [4:0] beta_offset,
   input  logic signed [4:0] cb_qp_offset,
@@ -36,6 +37,15 @@ module transpose_stage (
   input  logic [159:0]      return_luma,
   input  logic [79:0]       return_chroma,
   input  logic [23:0]       return_record,
+  input  logic [7:0]        return_index,
+
+  // Phase B writes
+  output logic              bank_write,
+  output logic [7:0]        bank_write_address,
+  output logic [255:0]      bank_write_data,
+  output logic              corner_write,
+  output logic [159:0]      corner_write_luma,
+  output logic [79:0]       corner_write_chroma,
 
   // Line-buffer writes
   output logic              write_valid,
@@ -89,6 +99,33 @@ module transpose_stage (
   sequence_state_t sequence_state;
   job_t            job;
   stage_state_t    stage_state;
+
+  // Non-ADDB row pass
+  logic         rows_needed;
+  logic         rows_active;
+  logic         row_go;
+  logic [4:0]   rows_written;
+  logic         window_allowed;
+  logic         issue_slot;
+  logic         window_return;
+  logic         window_deblock;
+  logic         row_read;
+  logic [2:0]   row_read_source;
+  logic [7:0]   row_read_address;
+  logic [10:0]  row_read_column;
+  logic [3:0]   row_read_row;
+  logic         row_line_write;
+  logic         row_write_chroma;
+  logic         row_write_margin;
+  logic [10:0]  row_write_column;
+  logic [3:0]   row_write_row;
+  logic         row_write_q;
+  logic [319:0] row_write_luma_q;
+  logic [319:0] row_write_chroma_q;
+  logic [63:0]  row_write_edge_q;
+
+  assign rows_needed = deblock && !addb;
+  assign window_deblock = deblock && addb;
 
   // Window and quad position
   logic [3:0] window_i;
@@ -151,7 +188,7 @@ module transpose_stage (
   logic         issue_first;
 
   assign gather_complete = gather_busy && (gather_count == 3'd4);
-  assign issue_first = (sequence_state == SEQ_ISSUE) && (slot == 2'd0) && !gather_busy;
+  assign issue_first = issue_slot && (slot == 2'd0);
 
   // Sequence windows, then line-buffer and margin updates
   always_ff @(posedge clk) begin
@@ -175,7 +212,7 @@ module transpose_stage (
           end
         end
         SEQ_ISSUE: begin
-          if ((slot != 2'd0) || !gather_busy) begin
+          if (issue_slot) begin
             slot <= slot + 2'd1;
             if (slot == 2'd3) begin
               if (job != JOB_WINDOW) begin
@@ -214,7 +251,9 @@ module transpose_stage (
         end
         SEQ_CORNER: begin
           quad <= '0;
-          if (!last_row) begin
+          if (rows_active) begin
+            sequence_state <= SEQ_CORNER;
+          end else if (!last_row) begin
             sequence_state <= SEQ_ISSUE;
             job <= JOB_ROW;
             quad_last <= 2'((width8 - 4'd1) >> 1);
@@ -239,15 +278,19 @@ module transpose_stage (
   end
 
   // Issue block reads
-  logic issue_slot;
+  // In non-ADDB mode a window reads only rows that the row pass has written back. The window takes the ports
+  // first and the pass waits a cycle, because the drain would otherwise starve while the pass loads and writes.
+  logic [4:0] window_rows;
 
-  assign issue_slot = (sequence_state == SEQ_ISSUE) && ((slot != 2'd0) || !gather_busy);
+  assign window_rows = {window_j, 1'b0} | 5'd3;
+  assign window_allowed = !rows_active || (rows_written > window_rows);
+  assign issue_slot = (sequence_state == SEQ_ISSUE) && ((slot != 2'd0) || !gather_busy) && window_allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= issue_slot || ((sequence_state == SEQ_CORNER) && !last_col);
+      read_valid <= issue_slot || ((sequence_state == SEQ_CORNER) && !last_col && !rows_active) || row_read;
     end
   end
 
@@ -270,6 +313,13 @@ module transpose_stage (
     end else begin
       read_source <= window_source;
     end
+    if (row_read) begin
+      read_source <= row_read_source;
+      read_address <= row_read_address;
+      read_column <= row_read_column;
+      read_row <= row_read_row;
+      read_keep_corner <= 1'b0;
+    end
   end
 
   // Track the gather registers
@@ -287,17 +337,33 @@ module transpose_stage (
         gather_count <= '0;
       end else if (gather_take || (sequence_state == SEQ_WRITE_SECOND)) begin
         gather_busy <= 1'b0;
-      end else if (return_valid) begin
+      end else if (window_return) begin
         gather_count <= gather_count + 3'd1;
       end
     end
   end
 
+  // Tell window returns from row-pass returns
+  logic window_read_q;
+  logic window_return_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_read_q <= 1'b0;
+      window_return_q <= 1'b0;
+    end else begin
+      window_read_q <= issue_slot;
+      window_return_q <= window_read_q;
+    end
+  end
+
+  assign window_return = return_valid && window_return_q;
+
   // Note the window's edges
   always_ff @(posedge clk) begin
     if (issue_first) begin
-      gather_v_allowed <= deblock && !(first_col && (window_i == 4'd0)) && (window_i < width8);
-      gather_h_allowed <= deblock && !(first_row && (window_j == 4'd0)) && (window_j < height8);
+      gather_v_allowed <= window_deblock && !(first_col && (window_i == 4'd0)) && (window_i < width8);
+      gather_h_allowed <= window_deblock && !(first_row && (window_j == 4'd0)) && (window_j < height8);
       gather_v_unit_edge <= (window_i == 4'd0);
       gather_h_unit_edge <= (window_j == 4'd0);
       gather_final <= window_final;
@@ -312,7 +378,7 @@ module transpose_stage (
     logic [79:0]  chroma_q;
     logic [23:0]  record_q;
 
-    assign slot_enable = (return_valid && (return_slot == s)) || !rst_n;
+    assign slot_enable = (window_return && (return_slot == s)) || !rst_n;
 
     clock_gate u_gate_slot (
       .clk         (clk),
@@ -683,8 +749,10 @@ module transpose_stage (
       write_valid <= 1'b0;
       write_second <= 1'b0;
     end else begin
-      write_valid <= ((sequence_state == SEQ_WAIT) && gather_complete) || (sequence_state == SEQ_WRITE_FIRST);
+      write_valid <= ((sequence_state == SEQ_WAIT) && gather_complete) || (sequence_state == SEQ_WRITE_FIRST)
+                     || row_line_write;
       write_second <= (sequence_state == SEQ_WRITE_FIRST);
+      row_write_q <= row_line_write;
     end
   end
 
@@ -694,14 +762,24 @@ module transpose_stage (
     write_set <= drain_bank;
     write_column <= {unit_x, quad, (sequence_state == SEQ_WRITE_FIRST), 1'b0};
     write_row <= {quad, (sequence_state == SEQ_WRITE_FIRST), 1'b0};
+    if (row_line_write) begin
+      write_chroma <= row_write_chroma;
+      write_margin <= row_write_margin;
+      write_set <= ~drain_bank;
+      write_column <= row_write_column;
+      write_row <= row_write_row;
+    end
   end
 
-  assign write_luma_data = write_second ? {slot_luma[3], slot_luma[2]} : {slot_luma[1], slot_luma[0]};
-  assign write_chroma_data = {slot_chroma[3], slot_chroma[2], slot_chroma[1], slot_chroma[0]};
+  assign write_luma_data = row_write_q ? row_write_luma_q
+                         : write_second ? {slot_luma[3], slot_luma[2]} : {slot_luma[1], slot_luma[0]};
+  assign write_chroma_data = row_write_q ? row_write_chroma_q
+                           : {slot_chroma[3], slot_chroma[2], slot_chroma[1], slot_chroma[0]};
 
   // Pack the line records
   // A margin block comes back with a record of 16 bits only. Its edge flags are stored already qualified by the
   // slice and tile flags, and the motion test of its left edge is resolved here from the left neighbour in the row.
+  logic [63:0] window_edge_data;
   logic [23:0] previous_record;
   logic [23:0] left_record [4];
   logic        unit_left;
@@ -722,13 +800,755 @@ module transpose_stage (
     logic left_resolved;
 
     assign left_resolved = slot_record[s][10] || ((s == 0) && unit_left);
-    assign write_edge_data[16*s +: 10] = slot_record[s][9:0];
-    assign write_edge_data[16*s + 10] = slot_record[s][16] && !slot_record[s][14];
-    assign write_edge_data[16*s + 11] = left_resolved ? slot_record[s][11] : left_record[s][13];
-    assign write_edge_data[16*s + 12] = slot_record[s][17] && !slot_record[s][15];
-    assign write_edge_data[16*s + 13] = slot_record[s][12];
-    assign write_edge_data[16*s + 14] = slot_record[s][18] && !slot_record[s][14];
-    assign write_edge_data[16*s + 15] = slot_record[s][19] && !slot_record[s][15];
+    assign window_edge_data[16*s +: 10] = slot_record[s][9:0];
+    assign window_edge_data[16*s + 10] = slot_record[s][16] && !slot_record[s][14];
+    assign window_edge_data[16*s + 11] = left_resolved ? slot_record[s][11] : left_record[s][13];
+    assign window_edge_data[16*s + 12] = slot_record[s][17] && !slot_record[s][15];
+    assign window_edge_data[16*s + 13] = slot_record[s][12];
+    assign window_edge_data[16*s + 14] = slot_record[s][18] && !slot_record[s][14];
+    assign window_edge_data[16*s + 15] = slot_record[s][19] && !slot_record[s][15];
+  end
+
+  assign write_edge_data = row_write_q ? row_write_edge_q : window_edge_data;
+
+
+  // Filter non-ADDB edges a block row at a time
+  // Non-ADDB edges lie on the 4x4 grid and reach two samples past each side, across the window borders, so the
+  // unit is deblocked here first. Each block row is read into the current row, its vertical edges are filtered,
+  // then the horizontal edges between the previous row and this one, and the previous row, now final, is
+  // written back. The windows then drain the unit with every edge off.
+  typedef enum logic [2:0] {
+    ROW_IDLE,
+    ROW_LOAD,
+    ROW_VERTICAL,
+    ROW_HORIZONTAL,
+    ROW_WRITE,
+    ROW_TAIL_READ,
+    ROW_TAIL_WRITE,
+    ROW_FINISH
+  } row_state_t;
+
+  localparam int PRED_MODE   = 0;
+  localparam int CBF_LUMA    = 2;
+  localparam int LEFT_FIRST  = 10;
+  localparam int MV_LEFT     = 11;
+  localparam int MV_TOP      = 12;
+  localparam int MV_RIGHT    = 13;
+  localparam int NOFILT_LEFT = 14;
+  localparam int NOFILT_TOP  = 15;
+  localparam int EDGE_LEFT   = 16;
+  localparam int EDGE_TOP    = 17;
+  localparam int CHROMA_LEFT = 18;
+  localparam int CHROMA_TOP  = 19;
+
+  // Pick the strength row
+  // Row 3 of the base table is all zero, so it marks an edge that is not filtered.
+  function automatic logic [1:0] strength_row(input logic [23:0] rec_p, input logic [23:0] rec_q,
+                                              input logic motion);
+    if ((rec_p[PRED_MODE +: 2] == 2'd1) || (rec_q[PRED_MODE +: 2] == 2'd1)) begin
+      strength_row = 2'd0;
+    end else if (rec_p[CBF_LUMA] || rec_q[CBF_LUMA]) begin
+      strength_row = 2'd1;
+    end else if ((rec_p[PRED_MODE +: 2] == 2'd2) || (rec_q[PRED_MODE +: 2] == 2'd2) || motion) begin
+      strength_row = 2'd2;
+    end else begin
+      strength_row = 2'd3;
+    end
+  endfunction
+
+  // Row 0 of the base table, ISO/IEC 23094-1 deblocking clause (tbl_deblock of the reference decoder)
+  function automatic logic [3:0] base_strength(input logic [5:0] qp);
+    if (qp <= 6'd17) begin
+      base_strength = 4'd0;
+    end else if (qp <= 6'd26) begin
+      base_strength = 4'd1;
+    end else if (qp <= 6'd31) begin
+      base_strength = 4'd2;
+    end else if (qp <= 6'd34) begin
+      base_strength = 4'd3;
+    end else if (qp <= 6'd37) begin
+      base_strength = 4'd4;
+    end else if (qp <= 6'd39) begin
+      base_strength = 4'd5;
+    end else if (qp <= 6'd41) begin
+      base_strength = 4'd6;
+    end else if (qp <= 6'd46) begin
+      base_strength = 4'(qp - 6'd35);
+    end else begin
+      base_strength = 4'd12;
+    end
+  endfunction
+
+  // Scale the threshold to 10 bits
+  // Rows 1 and 2 are row 0 less one and less two, floored at 0.
+  function automatic logic [5:0] threshold(input logic [5:0] qp, input logic [1:0] row);
+    logic [3:0] base;
+    base = base_strength(qp);
+    if ((row == 2'd3) || (base <= 4'(row))) begin
+      threshold = 6'd0;
+    end else begin
+      threshold = {base - 4'(row), 2'b00};
+    end
+  endfunction
+
+  // Map the chroma QP
+  // The mapped value can fall outside 0 to 51, where the reference decoder reads past its table row, so it is
+  // clipped to that range before the look-up.
+  function automatic logic [5:0] chroma_index(input logic [5:0] qp, input logic signed [4:0] offset);
+    logic signed [7:0] sum;
+    logic [5:0]        mapped;
+    sum = 8'(qp) + 8'(offset);
+    if (sum < 8'sd0) begin
+      chroma_index = 6'd0;
+    end else begin
+      if (sum > 8'sd57) begin
+        sum = 8'sd57;
+      end
+      mapped = 6'(sum) - 6'(sum >= 8'sd30) - 6'(sum >= 8'sd39) - 6'(sum >= 8'sd43);
+      chroma_index = (mapped > 6'd51) ? 6'd51 : mapped;
+    end
+  endfunction
+
+  // Filter one line
+  // The line and the result are {q1, q0, p0, p1}. The divisions truncate toward zero, unlike the ADDB filters,
+  // so magnitudes are shifted and the signs put back.
+  function automatic logic [39:0] short_filter(input logic [39:0] line, input logic [5:0] limit_in,
+                                               input logic luma);
+    logic [9:0]         p1, p0, q0, q1;
+    logic signed [13:0] sum;
+    logic [13:0]        sum_magnitude;
+    logic [9:0]         magnitude;
+    logic [9:0]         limit;
+    logic signed [11:0] delta1;
+    logic signed [11:0] outer;
+    logic [10:0]        outer_magnitude;
+    logic [9:0]         outer_step;
+    logic signed [11:0] delta2;
+    p1 = line[0 +: 10];
+    p0 = line[10 +: 10];
+    q0 = line[20 +: 10];
+    q1 = line[30 +: 10];
+
+    sum = 14'(p1) - (14'(p0) << 2) + (14'(q0) << 2) - 14'(q1);
+    sum_magnitude = sum[13] ? 14'(-sum) : 14'(sum);
+    magnitude = sum_magnitude[12:3];
+    if (magnitude <= 10'(limit_in)) begin
+      limit = magnitude;
+    end else if (magnitude < {3'b000, limit_in, 1'b0}) begin
+      limit = {3'b000, limit_in, 1'b0} - magnitude;
+    end else begin
+      limit = 10'd0;
+    end
+    delta1 = sum[13] ? -12'(limit) : 12'(limit);
+
+    outer = 12'(p1) - 12'(q1);
+    outer_magnitude = outer[11] ? 11'(-outer) : 11'(outer);
+    outer_step = (10'(outer_magnitude[10:2]) < (limit >> 1)) ? 10'(outer_magnitude[10:2]) : (limit >> 1);
+    delta2 = (luma && outer[11]) ? -12'(outer_step) : luma ? 12'(outer_step) : 12'sd0;
+
+    short_filter[0 +: 10] = clip_sample(12'(p1) - delta2);
+    short_filter[10 +: 10] = clip_sample(12'(p0) + delta1);
+    short_filter[20 +: 10] = clip_sample(12'(q0) - delta1);
+    short_filter[30 +: 10] = clip_sample(12'(q1) + delta2);
+  endfunction
+
+  function automatic logic [9:0] clip_sample(input logic signed [11:0] value);
+    if (value < 12'sd0) begin
+      clip_sample = 10'd0;
+    end else if (value > 12'sd1023) begin
+      clip_sample = 10'd1023;
+    end else begin
+      clip_sample = value[9:0];
+    end
+  endfunction
+
+  // Repack a line record
+  function automatic logic [15:0] line_record(input logic [23:0] rec);
+    line_record = {rec[CHROMA_TOP] && !rec[NOFILT_TOP], rec[CHROMA_LEFT] && !rec[NOFILT_LEFT], rec[MV_TOP],
+                   rec[EDGE_TOP] && !rec[NOFILT_TOP], rec[MV_LEFT], rec[EDGE_LEFT] && !rec[NOFILT_LEFT], rec[9:0]};
+  endfunction
+
+  row_state_t row_state;
+
+  // Row registers
+  logic [159:0] cur_luma [17];
+  logic [79:0]  cur_chroma [17];
+  logic [23:0]  cur_record [17];
+  logic [7:0]   cur_index [17];
+  logic [159:0] prev_luma [17];
+  logic [79:0]  prev_chroma [17];
+  logic [23:0]  prev_record [17];
+  logic         cur_valid;
+  logic         prev_valid;
+  logic [4:0]   row_number;
+  logic [4:0]   row_final;
+  logic [4:0]   step;
+  logic         column_present [17];
+  logic [3:0]   block_row;
+  logic [3:0]   prev_block_row;
+
+  // Count rows from the top margin
+  // Row 0 is the top margin and row k is block row k - 1. Column 0 is the left margin.
+  assign row_final = {height8, 1'b0};
+  assign block_row = 4'(row_number - 5'd1);
+  assign prev_block_row = 4'(row_number - 5'd2);
+
+  for (genvar b = 0; b < 17; b++) begin : g_column
+    if (b == 0) begin : g_margin
+      assign column_present[b] = !first_col;
+    end else begin : g_own
+      assign column_present[b] = (5'(b - 1) < {width8, 1'b0});
+    end
+  end
+
+  // Issue block reads
+  logic       load_q1;
+  logic [4:0] load_q1_column;
+  logic       load_q2;
+  logic [4:0] load_q2_column;
+  logic       load_idle;
+  logic       tail_read;
+  logic [3:0] read_block_column;
+
+  assign row_go = !issue_slot;
+  assign tail_read = (row_state == ROW_TAIL_READ) && (step < 5'd3) && row_go;
+  assign row_read = ((row_state == ROW_LOAD) && (step <= 5'd16) && row_go) || tail_read;
+  assign load_idle = !load_q1 && !load_q2;
+  assign read_block_column = 4'(step - 5'd1);
+
+  always_comb begin
+    row_read_address = {block_row, read_block_column};
+    row_read_column = {unit_x, read_block_column};
+    row_read_row = block_row;
+    if (tail_read) begin
+      row_read_source = SOURCE_LINE;
+      row_read_column = {unit_x, 4'd0} - 11'd4 + {6'd0, step};
+    end else if (step == 5'd0) begin
+      row_read_source = first_col ? SOURCE_ZERO : (row_number == 5'd0) ? SOURCE_CORNER : SOURCE_MARGIN;
+    end else if (!column_present[step]) begin
+      row_read_source = SOURCE_ZERO;
+    end else begin
+      row_read_source = (row_number == 5'd0) ? SOURCE_LINE : SOURCE_BANK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q1 <= 1'b0;
+      load_q2 <= 1'b0;
+    end else begin
+      load_q1 <= row_read;
+      load_q2 <= load_q1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_q1_column <= step;
+    load_q2_column <= load_q1_column;
+  end
+
+  // Enable vertical segments
+  // Luma rows 62 and 63 are left to the unit below, because the line buffer must keep them as the HTDF left
+  // them for the HTDF of the next unit row. The top margin brings them back for that reason alone.
+  logic       vertical_luma [17];
+  logic       vertical_chroma [17];
+  logic       vertical_first [17];
+  logic [7:0] vertical_key [17];
+  logic [3:0] vertical_lines;
+
+  assign vertical_lines = (row_number == 5'd0) ? 4'b1100
+                        : ((row_number == 5'd16) && !last_row) ? 4'b0011
+                        : 4'b1111;
+
+  assign vertical_luma[0] = 1'b0;
+  assign vertical_chroma[0] = 1'b0;
+  assign vertical_key[0] = '0;
+
+  for (genvar b = 1; b < 17; b++) begin : g_vertical_segment
+    logic [23:0] rec_p;
+    logic [23:0] rec_q;
+    logic        motion;
+    logic        present;
+    logic [1:0]  row;
+
+    assign rec_p = cur_record[b-1];
+    assign rec_q = cur_record[b];
+    assign motion = (rec_q[LEFT_FIRST] || (b == 1)) ? rec_q[MV_LEFT] : rec_p[MV_RIGHT];
+    assign present = cur_valid && column_present[b-1] && column_present[b];
+    assign row = strength_row(rec_p, rec_q, motion);
+    assign vertical_luma[b] = present && rec_q[EDGE_LEFT] && !rec_q[NOFILT_LEFT] && (row != 2'd3);
+    assign vertical_chroma[b] = present && (row_number != 5'd0) && rec_q[CHROMA_LEFT] && !rec_q[NOFILT_LEFT]
+                                && (row != 2'd3);
+
+    // Order chroma edges by the decoding index of the later CU, left first on a tie
+    // The left margin belongs to the unit before, so the edge at the unit's left side takes the index of Q.
+    if (b == 1) begin : g_unit_edge
+      assign vertical_key[b] = cur_index[b];
+    end else begin : g_inner_edge
+      assign vertical_key[b] = (cur_index[b-1] > cur_index[b]) ? cur_index[b-1] : cur_index[b];
+    end
+  end
+
+  for (genvar b = 0; b < 17; b++) begin : g_vertical_order
+    if ((b >= 1) && (b <= 15)) begin : g_pair
+      assign vertical_first[b] = (vertical_key[b] <= vertical_key[b+1]);
+    end else begin : g_end
+      assign vertical_first[b] = 1'b1;
+    end
+  end
+
+  // Enable horizontal segments
+  // Column 15 is left to the unit on the right, which still has to filter the vertical edge at its left side
+  // first, except in the last unit column.
+  logic horizontal_luma [17];
+  logic horizontal_chroma [17];
+
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_segment
+    logic [1:0] row;
+    logic       present;
+
+    assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || last_col);
+    assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
+    assign horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
+    assign horizontal_chroma[b] = present && cur_record[b][CHROMA_TOP] && !cur_record[b][NOFILT_TOP]
+                                  && (row != 2'd3);
+  end
+
+  // Pick the next segment
+  // A chroma edge waits for a neighbour that goes before it, so two neighbours are never in flight together.
+  // Luma edges four samples apart do not meet.
+  logic        segment_issued [17];
+  logic        segment_done [17];
+  logic        segment_ready [17];
+  logic        segment_open [17];
+  logic        pick_valid;
+  logic [4:0]  pick;
+  logic        pass_open;
+  logic        vertical_pass;
+
+  assign vertical_pass = (row_state == ROW_VERTICAL);
+
+  for (genvar b = 0; b < 17; b++) begin : g_ready
+    logic wait_left;
+    logic wait_right;
+    logic enabled;
+
+    if (b >= 2) begin : g_left
+      assign wait_left = vertical_chroma[b] && vertical_chroma[b-1] && vertical_first[b-1] && !segment_done[b-1];
+    end else begin : g_no_left
+      assign wait_left = 1'b0;
+    end
+    if (b <= 15) begin : g_right
+      assign wait_right = vertical_chroma[b] && vertical_chroma[b+1] && !vertical_first[b] && !segment_done[b+1];
+    end else begin : g_no_right
+      assign wait_right = 1'b0;
+    end
+
+    assign enabled = vertical_pass ? (vertical_luma[b] || vertical_chroma[b])
+                   : (horizontal_luma[b] || horizontal_chroma[b]);
+    assign segment_open[b] = enabled && !segment_done[b];
+    assign segment_ready[b] = enabled && !segment_issued[b] && !(vertical_pass && (wait_left || wait_right));
+  end
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick = '0;
+    pass_open = 1'b0;
+    for (int b = 16; b >= 0; b--) begin
+      if (segment_ready[b]) begin
+        pick_valid = 1'b1;
+        pick = 5'(b);
+      end
+      if (segment_open[b]) begin
+        pass_open = 1'b1;
+      end
+    end
+  end
+
+  // Gather the lines of the picked segment
+  logic         pick_issue;
+  logic [159:0] pick_luma_p;
+  logic [159:0] pick_luma_q;
+  logic [79:0]  pick_chroma_p;
+  logic [79:0]  pick_chroma_q;
+  logic [23:0]  pick_record_p;
+  logic [23:0]  pick_record_q;
+  logic         pick_motion;
+  logic [1:0]   pick_row;
+  logic [39:0]  pick_luma_line [4];
+  logic [39:0]  pick_chroma_line [4];
+
+  assign pick_issue = pick_valid && ((row_state == ROW_VERTICAL) || (row_state == ROW_HORIZONTAL));
+
+  always_comb begin
+    if (vertical_pass) begin
+      pick_luma_p = cur_luma[5'(pick - 5'd1)];
+      pick_chroma_p = cur_chroma[5'(pick - 5'd1)];
+      pick_record_p = cur_record[5'(pick - 5'd1)];
+    end else begin
+      pick_luma_p = prev_luma[pick];
+      pick_chroma_p = prev_chroma[pick];
+      pick_record_p = prev_record[pick];
+    end
+    pick_luma_q = cur_luma[pick];
+    pick_chroma_q = cur_chroma[pick];
+    pick_record_q = cur_record[pick];
+  end
+
+  assign pick_motion = !vertical_pass ? pick_record_q[MV_TOP]
+                     : (pick_record_q[LEFT_FIRST] || (pick == 5'd1)) ? pick_record_q[MV_LEFT]
+                     : pick_record_p[MV_RIGHT];
+  assign pick_row = strength_row(pick_record_p, pick_record_q, pick_motion);
+
+  for (genvar l = 0; l < 4; l++) begin : g_pick_line
+    localparam int K = l / 2;
+    localparam int M = l % 2;
+
+    always_comb begin
+      if (vertical_pass) begin
+        pick_luma_line[l] = {pick_luma_q[10*(4*l+1) +: 10], pick_luma_q[10*(4*l) +: 10],
+                             pick_luma_p[10*(4*l+3) +: 10], pick_luma_p[10*(4*l+2) +: 10]};
+        pick_chroma_line[l] = {pick_chroma_q[40*K + 10*(2*M+1) +: 10], pick_chroma_q[40*K + 10*(2*M) +: 10],
+                               pick_chroma_p[40*K + 10*(2*M+1) +: 10], pick_chroma_p[40*K + 10*(2*M) +: 10]};
+      end else begin
+        pick_luma_line[l] = {pick_luma_q[10*(4+l) +: 10], pick_luma_q[10*l +: 10],
+                             pick_luma_p[10*(12+l) +: 10], pick_luma_p[10*(8+l) +: 10]};
+        pick_chroma_line[l] = {pick_chroma_q[40*K + 10*(2+M) +: 10], pick_chroma_q[40*K + 10*M +: 10],
+                               pick_chroma_p[40*K + 10*(2+M) +: 10], pick_chroma_p[40*K + 10*M +: 10]};
+      end
+    end
+  end
+
+  // Filter stage
+  logic        filter_valid;
+  logic        filter_vertical;
+  logic [4:0]  filter_column;
+  logic        filter_luma_on;
+  logic        filter_chroma_on;
+  logic [3:0]  filter_lines;
+  logic [39:0] filter_luma_in [4];
+  logic [39:0] filter_chroma_in [4];
+  logic [5:0]  filter_luma_limit;
+  logic [5:0]  filter_chroma_limit [2];
+  logic [39:0] filter_luma_out [4];
+  logic [39:0] filter_chroma_out [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_valid <= 1'b0;
+    end else begin
+      filter_valid <= pick_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_issue) begin
+      filter_vertical <= vertical_pass;
+      filter_column <= pick;
+      filter_luma_on <= vertical_pass ? vertical_luma[pick] : horizontal_luma[pick];
+      filter_chroma_on <= vertical_pass ? vertical_chroma[pick] : horizontal_chroma[pick];
+      filter_lines <= vertical_pass ? vertical_lines : 4'b1111;
+      filter_luma_in <= pick_luma_line;
+      filter_chroma_in <= pick_chroma_line;
+      filter_luma_limit <= threshold(pick_record_q[9:4], pick_row);
+      filter_chroma_limit[0] <= threshold(chroma_index(pick_record_q[9:4], cb_qp_offset), pick_row);
+      filter_chroma_limit[1] <= threshold(chroma_index(pick_record_q[9:4], cr_qp_offset), pick_row);
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_filter_line
+    assign filter_luma_out[l] = short_filter(filter_luma_in[l], filter_luma_limit, 1'b1);
+    assign filter_chroma_out[l] = short_filter(filter_chroma_in[l], filter_chroma_limit[l/2], 1'b0);
+  end
+
+  // Track the segments of the pass
+  logic pass_clear;
+
+  assign pass_clear = ((row_state != ROW_VERTICAL) && (row_state != ROW_HORIZONTAL))
+                    || (vertical_pass && !pass_open && !filter_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_clear) begin
+      for (int b = 0; b < 17; b++) begin
+        segment_issued[b] <= 1'b0;
+        segment_done[b] <= 1'b0;
+      end
+    end else begin
+      if (pick_issue) begin
+        segment_issued[pick] <= 1'b1;
+      end
+      if (filter_valid) begin
+        segment_done[filter_column] <= 1'b1;
+      end
+    end
+  end
+
+  // Collect the left-margin words
+  // A margin word holds two block rows of luma and four of chroma, so the final margin blocks are held until
+  // their word is complete.
+  logic [159:0] margin_luma;
+  logic [79:0]  margin_chroma [3];
+  logic [15:0]  margin_record [3];
+  logic [159:0] tail_luma;
+  logic [79:0]  tail_chroma [3];
+  logic [23:0]  tail_record [3];
+
+  // Sequence the row pass
+  logic         row_write_step;
+  logic         row_top;
+  logic [2:0]   line_word;
+  logic         line_word_chroma;
+  logic         line_word_present;
+  logic [319:0] row_write_luma;
+  logic [319:0] row_write_chroma_word;
+  logic [63:0]  row_write_edge;
+  logic         row_bank_write;
+  logic         margin_write;
+  logic         margin_chroma_write;
+  logic         margin_last;
+
+  assign row_write_step = (row_state == ROW_WRITE) && prev_valid && row_go;
+  assign row_top = (row_number == 5'd1);
+  assign line_word = 3'(step - 5'd1);
+  assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
+  assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{line_word, 1'b1}];
+  assign margin_last = ({1'b0, prev_block_row} == 5'(row_final - 5'd1));
+  assign margin_write = row_write_step && !row_top && (step == 5'd0) && column_present[0] && prev_block_row[0];
+  assign margin_chroma_write = (prev_block_row[1:0] == 2'd3) || margin_last;
+  assign row_bank_write = row_write_step && !row_top && (step >= 5'd1) && column_present[step];
+
+  always_comb begin
+    row_line_write = 1'b0;
+    row_write_chroma = 1'b0;
+    row_write_margin = 1'b0;
+    row_write_column = {unit_x, line_word, 1'b0};
+    row_write_row = prev_block_row;
+    row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{line_word, 1'b1}]};
+    row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
+                             prev_chroma[{line_word[2:1], 2'b00} + 5'd2], prev_chroma[{line_word[2:1], 2'b00} + 5'd1]};
+    row_write_edge = {line_record(prev_record[{line_word[2:1], 2'b00} + 5'd4]),
+                      line_record(prev_record[{line_word[2:1], 2'b00} + 5'd3]),
+                      line_record(prev_record[{line_word[2:1], 2'b00} + 5'd2]),
+                      line_record(prev_record[{line_word[2:1], 2'b00} + 5'd1])};
+    if (row_write_step && row_top && line_word_present) begin
+      row_line_write = 1'b1;
+      row_write_chroma = line_word_chroma;
+    end else if (margin_write) begin
+      row_line_write = 1'b1;
+      row_write_chroma = margin_chroma_write;
+      row_write_margin = 1'b1;
+      row_write_luma = {prev_luma[0], margin_luma};
+      row_write_chroma_word = '0;
+      row_write_edge = '0;
+      for (int q = 0; q < 4; q++) begin
+        if (q == int'(prev_block_row[1:0])) begin
+          row_write_chroma_word[80*q +: 80] = prev_chroma[0];
+          row_write_edge[16*q +: 16] = line_record(prev_record[0]);
+        end else if (q < int'(prev_block_row[1:0])) begin
+          row_write_chroma_word[80*q +: 80] = margin_chroma[q];
+          row_write_edge[16*q +: 16] = margin_record[q];
+        end
+      end
+    end else if ((row_state == ROW_TAIL_WRITE) && row_go) begin
+      row_line_write = 1'b1;
+      row_write_chroma = 1'b1;
+      row_write_column = {unit_x, 4'd0} - 11'd2;
+      row_write_luma = {prev_luma[0], tail_luma};
+      row_write_chroma_word = {prev_chroma[0], tail_chroma[2], tail_chroma[1], tail_chroma[0]};
+      row_write_edge = {line_record(prev_record[0]), line_record(tail_record[2]), line_record(tail_record[1]),
+                        line_record(tail_record[0])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_line_write) begin
+      row_write_luma_q <= row_write_luma;
+      row_write_chroma_q <= row_write_chroma_word;
+      row_write_edge_q <= row_write_edge;
+    end
+  end
+
+  // Write the working buffer and the corner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_write <= 1'b0;
+      corner_write <= 1'b0;
+    end else begin
+      bank_write <= row_bank_write;
+      corner_write <= row_write_step && row_top && (step == 5'd0) && column_present[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_write_address <= {prev_block_row, read_block_column};
+    bank_write_data <= {16'd0, prev_chroma[step], prev_luma[step]};
+    corner_write_luma <= prev_luma[0];
+    corner_write_chroma <= prev_chroma[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_state <= ROW_IDLE;
+      row_number <= '0;
+      step <= '0;
+      cur_valid <= 1'b0;
+      prev_valid <= 1'b0;
+    end else begin
+      case (row_state)
+        ROW_IDLE: begin
+          if ((sequence_state == SEQ_IDLE) && drain_start && rows_needed) begin
+            row_state <= ROW_LOAD;
+            row_number <= first_row ? 5'd1 : 5'd0;
+            step <= '0;
+            cur_valid <= 1'b1;
+            prev_valid <= 1'b0;
+          end
+        end
+        ROW_LOAD: begin
+          if (step <= 5'd16) begin
+            if (row_go) begin
+              step <= step + 5'd1;
+            end
+          end else if (load_idle) begin
+            row_state <= ROW_VERTICAL;
+          end
+        end
+        ROW_VERTICAL: begin
+          if (!pass_open && !filter_valid) begin
+            row_state <= ROW_HORIZONTAL;
+          end
+        end
+        ROW_HORIZONTAL: begin
+          if (!pass_open && !filter_valid) begin
+            row_state <= ROW_WRITE;
+            step <= '0;
+          end
+        end
+        ROW_WRITE: begin
+          if (row_go) begin
+            step <= step + 5'd1;
+          end
+          if (row_go && (step == 5'd16)) begin
+            step <= '0;
+            prev_valid <= cur_valid;
+            row_number <= row_number + 5'd1;
+            if (!cur_valid) begin
+              row_state <= (!first_col && !last_row) ? ROW_TAIL_READ : ROW_FINISH;
+            end else if (row_number == row_final) begin
+              cur_valid <= 1'b0;
+            end else begin
+              row_state <= ROW_LOAD;
+            end
+          end
+        end
+        ROW_TAIL_READ: begin
+          if (step < 5'd3) begin
+            if (row_go) begin
+              step <= step + 5'd1;
+            end
+          end else if (load_idle) begin
+            row_state <= ROW_TAIL_WRITE;
+          end
+        end
+        ROW_TAIL_WRITE: begin
+          if (row_go) begin
+            row_state <= ROW_FINISH;
+          end
+        end
+        ROW_FINISH: begin
+          row_state <= ROW_IDLE;
+        end
+        default: begin
+          row_state <= ROW_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign rows_active = (row_state != ROW_IDLE);
+
+  // Count the block rows written back
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rows_active) begin
+      rows_written <= '0;
+    end else if (row_write_step && !row_top && (step == 5'd16)) begin
+      rows_written <= 5'(prev_block_row) + 5'd1;
+    end
+  end
+
+  // Load, filter and move the row registers
+  logic row_clk;
+
+  clock_gate u_gate_rows (
+    .clk         (clk),
+    .enable      ((row_state != ROW_IDLE) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    // Take returned blocks
+    if (load_q2 && return_valid && (row_state == ROW_LOAD)) begin
+      cur_luma[load_q2_column] <= return_luma;
+      cur_chroma[load_q2_column] <= return_chroma;
+      cur_record[load_q2_column] <= return_record;
+      cur_index[load_q2_column] <= return_index;
+    end
+
+    // Write the filtered lines back
+    if (filter_valid && filter_vertical) begin
+      for (int l = 0; l < 4; l++) begin
+        if (filter_luma_on && filter_lines[l]) begin
+          cur_luma[5'(filter_column - 5'd1)][10*(4*l+2) +: 20] <= filter_luma_out[l][19:0];
+          cur_luma[filter_column][10*(4*l) +: 20] <= filter_luma_out[l][39:20];
+        end
+        if (filter_chroma_on) begin
+          cur_chroma[5'(filter_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= filter_chroma_out[l][19:10];
+          cur_chroma[filter_column][40*(l/2) + 10*(2*(l%2)) +: 10] <= filter_chroma_out[l][29:20];
+        end
+      end
+    end
+    if (filter_valid && !filter_vertical) begin
+      for (int l = 0; l < 4; l++) begin
+        if (filter_luma_on) begin
+          prev_luma[filter_column][10*(8+l) +: 10] <= filter_luma_out[l][9:0];
+          prev_luma[filter_column][10*(12+l) +: 10] <= filter_luma_out[l][19:10];
+          cur_luma[filter_column][10*l +: 10] <= filter_luma_out[l][29:20];
+          cur_luma[filter_column][10*(4+l) +: 10] <= filter_luma_out[l][39:30];
+        end
+        if (filter_chroma_on) begin
+          prev_chroma[filter_column][40*(l/2) + 10*(2+l%2) +: 10] <= filter_chroma_out[l][19:10];
+          cur_chroma[filter_column][40*(l/2) + 10*(l%2) +: 10] <= filter_chroma_out[l][29:20];
+        end
+      end
+    end
+
+    // Move the current row up once the previous one is written
+    if ((row_state == ROW_WRITE) && (step == 5'd16) && row_go) begin
+      prev_luma <= cur_luma;
+      prev_chroma <= cur_chroma;
+      prev_record <= cur_record;
+    end
+
+    // Hold margin blocks until their word is complete
+    if (row_write_step && !row_top && (step == 5'd0) && column_present[0]) begin
+      if (!prev_block_row[0]) begin
+        margin_luma <= prev_luma[0];
+      end
+      if (prev_block_row[1:0] != 2'd3) begin
+        margin_chroma[prev_block_row[1:0]] <= prev_chroma[0];
+        margin_record[prev_block_row[1:0]] <= line_record(prev_record[0]);
+      end
+    end
+
+    // Take the tail blocks of the unit on the left
+    if (load_q2 && return_valid && (row_state == ROW_TAIL_READ)) begin
+      tail_chroma[load_q2_column[1:0]] <= return_chroma;
+      tail_record[load_q2_column[1:0]] <= return_record;
+      if (load_q2_column == 5'd2) begin
+        tail_luma <= return_luma;
+      end
+    end
   end
 
 endmodule

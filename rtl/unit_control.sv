@@ -56,6 +56,7 @@ module unit_control (
   output logic              drain_last_col,
   output logic              drain_last_row,
   output logic              drain_deblock,
+  output logic              drain_addb,
   output logic signed [4:0] drain_alpha_offset,
   output logic signed [4:0] drain_beta_offset,
   output logic signed [4:0] drain_cb_qp_offset,
@@ -84,6 +85,7 @@ module unit_control (
   // Active register set
   logic [12:0]       active_width;
   logic [12:0]       active_height;
+  logic              active_addb;
   logic              active_htdf;
   logic              active_deblock;
   logic signed [4:0] active_alpha_offset;
@@ -124,6 +126,7 @@ module unit_control (
   logic              bank_last_col [2];
   logic              bank_last_row [2];
   logic              bank_deblock [2];
+  logic              bank_addb [2];
   logic signed [4:0] bank_alpha_offset [2];
   logic signed [4:0] bank_beta_offset [2];
   logic signed [4:0] bank_cb_qp_offset [2];
@@ -138,6 +141,7 @@ module unit_control (
     if (!rst_n) begin
       active_width <= 13'd7680;
       active_height <= 13'd4320;
+      active_addb <= 1'b1;
       active_htdf <= 1'b1;
       active_deblock <= 1'b1;
       active_alpha_offset <= '0;
@@ -147,6 +151,7 @@ module unit_control (
     end else if (commit_take) begin
       active_width <= pic_width;
       active_height <= pic_height;
+      active_addb <= mode_addb;
       active_htdf <= mode_htdf;
       active_deblock <= mode_deblock;
       active_alpha_offset <= alpha_offset;
@@ -260,6 +265,7 @@ module unit_control (
       bank_last_col[fill_bank] <= fill_last_col;
       bank_last_row[fill_bank] <= fill_last_row;
       bank_deblock[fill_bank] <= active_deblock;
+      bank_addb[fill_bank] <= active_addb;
       bank_alpha_offset[fill_bank] <= active_alpha_offset;
       bank_beta_offset[fill_bank] <= active_beta_offset;
       bank_cb_qp_offset[fill_bank] <= active_cb_qp_offset;
@@ -353,6 +359,7 @@ module unit_control (
   assign drain_last_col = bank_last_col[drain_bank];
   assign drain_last_row = bank_last_row[drain_bank];
   assign drain_deblock = bank_deblock[drain_bank];
+  assign drain_addb = bank_addb[drain_bank];
 
   // Register the draining unit's offsets
   // The edge decision adds them to the QP in its first stage, so they must not pass through the bank select.

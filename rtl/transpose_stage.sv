@@ -814,14 +814,13 @@ module transpose_stage (
 
   // Filter non-ADDB edges a block row at a time
   // Non-ADDB edges lie on the 4x4 grid and reach two samples past each side, across the window borders, so the
-  // unit is deblocked here first. Each block row is read into the current row, its vertical edges are filtered,
-  // then the horizontal edges between the previous row and this one, and the previous row, now final, is
-  // written back. The windows then drain the unit with every edge off.
+  // unit is deblocked here first. Each block row is read into the current row. Its vertical edges are filtered
+  // as its blocks arrive, the horizontal edges between the previous row and this one follow column by column,
+  // and each block of the previous row is written back as soon as it is final. The windows drain the written
+  // rows with every edge off.
   typedef enum logic [2:0] {
     ROW_IDLE,
-    ROW_LOAD,
-    ROW_VERTICAL,
-    ROW_HORIZONTAL,
+    ROW_STREAM,
     ROW_WRITE,
     ROW_TAIL_READ,
     ROW_TAIL_WRITE,
@@ -1001,18 +1000,23 @@ module transpose_stage (
     end
   end
 
+
   // Issue block reads
+  // The pass gives way to the windows, and its reads to nothing else.
   logic       load_q1;
   logic [4:0] load_q1_column;
   logic       load_q2;
   logic [4:0] load_q2_column;
   logic       load_idle;
+  logic       stream_read;
   logic       tail_read;
   logic [3:0] read_block_column;
+  logic [4:0] loaded;
 
   assign row_go = !issue_slot;
+  assign stream_read = (row_state == ROW_STREAM) && (step <= 5'd16) && row_go;
   assign tail_read = (row_state == ROW_TAIL_READ) && (step < 5'd3) && row_go;
-  assign row_read = ((row_state == ROW_LOAD) && (step <= 5'd16) && row_go) || tail_read;
+  assign row_read = stream_read || tail_read;
   assign load_idle = !load_q1 && !load_q2;
   assign read_block_column = 4'(step - 5'd1);
 
@@ -1050,19 +1054,19 @@ module transpose_stage (
   // Enable vertical segments
   // Luma rows 62 and 63 are left to the unit below, because the line buffer must keep them as the HTDF left
   // them for the HTDF of the next unit row. The top margin brings them back for that reason alone.
-  logic       vertical_luma [17];
-  logic       vertical_chroma [17];
-  logic       vertical_first [17];
-  logic [7:0] vertical_key [17];
-  logic [3:0] vertical_lines;
+  logic       row_vertical_luma [17];
+  logic       row_vertical_chroma [17];
+  logic       row_vertical_first [17];
+  logic [7:0] row_vertical_key [17];
+  logic [3:0] row_vertical_lines;
 
-  assign vertical_lines = (row_number == 5'd0) ? 4'b1100
+  assign row_vertical_lines = (row_number == 5'd0) ? 4'b1100
                         : ((row_number == 5'd16) && !last_row) ? 4'b0011
                         : 4'b1111;
 
-  assign vertical_luma[0] = 1'b0;
-  assign vertical_chroma[0] = 1'b0;
-  assign vertical_key[0] = '0;
+  assign row_vertical_luma[0] = 1'b0;
+  assign row_vertical_chroma[0] = 1'b0;
+  assign row_vertical_key[0] = '0;
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_segment
     logic [23:0] rec_p;
@@ -1076,32 +1080,32 @@ module transpose_stage (
     assign motion = (rec_q[LEFT_FIRST] || (b == 1)) ? rec_q[MV_LEFT] : rec_p[MV_RIGHT];
     assign present = cur_valid && column_present[b-1] && column_present[b];
     assign row = strength_row(rec_p, rec_q, motion);
-    assign vertical_luma[b] = present && rec_q[EDGE_LEFT] && !rec_q[NOFILT_LEFT] && (row != 2'd3);
-    assign vertical_chroma[b] = present && (row_number != 5'd0) && rec_q[CHROMA_LEFT] && !rec_q[NOFILT_LEFT]
+    assign row_vertical_luma[b] = present && rec_q[EDGE_LEFT] && !rec_q[NOFILT_LEFT] && (row != 2'd3);
+    assign row_vertical_chroma[b] = present && (row_number != 5'd0) && rec_q[CHROMA_LEFT] && !rec_q[NOFILT_LEFT]
                                 && (row != 2'd3);
 
     // Order chroma edges by the decoding index of the later CU, left first on a tie
     // The left margin belongs to the unit before, so the edge at the unit's left side takes the index of Q.
     if (b == 1) begin : g_unit_edge
-      assign vertical_key[b] = cur_index[b];
+      assign row_vertical_key[b] = cur_index[b];
     end else begin : g_inner_edge
-      assign vertical_key[b] = (cur_index[b-1] > cur_index[b]) ? cur_index[b-1] : cur_index[b];
+      assign row_vertical_key[b] = (cur_index[b-1] > cur_index[b]) ? cur_index[b-1] : cur_index[b];
     end
   end
 
   for (genvar b = 0; b < 17; b++) begin : g_vertical_order
     if ((b >= 1) && (b <= 15)) begin : g_pair
-      assign vertical_first[b] = (vertical_key[b] <= vertical_key[b+1]);
+      assign row_vertical_first[b] = (row_vertical_key[b] <= row_vertical_key[b+1]);
     end else begin : g_end
-      assign vertical_first[b] = 1'b1;
+      assign row_vertical_first[b] = 1'b1;
     end
   end
 
   // Enable horizontal segments
   // Column 15 is left to the unit on the right, which still has to filter the vertical edge at its left side
   // first, except in the last unit column.
-  logic horizontal_luma [17];
-  logic horizontal_chroma [17];
+  logic row_horizontal_luma [17];
+  logic row_horizontal_chroma [17];
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_segment
     logic [1:0] row;
@@ -1109,179 +1113,261 @@ module transpose_stage (
 
     assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || last_col);
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
-    assign horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
-    assign horizontal_chroma[b] = present && cur_record[b][CHROMA_TOP] && !cur_record[b][NOFILT_TOP]
+    assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
+    assign row_horizontal_chroma[b] = present && cur_record[b][CHROMA_TOP] && !cur_record[b][NOFILT_TOP]
                                   && (row != 2'd3);
   end
 
-  // Pick the next segment
-  // A chroma edge waits for a neighbour that goes before it, so two neighbours are never in flight together.
-  // Luma edges four samples apart do not meet.
-  logic        segment_issued [17];
-  logic        segment_done [17];
-  logic        segment_ready [17];
-  logic        segment_open [17];
-  logic        pick_valid;
-  logic [4:0]  pick;
-  logic        pass_open;
-  logic        vertical_pass;
+  // Track the segments of the row
+  // Blocks return in column order, so a count of returned blocks tells which records are known. A vertical
+  // segment is known with the block on its right, because its chroma edge may have to wait for that neighbour.
+  logic       row_vertical_issued [17];
+  logic       row_vertical_done [17];
+  logic       row_vertical_settled [18];
+  logic       row_vertical_ready [17];
+  logic       row_horizontal_issued [17];
+  logic       row_horizontal_done [17];
+  logic       row_horizontal_settled [17];
+  logic       row_horizontal_ready [17];
+  logic       row_vertical_open;
+  logic       row_horizontal_open;
+  logic       row_clear;
 
-  assign vertical_pass = (row_state == ROW_VERTICAL);
+  assign row_vertical_settled[0] = 1'b1;
+  assign row_vertical_settled[17] = 1'b1;
+  assign row_vertical_ready[0] = 1'b0;
 
-  for (genvar b = 0; b < 17; b++) begin : g_ready
+  for (genvar b = 1; b < 17; b++) begin : g_vertical_state
+    logic enabled;
+    logic known;
     logic wait_left;
     logic wait_right;
-    logic enabled;
+
+    assign enabled = row_vertical_luma[b] || row_vertical_chroma[b];
+    assign known = (loaded > 5'((b == 16) ? 16 : b + 1));
+    assign row_vertical_settled[b] = (loaded > 5'(b)) && (!enabled || row_vertical_done[b]);
 
     if (b >= 2) begin : g_left
-      assign wait_left = vertical_chroma[b] && vertical_chroma[b-1] && vertical_first[b-1] && !segment_done[b-1];
+      assign wait_left = row_vertical_chroma[b] && row_vertical_chroma[b-1] && row_vertical_first[b-1] && !row_vertical_done[b-1];
     end else begin : g_no_left
       assign wait_left = 1'b0;
     end
     if (b <= 15) begin : g_right
-      assign wait_right = vertical_chroma[b] && vertical_chroma[b+1] && !vertical_first[b] && !segment_done[b+1];
+      assign wait_right = row_vertical_chroma[b] && row_vertical_chroma[b+1] && !row_vertical_first[b]
+                          && !row_vertical_done[b+1];
     end else begin : g_no_right
       assign wait_right = 1'b0;
     end
 
-    assign enabled = vertical_pass ? (vertical_luma[b] || vertical_chroma[b])
-                   : (horizontal_luma[b] || horizontal_chroma[b]);
-    assign segment_open[b] = enabled && !segment_done[b];
-    assign segment_ready[b] = enabled && !segment_issued[b] && !(vertical_pass && (wait_left || wait_right));
+    assign row_vertical_ready[b] = known && enabled && !row_vertical_issued[b] && !wait_left && !wait_right;
+  end
+
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_state
+    logic enabled;
+
+    assign enabled = row_horizontal_luma[b] || row_horizontal_chroma[b];
+    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!enabled || row_horizontal_done[b]);
+    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1] && enabled
+                                 && !row_horizontal_issued[b];
   end
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick = '0;
-    pass_open = 1'b0;
+    row_vertical_open = 1'b0;
+    row_horizontal_open = 1'b0;
+    for (int b = 0; b < 17; b++) begin
+      if (!row_vertical_settled[b]) begin
+        row_vertical_open = 1'b1;
+      end
+      if (!row_horizontal_settled[b]) begin
+        row_horizontal_open = 1'b1;
+      end
+    end
+  end
+
+  // Pick the next segment of each direction
+  logic       row_vertical_pick_valid;
+  logic [4:0] row_vertical_pick;
+  logic       row_horizontal_pick_valid;
+  logic [4:0] row_horizontal_pick;
+
+  always_comb begin
+    row_vertical_pick_valid = 1'b0;
+    row_vertical_pick = 5'd1;
+    row_horizontal_pick_valid = 1'b0;
+    row_horizontal_pick = '0;
     for (int b = 16; b >= 0; b--) begin
-      if (segment_ready[b]) begin
-        pick_valid = 1'b1;
-        pick = 5'(b);
+      if (row_vertical_ready[b]) begin
+        row_vertical_pick_valid = 1'b1;
+        row_vertical_pick = 5'(b);
       end
-      if (segment_open[b]) begin
-        pass_open = 1'b1;
+      if (row_horizontal_ready[b]) begin
+        row_horizontal_pick_valid = 1'b1;
+        row_horizontal_pick = 5'(b);
       end
     end
   end
 
-  // Gather the lines of the picked segment
-  logic         pick_issue;
-  logic [159:0] pick_luma_p;
-  logic [159:0] pick_luma_q;
-  logic [79:0]  pick_chroma_p;
-  logic [79:0]  pick_chroma_q;
-  logic [23:0]  pick_record_p;
-  logic [23:0]  pick_record_q;
-  logic         pick_motion;
-  logic [1:0]   pick_row;
-  logic [39:0]  pick_luma_line [4];
-  logic [39:0]  pick_chroma_line [4];
+  // Gather the lines of each picked segment
+  logic [159:0] row_vertical_luma_p;
+  logic [159:0] row_vertical_luma_q;
+  logic [79:0]  row_vertical_chroma_p;
+  logic [79:0]  row_vertical_chroma_q;
+  logic [23:0]  row_vertical_record_p;
+  logic [23:0]  row_vertical_record_q;
+  logic [1:0]   row_vertical_row;
+  logic [159:0] row_horizontal_luma_p;
+  logic [159:0] row_horizontal_luma_q;
+  logic [79:0]  row_horizontal_chroma_p;
+  logic [79:0]  row_horizontal_chroma_q;
+  logic [23:0]  row_horizontal_record_p;
+  logic [23:0]  row_horizontal_record_q;
+  logic [1:0]   row_horizontal_row;
+  logic [39:0]  row_vertical_luma_line [4];
+  logic [39:0]  row_vertical_chroma_line [4];
+  logic [39:0]  row_horizontal_luma_line [4];
+  logic [39:0]  row_horizontal_chroma_line [4];
 
-  assign pick_issue = pick_valid && ((row_state == ROW_VERTICAL) || (row_state == ROW_HORIZONTAL));
+  assign row_vertical_luma_p = cur_luma[5'(row_vertical_pick - 5'd1)];
+  assign row_vertical_chroma_p = cur_chroma[5'(row_vertical_pick - 5'd1)];
+  assign row_vertical_record_p = cur_record[5'(row_vertical_pick - 5'd1)];
+  assign row_vertical_luma_q = cur_luma[row_vertical_pick];
+  assign row_vertical_chroma_q = cur_chroma[row_vertical_pick];
+  assign row_vertical_record_q = cur_record[row_vertical_pick];
+  assign row_vertical_row = strength_row(row_vertical_record_p, row_vertical_record_q,
+                                     (row_vertical_record_q[LEFT_FIRST] || (row_vertical_pick == 5'd1))
+                                     ? row_vertical_record_q[MV_LEFT] : row_vertical_record_p[MV_RIGHT]);
 
-  always_comb begin
-    if (vertical_pass) begin
-      pick_luma_p = cur_luma[5'(pick - 5'd1)];
-      pick_chroma_p = cur_chroma[5'(pick - 5'd1)];
-      pick_record_p = cur_record[5'(pick - 5'd1)];
-    end else begin
-      pick_luma_p = prev_luma[pick];
-      pick_chroma_p = prev_chroma[pick];
-      pick_record_p = prev_record[pick];
-    end
-    pick_luma_q = cur_luma[pick];
-    pick_chroma_q = cur_chroma[pick];
-    pick_record_q = cur_record[pick];
-  end
-
-  assign pick_motion = !vertical_pass ? pick_record_q[MV_TOP]
-                     : (pick_record_q[LEFT_FIRST] || (pick == 5'd1)) ? pick_record_q[MV_LEFT]
-                     : pick_record_p[MV_RIGHT];
-  assign pick_row = strength_row(pick_record_p, pick_record_q, pick_motion);
+  assign row_horizontal_luma_p = prev_luma[row_horizontal_pick];
+  assign row_horizontal_chroma_p = prev_chroma[row_horizontal_pick];
+  assign row_horizontal_record_p = prev_record[row_horizontal_pick];
+  assign row_horizontal_luma_q = cur_luma[row_horizontal_pick];
+  assign row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
+  assign row_horizontal_record_q = cur_record[row_horizontal_pick];
+  assign row_horizontal_row = strength_row(row_horizontal_record_p, row_horizontal_record_q, row_horizontal_record_q[MV_TOP]);
 
   for (genvar l = 0; l < 4; l++) begin : g_pick_line
     localparam int K = l / 2;
     localparam int M = l % 2;
 
-    always_comb begin
-      if (vertical_pass) begin
-        pick_luma_line[l] = {pick_luma_q[10*(4*l+1) +: 10], pick_luma_q[10*(4*l) +: 10],
-                             pick_luma_p[10*(4*l+3) +: 10], pick_luma_p[10*(4*l+2) +: 10]};
-        pick_chroma_line[l] = {pick_chroma_q[40*K + 10*(2*M+1) +: 10], pick_chroma_q[40*K + 10*(2*M) +: 10],
-                               pick_chroma_p[40*K + 10*(2*M+1) +: 10], pick_chroma_p[40*K + 10*(2*M) +: 10]};
-      end else begin
-        pick_luma_line[l] = {pick_luma_q[10*(4+l) +: 10], pick_luma_q[10*l +: 10],
-                             pick_luma_p[10*(12+l) +: 10], pick_luma_p[10*(8+l) +: 10]};
-        pick_chroma_line[l] = {pick_chroma_q[40*K + 10*(2+M) +: 10], pick_chroma_q[40*K + 10*M +: 10],
-                               pick_chroma_p[40*K + 10*(2+M) +: 10], pick_chroma_p[40*K + 10*M +: 10]};
-      end
-    end
+    assign row_vertical_luma_line[l] = {row_vertical_luma_q[10*(4*l+1) +: 10], row_vertical_luma_q[10*(4*l) +: 10],
+                                    row_vertical_luma_p[10*(4*l+3) +: 10], row_vertical_luma_p[10*(4*l+2) +: 10]};
+    assign row_vertical_chroma_line[l] = {row_vertical_chroma_q[40*K + 10*(2*M+1) +: 10],
+                                      row_vertical_chroma_q[40*K + 10*(2*M) +: 10],
+                                      row_vertical_chroma_p[40*K + 10*(2*M+1) +: 10],
+                                      row_vertical_chroma_p[40*K + 10*(2*M) +: 10]};
+    assign row_horizontal_luma_line[l] = {row_horizontal_luma_q[10*(4+l) +: 10], row_horizontal_luma_q[10*l +: 10],
+                                      row_horizontal_luma_p[10*(12+l) +: 10], row_horizontal_luma_p[10*(8+l) +: 10]};
+    assign row_horizontal_chroma_line[l] = {row_horizontal_chroma_q[40*K + 10*(2+M) +: 10],
+                                        row_horizontal_chroma_q[40*K + 10*M +: 10],
+                                        row_horizontal_chroma_p[40*K + 10*(2+M) +: 10],
+                                        row_horizontal_chroma_p[40*K + 10*M +: 10]};
   end
 
-  // Filter stage
-  logic        filter_valid;
-  logic        filter_vertical;
-  logic [4:0]  filter_column;
-  logic        filter_luma_on;
-  logic        filter_chroma_on;
-  logic [3:0]  filter_lines;
-  logic [39:0] filter_luma_in [4];
-  logic [39:0] filter_chroma_in [4];
-  logic [5:0]  filter_luma_limit;
-  logic [5:0]  filter_chroma_limit [2];
-  logic [39:0] filter_luma_out [4];
-  logic [39:0] filter_chroma_out [4];
+  // Filter stages, one for each direction
+  logic        row_vertical_issue;
+  logic        row_horizontal_issue;
+  logic        row_vertical_valid;
+  logic [4:0]  row_vertical_column;
+  logic        row_vertical_luma_on;
+  logic        row_vertical_chroma_on;
+  logic [3:0]  row_vertical_mask;
+  logic [39:0] row_vertical_luma_in [4];
+  logic [39:0] row_vertical_chroma_in [4];
+  logic [5:0]  row_vertical_luma_limit;
+  logic [5:0]  row_vertical_chroma_limit [2];
+  logic [39:0] row_vertical_luma_out [4];
+  logic [39:0] row_vertical_chroma_out [4];
+  logic        row_horizontal_valid;
+  logic [4:0]  row_horizontal_column;
+  logic        row_horizontal_luma_on;
+  logic        row_horizontal_chroma_on;
+  logic [39:0] row_horizontal_luma_in [4];
+  logic [39:0] row_horizontal_chroma_in [4];
+  logic [5:0]  row_horizontal_luma_limit;
+  logic [5:0]  row_horizontal_chroma_limit [2];
+  logic [39:0] row_horizontal_luma_out [4];
+  logic [39:0] row_horizontal_chroma_out [4];
+
+  assign row_vertical_issue = row_vertical_pick_valid && (row_state == ROW_STREAM);
+  assign row_horizontal_issue = row_horizontal_pick_valid && (row_state == ROW_STREAM);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filter_valid <= 1'b0;
+      row_vertical_valid <= 1'b0;
+      row_horizontal_valid <= 1'b0;
     end else begin
-      filter_valid <= pick_issue;
+      row_vertical_valid <= row_vertical_issue;
+      row_horizontal_valid <= row_horizontal_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_issue) begin
-      filter_vertical <= vertical_pass;
-      filter_column <= pick;
-      filter_luma_on <= vertical_pass ? vertical_luma[pick] : horizontal_luma[pick];
-      filter_chroma_on <= vertical_pass ? vertical_chroma[pick] : horizontal_chroma[pick];
-      filter_lines <= vertical_pass ? vertical_lines : 4'b1111;
-      filter_luma_in <= pick_luma_line;
-      filter_chroma_in <= pick_chroma_line;
-      filter_luma_limit <= threshold(pick_record_q[9:4], pick_row);
-      filter_chroma_limit[0] <= threshold(chroma_index(pick_record_q[9:4], cb_qp_offset), pick_row);
-      filter_chroma_limit[1] <= threshold(chroma_index(pick_record_q[9:4], cr_qp_offset), pick_row);
+    if (row_vertical_issue) begin
+      row_vertical_column <= row_vertical_pick;
+      row_vertical_luma_on <= row_vertical_luma[row_vertical_pick];
+      row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
+      row_vertical_mask <= row_vertical_lines;
+      row_vertical_luma_in <= row_vertical_luma_line;
+      row_vertical_chroma_in <= row_vertical_chroma_line;
+      row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
+      row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], cb_qp_offset), row_vertical_row);
+      row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], cr_qp_offset), row_vertical_row);
+    end
+    if (row_horizontal_issue) begin
+      row_horizontal_column <= row_horizontal_pick;
+      row_horizontal_luma_on <= row_horizontal_luma[row_horizontal_pick];
+      row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
+      row_horizontal_luma_in <= row_horizontal_luma_line;
+      row_horizontal_chroma_in <= row_horizontal_chroma_line;
+      row_horizontal_luma_limit <= threshold(row_horizontal_record_q[9:4], row_horizontal_row);
+      row_horizontal_chroma_limit[0] <= threshold(chroma_index(row_horizontal_record_q[9:4], cb_qp_offset),
+                                              row_horizontal_row);
+      row_horizontal_chroma_limit[1] <= threshold(chroma_index(row_horizontal_record_q[9:4], cr_qp_offset),
+                                              row_horizontal_row);
     end
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line
-    assign filter_luma_out[l] = short_filter(filter_luma_in[l], filter_luma_limit, 1'b1);
-    assign filter_chroma_out[l] = short_filter(filter_chroma_in[l], filter_chroma_limit[l/2], 1'b0);
+    assign row_vertical_luma_out[l] = short_filter(row_vertical_luma_in[l], row_vertical_luma_limit, 1'b1);
+    assign row_vertical_chroma_out[l] = short_filter(row_vertical_chroma_in[l], row_vertical_chroma_limit[l/2], 1'b0);
+    assign row_horizontal_luma_out[l] = short_filter(row_horizontal_luma_in[l], row_horizontal_luma_limit, 1'b1);
+    assign row_horizontal_chroma_out[l] = short_filter(row_horizontal_chroma_in[l], row_horizontal_chroma_limit[l/2], 1'b0);
   end
 
-  // Track the segments of the pass
-  logic pass_clear;
-
-  assign pass_clear = ((row_state != ROW_VERTICAL) && (row_state != ROW_HORIZONTAL))
-                    || (vertical_pass && !pass_open && !filter_valid);
-
   always_ff @(posedge clk) begin
-    if (!rst_n || pass_clear) begin
+    if (!rst_n || row_clear) begin
       for (int b = 0; b < 17; b++) begin
-        segment_issued[b] <= 1'b0;
-        segment_done[b] <= 1'b0;
+        row_vertical_issued[b] <= 1'b0;
+        row_vertical_done[b] <= 1'b0;
+        row_horizontal_issued[b] <= 1'b0;
+        row_horizontal_done[b] <= 1'b0;
       end
     end else begin
-      if (pick_issue) begin
-        segment_issued[pick] <= 1'b1;
+      if (row_vertical_issue) begin
+        row_vertical_issued[row_vertical_pick] <= 1'b1;
       end
-      if (filter_valid) begin
-        segment_done[filter_column] <= 1'b1;
+      if (row_vertical_valid) begin
+        row_vertical_done[row_vertical_column] <= 1'b1;
+      end
+      if (row_horizontal_issue) begin
+        row_horizontal_issued[row_horizontal_pick] <= 1'b1;
+      end
+      if (row_horizontal_valid) begin
+        row_horizontal_done[row_horizontal_column] <= 1'b1;
       end
     end
   end
+
+  // Write final blocks of the previous row back
+  // Reads come first. Each block goes back once its horizontal edge is done, in column order.
+  logic [4:0] write_column_next;
+  logic       row_bank_write;
+  logic       bank_rows;
+
+  assign bank_rows = prev_valid && (row_number != 5'd1);
+  assign row_bank_write = (row_state == ROW_STREAM) && (write_column_next <= 5'd16) && bank_rows
+                          && column_present[write_column_next] && row_horizontal_settled[write_column_next]
+                          && !stream_read && row_go;
 
   // Collect the left-margin words
   // A margin word holds two block rows of luma and four of chroma, so the final margin blocks are held until
@@ -1293,29 +1379,45 @@ module transpose_stage (
   logic [79:0]  tail_chroma [3];
   logic [23:0]  tail_record [3];
 
-  // Sequence the row pass
+  // Write the margin, the top row and the corner
   logic         row_write_step;
   logic         row_top;
+  logic         row_write_last;
   logic [2:0]   line_word;
   logic         line_word_chroma;
   logic         line_word_present;
   logic [319:0] row_write_luma;
   logic [319:0] row_write_chroma_word;
   logic [63:0]  row_write_edge;
-  logic         row_bank_write;
   logic         margin_write;
   logic         margin_chroma_write;
   logic         margin_last;
+  logic         row_stream_done;
+  logic         row_start;
 
   assign row_write_step = (row_state == ROW_WRITE) && prev_valid && row_go;
   assign row_top = (row_number == 5'd1);
+  assign row_write_last = !(prev_valid && row_top) || (step == 5'd8);
   assign line_word = 3'(step - 5'd1);
   assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
   assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{line_word, 1'b1}];
   assign margin_last = ({1'b0, prev_block_row} == 5'(row_final - 5'd1));
   assign margin_write = row_write_step && !row_top && (step == 5'd0) && column_present[0] && prev_block_row[0];
   assign margin_chroma_write = (prev_block_row[1:0] == 2'd3) || margin_last;
-  assign row_bank_write = row_write_step && !row_top && (step >= 5'd1) && column_present[step];
+  assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed;
+  assign row_clear = row_start || ((row_state == ROW_WRITE) && row_go && row_write_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_clear) begin
+      write_column_next <= 5'd1;
+    end else if ((row_state == ROW_STREAM) && (write_column_next <= 5'd16)
+                 && (row_bank_write || !bank_rows || !column_present[write_column_next])) begin
+      write_column_next <= write_column_next + 5'd1;
+    end
+  end
+
+  assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open && !row_vertical_valid
+                           && !row_horizontal_valid && (write_column_next > 5'd16);
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1380,8 +1482,8 @@ module transpose_stage (
   end
 
   always_ff @(posedge clk) begin
-    bank_write_address <= {prev_block_row, read_block_column};
-    bank_write_data <= {16'd0, prev_chroma[step], prev_luma[step]};
+    bank_write_address <= {prev_block_row, 4'(write_column_next - 5'd1)};
+    bank_write_data <= {16'd0, prev_chroma[write_column_next], prev_luma[write_column_next]};
     corner_write_luma <= prev_luma[0];
     corner_write_chroma <= prev_chroma[0];
   end
@@ -1396,30 +1498,23 @@ module transpose_stage (
     end else begin
       case (row_state)
         ROW_IDLE: begin
-          if ((sequence_state == SEQ_IDLE) && drain_start && rows_needed) begin
-            row_state <= ROW_LOAD;
+          if (row_start) begin
+            row_state <= ROW_STREAM;
             row_number <= first_row ? 5'd1 : 5'd0;
             step <= '0;
+            loaded <= '0;
             cur_valid <= 1'b1;
             prev_valid <= 1'b0;
           end
         end
-        ROW_LOAD: begin
-          if (step <= 5'd16) begin
-            if (row_go) begin
-              step <= step + 5'd1;
-            end
-          end else if (load_idle) begin
-            row_state <= ROW_VERTICAL;
+        ROW_STREAM: begin
+          if (stream_read) begin
+            step <= step + 5'd1;
           end
-        end
-        ROW_VERTICAL: begin
-          if (!pass_open && !filter_valid) begin
-            row_state <= ROW_HORIZONTAL;
+          if (load_q2 && return_valid) begin
+            loaded <= loaded + 5'd1;
           end
-        end
-        ROW_HORIZONTAL: begin
-          if (!pass_open && !filter_valid) begin
+          if (row_stream_done) begin
             row_state <= ROW_WRITE;
             step <= '0;
           end
@@ -1428,16 +1523,21 @@ module transpose_stage (
           if (row_go) begin
             step <= step + 5'd1;
           end
-          if (row_go && (step == 5'd16)) begin
+          if (row_go && row_write_last) begin
             step <= '0;
+            loaded <= '0;
             prev_valid <= cur_valid;
             row_number <= row_number + 5'd1;
             if (!cur_valid) begin
               row_state <= (!first_col && !last_row) ? ROW_TAIL_READ : ROW_FINISH;
             end else if (row_number == row_final) begin
+              // Write the last row back with nothing loaded
+              row_state <= ROW_STREAM;
               cur_valid <= 1'b0;
+              step <= 5'd17;
+              loaded <= 5'd17;
             end else begin
-              row_state <= ROW_LOAD;
+              row_state <= ROW_STREAM;
             end
           end
         end
@@ -1471,7 +1571,7 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     if (!rst_n || !rows_active) begin
       rows_written <= '0;
-    end else if (row_write_step && !row_top && (step == 5'd16)) begin
+    end else if (row_write_step && !row_top && row_write_last) begin
       rows_written <= 5'(prev_block_row) + 5'd1;
     end
   end
@@ -1488,7 +1588,7 @@ module transpose_stage (
 
   always_ff @(posedge row_clk) begin
     // Take returned blocks
-    if (load_q2 && return_valid && (row_state == ROW_LOAD)) begin
+    if (load_q2 && return_valid && (row_state == ROW_STREAM)) begin
       cur_luma[load_q2_column] <= return_luma;
       cur_chroma[load_q2_column] <= return_chroma;
       cur_record[load_q2_column] <= return_record;
@@ -1496,35 +1596,37 @@ module transpose_stage (
     end
 
     // Write the filtered lines back
-    if (filter_valid && filter_vertical) begin
+    // The two stages never hold the same block, because a horizontal segment starts only after both vertical
+    // segments of its block are written.
+    if (row_vertical_valid) begin
       for (int l = 0; l < 4; l++) begin
-        if (filter_luma_on && filter_lines[l]) begin
-          cur_luma[5'(filter_column - 5'd1)][10*(4*l+2) +: 20] <= filter_luma_out[l][19:0];
-          cur_luma[filter_column][10*(4*l) +: 20] <= filter_luma_out[l][39:20];
+        if (row_vertical_luma_on && row_vertical_mask[l]) begin
+          cur_luma[5'(row_vertical_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_out[l][19:0];
+          cur_luma[row_vertical_column][10*(4*l) +: 20] <= row_vertical_luma_out[l][39:20];
         end
-        if (filter_chroma_on) begin
-          cur_chroma[5'(filter_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= filter_chroma_out[l][19:10];
-          cur_chroma[filter_column][40*(l/2) + 10*(2*(l%2)) +: 10] <= filter_chroma_out[l][29:20];
+        if (row_vertical_chroma_on) begin
+          cur_chroma[5'(row_vertical_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= row_vertical_chroma_out[l][19:10];
+          cur_chroma[row_vertical_column][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_out[l][29:20];
         end
       end
     end
-    if (filter_valid && !filter_vertical) begin
+    if (row_horizontal_valid) begin
       for (int l = 0; l < 4; l++) begin
-        if (filter_luma_on) begin
-          prev_luma[filter_column][10*(8+l) +: 10] <= filter_luma_out[l][9:0];
-          prev_luma[filter_column][10*(12+l) +: 10] <= filter_luma_out[l][19:10];
-          cur_luma[filter_column][10*l +: 10] <= filter_luma_out[l][29:20];
-          cur_luma[filter_column][10*(4+l) +: 10] <= filter_luma_out[l][39:30];
+        if (row_horizontal_luma_on) begin
+          prev_luma[row_horizontal_column][10*(8+l) +: 10] <= row_horizontal_luma_out[l][9:0];
+          prev_luma[row_horizontal_column][10*(12+l) +: 10] <= row_horizontal_luma_out[l][19:10];
+          cur_luma[row_horizontal_column][10*l +: 10] <= row_horizontal_luma_out[l][29:20];
+          cur_luma[row_horizontal_column][10*(4+l) +: 10] <= row_horizontal_luma_out[l][39:30];
         end
-        if (filter_chroma_on) begin
-          prev_chroma[filter_column][40*(l/2) + 10*(2+l%2) +: 10] <= filter_chroma_out[l][19:10];
-          cur_chroma[filter_column][40*(l/2) + 10*(l%2) +: 10] <= filter_chroma_out[l][29:20];
+        if (row_horizontal_chroma_on) begin
+          prev_chroma[row_horizontal_column][40*(l/2) + 10*(2+l%2) +: 10] <= row_horizontal_chroma_out[l][19:10];
+          cur_chroma[row_horizontal_column][40*(l/2) + 10*(l%2) +: 10] <= row_horizontal_chroma_out[l][29:20];
         end
       end
     end
 
     // Move the current row up once the previous one is written
-    if ((row_state == ROW_WRITE) && (step == 5'd16) && row_go) begin
+    if ((row_state == ROW_WRITE) && row_write_last && row_go) begin
       prev_luma <= cur_luma;
       prev_chroma <= cur_chroma;
       prev_record <= cur_record;

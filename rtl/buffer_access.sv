@@ -55,6 +55,9 @@ module buffer_access (
   output logic [79:0]  return_chroma,
   output logic [23:0]  return_record,
   output logic [7:0]   return_index,
+  output logic [319:0] return_luma_word,
+  output logic [319:0] return_chroma_word,
+  output logic [63:0]  return_edge_word,
 
   // Phase B writes
   input  logic         bank_write,
@@ -560,6 +563,9 @@ module buffer_access (
   assign return_chroma = selected_chroma;
   assign return_record = selected_record;
   assign return_index = selected_index;
+  assign return_luma_word = line_luma_word;
+  assign return_chroma_word = line_chroma_word;
+  assign return_edge_word = line_edge_word;
 
   // Keep the corner block for the next unit
   logic corner_clk;

@@ -323,6 +323,9 @@ module gloucester_dbf #(
   logic [79:0]  return_chroma;
   logic [23:0]  return_record;
   logic [7:0]   return_index;
+  logic [319:0] return_luma_word;
+  logic [319:0] return_chroma_word;
+  logic [63:0]  return_edge_word;
   logic         bank_write;
   logic [7:0]   bank_write_address;
   logic [255:0] bank_write_data;
@@ -384,6 +387,9 @@ module gloucester_dbf #(
     .return_chroma      (return_chroma),
     .return_record      (return_record),
     .return_index       (return_index),
+    .return_luma_word   (return_luma_word),
+    .return_chroma_word (return_chroma_word),
+    .return_edge_word   (return_edge_word),
     .bank_write         (bank_write),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data),
@@ -440,6 +446,9 @@ module gloucester_dbf #(
     .return_chroma     (return_chroma),
     .return_record     (return_record),
     .return_index      (return_index),
+    .return_luma_word  (return_luma_word),
+    .return_chroma_word (return_chroma_word),
+    .return_edge_word  (return_edge_word),
     .bank_write        (bank_write),
     .bank_write_address (bank_write_address),
     .bank_write_data   (bank_write_data),

@@ -38,6 +38,9 @@ module transpose_stage (
   input  logic [79:0]       return_chroma,
   input  logic [23:0]       return_record,
   input  logic [7:0]        return_index,
+  input  logic [319:0]      return_luma_word,
+  input  logic [319:0]      return_chroma_word,
+  input  logic [63:0]       return_edge_word,
 
   // Phase B writes
   output logic              bank_write,
@@ -282,7 +285,7 @@ module transpose_stage (
   // first and the pass waits a cycle, because the drain would otherwise starve while the pass loads and writes.
   logic [4:0] window_rows;
 
-  assign window_rows = {window_j, 1'b0} | 5'd3;
+  assign window_rows = {window_j, 1'b0};
   assign window_allowed = !rows_active || (rows_written > window_rows);
   assign issue_slot = (sequence_state == SEQ_ISSUE) && ((slot != 2'd0) || !gather_busy) && window_allowed;
 
@@ -1370,11 +1373,15 @@ module transpose_stage (
                           && !stream_read && row_go;
 
   // Collect the left-margin words
-  // A margin word holds two block rows of luma and four of chroma, so the final margin blocks are held until
-  // their word is complete.
+  // A margin word holds two block rows of luma and four of chroma. Each final margin block is written at once,
+  // so that a window can read it one row after it is final. The rows above it in the word come from held final
+  // blocks, and the rows below it from the word as last read, because the pass has not loaded them all yet.
   logic [159:0] margin_luma;
   logic [79:0]  margin_chroma [3];
   logic [15:0]  margin_record [3];
+  logic [319:0] margin_luma_word;
+  logic [319:0] margin_chroma_word;
+  logic [63:0]  margin_edge_word;
   logic [159:0] tail_luma;
   logic [79:0]  tail_chroma [3];
   logic [23:0]  tail_record [3];
@@ -1390,8 +1397,6 @@ module transpose_stage (
   logic [319:0] row_write_chroma_word;
   logic [63:0]  row_write_edge;
   logic         margin_write;
-  logic         margin_chroma_write;
-  logic         margin_last;
   logic         row_stream_done;
   logic         row_start;
 
@@ -1401,9 +1406,7 @@ module transpose_stage (
   assign line_word = 3'(step - 5'd1);
   assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
   assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{line_word, 1'b1}];
-  assign margin_last = ({1'b0, prev_block_row} == 5'(row_final - 5'd1));
-  assign margin_write = row_write_step && !row_top && (step == 5'd0) && column_present[0] && prev_block_row[0];
-  assign margin_chroma_write = (prev_block_row[1:0] == 2'd3) || margin_last;
+  assign margin_write = row_write_step && !row_top && (step == 5'd0) && column_present[0];
   assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed;
   assign row_clear = row_start || ((row_state == ROW_WRITE) && row_go && row_write_last);
 
@@ -1437,11 +1440,11 @@ module transpose_stage (
       row_write_chroma = line_word_chroma;
     end else if (margin_write) begin
       row_line_write = 1'b1;
-      row_write_chroma = margin_chroma_write;
+      row_write_chroma = 1'b1;
       row_write_margin = 1'b1;
-      row_write_luma = {prev_luma[0], margin_luma};
-      row_write_chroma_word = '0;
-      row_write_edge = '0;
+      row_write_luma = prev_block_row[0] ? {prev_luma[0], margin_luma} : {margin_luma_word[319:160], prev_luma[0]};
+      row_write_chroma_word = margin_chroma_word;
+      row_write_edge = margin_edge_word;
       for (int q = 0; q < 4; q++) begin
         if (q == int'(prev_block_row[1:0])) begin
           row_write_chroma_word[80*q +: 80] = prev_chroma[0];
@@ -1593,6 +1596,11 @@ module transpose_stage (
       cur_chroma[load_q2_column] <= return_chroma;
       cur_record[load_q2_column] <= return_record;
       cur_index[load_q2_column] <= return_index;
+      if (load_q2_column == 5'd0) begin
+        margin_luma_word <= return_luma_word;
+        margin_chroma_word <= return_chroma_word;
+        margin_edge_word <= return_edge_word;
+      end
     end
 
     // Write the filtered lines back

@@ -299,7 +299,8 @@ module buffer_access (
     assign drain_address = bank_write ? bank_write_address : read_address;
 
     assign work_wide_wdata[b] = !fill_select[b] ? bank_write_data : (fill_write ? fill_wide : htdf_wide_wdata);
-    assign work_wide_ce[b] = fill_select[b] ? (fill_write || htdf_wide_gnt) : (drain_select[b] && (bank_read || bank_write));
+    assign work_wide_ce[b] = fill_select[b] ? (fill_write || htdf_wide_gnt)
+                           : (drain_select[b] && (bank_read || bank_write));
     assign work_wide_we[b] = fill_select[b] ? (fill_write || htdf_wide_we) : (drain_select[b] && bank_write);
     assign work_wide_addr[b] = !fill_select[b] ? drain_address : (fill_write ? fill_address : htdf_wide_addr);
 

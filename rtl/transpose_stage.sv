@@ -1151,7 +1151,8 @@ module transpose_stage (
     assign row_vertical_settled[b] = (loaded > 5'(b)) && (!enabled || row_vertical_done[b]);
 
     if (b >= 2) begin : g_left
-      assign wait_left = row_vertical_chroma[b] && row_vertical_chroma[b-1] && row_vertical_first[b-1] && !row_vertical_done[b-1];
+      assign wait_left = row_vertical_chroma[b] && row_vertical_chroma[b-1] && row_vertical_first[b-1]
+                         && !row_vertical_done[b-1];
     end else begin : g_no_left
       assign wait_left = 1'b0;
     end
@@ -1187,7 +1188,7 @@ module transpose_stage (
     end
   end
 
-  // Pick the next segment of each direction
+  // Pick the next segments
   logic       row_vertical_pick_valid;
   logic [4:0] row_vertical_pick;
   logic       row_horizontal_pick_valid;
@@ -1210,7 +1211,7 @@ module transpose_stage (
     end
   end
 
-  // Gather the lines of each picked segment
+  // Gather the picked lines
   logic [159:0] row_vertical_luma_p;
   logic [159:0] row_vertical_luma_q;
   logic [79:0]  row_vertical_chroma_p;
@@ -1246,7 +1247,8 @@ module transpose_stage (
   assign row_horizontal_luma_q = cur_luma[row_horizontal_pick];
   assign row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
   assign row_horizontal_record_q = cur_record[row_horizontal_pick];
-  assign row_horizontal_row = strength_row(row_horizontal_record_p, row_horizontal_record_q, row_horizontal_record_q[MV_TOP]);
+  assign row_horizontal_row = strength_row(row_horizontal_record_p, row_horizontal_record_q,
+                                          row_horizontal_record_q[MV_TOP]);
 
   for (genvar l = 0; l < 4; l++) begin : g_pick_line
     localparam int K = l / 2;
@@ -1266,7 +1268,7 @@ module transpose_stage (
                                         row_horizontal_chroma_p[40*K + 10*M +: 10]};
   end
 
-  // Filter stages, one for each direction
+  // Filter both directions
   logic        row_vertical_issue;
   logic        row_horizontal_issue;
   logic        row_vertical_valid;
@@ -1361,8 +1363,9 @@ module transpose_stage (
     end
   end
 
-  // Write final blocks of the previous row back
-  // Reads come first. Each block goes back once its horizontal edge is done, in column order.
+  // Write back final blocks
+  // Reads come first. Each block of the previous row goes back once its horizontal edge is done, in column
+  // order.
   logic [4:0] write_column_next;
   logic       row_bank_write;
   logic       bank_rows;
@@ -1386,7 +1389,7 @@ module transpose_stage (
   logic [79:0]  tail_chroma [3];
   logic [23:0]  tail_record [3];
 
-  // Write the margin, the top row and the corner
+  // Write line-buffer words
   logic         row_write_step;
   logic         row_top;
   logic         row_write_last;
@@ -1442,7 +1445,8 @@ module transpose_stage (
       row_line_write = 1'b1;
       row_write_chroma = 1'b1;
       row_write_margin = 1'b1;
-      row_write_luma = prev_block_row[0] ? {prev_luma[0], margin_luma} : {margin_luma_word[319:160], prev_luma[0]};
+      row_write_luma = prev_block_row[0] ? {prev_luma[0], margin_luma}
+                     : {margin_luma_word[319:160], prev_luma[0]};
       row_write_chroma_word = margin_chroma_word;
       row_write_edge = margin_edge_word;
       for (int q = 0; q < 4; q++) begin
@@ -1570,7 +1574,7 @@ module transpose_stage (
 
   assign rows_active = (row_state != ROW_IDLE);
 
-  // Count the block rows written back
+  // Count written rows
   always_ff @(posedge clk) begin
     if (!rst_n || !rows_active) begin
       rows_written <= '0;
@@ -1579,7 +1583,7 @@ module transpose_stage (
     end
   end
 
-  // Load, filter and move the row registers
+  // Update the row registers
   logic row_clk;
 
   clock_gate u_gate_rows (
@@ -1633,14 +1637,14 @@ module transpose_stage (
       end
     end
 
-    // Move the current row up once the previous one is written
+    // Move the current row up
     if ((row_state == ROW_WRITE) && row_write_last && row_go) begin
       prev_luma <= cur_luma;
       prev_chroma <= cur_chroma;
       prev_record <= cur_record;
     end
 
-    // Hold margin blocks until their word is complete
+    // Hold final margin blocks
     if (row_write_step && !row_top && (step == 5'd0) && column_present[0]) begin
       if (!prev_block_row[0]) begin
         margin_luma <= prev_luma[0];
@@ -1651,7 +1655,9 @@ module transpose_stage (
       end
     end
 
-    // Take the tail blocks of the unit on the left
+    // Take the tail blocks
+    // The unit on the left stored its bottom row with column 15 unfinished, because only this unit can filter
+    // that column. Its line words are read back here and rewritten with this unit's final margin block.
     if (load_q2 && return_valid && (row_state == ROW_TAIL_READ)) begin
       tail_chroma[load_q2_column[1:0]] <= return_chroma;
       tail_record[load_q2_column[1:0]] <= return_record;

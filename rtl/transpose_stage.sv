@@ -1315,8 +1315,10 @@ module transpose_stage (
       row_vertical_luma_in <= row_vertical_luma_line;
       row_vertical_chroma_in <= row_vertical_chroma_line;
       row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
-      row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], cb_qp_offset), row_vertical_row);
-      row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], cr_qp_offset), row_vertical_row);
+      row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], cb_qp_offset),
+                                                row_vertical_row);
+      row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], cr_qp_offset),
+                                                row_vertical_row);
     end
     if (row_horizontal_issue) begin
       row_horizontal_column <= row_horizontal_pick;
@@ -1336,7 +1338,8 @@ module transpose_stage (
     assign row_vertical_luma_out[l] = short_filter(row_vertical_luma_in[l], row_vertical_luma_limit, 1'b1);
     assign row_vertical_chroma_out[l] = short_filter(row_vertical_chroma_in[l], row_vertical_chroma_limit[l/2], 1'b0);
     assign row_horizontal_luma_out[l] = short_filter(row_horizontal_luma_in[l], row_horizontal_luma_limit, 1'b1);
-    assign row_horizontal_chroma_out[l] = short_filter(row_horizontal_chroma_in[l], row_horizontal_chroma_limit[l/2], 1'b0);
+    assign row_horizontal_chroma_out[l] = short_filter(row_horizontal_chroma_in[l], row_horizontal_chroma_limit[l/2],
+                                                       1'b0);
   end
 
   always_ff @(posedge clk) begin
@@ -1422,8 +1425,8 @@ module transpose_stage (
     end
   end
 
-  assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open && !row_vertical_valid
-                           && !row_horizontal_valid && (write_column_next > 5'd16);
+  assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
+                           && !row_vertical_valid && !row_horizontal_valid && (write_column_next > 5'd16);
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1617,7 +1620,8 @@ module transpose_stage (
           cur_luma[row_vertical_column][10*(4*l) +: 20] <= row_vertical_luma_out[l][39:20];
         end
         if (row_vertical_chroma_on) begin
-          cur_chroma[5'(row_vertical_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= row_vertical_chroma_out[l][19:10];
+          cur_chroma[5'(row_vertical_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
+            <= row_vertical_chroma_out[l][19:10];
           cur_chroma[row_vertical_column][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_out[l][29:20];
         end
       end

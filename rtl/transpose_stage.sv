@@ -751,6 +751,7 @@ module transpose_stage (
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_second <= 1'b0;
+      row_write_q <= 1'b0;
     end else begin
       write_valid <= ((sequence_state == SEQ_WAIT) && gather_complete) || (sequence_state == SEQ_WRITE_FIRST)
                      || row_line_write;
@@ -813,7 +814,6 @@ module transpose_stage (
   end
 
   assign write_edge_data = row_write_q ? row_write_edge_q : window_edge_data;
-
 
   // Filter non-ADDB edges a block row at a time
   // Non-ADDB edges lie on the 4x4 grid and reach two samples past each side, across the window borders, so the
@@ -1411,7 +1411,7 @@ module transpose_stage (
   assign row_write_last = !(prev_valid && row_top) || (step == 5'd8);
   assign line_word = 3'(step - 5'd1);
   assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
-  assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{line_word, 1'b1}];
+  assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{1'b0, line_word, 1'b1}];
   assign margin_write = row_write_step && !row_top && (step == 5'd0) && column_present[0];
   assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed;
   assign row_clear = row_start || ((row_state == ROW_WRITE) && row_go && row_write_last);
@@ -1434,7 +1434,7 @@ module transpose_stage (
     row_write_margin = 1'b0;
     row_write_column = {unit_x, line_word, 1'b0};
     row_write_row = prev_block_row;
-    row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{line_word, 1'b1}]};
+    row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{1'b0, line_word, 1'b1}]};
     row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
                              prev_chroma[{line_word[2:1], 2'b00} + 5'd2], prev_chroma[{line_word[2:1], 2'b00} + 5'd1]};
     row_write_edge = {line_record(prev_record[{line_word[2:1], 2'b00} + 5'd4]),

@@ -74,12 +74,13 @@ synthesis.
      - The plan's fix is both modes, with edges filtered in the standard's
        CU visit order and the left margin taken after the previous unit's
        last edge that changes it. The reference model computes this mode.
-       The specification now plans windows moved by two samples, so that a
-       unit keeps the columns that its edge at x=60 changes, and a chroma
-       band stage that filters vertical chroma edges in the visit order.
-       The RTL implements ADDB mode only, and non-ADDB mode stays open.
-     - ``nonaddb_order`` (cases A and B), expected to fail until the mode
-       is implemented
+       The design that was built keeps the ADDB windows for the drain and
+       filters the unit first in a row pass, with vertical chroma edges
+       ordered by a CU decoding index that the fill numbers. Column 15 is
+       finished by the unit on the right, which takes it from the margin
+       store before its horizontal edges and rewrites its line-buffer words
+       (specification, Non-ADDB mode).
+     - ``nonaddb_order`` (cases A and B)
    * - DR-6
      - A toggle handshake loses a pending write when ``rst_n`` alone is
        asserted after an odd number of accesses, and ``cfg_rst_n`` alone
@@ -291,9 +292,10 @@ synthesis.
    * - L-6
      - Non-ADDB mode (``sps_addb_flag`` clear) is not built in the RTL.
      - serious
-     - Open. The specification states its filter, order and a planned
-       implementation.
-     - ``nonaddb_order`` (fails, listed in signoff/pending)
+     - Built as a row pass in phase B ahead of the windows (specification,
+       Non-ADDB mode). The row pass has not yet had the review that an
+       architecture change needs.
+     - ``nonaddb_order``
    * - L-7
      - Pictures one unit wide run each unit's phase A after phase B of the
        unit above (about 1,700 cycles per unit), and the first unit of each

@@ -156,8 +156,6 @@ within it:
   picture must not signal different alpha or beta offsets.
 - The default chroma QP mapping of the main profile. A signalled chroma QP
   table is not supported.
-- Deblocking with ``sps_addb_flag`` set. Non-ADDB mode is specified but not
-  yet implemented.
 
 Coding records
 ~~~~~~~~~~~~~~
@@ -169,8 +167,9 @@ Note these points:
   which is the CU QP when QP deltas are enabled.
 - The motion bits compare reference pictures and the motion vectors before
   decoder-side refinement, as the standard's ADDB boundary strength does.
-  The non-ADDB test compares reference indices instead, and would need
-  separate bits.
+  With ``sps_addb_flag`` clear the standard compares reference indices
+  instead, so the decoder must fill the bits with the test of the mode in
+  use.
 - ``nofilt_left`` and ``nofilt_top`` must follow the slice and tile
   boundary flags as the standard defines them. The reference decoder's
   handling of tile boundaries does not match the flag, so do not copy its

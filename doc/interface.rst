@@ -416,7 +416,7 @@ and acknowledged.
    * - 0x010
      - ``MODE``
      - RW
-     - ``[0]`` ``addb`` (``sps_addb_flag``, must be 1), ``[1]``
+     - ``[0]`` ``addb`` (``sps_addb_flag``), ``[1]``
        ``htdf_enable``, ``[2]`` ``deblock_enable``
      - 0x7
    * - 0x014
@@ -450,9 +450,9 @@ and acknowledged.
      - ``[31:0]`` pictures
      - 0
 
-``VERSION`` is given for the default of 9 lanes. Unused bits read 0. This
-version implements ADDB mode only, and its output with ``MODE.addb`` clear
-is not specified. ``PIC_WIDTH`` and ``PIC_HEIGHT`` keep all 13 bits as
+``VERSION`` is given for the default of 9 lanes. Unused bits read 0. Both
+deblocking modes give the output in the same order and format.
+``PIC_WIDTH`` and ``PIC_HEIGHT`` keep all 13 bits as
 written and are not checked, and values outside the ranges given are not
 supported. The offsets apply to the whole picture, because the block takes
 one set per picture.

@@ -79,7 +79,8 @@ of the register port, which runs on ``cfg_clk``.
      - Eight lines per cycle, per-line decisions and filtering
    * - Staging
      - ``transpose_stage``
-     - Window gather, vertical pass, transposed horizontal pass, drain
+     - Window gather, vertical pass, transposed horizontal pass, drain, and
+       the row pass of non-ADDB mode
    * - Control
      - ``unit_control``, ``register_port``
      - Picture and unit sequencing, bank states, counts and errors,
@@ -185,7 +186,10 @@ buffers, the margin stores and the corner registers.
      - ``[239:160]``
      - Chroma vector
    * - wide
-     - ``[255:240]``
+     - ``[247:240]``
+     - CU decoding index within the unit, used for the non-ADDB edge order
+   * - wide
+     - ``[255:248]``
      - Zero
    * - narrow
      - ``[39:0]``
@@ -722,9 +726,11 @@ In phase A the wide macro carries one fill write, one HTDF read and one HTDF
 write per block, 3 accesses in the 3 cycles that the link needs per block.
 It is therefore the binding resource of the design. The narrow macro carries
 one fill write per block and one HTDF read for each block with a block of the
-same CU below it. In phase B every block of the bank is read exactly once,
-225 for the windows and 31 for row and column 15, and nothing is written
-back. The line buffers are almost idle.
+same CU below it. In phase B of ADDB mode every block of the bank is read
+exactly once, 225 for the windows and 31 for row and column 15, and nothing
+is written back. The line buffers are almost idle. The table is for ADDB
+mode. Non-ADDB mode adds a read and a write of every block, which the
+section on that mode gives.
 
 An HTDF neighbour that is missing from the frontier registers costs one more
 wide read in phase A, which lengthens the phase by about one cycle. The
@@ -772,10 +778,11 @@ Non-ADDB mode
 -------------
 
 With ``sps_addb_flag`` clear (``MODE.addb`` 0) the main profile uses a short
-four-tap filter on every CU edge of the 4x4 grid. The reference model
-computes this mode at picture level. The RTL implements ADDB mode only, so
-this section states what the mode requires and how the design would carry
-it.
+four-tap filter on every CU edge of the 4x4 grid. The block filters every
+edge of a unit in a row pass at the start of phase B and writes the result
+back, and the windows then drain the unit with every edge off. The output
+order, the grid shifted by 4 luma samples and the beat format are the same
+as in ADDB mode, so the ALF side sees no difference between the modes.
 
 Filter
 ~~~~~~
@@ -808,10 +815,11 @@ The differences from ADDB mode are these:
 - The motion test compares reference indices, where ADDB mode compares
   reference pictures. Two indices that name the same picture differ here
   and match in ADDB mode, so the decoder must compute the motion bits with
-  the test of the mode in use.
+  the test of the mode in use. The motion bit of a vertical edge is taken as
+  in ADDB mode, from whichever of P and Q was decoded second.
 - For chroma, QP plus offset is clipped to -12 to 57 and mapped through the
   chroma QP table, which can give -12 to 54. The reference decoder then
-  reads outside the table row, so this mode clips the mapped value to 0 to
+  reads outside the table row, so the block clips the mapped value to 0 to
   51 before the look-up.
 
 A line p1 p0 | q0 q1 is filtered with the segment's strength and no activity
@@ -842,46 +850,157 @@ standard's order and 100, 108, 112, 107, 103, 100 in position order. A
 reversed chain can be as long as the unit (fifteen 4-wide CUs decoded right
 to left).
 
-Planned implementation
-~~~~~~~~~~~~~~~~~~~~~~
+The block takes the order from a CU decoding index. The fill numbers the CUs
+of each unit from 0 in the order of their records, a CU starting at the
+record whose block position equals its CU position, and stores the number in
+bits ``[247:240]`` of the block's wide word. A vertical chroma edge is
+filtered at the visit of the later of its two CUs, so its key is the larger
+index of its two blocks, and the index of Q alone at the unit's left edge,
+because the unit on the left was decoded earlier. Of two neighbouring edges
+the one with the smaller key goes first, and the left one on equal keys,
+which happens only when both belong to the visit of the CU between them.
 
-The windows of ADDB mode do not fit as they stand, because the edges at
-x = 8i-4 and 8i+4 lie on the window's border with two columns of their
-footprint on each side. A window moved by two luma samples, owning columns
-and rows 8i-2 to 8i+5 (chroma 4i-1 to 4i+2), holds the whole footprint of
-the luma edges at 8i and 8i+4 and is final after its passes, as in ADDB
-mode. The design would change as follows:
+A chroma block that covers several luma-only CUs is visited for chroma after
+its last luma CU, and its blocks carry the indices of their own luma CUs.
+This gives the same order, because those luma CUs are consecutive in
+decoding order, so every other CU lies before or after all of them.
 
-- The staging holds 3x3 blocks and slides along the window row, about 410
-  bank reads for a full unit. Each direction takes two filter cycles (edges
-  at 8i and 8i+4). With the band stage below, the bank sees about 670 reads
-  per unit, within the 768-cycle drain.
-- The output grid is shifted by 2 luma samples (1 chroma sample) instead of
-  4. Keeping the ADDB grid would cost about 2,200 flops of carry.
-- Both edge filters get the short filter as a second line datapath, and the
-  edge decision gets the table rows and the mode's strength.
-- A chroma band stage filters the vertical chroma edges of one block row in
-  the standard's order, sorted by the visit time of the later CU and then
-  left before right, one block row ahead of the windows. It takes at most 17
-  cycles per block row and about 5,500 flops. The windows then skip vertical
-  chroma edges.
-- The record carries an 8-bit CU decoding index in its reserved bits to give
-  the visit time, and the margin records carry the same fields as the
-  unit's own blocks.
+Row pass
+~~~~~~~~
 
-The margins follow from the footprints. The luma edge at row 64(m+1) reads
-and writes rows 64m+62 to 64m+65, and the edge at 64m+60 rows 64m+58 to
-64m+61. The chroma edge at unit row 32 reads rows 30 to 33 and writes 31 and
-32, and the edge at row 30 writes 29 and 30. The line buffer therefore keeps
-luma rows 62 and 63 before deblocking (the unit below filters their vertical
-edges), chroma row 31 after the band stage of the unit above, and chroma row
-30 final. Columns follow the same rule. The left-margin store keeps luma
-columns 62 and 63 before deblocking and chroma columns 30 and 31 as the band
-stage left them, taken before any horizontal edge of the unit. Columns 58 to
-61, which the vertical edge at x = 60 changes, stay with their unit.
+The pass works on block rows, from the top margin (row -1) to the unit's last
+block row. It holds two rows of 17 blocks in registers, the current row and
+the previous row, with the left-margin block in column -1 of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - What happens
+   * - Read
+     - The current row's blocks are read in column order, from the bank, or
+       for row -1 from the luma and chroma line buffers, the edge-record
+       line buffer and the corner register. Column -1 comes from the margin
+       store.
+   * - Vertical edges
+     - A vertical segment is filtered once its two blocks and the block on
+       its right have arrived, because its chroma edge may have to wait for
+       that neighbour. A chroma edge waits for a neighbour that goes before
+       it. One segment (4 luma lines, 2 Cb and 2 Cr lines) is filtered per
+       cycle.
+   * - Horizontal edges
+     - The edge between a column's previous-row and current-row blocks is
+       filtered once both vertical segments of the current block are
+       written, on a second filter lane, one column per cycle.
+   * - Write back
+     - Each block of the previous row goes back to the bank once its
+       horizontal edge is done, in column order, in cycles with no read of
+       the pass. Row -1 goes back to the line buffers and its column -1 to
+       the corner register. The margin block goes back to the margin store.
+   * - Move
+     - The current row becomes the previous row, and the next row is read.
+
+A window starts its reads once every block row that it covers has been
+written back, and its reads take the ports before those of the pass. The
+windows therefore follow the pass about one block row behind, and the drain
+runs at the link rate from the first window row on. The row pass holds the
+corner, the line buffers and the margin store words only in phase B, and
+writes each of them before the first window that reads it.
+
+The margin store holds two block rows of luma and four of chroma in one
+word. The pass writes each final margin block as soon as it is final,
+together with the final blocks above it in the word, which it holds, and the
+rows below it as they were last read from the word. Those rows are not yet
+loaded by the pass, so the word must keep them unchanged.
+
+In the last block row of a unit that is not in the last unit row, only luma
+rows 60 and 61 are filtered vertically. Rows 62 and 63 go to the line buffer
+as the HTDF left them, because the HTDF of the next unit row reads row 63,
+and the unit below filters their vertical edges when it reads them as its
+top margin. In row -1 only those two luma rows are filtered vertically, and
+no chroma, because the unit above has already filtered its chroma rows.
+
+Margins
+~~~~~~~
+
+The unit on the right still has to filter the vertical edge at its left
+side, which changes luma columns 62 and 63 and chroma column 31. Every sample
+of column 15 is therefore final only in the unit on the right, which also
+drains it. The stores between units follow from this and from the footprint
+of two samples on each side of an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Store
+     - Content written by unit (n, m)
+   * - Margin store, for unit n+1
+     - Column 15 after its vertical edges and before its horizontal edges,
+       with luma rows 62 and 63 of block (15, 15) as the HTDF left them.
+       Unit (n, m) filters no horizontal edge in column 15 unless it is in
+       the last unit column.
+   * - Luma line buffer, block row 15
+     - Rows 60 and 61 final, rows 62 and 63 as the HTDF left them. Block
+       column 16n+15 is rewritten by unit n+1.
+   * - Chroma line buffer, block row 15
+     - Row 30 final, row 31 after its vertical edges. Block column 16n+15 is
+       rewritten by unit n+1.
+   * - Corner register, for unit n+1
+     - Block (15, -1) of the top margin after the vertical edge at x = 60 of
+       luma rows 62 and 63
+   * - Line buffer and margin store of unit n's own margins
+     - Written back final for the windows of unit n
+
+At the end of its pass, unit n+1 reads back the line-buffer words of block
+columns 16n+12 to 16n+15 that unit n stored, replaces block column 16n+15
+with its own final margin block (-1, 15), and writes the words again. A unit
+in the last unit column filters and drains its column 15 itself, and a unit
+in the last unit row filters all four rows of its last block row.
+
+The luma edge at row 64(m+1) reads and writes rows 64m+62 to 64m+65, and the
+edge at 64m+60 rows 64m+58 to 64m+61, so rows 60 and 61 are final after unit
+(n, m), apart from columns 62 and 63. The chroma edge at unit row 32 reads
+rows 30 to 33 and writes 31 and 32, and the edge at row 30 writes 29 and 30.
 The split is exact because each line is decided from its own samples and the
 footprint stays within two samples of the edge.
 
+Throughput
+~~~~~~~~~~
+
+The pass reads every block once and writes it once, and the windows read it
+again, so the bank carries about 800 accesses in phase B. The figures below
+are measured on the RTL with model-generated pictures in non-ADDB mode. An
+inner unit is one that is in neither the last unit column nor the last unit
+row, and the average is taken as the ``workload`` figure takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Picture
+     - Inner unit
+     - Average
+     - ADDB average
+   * - ``workload`` picture (256x128, 8x8 intra CUs) with the flag clear
+     - 929
+     - 1,000
+     - 955
+   * - 192x128, random CUs down to 4x4, split units coded right to left
+     - 930
+     - 1,013
+     -
+   * - 192x192, mostly 4x4 and 8x4 CUs, most splits coded right to left
+     - 963
+     - 1,001
+     -
+
+Inner units meet the limit of 1,000 cycles per unit. The units of the last
+column and row drain one more window column or row, as in ADDB mode, and in
+these small pictures they lift the average to about the limit. An 8K picture
+is 120 units wide, so they weigh much less there. The bench does not measure
+this mode's throughput.
 
 Reset
 -----

@@ -33,9 +33,9 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 11 of 12 (non-ADDB run fails) | `make ci` | open |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 over the 11 ADDB runs | `signoff --only mutants` on a copy of design.json without the non-ADDB run, 6b3f4c5 | open (the check needs all runs) |
-| coverage | 90% of lines and branches | 99.1% lines, 98.3% branches over the 11 ADDB runs | `signoff --only coverage` on the same copy, d2f7a9e | open (the check needs all runs) |
+| bench on the RTL | every run passes | 12 of 12 | `make ci` | met, once the stale `signoff/pending` rows for the bench, mutants and coverage are removed |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 over all 12 runs | `make ci` | met (the survivors are in non-ADDB code that the bench reaches only in one unit row) |
+| coverage | 90% of lines and branches | 96.8% lines, 95.4% branches over all 12 runs | `make ci` | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -43,7 +43,7 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, runs 11 and 12 | met |
 | cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers | `scripts/count_cells.tcl`, runs 11 and 12 | open |
 | hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (runs 11 and 12) | runs 8, 10, 11 and 12 | recorded |
-| gate-level bench (`signoff` gatesim) | every run passes | 22 of 24: every run but `nonaddb_order` passes on the synthesized and the final netlist | runs 11 and 12 | open |
+| gate-level bench (`signoff` gatesim) | every run passes | 22 of 24 before non-ADDB mode was built: every run but `nonaddb_order` passed on the synthesized and the final netlist; not run since | runs 11 and 12 | open |
 | equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | runs 11 and 12 | met |
 | power, crossings, grid, macros, parasitics, placement, corners, sdc, constrained, exceptions (`signoff`) | pass | all ten pass (sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, power 4 of 4: 157.9 mW at the workload) | runs 12 and 13 | met |
 | clock skew at port registers and clock slew (`signoff` clocks) | 50 ps, 60 ps | 119.7 ps at FF (5 of 466 port registers); 477.1 ps at 236 clock pins | runs 11 and 12 | open |
@@ -107,8 +107,10 @@ Open:
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
-- Non-ADDB deblocking (`sps_addb_flag` clear) is not in the RTL. The model computes it and the bench run
-  `nonaddb_order` fails, so the mutant and coverage checks cannot pass on the full bench yet.
+- Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows. Its row pass has not
+  had an independent design review yet, the bench runs it on a picture of one unit row only, and its throughput
+  is at the limit (inner units 929 to 963 cycles, picture averages 1,000 to 1,013 on small pictures). The layout
+  runs predate it.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).
 - The outline is not held fixed by the flow: `flow/floorplan.tcl` sizes the core from the synthesized cell area.
 - The `signoff` rtl check matched 4 of 6 items on the routed layouts: synthesis flattened the RTL's unpacked

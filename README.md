@@ -109,8 +109,9 @@ Open:
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows. Its row pass has not
   had an independent design review yet, the bench runs it on a picture of one unit row only, and its throughput
-  is at the limit (inner units 929 to 963 cycles, picture averages 1,000 to 1,013 on small pictures). The layout
-  runs predate it.
+  is at the limit (inner units 929 to 963 cycles, picture averages 1,000 to 1,013 on small pictures). It adds
+  about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
+  of it in the row registers' write paths and the 17-way selection of the filter inputs. The layout runs predate it.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).
 - The outline is not held fixed by the flow: `flow/floorplan.tcl` sizes the core from the synthesized cell area.
 - The `signoff` rtl check matched 4 of 6 items on the routed layouts: synthesis flattened the RTL's unpacked

@@ -9,7 +9,8 @@ design that followed differs from the fix first written into the plan, the
 fix column says so. The last column names the testbench test
 (``+test=NAME``, most of them named after their case in ``tests/cases``), the
 check or the run that covers the finding. Findings R2-1 to R2-6 came from a
-second review of the changed architecture, held in the same way. Findings L-1
+second review of the changed architecture, held in the same way, and R3-1 to
+R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
 to L-9 were found later, by the reference model, the testbench, placement, routing and
 synthesis.
 
@@ -244,6 +245,71 @@ synthesis.
        start, and only when ``COMMIT`` is pending.
      - ``pictures`` (writes without ``COMMIT`` have no effect, back-to-back
        pictures of different sizes)
+   * - R3-1
+     - A 256x192 picture whose units are each sixteen 4x16 intra CUs in four
+       64x16 strips, with the 64x16 and 32x16 nodes split vertically and
+       coded right first, which the standard allows. Inner units take 1,654
+       to 1,659 cycles in either mode, against 933 to 1,095 with the HTDF
+       off and 832 (ADDB) or 949 (non-ADDB) for the same CUs without split
+       units. L-8 had recorded 1,017 as the worst such unit.
+     - serious
+     - Open. The HTDF needs the left-column frontier of L-8, sized for
+       4-wide CUs, and a new measurement.
+     - Not yet in the bench; the case was run outside it
+   * - R3-2
+     - 256x256 pictures with ``MODE.addb`` clear. Units of the last column
+       take 1,018 to 1,038 cycles, of the last row 1,023 to 1,043, the
+       corner 1,090 to 1,110, and true inner units 963 to 983. In phase B the
+       bank's wide macro carries 769 accesses a unit (256 row-pass reads, 256
+       write-backs, 225 window reads, 32 for row and column 15), the pass
+       also stalls on window reads that do not touch the bank, and each
+       row's write-backs end before the next row's reads start.
+     - serious
+     - Open. Drain the windows from the row registers instead of writing
+       back and reading again (about 512 accesses fewer), or at least let
+       the pass run in cycles whose window read is not on the bank and
+       overlap the next row's reads with the write-backs.
+     - Not yet in the bench; the cycle model has no non-ADDB mode
+   * - R3-3
+     - The only bench case with ``MODE.addb`` clear is one unit row
+       (``nonaddb_order``, 128x64). The block row above the unit and its
+       line-buffer write-back, the corner write, the rewrite of column 15 of
+       the unit on the left, margin merges across unit rows, the last unit
+       row, clipped units, tile columns and chroma QP offsets are not
+       reached, and two mutants there survive.
+     - moderate
+     - Add multi-row non-ADDB cases to the bench. Ten such pictures passed
+       bit-exact outside the bench.
+     - ``signoff`` mutants (29 of 30, 18 of 20)
+   * - R3-4
+     - The row pass holds 17 x 272 + 17 x 264 = 9,112 flops of row
+       registers and about 3,000 more, with four 160-bit and four 80-bit
+       17-to-1 selects. A generic-gate synthesis of the RTL grows from
+       122,629 to 215,917 gates. The plan budgets about 8,000 cells for the
+       whole transpose stage, and the outline and the drop estimate predate
+       the change.
+     - serious
+     - Open. Only chroma needs reordering across the row, since luma edges
+       in one direction do not interact, so luma can pass through a short
+       window. The outline follows from the next mapped synthesis.
+     - ``cell_count`` in ``signoff/pending``
+   * - R3-5
+     - The case generator sets split-unit coding on any vertical split 8 to
+       64 wide, including 8-wide and square nodes, which the standard cannot
+       signal. DR-5 case A and the reversed chain of fifteen 4-wide CUs in
+       the specification cannot occur in a conforming stream.
+     - minor
+     - Open. The generator should follow the standard's split-unit rule and
+       keep case A as a case beyond the standard.
+     - ``suco``, ``nonaddb_order``
+   * - R3-6
+     - The port-occupancy table of the specification covers ADDB mode only.
+       In non-ADDB phase B the bank's wide macro is busy about 80% of the
+       unit's cycles, and the next unit's top-row fetch can wait about 30
+       cycles behind the pass's line-buffer accesses (not measured).
+     - minor
+     - Open. Add the non-ADDB rows and measure the fetch delay.
+     - None yet
    * - L-1
      - Intra 8x4 CUs from a 16x4 parent have a luma edge on the 8x8 grid but
        no chroma edge in the standard, which filters chroma only at the edges

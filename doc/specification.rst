@@ -996,11 +996,16 @@ row, and the average is taken as the ``workload`` figure takes it.
      - 1,001
      -
 
-Inner units meet the limit of 1,000 cycles per unit. The units of the last
-column and row drain one more window column or row, as in ADDB mode, and in
-these small pictures they lift the average to about the limit. An 8K picture
-is 120 units wide, so they weigh much less there. The bench does not measure
-this mode's throughput.
+The inner units of these two-row pictures all lie in the first unit row,
+which has no block row above it to read. In 256x256 pictures with the flag
+clear, units below the first row take 963 cycles (8x8 intra CUs) to 983
+(4x16 intra CUs), units of the last column 1,018 to 1,038, of the last row
+1,023 to 1,043, and the corner unit 1,090 to 1,110. Units away from the
+picture's last column and row therefore meet the limit of 1,000 cycles with
+17 to 37 cycles to spare, and the last column and row miss it (design review
+R3-2). The bank's wide macro, which carries the row pass's reads and
+write-backs as well as the window reads, sets these figures. The bench does
+not measure this mode's throughput.
 
 Reset
 -----

@@ -32,8 +32,10 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
+| throughput, non-ADDB mode | at most 1,000 | 963 to 983 below the first unit row; 1,018 to 1,110 in the last column and row (R3-2) | review runs of 256x256 pictures outside the bench, 1725416 | open |
+| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | about 1,655 for inner units in either mode (R3-1) | review run outside the bench, 1725416 | open |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 | `make ci` | met, once the stale `signoff/pending` rows for the bench, mutants and coverage are removed |
+| bench on the RTL | every run passes | 12 of 12 | `make ci`, commit 26e7d8f | met |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 over all 12 runs | `make ci` | met (the survivors are in non-ADDB code that the bench reaches only in one unit row) |
 | coverage | 90% of lines and branches | 96.8% lines, 95.4% branches over all 12 runs | `make ci` | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
@@ -107,9 +109,11 @@ Open:
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
-- Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows. Its row pass has not
-  had an independent design review yet, the bench runs it on a picture of one unit row only, and its throughput
-  is at the limit (inner units 929 to 963 cycles, picture averages 1,000 to 1,013 on small pictures). It adds
+- Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows (commit 1725416). The
+  design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves these open: units of the last
+  column and row take 1,018 to 1,110 cycles against 1,000 and inner units 963 to 983 (R3-2); a legal pattern of
+  split units with 4-wide intra CUs takes about 1,655 cycles a unit in either mode, in the HTDF (R3-1); the bench
+  reaches the mode in one unit row only (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs. The layout runs predate it.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).

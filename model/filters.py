@@ -119,7 +119,9 @@ def main_threshold(strength_row, qp):
 
 
 def main_chroma_threshold(strength_row, qp, chroma_offset):
-    return STRENGTH_TABLE[strength_row][chroma_qp(qp, chroma_offset)] << 2
+    # Clip the mapped QP to the table row. The map gives -12 to 54, and a negative index would
+    # otherwise wrap to the end of the row.
+    return STRENGTH_TABLE[strength_row][clip3(0, 51, chroma_qp(qp, chroma_offset))] << 2
 
 
 def main_line(a, b, c, d, threshold, is_luma):

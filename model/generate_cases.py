@@ -294,6 +294,49 @@ def case_nonaddb_order():
     return [picture]
 
 
+def case_nonaddb_rows():
+    rng = random.Random(414)
+    settings = FilterSettings(addb=False, htdf=True, cb_qp_offset=-7, cr_qp_offset=9)
+    picture = empty_picture(192, 192, settings)
+
+    # Unit (1,0) ends in two bands of right-first 4-wide intra CUs, so block row 15 carries a chroma
+    # edge order that differs from position order into the line buffer and into the left margin of unit (2,0)
+    upper = split(BV, split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                            leaf(pred_mode=INTER, motion=2)),
+                  split(BV, leaf(pred_mode=INTRA), leaf(pred_mode=INTER, cbf_luma=True, motion=3)))
+    banded = split(BH, upper, split(BH, case_a_band(), case_a_band()))
+
+    # Unit (1,1) is the inner unit: mostly 4x4 and 8x4 CUs, most splits coded right to left
+    inner_policy = TreePolicy(split_probability=0.95, ternary_probability=0.3, suco_probability=0.85)
+    inner_factory = UnitFactory(qp_low=34, qp_high=51, slice_qp=36, intra_weight=0.5, ibc_weight=0.15)
+    policy = TreePolicy(split_probability=0.8, suco_probability=0.5)
+    factory = UnitFactory(qp_low=30, qp_high=51, slice_qp=32, intra_weight=0.45)
+    for unit_column, unit_row in unit_positions(picture):
+        if (unit_column, unit_row) == (1, 0):
+            tree = explicit_tree(banded, 1, 0, pred_mode=INTRA, cbf_luma=True, cu_qp=40, slice_qp=32)
+        elif (unit_column, unit_row) == (1, 1):
+            tree = random_tree(rng, 1, 1, 192, 192, inner_policy, inner_factory)
+        else:
+            tree = random_tree(rng, unit_column, unit_row, 192, 192, policy, factory)
+        picture.trees.append(tree)
+    synthesize(rng, picture, picture.coding_units(), step=24, noise=4)
+
+    # Place case A's chroma columns in both bands of unit (1,0)
+    for plane in (picture.cb, picture.cr):
+        plane[24:32, 32:48] = 100
+        plane[24:32, 38:44] = CASE_A_CHROMA
+
+    # Step the luma at every inner unit corner. The blocks above-left of a corner are drained by the unit
+    # below-right, and only its row pass filters both their vertical edge in rows 62 and 63 and their
+    # horizontal edge.
+    for corner_x in (64, 128):
+        for corner_y in (64, 128):
+            picture.luma[corner_y - 8:corner_y, corner_x - 8:corner_x] = 420
+            picture.luma[corner_y - 8:corner_y, corner_x:corner_x + 8] = 452
+            picture.luma[corner_y:corner_y + 8, corner_x - 8:corner_x] = 392
+    return [picture]
+
+
 def case_partial():
     rng = random.Random(505)
     settings = FilterSettings(addb=True, htdf=True, alpha_offset=2, beta_offset=1)
@@ -416,6 +459,7 @@ CASES = {
     "htdf_rules": case_htdf_rules,
     "addb_narrow_cu": case_addb_narrow_cu,
     "nonaddb_order": case_nonaddb_order,
+    "nonaddb_rows": case_nonaddb_rows,
     "partial": case_partial,
     "suco": case_suco,
     "pictures": case_pictures,

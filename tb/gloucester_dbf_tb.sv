@@ -1015,6 +1015,15 @@ module gloucester_dbf_tb;
     run_paused("htdf_extremes", 1'b1);
   endtask
 
+  // Test: non-ADDB cases, the one of three unit rows also paused before its second unit row
+  task automatic run_nonaddb();
+    run_case("nonaddb_order");
+    core_reset_idle("nonaddb, between passes");
+    run_case("nonaddb_rows");
+    core_reset_idle("nonaddb, between passes");
+    run_paused("nonaddb_rows", 1'b1);
+  endtask
+
   // Test: back-to-back pictures, then one without COMMIT after stray writes
   task automatic run_pictures();
     logic [31:0] data;
@@ -1443,9 +1452,12 @@ module gloucester_dbf_tb;
     power_on_reset();
 
     case (test_name)
-      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "suco", "partial", "nonaddb_order", "narrow",
+      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "suco", "partial", "nonaddb_rows", "narrow",
       "bigcu": begin
         run_case(test_name);
+      end
+      "nonaddb_order": begin
+        run_nonaddb();
       end
       "htdf": begin
         run_htdf();

@@ -112,8 +112,8 @@ Open:
 - Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows (commit 1725416). The
   design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves these open: units of the last
   column and row take 1,018 to 1,110 cycles against 1,000 and inner units 963 to 983 (R3-2); a legal pattern of
-  split units with 4-wide intra CUs takes about 1,655 cycles a unit in either mode, in the HTDF (R3-1); the bench
-  reaches the mode in one unit row only (R3-3). It adds
+  split units with 4-wide intra CUs takes about 1,655 cycles a unit in either mode, in the HTDF (R3-1). The bench
+  runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs. The layout runs predate it.
 - The cell count is about three times the plan (HTDF engine and the eight-line luma filter).

@@ -309,7 +309,10 @@ def case_nonaddb_rows():
     # Unit (1,1) is the inner unit: mostly 4x4 and 8x4 CUs, most splits coded right to left
     inner_policy = TreePolicy(split_probability=0.95, ternary_probability=0.3, suco_probability=0.85)
     inner_factory = UnitFactory(qp_low=34, qp_high=51, slice_qp=36, intra_weight=0.5, ibc_weight=0.15)
+    # Unit (2,1) takes the highest QPs and unit (0,2) the lowest, where the chroma index clips at 0
     policy = TreePolicy(split_probability=0.8, suco_probability=0.5)
+    factories = {(2, 1): UnitFactory(qp_low=44, qp_high=51, slice_qp=32, intra_weight=0.7),
+                 (0, 2): UnitFactory(qp_low=0, qp_high=28, slice_qp=32, intra_weight=0.6)}
     factory = UnitFactory(qp_low=30, qp_high=51, slice_qp=32, intra_weight=0.45)
     for unit_column, unit_row in unit_positions(picture):
         if (unit_column, unit_row) == (1, 0):
@@ -317,9 +320,18 @@ def case_nonaddb_rows():
         elif (unit_column, unit_row) == (1, 1):
             tree = random_tree(rng, 1, 1, 192, 192, inner_policy, inner_factory)
         else:
-            tree = random_tree(rng, unit_column, unit_row, 192, 192, policy, factory)
+            unit_factory = factories.get((unit_column, unit_row), factory)
+            tree = random_tree(rng, unit_column, unit_row, 192, 192, policy, unit_factory)
         picture.trees.append(tree)
     synthesize(rng, picture, picture.coding_units(), step=24, noise=4)
+
+    # Push unit (2,1) against both ends of the sample range, so filtered samples clip
+    for plane, top, left, size in ((picture.luma, 64, 128, 64), (picture.cb, 32, 64, 32),
+                                   (picture.cr, 32, 64, 32)):
+        for row in range(top, top + size):
+            for column in range(left, left + size):
+                offset = rng.randint(0, 40)
+                plane[row, column] = 1023 - offset if row < top + size // 2 else offset
 
     # Place case A's chroma columns in both bands of unit (1,0)
     for plane in (picture.cb, picture.cr):

@@ -81,8 +81,9 @@ synthesis.
        finished by the unit on the right, which takes it from the margin
        store before its horizontal edges and rewrites its line-buffer words
        (specification, Non-ADDB mode).
-     - ``nonaddb_order`` (cases A and B, and the ``nonaddb_rows`` picture
-       of three unit rows, straight and paused)
+     - ``nonaddb_order`` (cases A and B, the ``nonaddb_rows`` picture of
+       three unit rows, straight and paused, and the clipped pictures of
+       ``nonaddb_clipped``)
    * - DR-6
      - A toggle handshake loses a pending write when ``rst_n`` alone is
        asserted after an odd number of accesses, and ``cfg_rst_n`` alone

@@ -349,6 +349,18 @@ def case_nonaddb_rows():
     return [picture]
 
 
+def case_nonaddb_clipped():
+    # Two pictures back to back, each with a narrow last unit column and a short last unit row
+    rng = random.Random(424)
+    policy = TreePolicy(split_probability=0.85, suco_probability=0.6)
+    factory = UnitFactory(qp_low=20, qp_high=51, slice_qp=34, intra_weight=0.5)
+    first = random_picture(rng, 136, 104, FilterSettings(addb=False, htdf=False, cb_qp_offset=3,
+                                                         cr_qp_offset=-12), policy, factory)
+    second = random_picture(rng, 200, 72, FilterSettings(addb=False, htdf=True, cb_qp_offset=12,
+                                                         cr_qp_offset=-5), policy, factory)
+    return [first, second]
+
+
 def case_partial():
     rng = random.Random(505)
     settings = FilterSettings(addb=True, htdf=True, alpha_offset=2, beta_offset=1)
@@ -472,6 +484,7 @@ CASES = {
     "addb_narrow_cu": case_addb_narrow_cu,
     "nonaddb_order": case_nonaddb_order,
     "nonaddb_rows": case_nonaddb_rows,
+    "nonaddb_clipped": case_nonaddb_clipped,
     "partial": case_partial,
     "suco": case_suco,
     "pictures": case_pictures,

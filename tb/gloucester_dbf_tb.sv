@@ -1022,6 +1022,8 @@ module gloucester_dbf_tb;
     run_case("nonaddb_rows");
     core_reset_idle("nonaddb, between passes");
     run_paused("nonaddb_rows", 1'b1);
+    core_reset_idle("nonaddb, between passes");
+    run_case("nonaddb_clipped");
   endtask
 
   // Test: back-to-back pictures, then one without COMMIT after stray writes
@@ -1452,8 +1454,8 @@ module gloucester_dbf_tb;
     power_on_reset();
 
     case (test_name)
-      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "suco", "partial", "nonaddb_rows", "narrow",
-      "bigcu": begin
+      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "suco", "partial", "nonaddb_rows",
+      "nonaddb_clipped", "narrow", "bigcu": begin
         run_case(test_name);
       end
       "nonaddb_order": begin

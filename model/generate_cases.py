@@ -306,10 +306,11 @@ def case_nonaddb_rows():
                   split(BV, leaf(pred_mode=INTRA), leaf(pred_mode=INTER, cbf_luma=True, motion=3)))
     banded = split(BH, upper, split(BH, case_a_band(), case_a_band()))
 
-    # Unit (1,1) is the inner unit: mostly 4x4 and 8x4 CUs, most splits coded right to left
+    # Give the inner unit (1,1) mostly 4x4 and 8x4 CUs, with most splits coded right to left
     inner_policy = TreePolicy(split_probability=0.95, ternary_probability=0.3, suco_probability=0.85)
     inner_factory = UnitFactory(qp_low=34, qp_high=51, slice_qp=36, intra_weight=0.5, ibc_weight=0.15)
-    # Unit (2,1) takes the highest QPs and unit (0,2) the lowest, where the chroma index clips at 0
+
+    # Give unit (2,1) the highest QPs and unit (0,2) the lowest, where the chroma index clips at 0
     policy = TreePolicy(split_probability=0.8, suco_probability=0.5)
     factories = {(2, 1): UnitFactory(qp_low=44, qp_high=51, slice_qp=32, intra_weight=0.7),
                  (0, 2): UnitFactory(qp_low=0, qp_high=28, slice_qp=32, intra_weight=0.6)}

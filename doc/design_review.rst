@@ -280,9 +280,11 @@ synthesis.
        row, clipped units, tile columns and chroma QP offsets are not
        reached, and two mutants there survive.
      - moderate
-     - Add multi-row non-ADDB cases to the bench. Ten such pictures passed
-       bit-exact outside the bench.
-     - ``signoff`` mutants (29 of 30, 18 of 20)
+     - The run ``nonaddb_order`` now also plays ``nonaddb_rows`` (192x192,
+       three unit rows, chroma QP offsets, straight and paused) and
+       ``nonaddb_clipped`` (136x104 and 200x72), which catch both mutants.
+       Ten further pictures passed bit-exact outside the bench.
+     - ``nonaddb_order``; ``signoff`` mutants (29 of 30, 20 of 20)
    * - R3-4
      - The row pass holds 17 x 272 + 17 x 264 = 9,112 flops of row
        registers and about 3,000 more, with four 160-bit and four 80-bit

@@ -36,8 +36,8 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | about 1,655 for inner units in either mode (R3-1) | review run outside the bench, 1725416 | open |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 12 of 12 | `make ci`, commit 26e7d8f | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 over all 12 runs | `make ci` | met (the survivors are in non-ADDB code that the bench reaches only in one unit row) |
-| coverage | 90% of lines and branches | 96.8% lines, 95.4% branches over all 12 runs | `make ci` | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5) compares a signed 6-bit index with -32, which holds for every input | `signoff --only lock,design,bench,mutants,coverage`, 1954641 | met |
+| coverage | 90% of lines and branches | 99.2% lines, 98.4% branches over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 1954641 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |

@@ -406,11 +406,13 @@ synthesis.
        VDD or VSS. The sign-off routing check finds 62,960 markers and
        11,193 shorts.
      - serious
-     - Open. Giving the band the light columns' straps and stacks (and
-       keeping the heavy ones over the walls) left 12.3% fewer violations
-       after round 0 of detailed routing and raised the flow's worst drop
-       estimate by 1.3 mV. The drop limit is already missed, so the grid
-       needs a stronger path for the current as well.
+     - Open. In the heavy columns each rail now keeps its stack under
+       every fourth strap of its net, staggered from rail to rail so that
+       every strap still draws current, and both end stacks of each rail
+       segment (``flow/rail_stacks.tcl``). Run 16 left 38,512 violations
+       after round 2 against 63,611, for 0.5 to 0.7 mV more worst drop in
+       the flow's estimate. The macro grid's M6 enclosures and the light
+       columns' stacks are the next causes.
      - ``scripts/column_density.tcl`` on run 12's layout,
        ``scripts/stack_thinning_trial.tcl`` (drop estimates, and round 0
-       on the band-only variant), and the routing check of run 13
+       on the variants), the routing check of run 13, and run 16

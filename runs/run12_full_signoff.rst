@@ -65,7 +65,7 @@ ends beside ``u_work_narrow_0``. Seven of the next eleven squares lie around it 
 four lie under the north wall's ``u_luma_line_wide_2`` (x 220 to 280 um, y 120 to 160 um).
 
 ``scripts/supply_shapes.tcl`` on the grid (``excerpts/run12_supply_shapes.txt``): the grid joins the M1 rails to
-the M7 straps with 211,550 via stacks, one at each crossing of a strap and a rail, and each leaves a landing pad on
+the M7 straps with 105,875 via stacks (211,550 V1 cuts, two a stack; this record first gave the cut count as the stack count), one at each crossing of a strap and a rail, and each leaves a landing pad on
 M2 to M6; the M7 straps cover 65.6% of the core and the macro grids' M6 straps 10%. A stack every 0.27 um along
 every strap puts a column of pads on M3 and M5 under each strap.
 

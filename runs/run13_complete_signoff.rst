@@ -140,7 +140,7 @@ A trial beside run 13, not yet routed
 
 ``scripts/stack_thinning_trial.tcl`` removes, in the heavy columns only, the stacks under every second strap of
 each net (``STEP_UM=2.688``), and only under straps that the macro grid also joins, so that no strap is left
-without a connection. On run 12's placed database it removed 24,301 of the 211,550 stacks (145,806 vias and 48,602
+without a connection. On run 12's placed database it removed 24,301 of the 105,875 stacks (145,806 vias and 48,602
 of the min-area shapes that the grid centres on them). The flow's own drop estimate (``flow/ir.tcl``, TT, default
 activity, macros at the specification's power) then rose from 6.81% to 7.02% on VDD and from 7.33% to 7.78% on VSS,
 with the mean drop from 15.6 to 17.1 mV (``excerpts/run13_thinning_ir_estimate.txt``): the stacks' vias carry a

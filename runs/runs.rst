@@ -176,7 +176,7 @@ the last column.
      - as run 13
      - `run13_complete_signoff.rst <run13_complete_signoff.rst>`__
    * - 15
-     - d5b7c51 (rtl, equiv and size on run 12's layout renamed, and rtl on a resynthesis to the floorplan)
+     - 02ce2da (rtl, equiv and size on run 12's layout renamed, and rtl on a resynthesis to the floorplan)
      - as run 10
      - sign-off checks only: rtl 5 of 6 items renamed, every item with ``-nordff``; equiv 6 of 6
      - as run 12
@@ -186,3 +186,14 @@ the last column.
      - as run 12
      - 139,792 cells synthesized with ``-nordff`` (140,175 before)
      - `run15_array_names.rst <run15_array_names.rst>`__
+   * - 16
+     - 665a1d4 (``make gds`` from the grid stage on run 12's synthesis and floorplan)
+     - as run 10
+     - grid with a quarter of the heavy columns' rail stacks, detailed route bounded to round 2, final, GDS
+     - -17.9 placed, -57.8 after the tree, -352.8 at global route, -369.3 extracted
+     - as run 12 to the tree
+     - +8.5 after the tree, -116.6 at global route, -95.2 extracted
+     - none (FastRoute)
+     - 38,512 router violations (63,611 in run 12)
+     - as run 12
+     - `run16_rail_stacks.rst <run16_rail_stacks.rst>`__

@@ -94,7 +94,7 @@ Open:
   threads; the sign-off routing check finds 62,960 markers and 11,193 shorts (run 13). Of the 45,869 markers
   that the router lists (`scripts/drt_summary.py`), 41.8% touch VDD or VSS, mostly on M3 and M6, and the densest
   20 um square lies beside the north-west corner of the working-buffer macro `u_work_wide_0`. The grid joins M1 to
-  M7 with 211,550 via stacks, whose pads sit on M2 to M6 at every strap and rail crossing
+  M7 with 105,875 via stacks (211,550 V1 cuts, two a stack), whose pads sit on M2 to M6 at every strap and rail crossing
   (`scripts/supply_shapes.tcl`), and a global-route trial with larger layer reserves left only 99 overflows, so
   the misses are local rather than a shortage of tracks (runs/run12_full_signoff.rst). In the band between the
   macro walls, the heavy M7 columns (a stack every 1.344 um along each row) hold 3.5 times as many markers per

@@ -33,17 +33,15 @@ coverage:
 
 include flow/flow.mk
 
-# Continuous integration: bench, mutants and coverage, flow to the stitched placement, early sign-off and the
-# floorplan and scan check
+# Continuous integration: bench, mutants and coverage, then synthesis, floorplan and grid
+# Placement of the 241,000 synthesized cells takes over two hours, so CI stops at the grid. make signoff traces the
+# chains on the final database and judges every check of the early sign-off run, and scan, check-scan-db and early
+# remain targets of their own.
 ci:
 	@echo "ci: bench, mutants and coverage on the RTL"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
-	@echo "ci: flow to the stitched placement"
-	$(MAKE) scan
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) check-scan-db
-	@echo "ci: early sign-off on the placed database"
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/ci-early
+	@echo "ci: synthesis, floorplan and grid"
+	$(MAKE) pdn
 
 # Layout picture of the placed database
 picture: place

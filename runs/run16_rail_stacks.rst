@@ -100,9 +100,41 @@ wires 69 nm from it (for example beside ``u_chroma_line_narrow_0`` at (42.38, 17
 causes to remove: the macro grid's stacks on M6, and the light columns' stacks in the band away from the east
 end.
 
+Sign-off checks on the layout
+-----------------------------
+
+``signoff run signoff/gloucester_dbf.toml -j 8 --only routing,drc,lvs,ir,grid`` ran on this layout from a
+checkout of 665a1d4, 14:01 to 14:47 on 2026-12-23 (``excerpts/run16_signoff_layout.txt``). It ends SIGNOFF
+PARTIAL with grid passing and routing, drc, lvs and ir open, each failing item on a row of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, figure
+     - run 14 (run 12's layout)
+     - run 16
+   * - routing: router checker's markers
+     - 62,960 in 41 rules
+     - 37,896 in 40 rules
+   * - routing: traced shorts, opens
+     - 11,193, none of 162,004 nets
+     - 6,282, none of 162,004 nets
+   * - drc: judged markers in the 200 sampled windows
+     - 6,516 (23 of 26 rules broken)
+     - 2,667 (23 of 26 rules broken)
+   * - lvs: shorts
+     - 844
+     - 752
+   * - ir: worst drop VDD, VSS
+     - 3.98%, 4.30%
+     - 3.98%, 4.30%, unchanged, at ``u_edge_line_1`` in a light column
+   * - grid
+     - 7 of 7
+     - 7 of 7
+
 Not run
 -------
 
-Rounds after round 2, and the complete sign-off run on this layout. A sign-off run of the routing, drc, lvs, ir
-and grid checks on it is recorded below where it finished. The layout keeps the RTL and synthesis of run 12, so
+Rounds after round 2, and the other sign-off checks on this layout (timing, electrical, clocks, gate-level
+simulation and the rest), which take about 1.5 hours more. The layout keeps the RTL and synthesis of run 12, so
 neither the array names of run 15 nor non-ADDB mode are in it.

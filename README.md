@@ -6,9 +6,9 @@ Hadamard transform domain filter (HTDF) to the luma CUs that the standard select
 eight lines per cycle, and sends the filtered picture to the adaptive loop filter. It is implemented flat on a
 seven-layer ASAP7 stack (signals on M2 to M7) at 1.0 GHz, with 18 single-port SRAM macros.
 
-![Routed layout, run 11](doc/layout_routed.png)
+![Routed layout, run 16](doc/layout_routed.png)
 
-The picture shows the routed block of run 11 (`make picture-routed`; run 12 repeats its layout): the SRAM outlines in dark blue, M2 to M6 in
+The picture shows the routed block of run 16 (`make picture-routed` on its build, commit 665a1d4): the SRAM outlines in dark blue, M2 to M6 in
 colour and the M7 supply straps pale underneath. The luma line buffer stands on the north wall in mirrored pairs,
 the working buffer and the chroma line buffer on the south wall, the two edge-record macros stacked at the east
 end, and the logic in the central band. M6, the only horizontal layer over the macros, covers most of both walls.
@@ -26,6 +26,11 @@ folder, at commits 464e6e3 and 986292f, which change no flow input (runs/run13_c
 every check in 2 hours 29 minutes and ended SIGNOFF FAIL, because the routing check had no row in
 `signoff/pending`; run 14 repeats it with that row and ends SIGNOFF OPEN (exit 0) in 2 hours 21 minutes, with every
 figure equal to run 13's, which `runs/signoff.csv` records. Every failing item is listed in `signoff/pending`.
+Run 16 (commit 665a1d4, runs/run16_rail_stacks.rst) reran the flow from the grid stage with a quarter of the heavy
+columns' rail stacks: 38,512 router violations after round 2 against 63,611, and the sign-off routing, drc, lvs, ir
+and grid checks on its layout. All layouts have the RTL of 94f6724. The RTL since has non-ADDB mode (1725416), and
+synthesis names the flops of arrays and keeps registers out of table lookups (87eb5df, 02ce2da); no layout of
+that RTL exists yet.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -35,15 +40,15 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | throughput, non-ADDB mode | at most 1,000 | 963 to 983 below the first unit row; 1,018 to 1,110 in the last column and row (R3-2) | review runs of 256x256 pictures outside the bench, 1725416 | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | about 1,655 for inner units in either mode (R3-1) | review run outside the bench, 1725416 | open |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 | `make ci`, commit 26e7d8f | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5) compares a signed 6-bit index with -32, which holds for every input | `signoff --only lock,design,bench,mutants,coverage`, 1954641 | met |
-| coverage | 90% of lines and branches | 99.2% lines, 98.4% branches over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 1954641 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 2eb6548 | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1619) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 2eb6548 | met |
+| coverage | 90% of lines and branches | 99.2% lines, 98.4% branches over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 2eb6548 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
 | SLVT share | at most 35% of cells | 12.4% of 159,231 cells | `scripts/check_vt_mix.tcl`, runs 11 and 12 | met |
 | utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, runs 11 and 12 | met |
-| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers | `scripts/count_cells.tcl`, runs 11 and 12 | open |
+| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers (runs 11 and 12, `scripts/count_cells.tcl`); 241,198 synthesized with non-ADDB mode, core 435.4 x 272.2 um from the floorplan stage (clean clone of 26e7d8f, not placed) | runs 11 and 12; 26e7d8f | open |
 | hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (runs 11 and 12) | runs 8, 10, 11 and 12 | recorded |
 | gate-level bench (`signoff` gatesim) | every run passes | 22 of 24 before non-ADDB mode was built: every run but `nonaddb_order` passed on the synthesized and the final netlist; not run since | runs 11 and 12 | open |
 | equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | runs 11 and 12 | met |
@@ -53,10 +58,10 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 | RTL to final netlist (`signoff` rtl) | pass | 4 of 6 on the layout of runs 11 and 12: 6,087 of 12,768 next states and 56 of 2,886 macro inputs unmatched, because the netlist named array registers otherwise than the RTL; with the flow's array names and `-nordff` (87eb5df, 02ce2da), every item passes on a resynthesized floorplan database and 5 of 6 on run 12's layout renamed | runs 11, 12 and 15 | open (no routed layout has the new names yet) |
 | netlist structure (`signoff` structure) | pass | 7 of 7, with the 21 unread inputs listed with their reasons | runs 11 and 12 | met |
 | scan | 16 chains, no mixed domains, none ending on a synchronizer | 15 chains of 1,121 or 1,122 on `clk`, one of 75 on `cfg_clk`; chain trace passes (33 checks); all 16 chains shift 1,154 cycles on the final netlist | runs 11 and 12, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` | met |
-| routing | no overflow, no router violation | no overflow after global routing; 63,611 violations after two rounds of detailed routing (42% of the listed markers touch VDD or VSS, 3.5 times denser in the band's heavy M7 columns than in its light ones); `signoff` routing: 62,960 markers in 41 rules, 11,193 traced shorts, no open in 162,004 signal nets, 5 of 46 items pass | runs 11 to 13 | open |
+| routing | no overflow, no router violation | no overflow after global routing; 38,512 violations after two rounds of detailed routing (63,611 in run 12), 39.9% of them against the supply; `signoff` routing: 37,896 markers in 40 rules, 6,282 traced shorts, no open in 162,004 signal nets, 5 of 46 items pass (run 13: 62,960 markers, 11,193 shorts) | run 16 | open |
 | antennas | clean | 0 net and 0 pin violations (`check_antennas`; the kit has no antenna rules) | runs 11 and 12 | met |
-| GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`); DRC breaks 23 of 26 judged rules and LVS finds 844 shorts, VDD to VSS among them (router violations) | runs 11 and 12 | open |
-| static IR drop per rail, workload power | at most 2.5% | 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS, worst at the east end (`signoff` ir, map in `doc/ir_map_vdd.png`) | runs 10 and 12 | open |
+| GDS without V7/M8/V8/M9, DRC, LVS | clean | no shape on V7, M8, V8 or M9 (`scripts/check_gds_layers.py`, runs 11 and 12); DRC breaks 23 of 26 judged rules with 2,667 judged markers in the sampled windows (6,516 in run 14) and LVS finds 752 shorts (844 in runs 11 to 13), VDD to VSS among them (router violations) | runs 11, 12 and 16 | open |
+| static IR drop per rail, workload power | at most 2.5% | 3.98% (27.9 mV) on VDD and 4.30% (30.1 mV) on VSS, worst at the east end (`signoff` ir, map in `doc/ir_map_vdd.png` of run 12); run 16 reads the same | runs 10, 12 and 16 | open |
 | constraints and taps (`signoff --early`) | PARTIAL with nothing failing | placement, sdc, constrained, exceptions pass on run 11's placed database with the constraints of f0d1f28 | run 11 | met |
 
 The design is flat, so the sign-off command's flat timing across levels does not apply. The insertion delay is
@@ -72,7 +77,12 @@ are one placement site (54 nm) wider: `flow/floorplan.tcl` sizes the core from t
 the width moves by a site when synthesis changes, and the outline is not yet held fixed by the flow.
 A later RTL change needs a reason from a report, a review or a failing test, written in its commit. The first such
 change holds `alf_sample_last` low while no beat is offered, because the four-state reset simulation failed on
-the frozen RTL. Run 8 does not include it, and runs 10 and 11 do.
+the frozen RTL. Run 8 does not include it, and runs 10 to 16 do. The second change builds non-ADDB mode (commits
+f4f2986 to 4c9a800), because the bench run `nonaddb_order` failed on the frozen RTL, as `signoff/pending` had
+listed since the first full pass; those commit messages do not state that reason. Synthesized with it, the design
+has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 um and the die at 439.722 x 276.480 um
+(121,574.3 um2), a clean clone of 26e7d8f before placement. The outline above is that of the layouts of runs 11 to
+16, which predate the change.
 
 ## Status
 
@@ -90,21 +100,17 @@ Open:
   so their routes go round through the band and some registers see clock slews of several hundred ps. Since
   run 11 the register port's crossing no longer carries the hold buffers of its scan path (-57.8 ps after the
   tree, -101.2 ps in run 10).
-- Detailed routing: two rounds left 63,611 violations (runs 11 and 12), which took about 35 minutes each at 12
-  threads; the sign-off routing check finds 62,960 markers and 11,193 shorts (run 13). Of the 45,869 markers
-  that the router lists (`scripts/drt_summary.py`), 41.8% touch VDD or VSS, mostly on M3 and M6, and the densest
-  20 um square lies beside the north-west corner of the working-buffer macro `u_work_wide_0`. The grid joins M1 to
-  M7 with 105,875 via stacks (211,550 V1 cuts, two a stack), whose pads sit on M2 to M6 at every strap and rail crossing
-  (`scripts/supply_shapes.tcl`), and a global-route trial with larger layer reserves left only 99 overflows, so
-  the misses are local rather than a shortage of tracks (runs/run12_full_signoff.rst). In the band between the
-  macro walls, the heavy M7 columns (a stack every 1.344 um along each row) hold 3.5 times as many markers per
-  area as the light ones (every 2.688 um) at the same cell and pin density (`scripts/column_density.tcl`).
-  Removing every second stack column of the heavy columns raised the flow's drop estimate by about a tenth;
-  removing them and their M7 in the band only, so that the band has the light columns' grid, raised the worst
-  estimate by 1.3 mV (`scripts/stack_thinning_trial.tcl`, `scripts/ir_compare.py`,
-  runs/run13_complete_signoff.rst). Round 0 of detailed routing on the band-only variant left 144,015 violations against
-  164,150 with the grid as built (12.3% fewer; later rounds not run). The drop limit is already missed, so a
-  thinner grid needs a stronger path for the current as well.
+- Detailed routing: two rounds left 38,512 violations in run 16 (63,611 in runs 11 and 12), in 24 to 26 minutes a
+  round at 12 threads, and the sign-off routing check finds 37,896 markers and 6,282 shorts on its layout. The grid
+  joined every M1 rail to every M7 strap of its net with 105,875 via stacks (211,550 V1 cuts, two a stack), whose
+  pads sit on M2 to M6, and in the band's heavy M7 columns (a stack every 1.344 um along each row) the markers were
+  3.5 times as dense as in the light ones (`scripts/column_density.tcl`, runs/run13_complete_signoff.rst).
+  `flow/rail_stacks.tcl` now keeps a heavy column's stack only under every fourth strap of a rail's net,
+  staggered from rail to rail so that every strap still draws current, and both ends of each rail segment: 35,708
+  stacks fewer, for 0.5 mV (VDD) and 0.7 mV (VSS) more worst drop in the flow's estimate (runs/run16_rail_stacks.rst).
+  Of run 16's markers, 39.9% still touch VDD or VSS: 8,298 on M3 at the remaining stacks, and 5,057 on M6 over
+  the macros, where the macro grid's M4-to-M7 stacks leave M6 enclosures 0.544 um by 54 nm that count as wide
+  metal and need 72 nm to a neighbour. Those two causes come next; rounds past round 2 have not been run.
 - Insertion delay (up to 546.5 ps against 350) and the macro clock lead (about 5 ps instead of 50), runs 11 and 12.
 - Static drop: 3.98% on VDD and 4.30% on VSS at the workload's power against 2.5% (runs 10 and 12), worst at the east
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
@@ -115,15 +121,20 @@ Open:
   split units with 4-wide intra CUs takes about 1,655 cycles a unit in either mode, in the HTDF (R3-1). The bench
   runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
-  of it in the row registers' write paths and the 17-way selection of the filter inputs. The layout runs predate it.
-- The cell count is about three times the plan (HTDF engine and the eight-line luma filter).
+  of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has
+  241,198 cells against 139,792 (R3-4). The layout runs predate it, and placing it takes more than twice as long,
+  so CI now stops at the grid and `make signoff` will take longer than one working day until the row pass shrinks
+  (only chroma needs reordering across a row, R3-4).
+- The cell count is about five times the plan with non-ADDB mode (HTDF engine, the eight-line luma filter and the
+  row pass).
 - The outline is not held fixed by the flow: `flow/floorplan.tcl` sizes the core from the synthesized cell area.
 - The `signoff` rtl check matched 4 of 6 items on the routed layouts: synthesis flattened the RTL's unpacked
   arrays and named each flop after its bit of the flat vector, and the edge decision's tables absorbed their index
   registers. The flow now renames the flops of arrays after synthesis and keeps registers out of the tables
   (`-nordff`); on a resynthesized floorplan database every item of the check passes (run 15), but no flow run has
   yet carried these changes to a routed layout.
-- `make signoff` as one command takes about 6 hours and has not yet run to its end in one go.
+- `make signoff` as one command took about 6 hours on the layout of runs 11 to 16 and has not yet run to its end
+  in one go; with non-ADDB mode it has not run at all.
 - 128x128 CTUs are not supported: units must arrive in raster order of 64x64 units (integration notes).
 - The decoder's intra prediction needs the HTDF-filtered right column and bottom row of each filtered CU, and this
   block has no port to return them. This is an open system item (integration notes).
@@ -135,13 +146,14 @@ signs the design off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 plat
 read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, Python 3 with NumPy, and GNU make.
 
 The test command is `make ci`. It runs the bench, mutant and coverage checks on the RTL through
-`signoff run --only lock,design,bench,mutants,coverage`, the flow to the stitched placement, the floorplan and
-scan target check on it (chains traced from the database), and `signoff run --early` on the placed database.
-`.ci/run` checks the tools and calls it. On a fresh clone of commit 94f6724 it passed in 70 minutes with 12
-threads, most of it in placement (placed WNS -6.6 ps, chain check 33 of 33). Its parts were run again on the
-scripts of f0d1f28, not as one `make ci`: the `--only` run on the RTL ends PARTIAL with exit 0 in 2 minutes
-(bench, coverage and mutants open on `nonaddb_order`), and run 11's stitched database, built by the same targets
-that `make ci` builds, passes the chain check (33 of 33) and `signoff run --early`.
+`signoff run --only lock,design,bench,mutants,coverage`, then synthesis, the floorplan and the grid (`make pdn`).
+`.ci/run` checks the tools and calls it. Up to commit 4552987 it also placed and stitched the design, traced the
+chains in the database and ran `signoff run --early` on the placed database (on a clean clone of 4552987: 56
+minutes at 4 threads, placed WNS -1.3 ps, chain check 33 of 33). With non-ADDB mode the design has 241,198 cells,
+and on a clean clone of 26e7d8f placement at 4 threads had not finished the first of its two timing-driven passes
+after 76 minutes, so CI now stops at the grid. The chain trace runs on the final database among the own checks of
+`make signoff`, whose full sign-off run judges every check of the early one, and `make scan`, `make
+check-scan-db` and `make early` remain. CI_RESULT_PLACEHOLDER
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed
@@ -153,8 +165,9 @@ sign-off run 12 cores (`SIGNOFF_JOBS`): the GDS after 3 hours 31 minutes, the ow
 sign-off check but routing, levels and goals 111 minutes after the GDS; the sign-off run's timing sessions ran one
 at a time, so the cores shortened it little (runs/run12_full_signoff.rst). Neither sign-off run was carried to
 its end. Runs 13 and 14 ran the full sign-off run alone on run 12's build folder: 2 hours 29 and 2 hours 21
-minutes, most of it in the routing check; run 14 ends SIGNOFF OPEN (runs/run13_complete_signoff.rst). A whole `make signoff` thus takes about 6
-hours, and has not yet run to its end in one go.
+minutes, most of it in the routing check; run 14 ends SIGNOFF OPEN (runs/run13_complete_signoff.rst). A whole `make signoff` thus took about 6
+hours on that design, and has not yet run to its end in one go. Run 16 reran the flow from the grid stage to the
+GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst).
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and

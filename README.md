@@ -122,8 +122,8 @@ Open:
   runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has
-  241,198 cells against 139,792 (R3-4). The layout runs predate it, and placing it takes more than twice as long,
-  so CI now stops at the grid and `make signoff` will take longer than one working day until the row pass shrinks
+  241,198 cells against 139,792 (R3-4). The layout runs predate it, and its placement at 4 threads was still in its
+  first timing-driven pass after 76 minutes (39 minutes in all before it), so CI now stops at the grid and `make signoff` will take longer than one working day until the row pass shrinks
   (only chroma needs reordering across a row, R3-4).
 - The cell count is about five times the plan with non-ADDB mode (HTDF engine, the eight-line luma filter and the
   row pass).

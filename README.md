@@ -153,7 +153,8 @@ minutes at 4 threads, placed WNS -1.3 ps, chain check 33 of 33). With non-ADDB m
 and on a clean clone of 26e7d8f placement at 4 threads had not finished the first of its two timing-driven passes
 after 76 minutes, so CI now stops at the grid. The chain trace runs on the final database among the own checks of
 `make signoff`, whose full sign-off run judges every check of the early one, and `make scan`, `make
-check-scan-db` and `make early` remain. CI_RESULT_PLACEHOLDER
+check-scan-db` and `make early` remain.
+`.ci/run` on a clean clone of 5002d0f, with the same `make ci` as now, passed in 31 minutes with an empty HOME.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed

@@ -370,9 +370,21 @@ Each check was run on a bad input and failed with exit status 1.
    * - GDS layers
      - the kit's standard-cell GDS, 212 top cells
      - ``FAIL ... has 212 top cells, name one with --top``
+   * - floorplan, grid stage (``CHECK_STAGE=grid``)
+     - the floorplan database of a clean clone of 5002d0f, which has no grid yet
+     - ``FAIL the highest supply strap is on level 0, not M7``
+   * - floorplan, grid stage
+     - that clone's grid database with one narrow chroma line-buffer macro turned to R180 and left unfixed
+     - ``FAIL u_chroma_line_narrow_0 is R180, not R0 or MY``, its pair 16.8 um apart, and eight rows inside
+       its halo (11 failures)
+   * - floorplan
+     - ``CHECK_STAGE=routed``
+     - ``FAIL CHECK_STAGE is routed, not placed or grid``
 
 The scratch GDS without the added shapes passed. The Vt mix check passed on
-``place.odb``, the scratch tree and ``pdn.odb``.
+``place.odb``, the scratch tree and ``pdn.odb``. The floorplan check at the grid
+stage passed on the unchanged grid database of the same clone (14 checks, with
+placed utilization and chains printed as not judged).
 
 
 Not checked

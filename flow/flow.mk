@@ -147,6 +147,15 @@ check-floorplan: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/early
 
+# Checks on the grid database, before placement
+.PHONY: check-grid early-grid
+check-grid: pdn
+	CHECK_DB=$(FLOW_BUILD)/pdn.odb CHECK_STAGE=grid $(CHECK_OPENROAD) -log $(FLOW_BUILD)/check_grid.log \
+		scripts/check_floorplan.tcl
+
+early-grid: pdn
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/pdn.odb --out $(BUILD)/signoff/early_grid
+
 # Own checks on the layout
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 REPORTS := $(FLOW_BUILD)/reports

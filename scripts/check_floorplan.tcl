@@ -1,8 +1,10 @@
 # Floorplan and scan check
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/place.odb"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set failures 0
 set checked 0
+set skipped 0
 
 proc fail {message} {
     puts "check_floorplan: FAIL $message"
@@ -14,6 +16,11 @@ proc pass {message} {
     incr ::checked
 }
 
+proc skip {message} {
+    puts "check_floorplan: skip $message"
+    incr ::skipped
+}
+
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -22,10 +29,14 @@ if {![file readable $database]} {
     puts "check_floorplan: FAIL cannot read $database"
     exit 1
 }
+if {$stage ne "placed" && $stage ne "grid"} {
+    puts "check_floorplan: FAIL CHECK_STAGE is $stage, not placed or grid"
+    exit 1
+}
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-puts "check_floorplan: checking $database"
+puts "check_floorplan: checking $database as a $stage database"
 
 # Outline: 1.6:1, long side east-west
 set core [$block getCoreArea]
@@ -65,7 +76,9 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-if {$unplaced > 0} {
+if {$stage eq "grid"} {
+    skip "placed utilization, because the cells of the grid database are not placed yet"
+} elseif {$unplaced > 0} {
     fail "$unplaced instances are not placed"
 } elseif {$utilization > 70.0} {
     fail [format "placed utilization %.1f%% is over 70%%" $utilization]
@@ -316,7 +329,9 @@ proc clock_port {net} {
 # Chains: trace each one back from scan_out to scan_in
 # Each chain must be unbroken, hold one clock domain, and together the chains must hold every scan flop.
 set chains [odb::dbIntProperty_find $block scan_chains]
-if {$chains eq "NULL"} {
+if {$chains eq "NULL" && $stage eq "grid"} {
+    skip "scan chains, because they are stitched after placement"
+} elseif {$chains eq "NULL"} {
     puts "check_floorplan: note scan chains are not stitched in this database, so chains are not checked"
 } else {
     set on_chain [dict create]
@@ -377,7 +392,7 @@ if {$chains eq "NULL"} {
 }
 
 if {$failures > 0} {
-    puts "check_floorplan: $failures failures, $checked checks passed"
+    puts "check_floorplan: $failures failures, $checked checks passed, $skipped not judged"
     exit 1
 }
-puts "check_floorplan: PASS, $checked checks"
+puts "check_floorplan: PASS, $checked checks, $skipped not judged"

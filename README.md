@@ -147,14 +147,19 @@ read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
 
 The test command is `make ci`. It runs the bench, mutant and coverage checks on the RTL through
 `signoff run --only lock,design,bench,mutants,coverage`, then synthesis, the floorplan and the grid (`make pdn`).
-`.ci/run` checks the tools and calls it. Up to commit 4552987 it also placed and stitched the design, traced the
-chains in the database and ran `signoff run --early` on the placed database (on a clean clone of 4552987: 56
-minutes at 4 threads, placed WNS -1.3 ps, chain check 33 of 33). With non-ADDB mode the design has 241,198 cells,
-and on a clean clone of 26e7d8f placement at 4 threads had not finished the first of its two timing-driven passes
-after 76 minutes, so CI now stops at the grid. The chain trace runs on the final database among the own checks of
-`make signoff`, whose full sign-off run judges every check of the early one, and `make scan`, `make
-check-scan-db` and `make early` remain.
-`.ci/run` on a clean clone of 5002d0f, with the same `make ci` as now, passed in 31 minutes with an empty HOME.
+On the grid database it then holds the floorplan to its targets (`make check-grid`: outline, starting
+utilization, macros, keep-outs, rows, pin sides, routing layers, straps and scan flops; placed utilization and
+chains are printed as not judged) and runs `signoff run --early` on it (`make early-grid`: sdc, constrained,
+exceptions and the tap rule in every mode). `.ci/run` checks the tools and calls it. Up to commit 4552987 CI also
+placed and stitched the design, traced the chains in the database and ran `signoff run --early` on the placed
+database (on a clean clone of 4552987: 56 minutes at 4 threads, placed WNS -1.3 ps, chain check 33 of 33). With
+non-ADDB mode the design has 241,198 cells, and on a clean clone of 26e7d8f placement at 4 threads had not finished
+the first of its two timing-driven passes after 76 minutes, so CI stops at the grid. The chain trace runs on the
+final database among the own checks of `make signoff`, whose full sign-off run judges every check of the early
+one, and `make scan`, `make check-scan-db` and `make early` remain.
+`.ci/run` on a clean clone of 5002d0f, without the two grid checks, passed in 31 minutes with an empty HOME. On
+that clone's grid database the floorplan check passed 14 checks with 2 not judged, and the early run passed sdc
+(33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows) in 3 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed

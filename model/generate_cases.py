@@ -2,6 +2,7 @@
 # Bench case generator
 
 import argparse
+import dataclasses
 import os
 import random
 import sys
@@ -378,6 +379,29 @@ def case_suco():
     return [random_picture(rng, 128, 128, settings, policy, factory)]
 
 
+def suco_strip_tree():
+    # Four 64x16 strips of 4x16 CUs. The 64x16 and 32x16 nodes are coded right first, and the 16x16
+    # and 8x16 nodes cannot signal the flag and take it from their parent, so each strip runs right to left.
+    eight = split(BV, leaf(), leaf())
+    sixteen = split(BV, eight, eight)
+    thirty_two = split(BV, sixteen, sixteen, suco=True)
+    strip = split(BV, thirty_two, thirty_two, suco=True)
+    return split(BH, split(BH, strip, strip), split(BH, strip, strip))
+
+
+def case_suco_strips():
+    # One 256x192 picture of right-first strips, sent with MODE.addb set and again with it clear
+    rng = random.Random(616)
+    picture = empty_picture(256, 192, FilterSettings(addb=True, htdf=True))
+    for unit_column, unit_row in unit_positions(picture):
+        picture.trees.append(explicit_tree(suco_strip_tree(), unit_column, unit_row, suco_rule=True,
+                                           pred_mode=INTRA, cbf_luma=True, cu_qp=37, slice_qp=37))
+    for unit in picture.coding_units():
+        unit.cu_qp = rng.randint(34, 40)
+    synthesize(rng, picture, picture.coding_units(), step=20, noise=5)
+    return [picture, dataclasses.replace(picture, settings=FilterSettings(addb=False, htdf=True))]
+
+
 def case_pictures():
     rng = random.Random(707)
     first = random_picture(rng, 128, 64, FilterSettings(addb=True, htdf=True), TreePolicy(),
@@ -488,6 +512,7 @@ CASES = {
     "nonaddb_clipped": case_nonaddb_clipped,
     "partial": case_partial,
     "suco": case_suco,
+    "suco_strips": case_suco_strips,
     "pictures": case_pictures,
     "narrow": case_narrow,
     "bigcu": case_bigcu,

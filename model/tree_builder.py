@@ -73,8 +73,37 @@ def finish_tree(node):
     return node
 
 
-def explicit_tree(spec, unit_column, unit_row, **defaults):
+# Split-unit coding range of the SPS, the widest that a 64x64 CTU allows
+SUCO_LARGEST = 64
+SUCO_SMALLEST = 16
+
+
+def suco_signalled(width, height, kind):
+    # The flag is signalled for a vertical split of a node inside the range and wider than it is high,
+    # as in the reference decoder. A node that crosses the picture edge never signals it, and explicit
+    # trees are whole units.
+    if kind not in VERTICAL_SPLITS:
+        return False
+    if min(width, height) < SUCO_SMALLEST or max(width, height) > SUCO_LARGEST:
+        return False
+    return width > height
+
+
+def infer_suco(node, parent_suco=False):
+    # Give every node whose flag is not signalled its parent's flag, as the reference decoder does
+    if node.split == SPLIT_NONE:
+        return
+    if not suco_signalled(node.width, node.height, node.split):
+        assert not node.suco, f"split-unit flag on a {node.width}x{node.height} node that cannot signal it"
+        node.suco = parent_suco
+    for child in node.children:
+        infer_suco(child, node.suco)
+
+
+def explicit_tree(spec, unit_column, unit_row, suco_rule=False, **defaults):
     node = realize(spec, unit_column * UNIT_SIZE, unit_row * UNIT_SIZE, UNIT_SIZE, UNIT_SIZE, defaults)
+    if suco_rule:
+        infer_suco(node)
     return finish_tree(node)
 
 

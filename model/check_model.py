@@ -7,15 +7,15 @@ import tempfile
 
 import numpy as np
 
-from coding_tree import INTRA
+from coding_tree import INTRA, SPLIT_BINARY_VERTICAL, leaves_in_decoding_order
 from filters import (addb_chroma_line, addb_chroma_parameters, addb_luma_line, addb_luma_parameters,
                      htdf_filter, htdf_lookup, htdf_skip, htdf_table_index, main_line)
 from block_stream import GENERATED_HEADER, WINDOW_BEATS, window_ranges, write_case
 from generate_cases import (CASE_A_CHROMA, CASE_A_EXPECTED, case_a_unit_tree, case_addb_narrow_cu,
-                            case_pictures)
+                            case_pictures, suco_strip_tree)
 from picture_model import FilterSettings, Picture, filter_picture
 from tables import check_tables
-from tree_builder import explicit_tree
+from tree_builder import explicit_tree, split, leaf, suco_signalled
 
 POSITION_ORDER_EXPECTED = [100, 108, 112, 107, 103, 100]
 
@@ -149,6 +149,23 @@ def check_dual_tree_chroma():
     check("luma edge x=40 filtered", [luma_changed], [True])
 
 
+def check_suco_rule():
+    # Check that only the 64x16 and 32x16 nodes signal the flag and the nodes below inherit it
+    sizes = [(64, 16), (32, 16), (16, 16), (8, 16), (32, 64)]
+    check("split-unit flag signalled for 64x16, 32x16, 16x16, 8x16, 32x64",
+          [suco_signalled(width, height, SPLIT_BINARY_VERTICAL) for width, height in sizes],
+          [True, True, False, False, False])
+    tree = explicit_tree(suco_strip_tree(), 0, 0, suco_rule=True)
+    check("strip of 4x16 CUs decoded right to left",
+          [unit.x for unit in leaves_in_decoding_order(tree)[:16]], list(range(60, -4, -4)))
+    try:
+        explicit_tree(split(SPLIT_BINARY_VERTICAL, leaf(), leaf(), suco=True), 0, 0, suco_rule=True)
+        refused = False
+    except AssertionError:
+        refused = True
+    check("flag refused on a square node", [refused], [True])
+
+
 def main():
     print("check table sizes", flush=True)
     check_tables()
@@ -196,6 +213,9 @@ def main():
     ramp = np.zeros((6, 6), dtype=np.int64)
     ramp[:, 3:] = 8
     check("small step is smoothed", htdf_filter(ramp, 2)[0], [0, 2, 6, 8])
+
+    print("check split-unit rule", flush=True)
+    check_suco_rule()
 
     print("check local dual tree in ADDB", flush=True)
     check_dual_tree_chroma()

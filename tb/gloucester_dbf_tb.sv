@@ -187,6 +187,7 @@ module gloucester_dbf_tb;
   int case_expect_start [MAX_UNITS + 1];
   int case_picture_first_unit [MAX_PICTURES + 1];
   int case_picture_width [MAX_PICTURES];
+  int case_picture_height [MAX_PICTURES];
 
   // Split a stream into units at its last flags
   task automatic split_units(input string stream, input int lines, input int last_bit, output int units);
@@ -282,6 +283,7 @@ module gloucester_dbf_tb;
       end
       case_picture_first_unit[picture] = unit;
       case_picture_width[picture] = int'(width);
+      case_picture_height[picture] = int'(height);
       unit += int'((width + 63) / 64) * int'((height + 63) / 64);
     end
     case_picture_first_unit[case_pictures] = unit;
@@ -966,6 +968,66 @@ module gloucester_dbf_tb;
     end
   endtask
 
+  // Last-beat intervals of every inner unit of the pass, each printed, against the limit
+  // An inner unit is in neither the last unit column nor the last unit row, since those drain flush windows.
+  // The first unit of a picture is left out, because its interval spans the end of the picture before.
+  task automatic check_inner_intervals(input string label);
+    int index;
+    int checked;
+    int over;
+    longint worst;
+    index = 0;
+    checked = 0;
+    over = 0;
+    worst = 0;
+    for (int unit = 0; unit < pass_units; unit++) begin
+      int picture;
+      int across;
+      int down;
+      longint interval;
+      logic [31:0] mode;
+      if (unit > 0 && pass_unit_picture[unit] != pass_unit_picture[unit - 1]) begin
+        index = 0;
+      end
+      picture = pass_picture_case[pass_unit_picture[unit]];
+      across = (case_picture_width[picture] + 63) / 64;
+      down = (case_picture_height[picture] + 63) / 64;
+      if (index > 0 && index % across < across - 1 && index / across < down - 1) begin
+        interval = pass_unit_done_cycle[unit] - pass_unit_done_cycle[unit - 1];
+        mode = case_register_value(picture, REG_MODE, RESET_MODE);
+        note($sformatf("%s: picture %0d (MODE.addb %0b), unit (%0d, %0d) last beat %0d cycles after the unit before",
+                       label, picture, mode[0], index % across, index / across, interval));
+        checked++;
+        if (interval > UNIT_CYCLE_LIMIT) begin
+          over++;
+        end
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+      index++;
+    end
+
+    // Report the worst, then fail on any unit over the limit
+    if (checked == 0) begin
+      fail($sformatf("%s: the pass has no inner unit to check", label));
+    end
+    note($sformatf("%s: %0d of %0d inner units over %0d cycles, worst %0d", label, over, checked,
+                   UNIT_CYCLE_LIMIT, worst));
+    if (over > 0) begin
+      fail($sformatf("%s: %0d of %0d inner units took more than %0d cycles, worst %0d", label, over, checked,
+                     UNIT_CYCLE_LIMIT, worst));
+    end
+  endtask
+
+  // Test: split-unit cases, the strips case also held to the unit limit
+  task automatic run_suco();
+    run_case("suco");
+    core_reset_idle("suco, between cases");
+    run_case("suco_strips");
+    check_inner_intervals("suco_strips");
+  endtask
+
   // Test: one case with the input held idle before every unit of its second unit row
   // The unit before each pause drains meanwhile and rewrites the line-buffer words that hold the next
   // unit's above-left samples, so these must come from the corner registers.
@@ -1454,9 +1516,12 @@ module gloucester_dbf_tb;
     power_on_reset();
 
     case (test_name)
-      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "suco", "partial", "nonaddb_rows",
+      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "partial", "nonaddb_rows",
       "nonaddb_clipped", "narrow", "bigcu": begin
         run_case(test_name);
+      end
+      "suco": begin
+        run_suco();
       end
       "nonaddb_order": begin
         run_nonaddb();

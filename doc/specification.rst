@@ -672,6 +672,15 @@ add less than 1% to the average. The ``workload`` run of the testbench measures
 windows of the last unit column and row, which weigh far more in a picture four
 units wide than in an 8K picture.
 
+The ``suco`` run of the testbench also plays ``suco_strips``, a 256x192 picture
+whose units are each four 64x16 strips of 4x16 intra CUs with a coded residual.
+The 64x16 and 32x16 nodes are coded right first, and the smaller nodes, which
+cannot signal the flag, inherit it, so every strip is decoded right to left.
+The picture is sent once with ``MODE.addb`` set and once with it clear. The run
+prints the interval of every inner unit except the first unit of each picture,
+and fails if any is above the limit. On the RTL of commit a731123 these units
+take 1,759 to 1,888 cycles, so the run fails (design review R3-1).
+
 Each phase uses one bank, and phase A of a unit runs beside phase B of the
 unit before it on the other bank. The table gives the accesses to each macro
 in one full unit and the fraction of the phase's cycles that they take, for
@@ -1004,8 +1013,9 @@ clear, units below the first row take 963 cycles (8x8 intra CUs) to 983
 picture's last column and row therefore meet the limit of 1,000 cycles with
 17 to 37 cycles to spare, and the last column and row miss it (design review
 R3-2). The bank's wide macro, which carries the row pass's reads and
-write-backs as well as the window reads, sets these figures. The bench does
-not measure this mode's throughput.
+write-backs as well as the window reads, sets these figures. The bench
+measures this mode's throughput only on the ``suco_strips`` case of the
+``suco`` run.
 
 Reset
 -----

@@ -456,6 +456,17 @@ module htdf_engine #(
   logic [9:0] corner_right_value [16];
   logic [4:0] corner_right_code [16];
 
+  // Right column of the latest CU in each block row, with code bx + 1. It
+  // serves the left ring once a CU further right holds the rightmost sample.
+  logic [39:0] recent_value [16];
+  logic [3:0]  recent_code [16];
+
+  // Left column of the last two CUs in each block row whose left neighbour
+  // was not yet decoded, newest first, with code bx. They serve the right
+  // ring of CUs coded right to left.
+  logic [39:0] start_value [2][16];
+  logic [3:0]  start_code [2][16];
+
   //--------------------------------------------------------------------------
   // Gather of the next block
   //--------------------------------------------------------------------------
@@ -545,6 +556,7 @@ module htdf_engine #(
   logic [3:0]   out_y0;
   logic [3:0]   out_width_end;
   logic [3:0]   out_height_end;
+  logic         out_start;
   logic         out_held;
 
   // CU being issued, its carry row and the side samples kept for the block row below
@@ -749,6 +761,12 @@ module htdf_engine #(
   logic [4:0] corner_code;
   logic [9:0] corner_unit;
 
+  // Rows Y .. Y + 4 of the block-row stores, the last row from the block row below
+  logic [9:0] recent_side [5];
+  logic [3:0] recent_side_code [2];
+  logic [9:0] start_side [2][5];
+  logic [3:0] start_side_code [2][2];
+
   always_comb begin
     for (int c = 0; c < 6; c++) begin
       above_value[c] = '0;
@@ -760,6 +778,16 @@ module htdf_engine #(
     corner_value = '0;
     corner_code = NO_CODE;
     corner_unit = '0;
+    for (int r = 0; r < 5; r++) begin
+      recent_side[r] = '0;
+      start_side[0][r] = '0;
+      start_side[1][r] = '0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      recent_side_code[h] = '0;
+      start_side_code[0][h] = '0;
+      start_side_code[1][h] = '0;
+    end
     for (int k = 0; k < 16; k++) begin
       if (patch_bx == 4'(k)) begin
         for (int c = 0; c < 6; c++) begin
@@ -774,6 +802,22 @@ module htdf_engine #(
             side_code[r] = right_code[4 * k - 1 + r];
             unit_side[r] = left_unit[4 * k - 1 + r];
           end
+        end
+        for (int r = 0; r < 4; r++) begin
+          recent_side[r] = recent_value[k][10 * r +: 10];
+          start_side[0][r] = start_value[0][k][10 * r +: 10];
+          start_side[1][r] = start_value[1][k][10 * r +: 10];
+        end
+        recent_side_code[0] = recent_code[k];
+        start_side_code[0][0] = start_code[0][k];
+        start_side_code[1][0] = start_code[1][k];
+        if (k < 15) begin
+          recent_side[4] = recent_value[k + 1][9:0];
+          start_side[0][4] = start_value[0][k + 1][9:0];
+          start_side[1][4] = start_value[1][k + 1][9:0];
+          recent_side_code[1] = recent_code[k + 1];
+          start_side_code[0][1] = start_code[0][k + 1];
+          start_side_code[1][1] = start_code[1][k + 1];
         end
       end
       if (ring_y0 == 4'(k) && k > 0) begin
@@ -817,10 +861,24 @@ module htdf_engine #(
       if (ring_x0 == 4'd0) begin
         ring_sample[position(r, -1)] = unit_side[r + 1];
         ring_sample_valid[position(r, -1)] = !(patch_by == 4'd15 && r == 4);
+      end else if (recent_side_code[r / 4] == ring_x0) begin
+        ring_sample[position(r, -1)] = recent_side[r];
+        ring_sample_valid[position(r, -1)] = 1'b1;
       end else begin
         ring_sample[position(r, -1)] = side_value[r + 1];
         ring_sample_valid[position(r, -1)] = side_code[r + 1] == 5'(ring_x0);
       end
+    end
+
+    // Column right of the CU
+    for (int r = 0; r <= 4; r++) begin
+      if (start_side_code[1][r / 4] == ring_right[3:0]) begin
+        ring_sample[position(r, 4)] = start_side[1][r];
+      end else begin
+        ring_sample[position(r, 4)] = start_side[0][r];
+      end
+      ring_sample_valid[position(r, 4)] = !ring_right[4] && (start_side_code[0][r / 4] == ring_right[3:0]
+                                                            || start_side_code[1][r / 4] == ring_right[3:0]);
     end
 
     // Below the top block row the upper corners were kept from the block above
@@ -1033,8 +1091,12 @@ module htdf_engine #(
   logic [3:0]  flight_y0 [BLOCK_DEPTH];
   logic [3:0]  flight_width_end [BLOCK_DEPTH];
   logic [3:0]  flight_height_end [BLOCK_DEPTH];
+  logic        flight_start [BLOCK_DEPTH];
 
   logic wide_write_taken;
+  logic gather_start;
+
+  assign gather_start = !gather_avail[AV_LE] && gather_x0 != 4'd0;
 
   assign path_clear = !patch_full && !stage_valid[0] && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
                       && flight_count == 3'd0 && !out_write;
@@ -1049,6 +1111,7 @@ module htdf_engine #(
       flight_y0[flight_tail] <= gather_y0;
       flight_width_end[flight_tail] <= gather_width_end;
       flight_height_end[flight_tail] <= gather_height_end;
+      flight_start[flight_tail] <= gather_start;
     end
   end
 
@@ -1095,6 +1158,7 @@ module htdf_engine #(
       out_y0 <= flight_y0[flight_head];
       out_width_end <= flight_width_end[flight_head];
       out_height_end <= flight_height_end[flight_head];
+      out_start <= flight_start[flight_head];
     end else if (load_pass) begin
       out_luma <= wide_first[159:0];
       out_chroma <= wide_first[239:160];
@@ -1105,6 +1169,7 @@ module htdf_engine #(
       out_y0 <= gather_y0;
       out_width_end <= gather_width_end;
       out_height_end <= gather_height_end;
+      out_start <= gather_start;
     end
   end
 
@@ -1306,6 +1371,20 @@ module htdf_engine #(
 
   assign frontier_enable = out_new || unit_start || top_ring_valid;
 
+  // Left column of the CU in the output block row, and whether the CU reads
+  // the newest run start as its right ring
+  logic [39:0] start_save;
+  logic [39:0] start_left;
+  logic        start_consumed;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      start_left[10 * r +: 10] = out_first_col ? out_luma[10 * 4 * r +: 10] : start_save[10 * r +: 10];
+    end
+  end
+
+  assign start_consumed = 5'(out_x0) + 5'(out_width_end) + 5'd1 == {1'b0, start_code[0][out_by]};
+
   // Frontier around the output block
   logic [9:0] out_above_value [6];
   logic [4:0] out_above_code [6];
@@ -1346,6 +1425,9 @@ module htdf_engine #(
       for (int k = 0; k < 16; k++) begin
         corner_left_code[k] <= NO_CODE;
         corner_right_code[k] <= NO_CODE;
+        recent_code[k] <= '0;
+        start_code[0][k] <= '0;
+        start_code[1][k] <= '0;
       end
     end else if (top_ring_valid) begin
       for (int c = 0; c < 66; c++) begin
@@ -1379,6 +1461,39 @@ module htdf_engine #(
           bottom_code[7'(out_x) + 7'(c + 1)] <= 5'(out_by) + 5'd1;
         end
       end
+      // Keep the latest right column of the block row
+      if (out_last_col) begin
+        for (int r = 0; r < 4; r++) begin
+          recent_value[out_by][10 * r +: 10] <= out_luma[10 * (4 * r + 3) +: 10];
+        end
+        recent_code[out_by] <= out_bx + 4'd1;
+      end
+
+      // Push a run start, and pop the newest once the CU on its left has read
+      // it. Both wait for the CU's last block of the row, because that block
+      // may still read the start.
+      if (out_last_col && (out_start || start_consumed)) begin
+        if (out_start) begin
+          start_value[0][out_by] <= start_left;
+          start_code[0][out_by] <= out_x0;
+        end else begin
+          start_value[0][out_by] <= start_value[1][out_by];
+          start_code[0][out_by] <= start_code[1][out_by];
+        end
+        if (out_start && !start_consumed) begin
+          start_value[1][out_by] <= start_value[0][out_by];
+          start_code[1][out_by] <= start_code[0][out_by];
+        end else if (!out_start) begin
+          start_code[1][out_by] <= '0;
+        end
+      end
+      // Hold the left column until the last block of the row
+      if (out_first_col) begin
+        for (int r = 0; r < 4; r++) begin
+          start_save[10 * r +: 10] <= out_luma[10 * 4 * r +: 10];
+        end
+      end
+
       // Keep the rightmost column of each row, so that column 63 remains for the next unit
       if (out_last_col) begin
         for (int r = 0; r < 4; r++) begin

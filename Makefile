@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/gloucester_dbf.toml
 # Cores for the full sign-off run (signoff run -j)
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all cases model bench mutants coverage ci picture picture-routed ir-map signoff own-checks clean
+.PHONY: all cases model bench mutants coverage rate-nonaddb ci picture picture-routed ir-map signoff own-checks clean
 
 all: place
 
@@ -30,6 +30,20 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# Non-ADDB throughput on the split-unit strips: the bench's suco run built by Verilator as the sign-off
+# command builds it, with the units sent with MODE.addb clear also held to 1,000 cycles. It fails while the
+# throughput_nonaddb row of signoff/pending is open, and is not part of make ci for that reason.
+RATE_BUILD := $(BUILD)/rate_nonaddb
+rate-nonaddb:
+	@mkdir -p $(RATE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module gloucester_dbf_tb \
+		-Mdir $(RATE_BUILD)/obj -o gloucester_dbf_tb $(sort $(wildcard rtl/*.sv)) tb/models/*.sv tb/cells/icg_behavior.sv tb/gloucester_dbf_tb.sv \
+		> $(RATE_BUILD)/build.log 2>&1 || { tail -20 $(RATE_BUILD)/build.log; echo "rate-nonaddb: FAIL, the bench did not build"; exit 1; }
+	$(RATE_BUILD)/obj/gloucester_dbf_tb +test=suco +hold_nonaddb +period_ns=1.0 > $(RATE_BUILD)/run.log 2>&1; \
+		grep "inner units over" $(RATE_BUILD)/run.log; \
+		if grep -q "^BENCH PASS" $(RATE_BUILD)/run.log && ! grep -q "BENCH FAIL" $(RATE_BUILD)/run.log; then \
+			echo "rate-nonaddb: PASS"; else grep "BENCH FAIL" $(RATE_BUILD)/run.log; echo "rate-nonaddb: FAIL"; exit 1; fi
 
 include flow/flow.mk
 

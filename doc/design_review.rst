@@ -255,9 +255,15 @@ synthesis.
        off and 832 (ADDB) or 949 (non-ADDB) for the same CUs without split
        units. L-8 had recorded 1,017 as the worst such unit.
      - serious
-     - Open. The HTDF needs the left-column frontier of L-8, sized for
-       4-wide CUs, and a new measurement.
-     - Not yet in the bench; the case was run outside it
+     - Closed in ADDB mode. The HTDF engine keeps, for each block row, the
+       right column of the latest CU and the left columns of the last two
+       CUs that start a decoded run (2,157 flops), so the pattern reads no
+       neighbour block back from the bank. Inner units of ``suco_strips``
+       take 832 to 834 cycles in ADDB mode and 1,166 to 1,202 with
+       ``MODE.addb`` clear (commit a309dc9), so the non-ADDB miss stays open
+       under R3-2.
+     - ``suco`` (ADDB units held to 1,000 cycles); ``make rate-nonaddb``
+       (non-ADDB units, fails)
    * - R3-2
      - 256x256 pictures with ``MODE.addb`` clear. Units of the last column
        take 1,018 to 1,038 cycles, of the last row 1,023 to 1,043, the
@@ -271,7 +277,8 @@ synthesis.
        back and reading again (about 512 accesses fewer), or at least let
        the pass run in cycles whose window read is not on the bank and
        overlap the next row's reads with the write-backs.
-     - Not yet in the bench; the cycle model has no non-ADDB mode
+     - ``make rate-nonaddb`` on ``suco_strips`` (inner units 1,166 to
+       1,202, fails); the 256x256 pictures were run outside the bench
    * - R3-3
      - The only bench case with ``MODE.addb`` clear is one unit row
        (``nonaddb_order``, 128x64). The block row above the unit and its
@@ -303,8 +310,10 @@ synthesis.
        signal. DR-5 case A and the reversed chain of fifteen 4-wide CUs in
        the specification cannot occur in a conforming stream.
      - minor
-     - Open. The generator should follow the standard's split-unit rule and
-       keep case A as a case beyond the standard.
+     - Open. Explicit trees can now follow the standard's split-unit rule,
+       which ``suco_strips`` uses, and the model's self-check tests the
+       rule. The random trees of the other cases still set the flag on any
+       vertical split.
      - ``suco``, ``nonaddb_order``
    * - R3-6
      - The port-occupancy table of the specification covers ADDB mode only.

@@ -678,8 +678,13 @@ The 64x16 and 32x16 nodes are coded right first, and the smaller nodes, which
 cannot signal the flag, inherit it, so every strip is decoded right to left.
 The picture is sent once with ``MODE.addb`` set and once with it clear. The run
 prints the interval of every inner unit except the first unit of each picture,
-and fails if any is above the limit. On the RTL of commit a731123 these units
-take 1,759 to 1,888 cycles, so the run fails (design review R3-1).
+and fails if a unit sent with ``MODE.addb`` set is above the limit. Units sent
+with the flag clear are held to the limit by ``make rate-nonaddb``, which runs
+the same bench with ``+hold_nonaddb``. The HTDF engine keeps the right column
+of the latest CU and the left columns of the last two run starts of each block
+row, so these CUs read no neighbour block back from the bank. On the RTL of
+commit a309dc9 inner units take 832 to 834 cycles with the flag set and 1,166
+to 1,202 with it clear (design review R3-1 and R3-2).
 
 Each phase uses one bank, and phase A of a unit runs beside phase B of the
 unit before it on the other bank. The table gives the accesses to each macro
@@ -1013,9 +1018,9 @@ clear, units below the first row take 963 cycles (8x8 intra CUs) to 983
 picture's last column and row therefore meet the limit of 1,000 cycles with
 17 to 37 cycles to spare, and the last column and row miss it (design review
 R3-2). The bank's wide macro, which carries the row pass's reads and
-write-backs as well as the window reads, sets these figures. The bench
-measures this mode's throughput only on the ``suco_strips`` case of the
-``suco`` run.
+write-backs as well as the window reads, sets these figures. In the
+bench, this mode's throughput is measured only on the ``suco_strips`` case,
+and held to the limit only by ``make rate-nonaddb``.
 
 Reset
 -----

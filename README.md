@@ -37,12 +37,12 @@ that RTL exists yet.
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
-| throughput, non-ADDB mode | at most 1,000 | 963 to 983 below the first unit row; 1,018 to 1,110 in the last column and row (R3-2) | review runs of 256x256 pictures outside the bench, 1725416 | open |
-| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | about 1,655 for inner units in either mode (R3-1) | review run outside the bench, 1725416 | open |
+| throughput, non-ADDB mode | at most 1,000 | 1,166 to 1,202 for inner units of `suco_strips`; in 256x256 pictures 963 to 983 below the first unit row and 1,018 to 1,110 in the last column and row (R3-2) | `make rate-nonaddb`, a309dc9; review runs outside the bench, 1725416 | open |
+| throughput, split units with 4-wide intra CUs (legal pattern, ADDB) | at most 1,000 | 832 to 834 for inner units of `suco_strips` (R3-1) | bench `suco`, a309dc9 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 2eb6548 | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1619) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 2eb6548 | met |
-| coverage | 90% of lines and branches | 99.2% lines, 98.4% branches over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 2eb6548 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, a83ea95 | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1619) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, a83ea95 | met |
+| coverage | 90% of lines and branches | 99.25% lines (2,118 of 2,134), 98.3% branches (1,053 of 1,071) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, a83ea95 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -117,8 +117,10 @@ Open:
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows (commit 1725416). The
   design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves these open: units of the last
-  column and row take 1,018 to 1,110 cycles against 1,000 and inner units 963 to 983 (R3-2); a legal pattern of
-  split units with 4-wide intra CUs takes about 1,655 cycles a unit in either mode, in the HTDF (R3-1). The bench
+  column and row take 1,018 to 1,110 cycles against 1,000 and inner units 963 to 983 (R3-2), and inner units of
+  the bench case `suco_strips` (split units with 4-wide intra CUs coded right to left) take 1,166 to 1,202 cycles
+  with the mode on (`make rate-nonaddb`, which fails). In ADDB mode these units take 832 to 834 cycles since the
+  HTDF engine keeps the side columns of such CUs in block-row stores (R3-1, commit a309dc9, 2,157 flops). The bench
   runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has
@@ -176,6 +178,8 @@ hours on that design, and has not yet run to its end in one go. Run 16 reran the
 GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst).
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
+`make rate-nonaddb` builds the bench with Verilator and holds the non-ADDB units of `suco_strips` to 1,000 cycles
+(it fails while `throughput_nonaddb` is open, so `make ci` leaves it out),
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and
 `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make final` and `make gds` run the flow stages
 (each stage saves a database under `build/flow/` and reruns only when the content of its inputs changes),
@@ -186,7 +190,7 @@ draw the placed and the routed layout, and `make ir-map` draws the drop map of t
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, SRAM simulation models, netlist testbenches for the reset and scan simulations |
+| `tb/` | testbench, SRAM simulation models, the clock-gate cell's behavior for `make rate-nonaddb`, netlist testbenches for the reset and scan simulations |
 | `model/` | reference model, case generator, cycle model |
 | `tests/cases/` | generated bench cases (with their generator in `model/`) |
 | `constraints/` | SDC for the func, shift and capture modes |

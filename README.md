@@ -83,6 +83,8 @@ listed since the first full pass; those commit messages do not state that reason
 has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 um and the die at 439.722 x 276.480 um
 (121,574.3 um2), a clean clone of 26e7d8f before placement. The outline above is that of the layouts of runs 11 to
 16, which predate the change.
+The third change (commit a309dc9) adds side-column stores to the HTDF engine, because design review finding R3-1
+measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops, and no layout has it yet.
 
 ## Status
 

@@ -161,9 +161,9 @@ non-ADDB mode the design has 241,198 cells, and on a clean clone of 26e7d8f plac
 the first of its two timing-driven passes after 76 minutes, so CI stops at the grid. The chain trace runs on the
 final database among the own checks of `make signoff`, whose full sign-off run judges every check of the early
 one, and `make scan`, `make check-scan-db` and `make early` remain.
-`.ci/run` on a clean clone of 5002d0f, without the two grid checks, passed in 31 minutes with an empty HOME. On
-that clone's grid database the floorplan check passed 14 checks with 2 not judged, and the early run passed sdc
-(33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows) in 3 minutes.
+`.ci/run` on a clean clone of 323d4d5 passed in 41 minutes with an empty HOME: bench 16 of 16, mutants and coverage
+as in the table below, the floorplan check 14 checks with 2 not judged (31,209 scan flops), and the early run sdc
+(33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed

@@ -1124,6 +1124,12 @@ module transpose_stage (
   // Track the segments of the row
   // Blocks return in column order, so a count of returned blocks tells which records are known. A vertical
   // segment is known with the block on its right, because its chroma edge may have to wait for that neighbour.
+  // A chroma edge that waits for a neighbour issues while the neighbour's result is on the filter output, and
+  // takes the one shared sample from there.
+  logic       row_vertical_valid;
+  logic [4:0] row_vertical_column;
+  logic       row_vertical_chroma_on;
+  logic       row_vertical_landing [18];
   logic       row_vertical_issued [17];
   logic       row_vertical_done [17];
   logic       row_vertical_settled [18];
@@ -1140,6 +1146,10 @@ module transpose_stage (
   assign row_vertical_settled[17] = 1'b1;
   assign row_vertical_ready[0] = 1'b0;
 
+  for (genvar b = 0; b < 18; b++) begin : g_vertical_landing
+    assign row_vertical_landing[b] = row_vertical_valid && row_vertical_chroma_on && (row_vertical_column == 5'(b));
+  end
+
   for (genvar b = 1; b < 17; b++) begin : g_vertical_state
     logic enabled;
     logic known;
@@ -1152,13 +1162,13 @@ module transpose_stage (
 
     if (b >= 2) begin : g_left
       assign wait_left = row_vertical_chroma[b] && row_vertical_chroma[b-1] && row_vertical_first[b-1]
-                         && !row_vertical_done[b-1];
+                         && !row_vertical_done[b-1] && !row_vertical_landing[b-1];
     end else begin : g_no_left
       assign wait_left = 1'b0;
     end
     if (b <= 15) begin : g_right
       assign wait_right = row_vertical_chroma[b] && row_vertical_chroma[b+1] && !row_vertical_first[b]
-                          && !row_vertical_done[b+1];
+                          && !row_vertical_done[b+1] && !row_vertical_landing[b+1];
     end else begin : g_no_right
       assign wait_right = 1'b0;
     end
@@ -1271,10 +1281,7 @@ module transpose_stage (
   // Filter both directions
   logic        row_vertical_issue;
   logic        row_horizontal_issue;
-  logic        row_vertical_valid;
-  logic [4:0]  row_vertical_column;
   logic        row_vertical_luma_on;
-  logic        row_vertical_chroma_on;
   logic [3:0]  row_vertical_mask;
   logic [39:0] row_vertical_luma_in [4];
   logic [39:0] row_vertical_chroma_in [4];
@@ -1282,6 +1289,7 @@ module transpose_stage (
   logic [5:0]  row_vertical_chroma_limit [2];
   logic [39:0] row_vertical_luma_out [4];
   logic [39:0] row_vertical_chroma_out [4];
+  logic [39:0] row_vertical_chroma_bypass [4];
   logic        row_horizontal_valid;
   logic [4:0]  row_horizontal_column;
   logic        row_horizontal_luma_on;
@@ -1313,7 +1321,7 @@ module transpose_stage (
       row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
       row_vertical_mask <= row_vertical_lines;
       row_vertical_luma_in <= row_vertical_luma_line;
-      row_vertical_chroma_in <= row_vertical_chroma_line;
+      row_vertical_chroma_in <= row_vertical_chroma_bypass;
       row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
       row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], cb_qp_offset),
                                                 row_vertical_row);
@@ -1340,6 +1348,20 @@ module transpose_stage (
     assign row_horizontal_luma_out[l] = short_filter(row_horizontal_luma_in[l], row_horizontal_luma_limit, 1'b1);
     assign row_horizontal_chroma_out[l] = short_filter(row_horizontal_chroma_in[l], row_horizontal_chroma_limit[l/2],
                                                        1'b0);
+  end
+
+  // Forward a neighbour's chroma result
+  // The neighbour on the left writes p1 of the picked edge, and the neighbour on the right writes q1.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      row_vertical_chroma_bypass[l] = row_vertical_chroma_line[l];
+      if (row_vertical_landing[5'(row_vertical_pick - 5'd1)]) begin
+        row_vertical_chroma_bypass[l][9:0] = row_vertical_chroma_out[l][29:20];
+      end
+      if (row_vertical_landing[5'(row_vertical_pick + 5'd1)]) begin
+        row_vertical_chroma_bypass[l][39:30] = row_vertical_chroma_out[l][19:10];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

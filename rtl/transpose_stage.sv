@@ -120,6 +120,7 @@ module transpose_stage (
   logic         row_line_write;
   logic         row_write_chroma;
   logic         row_write_margin;
+  logic         row_write_set;
   logic [10:0]  row_write_column;
   logic [3:0]   row_write_row;
   logic         row_write_q;
@@ -139,6 +140,8 @@ module transpose_stage (
   logic [1:0] quad;
   logic [1:0] quad_last;
   logic       window_final;
+  logic       corner_due;
+  logic       corner_read;
 
   assign window_i_last = last_col ? width8 : 4'd7;
   assign window_j_last = last_row ? height8 : 4'd7;
@@ -221,12 +224,15 @@ module transpose_stage (
               if (job != JOB_WINDOW) begin
                 sequence_state <= SEQ_WAIT;
               end else if (window_final) begin
-                sequence_state <= SEQ_CORNER;
+                sequence_state <= rows_needed ? SEQ_FINISH : SEQ_CORNER;
               end else if (window_i == window_i_last) begin
                 window_i <= '0;
                 window_j <= window_j + 4'd1;
               end else begin
                 window_i <= window_i + 4'd1;
+                if (rows_needed && corner_due) begin
+                  sequence_state <= SEQ_CORNER;
+                end
               end
             end
           end
@@ -254,8 +260,8 @@ module transpose_stage (
         end
         SEQ_CORNER: begin
           quad <= '0;
-          if (rows_active) begin
-            sequence_state <= SEQ_CORNER;
+          if (rows_needed) begin
+            sequence_state <= SEQ_ISSUE;
           end else if (!last_row) begin
             sequence_state <= SEQ_ISSUE;
             job <= JOB_ROW;
@@ -280,6 +286,12 @@ module transpose_stage (
     end
   end
 
+  // Keep the next unit's corner once the first window has read this unit's
+  // In non-ADDB mode the row pass rewrites the line buffer's bottom row before the last window, so the corner
+  // block is read right after the first window and not after the last.
+  assign corner_due = (window_i == 4'd0) && (window_j == 4'd0) && !last_col;
+  assign corner_read = (sequence_state == SEQ_CORNER) && !last_col;
+
   // Issue block reads
   // In non-ADDB mode a window reads only rows that the row pass has written back. The window takes the ports
   // first and the pass waits a cycle, because the drain would otherwise starve while the pass loads and writes.
@@ -293,7 +305,7 @@ module transpose_stage (
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= issue_slot || ((sequence_state == SEQ_CORNER) && !last_col && !rows_active) || row_read;
+      read_valid <= issue_slot || corner_read || row_read;
     end
   end
 
@@ -742,7 +754,8 @@ module transpose_stage (
   assign out_data = {drain_final && (drain_beat == 4'd11), drain_beats[80*drain_beat +: 80]};
 
   // Finish the unit once every beat has left
-  assign drain_done = (sequence_state == SEQ_FINISH) && !gather_busy && (stage_state == STAGE_EMPTY) && !drain_full;
+  assign drain_done = (sequence_state == SEQ_FINISH) && !gather_busy && (stage_state == STAGE_EMPTY) && !drain_full
+                      && !rows_active;
 
   // Write line-buffer and margin words
   logic write_second;
@@ -769,7 +782,7 @@ module transpose_stage (
     if (row_line_write) begin
       write_chroma <= row_write_chroma;
       write_margin <= row_write_margin;
-      write_set <= ~drain_bank;
+      write_set <= row_write_set;
       write_column <= row_write_column;
       write_row <= row_write_row;
     end
@@ -970,6 +983,16 @@ module transpose_stage (
                    rec[EDGE_TOP] && !rec[NOFILT_TOP], rec[MV_LEFT], rec[EDGE_LEFT] && !rec[NOFILT_LEFT], rec[9:0]};
   endfunction
 
+  // Repack a line record with the motion bit of its left edge resolved
+  // A block decoded before its left neighbour takes the neighbour's motion bit, as the window path does.
+  function automatic logic [15:0] line_record_resolved(input logic [23:0] rec, input logic [23:0] left,
+                                                       input logic unit_left);
+    line_record_resolved = line_record(rec);
+    if (!rec[LEFT_FIRST] && !unit_left) begin
+      line_record_resolved[11] = left[MV_RIGHT];
+    end
+  endfunction
+
   row_state_t row_state;
 
   // Row registers
@@ -1016,7 +1039,7 @@ module transpose_stage (
   logic [3:0] read_block_column;
   logic [4:0] loaded;
 
-  assign row_go = !issue_slot;
+  assign row_go = !issue_slot && !corner_read;
   assign stream_read = (row_state == ROW_STREAM) && (step <= 5'd16) && row_go;
   assign tail_read = (row_state == ROW_TAIL_READ) && (step < 5'd3) && row_go;
   assign row_read = stream_read || tail_read;
@@ -1394,8 +1417,13 @@ module transpose_stage (
   logic [4:0] write_column_next;
   logic       row_bank_write;
   logic       bank_rows;
+  logic       row_bottom;
 
-  assign bank_rows = prev_valid && (row_number != 5'd1);
+  // Send the bottom row of a unit above another to the line buffer only
+  // No window reads block row 15 of such a unit, so the pass writes it to the line buffer straight from the
+  // row registers and not to the bank.
+  assign row_bottom = !cur_valid && !last_row;
+  assign bank_rows = prev_valid && (row_number != 5'd1) && !row_bottom;
   assign row_bank_write = (row_state == ROW_STREAM) && (write_column_next <= 5'd16) && bank_rows
                           && column_present[write_column_next] && row_horizontal_settled[write_column_next]
                           && !stream_read && row_go;
@@ -1414,9 +1442,20 @@ module transpose_stage (
   logic [79:0]  tail_chroma [3];
   logic [23:0]  tail_record [3];
 
+  // Collect the right-column words for the next unit
+  // Column 15 goes to the margin store after its vertical edges, two block rows of luma and four of chroma
+  // to a word, so the rows before the last of a word are held until the word is written.
+  logic [159:0] right_luma;
+  logic [79:0]  right_chroma [3];
+  logic [15:0]  right_record [3];
+  logic         right_due;
+  logic         right_chroma_due;
+  logic [15:0]  right_line_record;
+
   // Write line-buffer words
   logic         row_write_step;
   logic         row_top;
+  logic         row_line;
   logic         row_write_last;
   logic [2:0]   line_word;
   logic         line_word_chroma;
@@ -1428,9 +1467,16 @@ module transpose_stage (
   logic         row_stream_done;
   logic         row_start;
 
+  // Step through the writes of a row
+  // Step 0 writes the corner or the left-margin word, steps 1 to 8 the line words of the top margin or of the
+  // bottom row, and step 9 the right-column word.
   assign row_write_step = (row_state == ROW_WRITE) && prev_valid && row_go;
   assign row_top = (row_number == 5'd1);
-  assign row_write_last = !(prev_valid && row_top) || (step == 5'd8);
+  assign row_line = prev_valid && (row_top || row_bottom);
+  assign right_due = prev_valid && !row_top && !last_col && prev_block_row[0];
+  assign right_chroma_due = (prev_block_row[1:0] == 2'd3) || !cur_valid;
+  assign row_write_last = (step == 5'd9) || (!right_due && (!row_line || (step == 5'd8)));
+  assign right_line_record = line_record_resolved(prev_record[16], prev_record[15], 1'b0);
   assign line_word = 3'(step - 5'd1);
   assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
   assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{1'b0, line_word, 1'b1}];
@@ -1441,8 +1487,10 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     if (!rst_n || row_clear) begin
       write_column_next <= 5'd1;
+    end else if ((row_state == ROW_STREAM) && !bank_rows) begin
+      write_column_next <= 5'd17;
     end else if ((row_state == ROW_STREAM) && (write_column_next <= 5'd16)
-                 && (row_bank_write || !bank_rows || !column_present[write_column_next])) begin
+                 && (row_bank_write || !column_present[write_column_next])) begin
       write_column_next <= write_column_next + 5'd1;
     end
   end
@@ -1454,18 +1502,35 @@ module transpose_stage (
     row_line_write = 1'b0;
     row_write_chroma = 1'b0;
     row_write_margin = 1'b0;
+    row_write_set = ~drain_bank;
     row_write_column = {unit_x, line_word, 1'b0};
     row_write_row = prev_block_row;
     row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{1'b0, line_word, 1'b1}]};
     row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
                              prev_chroma[{line_word[2:1], 2'b00} + 5'd2], prev_chroma[{line_word[2:1], 2'b00} + 5'd1]};
-    row_write_edge = {line_record(prev_record[{line_word[2:1], 2'b00} + 5'd4]),
-                      line_record(prev_record[{line_word[2:1], 2'b00} + 5'd3]),
-                      line_record(prev_record[{line_word[2:1], 2'b00} + 5'd2]),
-                      line_record(prev_record[{line_word[2:1], 2'b00} + 5'd1])};
-    if (row_write_step && row_top && line_word_present) begin
+    for (int i = 0; i < 4; i++) begin
+      row_write_edge[16*i +: 16] = line_record_resolved(prev_record[{line_word[2:1], 2'b00} + 5'(i + 1)],
+                                                        prev_record[{line_word[2:1], 2'b00} + 5'(i)],
+                                                        (line_word[2:1] == 2'd0) && (i == 0));
+    end
+    if (row_write_step && row_line && line_word_present) begin
       row_line_write = 1'b1;
       row_write_chroma = line_word_chroma;
+    end else if (row_write_step && (step == 5'd9)) begin
+      row_line_write = 1'b1;
+      row_write_chroma = right_chroma_due;
+      row_write_margin = 1'b1;
+      row_write_set = drain_bank;
+      row_write_luma = {prev_luma[16], right_luma};
+      for (int q = 0; q < 4; q++) begin
+        if (q == int'(prev_block_row[1:0])) begin
+          row_write_chroma_word[80*q +: 80] = prev_chroma[16];
+          row_write_edge[16*q +: 16] = right_line_record;
+        end else if (q < 3) begin
+          row_write_chroma_word[80*q +: 80] = right_chroma[q];
+          row_write_edge[16*q +: 16] = right_record[q];
+        end
+      end
     end else if (margin_write) begin
       row_line_write = 1'b1;
       row_write_chroma = 1'b1;
@@ -1553,7 +1618,7 @@ module transpose_stage (
         end
         ROW_WRITE: begin
           if (row_go) begin
-            step <= step + 5'd1;
+            step <= ((step == 5'd0) && !row_line) ? 5'd9 : step + 5'd1;
           end
           if (row_go && row_write_last) begin
             step <= '0;
@@ -1678,6 +1743,17 @@ module transpose_stage (
       if (prev_block_row[1:0] != 2'd3) begin
         margin_chroma[prev_block_row[1:0]] <= prev_chroma[0];
         margin_record[prev_block_row[1:0]] <= line_record(prev_record[0]);
+      end
+    end
+
+    // Hold the right-column blocks of a word
+    if (row_write_step && (step == 5'd0) && !row_top && !last_col) begin
+      if (!prev_block_row[0]) begin
+        right_luma <= prev_luma[16];
+      end
+      if (prev_block_row[1:0] != 2'd3) begin
+        right_chroma[prev_block_row[1:0]] <= prev_chroma[16];
+        right_record[prev_block_row[1:0]] <= right_line_record;
       end
     end
 

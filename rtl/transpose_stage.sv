@@ -1412,9 +1412,13 @@ module transpose_stage (
   end
 
   // Write back final blocks
-  // Reads come first. Each block of the previous row goes back once its horizontal edge is done, in column
-  // order.
-  logic [4:0] write_column_next;
+  // Reads come first. Each block of the previous row goes back once its horizontal edge is done, the leftmost
+  // such block first, so that the write-backs follow the edges in either direction.
+  logic       row_written [17];
+  logic       row_write_ready [17];
+  logic       row_write_pick_valid;
+  logic [4:0] row_write_pick;
+  logic       row_written_all;
   logic       row_bank_write;
   logic       bank_rows;
   logic       row_bottom;
@@ -1424,9 +1428,28 @@ module transpose_stage (
   // row registers and not to the bank.
   assign row_bottom = !cur_valid && !last_row;
   assign bank_rows = prev_valid && (row_number != 5'd1) && !row_bottom;
-  assign row_bank_write = (row_state == ROW_STREAM) && (write_column_next <= 5'd16) && bank_rows
-                          && column_present[write_column_next] && row_horizontal_settled[write_column_next]
-                          && !stream_read && row_go;
+  assign row_write_ready[0] = 1'b0;
+
+  for (genvar b = 1; b < 17; b++) begin : g_write_ready
+    assign row_write_ready[b] = bank_rows && column_present[b] && row_horizontal_settled[b] && !row_written[b];
+  end
+
+  always_comb begin
+    row_write_pick_valid = 1'b0;
+    row_write_pick = 5'd1;
+    row_written_all = 1'b1;
+    for (int b = 16; b >= 1; b--) begin
+      if (row_write_ready[b]) begin
+        row_write_pick_valid = 1'b1;
+        row_write_pick = 5'(b);
+      end
+      if (bank_rows && column_present[b] && !row_written[b]) begin
+        row_written_all = 1'b0;
+      end
+    end
+  end
+
+  assign row_bank_write = (row_state == ROW_STREAM) && row_write_pick_valid && !stream_read && row_go;
 
   // Collect the left-margin words
   // A margin word holds two block rows of luma and four of chroma. Each final margin block is written at once,
@@ -1486,17 +1509,16 @@ module transpose_stage (
 
   always_ff @(posedge clk) begin
     if (!rst_n || row_clear) begin
-      write_column_next <= 5'd1;
-    end else if ((row_state == ROW_STREAM) && !bank_rows) begin
-      write_column_next <= 5'd17;
-    end else if ((row_state == ROW_STREAM) && (write_column_next <= 5'd16)
-                 && (row_bank_write || !column_present[write_column_next])) begin
-      write_column_next <= write_column_next + 5'd1;
+      for (int b = 0; b < 17; b++) begin
+        row_written[b] <= 1'b0;
+      end
+    end else if (row_bank_write) begin
+      row_written[row_write_pick] <= 1'b1;
     end
   end
 
   assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
-                           && !row_vertical_valid && !row_horizontal_valid && (write_column_next > 5'd16);
+                           && !row_vertical_valid && !row_horizontal_valid && row_written_all;
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1579,8 +1601,8 @@ module transpose_stage (
   end
 
   always_ff @(posedge clk) begin
-    bank_write_address <= {prev_block_row, 4'(write_column_next - 5'd1)};
-    bank_write_data <= {16'd0, prev_chroma[write_column_next], prev_luma[write_column_next]};
+    bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
+    bank_write_data <= {16'd0, prev_chroma[row_write_pick], prev_luma[row_write_pick]};
     corner_write_luma <= prev_luma[0];
     corner_write_chroma <= prev_chroma[0];
   end

@@ -837,7 +837,6 @@ module transpose_stage (
   typedef enum logic [2:0] {
     ROW_IDLE,
     ROW_STREAM,
-    ROW_WRITE,
     ROW_TAIL_READ,
     ROW_TAIL_WRITE,
     ROW_FINISH
@@ -1476,10 +1475,16 @@ module transpose_stage (
   logic [15:0]  right_line_record;
 
   // Write line-buffer words
-  logic         row_write_step;
+  logic [3:0]   write_step;
+  logic [3:0]   write_step_next;
+  logic         write_due;
+  logic         write_ready;
+  logic         write_free;
+  logic         write_issue;
+  logic         pass_line_read;
+  logic         horizontal_prefix [17];
   logic         row_top;
   logic         row_line;
-  logic         row_write_last;
   logic [2:0]   line_word;
   logic         line_word_chroma;
   logic         line_word_present;
@@ -1490,22 +1495,54 @@ module transpose_stage (
   logic         row_stream_done;
   logic         row_start;
 
-  // Step through the writes of a row
-  // Step 0 writes the corner or the left-margin word, steps 1 to 8 the line words of the top margin or of the
-  // bottom row, and step 9 the right-column word.
-  assign row_write_step = (row_state == ROW_WRITE) && prev_valid && row_go;
+  // Step through the writes of the previous row
+  // Step 0 writes the right-column word, step 1 the corner or the left-margin word, and steps 2 to 9 the line
+  // words of the top margin or of the bottom row. Each goes once its blocks are final, beside the bank
+  // accesses of the stream, in a cycle in which neither a window nor the pass reads a line buffer.
   assign row_top = (row_number == 5'd1);
   assign row_line = prev_valid && (row_top || row_bottom);
   assign right_due = prev_valid && !row_top && !last_col && prev_block_row[0];
   assign right_chroma_due = (prev_block_row[1:0] == 2'd3) || !cur_valid;
-  assign row_write_last = (step == 5'd9) || (!right_due && (!row_line || (step == 5'd8)));
   assign right_line_record = line_record_resolved(prev_record[16], prev_record[15], 1'b0);
-  assign line_word = 3'(step - 5'd1);
+  assign line_word = 3'(write_step - 4'd2);
   assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
-  assign line_word_present = (step >= 5'd1) && (step <= 5'd8) && column_present[{1'b0, line_word, 1'b1}];
-  assign margin_write = row_write_step && !row_top && (step == 5'd0) && column_present[0];
+  assign line_word_present = column_present[{1'b0, line_word, 1'b1}];
+
+  assign horizontal_prefix[0] = row_horizontal_settled[0];
+
+  for (genvar b = 1; b < 17; b++) begin : g_horizontal_prefix
+    assign horizontal_prefix[b] = horizontal_prefix[b-1] && row_horizontal_settled[b];
+  end
+
+  always_comb begin
+    write_due = 1'b0;
+    write_ready = 1'b1;
+    if (write_step == 4'd0) begin
+      write_due = right_due;
+    end else if (write_step == 4'd1) begin
+      write_due = prev_valid && column_present[0];
+      write_ready = row_horizontal_settled[0];
+    end else if (write_step <= 4'd9) begin
+      write_due = line_word_present;
+      write_ready = horizontal_prefix[{1'b0, line_word, 1'b0} + 5'd2];
+    end
+  end
+
+  assign pass_line_read = row_read && ((row_read_source == SOURCE_LINE) || (row_read_source == SOURCE_MARGIN));
+  assign write_free = row_go && !pass_line_read;
+  assign write_issue = (row_state == ROW_STREAM) && (write_step <= 4'd9) && write_due && write_ready && write_free;
+  assign write_step_next = ((write_step == 4'd1) && !row_line) ? 4'd10 : write_step + 4'd1;
+  assign margin_write = write_issue && (write_step == 4'd1) && !row_top;
   assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed;
-  assign row_clear = row_start || ((row_state == ROW_WRITE) && row_go && row_write_last);
+  assign row_clear = row_start || ((row_state == ROW_STREAM) && row_stream_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_clear) begin
+      write_step <= '0;
+    end else if ((row_state == ROW_STREAM) && (write_step <= 4'd9) && (write_issue || !write_due)) begin
+      write_step <= write_step_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || row_clear) begin
@@ -1518,7 +1555,8 @@ module transpose_stage (
   end
 
   assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
-                           && !row_vertical_valid && !row_horizontal_valid && row_written_all;
+                           && !row_vertical_valid && !row_horizontal_valid && row_written_all
+                           && (write_step == 4'd10);
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1535,10 +1573,10 @@ module transpose_stage (
                                                         prev_record[{line_word[2:1], 2'b00} + 5'(i)],
                                                         (line_word[2:1] == 2'd0) && (i == 0));
     end
-    if (row_write_step && row_line && line_word_present) begin
+    if (write_issue && (write_step >= 4'd2)) begin
       row_line_write = 1'b1;
       row_write_chroma = line_word_chroma;
-    end else if (row_write_step && (step == 5'd9)) begin
+    end else if (write_issue && (write_step == 4'd0)) begin
       row_line_write = 1'b1;
       row_write_chroma = right_chroma_due;
       row_write_margin = 1'b1;
@@ -1596,7 +1634,7 @@ module transpose_stage (
       corner_write <= 1'b0;
     end else begin
       bank_write <= row_bank_write;
-      corner_write <= row_write_step && row_top && (step == 5'd0) && column_present[0];
+      corner_write <= write_issue && (write_step == 4'd1) && row_top;
     end
   end
 
@@ -1634,15 +1672,6 @@ module transpose_stage (
             loaded <= loaded + 5'd1;
           end
           if (row_stream_done) begin
-            row_state <= ROW_WRITE;
-            step <= '0;
-          end
-        end
-        ROW_WRITE: begin
-          if (row_go) begin
-            step <= ((step == 5'd0) && !row_line) ? 5'd9 : step + 5'd1;
-          end
-          if (row_go && row_write_last) begin
             step <= '0;
             loaded <= '0;
             prev_valid <= cur_valid;
@@ -1651,12 +1680,9 @@ module transpose_stage (
               row_state <= (!first_col && !last_row) ? ROW_TAIL_READ : ROW_FINISH;
             end else if (row_number == row_final) begin
               // Write the last row back with nothing loaded
-              row_state <= ROW_STREAM;
               cur_valid <= 1'b0;
               step <= 5'd17;
               loaded <= 5'd17;
-            end else begin
-              row_state <= ROW_STREAM;
             end
           end
         end
@@ -1690,7 +1716,7 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     if (!rst_n || !rows_active) begin
       rows_written <= '0;
-    end else if (row_write_step && !row_top && row_write_last) begin
+    end else if ((row_state == ROW_STREAM) && row_stream_done && prev_valid && !row_top) begin
       rows_written <= 5'(prev_block_row) + 5'd1;
     end
   end
@@ -1751,14 +1777,14 @@ module transpose_stage (
     end
 
     // Move the current row up
-    if ((row_state == ROW_WRITE) && row_write_last && row_go) begin
+    if ((row_state == ROW_STREAM) && row_stream_done) begin
       prev_luma <= cur_luma;
       prev_chroma <= cur_chroma;
       prev_record <= cur_record;
     end
 
     // Hold final margin blocks
-    if (row_write_step && !row_top && (step == 5'd0) && column_present[0]) begin
+    if (margin_write) begin
       if (!prev_block_row[0]) begin
         margin_luma <= prev_luma[0];
       end
@@ -1769,7 +1795,7 @@ module transpose_stage (
     end
 
     // Hold the right-column blocks of a word
-    if (row_write_step && (step == 5'd0) && !row_top && !last_col) begin
+    if ((row_state == ROW_STREAM) && (write_step == 4'd0) && prev_valid && !row_top && !last_col) begin
       if (!prev_block_row[0]) begin
         right_luma <= prev_luma[16];
       end

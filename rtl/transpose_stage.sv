@@ -109,6 +109,7 @@ module transpose_stage (
   logic         row_go;
   logic [4:0]   rows_written;
   logic         window_allowed;
+  logic         window_partial;
   logic         issue_slot;
   logic         window_return;
   logic         window_deblock;
@@ -298,7 +299,7 @@ module transpose_stage (
   logic [4:0] window_rows;
 
   assign window_rows = {window_j, 1'b0};
-  assign window_allowed = !rows_active || (rows_written > window_rows);
+  assign window_allowed = !rows_active || (rows_written > window_rows) || window_partial;
   assign issue_slot = (sequence_state == SEQ_ISSUE) && ((slot != 2'd0) || !gather_busy) && window_allowed;
 
   always_ff @(posedge clk) begin
@@ -1553,6 +1554,22 @@ module transpose_stage (
       row_written[row_write_pick] <= 1'b1;
     end
   end
+
+  // Let a window read a row that is still being written back
+  // Its two block columns must be back in the bank, and for the first window of a row the left-margin word.
+  logic       column_final [18];
+  logic [4:0] window_column;
+
+  assign column_final[0] = !column_present[0] || (write_step > 4'd1);
+  assign column_final[17] = 1'b1;
+
+  for (genvar b = 1; b < 17; b++) begin : g_column_final
+    assign column_final[b] = !column_present[b] || row_written[b];
+  end
+
+  assign window_column = {window_i, 1'b0};
+  assign window_partial = (row_state == ROW_STREAM) && prev_valid && !row_top && ({1'b0, prev_block_row} == window_rows)
+                          && column_final[window_column] && column_final[window_column + 5'd1];
 
   assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
                            && !row_vertical_valid && !row_horizontal_valid && row_written_all

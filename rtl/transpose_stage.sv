@@ -294,7 +294,7 @@ module transpose_stage (
   assign corner_read = (sequence_state == SEQ_CORNER) && !last_col;
 
   // Issue block reads
-  // In non-ADDB mode a window reads only rows that the row pass has written back. The window takes the ports
+  // In non-ADDB mode a window reads only blocks that the row pass has written back. The window takes the ports
   // first and the pass waits a cycle, because the drain would otherwise starve while the pass loads and writes.
   logic [4:0] window_rows;
 

@@ -32,8 +32,7 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 # Non-ADDB throughput on the split-unit strips: the bench's suco run built by Verilator as the sign-off
-# command builds it, with the units sent with MODE.addb clear also held to 1,000 cycles. It fails while the
-# throughput_nonaddb row of signoff/pending is open, and is not part of make ci for that reason.
+# command builds it, with the units sent with MODE.addb clear also held to 1,000 cycles.
 RATE_BUILD := $(BUILD)/rate_nonaddb
 rate-nonaddb:
 	@mkdir -p $(RATE_BUILD)

@@ -255,15 +255,12 @@ synthesis.
        off and 832 (ADDB) or 949 (non-ADDB) for the same CUs without split
        units. L-8 had recorded 1,017 as the worst such unit.
      - serious
-     - Closed in ADDB mode. The HTDF engine keeps, for each block row, the
-       right column of the latest CU and the left columns of the last two
-       CUs that start a decoded run (2,157 flops), so the pattern reads no
-       neighbour block back from the bank. Inner units of ``suco_strips``
-       take 832 to 834 cycles in ADDB mode and 1,166 to 1,202 with
-       ``MODE.addb`` clear (commit a309dc9), so the non-ADDB miss stays open
-       under R3-2.
-     - ``suco`` (ADDB units held to 1,000 cycles); ``make rate-nonaddb``
-       (non-ADDB units, fails)
+     - The HTDF engine holds the side rings of split-unit CUs in block-row
+       stores and no longer reads them again from the bank. Inner units of
+       ``suco_strips`` (this case) take 832 to 834 cycles with ``MODE.addb``
+       set and 869 to 903 with it clear, the latter after the fix of R3-2.
+     - ``suco`` (flag set held to the limit); ``make rate-nonaddb`` (both
+       modes held)
    * - R3-2
      - 256x256 pictures with ``MODE.addb`` clear. Units of the last column
        take 1,018 to 1,038 cycles, of the last row 1,023 to 1,043, the
@@ -273,12 +270,23 @@ synthesis.
        also stalls on window reads that do not touch the bank, and each
        row's write-backs end before the next row's reads start.
      - serious
-     - Open. Drain the windows from the row registers instead of writing
-       back and reading again (about 512 accesses fewer), or at least let
-       the pass run in cycles whose window read is not on the bank and
-       overlap the next row's reads with the write-backs.
-     - ``make rate-nonaddb`` on ``suco_strips`` (inner units 1,166 to
-       1,202, fails); the 256x256 pictures were run outside the bench
+     - Partly fixed. The windows still read the bank, because draining
+       them from the row registers would need two more rows of registers.
+       The pass no longer waits for a write state after each row: its
+       line-buffer and margin writes go beside the bank accesses, it
+       writes back each block as soon as it is final, and a waiting chroma
+       edge takes its neighbour's result from the filter output. The last
+       block row goes to the line buffer only, and the pass itself writes
+       the line words of row 15 and the margin words of column 15, which
+       were read again from the bank after the last window, 48 bank
+       accesses fewer. A window starts once its own blocks are back. Inner
+       units take 849 to 939 cycles, the last row 971 to 999 and the last
+       column 915 to 964 (up to 1,007 with 8x8 CUs, where phase A of about
+       935 cycles sets the interval). The corner unit, 1,051 to 1,072,
+       stays open: it drains 81 windows after the pass's lead of 67 cycles
+       or more.
+     - ``make rate-nonaddb`` (``suco_strips``, both modes held); 256x256
+       pictures outside the bench
    * - R3-3
      - The only bench case with ``MODE.addb`` clear is one unit row
        (``nonaddb_order``, 128x64). The block row above the unit and its

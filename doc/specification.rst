@@ -678,13 +678,11 @@ The 64x16 and 32x16 nodes are coded right first, and the smaller nodes, which
 cannot signal the flag, inherit it, so every strip is decoded right to left.
 The picture is sent once with ``MODE.addb`` set and once with it clear. The run
 prints the interval of every inner unit except the first unit of each picture,
-and fails if a unit sent with ``MODE.addb`` set is above the limit. Units sent
-with the flag clear are held to the limit by ``make rate-nonaddb``, which runs
-the same bench with ``+hold_nonaddb``. The HTDF engine keeps the right column
-of the latest CU and the left columns of the last two run starts of each block
-row, so these CUs read no neighbour block back from the bank. On the RTL of
-commit a309dc9 inner units take 832 to 834 cycles with the flag set and 1,166
-to 1,202 with it clear (design review R3-1 and R3-2).
+and fails if a unit sent with the flag set is above the limit. ``make
+rate-nonaddb`` builds the same testbench with Verilator and holds the units
+sent with the flag clear to the limit as well. The inner units take 832 to 834
+cycles with the flag set and 869 to 903 with it clear (design reviews R3-1 and
+R3-2).
 
 Each phase uses one bank, and phase A of a unit runs beside phase B of the
 unit before it on the other bank. The table gives the accesses to each macro
@@ -743,8 +741,9 @@ one fill write per block and one HTDF read for each block with a block of the
 same CU below it. In phase B of ADDB mode every block of the bank is read
 exactly once, 225 for the windows and 31 for row and column 15, and nothing
 is written back. The line buffers are almost idle. The table is for ADDB
-mode. Non-ADDB mode adds a read and a write of every block, which the
-section on that mode gives.
+mode. Non-ADDB mode reads every block once more and writes most of them back,
+and drops the 31 reads of row and column 15, as the section on that mode
+gives.
 
 An HTDF neighbour that is missing from the frontier registers costs one more
 wide read in phase A, which lengthens the phase by about one cycle. The
@@ -901,7 +900,9 @@ the previous row, with the left-margin block in column -1 of each.
      - A vertical segment is filtered once its two blocks and the block on
        its right have arrived, because its chroma edge may have to wait for
        that neighbour. A chroma edge waits for a neighbour that goes before
-       it. One segment (4 luma lines, 2 Cb and 2 Cr lines) is filtered per
+       it, and issues in the cycle in which the neighbour's result leaves the
+       filter, taking the one sample that both share from the filter output.
+       One segment (4 luma lines, 2 Cb and 2 Cr lines) is filtered per
        cycle.
    * - Horizontal edges
      - The edge between a column's previous-row and current-row blocks is
@@ -909,18 +910,30 @@ the previous row, with the left-margin block in column -1 of each.
        written, on a second filter lane, one column per cycle.
    * - Write back
      - Each block of the previous row goes back to the bank once its
-       horizontal edge is done, in column order, in cycles with no read of
-       the pass. Row -1 goes back to the line buffers and its column -1 to
-       the corner register. The margin block goes back to the margin store.
+       horizontal edge is done, the leftmost such block first, in cycles
+       with no read of the pass. Row -1 goes back to the line buffers and
+       its column -1 to the corner register. The margin block goes back to
+       the margin store, and column 15 to the margin store of the next unit.
+       The writes to the line buffers and margin stores go beside the bank
+       accesses, in cycles in which no line buffer is read.
    * - Move
-     - The current row becomes the previous row, and the next row is read.
+     - The current row becomes the previous row once every write of the
+       previous row has left, and the next row is read.
 
-A window starts its reads once every block row that it covers has been
-written back, and its reads take the ports before those of the pass. The
-windows therefore follow the pass about one block row behind, and the drain
-runs at the link rate from the first window row on. The row pass holds the
-corner, the line buffers and the margin store words only in phase B, and
-writes each of them before the first window that reads it.
+The last block row of a unit that is not in the last unit row goes from the
+row registers to the line buffer only, because no window of the unit reads it.
+A window starts its reads once the block rows that it covers are written back,
+or, for the row that the pass is writing back, once its own two block columns
+of that row and, for the first window of a row, the margin word are written.
+Its reads take the ports before those of the pass. The windows therefore
+follow the pass less than one block row behind, and the drain runs at the
+link rate from the first window row on. The row pass holds the corner, the
+line buffers and the margin store words only in phase B, and writes each of
+them before the first window that reads it. The corner block for the next unit
+is read right after the first window, which has then taken this unit's
+corner, because the pass later rewrites that line-buffer word with its own
+last block row. A unit finishes once its last beat has left and its pass has
+ended.
 
 The margin store holds two block rows of luma and four of chroma in one
 word. The pass writes each final margin block as soon as it is final,
@@ -983,44 +996,68 @@ footprint stays within two samples of the edge.
 Throughput
 ~~~~~~~~~~
 
-The pass reads every block once and writes it once, and the windows read it
-again, so the bank carries about 800 accesses in phase B. The figures below
-are measured on the RTL with model-generated pictures in non-ADDB mode. An
-inner unit is one that is in neither the last unit column nor the last unit
-row, and the average is taken as the ``workload`` figure takes it.
+In phase B of an inner unit the bank's wide macro carries 721 accesses: the
+pass reads every block once (256) and writes back every block but those of
+its last block row (240, and 256 in the last unit row), and the windows read
+225. The pass also reads 17 blocks of row -1 and 16 margin words from the
+line buffers through the same read path, and the windows 31 margin and corner
+blocks. The pass writes the line-buffer and margin words beside these
+accesses. Before the first window can start, the pass must have read rows -1,
+0 and 1 and written back the first blocks of row 0, about 67 cycles for 8x8
+CUs and 89 for 4x16 CUs coded right to left.
+
+The figures below are last-beat intervals measured on the RTL in non-ADDB
+mode, for ``suco_strips`` and for model-generated 256x256 pictures, outside the
+testbench. An inner unit is one in neither the last unit column nor the last
+unit row, other than the first unit of the picture, as the ``suco`` run counts
+them. A 256x256 picture of the CUs of ``suco_strips`` gives the same figures as
+that case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 15 15 15
+   :widths: 40 15 15 15 15
 
    * - Picture
      - Inner unit
-     - Average
-     - ADDB average
-   * - ``workload`` picture (256x128, 8x8 intra CUs) with the flag clear
-     - 929
-     - 1,000
-     - 955
-   * - 192x128, random CUs down to 4x4, split units coded right to left
-     - 930
-     - 1,013
-     -
-   * - 192x192, mostly 4x4 and 8x4 CUs, most splits coded right to left
-     - 963
-     - 1,001
-     -
+     - Last column
+     - Last row
+     - Corner
+   * - ``suco_strips``, 4x16 intra CUs coded right to left
+     - 869 to 903
+     - 930 to 964
+     - 999
+     - 1,072
+   * - 8x8 intra CUs
+     - 924 to 939
+     - 991 to 1,007
+     - 971
+     - 1,051
+   * - 4x16 intra CUs coded left to right
+     - 850 to 876
+     - 917 to 944
+     - 972
+     - 1,052
+   * - Random CUs down to 4x4, most splits coded right to left, inter CUs
+     - 849 to 880
+     - 915 to 950
+     - 971 to 978
+     - 1,052
 
-The inner units of these two-row pictures all lie in the first unit row,
-which has no block row above it to read. In 256x256 pictures with the flag
-clear, units below the first row take 963 cycles (8x8 intra CUs) to 983
-(4x16 intra CUs), units of the last column 1,018 to 1,038, of the last row
-1,023 to 1,043, and the corner unit 1,090 to 1,110. Units away from the
-picture's last column and row therefore meet the limit of 1,000 cycles with
-17 to 37 cycles to spare, and the last column and row miss it (design review
-R3-2). The bank's wide macro, which carries the row pass's reads and
-write-backs as well as the window reads, sets these figures. In the
-bench, this mode's throughput is measured only on the ``suco_strips`` case,
-and held to the limit only by ``make rate-nonaddb``.
+Inner units and the units of the last unit row meet the limit of 1,000 cycles
+in every picture, the last row of 4x16 CUs coded right to left with one cycle
+to spare. The last unit column meets it except with 8x8 CUs, where phase A
+sets the interval, as the next paragraph gives. The corner unit misses it
+(design review R3-2). It drains 81 windows, 972 cycles at the link rate, after
+a lead of 67 cycles or more in which the pass works alone.
+
+Phase A sets the interval of a unit of 8x8 intra CUs. A fill takes about 920
+cycles in the first unit row and about 935 below it, where the HTDF's top-ring
+fetch waits behind the pass's reads of row -1. Phase B of such a unit takes
+874 cycles and 942 in the last unit column, so the last column's interval is
+the fill time plus that difference, up to 1,007 cycles. A fill that fetched the top
+ring before the pass reads row -1 was measured at 920 cycles, with 993 in the
+last column, but it delayed every phase B by 8 cycles and put the last row of
+4x16 CUs coded right to left at 1,007.
 
 Reset
 -----

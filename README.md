@@ -37,12 +37,12 @@ that RTL exists yet.
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
-| throughput, non-ADDB mode | at most 1,000 | 1,166 to 1,202 for inner units of `suco_strips`; in 256x256 pictures 963 to 983 below the first unit row and 1,018 to 1,110 in the last column and row (R3-2) | `make rate-nonaddb`, a309dc9; review runs outside the bench, 1725416 | open |
-| throughput, split units with 4-wide intra CUs (legal pattern, ADDB) | at most 1,000 | 832 to 834 for inner units of `suco_strips` (R3-1) | bench `suco`, a309dc9 | met |
+| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 915 to 964 and up to 1,007 with 8x8 CUs (phase A sets it), corner 1,051 to 1,072 (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 3c6166d | open |
+| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 3c6166d | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, a83ea95 | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1619) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, a83ea95 | met |
-| coverage | 90% of lines and branches | 99.25% lines (2,118 of 2,134), 98.3% branches (1,053 of 1,071) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, a83ea95 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 3c6166d | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1771) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 3c6166d | met |
+| coverage | 90% of lines and branches | 99.3% lines, 98.5% branches over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 3c6166d | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -118,15 +118,14 @@ Open:
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows (commit 1725416). The
-  design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves these open: units of the last
-  column and row take 1,018 to 1,110 cycles against 1,000 and inner units 963 to 983 (R3-2), and inner units of
-  the bench case `suco_strips` (split units with 4-wide intra CUs coded right to left) take 1,166 to 1,202 cycles
-  with the mode on (`make rate-nonaddb`, which fails). In ADDB mode these units take 832 to 834 cycles since the
-  HTDF engine keeps the side columns of such CUs in block-row stores (R3-1, commit a309dc9, 2,157 flops). The bench
-  runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
+  design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves this open: with the flag clear the
+  corner unit of a picture takes 1,051 to 1,072 cycles against 1,000, and the last unit column of 8x8 intra CUs
+  1,007, where phase A sets the interval (R3-2). Inner units take 849 to 939 cycles and the last row 971 to 999.
+  The bench runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has
-  241,198 cells against 139,792 (R3-4). The layout runs predate it, and its placement at 4 threads was still in its
+  241,198 cells against 139,792 (R3-4). The scheduling changes of R3-2 add 494 flops and 4,417 cells to a flat
+  generic Yosys synthesis of the transpose stage alone (156,205 against 151,788). The layout runs predate it, and its placement at 4 threads was still in its
   first timing-driven pass after 76 minutes (39 minutes in all before it), so CI now stops at the grid and `make signoff` will take longer than one working day until the row pass shrinks
   (only chroma needs reordering across a row, R3-4).
 - The cell count is about five times the plan with non-ADDB mode (HTDF engine, the eight-line luma filter and the

@@ -986,9 +986,9 @@ module transpose_stage (
   // Repack a line record with the motion bit of its left edge resolved
   // A block decoded before its left neighbour takes the neighbour's motion bit, as the window path does.
   function automatic logic [15:0] line_record_resolved(input logic [23:0] rec, input logic [23:0] left,
-                                                       input logic unit_left);
+                                                       input logic leftmost);
     line_record_resolved = line_record(rec);
-    if (!rec[LEFT_FIRST] && !unit_left) begin
+    if (!rec[LEFT_FIRST] && !leftmost) begin
       line_record_resolved[11] = left[MV_RIGHT];
     end
   endfunction

@@ -46,13 +46,15 @@ rate-nonaddb:
 
 include flow/flow.mk
 
-# Continuous integration: bench, mutants and coverage, then synthesis, floorplan and grid with their checks
+# Continuous integration: bench, mutants and coverage, the non-ADDB rate, then synthesis, floorplan and grid with their checks
 # Placement of the 241,000 synthesized cells takes over two hours, so CI stops at the grid. There it holds the
 # floorplan to its targets and runs the early sign-off run on the grid database. make signoff traces the chains on
 # the final database, and scan, check-scan-db and early remain targets of their own.
 ci:
 	@echo "ci: bench, mutants and coverage on the RTL"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
+	@echo "ci: non-ADDB throughput on suco_strips"
+	$(MAKE) rate-nonaddb
 	@echo "ci: synthesis, floorplan and grid"
 	$(MAKE) pdn
 	@echo "ci: floorplan targets on the grid database"

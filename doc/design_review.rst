@@ -284,7 +284,11 @@ synthesis.
        column 915 to 964 (up to 1,007 with 8x8 CUs, where phase A of about
        935 cycles sets the interval). The corner unit, 1,051 to 1,072,
        stays open: it drains 81 windows after the pass's lead of 67 cycles
-       or more.
+       or more. The margin record of a column-15 block now takes the
+       motion bit of its left neighbour when that was decoded later, as the
+       line words do, where the removed column job took the bit of the block
+       above. No bench case tells the two apart, so that choice is not
+       tested.
      - ``make rate-nonaddb`` (``suco_strips``, both modes held); 256x256
        pictures outside the bench
    * - R3-3

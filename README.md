@@ -37,8 +37,8 @@ that RTL exists yet.
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
-| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 915 to 964 and up to 1,007 with 8x8 CUs (phase A sets it), corner 1,051 to 1,072 (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 3c6166d | open |
-| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 3c6166d | met |
+| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 915 to 964 and up to 1,007 with 8x8 CUs (phase A sets it), corner 1,051 to 1,072 (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 109988a | open |
+| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 109988a | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 3c6166d | met |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1771) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 3c6166d | met |
@@ -84,7 +84,9 @@ has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 u
 (121,574.3 um2), a clean clone of 26e7d8f before placement. The outline above is that of the layouts of runs 11 to
 16, which predate the change.
 The third change (commit a309dc9) adds side-column stores to the HTDF engine, because design review finding R3-1
-measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops, and no layout has it yet.
+measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops. The fourth (commits
+faf4f1c to 28f4189) reschedules the non-ADDB row pass, because finding R3-2 measured units over 1,000 cycles with
+`MODE.addb` clear; it adds 494 flops. No layout has either change yet.
 
 ## Status
 
@@ -149,7 +151,8 @@ signs the design off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 plat
 read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, Python 3 with NumPy, and GNU make.
 
 The test command is `make ci`. It runs the bench, mutant and coverage checks on the RTL through
-`signoff run --only lock,design,bench,mutants,coverage`, then synthesis, the floorplan and the grid (`make pdn`).
+`signoff run --only lock,design,bench,mutants,coverage`, holds the inner units of `suco_strips` to 1,000 cycles
+with `MODE.addb` clear as well (`make rate-nonaddb`), then runs synthesis, the floorplan and the grid (`make pdn`).
 On the grid database it then holds the floorplan to its targets (`make check-grid`: outline, starting
 utilization, macros, keep-outs, rows, pin sides, routing layers, straps and scan flops; placed utilization and
 chains are printed as not judged) and runs `signoff run --early` on it (`make early-grid`: sdc, constrained,
@@ -180,7 +183,7 @@ GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst).
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make rate-nonaddb` builds the bench with Verilator and holds the non-ADDB units of `suco_strips` to 1,000 cycles
-(it fails while `throughput_nonaddb` is open, so `make ci` leaves it out),
+(`make ci` runs it too),
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and
 `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make final` and `make gds` run the flow stages
 (each stage saves a database under `build/flow/` and reruns only when the content of its inputs changes),

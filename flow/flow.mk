@@ -209,3 +209,10 @@ congestion-map: cts
 	$(PYTHON) scripts/congestion_boxes.py --report $(FLOW_BUILD)/reports/congestion_map.rpt \
 		--boxes $(FLOW_BUILD)/boxes_cts.txt
 	$(PYTHON_EXE) scripts/layout_picture.py --boxes $(FLOW_BUILD)/boxes_cts.txt --out doc/congestion_grt.png
+
+# Violating setup endpoints of the placed database, grouped by start and end register
+.PHONY: path-groups
+path-groups: place
+	$(STAGE_ENV) PATHS_DB=$(FLOW_BUILD)/place.odb PATHS_OUT=$(REPORTS)/place_paths.txt \
+		$(CHECK_OPENROAD) scripts/violating_paths.tcl
+	$(PYTHON) scripts/path_groups.py $(REPORTS)/place_paths.txt | tee $(REPORTS)/place_path_groups.txt

@@ -187,7 +187,7 @@ Other targets: `make cases` regenerates the bench cases from the model, `make mo
 `make platform` generates the seven-layer platform under `build/`, `make synth`, `make floorplan`, `make pdn` and
 `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make final` and `make gds` run the flow stages
 (each stage saves a database under `build/flow/` and reruns only when the content of its inputs changes),
-`make own-checks` runs the project's own checks on the final layout, `make views` writes the hand-off views (GDS,
+`make own-checks` runs the project's own checks on the final layout, `make path-groups` lists the placed database's violating setup endpoints grouped by start and end register (`scripts/violating_paths.tcl`, `scripts/path_groups.py`), `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC), `make ir` estimates the static drop, `make picture` and `make picture-routed`
 draw the placed and the routed layout, and `make ir-map` draws the drop map of the last full sign-off run.
 

@@ -333,8 +333,16 @@ synthesis.
        unit's cycles, and the next unit's top-row fetch can wait about 30
        cycles behind the pass's line-buffer accesses (not measured).
      - minor
-     - Open. Add the non-ADDB rows and measure the fetch delay.
-     - None yet
+     - The specification gives the non-ADDB accesses per macro. In phase B of
+       an inner unit the wide macro carries 721 accesses, 0.80 of the phase
+       in ``suco_strips`` and 0.82 with 8x8 intra CUs, and each line-buffer
+       macro 0.05 to 0.06. The fetch waits 15 to 17 cycles, only behind the
+       pass's reads of row -1, and phase A grows by about as much (921 to
+       936 cycles with 8x8 CUs). Counted at the macro pins on commit
+       1da3e5e, with a Verilator build of the testbench and a probe outside
+       the repository.
+     - ``suco`` (``suco_strips``, non-ADDB picture); a 256x256 model picture
+       of 8x8 intra CUs outside the bench
    * - L-1
      - Intra 8x4 CUs from a 16x4 parent have a luma edge on the 8x8 grid but
        no chroma edge in the standard, which filters chroma only at the edges

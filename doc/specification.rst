@@ -740,10 +740,73 @@ It is therefore the binding resource of the design. The narrow macro carries
 one fill write per block and one HTDF read for each block with a block of the
 same CU below it. In phase B of ADDB mode every block of the bank is read
 exactly once, 225 for the windows and 31 for row and column 15, and nothing
-is written back. The line buffers are almost idle. The table is for ADDB
-mode. Non-ADDB mode reads every block once more and writes most of them back,
-and drops the 31 reads of row and column 15, as the section on that mode
-gives.
+is written back. The line buffers are almost idle.
+
+With ``MODE.addb`` clear the row pass reads every block once more and writes
+most of them back, and the line buffers carry the pass's row -1 and margin
+words. The next table gives the same counts for an inner unit of
+``suco_strips`` in its non-ADDB picture (phase A 807 cycles, phase B 902) and,
+in parentheses, of the 256x256 picture of 8x8 intra CUs of the non-ADDB
+throughput section (936 and 874). They were counted on the RTL at the macro
+pins with a Verilator build of the testbench. Every line-buffer read takes
+the luma, chroma and edge-record macros of its pair together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro, ``MODE.addb`` clear
+     - Phase A
+     - Phase B
+     - Accesses in phase B
+   * - Working buffer wide, bank of the phase
+     - 768 (0.95; 0.82)
+     - 721 (0.80; 0.82)
+     - 256 pass reads, 225 window reads, 240 write-backs
+   * - Working buffer narrow, bank of the phase
+     - 448 (0.56; 384, 0.41)
+     - 481 (0.53; 0.55)
+     - one read with every wide read
+   * - Luma line buffer, pair of the unit's columns
+     - 9 (0.01)
+     - 52 (0.06)
+     - 35 reads, 17 writes
+   * - Luma line buffer pair 3, margin store
+     - 0
+     - 55 (0.06)
+     - 31 reads, 24 writes
+   * - Chroma line buffer, pair of the unit's columns
+     - 0
+     - 44 (0.05)
+     - 35 reads, 9 writes
+   * - Chroma line buffer pair 1, margin store
+     - 0
+     - 51 (0.06)
+     - 31 reads, 20 writes
+   * - Edge-record line buffer, macro of the unit's columns
+     - 0
+     - 44 (0.05)
+     - 35 reads, 9 writes
+   * - Edge-record macro 1, margin store
+     - 0
+     - 51 (0.06)
+     - 31 reads, 20 writes
+
+The 35 reads of the unit's columns are the pass's 17 blocks of row -1, the
+windows' 15 top-margin blocks and 3 words for the corner register and the
+rewrite of the left unit's column 15. The 31 margin-store reads are the
+pass's 16 margin words and the windows' 15 left-margin blocks.
+
+The HTDF's top-ring fetch of the next unit (9 luma words, 8 in the last unit
+column) starts with that unit's phase A, while the pass of the unit before
+reads its row -1, and takes only cycles in which phase B neither reads nor
+writes a line buffer. With ``MODE.addb`` clear it waits 15 to 17
+cycles behind the pass's reads of row -1 and never behind a write, so its
+last word is read 24 to 26 cycles after the unit starts, in every unit below
+the first unit row of both pictures. With ``MODE.addb`` set it waits 1 to 4
+cycles. The wait lengthens phase A by about as much: an inner unit of 8x8
+intra CUs fills in 921 cycles in the first unit row and 936 below it, and
+one of ``suco_strips`` in 787 and 807.
 
 An HTDF neighbour that is missing from the frontier registers costs one more
 wide read in phase A, which lengthens the phase by about one cycle. The

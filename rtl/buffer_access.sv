@@ -37,6 +37,8 @@ module buffer_access (
   input  logic         ring_first_col,
   input  logic         ring_first_row,
   input  logic         ring_last_col,
+  input  logic         ring_ahead,
+  input  logic         ring_ahead_last_col,
   output logic         top_ring_valid,
   output logic [659:0] top_ring,
 
@@ -361,10 +363,21 @@ module buffer_access (
   logic [1:0]  ring_tag_pair;
   logic        ring_tag_final;
   logic        line_read;
+  logic        ring_fetch_start;
+  logic        ring_ahead_start;
+  logic        ring_ahead_taken;
+  logic        ring_started;
+  logic        ring_delivered;
 
   assign line_read = read_valid && ((read_source == SOURCE_LINE) || (read_source == SOURCE_MARGIN));
   assign ring_grant = ring_request && !line_read && !write_valid;
   assign ring_column = ring_base + {6'd0, ring_word, 1'b0};
+
+  // Fetch the next unit's ring once this unit's ring is delivered
+  // A ring fetched ahead is delivered only at its own unit's start, because the engine still uses the
+  // previous ring until then.
+  assign ring_fetch_start = ring_start && !ring_ahead_taken;
+  assign ring_ahead_start = ring_ahead && ring_delivered && !ring_ahead_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,11 +385,16 @@ module buffer_access (
       ring_word <= '0;
       ring_word_final <= '0;
       ring_base <= '0;
-    end else if (ring_start) begin
+    end else if (ring_fetch_start) begin
       ring_request <= !ring_first_row;
       ring_word <= '0;
       ring_word_final <= ring_last_col ? 4'd7 : 4'd8;
       ring_base <= {ring_unit_x, 4'd0};
+    end else if (ring_ahead_start) begin
+      ring_request <= 1'b1;
+      ring_word <= '0;
+      ring_word_final <= ring_ahead_last_col ? 4'd7 : 4'd8;
+      ring_base <= {ring_unit_x + 7'd1, 4'd0};
     end else if (ring_grant) begin
       ring_word <= ring_word + 4'd1;
       if (ring_word == ring_word_final) begin
@@ -387,11 +405,33 @@ module buffer_access (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ring_ahead_taken <= 1'b0;
+      ring_started <= 1'b0;
+      ring_delivered <= 1'b0;
+    end else begin
+      if (ring_start) begin
+        ring_ahead_taken <= 1'b0;
+        ring_started <= 1'b1;
+      end else if (ring_ahead_start) begin
+        ring_ahead_taken <= 1'b1;
+        ring_started <= 1'b0;
+      end
+      if (ring_start) begin
+        ring_delivered <= 1'b0;
+      end else if (top_ring_valid) begin
+        ring_delivered <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ring_tag_valid <= 1'b0;
       top_ring_valid <= 1'b0;
     end else begin
       ring_tag_valid <= ring_grant;
-      top_ring_valid <= (ring_start && ring_first_row) || (ring_tag_valid && ring_tag_final);
+      top_ring_valid <= (ring_start && (ring_first_row || (ring_ahead_taken && !ring_request)))
+                     || (ring_tag_valid && ring_tag_final && ring_started);
     end
   end
 
@@ -411,19 +451,22 @@ module buffer_access (
 
   clock_gate u_gate_ring (
     .clk         (clk),
-    .enable      (ring_start || ring_tag_valid || !rst_n),
+    .enable      (ring_fetch_start || ring_ahead_start || ring_tag_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ring_clk)
   );
 
   always_ff @(posedge ring_clk) begin
-    if (ring_start) begin
+    if (ring_fetch_start) begin
       if (ring_first_row) begin
         top_ring <= '0;
       end else begin
         top_ring[9:0] <= ring_first_col ? 10'd0 : top_ring[649:640];
         top_ring[659:650] <= '0;
       end
+    end else if (ring_ahead_start) begin
+      top_ring[9:0] <= top_ring[649:640];
+      top_ring[659:650] <= '0;
     end else if (ring_tag_valid) begin
       for (int q = 0; q < 8; q++) begin
         if (ring_tag_word == q) begin

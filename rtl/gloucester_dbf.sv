@@ -157,6 +157,8 @@ module gloucester_dbf #(
   logic              fill_first_col;
   logic              fill_first_row;
   logic              fill_last_col;
+  logic              ring_ahead;
+  logic              ring_ahead_last_col;
   logic              htdf_done;
   logic              htdf_queue_ready;
   logic              drain_active;
@@ -213,6 +215,8 @@ module gloucester_dbf #(
     .fill_first_col     (fill_first_col),
     .fill_first_row     (fill_first_row),
     .fill_last_col      (fill_last_col),
+    .ring_ahead         (ring_ahead),
+    .ring_ahead_last_col (ring_ahead_last_col),
     .htdf_done          (htdf_done),
     .drain_active       (drain_active),
     .drain_bank         (drain_bank),
@@ -371,6 +375,8 @@ module gloucester_dbf #(
     .ring_first_col     (fill_first_col),
     .ring_first_row     (fill_first_row),
     .ring_last_col      (fill_last_col),
+    .ring_ahead         (ring_ahead),
+    .ring_ahead_last_col (ring_ahead_last_col),
     .top_ring_valid     (top_ring_valid),
     .top_ring           (top_ring),
     .read_valid         (read_valid),

@@ -42,6 +42,8 @@ module unit_control (
   output logic              fill_first_col,
   output logic              fill_first_row,
   output logic              fill_last_col,
+  output logic              ring_ahead,
+  output logic              ring_ahead_last_col,
   input  logic              htdf_done,
 
   // Phase B
@@ -249,6 +251,12 @@ module unit_control (
   assign unit_start = (fill_state == FILL_WAIT) && fill_may_start;
   assign fill_active = (fill_state == FILL_RUN);
   assign fill_unit_x = unit_x;
+
+  // Let the next unit's top ring be fetched during this fill
+  // Only a unit in the same unit row qualifies, and only after a unit that is not first in its row: the unit
+  // before this one then lies on the left in the same row, so its phase B writes no word of that ring.
+  assign ring_ahead = fill_active && !fill_first_row && !fill_first_col && !fill_last_col;
+  assign ring_ahead_last_col = (width_left <= 13'd128);
 
   // Pass the HTDF mode of the active set
   // The active set is taken only between units and is therefore already valid in the unit_start cycle.

@@ -8,8 +8,6 @@ module buffer_access (
   // Bank phases
   input  logic         fill_active,
   input  logic         fill_bank,
-  input  logic         drain_active,
-  input  logic         drain_bank,
 
   // Fill writes
   input  logic         fill_write,
@@ -46,6 +44,7 @@ module buffer_access (
   input  logic         read_valid,
   input  logic [2:0]   read_source,
   input  logic [7:0]   read_address,
+  input  logic         read_bank,
   input  logic [10:0]  read_column,
   input  logic [3:0]   read_row,
   input  logic         read_set,
@@ -63,6 +62,7 @@ module buffer_access (
 
   // Phase B writes
   input  logic         bank_write,
+  input  logic         bank_write_bank,
   input  logic [7:0]   bank_write_address,
   input  logic [255:0] bank_write_data,
   input  logic         corner_write,
@@ -287,26 +287,29 @@ module buffer_access (
 
   logic bank_read;
   logic fill_select [2];
-  logic drain_select [2];
+  logic read_select [2];
+  logic write_select [2];
 
   assign bank_read = read_valid && (read_source == SOURCE_BANK);
   assign work_narrow_wdata = fill_narrow;
 
-  // Phase B writes only the wide macro of its own bank, in cycles without a phase B read
+  // Phase B writes only the wide macro, in cycles without a phase B read
+  // A phase B access names its bank, because the row pass can run ahead into the next unit's bank while the
+  // windows still read this unit's. Neither is ever the filling bank.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [7:0] drain_address;
 
     assign fill_select[b] = fill_active && (fill_bank == b);
-    assign drain_select[b] = drain_active && (drain_bank == b);
+    assign read_select[b] = bank_read && (read_bank == b);
+    assign write_select[b] = bank_write && (bank_write_bank == b);
     assign drain_address = bank_write ? bank_write_address : read_address;
 
     assign work_wide_wdata[b] = !fill_select[b] ? bank_write_data : (fill_write ? fill_wide : htdf_wide_wdata);
-    assign work_wide_ce[b] = fill_select[b] ? (fill_write || htdf_wide_gnt)
-                           : (drain_select[b] && (bank_read || bank_write));
-    assign work_wide_we[b] = fill_select[b] ? (fill_write || htdf_wide_we) : (drain_select[b] && bank_write);
+    assign work_wide_ce[b] = fill_select[b] ? (fill_write || htdf_wide_gnt) : (read_select[b] || write_select[b]);
+    assign work_wide_we[b] = fill_select[b] ? (fill_write || htdf_wide_we) : write_select[b];
     assign work_wide_addr[b] = !fill_select[b] ? drain_address : (fill_write ? fill_address : htdf_wide_addr);
 
-    assign work_narrow_ce[b] = fill_select[b] ? (fill_write || htdf_narrow_gnt) : (drain_select[b] && bank_read);
+    assign work_narrow_ce[b] = fill_select[b] ? (fill_write || htdf_narrow_gnt) : read_select[b];
     assign work_narrow_we[b] = fill_select[b] && fill_write;
     assign work_narrow_addr[b] = !fill_select[b] ? read_address : (fill_write ? fill_address : htdf_narrow_addr);
   end
@@ -543,7 +546,7 @@ module buffer_access (
     tag_source <= read_source;
     tag_slot <= read_slot;
     tag_keep <= read_keep_corner;
-    tag_bank <= drain_bank;
+    tag_bank <= read_bank;
     tag_luma_pair <= read_luma_pair;
     tag_chroma_pair <= read_chroma_pair;
     tag_half <= (read_source == SOURCE_MARGIN) ? read_row[0] : read_column[0];

@@ -161,7 +161,6 @@ module gloucester_dbf #(
   logic              ring_ahead_last_col;
   logic              htdf_done;
   logic              htdf_queue_ready;
-  logic              drain_active;
   logic              drain_bank;
   logic              drain_start;
   logic [6:0]        drain_unit_x;
@@ -178,6 +177,18 @@ module gloucester_dbf #(
   logic signed [4:0] drain_cb_qp_offset;
   logic signed [4:0] drain_cr_qp_offset;
   logic              drain_done;
+  logic              rows_ahead;
+  logic              rows_ahead_ready;
+  logic              rows_bank;
+  logic [6:0]        rows_unit_x;
+  logic [3:0]        rows_width8;
+  logic [3:0]        rows_height8;
+  logic              rows_first_col;
+  logic              rows_first_row;
+  logic              rows_last_col;
+  logic              rows_last_row;
+  logic signed [4:0] rows_cb_qp_offset;
+  logic signed [4:0] rows_cr_qp_offset;
 
   unit_control u_unit_control (
     .clk                (clk),
@@ -218,7 +229,6 @@ module gloucester_dbf #(
     .ring_ahead         (ring_ahead),
     .ring_ahead_last_col (ring_ahead_last_col),
     .htdf_done          (htdf_done),
-    .drain_active       (drain_active),
     .drain_bank         (drain_bank),
     .drain_start        (drain_start),
     .drain_unit_x       (drain_unit_x),
@@ -234,7 +244,19 @@ module gloucester_dbf #(
     .drain_beta_offset  (drain_beta_offset),
     .drain_cb_qp_offset (drain_cb_qp_offset),
     .drain_cr_qp_offset (drain_cr_qp_offset),
-    .drain_done         (drain_done)
+    .drain_done         (drain_done),
+    .rows_ahead         (rows_ahead),
+    .rows_ahead_ready   (rows_ahead_ready),
+    .rows_bank          (rows_bank),
+    .rows_unit_x        (rows_unit_x),
+    .rows_width8        (rows_width8),
+    .rows_height8       (rows_height8),
+    .rows_first_col     (rows_first_col),
+    .rows_first_row     (rows_first_row),
+    .rows_last_col      (rows_last_col),
+    .rows_last_row      (rows_last_row),
+    .rows_cb_qp_offset  (rows_cb_qp_offset),
+    .rows_cr_qp_offset  (rows_cr_qp_offset)
   );
 
   // Fill path
@@ -316,6 +338,7 @@ module gloucester_dbf #(
   logic         read_valid;
   logic [2:0]   read_source;
   logic [7:0]   read_address;
+  logic         read_bank;
   logic [10:0]  read_column;
   logic [3:0]   read_row;
   logic         read_set;
@@ -331,6 +354,7 @@ module gloucester_dbf #(
   logic [319:0] return_chroma_word;
   logic [63:0]  return_edge_word;
   logic         bank_write;
+  logic         bank_write_bank;
   logic [7:0]   bank_write_address;
   logic [255:0] bank_write_data;
   logic         corner_write;
@@ -352,8 +376,6 @@ module gloucester_dbf #(
     .scan_en            (scan_en),
     .fill_active        (fill_active),
     .fill_bank          (fill_bank),
-    .drain_active       (drain_active),
-    .drain_bank         (drain_bank),
     .fill_write         (fill_write),
     .fill_address       (fill_address),
     .fill_wide          (fill_wide),
@@ -382,6 +404,7 @@ module gloucester_dbf #(
     .read_valid         (read_valid),
     .read_source        (read_source),
     .read_address       (read_address),
+    .read_bank          (read_bank),
     .read_column        (read_column),
     .read_row           (read_row),
     .read_set           (read_set),
@@ -397,6 +420,7 @@ module gloucester_dbf #(
     .return_chroma_word (return_chroma_word),
     .return_edge_word   (return_edge_word),
     .bank_write         (bank_write),
+    .bank_write_bank    (bank_write_bank),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data),
     .corner_write       (corner_write),
@@ -438,9 +462,22 @@ module gloucester_dbf #(
     .cb_qp_offset      (drain_cb_qp_offset),
     .cr_qp_offset      (drain_cr_qp_offset),
     .drain_done        (drain_done),
+    .rows_ahead_ready  (rows_ahead_ready),
+    .rows_ahead        (rows_ahead),
+    .rows_bank         (rows_bank),
+    .rows_unit_x       (rows_unit_x),
+    .rows_width8       (rows_width8),
+    .rows_height8      (rows_height8),
+    .rows_first_col    (rows_first_col),
+    .rows_first_row    (rows_first_row),
+    .rows_last_col     (rows_last_col),
+    .rows_last_row     (rows_last_row),
+    .rows_cb_qp_offset (rows_cb_qp_offset),
+    .rows_cr_qp_offset (rows_cr_qp_offset),
     .read_valid        (read_valid),
     .read_source       (read_source),
     .read_address      (read_address),
+    .read_bank         (read_bank),
     .read_column       (read_column),
     .read_row          (read_row),
     .read_set          (read_set),
@@ -456,6 +493,7 @@ module gloucester_dbf #(
     .return_chroma_word (return_chroma_word),
     .return_edge_word  (return_edge_word),
     .bank_write        (bank_write),
+    .bank_write_bank   (bank_write_bank),
     .bank_write_address (bank_write_address),
     .bank_write_data   (bank_write_data),
     .corner_write      (corner_write),

@@ -23,10 +23,25 @@ module transpose_stage (
   input  logic signed [4:0] cr_qp_offset,
   output logic              drain_done,
 
+  // Unit of the non-ADDB row pass
+  input  logic              rows_ahead_ready,
+  output logic              rows_ahead,
+  input  logic              rows_bank,
+  input  logic [6:0]        rows_unit_x,
+  input  logic [3:0]        rows_width8,
+  input  logic [3:0]        rows_height8,
+  input  logic              rows_first_col,
+  input  logic              rows_first_row,
+  input  logic              rows_last_col,
+  input  logic              rows_last_row,
+  input  logic signed [4:0] rows_cb_qp_offset,
+  input  logic signed [4:0] rows_cr_qp_offset,
+
   // Block reads
   output logic              read_valid,
   output logic [2:0]        read_source,
   output logic [7:0]        read_address,
+  output logic              read_bank,
   output logic [10:0]       read_column,
   output logic [3:0]        read_row,
   output logic              read_set,
@@ -44,6 +59,7 @@ module transpose_stage (
 
   // Phase B writes
   output logic              bank_write,
+  output logic              bank_write_bank,
   output logic [7:0]        bank_write_address,
   output logic [255:0]      bank_write_data,
   output logic              corner_write,
@@ -299,7 +315,7 @@ module transpose_stage (
   logic [4:0] window_rows;
 
   assign window_rows = {window_j, 1'b0};
-  assign window_allowed = !rows_active || (rows_written > window_rows) || window_partial;
+  assign window_allowed = !rows_active || rows_ahead || (rows_written > window_rows) || window_partial;
   assign issue_slot = (sequence_state == SEQ_ISSUE) && ((slot != 2'd0) || !gather_busy) && window_allowed;
 
   always_ff @(posedge clk) begin
@@ -313,6 +329,7 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     read_slot <= slot;
     read_set <= ~drain_bank;
+    read_bank <= drain_bank;
     read_keep_corner <= (sequence_state == SEQ_CORNER);
     read_row <= block_y[3:0];
     read_column <= {unit_x, 4'd0} + {6'd0, block_x};
@@ -334,6 +351,8 @@ module transpose_stage (
       read_address <= row_read_address;
       read_column <= row_read_column;
       read_row <= row_read_row;
+      read_set <= ~rows_bank;
+      read_bank <= rows_bank;
       read_keep_corner <= 1'b0;
     end
   end
@@ -756,7 +775,7 @@ module transpose_stage (
 
   // Finish the unit once every beat has left
   assign drain_done = (sequence_state == SEQ_FINISH) && !gather_busy && (stage_state == STAGE_EMPTY) && !drain_full
-                      && !rows_active;
+                      && (!rows_active || rows_ahead);
 
   // Write line-buffer and margin words
   logic write_second;
@@ -1014,15 +1033,15 @@ module transpose_stage (
 
   // Count rows from the top margin
   // Row 0 is the top margin and row k is block row k - 1. Column 0 is the left margin.
-  assign row_final = {height8, 1'b0};
+  assign row_final = {rows_height8, 1'b0};
   assign block_row = 4'(row_number - 5'd1);
   assign prev_block_row = 4'(row_number - 5'd2);
 
   for (genvar b = 0; b < 17; b++) begin : g_column
     if (b == 0) begin : g_margin
-      assign column_present[b] = !first_col;
+      assign column_present[b] = !rows_first_col;
     end else begin : g_own
-      assign column_present[b] = (5'(b - 1) < {width8, 1'b0});
+      assign column_present[b] = (5'(b - 1) < {rows_width8, 1'b0});
     end
   end
 
@@ -1048,13 +1067,13 @@ module transpose_stage (
 
   always_comb begin
     row_read_address = {block_row, read_block_column};
-    row_read_column = {unit_x, read_block_column};
+    row_read_column = {rows_unit_x, read_block_column};
     row_read_row = block_row;
     if (tail_read) begin
       row_read_source = SOURCE_LINE;
-      row_read_column = {unit_x, 4'd0} - 11'd4 + {6'd0, step};
+      row_read_column = {rows_unit_x, 4'd0} - 11'd4 + {6'd0, step};
     end else if (step == 5'd0) begin
-      row_read_source = first_col ? SOURCE_ZERO : (row_number == 5'd0) ? SOURCE_CORNER : SOURCE_MARGIN;
+      row_read_source = rows_first_col ? SOURCE_ZERO : (row_number == 5'd0) ? SOURCE_CORNER : SOURCE_MARGIN;
     end else if (!column_present[step]) begin
       row_read_source = SOURCE_ZERO;
     end else begin
@@ -1087,7 +1106,7 @@ module transpose_stage (
   logic [3:0] row_vertical_lines;
 
   assign row_vertical_lines = (row_number == 5'd0) ? 4'b1100
-                        : ((row_number == 5'd16) && !last_row) ? 4'b0011
+                        : ((row_number == 5'd16) && !rows_last_row) ? 4'b0011
                         : 4'b1111;
 
   assign row_vertical_luma[0] = 1'b0;
@@ -1137,7 +1156,7 @@ module transpose_stage (
     logic [1:0] row;
     logic       present;
 
-    assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || last_col);
+    assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || rows_last_col);
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
     assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
     assign row_horizontal_chroma[b] = present && cur_record[b][CHROMA_TOP] && !cur_record[b][NOFILT_TOP]
@@ -1346,9 +1365,9 @@ module transpose_stage (
       row_vertical_luma_in <= row_vertical_luma_line;
       row_vertical_chroma_in <= row_vertical_chroma_bypass;
       row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
-      row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], cb_qp_offset),
+      row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cb_qp_offset),
                                                 row_vertical_row);
-      row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], cr_qp_offset),
+      row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cr_qp_offset),
                                                 row_vertical_row);
     end
     if (row_horizontal_issue) begin
@@ -1358,9 +1377,9 @@ module transpose_stage (
       row_horizontal_luma_in <= row_horizontal_luma_line;
       row_horizontal_chroma_in <= row_horizontal_chroma_line;
       row_horizontal_luma_limit <= threshold(row_horizontal_record_q[9:4], row_horizontal_row);
-      row_horizontal_chroma_limit[0] <= threshold(chroma_index(row_horizontal_record_q[9:4], cb_qp_offset),
+      row_horizontal_chroma_limit[0] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cb_qp_offset),
                                               row_horizontal_row);
-      row_horizontal_chroma_limit[1] <= threshold(chroma_index(row_horizontal_record_q[9:4], cr_qp_offset),
+      row_horizontal_chroma_limit[1] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cr_qp_offset),
                                               row_horizontal_row);
     end
   end
@@ -1426,7 +1445,7 @@ module transpose_stage (
   // Send the bottom row of a unit above another to the line buffer only
   // No window reads block row 15 of such a unit, so the pass writes it to the line buffer straight from the
   // row registers and not to the bank.
-  assign row_bottom = !cur_valid && !last_row;
+  assign row_bottom = !cur_valid && !rows_last_row;
   assign bank_rows = prev_valid && (row_number != 5'd1) && !row_bottom;
   assign row_write_ready[0] = 1'b0;
 
@@ -1483,6 +1502,8 @@ module transpose_stage (
   logic         write_free;
   logic         write_issue;
   logic         pass_line_read;
+  logic         row_ahead_start;
+  logic         rows_ahead_taken;
   logic         horizontal_prefix [17];
   logic         row_top;
   logic         row_line;
@@ -1495,6 +1516,7 @@ module transpose_stage (
   logic         margin_write;
   logic         row_stream_done;
   logic         row_start;
+  logic         bottom_allowed;
 
   // Step through the writes of the previous row
   // Step 0 writes the right-column word, step 1 the corner or the left-margin word, and steps 2 to 9 the line
@@ -1502,11 +1524,17 @@ module transpose_stage (
   // accesses of the stream, in a cycle in which neither a window nor the pass reads a line buffer.
   assign row_top = (row_number == 5'd1);
   assign row_line = prev_valid && (row_top || row_bottom);
-  assign right_due = prev_valid && !row_top && !last_col && prev_block_row[0];
+  assign right_due = prev_valid && !row_top && !rows_last_col && prev_block_row[0];
   assign right_chroma_due = (prev_block_row[1:0] == 2'd3) || !cur_valid;
   assign right_line_record = line_record_resolved(prev_record[16], prev_record[15], 1'b0);
+
+  // Hold the bottom row until the unit's first window row has read the top margin
+  // The bottom row overwrites the top margin's line words. The drain can fall behind the pass while the
+  // output link stalls, and a pass that started ahead belongs to a unit whose windows have not begun.
+  assign bottom_allowed = !rows_ahead && (sequence_state != SEQ_IDLE)
+                        && ((sequence_state == SEQ_FINISH) || (window_j != 4'd0));
   assign line_word = 3'(write_step - 4'd2);
-  assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(width8 - 4'd1));
+  assign line_word_chroma = line_word[0] || ({1'b0, line_word} == 4'(rows_width8 - 4'd1));
   assign line_word_present = column_present[{1'b0, line_word, 1'b1}];
 
   assign horizontal_prefix[0] = row_horizontal_settled[0];
@@ -1525,7 +1553,7 @@ module transpose_stage (
       write_ready = row_horizontal_settled[0];
     end else if (write_step <= 4'd9) begin
       write_due = line_word_present;
-      write_ready = horizontal_prefix[{1'b0, line_word, 1'b0} + 5'd2];
+      write_ready = horizontal_prefix[{1'b0, line_word, 1'b0} + 5'd2] && (row_top || bottom_allowed);
     end
   end
 
@@ -1534,8 +1562,38 @@ module transpose_stage (
   assign write_issue = (row_state == ROW_STREAM) && (write_step <= 4'd9) && write_due && write_ready && write_free;
   assign write_step_next = ((write_step == 4'd1) && !row_line) ? 4'd10 : write_step + 4'd1;
   assign margin_write = write_issue && (write_step == 4'd1) && !row_top;
-  assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed;
-  assign row_clear = row_start || ((row_state == ROW_STREAM) && row_stream_done);
+  assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed
+                   && !rows_ahead_taken;
+  assign row_clear = row_start || row_ahead_start || ((row_state == ROW_STREAM) && row_stream_done);
+
+  // Start the next unit's pass during this unit's last window row
+  // Only a unit of the last unit column qualifies. It writes no column-15 margin word, so the set that these
+  // windows read stays as it is, and from the last window row on they read neither the corner register nor a
+  // line-buffer word that the pass writes.
+  logic window_last_row;
+
+  assign window_last_row = (sequence_state == SEQ_FINISH)
+                         || ((sequence_state == SEQ_ISSUE) && (job == JOB_WINDOW) && (window_j == window_j_last));
+  assign row_ahead_start = (row_state == ROW_IDLE) && rows_needed && window_last_row && rows_ahead_ready
+                         && !rows_ahead_taken && !drain_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_ahead <= 1'b0;
+      rows_ahead_taken <= 1'b0;
+    end else begin
+      if (row_ahead_start) begin
+        rows_ahead <= 1'b1;
+      end else if (drain_done) begin
+        rows_ahead <= 1'b0;
+      end
+      if (row_ahead_start) begin
+        rows_ahead_taken <= 1'b1;
+      end else if (drain_start) begin
+        rows_ahead_taken <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || row_clear) begin
@@ -1579,8 +1637,8 @@ module transpose_stage (
     row_line_write = 1'b0;
     row_write_chroma = 1'b0;
     row_write_margin = 1'b0;
-    row_write_set = ~drain_bank;
-    row_write_column = {unit_x, line_word, 1'b0};
+    row_write_set = ~rows_bank;
+    row_write_column = {rows_unit_x, line_word, 1'b0};
     row_write_row = prev_block_row;
     row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{1'b0, line_word, 1'b1}]};
     row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
@@ -1597,7 +1655,7 @@ module transpose_stage (
       row_line_write = 1'b1;
       row_write_chroma = right_chroma_due;
       row_write_margin = 1'b1;
-      row_write_set = drain_bank;
+      row_write_set = rows_bank;
       row_write_luma = {prev_luma[16], right_luma};
       for (int q = 0; q < 4; q++) begin
         if (q == int'(prev_block_row[1:0])) begin
@@ -1628,7 +1686,7 @@ module transpose_stage (
     end else if ((row_state == ROW_TAIL_WRITE) && row_go) begin
       row_line_write = 1'b1;
       row_write_chroma = 1'b1;
-      row_write_column = {unit_x, 4'd0} - 11'd2;
+      row_write_column = {rows_unit_x, 4'd0} - 11'd2;
       row_write_luma = {prev_luma[0], tail_luma};
       row_write_chroma_word = {prev_chroma[0], tail_chroma[2], tail_chroma[1], tail_chroma[0]};
       row_write_edge = {line_record(prev_record[0]), line_record(tail_record[2]), line_record(tail_record[1]),
@@ -1656,6 +1714,7 @@ module transpose_stage (
   end
 
   always_ff @(posedge clk) begin
+    bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
     bank_write_data <= {16'd0, prev_chroma[row_write_pick], prev_luma[row_write_pick]};
     corner_write_luma <= prev_luma[0];
@@ -1672,9 +1731,9 @@ module transpose_stage (
     end else begin
       case (row_state)
         ROW_IDLE: begin
-          if (row_start) begin
+          if (row_start || row_ahead_start) begin
             row_state <= ROW_STREAM;
-            row_number <= first_row ? 5'd1 : 5'd0;
+            row_number <= rows_first_row ? 5'd1 : 5'd0;
             step <= '0;
             loaded <= '0;
             cur_valid <= 1'b1;
@@ -1694,7 +1753,7 @@ module transpose_stage (
             prev_valid <= cur_valid;
             row_number <= row_number + 5'd1;
             if (!cur_valid) begin
-              row_state <= (!first_col && !last_row) ? ROW_TAIL_READ : ROW_FINISH;
+              row_state <= (!rows_first_col && !rows_last_row) ? ROW_TAIL_READ : ROW_FINISH;
             end else if (row_number == row_final) begin
               // Write the last row back with nothing loaded
               cur_valid <= 1'b0;
@@ -1812,7 +1871,7 @@ module transpose_stage (
     end
 
     // Hold the right-column blocks of a word
-    if ((row_state == ROW_STREAM) && (write_step == 4'd0) && prev_valid && !row_top && !last_col) begin
+    if ((row_state == ROW_STREAM) && (write_step == 4'd0) && prev_valid && !row_top && !rows_last_col) begin
       if (!prev_block_row[0]) begin
         right_luma <= prev_luma[16];
       end

@@ -47,7 +47,6 @@ module unit_control (
   input  logic              htdf_done,
 
   // Phase B
-  output logic              drain_active,
   output logic              drain_bank,
   output logic              drain_start,
   output logic [6:0]        drain_unit_x,
@@ -63,7 +62,21 @@ module unit_control (
   output logic signed [4:0] drain_beta_offset,
   output logic signed [4:0] drain_cb_qp_offset,
   output logic signed [4:0] drain_cr_qp_offset,
-  input  logic              drain_done
+  input  logic              drain_done,
+
+  // Unit of the non-ADDB row pass
+  input  logic              rows_ahead,
+  output logic              rows_ahead_ready,
+  output logic              rows_bank,
+  output logic [6:0]        rows_unit_x,
+  output logic [3:0]        rows_width8,
+  output logic [3:0]        rows_height8,
+  output logic              rows_first_col,
+  output logic              rows_first_row,
+  output logic              rows_last_col,
+  output logic              rows_last_row,
+  output logic signed [4:0] rows_cb_qp_offset,
+  output logic signed [4:0] rows_cr_qp_offset
 );
 
   typedef enum logic [1:0] {
@@ -327,7 +340,6 @@ module unit_control (
 
   // Sequence phase B in unit order
   assign drain_start = !drain_running && (bank_state[drain_bank] == BANK_READY);
-  assign drain_active = drain_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,6 +352,23 @@ module unit_control (
       drain_bank <= ~drain_bank;
     end
   end
+
+  // Let the row pass run ahead into the next unit
+  // Only a non-ADDB unit of the last unit column that is not also first in its row qualifies, once its bank
+  // is ready.
+  assign rows_ahead_ready = drain_running && (bank_state[~drain_bank] == BANK_READY) && bank_last_col[~drain_bank]
+                          && !bank_first_col[~drain_bank] && bank_deblock[~drain_bank] && !bank_addb[~drain_bank];
+
+  assign rows_bank = drain_bank ^ rows_ahead;
+  assign rows_unit_x = bank_unit_x[rows_bank];
+  assign rows_width8 = bank_width8[rows_bank];
+  assign rows_height8 = bank_height8[rows_bank];
+  assign rows_first_col = bank_first_col[rows_bank];
+  assign rows_first_row = bank_first_row[rows_bank];
+  assign rows_last_col = bank_last_col[rows_bank];
+  assign rows_last_row = bank_last_row[rows_bank];
+  assign rows_cb_qp_offset = bank_cb_qp_offset[rows_bank];
+  assign rows_cr_qp_offset = bank_cr_qp_offset[rows_bank];
 
   // Track the bank states
   for (genvar b = 0; b < 2; b++) begin : g_bank

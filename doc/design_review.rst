@@ -279,18 +279,24 @@ synthesis.
        block row goes to the line buffer only, and the pass itself writes
        the line words of row 15 and the margin words of column 15, which
        were read again from the bank after the last window, 48 bank
-       accesses fewer. A window starts once its own blocks are back. Inner
-       units take 849 to 939 cycles, the last row 971 to 999 and the last
-       column 915 to 964 (up to 1,007 with 8x8 CUs, where phase A of about
-       935 cycles sets the interval). The corner unit, 1,051 to 1,072,
-       stays open: it drains 81 windows after the pass's lead of 67 cycles
-       or more. The margin record of a column-15 block now takes the
+       accesses fewer. A window starts once its own blocks are back. The
+       HTDF's top ring of most units is fetched during the fill before, so
+       those fills no longer wait behind the pass's row -1 reads. A unit of
+       the last column starts its pass during the last window row of the
+       unit before, and every pass holds its bottom row until its first
+       window row has read the top margin. Inner units take 849 to 939
+       cycles, the last row 971 to 999, the last column 876 to 923 and 991
+       to 992 with 8x8 CUs, where phase A sets the interval, and the corner
+       984. The corner unit of 8x8 CUs, 1,009 on 21b5f61, stays open: its
+       fill ends only about 50 cycles before the previous unit's last beat,
+       so the pass's lead is not hidden. The margin record of a column-15 block now takes the
        motion bit of its left neighbour when that was decoded later, as the
        line words do, where the removed column job took the bit of the block
        above. No bench case tells the two apart, so that choice is not
        tested.
      - ``make rate-nonaddb`` (``suco_strips``, both modes held); 256x256
-       pictures outside the bench
+       pictures, and the ``backpressure`` run on seven sets of non-ADDB
+       pictures under eight seeds, outside the bench
    * - R3-3
      - The only bench case with ``MODE.addb`` clear is one unit row
        (``nonaddb_order``, 128x64). The block row above the unit and its
@@ -340,7 +346,8 @@ synthesis.
        pass's reads of row -1, and phase A grows by about as much (921 to
        936 cycles with 8x8 CUs). Counted at the macro pins on commit
        1da3e5e, with a Verilator build of the testbench and a probe outside
-       the repository.
+       the repository. The fix of R3-2 has since moved the fetch of most
+       units into the fill before.
      - ``suco`` (``suco_strips``, non-ADDB picture); a 256x256 model picture
        of 8x8 intra CUs outside the bench
    * - L-1

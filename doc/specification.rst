@@ -797,16 +797,24 @@ windows' 15 top-margin blocks and 3 words for the corner register and the
 rewrite of the left unit's column 15. The 31 margin-store reads are the
 pass's 16 margin words and the windows' 15 left-margin blocks.
 
-The HTDF's top-ring fetch of the next unit (9 luma words, 8 in the last unit
-column) starts with that unit's phase A, while the pass of the unit before
-reads its row -1, and takes only cycles in which phase B neither reads nor
-writes a line buffer. With ``MODE.addb`` clear it waits 15 to 17
-cycles behind the pass's reads of row -1 and never behind a write, so its
-last word is read 24 to 26 cycles after the unit starts, in every unit below
-the first unit row of both pictures. With ``MODE.addb`` set it waits 1 to 4
-cycles. The wait lengthens phase A by about as much: an inner unit of 8x8
-intra CUs fills in 921 cycles in the first unit row and 936 below it, and
-one of ``suco_strips`` in 787 and 807.
+The HTDF's top-ring fetch (9 luma words, 8 in the last unit column) takes
+only cycles in which phase B neither reads nor writes a line buffer. The
+first and second units of each unit row fetch their ring when their phase A
+starts, while the pass of the unit before reads its row -1. Every later unit
+of the row has its ring fetched during the fill of the unit on its left, once
+that unit's own ring has been handed over, and gets it in the cycle after its
+phase A starts. The unit before that fill then lies in the same row, so its
+phase B writes no word of the ring.
+
+Before this early fetch, with ``MODE.addb`` clear, the fetch waited 15 to 17
+cycles behind the pass's reads of row -1 and never behind a write. Its last
+word was read 24 to 26 cycles after the unit started, in every unit below the
+first unit row of both pictures. With ``MODE.addb`` set it waited 1 to 4
+cycles. The wait lengthened phase A by about as much. An inner unit of 8x8
+intra CUs filled in 921 cycles in the first unit row and 936 below it, and
+one of ``suco_strips`` in 787 and 807. A unit whose ring is fetched early
+fills in 921 and 787 cycles in every row, and the second unit of each row
+still takes 936 and 807.
 
 An HTDF neighbour that is missing from the frontier registers costs one more
 wide read in phase A, which lengthens the phase by about one cycle. The
@@ -998,6 +1006,21 @@ corner, because the pass later rewrites that line-buffer word with its own
 last block row. A unit finishes once its last beat has left and its pass has
 ended.
 
+The bottom row overwrites the line words of the top margin, so the pass
+holds it until the unit's first window row has read them. This matters when
+the output link stalls long enough for the drain to fall behind the pass.
+
+A unit of the last unit column that is not first in its row can start its
+pass early. Its pass starts once its bank is READY, the pass of the unit
+before has ended and that unit's windows have reached their last row. The
+pass then takes its unit's record from the other bank, and every phase B
+access names its bank. The early start is safe for this unit only. It writes
+no column-15 margin word, so the margin set that the last windows of the unit
+before read is left as it is. From their last row on, those windows read
+neither the corner register nor any line-buffer word that the pass writes.
+The unit's own windows start when its phase B starts, as before. Any other
+unit would write its column 15 into the set that those windows still read.
+
 The margin store holds two block rows of luma and four of chroma in one
 word. The pass writes each final margin block as soon as it is final,
 together with the final blocks above it in the word, which it holds, and the
@@ -1087,40 +1110,39 @@ that case.
      - Corner
    * - ``suco_strips``, 4x16 intra CUs coded right to left
      - 869 to 903
-     - 930 to 964
+     - 889 to 923
      - 999
-     - 1,072
+     - 984
    * - 8x8 intra CUs
      - 924 to 939
-     - 991 to 1,007
+     - 991 to 992
      - 971
-     - 1,051
+     - 1,009
    * - 4x16 intra CUs coded left to right
      - 850 to 876
-     - 917 to 944
+     - 876 to 903
      - 972
-     - 1,052
+     - 984
    * - Random CUs down to 4x4, most splits coded right to left, inter CUs
      - 849 to 880
-     - 915 to 950
+     - 876 to 909
      - 971 to 978
-     - 1,052
+     - 984
 
-Inner units and the units of the last unit row meet the limit of 1,000 cycles
-in every picture, the last row of 4x16 CUs coded right to left with one cycle
-to spare. The last unit column meets it except with 8x8 CUs, where phase A
-sets the interval, as the next paragraph gives. The corner unit misses it
-(design review R3-2). It drains 81 windows, 972 cycles at the link rate, after
-a lead of 67 cycles or more in which the pass works alone.
+Every unit meets the limit of 1,000 cycles except the corner unit of the
+picture of 8x8 intra CUs (design review R3-2). The last row of 4x16 CUs coded
+right to left has one cycle to spare. A corner unit drains 81 windows, 972
+cycles at the link rate. Its pass starts early, as the section on the row
+pass gives, so its lead is hidden when its bank is ready early enough. With
+8x8 CUs phase A sets the interval instead. The corner unit's fill (921
+cycles) starts when phase B of the unit on its left (970 cycles) starts, so
+the corner unit is ready only about 50 cycles before that unit's last beat,
+and its interval is 1,009 cycles.
 
-Phase A sets the interval of a unit of 8x8 intra CUs. A fill takes about 920
-cycles in the first unit row and about 935 below it, where the HTDF's top-ring
-fetch waits behind the pass's reads of row -1. Phase B of such a unit takes
-874 cycles and 942 in the last unit column, so the last column's interval is
-the fill time plus that difference, up to 1,007 cycles. A fill that fetched the top
-ring before the pass reads row -1 was measured at 920 cycles, with 993 in the
-last column, but it delayed every phase B by 8 cycles and put the last row of
-4x16 CUs coded right to left at 1,007.
+Phase A also sets the interval of the last unit column of 8x8 intra CUs.
+Phase B of such a unit takes 874 cycles and 942 in the last unit column, so
+the last column's interval is the fill time plus that difference, 991 or 992
+cycles with the early ring fetch of the section on port occupancy.
 
 Reset
 -----

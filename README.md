@@ -37,8 +37,8 @@ that RTL exists yet.
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
-| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 915 to 964 and up to 1,007 with 8x8 CUs (phase A sets it), corner 1,051 to 1,072 (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 109988a | open |
-| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 109988a | met |
+| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 21b5f61 | open |
+| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 21b5f61 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, be24dbd | met |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1771) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, be24dbd | met |
@@ -85,8 +85,9 @@ has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 u
 16, which predate the change.
 The third change (commit a309dc9) adds side-column stores to the HTDF engine, because design review finding R3-1
 measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops. The fourth (commits
-faf4f1c to 28f4189) reschedules the non-ADDB row pass, because finding R3-2 measured units over 1,000 cycles with
-`MODE.addb` clear; it adds 494 flops. No layout has either change yet.
+faf4f1c to 28f4189, 1dabaa5 and 21b5f61) reschedules the non-ADDB row pass and the HTDF's top-ring fetch, because
+finding R3-2 measured units over 1,000 cycles with `MODE.addb` clear; it adds 494 flops, and 7 more since. No layout has either change
+yet.
 
 ## Status
 
@@ -121,12 +122,13 @@ Open:
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows (commit 1725416). The
   design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves this open: with the flag clear the
-  corner unit of a picture takes 1,051 to 1,072 cycles against 1,000, and the last unit column of 8x8 intra CUs
-  1,007, where phase A sets the interval (R3-2). Inner units take 849 to 939 cycles and the last row 971 to 999.
+  corner unit of a picture of 8x8 intra CUs takes 1,009 cycles against 1,000, because its fill ends only about 50
+  cycles before the previous unit's last beat (R3-2). Other corner units take 984, the last unit column 876 to 992,
+  inner units 849 to 939 and the last row 971 to 999.
   The bench runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has
-  241,198 cells against 139,792 (R3-4). The scheduling changes of R3-2 add 494 flops and 4,417 cells to a flat
+  241,198 cells against 139,792 (R3-4). The scheduling changes of R3-2 up to 28f4189 add 494 flops and 4,417 cells to a flat
   generic Yosys synthesis of the transpose stage alone (156,205 against 151,788). The layout runs predate it, and its placement at 4 threads was still in its
   first timing-driven pass after 76 minutes (39 minutes in all before it), so CI now stops at the grid and `make signoff` will take longer than one working day until the row pass shrinks
   (only chroma needs reordering across a row, R3-4).

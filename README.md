@@ -40,9 +40,9 @@ that RTL exists yet.
 | throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 21b5f61 | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 21b5f61 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, be24dbd | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1771) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, be24dbd | met |
-| coverage | 90% of lines and branches | 99.3% lines (2,169 of 2,185), 98.5% branches (1,082 of 1,099) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, be24dbd | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, d667298 | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1830) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, d667298 | met |
+| coverage | 90% of lines and branches | 99.3% lines (2,210 of 2,226), 98.5% branches (1,102 of 1,119) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, d667298 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |

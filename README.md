@@ -85,7 +85,7 @@ has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 u
 16, which predate the change.
 The third change (commit a309dc9) adds side-column stores to the HTDF engine, because design review finding R3-1
 measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops. The fourth (commits
-faf4f1c to 28f4189, 1dabaa5 and 21b5f61) reschedules the non-ADDB row pass and the HTDF's top-ring fetch, because
+faf4f1c to 28f4189, 86052a8 and 21b5f61) reschedules the non-ADDB row pass and the HTDF's top-ring fetch, because
 finding R3-2 measured units over 1,000 cycles with `MODE.addb` clear; it adds 494 flops, and 7 more since. No layout has either change
 yet.
 

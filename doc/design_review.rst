@@ -287,7 +287,7 @@ synthesis.
        window row has read the top margin. Inner units take 849 to 939
        cycles, the last row 971 to 999, the last column 876 to 923 and 991
        to 992 with 8x8 CUs, where phase A sets the interval, and the corner
-       984. The corner unit of 8x8 CUs, 1,009 on 21b5f61, stays open: its
+       984. The corner unit of 8x8 CUs, 1,009 on 7eccda4, stays open: its
        fill ends only about 50 cycles before the previous unit's last beat,
        so the pass's lead is not hidden. The margin record of a column-15 block now takes the
        motion bit of its left neighbour when that was decoded later, as the

@@ -37,12 +37,12 @@ that RTL exists yet.
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
-| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 21b5f61 | open |
-| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 21b5f61 | met |
+| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 7eccda4 | open |
+| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, d667298 | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1830) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, d667298 | met |
-| coverage | 90% of lines and branches | 99.3% lines (2,210 of 2,226), 98.5% branches (1,102 of 1,119) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, d667298 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, f819c45 | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1830) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, f819c45 | met |
+| coverage | 90% of lines and branches | 99.3% lines (2,210 of 2,226), 98.5% branches (1,102 of 1,119) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, f819c45 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -85,7 +85,7 @@ has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 u
 16, which predate the change.
 The third change (commit a309dc9) adds side-column stores to the HTDF engine, because design review finding R3-1
 measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops. The fourth (commits
-faf4f1c to 28f4189, 86052a8 and 21b5f61) reschedules the non-ADDB row pass and the HTDF's top-ring fetch, because
+faf4f1c to 28f4189, ca91843 and 7eccda4) reschedules the non-ADDB row pass and the HTDF's top-ring fetch, because
 finding R3-2 measured units over 1,000 cycles with `MODE.addb` clear; it adds 494 flops, and 7 more since. No layout has either change
 yet.
 

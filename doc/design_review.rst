@@ -293,7 +293,10 @@ synthesis.
        motion bit of its left neighbour when that was decoded later, as the
        line words do, where the removed column job took the bit of the block
        above. No bench case tells the two apart, so that choice is not
-       tested.
+       tested. The bottom-row hold also guards the top margin against a
+       long stall of the output link, but no bench run stalls that long;
+       only the ``backpressure`` runs on outside pictures reach it, and two
+       earlier versions of the early pass failed there.
      - ``make rate-nonaddb`` (``suco_strips``, both modes held); 256x256
        pictures, and the ``backpressure`` run on seven sets of non-ADDB
        pictures under eight seeds, outside the bench

@@ -197,3 +197,14 @@ the last column.
      - 38,512 router violations (63,611 in run 12)
      - as run 12
      - `run16_rail_stacks.rst <run16_rail_stacks.rst>`__
+   * - 17
+     - c8df82a (``make signoff`` from a clean clone, stopped as detailed routing began)
+     - non-ADDB row pass (1725416), without R3-1 and R3-2
+     - synthesis, placement, scan, clock tree, global route
+     - -718.9 placed, -640.7 after the tree, -1,168.2 at global route
+     - -3,567.3 placed, -5,131.7 after the tree, -6,901.0 at global route
+     - -222.4 after the tree, -467.1 at global route
+     - none (FastRoute, after 28 extra iterations)
+     - not run
+     - 66,074 um2 at 56% after the tree
+     - `run17_nonaddb_first_layout.rst <run17_nonaddb_first_layout.rst>`__

@@ -29,13 +29,18 @@ figure equal to run 13's, which `runs/signoff.csv` records. Every failing item i
 Run 16 (commit 665a1d4, runs/run16_rail_stacks.rst) reran the flow from the grid stage with a quarter of the heavy
 columns' rail stacks: 38,512 router violations after round 2 against 63,611, and the sign-off routing, drc, lvs, ir
 and grid checks on its layout. All layouts have the RTL of 94f6724. The RTL since has non-ADDB mode (1725416), and
-synthesis names the flops of arrays and keeps registers out of table lookups (87eb5df, 02ce2da); no layout of
-that RTL exists yet.
+synthesis names the flops of arrays and keeps registers out of table lookups (87eb5df, 02ce2da). Run 17
+(`make signoff` from a clean clone of c8df82a, runs/run17_nonaddb_first_layout.rst) is the first layout of that
+RTL: 267,335 placed cells, -718.9 ps after placement, -640.7 ps after the clock tree and -1,168.2 ps at global
+route, which ends with no overflow after 4 hours 29 minutes. It was stopped as detailed routing began, since a
+netlist that misses by more than a clock period is not worth hours of detailed routing. The misses are
+structural in the RTL (runs/excerpts/run17_place_path_groups.txt), and the RTL changes after it (see RTL freeze)
+have no layout yet.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed | runs 11 and 12 | open |
-| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins) | runs 11 and 12 | open |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route | runs 11 and 12; run 17 (c8df82a) | open |
+| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins). Non-ADDB RTL: -222.4 ps after the tree (15,137 hold buffers), -467.1 ps at global route | runs 11 and 12; run 17 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
 | throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 7eccda4 | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
@@ -181,7 +186,8 @@ at a time, so the cores shortened it little (runs/run12_full_signoff.rst). Neith
 its end. Runs 13 and 14 ran the full sign-off run alone on run 12's build folder: 2 hours 29 and 2 hours 21
 minutes, most of it in the routing check; run 14 ends SIGNOFF OPEN (runs/run13_complete_signoff.rst). A whole `make signoff` thus took about 6
 hours on that design, and has not yet run to its end in one go. Run 16 reran the flow from the grid stage to the
-GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst).
+GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst). Run 17, the first `make signoff` of the non-ADDB RTL,
+reached the end of global route in 4 hours 29 minutes and was stopped there (runs/run17_nonaddb_first_layout.rst).
 
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make rate-nonaddb` builds the bench with Verilator and holds the non-ADDB units of `suco_strips` to 1,000 cycles

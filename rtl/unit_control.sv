@@ -100,6 +100,8 @@ module unit_control (
   // Active register set
   logic [12:0]       active_width;
   logic [12:0]       active_height;
+  logic              active_one_unit;
+  logic              active_two_units;
   logic              active_addb;
   logic              active_htdf;
   logic              active_deblock;
@@ -156,6 +158,8 @@ module unit_control (
     if (!rst_n) begin
       active_width <= 13'd7680;
       active_height <= 13'd4320;
+      active_one_unit <= 1'b0;
+      active_two_units <= 1'b0;
       active_addb <= 1'b1;
       active_htdf <= 1'b1;
       active_deblock <= 1'b1;
@@ -166,6 +170,8 @@ module unit_control (
     end else if (commit_take) begin
       active_width <= pic_width;
       active_height <= pic_height;
+      active_one_unit <= (pic_width <= 13'd64);
+      active_two_units <= (pic_width <= 13'd128);
       active_addb <= mode_addb;
       active_htdf <= mode_htdf;
       active_deblock <= mode_deblock;
@@ -188,8 +194,7 @@ module unit_control (
   // unit to drain.
   logic ring_waits;
 
-  assign ring_waits = !fill_first_row
-                    && ((active_width <= 13'd64) || ((active_width <= 13'd128) && fill_first_col));
+  assign ring_waits = !fill_first_row && (active_one_unit || (active_two_units && fill_first_col));
   assign fill_may_start = (bank_state[fill_bank] == BANK_FREE)
                         && (!ring_waits || ((bank_state[0] == BANK_FREE) && (bank_state[1] == BANK_FREE)));
 

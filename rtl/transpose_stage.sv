@@ -1356,32 +1356,31 @@ module transpose_stage (
     end
   end
 
+  // Take the picked segments every cycle
+  // The filter stages load without the issue condition, which would otherwise drive their load enables through
+  // the pick. Every use of them is qualified by the valid bit, so a value taken without an issue is never read.
   always_ff @(posedge clk) begin
-    if (row_vertical_issue) begin
-      row_vertical_column <= row_vertical_pick;
-      row_vertical_luma_on <= row_vertical_luma[row_vertical_pick];
-      row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
-      row_vertical_mask <= row_vertical_lines;
-      row_vertical_luma_in <= row_vertical_luma_line;
-      row_vertical_chroma_in <= row_vertical_chroma_bypass;
-      row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
-      row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cb_qp_offset),
-                                                row_vertical_row);
-      row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cr_qp_offset),
-                                                row_vertical_row);
-    end
-    if (row_horizontal_issue) begin
-      row_horizontal_column <= row_horizontal_pick;
-      row_horizontal_luma_on <= row_horizontal_luma[row_horizontal_pick];
-      row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
-      row_horizontal_luma_in <= row_horizontal_luma_line;
-      row_horizontal_chroma_in <= row_horizontal_chroma_line;
-      row_horizontal_luma_limit <= threshold(row_horizontal_record_q[9:4], row_horizontal_row);
-      row_horizontal_chroma_limit[0] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cb_qp_offset),
-                                              row_horizontal_row);
-      row_horizontal_chroma_limit[1] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cr_qp_offset),
-                                              row_horizontal_row);
-    end
+    row_vertical_column <= row_vertical_pick;
+    row_vertical_luma_on <= row_vertical_luma[row_vertical_pick];
+    row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
+    row_vertical_mask <= row_vertical_lines;
+    row_vertical_luma_in <= row_vertical_luma_line;
+    row_vertical_chroma_in <= row_vertical_chroma_bypass;
+    row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
+    row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cb_qp_offset),
+                                              row_vertical_row);
+    row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cr_qp_offset),
+                                              row_vertical_row);
+    row_horizontal_column <= row_horizontal_pick;
+    row_horizontal_luma_on <= row_horizontal_luma[row_horizontal_pick];
+    row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
+    row_horizontal_luma_in <= row_horizontal_luma_line;
+    row_horizontal_chroma_in <= row_horizontal_chroma_line;
+    row_horizontal_luma_limit <= threshold(row_horizontal_record_q[9:4], row_horizontal_row);
+    row_horizontal_chroma_limit[0] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cb_qp_offset),
+                                            row_horizontal_row);
+    row_horizontal_chroma_limit[1] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cr_qp_offset),
+                                            row_horizontal_row);
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line

@@ -393,15 +393,24 @@ module unit_control (
   end
 
   // Present the draining unit
-  assign drain_unit_x = bank_unit_x[drain_bank];
-  assign drain_width8 = bank_width8[drain_bank];
-  assign drain_height8 = bank_height8[drain_bank];
-  assign drain_first_col = bank_first_col[drain_bank];
-  assign drain_first_row = bank_first_row[drain_bank];
-  assign drain_last_col = bank_last_col[drain_bank];
-  assign drain_last_row = bank_last_row[drain_bank];
-  assign drain_deblock = bank_deblock[drain_bank];
-  assign drain_addb = bank_addb[drain_bank];
+  // The record is registered from the bank that drain_bank selects after this edge, so a drain that starts in
+  // the cycle after the step already sees its own unit. A bank's record is written at its unit start, and the
+  // bank is ready to drain only after its fill, so the copy has settled by then.
+  logic drain_bank_next;
+
+  assign drain_bank_next = drain_bank ^ (drain_running && drain_done);
+
+  always_ff @(posedge clk) begin
+    drain_unit_x <= bank_unit_x[drain_bank_next];
+    drain_width8 <= bank_width8[drain_bank_next];
+    drain_height8 <= bank_height8[drain_bank_next];
+    drain_first_col <= bank_first_col[drain_bank_next];
+    drain_first_row <= bank_first_row[drain_bank_next];
+    drain_last_col <= bank_last_col[drain_bank_next];
+    drain_last_row <= bank_last_row[drain_bank_next];
+    drain_deblock <= bank_deblock[drain_bank_next];
+    drain_addb <= bank_addb[drain_bank_next];
+  end
 
   // Register the draining unit's offsets
   // The edge decision adds them to the QP in its first stage, so they must not pass through the bank select.

@@ -552,10 +552,12 @@ module htdf_engine #(
   logic [7:0]   out_index;
   logic [3:0]   out_bx;
   logic [3:0]   out_by;
+  logic         out_last_row;
+  logic         out_first_col;
+  logic         out_last_col;
   logic [3:0]   out_x0;
   logic [3:0]   out_y0;
   logic [3:0]   out_width_end;
-  logic [3:0]   out_height_end;
   logic         out_start;
   logic         out_held;
 
@@ -1154,10 +1156,12 @@ module htdf_engine #(
       out_index <= flight_index[flight_head];
       out_bx <= flight_bx[flight_head];
       out_by <= flight_by[flight_head];
+      out_last_row <= (flight_by[flight_head] == flight_y0[flight_head] + flight_height_end[flight_head]);
+      out_first_col <= (flight_bx[flight_head] == flight_x0[flight_head]);
+      out_last_col <= (flight_bx[flight_head] == flight_x0[flight_head] + flight_width_end[flight_head]);
       out_x0 <= flight_x0[flight_head];
       out_y0 <= flight_y0[flight_head];
       out_width_end <= flight_width_end[flight_head];
-      out_height_end <= flight_height_end[flight_head];
       out_start <= flight_start[flight_head];
     end else if (load_pass) begin
       out_luma <= wide_first[159:0];
@@ -1165,10 +1169,12 @@ module htdf_engine #(
       out_index <= wide_first[247:240];
       out_bx <= gather_x0 + gather_j;
       out_by <= gather_y0 + gather_b;
+      out_last_row <= gather_bottom;
+      out_first_col <= gather_left;
+      out_last_col <= gather_right;
       out_x0 <= gather_x0;
       out_y0 <= gather_y0;
       out_width_end <= gather_width_end;
-      out_height_end <= gather_height_end;
       out_start <= gather_start;
     end
   end
@@ -1357,15 +1363,9 @@ module htdf_engine #(
   // Frontier update from the output stage
   //--------------------------------------------------------------------------
 
-  logic out_last_row;
-  logic out_first_col;
-  logic out_last_col;
   logic [5:0] out_x;
   logic [5:0] out_y;
 
-  assign out_last_row = out_by == out_y0 + out_height_end;
-  assign out_first_col = out_bx == out_x0;
-  assign out_last_col = out_bx == out_x0 + out_width_end;
   assign out_x = {out_bx, 2'b00};
   assign out_y = {out_by, 2'b00};
 

@@ -945,45 +945,71 @@ module transpose_stage (
 
   // Filter one line
   // The line and the result are {q1, q0, p0, p1}. The divisions truncate toward zero, unlike the ADDB filters,
-  // so magnitudes are shifted and the signs put back.
+  // so magnitudes are shifted and the signs put back. Each output is formed for both signs and for both sides
+  // of the step limit, and the late sign and limit only select among them, to keep the filter within a cycle.
   function automatic logic [39:0] short_filter(input logic [39:0] line, input logic [5:0] limit_in,
                                                input logic luma);
     logic [9:0]         p1, p0, q0, q1;
     logic signed [13:0] sum;
+    logic signed [13:0] limit_bound;
+    logic signed [13:0] double_bound;
+    logic               below_limit;
+    logic               below_double;
     logic [13:0]        sum_magnitude;
     logic [9:0]         magnitude;
     logic [9:0]         limit;
-    logic signed [11:0] delta1;
     logic signed [11:0] outer;
     logic [10:0]        outer_magnitude;
-    logic [9:0]         outer_step;
-    logic signed [11:0] delta2;
+    logic [9:0]         outer_half;
+    logic [9:0]         limit_half;
+    logic [9:0]         p1_outer;
+    logic [9:0]         q1_outer;
+    logic [9:0]         p1_limit;
+    logic [9:0]         q1_limit;
     p1 = line[0 +: 10];
     p0 = line[10 +: 10];
     q0 = line[20 +: 10];
     q1 = line[30 +: 10];
 
+    // Bound the magnitude on the signed sum
     sum = 14'(p1) - (14'(p0) << 2) + (14'(q0) << 2) - 14'(q1);
+    limit_bound = (14'(limit_in) << 3) + 14'sd8;
+    double_bound = 14'(limit_in) << 4;
+    below_limit = (sum < limit_bound) && (sum > -limit_bound);
+    below_double = (sum < double_bound) && (sum > -double_bound);
     sum_magnitude = sum[13] ? 14'(-sum) : 14'(sum);
     magnitude = sum_magnitude[12:3];
-    if (magnitude <= 10'(limit_in)) begin
+    if (below_limit) begin
       limit = magnitude;
-    end else if (magnitude < {3'b000, limit_in, 1'b0}) begin
+    end else if (below_double) begin
       limit = {3'b000, limit_in, 1'b0} - magnitude;
     end else begin
       limit = 10'd0;
     end
-    delta1 = sum[13] ? -12'(limit) : 12'(limit);
 
+    // Apply the inner step
+    short_filter[10 +: 10] = sum[13] ? clip_sample(12'(p0) - 12'(limit)) : clip_sample(12'(p0) + 12'(limit));
+    short_filter[20 +: 10] = sum[13] ? clip_sample(12'(q0) + 12'(limit)) : clip_sample(12'(q0) - 12'(limit));
+
+    // Apply the outer step
     outer = 12'(p1) - 12'(q1);
     outer_magnitude = outer[11] ? 11'(-outer) : 11'(outer);
-    outer_step = (10'(outer_magnitude[10:2]) < (limit >> 1)) ? 10'(outer_magnitude[10:2]) : (limit >> 1);
-    delta2 = (luma && outer[11]) ? -12'(outer_step) : luma ? 12'(outer_step) : 12'sd0;
-
-    short_filter[0 +: 10] = clip_sample(12'(p1) - delta2);
-    short_filter[10 +: 10] = clip_sample(12'(p0) + delta1);
-    short_filter[20 +: 10] = clip_sample(12'(q0) - delta1);
-    short_filter[30 +: 10] = clip_sample(12'(q1) + delta2);
+    outer_half = 10'(outer_magnitude[10:2]);
+    limit_half = limit >> 1;
+    p1_outer = outer[11] ? clip_sample(12'(p1) + 12'(outer_half)) : clip_sample(12'(p1) - 12'(outer_half));
+    q1_outer = outer[11] ? clip_sample(12'(q1) - 12'(outer_half)) : clip_sample(12'(q1) + 12'(outer_half));
+    p1_limit = outer[11] ? clip_sample(12'(p1) + 12'(limit_half)) : clip_sample(12'(p1) - 12'(limit_half));
+    q1_limit = outer[11] ? clip_sample(12'(q1) - 12'(limit_half)) : clip_sample(12'(q1) + 12'(limit_half));
+    if (!luma) begin
+      short_filter[0 +: 10] = p1;
+      short_filter[30 +: 10] = q1;
+    end else if (outer_half < limit_half) begin
+      short_filter[0 +: 10] = p1_outer;
+      short_filter[30 +: 10] = q1_outer;
+    end else begin
+      short_filter[0 +: 10] = p1_limit;
+      short_filter[30 +: 10] = q1_limit;
+    end
   endfunction
 
   function automatic logic [9:0] clip_sample(input logic signed [11:0] value);

@@ -1665,14 +1665,6 @@ module transpose_stage (
     row_write_set = ~rows_bank;
     row_write_column = {rows_unit_x, line_word, 1'b0};
     row_write_row = prev_block_row;
-    row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{1'b0, line_word, 1'b1}]};
-    row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
-                             prev_chroma[{line_word[2:1], 2'b00} + 5'd2], prev_chroma[{line_word[2:1], 2'b00} + 5'd1]};
-    for (int i = 0; i < 4; i++) begin
-      row_write_edge[16*i +: 16] = line_record_resolved(prev_record[{line_word[2:1], 2'b00} + 5'(i + 1)],
-                                                        prev_record[{line_word[2:1], 2'b00} + 5'(i)],
-                                                        (line_word[2:1] == 2'd0) && (i == 0));
-    end
     if (write_issue && (write_step >= 4'd2)) begin
       row_line_write = 1'b1;
       row_write_chroma = line_word_chroma;
@@ -1681,6 +1673,35 @@ module transpose_stage (
       row_write_chroma = right_chroma_due;
       row_write_margin = 1'b1;
       row_write_set = rows_bank;
+    end else if (margin_write) begin
+      row_line_write = 1'b1;
+      row_write_chroma = 1'b1;
+      row_write_margin = 1'b1;
+    end else if ((row_state == ROW_TAIL_WRITE) && row_go) begin
+      row_line_write = 1'b1;
+      row_write_chroma = 1'b1;
+      row_write_column = {rows_unit_x, 4'd0} - 11'd2;
+    end
+  end
+
+  // Select the write data
+  // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
+  // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
+  always_comb begin
+    row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{1'b0, line_word, 1'b1}]};
+    row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
+                             prev_chroma[{line_word[2:1], 2'b00} + 5'd2], prev_chroma[{line_word[2:1], 2'b00} + 5'd1]};
+    for (int i = 0; i < 4; i++) begin
+      row_write_edge[16*i +: 16] = line_record_resolved(prev_record[{line_word[2:1], 2'b00} + 5'(i + 1)],
+                                                        prev_record[{line_word[2:1], 2'b00} + 5'(i)],
+                                                        (line_word[2:1] == 2'd0) && (i == 0));
+    end
+    if (row_state == ROW_TAIL_WRITE) begin
+      row_write_luma = {prev_luma[0], tail_luma};
+      row_write_chroma_word = {prev_chroma[0], tail_chroma[2], tail_chroma[1], tail_chroma[0]};
+      row_write_edge = {line_record(prev_record[0]), line_record(tail_record[2]), line_record(tail_record[1]),
+                        line_record(tail_record[0])};
+    end else if (write_step == 4'd0) begin
       row_write_luma = {prev_luma[16], right_luma};
       for (int q = 0; q < 4; q++) begin
         if (q == int'(prev_block_row[1:0])) begin
@@ -1691,10 +1712,7 @@ module transpose_stage (
           row_write_edge[16*q +: 16] = right_record[q];
         end
       end
-    end else if (margin_write) begin
-      row_line_write = 1'b1;
-      row_write_chroma = 1'b1;
-      row_write_margin = 1'b1;
+    end else if (write_step == 4'd1) begin
       row_write_luma = prev_block_row[0] ? {prev_luma[0], margin_luma}
                      : {margin_luma_word[319:160], prev_luma[0]};
       row_write_chroma_word = margin_chroma_word;
@@ -1708,23 +1726,13 @@ module transpose_stage (
           row_write_edge[16*q +: 16] = margin_record[q];
         end
       end
-    end else if ((row_state == ROW_TAIL_WRITE) && row_go) begin
-      row_line_write = 1'b1;
-      row_write_chroma = 1'b1;
-      row_write_column = {rows_unit_x, 4'd0} - 11'd2;
-      row_write_luma = {prev_luma[0], tail_luma};
-      row_write_chroma_word = {prev_chroma[0], tail_chroma[2], tail_chroma[1], tail_chroma[0]};
-      row_write_edge = {line_record(prev_record[0]), line_record(tail_record[2]), line_record(tail_record[1]),
-                        line_record(tail_record[0])};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_line_write) begin
-      row_write_luma_q <= row_write_luma;
-      row_write_chroma_q <= row_write_chroma_word;
-      row_write_edge_q <= row_write_edge;
-    end
+    row_write_luma_q <= row_write_luma;
+    row_write_chroma_q <= row_write_chroma_word;
+    row_write_edge_q <= row_write_edge;
   end
 
   // Write the working buffer and the corner

@@ -45,9 +45,9 @@ have no layout yet.
 | throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 7eccda4 | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, f819c45 | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1830) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, f819c45 | met |
-| coverage | 90% of lines and branches | 99.3% lines (2,210 of 2,226), 98.5% branches (1,102 of 1,119) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, f819c45 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1863) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |
+| coverage | 90% of lines and branches | 99.3% lines (2,250 of 2,266), 98.5% branches (1,107 of 1,124) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -91,8 +91,14 @@ has 241,198 cells, and the floorplan stage sizes the core at 435.402 x 272.160 u
 The third change (commit a309dc9) adds side-column stores to the HTDF engine, because design review finding R3-1
 measured about 1,655 cycles a unit on a legal pattern of split units; it adds 2,157 flops. The fourth (commits
 faf4f1c to 28f4189, ca91843 and 7eccda4) reschedules the non-ADDB row pass and the HTDF's top-ring fetch, because
-finding R3-2 measured units over 1,000 cycles with `MODE.addb` clear; it adds 494 flops, and 7 more since. No layout has either change
-yet.
+finding R3-2 measured units over 1,000 cycles with `MODE.addb` clear; it adds 494 flops, and 7 more since. The
+fifth (commits 92e6d1d to 735b525) shortens the paths that run 17's placed timing named: the width tests are
+registered at the picture start, the draining unit's record is registered, the row filter's input stages and
+the line-buffer write word load every cycle, the HTDF engine's output block tests are registered, and the row
+filter forms its outputs for both signs and selects late (22 flops, no cycle added). Synthesized at 735b525, the
+design has 252,206 cells and misses by 220.5 ps at 7,244 endpoints with pin loads only (1,040.1 ns in all),
+against 293.0 ps and 1,446.6 ns for run 17's netlist; the row filter's writes into the row registers remain
+(runs/excerpts/synth_path_groups_735b525.txt). No layout has these changes yet.
 
 ## Status
 

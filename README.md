@@ -111,6 +111,12 @@ that judges every check and ends SIGNOFF OPEN with every miss in `signoff/pendin
 `runs/signoff.csv`).
 
 Open:
+- Timing of the RTL with non-ADDB mode: -718.9 ps placed and -1,168.2 ps at global route in run 17, where the
+  row pass's filter writes into its 17-column row registers in the same cycle, and a deep pick condition drove the
+  load enables of its filter inputs. The RTL changes since take the synthesized figure from -293.0 to -220.5 ps;
+  the filter write path needs a second pipeline stage. A trial of that stage, not kept, took the inner units of
+  `suco_strips` from 903 to 998 cycles with `MODE.addb` clear, which leaves no margin, so the stage needs
+  forwarding of its results to the next edge.
 - Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of runs 11 and 12 (-322.5 ps at
   global route). The leaf clock nets are routed on M2 and M3 like signals, and some leaf clusters span a macro,
   so their routes go round through the band and some registers see clock slews of several hundred ps. Since
@@ -140,9 +146,9 @@ Open:
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has
   241,198 cells against 139,792 (R3-4). The scheduling changes of R3-2 up to 28f4189 add 494 flops and 4,417 cells to a flat
-  generic Yosys synthesis of the transpose stage alone (156,205 against 151,788). The layout runs predate it, and its placement at 4 threads was still in its
-  first timing-driven pass after 76 minutes (39 minutes in all before it), so CI now stops at the grid and `make signoff` will take longer than one working day until the row pass shrinks
-  (only chroma needs reordering across a row, R3-4).
+  generic Yosys synthesis of the transpose stage alone (156,205 against 151,788). Run 17 placed the row pass for
+  the first time, in 1 hour 51 minutes at 12 threads, so CI stops at the grid, and `make signoff` takes longer
+  than one working day until the row pass shrinks (only chroma needs reordering across a row, R3-4).
 - The cell count is about five times the plan with non-ADDB mode (HTDF engine, the eight-line luma filter and the
   row pass).
 - The outline is not held fixed by the flow: `flow/floorplan.tcl` sizes the core from the synthesized cell area.
@@ -152,7 +158,8 @@ Open:
   (`-nordff`); on a resynthesized floorplan database every item of the check passes (run 15), but no flow run has
   yet carried these changes to a routed layout.
 - `make signoff` as one command took about 6 hours on the layout of runs 11 to 16 and has not yet run to its end
-  in one go; with non-ADDB mode it has not run at all.
+  in one go; with non-ADDB mode, run 17 reached the end of global route in 4 hours 29 minutes and was stopped
+  there, since its netlist misses timing by more than a clock period.
 - 128x128 CTUs are not supported: units must arrive in raster order of 64x64 units (integration notes).
 - The decoder's intra prediction needs the HTDF-filtered right column and bottom row of each filtered CU, and this
   block has no port to return them. This is an open system item (integration notes).

@@ -99,6 +99,8 @@ filter forms its outputs for both signs and selects late (22 flops, no cycle add
 design has 252,206 cells and misses by 220.5 ps at 7,244 endpoints with pin loads only (1,040.1 ns in all),
 against 293.0 ps and 1,446.6 ns for run 17's netlist; the row filter's writes into the row registers remain
 (runs/excerpts/synth_path_groups_735b525.txt). No layout has these changes yet.
+On the RTL of 735b525 the floorplan stage sizes the die at 446.742 x 281.070 um (125,565.8 um2) and the core at
+442.422 x 276.750 um (122,440.3 um2), in CI on a clean clone of 57cc8e0.
 
 ## Status
 
@@ -183,9 +185,10 @@ non-ADDB mode the design has 241,198 cells, and on a clean clone of 26e7d8f plac
 the first of its two timing-driven passes after 76 minutes, so CI stops at the grid. The chain trace runs on the
 final database among the own checks of `make signoff`, whose full sign-off run judges every check of the early
 one, and `make scan`, `make check-scan-db` and `make early` remain.
-`.ci/run` on a clean clone of 323d4d5 passed in 41 minutes with an empty HOME: bench 16 of 16, mutants and coverage
-as in the table below, the floorplan check 14 checks with 2 not judged (31,209 scan flops), and the early run sdc
-(33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows).
+`.ci/run` on a clean clone of 57cc8e0 passed in 43 minutes with an empty HOME: bench 16 of 16, mutants and coverage
+as in the table below, `make rate-nonaddb`, the floorplan check 14 checks with 2 not judged (core 442.4 x 276.8 um,
+31,726 scan flops), and the early run sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement
+(taps by the rows).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed

@@ -49,6 +49,13 @@ module gloucester_dbf_tb;
   localparam longint STALL_CYCLE_LIMIT = 20000;
   localparam int ACCESS_CYCLE_LIMIT = 400;
 
+  // Long output stalls
+  localparam int FIRST_ROW_STALL_MIN = 200;
+  localparam int FIRST_ROW_STALL_MAX = 800;
+  localparam int RANDOM_STALL_MIN = 100;
+  localparam int RANDOM_STALL_MAX = 600;
+  localparam int STALL_PER_MILLE = 2;
+
   // Clocks and pins
   real period_ns = 1.0;
   real cfg_period_ns = 8.0;
@@ -596,11 +603,6 @@ module gloucester_dbf_tb;
     end
   end
 
-  // Output link sink
-  always @(posedge clk) begin
-    alf_sample_ready <= !chance(2, alf_stall_percent);
-  end
-
   // Output checker
   bit checking = 1'b0;
   bit core_reset_window = 1'b1;
@@ -643,6 +645,59 @@ module gloucester_dbf_tb;
         note($sformatf("unit %0d of %0d out", unit + 1, pass_units));
       end
       expect_next++;
+    end
+  end
+
+  // Output link sink
+  // With long_stalls set the sink holds alf_sample_ready low for hundreds of cycles at a time. Each unit gets
+  // one such stall at a random beat of its first window row, so that the drain falls behind the row pass while
+  // the pass holds the unit's bottom row, and further stalls come at random once that one is done.
+  bit long_stalls = 1'b0;
+  int stall_left = 0;
+  int stall_unit = -1;
+  int stall_beat = 0;
+  int stall_count = 0;
+  int stall_longest = 0;
+  longint stall_cycles = 0;
+  bit unit_row_stalled [MAX_UNITS];
+
+  task automatic begin_stall(input int length, input string where);
+    stall_left = length;
+    stall_count++;
+    if (length > stall_longest) begin
+      stall_longest = length;
+    end
+    note($sformatf("alf_sample_ready low for %0d cycles from output beat %0d, %s", length, expect_next, where));
+  endtask
+
+  always @(posedge clk) begin
+    if (!long_stalls) begin
+      alf_sample_ready <= !chance(2, alf_stall_percent);
+    end else begin
+      // Pick the stall beat of each unit as its first beat comes up
+      if (expect_next < pass_expect_total && pass_expect_unit[expect_next] != stall_unit) begin
+        stall_unit = pass_expect_unit[expect_next];
+        stall_beat = pass_unit_first_beat[stall_unit]
+                     + int'(draw(3) % 32'(12 * (pass_unit_windows_across[stall_unit] - 1)));
+      end
+
+      if (stall_left == 0 && stall_unit >= 0 && !unit_row_stalled[stall_unit] && expect_next >= stall_beat) begin
+        unit_row_stalled[stall_unit] = 1'b1;
+        begin_stall(FIRST_ROW_STALL_MIN + int'(draw(3) % 32'(FIRST_ROW_STALL_MAX - FIRST_ROW_STALL_MIN + 1)),
+                    $sformatf("first window row of unit %0d", stall_unit));
+      end else if (stall_left == 0 && stall_unit >= 0 && unit_row_stalled[stall_unit]
+                   && draw(3) % 1000 < STALL_PER_MILLE) begin
+        begin_stall(RANDOM_STALL_MIN + int'(draw(3) % 32'(RANDOM_STALL_MAX - RANDOM_STALL_MIN + 1)),
+                    $sformatf("unit %0d", stall_unit));
+      end
+
+      if (stall_left > 0) begin
+        stall_left--;
+        stall_cycles++;
+        alf_sample_ready <= 1'b0;
+      end else begin
+        alf_sample_ready <= 1'b1;
+      end
     end
   end
 
@@ -1169,6 +1224,122 @@ module gloucester_dbf_tb;
     end
   endtask
 
+  // Last-beat interval of every unit, grouped by its place in the picture, against the limit
+  // The first unit of a picture is left out, because its interval spans the end of the picture before.
+  task automatic report_unit_intervals(input string label, input int limit);
+    string group_name [4];
+    int count [4];
+    longint low [4];
+    longint high [4];
+    int over;
+    group_name[0] = "inner";
+    group_name[1] = "last row";
+    group_name[2] = "last column";
+    group_name[3] = "corner";
+    over = 0;
+    for (int q = 0; q < pass_pictures; q++) begin
+      int picture;
+      int across;
+      int down;
+      int index;
+      logic [31:0] mode;
+      picture = pass_picture_case[q];
+      across = (case_picture_width[picture] + 63) / 64;
+      down = (case_picture_height[picture] + 63) / 64;
+      mode = case_register_value(picture, REG_MODE, RESET_MODE);
+      for (int g = 0; g < 4; g++) begin
+        count[g] = 0;
+        low[g] = 0;
+        high[g] = 0;
+      end
+
+      // Print each unit and add it to its group
+      index = 0;
+      for (int unit = 0; unit < pass_units; unit++) begin
+        int column;
+        int row;
+        int g;
+        longint interval;
+        if (pass_unit_picture[unit] != q) begin
+          continue;
+        end
+        column = index % across;
+        row = index / across;
+        index++;
+        if (index == 1) begin
+          note($sformatf("%s, picture %0d (MODE.addb %0b): unit (%0d, %0d) first, not counted", label, q,
+                         mode[0], column, row));
+          continue;
+        end
+        g = (row == down - 1 ? 1 : 0) + (column == across - 1 ? 2 : 0);
+        interval = pass_unit_done_cycle[unit] - pass_unit_done_cycle[unit - 1];
+        note($sformatf("%s, picture %0d (MODE.addb %0b): unit (%0d, %0d) %s, %0d cycles", label, q, mode[0],
+                       column, row, group_name[g], interval));
+        if (count[g] == 0 || interval < low[g]) begin
+          low[g] = interval;
+        end
+        if (interval > high[g]) begin
+          high[g] = interval;
+        end
+        count[g]++;
+        if (interval > limit) begin
+          over++;
+        end
+      end
+
+      // Print the range of each group
+      for (int g = 0; g < 4; g++) begin
+        if (count[g] > 0) begin
+          note($sformatf("%s, picture %0d (MODE.addb %0b): %s units %0d, %0d to %0d cycles", label, q, mode[0],
+                         group_name[g], count[g], low[g], high[g]));
+        end
+      end
+    end
+
+    if (over > 0) begin
+      fail($sformatf("%s: %0d of the units counted took more than %0d cycles", label, over, limit));
+    end else begin
+      note($sformatf("%s: every unit counted within %0d cycles", label, limit));
+    end
+  endtask
+
+  // Long output stalls of the run, with one in the first window row of every unit
+  task automatic report_long_stalls(input string label);
+    int stalled_units;
+    stalled_units = 0;
+    for (int unit = 0; unit < pass_units; unit++) begin
+      if (unit_row_stalled[unit]) begin
+        stalled_units++;
+      end
+    end
+    note($sformatf("%s: %0d long stalls, longest %0d cycles, alf_sample_ready low for %0d cycles", label,
+                   stall_count, stall_longest, stall_cycles));
+    note($sformatf("%s: %0d of %0d units stalled in their first window row", label, stalled_units, pass_units));
+    if (stalled_units != pass_units) begin
+      fail($sformatf("%s: %0d of %0d units had no long stall in their first window row", label,
+                     pass_units - stalled_units, pass_units));
+    end
+  endtask
+
+  // Test: one case of full-size pictures, named by +rate_case, with every unit interval printed and held to the
+  // limit (+unit_limit replaces it), or with +long_stalls checked through long stalls of the output link alone
+  task automatic run_picture_rates();
+    string name;
+    int limit;
+    limit = UNIT_CYCLE_LIMIT;
+    if (!$value$plusargs("rate_case=%s", name)) begin
+      fail("picture_rates needs +rate_case=NAME");
+    end
+    void'($value$plusargs("unit_limit=%d", limit));
+    long_stalls = $test$plusargs("long_stalls");
+    run_case(name);
+    if (long_stalls) begin
+      report_long_stalls(name);
+    end else begin
+      report_unit_intervals(name, limit);
+    end
+  endtask
+
   // Test: random gaps on both input links and random output back-pressure
   task automatic run_backpressure();
     info_gap_percent = 30;
@@ -1561,6 +1732,9 @@ module gloucester_dbf_tb;
       end
       "workload": begin
         run_workload();
+      end
+      "picture_rates": begin
+        run_picture_rates();
       end
       "backpressure": begin
         run_backpressure();

@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/gloucester_dbf.toml
 # Cores for the full sign-off run (signoff run -j)
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all cases model bench mutants coverage rate-nonaddb ci picture picture-routed ir-map signoff own-checks clean
+.PHONY: all cases model bench mutants coverage rate-nonaddb rate-pictures ci picture picture-routed ir-map signoff own-checks clean
 
 all: place
 
@@ -43,6 +43,26 @@ rate-nonaddb:
 		grep "inner units over" $(RATE_BUILD)/run.log; \
 		if grep -q "^BENCH PASS" $(RATE_BUILD)/run.log && ! grep -q "BENCH FAIL" $(RATE_BUILD)/run.log; then \
 			echo "rate-nonaddb: PASS"; else grep "BENCH FAIL" $(RATE_BUILD)/run.log; echo "rate-nonaddb: FAIL"; exit 1; fi
+
+# Unit intervals of 256x256 model pictures, each sent with MODE.addb set and clear, on the bench built by
+# Verilator, and the pictures with MODE.addb clear again under long output stalls. Not part of ci.
+# RATE_LIMIT=N replaces the bench's limit of cycles per unit.
+PICTURES_BUILD := $(BUILD)/rate_pictures
+RATE_JOBS ?= 3
+rate-pictures:
+	@rm -rf $(PICTURES_BUILD)/cases $(PICTURES_BUILD)/runs
+	@mkdir -p $(PICTURES_BUILD)
+	@echo "rate-pictures: generate the pictures and the model's output"
+	@$(PYTHON) model/generate_rate_pictures.py --output $(PICTURES_BUILD)/cases --jobs $(RATE_JOBS) \
+		|| { echo "rate-pictures: FAIL, the pictures were not generated"; exit 1; }
+	@echo "rate-pictures: build the bench"
+	@verilator --binary --timing -j $(RATE_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module gloucester_dbf_tb -Mdir $(PICTURES_BUILD)/obj -o gloucester_dbf_tb $(sort $(wildcard rtl/*.sv)) \
+		tb/models/*.sv tb/cells/icg_behavior.sv tb/gloucester_dbf_tb.sv > $(PICTURES_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(PICTURES_BUILD)/build.log; echo "rate-pictures: FAIL, the bench did not build"; exit 1; }
+	@$(PYTHON) scripts/picture_rates.py --bench $(PICTURES_BUILD)/obj/gloucester_dbf_tb \
+		--cases $(PICTURES_BUILD)/cases --out $(PICTURES_BUILD)/runs --jobs $(RATE_JOBS) \
+		$(if $(RATE_LIMIT),--limit $(RATE_LIMIT))
 
 include flow/flow.mk
 

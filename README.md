@@ -205,6 +205,20 @@ hours on that design, and has not yet run to its end in one go. Run 16 reran the
 GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst). Run 17, the first `make signoff` of the non-ADDB RTL,
 reached the end of global route in 4 hours 29 minutes and was stopped there (runs/run17_nonaddb_first_layout.rst).
 
+`make rate-pictures` measures the unit interval on full-size pictures, outside the sign-off command and `make
+ci`. It generates 256x256 pictures and their expected output with the reference model under `build/rate_pictures/`
+(8x8 intra CUs with every edge filtered, random coding trees, the split-unit strips of `suco_strips`, and the same
+strips coded left to right), each with `MODE.addb` set and clear. It builds the testbench with Verilator and runs
+each picture at the bench's clock (`+test=picture_rates`), checking every output beat against the model. For each
+picture and mode it prints the interval of every unit as a grid, counted from last beat to last beat as in the
+`suco` run, and the least and greatest interval of the inner units, the last unit row, the last unit column and the
+corner. The first unit of a picture has no interval. Each picture with `MODE.addb` clear is also run under four seeds
+with `alf_sample_ready` held low for hundreds of cycles at a time, once in the first window row of every unit, which
+makes the row pass hold its bottom row. The last line is `rate-pictures: PASS`, or `rate-pictures: FAIL` with the
+failing runs when an output beat differs, the pictures or the bench cannot be built, a run does not finish, or a
+unit takes longer than the limit of cycles per unit. `RATE_LIMIT=N` sets another limit. The logs are in
+`build/rate_pictures/runs/`.
+
 Other targets: `make cases` regenerates the bench cases from the model, `make model` runs the model's own checks,
 `make rate-nonaddb` builds the bench with Verilator and holds the non-ADDB units of `suco_strips` to 1,000 cycles
 (`make ci` runs it too),
@@ -219,7 +233,7 @@ draw the placed and the routed layout, and `make ir-map` draws the drop map of t
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, SRAM simulation models, the clock-gate cell's behavior for `make rate-nonaddb`, netlist testbenches for the reset and scan simulations |
-| `model/` | reference model, case generator, cycle model |
+| `model/` | reference model, case generator, cycle model, generator of the full-size pictures for `make rate-pictures` |
 | `tests/cases/` | generated bench cases (with their generator in `model/`) |
 | `constraints/` | SDC for the func, shift and capture modes |
 | `flow/` | stack script, ORFS settings, floorplan, grid, placement, scan, clock-tree, routing and final stages |

@@ -35,15 +35,17 @@ def run_bench(bench, cases, out, name, arguments):
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
                                     timeout=RUN_SECONDS).returncode
     except subprocess.TimeoutExpired:
-        status = "timeout"
+        status = f"no end after {RUN_SECONDS} s"
+    except OSError as error:
+        status = f"the bench did not start ({error.strerror})"
     return name, status, log.read_text(errors="replace").splitlines()
 
 
 def judge(status, lines):
     # Return the reasons for which a run fails, from its exit and its last lines
     reasons = [line.split("BENCH FAIL: ", 1)[1] for line in lines if "BENCH FAIL: " in line]
-    if status == "timeout":
-        reasons.append(f"no end after {RUN_SECONDS} s")
+    if isinstance(status, str):
+        reasons.append(status)
     elif status != 0 and not reasons:
         reasons.append(f"exit {status}")
     bench_lines = [line for line in lines if not line.startswith("- ")]
@@ -152,6 +154,9 @@ def main():
             counted = report_intervals(name, lines, limit)
             if counted == 0:
                 reasons.append("no unit interval was printed")
+        for number, line in enumerate(lines):
+            if line.startswith("mismatch at output beat"):
+                print("\n".join("  " + text.strip() for text in lines[number:number + 3]))
         for reason in reasons:
             print(f"  FAIL: {reason}")
         if reasons:

@@ -11,7 +11,7 @@ fix column says so. The last column names the testbench test
 check or the run that covers the finding. Findings R2-1 to R2-6 came from a
 second review of the changed architecture, held in the same way, and R3-1 to
 R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
-to L-9 were found later, by the reference model, the testbench, placement, routing and
+to L-11 were found later, by the reference model, the testbench, placement, routing and
 synthesis.
 
 .. list-table::
@@ -294,12 +294,13 @@ synthesis.
        line words do, where the removed column job took the bit of the block
        above. No bench case tells the two apart, so that choice is not
        tested. The bottom-row hold also guards the top margin against a
-       long stall of the output link, but no bench run stalls that long;
-       only the ``backpressure`` runs on outside pictures reach it, and two
-       earlier versions of the early pass failed there.
-     - ``make rate-nonaddb`` (``suco_strips``, both modes held); 256x256
-       pictures, and the ``backpressure`` run on seven sets of non-ADDB
-       pictures under eight seeds, outside the bench
+       long stall of the output link, which no bench run reaches. The stall
+       runs of ``make rate-pictures`` reach it: with the hold removed in a
+       copy of the RTL, 12 of its 16 stall runs failed, while every bench
+       run passed.
+     - ``make rate-nonaddb`` (``suco_strips``, both modes held); ``make
+       rate-pictures`` (256x256 pictures by position, and 16 non-ADDB runs
+       with output stalls of 100 to 800 cycles)
    * - R3-3
      - The only bench case with ``MODE.addb`` clear is one unit row
        (``nonaddb_order``, 128x64). The block row above the unit and its
@@ -455,3 +456,18 @@ synthesis.
      - ``scripts/column_density.tcl`` on run 12's layout,
        ``scripts/stack_thinning_trial.tcl`` (drop estimates, and round 0
        on the variants), the routing check of run 13, and run 16
+   * - L-11
+     - In ADDB mode a unit of the last unit column or the corner unit takes
+       more than 1,000 cycles, which the cycle model's 869 and 977 did not
+       show. On 256x256 pictures of 8x8 intra CUs with every edge filtered
+       the last column takes 1,020 cycles and the corner 1,032, and with
+       random coding trees or split-unit strips the corner takes 1,002. The
+       ``workload`` run gives the same units 1,020 and 1,032 but judges only
+       the average of 955.
+     - moderate
+     - Open. These units drain the picture's right and bottom flush windows
+       (72 and 81 windows against 64) over the output link. An 8K picture
+       has one such unit in 120, so the average stays under the limit, but
+       each unit's interval is held to it.
+     - ``make rate-pictures`` on commit 7f3704d, ``throughput_edge_units``
+       in ``signoff/pending``

@@ -664,7 +664,12 @@ block row cannot start before the CU is complete.
 
 The interval of a unit is the longer of its two phases, 784 cycles for an inner
 unit of ``workload`` and 868 for one of ``bigcu``, and at most 977 at the
-picture's corner. Every case stays within the limit of 1,000 cycles per unit.
+picture's corner. In the model every case stays within the limit of 1,000
+cycles per unit. The RTL takes longer at the picture's edges: ``make
+rate-pictures`` measures 1,020 cycles for a unit of the last column and 1,032
+for the corner unit of a 256x256 picture of 8x8 intra CUs, and 1,002 for the
+corner with random coding trees, so these units miss the limit (commit
+7f3704d, design review L-11).
 An 8K picture is 120 units wide, so the flush windows of the last unit column
 add less than 1% to the average. The ``workload`` run of the testbench measures
 955 cycles per unit on the RTL (commit d2f7a9e) for its 256x128 picture, where the model gives
@@ -1093,8 +1098,9 @@ accesses. Before the first window can start, the pass must have read rows -1,
 CUs and 89 for 4x16 CUs coded right to left.
 
 The figures below are last-beat intervals measured on the RTL in non-ADDB
-mode, for ``suco_strips`` and for model-generated 256x256 pictures, outside the
-testbench. An inner unit is one in neither the last unit column nor the last
+mode by ``make rate-pictures`` (commit 7f3704d), which plays ``suco_strips``
+and model-generated 256x256 pictures on the testbench outside the sign-off
+run. An inner unit is one in neither the last unit column nor the last
 unit row, other than the first unit of the picture, as the ``suco`` run counts
 them. A 256x256 picture of the CUs of ``suco_strips`` gives the same figures as
 that case.
@@ -1114,7 +1120,7 @@ that case.
      - 999
      - 984
    * - 8x8 intra CUs
-     - 924 to 939
+     - 875 to 939
      - 991 to 992
      - 971
      - 1,009
@@ -1124,9 +1130,9 @@ that case.
      - 972
      - 984
    * - Random CUs down to 4x4, most splits coded right to left, inter CUs
-     - 849 to 880
-     - 876 to 909
-     - 971 to 978
+     - 847 to 879
+     - 876 to 905
+     - 971 to 974
      - 984
 
 Every unit meets the limit of 1,000 cycles except the corner unit of the

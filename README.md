@@ -41,8 +41,9 @@ have no layout yet.
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route | runs 11 and 12; run 17 (c8df82a) | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins). Non-ADDB RTL: -222.4 ps after the tree (15,137 hold buffers), -467.1 ps at global route | runs 11 and 12; run 17 | open |
-| throughput, sustained workload | at most 1,000 cycles per unit | 955 | bench `workload`, 6b3f4c5 | met |
-| throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 7eccda4 | open |
+| throughput, sustained workload | at most 1,000 cycles per unit | 955 on average; its last-column and corner units 1,020 and 1,032 (L-11) | bench `workload`, 6b3f4c5; `make rate-pictures`, 7f3704d | average met, edge units open |
+| throughput, ADDB mode by position, 256x256 pictures | at most 1,000 | 8x8 intra CUs: inner 827 to 929, last row 924 to 929, last column 1,020, corner 1,032; random trees and split-unit strips: inner 795 to 853, last column 928 to 930, corner 1,002 | `make rate-pictures`, 7f3704d | open |
+| throughput, non-ADDB mode | at most 1,000 | 8x8 intra CUs: inner 875 to 939, last row 971, last column 991 to 992, corner 1,009 (R3-2); random trees: inner 847 to 879, corner 984; `suco_strips`: inner 869 to 903, last row 999 | `make rate-pictures`, 7f3704d; `make rate-nonaddb` | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |

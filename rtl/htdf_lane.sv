@@ -48,11 +48,11 @@ module htdf_lane (
 
   // Carry-select add of the two carry-save vectors, which bounds the carry
   // chain to eight bits whatever adder the mapper picks
-  function automatic logic [14:0] add_select(input logic [14:0] a, input logic [14:0] b);
+  function automatic logic [14:0] add_select(input logic [14:0] a, input logic [14:0] b, input logic carry);
     logic [7:0] low;
     logic [7:0] high_zero;
     logic [7:0] high_one;
-    low = {1'b0, a[6:0]} + {1'b0, b[6:0]};
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
     high_zero = a[14:7] + b[14:7];
     high_one = a[14:7] + b[14:7] + 8'd1;
     return {low[7] ? high_one : high_zero, low[6:0]};
@@ -143,9 +143,11 @@ module htdf_lane (
       endcase
     end
 
+    // Complement a negated table value here, so that the inverse transform
+    // below has fixed signs and only the carry of each negation left
     always_ff @(posedge clk) begin
       negate_q[k] <= negative & below_threshold;
-      magnitude_q[k] <= below_threshold ? {4'b0, gain(select_q, index)} : t_q[k];
+      magnitude_q[k] <= below_threshold ? {4'b0, gain(select_q, index)} ^ {12{negative}} : t_q[k];
     end
   end
 
@@ -154,35 +156,29 @@ module htdf_lane (
   end
 
   // Inverse Hadamard with each output shifted on its own, as the standard does.
-  // A negated table value is added as its complement plus one, to keep a
-  // separate negation out of the path.
+  // A subtracted or negated value enters as its complement, and the carry of
+  // each complement goes into a free low bit of the carry-save tree.
   localparam logic [3:0] SUBTRACT [4] = '{4'b0000, 4'b1010, 4'b1100, 4'b0110};
 
   for (genvar k = 0; k < 4; k++) begin : g_output
     logic               flip [1:3];
     logic signed [14:0] term [1:3];
-    logic [1:0]         correction;
     logic signed [14:0] total;
 
     for (genvar i = 1; i <= 3; i++) begin : g_term
       assign flip[i] = SUBTRACT[k][i] ^ negate_q[i];
-      assign term[i] = flip[i] ? ~15'(magnitude_q[i]) : 15'(magnitude_q[i]);
+      assign term[i] = SUBTRACT[k][i] ? ~15'(magnitude_q[i]) : 15'(magnitude_q[i]);
     end
 
-    assign correction = 2'(flip[1]) + 2'(flip[2]) + 2'(flip[3]);
-
-    // Carry-save reduction of five operands
+    // Carry-save reduction of four operands and three carries
     logic [14:0] sum_a;
     logic [14:0] carry_a;
     logic [14:0] sum_b;
     logic [14:0] carry_b;
-    logic [14:0] sum_c;
-    logic [14:0] carry_c;
 
     assign {carry_a, sum_a} = carry_save({3'b0, z0_q}, term[1], term[2]);
-    assign {carry_b, sum_b} = carry_save(term[3], {13'b0, correction}, sum_a);
-    assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
-    assign total = $signed(add_select(sum_c, carry_c));
+    assign {carry_b, sum_b} = carry_save(term[3], sum_a, {carry_a[14:1], flip[1]});
+    assign total = $signed(add_select(sum_b, {carry_b[14:1], flip[2]}, flip[3]));
 
     always_ff @(posedge clk) begin
       contribution[13 * k +: 13] <= 13'(total >>> 2);

@@ -80,6 +80,23 @@ module htdf_engine #(
     return {low[7] ? high_one : high_zero, low[6:0]};
   endfunction
 
+  // Add an accumulator and a slot sum, then round and clip to a sample. The
+  // upper half is added and clipped for both carries of the lower half, and
+  // the carry selects last.
+  function automatic logic [9:0] add_clip(input logic [14:0] a, input logic [14:0] b);
+    logic [8:0]  low;
+    logic [6:0]  high_zero;
+    logic [6:0]  high_one;
+    logic [9:0]  clip_zero;
+    logic [9:0]  clip_one;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+    high_zero = a[14:8] + b[14:8];
+    high_one = a[14:8] + b[14:8] + 7'd1;
+    clip_zero = high_zero[6] ? 10'd0 : ((high_zero[5:4] != 2'b00) ? 10'd1023 : {high_zero[3:0], low[7:2]});
+    clip_one = high_one[6] ? 10'd0 : ((high_one[5:4] != 2'b00) ? 10'd1023 : {high_one[3:0], low[7:2]});
+    return low[8] ? clip_one : clip_zero;
+  endfunction
+
   // Three-to-two compressor, carry in the upper half
   function automatic logic [29:0] carry_save(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
     logic [14:0] sum;
@@ -980,7 +997,6 @@ module htdf_engine #(
   logic             stage_valid [4];
   logic [2:0]       stage_slot [2];
   logic [SLOTS-1:0] final_slot;
-  logic             sum_first;
   logic             sum_last;
 
   always_ff @(posedge clk) begin
@@ -990,7 +1006,6 @@ module htdf_engine #(
       end
       stage_slot[0] <= '0;
       stage_slot[1] <= '0;
-      sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else if (!hold) begin
       stage_valid[0] <= issue;
@@ -999,7 +1014,6 @@ module htdf_engine #(
       stage_valid[2] <= stage_valid[1];
       stage_valid[3] <= stage_valid[2];
       stage_slot[1] <= stage_slot[0];
-      sum_first <= final_slot[0];
       sum_last <= final_slot[SLOTS - 1];
 
       // Decode the slot one stage early for the sums
@@ -1033,7 +1047,6 @@ module htdf_engine #(
       logic [14:0] carry_a;
       logic [14:0] sum_b;
       logic [14:0] carry_b;
-      logic [14:0] sum;
 
       assign part[0] = final_slot[(W0 + OFFSET) / LANES] ? 15'($signed(lane_out[(W0 + OFFSET) % LANES][12:0])) : '0;
       assign part[1] = final_slot[(W1 + OFFSET) / LANES] ? 15'($signed(lane_out[(W1 + OFFSET) % LANES][25:13])) : '0;
@@ -1050,11 +1063,10 @@ module htdf_engine #(
         end
       end
 
-      // Accumulate, starting from the rounding offset of 2
-      assign sum = (sum_first ? 15'd2 : accumulator[4 * i + j]) + slot_sum[4 * i + j];
-
-      assign accumulated[4 * i + j] = sum;
-      assign filtered[4 * i + j] = sum[14] ? 10'd0 : ((sum[13:12] != 2'b00) ? 10'd1023 : sum[11:2]);
+      // Accumulate onto the rounding offset of 2, which the accumulator holds
+      // before each first slot
+      assign accumulated[4 * i + j] = add_select(accumulator[4 * i + j], slot_sum[4 * i + j]);
+      assign filtered[4 * i + j] = add_clip(accumulator[4 * i + j], slot_sum[4 * i + j]);
     end
   end
 
@@ -1067,10 +1079,16 @@ module htdf_engine #(
   assign hold = accumulate_final && out_write;
   assign accumulate_last = accumulate_final && !hold;
 
+  // Load the rounding offset after each last slot, so that no first-slot
+  // select reaches the output path. The lane clock runs during reset.
   always_ff @(posedge lane_clk) begin
-    if (stage_valid[3] && !hold) begin
+    if (!rst_n) begin
       for (int k = 0; k < 16; k++) begin
-        accumulator[k] <= accumulated[k];
+        accumulator[k] <= 15'd2;
+      end
+    end else if (stage_valid[3] && !hold) begin
+      for (int k = 0; k < 16; k++) begin
+        accumulator[k] <= sum_last ? 15'd2 : accumulated[k];
       end
     end
   end

@@ -549,6 +549,7 @@ module htdf_engine #(
   logic [35:0] patch_ring;
   logic        patch_full;
   logic [2:0]  slot;
+  logic [SLOTS-1:0] slot_select;
   logic [3:0]  patch_b;
   logic [3:0]  patch_j;
   logic [3:0]  patch_bx;
@@ -972,12 +973,16 @@ module htdf_engine #(
 
   assign lane_table = patch_table;
 
+  // Select each lane's window by AND-OR over a one-hot copy of the slot, which
+  // spares the lane inputs the slot decode and most of the slot counter's load
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_comb begin
       lane_window[l] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot == 3'(s) && s * LANES + l >= OFFSET) begin
-          lane_window[l] = {patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+        if (s * LANES + l >= OFFSET) begin
+          lane_window[l] = lane_window[l]
+                         | {40{slot_select[s]}}
+                         & {patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
                             patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
                             patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
                             patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
@@ -1240,19 +1245,23 @@ module htdf_engine #(
       patch_valid <= '0;
       patch_ring <= '0;
       slot <= '0;
+      slot_select <= SLOTS'(1);
     end else begin
       if (load_selected) begin
         patch_full <= 1'b1;
         patch_valid <= ~next_ring;
         patch_ring <= next_ring;
         slot <= '0;
+        slot_select <= SLOTS'(1);
       end else begin
         patch_valid <= patch_valid | refresh;
         if (issue_last) begin
           patch_full <= 1'b0;
           slot <= '0;
+          slot_select <= SLOTS'(1);
         end else if (issue) begin
           slot <= slot + 3'd1;
+          slot_select <= slot_select << 1;
         end
       end
     end

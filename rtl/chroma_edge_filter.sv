@@ -48,12 +48,20 @@ module chroma_edge_filter #(
 
   assign any_enabled = param_in[0] || param_in[32] || param_in[64] || param_in[96];
 
-  // Decide stage: line tests and clipped delta
-  // The chroma tc is at most 52, so the clipped delta fits in 7 bits.
+  // Decide stage: line tests, raw delta and the signs against its clipping bounds
+  // The chroma tc is at most 52, so the clipped delta fits in 7 bits, and so does the raw delta wherever no bound
+  // clips it. The apply stage selects between the raw delta and the bounds.
   logic [39:0]       decide_samples [8];
   logic              decide_filter [8];
   logic              decide_strong [8];
   logic signed [6:0] decide_delta0 [8];
+  logic              decide_above [8];
+  logic              decide_below [8];
+  logic signed [6:0] decide_limit [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_limit
+    assign decide_limit[s] = 7'(param_in[32*s+4 +: 8]);
+  end
 
   for (genvar l = 0; l < 8; l++) begin : g_decide
     logic [31:0]        param;
@@ -88,9 +96,9 @@ module chroma_edge_filter #(
     assign sum0 = delta0_sum(p1, p0, q0, q1, 16'sd4);
     assign above = delta0_sum(p1, p0, q0, q1, 16'sd4 - (16'(tc) << 3) - 16'sd8);
     assign below = delta0_sum(p1, p0, q0, q1, 16'sd4 + (16'(tc) << 3));
-    assign decide_delta0[l] = !above[15] ? 7'(tc)
-                            : below[15]  ? -7'(tc)
-                            : 7'(sum0 >>> 3);
+    assign decide_delta0[l] = 7'(sum0 >>> 3);
+    assign decide_above[l] = !above[15];
+    assign decide_below[l] = below[15];
   end
 
   // Hold the decide stage
@@ -99,6 +107,9 @@ module chroma_edge_filter #(
   logic              apply_filter [8];
   logic              apply_strong [8];
   logic signed [6:0] apply_delta0 [8];
+  logic              apply_above [8];
+  logic              apply_below [8];
+  logic signed [6:0] apply_limit [4];
   logic              apply_valid;
 
   if (LATENCY == 2) begin : g_decide_register
@@ -117,6 +128,11 @@ module chroma_edge_filter #(
         apply_filter[l] <= decide_filter[l];
         apply_strong[l] <= decide_strong[l];
         apply_delta0[l] <= decide_delta0[l];
+        apply_above[l] <= decide_above[l];
+        apply_below[l] <= decide_below[l];
+      end
+      for (int s = 0; s < 4; s++) begin
+        apply_limit[s] <= decide_limit[s];
       end
     end
 
@@ -133,6 +149,11 @@ module chroma_edge_filter #(
       assign apply_filter[l] = decide_filter[l];
       assign apply_strong[l] = decide_strong[l];
       assign apply_delta0[l] = decide_delta0[l];
+      assign apply_above[l] = decide_above[l];
+      assign apply_below[l] = decide_below[l];
+    end
+    for (genvar s = 0; s < 4; s++) begin : g_segment
+      assign apply_limit[s] = decide_limit[s];
     end
     assign apply_valid = valid_in && any_enabled;
   end
@@ -141,18 +162,22 @@ module chroma_edge_filter #(
   logic [319:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply
-    logic [9:0]  p1, p0, q0, q1;
-    logic [9:0]  normal_p0, normal_q0;
-    logic [11:0] strong_p0, strong_q0;
+    logic [9:0]        p1, p0, q0, q1;
+    logic signed [6:0] delta0;
+    logic [9:0]        normal_p0, normal_q0;
+    logic [11:0]       strong_p0, strong_q0;
 
     assign p1 = apply_samples[l][0  +: 10];
     assign p0 = apply_samples[l][10 +: 10];
     assign q0 = apply_samples[l][20 +: 10];
     assign q1 = apply_samples[l][30 +: 10];
 
-    // Normal filter
-    assign normal_p0 = clip_sample(signed'({2'b0, p0}) + 12'(apply_delta0[l]));
-    assign normal_q0 = clip_sample(signed'({2'b0, q0}) - 12'(apply_delta0[l]));
+    // Clip the delta, then apply the normal filter
+    assign delta0 = apply_above[l] ? apply_limit[l/2]
+                  : apply_below[l] ? -apply_limit[l/2]
+                  : apply_delta0[l];
+    assign normal_p0 = clip_sample(signed'({2'b0, p0}) + 12'(delta0));
+    assign normal_q0 = clip_sample(signed'({2'b0, q0}) - 12'(delta0));
 
     // Strong filter
     assign strong_p0 = ((12'(p1) << 1) + 12'(p0) + 12'(q1) + 12'd2) >> 2;

@@ -1300,10 +1300,44 @@ module htdf_engine #(
   logic       fallback_pending;
   logic       fallback_request;
   logic [7:0] fallback_addr;
-  logic       missing_busy;
+
+  // Blocks around the patch block, above or left (0), level (1), below or right (2)
+  // A ring sample lies in one of these nine blocks, so whether its block may be
+  // read is found from registers, beside the search rather than after it.
+  logic [3:0] near_by [3];
+  logic [3:0] near_bx [3];
+  logic       near_blocked [3][3];
+
+  assign near_by[0] = patch_by - 4'd1;
+  assign near_by[1] = patch_by;
+  assign near_by[2] = patch_by + 4'd1;
+  assign near_bx[0] = patch_bx - 4'd1;
+  assign near_bx[1] = patch_bx;
+  assign near_bx[2] = patch_bx + 4'd1;
+
+  // Block a neighbour outside the unit, or one that the bank does not yet hold
+  // in its final value because it is between load and write
+  always_comb begin
+    for (int dr = 0; dr < 3; dr++) begin
+      for (int dc = 0; dc < 3; dc++) begin
+        near_blocked[dr][dc] = out_write && out_by == near_by[dr] && out_bx == near_bx[dc];
+        for (int k = 0; k < BLOCK_DEPTH; k++) begin
+          if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == near_by[dr]
+              && flight_bx[2'(flight_head + 2'(k))] == near_bx[dc]) begin
+            near_blocked[dr][dc] = 1'b1;
+          end
+        end
+        if ((dr == 0 && patch_by == 4'd0) || (dr == 2 && patch_by == 4'd15)
+            || (dc == 0 && patch_bx == 4'd0) || (dc == 2 && patch_bx == 4'd15)) begin
+          near_blocked[dr][dc] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Pick the first ring sample still missing
   logic       missing;
+  logic       missing_blocked;
   logic [5:0] missing_position;
   logic [6:0] missing_row;
   logic [6:0] missing_col;
@@ -1312,12 +1346,14 @@ module htdf_engine #(
 
   always_comb begin
     missing = 1'b0;
+    missing_blocked = 1'b0;
     missing_position = '0;
     missing_row = '0;
     missing_col = '0;
     for (int p = 35; p >= 0; p--) begin
       if (patch_ring[p] && !patch_valid[p] && !refresh[p]) begin
         missing = 1'b1;
+        missing_blocked = near_blocked[(p / 6 + 3) / 4][(p % 6 + 3) / 4];
         missing_position = 6'(p);
         missing_row = 7'(patch_y) + 7'(p / 6) - 7'd1;
         missing_col = 7'(patch_x) + 7'(p % 6) - 7'd1;
@@ -1328,28 +1364,16 @@ module htdf_engine #(
   // Drop a request whose sample has arrived meanwhile from the frontier
   assign fallback_cancel = patch_valid[fallback_position];
 
-  // The bank holds the final value of the missing sample unless its block is
-  // still between load and write, or the frontier is being written this cycle
-  always_comb begin
-    missing_busy = out_new || (out_write && out_by == missing_row[5:2] && out_bx == missing_col[5:2]);
-    for (int k = 0; k < BLOCK_DEPTH; k++) begin
-      if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == missing_row[5:2]
-          && flight_bx[2'(flight_head + 2'(k))] == missing_col[5:2]) begin
-        missing_busy = 1'b1;
-      end
-    end
-  end
-
   // Register the request, which keeps the search for a missing sample out of
-  // the port arbitration path
+  // the port arbitration path. Nothing is requested while the frontier is
+  // being written.
   always_ff @(posedge clk) begin
     if (!rst_n || unit_start) begin
       fallback_request <= 1'b0;
     end else if (fallback_taken || fallback_cancel) begin
       fallback_request <= 1'b0;
     end else if (!fallback_request) begin
-      fallback_request <= patch_full && missing && !missing_busy && !fallback_pending
-                          && !missing_row[6] && !missing_col[6];
+      fallback_request <= patch_full && missing && !missing_blocked && !out_new && !fallback_pending;
     end
   end
 

@@ -45,9 +45,9 @@ have no layout yet.
 | throughput, non-ADDB mode | at most 1,000 | inner units 849 to 939, last row 971 to 999, last column 876 to 923 and 991 to 992 with 8x8 CUs (phase A sets it), corner 984 and 1,009 with 8x8 CUs (R3-2) | `make rate-nonaddb` and 256x256 pictures outside the bench, 7eccda4 | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1863) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |
-| coverage | 90% of lines and branches | 99.3% lines (2,250 of 2,266), 98.5% branches (1,107 of 1,124) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 735b525 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 237ef32 | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1863) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 237ef32 | met |
+| coverage | 90% of lines and branches | 99.3% lines (2,274 of 2,290), 98.5% branches (1,118 of 1,135) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 237ef32 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -101,6 +101,23 @@ against 293.0 ps and 1,446.6 ns for run 17's netlist; the row filter's writes in
 (runs/excerpts/synth_path_groups_735b525.txt). No layout has these changes yet.
 On the RTL of 735b525 the floorplan stage sizes the die at 446.742 x 281.070 um (125,565.8 um2) and the core at
 442.422 x 276.750 um (122,440.3 um2), in CI on a clean clone of 57cc8e0.
+The sixth change (commits 0bbd4ff to 237ef32) shortens the HTDF engine's and the chroma filter's groups in the
+synthesized timing of 735b525: the lanes' inverse transform takes fixed operand signs, the accumulators hold the
+rounding offset before each first slot and the output sum is clipped by a late select, the lane windows are selected
+by a one-hot copy of the slot, the fallback request's block tests run beside the missing-sample search, and the
+chroma filter selects its clipped delta in the apply stage (38 registers more in the netlist, no cycle added: every
+bench run prints the same lines at the same cycles). Synthesized at 237ef32, the design has 250,220 cells and misses
+by 278.4 ps at 7,202 endpoints (1,330.3 ns in all). The HTDF engine's violating endpoints go from 311 to 209 and
+their total from 19.5 to 10.5 ns, with the worst at the lane inputs (-230.9 against -169.7 ps), the chroma filter's
+from 49 to 9 (worst -102.3 to -51.0 ps), and the output sum of the engine meets with 271.3 ps to spare
+(runs/excerpts/synth_path_groups_237ef32.txt).
+Note that these groups take their delay from the worst path of the whole netlist. Synthesis maps the flat design in
+one ABC run, which gives up speed for area on every path up to the delay of its worst one, so while the row pass
+misses by more than 200 ps the other groups move by tens of ps from one netlist to the next with no change in their
+own logic (the row pass itself went from -220.5 to -278.4 ps with its RTL unchanged). Synthesized alone with the
+same settings, the chroma filter meets with 250.8 ps to spare, and misses by 313.2 ps once a 16-by-8-bit divider is
+mapped in the same run. The luma filter's groups (-148.2 and -175.1 ps at 237ef32) have this cause only: alone it
+meets with 192.6 ps to spare, so its RTL is unchanged.
 
 ## Status
 

@@ -80,6 +80,23 @@ module htdf_engine #(
     return {low[7] ? high_one : high_zero, low[6:0]};
   endfunction
 
+  // Add an accumulator and a slot sum, then round and clip to a sample. The
+  // upper half is added and clipped for both carries of the lower half, and
+  // the carry selects last.
+  function automatic logic [9:0] add_clip(input logic [14:0] a, input logic [14:0] b);
+    logic [8:0]  low;
+    logic [6:0]  high_zero;
+    logic [6:0]  high_one;
+    logic [9:0]  clip_zero;
+    logic [9:0]  clip_one;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+    high_zero = a[14:8] + b[14:8];
+    high_one = a[14:8] + b[14:8] + 7'd1;
+    clip_zero = high_zero[6] ? 10'd0 : ((high_zero[5:4] != 2'b00) ? 10'd1023 : {high_zero[3:0], low[7:2]});
+    clip_one = high_one[6] ? 10'd0 : ((high_one[5:4] != 2'b00) ? 10'd1023 : {high_one[3:0], low[7:2]});
+    return low[8] ? clip_one : clip_zero;
+  endfunction
+
   // Three-to-two compressor, carry in the upper half
   function automatic logic [29:0] carry_save(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
     logic [14:0] sum;
@@ -532,6 +549,7 @@ module htdf_engine #(
   logic [35:0] patch_ring;
   logic        patch_full;
   logic [2:0]  slot;
+  logic [SLOTS-1:0] slot_select;
   logic [3:0]  patch_b;
   logic [3:0]  patch_j;
   logic [3:0]  patch_bx;
@@ -955,12 +973,16 @@ module htdf_engine #(
 
   assign lane_table = patch_table;
 
+  // Select each lane's window by AND-OR over a one-hot copy of the slot, which
+  // spares the lane inputs the slot decode and most of the slot counter's load
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_comb begin
       lane_window[l] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot == 3'(s) && s * LANES + l >= OFFSET) begin
-          lane_window[l] = {patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+        if (s * LANES + l >= OFFSET) begin
+          lane_window[l] = lane_window[l]
+                         | {40{slot_select[s]}}
+                         & {patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
                             patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
                             patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
                             patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
@@ -980,7 +1002,6 @@ module htdf_engine #(
   logic             stage_valid [4];
   logic [2:0]       stage_slot [2];
   logic [SLOTS-1:0] final_slot;
-  logic             sum_first;
   logic             sum_last;
 
   always_ff @(posedge clk) begin
@@ -990,7 +1011,6 @@ module htdf_engine #(
       end
       stage_slot[0] <= '0;
       stage_slot[1] <= '0;
-      sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else if (!hold) begin
       stage_valid[0] <= issue;
@@ -999,7 +1019,6 @@ module htdf_engine #(
       stage_valid[2] <= stage_valid[1];
       stage_valid[3] <= stage_valid[2];
       stage_slot[1] <= stage_slot[0];
-      sum_first <= final_slot[0];
       sum_last <= final_slot[SLOTS - 1];
 
       // Decode the slot one stage early for the sums
@@ -1033,7 +1052,6 @@ module htdf_engine #(
       logic [14:0] carry_a;
       logic [14:0] sum_b;
       logic [14:0] carry_b;
-      logic [14:0] sum;
 
       assign part[0] = final_slot[(W0 + OFFSET) / LANES] ? 15'($signed(lane_out[(W0 + OFFSET) % LANES][12:0])) : '0;
       assign part[1] = final_slot[(W1 + OFFSET) / LANES] ? 15'($signed(lane_out[(W1 + OFFSET) % LANES][25:13])) : '0;
@@ -1050,11 +1068,10 @@ module htdf_engine #(
         end
       end
 
-      // Accumulate, starting from the rounding offset of 2
-      assign sum = (sum_first ? 15'd2 : accumulator[4 * i + j]) + slot_sum[4 * i + j];
-
-      assign accumulated[4 * i + j] = sum;
-      assign filtered[4 * i + j] = sum[14] ? 10'd0 : ((sum[13:12] != 2'b00) ? 10'd1023 : sum[11:2]);
+      // Accumulate onto the rounding offset of 2, which the accumulator holds
+      // before each first slot
+      assign accumulated[4 * i + j] = add_select(accumulator[4 * i + j], slot_sum[4 * i + j]);
+      assign filtered[4 * i + j] = add_clip(accumulator[4 * i + j], slot_sum[4 * i + j]);
     end
   end
 
@@ -1067,10 +1084,16 @@ module htdf_engine #(
   assign hold = accumulate_final && out_write;
   assign accumulate_last = accumulate_final && !hold;
 
+  // Load the rounding offset after each last slot, so that no first-slot
+  // select reaches the output path. The lane clock runs during reset.
   always_ff @(posedge lane_clk) begin
-    if (stage_valid[3] && !hold) begin
+    if (!rst_n) begin
       for (int k = 0; k < 16; k++) begin
-        accumulator[k] <= accumulated[k];
+        accumulator[k] <= 15'd2;
+      end
+    end else if (stage_valid[3] && !hold) begin
+      for (int k = 0; k < 16; k++) begin
+        accumulator[k] <= sum_last ? 15'd2 : accumulated[k];
       end
     end
   end
@@ -1222,19 +1245,23 @@ module htdf_engine #(
       patch_valid <= '0;
       patch_ring <= '0;
       slot <= '0;
+      slot_select <= SLOTS'(1);
     end else begin
       if (load_selected) begin
         patch_full <= 1'b1;
         patch_valid <= ~next_ring;
         patch_ring <= next_ring;
         slot <= '0;
+        slot_select <= SLOTS'(1);
       end else begin
         patch_valid <= patch_valid | refresh;
         if (issue_last) begin
           patch_full <= 1'b0;
           slot <= '0;
+          slot_select <= SLOTS'(1);
         end else if (issue) begin
           slot <= slot + 3'd1;
+          slot_select <= slot_select << 1;
         end
       end
     end
@@ -1273,10 +1300,44 @@ module htdf_engine #(
   logic       fallback_pending;
   logic       fallback_request;
   logic [7:0] fallback_addr;
-  logic       missing_busy;
+
+  // Blocks around the patch block, above or left (0), level (1), below or right (2)
+  // A ring sample lies in one of these nine blocks, so whether its block may be
+  // read is found from registers, beside the search rather than after it.
+  logic [3:0] near_by [3];
+  logic [3:0] near_bx [3];
+  logic       near_blocked [3][3];
+
+  assign near_by[0] = patch_by - 4'd1;
+  assign near_by[1] = patch_by;
+  assign near_by[2] = patch_by + 4'd1;
+  assign near_bx[0] = patch_bx - 4'd1;
+  assign near_bx[1] = patch_bx;
+  assign near_bx[2] = patch_bx + 4'd1;
+
+  // Block a neighbour outside the unit, or one that the bank does not yet hold
+  // in its final value because it is between load and write
+  always_comb begin
+    for (int dr = 0; dr < 3; dr++) begin
+      for (int dc = 0; dc < 3; dc++) begin
+        near_blocked[dr][dc] = out_write && out_by == near_by[dr] && out_bx == near_bx[dc];
+        for (int k = 0; k < BLOCK_DEPTH; k++) begin
+          if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == near_by[dr]
+              && flight_bx[2'(flight_head + 2'(k))] == near_bx[dc]) begin
+            near_blocked[dr][dc] = 1'b1;
+          end
+        end
+        if ((dr == 0 && patch_by == 4'd0) || (dr == 2 && patch_by == 4'd15)
+            || (dc == 0 && patch_bx == 4'd0) || (dc == 2 && patch_bx == 4'd15)) begin
+          near_blocked[dr][dc] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Pick the first ring sample still missing
   logic       missing;
+  logic       missing_blocked;
   logic [5:0] missing_position;
   logic [6:0] missing_row;
   logic [6:0] missing_col;
@@ -1285,12 +1346,14 @@ module htdf_engine #(
 
   always_comb begin
     missing = 1'b0;
+    missing_blocked = 1'b0;
     missing_position = '0;
     missing_row = '0;
     missing_col = '0;
     for (int p = 35; p >= 0; p--) begin
       if (patch_ring[p] && !patch_valid[p] && !refresh[p]) begin
         missing = 1'b1;
+        missing_blocked = near_blocked[(p / 6 + 3) / 4][(p % 6 + 3) / 4];
         missing_position = 6'(p);
         missing_row = 7'(patch_y) + 7'(p / 6) - 7'd1;
         missing_col = 7'(patch_x) + 7'(p % 6) - 7'd1;
@@ -1301,28 +1364,16 @@ module htdf_engine #(
   // Drop a request whose sample has arrived meanwhile from the frontier
   assign fallback_cancel = patch_valid[fallback_position];
 
-  // The bank holds the final value of the missing sample unless its block is
-  // still between load and write, or the frontier is being written this cycle
-  always_comb begin
-    missing_busy = out_new || (out_write && out_by == missing_row[5:2] && out_bx == missing_col[5:2]);
-    for (int k = 0; k < BLOCK_DEPTH; k++) begin
-      if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == missing_row[5:2]
-          && flight_bx[2'(flight_head + 2'(k))] == missing_col[5:2]) begin
-        missing_busy = 1'b1;
-      end
-    end
-  end
-
   // Register the request, which keeps the search for a missing sample out of
-  // the port arbitration path
+  // the port arbitration path. Nothing is requested while the frontier is
+  // being written.
   always_ff @(posedge clk) begin
     if (!rst_n || unit_start) begin
       fallback_request <= 1'b0;
     end else if (fallback_taken || fallback_cancel) begin
       fallback_request <= 1'b0;
     end else if (!fallback_request) begin
-      fallback_request <= patch_full && missing && !missing_busy && !fallback_pending
-                          && !missing_row[6] && !missing_col[6];
+      fallback_request <= patch_full && missing && !missing_blocked && !out_new && !fallback_pending;
     end
   end
 

@@ -1038,6 +1038,25 @@ module transpose_stage (
     end
   endfunction
 
+  // Settle a block of the previous row
+  // A horizontal result that is still in the result stage replaces the rows that it writes.
+  function automatic logic [159:0] settled_luma(input logic [159:0] block, input logic pending,
+                                                input logic [79:0] rows);
+    settled_luma = block;
+    if (pending) begin
+      settled_luma[159:80] = rows;
+    end
+  endfunction
+
+  function automatic logic [79:0] settled_chroma(input logic [79:0] block, input logic pending,
+                                                 input logic [39:0] rows);
+    settled_chroma = block;
+    if (pending) begin
+      settled_chroma[79:60] = rows[39:20];
+      settled_chroma[39:20] = rows[19:0];
+    end
+  endfunction
+
   row_state_t row_state;
 
   // Row registers
@@ -1189,6 +1208,23 @@ module transpose_stage (
                                   && (row != 2'd3);
   end
 
+  // Result stage
+  // The filter results are registered before they go into the row registers. Until then every reader of a
+  // block that a result changes takes the result from here.
+  logic        row_vertical_result_valid;
+  logic [4:0]  row_vertical_result_column;
+  logic        row_vertical_result_luma_on;
+  logic        row_vertical_result_chroma_on;
+  logic [3:0]  row_vertical_result_mask;
+  logic [39:0] row_vertical_luma_result [4];
+  logic [39:0] row_vertical_chroma_result [4];
+  logic        row_horizontal_result_valid;
+  logic [4:0]  row_horizontal_result_column;
+  logic        row_horizontal_result_luma_on;
+  logic        row_horizontal_result_chroma_on;
+  logic [39:0] row_horizontal_luma_result [4];
+  logic [39:0] row_horizontal_chroma_result [4];
+
   // Track the segments of the row
   // Blocks return in column order, so a count of returned blocks tells which records are known. A vertical
   // segment is known with the block on its right, because its chroma edge may have to wait for that neighbour.
@@ -1198,6 +1234,7 @@ module transpose_stage (
   logic [4:0] row_vertical_column;
   logic       row_vertical_chroma_on;
   logic       row_vertical_landing [18];
+  logic       row_vertical_pending [18];
   logic       row_vertical_issued [17];
   logic       row_vertical_done [17];
   logic       row_vertical_settled [18];
@@ -1216,6 +1253,8 @@ module transpose_stage (
 
   for (genvar b = 0; b < 18; b++) begin : g_vertical_landing
     assign row_vertical_landing[b] = row_vertical_valid && row_vertical_chroma_on && (row_vertical_column == 5'(b));
+    assign row_vertical_pending[b] = row_vertical_result_valid && row_vertical_result_chroma_on
+                                     && (row_vertical_result_column == 5'(b));
   end
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_state
@@ -1322,9 +1361,33 @@ module transpose_stage (
   assign row_horizontal_luma_p = prev_luma[row_horizontal_pick];
   assign row_horizontal_chroma_p = prev_chroma[row_horizontal_pick];
   assign row_horizontal_record_p = prev_record[row_horizontal_pick];
-  assign row_horizontal_luma_q = cur_luma[row_horizontal_pick];
-  assign row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
   assign row_horizontal_record_q = cur_record[row_horizontal_pick];
+
+  // Forward a vertical result to the horizontal lane
+  // A horizontal segment can start while the last vertical result of its block is still in the result stage,
+  // one cycle before the row registers hold it.
+  always_comb begin
+    row_horizontal_luma_q = cur_luma[row_horizontal_pick];
+    row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
+    for (int l = 0; l < 4; l++) begin
+      if (row_vertical_result_valid && (row_vertical_result_column == row_horizontal_pick)) begin
+        if (row_vertical_result_luma_on && row_vertical_result_mask[l]) begin
+          row_horizontal_luma_q[10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+        end
+        if (row_vertical_result_chroma_on) begin
+          row_horizontal_chroma_q[40*(l/2) + 10*(2*(l%2)) +: 10] = row_vertical_chroma_result[l][29:20];
+        end
+      end
+      if (row_vertical_result_valid && (row_vertical_result_column == 5'(row_horizontal_pick + 5'd1))) begin
+        if (row_vertical_result_luma_on && row_vertical_result_mask[l]) begin
+          row_horizontal_luma_q[10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+        end
+        if (row_vertical_result_chroma_on) begin
+          row_horizontal_chroma_q[40*(l/2) + 10*(2*(l%2)+1) +: 10] = row_vertical_chroma_result[l][19:10];
+        end
+      end
+    end
+  end
   assign row_horizontal_row = strength_row(row_horizontal_record_p, row_horizontal_record_q,
                                           row_horizontal_record_q[MV_TOP]);
 
@@ -1358,6 +1421,9 @@ module transpose_stage (
   logic [39:0] row_vertical_luma_out [4];
   logic [39:0] row_vertical_chroma_out [4];
   logic [39:0] row_vertical_chroma_bypass [4];
+  logic        row_vertical_take_left;
+  logic        row_vertical_take_right;
+  logic [39:0] row_vertical_chroma_filter [4];
   logic        row_horizontal_valid;
   logic [4:0]  row_horizontal_column;
   logic        row_horizontal_luma_on;
@@ -1392,6 +1458,8 @@ module transpose_stage (
     row_vertical_mask <= row_vertical_lines;
     row_vertical_luma_in <= row_vertical_luma_line;
     row_vertical_chroma_in <= row_vertical_chroma_bypass;
+    row_vertical_take_left <= row_vertical_landing[5'(row_vertical_pick - 5'd1)];
+    row_vertical_take_right <= row_vertical_landing[5'(row_vertical_pick + 5'd1)];
     row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
     row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cb_qp_offset),
                                               row_vertical_row);
@@ -1411,24 +1479,64 @@ module transpose_stage (
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line
     assign row_vertical_luma_out[l] = short_filter(row_vertical_luma_in[l], row_vertical_luma_limit, 1'b1);
-    assign row_vertical_chroma_out[l] = short_filter(row_vertical_chroma_in[l], row_vertical_chroma_limit[l/2], 1'b0);
+    assign row_vertical_chroma_out[l] = short_filter(row_vertical_chroma_filter[l], row_vertical_chroma_limit[l/2],
+                                                     1'b0);
     assign row_horizontal_luma_out[l] = short_filter(row_horizontal_luma_in[l], row_horizontal_luma_limit, 1'b1);
     assign row_horizontal_chroma_out[l] = short_filter(row_horizontal_chroma_in[l], row_horizontal_chroma_limit[l/2],
                                                        1'b0);
   end
 
   // Forward a neighbour's chroma result
-  // The neighbour on the left writes p1 of the picked edge, and the neighbour on the right writes q1.
+  // The neighbour on the left writes p1 of the picked edge, and the neighbour on the right writes q1. A result
+  // in the result stage is taken at the pick. A neighbour still in the filter reaches the result stage as the
+  // picked edge enters the filter, so the filter takes the shared sample from there.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       row_vertical_chroma_bypass[l] = row_vertical_chroma_line[l];
-      if (row_vertical_landing[5'(row_vertical_pick - 5'd1)]) begin
-        row_vertical_chroma_bypass[l][9:0] = row_vertical_chroma_out[l][29:20];
+      if (row_vertical_pending[5'(row_vertical_pick - 5'd1)]) begin
+        row_vertical_chroma_bypass[l][9:0] = row_vertical_chroma_result[l][29:20];
       end
-      if (row_vertical_landing[5'(row_vertical_pick + 5'd1)]) begin
-        row_vertical_chroma_bypass[l][39:30] = row_vertical_chroma_out[l][19:10];
+      if (row_vertical_pending[5'(row_vertical_pick + 5'd1)]) begin
+        row_vertical_chroma_bypass[l][39:30] = row_vertical_chroma_result[l][19:10];
       end
     end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      row_vertical_chroma_filter[l] = row_vertical_chroma_in[l];
+      if (row_vertical_take_left) begin
+        row_vertical_chroma_filter[l][9:0] = row_vertical_chroma_result[l][29:20];
+      end
+      if (row_vertical_take_right) begin
+        row_vertical_chroma_filter[l][39:30] = row_vertical_chroma_result[l][19:10];
+      end
+    end
+  end
+
+  // Register the filter results
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_vertical_result_valid <= 1'b0;
+      row_horizontal_result_valid <= 1'b0;
+    end else begin
+      row_vertical_result_valid <= row_vertical_valid;
+      row_horizontal_result_valid <= row_horizontal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_vertical_result_column <= row_vertical_column;
+    row_vertical_result_luma_on <= row_vertical_luma_on;
+    row_vertical_result_chroma_on <= row_vertical_chroma_on;
+    row_vertical_result_mask <= row_vertical_mask;
+    row_vertical_luma_result <= row_vertical_luma_out;
+    row_vertical_chroma_result <= row_vertical_chroma_out;
+    row_horizontal_result_column <= row_horizontal_column;
+    row_horizontal_result_luma_on <= row_horizontal_luma_on;
+    row_horizontal_result_chroma_on <= row_horizontal_chroma_on;
+    row_horizontal_luma_result <= row_horizontal_luma_out;
+    row_horizontal_chroma_result <= row_horizontal_chroma_out;
   end
 
   always_ff @(posedge clk) begin
@@ -1454,6 +1562,33 @@ module transpose_stage (
       end
     end
   end
+
+  // Forward horizontal results to the writes of the previous row
+  // A block counts as final once its horizontal result leaves the filter, so its write can take the result from
+  // the result stage.
+  logic         row_horizontal_luma_pending [17];
+  logic         row_horizontal_chroma_pending [17];
+  logic [79:0]  row_horizontal_prev_luma;
+  logic [39:0]  row_horizontal_prev_chroma;
+  logic [159:0] row_left_luma;
+  logic [79:0]  row_left_chroma;
+
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_pending
+    assign row_horizontal_luma_pending[b] = row_horizontal_result_valid && row_horizontal_result_luma_on
+                                            && (row_horizontal_result_column == 5'(b));
+    assign row_horizontal_chroma_pending[b] = row_horizontal_result_valid && row_horizontal_result_chroma_on
+                                              && (row_horizontal_result_column == 5'(b));
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_prev_rows
+    assign row_horizontal_prev_luma[10*l +: 10] = row_horizontal_luma_result[l][9:0];
+    assign row_horizontal_prev_luma[10*(4+l) +: 10] = row_horizontal_luma_result[l][19:10];
+    assign row_horizontal_prev_chroma[20*(l/2) + 10*(l%2) +: 10] = row_horizontal_chroma_result[l][19:10];
+  end
+
+  assign row_left_luma = settled_luma(prev_luma[0], row_horizontal_luma_pending[0], row_horizontal_prev_luma);
+  assign row_left_chroma = settled_chroma(prev_chroma[0], row_horizontal_chroma_pending[0],
+                                          row_horizontal_prev_chroma);
 
   // Write back final blocks
   // Reads come first. Each block of the previous row goes back once its horizontal edge is done, the leftmost
@@ -1655,8 +1790,8 @@ module transpose_stage (
                           && column_final[window_column] && column_final[window_column + 5'd1];
 
   assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
-                           && !row_vertical_valid && !row_horizontal_valid && row_written_all
-                           && (write_step == 4'd10);
+                           && !row_vertical_valid && !row_horizontal_valid && !row_horizontal_result_valid
+                           && row_written_all && (write_step == 4'd10);
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1688,9 +1823,16 @@ module transpose_stage (
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
   // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
   always_comb begin
-    row_write_luma = {prev_luma[{line_word, 1'b1} + 5'd1], prev_luma[{1'b0, line_word, 1'b1}]};
-    row_write_chroma_word = {prev_chroma[{line_word[2:1], 2'b00} + 5'd4], prev_chroma[{line_word[2:1], 2'b00} + 5'd3],
-                             prev_chroma[{line_word[2:1], 2'b00} + 5'd2], prev_chroma[{line_word[2:1], 2'b00} + 5'd1]};
+    row_write_luma = {settled_luma(prev_luma[{line_word, 1'b1} + 5'd1],
+                                   row_horizontal_luma_pending[{line_word, 1'b1} + 5'd1], row_horizontal_prev_luma),
+                      settled_luma(prev_luma[{1'b0, line_word, 1'b1}],
+                                   row_horizontal_luma_pending[{1'b0, line_word, 1'b1}], row_horizontal_prev_luma)};
+    for (int i = 0; i < 4; i++) begin
+      row_write_chroma_word[80*i +: 80] = settled_chroma(prev_chroma[{line_word[2:1], 2'b00} + 5'(i + 1)],
+                                                         row_horizontal_chroma_pending[{line_word[2:1], 2'b00}
+                                                                                       + 5'(i + 1)],
+                                                         row_horizontal_prev_chroma);
+    end
     for (int i = 0; i < 4; i++) begin
       row_write_edge[16*i +: 16] = line_record_resolved(prev_record[{line_word[2:1], 2'b00} + 5'(i + 1)],
                                                         prev_record[{line_word[2:1], 2'b00} + 5'(i)],
@@ -1713,13 +1855,13 @@ module transpose_stage (
         end
       end
     end else if (write_step == 4'd1) begin
-      row_write_luma = prev_block_row[0] ? {prev_luma[0], margin_luma}
-                     : {margin_luma_word[319:160], prev_luma[0]};
+      row_write_luma = prev_block_row[0] ? {row_left_luma, margin_luma}
+                     : {margin_luma_word[319:160], row_left_luma};
       row_write_chroma_word = margin_chroma_word;
       row_write_edge = margin_edge_word;
       for (int q = 0; q < 4; q++) begin
         if (q == int'(prev_block_row[1:0])) begin
-          row_write_chroma_word[80*q +: 80] = prev_chroma[0];
+          row_write_chroma_word[80*q +: 80] = row_left_chroma;
           row_write_edge[16*q +: 16] = line_record(prev_record[0]);
         end else if (q < int'(prev_block_row[1:0])) begin
           row_write_chroma_word[80*q +: 80] = margin_chroma[q];
@@ -1749,9 +1891,13 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
-    bank_write_data <= {16'd0, prev_chroma[row_write_pick], prev_luma[row_write_pick]};
-    corner_write_luma <= prev_luma[0];
-    corner_write_chroma <= prev_chroma[0];
+    bank_write_data <= {16'd0,
+                        settled_chroma(prev_chroma[row_write_pick], row_horizontal_chroma_pending[row_write_pick],
+                                       row_horizontal_prev_chroma),
+                        settled_luma(prev_luma[row_write_pick], row_horizontal_luma_pending[row_write_pick],
+                                     row_horizontal_prev_luma)};
+    corner_write_luma <= row_left_luma;
+    corner_write_chroma <= row_left_chroma;
   end
 
   always_ff @(posedge clk) begin
@@ -1855,32 +2001,35 @@ module transpose_stage (
     end
 
     // Write the filtered lines back
-    // The two stages never hold the same block, because a horizontal segment starts only after both vertical
-    // segments of its block are written.
-    if (row_vertical_valid) begin
+    // The two result stages never hold the same block, because a horizontal segment starts only after both
+    // vertical segments of its block have left the filter.
+    if (row_vertical_result_valid) begin
       for (int l = 0; l < 4; l++) begin
-        if (row_vertical_luma_on && row_vertical_mask[l]) begin
-          cur_luma[5'(row_vertical_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_out[l][19:0];
-          cur_luma[row_vertical_column][10*(4*l) +: 20] <= row_vertical_luma_out[l][39:20];
+        if (row_vertical_result_luma_on && row_vertical_result_mask[l]) begin
+          cur_luma[5'(row_vertical_result_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_result[l][19:0];
+          cur_luma[row_vertical_result_column][10*(4*l) +: 20] <= row_vertical_luma_result[l][39:20];
         end
-        if (row_vertical_chroma_on) begin
-          cur_chroma[5'(row_vertical_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
-            <= row_vertical_chroma_out[l][19:10];
-          cur_chroma[row_vertical_column][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_out[l][29:20];
+        if (row_vertical_result_chroma_on) begin
+          cur_chroma[5'(row_vertical_result_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
+            <= row_vertical_chroma_result[l][19:10];
+          cur_chroma[row_vertical_result_column][40*(l/2) + 10*(2*(l%2)) +: 10]
+            <= row_vertical_chroma_result[l][29:20];
         end
       end
     end
-    if (row_horizontal_valid) begin
+    if (row_horizontal_result_valid) begin
       for (int l = 0; l < 4; l++) begin
-        if (row_horizontal_luma_on) begin
-          prev_luma[row_horizontal_column][10*(8+l) +: 10] <= row_horizontal_luma_out[l][9:0];
-          prev_luma[row_horizontal_column][10*(12+l) +: 10] <= row_horizontal_luma_out[l][19:10];
-          cur_luma[row_horizontal_column][10*l +: 10] <= row_horizontal_luma_out[l][29:20];
-          cur_luma[row_horizontal_column][10*(4+l) +: 10] <= row_horizontal_luma_out[l][39:30];
+        if (row_horizontal_result_luma_on) begin
+          prev_luma[row_horizontal_result_column][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
+          prev_luma[row_horizontal_result_column][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
+          cur_luma[row_horizontal_result_column][10*l +: 10] <= row_horizontal_luma_result[l][29:20];
+          cur_luma[row_horizontal_result_column][10*(4+l) +: 10] <= row_horizontal_luma_result[l][39:30];
         end
-        if (row_horizontal_chroma_on) begin
-          prev_chroma[row_horizontal_column][40*(l/2) + 10*(2+l%2) +: 10] <= row_horizontal_chroma_out[l][19:10];
-          cur_chroma[row_horizontal_column][40*(l/2) + 10*(l%2) +: 10] <= row_horizontal_chroma_out[l][29:20];
+        if (row_horizontal_result_chroma_on) begin
+          prev_chroma[row_horizontal_result_column][40*(l/2) + 10*(2+l%2) +: 10]
+            <= row_horizontal_chroma_result[l][19:10];
+          cur_chroma[row_horizontal_result_column][40*(l/2) + 10*(l%2) +: 10]
+            <= row_horizontal_chroma_result[l][29:20];
         end
       end
     end
@@ -1892,13 +2041,30 @@ module transpose_stage (
       prev_record <= cur_record;
     end
 
+    // Move a vertical result up with its row
+    // The last vertical segment of a row can still be in the result stage when the row moves up.
+    if ((row_state == ROW_STREAM) && row_stream_done && row_vertical_result_valid) begin
+      for (int l = 0; l < 4; l++) begin
+        if (row_vertical_result_luma_on && row_vertical_result_mask[l]) begin
+          prev_luma[5'(row_vertical_result_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_result[l][19:0];
+          prev_luma[row_vertical_result_column][10*(4*l) +: 20] <= row_vertical_luma_result[l][39:20];
+        end
+        if (row_vertical_result_chroma_on) begin
+          prev_chroma[5'(row_vertical_result_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
+            <= row_vertical_chroma_result[l][19:10];
+          prev_chroma[row_vertical_result_column][40*(l/2) + 10*(2*(l%2)) +: 10]
+            <= row_vertical_chroma_result[l][29:20];
+        end
+      end
+    end
+
     // Hold final margin blocks
     if (margin_write) begin
       if (!prev_block_row[0]) begin
-        margin_luma <= prev_luma[0];
+        margin_luma <= row_left_luma;
       end
       if (prev_block_row[1:0] != 2'd3) begin
-        margin_chroma[prev_block_row[1:0]] <= prev_chroma[0];
+        margin_chroma[prev_block_row[1:0]] <= row_left_chroma;
         margin_record[prev_block_row[1:0]] <= line_record(prev_record[0]);
       end
     end

@@ -1064,6 +1064,8 @@ module transpose_stage (
   logic [79:0]  cur_chroma [17];
   logic [23:0]  cur_record [17];
   logic [7:0]   cur_index [17];
+  logic [5:0]   cur_cb_qp [17];
+  logic [5:0]   cur_cr_qp [17];
   logic [159:0] prev_luma [17];
   logic [79:0]  prev_chroma [17];
   logic [23:0]  prev_record [17];
@@ -1097,6 +1099,11 @@ module transpose_stage (
   logic [4:0] load_q1_column;
   logic       load_q2;
   logic [4:0] load_q2_column;
+  logic       load_q3;
+  logic [4:0] load_q3_column;
+  logic [5:0] load_qp;
+  logic [5:0] load_cb_qp;
+  logic [5:0] load_cr_qp;
   logic       load_idle;
   logic       stream_read;
   logic       tail_read;
@@ -1140,6 +1147,25 @@ module transpose_stage (
     load_q1_column <= step;
     load_q2_column <= load_q1_column;
   end
+
+  // Map the chroma QP of each loaded block
+  // The mapping is done a cycle after the load and kept with the row, so that the pick of a segment is followed
+  // by the threshold alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q3 <= 1'b0;
+    end else begin
+      load_q3 <= load_q2 && return_valid && (row_state == ROW_STREAM);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_q3_column <= load_q2_column;
+    load_qp <= return_record[9:4];
+  end
+
+  assign load_cb_qp = chroma_index(load_qp, rows_cb_qp_offset);
+  assign load_cr_qp = chroma_index(load_qp, rows_cr_qp_offset);
 
   // Enable vertical segments
   // Luma rows 62 and 63 are left to the unit below, because the line buffer must keep them as the HTDF left
@@ -1328,6 +1354,22 @@ module transpose_stage (
     end
   end
 
+  // Take the mapped chroma QP of column 16 from the load stage
+  // Segments of the other columns wait for the block on their right, which arrives at least a cycle after
+  // theirs. Column 16 is the last block of a row, and its segments can be picked in the cycle after it arrives.
+  logic [5:0] row_cb_qp [17];
+  logic [5:0] row_cr_qp [17];
+
+  for (genvar b = 0; b < 17; b++) begin : g_chroma_qp
+    if (b == 16) begin : g_last
+      assign row_cb_qp[b] = (load_q3 && (load_q3_column == 5'd16)) ? load_cb_qp : cur_cb_qp[b];
+      assign row_cr_qp[b] = (load_q3 && (load_q3_column == 5'd16)) ? load_cr_qp : cur_cr_qp[b];
+    end else begin : g_held
+      assign row_cb_qp[b] = cur_cb_qp[b];
+      assign row_cr_qp[b] = cur_cr_qp[b];
+    end
+  end
+
   // Gather the picked lines
   logic [159:0] row_vertical_luma_p;
   logic [159:0] row_vertical_luma_q;
@@ -1461,20 +1503,16 @@ module transpose_stage (
     row_vertical_take_left <= row_vertical_landing[5'(row_vertical_pick - 5'd1)];
     row_vertical_take_right <= row_vertical_landing[5'(row_vertical_pick + 5'd1)];
     row_vertical_luma_limit <= threshold(row_vertical_record_q[9:4], row_vertical_row);
-    row_vertical_chroma_limit[0] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cb_qp_offset),
-                                              row_vertical_row);
-    row_vertical_chroma_limit[1] <= threshold(chroma_index(row_vertical_record_q[9:4], rows_cr_qp_offset),
-                                              row_vertical_row);
+    row_vertical_chroma_limit[0] <= threshold(row_cb_qp[row_vertical_pick], row_vertical_row);
+    row_vertical_chroma_limit[1] <= threshold(row_cr_qp[row_vertical_pick], row_vertical_row);
     row_horizontal_column <= row_horizontal_pick;
     row_horizontal_luma_on <= row_horizontal_luma[row_horizontal_pick];
     row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
     row_horizontal_luma_in <= row_horizontal_luma_line;
     row_horizontal_chroma_in <= row_horizontal_chroma_line;
     row_horizontal_luma_limit <= threshold(row_horizontal_record_q[9:4], row_horizontal_row);
-    row_horizontal_chroma_limit[0] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cb_qp_offset),
-                                            row_horizontal_row);
-    row_horizontal_chroma_limit[1] <= threshold(chroma_index(row_horizontal_record_q[9:4], rows_cr_qp_offset),
-                                            row_horizontal_row);
+    row_horizontal_chroma_limit[0] <= threshold(row_cb_qp[row_horizontal_pick], row_horizontal_row);
+    row_horizontal_chroma_limit[1] <= threshold(row_cr_qp[row_horizontal_pick], row_horizontal_row);
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line
@@ -1998,6 +2036,12 @@ module transpose_stage (
         margin_chroma_word <= return_chroma_word;
         margin_edge_word <= return_edge_word;
       end
+    end
+
+    // Keep the mapped chroma QPs
+    if (load_q3) begin
+      cur_cb_qp[load_q3_column] <= load_cb_qp;
+      cur_cr_qp[load_q3_column] <= load_cr_qp;
     end
 
     // Write the filtered lines back

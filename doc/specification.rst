@@ -972,9 +972,9 @@ the previous row, with the left-margin block in column -1 of each.
        its right have arrived, because its chroma edge may have to wait for
        that neighbour. A chroma edge waits for a neighbour that goes before
        it, and issues in the cycle in which the neighbour's result leaves the
-       filter, taking the one sample that both share from the filter output.
-       One segment (4 luma lines, 2 Cb and 2 Cr lines) is filtered per
-       cycle.
+       filter. In its own filter cycle it takes the one sample that both
+       share from the neighbour's registered result. One segment (4 luma
+       lines, 2 Cb and 2 Cr lines) is filtered per cycle.
    * - Horizontal edges
      - The edge between a column's previous-row and current-row blocks is
        filtered once both vertical segments of the current block are
@@ -990,6 +990,12 @@ the previous row, with the left-margin block in column -1 of each.
    * - Move
      - The current row becomes the previous row once every write of the
        previous row has left, and the next row is read.
+
+Each lane registers its results and writes them into the row registers a
+cycle later. A segment counts as done as it leaves the filter, so every step
+that reads a block whose result is still registered (the picks of both
+lanes, the write-backs, the line-buffer, corner and margin words, and the
+move of the current row) takes the result from that register.
 
 The last block row of a unit that is not in the last unit row goes from the
 row registers to the line buffer only, because no window of the unit reads it.

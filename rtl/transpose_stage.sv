@@ -1525,17 +1525,17 @@ module transpose_stage (
   end
 
   // Forward a neighbour's chroma result
-  // The neighbour on the left writes p1 of the picked edge, and the neighbour on the right writes q1. A result
-  // in the result stage is taken at the pick. A neighbour still in the filter reaches the result stage as the
-  // picked edge enters the filter, so the filter takes the shared sample from there.
+  // The neighbour on the left writes p1 of the picked edge, and the neighbour on the right writes q1. A
+  // neighbour still in the filter reaches the result stage as the picked edge enters the filter, so the filter
+  // takes the common sample from there. A neighbour in the result stage is taken at the pick, and that is only
+  // ever the left one. The pick takes the lowest ready segment, so an edge that waits for its right neighbour
+  // issues while that neighbour is in the filter or, if it also waits for its left one, after the right
+  // neighbour's result is in the row registers.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       row_vertical_chroma_bypass[l] = row_vertical_chroma_line[l];
       if (row_vertical_pending[5'(row_vertical_pick - 5'd1)]) begin
         row_vertical_chroma_bypass[l][9:0] = row_vertical_chroma_result[l][29:20];
-      end
-      if (row_vertical_pending[5'(row_vertical_pick + 5'd1)]) begin
-        row_vertical_chroma_bypass[l][39:30] = row_vertical_chroma_result[l][19:10];
       end
     end
   end

@@ -117,7 +117,7 @@ has no lock to compare, so lock is N/A there). By 02:31 it had judged every chec
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside that clone, so nothing was compared)
    PASS  size         2 of 2 items passed, 60 s
    PASS  structure    7 of 7 items passed, 85 s
    PASS  design       14 of 14 items passed, 88 s

@@ -39,22 +39,22 @@ have no layout yet.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route | runs 11 and 12; run 17 (c8df82a) | open |
-| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins). Non-ADDB RTL: -222.4 ps after the tree (15,137 hold buffers), -467.1 ps at global route | runs 11 and 12; run 17 | open |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route (run 17); -704.4 ps placed (15,051 endpoints), -558.3 ps after the tree (run 18, RTL of 735b525); -45.2 ps at 593 endpoints with pin loads only on the synthesized netlist of 473f744 | runs 11 and 12; run 17 (c8df82a); run 18 (7d27d6a); 473f744 | open |
+| hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins). Non-ADDB RTL: -222.4 ps after the tree (15,137 hold buffers), -467.1 ps at global route (run 17); -211.9 ps after the tree with 14,278 hold buffers (run 18) | runs 11 and 12; runs 17 and 18 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 955 on average; its last-column and corner units 1,020 and 1,032 (L-11) | bench `workload`, 6b3f4c5; `make rate-pictures`, 7f3704d | average met, edge units open |
 | throughput, ADDB mode by position, 256x256 pictures | at most 1,000 | 8x8 intra CUs: inner 827 to 929, last row 924 to 929, last column 1,020, corner 1,032; random trees and split-unit strips: inner 795 to 853, last column 928 to 930, corner 1,002 | `make rate-pictures`, 7f3704d | open |
 | throughput, non-ADDB mode | at most 1,000 | 8x8 intra CUs: inner 875 to 939, last row 971, last column 991 to 992, corner 1,009 (R3-2); random trees: inner 847 to 879, corner 984; `suco_strips`: inner 869 to 903, last row 999 | `make rate-pictures`, 7f3704d; `make rate-nonaddb` | open |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage`, 237ef32 | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 over all 12 runs; the survivor (#5, `rtl/transpose_stage.sv` line 1863) sits in the index bound of a row-register write, a signed 6-bit comparison with -32 that holds for every input (a Yosys proof of that one cell, outside the repository) | `signoff --only lock,design,bench,mutants,coverage`, 237ef32 | met |
-| coverage | 90% of lines and branches | 99.3% lines (2,274 of 2,290), 98.5% branches (1,118 of 1,135) over all 12 runs | `signoff --only lock,design,bench,mutants,coverage`, 237ef32 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 (one more proved equivalent) and 20 of 20 over all 12 runs. The survivor of earlier draws (#5) sat in a row-register write that the row pass's result stage rewrote, so part of this figure comes from a new draw rather than from better tests | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
+| coverage | 90% of lines and branches | 99.3% lines (2,356 of 2,372), 98.5% branches (1,151 of 1,169) over all 12 runs; two branches of the row pass's result stage are new and not reached: a vertical result with chroma off that feeds the horizontal pick of its column (`rtl/transpose_stage.sv` line 1419) and a horizontal result with luma off (line 2066) | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
 | SLVT share | at most 35% of cells | 12.4% of 159,231 cells | `scripts/check_vt_mix.tcl`, runs 11 and 12 | met |
 | utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, runs 11 and 12 | met |
-| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers (runs 11 and 12, `scripts/count_cells.tcl`); 241,198 synthesized with non-ADDB mode, core 435.4 x 272.2 um from the floorplan stage (clean clone of 26e7d8f, not placed) | runs 11 and 12; 26e7d8f | open |
+| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers (runs 11 and 12, `scripts/count_cells.tcl`); with non-ADDB mode 278,661 placed (run 18, RTL of 735b525, 252,206 synthesized) and 265,753 synthesized at 473f744 | runs 11 and 12; run 18; 473f744 | open |
 | hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (runs 11 and 12) | runs 8, 10, 11 and 12 | recorded |
 | gate-level bench (`signoff` gatesim) | every run passes | 22 of 24 before non-ADDB mode was built: every run but `nonaddb_order` passed on the synthesized and the final netlist; not run since | runs 11 and 12 | open |
 | equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | runs 11 and 12 | met |
@@ -119,6 +119,17 @@ own logic (the row pass itself went from -220.5 to -278.4 ps with its RTL unchan
 same settings, the chroma filter meets with 250.8 ps to spare, and misses by 313.2 ps once a 16-by-8-bit divider is
 mapped in the same run. The luma filter's groups (-148.2 and -175.1 ps at 237ef32) have this cause only: alone it
 meets with 192.6 ps to spare, so its RTL is unchanged.
+The seventh change (commits d81a24a to c650625) gives the row pass's filters a result stage, because the filter
+and the 17-column write into the row registers in one cycle were the largest group of 735b525's synthesized timing
+(about 6,100 endpoints) and of run 17's placement. Every reader of the row registers takes a result that is still in
+the stage from it, so the schedule is unchanged (every bench run prints the same cycles, and the inner units of
+`suco_strips` take 869 to 903 cycles with `MODE.addb` clear). The chroma QP of each loaded block is mapped once and
+kept with the row, which takes the threshold lookup off the segment pick. With the sixth and seventh changes, the
+synthesized netlist of 473f744 has 265,753 cells and misses by 45.2 ps at 593 endpoints with pin loads only (7.0 ns
+in all), all of them in the row pass's filter stages and picks except two (runs/excerpts/synth_path_groups_473f744.txt).
+No layout has these changes yet. Run 18 placed the RTL of 735b525 and shows a second structural group, which
+synthesis with pin loads does not: about 3,800 endpoints from `drain_bank` through a deep bank condition and a wide
+buffer tree into the row pass's load enables, up to -704.4 ps (runs/excerpts/run18_place_path_groups.txt).
 
 ## Status
 
@@ -131,12 +142,11 @@ that judges every check and ends SIGNOFF OPEN with every miss in `signoff/pendin
 `runs/signoff.csv`).
 
 Open:
-- Timing of the RTL with non-ADDB mode: -718.9 ps placed and -1,168.2 ps at global route in run 17, where the
-  row pass's filter writes into its 17-column row registers in the same cycle, and a deep pick condition drove the
-  load enables of its filter inputs. The RTL changes since take the synthesized figure from -293.0 to -220.5 ps;
-  the filter write path needs a second pipeline stage. A trial of that stage, not kept, took the inner units of
-  `suco_strips` from 903 to 998 cycles with `MODE.addb` clear, which leaves no margin, so the stage needs
-  forwarding of its results to the next edge.
+- Timing of the RTL with non-ADDB mode: -718.9 ps placed in run 17 and -704.4 ps placed in run 18 (RTL of 735b525).
+  Since then the row filter has a result stage with forwarding and the HTDF engine and chroma filter paths are
+  shorter, and the synthesized netlist of 473f744 misses by 45.2 ps at 593 endpoints with pin loads only, but no
+  layout has these changes. Run 18's largest placed group is the `drain_bank` condition that fans out to the row
+  pass's load enables (about 3,800 endpoints), which needs an RTL change of its own.
 - Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of runs 11 and 12 (-322.5 ps at
   global route). The leaf clock nets are routed on M2 and M3 like signals, and some leaf clusters span a macro,
   so their routes go round through the band and some registers see clock slews of several hundred ps. Since

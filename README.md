@@ -102,6 +102,8 @@ against 293.0 ps and 1,446.6 ns for run 17's netlist; the row filter's writes in
 (runs/excerpts/synth_path_groups_735b525.txt). No layout has these changes yet.
 On the RTL of 735b525 the floorplan stage sizes the die at 446.742 x 281.070 um (125,565.8 um2) and the core at
 442.422 x 276.750 um (122,440.3 um2), in CI on a clean clone of 57cc8e0.
+On the RTL of 473f744 it sizes the die at 451.710 x 284.040 um (128,303.7 um2) and the core at 447.390 x 279.720 um
+(125,143.9 um2), in CI on a clean clone of 473f744.
 The sixth change (commits 0bbd4ff to 237ef32) shortens the HTDF engine's and the chroma filter's groups in the
 synthesized timing of 735b525: the lanes' inverse transform takes fixed operand signs, the accumulators hold the
 rounding offset before each first slot and the output sum is clipped by a late select, the lane windows are selected
@@ -213,10 +215,11 @@ non-ADDB mode the design has 241,198 cells, and on a clean clone of 26e7d8f plac
 the first of its two timing-driven passes after 76 minutes, so CI stops at the grid. The chain trace runs on the
 final database among the own checks of `make signoff`, whose full sign-off run judges every check of the early
 one, and `make scan`, `make check-scan-db` and `make early` remain.
-`.ci/run` on a clean clone of 57cc8e0 passed in 43 minutes with an empty HOME: bench 16 of 16, mutants and coverage
-as in the table below, `make rate-nonaddb`, the floorplan check 14 checks with 2 not judged (core 442.4 x 276.8 um,
-31,726 scan flops), and the early run sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement
-(taps by the rows).
+`.ci/run` on a clean clone of 473f744 passed in 39 minutes with an empty HOME: bench 16 of 16, mutants and coverage
+as in the table above, `make rate-nonaddb` (worst inner unit of `suco_strips` 834 cycles with `MODE.addb` set, 903
+with it clear), the floorplan check 14 checks with 2 not judged (core 447.4 x 279.7 um, 32,481 scan flops), and the
+early run sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows). The later
+commits change only documents and run records.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed

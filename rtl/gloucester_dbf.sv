@@ -178,6 +178,7 @@ module gloucester_dbf #(
   logic signed [4:0] drain_cr_qp_offset;
   logic              drain_done;
   logic              rows_ahead;
+  logic              rows_ahead_next;
   logic              rows_ahead_ready;
   logic              rows_bank;
   logic [6:0]        rows_unit_x;
@@ -246,6 +247,7 @@ module gloucester_dbf #(
     .drain_cr_qp_offset (drain_cr_qp_offset),
     .drain_done         (drain_done),
     .rows_ahead         (rows_ahead),
+    .rows_ahead_next    (rows_ahead_next),
     .rows_ahead_ready   (rows_ahead_ready),
     .rows_bank          (rows_bank),
     .rows_unit_x        (rows_unit_x),
@@ -464,6 +466,7 @@ module gloucester_dbf #(
     .drain_done        (drain_done),
     .rows_ahead_ready  (rows_ahead_ready),
     .rows_ahead        (rows_ahead),
+    .rows_ahead_next   (rows_ahead_next),
     .rows_bank         (rows_bank),
     .rows_unit_x       (rows_unit_x),
     .rows_width8       (rows_width8),

@@ -26,6 +26,7 @@ module transpose_stage (
   // Unit of the non-ADDB row pass
   input  logic              rows_ahead_ready,
   output logic              rows_ahead,
+  output logic              rows_ahead_next,
   input  logic              rows_bank,
   input  logic [6:0]        rows_unit_x,
   input  logic [3:0]        rows_width8,
@@ -1775,16 +1776,15 @@ module transpose_stage (
   assign row_ahead_start = (row_state == ROW_IDLE) && rows_needed && window_last_row && rows_ahead_ready
                          && !rows_ahead_taken && !drain_done;
 
+  // The unit control registers the pass's bank from rows_ahead_next.
+  assign rows_ahead_next = row_ahead_start || (rows_ahead && !drain_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_ahead <= 1'b0;
       rows_ahead_taken <= 1'b0;
     end else begin
-      if (row_ahead_start) begin
-        rows_ahead <= 1'b1;
-      end else if (drain_done) begin
-        rows_ahead <= 1'b0;
-      end
+      rows_ahead <= rows_ahead_next;
       if (row_ahead_start) begin
         rows_ahead_taken <= 1'b1;
       end else if (drain_start) begin

@@ -66,6 +66,7 @@ module unit_control (
 
   // Unit of the non-ADDB row pass
   input  logic              rows_ahead,
+  input  logic              rows_ahead_next,
   output logic              rows_ahead_ready,
   output logic              rows_bank,
   output logic [6:0]        rows_unit_x,
@@ -364,17 +365,6 @@ module unit_control (
   assign rows_ahead_ready = drain_running && (bank_state[~drain_bank] == BANK_READY) && bank_last_col[~drain_bank]
                           && !bank_first_col[~drain_bank] && bank_deblock[~drain_bank] && !bank_addb[~drain_bank];
 
-  assign rows_bank = drain_bank ^ rows_ahead;
-  assign rows_unit_x = bank_unit_x[rows_bank];
-  assign rows_width8 = bank_width8[rows_bank];
-  assign rows_height8 = bank_height8[rows_bank];
-  assign rows_first_col = bank_first_col[rows_bank];
-  assign rows_first_row = bank_first_row[rows_bank];
-  assign rows_last_col = bank_last_col[rows_bank];
-  assign rows_last_row = bank_last_row[rows_bank];
-  assign rows_cb_qp_offset = bank_cb_qp_offset[rows_bank];
-  assign rows_cr_qp_offset = bank_cr_qp_offset[rows_bank];
-
   // Track the bank states
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always_ff @(posedge clk) begin
@@ -410,6 +400,35 @@ module unit_control (
     drain_last_row <= bank_last_row[drain_bank_next];
     drain_deblock <= bank_deblock[drain_bank_next];
     drain_addb <= bank_addb[drain_bank_next];
+  end
+
+  // Present the unit of the row pass
+  // The bank and its record are registered from the bank that drain_bank and rows_ahead select after this
+  // edge, so rows_bank always equals drain_bank ^ rows_ahead. The row pass's wide load enables and selects
+  // then start at these registers and not at the bank select. A pass reads its record only while its bank is
+  // READY or DRAIN, and a record is written only into a FREE bank, so the copy has settled by then.
+  logic rows_bank_next;
+
+  assign rows_bank_next = drain_bank_next ^ rows_ahead_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_bank <= 1'b0;
+    end else begin
+      rows_bank <= rows_bank_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rows_unit_x <= bank_unit_x[rows_bank_next];
+    rows_width8 <= bank_width8[rows_bank_next];
+    rows_height8 <= bank_height8[rows_bank_next];
+    rows_first_col <= bank_first_col[rows_bank_next];
+    rows_first_row <= bank_first_row[rows_bank_next];
+    rows_last_col <= bank_last_col[rows_bank_next];
+    rows_last_row <= bank_last_row[rows_bank_next];
+    rows_cb_qp_offset <= bank_cb_qp_offset[rows_bank_next];
+    rows_cr_qp_offset <= bank_cr_qp_offset[rows_bank_next];
   end
 
   // Register the draining unit's offsets

@@ -132,6 +132,13 @@ in all), all of them in the row pass's filter stages and picks except two (runs/
 No layout has these changes yet. Run 18 placed the RTL of 735b525 and shows a second structural group, which
 synthesis with pin loads does not: about 3,800 endpoints from `drain_bank` through a deep bank condition and a wide
 buffer tree into the row pass's load enables, up to -704.4 ps (runs/excerpts/run18_place_path_groups.txt).
+The eighth change (commit 9108432) registers the row pass's bank and unit record in the unit control, because run
+18 placed that group, whose condition compared `drain_bank` with the pass's bank offset before it selected the
+record fields. The register loads the bank selected after each edge, so it holds the same value in every cycle and
+no cycle moves. Synthesized at 9108432, the design has 269,299 cells and misses by 28.2 ps at 51 endpoints with pin
+loads only (0.3 ns in all, runs/excerpts/synth_path_groups_9108432.txt), and `drain_bank` reaches none of the
+group's endpoints. The move of the current row into `prev_*` is still selected by the pass's end condition, about
+12 gate levels deep, which drives about 4,200 loads, so the placed group is expected to shrink but not to close.
 
 ## Status
 

@@ -2,7 +2,7 @@ Run 18: layout of the RTL after run 17's timing changes
 =======================================================
 
 Run 18 is ``make grt FLOW_THREADS=8`` in a clean clone of 7d27d6a on an empty build folder, started at 00:24 on
-2026-12-24. Its RTL is that of 735b525, with the R3-1 side-column stores, the R3-2 row-pass scheduling and the
+2026-12-24 and ended at 04:34, 4 hours 10 minutes later. Its RTL is that of 735b525, with the R3-1 side-column stores, the R3-2 row-pass scheduling and the
 first RTL timing changes after run 17, and its flow scripts and constraints are run 17's. It shows what those
 changes gain once placed. The result stage of the row pass and the HTDF changes (sixth and seventh changes in the
 README) came later and are not in it.
@@ -34,8 +34,9 @@ Stages
      - -759.5 ps and hold -246.3 ps before repair; -558.3 ps, -5,404.0 ns after it; hold -211.9 ps after 14,278
        hold buffers
    * - global route
-     - GRT_TIME
-     - GRT_RESULT
+     - 1 hour 11 minutes
+     - no overflow after 27 extra iterations (``excerpts/run18_global_route.txt``), 4,391,072 um of wire, M2 56.1%
+       and M3 52.1% used; -1,143.9 ps, -6,996.8 ns; hold -420.1 ps; 68,063 um2 at 56%
 
 Placed timing
 -------------
@@ -73,6 +74,14 @@ Clock tree
 (``excerpts/run18_cts_insertion.txt``) reads 392.1 to 585.6 ps to the clk registers (mean 469.2 ps, skew 193.5 ps)
 over 17 buffer levels, and 411.6 to 527.9 ps to the macros, which lead their interface registers by 18.6 ps on
 average (-68.7 to +47.9 ps) against the plan's 50. The hold repair added 14,278 buffers (15,137 in run 17).
+
+Global route
+------------
+
+The global router again needed extra iterations to clear its overflow (27, against 28 in run 17), and then used
+56.1% of M2, 52.1% of M3 and 8.5% of M7. With its parasitics the setup miss grew to -1,143.9 ps (-1,168.2 ps in
+run 17) and the hold miss to -420.1 ps (-467.1 ps). From a clean clone to the end of global route the run took 4
+hours 10 minutes at 8 threads, 19 minutes less than run 17 at 12.
 
 Trials beside the run
 ---------------------

@@ -208,3 +208,14 @@ the last column.
      - not run
      - 66,074 um2 at 56% after the tree
      - `run17_nonaddb_first_layout.rst <run17_nonaddb_first_layout.rst>`__
+   * - 18
+     - 7d27d6a (``make grt`` from a clean clone, 8 threads)
+     - 735b525: R3-1 stores, R3-2 scheduling, first timing changes after run 17
+     - synthesis, placement, scan, clock tree, global route
+     - -704.4 placed, -558.3 after the tree, -1,143.9 at global route
+     - -4,313.9 placed, -5,404.0 after the tree, -6,996.8 at global route
+     - -211.9 after the tree (14,278 hold buffers), -420.1 at global route
+     - none (FastRoute, after 27 extra iterations)
+     - not run
+     - 68,063 um2 at 56% at global route; 278,661 cells placed
+     - `run18_layout_of_735b525.rst <run18_layout_of_735b525.rst>`__

@@ -34,8 +34,10 @@ synthesis names the flops of arrays and keeps registers out of table lookups (87
 RTL: 267,335 placed cells, -718.9 ps after placement, -640.7 ps after the clock tree and -1,168.2 ps at global
 route, which ends with no overflow after 4 hours 29 minutes. It was stopped as detailed routing began, since a
 netlist that misses by more than a clock period is not worth hours of detailed routing. The misses are
-structural in the RTL (runs/excerpts/run17_place_path_groups.txt), and the RTL changes after it (see RTL freeze)
-have no layout yet.
+structural in the RTL (runs/excerpts/run17_place_path_groups.txt). Run 18 (`make grt` from a clean clone of
+7d27d6a, RTL of 735b525, runs/run18_layout_of_735b525.rst) placed the first RTL timing changes: -704.4 ps placed,
+-558.3 ps after the tree and -1,143.9 ps at global route, with no overflow, in 4 hours 10 minutes. The sixth to
+eighth RTL changes (see RTL freeze) have no layout yet.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -197,8 +199,11 @@ Open:
   (`-nordff`); on a resynthesized floorplan database every item of the check passes (run 15), but no flow run has
   yet carried these changes to a routed layout.
 - `make signoff` as one command took about 6 hours on the layout of runs 11 to 16 and has not yet run to its end
-  in one go; with non-ADDB mode, run 17 reached the end of global route in 4 hours 29 minutes and was stopped
-  there, since its netlist misses timing by more than a clock period.
+  in one go. With non-ADDB mode, runs 17 and 18 reached the end of global route in 4 hours 29 and 4 hours 10
+  minutes. Detailed routing to round 2 took 24 to 26 minutes a round at 12 threads on 162,004 nets (run 16), and
+  the sign-off run 2 hours 21 minutes on that layout (run 14), most of it in the routing check. Scaled to the
+  297,501 nets of run 18, the whole command is estimated at 10 to 11 hours, more than the 8 hours a build machine
+  here keeps its runs, so it cannot run once from a clean checkout until the design shrinks (R3-4).
 - 128x128 CTUs are not supported: units must arrive in raster order of 64x64 units (integration notes).
 - The decoder's intra prediction needs the HTDF-filtered right column and bottom row of each filtered CU, and this
   block has no port to return them. This is an open system item (integration notes).

@@ -546,6 +546,9 @@ module htdf_engine #(
   // Patch of 6 x 6 samples around the block being issued
   logic [9:0]  patch [36];
   logic [35:0] patch_valid;
+  logic [35:0] out_match;
+  logic [35:0] out_take;
+  logic [9:0]  patch_now [36];
   logic [35:0] patch_ring;
   logic        patch_full;
   logic [2:0]  slot;
@@ -939,7 +942,22 @@ module htdf_engine #(
     end
   end
 
-  assign issue = patch_full && ((patch_valid & slot_need) == slot_need) && !hold;
+  // Take ring samples still in the output register
+  // A slot issues in the cycle its last ring samples sit in the output register, and the lanes read them from there.
+  // The block compare uses registers only, which keeps the frontier look-up out of the issue path.
+  always_comb begin
+    for (int p = 0; p < 36; p++) begin
+      logic [4:0] row_block;
+      logic [4:0] col_block;
+      row_block = 5'(patch_by) + 5'(((p / 6) + 3) / 4) - 5'd1;
+      col_block = 5'(patch_bx) + 5'(((p % 6) + 3) / 4) - 5'd1;
+      out_match[p] = out_held && !row_block[4] && !col_block[4] && row_block[3:0] == out_by && col_block[3:0] == out_bx;
+      out_take[p] = patch_ring[p] && !patch_valid[p] && out_match[p];
+      patch_now[p] = out_take[p] ? out_luma[10 * (4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4)) +: 10] : patch[p];
+    end
+  end
+
+  assign issue = patch_full && (((patch_valid | out_take) & slot_need) == slot_need) && !hold;
   assign issue_last = issue && slot == 3'(SLOTS - 1);
 
   // Data needed to load the next block
@@ -982,10 +1000,10 @@ module htdf_engine #(
         if (s * LANES + l >= OFFSET) begin
           lane_window[l] = lane_window[l]
                          | {40{slot_select[s]}}
-                         & {patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
-                            patch[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
-                            patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
-                            patch[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
+                         & {patch_now[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+                            patch_now[position(WINDOW_ROW[s * LANES + l - OFFSET] + 1, WINDOW_COL[s * LANES + l - OFFSET])],
+                            patch_now[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET] + 1)],
+                            patch_now[position(WINDOW_ROW[s * LANES + l - OFFSET], WINDOW_COL[s * LANES + l - OFFSET])]};
         end
       end
     end
@@ -1403,10 +1421,10 @@ module htdf_engine #(
       end
     end
     if (issue_last && patch_j == 4'd0) begin
-      left_save <= patch[position(3, -1)];
+      left_save <= patch_now[position(3, -1)];
     end
     if (issue_last && patch_j == patch_width_end) begin
-      right_save <= patch[position(3, 4)];
+      right_save <= patch_now[position(3, 4)];
     end
   end
 

@@ -94,7 +94,6 @@ module transpose_stage (
     SEQ_ISSUE,
     SEQ_WAIT,
     SEQ_WRITE_FIRST,
-    SEQ_WRITE_SECOND,
     SEQ_CORNER,
     SEQ_FINISH
   } sequence_state_t;
@@ -259,10 +258,8 @@ module transpose_stage (
             sequence_state <= SEQ_WRITE_FIRST;
           end
         end
+        // The second half is written in the next cycle, one cycle before any read of the next group
         SEQ_WRITE_FIRST: begin
-          sequence_state <= SEQ_WRITE_SECOND;
-        end
-        SEQ_WRITE_SECOND: begin
           quad <= quad + 2'd1;
           if (quad != quad_last) begin
             sequence_state <= SEQ_ISSUE;
@@ -370,7 +367,7 @@ module transpose_stage (
         gather_busy <= 1'b1;
         gather_house <= (job != JOB_WINDOW);
         gather_count <= '0;
-      end else if (gather_take || (sequence_state == SEQ_WRITE_SECOND)) begin
+      end else if (gather_take || (sequence_state == SEQ_WRITE_FIRST)) begin
         gather_busy <= 1'b0;
       end else if (window_return) begin
         gather_count <= gather_count + 3'd1;
@@ -828,7 +825,7 @@ module transpose_stage (
   assign left_record[3] = slot_record[2];
 
   always_ff @(posedge clk) begin
-    if (sequence_state == SEQ_WRITE_SECOND) begin
+    if (sequence_state == SEQ_WRITE_FIRST) begin
       previous_record <= slot_record[3];
     end
   end

@@ -113,7 +113,6 @@ module unit_control (
   // Fill position and geometry
   logic [6:0]  unit_x;
   logic [6:0]  unit_y;
-  logic        picture_start;
   logic [3:0]  fill_width8;
   logic [3:0]  fill_height8;
   logic        fill_last_row;
@@ -152,7 +151,7 @@ module unit_control (
   // Take the programmed set at a picture start
   // The take waits for the first record or beat of the picture, because the set is programmed before the picture enters
   // and the fill may otherwise reach the picture start early.
-  assign commit_take = (fill_state == FILL_IDLE) && picture_start && (info_present || sample_present) && commit_pending;
+  assign commit_take = (fill_state == FILL_IDLE) && (info_present || sample_present) && commit_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +207,6 @@ module unit_control (
       fill_state <= FILL_IDLE;
       unit_x <= '0;
       unit_y <= '0;
-      picture_start <= 1'b1;
       fill_bank <= 1'b0;
       fill_width8 <= 4'd8;
       fill_height8 <= 4'd8;
@@ -222,7 +220,7 @@ module unit_control (
     end else begin
       case (fill_state)
         FILL_IDLE: begin
-          if (!picture_start || info_present || sample_present) begin
+          if (info_present || sample_present) begin
             fill_state <= FILL_SETUP;
           end
         end
@@ -247,10 +245,10 @@ module unit_control (
           end
         end
         FILL_RUN: begin
+          // Return to idle only between pictures
           if (fill_complete) begin
-            fill_state <= FILL_IDLE;
+            fill_state <= (fill_last_col && fill_last_row) ? FILL_IDLE : FILL_SETUP;
             fill_bank <= ~fill_bank;
-            picture_start <= fill_last_col && fill_last_row;
             if (fill_last_col) begin
               unit_x <= '0;
               unit_y <= fill_last_row ? 7'd0 : unit_y + 7'd1;
@@ -470,7 +468,7 @@ module unit_control (
   assign unit_count = count_value[0];
   assign picture_count = count_value[1];
 
-  assign picture_active = !(picture_start && (fill_state == FILL_IDLE))
+  assign picture_active = (fill_state != FILL_IDLE)
                         || (bank_state[0] != BANK_FREE) || (bank_state[1] != BANK_FREE);
 
 endmodule

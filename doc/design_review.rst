@@ -257,8 +257,9 @@ synthesis.
      - serious
      - The HTDF engine holds the side rings of split-unit CUs in block-row
        stores and no longer reads them again from the bank. Inner units of
-       ``suco_strips`` (this case) take 832 to 834 cycles with ``MODE.addb``
-       set and 869 to 903 with it clear, the latter after the fix of R3-2.
+       ``suco_strips`` (this case) take 791 to 826 cycles with ``MODE.addb``
+       set (832 to 834 before the fix of L-11) and 869 to 903 with it clear,
+       the latter after the fix of R3-2.
      - ``suco`` (flag set held to the limit); ``make rate-nonaddb`` (both
        modes held)
    * - R3-2
@@ -270,7 +271,7 @@ synthesis.
        also stalls on window reads that do not touch the bank, and each
        row's write-backs end before the next row's reads start.
      - serious
-     - Partly fixed. The windows still read the bank, because draining
+     - Fixed. The windows still read the bank, because draining
        them from the row registers would need two more rows of registers.
        The pass no longer waits for a write state after each row: its
        line-buffer and margin writes go beside the bank accesses, it
@@ -284,12 +285,13 @@ synthesis.
        those fills no longer wait behind the pass's row -1 reads. A unit of
        the last column starts its pass during the last window row of the
        unit before, and every pass holds its bottom row until its first
-       window row has read the top margin. Inner units take 849 to 939
-       cycles, the last row 971 to 999, the last column 876 to 923 and 991
-       to 992 with 8x8 CUs, where phase A sets the interval, and the corner
-       984. The corner unit of 8x8 CUs, 1,009 on 7eccda4, stays open: its
-       fill ends only about 50 cycles before the previous unit's last beat,
-       so the pass's lead is not hidden. The margin record of a column-15 block now takes the
+       window row has read the top margin. The corner unit of 8x8 CUs,
+       where phase A sets the interval, took 1,009 cycles on 7eccda4,
+       because its fill ended only about 50 cycles before the previous
+       unit's last beat. The shorter fill of L-11's fix (964dff3 and
+       9febccc) brings it to 986. On 9febccc inner units take 847 to 904
+       cycles, the last row 971 to 999, the last column 876 to 923 and 958
+       to 959 with 8x8 CUs, and the corner 984 to 986. The margin record of a column-15 block now takes the
        motion bit of its left neighbour when that was decoded later, as the
        line words do, where the removed column job took the bit of the block
        above. No bench case tells the two apart, so that choice is not
@@ -465,9 +467,14 @@ synthesis.
        ``workload`` run gives the same units 1,020 and 1,032 but judges only
        the average of 955.
      - moderate
-     - Open. These units drain the picture's right and bottom flush windows
-       (72 and 81 windows against 64) over the output link. An 8K picture
-       has one such unit in 120, so the average stays under the limit, but
-       each unit's interval is held to it.
-     - ``make rate-pictures`` on commit 7f3704d, ``throughput_edge_units``
-       in ``signoff/pending``
+     - Fixed. These units drain the picture's right and bottom flush
+       windows (72 and 81 windows against 64) over the output link, and
+       their fill had cycles to spare. An HTDF slot now issues in the cycle
+       its last ring samples are in the output register (964dff3), the
+       line-buffer jobs of row 15 and column 15 write the second half of a
+       2x2 group while the next group issues (44d852c), and the fill goes
+       from one unit to the next without an idle cycle (9febccc). On
+       9febccc the last column takes 987 cycles and the corner 999, and
+       with random coding trees or split-unit strips the last column takes
+       920 to 922 and the corner 998.
+     - ``make rate-pictures`` on commit 9febccc

@@ -665,14 +665,13 @@ block row cannot start before the CU is complete.
 The interval of a unit is the longer of its two phases, 784 cycles for an inner
 unit of ``workload`` and 868 for one of ``bigcu``, and at most 977 at the
 picture's corner. In the model every case stays within the limit of 1,000
-cycles per unit. The RTL takes longer at the picture's edges: ``make
-rate-pictures`` measures 1,020 cycles for a unit of the last column and 1,032
-for the corner unit of a 256x256 picture of 8x8 intra CUs, and 1,002 for the
-corner with random coding trees, so these units miss the limit (commit
-7f3704d, design review L-11).
+cycles per unit, and so does the RTL at the picture's edges: ``make
+rate-pictures`` measures 987 cycles for a unit of the last column and 999
+for the corner unit of a 256x256 picture of 8x8 intra CUs, and 998 for the
+corner with random coding trees (commit 9febccc, design review L-11).
 An 8K picture is 120 units wide, so the flush windows of the last unit column
 add less than 1% to the average. The ``workload`` run of the testbench measures
-955 cycles per unit on the RTL (commit d2f7a9e) for its 256x128 picture, where the model gives
+922 cycles per unit on the RTL (commit 9febccc) for its 256x128 picture, where the model gives
 862 as the average over the same eight units. Both figures include the flush
 windows of the last unit column and row, which weigh far more in a picture four
 units wide than in an 8K picture.
@@ -685,7 +684,7 @@ The picture is sent once with ``MODE.addb`` set and once with it clear. The run
 prints the interval of every inner unit except the first unit of each picture,
 and fails if a unit sent with the flag set is above the limit. ``make
 rate-nonaddb`` builds the same testbench with Verilator and holds the units
-sent with the flag clear to the limit as well. The inner units take 832 to 834
+sent with the flag clear to the limit as well. The inner units take 791 to 826
 cycles with the flag set and 869 to 903 with it clear (design reviews R3-1 and
 R3-2).
 
@@ -1104,7 +1103,7 @@ accesses. Before the first window can start, the pass must have read rows -1,
 CUs and 89 for 4x16 CUs coded right to left.
 
 The figures below are last-beat intervals measured on the RTL in non-ADDB
-mode by ``make rate-pictures`` (commit 7f3704d), which plays ``suco_strips``
+mode by ``make rate-pictures`` (commit 9febccc), which plays ``suco_strips``
 and model-generated 256x256 pictures on the testbench outside the sign-off
 run. An inner unit is one in neither the last unit column nor the last
 unit row, other than the first unit of the picture, as the ``suco`` run counts
@@ -1126,10 +1125,10 @@ that case.
      - 999
      - 984
    * - 8x8 intra CUs
-     - 875 to 939
-     - 991 to 992
+     - 875 to 904
+     - 958 to 959
      - 971
-     - 1,009
+     - 986
    * - 4x16 intra CUs coded left to right
      - 850 to 876
      - 876 to 903
@@ -1141,19 +1140,17 @@ that case.
      - 971 to 974
      - 984
 
-Every unit meets the limit of 1,000 cycles except the corner unit of the
-picture of 8x8 intra CUs (design review R3-2). The last row of 4x16 CUs coded
+Every unit meets the limit of 1,000 cycles (design review R3-2). The last row of 4x16 CUs coded
 right to left has one cycle to spare. A corner unit drains 81 windows, 972
 cycles at the link rate. Its pass starts early, as the section on the row
 pass gives, so its lead is hidden when its bank is ready early enough. With
-8x8 CUs phase A sets the interval instead. The corner unit's fill (921
-cycles) starts when phase B of the unit on its left (970 cycles) starts, so
-the corner unit is ready only about 50 cycles before that unit's last beat,
-and its interval is 1,009 cycles.
+8x8 CUs phase A sets the interval instead. The corner unit's fill starts
+when phase B of the unit on its left starts, so the corner unit is ready only
+shortly before that unit's last beat, and its interval is 986 cycles.
 
 Phase A also sets the interval of the last unit column of 8x8 intra CUs.
 Phase B of such a unit takes 874 cycles and 942 in the last unit column, so
-the last column's interval is the fill time plus that difference, 991 or 992
+the last column's interval is the fill time plus that difference, 958 or 959
 cycles with the early ring fetch of the section on port occupancy.
 
 Reset

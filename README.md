@@ -41,10 +41,10 @@ have no layout yet.
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route (run 17); -704.4 ps placed (15,051 endpoints), -558.3 ps after the tree (run 18, RTL of 735b525); -45.2 ps at 593 endpoints with pin loads only on the synthesized netlist of 473f744 | runs 11 and 12; run 17 (c8df82a); run 18 (7d27d6a); 473f744 | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins). Non-ADDB RTL: -222.4 ps after the tree (15,137 hold buffers), -467.1 ps at global route (run 17); -211.9 ps after the tree with 14,278 hold buffers (run 18) | runs 11 and 12; runs 17 and 18 | open |
-| throughput, sustained workload | at most 1,000 cycles per unit | 955 on average; its last-column and corner units 1,020 and 1,032 (L-11) | bench `workload`, 6b3f4c5; `make rate-pictures`, 7f3704d | average met, edge units open |
-| throughput, ADDB mode by position, 256x256 pictures | at most 1,000 | 8x8 intra CUs: inner 827 to 929, last row 924 to 929, last column 1,020, corner 1,032; random trees and split-unit strips: inner 795 to 853, last column 928 to 930, corner 1,002 | `make rate-pictures`, 7f3704d | open |
-| throughput, non-ADDB mode | at most 1,000 | 8x8 intra CUs: inner 875 to 939, last row 971, last column 991 to 992, corner 1,009 (R3-2); random trees: inner 847 to 879, corner 984; `suco_strips`: inner 869 to 903, last row 999 | `make rate-pictures`, 7f3704d; `make rate-nonaddb` | open |
-| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 832 to 834 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 7eccda4 | met |
+| throughput, sustained workload | at most 1,000 cycles per unit | 922 on average; its last-column and corner units 987 and 999 (L-11) | bench `workload` and `make rate-pictures`, 9febccc | met |
+| throughput, ADDB mode by position, 256x256 pictures | at most 1,000 | 8x8 intra CUs: inner 794 to 897, last row 891 to 897, last column 987, corner 999; random trees and split-unit strips: inner 791 to 853, last row 887 to 890, last column 920 to 922, corner 998 | `make rate-pictures`, 9febccc | met |
+| throughput, non-ADDB mode | at most 1,000 | 8x8 intra CUs: inner 875 to 904, last row 971, last column 958 to 959, corner 986; random trees: inner 847 to 879, corner 984; `suco_strips`: inner 869 to 903, last row 999 | `make rate-pictures`, 9febccc; `make rate-nonaddb` | met |
+| throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 791 to 826 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 9febccc | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
 | bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 (one more proved equivalent) and 20 of 20 over all 12 runs. The survivor of earlier draws (#5) sat in a row-register write that the row pass's result stage rewrote, so part of this figure comes from a new draw rather than from better tests | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
@@ -170,10 +170,10 @@ Open:
   end, where a light M7 column covers the two stacked edge-record macros and the end of the band. A trial beside
   run 11 with denser light columns lowered the estimated worst drop by about 12% only (run 11's record).
 - Non-ADDB deblocking (`sps_addb_flag` clear) is built as a row pass ahead of the windows (commit 1725416). The
-  design review of the row pass (R3-1 to R3-6 in doc/design_review.rst) leaves this open: with the flag clear the
-  corner unit of a picture of 8x8 intra CUs takes 1,009 cycles against 1,000, because its fill ends only about 50
-  cycles before the previous unit's last beat (R3-2). Other corner units take 984, the last unit column 876 to 992,
-  inner units 849 to 939 and the last row 971 to 999.
+  design review of the row pass is R3-1 to R3-6 in doc/design_review.rst. With the flag clear every unit of the
+  256x256 pictures meets the limit since 9febccc: the corner unit of a picture of 8x8 intra CUs takes 986 cycles
+  (1,009 before, R3-2), other corner units 984, the last unit column 876 to 959, inner units 847 to 904 and the
+  last row 971 to 999.
   The bench runs the mode on pictures of one and three unit rows and on clipped pictures (R3-3). It adds
   about 12,300 flip-flops, and the generic gate count of a flat Yosys synthesis grows from 122,629 to 215,917, most
   of it in the row registers' write paths and the 17-way selection of the filter inputs; mapped, the design has

@@ -141,6 +141,15 @@ no cycle moves. Synthesized at 9108432, the design has 269,299 cells and misses 
 loads only (0.3 ns in all, runs/excerpts/synth_path_groups_9108432.txt), and `drain_bank` reaches none of the
 group's endpoints. The move of the current row into `prev_*` is still selected by the pass's end condition, about
 12 gate levels deep, which drives about 4,200 loads, so the placed group is expected to shrink but not to close.
+The ninth change (commits 964dff3 to 9febccc) shortens phase A and the line-buffer jobs, because `make
+rate-pictures` measured units over 1,000 cycles at the picture's edges (design review L-11, and the non-ADDB corner
+of R3-2). An HTDF slot issues in the cycle its last ring samples are in the engine's output register, the row-15
+and column-15 jobs write the second half of a 2x2 group while the next group issues, and the fill goes on to the
+next unit of a picture without an idle state. Every unit of the 256x256 pictures then takes at most 999 cycles in
+ADDB mode and 999 with `MODE.addb` clear, every output beat matches the model, and `workload` averages 922 cycles
+(runs/excerpts/rate_pictures_9febccc.txt). Synthesized at 9febccc (before the eighth change was merged), the design
+has 270,133 cells and misses by 8.0 ps at 9 endpoints with pin loads only (runs/excerpts/synth_path_groups_9febccc.txt),
+a figure that moves by tens of ps between netlists, since synthesis maps the flat design in one run.
 
 ## Status
 

@@ -45,7 +45,7 @@ rate-nonaddb:
 			echo "rate-nonaddb: PASS"; else grep "BENCH FAIL" $(RATE_BUILD)/run.log; echo "rate-nonaddb: FAIL"; exit 1; fi
 
 # Unit intervals of 256x256 model pictures, each sent with MODE.addb set and clear, on the bench built by
-# Verilator, and the pictures with MODE.addb clear again under long output stalls. Not part of ci.
+# Verilator, and the pictures with MODE.addb clear again under long output stalls.
 # RATE_LIMIT=N replaces the bench's limit of cycles per unit.
 PICTURES_BUILD := $(BUILD)/rate_pictures
 RATE_JOBS ?= 3
@@ -66,7 +66,7 @@ rate-pictures:
 
 include flow/flow.mk
 
-# Continuous integration: bench, mutants and coverage, the non-ADDB rate, then synthesis, floorplan and grid with their checks
+# Continuous integration: bench, mutants and coverage, the non-ADDB rate and the picture rates, then synthesis, floorplan and grid with their checks
 # Placement of the 241,000 synthesized cells takes over two hours, so CI stops at the grid. There it holds the
 # floorplan to its targets and runs the early sign-off run on the grid database. make signoff traces the chains on
 # the final database, and scan, check-scan-db and early remain targets of their own.
@@ -75,6 +75,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
 	@echo "ci: non-ADDB throughput on suco_strips"
 	$(MAKE) rate-nonaddb
+	@echo "ci: unit intervals of the 256x256 pictures, and long output stalls"
+	$(MAKE) rate-pictures
 	@echo "ci: synthesis, floorplan and grid"
 	$(MAKE) pdn
 	@echo "ci: floorplan targets on the grid database"

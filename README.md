@@ -225,7 +225,9 @@ read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
 
 The test command is `make ci`. It runs the bench, mutant and coverage checks on the RTL through
 `signoff run --only lock,design,bench,mutants,coverage`, holds the inner units of `suco_strips` to 1,000 cycles
-with `MODE.addb` clear as well (`make rate-nonaddb`), then runs synthesis, the floorplan and the grid (`make pdn`).
+with `MODE.addb` clear as well (`make rate-nonaddb`), holds every unit of the 256x256 pictures to 1,000 cycles in
+both modes and checks their output under long output stalls (`make rate-pictures`, about 80 seconds), then runs
+synthesis, the floorplan and the grid (`make pdn`).
 On the grid database it then holds the floorplan to its targets (`make check-grid`: outline, starting
 utilization, macros, keep-outs, rows, pin sides, routing layers, straps and scan flops; placed utilization and
 chains are printed as not judged) and runs `signoff run --early` on it (`make early-grid`: sdc, constrained,
@@ -257,8 +259,8 @@ hours on that design, and has not yet run to its end in one go. Run 16 reran the
 GDS in 2 hours 30 minutes (runs/run16_rail_stacks.rst). Run 17, the first `make signoff` of the non-ADDB RTL,
 reached the end of global route in 4 hours 29 minutes and was stopped there (runs/run17_nonaddb_first_layout.rst).
 
-`make rate-pictures` measures the unit interval on full-size pictures, outside the sign-off command and `make
-ci`. It generates 256x256 pictures and their expected output with the reference model under `build/rate_pictures/`
+`make rate-pictures` measures the unit interval on full-size pictures, outside the sign-off command (`make ci` runs
+it too). It generates 256x256 pictures and their expected output with the reference model under `build/rate_pictures/`
 (8x8 intra CUs with every edge filtered, random coding trees, the split-unit strips of `suco_strips`, and the same
 strips coded left to right), each with `MODE.addb` set and clear. It builds the testbench with Verilator and runs
 each picture at the bench's clock (`+test=picture_rates`), checking every output beat against the model. For each

@@ -48,9 +48,9 @@ eighth RTL changes (see RTL freeze) have no layout yet.
 | throughput, non-ADDB mode | at most 1,000 | 8x8 intra CUs: inner 875 to 904, last row 971, last column 958 to 959, corner 986; random trees: inner 847 to 879, corner 984; `suco_strips`: inner 869 to 903, last row 999 | `make rate-pictures`, 9febccc; `make rate-nonaddb` | met |
 | throughput, split units with 4-wide intra CUs (legal pattern) | at most 1,000 | inner units of `suco_strips` 791 to 826 with `MODE.addb` set, 869 to 903 with it clear | bench `suco`, `make rate-nonaddb`, 9febccc | met |
 | throughput, 64x64 intra CUs (inner units) | at most 1,000 | 892 | bench `narrow_bigcu`, 6b3f4c5 | met |
-| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 (one more proved equivalent) and 20 of 20 over all 12 runs. The survivor of earlier draws (#5) sat in a row-register write that the row pass's result stage rewrote, so part of this figure comes from a new draw rather than from better tests | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
-| coverage | 90% of lines and branches | 99.3% lines (2,356 of 2,372), 98.5% branches (1,151 of 1,169) over all 12 runs; two branches of the row pass's result stage are new and not reached: a vertical result with chroma off that feeds the horizontal pick of its column (`rtl/transpose_stage.sv` line 1419) and a horizontal result with luma off (line 2066) | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 473f744 | met |
+| bench on the RTL | every run passes | 12 of 12 (16 of 16 items) | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 976f5be | met |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 (one more proved equivalent) and 20 of 20 over all 12 runs. Both survivors (#2 and #23) sit in the column term of the HTDF engine's output-register position compare (`rtl/htdf_engine.sv` line 954, added in 964dff3): no bench run fails with that term stuck, and whether a case can reach it is not yet known, so a better test is open | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 976f5be | met, with two survivors listed |
+| coverage | 90% of lines and branches | 99.3% lines (2,373 of 2,389), 98.5% branches (1,153 of 1,171) over all 12 runs; two branches of the row pass's result stage are new and not reached: a vertical result with chroma off that feeds the horizontal pick of its column and a horizontal result with luma off | `signoff --only lock,design,bench,mutants,coverage` in `.ci/run`, 976f5be | met |
 | no control output unknown after reset (four-state) | passes on the final netlists of runs 11 and 12; failed on the frozen RTL before the `alf_sample_last` fix | `scripts/reset_sim.py`, runs 11 and 12 | met |
 | core insertion delay | at most 350 ps | 352.5 to 546.5 ps to the registers (skew 194.0 ps), 329.7 to 482.5 ps to the macros, extracted | `scripts/check_insertion.tcl`, runs 11 and 12 | open |
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
@@ -167,6 +167,9 @@ Open:
   shorter, and the synthesized netlist of 473f744 misses by 45.2 ps at 593 endpoints with pin loads only, but no
   layout has these changes. Run 18's largest placed group is the `drain_bank` condition that fans out to the row
   pass's load enables (about 3,800 endpoints), which needs an RTL change of its own.
+- Mutants: two of the 30 drawn on 976f5be survive, both in the column term of the HTDF engine's new
+  output-register position compare (`rtl/htdf_engine.sv` line 954). A bench case that reaches a missing ring sample
+  of another block in the same block row as the output register is still to be written.
 - Timing after routing: -385.9 ps setup and -111.8 ps hold on the extracted layout of runs 11 and 12 (-322.5 ps at
   global route). The leaf clock nets are routed on M2 and M3 like signals, and some leaf clusters span a macro,
   so their routes go round through the band and some registers see clock slews of several hundred ps. Since

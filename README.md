@@ -41,7 +41,7 @@ eighth RTL changes (see RTL freeze) have no layout yet.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route (run 17); -704.4 ps placed (15,051 endpoints), -558.3 ps after the tree (run 18, RTL of 735b525); -45.2 ps at 593 endpoints with pin loads only on the synthesized netlist of 473f744 | runs 11 and 12; run 17 (c8df82a); run 18 (7d27d6a); 473f744 | open |
+| core clock, SS 0.63 V 100 C, OCV 5%, 30 ps | 1.0 GHz | -367.3 ps at func SS, 3,545 endpoints; -65.4 ps at TT; shift and capture -82.3 ps at SS on a register-port crossing (`signoff` slack, extracted); -17.9 ps placed. Non-ADDB RTL: -718.9 ps placed (14,300 endpoints), -1,168.2 ps at global route (run 17); -704.4 ps placed (15,051 endpoints), -558.3 ps after the tree (run 18, RTL of 735b525); -34.6 ps at 170 endpoints (1.0 ns) with pin loads only on the synthesized netlist of 976f5be | runs 11 and 12; run 17 (c8df82a); run 18 (7d27d6a); 976f5be | open |
 | hold at SS and FF | met | -94.7 ps at SS, -103.4 ps at FF (486 endpoints), extracted (`signoff` slack); minimum pulse width -7.4 ps at FF (14 clock pins). Non-ADDB RTL: -222.4 ps after the tree (15,137 hold buffers), -467.1 ps at global route (run 17); -211.9 ps after the tree with 14,278 hold buffers (run 18) | runs 11 and 12; runs 17 and 18 | open |
 | throughput, sustained workload | at most 1,000 cycles per unit | 922 on average; its last-column and corner units 987 and 999 (L-11) | bench `workload` and `make rate-pictures`, 9febccc | met |
 | throughput, ADDB mode by position, 256x256 pictures | at most 1,000 | 8x8 intra CUs: inner 794 to 897, last row 891 to 897, last column 987, corner 999; random trees and split-unit strips: inner 791 to 853, last row 887 to 890, last column 920 to 922, corner 998 | `make rate-pictures`, 9febccc | met |
@@ -56,7 +56,7 @@ eighth RTL changes (see RTL freeze) have no layout yet.
 | macro clock lead over interface registers | about 50 ps | 4.7 ps mean, offsets -74.7 to +85.2 ps (extracted) | runs 11 and 12 | open |
 | SLVT share | at most 35% of cells | 12.4% of 159,231 cells | `scripts/check_vt_mix.tcl`, runs 11 and 12 | met |
 | utilization | 52% at the start | 51.8% at the start, 53.9% routed | `scripts/check_utilization.tcl`, runs 11 and 12 | met |
-| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers (runs 11 and 12, `scripts/count_cells.tcl`); with non-ADDB mode 278,661 placed (run 18, RTL of 735b525, 252,206 synthesized) and 265,753 synthesized at 473f744 | runs 11 and 12; run 18; 473f744 | open |
+| cells | about 50,000 placed | 159,231 routed, with 14,665 hold buffers and 804 clock buffers (runs 11 and 12, `scripts/count_cells.tcl`); with non-ADDB mode 278,661 placed (run 18, RTL of 735b525, 252,206 synthesized) and 266,997 synthesized at 976f5be | runs 11 and 12; run 18; 976f5be | open |
 | hold buffers (DR-13) | recorded at the first tree | 13,148 (run 8), 14,680 (run 10), 14,665 (runs 11 and 12) | runs 8, 10, 11 and 12 | recorded |
 | gate-level bench (`signoff` gatesim) | every run passes | 22 of 24 before non-ADDB mode was built: every run but `nonaddb_order` passed on the synthesized and the final netlist; not run since | runs 11 and 12 | open |
 | equivalence, synthesized to final netlist (`signoff` equiv) | pass | 6 of 6 | runs 11 and 12 | met |
@@ -105,7 +105,10 @@ against 293.0 ps and 1,446.6 ns for run 17's netlist; the row filter's writes in
 On the RTL of 735b525 the floorplan stage sizes the die at 446.742 x 281.070 um (125,565.8 um2) and the core at
 442.422 x 276.750 um (122,440.3 um2), in CI on a clean clone of 57cc8e0.
 On the RTL of 473f744 it sizes the die at 451.710 x 284.040 um (128,303.7 um2) and the core at 447.390 x 279.720 um
-(125,143.9 um2), in CI on a clean clone of 473f744.
+(125,143.9 um2), in CI on a clean clone of 473f744. On the RTL of 976f5be, with all nine changes, it sizes the die at
+452.196 x 284.310 um (128,563.8 um2) and the core at 447.876 x 279.990 um (125,400.8 um2), in CI on a clean clone of
+976f5be, where the synthesized netlist has 266,997 cells and misses by 34.6 ps at 170 endpoints with pin loads only
+(runs/excerpts/synth_path_groups_976f5be.txt).
 The sixth change (commits 0bbd4ff to 237ef32) shortens the HTDF engine's and the chroma filter's groups in the
 synthesized timing of 735b525: the lanes' inverse transform takes fixed operand signs, the accumulators hold the
 rounding offset before each first slot and the output sum is clipped by a late select, the lane windows are selected
@@ -163,10 +166,11 @@ that judges every check and ends SIGNOFF OPEN with every miss in `signoff/pendin
 
 Open:
 - Timing of the RTL with non-ADDB mode: -718.9 ps placed in run 17 and -704.4 ps placed in run 18 (RTL of 735b525).
-  Since then the row filter has a result stage with forwarding and the HTDF engine and chroma filter paths are
-  shorter, and the synthesized netlist of 473f744 misses by 45.2 ps at 593 endpoints with pin loads only, but no
-  layout has these changes. Run 18's largest placed group is the `drain_bank` condition that fans out to the row
-  pass's load enables (about 3,800 endpoints), which needs an RTL change of its own.
+  Since then the row filter has a result stage with forwarding, the HTDF engine and chroma filter paths are shorter
+  and the row pass's bank and record are registered, and the synthesized netlist of 976f5be misses by 34.6 ps at
+  170 endpoints with pin loads only, but no layout has these changes. The move of the row registers is still
+  selected by the pass's end condition, about 12 gate levels deep with about 4,200 loads, which run 18's placement
+  suggests will miss after placement.
 - Mutants: two of the 30 drawn on 976f5be survive, both in the column term of the HTDF engine's new
   output-register position compare (`rtl/htdf_engine.sv` line 954). A bench case that reaches a missing ring sample
   of another block in the same block row as the output register is still to be written.

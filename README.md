@@ -245,11 +245,12 @@ non-ADDB mode the design has 241,198 cells, and on a clean clone of 26e7d8f plac
 the first of its two timing-driven passes after 76 minutes, so CI stops at the grid. The chain trace runs on the
 final database among the own checks of `make signoff`, whose full sign-off run judges every check of the early
 one, and `make scan`, `make check-scan-db` and `make early` remain.
-`.ci/run` on a clean clone of 473f744 passed in 39 minutes with an empty HOME: bench 16 of 16, mutants and coverage
-as in the table above, `make rate-nonaddb` (worst inner unit of `suco_strips` 834 cycles with `MODE.addb` set, 903
-with it clear), the floorplan check 14 checks with 2 not judged (core 447.4 x 279.7 um, 32,481 scan flops), and the
-early run sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows). The later
-commits change only documents and run records.
+`.ci/run` on a clean clone of 976f5be passed in 48 minutes with an empty HOME: bench 16 of 16, mutants and coverage
+as in the table above, `make rate-nonaddb` (worst inner unit of `suco_strips` 826 cycles with `MODE.addb` set, 903
+with it clear), the floorplan check 14 checks with 2 not judged (core 447.9 x 280.0 um, 32,507 scan flops), and the
+early run sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3) and placement (taps by the rows). The next
+commit, 12dc16c, adds `make rate-pictures` to `make ci`; that target passed alone with an empty HOME (24 of 24 runs).
+The later commits change only documents and run records.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, then runs the own checks and the full
 `signoff run` side by side, and records `runs/signoff.csv`. Run 8 was its first run and was stopped in detailed

@@ -1728,52 +1728,71 @@ scan, clock tree and repair, already above the estimate. At a utilization of
 Power grid
 ----------
 
-The grid is M1 rails under the cells, M6 straps running east-west and M7
-straps running north-south. M6 and M7 carry signals as well. The block is fed
-by the chip's grid at the ends of its M7 straps on the north and south
-edges. The limit is a static drop of 2.5% per rail, which is 17.5 mV at the
-0.7 V typical supply.
+The grid is M1 rails under the cells and M7 straps running north-south across the core, with M5 and M6 straps
+over each macro. M5, M6 and M7 carry signals as well. The block is fed by the chip's grid at the ends of its M7
+straps on the north and south edges. The limit is a static drop of 2.5% per rail, which is 17.5 mV at the 0.7 V
+typical supply.
 
-The load is 68 mW of macros (6 mW for each 256x256 and 2 mW for each 256x64)
-and an estimated 25 to 30 mW of logic, about 140 mA per rail. An M7 strap
-fed at both ends and loaded with a current density J over a core height L
-drops J R L\ :sup:`2` / (8 f) at its middle, where R is the sheet resistance
-(0.401 ohm a square on M7) and f is the fraction of M7 that the rail takes.
+The grid is sized for 125 mW at the workload: 68 mW of macros (6 mW for each 256x256 and 2 mW for each 256x64)
+and 57 mW of cells, which is the 89.9 mW of cells of run 12's 159,231 cells scaled to 100,000 cells. M7 alone
+carries current north and south, so for straps fed at both ends under a uniform load the worst drop is
+P Rs / (8 V a f), where a is the outline's aspect ratio (1.6), Rs the sheet resistance (0.401 ohm a square on M7)
+and f the share of M7 width that one net takes, whatever the outline's size. OpenROAD's analysis follows this as
+1/f and reads 75 to 85% of it, because it joins the pins of each macro (run 19 in ``runs/``), so you should size
+from the estimate. Because the band's current passes the walls on its way to the feeds, a column under a 256x256
+drops about 1.35 times as much as another at the same share, so it gets a denser M7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 30 20 20 30
 
-   * - Column under the strap
-     - Drop on M7 (estimate)
-   * - Die average
-     - 4.2 to 4.4 mV / f
-   * - A 256x256 in each wall, logic band between
-     - 6.3 to 6.7 mV / f
-   * - The same with M6 spreading each wall's current along the wall
-     - 4.0 to 4.6 mV / f
+   * - Shapes
+     - Width, pitch a net
+     - Share a net
+     - Left for signals
+   * - M7, heavy columns (under a 256x256, north or south)
+     - 0.544 um, 1.536 um
+     - 35.4% of M7
+     - 29% of M7
+   * - M7, light columns
+     - 0.544 um, 1.792 um
+     - 30.4% of M7
+     - 39% of M7
+   * - M6, over the macros
+     - 0.544 um, 5.376 um
+     - 10.1% of M6
+     - 80% of M6 over the macros
+   * - M5, over the macros
+     - 0.120 um, 2.688 um
+     - 4.5% of M5
+     - 91% of M5 over the macros
 
-The worst column is a south-wall 256x256 with the band above it and another
-256x256 above that. At f = 0.4 it alone takes 16 to 17 mV of the 17.5 mV,
-which leaves nothing for vias, M6 and rails. The grid is therefore sized from
-that column. M6 straps run over each macro pair to spread a 256x256's
-current along the wall, which brings the column close to the die average,
-and M7 straps are denser over the 256x256 columns and the band than over
-channels and 256x64 macros. At f = 0.35 to 0.40 per rail the M7 drop is
-then 11 to 13 mV, and 4.5 to 6.5 mV remain for M6, the via stacks to the
-macros' M4 supply stripes and the M1 rails.
+Each rail joins M7 through stacks of two cuts a layer. In a column of strap pitch p, rail i keeps its stack under
+strap j of its net only where i + j is a multiple of round(5.376 um / p), so each rail reaches a stack every 5.4
+to 6.1 um and every strap still draws current. Both end stacks of each rail segment stay. The macros' M4 stripes
+reach M7 through the M5 and M6 straps, so every via lies where two straps cross and no stack leaves a landing pad
+on M6. The band has no M6 straps, because pdngen leaves the rails within about 0.5 um of an M6 strap without
+stacks (PDN-0179).
 
-The M1 rails and the macros' M4 stripes reach the M7 straps through stacks of
-two cuts a layer, not through stacks as wide as the straps. Wide stacks stood
-under every strap on every rail and blocked about half of M3 and M5, the
-vertical signal layers, and the narrow ones cost 0.65 points of drop at the
-tool's default activity (run 9 in ``runs/``).
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Drop, split load (run 19)
+     - 125 mW
+     - 157.9 mW
+   * - Formula, f = 0.354 and 0.304
+     - 15.9 and 18.5 mV
+     - 20.1 and 23.4 mV
+   * - Load profile, 391.014 x 246.240 um outline, f = 0.354 and 0.304
+     - 14.7 and 17.1 mV
+     - 20.0 and 23.2 mV
+   * - Analysis of this grid on run 18's placement, VDD and VSS
+     - 15.4 and 15.0 mV
+     - 19.4 and 18.9 mV
 
 .. note::
 
-   These drops are estimates from the planned power, and they change little
-   between the planned and the first measured outline. The flow's analysis
-   on an early placed design (run 2 in ``runs/``) estimated 66 mW of cells at
-   the tool's default activity and a drop of 3.8% on VDD, over the limit.
-   The drop from the workload's activity is to be measured by the sign-off
-   run.
+   The grid meets the limit only if the workload's power of the redesigned block is near 125 mW. At run 12's
+   157.9 mW it drops 2.8%. The analysis rests on the fakeram abstracts, and the sign-off ir check on a layout
+   with the workload's activity decides.

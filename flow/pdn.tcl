@@ -47,12 +47,12 @@ if {$core_right > $left} {
     lappend columns [list light $left $core_right]
 }
 
-# Strap sizes per column type, on the M7 track pitch of 0.064 um
-# Heavy columns give each rail 40% of M7 and light ones 20%. M7 is the only layer that carries current
-# north and south, so the worst column sets these figures. Half these densities left 111 mV of drop.
+# Strap sizes, on the M7 track pitch of 0.064 um
+# M7 alone carries current north and south, so its share sets the drop. Heavy columns give each net 35.4% of
+# M7 and light ones 30.4%, in proportion to the current of each column type.
 set strap_width 0.544
-set pitch(heavy) 1.344
-set pitch(light) 2.688
+set pitch(heavy) 1.536
+set pitch(light) 1.792
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -67,20 +67,24 @@ foreach column $columns {
     puts [format "pdn: %s column %.2f-%.2f um, %d strap pairs at %.3f um" $kind $left $right $count $pitch($kind)]
 }
 
-# Connect the rails to the straps through narrow stacks
-# Stacks as wide as the M7 straps blocked about half of M3 and M5 and left most of the band's vertical
-# overflow at global route. Two cuts a layer keep every rail joined to every strap for 0.7 points of drop.
-# The wider cut pitch keeps V6 cuts 46 nm apart, since the default arrays put them 34 nm apart.
+# Connect the rails to M7
+# Two cuts a layer keep the stacks narrow, and the wider cut pitch keeps V6 cuts 46 nm apart, since the default
+# arrays put them 34 nm apart. M6 straps across the band would cut the rails beneath them off M7, because pdngen
+# places no stack within about 0.5 um of an M6 strap (PDN-0179), so M6 straps run over the macros only.
 add_pdn_connect -grid core -layers {M1 M7} -max_columns 2 -cut_pitch 0.078
 
 # Macro grids
-# M6 straps spread each macro's current along the wall to the neighbouring M7 straps, and narrow via stacks
-# reach the macros' M4 supply stripes. Every V6 array takes the wider cut pitch.
+# M5 straps over each macro cross its M4 stripes, M6 straps cross the M5 straps and spread the macro's current
+# along the wall, and the M7 straps cross those, so every via lies where two straps cross. Stacks from M4 to M7
+# left M6 enclosures as wide as the M7 strap and 54 nm high, which count as wide metal, and signal wires beside
+# them broke the spacing rule.
 foreach {grid master} {wide_macros fakeram7_256x256 narrow_macros fakeram_256x64} {
     define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} \
         -orient {R0 MY}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.120 -pitch 2.688 -spacing 1.224 -offset 0.5 -snap_to_grid
     add_pdn_stripe -grid $grid -layer M6 -width $strap_width -pitch 5.376 -spacing 2.144 -offset 1.0
-    add_pdn_connect -grid $grid -layers {M4 M7} -max_columns 2 -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M4 M5} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M5 M6} -cut_pitch 0.078
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
 }
 

@@ -1,28 +1,26 @@
 # Rail stack thinning
 
-# pdngen joins every M1 rail to every M7 strap of its net, which in the heavy columns puts a via stack on M2 to
-# M6 every 1.344 um along each rail, and the detailed router's violations gathered around those stacks. In a heavy
-# column, rail i keeps its stack under strap j of its net (straps counted west to east) only where i + j is a
-# multiple of 4, so that every strap still draws current from every fourth rail and each rail reaches a stack
-# every 5.376 um. A rail keeps both end stacks of each segment, because a short rail beside a macro otherwise
-# loses its only stacks. Light columns keep every stack, since the worst drop lies at the east end in one.
-set stack_period 4
+# pdngen joins every M1 rail to every M7 strap of its net, which puts a via stack with landing pads on M2 to M6
+# every 1.5 to 1.8 um along each rail, and the detailed router's violations gathered around those stacks. In a
+# column of strap pitch p, rail i keeps its stack under strap j of its net (straps counted west to east) only
+# where i + j is a multiple of K = round(stack_spacing / p), so that every strap still draws current from every
+# K-th rail and each rail reaches a stack about every stack_spacing. A rail keeps both end stacks of each
+# segment, because a short rail beside a macro otherwise loses its only stacks. The M1 rail then carries at most
+# about 3 um of cells to a stack, which costs well under a millivolt.
+set stack_spacing 5.376
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]
 set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set segment_gap [expr {round(6.0 * $micron)}]
 
-# Find the heavy columns
-set heavy_spans {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-    set box [$inst getBBox]
-    lappend heavy_spans [list [$box xMin] [$box xMax]]
-}
-if {[llength $heavy_spans] == 0} {
-    puts "rail_stacks: FAIL: no fakeram7_256x256 in the design"
-    exit 1
+# Find each column's stack period
+set periods {}
+foreach column $columns {
+    lassign $column kind left right
+    set period [expr {max(1, round($stack_spacing / $pitch($kind)))}]
+    lappend periods [list [expr {round($left * $micron)}] [expr {round($right * $micron)}] $period]
+    puts [format "rail_stacks: %s column %.2f-%.2f um keeps every %d-th stack" $kind $left $right $period]
 }
 
 # Thin each net's stacks
@@ -66,20 +64,20 @@ foreach net_name {VDD VSS} {
             if {$k == 0 || $k == $count - 1} continue
             if {[lindex $xs $k] - [lindex $xs [expr {$k - 1}]] > $segment_gap} continue
             if {[lindex $xs [expr {$k + 1}]] - [lindex $xs $k] > $segment_gap} continue
-            set in_heavy 0
-            foreach span $heavy_spans {
+            set period 1
+            foreach span $periods {
                 if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
-                    set in_heavy 1
+                    set period [lindex $span 2]
                     break
                 }
             }
-            if {!$in_heavy} continue
+            if {$period == 1} continue
             set j [lsearch -integer -bisect $strap_lefts $x]
             if {$j < 0} {
                 puts "rail_stacks: FAIL: $net_name stack at $x $y lies under no strap"
                 exit 1
             }
-            if {($i + $j) % $stack_period != 0} {
+            if {($i + $j) % $period != 0} {
                 dict set removed_at "$x $y" 1
             }
         }

@@ -83,21 +83,48 @@ foreach net_name {VDD VSS} {
         }
     }
 
-    # Remove their vias and the fill centred on them
+    # Keep every box but the removed stacks' vias and the fill centred on them
+    set kept {}
     set vias_removed 0
     foreach box $boxes {
+        set type [$box getWireShapeType]
         if {[$box isVia]} {
-            set key [join [$box getViaXY]]
-        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-            set key "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
-        } else {
+            lassign [$box getViaXY] x y
+            if {[dict exists $removed_at "$x $y"]} {
+                incr vias_removed
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lappend kept [list via $via $x $y $type]
             continue
         }
-        if {[dict exists $removed_at $key]} {
-            if {[$box isVia]} {
-                incr vias_removed
-            }
-            odb::dbSBox_destroy $box
+        set x_min [$box xMin]
+        set y_min [$box yMin]
+        set x_max [$box xMax]
+        set y_max [$box yMax]
+        if {$type eq "DRCFILL" && [dict exists $removed_at "[expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]"]} {
+            continue
+        }
+        lappend kept [list shape [$box getTechLayer] $x_min $y_min $x_max $y_max $type]
+    }
+
+    # Write the kept boxes to a new special wire
+    # Removing a box from a special wire walks the wire's whole list of boxes, so removing the stacks one by one
+    # took over an hour. Writing the kept boxes afresh takes under a minute.
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach record $kept {
+        if {[lindex $record 0] eq "via"} {
+            lassign $record kind via x y type
+            odb::dbSBox_create $wire $via $x $y $type
+        } else {
+            lassign $record kind layer x_min y_min x_max y_max type
+            odb::dbSBox_create $wire $layer $x_min $y_min $x_max $y_max $type
         }
     }
     puts [format "rail_stacks: %s: %d of %d rail stacks removed, %d vias" \

@@ -1,6 +1,6 @@
 # Grid trial on a placed database
 # Usage: TRIAL_DB=place.odb TRIAL_OUT=folder TRIAL_POWER=0.1579 TRIAL_LOAD=split|uniform \
-#   TRIAL_GRID=flow|uniform|keep [TRIAL_SHARE=0.3 TRIAL_M6=1] [TRIAL_M7_ONLY=1] \
+#   TRIAL_GRID=flow|uniform|keep [TRIAL_SHARE=0.3 TRIAL_M6=1] [TRIAL_M7_ONLY=1] [TRIAL_WRITE=grid.odb] \
 #   PROJECT_ROOT=. FLOW_BUILD=folder PLATFORM_DIR=platform openroad -no_init -no_splash -exit -threads 1 scripts/grid_trial.tcl
 #
 # Replaces the supply wiring of a copy of a placed database by another grid and solves both rails from the M7
@@ -14,7 +14,8 @@
 # in proportion to its area. The power set for an instance adds to the tool's own figure for it, so the tool's
 # switching activity is set to zero and only leakage (2.6 mW) remains of it. TRIAL_GRID=keep solves the grid
 # that the copy already has. TRIAL_M7_ONLY=1 gives M1 to M6 and their vias almost no resistance. The database
-# is never written.
+# is never written, unless TRIAL_WRITE names a file for the copy with its new grid, which ends the script
+# before the load is set.
 foreach name {TRIAL_DB TRIAL_OUT TRIAL_POWER TRIAL_LOAD TRIAL_GRID} {
     if {![info exists ::env($name)]} {
         puts "grid_trial: FAIL: $name is not set"
@@ -168,6 +169,17 @@ foreach net_name {VDD VSS} {
     set die_area [expr {[$die dx] * double([$die dy])}]
     puts [format "grid_trial: %s: %d V1 cuts on M1 rails, M7 share %.4f of the die" \
         $net_name $stacks [expr {$m7_area / $die_area}]]
+}
+
+# Write the copy with its trial grid and stop, for flow/ir.tcl
+if {[info exists ::env(TRIAL_WRITE)]} {
+    if {[info commands flow_write_db] ne ""} {
+        flow_write_db $::env(TRIAL_WRITE)
+    } else {
+        write_db $::env(TRIAL_WRITE)
+    }
+    puts "grid_trial: wrote $::env(TRIAL_WRITE)"
+    exit 0
 }
 
 # Keep only M7 resistive

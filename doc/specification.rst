@@ -1728,19 +1728,40 @@ scan, clock tree and repair, already above the estimate. At a utilization of
 Power grid
 ----------
 
-The grid is M1 rails under the cells and M7 straps running north-south across the core, with M5 and M6 straps
-over each macro. M5, M6 and M7 carry signals as well. The block is fed by the chip's grid at the ends of its M7
-straps on the north and south edges. The limit is a static drop of 2.5% per rail, which is 17.5 mV at the 0.7 V
-typical supply.
+The grid is M1 rails under the cells, M7 straps running north-south across the core, M6 straps running
+east-west across the band and over each macro, and M5 straps over each macro. M5, M6 and M7 carry signals as
+well. The block is fed by the chip's grid at the ends of its M7 straps on the north and south edges. The limit
+is a static drop of 2.5% per rail, which is 17.5 mV at the 0.7 V typical supply.
 
-The grid is sized for 125 mW at the workload: 68 mW of macros (6 mW for each 256x256 and 2 mW for each 256x64)
-and 57 mW of cells, which is the 89.9 mW of cells of run 12's 159,231 cells scaled to 100,000 cells. M7 alone
-carries current north and south, so for straps fed at both ends under a uniform load the worst drop is
+The grid is sized for 132 mW at the workload, 189 mA per rail. The macros take 68 mW (eight 256x256 at 6 mW and
+ten 256x64 at 2 mW, the sign-off configuration's figures). The cells' share comes from the only workload power
+measured on a layout, run 12's 157.9 mW at 140,175 synthesized cells, scaled by the cell count to the top of the
+redesign's range. Scan, clock tree and hold buffers are taken to grow with the cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Workload power, run 12's layout, sign-off at TT
+     - 157.9 mW
+   * - Macros, 8 x 6 mW + 10 x 2 mW
+     - 68.0 mW
+   * - Cells, run 12
+     - 89.9 mW, 0.64 uW a synthesized cell
+   * - Cells at 100,000 synthesized cells
+     - 64.1 mW
+   * - Design power (at 80,000 cells)
+     - 132 mW (119 mW)
+
+M7 alone carries current north and south, so for straps fed at both ends under a uniform load the worst drop is
 P Rs / (8 V a f), where a is the outline's aspect ratio (1.6), Rs the sheet resistance (0.401 ohm a square on M7)
-and f the share of M7 width that one net takes, whatever the outline's size. OpenROAD's analysis follows this as
-1/f and reads 75 to 85% of it, because it joins the pins of each macro (run 19 in ``runs/``), so you should size
-from the estimate. Because the band's current passes the walls on its way to the feeds, a column under a 256x256
-drops about 1.35 times as much as another at the same share, so it gets a denser M7.
+and f the share of M7 width that one net takes, whatever the outline's size. At 132 mW this is 5.91 mV / f.
+OpenROAD's analysis follows this as 1/f and reads 75 to 85% of it, because it joins the pins of each macro (run
+19 in ``runs/``), so you should size from the estimate. A column under a 256x256, north or south, carries more
+current than another, so it gets one step more of the M7 track grid. With 1 mV left for the rails, stacks, M6
+and vias, M7 must stay under 16.5 mV, which needs f of at least 0.358 on average.
 
 .. list-table::
    :header-rows: 1
@@ -1751,13 +1772,17 @@ drops about 1.35 times as much as another at the same share, so it gets a denser
      - Share a net
      - Left for signals
    * - M7, heavy columns (under a 256x256, north or south)
+     - 0.544 um, 1.408 um
+     - 38.6% of M7
+     - 23% of M7
+   * - M7, light columns
      - 0.544 um, 1.536 um
      - 35.4% of M7
      - 29% of M7
-   * - M7, light columns
-     - 0.544 um, 1.792 um
-     - 30.4% of M7
-     - 39% of M7
+   * - M6, across the band
+     - 0.160 um, 4.320 um
+     - 3.7% of M6
+     - 92% of M6 in the band
    * - M6, over the macros
      - 0.544 um, 5.376 um
      - 10.1% of M6
@@ -1767,32 +1792,41 @@ drops about 1.35 times as much as another at the same share, so it gets a denser
      - 4.5% of M5
      - 91% of M5 over the macros
 
+On run 18's floorplan the columns average f = 0.367, which gives 16.1 mV on M7 by the estimate.
+
 Each rail joins M7 through stacks of two cuts a layer. In a column of strap pitch p, rail i keeps its stack under
-strap j of its net only where i + j is a multiple of round(5.376 um / p), so each rail reaches a stack every 5.4
+strap j of its net only where i + j is a multiple of round(5.376 um / p), so each rail reaches a stack every 5.6
 to 6.1 um and every strap still draws current. Both end stacks of each rail segment stay. The macros' M4 stripes
 reach M7 through the M5 and M6 straps, so every via lies where two straps cross and no stack leaves a landing pad
-on M6. The band has no M6 straps, because pdngen leaves the rails within about 0.5 um of an M6 strap without
-stacks (PDN-0179).
+on M6.
+
+The band's M6 straps are laid by a second pdngen pass after the rail stacks. In one pass pdngen removes every
+M1-to-M7 stack that comes within spacing of an M6 shape of either net, which left the rails beside each M6 strap
+without a stack (PDN-0178, PDN-0179). Each band strap is centred on a rail of its own net, so it covers that
+rail's stacks, and its 0.160 um width keeps 0.16 um from the stack pads of the neighbouring rails, where the rule
+asks 0.072 um. Each net has a strap every 4.32 um (16 rows), the VSS strap seven rows above the VDD one. The
+straps stay two microns and a row inside the macro walls, which the stage finds by query, so they follow the
+outline.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Drop, split load (run 19)
-     - 125 mW
-     - 157.9 mW
-   * - Formula, f = 0.354 and 0.304
-     - 15.9 and 18.5 mV
-     - 20.1 and 23.4 mV
-   * - Load profile, 391.014 x 246.240 um outline, f = 0.354 and 0.304
-     - 14.7 and 17.1 mV
-     - 20.0 and 23.2 mV
-   * - Analysis of this grid on run 18's placement, VDD and VSS
-     - 15.4 and 15.0 mV
-     - 19.4 and 18.9 mV
+   * - Drop at 132 mW, split load, run 18's placement (run 22)
+     - VDD
+     - VSS
+   * - Grid of run 18 (0.405 and 0.202 of M7 a net, no M6 in the band)
+     - 20.8 mV
+     - 22.2 mV
+   * - This grid without the band's M6
+     - 13.3 mV
+     - 13.2 mV
+   * - This grid
+     - 12.6 mV
+     - 12.4 mV
 
 .. note::
 
-   The grid meets the limit only if the workload's power of the redesigned block is near 125 mW. At run 12's
-   157.9 mW it drops 2.8%. The analysis rests on the fakeram abstracts, and the sign-off ir check on a layout
-   with the workload's activity decides.
+   The analysis rests on the fakeram abstracts and on powers set by hand, not on the workload's activity. The
+   sign-off ir check on a layout of the redesigned block decides. On the frozen outline the macro walls take more
+   of the height than on run 18's, which raises the load-profile estimate by about 9% at the same power (run 19).

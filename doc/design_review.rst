@@ -437,8 +437,8 @@ without running a flow.
        unit row of a two-unit-wide picture waits for the unit above right
        (about 1,700 cycles at each row start).
      - minor
-     - None. The 8K picture is 120 units wide, where neither case occurs
-       except at the picture edges.
+     - None for one unit wide. The 8K picture is 120 units wide, where it
+       does not occur. The wait of the two-unit-wide picture is gone (R4-1).
      - ``narrow_bigcu``, ``pictures`` (intervals printed)
    * - L-8
      - Split-unit (right-to-left) streams need extra working-buffer reads
@@ -666,9 +666,17 @@ without running a flow.
        waits for the drain instead. Without that wait, beat 2,402 of the
        128x192 picture is wrong.
      - moderate
-     - Open. Keep sample (64, 64m-1) in a register at the end of unit
-       (1,m-1), as for column -1, drop the two-unit wait, and correct Phases
-       and banks. This is the cause of the 1,688 cycles of L-12.
+     - Fixed. The engine's bottom row store still holds row 63 of unit
+       (1,m-1) when the top ring of unit (0,m) arrives, so column 64 of that
+       ring is copied from its column 0, the two-unit wait is dropped, and
+       Phases and banks says so. This was the cause of the 1,688 cycles of
+       L-12. Checked with the ``picture_rates`` run of the testbench on
+       four pictures 128 wide (192 and 256 high, random trees and 8x8 intra
+       CUs, among them the 128x192 picture of this finding), each with a
+       selected CU at the top right of a first-column unit, in both modes
+       and with long output stalls: every output beat matches, and every
+       unit takes 998 cycles or fewer (first-column units 791 to 973).
+       Unit (0,1) of ``htdf_queue`` takes 887 cycles (1,726 before).
      - To add: a two-unit-wide picture with a selected CU at a unit's
        top-right corner, held to the limit in both modes
    * - R4-2

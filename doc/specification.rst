@@ -153,10 +153,16 @@ free. The HTDF visits the unit in decoding order, which is not the raster
 order of the windows, so phase B must wait until phase A has finished. The
 second bank lets the next unit fill meanwhile.
 
-Phase A of a unit reads the line-buffer row that phase B of the unit above
-writes. In a picture two or more units wide the bank rule already orders the
-two. In a picture one unit wide the unit above is the previous unit, so phase
-A also waits for that unit's phase B to finish.
+Phase A of unit (n, m) reads the HTDF top ring, columns -1 to 64 of luma row
+64m-1, which phase B of units n-1, n and n+1 of the row above writes into the
+line buffer. The bank rule orders phase B of every unit at least two places
+earlier in the stream, and column -1 is kept from the previous unit's ring
+(section on line buffers). Two cases are left. In a picture one unit wide the
+unit above is the previous unit, so phase A waits for that unit's phase B to
+finish. In the first column of a picture two units wide, unit (1, m-1) is the
+previous unit, and column 64 is taken from the HTDF engine's bottom row store
+instead, which still holds row 63 of that unit when the ring arrives. Phase A
+then does not wait.
 
 The picture size, mode and offsets that a unit uses are taken at the start of
 its picture and carried with the bank through both phases, so a register
@@ -327,7 +333,9 @@ the row above, including block column 16n+15, which unit n+1 still needs as
 the corner block (-1, -1) of its top margin. Phase B of unit n therefore keeps
 that block (luma, chroma and 16-bit record) in a corner register when it
 reads its top margin. In the same way phase A keeps luma sample
-(64n+63, 64m-1) for the HTDF top ring of unit n+1.
+(64n+63, 64m-1) for the HTDF top ring of unit n+1, and the HTDF engine keeps
+sample (64, 64m-1) in its bottom row store for unit (0, m) of a picture two
+units wide.
 
 Row split
 ~~~~~~~~~
@@ -505,7 +513,9 @@ block (a fallback read).
      - Flops
    * - Top row
      - Row 63 of the unit above, columns -1 to 64, taken when the top ring
-       arrives
+       arrives. In the first column of a picture two units wide, column 64
+       is copied from column 0 of the bottom row store, which then still
+       holds row 63 of the previous unit.
      - Column
      - 660
    * - Bottom row
@@ -1025,7 +1035,17 @@ map). At 8 lanes every bench run passes except ``resets``, which reads
 A picture one unit wide is the exception. Phase A of each unit waits for
 phase B of the unit above, so the two phases no longer overlap and a unit
 takes about 1,700 cycles (1,692 in the ``narrow`` case). The limit applies to
-pictures at least two units wide.
+pictures at least two units wide. In a picture two units wide the first unit
+of a row does not wait (design review R4-1), and every unit of the 128-wide
+pictures checked takes at most 998 cycles in both modes.
+
+A picture whose last unit column is narrow is a second exception. The narrow
+unit drains in a few hundred cycles, and phase A of the next unit cannot start
+before the bank of the unit two places earlier is free, so that unit's
+interval also covers most of its own phase A. With random coding trees, unit
+(0,1) takes 1,391 cycles after a last-column unit 8 wide (200x136 picture,
+``MODE.addb`` set) and 968 to 1,099 after one 40 wide (104x192), while the
+two units together stay below 2,000.
 
 The architecture also bounds one loop. A block's vertical-edge result must
 reach the horizontal-edge decision within 8 cycles. Here the horizontal pass

@@ -159,6 +159,7 @@ module gloucester_dbf #(
   logic              fill_last_col;
   logic              ring_ahead;
   logic              ring_ahead_last_col;
+  logic              ring_right_kept;
   logic              htdf_done;
   logic              htdf_queue_ready;
   logic              drain_bank;
@@ -229,6 +230,7 @@ module gloucester_dbf #(
     .fill_last_col      (fill_last_col),
     .ring_ahead         (ring_ahead),
     .ring_ahead_last_col (ring_ahead_last_col),
+    .ring_right_kept    (ring_right_kept),
     .htdf_done          (htdf_done),
     .drain_bank         (drain_bank),
     .drain_start        (drain_start),
@@ -313,8 +315,8 @@ module gloucester_dbf #(
     .scan_en        (scan_en),
     .unit_start     (unit_start),
     .htdf_enable    (htdf_enable),
-    .first_col      (fill_first_col),
     .first_row      (fill_first_row),
+    .right_kept     (ring_right_kept),
     .top_ring_valid (top_ring_valid),
     .top_ring       (top_ring),
     .block_written  (block_written),

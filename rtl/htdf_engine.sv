@@ -8,8 +8,8 @@ module htdf_engine #(
   input  logic         scan_en,
   input  logic         unit_start,
   input  logic         htdf_enable,
-  input  logic         first_col,
   input  logic         first_row,
+  input  logic         right_kept,
   input  logic         top_ring_valid,
   input  logic [659:0] top_ring,
   input  logic         block_written,
@@ -1643,8 +1643,19 @@ module htdf_engine #(
         start_corner_valid[k] <= 1'b0;
       end
     end else if (top_ring_valid) begin
-      for (int c = 0; c < 66; c++) begin
+      for (int c = 0; c < 65; c++) begin
         top_row[c] <= first_row ? '0 : top_ring[10 * c +: 10];
+      end
+
+      // Take column 64 from the bottom row store when the previous unit was the unit above on the right
+      // Its phase B may not yet have written that line-buffer word. The store still holds that unit's row 63,
+      // because this unit writes nothing before its ring is loaded.
+      if (first_row) begin
+        top_row[65] <= '0;
+      end else if (right_kept) begin
+        top_row[65] <= bottom_row[0];
+      end else begin
+        top_row[65] <= top_ring[650 +: 10];
       end
     end else begin
       for (int k = 0; k < 16; k++) begin

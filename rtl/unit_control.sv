@@ -44,6 +44,7 @@ module unit_control (
   output logic              fill_last_col,
   output logic              ring_ahead,
   output logic              ring_ahead_last_col,
+  output logic              ring_right_kept,
   input  logic              htdf_done,
 
   // Phase B
@@ -189,12 +190,11 @@ module unit_control (
   assign height_last = (height_left <= 13'd64);
 
   // Phase A may start on a free bank
-  // In a picture one unit wide, and in the first column of a picture two units wide, the top ring of this unit
-  // reads line-buffer words that the previous unit writes in its own phase B. Such a unit waits for every earlier
-  // unit to drain.
+  // In a picture one unit wide the top ring of this unit reads line-buffer words that the previous unit writes in
+  // its own phase B, so such a unit waits for every earlier unit to drain.
   logic ring_waits;
 
-  assign ring_waits = !fill_first_row && (active_one_unit || (active_two_units && fill_first_col));
+  assign ring_waits = !fill_first_row && active_one_unit;
   assign fill_may_start = (bank_state[fill_bank] == BANK_FREE)
                         && (!ring_waits || ((bank_state[0] == BANK_FREE) && (bank_state[1] == BANK_FREE)));
 
@@ -274,6 +274,10 @@ module unit_control (
   // before this one then lies on the left in the same row, so its phase B writes no word of that ring.
   assign ring_ahead = fill_active && !fill_first_row && !fill_first_col && !fill_last_col;
   assign ring_ahead_last_col = (width_left <= 13'd128);
+
+  // Take top-ring column 64 from the engine in the first column of a picture two units wide
+  // The unit above on the right is then the previous unit, whose phase B may not yet have written that word.
+  assign ring_right_kept = active_two_units && fill_first_col && !fill_last_col;
 
   // Pass the HTDF mode of the active set
   // The active set is taken only between units and is therefore already valid in the unit_start cycle.

@@ -397,7 +397,7 @@ without running a flow.
        way to wait.
      - serious
      - The engine gives the fill a ``queue_ready`` that holds the info link
-       while fewer than four entries are free.
+       while four or fewer entries are free.
      - ``htdf`` (case ``htdf_queue``: a 64x16 CU, then bands of small
        selected CUs each followed by four 4x4 CUs; the bench checks that both
        input links are held together for at least 6 cycles in every unit while
@@ -683,11 +683,12 @@ without running a flow.
      - The specification stops the fill while fewer than four queue entries
        are free; the RTL stops it with four free (``queue_used < 12``).
      - minor
-     - Open. The text is to say four or fewer.
+     - Fixed. The specification (HTDF, Engine) and L-3 say four or fewer.
      - ``htdf`` (case ``htdf_queue``)
    * - R4-3
      - The engine's cycles per 8x8 CU read 11 at 8 lanes; they are 12 at 8
        lanes and 11 at 9.
      - minor
-     - Open. Text to be corrected.
+     - Fixed. Throughput and port occupancy gives 12 or 11 cycles at 8 or
+       9 lanes.
      - Specification review

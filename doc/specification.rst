@@ -486,8 +486,8 @@ is therefore final after its own last slot and is written to the bank at
 once. Slot sums and accumulators are kept as carry-save pairs, and only the
 output adds.
 
-The engine keeps a queue of 16 CUs announced by the fill. While fewer than
-four entries are free, the fill stops taking records and
+The engine keeps a queue of 16 CUs announced by the fill. While four or
+fewer entries are free, the fill stops taking records and
 ``recon_info_ready`` stays low.
 
 A selected CU's block is read once from the bank and written once with its
@@ -801,7 +801,7 @@ Throughput and port occupancy
 
 Phase A is set by the input link, which delivers a block in 3 beats, 768
 cycles for a full unit. With 8 or 9 HTDF lanes an 8x8 CU takes the engine
-11 or 12 cycles against the fill's 12 (slots in the engine section), and the
+12 or 11 cycles against the fill's 12 (slots in the engine section), and the
 engine ends about one CU block row after the fill. Phase B is set by the
 output link. A window needs 12 beats, so a full unit of 64 windows drains in
 768 cycles, and the gather and the two filter cycles of the next window hide

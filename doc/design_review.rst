@@ -666,29 +666,32 @@ without running a flow.
        waits for the drain instead. Without that wait, beat 2,402 of the
        128x192 picture is wrong.
      - moderate
-     - Fixed. The engine's bottom row store still holds row 63 of unit
-       (1,m-1) when the top ring of unit (0,m) arrives, so column 64 of that
-       ring is copied from its column 0, the two-unit wait is dropped, and
-       Phases and banks says so. This was the cause of the 1,688 cycles of
+     - Fixed in cb712c8. The engine's bottom row store still holds row 63
+       of unit (1,m-1) when the top ring of unit (0,m) arrives, so column 64
+       of that ring is copied from its column 0, the two-unit wait is
+       dropped, and Phases and banks says so. This was the cause of the 1,688 cycles of
        L-12. Checked with the ``picture_rates`` run of the testbench on
        four pictures 128 wide (192 and 256 high, random trees and 8x8 intra
        CUs, among them the 128x192 picture of this finding), each with a
        selected CU at the top right of a first-column unit, in both modes
        and with long output stalls: every output beat matches, and every
        unit takes 998 cycles or fewer (first-column units 791 to 973).
-       Unit (0,1) of ``htdf_queue`` takes 887 cycles (1,726 before).
+       Unit (0,1) of ``htdf_queue`` takes 887 cycles (1,726 before). The
+       bench passes 16 of 16, ``make rate-pictures`` 24 of 24 and ``make
+       rate-nonaddb`` passes on cb712c8.
      - To add: a two-unit-wide picture with a selected CU at a unit's
        top-right corner, held to the limit in both modes
    * - R4-2
      - The specification stops the fill while fewer than four queue entries
        are free; the RTL stops it with four free (``queue_used < 12``).
      - minor
-     - Fixed. The specification (HTDF, Engine) and L-3 say four or fewer.
+     - Fixed in 3d49edc. The specification (HTDF, Engine) and L-3 say four
+       or fewer.
      - ``htdf`` (case ``htdf_queue``)
    * - R4-3
      - The engine's cycles per 8x8 CU read 11 at 8 lanes; they are 12 at 8
        lanes and 11 at 9.
      - minor
-     - Fixed. Throughput and port occupancy gives 12 or 11 cycles at 8 or
-       9 lanes.
+     - Fixed in 3d49edc. Throughput and port occupancy gives 12 or 11
+       cycles at 8 or 9 lanes.
      - Specification review

@@ -1134,9 +1134,25 @@ module htdf_engine #(
   assign head_left = flight_left[flight_head];
 
   // The block above left its partial sums as many blocks ago as the CU is wide
+  // A selected CU is 1, 2, 4, 8 or 16 blocks wide, so only five chain entries are ever read, and the select
+  // goes by the highest bit of the width.
+  logic [3:0] head_width_end;
+
+  assign head_width_end = flight_width_end[flight_head];
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      vertical_carry[k] = carry_chain[flight_width_end[flight_head]][k];
+      if (head_width_end[3]) begin
+        vertical_carry[k] = carry_chain[15][k];
+      end else if (head_width_end[2]) begin
+        vertical_carry[k] = carry_chain[7][k];
+      end else if (head_width_end[1]) begin
+        vertical_carry[k] = carry_chain[3][k];
+      end else if (head_width_end[0]) begin
+        vertical_carry[k] = carry_chain[1][k];
+      end else begin
+        vertical_carry[k] = carry_chain[0][k];
+      end
     end
   end
 

@@ -302,7 +302,8 @@ at the same address. Block column c counts across the picture from 0.
 
 The luma store needs 960 words and the chroma and edge-record stores 480 each,
 which leaves addresses 192 to 255 of luma pair 3 and 224 to 255 of chroma pair
-1 and edge-record macro 1. The 16-bit record is ``pred_mode`` in ``[1:0]``,
+1 and edge-record macro 1. Addresses 192 to 223 of luma pair 3's narrow macro
+hold column 63 of the HTDF output (section on ring stores). The 16-bit record is ``pred_mode`` in ``[1:0]``,
 ``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``, ``cu_qp`` in ``[9:4]`` and zero
 in ``[15:10]``.
 
@@ -522,15 +523,11 @@ block (a fallback read).
      - The bottom row of the latest CU written in each column 0 to 63
      - Column
      - 640
-   * - Right edge
-     - Column 63 of this unit, as the blocks of block column 15 are written
-     - Row
-     - 640
    * - Left unit
-     - Column 63 of the unit to the left, copied from the right edge at the
-       unit's start
-     - Row
-     - 640
+     - Four block rows of column 63 of the unit to the left, read back from
+       the luma line buffer, each entry tagged with its block row
+     - Block row, two low bits
+     - 180
    * - Side column
      - One column of four samples per block row: the right column of the
        latest CU whose right neighbour is not yet decoded, or else the left
@@ -555,6 +552,18 @@ covers a corner whose side is not decoded: with UP_LE set and LE clear,
 (x-1, y-1) is decoded and (x-1, y) is not, so (x-1, y-1) is the lowest
 decoded sample of its column. The top row and the left unit belong to other
 units and do not change during the unit.
+
+Column 63 of every unit leaves the engine with the blocks of block column 15,
+and the next unit reads it back in block-row order, because its blocks in
+block column 0 are visited from top to bottom. The engine writes rows 0 to 3
+of column 63 of block row k into bits ``[39:0]`` of the narrow macro of luma
+pair 3 at address 192 + 16s + k, where s is the unit's parity, and a block of
+block column 15 waits in the output register until that write is taken. The
+next unit reads set 1 - s. It fetches block rows Y-1 to Y+2 around the lowest
+block row that its blocks in block column 0 can still need (Y-1 for the block
+in block row Y), and a left ring sample counts as found once its entry holds
+its block row. A sample that is still on its way keeps the slot waiting, and
+no fallback read is made for it.
 
 A decoded side column and the corners beside it are where coding right to
 left makes the latest write ambiguous. The left neighbour of a CU is the
@@ -601,13 +610,48 @@ sample is read from the bank.
      - No store holds it
      - Fallback read of its block
 
-The stores are flops because each is read at six positions in the cycle in
-which a block's ring is completed, while the output stage writes it. In
-phase A the wide working-buffer macro already carries the fill write, the
-block read and the block write in the 3 cycles of a block, the narrow macro
-carries the fill write and the read of the block below, and the 18 macros are
-fixed, so no macro is free to hold them. The fallback read uses a cycle of the
-wide macro, and the table below counts how often it is needed.
+The stores other than the left unit are flops because each is read at six
+positions in the cycle in which a block's ring is completed, often a few
+cycles after the output stage wrote the samples that it reads, and because
+the macros that could hold them are busy when the read is needed. In phase A
+the wide working-buffer macro already carries the fill write, the block read
+and the block write in the 3 cycles of a block, and the narrow macro carries
+the fill write and the read of the block below (0.49 to 0.57 of the phase).
+The 18 macros are fixed. The next table gives the reason for each store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Store
+     - Why it is kept where it is
+   * - Top row
+     - Its line-buffer words are read by phase B of the unit before at the
+       start of phase A, through the luma line buffer's shared address, and
+       the first CUs of the unit need the ring at once. It is therefore
+       fetched whole at the start, or during the unit before.
+   * - Bottom row
+     - Written by the bottom blocks of every CU and read by the CU below,
+       often within a few cycles, so a read would wait for the write before
+       it. A unit of 8x8 CUs writes 128 bottom blocks and completes 128 top
+       rings of three block columns each, 256 to 512 accesses against the
+       330 to 390 cycles that the narrow working-buffer macro leaves free.
+       Bits ``[39:0]`` of the block below are free once that block's CU has
+       been read, but a write there must also carry the compact record in
+       ``[63:40]``, and the fill may not yet have written the word.
+   * - Side column, corners
+     - Written as a CU's edge blocks leave and read by the next CU on that
+       side, which is often the very next CU, so a macro read would stand
+       in every such ring.
+   * - Left unit
+     - Written a whole unit before it is read and read in block-row order, so
+       four entries hide the read latency. Luma pair 3 is used in phase B
+       only for the margin store and the block columns from 1,536 on, and its
+       narrow macro takes the engine's accesses in the cycles that phase B and
+       the ring fetch leave, with its own address and write data.
+
+The fallback read uses a cycle of the wide macro, and the table below counts
+how often it is needed.
 
 .. list-table::
    :header-rows: 1
@@ -888,7 +932,7 @@ other phase belongs to the neighbouring unit.
      - 16 (0.02)
      - 8 reads of the top margin, 8 writes of row 15
    * - Luma line buffer pair 3, margin store
-     - 0
+     - 32 on the narrow macro (0.04)
      - 16 (0.02)
      - 8 reads, 8 writes
    * - Chroma line buffer, pair of the unit's columns
@@ -910,6 +954,9 @@ other phase belongs to the neighbouring unit.
 
 In phase A the wide macro carries one fill write, one HTDF read and one HTDF
 write per block, 3 accesses in the 3 cycles that the link needs per block.
+The phase A accesses of luma pair 3 are the HTDF's 16 writes and at most 16
+reads of column 63 (ring stores), which were added after these counts and
+are given from the design, not counted.
 It is therefore the binding resource of the design. The narrow macro carries
 one fill write per block and one HTDF read for each block with a block of the
 same CU below it. In phase B of ADDB mode every block of the bank is read
@@ -950,7 +997,7 @@ writes the same words, and only the cycles in which it does so can move.
      - 52 (0.06)
      - 35 reads, 17 writes
    * - Luma line buffer pair 3, margin store
-     - 0
+     - 32 on the narrow macro (0.04)
      - 55 (0.06)
      - 31 reads, 24 writes
    * - Chroma line buffer, pair of the unit's columns

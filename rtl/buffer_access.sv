@@ -28,6 +28,12 @@ module buffer_access (
   output logic         htdf_narrow_gnt,
   output logic         htdf_narrow_rvalid,
   output logic [63:0]  htdf_narrow_rdata,
+  input  logic         htdf_column_req,
+  input  logic         htdf_column_we,
+  input  logic [7:0]   htdf_column_addr,
+  input  logic [39:0]  htdf_column_wdata,
+  output logic         htdf_column_gnt,
+  output logic [39:0]  htdf_column_rdata,
 
   // Top ring for the HTDF
   input  logic         ring_start,
@@ -215,12 +221,19 @@ module buffer_access (
     .rdata (luma_narrow_rdata[2])
   );
 
+  // Give the HTDF's column-63 words luma pair 3's narrow macro in cycles that neither phase B nor the ring uses
+  logic [63:0] luma_narrow_wdata_3;
+
+  assign htdf_column_gnt = htdf_column_req && !luma_ce[3];
+  assign htdf_column_rdata = luma_narrow_rdata[3][39:0];
+  assign luma_narrow_wdata_3 = {write_luma_data[319:296], htdf_column_gnt ? htdf_column_wdata : write_luma_data[295:256]};
+
   sram_256x64 u_luma_line_narrow_3 (
     .clk   (clk),
-    .ce    (luma_ce[3]),
-    .we    (luma_we),
-    .addr  (luma_addr),
-    .wdata (write_luma_data[319:256]),
+    .ce    (luma_ce[3] || htdf_column_gnt),
+    .we    (htdf_column_gnt ? htdf_column_we : luma_we),
+    .addr  (htdf_column_gnt ? htdf_column_addr : luma_addr),
+    .wdata (luma_narrow_wdata_3),
     .rdata (luma_narrow_rdata[3])
   );
 

@@ -304,6 +304,12 @@ module gloucester_dbf #(
   logic         htdf_narrow_gnt;
   logic         htdf_narrow_rvalid;
   logic [63:0]  htdf_narrow_rdata;
+  logic         htdf_column_req;
+  logic         htdf_column_we;
+  logic [7:0]   htdf_column_addr;
+  logic [39:0]  htdf_column_wdata;
+  logic         htdf_column_gnt;
+  logic [39:0]  htdf_column_rdata;
   logic         top_ring_valid;
   logic [659:0] top_ring;
 
@@ -334,6 +340,12 @@ module gloucester_dbf #(
     .narrow_gnt     (htdf_narrow_gnt),
     .narrow_rvalid  (htdf_narrow_rvalid),
     .narrow_rdata   (htdf_narrow_rdata),
+    .column_req     (htdf_column_req),
+    .column_we      (htdf_column_we),
+    .column_addr    (htdf_column_addr),
+    .column_wdata   (htdf_column_wdata),
+    .column_gnt     (htdf_column_gnt),
+    .column_rdata   (htdf_column_rdata),
     .queue_ready    (htdf_queue_ready),
     .unit_done      (htdf_done)
   );
@@ -396,6 +408,12 @@ module gloucester_dbf #(
     .htdf_narrow_gnt    (htdf_narrow_gnt),
     .htdf_narrow_rvalid (htdf_narrow_rvalid),
     .htdf_narrow_rdata  (htdf_narrow_rdata),
+    .htdf_column_req    (htdf_column_req),
+    .htdf_column_we     (htdf_column_we),
+    .htdf_column_addr   (htdf_column_addr),
+    .htdf_column_wdata  (htdf_column_wdata),
+    .htdf_column_gnt    (htdf_column_gnt),
+    .htdf_column_rdata  (htdf_column_rdata),
     .ring_start         (unit_start),
     .ring_unit_x        (fill_unit_x),
     .ring_first_col     (fill_first_col),

@@ -27,6 +27,12 @@ module htdf_engine #(
   input  logic         narrow_gnt,
   input  logic         narrow_rvalid,
   input  logic [63:0]  narrow_rdata,
+  output logic         column_req,
+  output logic         column_we,
+  output logic [7:0]   column_addr,
+  output logic [39:0]  column_wdata,
+  input  logic         column_gnt,
+  input  logic [39:0]  column_rdata,
   output logic         queue_ready,
   output logic         unit_done
 );
@@ -182,6 +188,7 @@ module htdf_engine #(
   logic         narrow_sequence_step;
   logic         fallback_taken;
   logic         fallback_data;
+  logic         column_write_taken;
 
   // Last block read by a fallback, kept because the block row below often needs it too
   logic [3:0]   fallback_bx;
@@ -510,9 +517,12 @@ module htdf_engine #(
   // Bottom row of the latest CU in each column
   logic [9:0] bottom_row [64];
 
-  // Column 63 of this unit and of the unit to the left, by row
-  logic [9:0] right_edge [64];
-  logic [9:0] left_unit [64];
+  // Column 63 of the unit to the left, four block rows of it at a time
+  // The full column of each unit goes to spare words of the luma line buffer as its blocks are written, and the
+  // next unit reads back the block rows it is about to need, into the entry of the row's two low bits.
+  logic [39:0] left_value [4];
+  logic [3:0]  left_row [4];
+  logic        left_valid [4];
 
   // One column per block row: the right column of a CU whose right neighbour
   // is not yet decoded, else the left column of a CU whose left neighbour is
@@ -630,6 +640,7 @@ module htdf_engine #(
   logic         out_left_avail;
   logic         out_right_avail;
   logic         out_held;
+  logic         out_column;
 
   // CU being issued
   logic [3:0]  ring_x0;
@@ -805,17 +816,14 @@ module htdf_engine #(
     for (int c = 0; c < 6; c++) begin
       logic [9:0] top_column [16];
       logic [9:0] bottom_column [16];
-      logic [9:0] left_column [16];
       logic [9:0] side_column [16];
       for (int k = 0; k < 16; k++) begin
         top_column[k] = top_row[4 * k + c];
         bottom_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? bottom_row[4 * k + c - 1] : '0;
-        left_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? left_unit[4 * k + c - 1] : '0;
         side_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? side_value[4 * k + c - 1] : '0;
       end
       top_window[c] = pick(top_column, patch_bx);
       bottom_window[c] = pick(bottom_column, patch_bx);
-      left_window[c] = pick(left_column, patch_by);
       side_window[c] = pick(side_column, patch_by);
     end
     for (int h = 0; h < 3; h++) begin
@@ -825,6 +833,27 @@ module htdf_engine #(
       end
       tag_window[h] = 6'(pick(tag_row, patch_by));
     end
+  end
+
+  // Left unit's rows 4Y - 1 to 4Y + 4, from the entries of block rows Y - 1, Y and Y + 1
+  logic [3:0] left_above;
+  logic [3:0] left_below;
+  logic       left_hit_above;
+  logic       left_hit_own;
+  logic       left_hit_below;
+
+  assign left_above = patch_by - 4'd1;
+  assign left_below = patch_by + 4'd1;
+  assign left_hit_above = left_valid[left_above[1:0]] && left_row[left_above[1:0]] == left_above;
+  assign left_hit_own = left_valid[patch_by[1:0]] && left_row[patch_by[1:0]] == patch_by;
+  assign left_hit_below = left_valid[left_below[1:0]] && left_row[left_below[1:0]] == left_below;
+
+  always_comb begin
+    left_window[0] = left_value[left_above[1:0]][30 +: 10];
+    for (int r = 0; r < 4; r++) begin
+      left_window[r + 1] = left_value[patch_by[1:0]][10 * r +: 10];
+    end
+    left_window[5] = left_value[left_below[1:0]][0 +: 10];
   end
 
   // Tags that the left and right ring columns need
@@ -879,7 +908,7 @@ module htdf_engine #(
         // Corner outside the CU columns
         if (c == -1 && ring_x0 == 4'd0) begin
           store_sample[position(-1, c)] = left_window[0];
-          store_hit[position(-1, c)] = 1'b1;
+          store_hit[position(-1, c)] = left_hit_above;
         end else if (c == -1 ? !ring_avail[AV_LE] : !ring_avail[AV_RI]) begin
           // The side is not decoded, so the sample is the lowest one of its column
           store_sample[position(-1, c)] = bottom_window[c + 1];
@@ -904,7 +933,7 @@ module htdf_engine #(
     for (int r = 0; r <= 4; r++) begin
       if (ring_x0 == 4'd0) begin
         store_sample[position(r, -1)] = left_window[r + 1];
-        store_hit[position(r, -1)] = 1'b1;
+        store_hit[position(r, -1)] = (r < 4) ? left_hit_own : left_hit_below;
       end else begin
         store_sample[position(r, -1)] = side_window[r + 1];
         store_hit[position(r, -1)] = tag_window[r / 4 + 1] == left_tag;
@@ -1255,7 +1284,7 @@ module htdf_engine #(
   // Freeze the lanes while the output still waits for its write, so that the
   // next block does not overwrite it
   assign accumulate_final = stage_valid[3] && sum_last;
-  assign hold = accumulate_final && out_write;
+  assign hold = accumulate_final && (out_write || out_column);
   assign accumulate_last = accumulate_final && !hold;
 
   // The block on the left may finish in the cycle that the next block's first
@@ -1312,7 +1341,7 @@ module htdf_engine #(
   logic wide_write_taken;
 
   assign path_clear = !patch_full && !stage_valid[0] && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
-                      && flight_count == 3'd0 && !out_write;
+                      && flight_count == 3'd0 && !out_write && !out_column;
 
   always_ff @(posedge clk) begin
     if (load_selected) begin
@@ -1339,6 +1368,7 @@ module htdf_engine #(
       flight_tail <= '0;
       out_new <= 1'b0;
       out_write <= 1'b0;
+      out_column <= 1'b0;
       out_held <= 1'b0;
     end else begin
       out_new <= accumulate_last || load_pass;
@@ -1358,6 +1388,15 @@ module htdf_engine #(
         out_write <= 1'b1;
       end else if (wide_write_taken) begin
         out_write <= 1'b0;
+      end
+
+      // Send column 63 of a block in block column 15 to the line buffer for the next unit
+      if (accumulate_last) begin
+        out_column <= flight_bx[flight_head] == 4'd15;
+      end else if (load_pass) begin
+        out_column <= gather_x0 + gather_j == 4'd15;
+      end else if (column_write_taken) begin
+        out_column <= 1'b0;
       end
     end
   end
@@ -1652,7 +1691,6 @@ module htdf_engine #(
 
   always_ff @(posedge store_clk) begin
     if (unit_start) begin
-      left_unit <= right_edge;
       for (int k = 0; k < 16; k++) begin
         side_tag[k] <= '0;
         corner_valid[k] <= 1'b0;
@@ -1690,17 +1728,108 @@ module htdf_engine #(
             bottom_row[4 * k + c] <= out_luma[10 * (12 + c) +: 10];
           end
         end
-        if (out_new && out_bx == 4'd15 && out_by == 4'(k)) begin
-          for (int r = 0; r < 4; r++) begin
-            right_edge[4 * k + r] <= out_luma[10 * (4 * r + 3) +: 10];
-          end
-        end
         if (side_write && out_by == 4'(k)) begin
           for (int r = 0; r < 4; r++) begin
             side_value[4 * k + r] <= side_data[r];
           end
           side_tag[k] <= side_write_tag;
         end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Column 63 in the line buffer
+  //--------------------------------------------------------------------------
+
+  // Words 192 + 16s + row of luma pair 3 hold column 63 of block row `row`, set s by unit parity. A unit
+  // writes its own set and reads the set of the unit before, which finished its writes before this unit started.
+  localparam logic [2:0] COLUMN_BASE = 3'b110;
+
+  logic       column_set;
+  logic       column_read_taken;
+  logic       column_return;
+  logic [3:0] column_return_row;
+  logic       fetch_request;
+  logic [4:0] fetch_row;
+  logic [3:0] left_low;
+  logic       fetch_wanted;
+
+  assign column_req = out_column || fetch_request;
+  assign column_we = out_column;
+  assign column_addr = out_column ? {COLUMN_BASE, column_set, out_by} : {COLUMN_BASE, ~column_set, fetch_row[3:0]};
+  for (genvar r = 0; r < 4; r++) begin : g_column_data
+    assign column_wdata[10 * r +: 10] = out_luma[10 * (4 * r + 3) +: 10];
+  end
+  assign column_write_taken = out_column && column_gnt;
+  assign column_read_taken = !out_column && fetch_request && column_gnt;
+
+  // Keep the lowest block row that a block of column 0 can still need
+  // Blocks of column 0 are visited from top to bottom, because decoding goes down every column.
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      left_low <= '0;
+    end else if (patch_full && patch_bx == 4'd0 && patch_by != 4'd0) begin
+      left_low <= patch_by - 4'd1;
+    end
+  end
+
+  // Fetch the rows from the lowest needed one to three below it
+  assign fetch_wanted = enable_q && !fetch_row[4] && fetch_row[3:0] >= left_low
+                        && fetch_row < {1'b0, left_low} + 5'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_set <= 1'b0;
+      fetch_request <= 1'b0;
+      fetch_row <= '0;
+      column_return <= 1'b0;
+    end else begin
+      column_return <= column_read_taken && !unit_start;
+      if (unit_start) begin
+        column_set <= ~column_set;
+        fetch_request <= 1'b0;
+        fetch_row <= '0;
+      end else if (column_read_taken) begin
+        fetch_request <= 1'b0;
+        fetch_row <= fetch_row + 5'd1;
+      end else if (!fetch_request && !fetch_row[4] && fetch_row[3:0] < left_low) begin
+        fetch_row <= {1'b0, left_low};
+      end else if (!fetch_request) begin
+        fetch_request <= fetch_wanted;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_read_taken) begin
+      column_return_row <= fetch_row[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || unit_start) begin
+      for (int k = 0; k < 4; k++) begin
+        left_valid[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (column_read_taken && fetch_row[1:0] == 2'(k)) begin
+          left_valid[k] <= 1'b0;
+        end else if (column_return && column_return_row[1:0] == 2'(k)) begin
+          left_valid[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (column_read_taken && fetch_row[1:0] == 2'(k)) begin
+        left_row[k] <= fetch_row[3:0];
+      end
+      if (column_return && column_return_row[1:0] == 2'(k)) begin
+        left_value[k] <= column_rdata;
       end
     end
   end

@@ -397,7 +397,7 @@ without running a flow.
        way to wait.
      - serious
      - The engine gives the fill a ``queue_ready`` that holds the info link
-       while fewer than four entries are free.
+       while four or fewer entries are free.
      - ``htdf`` (case ``htdf_queue``: a 64x16 CU, then bands of small
        selected CUs each followed by four 4x4 CUs; the bench checks that both
        input links are held together for at least 6 cycles in every unit while
@@ -437,8 +437,8 @@ without running a flow.
        unit row of a two-unit-wide picture waits for the unit above right
        (about 1,700 cycles at each row start).
      - minor
-     - None. The 8K picture is 120 units wide, where neither case occurs
-       except at the picture edges.
+     - None for one unit wide. The 8K picture is 120 units wide, where it
+       does not occur. The wait of the two-unit-wide picture is gone (R4-1).
      - ``narrow_bigcu``, ``pictures`` (intervals printed)
    * - L-8
      - Split-unit (right-to-left) streams need extra working-buffer reads
@@ -666,20 +666,32 @@ without running a flow.
        waits for the drain instead. Without that wait, beat 2,402 of the
        128x192 picture is wrong.
      - moderate
-     - Open. Keep sample (64, 64m-1) in a register at the end of unit
-       (1,m-1), as for column -1, drop the two-unit wait, and correct Phases
-       and banks. This is the cause of the 1,688 cycles of L-12.
+     - Fixed in cb712c8. The engine's bottom row store still holds row 63
+       of unit (1,m-1) when the top ring of unit (0,m) arrives, so column 64
+       of that ring is copied from its column 0, the two-unit wait is
+       dropped, and Phases and banks says so. This was the cause of the 1,688 cycles of
+       L-12. Checked with the ``picture_rates`` run of the testbench on
+       four pictures 128 wide (192 and 256 high, random trees and 8x8 intra
+       CUs, among them the 128x192 picture of this finding), each with a
+       selected CU at the top right of a first-column unit, in both modes
+       and with long output stalls: every output beat matches, and every
+       unit takes 998 cycles or fewer (first-column units 791 to 973).
+       Unit (0,1) of ``htdf_queue`` takes 887 cycles (1,726 before). The
+       bench passes 16 of 16, ``make rate-pictures`` 24 of 24 and ``make
+       rate-nonaddb`` passes on cb712c8.
      - To add: a two-unit-wide picture with a selected CU at a unit's
        top-right corner, held to the limit in both modes
    * - R4-2
      - The specification stops the fill while fewer than four queue entries
        are free; the RTL stops it with four free (``queue_used < 12``).
      - minor
-     - Open. The text is to say four or fewer.
+     - Fixed in 3d49edc. The specification (HTDF, Engine) and L-3 say four
+       or fewer.
      - ``htdf`` (case ``htdf_queue``)
    * - R4-3
      - The engine's cycles per 8x8 CU read 11 at 8 lanes; they are 12 at 8
        lanes and 11 at 9.
      - minor
-     - Open. Text to be corrected.
+     - Fixed in 3d49edc. Throughput and port occupancy gives 12 or 11
+       cycles at 8 or 9 lanes.
      - Specification review

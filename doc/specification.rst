@@ -153,10 +153,16 @@ free. The HTDF visits the unit in decoding order, which is not the raster
 order of the windows, so phase B must wait until phase A has finished. The
 second bank lets the next unit fill meanwhile.
 
-Phase A of a unit reads the line-buffer row that phase B of the unit above
-writes. In a picture two or more units wide the bank rule already orders the
-two. In a picture one unit wide the unit above is the previous unit, so phase
-A also waits for that unit's phase B to finish.
+Phase A of unit (n, m) reads the HTDF top ring, columns -1 to 64 of luma row
+64m-1, which phase B of units n-1, n and n+1 of the row above writes into the
+line buffer. The bank rule orders phase B of every unit at least two places
+earlier in the stream, and column -1 is kept from the previous unit's ring
+(section on line buffers). Two cases are left. In a picture one unit wide the
+unit above is the previous unit, so phase A waits for that unit's phase B to
+finish. In the first column of a picture two units wide, unit (1, m-1) is the
+previous unit, and column 64 is taken from the HTDF engine's bottom row store
+instead, which still holds row 63 of that unit when the ring arrives. Phase A
+then does not wait.
 
 The picture size, mode and offsets that a unit uses are taken at the start of
 its picture and carried with the bank through both phases, so a register
@@ -296,7 +302,8 @@ at the same address. Block column c counts across the picture from 0.
 
 The luma store needs 960 words and the chroma and edge-record stores 480 each,
 which leaves addresses 192 to 255 of luma pair 3 and 224 to 255 of chroma pair
-1 and edge-record macro 1. The 16-bit record is ``pred_mode`` in ``[1:0]``,
+1 and edge-record macro 1. Addresses 192 to 223 of luma pair 3's narrow macro
+hold column 63 of the HTDF output (section on ring stores). The 16-bit record is ``pred_mode`` in ``[1:0]``,
 ``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``, ``cu_qp`` in ``[9:4]`` and zero
 in ``[15:10]``.
 
@@ -327,7 +334,9 @@ the row above, including block column 16n+15, which unit n+1 still needs as
 the corner block (-1, -1) of its top margin. Phase B of unit n therefore keeps
 that block (luma, chroma and 16-bit record) in a corner register when it
 reads its top margin. In the same way phase A keeps luma sample
-(64n+63, 64m-1) for the HTDF top ring of unit n+1.
+(64n+63, 64m-1) for the HTDF top ring of unit n+1, and the HTDF engine keeps
+sample (64, 64m-1) in its bottom row store for unit (0, m) of a picture two
+units wide.
 
 Row split
 ~~~~~~~~~
@@ -478,8 +487,8 @@ is therefore final after its own last slot and is written to the bank at
 once. Slot sums and accumulators are kept as carry-save pairs, and only the
 output adds.
 
-The engine keeps a queue of 16 CUs announced by the fill. While fewer than
-four entries are free, the fill stops taking records and
+The engine keeps a queue of 16 CUs announced by the fill. While four or
+fewer entries are free, the fill stops taking records and
 ``recon_info_ready`` stays low.
 
 A selected CU's block is read once from the bank and written once with its
@@ -505,22 +514,20 @@ block (a fallback read).
      - Flops
    * - Top row
      - Row 63 of the unit above, columns -1 to 64, taken when the top ring
-       arrives
+       arrives. In the first column of a picture two units wide, column 64
+       is copied from column 0 of the bottom row store, which then still
+       holds row 63 of the previous unit.
      - Column
      - 660
    * - Bottom row
      - The bottom row of the latest CU written in each column 0 to 63
      - Column
      - 640
-   * - Right edge
-     - Column 63 of this unit, as the blocks of block column 15 are written
-     - Row
-     - 640
    * - Left unit
-     - Column 63 of the unit to the left, copied from the right edge at the
-       unit's start
-     - Row
-     - 640
+     - Four block rows of column 63 of the unit to the left, read back from
+       the luma line buffer, each entry tagged with its block row
+     - Block row, two low bits
+     - 180
    * - Side column
      - One column of four samples per block row: the right column of the
        latest CU whose right neighbour is not yet decoded, or else the left
@@ -545,6 +552,18 @@ covers a corner whose side is not decoded: with UP_LE set and LE clear,
 (x-1, y-1) is decoded and (x-1, y) is not, so (x-1, y-1) is the lowest
 decoded sample of its column. The top row and the left unit belong to other
 units and do not change during the unit.
+
+Column 63 of every unit leaves the engine with the blocks of block column 15,
+and the next unit reads it back in block-row order, because its blocks in
+block column 0 are visited from top to bottom. The engine writes rows 0 to 3
+of column 63 of block row k into bits ``[39:0]`` of the narrow macro of luma
+pair 3 at address 192 + 16s + k, where s is the unit's parity, and a block of
+block column 15 waits in the output register until that write is taken. The
+next unit reads set 1 - s. It fetches block rows Y-1 to Y+2 around the lowest
+block row that its blocks in block column 0 can still need (Y-1 for the block
+in block row Y), and a left ring sample counts as found once its entry holds
+its block row. A sample that is still on its way keeps the slot waiting, and
+no fallback read is made for it.
 
 A decoded side column and the corners beside it are where coding right to
 left makes the latest write ambiguous. The left neighbour of a CU is the
@@ -591,13 +610,48 @@ sample is read from the bank.
      - No store holds it
      - Fallback read of its block
 
-The stores are flops because each is read at six positions in the cycle in
-which a block's ring is completed, while the output stage writes it. In
-phase A the wide working-buffer macro already carries the fill write, the
-block read and the block write in the 3 cycles of a block, the narrow macro
-carries the fill write and the read of the block below, and the 18 macros are
-fixed, so no macro is free to hold them. The fallback read uses a cycle of the
-wide macro, and the table below counts how often it is needed.
+The stores other than the left unit are flops because each is read at six
+positions in the cycle in which a block's ring is completed, often a few
+cycles after the output stage wrote the samples that it reads, and because
+the macros that could hold them are busy when the read is needed. In phase A
+the wide working-buffer macro already carries the fill write, the block read
+and the block write in the 3 cycles of a block, and the narrow macro carries
+the fill write and the read of the block below (0.49 to 0.57 of the phase).
+The 18 macros are fixed. The next table gives the reason for each store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Store
+     - Why it is kept where it is
+   * - Top row
+     - Its line-buffer words are read by phase B of the unit before at the
+       start of phase A, through the luma line buffer's shared address, and
+       the first CUs of the unit need the ring at once. It is therefore
+       fetched whole at the start, or during the unit before.
+   * - Bottom row
+     - Written by the bottom blocks of every CU and read by the CU below,
+       often within a few cycles, so a read would wait for the write before
+       it. A unit of 8x8 CUs writes 128 bottom blocks and completes 128 top
+       rings of three block columns each, 256 to 512 accesses against the
+       330 to 390 cycles that the narrow working-buffer macro leaves free.
+       Bits ``[39:0]`` of the block below are free once that block's CU has
+       been read, but a write there must also carry the compact record in
+       ``[63:40]``, and the fill may not yet have written the word.
+   * - Side column, corners
+     - Written as a CU's edge blocks leave and read by the next CU on that
+       side, which is often the very next CU, so a macro read would stand
+       in every such ring.
+   * - Left unit
+     - Written a whole unit before it is read and read in block-row order, so
+       four entries hide the read latency. Luma pair 3 is used in phase B
+       only for the margin store and the block columns from 1,536 on, and its
+       narrow macro takes the engine's accesses in the cycles that phase B and
+       the ring fetch leave, with its own address and write data.
+
+The fallback read uses a cycle of the wide macro, and the table below counts
+how often it is needed.
 
 .. list-table::
    :header-rows: 1
@@ -791,7 +845,7 @@ Throughput and port occupancy
 
 Phase A is set by the input link, which delivers a block in 3 beats, 768
 cycles for a full unit. With 8 or 9 HTDF lanes an 8x8 CU takes the engine
-11 or 12 cycles against the fill's 12 (slots in the engine section), and the
+12 or 11 cycles against the fill's 12 (slots in the engine section), and the
 engine ends about one CU block row after the fill. Phase B is set by the
 output link. A window needs 12 beats, so a full unit of 64 windows drains in
 768 cycles, and the gather and the two filter cycles of the next window hide
@@ -878,7 +932,7 @@ other phase belongs to the neighbouring unit.
      - 16 (0.02)
      - 8 reads of the top margin, 8 writes of row 15
    * - Luma line buffer pair 3, margin store
-     - 0
+     - 32 on the narrow macro (0.04)
      - 16 (0.02)
      - 8 reads, 8 writes
    * - Chroma line buffer, pair of the unit's columns
@@ -900,6 +954,9 @@ other phase belongs to the neighbouring unit.
 
 In phase A the wide macro carries one fill write, one HTDF read and one HTDF
 write per block, 3 accesses in the 3 cycles that the link needs per block.
+The phase A accesses of luma pair 3 are the HTDF's 16 writes and at most 16
+reads of column 63 (ring stores), which were added after these counts and
+are given from the design, not counted.
 It is therefore the binding resource of the design. The narrow macro carries
 one fill write per block and one HTDF read for each block with a block of the
 same CU below it. In phase B of ADDB mode every block of the bank is read
@@ -940,7 +997,7 @@ writes the same words, and only the cycles in which it does so can move.
      - 52 (0.06)
      - 35 reads, 17 writes
    * - Luma line buffer pair 3, margin store
-     - 0
+     - 32 on the narrow macro (0.04)
      - 55 (0.06)
      - 31 reads, 24 writes
    * - Chroma line buffer, pair of the unit's columns
@@ -1025,7 +1082,17 @@ map). At 8 lanes every bench run passes except ``resets``, which reads
 A picture one unit wide is the exception. Phase A of each unit waits for
 phase B of the unit above, so the two phases no longer overlap and a unit
 takes about 1,700 cycles (1,692 in the ``narrow`` case). The limit applies to
-pictures at least two units wide.
+pictures at least two units wide. In a picture two units wide the first unit
+of a row does not wait (design review R4-1), and every unit of the 128-wide
+pictures checked takes at most 998 cycles in both modes.
+
+A picture whose last unit column is narrow is a second exception. The narrow
+unit drains in a few hundred cycles, and phase A of the next unit cannot start
+before the bank of the unit two places earlier is free, so that unit's
+interval also covers most of its own phase A. With random coding trees, unit
+(0,1) takes 1,391 cycles after a last-column unit 8 wide (200x136 picture,
+``MODE.addb`` set) and 968 to 1,099 after one 40 wide (104x192), while the
+two units together stay below 2,000.
 
 The architecture also bounds one loop. A block's vertical-edge result must
 reach the horizontal-edge decision within 8 cycles. Here the horizontal pass

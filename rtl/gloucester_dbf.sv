@@ -159,6 +159,7 @@ module gloucester_dbf #(
   logic              fill_last_col;
   logic              ring_ahead;
   logic              ring_ahead_last_col;
+  logic              ring_right_kept;
   logic              htdf_done;
   logic              htdf_queue_ready;
   logic              drain_bank;
@@ -229,6 +230,7 @@ module gloucester_dbf #(
     .fill_last_col      (fill_last_col),
     .ring_ahead         (ring_ahead),
     .ring_ahead_last_col (ring_ahead_last_col),
+    .ring_right_kept    (ring_right_kept),
     .htdf_done          (htdf_done),
     .drain_bank         (drain_bank),
     .drain_start        (drain_start),
@@ -302,6 +304,12 @@ module gloucester_dbf #(
   logic         htdf_narrow_gnt;
   logic         htdf_narrow_rvalid;
   logic [63:0]  htdf_narrow_rdata;
+  logic         htdf_column_req;
+  logic         htdf_column_we;
+  logic [7:0]   htdf_column_addr;
+  logic [39:0]  htdf_column_wdata;
+  logic         htdf_column_gnt;
+  logic [39:0]  htdf_column_rdata;
   logic         top_ring_valid;
   logic [659:0] top_ring;
 
@@ -313,8 +321,8 @@ module gloucester_dbf #(
     .scan_en        (scan_en),
     .unit_start     (unit_start),
     .htdf_enable    (htdf_enable),
-    .first_col      (fill_first_col),
     .first_row      (fill_first_row),
+    .right_kept     (ring_right_kept),
     .top_ring_valid (top_ring_valid),
     .top_ring       (top_ring),
     .block_written  (block_written),
@@ -332,6 +340,12 @@ module gloucester_dbf #(
     .narrow_gnt     (htdf_narrow_gnt),
     .narrow_rvalid  (htdf_narrow_rvalid),
     .narrow_rdata   (htdf_narrow_rdata),
+    .column_req     (htdf_column_req),
+    .column_we      (htdf_column_we),
+    .column_addr    (htdf_column_addr),
+    .column_wdata   (htdf_column_wdata),
+    .column_gnt     (htdf_column_gnt),
+    .column_rdata   (htdf_column_rdata),
     .queue_ready    (htdf_queue_ready),
     .unit_done      (htdf_done)
   );
@@ -394,6 +408,12 @@ module gloucester_dbf #(
     .htdf_narrow_gnt    (htdf_narrow_gnt),
     .htdf_narrow_rvalid (htdf_narrow_rvalid),
     .htdf_narrow_rdata  (htdf_narrow_rdata),
+    .htdf_column_req    (htdf_column_req),
+    .htdf_column_we     (htdf_column_we),
+    .htdf_column_addr   (htdf_column_addr),
+    .htdf_column_wdata  (htdf_column_wdata),
+    .htdf_column_gnt    (htdf_column_gnt),
+    .htdf_column_rdata  (htdf_column_rdata),
     .ring_start         (unit_start),
     .ring_unit_x        (fill_unit_x),
     .ring_first_col     (fill_first_col),

@@ -995,7 +995,10 @@ module transpose_stage (
   row_state_t row_state;
 
   // Row registers
-  logic [159:0] cur_luma [17];
+  // The current row's luma is a chain with the newest block at position 0, so that column b of a row that has
+  // taken k blocks sits at position k - 1 - b.
+  logic [159:0] chain_luma [17];
+  logic [159:0] chain_merged [17];
   logic [79:0]  cur_chroma [17];
   logic [23:0]  cur_record [17];
   logic [7:0]   cur_key [17];
@@ -1256,7 +1259,6 @@ module transpose_stage (
   logic [39:0] row_vertical_chroma_result [4];
   logic        row_horizontal_result_valid;
   logic [4:0]  row_horizontal_result_column;
-  logic        row_horizontal_result_luma_on;
   logic        row_horizontal_result_chroma_on;
   logic [39:0] row_horizontal_luma_result [4];
   logic [39:0] row_horizontal_chroma_result [4];
@@ -1266,6 +1268,119 @@ module transpose_stage (
     assign row_horizontal_luma_result[l] = luma_lines_out[80*(4+l) + 20 +: 40];
     assign row_vertical_chroma_result[l] = chroma_lines_out[40*l +: 40];
     assign row_horizontal_chroma_result[l] = chroma_lines_out[40*(4+l) +: 40];
+  end
+
+  // Filter horizontal luma edges in arrival order
+  // The luma edge above block b needs only the vertical luma results of blocks b and b + 1, so it is filtered
+  // in the slot of block b + 1, three cycles after that block arrives, as the result of its left edge leaves the
+  // filter. Column 16 follows in the next cycle. Block b is then within the first four positions of the chain.
+  logic         luma_slot_middle;
+  logic [4:0]   luma_slot_middle_column;
+  logic         luma_slot;
+  logic [4:0]   luma_slot_column;
+  logic         luma_slot_end;
+  logic         luma_horizontal_issue;
+  logic [4:0]   luma_horizontal_pick;
+  logic [4:0]   luma_horizontal_position;
+  logic [159:0] luma_horizontal_q;
+  logic [159:0] luma_horizontal_p;
+  logic [23:0]  luma_horizontal_record_q;
+  logic [1:0]   luma_horizontal_row;
+  logic         luma_horizontal_valid;
+  logic [4:0]   luma_horizontal_column;
+  logic         luma_horizontal_result_valid;
+  logic [4:0]   luma_horizontal_result_column;
+  logic         luma_horizontal_done [17];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_clear) begin
+      luma_slot_middle <= 1'b0;
+      luma_slot <= 1'b0;
+      luma_slot_end <= 1'b0;
+    end else begin
+      luma_slot_middle <= luma_stream_valid;
+      luma_slot <= luma_slot_middle;
+      luma_slot_end <= luma_slot && (luma_slot_column == 5'd16);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    luma_slot_middle_column <= luma_stream_column;
+    luma_slot_column <= luma_slot_middle_column;
+  end
+
+  assign luma_horizontal_pick = luma_slot_end ? 5'd16 : 5'(luma_slot_column - 5'd1);
+  assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0)))
+                                 && row_horizontal_luma[luma_horizontal_pick] && (row_state == ROW_STREAM);
+  assign luma_horizontal_position = loaded - 5'd1 - luma_horizontal_pick;
+
+  // Take the lower block from the chain and the upper one from the previous row
+  always_comb begin
+    luma_horizontal_q = chain_merged[0];
+    for (int p = 1; p < 4; p++) begin
+      if (luma_horizontal_position == 5'(p)) begin
+        luma_horizontal_q = chain_merged[p];
+      end
+    end
+  end
+
+  assign luma_horizontal_p = prev_luma[luma_horizontal_pick];
+  assign luma_horizontal_record_q = cur_record[luma_horizontal_pick];
+  assign luma_horizontal_row = strength_row(prev_record[luma_horizontal_pick], luma_horizontal_record_q,
+                                            luma_horizontal_record_q[MV_TOP]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      luma_horizontal_valid <= 1'b0;
+      luma_horizontal_result_valid <= 1'b0;
+    end else begin
+      luma_horizontal_valid <= luma_horizontal_issue;
+      luma_horizontal_result_valid <= luma_horizontal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    luma_horizontal_column <= luma_horizontal_pick;
+    luma_horizontal_result_column <= luma_horizontal_column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_clear) begin
+      for (int b = 0; b < 17; b++) begin
+        luma_horizontal_done[b] <= 1'b0;
+      end
+    end else if (luma_horizontal_valid) begin
+      luma_horizontal_done[luma_horizontal_column] <= 1'b1;
+    end
+  end
+
+  // Merge the results that land in the chain
+  // A vertical result lands three cycles after its right block arrives and a horizontal one five cycles after,
+  // so their blocks are within the first four and six positions.
+  logic [4:0] vertical_position;
+  logic [4:0] horizontal_position;
+
+  assign vertical_position = loaded - 5'd1 - luma_vertical_result_column;
+  assign horizontal_position = loaded - 5'd1 - luma_horizontal_result_column;
+
+  for (genvar p = 0; p < 17; p++) begin : g_chain_merge
+    always_comb begin
+      chain_merged[p] = chain_luma[p];
+      for (int l = 0; l < 4; l++) begin
+        if ((p < 4) && luma_vertical_result_valid && luma_vertical_result_mask[l]) begin
+          if (vertical_position == 5'(p)) begin
+            chain_merged[p][10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+          end
+          if (vertical_position == 5'(p - 1)) begin
+            chain_merged[p][10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+          end
+        end
+        if ((p < 6) && luma_horizontal_result_valid && (horizontal_position == 5'(p))) begin
+          chain_merged[p][10*l +: 10] = row_horizontal_luma_result[l][29:20];
+          chain_merged[p][10*(4+l) +: 10] = row_horizontal_luma_result[l][39:30];
+        end
+      end
+    end
   end
 
   // Track the segments of the row
@@ -1326,12 +1441,10 @@ module transpose_stage (
   end
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_state
-    logic enabled;
-
-    assign enabled = row_horizontal_luma[b] || row_horizontal_chroma[b];
-    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!enabled || row_horizontal_done[b]);
-    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1] && enabled
-                                 && !row_horizontal_issued[b];
+    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!row_horizontal_luma[b] || luma_horizontal_done[b])
+                                       && (!row_horizontal_chroma[b] || row_horizontal_done[b]);
+    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1]
+                                     && row_horizontal_chroma[b] && !row_horizontal_issued[b];
   end
 
   always_comb begin
@@ -1392,8 +1505,6 @@ module transpose_stage (
   logic [23:0]  row_vertical_record_p;
   logic [23:0]  row_vertical_record_q;
   logic [1:0]   row_vertical_row;
-  logic [159:0] row_horizontal_luma_p;
-  logic [159:0] row_horizontal_luma_q;
   logic [79:0]  row_horizontal_chroma_p;
   logic [79:0]  row_horizontal_chroma_q;
   logic [23:0]  row_horizontal_record_p;
@@ -1412,7 +1523,6 @@ module transpose_stage (
                                      (row_vertical_record_q[LEFT_FIRST] || (row_vertical_pick == 5'd1))
                                      ? row_vertical_record_q[MV_LEFT] : row_vertical_record_p[MV_RIGHT]);
 
-  assign row_horizontal_luma_p = prev_luma[row_horizontal_pick];
   assign row_horizontal_chroma_p = prev_chroma[row_horizontal_pick];
   assign row_horizontal_record_p = prev_record[row_horizontal_pick];
   assign row_horizontal_record_q = cur_record[row_horizontal_pick];
@@ -1421,17 +1531,8 @@ module transpose_stage (
   // A horizontal segment can start while the last vertical result of its block is still in the result stage,
   // one cycle before the row registers hold it.
   always_comb begin
-    row_horizontal_luma_q = cur_luma[row_horizontal_pick];
     row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
     for (int l = 0; l < 4; l++) begin
-      if (luma_vertical_result_valid && luma_vertical_result_mask[l]) begin
-        if (luma_vertical_result_column == row_horizontal_pick) begin
-          row_horizontal_luma_q[10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
-        end
-        if (luma_vertical_result_column == 5'(row_horizontal_pick + 5'd1)) begin
-          row_horizontal_luma_q[10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
-        end
-      end
       if (row_vertical_result_valid && row_vertical_result_chroma_on) begin
         if (row_vertical_result_column == row_horizontal_pick) begin
           row_horizontal_chroma_q[40*(l/2) + 10*(2*(l%2)) +: 10] = row_vertical_chroma_result[l][29:20];
@@ -1453,8 +1554,8 @@ module transpose_stage (
                                       row_vertical_chroma_q[40*K + 10*(2*M) +: 10],
                                       row_vertical_chroma_p[40*K + 10*(2*M+1) +: 10],
                                       row_vertical_chroma_p[40*K + 10*(2*M) +: 10]};
-    assign row_horizontal_luma_line[l] = {row_horizontal_luma_q[10*(4+l) +: 10], row_horizontal_luma_q[10*l +: 10],
-                                      row_horizontal_luma_p[10*(12+l) +: 10], row_horizontal_luma_p[10*(8+l) +: 10]};
+    assign row_horizontal_luma_line[l] = {luma_horizontal_q[10*(4+l) +: 10], luma_horizontal_q[10*l +: 10],
+                                          luma_horizontal_p[10*(12+l) +: 10], luma_horizontal_p[10*(8+l) +: 10]};
     assign row_horizontal_chroma_line[l] = {row_horizontal_chroma_q[40*K + 10*(2+M) +: 10],
                                         row_horizontal_chroma_q[40*K + 10*M +: 10],
                                         row_horizontal_chroma_p[40*K + 10*(2+M) +: 10],
@@ -1469,7 +1570,6 @@ module transpose_stage (
   logic        row_horizontal_issue;
   logic        row_horizontal_valid;
   logic [4:0]  row_horizontal_column;
-  logic        row_horizontal_luma_on;
   logic        row_horizontal_chroma_on;
   logic [5:0]  row_vertical_chroma_limit [2];
   logic [5:0]  row_horizontal_luma_limit;
@@ -1492,13 +1592,12 @@ module transpose_stage (
     row_vertical_column <= row_vertical_pick;
     row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
     row_horizontal_column <= row_horizontal_pick;
-    row_horizontal_luma_on <= row_horizontal_luma[row_horizontal_pick];
     row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
   end
 
   assign row_vertical_chroma_limit[0] = threshold_of(row_cb_base[row_vertical_pick], row_vertical_row);
   assign row_vertical_chroma_limit[1] = threshold_of(row_cr_base[row_vertical_pick], row_vertical_row);
-  assign row_horizontal_luma_limit = threshold(row_horizontal_record_q[9:4], row_horizontal_row);
+  assign row_horizontal_luma_limit = threshold(luma_horizontal_record_q[9:4], luma_horizontal_row);
   assign row_horizontal_chroma_limit[0] = threshold_of(row_cb_base[row_horizontal_pick], row_horizontal_row);
   assign row_horizontal_chroma_limit[1] = threshold_of(row_cr_base[row_horizontal_pick], row_horizontal_row);
   assign row_luma_limits = {row_horizontal_luma_limit, luma_vertical_limit};
@@ -1545,7 +1644,6 @@ module transpose_stage (
     row_vertical_result_column <= row_vertical_column;
     row_vertical_result_chroma_on <= row_vertical_chroma_on;
     row_horizontal_result_column <= row_horizontal_column;
-    row_horizontal_result_luma_on <= row_horizontal_luma_on;
     row_horizontal_result_chroma_on <= row_horizontal_chroma_on;
   end
 
@@ -1584,8 +1682,7 @@ module transpose_stage (
   logic [79:0]  row_left_chroma;
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_pending
-    assign row_horizontal_luma_pending[b] = row_horizontal_result_valid && row_horizontal_result_luma_on
-                                            && (row_horizontal_result_column == 5'(b));
+    assign row_horizontal_luma_pending[b] = luma_horizontal_result_valid && (luma_horizontal_result_column == 5'(b));
     assign row_horizontal_chroma_pending[b] = row_horizontal_result_valid && row_horizontal_result_chroma_on
                                               && (row_horizontal_result_column == 5'(b));
   end
@@ -1800,7 +1897,8 @@ module transpose_stage (
 
   assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
                            && !row_vertical_valid && !luma_vertical_valid && !row_horizontal_valid
-                           && !row_horizontal_result_valid && row_written_all && (write_step == 4'd10);
+                           && !row_horizontal_result_valid && !luma_horizontal_valid && !luma_horizontal_result_valid
+                           && row_written_all && (write_step == 4'd10);
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1993,10 +2091,50 @@ module transpose_stage (
     .gated_clk   (row_clk)
   );
 
+  // Shift the luma chain as blocks arrive
+  // Results land only in the first six positions, so the rest of the chain moves on arrivals alone.
+  logic chain_clk;
+
+  clock_gate u_gate_chain (
+    .clk         (clk),
+    .enable      (luma_arrival || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  logic [159:0] chain_front [6];
+  logic [159:0] chain_back [11];
+
+  always_ff @(posedge row_clk) begin
+    if (luma_arrival) begin
+      chain_front[0] <= return_luma;
+      for (int p = 1; p < 6; p++) begin
+        chain_front[p] <= chain_merged[p-1];
+      end
+    end else begin
+      for (int p = 0; p < 6; p++) begin
+        chain_front[p] <= chain_merged[p];
+      end
+    end
+  end
+
+  always_ff @(posedge chain_clk) begin
+    for (int p = 0; p < 11; p++) begin
+      chain_back[p] <= chain_merged[p+5];
+    end
+  end
+
+  for (genvar p = 0; p < 17; p++) begin : g_chain
+    if (p < 6) begin : g_front
+      assign chain_luma[p] = chain_front[p];
+    end else begin : g_back
+      assign chain_luma[p] = chain_back[p-6];
+    end
+  end
+
   always_ff @(posedge row_clk) begin
     // Take returned blocks
     if (load_q2 && return_valid && (row_state == ROW_STREAM)) begin
-      cur_luma[load_q2_column] <= return_luma;
       cur_chroma[load_q2_column] <= return_chroma;
       cur_record[load_q2_column] <= return_record;
       cur_luma_edge[load_q2_column] <= arrival_edge && return_record[EDGE_LEFT];
@@ -2021,14 +2159,6 @@ module transpose_stage (
     // Write the filtered lines back
     // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
     // segment starts only after both vertical segments of its block have left the filters.
-    if (luma_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (luma_vertical_result_mask[l]) begin
-          cur_luma[5'(luma_vertical_result_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_result[l][19:0];
-          cur_luma[luma_vertical_result_column][10*(4*l) +: 20] <= row_vertical_luma_result[l][39:20];
-        end
-      end
-    end
     if (row_vertical_result_valid) begin
       for (int l = 0; l < 4; l++) begin
         if (row_vertical_result_chroma_on) begin
@@ -2039,14 +2169,14 @@ module transpose_stage (
         end
       end
     end
+    if (luma_horizontal_result_valid) begin
+      for (int l = 0; l < 4; l++) begin
+        prev_luma[luma_horizontal_result_column][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
+        prev_luma[luma_horizontal_result_column][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
+      end
+    end
     if (row_horizontal_result_valid) begin
       for (int l = 0; l < 4; l++) begin
-        if (row_horizontal_result_luma_on) begin
-          prev_luma[row_horizontal_result_column][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
-          prev_luma[row_horizontal_result_column][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
-          cur_luma[row_horizontal_result_column][10*l +: 10] <= row_horizontal_luma_result[l][29:20];
-          cur_luma[row_horizontal_result_column][10*(4+l) +: 10] <= row_horizontal_luma_result[l][39:30];
-        end
         if (row_horizontal_result_chroma_on) begin
           prev_chroma[row_horizontal_result_column][40*(l/2) + 10*(2+l%2) +: 10]
             <= row_horizontal_chroma_result[l][19:10];
@@ -2058,21 +2188,16 @@ module transpose_stage (
 
     // Move the current row up
     if ((row_state == ROW_STREAM) && row_stream_done) begin
-      prev_luma <= cur_luma;
+      for (int b = 0; b < 17; b++) begin
+        prev_luma[b] <= chain_merged[16 - b];
+      end
       prev_chroma <= cur_chroma;
       prev_record <= cur_record;
     end
 
     // Move a vertical result up with its row
-    // The last vertical segment of a row can still be in the result stage when the row moves up.
-    if ((row_state == ROW_STREAM) && row_stream_done && luma_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (luma_vertical_result_mask[l]) begin
-          prev_luma[5'(luma_vertical_result_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_result[l][19:0];
-          prev_luma[luma_vertical_result_column][10*(4*l) +: 20] <= row_vertical_luma_result[l][39:20];
-        end
-      end
-    end
+    // The last vertical segment of a row can still be in the result stage when the row moves up, and the luma
+    // chain already holds it merged.
     if ((row_state == ROW_STREAM) && row_stream_done && row_vertical_result_valid) begin
       for (int l = 0; l < 4; l++) begin
         if (row_vertical_result_chroma_on) begin

@@ -1020,6 +1020,35 @@ module transpose_stage (
   logic         row_clear;
   logic         row_clk;
 
+  // Views of columns 0 to 15 and 1 to 16
+  // A select by a five-bit index is built over 32 entries, so each pick selects among the columns that it can
+  // reach, by an index of four or three bits, and takes column 16 apart where it can reach all 17.
+  logic [3:0]   vertical_index;
+  logic [3:0]   horizontal_index;
+  logic [3:0]   write_index;
+  logic [79:0]  cur_chroma_low [16];
+  logic [23:0]  cur_record_low [16];
+  logic [159:0] prev_luma_low [16];
+  logic [79:0]  prev_chroma_low [16];
+  logic [23:0]  prev_record_low [16];
+  logic         horizontal_luma_low [16];
+  logic         horizontal_chroma_low [16];
+  logic [3:0]   cb_base_low [16];
+  logic [3:0]   cr_base_low [16];
+  logic         landing_low [16];
+  logic         pending_low [16];
+  logic [79:0]  cur_chroma_right [16];
+  logic [23:0]  cur_record_right [16];
+  logic [3:0]   cb_base_right [16];
+  logic [3:0]   cr_base_right [16];
+  logic         vertical_chroma_right [16];
+  logic         landing_right [16];
+  logic [159:0] prev_luma_right [16];
+  logic [79:0]  prev_chroma_right [16];
+  logic [23:0]  prev_record_right [16];
+  logic         luma_pending_right [16];
+  logic         chroma_pending_right [16];
+
   // Count rows from the top margin
   // Row 0 is the top margin and row k is block row k - 1. Column 0 is the left margin.
   assign row_final = {rows_height8, 1'b0};
@@ -1281,6 +1310,8 @@ module transpose_stage (
   logic         luma_slot_end;
   logic         luma_horizontal_issue;
   logic [4:0]   luma_horizontal_pick;
+  logic [3:0]   luma_slot_index;
+  logic         luma_horizontal_on;
   logic [4:0]   luma_horizontal_position;
   logic [159:0] luma_horizontal_q;
   logic [159:0] luma_horizontal_p;
@@ -1309,9 +1340,11 @@ module transpose_stage (
     luma_slot_column <= luma_slot_middle_column;
   end
 
-  assign luma_horizontal_pick = luma_slot_end ? 5'd16 : 5'(luma_slot_column - 5'd1);
-  assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0)))
-                                 && row_horizontal_luma[luma_horizontal_pick] && (row_state == ROW_STREAM);
+  assign luma_slot_index = 4'(luma_slot_column - 5'd1);
+  assign luma_horizontal_pick = luma_slot_end ? 5'd16 : {1'b0, luma_slot_index};
+  assign luma_horizontal_on = luma_slot_end ? row_horizontal_luma[16] : horizontal_luma_low[luma_slot_index];
+  assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0))) && luma_horizontal_on
+                                 && (row_state == ROW_STREAM);
   assign luma_horizontal_position = loaded - 5'd1 - luma_horizontal_pick;
 
   // Take the lower block from the chain and the upper one from the previous row
@@ -1324,10 +1357,10 @@ module transpose_stage (
     end
   end
 
-  assign luma_horizontal_p = prev_luma[luma_horizontal_pick];
-  assign luma_horizontal_record_q = cur_record[luma_horizontal_pick];
-  assign luma_horizontal_row = strength_row(prev_record[luma_horizontal_pick], luma_horizontal_record_q,
-                                            luma_horizontal_record_q[MV_TOP]);
+  assign luma_horizontal_p = luma_slot_end ? prev_luma[16] : prev_luma_low[luma_slot_index];
+  assign luma_horizontal_record_q = luma_slot_end ? cur_record[16] : cur_record_low[luma_slot_index];
+  assign luma_horizontal_row = strength_row(luma_slot_end ? prev_record[16] : prev_record_low[luma_slot_index],
+                                            luma_horizontal_record_q, luma_horizontal_record_q[MV_TOP]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1499,6 +1532,33 @@ module transpose_stage (
     end
   end
 
+  // Narrow the selects
+  assign vertical_index = 4'(row_vertical_pick - 5'd1);
+  assign horizontal_index = row_horizontal_pick[3:0];
+
+  for (genvar b = 0; b < 16; b++) begin : g_view
+    assign cur_chroma_low[b] = cur_chroma[b];
+    assign cur_record_low[b] = cur_record[b];
+    assign prev_luma_low[b] = prev_luma[b];
+    assign prev_chroma_low[b] = prev_chroma[b];
+    assign prev_record_low[b] = prev_record[b];
+    assign horizontal_luma_low[b] = row_horizontal_luma[b];
+    assign horizontal_chroma_low[b] = row_horizontal_chroma[b];
+    assign cb_base_low[b] = row_cb_base[b];
+    assign cr_base_low[b] = row_cr_base[b];
+    assign landing_low[b] = row_vertical_landing[b];
+    assign pending_low[b] = row_vertical_pending[b];
+    assign cur_chroma_right[b] = cur_chroma[b+1];
+    assign cur_record_right[b] = cur_record[b+1];
+    assign cb_base_right[b] = row_cb_base[b+1];
+    assign cr_base_right[b] = row_cr_base[b+1];
+    assign vertical_chroma_right[b] = row_vertical_chroma[b+1];
+    assign landing_right[b] = row_vertical_landing[b+2];
+    assign prev_luma_right[b] = prev_luma[b+1];
+    assign prev_chroma_right[b] = prev_chroma[b+1];
+    assign prev_record_right[b] = prev_record[b+1];
+  end
+
   // Gather the picked lines
   logic [79:0]  row_vertical_chroma_p;
   logic [79:0]  row_vertical_chroma_q;
@@ -1515,23 +1575,23 @@ module transpose_stage (
   logic [39:0]  row_horizontal_luma_line [4];
   logic [39:0]  row_horizontal_chroma_line [4];
 
-  assign row_vertical_chroma_p = cur_chroma[5'(row_vertical_pick - 5'd1)];
-  assign row_vertical_record_p = cur_record[5'(row_vertical_pick - 5'd1)];
-  assign row_vertical_chroma_q = cur_chroma[row_vertical_pick];
-  assign row_vertical_record_q = cur_record[row_vertical_pick];
+  assign row_vertical_chroma_p = cur_chroma_low[vertical_index];
+  assign row_vertical_record_p = cur_record_low[vertical_index];
+  assign row_vertical_chroma_q = cur_chroma_right[vertical_index];
+  assign row_vertical_record_q = cur_record_right[vertical_index];
   assign row_vertical_row = strength_row(row_vertical_record_p, row_vertical_record_q,
                                      (row_vertical_record_q[LEFT_FIRST] || (row_vertical_pick == 5'd1))
                                      ? row_vertical_record_q[MV_LEFT] : row_vertical_record_p[MV_RIGHT]);
 
-  assign row_horizontal_chroma_p = prev_chroma[row_horizontal_pick];
-  assign row_horizontal_record_p = prev_record[row_horizontal_pick];
-  assign row_horizontal_record_q = cur_record[row_horizontal_pick];
+  assign row_horizontal_chroma_p = row_horizontal_pick[4] ? prev_chroma[16] : prev_chroma_low[horizontal_index];
+  assign row_horizontal_record_p = row_horizontal_pick[4] ? prev_record[16] : prev_record_low[horizontal_index];
+  assign row_horizontal_record_q = row_horizontal_pick[4] ? cur_record[16] : cur_record_low[horizontal_index];
 
   // Forward a vertical result to the horizontal lane
   // A horizontal segment can start while the last vertical result of its block is still in the result stage,
   // one cycle before the row registers hold it.
   always_comb begin
-    row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
+    row_horizontal_chroma_q = row_horizontal_pick[4] ? cur_chroma[16] : cur_chroma_low[horizontal_index];
     for (int l = 0; l < 4; l++) begin
       if (row_vertical_result_valid && row_vertical_result_chroma_on) begin
         if (row_vertical_result_column == row_horizontal_pick) begin
@@ -1590,21 +1650,24 @@ module transpose_stage (
 
   always_ff @(posedge clk) begin
     row_vertical_column <= row_vertical_pick;
-    row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
+    row_vertical_chroma_on <= vertical_chroma_right[vertical_index];
     row_horizontal_column <= row_horizontal_pick;
-    row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
+    row_horizontal_chroma_on <= row_horizontal_pick[4] ? row_horizontal_chroma[16]
+                                                       : horizontal_chroma_low[horizontal_index];
   end
 
-  assign row_vertical_chroma_limit[0] = threshold_of(row_cb_base[row_vertical_pick], row_vertical_row);
-  assign row_vertical_chroma_limit[1] = threshold_of(row_cr_base[row_vertical_pick], row_vertical_row);
+  assign row_vertical_chroma_limit[0] = threshold_of(cb_base_right[vertical_index], row_vertical_row);
+  assign row_vertical_chroma_limit[1] = threshold_of(cr_base_right[vertical_index], row_vertical_row);
   assign row_horizontal_luma_limit = threshold(luma_horizontal_record_q[9:4], luma_horizontal_row);
-  assign row_horizontal_chroma_limit[0] = threshold_of(row_cb_base[row_horizontal_pick], row_horizontal_row);
-  assign row_horizontal_chroma_limit[1] = threshold_of(row_cr_base[row_horizontal_pick], row_horizontal_row);
+  assign row_horizontal_chroma_limit[0] = threshold_of(row_horizontal_pick[4] ? row_cb_base[16]
+                                                      : cb_base_low[horizontal_index], row_horizontal_row);
+  assign row_horizontal_chroma_limit[1] = threshold_of(row_horizontal_pick[4] ? row_cr_base[16]
+                                                      : cr_base_low[horizontal_index], row_horizontal_row);
   assign row_luma_limits = {row_horizontal_luma_limit, luma_vertical_limit};
   assign row_chroma_limits = {row_horizontal_chroma_limit[1], row_horizontal_chroma_limit[0],
                               row_vertical_chroma_limit[1], row_vertical_chroma_limit[0]};
-  assign row_take_left = row_vertical_landing[5'(row_vertical_pick - 5'd1)];
-  assign row_take_right = row_vertical_landing[5'(row_vertical_pick + 5'd1)];
+  assign row_take_left = landing_low[vertical_index];
+  assign row_take_right = landing_right[vertical_index];
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line
     assign row_luma_lines[40*l +: 40] = {luma_stream_q[20*l +: 20], luma_stream_p[20*l +: 20]};
@@ -1623,7 +1686,7 @@ module transpose_stage (
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       row_vertical_chroma_bypass[l] = row_vertical_chroma_line[l];
-      if (row_vertical_pending[5'(row_vertical_pick - 5'd1)]) begin
+      if (pending_low[vertical_index]) begin
         row_vertical_chroma_bypass[l][9:0] = row_vertical_chroma_result[l][29:20];
       end
     end
@@ -1693,6 +1756,11 @@ module transpose_stage (
     assign row_horizontal_prev_chroma[20*(l/2) + 10*(l%2) +: 10] = row_horizontal_chroma_result[l][19:10];
   end
 
+  for (genvar b = 0; b < 16; b++) begin : g_pending_view
+    assign luma_pending_right[b] = row_horizontal_luma_pending[b+1];
+    assign chroma_pending_right[b] = row_horizontal_chroma_pending[b+1];
+  end
+
   assign row_left_luma = settled_luma(prev_luma[0], row_horizontal_luma_pending[0], row_horizontal_prev_luma);
   assign row_left_chroma = settled_chroma(prev_chroma[0], row_horizontal_chroma_pending[0],
                                           row_horizontal_prev_chroma);
@@ -1735,6 +1803,7 @@ module transpose_stage (
     end
   end
 
+  assign write_index = 4'(row_write_pick - 5'd1);
   assign row_bank_write = (row_state == ROW_STREAM) && row_write_pick_valid && !stream_read && row_go;
 
   // Collect the left-margin words
@@ -1929,20 +1998,43 @@ module transpose_stage (
   // Select the write data
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
   // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
+  // Word w of a line holds luma columns 2w + 1 and 2w + 2, and chroma columns 4(w >> 1) + 1 to 4(w >> 1) + 4.
+  logic [159:0] line_luma [2][8];
+  logic         line_luma_pending [2][8];
+  logic [79:0]  line_chroma [4][4];
+  logic         line_chroma_pending [4][4];
+  logic [23:0]  line_edge_record [4][4];
+  logic [23:0]  line_edge_left [4][4];
+
+  for (genvar w = 0; w < 8; w++) begin : g_line_luma
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign line_luma[h][w] = prev_luma_right[2*w+h];
+      assign line_luma_pending[h][w] = luma_pending_right[2*w+h];
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_line_chroma
+    for (genvar i = 0; i < 4; i++) begin : g_block
+      assign line_chroma[i][k] = prev_chroma_right[4*k+i];
+      assign line_chroma_pending[i][k] = chroma_pending_right[4*k+i];
+      assign line_edge_record[i][k] = prev_record_right[4*k+i];
+      assign line_edge_left[i][k] = prev_record[4*k+i];
+    end
+  end
+
   always_comb begin
-    row_write_luma = {settled_luma(prev_luma[{line_word, 1'b1} + 5'd1],
-                                   row_horizontal_luma_pending[{line_word, 1'b1} + 5'd1], row_horizontal_prev_luma),
-                      settled_luma(prev_luma[{1'b0, line_word, 1'b1}],
-                                   row_horizontal_luma_pending[{1'b0, line_word, 1'b1}], row_horizontal_prev_luma)};
+    for (int h = 0; h < 2; h++) begin
+      row_write_luma[160*h +: 160] = settled_luma(line_luma[h][line_word], line_luma_pending[h][line_word],
+                                                  row_horizontal_prev_luma);
+    end
     for (int i = 0; i < 4; i++) begin
-      row_write_chroma_word[80*i +: 80] = settled_chroma(prev_chroma[{line_word[2:1], 2'b00} + 5'(i + 1)],
-                                                         row_horizontal_chroma_pending[{line_word[2:1], 2'b00}
-                                                                                       + 5'(i + 1)],
+      row_write_chroma_word[80*i +: 80] = settled_chroma(line_chroma[i][line_word[2:1]],
+                                                         line_chroma_pending[i][line_word[2:1]],
                                                          row_horizontal_prev_chroma);
     end
     for (int i = 0; i < 4; i++) begin
-      row_write_edge[16*i +: 16] = line_record_resolved(prev_record[{line_word[2:1], 2'b00} + 5'(i + 1)],
-                                                        prev_record[{line_word[2:1], 2'b00} + 5'(i)],
+      row_write_edge[16*i +: 16] = line_record_resolved(line_edge_record[i][line_word[2:1]],
+                                                        line_edge_left[i][line_word[2:1]],
                                                         (line_word[2:1] == 2'd0) && (i == 0));
     end
     if (row_state == ROW_TAIL_WRITE) begin
@@ -1999,9 +2091,9 @@ module transpose_stage (
     bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
     bank_write_data <= {16'd0,
-                        settled_chroma(prev_chroma[row_write_pick], row_horizontal_chroma_pending[row_write_pick],
+                        settled_chroma(prev_chroma_right[write_index], chroma_pending_right[write_index],
                                        row_horizontal_prev_chroma),
-                        settled_luma(prev_luma[row_write_pick], row_horizontal_luma_pending[row_write_pick],
+                        settled_luma(prev_luma_right[write_index], luma_pending_right[write_index],
                                      row_horizontal_prev_luma)};
     corner_write_luma <= row_left_luma;
     corner_write_chroma <= row_left_chroma;
@@ -2132,15 +2224,97 @@ module transpose_stage (
     end
   end
 
+  // Update each column of the row registers
+  // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
+  // segment starts only after both vertical segments of its block have left the filters. No horizontal result
+  // is in the result stage when the row moves up, but the last vertical one can be.
+  logic row_move;
+  logic [7:0] arrival_key;
+
+  assign row_move = (row_state == ROW_STREAM) && row_stream_done;
+  assign arrival_key = ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
+                     : arrival_index_p;
+
+  for (genvar b = 0; b < 17; b++) begin : g_row_column
+    logic load_here;
+    logic base_here;
+    logic vertical_left_here;
+    logic vertical_right_here;
+    logic luma_horizontal_here;
+    logic chroma_horizontal_here;
+
+    assign load_here = luma_arrival && (load_q2_column == 5'(b));
+    assign base_here = load_q3 && (load_q3_column == 5'(b));
+    assign vertical_left_here = row_vertical_result_valid && row_vertical_result_chroma_on
+                                && (row_vertical_result_column == 5'(b + 1));
+    assign vertical_right_here = row_vertical_result_valid && row_vertical_result_chroma_on
+                                 && (row_vertical_result_column == 5'(b));
+    assign luma_horizontal_here = luma_horizontal_result_valid && (luma_horizontal_result_column == 5'(b));
+    assign chroma_horizontal_here = row_horizontal_result_valid && row_horizontal_result_chroma_on
+                                    && (row_horizontal_result_column == 5'(b));
+
+    // Take the returned block
+    always_ff @(posedge row_clk) begin
+      if (load_here) begin
+        cur_record[b] <= return_record;
+        cur_luma_edge[b] <= arrival_edge && return_record[EDGE_LEFT];
+        cur_chroma_edge[b] <= arrival_edge && return_record[CHROMA_LEFT];
+        cur_key[b] <= arrival_key;
+      end
+      if (base_here) begin
+        cur_cb_base[b] <= load_cb_base;
+        cur_cr_base[b] <= load_cr_base;
+      end
+    end
+
+    // Load and filter the current row's chroma
+    always_ff @(posedge row_clk) begin
+      if (load_here) begin
+        cur_chroma[b] <= return_chroma;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (vertical_left_here) begin
+          cur_chroma[b][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= row_vertical_chroma_result[l][19:10];
+        end
+        if (vertical_right_here) begin
+          cur_chroma[b][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_result[l][29:20];
+        end
+        if (chroma_horizontal_here) begin
+          cur_chroma[b][40*(l/2) + 10*(l%2) +: 10] <= row_horizontal_chroma_result[l][29:20];
+        end
+      end
+    end
+
+    // Filter the previous row and move the current row up
+    always_ff @(posedge row_clk) begin
+      for (int l = 0; l < 4; l++) begin
+        if (luma_horizontal_here) begin
+          prev_luma[b][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
+          prev_luma[b][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
+        end
+        if (chroma_horizontal_here) begin
+          prev_chroma[b][40*(l/2) + 10*(2+l%2) +: 10] <= row_horizontal_chroma_result[l][19:10];
+        end
+      end
+      if (row_move) begin
+        prev_luma[b] <= chain_merged[16 - b];
+        prev_chroma[b] <= cur_chroma[b];
+        prev_record[b] <= cur_record[b];
+        for (int l = 0; l < 4; l++) begin
+          if (vertical_left_here) begin
+            prev_chroma[b][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= row_vertical_chroma_result[l][19:10];
+          end
+          if (vertical_right_here) begin
+            prev_chroma[b][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_result[l][29:20];
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge row_clk) begin
     // Take returned blocks
-    if (load_q2 && return_valid && (row_state == ROW_STREAM)) begin
-      cur_chroma[load_q2_column] <= return_chroma;
-      cur_record[load_q2_column] <= return_record;
-      cur_luma_edge[load_q2_column] <= arrival_edge && return_record[EDGE_LEFT];
-      cur_chroma_edge[load_q2_column] <= arrival_edge && return_record[CHROMA_LEFT];
-      cur_key[load_q2_column] <= ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
-                               : arrival_index_p;
+    if (luma_arrival) begin
       arrival_record_p <= return_record;
       arrival_index_p <= return_index;
       if (load_q2_column == 5'd0) begin
@@ -2150,64 +2324,6 @@ module transpose_stage (
       end
     end
 
-    // Keep the chroma strengths
-    if (load_q3) begin
-      cur_cb_base[load_q3_column] <= load_cb_base;
-      cur_cr_base[load_q3_column] <= load_cr_base;
-    end
-
-    // Write the filtered lines back
-    // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
-    // segment starts only after both vertical segments of its block have left the filters.
-    if (row_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (row_vertical_result_chroma_on) begin
-          cur_chroma[5'(row_vertical_result_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
-            <= row_vertical_chroma_result[l][19:10];
-          cur_chroma[row_vertical_result_column][40*(l/2) + 10*(2*(l%2)) +: 10]
-            <= row_vertical_chroma_result[l][29:20];
-        end
-      end
-    end
-    if (luma_horizontal_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        prev_luma[luma_horizontal_result_column][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
-        prev_luma[luma_horizontal_result_column][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
-      end
-    end
-    if (row_horizontal_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (row_horizontal_result_chroma_on) begin
-          prev_chroma[row_horizontal_result_column][40*(l/2) + 10*(2+l%2) +: 10]
-            <= row_horizontal_chroma_result[l][19:10];
-          cur_chroma[row_horizontal_result_column][40*(l/2) + 10*(l%2) +: 10]
-            <= row_horizontal_chroma_result[l][29:20];
-        end
-      end
-    end
-
-    // Move the current row up
-    if ((row_state == ROW_STREAM) && row_stream_done) begin
-      for (int b = 0; b < 17; b++) begin
-        prev_luma[b] <= chain_merged[16 - b];
-      end
-      prev_chroma <= cur_chroma;
-      prev_record <= cur_record;
-    end
-
-    // Move a vertical result up with its row
-    // The last vertical segment of a row can still be in the result stage when the row moves up, and the luma
-    // chain already holds it merged.
-    if ((row_state == ROW_STREAM) && row_stream_done && row_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (row_vertical_result_chroma_on) begin
-          prev_chroma[5'(row_vertical_result_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
-            <= row_vertical_chroma_result[l][19:10];
-          prev_chroma[row_vertical_result_column][40*(l/2) + 10*(2*(l%2)) +: 10]
-            <= row_vertical_chroma_result[l][29:20];
-        end
-      end
-    end
 
     // Hold final margin blocks
     if (margin_write) begin

@@ -1313,8 +1313,8 @@ module transpose_stage (
   logic [3:0]   luma_slot_index;
   logic         luma_horizontal_on;
   logic [4:0]   luma_horizontal_position;
-  logic [159:0] luma_horizontal_q;
-  logic [159:0] luma_horizontal_p;
+  logic [79:0]  luma_horizontal_q;
+  logic [79:0]  luma_horizontal_p;
   logic [23:0]  luma_horizontal_record_q;
   logic [1:0]   luma_horizontal_row;
   logic         luma_horizontal_valid;
@@ -1347,17 +1347,17 @@ module transpose_stage (
                                  && (row_state == ROW_STREAM);
   assign luma_horizontal_position = loaded - 5'd1 - luma_horizontal_pick;
 
-  // Take the lower block from the chain and the upper one from the previous row
+  // Take rows 0 and 1 of the lower block from the chain and rows 2 and 3 of the upper one from the previous row
   always_comb begin
-    luma_horizontal_q = chain_merged[0];
+    luma_horizontal_q = chain_merged[0][79:0];
     for (int p = 1; p < 4; p++) begin
       if (luma_horizontal_position == 5'(p)) begin
-        luma_horizontal_q = chain_merged[p];
+        luma_horizontal_q = chain_merged[p][79:0];
       end
     end
   end
 
-  assign luma_horizontal_p = luma_slot_end ? prev_luma[16] : prev_luma_low[luma_slot_index];
+  assign luma_horizontal_p = luma_slot_end ? prev_luma[16][159:80] : prev_luma_low[luma_slot_index][159:80];
   assign luma_horizontal_record_q = luma_slot_end ? cur_record[16] : cur_record_low[luma_slot_index];
   assign luma_horizontal_row = strength_row(luma_slot_end ? prev_record[16] : prev_record_low[luma_slot_index],
                                             luma_horizontal_record_q, luma_horizontal_record_q[MV_TOP]);
@@ -1615,7 +1615,7 @@ module transpose_stage (
                                       row_vertical_chroma_p[40*K + 10*(2*M+1) +: 10],
                                       row_vertical_chroma_p[40*K + 10*(2*M) +: 10]};
     assign row_horizontal_luma_line[l] = {luma_horizontal_q[10*(4+l) +: 10], luma_horizontal_q[10*l +: 10],
-                                          luma_horizontal_p[10*(12+l) +: 10], luma_horizontal_p[10*(8+l) +: 10]};
+                                          luma_horizontal_p[10*(4+l) +: 10], luma_horizontal_p[10*l +: 10]};
     assign row_horizontal_chroma_line[l] = {row_horizontal_chroma_q[40*K + 10*(2+M) +: 10],
                                         row_horizontal_chroma_q[40*K + 10*M +: 10],
                                         row_horizontal_chroma_p[40*K + 10*(2+M) +: 10],
@@ -1803,7 +1803,6 @@ module transpose_stage (
     end
   end
 
-  assign write_index = 4'(row_write_pick - 5'd1);
   assign row_bank_write = (row_state == ROW_STREAM) && row_write_pick_valid && !stream_read && row_go;
 
   // Collect the left-margin words
@@ -1995,22 +1994,33 @@ module transpose_stage (
     end
   end
 
+  // Let the line words share the write-back select
+  // The pass writes a row either to the bank or to the line buffer, so in a line row the write-back select
+  // takes column 2w + 1 of line word w.
+  assign write_index = row_line ? {line_word, 1'b0} : 4'(row_write_pick - 5'd1);
+
   // Select the write data
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
   // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
   // Word w of a line holds luma columns 2w + 1 and 2w + 2, and chroma columns 4(w >> 1) + 1 to 4(w >> 1) + 4.
-  logic [159:0] line_luma [2][8];
-  logic         line_luma_pending [2][8];
+  // The lower luma block comes from the write-back select.
+  logic [159:0] line_luma_high [8];
+  logic         line_luma_high_pending [8];
+  logic [159:0] write_block_luma;
+  logic [79:0]  write_block_chroma;
+
+  assign write_block_luma = settled_luma(prev_luma_right[write_index], luma_pending_right[write_index],
+                                         row_horizontal_prev_luma);
+  assign write_block_chroma = settled_chroma(prev_chroma_right[write_index], chroma_pending_right[write_index],
+                                             row_horizontal_prev_chroma);
   logic [79:0]  line_chroma [4][4];
   logic         line_chroma_pending [4][4];
   logic [23:0]  line_edge_record [4][4];
   logic [23:0]  line_edge_left [4][4];
 
   for (genvar w = 0; w < 8; w++) begin : g_line_luma
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      assign line_luma[h][w] = prev_luma_right[2*w+h];
-      assign line_luma_pending[h][w] = luma_pending_right[2*w+h];
-    end
+    assign line_luma_high[w] = prev_luma_right[2*w+1];
+    assign line_luma_high_pending[w] = luma_pending_right[2*w+1];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_line_chroma
@@ -2023,10 +2033,9 @@ module transpose_stage (
   end
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      row_write_luma[160*h +: 160] = settled_luma(line_luma[h][line_word], line_luma_pending[h][line_word],
-                                                  row_horizontal_prev_luma);
-    end
+    row_write_luma = {settled_luma(line_luma_high[line_word], line_luma_high_pending[line_word],
+                                   row_horizontal_prev_luma),
+                      write_block_luma};
     for (int i = 0; i < 4; i++) begin
       row_write_chroma_word[80*i +: 80] = settled_chroma(line_chroma[i][line_word[2:1]],
                                                          line_chroma_pending[i][line_word[2:1]],
@@ -2090,14 +2099,14 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
-    bank_write_data <= {16'd0,
-                        settled_chroma(prev_chroma_right[write_index], chroma_pending_right[write_index],
-                                       row_horizontal_prev_chroma),
-                        settled_luma(prev_luma_right[write_index], luma_pending_right[write_index],
-                                     row_horizontal_prev_luma)};
-    corner_write_luma <= row_left_luma;
-    corner_write_chroma <= row_left_chroma;
+    bank_write_data <= {16'd0, write_block_chroma, write_block_luma};
   end
+
+  // Take the corner from the margin word of the top margin
+  // The corner is written in the cycle after the pass issues the top margin's margin word, whose upper luma
+  // block and last chroma block hold column -1.
+  assign corner_write_luma = row_write_luma_q[319:160];
+  assign corner_write_chroma = row_write_chroma_q[319:240];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -995,7 +995,10 @@ module transpose_stage (
   row_state_t row_state;
 
   // Row registers
-  logic [159:0] cur_luma [17];
+  // The current row's luma is a chain with the newest block at position 0, so that column b of a row that has
+  // taken k blocks sits at position k - 1 - b.
+  logic [159:0] chain_luma [17];
+  logic [159:0] chain_merged [17];
   logic [79:0]  cur_chroma [17];
   logic [23:0]  cur_record [17];
   logic [7:0]   cur_key [17];
@@ -1016,6 +1019,35 @@ module transpose_stage (
   logic [3:0]   prev_block_row;
   logic         row_clear;
   logic         row_clk;
+
+  // Views of columns 0 to 15 and 1 to 16
+  // A select by a five-bit index is built over 32 entries, so each pick selects among the columns that it can
+  // reach, by an index of four or three bits, and takes column 16 apart where it can reach all 17.
+  logic [3:0]   vertical_index;
+  logic [3:0]   horizontal_index;
+  logic [3:0]   write_index;
+  logic [79:0]  cur_chroma_low [16];
+  logic [23:0]  cur_record_low [16];
+  logic [159:0] prev_luma_low [16];
+  logic [79:0]  prev_chroma_low [16];
+  logic [23:0]  prev_record_low [16];
+  logic         horizontal_luma_low [16];
+  logic         horizontal_chroma_low [16];
+  logic [3:0]   cb_base_low [16];
+  logic [3:0]   cr_base_low [16];
+  logic         landing_low [16];
+  logic         pending_low [16];
+  logic [79:0]  cur_chroma_right [16];
+  logic [23:0]  cur_record_right [16];
+  logic [3:0]   cb_base_right [16];
+  logic [3:0]   cr_base_right [16];
+  logic         vertical_chroma_right [16];
+  logic         landing_right [16];
+  logic [159:0] prev_luma_right [16];
+  logic [79:0]  prev_chroma_right [16];
+  logic [23:0]  prev_record_right [16];
+  logic         luma_pending_right [16];
+  logic         chroma_pending_right [16];
 
   // Count rows from the top margin
   // Row 0 is the top margin and row k is block row k - 1. Column 0 is the left margin.
@@ -1256,7 +1288,6 @@ module transpose_stage (
   logic [39:0] row_vertical_chroma_result [4];
   logic        row_horizontal_result_valid;
   logic [4:0]  row_horizontal_result_column;
-  logic        row_horizontal_result_luma_on;
   logic        row_horizontal_result_chroma_on;
   logic [39:0] row_horizontal_luma_result [4];
   logic [39:0] row_horizontal_chroma_result [4];
@@ -1266,6 +1297,123 @@ module transpose_stage (
     assign row_horizontal_luma_result[l] = luma_lines_out[80*(4+l) + 20 +: 40];
     assign row_vertical_chroma_result[l] = chroma_lines_out[40*l +: 40];
     assign row_horizontal_chroma_result[l] = chroma_lines_out[40*(4+l) +: 40];
+  end
+
+  // Filter horizontal luma edges in arrival order
+  // The luma edge above block b needs only the vertical luma results of blocks b and b + 1, so it is filtered
+  // in the slot of block b + 1, three cycles after that block arrives, as the result of its left edge leaves the
+  // filter. Column 16 follows in the next cycle. Block b is then within the first four positions of the chain.
+  logic         luma_slot_middle;
+  logic [4:0]   luma_slot_middle_column;
+  logic         luma_slot;
+  logic [4:0]   luma_slot_column;
+  logic         luma_slot_end;
+  logic         luma_horizontal_issue;
+  logic [4:0]   luma_horizontal_pick;
+  logic [3:0]   luma_slot_index;
+  logic         luma_horizontal_on;
+  logic [4:0]   luma_horizontal_position;
+  logic [79:0]  luma_horizontal_q;
+  logic [79:0]  luma_horizontal_p;
+  logic [23:0]  luma_horizontal_record_q;
+  logic [1:0]   luma_horizontal_row;
+  logic         luma_horizontal_valid;
+  logic [4:0]   luma_horizontal_column;
+  logic         luma_horizontal_result_valid;
+  logic [4:0]   luma_horizontal_result_column;
+  logic         luma_horizontal_done [17];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_clear) begin
+      luma_slot_middle <= 1'b0;
+      luma_slot <= 1'b0;
+      luma_slot_end <= 1'b0;
+    end else begin
+      luma_slot_middle <= luma_stream_valid;
+      luma_slot <= luma_slot_middle;
+      luma_slot_end <= luma_slot && (luma_slot_column == 5'd16);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    luma_slot_middle_column <= luma_stream_column;
+    luma_slot_column <= luma_slot_middle_column;
+  end
+
+  assign luma_slot_index = 4'(luma_slot_column - 5'd1);
+  assign luma_horizontal_pick = luma_slot_end ? 5'd16 : {1'b0, luma_slot_index};
+  assign luma_horizontal_on = luma_slot_end ? row_horizontal_luma[16] : horizontal_luma_low[luma_slot_index];
+  assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0))) && luma_horizontal_on
+                                 && (row_state == ROW_STREAM);
+  assign luma_horizontal_position = loaded - 5'd1 - luma_horizontal_pick;
+
+  // Take rows 0 and 1 of the lower block from the chain and rows 2 and 3 of the upper one from the previous row
+  always_comb begin
+    luma_horizontal_q = chain_merged[0][79:0];
+    for (int p = 1; p < 4; p++) begin
+      if (luma_horizontal_position == 5'(p)) begin
+        luma_horizontal_q = chain_merged[p][79:0];
+      end
+    end
+  end
+
+  assign luma_horizontal_p = luma_slot_end ? prev_luma[16][159:80] : prev_luma_low[luma_slot_index][159:80];
+  assign luma_horizontal_record_q = luma_slot_end ? cur_record[16] : cur_record_low[luma_slot_index];
+  assign luma_horizontal_row = strength_row(luma_slot_end ? prev_record[16] : prev_record_low[luma_slot_index],
+                                            luma_horizontal_record_q, luma_horizontal_record_q[MV_TOP]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      luma_horizontal_valid <= 1'b0;
+      luma_horizontal_result_valid <= 1'b0;
+    end else begin
+      luma_horizontal_valid <= luma_horizontal_issue;
+      luma_horizontal_result_valid <= luma_horizontal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    luma_horizontal_column <= luma_horizontal_pick;
+    luma_horizontal_result_column <= luma_horizontal_column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || row_clear) begin
+      for (int b = 0; b < 17; b++) begin
+        luma_horizontal_done[b] <= 1'b0;
+      end
+    end else if (luma_horizontal_valid) begin
+      luma_horizontal_done[luma_horizontal_column] <= 1'b1;
+    end
+  end
+
+  // Merge the results that land in the chain
+  // A vertical result lands three cycles after its right block arrives and a horizontal one five cycles after,
+  // so their blocks are within the first four and six positions.
+  logic [4:0] vertical_position;
+  logic [4:0] horizontal_position;
+
+  assign vertical_position = loaded - 5'd1 - luma_vertical_result_column;
+  assign horizontal_position = loaded - 5'd1 - luma_horizontal_result_column;
+
+  for (genvar p = 0; p < 17; p++) begin : g_chain_merge
+    always_comb begin
+      chain_merged[p] = chain_luma[p];
+      for (int l = 0; l < 4; l++) begin
+        if ((p < 4) && luma_vertical_result_valid && luma_vertical_result_mask[l]) begin
+          if (vertical_position == 5'(p)) begin
+            chain_merged[p][10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+          end
+          if (vertical_position == 5'(p - 1)) begin
+            chain_merged[p][10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+          end
+        end
+        if ((p < 6) && luma_horizontal_result_valid && (horizontal_position == 5'(p))) begin
+          chain_merged[p][10*l +: 10] = row_horizontal_luma_result[l][29:20];
+          chain_merged[p][10*(4+l) +: 10] = row_horizontal_luma_result[l][39:30];
+        end
+      end
+    end
   end
 
   // Track the segments of the row
@@ -1326,12 +1474,10 @@ module transpose_stage (
   end
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_state
-    logic enabled;
-
-    assign enabled = row_horizontal_luma[b] || row_horizontal_chroma[b];
-    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!enabled || row_horizontal_done[b]);
-    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1] && enabled
-                                 && !row_horizontal_issued[b];
+    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!row_horizontal_luma[b] || luma_horizontal_done[b])
+                                       && (!row_horizontal_chroma[b] || row_horizontal_done[b]);
+    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1]
+                                     && row_horizontal_chroma[b] && !row_horizontal_issued[b];
   end
 
   always_comb begin
@@ -1386,14 +1532,39 @@ module transpose_stage (
     end
   end
 
+  // Narrow the selects
+  assign vertical_index = 4'(row_vertical_pick - 5'd1);
+  assign horizontal_index = row_horizontal_pick[3:0];
+
+  for (genvar b = 0; b < 16; b++) begin : g_view
+    assign cur_chroma_low[b] = cur_chroma[b];
+    assign cur_record_low[b] = cur_record[b];
+    assign prev_luma_low[b] = prev_luma[b];
+    assign prev_chroma_low[b] = prev_chroma[b];
+    assign prev_record_low[b] = prev_record[b];
+    assign horizontal_luma_low[b] = row_horizontal_luma[b];
+    assign horizontal_chroma_low[b] = row_horizontal_chroma[b];
+    assign cb_base_low[b] = row_cb_base[b];
+    assign cr_base_low[b] = row_cr_base[b];
+    assign landing_low[b] = row_vertical_landing[b];
+    assign pending_low[b] = row_vertical_pending[b];
+    assign cur_chroma_right[b] = cur_chroma[b+1];
+    assign cur_record_right[b] = cur_record[b+1];
+    assign cb_base_right[b] = row_cb_base[b+1];
+    assign cr_base_right[b] = row_cr_base[b+1];
+    assign vertical_chroma_right[b] = row_vertical_chroma[b+1];
+    assign landing_right[b] = row_vertical_landing[b+2];
+    assign prev_luma_right[b] = prev_luma[b+1];
+    assign prev_chroma_right[b] = prev_chroma[b+1];
+    assign prev_record_right[b] = prev_record[b+1];
+  end
+
   // Gather the picked lines
   logic [79:0]  row_vertical_chroma_p;
   logic [79:0]  row_vertical_chroma_q;
   logic [23:0]  row_vertical_record_p;
   logic [23:0]  row_vertical_record_q;
   logic [1:0]   row_vertical_row;
-  logic [159:0] row_horizontal_luma_p;
-  logic [159:0] row_horizontal_luma_q;
   logic [79:0]  row_horizontal_chroma_p;
   logic [79:0]  row_horizontal_chroma_q;
   logic [23:0]  row_horizontal_record_p;
@@ -1404,34 +1575,24 @@ module transpose_stage (
   logic [39:0]  row_horizontal_luma_line [4];
   logic [39:0]  row_horizontal_chroma_line [4];
 
-  assign row_vertical_chroma_p = cur_chroma[5'(row_vertical_pick - 5'd1)];
-  assign row_vertical_record_p = cur_record[5'(row_vertical_pick - 5'd1)];
-  assign row_vertical_chroma_q = cur_chroma[row_vertical_pick];
-  assign row_vertical_record_q = cur_record[row_vertical_pick];
+  assign row_vertical_chroma_p = cur_chroma_low[vertical_index];
+  assign row_vertical_record_p = cur_record_low[vertical_index];
+  assign row_vertical_chroma_q = cur_chroma_right[vertical_index];
+  assign row_vertical_record_q = cur_record_right[vertical_index];
   assign row_vertical_row = strength_row(row_vertical_record_p, row_vertical_record_q,
                                      (row_vertical_record_q[LEFT_FIRST] || (row_vertical_pick == 5'd1))
                                      ? row_vertical_record_q[MV_LEFT] : row_vertical_record_p[MV_RIGHT]);
 
-  assign row_horizontal_luma_p = prev_luma[row_horizontal_pick];
-  assign row_horizontal_chroma_p = prev_chroma[row_horizontal_pick];
-  assign row_horizontal_record_p = prev_record[row_horizontal_pick];
-  assign row_horizontal_record_q = cur_record[row_horizontal_pick];
+  assign row_horizontal_chroma_p = row_horizontal_pick[4] ? prev_chroma[16] : prev_chroma_low[horizontal_index];
+  assign row_horizontal_record_p = row_horizontal_pick[4] ? prev_record[16] : prev_record_low[horizontal_index];
+  assign row_horizontal_record_q = row_horizontal_pick[4] ? cur_record[16] : cur_record_low[horizontal_index];
 
   // Forward a vertical result to the horizontal lane
   // A horizontal segment can start while the last vertical result of its block is still in the result stage,
   // one cycle before the row registers hold it.
   always_comb begin
-    row_horizontal_luma_q = cur_luma[row_horizontal_pick];
-    row_horizontal_chroma_q = cur_chroma[row_horizontal_pick];
+    row_horizontal_chroma_q = row_horizontal_pick[4] ? cur_chroma[16] : cur_chroma_low[horizontal_index];
     for (int l = 0; l < 4; l++) begin
-      if (luma_vertical_result_valid && luma_vertical_result_mask[l]) begin
-        if (luma_vertical_result_column == row_horizontal_pick) begin
-          row_horizontal_luma_q[10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
-        end
-        if (luma_vertical_result_column == 5'(row_horizontal_pick + 5'd1)) begin
-          row_horizontal_luma_q[10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
-        end
-      end
       if (row_vertical_result_valid && row_vertical_result_chroma_on) begin
         if (row_vertical_result_column == row_horizontal_pick) begin
           row_horizontal_chroma_q[40*(l/2) + 10*(2*(l%2)) +: 10] = row_vertical_chroma_result[l][29:20];
@@ -1453,8 +1614,8 @@ module transpose_stage (
                                       row_vertical_chroma_q[40*K + 10*(2*M) +: 10],
                                       row_vertical_chroma_p[40*K + 10*(2*M+1) +: 10],
                                       row_vertical_chroma_p[40*K + 10*(2*M) +: 10]};
-    assign row_horizontal_luma_line[l] = {row_horizontal_luma_q[10*(4+l) +: 10], row_horizontal_luma_q[10*l +: 10],
-                                      row_horizontal_luma_p[10*(12+l) +: 10], row_horizontal_luma_p[10*(8+l) +: 10]};
+    assign row_horizontal_luma_line[l] = {luma_horizontal_q[10*(4+l) +: 10], luma_horizontal_q[10*l +: 10],
+                                          luma_horizontal_p[10*(4+l) +: 10], luma_horizontal_p[10*l +: 10]};
     assign row_horizontal_chroma_line[l] = {row_horizontal_chroma_q[40*K + 10*(2+M) +: 10],
                                         row_horizontal_chroma_q[40*K + 10*M +: 10],
                                         row_horizontal_chroma_p[40*K + 10*(2+M) +: 10],
@@ -1469,7 +1630,6 @@ module transpose_stage (
   logic        row_horizontal_issue;
   logic        row_horizontal_valid;
   logic [4:0]  row_horizontal_column;
-  logic        row_horizontal_luma_on;
   logic        row_horizontal_chroma_on;
   logic [5:0]  row_vertical_chroma_limit [2];
   logic [5:0]  row_horizontal_luma_limit;
@@ -1490,22 +1650,24 @@ module transpose_stage (
 
   always_ff @(posedge clk) begin
     row_vertical_column <= row_vertical_pick;
-    row_vertical_chroma_on <= row_vertical_chroma[row_vertical_pick];
+    row_vertical_chroma_on <= vertical_chroma_right[vertical_index];
     row_horizontal_column <= row_horizontal_pick;
-    row_horizontal_luma_on <= row_horizontal_luma[row_horizontal_pick];
-    row_horizontal_chroma_on <= row_horizontal_chroma[row_horizontal_pick];
+    row_horizontal_chroma_on <= row_horizontal_pick[4] ? row_horizontal_chroma[16]
+                                                       : horizontal_chroma_low[horizontal_index];
   end
 
-  assign row_vertical_chroma_limit[0] = threshold_of(row_cb_base[row_vertical_pick], row_vertical_row);
-  assign row_vertical_chroma_limit[1] = threshold_of(row_cr_base[row_vertical_pick], row_vertical_row);
-  assign row_horizontal_luma_limit = threshold(row_horizontal_record_q[9:4], row_horizontal_row);
-  assign row_horizontal_chroma_limit[0] = threshold_of(row_cb_base[row_horizontal_pick], row_horizontal_row);
-  assign row_horizontal_chroma_limit[1] = threshold_of(row_cr_base[row_horizontal_pick], row_horizontal_row);
+  assign row_vertical_chroma_limit[0] = threshold_of(cb_base_right[vertical_index], row_vertical_row);
+  assign row_vertical_chroma_limit[1] = threshold_of(cr_base_right[vertical_index], row_vertical_row);
+  assign row_horizontal_luma_limit = threshold(luma_horizontal_record_q[9:4], luma_horizontal_row);
+  assign row_horizontal_chroma_limit[0] = threshold_of(row_horizontal_pick[4] ? row_cb_base[16]
+                                                      : cb_base_low[horizontal_index], row_horizontal_row);
+  assign row_horizontal_chroma_limit[1] = threshold_of(row_horizontal_pick[4] ? row_cr_base[16]
+                                                      : cr_base_low[horizontal_index], row_horizontal_row);
   assign row_luma_limits = {row_horizontal_luma_limit, luma_vertical_limit};
   assign row_chroma_limits = {row_horizontal_chroma_limit[1], row_horizontal_chroma_limit[0],
                               row_vertical_chroma_limit[1], row_vertical_chroma_limit[0]};
-  assign row_take_left = row_vertical_landing[5'(row_vertical_pick - 5'd1)];
-  assign row_take_right = row_vertical_landing[5'(row_vertical_pick + 5'd1)];
+  assign row_take_left = landing_low[vertical_index];
+  assign row_take_right = landing_right[vertical_index];
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line
     assign row_luma_lines[40*l +: 40] = {luma_stream_q[20*l +: 20], luma_stream_p[20*l +: 20]};
@@ -1524,7 +1686,7 @@ module transpose_stage (
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       row_vertical_chroma_bypass[l] = row_vertical_chroma_line[l];
-      if (row_vertical_pending[5'(row_vertical_pick - 5'd1)]) begin
+      if (pending_low[vertical_index]) begin
         row_vertical_chroma_bypass[l][9:0] = row_vertical_chroma_result[l][29:20];
       end
     end
@@ -1545,7 +1707,6 @@ module transpose_stage (
     row_vertical_result_column <= row_vertical_column;
     row_vertical_result_chroma_on <= row_vertical_chroma_on;
     row_horizontal_result_column <= row_horizontal_column;
-    row_horizontal_result_luma_on <= row_horizontal_luma_on;
     row_horizontal_result_chroma_on <= row_horizontal_chroma_on;
   end
 
@@ -1584,8 +1745,7 @@ module transpose_stage (
   logic [79:0]  row_left_chroma;
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_pending
-    assign row_horizontal_luma_pending[b] = row_horizontal_result_valid && row_horizontal_result_luma_on
-                                            && (row_horizontal_result_column == 5'(b));
+    assign row_horizontal_luma_pending[b] = luma_horizontal_result_valid && (luma_horizontal_result_column == 5'(b));
     assign row_horizontal_chroma_pending[b] = row_horizontal_result_valid && row_horizontal_result_chroma_on
                                               && (row_horizontal_result_column == 5'(b));
   end
@@ -1594,6 +1754,11 @@ module transpose_stage (
     assign row_horizontal_prev_luma[10*l +: 10] = row_horizontal_luma_result[l][9:0];
     assign row_horizontal_prev_luma[10*(4+l) +: 10] = row_horizontal_luma_result[l][19:10];
     assign row_horizontal_prev_chroma[20*(l/2) + 10*(l%2) +: 10] = row_horizontal_chroma_result[l][19:10];
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_pending_view
+    assign luma_pending_right[b] = row_horizontal_luma_pending[b+1];
+    assign chroma_pending_right[b] = row_horizontal_chroma_pending[b+1];
   end
 
   assign row_left_luma = settled_luma(prev_luma[0], row_horizontal_luma_pending[0], row_horizontal_prev_luma);
@@ -1800,7 +1965,8 @@ module transpose_stage (
 
   assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
                            && !row_vertical_valid && !luma_vertical_valid && !row_horizontal_valid
-                           && !row_horizontal_result_valid && row_written_all && (write_step == 4'd10);
+                           && !row_horizontal_result_valid && !luma_horizontal_valid && !luma_horizontal_result_valid
+                           && row_written_all && (write_step == 4'd10);
 
   always_comb begin
     row_line_write = 1'b0;
@@ -1828,23 +1994,56 @@ module transpose_stage (
     end
   end
 
+  // Let the line words share the write-back select
+  // The pass writes a row either to the bank or to the line buffer, so in a line row the write-back select
+  // takes column 2w + 1 of line word w.
+  assign write_index = row_line ? {line_word, 1'b0} : 4'(row_write_pick - 5'd1);
+
   // Select the write data
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
   // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
+  // Word w of a line holds luma columns 2w + 1 and 2w + 2, and chroma columns 4(w >> 1) + 1 to 4(w >> 1) + 4.
+  // The lower luma block comes from the write-back select.
+  logic [159:0] line_luma_high [8];
+  logic         line_luma_high_pending [8];
+  logic [159:0] write_block_luma;
+  logic [79:0]  write_block_chroma;
+
+  assign write_block_luma = settled_luma(prev_luma_right[write_index], luma_pending_right[write_index],
+                                         row_horizontal_prev_luma);
+  assign write_block_chroma = settled_chroma(prev_chroma_right[write_index], chroma_pending_right[write_index],
+                                             row_horizontal_prev_chroma);
+  logic [79:0]  line_chroma [4][4];
+  logic         line_chroma_pending [4][4];
+  logic [23:0]  line_edge_record [4][4];
+  logic [23:0]  line_edge_left [4][4];
+
+  for (genvar w = 0; w < 8; w++) begin : g_line_luma
+    assign line_luma_high[w] = prev_luma_right[2*w+1];
+    assign line_luma_high_pending[w] = luma_pending_right[2*w+1];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_line_chroma
+    for (genvar i = 0; i < 4; i++) begin : g_block
+      assign line_chroma[i][k] = prev_chroma_right[4*k+i];
+      assign line_chroma_pending[i][k] = chroma_pending_right[4*k+i];
+      assign line_edge_record[i][k] = prev_record_right[4*k+i];
+      assign line_edge_left[i][k] = prev_record[4*k+i];
+    end
+  end
+
   always_comb begin
-    row_write_luma = {settled_luma(prev_luma[{line_word, 1'b1} + 5'd1],
-                                   row_horizontal_luma_pending[{line_word, 1'b1} + 5'd1], row_horizontal_prev_luma),
-                      settled_luma(prev_luma[{1'b0, line_word, 1'b1}],
-                                   row_horizontal_luma_pending[{1'b0, line_word, 1'b1}], row_horizontal_prev_luma)};
+    row_write_luma = {settled_luma(line_luma_high[line_word], line_luma_high_pending[line_word],
+                                   row_horizontal_prev_luma),
+                      write_block_luma};
     for (int i = 0; i < 4; i++) begin
-      row_write_chroma_word[80*i +: 80] = settled_chroma(prev_chroma[{line_word[2:1], 2'b00} + 5'(i + 1)],
-                                                         row_horizontal_chroma_pending[{line_word[2:1], 2'b00}
-                                                                                       + 5'(i + 1)],
+      row_write_chroma_word[80*i +: 80] = settled_chroma(line_chroma[i][line_word[2:1]],
+                                                         line_chroma_pending[i][line_word[2:1]],
                                                          row_horizontal_prev_chroma);
     end
     for (int i = 0; i < 4; i++) begin
-      row_write_edge[16*i +: 16] = line_record_resolved(prev_record[{line_word[2:1], 2'b00} + 5'(i + 1)],
-                                                        prev_record[{line_word[2:1], 2'b00} + 5'(i)],
+      row_write_edge[16*i +: 16] = line_record_resolved(line_edge_record[i][line_word[2:1]],
+                                                        line_edge_left[i][line_word[2:1]],
                                                         (line_word[2:1] == 2'd0) && (i == 0));
     end
     if (row_state == ROW_TAIL_WRITE) begin
@@ -1900,14 +2099,14 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
-    bank_write_data <= {16'd0,
-                        settled_chroma(prev_chroma[row_write_pick], row_horizontal_chroma_pending[row_write_pick],
-                                       row_horizontal_prev_chroma),
-                        settled_luma(prev_luma[row_write_pick], row_horizontal_luma_pending[row_write_pick],
-                                     row_horizontal_prev_luma)};
-    corner_write_luma <= row_left_luma;
-    corner_write_chroma <= row_left_chroma;
+    bank_write_data <= {16'd0, write_block_chroma, write_block_luma};
   end
+
+  // Take the corner from the margin word of the top margin
+  // The corner is written in the cycle after the pass issues the top margin's margin word, whose upper luma
+  // block and last chroma block hold column -1.
+  assign corner_write_luma = row_write_luma_q[319:160];
+  assign corner_write_chroma = row_write_chroma_q[319:240];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1993,16 +2192,138 @@ module transpose_stage (
     .gated_clk   (row_clk)
   );
 
+  // Shift the luma chain as blocks arrive
+  // Results land only in the first six positions, so the rest of the chain moves on arrivals alone.
+  logic chain_clk;
+
+  clock_gate u_gate_chain (
+    .clk         (clk),
+    .enable      (luma_arrival || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  logic [159:0] chain_front [6];
+  logic [159:0] chain_back [11];
+
+  always_ff @(posedge row_clk) begin
+    if (luma_arrival) begin
+      chain_front[0] <= return_luma;
+      for (int p = 1; p < 6; p++) begin
+        chain_front[p] <= chain_merged[p-1];
+      end
+    end else begin
+      for (int p = 0; p < 6; p++) begin
+        chain_front[p] <= chain_merged[p];
+      end
+    end
+  end
+
+  always_ff @(posedge chain_clk) begin
+    for (int p = 0; p < 11; p++) begin
+      chain_back[p] <= chain_merged[p+5];
+    end
+  end
+
+  for (genvar p = 0; p < 17; p++) begin : g_chain
+    if (p < 6) begin : g_front
+      assign chain_luma[p] = chain_front[p];
+    end else begin : g_back
+      assign chain_luma[p] = chain_back[p-6];
+    end
+  end
+
+  // Update each column of the row registers
+  // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
+  // segment starts only after both vertical segments of its block have left the filters. No horizontal result
+  // is in the result stage when the row moves up, but the last vertical one can be.
+  logic row_move;
+  logic [7:0] arrival_key;
+
+  assign row_move = (row_state == ROW_STREAM) && row_stream_done;
+  assign arrival_key = ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
+                     : arrival_index_p;
+
+  for (genvar b = 0; b < 17; b++) begin : g_row_column
+    logic load_here;
+    logic base_here;
+    logic vertical_left_here;
+    logic vertical_right_here;
+    logic luma_horizontal_here;
+    logic chroma_horizontal_here;
+
+    assign load_here = luma_arrival && (load_q2_column == 5'(b));
+    assign base_here = load_q3 && (load_q3_column == 5'(b));
+    assign vertical_left_here = row_vertical_result_valid && row_vertical_result_chroma_on
+                                && (row_vertical_result_column == 5'(b + 1));
+    assign vertical_right_here = row_vertical_result_valid && row_vertical_result_chroma_on
+                                 && (row_vertical_result_column == 5'(b));
+    assign luma_horizontal_here = luma_horizontal_result_valid && (luma_horizontal_result_column == 5'(b));
+    assign chroma_horizontal_here = row_horizontal_result_valid && row_horizontal_result_chroma_on
+                                    && (row_horizontal_result_column == 5'(b));
+
+    // Take the returned block
+    always_ff @(posedge row_clk) begin
+      if (load_here) begin
+        cur_record[b] <= return_record;
+        cur_luma_edge[b] <= arrival_edge && return_record[EDGE_LEFT];
+        cur_chroma_edge[b] <= arrival_edge && return_record[CHROMA_LEFT];
+        cur_key[b] <= arrival_key;
+      end
+      if (base_here) begin
+        cur_cb_base[b] <= load_cb_base;
+        cur_cr_base[b] <= load_cr_base;
+      end
+    end
+
+    // Load and filter the current row's chroma
+    always_ff @(posedge row_clk) begin
+      if (load_here) begin
+        cur_chroma[b] <= return_chroma;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (vertical_left_here) begin
+          cur_chroma[b][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= row_vertical_chroma_result[l][19:10];
+        end
+        if (vertical_right_here) begin
+          cur_chroma[b][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_result[l][29:20];
+        end
+        if (chroma_horizontal_here) begin
+          cur_chroma[b][40*(l/2) + 10*(l%2) +: 10] <= row_horizontal_chroma_result[l][29:20];
+        end
+      end
+    end
+
+    // Filter the previous row and move the current row up
+    always_ff @(posedge row_clk) begin
+      for (int l = 0; l < 4; l++) begin
+        if (luma_horizontal_here) begin
+          prev_luma[b][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
+          prev_luma[b][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
+        end
+        if (chroma_horizontal_here) begin
+          prev_chroma[b][40*(l/2) + 10*(2+l%2) +: 10] <= row_horizontal_chroma_result[l][19:10];
+        end
+      end
+      if (row_move) begin
+        prev_luma[b] <= chain_merged[16 - b];
+        prev_chroma[b] <= cur_chroma[b];
+        prev_record[b] <= cur_record[b];
+        for (int l = 0; l < 4; l++) begin
+          if (vertical_left_here) begin
+            prev_chroma[b][40*(l/2) + 10*(2*(l%2)+1) +: 10] <= row_vertical_chroma_result[l][19:10];
+          end
+          if (vertical_right_here) begin
+            prev_chroma[b][40*(l/2) + 10*(2*(l%2)) +: 10] <= row_vertical_chroma_result[l][29:20];
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge row_clk) begin
     // Take returned blocks
-    if (load_q2 && return_valid && (row_state == ROW_STREAM)) begin
-      cur_luma[load_q2_column] <= return_luma;
-      cur_chroma[load_q2_column] <= return_chroma;
-      cur_record[load_q2_column] <= return_record;
-      cur_luma_edge[load_q2_column] <= arrival_edge && return_record[EDGE_LEFT];
-      cur_chroma_edge[load_q2_column] <= arrival_edge && return_record[CHROMA_LEFT];
-      cur_key[load_q2_column] <= ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
-                               : arrival_index_p;
+    if (luma_arrival) begin
       arrival_record_p <= return_record;
       arrival_index_p <= return_index;
       if (load_q2_column == 5'd0) begin
@@ -2012,77 +2333,6 @@ module transpose_stage (
       end
     end
 
-    // Keep the chroma strengths
-    if (load_q3) begin
-      cur_cb_base[load_q3_column] <= load_cb_base;
-      cur_cr_base[load_q3_column] <= load_cr_base;
-    end
-
-    // Write the filtered lines back
-    // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
-    // segment starts only after both vertical segments of its block have left the filters.
-    if (luma_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (luma_vertical_result_mask[l]) begin
-          cur_luma[5'(luma_vertical_result_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_result[l][19:0];
-          cur_luma[luma_vertical_result_column][10*(4*l) +: 20] <= row_vertical_luma_result[l][39:20];
-        end
-      end
-    end
-    if (row_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (row_vertical_result_chroma_on) begin
-          cur_chroma[5'(row_vertical_result_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
-            <= row_vertical_chroma_result[l][19:10];
-          cur_chroma[row_vertical_result_column][40*(l/2) + 10*(2*(l%2)) +: 10]
-            <= row_vertical_chroma_result[l][29:20];
-        end
-      end
-    end
-    if (row_horizontal_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (row_horizontal_result_luma_on) begin
-          prev_luma[row_horizontal_result_column][10*(8+l) +: 10] <= row_horizontal_luma_result[l][9:0];
-          prev_luma[row_horizontal_result_column][10*(12+l) +: 10] <= row_horizontal_luma_result[l][19:10];
-          cur_luma[row_horizontal_result_column][10*l +: 10] <= row_horizontal_luma_result[l][29:20];
-          cur_luma[row_horizontal_result_column][10*(4+l) +: 10] <= row_horizontal_luma_result[l][39:30];
-        end
-        if (row_horizontal_result_chroma_on) begin
-          prev_chroma[row_horizontal_result_column][40*(l/2) + 10*(2+l%2) +: 10]
-            <= row_horizontal_chroma_result[l][19:10];
-          cur_chroma[row_horizontal_result_column][40*(l/2) + 10*(l%2) +: 10]
-            <= row_horizontal_chroma_result[l][29:20];
-        end
-      end
-    end
-
-    // Move the current row up
-    if ((row_state == ROW_STREAM) && row_stream_done) begin
-      prev_luma <= cur_luma;
-      prev_chroma <= cur_chroma;
-      prev_record <= cur_record;
-    end
-
-    // Move a vertical result up with its row
-    // The last vertical segment of a row can still be in the result stage when the row moves up.
-    if ((row_state == ROW_STREAM) && row_stream_done && luma_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (luma_vertical_result_mask[l]) begin
-          prev_luma[5'(luma_vertical_result_column - 5'd1)][10*(4*l+2) +: 20] <= row_vertical_luma_result[l][19:0];
-          prev_luma[luma_vertical_result_column][10*(4*l) +: 20] <= row_vertical_luma_result[l][39:20];
-        end
-      end
-    end
-    if ((row_state == ROW_STREAM) && row_stream_done && row_vertical_result_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (row_vertical_result_chroma_on) begin
-          prev_chroma[5'(row_vertical_result_column - 5'd1)][40*(l/2) + 10*(2*(l%2)+1) +: 10]
-            <= row_vertical_chroma_result[l][19:10];
-          prev_chroma[row_vertical_result_column][40*(l/2) + 10*(2*(l%2)) +: 10]
-            <= row_vertical_chroma_result[l][29:20];
-        end
-      end
-    end
 
     // Hold final margin blocks
     if (margin_write) begin

@@ -567,9 +567,11 @@ without running a flow.
        strap crossing, the macro grid's M6 enclosures). In the heavy columns
        the straps take about 80% of M7, and the core has no M6 straps.
      - serious
-     - Open. The round bound goes, and the grid is redesigned from the drop
-       estimate (I-6) with macro-grid shapes that are legal by
-       construction.
+     - Partly fixed. The macro grids' vias lie only where two straps
+       cross, rails keep a stack every 5.6 to 6.1 um (59,591 stacks against
+       106,945) and the band has M6 straps (run 22). The heavy columns
+       still give 77% of M7 to the grid. The grid is not routed yet, and
+       the router's round bound is still to be removed.
      - Routing check of ``make signoff``
    * - I-6
      - The static drop is 3.98% (VDD) and 4.30% (VSS) at the workload's
@@ -578,14 +580,15 @@ without running a flow.
        P Rs / (8 V 1.6 f) for a 1.6:1 outline, with f the share of M7 width
        given to one net, whatever the outline's size.
      - serious
-     - Open. Run 19 checked the estimate against ``analyze_power_grid`` on
-       a copy of run 18's placement at 157.9 mW: the analysis falls as 1/f
-       as the estimate does and reads 75 to 79% of it, and the grid of run
-       18 reads 26.5 and 28.3 mV. A grid with 0.354 and 0.304 of M7 a net
-       and stacks thinned along the rails reads 19.4 and 18.9 mV (commit
-       b1ed4a6), which meets 17.5 mV only near 125 mW. It is not in the flow
-       yet: its stage takes 71 minutes at one thread, and M6 straps across
-       the band stop pdngen (PDN-0178, PDN-0179).
+     - Partly fixed. Run 19 checked the estimate against
+       ``analyze_power_grid``: the analysis falls as 1/f as the estimate
+       does and reads 75 to 79% of it. The grid in the flow (run 22) is
+       sized for the specification's 132 mW with 0.386 and 0.354 of M7 a
+       net, which the estimate puts at 16.1 mV on M7, and has M6 straps
+       across the band. On a copy of run 18's placement at 132 mW it reads
+       12.6 and 12.4 mV against 20.8 and 22.2 mV for run 18's grid, and its
+       stage takes about a minute. Not yet judged on a layout of the
+       redesigned block.
      - Sign-off ``ir`` at the workload's activity
    * - I-7
      - Setup misses by 367.3 ps at SS with extraction on runs 11 and 12
@@ -652,10 +655,11 @@ without running a flow.
        50,202 repair buffers have no supply connection, because placement
        runs no ``global_connect``.
      - moderate
-     - Open. The flow's drop estimate counts the macros twice and leaves
-       those cells out. Sign-off ``ir`` is not affected. Run 19 sets the
-       activity to zero and runs ``global_connect`` first.
-     - Run 19
+     - Fixed. ``flow/ir.tcl`` runs ``global_connect``, sets the activity
+       to zero and loads the grid with the specification's 132 mW, macros
+       at their stated power and cells in proportion to their area.
+       Sign-off ``ir`` is not affected.
+     - Runs 19 and 22
    * - R4-1
      - Review of the redesigned HTDF engine and row pass (76f4cd3). In a
        picture two units wide every first-column unit below the first unit

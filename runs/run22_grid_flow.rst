@@ -50,7 +50,7 @@ the synthesized count. The M7 pitches became 1.408 um in heavy columns and 1.536
 What was run
 ------------
 
-At commit 5d9e03e, three threads at most, from 15:02 to 15:46 on 2026-12-24:
+At commit 5d9e03e, three threads at most, from 15:02 to 16:25 on 2026-12-24:
 
 - the stage: ``PROJECT_ROOT=. FLOW_BUILD=<copy> PLATFORM_DIR=<run 18's platform> openroad -no_init -no_splash
   -exit -threads 3 flow/pdn.tcl`` on run 18's ``floorplan.odb``, twice, and main's ``flow/pdn.tcl`` the same way;
@@ -59,7 +59,8 @@ At commit 5d9e03e, three threads at most, from 15:02 to 15:46 on 2026-12-24:
   stage run's database, whose sorted dump equals the second's;
 - the grid on the placement: ``scripts/grid_trial.tcl`` with ``TRIAL_GRID=flow`` and ``TRIAL_WRITE`` on a copy of
   run 18's ``place.odb``, then ``flow/ir.tcl`` on the result, and on the copy as it is for run 18's grid;
-- the same with the band's M6 pass taken out of ``flow/pdn.tcl``, to see what it adds.
+- the same with the band's M6 pass taken out of ``flow/pdn.tcl``, to see what it adds;
+- ``check_power_grid`` on both nets of the placed copy with the new grid, after ``global_connect``.
 
 ``flow/ir.tcl`` now runs ``global_connect``, sets the activity to zero and loads the grid with 132 mW, the
 macros at their stated power and the cells in proportion to their area, as run 19 did (review L-13).
@@ -100,6 +101,7 @@ Lines from the logs are in ``excerpts/run22_grid_flow.txt``.
      - sdc, constrained, exceptions, placement pass (CI, 6bb3dc9)
      - the same four pass, SIGNOFF PARTIAL, 765 s at two jobs
 
+``check_power_grid`` finds every shape of both nets connected (PSM-0040) and reports no unconnected instance.
 The worst VDD drop lies at the east end of the band (440.5, 131.5 um), in a light column, as in run 19. The
 estimate for this grid is 16.1 mV on M7 at the average share of 0.367, so the analysis reads 78% of it, within
 run 19's 75 to 85%. The band's M6 takes 0.7 mV off the worst drop. The 110 PDN-0110 warnings of the stage are
@@ -110,7 +112,11 @@ Not checked
 -----------
 
 No grid was routed, so the router's violations round the new grid and the M7 tracks that signals lose are not
-measured, and neither the deck's V6 and M6 rules nor sign-off ir was run on it. The drops rest on the fakeram
+measured, and neither the deck's V6 and M6 rules nor sign-off ir was run on it. The router's checker
+(``drt::check_drc -box``) on a 20 um window of the grid database had not finished after 30 minutes and was
+stopped, so the spacing of the band's straps to the stack pads rests on the arithmetic above and on pdngen's
+own spacing test, which left every strap whole. In the heavy
+columns the grid still takes 77% of M7, close to the 80% of review I-5. The drops rest on the fakeram
 abstracts and on powers set by hand, not on the workload's activity, and they are measured on run 18's die,
 whose walls take less of the height than the frozen outline's will. The early run judged run 18's database
 against today's constraints, and its lock check had nothing to compare in this working copy (N/A).

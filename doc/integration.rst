@@ -114,9 +114,9 @@ IR analysis. The block is held to a static drop of 2.5% per rail
 the feed points adds to the block's. You must therefore take the block's
 share out of the chip's total budget and hold your own grid to the rest.
 
-The estimated load at the typical corner is 68 mW of macros and 25 to 30 mW
-of logic, about 140 mA per rail. The measured figure is reported by the
-sign-off run.
+The grid is sized for 132 mW at the typical corner, 68 mW of macros and
+64 mW of cells, about 189 mA per rail (specification, Power grid). The
+measured figure is reported by the sign-off run.
 
 
 Hand-off views

@@ -1792,7 +1792,9 @@ and vias, M7 must stay under 16.5 mV, which needs f of at least 0.358 on average
      - 4.5% of M5
      - 91% of M5 over the macros
 
-On run 18's floorplan the columns average f = 0.367, which gives 16.1 mV on M7 by the estimate.
+On run 18's floorplan the columns average f = 0.367, which gives 16.1 mV on M7 by the formula. With run 18's
+placement moved into the 391.014 x 246.240 um outline, the macro walls kept and the band shortened, the load
+profile at that share gives 15.2 mV (``scripts/grid_estimate.py --squeeze``, run 22).
 
 Each rail joins M7 through stacks of two cuts a layer. In a column of strap pitch p, rail i keeps its stack under
 strap j of its net only where i + j is a multiple of round(5.376 um / p), so each rail reaches a stack every 5.6
@@ -1828,5 +1830,6 @@ outline.
 .. note::
 
    The analysis rests on the fakeram abstracts and on powers set by hand, not on the workload's activity. The
-   sign-off ir check on a layout of the redesigned block decides. On the frozen outline the macro walls take more
-   of the height than on run 18's, which raises the load-profile estimate by about 9% at the same power (run 19).
+   sign-off ir check on a layout of the redesigned block decides. A column with no current spread to its
+   neighbours would drop 22.9 mV by the estimate, so the M6 straps of the band and the walls are part of the
+   sizing.

@@ -60,7 +60,9 @@ At commit 5d9e03e, three threads at most, from 15:02 to 16:25 on 2026-12-24:
 - the grid on the placement: ``scripts/grid_trial.tcl`` with ``TRIAL_GRID=flow`` and ``TRIAL_WRITE`` on a copy of
   run 18's ``place.odb``, then ``flow/ir.tcl`` on the result, and on the copy as it is for run 18's grid;
 - the same with the band's M6 pass taken out of ``flow/pdn.tcl``, to see what it adds;
-- ``check_power_grid`` on both nets of the placed copy with the new grid, after ``global_connect``.
+- ``check_power_grid`` on both nets of the placed copy with the new grid, after ``global_connect``;
+- ``python3 scripts/grid_estimate.py --instances <run 19's dump> --width 446.742 --height 281.070 --power 0.132
+  --shares 0.354,0.367,0.386``, with and without ``--squeeze``.
 
 ``flow/ir.tcl`` now runs ``global_connect``, sets the activity to zero and loads the grid with 132 mW, the
 macros at their stated power and the cells in proportion to their area, as run 19 did (review L-13).
@@ -100,6 +102,11 @@ Lines from the logs are in ``excerpts/run22_grid_flow.txt``.
    * - early sign-off run on the grid database
      - sdc, constrained, exceptions, placement pass (CI, 6bb3dc9)
      - the same four pass, SIGNOFF PARTIAL, 765 s at two jobs
+
+``scripts/grid_estimate.py`` on run 19's dump of run 18's placement at 132 mW gives 16.2 mV by the formula,
+14.0 mV by the load profile and 21.9 mV for the worst column alone at the average share of 0.367, and 15.2 mV
+by the load profile with the placement moved into the 391.014 x 246.240 um outline (``--squeeze 391.014
+246.240 86.16 194.88``, as in run 19), where the worst column alone gives 22.9 mV.
 
 ``check_power_grid`` finds every shape of both nets connected (PSM-0040) and reports no unconnected instance.
 The worst VDD drop lies at the east end of the band (440.5, 131.5 um), in a light column, as in run 19. The

@@ -20,7 +20,7 @@ module gloucester_dbf_tb;
 
   // Register reset values
   localparam logic [31:0] ID_VALUE = 32'h4744_4246;
-  localparam logic [31:0] VERSION_VALUE = 32'h0009_0001;
+  localparam logic [7:0] VERSION_NUMBER = 8'd1;
   localparam logic [31:0] RESET_WIDTH = 32'd7680;
   localparam logic [31:0] RESET_HEIGHT = 32'd4320;
   localparam logic [31:0] RESET_MODE = 32'h0000_0007;
@@ -49,6 +49,8 @@ module gloucester_dbf_tb;
   localparam longint STALL_CYCLE_LIMIT = 20000;
   localparam int ACCESS_CYCLE_LIMIT = 400;
   localparam int QUEUE_HOLD_MIN = 6;
+  localparam int LANES_MIN = 6;
+  localparam int LANES_MAX = 12;
 
   // Long output stalls
   localparam int FIRST_ROW_STALL_MIN = 200;
@@ -175,6 +177,37 @@ module gloucester_dbf_tb;
 
   task automatic note(input string message);
     $display("[%0d] %s", cycle, message);
+  endtask
+
+  // Lane count of the design under test
+  // The bench may not read the design's parameters, and a lane count other than the default is built by
+  // changing the default of the top, so the expected VERSION is taken from that line of the top's source.
+  localparam string TOP_SOURCE = "rtl/gloucester_dbf.sv";
+  int htdf_lanes = 0;
+  logic [31:0] version_value = '0;
+
+  task automatic read_lane_count();
+    int file;
+    int value;
+    string line;
+    file = $fopen(TOP_SOURCE, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s for the HTDF lane count", TOP_SOURCE));
+    end
+    while (htdf_lanes == 0 && $fgets(line, file) > 0) begin
+      if ($sscanf(line, " parameter int HTDF_LANES = %d", value) == 1) begin
+        htdf_lanes = value;
+      end
+    end
+    $fclose(file);
+    if (htdf_lanes < LANES_MIN || htdf_lanes > LANES_MAX) begin
+      fail($sformatf("%s gives %0d HTDF lanes, supported %0d to %0d", TOP_SOURCE, htdf_lanes, LANES_MIN,
+                     LANES_MAX));
+    end
+
+    // Build VERSION as the register map defines it
+    version_value = {8'd0, 8'(htdf_lanes), 8'd0, VERSION_NUMBER};
+    note($sformatf("%s: HTDF_LANES %0d, expected VERSION 0x%08h", TOP_SOURCE, htdf_lanes, version_value));
   endtask
 
   // Case files
@@ -890,7 +923,7 @@ module gloucester_dbf_tb;
   // Every register at its reset value
   task automatic check_reset_values(input string what);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, what);
-    reg_expect(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, what);
+    reg_expect(REG_VERSION, 32'hFFFF_FFFF, version_value, what);
     reg_expect(REG_PIC_WIDTH, 32'hFFFF_FFFF, RESET_WIDTH, what);
     reg_expect(REG_PIC_HEIGHT, 32'hFFFF_FFFF, RESET_HEIGHT, what);
     reg_expect(REG_MODE, 32'hFFFF_FFFF, RESET_MODE, what);
@@ -911,7 +944,7 @@ module gloucester_dbf_tb;
     reg_store(REG_UNMAPPED, 32'hFFFF_FFFF);
     reg_store(REG_MISALIGNED, 32'h0000_0040);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, what);
-    reg_expect(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, what);
+    reg_expect(REG_VERSION, 32'hFFFF_FFFF, version_value, what);
     reg_expect(REG_UNMAPPED, 32'hFFFF_FFFF, 32'h0, what);
     reg_expect(REG_MISALIGNED, 32'hFFFF_FFFF, 32'h0, what);
     reg_expect(REG_PIC_WIDTH, 32'hFFFF_FFFF, RESET_WIDTH, what);
@@ -1777,6 +1810,7 @@ module gloucester_dbf_tb;
     $display("gloucester_dbf_tb: test %s, seed %0d, clk period %0.3f ns, cfg_clk period %0.3f ns", test_name, seed,
              period_ns, cfg_period_ns);
 
+    read_lane_count();
     power_on_reset();
 
     case (test_name)

@@ -13,7 +13,7 @@ from block_stream import write_case
 from coding_tree import (IBC, INTER, INTRA, MODE_ONLY_INTER, MODE_ONLY_INTRA, SPLIT_BINARY_HORIZONTAL,
                          SPLIT_BINARY_VERTICAL, SPLIT_TERNARY_HORIZONTAL, SPLIT_TERNARY_VERTICAL, CodingUnit)
 from filters import htdf_filter, htdf_table_index
-from picture_model import FilterSettings, Picture, filter_picture, htdf_selected
+from picture_model import FilterSettings, Picture, filter_picture, htdf_availability, htdf_selected
 from tree_builder import TreePolicy, explicit_tree, leaf, random_tree, split, uniform_tree
 
 BV = SPLIT_BINARY_VERTICAL
@@ -596,6 +596,107 @@ def case_htdf_queue():
     return [picture]
 
 
+def first_column_unit(corner_size):
+    # Top half coded right to left. Its top-right CU (8x8, or 16x8 with corner_size 16) reads ring sample
+    # (64, 64m-1), which the unit just before filters (design review R4-1). The 4x16 CU at (28, 16) is the first
+    # CU with its top in block row 4 and reads its above-right sample (32, 15) from inside the 16x32 CU on its
+    # right, while the corner entry of block row 4 still holds the unit before's CU at (32, 16). The 16x16 CU
+    # above it is passed through, so that no fallback read leaves block (8, 3) in a register.
+    corner = leaf(pred_mode=INTRA, cbf_luma=True)
+    if corner_size == 8:
+        corner = split(BV, leaf(pred_mode=INTRA), leaf(pred_mode=INTRA, cbf_luma=True))
+    top_right = split(BV, leaf(pred_mode=INTRA, cbf_luma=True),
+                      split(TH, corner, leaf(pred_mode=INTER, cbf_luma=True, motion=2), leaf(pred_mode=INTRA)))
+    narrow_pair = split(BV, leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA))
+    top_left = split(BV, leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                     split(BH, leaf(pred_mode=INTER, motion=3),
+                           split(BV, leaf(pred_mode=INTRA, cbf_luma=True), narrow_pair)))
+    bottom = split(BV, quad(leaf(pred_mode=INTRA), leaf(pred_mode=INTER, cbf_luma=True, motion=3),
+                            leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA)),
+                   leaf(pred_mode=INTRA, cbf_luma=True))
+    return split(BH, split(BV, top_left, top_right, suco=True), bottom)
+
+
+def second_column_unit():
+    # The 32x16 CU at (32, 16) is the last CU with its top in block row 4, and the 8x8 CU at (0, 56) holds the
+    # sample that the next unit row's first unit reads above its top-right corner
+    top = split(BV, quad(leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTER, cbf_luma=True, motion=1),
+                         leaf(pred_mode=INTRA), leaf(pred_mode=INTRA, cbf_luma=True)),
+                split(BH, leaf(pred_mode=INTER, cbf_luma=True, motion=2), leaf(pred_mode=INTRA)))
+    bottom_left = quad(leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTER, cbf_luma=True, motion=2),
+                       quad(leaf(pred_mode=INTRA), leaf(pred_mode=INTRA, cbf_luma=True),
+                            leaf(pred_mode=INTRA, cbf_luma=True), leaf(pred_mode=INTRA)),
+                       leaf(pred_mode=INTRA))
+    return split(BH, top, split(BV, bottom_left, leaf(pred_mode=INTRA)))
+
+
+def check_above_right(picture, result, unit, wrong_samples):
+    # Fail unless the filtered CU changes when its above-right ring sample takes any of the wrong values
+    block_map = result["block_map"]
+    available = htdf_availability(picture, block_map, unit)
+    assert available["up_right"], f"CU at ({unit.x}, {unit.y}) has no above-right sample"
+    selected, qp = htdf_selected(picture, unit)
+    assert selected, f"CU at ({unit.x}, {unit.y}) is not filtered"
+    x, y, w, h = unit.x, unit.y, unit.width, unit.height
+    after = result["htdf_luma"]
+    own = picture.luma[y:y + h, x:x + w].astype(np.int64)
+
+    # Rebuild the CU's extended block as the model does
+    temp = np.zeros((h + 2, w + 2), dtype=np.int64)
+    temp[1:h + 1, 1:w + 1] = own
+    temp[1:h + 1, 0] = after[y:y + h, x - 1] if available["left"] else own[:, 0]
+    temp[1:h + 1, w + 1] = after[y:y + h, x + w] if available["right"] else own[:, w - 1]
+    temp[0, 1:w + 1] = after[y - 1, x:x + w] if available["up"] else own[0, :]
+    temp[h + 1, 1:w + 1] = own[h - 1, :]
+    temp[0, 0] = after[y - 1, x - 1] if available["up_left"] else own[0, 0]
+    temp[0, w + 1] = after[y - 1, x + w]
+    temp[h + 1, 0] = after[y + h, x - 1] if available["low_left"] else own[h - 1, 0]
+    temp[h + 1, w + 1] = after[y + h, x + w] if available["low_right"] else own[h - 1, w - 1]
+    correct = htdf_filter(temp, htdf_table_index(qp))
+    assert (correct == after[y:y + h, x:x + w]).all(), f"ring of the CU at ({x}, {y}) rebuilt wrongly"
+
+    for wrong in wrong_samples:
+        temp[0, w + 1] = wrong
+        assert (htdf_filter(temp, htdf_table_index(qp)) != correct).any(), \
+            f"the CU at ({x}, {y}) does not show a wrong above-right sample {wrong}"
+
+
+def case_htdf_top_right():
+    # Two units wide and three high, sent with MODE.addb set and again with it clear. Top-ring column 64 of
+    # unit (0,m) is written by unit (1,m-1), the unit just before it (design review R4-1).
+    rng = random.Random(1414)
+    picture = empty_picture(128, 192, FilterSettings(addb=True, htdf=True))
+    for unit_column, unit_row in unit_positions(picture):
+        tree = first_column_unit(16 if unit_row == 2 else 8) if unit_column == 0 else second_column_unit()
+        picture.trees.append(explicit_tree(tree, unit_column, unit_row, suco_rule=True, cu_qp=40, slice_qp=44))
+    for unit in picture.coding_units():
+        unit.cu_qp = rng.randint(36, 44)
+    synthesize(rng, picture, picture.coding_units(), step=24, noise=8)
+
+    # Raise and lower the second unit column by unit row, so that the samples that the first-column units read
+    # from it differ by about 90 from those of the unit row before
+    for unit_row in range(picture.units_high()):
+        rows = slice(64 * unit_row, 64 * unit_row + 64)
+        picture.luma[rows, 64:128] += 45 if unit_row % 2 == 0 else -45
+    np.clip(picture.luma, 0, 1023, out=picture.luma)
+
+    # Check that the first-column units depend on both above-right samples. The wrong values are the CU's own
+    # edge sample and, from the third unit row, the line-buffer word of the unit row before, and the corner
+    # entry left by the unit before.
+    result = filter_picture(picture)
+    after = result["htdf_luma"]
+    for unit in picture.coding_units():
+        origin_y = unit.y // 64 * 64
+        if unit.x + unit.width == 64 and unit.y == origin_y and unit.y > 0:
+            wrong = [picture.luma[unit.y, 63]]
+            if unit.y >= 128:
+                wrong.append(after[unit.y - 65, 64])
+            check_above_right(picture, result, unit, wrong)
+        if (unit.x, unit.y - origin_y, unit.width) == (28, 16, 4) and unit.y >= 64:
+            check_above_right(picture, result, unit, [after[unit.y - 64 - 1, 96]])
+    return [picture, dataclasses.replace(picture, settings=FilterSettings(addb=False, htdf=True))]
+
+
 def case_workload():
     rng = random.Random(1010)
     settings = FilterSettings(addb=True, htdf=True)
@@ -626,6 +727,7 @@ CASES = {
     "htdf_extremes": case_htdf_extremes,
     "htdf_ring": case_htdf_ring,
     "htdf_queue": case_htdf_queue,
+    "htdf_top_right": case_htdf_top_right,
 }
 
 

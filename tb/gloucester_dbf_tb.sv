@@ -1242,20 +1242,92 @@ module gloucester_dbf_tb;
     check_idle_registers(name);
   endtask
 
+  // Last-beat interval of every unit of the pass after its first, each printed, with the units over the limit
+  // counted in interval_misses so that the run plays all of its cases before it fails
+  // The first unit of a later picture is counted too, since the links run on between the pictures. Pictures one
+  // unit wide are left out, because the limit does not apply to them.
+  int interval_misses = 0;
+  string interval_miss_list = "";
+
+  task automatic hold_unit_intervals(input string label);
+    int first_unit;
+    int over;
+    longint worst;
+    over = 0;
+    worst = 0;
+    first_unit = 0;
+    for (int unit = 1; unit < pass_units; unit++) begin
+      int picture;
+      int across;
+      int down;
+      int column;
+      int row;
+      longint interval;
+      logic [31:0] mode;
+      string where;
+      if (pass_unit_picture[unit] != pass_unit_picture[unit - 1]) begin
+        first_unit = unit;
+      end
+      picture = pass_picture_case[pass_unit_picture[unit]];
+      across = (case_picture_width[picture] + 63) / 64;
+      down = (case_picture_height[picture] + 63) / 64;
+      if (across < 2) begin
+        continue;
+      end
+      column = (unit - first_unit) % across;
+      row = (unit - first_unit) / across;
+      mode = case_register_value(picture, REG_MODE, RESET_MODE);
+      where = $sformatf("picture %0d (MODE.addb %0b) unit (%0d, %0d)", pass_unit_picture[unit], mode[0], column,
+                        row);
+      interval = pass_unit_done_cycle[unit] - pass_unit_done_cycle[unit - 1];
+      note($sformatf("%s: %s, last beat %0d cycles after the unit before", label, where, interval));
+      if (interval > worst) begin
+        worst = interval;
+      end
+      if (interval > UNIT_CYCLE_LIMIT) begin
+        over++;
+        interval_misses++;
+        interval_miss_list = {interval_miss_list, $sformatf("; %s %s %0d", label, where, interval)};
+      end
+    end
+    note($sformatf("%s: %0d units over %0d cycles, worst %0d", label, over, UNIT_CYCLE_LIMIT, worst));
+  endtask
+
+  // Fail on the units over the limit that the run has collected
+  task automatic check_interval_misses(input string label);
+    if (interval_misses > 0) begin
+      fail($sformatf("%s: %0d units took more than %0d cycles%s", label, interval_misses, UNIT_CYCLE_LIMIT,
+                     interval_miss_list));
+    end
+    note($sformatf("%s: every unit held to the limit took at most %0d cycles", label, UNIT_CYCLE_LIMIT));
+  endtask
+
   // Test: HTDF cases, straight and paused before the second unit row, then ring samples from the block
-  // filtered just before and a full CU queue
+  // filtered just before, a full CU queue and the above-right sample of a first-column unit in a picture two
+  // units wide
+  // The straight passes are held to the unit limit. The paused ones are not, since the bench idles the links.
   task automatic run_htdf();
+    interval_misses = 0;
+    interval_miss_list = "";
     run_case("htdf_rules");
+    hold_unit_intervals("htdf_rules");
     core_reset_idle("htdf, between passes");
     run_paused("htdf_rules", 1'b0);
     core_reset_idle("htdf, between passes");
     run_case("htdf_extremes");
+    hold_unit_intervals("htdf_extremes");
     core_reset_idle("htdf, between passes");
     run_paused("htdf_extremes", 1'b1);
     core_reset_idle("htdf, between passes");
     run_case("htdf_ring");
+    hold_unit_intervals("htdf_ring");
     core_reset_idle("htdf, between passes");
     run_queue_fill("htdf_queue");
+    hold_unit_intervals("htdf_queue");
+    core_reset_idle("htdf, between passes");
+    run_case("htdf_top_right");
+    hold_unit_intervals("htdf_top_right");
+    check_interval_misses("htdf");
   endtask
 
   // Test: non-ADDB cases, the one of three unit rows also paused before its second unit row
@@ -1815,7 +1887,7 @@ module gloucester_dbf_tb;
 
     case (test_name)
       "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "partial", "nonaddb_rows",
-      "nonaddb_clipped", "narrow", "bigcu", "htdf_ring": begin
+      "nonaddb_clipped", "narrow", "bigcu", "htdf_ring", "htdf_top_right": begin
         run_case(test_name);
       end
       "suco": begin

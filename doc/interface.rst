@@ -522,43 +522,78 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 A register access is executed at one ``clk`` edge, and the outcome when it
-meets other events at that edge is fixed as below.
+meets other events at that edge is fixed as below. The last column names the
+testbench run that checks each rule. The execution edge varies by one from
+the port, so the runs that aim at an edge sweep the access over it in steps
+of one ``clk`` cycle and check that every outcome is one of the table's and
+that the outcome changes once over the sweep.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 48 22
 
    * - Event
      - Outcome
+     - Run
    * - Write to ``PIC_WIDTH``, ``PIC_HEIGHT``, ``MODE`` or ``DEBLOCK`` at
        the edge of a picture start
      - The picture takes the set as it stood before the edge. The write stays
        in the programmed set and waits for the next ``COMMIT``.
+     - ``pictures``, ``MODE`` write swept over the start
    * - ``COMMIT`` written at the edge of a picture start
      - The take wins and ``COMMIT`` reads 0 afterwards. The picture takes the
        programmed set, which holds every write made before the ``COMMIT``,
        so the result is the same as a ``COMMIT`` one edge earlier.
+     - ``pictures``, ``COMMIT`` swept over the start
    * - Write after ``COMMIT`` and before the picture start
      - Taken with the set, because the take copies the programmed set at the
        start
+     - ``pictures``, late ``COMMIT``
+   * - ``COMMIT`` or a write to the set after the picture's first record is
+       transferred, while its first unit waits for a free bank
+     - Taken by that picture, because the picture starts only when its first
+       unit enters phase A
+     - ``pictures``, late ``COMMIT``
    * - ``COMMIT`` written while pending
      - No change, still pending
+     - ``pictures``, late ``COMMIT``
    * - Write of 0 to ``COMMIT``
      - No effect
+     - ``resets``
+   * - Two writes to one register of the set before the take
+     - The later write is taken
+     - ``pictures``, late ``COMMIT``
    * - Write to ``PIC_WIDTH``, ``PIC_HEIGHT``, ``MODE`` or ``DEBLOCK``
        during a picture
      - Only the programmed set changes. The running picture and its units in
        flight keep their taken set.
+     - ``pictures``
    * - ``STATUS`` bit cleared at the edge that sets it again
      - The new error wins, the bit stays 1
+     - ``last_errors``, clear swept over the error
+   * - ``STATUS`` written with some bits 1
+     - Only the bits written 1 are cleared. ``picture_active`` ignores the
+       write.
+     - ``last_errors``
    * - Read of ``COMMIT``, ``STATUS`` or a count at an edge that changes it
      - The value before the edge
+     - ``last_errors``, ``UNIT_COUNT`` read while units leave
+   * - Read of a count or ``STATUS`` while the last beat of a unit waits on
+       ``alf_sample_*``
+     - The unit is not counted, and ``picture_active`` stays 1 to the end of
+       its picture, until that beat is transferred
+     - ``last_errors``, last beats held
    * - Output stalled while input continues
      - The block takes input until both banks hold a unit and the link skid
        buffers are full, then holds ``recon_*_ready`` low. No beat is lost
        and the output order is unchanged.
+     - ``backpressure``, ``pictures``
    * - Both input links offered at once
      - Independent, the order between them is free
+     - every run
+   * - Register access during a reset of either domain
+     - As the next section gives
+     - ``resets``
 
 Resets at the ports
 -------------------

@@ -697,6 +697,15 @@ def case_htdf_top_right():
     return [picture, dataclasses.replace(picture, settings=FilterSettings(addb=False, htdf=True))]
 
 
+def case_commit_race():
+    # One unit sent with MODE.addb set and again with it clear, for the register writes that meet a picture start
+    rng = random.Random(1515)
+    settings = FilterSettings(addb=True, htdf=True, alpha_offset=2, beta_offset=-1)
+    policy = TreePolicy(split_probability=0.8, suco_probability=0.5)
+    picture = random_picture(rng, 64, 64, settings, policy, UnitFactory(qp_low=30, qp_high=44, slice_qp=36))
+    return [picture, dataclasses.replace(picture, settings=dataclasses.replace(settings, addb=False))]
+
+
 def case_workload():
     rng = random.Random(1010)
     settings = FilterSettings(addb=True, htdf=True)
@@ -728,6 +737,7 @@ CASES = {
     "htdf_ring": case_htdf_ring,
     "htdf_queue": case_htdf_queue,
     "htdf_top_right": case_htdf_top_right,
+    "commit_race": case_commit_race,
 }
 
 

@@ -354,7 +354,14 @@ module gloucester_dbf_tb;
   int pass_picture_case [MAX_PICTURES];
   bit pass_picture_commit [MAX_PICTURES];
   bit pass_picture_stray [MAX_PICTURES];
+  bit pass_picture_manual [MAX_PICTURES];
   int pass_picture_first_beat [MAX_PICTURES];
+
+  // A picture whose set the bench cannot know beforehand has a second expected stream. The checker takes
+  // the stream that the first differing beat matches, and pass_picture_choice records it (1 first, 2 second).
+  logic [80:0] pass_alternate [MAX_LINES];
+  bit pass_picture_dual [MAX_PICTURES];
+  int pass_picture_choice [MAX_PICTURES];
 
   int pass_units;
   int pass_pictures;
@@ -393,7 +400,10 @@ module gloucester_dbf_tb;
     pass_picture_case[q] = picture;
     pass_picture_commit[q] = commit;
     pass_picture_stray[q] = stray;
+    pass_picture_manual[q] = 1'b0;
     pass_picture_first_beat[q] = pass_expect_total;
+    pass_picture_dual[q] = 1'b0;
+    pass_picture_choice[q] = 0;
 
     for (int unit = case_picture_first_unit[picture]; unit < case_picture_first_unit[picture + 1]; unit++) begin
       int k;
@@ -440,6 +450,25 @@ module gloucester_dbf_tb;
         pass_expect_unit[pass_expect_total] = k;
         pass_expect_total++;
       end
+    end
+  endtask
+
+  // Append a picture that the bench releases itself, expected with the set of either of two case pictures
+  task automatic append_dual_picture(input int first, input int second);
+    int q;
+    int offset;
+    q = pass_pictures;
+    append_picture(first, 1'b0, 1'b0);
+    pass_picture_manual[q] = 1'b1;
+    pass_picture_dual[q] = 1'b1;
+    offset = case_expect_start[case_picture_first_unit[second]] - case_expect_start[case_picture_first_unit[first]];
+    if (case_expect_start[case_picture_first_unit[second + 1]] - case_expect_start[case_picture_first_unit[second]]
+        != pass_expect_total - pass_picture_first_beat[q]) begin
+      fail($sformatf("case pictures %0d and %0d differ in output length", first, second));
+    end
+    for (int i = pass_picture_first_beat[q]; i < pass_expect_total; i++) begin
+      pass_alternate[i] = case_expect[i - pass_picture_first_beat[q] + case_expect_start[case_picture_first_unit[first]]
+                                      + offset];
     end
   endtask
 
@@ -641,13 +670,16 @@ module gloucester_dbf_tb;
   bit checking = 1'b0;
   bit core_reset_window = 1'b1;
   int expect_next = 0;
+  int units_out = 0;
   logic stalled_previous = 1'b0;
   logic [80:0] stalled_beat = '0;
 
   always @(posedge clk) begin
     logic [80:0] beat;
+    logic [80:0] expected;
     int unit;
     int window;
+    int q;
     beat = {alf_sample_last, alf_sample_data};
 
     // Hold data while stalled
@@ -665,17 +697,31 @@ module gloucester_dbf_tb;
         fail($sformatf("unexpected output beat %0d: %021h", expect_next, beat));
       end
       unit = pass_expect_unit[expect_next];
-      if (beat !== pass_expect[expect_next]) begin
+      q = pass_unit_picture[unit];
+      expected = pass_expect[expect_next];
+      if (pass_picture_dual[q]) begin
+        if (pass_picture_choice[q] == 0 && beat !== pass_expect[expect_next] && beat === pass_alternate[expect_next]) begin
+          pass_picture_choice[q] = 2;
+        end else if (pass_picture_choice[q] == 0 && beat === pass_expect[expect_next]
+                     && beat !== pass_alternate[expect_next]) begin
+          pass_picture_choice[q] = 1;
+        end
+        if (pass_picture_choice[q] == 2) begin
+          expected = pass_alternate[expect_next];
+        end
+      end
+      if (beat !== expected) begin
         window = (expect_next - pass_unit_first_beat[unit]) / 12;
         $display("mismatch at output beat %0d: unit %0d, window %0d (i %0d, j %0d), beat %0d of the window",
                  expect_next, unit, window, window % pass_unit_windows_across[unit],
                  window / pass_unit_windows_across[unit], (expect_next - pass_unit_first_beat[unit]) % 12);
-        $display("  expected last %0b data %020h", pass_expect[expect_next][80], pass_expect[expect_next][79:0]);
+        $display("  expected last %0b data %020h", expected[80], expected[79:0]);
         $display("  received last %0b data %020h", beat[80], beat[79:0]);
         fail("output beat differs from expect.hex");
       end
       if (beat[80]) begin
         pass_unit_done_cycle[unit] = cycle;
+        units_out++;
         note($sformatf("unit %0d of %0d out", unit + 1, pass_units));
       end
       expect_next++;
@@ -732,6 +778,19 @@ module gloucester_dbf_tb;
       end else begin
         alf_sample_ready <= 1'b1;
       end
+    end
+  end
+
+  // Output holds
+  // hold_output keeps alf_sample_ready low. hold_last_beat keeps it low while the offered beat is the last
+  // beat of a unit: the sink looks at the offered beat at the falling edge and lowers ready for the next
+  // rising edge, over the value that the sink above drove.
+  bit hold_output = 1'b0;
+  bit hold_last_beat = 1'b0;
+
+  always @(negedge clk) begin
+    if (hold_output || (hold_last_beat && alf_sample_valid === 1'b1 && alf_sample_last === 1'b1)) begin
+      alf_sample_ready = 1'b0;
     end
   end
 
@@ -821,6 +880,10 @@ module gloucester_dbf_tb;
   task automatic configure_pass();
     logic [31:0] data;
     for (int q = 0; q < pass_pictures; q++) begin
+      if (pass_picture_manual[q]) begin
+        wait (pictures_released > q || pass_aborted);
+        continue;
+      end
       if (q > 0) begin
         wait (expect_next > pass_picture_first_beat[q - 1] || pass_aborted);
         if (pass_aborted) begin
@@ -859,6 +922,7 @@ module gloucester_dbf_tb;
     info_next = 0;
     sample_next = 0;
     expect_next = 0;
+    units_out = 0;
     info_pause_unit = -1;
     info_pause_left = 0;
     sample_pause_unit = -1;
@@ -1367,6 +1431,158 @@ module gloucester_dbf_tb;
     reg_expect(REG_PIC_WIDTH, 32'hFFFF_FFFF, 32'd8, "programmed width after the uncommitted writes");
     reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'h0, "pictures, no commit pending");
     check_idle_registers("pictures");
+
+    core_reset_idle("pictures, before the races");
+    run_commit_race("commit_race");
+    core_reset_idle("pictures, before the late commit");
+    run_late_commit("htdf_top_right");
+  endtask
+
+  // Register writes that meet a picture start, swept over the release of the picture's first record
+  // Each trial sends picture 0 of the case with its set committed, then the same unit twice, released by the
+  // bench. Picture 1 of the case differs only in MODE. With commit_first clear, the trial programs picture 1's
+  // set and raises the COMMIT write, and releases the first unit after the given number of core cycles. With
+  // commit_first set, it programs and commits picture 1's set beforehand, and raises the write of picture 0's
+  // MODE instead. The outcome of each trial is the set that the first released unit was seen to take.
+  localparam int RACE_TRIALS = 12;
+
+  task automatic race_trial(input string name, input bit commit_first, input int delay, output int outcome);
+    logic [31:0] data;
+    logic [31:0] commit_after;
+    int race;
+    int next;
+    string raised;
+    raised = "COMMIT";
+    if (commit_first) begin
+      raised = "MODE write";
+    end
+    load_case(name);
+    clear_pass();
+    append_picture(0, 1'b1, 1'b0);
+    append_dual_picture(0, 1);
+    append_dual_picture(0, 1);
+    start_pass($sformatf("race %0d", delay));
+
+    // Program the new set while the block is idle after the first picture
+    wait (expect_next >= pass_picture_first_beat[1]);
+    repeat (200) @(posedge clk);
+    write_picture_registers(1);
+    if (commit_first) begin
+      reg_store(REG_COMMIT, 32'd1);
+    end
+
+    // Raise the write, release the unit after the delay, and complete the access
+    reg_claim();
+    if (commit_first) begin
+      reg_raise(1'b1, REG_MODE, case_register_value(0, REG_MODE, RESET_MODE));
+    end else begin
+      reg_raise(1'b1, REG_COMMIT, 32'd1);
+    end
+    repeat (delay) @(posedge clk);
+    pictures_released = 2;
+    reg_wait_ack(data);
+    reg_drop();
+    reg_accesses++;
+    reg_busy = 1'b0;
+
+    // Read COMMIT once the unit is out, then send the second copy without a COMMIT
+    wait (expect_next >= pass_picture_first_beat[2]);
+    reg_load(REG_COMMIT, commit_after);
+    pictures_released = 3;
+    finish_pass($sformatf("race %0d", delay));
+    race = pass_picture_choice[1];
+    next = pass_picture_choice[2];
+    note($sformatf("%s, %s raised %0d cycles before the release: unit took set %0d, COMMIT then %0d, next unit set %0d",
+                   name, raised, delay, race, commit_after[0], next));
+    if (race == 0 || next == 0) begin
+      fail("race: the two sets give the same output, so the trial shows nothing");
+    end
+
+    // Check the outcome against the rules of the interface
+    if (!commit_first && !((race == 2 && commit_after[0] == 1'b0 && next == 2)
+                           || (race == 1 && commit_after[0] == 1'b1 && next == 2))) begin
+      fail("race: the COMMIT was lost, taken twice or taken by the wrong picture");
+    end
+    if (commit_first && !(commit_after[0] == 1'b0 && next == race)) begin
+      fail("race: the MODE write met the take and changed the taken set");
+    end
+    outcome = race;
+    check_idle_registers($sformatf("race %0d", delay));
+  endtask
+
+  // Sweep each write over the release, and check that both outcomes occur and change over only once
+  task automatic run_commit_race(input string name);
+    for (int kind = 0; kind < 2; kind++) begin
+      int outcomes [RACE_TRIALS];
+      int changes;
+      string taken;
+      string raised;
+      changes = 0;
+      taken = "";
+      raised = "COMMIT";
+      if (kind == 1) begin
+        raised = "MODE write";
+      end
+      for (int delay = 0; delay < RACE_TRIALS; delay++) begin
+        core_reset_idle("race, between trials");
+        race_trial(name, kind == 1, delay, outcomes[delay]);
+        taken = {taken, $sformatf("%0d", outcomes[delay])};
+        if (delay > 0 && outcomes[delay] != outcomes[delay - 1]) begin
+          changes++;
+        end
+      end
+      note($sformatf("race, %s: sets taken over delays 0 to %0d: %s", raised, RACE_TRIALS - 1, taken));
+      if (changes != 1) begin
+        fail($sformatf("race, %s: the outcome changed %0d times over the sweep, expected once", raised, changes));
+      end
+    end
+  endtask
+
+  // COMMIT after the first record of a picture, while both banks still hold units of the picture before
+  // The output is held from the first beat of the previous picture's last unit but one, so that picture's
+  // last two units keep both banks. The new picture cannot start until the output is released, which comes
+  // after the COMMIT, so it must take the new set. MODE is written twice before the COMMIT and COMMIT twice,
+  // so the later MODE must be taken and the second COMMIT must change nothing.
+  task automatic run_late_commit(input string name);
+    logic [31:0] data;
+    int previous_last;
+    int first_record;
+    load_case(name);
+    if (case_pictures != 2 || case_picture_width[0] != case_picture_width[1]
+        || case_picture_height[0] != case_picture_height[1]) begin
+      fail($sformatf("late commit: case %s needs two pictures of one size", name));
+    end
+    clear_pass();
+    append_picture(0, 1'b1, 1'b0);
+    append_picture(1, 1'b0, 1'b0);
+    previous_last = case_picture_first_unit[1] - 1;
+    if (previous_last < 2) begin
+      fail($sformatf("late commit: case %s needs at least three units in its first picture", name));
+    end
+    first_record = pass_unit_last_record[previous_last] + 1;
+    start_pass("late commit");
+
+    // Hold both banks, then wait for the new picture's first record and the end of the previous fill
+    wait (expect_next > pass_unit_first_beat[previous_last - 1]);
+    hold_output = 1'b1;
+    note($sformatf("late commit: output held from beat %0d", expect_next));
+    wait (info_next > first_record);
+    repeat (1500) @(posedge clk);
+    note($sformatf("late commit: %0d records of the new picture taken with the output held",
+                   info_next - first_record));
+
+    // Program the new picture's set
+    reg_store(REG_MODE, case_register_value(1, REG_MODE, RESET_MODE) ^ 32'h1);
+    write_picture_registers(1);
+    reg_store(REG_COMMIT, 32'd1);
+    reg_store(REG_COMMIT, 32'd1);
+    reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'd1, "late commit, pending with the output held");
+    note("late commit: set written and committed with the output held");
+    hold_output = 1'b0;
+
+    finish_pass("late commit");
+    reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'd0, "late commit, taken by the new picture");
+    check_idle_registers("late commit");
   endtask
 
   // Test: sustained workload and its throughput figure
@@ -1599,6 +1815,14 @@ module gloucester_dbf_tb;
                        expected_bits));
       end
       reg_expect(REG_STATUS, 32'h0000_000F, status, "sticky STATUS, second read");
+
+      // Clear the lower of the two bits alone, then write picture_active, which must ignore it
+      reg_store(REG_STATUS, {28'd0, expected_bits & ~(expected_bits - 4'd1)});
+      reg_expect(REG_STATUS, 32'h0000_000F, {28'd0, expected_bits & (expected_bits - 4'd1)},
+                 "STATUS after clearing one of two bits");
+      reg_store(REG_STATUS, 32'h0000_0100);
+      reg_expect(REG_STATUS, 32'h0000_000F, {28'd0, expected_bits & (expected_bits - 4'd1)},
+                 "STATUS after a write to picture_active");
       reg_store(REG_STATUS, 32'h0000_000F);
       reg_expect(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after write-one-to-clear");
       unit_limit += units_per_picture;
@@ -1606,6 +1830,183 @@ module gloucester_dbf_tb;
 
     finish_pass("last_errors");
     check_idle_registers("last_errors");
+
+    run_count_reads("addb_random");
+    run_status_race("commit_race");
+    core_reset_idle("last_errors, before the held last beats");
+    run_held_last_beats("addb_random");
+  endtask
+
+  // A STATUS clear that meets a new error, swept over the release of the record that causes it
+  // Each trial sends the unit of the case twice with the last flag also on its first record, so that both
+  // copies set the info early bit as their first record is taken. With the bit set by the first copy, the
+  // trial raises the write that clears it and releases the second copy offset core cycles later, or earlier
+  // for a negative offset, since the fill takes a first record several cycles after its release. The bit
+  // then reads 0 if the new error came before the clear and 1 if it came at or after it.
+  localparam int STATUS_OFFSET_FIRST = -8;
+  localparam int STATUS_OFFSET_LAST = 7;
+
+  task automatic status_trial(input string name, input int offset, output int outcome);
+    logic [31:0] data;
+    load_case(name);
+    clear_pass();
+    append_picture(0, 1'b1, 1'b0);
+    append_picture(0, 1'b0, 1'b0);
+    pass_picture_manual[1] = 1'b1;
+    pass_info[0][64] = 1'b1;
+    pass_info[pass_unit_last_record[0] + 1][64] = 1'b1;
+    start_pass($sformatf("status race %0d", offset));
+
+    // Clear the bit against the second copy's first record
+    // The request is raised at a falling cfg_clk edge, eight core cycles apart, so a release before it is
+    // counted back from the next such edge.
+    wait (expect_next >= pass_picture_first_beat[1]);
+    repeat (200) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_0004, "status race, first error");
+    reg_claim();
+    if (offset >= 0) begin
+      reg_raise(1'b1, REG_STATUS, 32'h0000_0004);
+      repeat (offset) @(posedge clk);
+      pictures_released = 2;
+    end else begin
+      @(negedge cfg_clk);
+      repeat (8 + offset) @(posedge clk);
+      pictures_released = 2;
+      reg_raise(1'b1, REG_STATUS, 32'h0000_0004);
+    end
+    reg_wait_ack(data);
+    reg_drop();
+    reg_accesses++;
+    reg_busy = 1'b0;
+    repeat (100) @(posedge clk);
+    reg_load(REG_STATUS, data);
+    outcome = int'(data[INFO_EARLY]);
+    note($sformatf("status race: second copy released %0d core cycles after the clear was raised, STATUS 0x%08h",
+                   offset, data));
+    if (data[3:0] & ~4'h4) begin
+      fail($sformatf("status race: STATUS 0x%08h, only the info early bit may be set", data));
+    end
+    finish_pass($sformatf("status race %0d", offset));
+    reg_store(REG_STATUS, 32'h0000_000F);
+    check_idle_registers($sformatf("status race %0d", offset));
+  endtask
+
+  task automatic run_status_race(input string name);
+    int outcome;
+    int previous;
+    int changes;
+    string taken;
+    changes = 0;
+    previous = -1;
+    taken = "";
+    for (int offset = STATUS_OFFSET_FIRST; offset <= STATUS_OFFSET_LAST; offset++) begin
+      core_reset_idle("status race, between trials");
+      status_trial(name, offset, outcome);
+      taken = {taken, $sformatf("%0d", outcome)};
+      if (offset == STATUS_OFFSET_FIRST && outcome != 0) begin
+        changes = -1;
+      end
+      if (previous >= 0 && outcome != previous && changes >= 0) begin
+        changes++;
+      end
+      previous = outcome;
+    end
+    note($sformatf("status race: info early bit after the clear over offsets %0d to %0d: %s", STATUS_OFFSET_FIRST,
+                   STATUS_OFFSET_LAST, taken));
+    if (changes != 1) begin
+      fail($sformatf("status race: the bit went %s over the sweep, expected 0 then 1 with one change", taken));
+    end
+  endtask
+
+  // Counts and picture_active while the last beat of each unit waits on the output link
+  // A unit counts once its last beat is transferred, so each count must stay below the held unit until the
+  // sink takes the beat. Every difference is printed, and the run fails once the pass is over.
+  task automatic run_held_last_beats(input string name);
+    logic [31:0] units;
+    logic [31:0] pictures;
+    logic [31:0] status;
+    int wrong;
+    load_case(name);
+    build_case_pass();
+    wrong = 0;
+    hold_last_beat = 1'b1;
+    start_pass("held last beats");
+    for (int unit = 0; unit < pass_units; unit++) begin
+      int last;
+      bit picture_end;
+      last = (unit + 1 < pass_units ? pass_unit_first_beat[unit + 1] : pass_expect_total) - 1;
+      picture_end = unit + 1 == pass_units || pass_unit_picture[unit + 1] != pass_unit_picture[unit];
+
+      // Read the counts with the last beat offered and held
+      wait (expect_next == last && alf_sample_valid === 1'b1 && alf_sample_last === 1'b1);
+      repeat (40) @(posedge clk);
+      reg_load(REG_UNIT_COUNT, units);
+      reg_load(REG_PICTURE_COUNT, pictures);
+      reg_load(REG_STATUS, status);
+      note($sformatf("held last beats: unit %0d held, UNIT_COUNT %0d, PICTURE_COUNT %0d, picture_active %0b", unit,
+                     units, pictures, status[8]));
+      if (units != 32'(units_since_reset + unit) || pictures != 32'(pictures_since_reset + pass_unit_picture[unit])
+          || status[8] !== 1'b1) begin
+        note($sformatf("held last beats: unit %0d not yet out, expected UNIT_COUNT %0d, PICTURE_COUNT %0d, picture_active 1",
+                       unit, units_since_reset + unit, pictures_since_reset + pass_unit_picture[unit]));
+        wrong++;
+      end
+
+      // Release the beat and read again
+      hold_last_beat = 1'b0;
+      wait (expect_next > last);
+      hold_last_beat = unit + 1 < pass_units;
+      reg_load(REG_UNIT_COUNT, units);
+      reg_load(REG_PICTURE_COUNT, pictures);
+      if (units != 32'(units_since_reset + unit + 1)
+          || pictures != 32'(pictures_since_reset + pass_unit_picture[unit] + (picture_end ? 1 : 0))) begin
+        note($sformatf("held last beats: unit %0d out, UNIT_COUNT %0d, PICTURE_COUNT %0d", unit, units, pictures));
+        wrong++;
+      end
+    end
+    finish_pass("held last beats");
+    check_idle_registers("held last beats");
+    if (wrong > 0) begin
+      fail($sformatf("held last beats: %0d of %0d reads gave counts or picture_active other than the transferred beats",
+                     wrong, 2 * pass_units));
+    end
+  endtask
+
+  // Reads of UNIT_COUNT while units leave, each held between the units out when the request was raised and
+  // when it was acknowledged
+  task automatic run_count_reads(input string name);
+    int reads;
+    int stepped;
+    load_case(name);
+    build_case_pass();
+    start_pass("count reads");
+    reads = 0;
+    stepped = 0;
+    wait (configure_done);
+    while (expect_next < pass_expect_total) begin
+      int low;
+      int high;
+      logic [31:0] units;
+      reg_claim();
+      low = units_since_reset + units_out;
+      reg_raise(1'b0, REG_UNIT_COUNT, 32'h0);
+      reg_wait_ack(units);
+      high = units_since_reset + units_out;
+      reg_drop();
+      reg_accesses++;
+      reg_busy = 1'b0;
+      reads++;
+      if (high > low) begin
+        stepped++;
+      end
+      if (units < 32'(low) || units > 32'(high)) begin
+        fail($sformatf("count reads: UNIT_COUNT read %0d, %0d to %0d units were out during the access", units, low,
+                       high));
+      end
+    end
+    finish_pass("count reads");
+    note($sformatf("count reads: %0d reads of UNIT_COUNT, %0d of them while a unit left", reads, stepped));
+    check_idle_registers("count reads");
   endtask
 
   // Test: resets of each domain alone

@@ -11,7 +11,7 @@ fix column says so. The last column names the testbench test
 check or the run that covers the finding. Findings R2-1 to R2-6 came from a
 second review of the changed architecture, held in the same way, and R3-1 to
 R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
-to L-11 were found later, by the reference model, the testbench, placement, routing and
+to L-15 were found later, by the reference model, the testbench, placement, routing and
 synthesis. Findings I-1 to I-10 came from a review of the implementation at commit
 ce1e1bf, made by reading the repository, its run records, excerpts and pictures,
 without running a flow.
@@ -623,8 +623,21 @@ without running a flow.
        ``htdf_ring``), which no output check can see. The gate-level bench
        passes every run on the synthesized netlist of 6c6ca0d
        (``signoff run --only gatesim``, 673 s); the final netlist has none.
-     - ``htdf`` (cases ``htdf_ring``, ``htdf_queue``), mutants and coverage
-       in CI, sign-off ``gatesim``
+       On 908d17b the draw names the compare mutants #18 (bit 2 of one
+       position's column sum stuck at 0) and #24 (one position's column
+       compare stuck at 1), and the third survivor, #95, keeps entry 6 of
+       the start-corner store from ever becoming valid. With the bench and
+       cases of 24d4f32 every run gives the same output beats with each of
+       the three as without (the mutated netlist of ``signoff run --only
+       mutants``, every run). #18 moves the last beat of 20 units in
+       ``htdf`` and 6 in ``narrow_bigcu`` by up to 3 cycles, and #24 and #95
+       move none. A miss in the start-corner store falls back to the side
+       column or a read of the block from the bank, which holds the same
+       sample, so #95 can change only cycles. The clear of
+       ``start_corner_valid`` at a unit's start is covered by
+       ``htdf_top_right``, which fails without it.
+     - ``htdf`` (cases ``htdf_ring``, ``htdf_queue``, ``htdf_top_right``),
+       mutants and coverage in CI, sign-off ``gatesim``
    * - I-10
      - The README is 33 KB of run history, and its targets table mixes
        figures of three RTL versions.
@@ -639,11 +652,18 @@ without running a flow.
        ``htdf_extremes`` and 1,003 in ``htdf_ring`` (976f5be). In
        ``htdf_queue``, two units wide, unit (0,1) takes 1,688 cycles.
      - moderate
-     - Open. The corner units of the 256x256 pictures of ``make
-       rate-pictures`` take at most 999 cycles; the corner units of these
-       cases carry dense selected CUs at the picture's edge, which the
-       256x256 pictures do not. The causes are not yet measured.
-     - Unit intervals printed by the ``htdf`` run
+     - Open. The limit applies to every unit of a picture at least two
+       units wide, so the ``htdf`` run now holds every unit of its straight
+       passes to it. On 908d17b the corners take 998 cycles in
+       ``htdf_extremes`` and 999 in ``htdf_ring``, but unit (2,0) of
+       ``htdf_extremes`` takes 1,017: its bank is free only once unit (0,0)
+       has drained, its phase A of about 922 cycles on the small CUs
+       coded right to left at its left edge then ends 140 cycles after the
+       last beat of unit (1,0), and it drains 72 windows. That picture is
+       three units wide, so R4-1 is not the cause. Unit (0,1) of
+       ``htdf_queue`` takes 1,726 cycles, which is R4-1.
+     - ``htdf`` (fails on 908d17b at ``htdf_extremes`` (2,0) and
+       ``htdf_queue`` (0,1))
    * - L-13
      - ``flow/ir.tcl`` gives each instance a power with
        ``psm::set_inst_power``, which adds to the tool's own power instead
@@ -669,8 +689,37 @@ without running a flow.
      - Open. Keep sample (64, 64m-1) in a register at the end of unit
        (1,m-1), as for column -1, drop the two-unit wait, and correct Phases
        and banks. This is the cause of the 1,688 cycles of L-12.
-     - To add: a two-unit-wide picture with a selected CU at a unit's
-       top-right corner, held to the limit in both modes
+     - ``htdf`` (case ``htdf_top_right``: 128x192, the top-right CU of every
+       first-column unit reads (64, 64m-1), sent in both modes, every unit
+       held to the limit). It fails on 908d17b with every output beat
+       correct: (0,1) and (0,2) take 1,595 and 1,691 cycles with
+       ``MODE.addb`` set and 1,677 and 1,772 with it clear.
+   * - L-14
+     - The testbench writes a picture's set and ``COMMIT`` after the
+       picture's first record is transferred, while the output link is held
+       so that both banks hold units of the picture before. The interface
+       has the picture start when its first unit enters phase A, after the
+       ``COMMIT``, so the picture must take the new set. The RTL takes the
+       set when the first record or beat of a picture reaches an idle fill
+       (``commit_take`` in ``unit_control``), before a bank is free, and
+       output beat 5,128 is wrong.
+     - moderate
+     - Open. The take is to move to the picture's first unit start, or the
+       interface is to define the start at the first record or beat.
+     - ``pictures`` (late ``COMMIT``, fails on 908d17b)
+   * - L-15
+     - The testbench holds ``alf_sample_ready`` low while each unit's last
+       beat is offered and reads the counts and ``STATUS``. ``UNIT_COUNT``
+       already counts the held unit, and at the picture's last beat
+       ``PICTURE_COUNT`` counts the picture and ``picture_active`` reads 0,
+       because the counts and ``picture_active`` follow the end of the
+       drain, which comes once the last beat has entered the output link's
+       buffer. The interface counts a unit once its last beat is
+       transferred.
+     - minor
+     - Open. The counts and ``picture_active`` are to follow the transfer
+       of the last beat at the port.
+     - ``last_errors`` (last beats held, 4 of 8 reads wrong on 908d17b)
    * - R4-2
      - The specification stops the fill while fewer than four queue entries
        are free; the RTL stops it with four free (``queue_used < 12``).

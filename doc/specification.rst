@@ -1017,10 +1017,13 @@ beat matched the model at each of them.
 
 At 7 lanes an 8x8 CU takes 13 cycles against the fill's 12, and the last
 column and corner units of ``workload`` go over the limit, so 8 is the
-fewest lanes that hold it. The default stays 9 because the testbench
-expects the lane count 9 in the ``VERSION`` register (interface, register
-map). At 8 lanes every bench run passes except ``resets``, which reads
-``0x00080001`` there.
+fewest lanes that hold it. The testbench takes the lane count that it
+expects in the ``VERSION`` register from the default of ``HTDF_LANES`` in
+``rtl/gloucester_dbf.sv``, the only place where a build sets it. With that
+default at 8 on the RTL of 908d17b, ``resets`` reads ``0x00080001`` and
+passes, and the ``htdf`` run, which now holds its cases to the limit, finds
+unit (2,1) of ``htdf_ring`` at 1,040 cycles and unit (2,0) of
+``htdf_extremes`` at 1,035 (at 9 lanes 999 and 1,017).
 
 A picture one unit wide is the exception. Phase A of each unit waits for
 phase B of the unit above, so the two phases no longer overlap and a unit

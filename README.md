@@ -49,9 +49,10 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. The three surviving mutants are two of the HTDF engine's output-register compare, which change no output
-(design review I-9), and the clear of `start_corner_valid` at a unit's start, which is believed redundant but not
-proved.
+`runs/`. The three surviving mutants are two of the HTDF engine's output-register compare (#18 and #24) and one that
+keeps entry 6 of its start-corner store from becoming valid (#95). None of them changes an output beat of any bench
+run, and #95 can change only cycles, because a miss in that store reads the same sample from the bank (design review
+I-9).
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|

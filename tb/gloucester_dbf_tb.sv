@@ -1323,7 +1323,6 @@ module gloucester_dbf_tb;
     for (int unit = 1; unit < pass_units; unit++) begin
       int picture;
       int across;
-      int down;
       int column;
       int row;
       longint interval;
@@ -1334,7 +1333,6 @@ module gloucester_dbf_tb;
       end
       picture = pass_picture_case[pass_unit_picture[unit]];
       across = (case_picture_width[picture] + 63) / 64;
-      down = (case_picture_height[picture] + 63) / 64;
       if (across < 2) begin
         continue;
       end
@@ -1544,7 +1542,6 @@ module gloucester_dbf_tb;
   // after the COMMIT, so it must take the new set. MODE is written twice before the COMMIT and COMMIT twice,
   // so the later MODE must be taken and the second COMMIT must change nothing.
   task automatic run_late_commit(input string name);
-    logic [31:0] data;
     int previous_last;
     int first_record;
     load_case(name);

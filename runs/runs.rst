@@ -219,29 +219,6 @@ the last column.
      - not run
      - 68,063 um2 at 56% at global route; 278,661 cells placed
      - `run18_layout_of_735b525.rst <run18_layout_of_735b525.rst>`__
-   * - 21
-     - 44762d5 (``make check-views`` with ``VIEW_DB`` on a copy of run 18's global-route database)
-     - 735b525, as run 18
-     - hand-off views at SS, TT and FF and in each mode, estimated parasitics, GDS streamed from the DEF; the
-       views check passes, and fails on a LEF with a pin removed
-     - -1,143.9 SS, -633.4 TT, -408.3 FF
-     - not measured
-     - -406.7 SS, -420.2 FF
-     - not rerun
-     - not run
-     - die 446.742 x 281.070 um
-     - `run21_views_check.rst <run21_views_check.rst>`__
-   * - 20
-     - 8ec7c18 (``flow/cts.tcl`` on a copy of run 18's scan database, 3 threads)
-     - 735b525, as run 18
-     - clock tree and repair
-     - -743.0 before setup repair, -560.1 after
-     - -4,903.1 after the tree
-     - -227.0 before repair, +9.8 after (6,908 hold buffers)
-     - not run
-     - not run
-     - 67,999 um2 at 56% after the tree
-     - `run20_designed_clock_tree.rst <run20_designed_clock_tree.rst>`__
    * - 19
      - 22e3336 and b1ed4a6 (``scripts/grid_trial.tcl`` on a copy of run 18's placed database)
      - 735b525, as run 18
@@ -254,3 +231,38 @@ the last column.
      - die 446.742 x 281.070 um; worst drop 26.5 and 28.3 mV with run 18's grid, 19.4 and 18.9 mV with the
        grid of b1ed4a6
      - `run19_grid_estimate.rst <run19_grid_estimate.rst>`__
+   * - 20
+     - 8ec7c18 (``flow/cts.tcl`` on a copy of run 18's scan database, 3 threads)
+     - 735b525, as run 18
+     - clock tree and repair
+     - -743.0 before setup repair, -560.1 after
+     - -4,903.1 after the tree
+     - -227.0 before repair, +9.8 after (6,908 hold buffers)
+     - not run
+     - not run
+     - 67,999 um2 at 56% after the tree
+     - `run20_designed_clock_tree.rst <run20_designed_clock_tree.rst>`__
+   * - 21
+     - 44762d5 (``make check-views`` with ``VIEW_DB`` on a copy of run 18's global-route database)
+     - 735b525, as run 18
+     - hand-off views at SS, TT and FF and in each mode, estimated parasitics, GDS streamed from the DEF; the
+       views check passes, and fails on a LEF with a pin removed
+     - -1,143.9 SS, -633.4 TT, -408.3 FF
+     - not measured
+     - -406.7 SS, -420.2 FF
+     - not rerun
+     - not run
+     - die 446.742 x 281.070 um
+     - `run21_views_check.rst <run21_views_check.rst>`__
+   * - 22
+     - 5d9e03e (``flow/pdn.tcl`` on copies of run 18's floorplan and placed databases, 3 threads)
+     - 735b525, as run 18
+     - grid and static drop analysis at 132 mW, no placement or route
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - die 446.742 x 281.070 um; stage 59.2 s against 906.6 s; worst drop 12.6 and 12.4 mV against 20.8 and
+       22.2 mV for run 18's grid
+     - `run22_grid_flow.rst <run22_grid_flow.rst>`__

@@ -1188,14 +1188,11 @@ module transpose_stage (
 
   // Filter vertical luma edges as the blocks arrive
   // Luma edges of one direction do not interact, so a vertical luma segment needs no order. It is filtered in
-  // the cycle after its right block arrives, from the two halves of its blocks taken on the way in, and only
-  // chroma goes through the pick.
+  // the cycle after its right block arrives, when that block and the one before it are at positions 0 and 1
+  // of the chain, and only chroma goes through the pick.
   logic         luma_arrival;
   logic         luma_stream_valid;
   logic [4:0]   luma_stream_column;
-  logic [79:0]  luma_stream_p;
-  logic [79:0]  luma_stream_q;
-  logic [79:0]  luma_stream_last;
   logic [1:0]   luma_stream_row;
   logic [5:0]   luma_vertical_limit;
   logic         luma_vertical_issue;
@@ -1209,6 +1206,14 @@ module transpose_stage (
 
   assign luma_arrival = load_q2 && return_valid && (row_state == ROW_STREAM);
 
+  // Take the tail blocks into the current row
+  // The unit on the left stored its bottom row with column 15 unfinished, because only this unit can filter
+  // that column. Its line words are read back at the end of the pass, when the current row is free, and
+  // rewritten with this unit's final margin block.
+  logic block_arrival;
+
+  assign block_arrival = load_q2 && return_valid && ((row_state == ROW_STREAM) || (row_state == ROW_TAIL_READ));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       luma_stream_valid <= 1'b0;
@@ -1217,16 +1222,11 @@ module transpose_stage (
     end
   end
 
-  // Keep columns 0 and 1 of the arriving block, columns 2 and 3 of the block before it, and their strength row
+  // Keep the column and strength row of the arriving block
   always_ff @(posedge row_clk) begin
     if (luma_arrival) begin
       luma_stream_column <= load_q2_column;
       luma_stream_row <= arrival_row;
-      luma_stream_p <= luma_stream_last;
-      for (int r = 0; r < 4; r++) begin
-        luma_stream_q[20*r +: 20] <= return_luma[40*r +: 20];
-        luma_stream_last[20*r +: 20] <= return_luma[40*r + 20 +: 20];
-      end
     end
   end
 
@@ -1670,7 +1670,7 @@ module transpose_stage (
   assign row_take_right = landing_right[vertical_index];
 
   for (genvar l = 0; l < 4; l++) begin : g_filter_line
-    assign row_luma_lines[40*l +: 40] = {luma_stream_q[20*l +: 20], luma_stream_p[20*l +: 20]};
+    assign row_luma_lines[40*l +: 40] = {chain_luma[0][40*l +: 20], chain_luma[1][40*l + 20 +: 20]};
     assign row_luma_lines[40*(4+l) +: 40] = row_horizontal_luma_line[l];
     assign row_chroma_lines[40*l +: 40] = row_vertical_chroma_bypass[l];
     assign row_chroma_lines[40*(4+l) +: 40] = row_horizontal_chroma_line[l];
@@ -1815,9 +1815,6 @@ module transpose_stage (
   logic [319:0] margin_luma_word;
   logic [319:0] margin_chroma_word;
   logic [63:0]  margin_edge_word;
-  logic [159:0] tail_luma;
-  logic [79:0]  tail_chroma [3];
-  logic [23:0]  tail_record [3];
 
   // Collect the right-column words for the next unit
   // Column 15 goes to the margin store after its vertical edges, two block rows of luma and four of chroma
@@ -2047,10 +2044,10 @@ module transpose_stage (
                                                         (line_word[2:1] == 2'd0) && (i == 0));
     end
     if (row_state == ROW_TAIL_WRITE) begin
-      row_write_luma = {prev_luma[0], tail_luma};
-      row_write_chroma_word = {prev_chroma[0], tail_chroma[2], tail_chroma[1], tail_chroma[0]};
-      row_write_edge = {line_record(prev_record[0]), line_record(tail_record[2]), line_record(tail_record[1]),
-                        line_record(tail_record[0])};
+      row_write_luma = {prev_luma[0], chain_luma[0]};
+      row_write_chroma_word = {prev_chroma[0], cur_chroma[2], cur_chroma[1], cur_chroma[0]};
+      row_write_edge = {line_record(prev_record[0]), line_record(cur_record[2]), line_record(cur_record[1]),
+                        line_record(cur_record[0])};
     end else if (write_step == 4'd0) begin
       row_write_luma = {prev_luma[16], right_luma};
       for (int q = 0; q < 4; q++) begin
@@ -2198,7 +2195,7 @@ module transpose_stage (
 
   clock_gate u_gate_chain (
     .clk         (clk),
-    .enable      (luma_arrival || !rst_n),
+    .enable      (block_arrival || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
@@ -2207,7 +2204,7 @@ module transpose_stage (
   logic [159:0] chain_back [11];
 
   always_ff @(posedge row_clk) begin
-    if (luma_arrival) begin
+    if (block_arrival) begin
       chain_front[0] <= return_luma;
       for (int p = 1; p < 6; p++) begin
         chain_front[p] <= chain_merged[p-1];
@@ -2252,7 +2249,7 @@ module transpose_stage (
     logic luma_horizontal_here;
     logic chroma_horizontal_here;
 
-    assign load_here = luma_arrival && (load_q2_column == 5'(b));
+    assign load_here = block_arrival && (load_q2_column == 5'(b));
     assign base_here = load_q3 && (load_q3_column == 5'(b));
     assign vertical_left_here = row_vertical_result_valid && row_vertical_result_chroma_on
                                 && (row_vertical_result_column == 5'(b + 1));
@@ -2353,17 +2350,6 @@ module transpose_stage (
       if (prev_block_row[1:0] != 2'd3) begin
         right_chroma[prev_block_row[1:0]] <= prev_chroma[16];
         right_record[prev_block_row[1:0]] <= right_line_record;
-      end
-    end
-
-    // Take the tail blocks
-    // The unit on the left stored its bottom row with column 15 unfinished, because only this unit can filter
-    // that column. Its line words are read back here and rewritten with this unit's final margin block.
-    if (load_q2 && return_valid && (row_state == ROW_TAIL_READ)) begin
-      tail_chroma[load_q2_column[1:0]] <= return_chroma;
-      tail_record[load_q2_column[1:0]] <= return_record;
-      if (load_q2_column == 5'd2) begin
-        tail_luma <= return_luma;
       end
     end
   end

@@ -1130,9 +1130,11 @@ Row pass
 
 The pass works on block rows, from the top margin (row -1) to the unit's last
 block row. It holds two rows of 17 blocks in registers, the current row and
-the previous row, with the left-margin block in column -1 of each. It filters
-on the luma and chroma filters of the windows, which are idle in non-ADDB mode
-because the windows drain with every edge off.
+the previous row, with the left-margin block in column -1 of each. The luma
+of the current row is a chain that shifts by one block as each block
+arrives, and everything else is held by column. The pass filters on the luma
+and chroma filters of the windows, which are idle in non-ADDB mode because
+the windows drain with every edge off.
 
 .. list-table::
    :header-rows: 1
@@ -1148,9 +1150,8 @@ because the windows drain with every edge off.
    * - Vertical luma edges
      - A vertical luma segment (4 lines) is filtered in the cycle after its
        right block arrives. Luma edges of one direction do not interact, so
-       it needs no order. The pass keeps columns 0 and 1 of the arriving
-       block and columns 2 and 3 of the block before it as the blocks come
-       in, and the segment is taken from there.
+       it needs no order. In that cycle the two blocks are at positions 0
+       and 1 of the luma chain, and the segment is taken from there.
    * - Vertical chroma edges
      - A vertical chroma segment (2 Cb and 2 Cr lines) is filtered once its
        two blocks and the block on its right have arrived, because it may
@@ -1159,13 +1160,20 @@ because the windows drain with every edge off.
        result leaves the filter. In its own filter cycle it takes the one
        sample that both share from the neighbour's registered result. One
        segment is filtered per cycle.
-   * - Horizontal edges
-     - The edge between a column's previous-row and current-row blocks is
-       filtered once both vertical segments of the current block, luma and
-       chroma, have left the filters, one column per cycle.
+   * - Horizontal luma edges
+     - The luma edge between a column's previous-row and current-row blocks
+       is filtered in the slot of the block on its right, three cycles after
+       that block arrives, as the result of that block's vertical luma
+       segment leaves the filter. The edge of column 15 follows in the next
+       cycle.
+   * - Horizontal chroma edges
+     - The chroma edge of a column is filtered once both vertical chroma
+       segments of the current block have left the filter, the leftmost
+       ready column first, one column per cycle.
    * - Write back
      - Each block of the previous row goes back to the bank once its
-       horizontal edge is done, the leftmost such block first, in cycles
+       horizontal luma and chroma edges are done, the leftmost such block
+       first, in cycles
        with no read of the pass. Row -1 goes back to the line buffers and
        its column -1 to the corner register. The margin block goes back to
        the margin store, and column 15 to the margin store of the next unit.
@@ -1229,14 +1237,56 @@ and the unit below filters their vertical edges when it reads them as its
 top margin. In row -1 only those two luma rows are filtered vertically, and
 no chroma, because the unit above has already filtered its chroma rows.
 
-The pass keeps its data in the registers of the next table. The row
-registers stay flip-flops because in one cycle the pass can write a loaded
-block, a vertical luma result, a vertical chroma result and a horizontal result
-into different columns, and read four blocks for its picks and one for a
-write-back. A macro word gives one access a cycle, the bank's wide macro is
-already busy for 0.80 of phase B, and a spare line-buffer word shares the
-single port of its macro with the line words, the margin store and the HTDF's
-ring fetch.
+In the rest of this section block i of a row is the block of column i - 1,
+so the left-margin block is block 0 and column 15 is block 16. The luma
+chain works because the blocks of a row arrive one at a time in that order,
+17 to a row, and the next row is not read before the move. After k arrivals
+block i (i < k) is at position k - 1 - i, and once the row is complete
+block i is at position 16 - i, where the move takes it into block i of the
+previous row. The row's luma is then read and written only near the head of
+the chain:
+
+- A vertical luma segment issues in the cycle after its right block i
+  arrives, when blocks i and i - 1 are at positions 0 and 1, and its result
+  lands two cycles later. At most two more blocks can have arrived by then,
+  so block i is at position 0 to 2 and block i - 1 at 1 to 3. The result is
+  merged there before the shift of a block that arrives in the same cycle.
+- The horizontal luma edge above block i reads rows 0 and 1 of that block
+  and rows 2 and 3 of the block above. The lower block's rows are final for
+  it once the vertical luma segments at both its sides are done, and the
+  right one lands in the slot of block i + 1, so the edge is issued in that
+  slot and finds block i at position 1 to 3 with the landing result merged.
+  Block 16 has no right edge in the unit, and in the last unit column, the
+  only one where its horizontal edge is filtered here, it issues one cycle
+  after its own slot, when no other slot can fall. The rows of the block above were final
+  at the move, because the edge above that block changed only its rows 0
+  and 1. The result lands two cycles later, with block i at position 0 to
+  5.
+- Luma edges of one direction do not interact, and luma and chroma samples
+  are filtered apart, so filtering the horizontal luma edges in column order
+  and apart from the chroma ones gives the same samples as the standard's
+  order.
+
+Positions 6 to 16 are therefore written only by the shift, on a clock gated
+by arrivals, and no luma read or write of the current row selects among
+columns. The chroma of the current row stays held by column, because a
+chroma segment that waits for its right neighbour can be anywhere in the row
+when it issues (a reversed chain can be the whole row), and the previous row
+stays held by column, because its blocks go back in the order in which their
+chroma edges finish. The pass gives the same samples as with both rows held
+by column, and on the testbench every run ends each unit in the same cycle as
+before.
+
+The pass keeps its data in the registers of the next table. They stay
+flip-flops because in one cycle the pass can load a block at the head of the
+chain, merge a vertical and a horizontal luma result, write a vertical and a
+horizontal chroma result into different columns, read two blocks for the
+vertical chroma pick, two for the horizontal chroma pick and one for the
+horizontal luma edge, and read one for a write-back or two for a line word,
+and the move copies the whole current row in one cycle. A macro word gives
+one access a cycle, the bank's wide macro is already busy for 0.80 of phase
+B, and a spare line-buffer word shares the single port of its macro with the
+line words, the margin store and the HTDF's ring fetch.
 
 .. list-table::
    :header-rows: 1
@@ -1245,21 +1295,28 @@ ring fetch.
    * - Store
      - Contents
      - Bits
-   * - Current row
-     - 17 blocks of luma, chroma and 24-bit record. For each block also the
+   * - Current row, luma
+     - The luma chain of 17 blocks, newest first
+     - 2,720
+   * - Current row, by column
+     - 17 blocks of chroma and 24-bit record. For each block also the
        order key and the luma and chroma tests of the edge on its left, and
        the row 0 strength of each chroma component, all found as the block
        arrives, so that a pick starts from registers
-     - 4,794
+     - 2,074
    * - Previous row
      - 17 blocks of luma, chroma and record, until each goes back
      - 4,488
    * - Luma arrivals
-     - Columns 0 and 1 of the last block to arrive, columns 2 and 3 of the
-       block before it, the record and CU index of the last block and the
-       strength row of their edge, for the vertical luma segment and the
-       tests of the next arrival
-     - 279
+     - The column, record and CU index of the last block to arrive and the
+       strength row of the edge on its left, for the vertical luma segment
+       and the tests of the next arrival
+     - 40
+   * - Luma slots
+     - The slot of each arrival until its horizontal luma edge issues, the
+       horizontal luma segment in the filter and its result stage, and a
+       done bit for each column
+     - 42
    * - Margin word
      - The margin word as read, and the final margin blocks above the current
        one in that word (one luma, three chroma blocks and records)
@@ -1268,10 +1325,11 @@ ring fetch.
      - The column-15 blocks of a margin word for the next unit that are
        final before the word is written
      - 448
-   * - Tail
-     - The left unit's bottom-row blocks of block columns 16n+12 to 16n+15,
-       read back to be rewritten with this unit's margin block
-     - 472
+
+The left unit's bottom-row blocks of block columns 16n+12 to 16n+14, which
+the pass reads back at its end to rewrite their line words with this unit's
+margin block, are taken into columns 0 to 2 of the current row and the head
+of the luma chain. Both are free by then.
 
 Margins
 ~~~~~~~
@@ -1370,7 +1428,8 @@ that case.
      - 984
 
 Every unit meets the limit of 1,000 cycles (design review R3-2). The last row of 4x16 CUs coded
-right to left has two cycles to spare. Filtering the vertical luma edges as
+right to left has two cycles to spare. ``make rate-pictures`` on commit 901cc32, with the luma chain of
+the row pass, gives the same figures. Filtering the vertical luma edges as
 the blocks arrive took 0 to 2 cycles off these figures against commit 9febccc. A corner unit drains 81 windows, 972
 cycles at the link rate. Its pass starts early, as the section on the row
 pass gives, so its lead is hidden when its bank is ready early enough. With
@@ -1388,10 +1447,10 @@ Cells of the deblocking units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the edge decision is within its budget (section on the cell budget). The
-row registers, their write-back and line-word selects and the chroma and
-horizontal picks keep the transpose stage about six times over, and the
-filters carry the four-tap filter of the row pass for both directions beside
-their ADDB logic. Where the cells of the transpose stage go is recorded in
+two rows of 17 blocks (9,282 flip-flops), the write-back, line-word and chroma
+selects on the previous and current rows keep the transpose stage about four
+times over, and the filters carry the four-tap filter of the row pass for both
+directions beside their ADDB logic. Where the cells of the transpose stage go is recorded in
 ``runs/deblocking_cells.rst``.
 
 Reset
@@ -1562,40 +1621,49 @@ of them, and the sign-off bar is 1.5 times 100,000. The design aims at about
 counted in generic cells of a Yosys synthesis with the hierarchy kept
 (``make unit-cells``), which counts each module's own logic without its
 submodules, and each unit's row adds up its modules and clock gates. The flat synthesis of the flow maps 250,473 generic cells of
-commit ce1e1bf to 266,997 ASAP7 cells, about 1.07 times as many. Scan,
-clock tree and hold repair come on top.
+commit ce1e1bf to 266,997 ASAP7 cells, about 1.07 times as many, and the
+191,611 of commit 901cc32 to 237,712, about 1.24 times as many. The selects
+that 901cc32 removed cost more generic cells than mapped ones, so the mapped
+count fell by 17,519 against the 255,231 of 6bb3dc9 while the generic count
+fell by 36,772. Scan, clock tree and hold repair come on top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 18 18
+   :widths: 28 12 15 15 15 15
 
    * - Unit
      - Budget
+     - 901cc32
      - 6bb3dc9
      - ce1e1bf
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
+     - 55,956 (9 lanes)
      - 55,803 (9 lanes)
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
+     - 63,571
      - 100,531
      - 119,974
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
+     - 39,801
      - 39,775
      - 34,298
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
+     - 14,879
      - 14,855
      - 9,984
      - 9,752
    * - Edge decision
      - 8,000
+     - 8,020
      - 8,035
      - 8,000
      - 8,029
@@ -1603,14 +1671,17 @@ clock tree and hold repair come on top.
      - 7,500
      - 7,016
      - 7,016
+     - 7,016
      - 7,672
    * - Control, register port and links
      - 3,500
      - 2,350
      - 2,350
+     - 2,350
      - 2,230
    * - Whole block
      - 79,000
+     - 191,611
      - 228,383
      - 250,473
      - 126,544
@@ -1621,8 +1692,13 @@ lanes of its own, and the HTDF engine found its ring samples by searching
 position-tagged frontier registers and computed the windows shared by
 neighbouring blocks of a CU twice. Commit 6bb3dc9 takes the HTDF ring from
 stores addressed by position and issues each window once, and the row pass
-uses the window filters, but the row registers remain. The whole block is
-still about 2.9 times its budget (design review I-1).
+uses the window filters, but the row registers remain. Commit 901cc32 keeps
+the current row's luma as a chain, so that no luma access of that row selects
+among columns, narrows the other selects to the columns that they can reach,
+and writes the row registers column by column (row pass section). The
+transpose stage is then 63,571 cells, 14,955 of them flip-flops, which alone
+is almost its budget, because the two rows of 17 blocks remain. The whole
+block is still about 2.4 times its budget (design review I-1).
 
 
 Floorplan

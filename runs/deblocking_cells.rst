@@ -130,6 +130,21 @@ pin loads only), then ``scripts/path_groups.py``:
      - 45
      - -0.3
      - 265,375
+   * - e9bc598
+     - -17.8
+     - 19
+     - -0.1
+     - 244,428
+   * - 0fe79ce
+     - -22.4
+     - 62
+     - -0.5
+     - 241,303
+   * - 901cc32
+     - -45.1
+     - 299
+     - -3.7
+     - 237,712
 
 At e0f47f8 the worst group ran from the luma filter's sample registers to its output register (370 endpoints).
 The non-ADDB step took its magnitude through a negation and its signed step through the mode select into the clip
@@ -138,6 +153,15 @@ f651506 forms the sum with both signs, gives the non-ADDB step adders of its own
 sums apart, clips the ADDB deltas in the apply stage, and registers the chroma order keys at the arrival. Its
 worst group is the chroma filter's forwarding select into its output register (29 endpoints, -22.0 ps), then the
 luma filter's apply stage (12 endpoints, -9.6 ps).
+
+On e9bc598, 0fe79ce and 901cc32 every violating group starts and ends inside the luma and chroma filters or the
+HTDF engine, which these commits do not change, apart from one window path of 901cc32 (``g_slot[].record_q`` to
+the edge decision's ``index_chroma``, 1 endpoint, -1.9 ps), which they do not change either. No path from or to
+a register of the row pass misses. The filters' groups still move with each flat ABC run: on 901cc32 the worst is
+the chroma filter's apply stage from its row samples (41 endpoints, -45.1 ps), then its forwarding select from
+``apply_take_left`` (66 endpoints, -40.1 ps) and the luma filter's apply stage (170 endpoints, -38.7 ps), while on
+0fe79ce, whose filters are the same RTL, the worst is the forwarding select (27 endpoints, -22.4 ps). The figure of
+901cc32 is therefore worse than main's by 23 ps and 254 endpoints with no change in the paths that miss.
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart
@@ -158,10 +182,122 @@ cycles, and e0f47f8 to f651506 end units 0 to 7 cycles earlier in the non-ADDB r
 otherwise. The old and new filters were compared outside the repository on 400,000 random cycles of both modes,
 with no difference. The layout flow past synthesis was not run.
 
+Luma chain and narrow selects
+-----------------------------
+
+On main (908d17b, the RTL of 6bb3dc9) ``make unit-cells`` gives the transpose stage 100,531 cells against its
+budget of 16,000. Cutting pieces out of a synthesis of the stage alone showed where the indexing cost: the
+indexed writes of vertical and horizontal results into the current luma row took about 15,600 cells, and the
+240-bit write-back select about 8,800. Four commits take the indexing out where the pass's order allows it.
+
+- a1727bc: the current row's luma is a chain that shifts as blocks arrive, newest first. A vertical luma result
+  lands in the first four positions. The horizontal luma edge of a column is filtered in the slot of the block on
+  its right, three cycles after that block arrives, so its lower block comes from the first four positions and
+  its result lands in the first six. Chroma keeps its own horizontal pick, and the previous row stays by column.
+- e9bc598: every pick selects among only the columns that it can reach, by a four-bit or three-bit index, and
+  each column of the row registers has its own write enables instead of writes through a variable index.
+- 0fe79ce: a row goes either to the bank or to the line buffer, so the line words take their lower luma block
+  from the write-back select. The corner block is the upper half of the top margin's margin word, which is
+  registered in the same cycle, and the horizontal luma lanes take only the rows that they filter.
+- 901cc32: the vertical luma segment takes its lines from positions 0 and 1 of the chain, and the tail blocks of
+  the pass go into columns 0 to 2 of the current row and the head of the chain (712 flops fewer).
+
+The specification (non-ADDB mode, row pass) gives the argument for the chain. Counted with the transpose stage
+as top, by the script above with ``--top transpose_stage``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - ``transpose_stage``
+   * - 908d17b (main)
+     - 100,382
+   * - a1727bc
+     - 87,100
+   * - e9bc598
+     - 68,624
+   * - 0fe79ce
+     - 64,528
+   * - 901cc32
+     - 63,503
+
+``make unit-cells``, hierarchy kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - budget
+     - 908d17b (main)
+     - 901cc32
+   * - HTDF engine with its lanes
+     - 22,000
+     - 55,803
+     - 55,956
+   * - Staging, windows, drain and row pass
+     - 16,000
+     - 100,531
+     - 63,571
+   * - Luma edge filter
+     - 16,000
+     - 39,775
+     - 39,801
+   * - Chroma edge filter
+     - 6,000
+     - 14,855
+     - 14,879
+   * - Edge decision
+     - 8,000
+     - 8,035
+     - 8,020
+   * - Buffer access and fill
+     - 7,500
+     - 7,016
+     - 7,016
+   * - Control, register port and links
+     - 3,500
+     - 2,350
+     - 2,350
+   * - Whole block
+     - 79,000
+     - 228,383
+     - 191,611
+
+Only ``transpose_stage.sv`` changed, so the other rows differ by the run-to-run spread alone. On 901cc32 the
+transpose stage has 14,955 flip-flops. Cutting pieces out of the stage alone gave, on e9bc598 before its
+per-column writes, about 18,800 cells for the line-buffer, margin, corner and tail words, 11,100 for the four
+chroma picks and 9,800 for the write-back select, and on e9bc598 itself 8,900 for the luma line word and 4,900
+for the chroma line word. Written as an explicit tree of two-way selects, the write-back select came out only 500
+cells smaller, and as a one-hot AND-OR 3,500 larger, so neither was kept.
+
+The generic count charges a select by its inputs, while the flow's ABC run maps it to complex ASAP7 gates, so the
+flat synthesis shrinks far less. ``make synth`` maps 901cc32 to 237,712 ASAP7 cells and e9bc598 to 244,428,
+against 255,231 for the RTL of main (6bb3dc9, in CI). That is 17,519 fewer, while the generic count of the whole
+block fell by 36,772.
+
+Every commit was checked the same way. The twelve bench runs, built with Verilator outside the sign-off command,
+print the same lines at the same cycles as those of main, and on an export of each commit ``signoff run
+signoff/gloucester_dbf.toml --only lock,design,bench -j 3`` passes 16 of 16 items (lock not applicable), ``make
+rate-nonaddb`` passes with the worst inner unit at 826 cycles with ``MODE.addb`` set and 902 with it clear, and
+``make rate-pictures RATE_JOBS=3`` passes 24 of 24 runs with the same intervals as in the specification (worst
+unit 998 cycles, the last unit row of 4x16 CUs coded right to left). On 901cc32 ``signoff run
+signoff/gloucester_dbf.toml --only lock,design,bench,mutants -j 3`` passes: 27 of 30 mutants drawn over all
+modules and 19 of 20 in control logic are caught, against 28 and 19 on main. The three survivors of main remain
+(the HTDF engine's ``out_match`` twice and ``start_corner_valid``), and the new one is bit 15 of a current-row
+record (``nofilt_top``) stuck at 0 where the horizontal luma edge is enabled. No case has a top edge on a slice or
+tile boundary (the case generator sets tile columns only), so nothing tests that flag in either mode. The tests
+were not changed. Coverage, the gate-level bench and the layout flow past synthesis were not run.
+
 What remains
 ------------
 
 Against budgets of 16,000, 16,000, 6,000 and 8,000 cells, only the edge decision is met. The transpose stage is
-still about 101,000 cells, nearly all of it in the two rows of 17 blocks and the selects around them, which the
-single-port macros leave no room to replace by SRAM words at the pass's rate. The filters grew because each now
-carries the four-tap filter for eight lines beside its ADDB logic, with adders of its own for timing.
+63,571 cells. Its flip-flops alone are 14,955, of which the two rows of 17 blocks are 9,282, so no select or
+write structure around them brings it to 16,000. The budget needs fewer stored bits. In the steady state a block
+of the previous row goes back about three arrivals after the block below it comes in, so about 20 blocks are
+live, but a chroma chain decoded right to left holds the whole previous row until the current row is complete,
+and the bank's wide macro, busy 0.80 of phase B, leaves no room to write a block twice. The selects that remain
+are on the previous row (write-back, line words, the horizontal luma edge's upper block) and on the current
+row's chroma (vertical and horizontal picks), where the order of the chroma edges decides the column. The
+filters grew because each now carries the four-tap filter for eight lines beside its ADDB logic, with adders of
+its own for timing.

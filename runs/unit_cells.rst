@@ -3,47 +3,54 @@ Cells of each unit
 
 ``make unit-cells`` synthesizes the RTL with Yosys's generic gates and the hierarchy kept, and adds up each
 unit's modules and clock gates. The table gives its output for the RTL at freeze, for the RTL before the
-redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be) and for the RTL after its first
-steps (6bb3dc9). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
+redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first
+steps (6bb3dc9) and for the row pass on a luma chain (901cc32). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
 Runs of the same command move an unchanged module by up to about 200 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 32 13 13 13 13 13
 
    * - Unit
      - Budget
      - 6b3f4c5 (freeze)
      - ce1e1bf
      - 6bb3dc9
+     - 901cc32
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
      - 68,833
      - 55,803
+     - 55,956
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
      - 119,974
      - 100,531
+     - 63,571
    * - Luma edge filter
      - 16,000
      - 34,220
      - 34,298
      - 39,775
+     - 39,801
    * - Chroma edge filter
      - 6,000
      - 9,752
      - 9,984
      - 14,855
+     - 14,879
    * - Edge decision
      - 8,000
      - 8,029
      - 8,000
      - 8,035
+     - 8,020
    * - Buffer access and fill
      - 7,500
      - 7,672
+     - 7,016
      - 7,016
      - 7,016
    * - Control, register port and links
@@ -51,11 +58,13 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 2,230
      - 2,350
      - 2,350
+     - 2,350
    * - Whole block
      - 79,000
      - 126,544
      - 250,473
      - 228,383
+     - 191,611
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -76,3 +85,11 @@ passes 24 of 24, and ``make rate-nonaddb`` passes (worst inner unit 826 cycles w
 with it clear). The budget is missed by about 2.9 times. The engine's 8,573 flops alone take about what its
 budget leaves after eight lanes, and the row registers keep the transpose stage about six times over, so the
 next steps move state into SRAM words, which changes ``buffer_access`` and needs a design review.
+
+What changed between 6bb3dc9 and 901cc32 (``transpose_stage.sv`` alone): the current row's luma is a chain that
+shifts as blocks arrive, the horizontal luma edges are filtered in the slot of the block on their right, the picks
+select among only the columns that they can reach, the row registers are written column by column, and the line
+words, corner, vertical luma lines and tail blocks reuse registers that the pass already holds
+(``deblocking_cells.rst``). Every bench run and ``make rate-nonaddb`` and ``make rate-pictures`` pass with the
+same intervals as before. The two rows of 17 blocks remain (9,282 flip-flops), and the transpose stage is still
+about four times its budget.

@@ -161,7 +161,13 @@ a register of the row pass misses. The filters' groups still move with each flat
 the chroma filter's apply stage from its row samples (41 endpoints, -45.1 ps), then its forwarding select from
 ``apply_take_left`` (66 endpoints, -40.1 ps) and the luma filter's apply stage (170 endpoints, -38.7 ps), while on
 0fe79ce, whose filters are the same RTL, the worst is the forwarding select (27 endpoints, -22.4 ps). The figure of
-901cc32 is therefore worse than main's by 23 ps and 254 endpoints with no change in the paths that miss.
+901cc32 is therefore worse than main's by 23 ps and 254 endpoints with no change in the paths that miss. Two
+variants of 901cc32 were synthesized the same way and not committed. With the chain's four-way select of the
+horizontal luma lane written as a case statement, the worst was -38.3 ps at 155 endpoints (total -1.4 ns). With
+the vertical luma segment's registered block halves of 0fe79ce put back, it was -32.8 ps at 66 endpoints (total
+-0.6 ns, worst in the chroma filter's forwarding from its own output register) and 237,670 cells, 42 fewer than
+901cc32, so those 240 flip-flops cost nothing after mapping. The worst luma-filter path of 0fe79ce and of 901cc32
+runs through about 28 cells in both, with different gates. Up to 0fe79ce the synthesized timing matches main's.
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart
@@ -286,7 +292,8 @@ modules and 19 of 20 in control logic are caught, against 28 and 19 on main. The
 (the HTDF engine's ``out_match`` twice and ``start_corner_valid``), and the new one is bit 15 of a current-row
 record (``nofilt_top``) stuck at 0 where the horizontal luma edge is enabled. No case has a top edge on a slice or
 tile boundary (the case generator sets tile columns only), so nothing tests that flag in either mode. The tests
-were not changed. Coverage, the gate-level bench and the layout flow past synthesis were not run.
+were not changed. ``signoff run signoff/gloucester_dbf.toml --only coverage -j 4`` on 901cc32 passes with
+99.5% of lines and 98.8% of branches. The gate-level bench and the layout flow past synthesis were not run.
 
 What remains
 ------------

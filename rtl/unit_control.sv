@@ -151,9 +151,14 @@ module unit_control (
   logic signed [4:0] bank_cr_qp_offset [2];
 
   // Take the programmed set at a picture start
-  // The take waits for the first record or beat of the picture, because the set is programmed before the picture enters
-  // and the fill may otherwise reach the picture start early.
-  assign commit_take = (fill_state == FILL_IDLE) && (info_present || sample_present) && commit_pending;
+  // A picture starts when the idle fill holds its first record or beat and the bank of its first unit is free. The
+  // fill sizes that unit from the taken set only after this edge, so a COMMIT made while the picture waits for a bank
+  // still applies to it.
+  logic picture_start;
+
+  assign picture_start = (fill_state == FILL_IDLE) && (info_present || sample_present)
+                       && (bank_state[fill_bank] == BANK_FREE);
+  assign commit_take = picture_start && commit_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +226,7 @@ module unit_control (
     end else begin
       case (fill_state)
         FILL_IDLE: begin
-          if (info_present || sample_present) begin
+          if (picture_start) begin
             fill_state <= FILL_SETUP;
           end
         end

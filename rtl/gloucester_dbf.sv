@@ -102,6 +102,8 @@ module gloucester_dbf #(
   logic              picture_active;
   logic [31:0]       unit_count;
   logic [31:0]       picture_count;
+  logic              unit_sent;
+  logic              picture_sent;
 
   register_port #(
     .HTDF_LANES (HTDF_LANES)
@@ -210,6 +212,8 @@ module gloucester_dbf #(
     .picture_active     (picture_active),
     .unit_count         (unit_count),
     .picture_count      (picture_count),
+    .unit_sent          (unit_sent),
+    .picture_sent       (picture_sent),
     .info_present       (info_valid),
     .sample_present     (sample_valid),
     .record_take        (record_take),
@@ -537,15 +541,26 @@ module gloucester_dbf #(
   );
 
   // Output link
+  // Each beat carries a picture-end flag beside the last flag of its unit, so that the counts follow the
+  // transfers at the port. The draining unit's record changes only at the end of its drain, after its last beat.
+  logic [81:0] link_data;
+  logic        picture_end;
+
+  assign link_data = {out_data[80] && drain_last_col && drain_last_row, out_data};
+
   sample_link_out u_alf_link (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .in_valid  (out_valid),
     .in_ready  (out_ready),
-    .in_data   (out_data),
+    .in_data   (link_data),
     .out_valid (alf_sample_valid),
     .out_ready (alf_sample_ready),
-    .out_data  ({alf_sample_last, alf_sample_data})
+    .out_data  ({picture_end, alf_sample_last, alf_sample_data})
   );
+
+  // Mark the transfers of each unit's and picture's last beat
+  assign unit_sent = alf_sample_valid && alf_sample_ready && alf_sample_last;
+  assign picture_sent = unit_sent && picture_end;
 
 endmodule

@@ -5,16 +5,16 @@ module sample_link_out (
   input  logic        rst_n,
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [80:0] in_data,
+  input  logic [81:0] in_data,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [80:0] out_data
+  output logic [81:0] out_data
 );
 
   logic        valid_q;
   logic        ready_q;
-  logic [80:0] head_q;
-  logic [80:0] spare_q;
+  logic [81:0] head_q;
+  logic [81:0] spare_q;
   logic        push;
   logic        pop;
   logic        full_next;
@@ -26,9 +26,9 @@ module sample_link_out (
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
-  // Hold the top bit (the last flag) low while no beat is offered
-  // The data registers have no reset, so without this the flag would be unknown at the port after power-up.
-  assign out_data = {head_q[80] && out_valid, head_q[79:0]};
+  // Hold the two flags low while no beat is offered
+  // The data registers have no reset, so without this the last flag would be unknown at the port after power-up.
+  assign out_data = {head_q[81] && out_valid, head_q[80] && out_valid, head_q[79:0]};
 
   // Track the occupancy
   // The pair {valid_q, ready_q} is 01 when empty, 11 with one beat, 10 when full and 00 in reset.

@@ -20,6 +20,8 @@ module unit_control (
   output logic              picture_active,
   output logic [31:0]       unit_count,
   output logic [31:0]       picture_count,
+  input  logic              unit_sent,
+  input  logic              picture_sent,
 
   // Fill path
   input  logic              info_present,
@@ -449,27 +451,14 @@ module unit_control (
     drain_cr_qp_offset <= bank_cr_qp_offset[drain_bank];
   end
 
-  // Count drained units and pictures
-  // The counters take the drain end a cycle late, to keep the drain handshake off their carry chains.
-  logic unit_drained;
-  logic picture_drained;
+  // Count units and pictures as their last beats are transferred at the output port
+  logic [1:0] count_step;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unit_drained <= 1'b0;
-      picture_drained <= 1'b0;
-    end else begin
-      unit_drained <= drain_running && drain_done;
-      picture_drained <= drain_running && drain_done && drain_last_col && drain_last_row;
-    end
-  end
+  assign count_step = {picture_sent, unit_sent};
 
   // Each count is kept as two 16-bit halves. The upper half steps on a flag that marks an all-ones lower half,
   // so that no carry runs through all 32 bits in one cycle.
-  logic [1:0]  count_step;
   logic [31:0] count_value [2];
-
-  assign count_step = {picture_drained, unit_drained};
 
   for (genvar n = 0; n < 2; n++) begin : g_count
     logic [15:0] lower;
@@ -496,7 +485,21 @@ module unit_control (
   assign unit_count = count_value[0];
   assign picture_count = count_value[1];
 
-  assign picture_active = (fill_state != FILL_IDLE)
-                        || (bank_state[0] != BANK_FREE) || (bank_state[1] != BANK_FREE);
+  // Keep the pictures between their start and their last transferred beat
+  // The bank of a picture's last unit may be free while its last beats still wait in the output link. At most
+  // three pictures are in flight, one in each bank and one whose beats remain in the link.
+  logic [1:0] pictures_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pictures_in_flight <= '0;
+    end else if (picture_start && !picture_sent) begin
+      pictures_in_flight <= pictures_in_flight + 2'd1;
+    end else if (picture_sent && !picture_start) begin
+      pictures_in_flight <= pictures_in_flight - 2'd1;
+    end
+  end
+
+  assign picture_active = (pictures_in_flight != 2'd0);
 
 endmodule

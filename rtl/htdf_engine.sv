@@ -606,6 +606,7 @@ module htdf_engine #(
   logic [35:0] patch_valid;
   logic [35:0] out_match;
   logic [35:0] out_take;
+  logic [35:0] fallback_take;
   logic [9:0]  patch_now [36];
   logic [35:0] patch_ring;
   logic        patch_full;
@@ -994,22 +995,34 @@ module htdf_engine #(
     end
   end
 
-  // Take ring samples still in the output register
-  // A slot issues in the cycle its last ring samples sit in the output register, and the lanes read them from there.
-  // The block compare uses registers only, which keeps the store look-up out of the issue path.
+  // Take ring samples still in the output register or the fallback register
+  // A slot issues in the cycle its last ring samples sit in either register, and the lanes read them from there.
+  // The block compares use registers only, which keeps the store look-up out of the issue path.
   always_comb begin
     for (int p = 0; p < 36; p++) begin
       logic [4:0] row_block;
       logic [4:0] col_block;
+      logic       fallback_match;
+      int         index;
       row_block = 5'(patch_by) + 5'(((p / 6) + 3) / 4) - 5'd1;
       col_block = 5'(patch_bx) + 5'(((p % 6) + 3) / 4) - 5'd1;
+      index = 4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4);
       out_match[p] = out_held && !row_block[4] && !col_block[4] && row_block[3:0] == out_by && col_block[3:0] == out_bx;
+      fallback_match = fallback_held && !row_block[4] && !col_block[4] && row_block[3:0] == fallback_by
+                       && col_block[3:0] == fallback_bx;
       out_take[p] = patch_ring[p] && !patch_valid[p] && out_match[p];
-      patch_now[p] = out_take[p] ? out_luma[10 * (4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4)) +: 10] : patch[p];
+      fallback_take[p] = patch_ring[p] && !patch_valid[p] && !out_match[p] && fallback_match;
+      if (out_take[p]) begin
+        patch_now[p] = out_luma[10 * index +: 10];
+      end else if (fallback_take[p]) begin
+        patch_now[p] = fallback_luma[10 * index +: 10];
+      end else begin
+        patch_now[p] = patch[p];
+      end
     end
   end
 
-  assign issue = patch_full && (((patch_valid | out_take) & slot_need) == slot_need) && !hold;
+  assign issue = patch_full && (((patch_valid | out_take | fallback_take) & slot_need) == slot_need) && !hold;
   assign issue_last = issue && slot == slot_final;
 
   // Data needed to load the next block
@@ -1568,11 +1581,11 @@ module htdf_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n || unit_start) begin
       fallback_request <= 1'b0;
-    end else if (fallback_taken || fallback_cancel) begin
-      fallback_request <= 1'b0;
     end else if (!fallback_request) begin
       fallback_request <= patch_full && missing && !missing_blocked && !out_new && !fallback_pending
                           && !prior_in_flight;
+    end else if (fallback_taken || fallback_cancel) begin
+      fallback_request <= 1'b0;
     end
   end
 

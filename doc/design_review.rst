@@ -449,7 +449,8 @@ without running a flow.
      - Open. A frontier register for the left column of the CU on the right
        (about 960 flops) would remove most of these reads. The limit of
        1,000 cycles is met on the sustained workload, which is in decoding
-       order without split units.
+       order without split units. Since 5eb3e2e the slot that waits for a
+       read issues from the fallback register as its data arrives (L-12).
      - ``suco`` (function only, interval not checked)
    * - L-9
      - The grid joined every M1 rail to every M7 strap through a via stack
@@ -655,9 +656,9 @@ without running a flow.
        ``htdf_extremes`` and 1,003 in ``htdf_ring`` (976f5be). In
        ``htdf_queue``, two units wide, unit (0,1) takes 1,688 cycles.
      - moderate
-     - Open. The limit applies to every unit of a picture at least two
-       units wide, so the ``htdf`` run now holds every unit of its straight
-       passes to it. On 908d17b the corners take 998 cycles in
+     - Fixed in 5eb3e2e. The limit applies to every unit of a picture at
+       least two units wide, so the ``htdf`` run now holds every unit of its
+       straight passes to it. On 908d17b the corners take 998 cycles in
        ``htdf_extremes`` and 999 in ``htdf_ring``, but unit (2,0) of
        ``htdf_extremes`` takes 1,017: its bank is free only once unit (0,0)
        has drained, its phase A of about 922 cycles on the small CUs
@@ -665,6 +666,23 @@ without running a flow.
        last beat of unit (1,0), and it drains 72 windows. That picture is
        three units wide, so R4-1 is not the cause. Unit (0,1) of
        ``htdf_queue`` takes 1,726 cycles, which is R4-1.
+       The fill of (2,0) ends at link rate, 770 cycles after its start, with
+       no stop for the CU queue, and the HTDF engine ends 149 cycles later.
+       Its left 16 columns are CUs coded right to left whose ring columns on
+       both sides are decoded (L-8), and 33 fallback reads kept slots
+       waiting 198 cycles in all (37 in (1,0), which holds the same CUs
+       coded left to right). While the fill runs, the wide macro carries
+       three accesses in each block's three cycles, so the engine cannot
+       make up the wait. A slot now issues from the fallback register in the
+       cycle its data arrives, and a stale cancel no longer delays a new
+       fallback request. Phase A of (2,0) takes 889 cycles and the unit 986.
+       With R4-1 fixed, the worst units of the ``htdf`` run take 998 cycles
+       in ``htdf_extremes`` ((2,1)), 995 in ``htdf_ring``, 998 in
+       ``htdf_queue`` and 998 in ``htdf_top_right``. On 5eb3e2e the bench
+       passes 16 of 16 (``signoff run --only lock,design,bench``), ``make
+       rate-pictures`` 24 of 24 with 998 cycles at the worst unit, and
+       ``make rate-nonaddb`` passes (inner units of ``suco_strips`` at most
+       826 cycles with the flag set and 902 with it clear).
      - ``htdf`` (fails on 908d17b at ``htdf_extremes`` (2,0) and
        ``htdf_queue`` (0,1))
    * - L-13
@@ -718,8 +736,13 @@ without running a flow.
        (``commit_take`` in ``unit_control``), before a bank is free, and
        output beat 5,128 is wrong.
      - moderate
-     - Open. The take is to move to the picture's first unit start, or the
-       interface is to define the start at the first record or beat.
+     - Fixed in ac68735. The idle fill leaves idle, and takes the set, only
+       when the bank of the picture's first unit is free, and sizes that
+       unit from the taken set in the next two cycles (Phases and banks).
+       This adds three cycles at the first unit of each picture. The
+       ``pictures`` run of a Verilator build passes on ac68735, and the bench passes 15 of 16 on
+       91b150c (``signoff run --only lock,design,bench``, ``htdf`` failing
+       on L-12) and 16 of 16 on 5eb3e2e.
      - ``pictures`` (late ``COMMIT``, fails on 908d17b)
    * - L-15
      - The testbench holds ``alf_sample_ready`` low while each unit's last
@@ -731,8 +754,12 @@ without running a flow.
        buffer. The interface counts a unit once its last beat is
        transferred.
      - minor
-     - Open. The counts and ``picture_active`` are to follow the transfer
-       of the last beat at the port.
+     - Fixed in 91b150c. Each beat in the output link carries a picture-end
+       flag beside the unit's last flag. The counts step when a beat with
+       those flags is transferred at the port, and ``picture_active`` is 1
+       while a picture lies between its start and the transfer of its last
+       beat. The ``last_errors`` run of a Verilator build passes on 91b150c,
+       and the bench passes 16 of 16 on 5eb3e2e.
      - ``last_errors`` (last beats held, 4 of 8 reads wrong on 908d17b)
    * - R4-2
      - The specification stops the fill while fewer than four queue entries

@@ -166,7 +166,12 @@ then does not wait.
 
 The picture size, mode and offsets that a unit uses are taken at the start of
 its picture and carried with the bank through both phases, so a register
-write does not change a unit in flight.
+write does not change a unit in flight. Phase A of a picture's first unit
+begins in the cycle in which the fill holds the picture's first record or
+beat and finds the unit's bank FREE. The fill takes the set at that edge and
+sizes the unit from it in the next two cycles, in which no other unit can
+claim the bank, and the bank then moves to FILL. A ``COMMIT`` made while the
+picture waits for a bank therefore applies to that picture.
 
 
 Working buffer
@@ -1041,8 +1046,19 @@ one of ``suco_strips`` in 787 and 807. A unit whose ring is fetched early
 fills in 921 and 787 cycles in every row, and the second unit of each row
 still takes 936 and 807.
 
-A ring sample that no store holds costs one more wide read in phase A,
-which lengthens the phase by about one cycle (counts in the engine section).
+A ring sample that no store holds costs one more wide read in phase A, and
+the slot that needs it waits for that read. The fallback request is set in
+the cycle after the patch shows the miss, its data returns two cycles after
+the grant, and the slot issues in the next cycle, reading the samples from
+the fallback register. While the fill runs, the wide macro carries three
+accesses in the three cycles of each block, so the engine cannot make up
+such a wait before the fill ends. Units (1,0) and (2,0) of ``htdf_extremes``
+hold the same CUs, small ones at the left edge, coded left to right in (1,0)
+and right to left in (2,0). Phase A takes 802 cycles in (1,0), with no
+fallback read, and 889 in (2,0), with 33 (commit 5eb3e2e, counted in a
+Verilator build of the ``htdf`` run with a monitor that is not kept). Before the slot could issue from the
+fallback register, phase A of (2,0) took 920 cycles and the unit 1,017
+(design review L-12).
 The measured intervals at each lane count that was built are below, for the
 RTL of commit 62dcea3 with ``HTDF_LANES`` changed at the top. Every output
 beat matched the model at each of them.

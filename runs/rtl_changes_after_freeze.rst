@@ -91,3 +91,13 @@ mode and 999 with ``MODE.addb`` clear, every output beat matches the model, and 
 has 270,133 cells and misses by 8.0 ps at 9 endpoints with pin loads only
 (runs/excerpts/synth_path_groups_9febccc.txt), a figure that moves by tens of ps between netlists, since synthesis
 maps the flat design in one run.
+
+The tenth change (commits ac68735 to 5eb3e2e) follows the bench's new checks of the interface and of the unit limit
+(design review L-12, L-14 and L-15). The fill takes the programmed set only once the bank of a picture's first unit
+is free, the counts and ``picture_active`` follow the transfer of the last beat at the output port, with a
+picture-end flag beside the last flag in the output link, and an HTDF slot issues from the fallback register in the
+cycle its data arrives. The bench passes 16 of 16 on 5eb3e2e (15 of 16 on 91b150c, 13 of 16 on int5), unit (2,0)
+of ``htdf_extremes`` takes 986 cycles against 1,017, ``make rate-pictures`` passes 24 of 24 with 998 cycles at the
+worst unit, and ``make rate-nonaddb`` passes. The change adds two flops for the second link flag and a two-bit
+count of pictures in flight, drops the two registered drain-end flags, and adds a select of the fallback register
+at each of the 36 ring positions of the lane inputs. It has not been synthesized or timed.

@@ -645,10 +645,13 @@ The 18 macros are fixed. The next table gives the reason for each store.
        in every such ring.
    * - Left unit
      - Written a whole unit before it is read and read in block-row order, so
-       four entries hide the read latency. Luma pair 3 is used in phase B
-       only for the margin store and the block columns from 1,536 on, and its
-       narrow macro takes the engine's accesses in the cycles that phase B and
-       the ring fetch leave, with its own address and write data.
+       four entries hide the read latency. The line buffers are idle in
+       most cycles of phase A (port occupancy), and luma pair 3's narrow
+       macro takes the engine's accesses in cycles in which no line buffer
+       is accessed and no ring word waits. The wait for every line buffer,
+       and not only for pair 3, keeps phase B's paths to that macro's pins
+       as short as to the other line-buffer macros, because they share one
+       address.
 
 The fallback read uses a cycle of the wide macro, and the table below counts
 how often it is needed.
@@ -682,12 +685,15 @@ how often it is needed.
 Most of the misses are CUs coded right to left whose neighbours on both sides
 are decoded, where the side column holds only one of the two columns.
 
-The engine is over its budget by about 2.5 times. Its 8,573 flops (3,796 in
-the ring stores, about 2,100 in the accumulators and the partial-sum chain,
-and about 1,000 in the read buffers and the fallback block) exceed what the
-budget leaves after eight lanes of about 1,935 cells each.
-At 8 lanes the engine has 53,800 generic cells against 55,827 at 9 (commit
-62dcea3). The section on the cell budget gives the counts of every unit.
+The engine is over its budget by about 2.4 times, with 52,833 generic cells
+at 9 lanes (commit ed7f740). The nine lanes take 17,419 of them. Of the
+engine's own 35,412, the ring stores with their reads and writes take about
+12,400 (2,696 flops), and the accumulators, slot sums and partial-sum chain
+1,995 flops. The read buffers, the blocks in flight (whose chroma is carried
+only to be written back), the queue, the patch and the output register take
+most of the other 2,800 flops. At 8 lanes the engine had 53,800 generic
+cells against 55,827 at 9 (commit 62dcea3), before the steps of ed7f740. The
+section on the cell budget gives the counts of every unit.
 
 
 Deblocking
@@ -1643,7 +1649,7 @@ clock tree and hold repair come on top.
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
-     - 55,803 (9 lanes)
+     - 55,803 (9 lanes); 52,833 on ed7f740
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
@@ -1689,7 +1695,12 @@ position-tagged frontier registers and computed the windows shared by
 neighbouring blocks of a CU twice. Commit 6bb3dc9 takes the HTDF ring from
 stores addressed by position and issues each window once, and the row pass
 uses the window filters, but the row registers remain. The whole block is
-still about 2.9 times its budget (design review I-1).
+still about 2.9 times its budget (design review I-1). Commit ed7f740 moves
+the engine's column-63 stores into spare line-buffer words and reads the
+partial-sum chain at the five entries that a CU width can select, which takes
+the engine from 55,803 to 52,833 and the whole block to 225,426
+(runs/unit_cells.rst). The engine's nine lanes alone take 17,419 cells, so it
+cannot reach its budget while its other ring stores stay flops.
 
 
 Floorplan

@@ -221,18 +221,16 @@ module buffer_access (
     .rdata (luma_narrow_rdata[2])
   );
 
-  // Give the HTDF's column-63 words luma pair 3's narrow macro in cycles that neither phase B nor the ring uses
+  // Pins of luma pair 3's narrow macro, shared with the HTDF's column-63 words
+  logic        column_grant;
+  logic [7:0]  luma_narrow_addr_3;
   logic [63:0] luma_narrow_wdata_3;
-
-  assign htdf_column_gnt = htdf_column_req && !luma_ce[3];
-  assign htdf_column_rdata = luma_narrow_rdata[3][39:0];
-  assign luma_narrow_wdata_3 = {write_luma_data[319:296], htdf_column_gnt ? htdf_column_wdata : write_luma_data[295:256]};
 
   sram_256x64 u_luma_line_narrow_3 (
     .clk   (clk),
-    .ce    (luma_ce[3] || htdf_column_gnt),
-    .we    (htdf_column_gnt ? htdf_column_we : luma_we),
-    .addr  (htdf_column_gnt ? htdf_column_addr : luma_addr),
+    .ce    (luma_ce[3] || column_grant),
+    .we    (luma_we || (column_grant && htdf_column_we)),
+    .addr  (luma_narrow_addr_3),
     .wdata (luma_narrow_wdata_3),
     .rdata (luma_narrow_rdata[3])
   );
@@ -521,6 +519,17 @@ module buffer_access (
   assign edge_we = write_valid;
 
   assign luma_addr = write_valid ? write_luma_addr : (line_read ? read_luma_addr : ring_column[8:1]);
+
+  // Give the HTDF's column-63 words luma pair 3's narrow macro in cycles with no line-buffer access
+  // The grant waits for every line buffer to be idle, so that the selects below follow the priority of
+  // luma_addr and a phase B access reaches these macro pins through no more logic than it does elsewhere.
+  assign column_grant = htdf_column_req && !write_valid && !line_read && !ring_request;
+  assign htdf_column_gnt = column_grant;
+  assign htdf_column_rdata = luma_narrow_rdata[3][39:0];
+  assign luma_narrow_addr_3 = write_valid ? write_luma_addr
+                            : (line_read ? read_luma_addr : (ring_request ? ring_column[8:1] : htdf_column_addr));
+  assign luma_narrow_wdata_3 = {write_luma_data[319:296], write_valid ? write_luma_data[295:256] : htdf_column_wdata};
+
   assign chroma_addr = write_valid ? write_chroma_addr : read_chroma_addr;
   assign edge_addr = chroma_addr;
 

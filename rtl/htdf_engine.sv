@@ -773,6 +773,7 @@ module htdf_engine #(
   logic       near_inside [3][3];
   logic       near_flight [3][3];
   logic       near_out [3][3];
+  logic       near_out_q [3][3];
   logic       near_fallback [3][3];
   logic       near_blocked [3][3];
 
@@ -796,7 +797,7 @@ module htdf_engine #(
             near_flight[dr][dc] = near_inside[dr][dc];
           end
         end
-        near_out[dr][dc] = near_inside[dr][dc] && out_held && out_by == near_by[dr] && out_bx == near_bx[dc];
+        near_out[dr][dc] = near_out_q[dr][dc];
         near_fallback[dr][dc] = near_inside[dr][dc] && fallback_held
                                 && fallback_by == near_by[dr] && fallback_bx == near_bx[dc];
         near_blocked[dr][dc] = !near_inside[dr][dc] || near_flight[dr][dc] || (near_out[dr][dc] && out_write);
@@ -996,14 +997,10 @@ module htdf_engine #(
 
   // Take ring samples still in the output register
   // A slot issues in the cycle its last ring samples sit in the output register, and the lanes read them from there.
-  // The block compare uses registers only, which keeps the store look-up out of the issue path.
+  // The block compare is registered, which keeps it and the store look-up out of the issue path.
   always_comb begin
     for (int p = 0; p < 36; p++) begin
-      logic [4:0] row_block;
-      logic [4:0] col_block;
-      row_block = 5'(patch_by) + 5'(((p / 6) + 3) / 4) - 5'd1;
-      col_block = 5'(patch_bx) + 5'(((p % 6) + 3) / 4) - 5'd1;
-      out_match[p] = out_held && !row_block[4] && !col_block[4] && row_block[3:0] == out_by && col_block[3:0] == out_bx;
+      out_match[p] = near_out_q[((p / 6) + 3) / 4][((p % 6) + 3) / 4];
       out_take[p] = patch_ring[p] && !patch_valid[p] && out_match[p];
       patch_now[p] = out_take[p] ? out_luma[10 * (4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4)) +: 10] : patch[p];
     end
@@ -1430,6 +1427,47 @@ module htdf_engine #(
       out_pass <= 1'b1;
       out_left_avail <= gather_avail[AV_LE];
       out_right_avail <= gather_avail[AV_RI];
+    end
+  end
+
+  // Register which neighbour block of the patch sits in the output register
+  // The compare takes the values that the patch and output registers load at this edge, so that the registered
+  // result always matches the registers themselves.
+  logic [3:0] next_patch_bx;
+  logic [3:0] next_patch_by;
+  logic [3:0] next_out_bx;
+  logic [3:0] next_out_by;
+  logic       next_out_held;
+
+  always_comb begin
+    next_patch_bx = load_selected ? gather_x0 + gather_j : patch_bx;
+    next_patch_by = load_selected ? gather_y0 + gather_b : patch_by;
+    next_out_bx = out_bx;
+    next_out_by = out_by;
+    if (accumulate_last) begin
+      next_out_bx = flight_bx[flight_head];
+      next_out_by = flight_by[flight_head];
+    end else if (load_pass) begin
+      next_out_bx = gather_x0 + gather_j;
+      next_out_by = gather_y0 + gather_b;
+    end
+    next_out_held = !unit_start && (out_held || accumulate_last || load_pass);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int dr = 0; dr < 3; dr++) begin
+      for (int dc = 0; dc < 3; dc++) begin
+        logic [4:0] row_block;
+        logic [4:0] col_block;
+        row_block = 5'(next_patch_by) + 5'(dr) - 5'd1;
+        col_block = 5'(next_patch_bx) + 5'(dc) - 5'd1;
+        if (!rst_n) begin
+          near_out_q[dr][dc] <= 1'b0;
+        end else begin
+          near_out_q[dr][dc] <= next_out_held && !row_block[4] && !col_block[4]
+                                && row_block[3:0] == next_out_by && col_block[3:0] == next_out_bx;
+        end
+      end
     end
   end
 

@@ -189,6 +189,8 @@ module htdf_engine #(
   logic         fallback_taken;
   logic         fallback_data;
   logic         column_write_taken;
+  logic         accumulate_final;
+  logic         accumulate_last;
 
   // Last block read by a fallback, kept because the block row below often needs it too
   logic [3:0]   fallback_bx;
@@ -1160,21 +1162,48 @@ module htdf_engine #(
   assign head_left = flight_left[flight_head];
 
   // The block above left its partial sums as many blocks ago as the CU is wide
-  // A selected CU is 1, 2, 4, 8 or 16 blocks wide, so only five chain entries are ever read, and the select
-  // goes by the highest bit of the width.
-  logic [3:0] head_width_end;
+  // A selected CU is 1, 2, 4, 8 or 16 blocks wide, so only chain entries 0, 1, 3, 7 and 15 are ever read. The
+  // head block's entry is kept one-hot in a register, loaded with the entry that becomes the head at each edge.
+  logic [4:0] head_chain;
+  logic [3:0] next_head_width_end;
+  logic       head_chain_load;
 
-  assign head_width_end = flight_width_end[flight_head];
+  function automatic logic [4:0] chain_select(input logic [3:0] width_end);
+    return {width_end[3], width_end[2] & ~width_end[3], width_end[1] & ~width_end[2],
+            width_end[0] & ~width_end[1], ~width_end[0]};
+  endfunction
+
+  always_comb begin
+    head_chain_load = 1'b1;
+    if (accumulate_last && load_selected && flight_tail == flight_head + 2'd1) begin
+      next_head_width_end = gather_width_end;
+    end else if (accumulate_last) begin
+      next_head_width_end = flight_width_end[flight_head + 2'd1];
+    end else if (load_selected && flight_count == 3'd0) begin
+      next_head_width_end = gather_width_end;
+    end else begin
+      next_head_width_end = gather_width_end;
+      head_chain_load = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_chain <= 5'b00001;
+    end else if (head_chain_load) begin
+      head_chain <= chain_select(next_head_width_end);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (head_width_end[3]) begin
+      if (head_chain[4]) begin
         vertical_carry[k] = carry_chain[15][k];
-      end else if (head_width_end[2]) begin
+      end else if (head_chain[3]) begin
         vertical_carry[k] = carry_chain[7][k];
-      end else if (head_width_end[1]) begin
+      end else if (head_chain[2]) begin
         vertical_carry[k] = carry_chain[3][k];
-      end else if (head_width_end[0]) begin
+      end else if (head_chain[1]) begin
         vertical_carry[k] = carry_chain[1][k];
       end else begin
         vertical_carry[k] = carry_chain[0][k];
@@ -1274,9 +1303,6 @@ module htdf_engine #(
       end
     end
   end
-
-  logic accumulate_final;
-  logic accumulate_last;
 
   // Freeze the lanes while the output still waits for its write, so that the
   // next block does not overwrite it

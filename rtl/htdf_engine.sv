@@ -189,6 +189,8 @@ module htdf_engine #(
   logic         fallback_taken;
   logic         fallback_data;
   logic         column_write_taken;
+  logic         accumulate_final;
+  logic         accumulate_last;
 
   // Last block read by a fallback, kept because the block row below often needs it too
   logic [3:0]   fallback_bx;
@@ -774,6 +776,7 @@ module htdf_engine #(
   logic       near_inside [3][3];
   logic       near_flight [3][3];
   logic       near_out [3][3];
+  logic       near_out_q [3][3];
   logic       near_fallback [3][3];
   logic       near_blocked [3][3];
 
@@ -797,7 +800,7 @@ module htdf_engine #(
             near_flight[dr][dc] = near_inside[dr][dc];
           end
         end
-        near_out[dr][dc] = near_inside[dr][dc] && out_held && out_by == near_by[dr] && out_bx == near_bx[dc];
+        near_out[dr][dc] = near_out_q[dr][dc];
         near_fallback[dr][dc] = near_inside[dr][dc] && fallback_held
                                 && fallback_by == near_by[dr] && fallback_bx == near_bx[dc];
         near_blocked[dr][dc] = !near_inside[dr][dc] || near_flight[dr][dc] || (near_out[dr][dc] && out_write);
@@ -997,7 +1000,7 @@ module htdf_engine #(
 
   // Take ring samples still in the output register or the fallback register
   // A slot issues in the cycle its last ring samples sit in either register, and the lanes read them from there.
-  // The block compares use registers only, which keeps the store look-up out of the issue path.
+  // The output-register compare is registered; the fallback compare uses registers only.
   always_comb begin
     for (int p = 0; p < 36; p++) begin
       logic [4:0] row_block;
@@ -1007,7 +1010,7 @@ module htdf_engine #(
       row_block = 5'(patch_by) + 5'(((p / 6) + 3) / 4) - 5'd1;
       col_block = 5'(patch_bx) + 5'(((p % 6) + 3) / 4) - 5'd1;
       index = 4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4);
-      out_match[p] = out_held && !row_block[4] && !col_block[4] && row_block[3:0] == out_by && col_block[3:0] == out_bx;
+      out_match[p] = near_out_q[((p / 6) + 3) / 4][((p % 6) + 3) / 4];
       fallback_match = fallback_held && !row_block[4] && !col_block[4] && row_block[3:0] == fallback_by
                        && col_block[3:0] == fallback_bx;
       out_take[p] = patch_ring[p] && !patch_valid[p] && out_match[p];
@@ -1176,21 +1179,48 @@ module htdf_engine #(
   assign head_left = flight_left[flight_head];
 
   // The block above left its partial sums as many blocks ago as the CU is wide
-  // A selected CU is 1, 2, 4, 8 or 16 blocks wide, so only five chain entries are ever read, and the select
-  // goes by the highest bit of the width.
-  logic [3:0] head_width_end;
+  // A selected CU is 1, 2, 4, 8 or 16 blocks wide, so only chain entries 0, 1, 3, 7 and 15 are ever read. The
+  // head block's entry is kept one-hot in a register, loaded with the entry that becomes the head at each edge.
+  logic [4:0] head_chain;
+  logic [3:0] next_head_width_end;
+  logic       head_chain_load;
 
-  assign head_width_end = flight_width_end[flight_head];
+  function automatic logic [4:0] chain_select(input logic [3:0] width_end);
+    return {width_end[3], width_end[2] & ~width_end[3], width_end[1] & ~width_end[2],
+            width_end[0] & ~width_end[1], ~width_end[0]};
+  endfunction
+
+  always_comb begin
+    head_chain_load = 1'b1;
+    if (accumulate_last && load_selected && flight_tail == flight_head + 2'd1) begin
+      next_head_width_end = gather_width_end;
+    end else if (accumulate_last) begin
+      next_head_width_end = flight_width_end[flight_head + 2'd1];
+    end else if (load_selected && flight_count == 3'd0) begin
+      next_head_width_end = gather_width_end;
+    end else begin
+      next_head_width_end = gather_width_end;
+      head_chain_load = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_chain <= 5'b00001;
+    end else if (head_chain_load) begin
+      head_chain <= chain_select(next_head_width_end);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (head_width_end[3]) begin
+      if (head_chain[4]) begin
         vertical_carry[k] = carry_chain[15][k];
-      end else if (head_width_end[2]) begin
+      end else if (head_chain[3]) begin
         vertical_carry[k] = carry_chain[7][k];
-      end else if (head_width_end[1]) begin
+      end else if (head_chain[2]) begin
         vertical_carry[k] = carry_chain[3][k];
-      end else if (head_width_end[0]) begin
+      end else if (head_chain[1]) begin
         vertical_carry[k] = carry_chain[1][k];
       end else begin
         vertical_carry[k] = carry_chain[0][k];
@@ -1290,9 +1320,6 @@ module htdf_engine #(
       end
     end
   end
-
-  logic accumulate_final;
-  logic accumulate_last;
 
   // Freeze the lanes while the output still waits for its write, so that the
   // next block does not overwrite it
@@ -1443,6 +1470,47 @@ module htdf_engine #(
       out_pass <= 1'b1;
       out_left_avail <= gather_avail[AV_LE];
       out_right_avail <= gather_avail[AV_RI];
+    end
+  end
+
+  // Register which neighbour block of the patch sits in the output register
+  // The compare takes the values that the patch and output registers load at this edge, so that the registered
+  // result always matches the registers themselves.
+  logic [3:0] next_patch_bx;
+  logic [3:0] next_patch_by;
+  logic [3:0] next_out_bx;
+  logic [3:0] next_out_by;
+  logic       next_out_held;
+
+  always_comb begin
+    next_patch_bx = load_selected ? gather_x0 + gather_j : patch_bx;
+    next_patch_by = load_selected ? gather_y0 + gather_b : patch_by;
+    next_out_bx = out_bx;
+    next_out_by = out_by;
+    if (accumulate_last) begin
+      next_out_bx = flight_bx[flight_head];
+      next_out_by = flight_by[flight_head];
+    end else if (load_pass) begin
+      next_out_bx = gather_x0 + gather_j;
+      next_out_by = gather_y0 + gather_b;
+    end
+    next_out_held = !unit_start && (out_held || accumulate_last || load_pass);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int dr = 0; dr < 3; dr++) begin
+      for (int dc = 0; dc < 3; dc++) begin
+        logic [4:0] row_block;
+        logic [4:0] col_block;
+        row_block = 5'(next_patch_by) + 5'(dr) - 5'd1;
+        col_block = 5'(next_patch_bx) + 5'(dc) - 5'd1;
+        if (!rst_n) begin
+          near_out_q[dr][dc] <= 1'b0;
+        end else begin
+          near_out_q[dr][dc] <= next_out_held && !row_block[4] && !col_block[4]
+                                && row_block[3:0] == next_out_by && col_block[3:0] == next_out_bx;
+        end
+      end
     end
   end
 

@@ -519,6 +519,11 @@ without running a flow.
        fewest that hold the limit, and its 8,573 flops and the row pass's two
        17-block rows keep the block about 2.9 times its budget. The next
        steps move that state into SRAM words, with a review of their own.
+       The engine's first such step (ed7f740 to 9859cb8) keeps column 63
+       of each unit in spare words of luma pair 3's narrow macro and takes
+       the engine from 55,803 to 53,326 generic cells. It has not yet had
+       that review. The specification (HTDF, Ring stores) gives the reason that
+       keeps each other store in flops.
      - ``runs/unit_cells.rst`` (per-unit counts before and after), the
        bench, ``make rate-pictures``
    * - I-2

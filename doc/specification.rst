@@ -685,15 +685,16 @@ how often it is needed.
 Most of the misses are CUs coded right to left whose neighbours on both sides
 are decoded, where the side column holds only one of the two columns.
 
-The engine is over its budget by about 2.4 times, with 52,833 generic cells
-at 9 lanes (commit ed7f740). The nine lanes take 17,419 of them. Of the
-engine's own 35,412, the ring stores with their reads and writes take about
-12,400 (2,696 flops), and the accumulators, slot sums and partial-sum chain
-1,995 flops. The read buffers, the blocks in flight (whose chroma is carried
-only to be written back), the queue, the patch and the output register take
-most of the other 2,800 flops. At 8 lanes the engine had 53,800 generic
-cells against 55,827 at 9 (commit 62dcea3), before the steps of ed7f740. The
-section on the cell budget gives the counts of every unit.
+The engine is over its budget by about 2.4 times, with 53,326 generic cells
+at 9 lanes (commit 9859cb8). The nine lanes take about 17,400 of them. Of
+the engine's own cells, the ring stores with their reads and writes take
+about 12,400 (2,696 flops, measured on ed7f740), and the accumulators, slot
+sums and partial-sum chain 1,995 flops. The read buffers, the blocks in
+flight (whose chroma is carried only to be written back), the queue, the
+patch and the output register take most of the other 2,800 flops. At 8 lanes
+the engine had 53,800 generic cells against 55,827 at 9 (commit 62dcea3),
+before the steps of 794cf09 to 9859cb8. The section on the cell budget gives
+the counts of every unit.
 
 
 Deblocking
@@ -1649,7 +1650,7 @@ clock tree and hold repair come on top.
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
-     - 55,803 (9 lanes); 52,833 on ed7f740
+     - 55,803 (9 lanes); 53,326 on 9859cb8
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
@@ -1695,11 +1696,11 @@ position-tagged frontier registers and computed the windows shared by
 neighbouring blocks of a CU twice. Commit 6bb3dc9 takes the HTDF ring from
 stores addressed by position and issues each window once, and the row pass
 uses the window filters, but the row registers remain. The whole block is
-still about 2.9 times its budget (design review I-1). Commit ed7f740 moves
-the engine's column-63 stores into spare line-buffer words and reads the
-partial-sum chain at the five entries that a CU width can select, which takes
-the engine from 55,803 to 52,833 and the whole block to 225,426
-(runs/unit_cells.rst). The engine's nine lanes alone take 17,419 cells, so it
+still about 2.9 times its budget (design review I-1). Commits 794cf09 to
+9859cb8 move the engine's column-63 stores into spare line-buffer words and
+read the partial-sum chain at the five entries that a CU width can select,
+which takes the engine from 55,803 to 53,326 and the whole block to 225,646
+(``runs/unit_cells.rst``). The engine's nine lanes alone take 17,419 cells, so it
 cannot reach its budget while its other ring stores stay flops.
 
 

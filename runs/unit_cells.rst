@@ -3,59 +3,69 @@ Cells of each unit
 
 ``make unit-cells`` synthesizes the RTL with Yosys's generic gates and the hierarchy kept, and adds up each
 unit's modules and clock gates. The table gives its output for the RTL at freeze, for the RTL before the
-redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be) and for the RTL after its first
-steps (6bb3dc9). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
+redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first
+steps (6bb3dc9) and after the HTDF engine steps that end at 9859cb8. The freeze figures were taken with the
+same script on an archive of 6b3f4c5's ``rtl/``.
 Runs of the same command move an unchanged module by up to about 200 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 32 13 13 13 13 13
 
    * - Unit
      - Budget
      - 6b3f4c5 (freeze)
      - ce1e1bf
      - 6bb3dc9
+     - 9859cb8
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
      - 68,833
      - 55,803
+     - 53,326
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
      - 119,974
      - 100,531
+     - 99,913
    * - Luma edge filter
      - 16,000
      - 34,220
      - 34,298
      - 39,775
+     - 39,726
    * - Chroma edge filter
      - 6,000
      - 9,752
      - 9,984
      - 14,855
+     - 14,857
    * - Edge decision
      - 8,000
      - 8,029
      - 8,000
      - 8,035
+     - 8,047
    * - Buffer access and fill
      - 7,500
      - 7,672
      - 7,016
      - 7,016
+     - 7,428
    * - Control, register port and links
      - 3,500
      - 2,230
      - 2,350
      - 2,350
+     - 2,331
    * - Whole block
      - 79,000
      - 126,544
      - 250,473
      - 228,383
+     - 225,646
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -76,3 +86,124 @@ passes 24 of 24, and ``make rate-nonaddb`` passes (worst inner unit 826 cycles w
 with it clear). The budget is missed by about 2.9 times. The engine's 8,573 flops alone take about what its
 budget leaves after eight lanes, and the row registers keep the transpose stage about six times over, so the
 next steps move state into SRAM words, which changes ``buffer_access`` and needs a design review.
+
+Where the engine's cells go
+---------------------------
+
+The engine was also synthesized alone (Yosys ``read_slang`` and ``synth`` on ``htdf_engine``, ``htdf_lane`` and
+``clock_gate``, hierarchy kept, 9 lanes), once as it stands and once with one part cut out, to see what each
+part costs. Cutting a store's read also removes its flops and its writes, so each cut counts the whole store.
+The cuts of single stores overlap by about 600 cells, so they add up to more than the cut of every store.
+On 6bb3dc9 the engine's own module had 38,470 cells and each lane 1,930 to 1,946 (151 flops). The
+partial-sum chain and the left-unit store are measured again after their steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part of the engine's own module
+     - Cells, 6bb3dc9
+     - Cells, ed7f740
+     - Flops, 6bb3dc9 / ed7f740
+   * - Every ring store with its reads and writes
+     - 14,255
+     - 12,399
+     - 3,796 / 2,696
+   * - Top row (66 samples)
+     - 2,569
+     - not cut again
+     - 660
+   * - Bottom row (64 samples)
+     - 3,717
+     - not cut again
+     - 640
+   * - Right edge and left unit (2 x 64 samples), then four left-unit entries with their read-back
+     - 3,210
+     - 1,255
+     - 1,280 / 180
+   * - Side column (64 samples and 16 tags)
+     - 3,079
+     - not cut again
+     - 736
+   * - Corners (2 x 16 entries)
+     - 2,252
+     - not cut again
+     - 480
+   * - Read of the partial-sum chain, 16 ways, then 5
+     - 1,386
+     - 453
+     - (chain 896, carries 70)
+   * - Everything else: lane inputs, slot sums and accumulators, output adders, patch, queue, read buffers,
+       blocks in flight, fallback read
+     - 22,829 (the rest)
+     - 22,713 (the rest)
+     - 4,777 / 4,794
+
+Of the other flops, the accumulators and slot sums take 1,029, the wide read buffer 744 (three blocks of 248
+bits), the blocks in flight 472 (320 of them chroma, carried only to be written back), the CU queue 400, the
+patch 384, the output register 256, the narrow read buffer 120 and the fallback block 100. The lanes add 1,359
+flops.
+
+What changed between 6bb3dc9 and 9859cb8:
+
+- 794cf09 reads the partial-sum chain only at the five entries that a CU width can select (engine alone: own
+  module 38,470 to 37,303 cells).
+- ed7f740 moves column 63 of each unit out of the right-edge and left-unit stores into words 192 to 223 of
+  luma pair 3's narrow macro, and the next unit reads back four block rows of it at a time (own module 37,303
+  to 35,565 cells, flops 8,573 to 7,490; ``make unit-cells`` gives the engine 52,833). ``buffer_access``
+  gains a 40-bit write-data select, an address and enable select for that macro, and the grant.
+- accacad, 6e8297e and 9859cb8 repair the timing of these steps (next section). The two registered compares
+  cost about 500 cells, so the engine ends at 53,326.
+
+On 9859cb8 ``signoff run --only lock,design,bench -j 3`` passes 16 of 16 (891 cycles a unit in ``workload``),
+``make rate-pictures`` passes 24 of 24 (worst unit 998), and ``make rate-nonaddb`` passes (worst inner unit
+902 with ``MODE.addb`` clear). The engine is 2.4 times its budget. The nine lanes alone take 17,419 cells, so
+with the ring stores as they are the budget cannot be met; the reasons that keep the other stores in flops
+are in the specification (HTDF, Ring stores). The ``make unit-cells`` figure of buffer access and fill rose
+by about 400 cells, more than its change explains; part of it is within the run-to-run spread of about 200
+cells, which was not measured again.
+
+Timing of the synthesized netlist
+---------------------------------
+
+Each engine step was followed by ``make synth`` and ``sta`` with ``scripts/violating_paths.tcl`` on
+``build/flow/synth.v`` (SS, pin loads only), grouped by ``scripts/path_groups.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 14 42
+
+   * - Commit
+     - Cells
+     - Worst slack (ps)
+     - TNS (ns)
+     - Failing endpoints in the engine and buffer access
+   * - ed7f740
+     - 252,129
+     - -74.2
+     - -3.7
+     - 1, from ``write_valid`` through the new grant to the address of luma pair 3's narrow macro
+   * - accacad
+     - 244,509
+     - -95.8
+     - -27.2
+     - 84 in the engine, worst -69.8, from ``patch_bx`` through ``out_match`` and the lane inputs into the
+       lanes' first adders
+   * - 6e8297e
+     - 249,509
+     - -62.6
+     - -12.4
+     - 15 in the engine, worst -20.0, from ``flight_head`` through the chain select into the output adders
+   * - 9859cb8
+     - 251,275
+     - -46.9
+     - -3.8
+     - none (engine worst +1.9, that macro address +184.5)
+
+accacad made the grant wait for every line buffer to be idle, so that phase B's selects to that macro are those
+of ``luma_addr``. 6e8297e registers the compare of the patch's neighbours with the output register, and 9859cb8
+the head block's chain entry, both from the values that their registers load at each edge, so no cycle
+changes. The engine paths of accacad and 6e8297e existed before these steps: the engine RTL of accacad is that
+of ed7f740, whose synthesis had none. The edge filters, which no step changed, move between -41.7 and -95.8 ps
+from one synthesis to the next, so a single synthesis shows the mapping's spread as much as the RTL. The
+remaining failing endpoints are all in the edge filters and their inputs from the transpose stage.

@@ -303,9 +303,9 @@ at the same address. Block column c counts across the picture from 0.
 The luma store needs 960 words and the chroma and edge-record stores 480 each,
 which leaves addresses 192 to 255 of luma pair 3 and 224 to 255 of chroma pair
 1 and edge-record macro 1. Addresses 192 to 223 of luma pair 3's narrow macro
-hold column 63 of the HTDF output (section on ring stores). The 16-bit record is ``pred_mode`` in ``[1:0]``,
-``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``, ``cu_qp`` in ``[9:4]`` and zero
-in ``[15:10]``.
+hold column 63 of the HTDF output (section on ring stores). The 16-bit record
+is ``pred_mode`` in ``[1:0]``, ``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``,
+``cu_qp`` in ``[9:4]`` and zero in ``[15:10]``.
 
 The left margin of a unit is column bx = 15 of the previous unit. It is kept
 in the spare words in two sets, chosen by unit parity, so that a unit can
@@ -626,10 +626,10 @@ The 18 macros are fixed. The next table gives the reason for each store.
    * - Store
      - Why it is kept where it is
    * - Top row
-     - Its line-buffer words are read by phase B of the unit before at the
-       start of phase A, through the luma line buffer's shared address, and
-       the first CUs of the unit need the ring at once. It is therefore
-       fetched whole at the start, or during the unit before.
+     - Its line-buffer macros are busy with phase B of the unit before at
+       the start of phase A (the luma line buffer has one address for all
+       pairs), and the first CUs of the unit need the ring at once. It is
+       therefore fetched whole at the start, or during the unit before.
    * - Bottom row
      - Written by the bottom blocks of every CU and read by the CU below,
        often within a few cycles, so a read would wait for the write before

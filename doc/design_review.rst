@@ -628,6 +628,12 @@ without running a flow.
        ``htdf_ring``), which no output check can see. The gate-level bench
        passes every run on the synthesized netlist of 6c6ca0d
        (``signoff run --only gatesim``, 673 s); the final netlist has none.
+       Since 6e8297e the compare is one registered result for each of the
+       nine neighbour blocks, shared by the 36 positions. On 9859cb8 no
+       mutant survives there; the one survivor of the draw (22) keeps
+       ``corner_column`` at a unit's start, which changes no output because
+       ``corner_valid`` is cleared in the same cycle (``signoff run --only
+       lock,design,bench,mutants -j 3``: 29 of 30 and 20 of 20).
      - ``htdf`` (cases ``htdf_ring``, ``htdf_queue``), mutants and coverage
        in CI, sign-off ``gatesim``
    * - I-10

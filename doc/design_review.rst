@@ -629,7 +629,7 @@ without running a flow.
        passes every run on the synthesized netlist of 6c6ca0d
        (``signoff run --only gatesim``, 673 s); the final netlist has none.
        Since 6e8297e the compare is one registered result for each of the
-       nine neighbour blocks, shared by the 36 positions. On 9859cb8 no
+       nine neighbour blocks, which the 36 positions read. On 9859cb8 no
        mutant survives there; the one survivor of the draw (22) keeps
        ``corner_column`` at a unit's start, which changes no output because
        ``corner_valid`` is cleared in the same cycle (``signoff run --only

@@ -221,7 +221,7 @@ module buffer_access (
     .rdata (luma_narrow_rdata[2])
   );
 
-  // Pins of luma pair 3's narrow macro, shared with the HTDF's column-63 words
+  // Pins of luma pair 3's narrow macro, which also holds the HTDF's column-63 words
   logic        column_grant;
   logic [7:0]  luma_narrow_addr_3;
   logic [63:0] luma_narrow_wdata_3;

@@ -520,6 +520,11 @@ without running a flow.
        fewest that hold the limit, and its 8,573 flops and the row pass's two
        17-block rows keep the block about 2.9 times its budget. The next
        steps move that state into SRAM words, with a review of their own.
+       The engine's first such step (ed7f740 to 9859cb8) keeps column 63
+       of each unit in spare words of luma pair 3's narrow macro and takes
+       the engine from 55,803 to 53,326 generic cells. It has not yet had
+       that review. The specification (HTDF, Ring stores) gives the reason that
+       keeps each other store in flops.
      - ``runs/unit_cells.rst`` (per-unit counts before and after), the
        bench, ``make rate-pictures``
    * - I-2
@@ -627,19 +632,15 @@ without running a flow.
        ``htdf_ring``), which no output check can see. The gate-level bench
        passes every run on the synthesized netlist of 6c6ca0d
        (``signoff run --only gatesim``, 673 s); the final netlist has none.
-       On 908d17b the draw names the compare mutants #18 (bit 2 of one
-       position's column sum stuck at 0) and #24 (one position's column
-       compare stuck at 1), and the third survivor, #95, keeps entry 6 of
-       the start-corner store from ever becoming valid. With the bench and
-       cases of 24d4f32 every run gives the same output beats with each of
-       the three as without (the mutated netlist of ``signoff run --only
-       mutants``, every run). #18 moves the last beat of 20 units in
-       ``htdf`` and 6 in ``narrow_bigcu`` by up to 3 cycles, and #24 and #95
-       move none. A miss in the start-corner store falls back to the side
-       column or a read of the block from the bank, which holds the same
-       sample, so #95 can change only cycles. The clear of
-       ``start_corner_valid`` at a unit's start is covered by
-       ``htdf_top_right``, which fails without it.
+       Since 6e8297e the compare is one registered result for each of the
+       nine neighbour blocks, which the 36 positions read. On 9859cb8 no
+       mutant survives there; the one survivor of the draw (22) keeps
+       ``corner_column`` at a unit's start, which changes no output because
+       ``corner_valid`` is cleared in the same cycle (``signoff run --only
+       lock,design,bench,mutants -j 3``: 29 of 30 and 20 of 20).
+       The clear of ``start_corner_valid`` at a unit's start is covered by
+       ``htdf_top_right``, which fails without it (a scratch copy of the RTL
+       of 24d4f32 without the clear fails at output beat 1,876).
      - ``htdf`` (cases ``htdf_ring``, ``htdf_queue``, ``htdf_top_right``),
        mutants and coverage in CI, sign-off ``gatesim``
    * - I-10

@@ -308,9 +308,9 @@ at the same address. Block column c counts across the picture from 0.
 The luma store needs 960 words and the chroma and edge-record stores 480 each,
 which leaves addresses 192 to 255 of luma pair 3 and 224 to 255 of chroma pair
 1 and edge-record macro 1. Addresses 192 to 223 of luma pair 3's narrow macro
-hold column 63 of the HTDF output (section on ring stores). The 16-bit record is ``pred_mode`` in ``[1:0]``,
-``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``, ``cu_qp`` in ``[9:4]`` and zero
-in ``[15:10]``.
+hold column 63 of the HTDF output (section on ring stores). The 16-bit record
+is ``pred_mode`` in ``[1:0]``, ``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``,
+``cu_qp`` in ``[9:4]`` and zero in ``[15:10]``.
 
 The left margin of a unit is column bx = 15 of the previous unit. It is kept
 in the spare words in two sets, chosen by unit parity, so that a unit can
@@ -631,10 +631,10 @@ The 18 macros are fixed. The next table gives the reason for each store.
    * - Store
      - Why it is kept where it is
    * - Top row
-     - Its line-buffer words are read by phase B of the unit before at the
-       start of phase A, through the luma line buffer's shared address, and
-       the first CUs of the unit need the ring at once. It is therefore
-       fetched whole at the start, or during the unit before.
+     - Its line-buffer macros are busy with phase B of the unit before at
+       the start of phase A (the luma line buffer has one address for all
+       pairs), and the first CUs of the unit need the ring at once. It is
+       therefore fetched whole at the start, or during the unit before.
    * - Bottom row
      - Written by the bottom blocks of every CU and read by the CU below,
        often within a few cycles, so a read would wait for the write before
@@ -690,15 +690,16 @@ how often it is needed.
 Most of the misses are CUs coded right to left whose neighbours on both sides
 are decoded, where the side column holds only one of the two columns.
 
-The engine is over its budget by about 2.4 times, with 52,833 generic cells
-at 9 lanes (commit ed7f740). The nine lanes take 17,419 of them. Of the
-engine's own 35,412, the ring stores with their reads and writes take about
-12,400 (2,696 flops), and the accumulators, slot sums and partial-sum chain
-1,995 flops. The read buffers, the blocks in flight (whose chroma is carried
-only to be written back), the queue, the patch and the output register take
-most of the other 2,800 flops. At 8 lanes the engine had 53,800 generic
-cells against 55,827 at 9 (commit 62dcea3), before the steps of ed7f740. The
-section on the cell budget gives the counts of every unit.
+The engine is over its budget by about 2.4 times, with 53,326 generic cells
+at 9 lanes (commit 9859cb8). The nine lanes take about 17,400 of them. Of
+the engine's own cells, the ring stores with their reads and writes take
+about 12,400 (2,696 flops, measured on ed7f740), and the accumulators, slot
+sums and partial-sum chain 1,995 flops. The read buffers, the blocks in
+flight (whose chroma is carried only to be written back), the queue, the
+patch and the output register take most of the other 2,800 flops. At 8 lanes
+the engine had 53,800 generic cells against 55,827 at 9 (commit 62dcea3),
+before the steps of 794cf09 to 9859cb8. The section on the cell budget gives
+the counts of every unit.
 
 
 Deblocking
@@ -1791,11 +1792,11 @@ and writes the row registers column by column (row pass section). The
 transpose stage is then 63,571 cells, 14,955 of them flip-flops, which alone
 is almost its budget, because the two rows of 17 blocks remain. The whole
 block is still about 2.4 times its budget (design review I-1).
-Commit ed7f740, on the HTDF side, moves
-the engine's column-63 stores into spare line-buffer words and reads the
-partial-sum chain at the five entries that a CU width can select, which takes
-the engine from 55,803 to 52,833 and the whole block of 6bb3dc9 to 225,426
-(runs/unit_cells.rst). The engine's nine lanes alone take 17,419 cells, so it
+Commits 794cf09 to
+9859cb8, on the HTDF side, move the engine's column-63 stores into spare line-buffer words and
+read the partial-sum chain at the five entries that a CU width can select,
+which takes the engine from 55,803 to 53,326 (``runs/unit_cells.rst``).
+The engine's nine lanes alone take 17,419 cells, so it
 cannot reach its budget while its other ring stores stay flops.
 
 

@@ -100,4 +100,8 @@ cycle its data arrives. The bench passes 16 of 16 on 5eb3e2e (15 of 16 on 91b150
 of ``htdf_extremes`` takes 986 cycles against 1,017, ``make rate-pictures`` passes 24 of 24 with 998 cycles at the
 worst unit, and ``make rate-nonaddb`` passes. The change adds two flops for the second link flag and a two-bit
 count of pictures in flight, drops the two registered drain-end flags, and adds a select of the fallback register
-at each of the 36 ring positions of the lane inputs. It has not been synthesized or timed.
+at each of the 36 ring positions of the lane inputs. On 5eb3e2e ``signoff run --only lock,design,bench,mutants``
+catches 28 of 30 mutants and 20 of 20 in control logic. The survivors are a stuck bit of the row pass's record read
+in the transpose stage and a stuck bit of the column compare of ``out_match`` in the HTDF engine, which, like the
+compare mutants of design review I-9, can move only cycles. ``signoff run --only coverage`` reaches 99.5% of lines
+and 99.0% of branches. The change has not been synthesized or timed.

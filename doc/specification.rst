@@ -769,6 +769,43 @@ with bS 4 is the strong filter, which can change p2 to q2. With bS 1 to 3 it
 changes p0 and q0, and p1 or q1 where the side's own activity test passes.
 The chroma filter changes p0 and q0. Every output is clipped to 0 to 1023.
 
+Filters
+~~~~~~~
+
+Each filter takes eight lines in one cycle (``valid_in`` or ``row_in``) and
+returns them two cycles later in its output register, the luma filter's
+lines as p3 to q3 and the chroma filter's as p1 to q1. Both stages are
+clock-gated, and a window's transfer with no enabled segment loads neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - What it forms
+   * - Decide
+     - The line tests, and three sums of each luma line (one of each chroma
+       line) from ``lines_in``. For a segment with bS 1 to 3 they are the
+       normal filter's deltas before clipping. For bS 4 the same adders form
+       the strong filter's shared terms, p2 + p1 + p0 + q0, q2 + q1 + q0 +
+       p0 and p1 + p0 + q0 + q1, each plus its rounding 2 (for chroma the
+       strong p0), scaled to the same register bits. A row transfer loads the
+       row pass's samples in place of the middle four.
+   * - Apply
+     - The clipped deltas and their sums, the strong results from the three
+       terms, and the four-tap filter of a row transfer, then the select into
+       the output register
+
+The four-tap filter is formed in the apply stage alone, because the row
+pass's horizontal luma lines (4 to 7) and every chroma line reach the filter
+late in the cycle. Its p1 and q1 step shares an adder with the normal
+filter's delta1, and half the inner step takes one adder for both signs. The
+four-tap sum, and for luma p1 - q1, are formed with both signs in parallel,
+to take their magnitudes without a negation on the path to the output
+register. A row
+transfer returns p3, p2, q2 and q3 of a luma line as they came, whatever
+``param_in`` holds.
+
 
 Output order and picture edges
 ------------------------------

@@ -34,31 +34,45 @@ module chroma_edge_filter (
     end
   endfunction
 
+  // Add three vectors in carry-save form
+  function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    carry_save = {carry, sum};
+  endfunction
+
   // Transfers with no enabled segment leave both stage clocks off and raise no valid_out.
   // The caller keeps its own copy of the lines in that case.
   logic any_enabled;
 
   assign any_enabled = param_in[0] || param_in[32] || param_in[64] || param_in[96];
 
-  // Decide stage: line tests and the raw delta
-  // The chroma tc is at most 52, so the delta clipped in the apply stage fits in 7 bits.
+  // Decide stage: line tests and the edge sum
+  // A segment with bS 4 takes the strong filter, so its sum is the strong p0 sum instead of the normal
+  // filter's delta, on the same adders and scaled to the same register bits. The chroma tc is at most 52, so
+  // the delta clipped in the apply stage fits in 7 bits.
   logic [39:0]        decide_samples [8];
   logic               decide_filter [8];
   logic               decide_strong [8];
   logic signed [10:0] decide_delta0 [8];
 
   for (genvar l = 0; l < 8; l++) begin : g_decide
-    logic [31:0]        param;
-    logic [9:0]         p1, p0, q0, q1;
-    logic [9:0]         alpha;
-    logic [9:0]         beta;
-    logic [2:0]         bs;
-    logic signed [15:0] sum0;
+    logic [31:0] param;
+    logic [9:0]  p1, p0, q0, q1;
+    logic [9:0]  alpha;
+    logic [9:0]  beta;
+    logic [2:0]  bs;
+    logic        strong_segment;
+    logic [13:0] edge_operand [5];
+    logic [13:0] edge_term;
 
     assign param = param_in[32*(l/2) +: 32];
     assign bs = param[3:1];
     assign beta = param[21:12];
     assign alpha = param[31:22];
+    assign strong_segment = (bs == BS_INTRA_STRONG);
 
     assign p1 = lines_in[10*(4*l)   +: 10];
     assign p0 = lines_in[10*(4*l+1) +: 10];
@@ -68,12 +82,19 @@ module chroma_edge_filter (
     // Test the line
     assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_limit(11'(p0) - 11'(q0), alpha)
                               && inside_limit(11'(p1) - 11'(p0), beta) && inside_limit(11'(q1) - 11'(q0), beta);
-    assign decide_strong[l] = (bs == BS_INTRA_STRONG);
+    assign decide_strong[l] = strong_segment;
     assign decide_samples[l] = lines_in[40*l +: 40];
 
-    // Form the raw delta
-    assign sum0 = (16'(q0) << 2) - (16'(p0) << 2) + 16'(p1) - 16'(q1) + 16'sd4;
-    assign decide_delta0[l] = 11'(sum0 >>> 3);
+    // Form the sum
+    // The normal filter's term is 4 q0 - 4 p0 + p1 - q1 + 4, with each subtrahend complemented and its 1
+    // added in the constant, and the strong one 2 (2 p1 + p0 + q1 + 2).
+    assign edge_operand[0] = strong_segment ? 14'(p1) << 2 : 14'(q0) << 2;
+    assign edge_operand[1] = strong_segment ? 14'(p0) << 1 : ~(14'(p0) << 2);
+    assign edge_operand[2] = strong_segment ? 14'd0 : 14'(p1);
+    assign edge_operand[3] = strong_segment ? 14'(q1) << 1 : ~14'(q1);
+    assign edge_operand[4] = strong_segment ? 14'd4 : 14'd6;
+    assign edge_term = edge_operand[0] + edge_operand[1] + edge_operand[2] + edge_operand[3] + edge_operand[4];
+    assign decide_delta0[l] = edge_term[13:3];
   end
 
   // Hold the decide stage
@@ -134,6 +155,8 @@ module chroma_edge_filter (
     logic signed [6:0]  addb_delta0;
     logic signed [13:0] row_sum;
     logic signed [13:0] row_sum_negated;
+    logic [13:0]        row_partial [3];
+    logic [13:0]        row_carry [3];
     logic               row_negative;
     logic [9:0]         row_step;
     logic [5:0]         row_limit;
@@ -177,12 +200,14 @@ module chroma_edge_filter (
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
-    // sum is formed with both signs to take the magnitude without a negation. The step is the magnitude up to
-    // the limit, then falls to zero at twice the limit.
+    // sum is kept in carry-save form and added out with both signs, to take the magnitude without a negation.
+    // The step is the magnitude up to the limit, then falls to zero at twice the limit.
     assign row_limit = apply_row_limit[l/2];
-    assign row_sum = 14'(row_samples[0 +: 10]) - (14'(p0) << 2) + (14'(q0) << 2) - 14'(row_samples[30 +: 10]);
-    assign row_sum_negated = 14'(row_samples[30 +: 10]) - (14'(q0) << 2) + (14'(p0) << 2)
-                           - 14'(row_samples[0 +: 10]);
+    assign {row_carry[0], row_partial[0]} = carry_save(14'(row_samples[0 +: 10]), ~(14'(p0) << 2), 14'(q0) << 2);
+    assign {row_carry[1], row_partial[1]} = carry_save(row_partial[0], row_carry[0], ~14'(row_samples[30 +: 10]));
+    assign {row_carry[2], row_partial[2]} = carry_save(row_partial[1], row_carry[1], 14'd2);
+    assign row_sum = row_partial[2] + row_carry[2];
+    assign row_sum_negated = ~row_partial[2] + ~row_carry[2] + 14'd2;
     assign row_negative = row_sum[13];
     assign row_step = row_negative ? row_sum_negated[12:3] : row_sum[12:3];
     always_comb begin
@@ -204,7 +229,8 @@ module chroma_edge_filter (
     assign normal_q0 = clip_sample(signed'({2'b0, q0}) - 12'(addb_delta0));
 
     // Strong filter
-    assign strong_p0 = ((12'(p1) << 1) + 12'(p0) + 12'(q1) + 12'd2) >> 2;
+    // The decide stage formed the strong p0.
+    assign strong_p0 = 12'(apply_delta0[l][9:0]);
     assign strong_q0 = ((12'(q1) << 1) + 12'(q0) + 12'(p1) + 12'd2) >> 2;
 
     // Select the line result

@@ -32,6 +32,15 @@ module luma_edge_filter (
     end
   endfunction
 
+  // Add three vectors in carry-save form
+  function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    carry_save = {carry, sum};
+  endfunction
+
   // Clip a delta to +-limit
   function automatic logic signed [6:0] clip_delta(input logic signed [10:0] delta, input logic [6:0] limit);
     if (delta > $signed({4'b0000, limit})) begin
@@ -49,20 +58,22 @@ module luma_edge_filter (
 
   assign any_enabled = param_in[0] || param_in[32];
 
-  // Decide stage: line tests and raw deltas
-  // delta0 is clipped to +-c0, where c0 is c1, c1 + 2 or c1 + 4 by the number of flat sides, and delta1 to
-  // +-c1. The apply stage clips, and a delta forced to zero leaves its sample unchanged.
-  logic [79:0]        decide_samples [8];
-  logic               decide_filter [8];
-  logic               decide_strong [8];
-  logic               decide_ap [8];
-  logic               decide_aq [8];
-  logic               decide_full_p [8];
-  logic               decide_full_q [8];
-  logic signed [10:0] decide_delta0 [8];
-  logic signed [10:0] decide_delta1_p [8];
-  logic signed [10:0] decide_delta1_q [8];
-  logic [6:0]         decide_limit [2][3];
+  // Decide stage: line tests and sums
+  // A segment with bS 4 takes the strong filter, so its three sums are the strong filter's shared terms
+  // instead of the normal filter's deltas, on the same adders. Each sum is scaled so that the register takes
+  // the same bits in both cases: p1 + p0 + q0 + q1 + 2 in place of delta0, and p2 + p1 + p0 + q0 + 2 and
+  // q2 + q1 + q0 + p0 + 2 in place of the delta1 sums. The apply stage clips the deltas.
+  logic [79:0] decide_samples [8];
+  logic        decide_filter [8];
+  logic        decide_strong [8];
+  logic        decide_ap [8];
+  logic        decide_aq [8];
+  logic        decide_full_p [8];
+  logic        decide_full_q [8];
+  logic [11:0] decide_edge [8];
+  logic [11:0] decide_side_p [8];
+  logic [11:0] decide_side_q [8];
+  logic [6:0]  decide_limit [2][3];
 
   // Form the clipping bounds of each segment
   // The tc limits are at most 54, so a bound fits in 7 bits.
@@ -78,19 +89,24 @@ module luma_edge_filter (
     logic [9:0]         alpha;
     logic [9:0]         beta;
     logic [2:0]         bs;
+    logic               strong_segment;
     logic               near;
     logic signed [10:0] edge_step;
-    logic signed [15:0] sum0;
     logic [10:0]        edge_sum;
     logic [11:0]        side_sum_p;
     logic [11:0]        side_sum_q;
-    logic signed [15:0] sum1_p;
-    logic signed [15:0] sum1_q;
+    logic [15:0]        edge_operand [5];
+    logic [15:0]        side_operand_p [5];
+    logic [15:0]        side_operand_q [5];
+    logic [15:0]        edge_term;
+    logic [15:0]        side_term_p;
+    logic [15:0]        side_term_q;
 
     assign param = param_in[32*(l/4) +: 32];
     assign bs = param[3:1];
     assign beta = param[21:12];
     assign alpha = param[31:22];
+    assign strong_segment = (bs == BS_INTRA_STRONG);
 
     assign p2 = lines_in[10*(8*l+1) +: 10];
     assign p1 = lines_in[10*(8*l+2) +: 10];
@@ -107,43 +123,61 @@ module luma_edge_filter (
 
     assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_limit(edge_step, alpha)
                               && inside_limit(11'(p1) - 11'(p0), beta) && inside_limit(11'(q1) - 11'(q0), beta);
-    assign decide_strong[l] = (bs == BS_INTRA_STRONG);
+    assign decide_strong[l] = strong_segment;
     assign decide_full_p[l] = decide_ap[l] && near;
     assign decide_full_q[l] = decide_aq[l] && near;
     assign decide_samples[l] = lines_in[80*l +: 80];
 
-    // Form the raw deltas
-    // The delta1 sums share p0 + q0.
-    assign sum0 = (16'(q0) << 2) - (16'(p0) << 2) + 16'(p1) - 16'(q1) + 16'sd4;
+    // Form the sums
+    // The normal filter's terms are 4 q0 - 4 p0 + p1 - q1 + 4 and 3 (p2 + p0 + q0) - 8 p1 - q1, with each
+    // subtrahend complemented and its 1 added in the constant.
     assign edge_sum = 11'(p0) + 11'(q0);
     assign side_sum_p = 12'(edge_sum) + 12'(p2);
     assign side_sum_q = 12'(edge_sum) + 12'(q2);
-    assign sum1_p = (16'(side_sum_p) << 1) + 16'(side_sum_p) - (16'(p1) << 3) - 16'(q1);
-    assign sum1_q = (16'(side_sum_q) << 1) + 16'(side_sum_q) - (16'(q1) << 3) - 16'(p1);
+    assign edge_operand[0] = strong_segment ? 16'(q0) << 3 : 16'(q0) << 2;
+    assign edge_operand[1] = strong_segment ? 16'(p0) << 3 : ~(16'(p0) << 2);
+    assign edge_operand[2] = strong_segment ? 16'(p1) << 3 : 16'(p1);
+    assign edge_operand[3] = strong_segment ? 16'(q1) << 3 : ~16'(q1);
+    assign edge_operand[4] = strong_segment ? 16'd16 : 16'd6;
+    assign side_operand_p[0] = strong_segment ? 16'(side_sum_p) << 4 : 16'(side_sum_p);
+    assign side_operand_p[1] = strong_segment ? 16'd0 : 16'(side_sum_p) << 1;
+    assign side_operand_p[2] = strong_segment ? 16'(p1) << 4 : ~(16'(p1) << 3);
+    assign side_operand_p[3] = strong_segment ? 16'd0 : ~16'(q1);
+    assign side_operand_p[4] = strong_segment ? 16'd32 : 16'd2;
+    assign side_operand_q[0] = strong_segment ? 16'(side_sum_q) << 4 : 16'(side_sum_q);
+    assign side_operand_q[1] = strong_segment ? 16'd0 : 16'(side_sum_q) << 1;
+    assign side_operand_q[2] = strong_segment ? 16'(q1) << 4 : ~(16'(q1) << 3);
+    assign side_operand_q[3] = strong_segment ? 16'd0 : ~16'(p1);
+    assign side_operand_q[4] = strong_segment ? 16'd32 : 16'd2;
+    assign edge_term = edge_operand[0] + edge_operand[1] + edge_operand[2] + edge_operand[3] + edge_operand[4];
+    assign side_term_p = side_operand_p[0] + side_operand_p[1] + side_operand_p[2] + side_operand_p[3]
+                       + side_operand_p[4];
+    assign side_term_q = side_operand_q[0] + side_operand_q[1] + side_operand_q[2] + side_operand_q[3]
+                       + side_operand_q[4];
 
-    assign decide_delta0[l] = 11'(sum0 >>> 3);
-    assign decide_delta1_p[l] = 11'(sum1_p >>> 4);
-    assign decide_delta1_q[l] = 11'(sum1_q >>> 4);
+    assign decide_edge[l] = edge_term[14:3];
+    assign decide_side_p[l] = side_term_p[15:4];
+    assign decide_side_q[l] = side_term_q[15:4];
   end
 
   // Hold the decide stage
   // In non-ADDB mode the row pass loads its picked lines into the sample registers every cycle, without the
   // decide logic, and the apply stage filters them.
-  logic [79:0]        apply_samples [8];
-  logic               apply_filter [8];
-  logic               apply_strong [8];
-  logic               apply_ap [8];
-  logic               apply_aq [8];
-  logic               apply_full_p [8];
-  logic               apply_full_q [8];
-  logic signed [10:0] apply_delta0 [8];
-  logic signed [10:0] apply_delta1_p [8];
-  logic signed [10:0] apply_delta1_q [8];
-  logic [6:0]         apply_limit [2][3];
-  logic [5:0]         apply_row_limit [2];
-  logic               apply_valid;
-  logic               apply_row;
-  logic               decide_clk;
+  logic [79:0] apply_samples [8];
+  logic        apply_filter [8];
+  logic        apply_strong [8];
+  logic        apply_ap [8];
+  logic        apply_aq [8];
+  logic        apply_full_p [8];
+  logic        apply_full_q [8];
+  logic [11:0] apply_edge [8];
+  logic [11:0] apply_side_p [8];
+  logic [11:0] apply_side_q [8];
+  logic [6:0]  apply_limit [2][3];
+  logic [5:0]  apply_row_limit [2];
+  logic        apply_valid;
+  logic        apply_row;
+  logic        decide_clk;
 
   clock_gate u_decide_gate (
     .clk         (clk),
@@ -164,9 +198,9 @@ module luma_edge_filter (
       apply_aq[l] <= decide_aq[l];
       apply_full_p[l] <= decide_full_p[l];
       apply_full_q[l] <= decide_full_q[l];
-      apply_delta0[l] <= decide_delta0[l];
-      apply_delta1_p[l] <= decide_delta1_p[l];
-      apply_delta1_q[l] <= decide_delta1_q[l];
+      apply_edge[l] <= decide_edge[l];
+      apply_side_p[l] <= decide_side_p[l];
+      apply_side_q[l] <= decide_side_q[l];
     end
     for (int s = 0; s < 2; s++) begin
       for (int k = 0; k < 3; k++) begin
@@ -187,8 +221,9 @@ module luma_edge_filter (
   end
 
   // Apply stage: normal and strong filters, and the non-ADDB filter
-  // The non-ADDB filter forms the step of each sample for both signs and selects late, on adders of its own
-  // to keep the mode select off the adders of the normal filter.
+  // The non-ADDB p0 and q0 take the step for both signs and select late, on adders of their own, to keep the
+  // mode select off the normal filter's adders. The outer step of p1 and q1 shares its adder with the normal
+  // filter's delta1, and half the inner step takes one adder for both signs, whose sign is known early.
   logic [639:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply
@@ -199,26 +234,30 @@ module luma_edge_filter (
     logic signed [6:0]  addb_delta1_q;
     logic signed [13:0] row_sum;
     logic signed [13:0] row_sum_negated;
+    logic [13:0]        row_partial [3];
+    logic [13:0]        row_carry [3];
     logic               row_negative;
     logic [9:0]         row_step;
     logic [5:0]         row_limit;
-    logic [9:0]         limit;
-    logic signed [11:0] outer;
-    logic [10:0]        outer_magnitude;
-    logic [9:0]         outer_half;
-    logic [9:0]         limit_half;
+    logic [5:0]         limit;
+    logic [4:0]         limit_half;
+    logic [11:0]        outer;
+    logic [11:0]        outer_negated;
+    logic               outer_negative;
+    logic [8:0]         outer_half;
     logic               outer_smaller;
-    logic signed [6:0]  outer_delta;
+    logic [11:0]        step_p1;
+    logic [11:0]        step_q1;
+    logic [11:0]        half_step_p1;
+    logic [11:0]        half_step_q1;
     logic [9:0]         p0_up;
     logic [9:0]         p0_down;
     logic [9:0]         q0_up;
     logic [9:0]         q0_down;
-    logic [9:0]         p1_up;
-    logic [9:0]         p1_down;
-    logic [9:0]         q1_up;
-    logic [9:0]         q1_down;
-    logic [9:0]         p1_outer;
-    logic [9:0]         q1_outer;
+    logic [9:0]         p1_stepped;
+    logic [9:0]         q1_stepped;
+    logic [9:0]         p1_halved;
+    logic [9:0]         q1_halved;
     logic [12:0]        full_p0, full_p1, full_p2;
     logic [12:0]        full_q0, full_q1, full_q2;
     logic [11:0]        short_p0, short_q0;
@@ -238,67 +277,81 @@ module luma_edge_filter (
 
     // Clip the ADDB deltas
     assign flat_sides = 2'(apply_ap[l]) + 2'(apply_aq[l]);
-    assign addb_delta0 = clip_delta(apply_delta0[l], apply_limit[l/4][flat_sides]);
-    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_delta1_p[l], apply_limit[l/4][0]) : 7'sd0;
-    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_delta1_q[l], apply_limit[l/4][0]) : 7'sd0;
+    assign addb_delta0 = clip_delta(apply_edge[l][10:0], apply_limit[l/4][flat_sides]);
+    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_side_p[l][10:0], apply_limit[l/4][0]) : 7'sd0;
+    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_side_q[l][10:0], apply_limit[l/4][0]) : 7'sd0;
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
-    // sum is formed with both signs to take the magnitude without a negation. The step is the magnitude up to
-    // the limit, then falls to zero at twice the limit.
+    // sum is kept in carry-save form and added out with both signs, to take the magnitude without a negation.
+    // The step is the magnitude up to the limit, then falls to zero at twice the limit, so it never exceeds
+    // the 6-bit limit.
     assign row_limit = apply_row_limit[l/4];
-    assign row_sum = 14'(p1) - (14'(p0) << 2) + (14'(q0) << 2) - 14'(q1);
-    assign row_sum_negated = 14'(q1) - (14'(q0) << 2) + (14'(p0) << 2) - 14'(p1);
+    assign {row_carry[0], row_partial[0]} = carry_save(14'(p1), ~(14'(p0) << 2), 14'(q0) << 2);
+    assign {row_carry[1], row_partial[1]} = carry_save(row_partial[0], row_carry[0], ~14'(q1));
+    assign {row_carry[2], row_partial[2]} = carry_save(row_partial[1], row_carry[1], 14'd2);
+    assign row_sum = row_partial[2] + row_carry[2];
+    assign row_sum_negated = ~row_partial[2] + ~row_carry[2] + 14'd2;
     assign row_negative = row_sum[13];
     assign row_step = row_negative ? row_sum_negated[12:3] : row_sum[12:3];
     always_comb begin
       if (row_step <= {4'b0000, row_limit}) begin
-        limit = row_step;
+        limit = row_step[5:0];
       end else if (row_step < {3'b000, row_limit, 1'b0}) begin
-        limit = {3'b000, row_limit, 1'b0} - row_step;
+        limit = 6'({row_limit, 1'b0} - 7'(row_step));
       end else begin
-        limit = 10'd0;
+        limit = 6'd0;
       end
     end
 
     // Bound the non-ADDB outer step by half the inner step
-    // The outer half is taken only below the limit half, at most 23, so five bits of it suffice.
+    // The difference is formed with both signs to take its magnitude without a negation. The outer half is
+    // taken only below the limit half, at most 31, so five bits of it suffice.
+    assign limit_half = limit[5:1];
     assign outer = 12'(p1) - 12'(q1);
-    assign outer_magnitude = outer[11] ? 11'(-outer) : 11'(outer);
-    assign outer_half = 10'(outer_magnitude[10:2]);
-    assign limit_half = limit >> 1;
-    assign outer_smaller = (outer_half < limit_half);
-    assign outer_delta = outer[11] ? 7'(outer_half[4:0]) : -7'(outer_half[4:0]);
-    assign p1_outer = clip_sample(signed'({2'b0, p1}) + 12'(outer_delta));
-    assign q1_outer = clip_sample(signed'({2'b0, q1}) - 12'(outer_delta));
+    assign outer_negated = 12'(q1) - 12'(p1);
+    assign outer_negative = outer[11];
+    assign outer_half = outer_negative ? outer_negated[10:2] : outer[10:2];
+    assign outer_smaller = (outer_half < 9'(limit_half));
 
-    // Form both signs of each non-ADDB step
+    // Step p1 and q1 by the outer step or the normal filter's delta1
+    // The outer step moves p1 against the sign of p1 - q1, and q1 the other way, so one of the two takes the
+    // complement and a carry.
+    assign step_p1 = !apply_row ? 12'(addb_delta1_p) : outer_negative ? 12'(outer_half[4:0]) : ~12'(outer_half[4:0]);
+    assign step_q1 = !apply_row ? 12'(addb_delta1_q) : outer_negative ? ~12'(outer_half[4:0]) : 12'(outer_half[4:0]);
+    assign p1_stepped = clip_sample(signed'(12'(p1) + step_p1 + 12'(apply_row && !outer_negative)));
+    assign q1_stepped = clip_sample(signed'(12'(q1) + step_q1 + 12'(apply_row && outer_negative)));
+
+    // Step p1 and q1 by half the inner step, against the sign of p1 - q1
+    assign half_step_p1 = outer_negative ? 12'(limit_half) : ~12'(limit_half);
+    assign half_step_q1 = outer_negative ? ~12'(limit_half) : 12'(limit_half);
+    assign p1_halved = clip_sample(signed'(12'(p1) + half_step_p1 + 12'(!outer_negative)));
+    assign q1_halved = clip_sample(signed'(12'(q1) + half_step_q1 + 12'(outer_negative)));
+
+    // Form both signs of the non-ADDB inner step
     assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(limit));
     assign p0_down = clip_sample(signed'({2'b0, p0}) - 12'(limit));
     assign q0_up = clip_sample(signed'({2'b0, q0}) + 12'(limit));
     assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(limit));
-    assign p1_up = clip_sample(signed'({2'b0, p1}) + 12'(limit_half));
-    assign p1_down = clip_sample(signed'({2'b0, p1}) - 12'(limit_half));
-    assign q1_up = clip_sample(signed'({2'b0, q1}) + 12'(limit_half));
-    assign q1_down = clip_sample(signed'({2'b0, q1}) - 12'(limit_half));
 
     // Normal filter
     assign normal_line[0  +: 10] = p3;
     assign normal_line[10 +: 10] = p2;
-    assign normal_line[20 +: 10] = clip_sample(signed'({2'b0, p1}) + 12'(addb_delta1_p));
+    assign normal_line[20 +: 10] = p1_stepped;
     assign normal_line[30 +: 10] = clip_sample(signed'({2'b0, p0}) + 12'(addb_delta0));
     assign normal_line[40 +: 10] = clip_sample(signed'({2'b0, q0}) - 12'(addb_delta0));
-    assign normal_line[50 +: 10] = clip_sample(signed'({2'b0, q1}) + 12'(addb_delta1_q));
+    assign normal_line[50 +: 10] = q1_stepped;
     assign normal_line[60 +: 10] = q2;
     assign normal_line[70 +: 10] = q3;
 
     // Strong filter, with the short form where the side is not flat
-    assign full_p0 = (13'(p2) + (13'(p1) << 1) + (13'(p0) << 1) + (13'(q0) << 1) + 13'(q1) + 13'd4) >> 3;
-    assign full_p1 = (13'(p2) + 13'(p1) + 13'(p0) + 13'(q0) + 13'd2) >> 2;
-    assign full_p2 = ((13'(p3) << 1) + (13'(p2) << 1) + 13'(p2) + 13'(p1) + 13'(p0) + 13'(q0) + 13'd4) >> 3;
-    assign full_q0 = (13'(q2) + (13'(q1) << 1) + (13'(q0) << 1) + (13'(p0) << 1) + 13'(p1) + 13'd4) >> 3;
-    assign full_q1 = (13'(q2) + 13'(q1) + 13'(q0) + 13'(p0) + 13'd2) >> 2;
-    assign full_q2 = ((13'(q3) << 1) + (13'(q2) << 1) + 13'(q2) + 13'(q1) + 13'(q0) + 13'(p0) + 13'd4) >> 3;
+    // The decide stage's three sums each carry a rounding 2.
+    assign full_p1 = 13'(apply_side_p[l]) >> 2;
+    assign full_p0 = (13'(apply_side_p[l]) + 13'(apply_edge[l])) >> 3;
+    assign full_p2 = ((13'(p3) << 1) + (13'(p2) << 1) + 13'(apply_side_p[l]) + 13'd2) >> 3;
+    assign full_q1 = 13'(apply_side_q[l]) >> 2;
+    assign full_q0 = (13'(apply_side_q[l]) + 13'(apply_edge[l])) >> 3;
+    assign full_q2 = ((13'(q3) << 1) + (13'(q2) << 1) + 13'(apply_side_q[l]) + 13'd2) >> 3;
     assign short_p0 = ((12'(p1) << 1) + 12'(p0) + 12'(q1) + 12'd2) >> 2;
     assign short_q0 = ((12'(q1) << 1) + 12'(q0) + 12'(p1) + 12'd2) >> 2;
 
@@ -312,16 +365,17 @@ module luma_edge_filter (
     assign strong_line[70 +: 10] = q3;
 
     // Select the line result
-    // The non-ADDB p1 and q1 take the outer step where it is the smaller, else half the inner step, against
-    // the sign of p1 - q1. p0 and q0 take the inner step against the sign of the sum.
+    // A row transfer leaves p3, p2, q2 and q3 as they came. p1 and q1 take the outer step where it is the
+    // smaller, else half the inner step, and p0 and q0 take the inner step against the sign of the sum.
     assign addb_line = !apply_filter[l] ? apply_samples[l]
                      : apply_strong[l]  ? strong_line
                      : normal_line;
-    assign row_line[30 +: 10] = outer_smaller ? q1_outer : outer[11] ? q1_down : q1_up;
+    assign row_line[30 +: 10] = outer_smaller ? q1_stepped : q1_halved;
     assign row_line[20 +: 10] = row_negative ? q0_up : q0_down;
     assign row_line[10 +: 10] = row_negative ? p0_down : p0_up;
-    assign row_line[0  +: 10] = outer_smaller ? p1_outer : outer[11] ? p1_up : p1_down;
-    assign lines_next[80*l +: 80] = apply_row ? {addb_line[79:60], row_line, addb_line[19:0]} : addb_line;
+    assign row_line[0  +: 10] = outer_smaller ? p1_stepped : p1_halved;
+    assign lines_next[80*l +: 80] = apply_row ? {apply_samples[l][60 +: 20], row_line, apply_samples[l][0 +: 20]}
+                                  : addb_line;
   end
 
   // Register the output

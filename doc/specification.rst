@@ -1426,10 +1426,11 @@ Cells of the deblocking units
 
 Only the edge decision is within its budget (section on the cell budget). The
 row registers, their write-back and line-word selects and the chroma and
-horizontal picks keep the transpose stage about six times over, and the
-filters carry the four-tap filter of the row pass for both directions beside
-their ADDB logic. Where the cells of the transpose stage go is recorded in
-``runs/deblocking_cells.rst``.
+horizontal picks keep the transpose stage about six times over. The filters
+carry the four-tap filter of the row pass for both directions beside their
+ADDB logic, in the apply stage alone, and stay about twice over after sharing
+their adders between the modes. Where the cells of the transpose stage and of
+the filters go is recorded in ``runs/deblocking_cells.rst``.
 
 Reset
 -----
@@ -1604,35 +1605,41 @@ clock tree and hold repair come on top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 18 18
+   :widths: 28 12 15 15 15 15
 
    * - Unit
      - Budget
+     - af42416
      - 6bb3dc9
      - ce1e1bf
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
+     - 55,816 (9 lanes)
      - 55,803 (9 lanes)
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
+     - 100,496
      - 100,531
      - 119,974
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
+     - 34,186
      - 39,775
      - 34,298
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
+     - 14,271
      - 14,855
      - 9,984
      - 9,752
    * - Edge decision
      - 8,000
+     - 8,023
      - 8,035
      - 8,000
      - 8,029
@@ -1640,14 +1647,17 @@ clock tree and hold repair come on top.
      - 7,500
      - 7,016
      - 7,016
+     - 7,016
      - 7,672
    * - Control, register port and links
      - 3,500
      - 2,350
      - 2,350
+     - 2,350
      - 2,230
    * - Whole block
      - 79,000
+     - 222,176
      - 228,383
      - 250,473
      - 126,544
@@ -1658,8 +1668,12 @@ lanes of its own, and the HTDF engine found its ring samples by searching
 position-tagged frontier registers and computed the windows shared by
 neighbouring blocks of a CU twice. Commit 6bb3dc9 takes the HTDF ring from
 stores addressed by position and issues each window once, and the row pass
-uses the window filters, but the row registers remain. The whole block is
-still about 2.9 times its budget (design review I-1).
+uses the window filters, but the row registers remain. Commit af42416 shares
+the edge filters' adders between the normal, strong and four-tap filters
+(section on the filters), which takes 5,589 cells off the luma filter and 584
+off the chroma filter. Both filters stay over their budgets, because each
+must filter eight lines a cycle in both modes at a latency of two cycles. The
+whole block is still about 2.8 times its budget (design review I-1).
 
 
 Floorplan

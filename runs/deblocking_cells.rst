@@ -52,6 +52,127 @@ evenly where it reaches several groups.
 
 About 111,000 cells belong to the non-ADDB row pass and about 8,000 to the windows.
 
+Where the filters' cells go
+---------------------------
+
+Each filter was synthesized alone with the same generic script (``read_slang`` of the filter and
+``rtl/clock_gate.sv`` with a black box for the clock-gate cell, ``synth -flatten``, ``stat``), then again with one
+part cut out by forcing its select off, so that synthesis removes it. The difference is the part's share. Parts
+share some logic, so the rows do not add up to the whole. Alone, main's filters give 39,862 and 14,857 cells
+against 39,775 and 14,855 in ``make unit-cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - luma, 908d17b
+     - luma, af42416
+     - chroma, 908d17b
+     - chroma, af42416
+   * - whole filter
+     - 39,862
+     - 34,129
+     - 14,857
+     - 14,256
+   * - flip-flops
+     - 1,637
+     - 1,661
+     - 797
+     - 797
+   * - strong filter (bS 4)
+     - 13,151
+     - 9,005
+     - 1,968
+     - 1,610
+   * - normal filter (bS 1 to 3), decide sums, clips and adds
+     - 11,576
+     - not measured
+     - not measured
+     - not measured
+   * - four-tap filter of the row pass
+     - 8,995
+     - 6,585
+     - 4,992
+     - 4,686
+   * - line tests (alpha, beta, flat sides, near edge)
+     - 5,914
+     - 5,743
+     - 3,120
+     - 3,235
+
+An adder takes about 5 generic cells per bit, so each two-input addition of samples costs 45 to 60 cells.
+On main the luma filter forms 36 such additions per line for the strong filter, 12 for the normal filter's
+deltas, 8 for the four-tap sum and p1 - q1 with their magnitudes, and 14 adders with their clips for the
+outputs, ten of them the four-tap filter's own.
+
+Little time is left for the decide stage. On main's synthesized netlist (SS, pin loads only) its registers meet
+with these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input into the decide stage's registers
+     - slack (ps)
+   * - outer samples p3, p2, q2, q3 (a wire from ``lines_in``)
+     - 834 to 878
+   * - row pass's luma lines 0 to 3 (vertical segment, from registers)
+     - 650
+   * - row pass's luma lines 4 to 7 (horizontal pick)
+     - 30 to 39
+   * - row pass's chroma lines and ``row_take_left_in``, ``row_take_right_in``
+     - 39 to 138
+   * - ADDB sums and tests from ``lines_in``
+     - 75 to 200
+
+The horizontal and chroma lines of the row pass therefore leave no room for arithmetic before the register, and
+the ADDB sums none for their clips. A first rewrite did both: it moved the four-tap step and the ADDB clips into
+the decide stage, kept the strong results in the sample registers and added one step per sample in the apply
+stage. It gave 27,168 and 12,415 generic cells, but -443.1 ps synthesized at 3,052 endpoints, and was dropped.
+
+Use of the eight lines
+----------------------
+
+Counters in a copy of main's filters outside the repository, on bench runs built by Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - ADDB transfers (share of cycles)
+     - of them with 8 lines filtered
+     - row transfers (share)
+     - of them with both luma segments' limits above 0
+   * - ``workload``
+     - 8,516
+     - 1,022 (12.0%)
+     - 930
+     - 0
+     -
+   * - ``pictures``
+     - 7,940
+     - 540 (6.8%)
+     - 328
+     - 0
+     -
+   * - ``addb_random``
+     - 5,884
+     - 348 (5.9%)
+     - 238
+     - 0
+     -
+   * - ``suco`` (``suco``, then ``suco_strips`` with ``MODE.addb`` set and clear)
+     - 28,844
+     - 1,615 (5.6%)
+     - 1,392
+     - 10,185 (35.3%)
+     - 7,844 (77.0%), one segment in 2,288, none in 53
+
+An ADDB transfer comes in at most one cycle in eight, but 91% of those in ``workload`` filter all eight lines
+at once, and a row transfer comes every cycle of the pass with both segments in 77% of them. The ports take and
+return eight lines with a fixed latency of two cycles, so a filter of four lines used twice would change the
+ports' timing. The eight lines stay.
+
 Changes
 -------
 
@@ -63,6 +184,12 @@ Changes
 - 2a5c7e0: the row keeps each chroma component's row 0 strength instead of its mapped QP.
 - f651506: the timing changes below, and the order key and edge tests of each vertical segment are found as its
   right block arrives.
+- af42416: the filters share adders between their modes. For a segment with bS 4 the decide stage's three luma
+  sums form p2 + p1 + p0 + q0, q2 + q1 + q0 + p0 and p1 + p0 + q0 + q1 with their rounding (the chroma sum the
+  strong p0), on the adders of the normal filter's deltas, and the apply stage forms the strong results from
+  them with 10 additions a line instead of 36. The four-tap outer step of p1 and q1 shares its adder with the
+  normal delta1, half the inner step takes one adder for both signs, and the four-tap sum is kept in carry-save
+  form and added out with both signs. The four-tap filter stays in the apply stage, for the reason above.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +224,22 @@ Changes
      - 14,873
      - 8,039
      - 241,949
+   * - 908d17b (main, RTL of 6bb3dc9)
+     - 100,531
+     - 39,775
+     - 14,855
+     - 8,035
+     - 228,383
+   * - af42416
+     - 100,496
+     - 34,186
+     - 14,271
+     - 8,023
+     - 222,176
 
 2a5c7e0 was counted only with the transpose stage as top (transpose stage 102,494 to 101,204 and luma filter
-35,515 to 33,632 against e0f47f8 counted the same way).
+35,515 to 33,632 against e0f47f8 counted the same way). The rows of 908d17b and af42416 are ``make unit-cells``,
+whose edge decision and transpose stage moved by run-to-run noise only, since neither changed.
 
 Synthesized timing
 ------------------
@@ -130,6 +270,26 @@ pin loads only), then ``scripts/path_groups.py``:
      - 45
      - -0.3
      - 265,375
+   * - 908d17b, in the same flow as the next rows
+     - -1.9
+     - 1
+     - -0.0
+     - 255,231
+   * - first rewrite of the filters, not committed
+     - -443.1
+     - 3,052
+     - -617.2
+     - 235,929
+   * - luma filter of af42416 before its p1 - q1 with both signs, not committed
+     - -25.6
+     - 93
+     - -0.7
+     - 251,414
+   * - af42416
+     - none (worst +10.6)
+     - 0
+     - 0.0
+     - 250,474
 
 At e0f47f8 the worst group ran from the luma filter's sample registers to its output register (370 endpoints).
 The non-ADDB step took its magnitude through a negation and its signed step through the mode select into the clip
@@ -138,6 +298,37 @@ f651506 forms the sum with both signs, gives the non-ADDB step adders of its own
 sums apart, clips the ADDB deltas in the apply stage, and registers the chroma order keys at the arrival. Its
 worst group is the chroma filter's forwarding select into its output register (29 endpoints, -22.0 ps), then the
 luma filter's apply stage (12 endpoints, -9.6 ps).
+
+908d17b's own run of the flow gives -1.9 ps at one endpoint, in the chroma filter's apply stage, against -22.0 ps
+at 45 endpoints for the same filters at f651506: the flat ABC run moves every group with the worst path. The first
+rewrite missed at 306 endpoints from the staging registers into the luma filter's decide stage (-340.0 ps), at 160
+into the chroma filter's (-312.4 ps), and on the row pass's late lines through the four-tap step (down to
+-415.9 ps), and groups outside the filters moved with them (the row pass's margin words to -329.2 ps). The intermediate
+luma filter missed at 44 endpoints of its apply stage, nearly all p1 and q1, whose outer step took p1 - q1 through
+two negations and then the mode select. With p1 - q1 formed with both signs, af42416 meets everywhere. The slack of
+each filter stage, from the same netlists (worst endpoint of each group of registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - 908d17b (ps)
+     - af42416 (ps)
+   * - luma decide stage
+     - 30.0
+     - 33.5
+   * - luma output register
+     - 6.3
+     - 10.6
+   * - chroma decide stage
+     - 38.8
+     - 38.0
+   * - chroma output register
+     - -1.9
+     - 19.7
+
+``scripts/path_groups.py`` stops with ``FAIL, no violating endpoint in the file`` on af42416, because it groups
+violating endpoints only.
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart
@@ -158,10 +349,39 @@ cycles, and e0f47f8 to f651506 end units 0 to 7 cycles earlier in the non-ADDB r
 otherwise. The old and new filters were compared outside the repository on 400,000 random cycles of both modes,
 with no difference. The layout flow past synthesis was not run.
 
+On af42416: ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3 --out build/signoff/bench``
+passes 16 of 16 items, ``make rate-nonaddb`` passes (worst inner unit 826 cycles with ``MODE.addb`` set and 902
+with it clear, as on main), and ``make rate-pictures RATE_JOBS=3`` passes 24 of 24 runs with the worst unit at 998
+cycles. The twelve bench runs, built by Verilator from af42416 and from 908d17b, print the same lines at the same
+cycles. Outside the repository the old and new filters ran side by side on 400,000 random cycles of both modes,
+with resets, random parameter words and parameter words as the edge decision forms them, and samples spread
+around one level per line with some at 0 and 1023. Every output matched in every cycle except in two cases. The
+outer samples of 27,269 luma row results differ, the case of the specification's Filters section, and the output
+register loaded in a reset cycle after a row transfer holds a different value, which nothing reads before the
+next load (the chroma forwarding needs a vertical issue after reset). Seven single changes of the new RTL (a
+constant, a carry, an operand) were each caught by the same comparison. The mutant run (``--only
+lock,design,bench,mutants -j 3`` with its own ``--out``) catches 28 of 30 drawn over all modules and 19 of 20 in
+control logic. The four drawn in the filters are caught, and the three survivors are those of main: the HTDF
+engine's output-register compare (two) and the clear of ``start_corner_valid`` at a unit's start. The layout flow
+past synthesis was not run.
+
 What remains
 ------------
 
 Against budgets of 16,000, 16,000, 6,000 and 8,000 cells, only the edge decision is met. The transpose stage is
 still about 101,000 cells, nearly all of it in the two rows of 17 blocks and the selects around them, which the
-single-port macros leave no room to replace by SRAM words at the pass's rate. The filters grew because each now
-carries the four-tap filter for eight lines beside its ADDB logic, with adders of its own for timing.
+single-port macros leave no room to replace by SRAM words at the pass's rate.
+
+The filters are still 2.1 and 2.4 times their budgets. Each must take and filter eight lines in one cycle in both
+modes at a fixed latency of two cycles. Of the luma filter's 34,129 cells alone, the line tests take 5,743, the
+strong filter 9,005 and the four-tap filter 6,585, and the normal filter's sums and clips most of the rest. Two
+steps would take them further, and neither is in this branch:
+
+- Present the row pass's horizontal luma lines and its chroma lines from registers, early in the cycle, as the
+  vertical luma lines already are. The four-tap step could then be formed in the decide stage, and each output
+  sample would take one adder in the apply stage in both modes. The first rewrite did this (27,168 and 12,415
+  cells alone), but it also clipped the ADDB deltas in the decide stage, where they do not fit. This is a change
+  of the transpose stage.
+- Narrow the tests to the parameter words that the edge decision forms (alpha and beta multiples of 4, beta at
+  most 72): one beta test takes 92 generic cells instead of 145. This changes the filters' outputs for other
+  words at their ports, so the specification would have to restrict ``param_in`` first.

@@ -790,7 +790,7 @@ clock-gated, and a window's transfer with no enabled segment loads neither.
        the strong filter's shared terms, p2 + p1 + p0 + q0, q2 + q1 + q0 +
        p0 and p1 + p0 + q0 + q1, each plus its rounding 2 (for chroma the
        strong p0), scaled to the same register bits. A row transfer loads the
-       row pass's samples in place of the middle four.
+       row pass's samples in place of p1 to q1.
    * - Apply
      - The clipped deltas and their sums, the strong results from the three
        terms, and the four-tap filter of a row transfer, then the select into

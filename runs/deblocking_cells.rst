@@ -362,8 +362,9 @@ next load (the chroma forwarding needs a vertical issue after reset). Seven sing
 constant, a carry, an operand) were each caught by the same comparison. The mutant run (``--only
 lock,design,bench,mutants -j 3`` with its own ``--out``) catches 28 of 30 drawn over all modules and 19 of 20 in
 control logic. The four drawn in the filters are caught, and the three survivors are those of main: the HTDF
-engine's output-register compare (two) and the clear of ``start_corner_valid`` at a unit's start. The layout flow
-past synthesis was not run.
+engine's output-register compare (two) and the clear of ``start_corner_valid`` at a unit's start. Coverage
+(``--only coverage -j 3``, on ab85d43, whose RTL is that of af42416) stays at 99.5% of lines and 98.6% of
+branches. The layout flow past synthesis was not run.
 
 What remains
 ------------

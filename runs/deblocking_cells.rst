@@ -330,6 +330,12 @@ each filter stage, from the same netlists (worst endpoint of each group of regis
 ``scripts/path_groups.py`` stops with ``FAIL, no violating endpoint in the file`` on af42416, because it groups
 violating endpoints only.
 
+One more step was synthesized and not committed. It gave the four-tap p0 and q0 one adder each for both signs, as
+p1 and q1 have, in both filters (luma 33,715 and chroma 13,816 cells alone, 854 fewer than af42416, and 248,151
+mapped cells). The sign then selects the limit's complement on the late path of the limit, and synthesis gave
+-13.9 ps at 42 endpoints, 40 of them at the filters' output registers and 39 of those on p0 or q0 (bench 16 of 16). It stays
+out, because af42416 meets on the same paths with 10.6 ps to spare.
+
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart
 and the keys registered, but the adders still shared, it was -84.0 ps at 942 endpoints, worst in the chroma

@@ -303,10 +303,10 @@ luma filter's apply stage (12 endpoints, -9.6 ps).
 at 45 endpoints for the same filters at f651506: the flat ABC run moves every group with the worst path. The first
 rewrite missed at 306 endpoints from the staging registers into the luma filter's decide stage (-340.0 ps), at 160
 into the chroma filter's (-312.4 ps), and on the row pass's late lines through the four-tap step (down to
--415.9 ps), and groups outside the filters moved with them (the row pass's margin words to -329.2 ps). The intermediate
-luma filter missed at 44 endpoints of its apply stage, nearly all p1 and q1, whose outer step took p1 - q1 through
-two negations and then the mode select. With p1 - q1 formed with both signs, af42416 meets everywhere. The slack of
-each filter stage, from the same netlists (worst endpoint of each group of registers):
+-415.9 ps), and groups outside the filters moved with them (the row pass's margin words to -329.2 ps). The
+intermediate luma filter missed at 44 endpoints of its apply stage, nearly all p1 and q1, whose outer step took
+p1 - q1 through two negations and then the mode select. With p1 - q1 formed with both signs, af42416 meets
+everywhere. The slack of each filter stage, from the same netlists (worst endpoint of each group of registers):
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +333,8 @@ violating endpoints only.
 One more step was synthesized and not committed. It gave the four-tap p0 and q0 one adder each for both signs, as
 p1 and q1 have, in both filters (luma 33,715 and chroma 13,816 cells alone, 854 fewer than af42416, and 248,151
 mapped cells). The sign then selects the limit's complement on the late path of the limit, and synthesis gave
--13.9 ps at 42 endpoints, 40 of them at the filters' output registers and 39 of those on p0 or q0 (bench 16 of 16). It stays
-out, because af42416 meets on the same paths with 10.6 ps to spare.
+-13.9 ps at 42 endpoints, 40 of them at the filters' output registers and 39 of those on p0 or q0 (bench 16 of
+16). It stays out, because af42416 meets on the same paths with 10.6 ps to spare.
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart

@@ -787,7 +787,7 @@ clock-gated, and a window's transfer with no enabled segment loads neither.
      - The line tests, and three sums of each luma line (one of each chroma
        line) from ``lines_in``. For a segment with bS 1 to 3 they are the
        normal filter's deltas before clipping. For bS 4 the same adders form
-       the strong filter's shared terms, p2 + p1 + p0 + q0, q2 + q1 + q0 +
+       the strong filter's common terms, p2 + p1 + p0 + q0, q2 + q1 + q0 +
        p0 and p1 + p0 + q0 + q1, each plus its rounding 2 (for chroma the
        strong p0), scaled to the same register bits. A row transfer loads the
        row pass's samples in place of p1 to q1.

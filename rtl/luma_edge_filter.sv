@@ -59,7 +59,7 @@ module luma_edge_filter (
   assign any_enabled = param_in[0] || param_in[32];
 
   // Decide stage: line tests and sums
-  // A segment with bS 4 takes the strong filter, so its three sums are the strong filter's shared terms
+  // A segment with bS 4 takes the strong filter, so its three sums are the strong filter's common terms
   // instead of the normal filter's deltas, on the same adders. Each sum is scaled so that the register takes
   // the same bits in both cases: p1 + p0 + q0 + q1 + 2 in place of delta0, and p2 + p1 + p0 + q0 + 2 and
   // q2 + q1 + q0 + p0 + 2 in place of the delta1 sums. The apply stage clips the deltas.

@@ -364,7 +364,7 @@ with resets, random parameter words and parameter words as the edge decision for
 around one level per line with some at 0 and 1023. Every output matched in every cycle except in two cases. The
 outer samples of 27,269 luma row results differ, the case of the specification's Filters section, and the output
 register loaded in a reset cycle after a row transfer holds a different value, which nothing reads before the
-next load (the chroma forwarding needs a vertical issue after reset). Seven single changes of the new RTL (a
+next load (the chroma forwarding needs a vertical segment issued after reset). Seven single changes of the new RTL (a
 constant, a carry, an operand) were each caught by the same comparison. The mutant run (``--only
 lock,design,bench,mutants -j 3`` with its own ``--out``) catches 28 of 30 drawn over all modules and 19 of 20 in
 control logic. The four drawn in the filters are caught, and the three survivors are those of main: the HTDF

@@ -4,8 +4,9 @@ Cells of each unit
 ``make unit-cells`` synthesizes the RTL with Yosys's generic gates and the hierarchy kept, and adds up each
 unit's modules and clock gates. The table gives its output for the RTL at freeze, for the RTL before the
 redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first
-steps (6bb3dc9) and after the edge filters' shared adders (af42416). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
-Runs of the same command move an unchanged module by up to about 200 cells.
+steps (6bb3dc9), and for the RTL whose edge filters share adders between their modes (af42416). The freeze
+figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an
+unchanged module by up to about 200 cells.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,7 @@ budget leaves after eight lanes, and the row registers keep the transpose stage 
 next steps move state into SRAM words, which changes ``buffer_access`` and needs a design review.
 
 Between 6bb3dc9 and af42416 only the edge filters changed (the RTL of 908d17b is that of 6bb3dc9). For a segment
-with bS 4 the decide stage's sums form the strong filter's shared terms on the normal filter's adders, and the
+with bS 4 the decide stage's sums form the strong filter's common terms on the normal filter's adders, and the
 four-tap filter's p1 and q1 steps share adders with the normal filter. The luma filter falls by 5,589 cells and the
 chroma filter by 584. Both stay over budget, for the reasons in ``deblocking_cells.rst``. The other units moved by
 run-to-run noise only. On af42416 every bench run passes (16 of 16), ``make rate-pictures``

@@ -13,6 +13,14 @@ Runs of the same command move an unchanged module by up to about 200 cells.
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
+steps (6bb3dc9), and for the RTL whose edge filters share adders between their modes (af42416). The freeze
+figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an
+unchanged module by up to about 200 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 13 13 13 13 13
+
    * - Unit
      - Budget
      - 6b3f4c5 (freeze)
@@ -20,6 +28,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 6bb3dc9
      - 901cc32
      - 9859cb8
+
+     - af42416
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -27,6 +37,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 55,803
      - 55,956
      - 53,326
+
+     - 55,816
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -34,6 +46,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 100,531
      - 63,571
      - 99,913
+
+     - 100,496
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -41,6 +55,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 39,775
      - 39,801
      - 39,726
+
+     - 34,186
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -48,6 +64,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 14,855
      - 14,879
      - 14,857
+
+     - 14,271
    * - Edge decision
      - 8,000
      - 8,029
@@ -55,6 +73,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 8,035
      - 8,020
      - 8,047
+
+     - 8,023
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -62,6 +82,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 7,016
      - 7,016
      - 7,428
+
    * - Control, register port and links
      - 3,500
      - 2,230
@@ -69,6 +90,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 2,350
      - 2,350
      - 2,331
+
    * - Whole block
      - 79,000
      - 126,544
@@ -76,6 +98,8 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 228,383
      - 191,611
      - 225,646
+
+     - 222,176
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -225,3 +249,10 @@ changes. The engine paths of accacad and 6e8297e existed before these steps: the
 of ed7f740, whose synthesis had none. The edge filters, which no step changed, move between -41.7 and -95.8 ps
 from one synthesis to the next, so a single synthesis shows the mapping's spread as much as the RTL. The
 remaining failing endpoints are all in the edge filters and their inputs from the transpose stage.
+
+Between 6bb3dc9 and af42416 only the edge filters changed (the RTL of 908d17b is that of 6bb3dc9). For a segment
+with bS 4 the decide stage's sums form the strong filter's common terms on the normal filter's adders, and the
+four-tap filter's p1 and q1 steps share adders with the normal filter. The luma filter falls by 5,589 cells and the
+chroma filter by 584. Both stay over budget, for the reasons in ``deblocking_cells.rst``. The other units moved by
+run-to-run noise only. On af42416 every bench run passes (16 of 16), ``make rate-pictures``
+passes 24 of 24 and ``make rate-nonaddb`` passes, with the same worst units as 6bb3dc9.

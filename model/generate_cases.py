@@ -719,6 +719,73 @@ def case_workload():
     return [picture]
 
 
+def step_rows(picture, boundary, rng):
+    # Put a level step of 16 to 40 across the boundary in luma and both chroma planes, 4 luma rows each side
+    for plane, edge, depth in ((picture.luma, boundary, 4), (picture.cb, boundary // 2, 2),
+                               (picture.cr, boundary // 2, 2)):
+        for column in range(plane.shape[1]):
+            level = int(plane[edge - depth:edge + depth, column].mean())
+            step = rng.choice((-1, 1)) * rng.randint(8, 20)
+            plane[edge - depth:edge, column] = level - step + np.array([rng.randint(-2, 2) for _ in range(depth)])
+            plane[edge:edge + depth, column] = level + step + np.array([rng.randint(-2, 2) for _ in range(depth)])
+        np.clip(plane, 0, 1023, out=plane)
+
+
+def check_unfiltered_rows(picture, boundaries):
+    # Fail unless filtering the boundaries would change luma and chroma in every unit column. Both passes
+    # deblock the same HTDF output, because the HTDF also depends on the tile rows.
+    after_htdf = filter_picture(picture)["htdf_luma"]
+    settings = dataclasses.replace(picture.settings, htdf=False)
+    result = filter_picture(dataclasses.replace(picture, luma=after_htdf, settings=settings))
+    filtered = filter_picture(dataclasses.replace(picture, luma=after_htdf, settings=settings, tile_rows=[]))
+    for boundary in boundaries:
+        for unit_column in range(picture.units_wide()):
+            for name, edge, depth, scale in (("luma", boundary, 4, 1), ("cb", boundary // 2, 2, 2),
+                                             ("cr", boundary // 2, 2, 2)):
+                columns = slice(64 * unit_column // scale, 64 * (unit_column + 1) // scale)
+                rows = slice(edge - depth, edge + depth)
+                changed = (result[name][rows, columns] != filtered[name][rows, columns]).sum()
+                assert changed > 0, f"{name} across row {boundary} in unit column {unit_column} is not filtered"
+
+
+def case_unfiltered_rows():
+    # Horizontal edges on slice or tile boundaries, each picture sent with MODE.addb set and again with it clear.
+    # The first picture has a tile row at 64, so the edge between the line-buffer margin and block row 0 of the
+    # second unit row is not filtered, and the HTDF of its top CUs has no row above. The second picture marks the
+    # edges at rows 24 and 40 inside its units as unfiltered. No conforming stream with 64x64 CTUs sends that,
+    # but the edge rule holds for every edge of a unit, so the windows with j above 0 and the row pass below
+    # block row 0 are tested too. Its HTDF is off, so that no CU inside a unit loses its row above.
+    rng = random.Random(1616)
+    policy = TreePolicy(split_probability=0.75, suco_probability=0.4)
+    factory = UnitFactory(qp_low=32, qp_high=42, slice_qp=34, intra_weight=0.6, ibc_weight=0.1)
+    tile_row = random_picture(rng, 128, 128, FilterSettings(addb=True, htdf=True, cb_qp_offset=2),
+                              policy, factory)
+    tile_row.tile_rows = [64]
+    step_rows(tile_row, 64, rng)
+    check_unfiltered_rows(tile_row, [64])
+    check_unfiltered_rows(dataclasses.replace(tile_row, settings=dataclasses.replace(tile_row.settings, addb=False)),
+                          [64])
+
+    inner = empty_picture(128, 64, FilterSettings(addb=True, htdf=False), tile_rows=[24, 40])
+    for unit_column, unit_row in unit_positions(inner):
+        inner.trees.append(uniform_tree(unit_column, unit_row, 8, pred_mode=INTRA, cbf_luma=True, cu_qp=36,
+                                        slice_qp=36))
+    for unit in inner.coding_units():
+        unit.cu_qp = rng.randint(33, 40)
+    synthesize(rng, inner, inner.coding_units(), step=12, noise=4)
+    for boundary in (24, 40):
+        step_rows(inner, boundary, rng)
+    check_unfiltered_rows(inner, [24, 40])
+    check_unfiltered_rows(dataclasses.replace(inner, settings=dataclasses.replace(inner.settings, addb=False)),
+                          [24, 40])
+
+    pictures = []
+    for picture in (tile_row, inner):
+        pictures.append(picture)
+        pictures.append(dataclasses.replace(picture, settings=dataclasses.replace(picture.settings, addb=False)))
+    return pictures
+
+
 CASES = {
     "addb_random": case_addb_random,
     "htdf_rules": case_htdf_rules,
@@ -738,6 +805,7 @@ CASES = {
     "htdf_queue": case_htdf_queue,
     "htdf_top_right": case_htdf_top_right,
     "commit_race": case_commit_race,
+    "unfiltered_rows": case_unfiltered_rows,
 }
 
 

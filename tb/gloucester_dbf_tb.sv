@@ -2284,12 +2284,17 @@ module gloucester_dbf_tb;
     power_on_reset();
 
     case (test_name)
-      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "partial", "nonaddb_rows",
+      "addb_random", "htdf_rules", "htdf_extremes", "addb_narrow_cu", "nonaddb_rows",
       "nonaddb_clipped", "narrow", "bigcu", "htdf_ring", "htdf_top_right": begin
         run_case(test_name);
       end
       "suco": begin
         run_suco();
+      end
+      "partial": begin
+        run_case("partial");
+        core_reset_idle("partial, between cases");
+        run_case("unfiltered_rows");
       end
       "nonaddb_order": begin
         run_nonaddb();

@@ -11,7 +11,7 @@ fix column says so. The last column names the testbench test
 check or the run that covers the finding. Findings R2-1 to R2-6 came from a
 second review of the changed architecture, held in the same way, and R3-1 to
 R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
-to L-15 were found later, by the reference model, the testbench, placement, routing and
+to L-16 were found later, by the reference model, the testbench, the mutant check, placement, routing and
 synthesis. Findings I-1 to I-10 came from a review of the implementation at commit
 ce1e1bf, made by reading the repository, its run records, excerpts and pictures,
 without running a flow.
@@ -748,3 +748,19 @@ without running a flow.
      - Fixed in 3d49edc. Throughput and port occupancy gives 12 or 11
        cycles at 8 or 9 lanes.
      - Specification review
+   * - L-16
+     - A mutant that holds ``nofilt_top`` (compact record bit 15) at 0
+       where the row pass enables a horizontal luma edge survives, because
+       no case has a horizontal edge on a slice or tile boundary that is not
+       filtered. The case generator set tile columns only.
+     - minor
+     - Case ``unfiltered_rows`` in 24d0cd1: a 128x128 picture with a tile
+       row at 64 (the edge between the line-buffer margin and block row 0)
+       and a 128x64 picture with unfiltered rows 24 and 40 inside its units,
+       each sent in both modes. In copies of the RTL the ``partial`` run
+       fails with the bit held at 0 in the row pass's horizontal luma
+       enable (output beat 5,102, non-ADDB, unit (0,1), luma row 62) and in
+       the horizontal luma enable of ``edge_decision`` (beat 1,633, ADDB,
+       unit (0,1), luma row 61). With the 128x64 pair alone, both fail
+       inside a unit, at luma row 22 above the unfiltered row 24.
+     - ``partial`` (case ``unfiltered_rows``)

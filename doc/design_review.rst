@@ -762,5 +762,7 @@ without running a flow.
        enable (output beat 5,102, non-ADDB, unit (0,1), luma row 62) and in
        the horizontal luma enable of ``edge_decision`` (beat 1,633, ADDB,
        unit (0,1), luma row 61). With the 128x64 pair alone, both fail
-       inside a unit, at luma row 22 above the unfiltered row 24.
+       inside a unit, at luma row 22 above the unfiltered row 24. The
+       chroma enables of both paths, held the same way, fail at beats
+       5,108 and 1,640 (Cb rows 30 and 31 of the same windows).
      - ``partial`` (case ``unfiltered_rows``)

@@ -452,9 +452,16 @@ module unit_control (
   end
 
   // Count units and pictures as their last beats are transferred at the output port
+  // The transfer is registered first, which keeps alf_sample_ready's input delay out of the counters.
   logic [1:0] count_step;
 
-  assign count_step = {picture_sent, unit_sent};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_step <= '0;
+    end else begin
+      count_step <= {picture_sent, unit_sent};
+    end
+  end
 
   // Each count is kept as two 16-bit halves. The upper half steps on a flag that marks an all-ones lower half,
   // so that no carry runs through all 32 bits in one cycle.
@@ -493,9 +500,9 @@ module unit_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pictures_in_flight <= '0;
-    end else if (picture_start && !picture_sent) begin
+    end else if (picture_start && !count_step[1]) begin
       pictures_in_flight <= pictures_in_flight + 2'd1;
-    end else if (picture_sent && !picture_start) begin
+    end else if (count_step[1] && !picture_start) begin
       pictures_in_flight <= pictures_in_flight - 2'd1;
     end
   end

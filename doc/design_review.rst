@@ -11,7 +11,7 @@ fix column says so. The last column names the testbench test
 check or the run that covers the finding. Findings R2-1 to R2-6 came from a
 second review of the changed architecture, held in the same way, and R3-1 to
 R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
-to L-16 were found later, by the reference model, the testbench, the mutant check, placement, routing and
+to L-18 were found later, by the reference model, the testbench, the mutant check, placement, routing and
 synthesis. Findings I-1 to I-10 came from a review of the implementation at commit
 ce1e1bf, made by reading the repository, its run records, excerpts and pictures,
 without running a flow.
@@ -794,3 +794,30 @@ without running a flow.
        chroma enables of both paths, held the same way, fail at beats
        5,108 and 1,640 (Cb rows 30 and 31 of the same windows).
      - ``partial`` (case ``unfiltered_rows``)
+   * - L-17
+     - A picture whose last unit column is narrow breaks the unit limit for
+       the first-column unit that follows it, in both modes. The narrow unit
+       drains in a few hundred cycles, and phase A of the next unit cannot
+       start before the bank of the unit two places earlier is free. With
+       random coding trees unit (0,1) took 1,391 cycles after a last-column
+       unit 8 wide (200x136) and 1,387 in a 72x136 picture (1,594 on
+       908d17b), and 968 to 1,099 after one 40 wide (104x192). Two units
+       together stay below 2,000 cycles. 7,680-wide pictures have no narrow
+       unit column. Found on pictures made outside the bench on 9859cb8.
+     - moderate
+     - Open. The specification (Throughput and port occupancy) states the
+       exception. A fix needs a third bank or a fill that starts before the
+       bank is free, which is an architecture change.
+     - None yet: no bench case has a narrow last unit column held to the
+       limit
+   * - L-18
+     - The interface row "``COMMIT`` written at the edge of a picture start"
+       says that the take wins and the picture takes the set. The RTL takes
+       only a ``COMMIT`` that is pending before that edge, so one executed
+       at exactly that edge goes to the next picture. This was so before
+       ac68735 too.
+     - minor
+     - Open. The bench cannot place the execution edge to one cycle from the
+       register port's clock, so the sweeps of the ``pictures`` run check
+       only that the outcome changes once and nothing is lost.
+     - ``pictures`` (sweep of ``COMMIT`` over the start edge)

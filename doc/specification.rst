@@ -1754,10 +1754,9 @@ counted in generic cells of a Yosys synthesis with the hierarchy kept
 (``make unit-cells``), which counts each module's own logic without its
 submodules, and each unit's row adds up its modules and clock gates. The flat synthesis of the flow maps 250,473 generic cells of
 commit ce1e1bf to 266,997 ASAP7 cells, about 1.07 times as many, and the
-191,611 of commit 901cc32 to 237,712, about 1.24 times as many. The selects
-that 901cc32 removed cost more generic cells than mapped ones, so the mapped
-count fell by 17,519 against the 255,231 of 6bb3dc9 while the generic count
-fell by 36,772. Scan, clock tree and hold repair come on top.
+183,921 of commit 9c62a2b to 226,279, about 1.23 times as many: the selects
+that the redesign removed cost more generic cells than mapped ones. Scan,
+clock tree and hold repair come on top.
 
 .. list-table::
    :header-rows: 1
@@ -1765,55 +1764,55 @@ fell by 36,772. Scan, clock tree and hold repair come on top.
 
    * - Unit
      - Budget
-     - 901cc32
+     - 9c62a2b
      - 6bb3dc9
      - ce1e1bf
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
-     - 55,956 (9 lanes)
+     - 53,519 (9 lanes)
      - 55,803 (9 lanes)
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
-     - 63,571
+     - 64,120
      - 100,531
      - 119,974
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
-     - 39,801
+     - 34,228
      - 39,775
      - 34,298
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
-     - 14,879
+     - 14,267
      - 14,855
      - 9,984
      - 9,752
    * - Edge decision
      - 8,000
-     - 8,020
+     - 7,981
      - 8,035
      - 8,000
      - 8,029
    * - Buffer access and fill
      - 7,500
-     - 7,016
+     - 7,428
      - 7,016
      - 7,016
      - 7,672
    * - Control, register port and links
      - 3,500
-     - 2,350
+     - 2,360
      - 2,350
      - 2,350
      - 2,230
    * - Whole block
      - 79,000
-     - 191,611
+     - 183,921
      - 228,383
      - 250,473
      - 126,544
@@ -1824,27 +1823,25 @@ lanes of its own, and the HTDF engine found its ring samples by searching
 position-tagged frontier registers and computed the windows shared by
 neighbouring blocks of a CU twice. Commit 6bb3dc9 takes the HTDF ring from
 stores addressed by position and issues each window once, and the row pass
-uses the window filters, but the row registers remain. Commit 901cc32 keeps
-the current row's luma as a chain, so that no luma access of that row selects
-among columns, narrows the other selects to the columns that they can reach,
-and writes the row registers column by column (row pass section). The
-transpose stage is then 63,571 cells, 14,955 of them flip-flops, which alone
-is almost its budget, because the two rows of 17 blocks remain. The whole
-block is still about 2.4 times its budget (design review I-1).
-Commits 794cf09 to
-9859cb8, on the HTDF side, move the engine's column-63 stores into spare line-buffer words and
-read the partial-sum chain at the five entries that a CU width can select,
-which takes the engine from 55,803 to 53,326 (``runs/unit_cells.rst``).
-The engine's nine lanes alone take 17,419 cells, so it
-cannot reach its budget while its other ring stores stay flops.
+uses the window filters, but the row registers remain. Three later steps,
+each on its own branch, lead to 9c62a2b:
 
-uses the window filters, but the row registers remain. Commit af42416 shares
-the edge filters' adders between the normal, strong and four-tap filters
-(section on the filters), which takes 5,589 cells off the luma filter and 584
-off the chroma filter. Both filters stay over their budgets, because each
-must filter eight lines a cycle in both modes at a latency of two cycles. The
-whole block is still about 2.8 times its budget (design review I-1).
+- Row pass (a1727bc to 901cc32): the current row's luma is a chain, so that
+  no luma access of that row selects among columns, the other selects reach
+  only the columns that they can, and the row registers are written column
+  by column (row pass section). The transpose stage keeps 14,955 flip-flops,
+  almost its budget, because the two rows of 17 blocks remain.
+- HTDF engine (794cf09 to 9859cb8): the column-63 stores move into spare
+  line-buffer words and the partial-sum chain is read at the five entries
+  that a CU width can select. The nine lanes alone take 17,419 cells, so the
+  engine cannot reach its budget while its other ring stores stay flops.
+- Edge filters (af42416): the adders are shared between the normal, strong
+  and four-tap filters (section on the filters). Both filters stay over
+  their budgets, because each filters eight lines a cycle in both modes at a
+  latency of two cycles.
 
+The whole block is still about 2.3 times its budget, and 226,279 mapped
+cells are 1.5 times the sign-off bar (design review I-1).
 
 Floorplan
 ---------

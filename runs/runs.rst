@@ -266,3 +266,14 @@ the last column.
      - die 446.742 x 281.070 um; stage 59.2 s against 906.6 s; worst drop 12.6 and 12.4 mV against 20.8 and
        22.2 mV for run 18's grid
      - `run22_grid_flow.rst <run22_grid_flow.rst>`__
+   * - 23
+     - da75610 (``make place``, 4 threads)
+     - da75610, first merge of the redesign steps
+     - placement
+     - -344.7
+     - -1,216.8
+     - not measured
+     - not measured
+     - not run
+     - die 437.454 x 275.130 um; 256,441 cells, 63,404 um2, 54%; placement 98 minutes
+     - `run23_placement_trial.rst <run23_placement_trial.rst>`__

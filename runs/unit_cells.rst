@@ -3,23 +3,15 @@ Cells of each unit
 
 ``make unit-cells`` synthesizes the RTL with Yosys's generic gates and the hierarchy kept, and adds up each
 unit's modules and clock gates. The table gives its output for the RTL at freeze, for the RTL before the
-redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first
-steps (6bb3dc9), for the row pass on a luma chain (901cc32) and after the HTDF engine steps that end at
-9859cb8, each measured on its own branch. The freeze figures were taken with the same script on an archive of
-6b3f4c5's ``rtl/``.
+redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps
+(6bb3dc9), for three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the
+HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), and for
+their merge (9c62a2b). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
 Runs of the same command move an unchanged module by up to about 200 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
-
-steps (6bb3dc9), and for the RTL whose edge filters share adders between their modes (af42416). The freeze
-figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an
-unchanged module by up to about 200 cells.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 13 13 13 13 13
+   :widths: 24 10 10 10 10 10 10 10 10
 
    * - Unit
      - Budget
@@ -28,8 +20,8 @@ unchanged module by up to about 200 cells.
      - 6bb3dc9
      - 901cc32
      - 9859cb8
-
      - af42416
+     - 9c62a2b
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -37,8 +29,8 @@ unchanged module by up to about 200 cells.
      - 55,803
      - 55,956
      - 53,326
-
      - 55,816
+     - 53,519
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -46,8 +38,8 @@ unchanged module by up to about 200 cells.
      - 100,531
      - 63,571
      - 99,913
-
      - 100,496
+     - 64,120
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -55,8 +47,8 @@ unchanged module by up to about 200 cells.
      - 39,775
      - 39,801
      - 39,726
-
      - 34,186
+     - 34,228
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -64,8 +56,8 @@ unchanged module by up to about 200 cells.
      - 14,855
      - 14,879
      - 14,857
-
      - 14,271
+     - 14,267
    * - Edge decision
      - 8,000
      - 8,029
@@ -73,8 +65,8 @@ unchanged module by up to about 200 cells.
      - 8,035
      - 8,020
      - 8,047
-
      - 8,023
+     - 7,981
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -82,7 +74,8 @@ unchanged module by up to about 200 cells.
      - 7,016
      - 7,016
      - 7,428
-
+     - not recorded
+     - 7,428
    * - Control, register port and links
      - 3,500
      - 2,230
@@ -90,7 +83,8 @@ unchanged module by up to about 200 cells.
      - 2,350
      - 2,350
      - 2,331
-
+     - not recorded
+     - 2,360
    * - Whole block
      - 79,000
      - 126,544
@@ -98,8 +92,8 @@ unchanged module by up to about 200 cells.
      - 228,383
      - 191,611
      - 225,646
-
      - 222,176
+     - 183,921
 
 What changed between ce1e1bf and 6bb3dc9:
 

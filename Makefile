@@ -75,7 +75,7 @@ unit-cells:
 include flow/flow.mk
 
 # Continuous integration: bench, mutants and coverage, the non-ADDB rate and the picture rates, then synthesis, floorplan and grid with their checks
-# Placement of the 241,000 synthesized cells takes over two hours, so CI stops at the grid. There it holds the
+# Placement of about 235,000 synthesized cells takes about 100 minutes at 4 threads (run 23), so CI stops at the grid. There it holds the
 # floorplan to its targets and runs the early sign-off run on the grid database. make signoff traces the chains on
 # the final database, and scan, check-scan-db and early remain targets of their own.
 ci:

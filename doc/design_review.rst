@@ -524,7 +524,12 @@ without running a flow.
        of each unit in spare words of luma pair 3's narrow macro and takes
        the engine from 55,803 to 53,326 generic cells. It has not yet had
        that review. The specification (HTDF, Ring stores) gives the reason that
-       keeps each other store in flops.
+       keeps each other store in flops. With the row pass's current luma
+       row as a chain (901cc32) and edge filters that share adders between
+       modes (af42416), the merge 9c62a2b has 183,921 generic and 226,279
+       synthesized cells, every bench run bit-exact, 30 of 30 and 20 of 20
+       mutants caught. Those two steps have not had a review of their own
+       either.
      - ``runs/unit_cells.rst`` (per-unit counts before and after), the
        bench, ``make rate-pictures``
    * - I-2

@@ -18,15 +18,19 @@ between them.
 
 The block is **not signed off**. Every miss is listed in `signoff/pending` with its figure and cause.
 
-The RTL with both deblocking modes (commit 6bb3dc9) passes every bench run, the mutant and coverage bars and the
-1,000-cycle limit on every unit of full-size pictures, but it synthesizes to 255,231 cells against a plan of about
-50,000 and a sign-off bar of 150,000. At that size placement alone takes almost two hours and `make signoff` an
-estimated 10 to 11 hours, so it has not run to its end in one go. The design is being brought to the cell budget of
-the specification (Cell budget) with its function unchanged. The first steps (the HTDF ring from stores addressed
-by position, each HTDF window issued once, the row pass on the window filters) take the generic count from 250,473
-to 228,383 (`make unit-cells`, runs/unit_cells.rst); the HTDF engine's flops and the row pass's two rows of 17
-blocks are the next steps. The clock tree is now a designed structure (run 20), and the grid's sizing rule has been
-checked against the flow's analysis (run 19). The layout work of the closure follows on the smaller netlist.
+The RTL with both deblocking modes passes every bench run, the mutant and coverage bars and the 1,000-cycle limit on
+every unit of full-size pictures that the specification holds to it (commits 9c62a2b and b56211c), but it
+synthesizes to 226,279 cells against a plan of about 50,000 and a sign-off bar of 150,000. At that size placement
+alone takes about 100 minutes at 4 threads (run 23), and `make signoff` has not run to its end in one go. The design
+is being brought to the cell budget of the specification (Cell budget) with its function unchanged. The steps so
+far (the HTDF ring from stores addressed by position with each window issued once, the row pass on the window
+filters with its current luma row as a chain, the column-63 HTDF stores in spare line-buffer words, edge filters
+that share adders between modes) take the generic count from 250,473 to 183,921 (`make unit-cells`,
+runs/unit_cells.rst); the two rows of 17 blocks of the row pass, the HTDF engine's other ring stores and the
+eight-line filters are what remains over budget, and the later steps have not yet had their own design review.
+The clock tree is a designed structure (run 20), and the grid is sized for the specification's 132 mW and in the
+flow, with M6 across the band and a stage of about a minute (run 22: 1.79% and 1.77% by the flow's analysis on run
+18's placement, not signed off). The layout work of the closure follows on the smaller netlist.
 
 Closed:
 - specification, interface, reference model and cycle model; the RTL of all units at full size with 18 macros;
@@ -49,28 +53,26 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. The three surviving mutants are two of the HTDF engine's output-register compare (#18 and #24) and one that
-keeps entry 6 of its start-corner store from becoming valid (#95). None of them changes an output beat of any bench
-run, and #95 can change only cycles, because a miss in that store reads the same sample from the bank (design review
-I-9).
+`runs/`. Run 23 places a first merge of the redesign steps (da75610). On 9c62a2b no mutant of the draw survives;
+the survivors of earlier draws and their analysis are in design review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | `make rate-pictures`, 6bb3dc9 | met |
-| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, 6bb3dc9 | met |
-| cells | bar 150,000 synthesized (plan about 50,000) | 255,231 synthesized | CI, 6bb3dc9 | open |
-| die area | at most 96,283.3 um2 | 125,172.6 um2 (core 441.882 x 276.210 um) | CI floorplan, 6bb3dc9 | open |
-| bench on the RTL | every run passes | 16 of 16 | CI, 6bb3dc9 | met |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, three survivors listed | CI, 6bb3dc9 | met |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | CI, 6bb3dc9 | met |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | `make rate-pictures`, 18917c1 | met |
+| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, b56211c | met |
+| cells | bar 150,000 synthesized (plan about 50,000) | 226,279 synthesized | `make synth`, 9c62a2b | open |
+| die area | at most 96,283.3 um2 | 120,356.7 um2 (die 437.454 x 275.130 um) | run 23, da75610 | open |
+| bench on the RTL | every run passes | 16 of 16 | `signoff run --only bench`, b56211c | met |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants`, 9c62a2b | met |
+| coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | `signoff run --only coverage`, 9c62a2b | met |
 | gate-level bench | every run passes | every run on the synthesized netlist | `signoff run --only gatesim`, 6c6ca0d | open (no final netlist) |
 | core insertion delay | at most 350 ps | 343.7 ps worst register, estimated after the tree | run 20, 8ec7c18 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 49.0 ps mean, estimated | run 20, 8ec7c18 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 6,908 | run 20, 8ec7c18 | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
-| starting utilization | 52% | 51.8% | CI floorplan, 6bb3dc9 | met |
+| starting utilization | 52% | 51.8% | run 23, da75610 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |

@@ -305,6 +305,16 @@ pin loads only), then ``scripts/path_groups.py``:
      - 0
      - 0.0
      - 250,474
+   * - 9c62a2b (merge of the row pass, HTDF, filter and control steps)
+     - -56.3
+     - 3
+     - -0.1
+     - 226,279
+   * - b56211c (the output transfer registered before the counts)
+     - none (worst +21.2)
+     - 0
+     - 0.0
+     - 227,262
 
 At e0f47f8 the worst group ran from the luma filter's sample registers to its output register (370 endpoints).
 The non-ADDB step took its magnitude through a negation and its signed step through the mode select into the clip
@@ -365,6 +375,12 @@ p1 and q1 have, in both filters (luma 33,715 and chroma 13,816 cells alone, 854 
 mapped cells). The sign then selects the limit's complement on the late path of the limit, and synthesis gave
 -13.9 ps at 42 endpoints, 40 of them at the filters' output registers and 39 of those on p0 or q0 (bench 16 of
 16). It stays out, because af42416 meets on the same paths with 10.6 ps to spare.
+
+On the merge 9c62a2b the only paths that miss run from ``alf_sample_ready`` into the unit and picture counts of
+``unit_control`` (3 endpoints, -56.3 ps), because those counts stepped on the port transfer in the same cycle.
+b56211c registers the transfer first, and its netlist, which CI of db9e178 also synthesized (227,262 cells), has
+no violating endpoint (worst +21.2 ps, ``make synth`` and ``scripts/violating_paths.tcl`` in a worktree of
+db9e178).
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart

@@ -20,7 +20,7 @@ The block is **not signed off**. Every miss is listed in `signoff/pending` with 
 
 The RTL with both deblocking modes passes every bench run, the mutant and coverage bars and the 1,000-cycle limit on
 every unit of full-size pictures that the specification holds to it (commits 9c62a2b and b56211c), but it
-synthesizes to 226,279 cells against a plan of about 50,000 and a sign-off bar of 150,000. At that size placement
+synthesizes to 227,262 cells (CI of db9e178; 226,279 on 9c62a2b) against a plan of about 50,000 and a sign-off bar of 150,000. At that size placement
 alone takes about 100 minutes at 4 threads (run 23), and `make signoff` has not run to its end in one go. The design
 is being brought to the cell budget of the specification (Cell budget) with its function unchanged. The steps so
 far (the HTDF ring from stores addressed by position with each window issued once, the row pass on the window
@@ -60,19 +60,19 @@ the survivors of earlier draws and their analysis are in design review I-9 and L
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | `make rate-pictures`, 18917c1 | met |
-| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, b56211c | met |
-| cells | bar 150,000 synthesized (plan about 50,000) | 226,279 synthesized | `make synth`, 9c62a2b | open |
-| die area | at most 96,283.3 um2 | 120,356.7 um2 (die 437.454 x 275.130 um) | run 23, da75610 | open |
-| bench on the RTL | every run passes | 16 of 16 | `signoff run --only bench`, b56211c | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants`, 9c62a2b | met |
-| coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | `signoff run --only coverage`, 9c62a2b | met |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | CI, db9e178 | met |
+| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, CI, db9e178 | met |
+| cells | bar 150,000 synthesized (plan about 50,000) | 227,262 synthesized | CI, db9e178 | open |
+| die area | at most 96,283.3 um2 | 118,042.8 um2 (die 433.296 x 272.430 um) | CI floorplan, db9e178 | open |
+| bench on the RTL | every run passes | 16 of 16 | CI, db9e178 | met |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, db9e178 | met |
+| coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | CI, db9e178 | met |
 | gate-level bench | every run passes | every run on the synthesized netlist | `signoff run --only gatesim`, 6c6ca0d | open (no final netlist) |
 | core insertion delay | at most 350 ps | 343.7 ps worst register, estimated after the tree | run 20, 8ec7c18 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 49.0 ps mean, estimated | run 20, 8ec7c18 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 6,908 | run 20, 8ec7c18 | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
-| starting utilization | 52% | 51.8% | run 23, da75610 | met |
+| starting utilization | 52% | 51.8% | CI floorplan, db9e178 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
@@ -85,7 +85,7 @@ the survivors of earlier draws and their analysis are in design review I-9 and L
 | equivalence, synthesized to final netlist | pass | 6 of 6 | run 12, 71f50bc | met |
 | no control output unknown after reset | pass | pass on the final netlist | run 12, 71f50bc | met |
 | scan chains shift end to end | every chain | 16 of 16 | run 12, 71f50bc | met |
-| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, 6bb3dc9 | met |
+| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, db9e178 | met |
 
 The insertion delay is counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps
 of the port driver. The design is flat, so the sign-off command's timing across levels does not apply.
@@ -104,7 +104,8 @@ coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), t
 strips (`make rate-nonaddb`), the unit intervals of 256x256 pictures in both modes with long output stalls (`make
 rate-pictures`), then synthesis, floorplan and grid, the floorplan check (`make check-grid`) and the early sign-off
 run on the grid database (`make early-grid`). At the present cell count placement takes too long for CI, so CI
-stops at the grid. `.ci/run` on a clean clone of 6bb3dc9 passed in 43 minutes with an empty HOME, and on a clean clone of 42c8748 (with the clock-tree scripts of run 20) in 41 minutes; the later commits change only documents and `signoff/pending`.
+stops at the grid. `.ci/run` on a clean clone of db9e178 passed in 27 minutes (1,631 s) with an empty HOME; the later commits change
+only documents and `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

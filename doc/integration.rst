@@ -12,8 +12,11 @@ the rest of the decoder must provide. The ports are described in the
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.6:1 with the long side east-west, about
-390 x 245 um from the first synthesis (not yet frozen). Its macros stand
+The block is a rectangle of 1.6:1 with the long side east-west. The outline
+is not yet frozen. Its goal is the die of the first freeze, 391.014 x
+246.240 um (96,283.3 um2). The RTL of db9e178 still sizes it from its cell
+area to 433.296 x 272.430 um (CI of db9e178), so plan for the goal and
+expect the final figure in these notes at release. Its macros stand
 along the north and south edges. The reconstruction links enter from the
 west, the loop-filter link leaves to the east, the register port is on the
 north edge, and the clock, reset and test pins are in the middle of the

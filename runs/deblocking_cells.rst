@@ -315,6 +315,11 @@ pin loads only), then ``scripts/path_groups.py``:
      - 0
      - 0.0
      - 227,262
+   * - a078089 (RTL of b56211c) with ABC's area script (``ABC_AREA = 1``)
+     - none (worst +73.0)
+     - 0
+     - 0.0
+     - 224,754
 
 At e0f47f8 the worst group ran from the luma filter's sample registers to its output register (370 endpoints).
 The non-ADDB step took its magnitude through a negation and its signed step through the mode select into the clip
@@ -381,6 +386,12 @@ On the merge 9c62a2b the only paths that miss run from ``alf_sample_ready`` into
 b56211c registers the transfer first, and its netlist, which CI of db9e178 also synthesized (227,262 cells), has
 no violating endpoint (worst +21.2 ps, ``make synth`` and ``scripts/violating_paths.tcl`` in a worktree of
 db9e178).
+
+ABC's area script (``strash``, ``dch``, ``map -B 0.9``, then buffering and sizing) gave the RTL of b56211c 1.1%
+fewer cells, 3.7% less cell area (26,277 against 27,287 um2 without the macros, Yosys's ``stat``) and 52 ps more slack than the speed
+script's five rounds of restructuring, and ABC took 167 s instead of 391. The flow uses it since this record
+(``flow/orfs_config.mk``). Its effect on placed timing has not been measured. Of the speed script's 227,262 cells,
+28,793 are flip-flops and 19,518 are ``BUFx2``.
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart

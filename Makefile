@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/gloucester_dbf.toml
 # Cores for the full sign-off run (signoff run -j)
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all cases model bench mutants coverage rate-nonaddb rate-pictures unit-cells ci picture picture-routed ir-map signoff own-checks clean
+.PHONY: all cases model bench mutants coverage formal rate-nonaddb rate-pictures unit-cells ci picture picture-routed ir-map signoff own-checks clean
 
 all: place
 
@@ -30,6 +30,11 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# Prove the COMMIT take at a picture start on the register port and unit control (a few seconds)
+formal:
+	@echo "formal: COMMIT take at the picture start"
+	sby -f --prefix $(BUILD)/formal/commit_take formal/commit_take.sby
 
 # Non-ADDB throughput on the split-unit strips: the bench's suco run built by Verilator as the sign-off
 # command builds it, with the units sent with MODE.addb clear also held to 1,000 cycles.
@@ -74,13 +79,15 @@ unit-cells:
 
 include flow/flow.mk
 
-# Continuous integration: bench, mutants and coverage, the non-ADDB rate and the picture rates, then synthesis, floorplan and grid with their checks
+# Continuous integration: bench, mutants and coverage, the formal check, the non-ADDB rate and the picture rates, then synthesis, floorplan and grid with their checks
 # Placement of about 235,000 synthesized cells takes about 100 minutes at 4 threads (run 23), so CI stops at the grid. There it holds the
 # floorplan to its targets and runs the early sign-off run on the grid database. make signoff traces the chains on
 # the final database, and scan, check-scan-db and early remain targets of their own.
 ci:
 	@echo "ci: bench, mutants and coverage on the RTL"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
+	@echo "ci: formal check of the COMMIT take"
+	$(MAKE) formal
 	@echo "ci: non-ADDB throughput on suco_strips"
 	$(MAKE) rate-nonaddb
 	@echo "ci: unit intervals of the 256x256 pictures, and long output stalls"

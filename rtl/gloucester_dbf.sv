@@ -97,6 +97,7 @@ module gloucester_dbf #(
   logic signed [4:0] cb_qp_offset;
   logic signed [4:0] cr_qp_offset;
   logic              commit_pending;
+  logic              commit_write;
   logic              commit_take;
   logic [3:0]        status_set;
   logic              picture_active;
@@ -129,6 +130,7 @@ module gloucester_dbf #(
     .cb_qp_offset   (cb_qp_offset),
     .cr_qp_offset   (cr_qp_offset),
     .commit_pending (commit_pending),
+    .commit_write   (commit_write),
     .commit_take    (commit_take),
     .status_set     (status_set),
     .picture_active (picture_active),
@@ -207,6 +209,7 @@ module gloucester_dbf #(
     .cb_qp_offset       (cb_qp_offset),
     .cr_qp_offset       (cr_qp_offset),
     .commit_pending     (commit_pending),
+    .commit_write       (commit_write),
     .commit_take        (commit_take),
     .status_set         (status_set),
     .picture_active     (picture_active),

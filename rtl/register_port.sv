@@ -24,6 +24,7 @@ module register_port #(
   output logic signed [4:0] cb_qp_offset,
   output logic signed [4:0] cr_qp_offset,
   output logic              commit_pending,
+  output logic              commit_write,
   input  logic              commit_take,
   input  logic [3:0]        status_set,
   input  logic              picture_active,
@@ -250,13 +251,16 @@ module register_port #(
   end
 
   // Track the commit
-  // A take in the same cycle as a COMMIT write clears the flag, because the take already holds every earlier write.
+  // A COMMIT executed at a picture start is taken by that picture, so the take clears the flag. The take copies
+  // the programmed set before the edge, which holds every earlier write.
+  assign commit_write = write_execute && (request_address_q == ADDRESS_COMMIT) && request_wdata_q[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending_q <= 1'b0;
     end else if (commit_take) begin
       commit_pending_q <= 1'b0;
-    end else if (write_execute && request_address_q == ADDRESS_COMMIT && request_wdata_q[0]) begin
+    end else if (commit_write) begin
       commit_pending_q <= 1'b1;
     end
   end

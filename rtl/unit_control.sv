@@ -15,6 +15,7 @@ module unit_control (
   input  logic signed [4:0] cb_qp_offset,
   input  logic signed [4:0] cr_qp_offset,
   input  logic              commit_pending,
+  input  logic              commit_write,
   output logic              commit_take,
   output logic [3:0]        status_set,
   output logic              picture_active,
@@ -155,12 +156,12 @@ module unit_control (
   // Take the programmed set at a picture start
   // A picture starts when the idle fill holds its first record or beat and the bank of its first unit is free. The
   // fill sizes that unit from the taken set only after this edge, so a COMMIT made while the picture waits for a bank
-  // still applies to it.
+  // still applies to it. A COMMIT executed at the start edge itself is taken too.
   logic picture_start;
 
   assign picture_start = (fill_state == FILL_IDLE) && (info_present || sample_present)
                        && (bank_state[fill_bank] == BANK_FREE);
-  assign commit_take = picture_start && commit_pending;
+  assign commit_take = picture_start && (commit_pending || commit_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

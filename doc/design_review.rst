@@ -822,7 +822,15 @@ without running a flow.
        at exactly that edge goes to the next picture. This was so before
        ac68735 too.
      - minor
-     - Open. The bench cannot place the execution edge to one cycle from the
-       register port's clock, so the sweeps of the ``pictures`` run check
-       only that the outcome changes once and nothing is lost.
-     - ``pictures`` (sweep of ``COMMIT`` over the start edge)
+     - Fixed in e9d2e80. The take also takes a ``COMMIT`` that the register
+       port executes at the start edge (``commit_write``), as the interface
+       states. From the port the execution edge is known only to within one
+       ``clk`` edge, so a port-level run cannot say which of the two rules it
+       sees, and the interface now also gives what you see there: that
+       picture or the next takes the whole set, and the ``COMMIT`` is never
+       lost. The bench passes 16 of 16 on e9d2e80 (``signoff run --only
+       lock,design,bench``). Its ``COMMIT`` sweep in ``pictures`` changes
+       over one cycle earlier than on a078089 and passes on both.
+     - ``make formal`` (the take at the start edge, proved by induction on
+       the register port and unit control; fails on a copy with the old
+       take), ``pictures`` (sweep of ``COMMIT`` over the start edge)

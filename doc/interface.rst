@@ -511,7 +511,11 @@ start never comes before the picture's first record is transferred. To give
 picture p a new set, you complete the writes and the ``COMMIT`` after the
 first output beat of picture p-1 and before the first record of picture p is
 sent. A ``COMMIT`` acknowledged at any other time applies to the first
-picture that starts after the access was executed.
+picture that starts at or after the ``clk`` edge at which the access is
+executed. You know that edge only to within one edge (Protocol), so a
+``COMMIT`` that ends close to a picture start can go to that picture or to
+the next. Either way one picture takes the whole set, and the ``COMMIT`` is
+neither lost nor taken twice.
 
 ``UNIT_COUNT`` counts the units whose last output beat has been transferred,
 and ``PICTURE_COUNT`` the pictures whose last unit has. ``picture_active`` is
@@ -526,7 +530,9 @@ meets other events at that edge is fixed as below. The last column names the
 testbench run that checks each rule. The execution edge varies by one from
 the port, so the runs that aim at an edge sweep the access over it in steps
 of one ``clk`` cycle and check that every outcome is one of the table's and
-that the outcome changes once over the sweep.
+that the outcome changes once over the sweep. Where the outcome at the
+execution edge itself matters, ``make formal`` proves it on the core side of
+the crossing.
 
 .. list-table::
    :header-rows: 1
@@ -540,11 +546,14 @@ that the outcome changes once over the sweep.
      - The picture takes the set as it stood before the edge. The write stays
        in the programmed set and waits for the next ``COMMIT``.
      - ``pictures``, ``MODE`` write swept over the start
-   * - ``COMMIT`` written at the edge of a picture start
+   * - ``COMMIT`` executed at the edge of a picture start
      - The take wins and ``COMMIT`` reads 0 afterwards. The picture takes the
        programmed set, which holds every write made before the ``COMMIT``,
-       so the result is the same as a ``COMMIT`` one edge earlier.
-     - ``pictures``, ``COMMIT`` swept over the start
+       so the result is the same as a ``COMMIT`` one edge earlier. At the
+       port you see the set taken whole by that picture or by the next, and
+       never lost.
+     - ``pictures``, ``COMMIT`` swept over the start, and ``make formal``
+       at the edge itself
    * - Write after ``COMMIT`` and before the picture start
      - Taken with the set, because the take copies the programmed set at the
        start

@@ -171,7 +171,10 @@ begins in the cycle in which the fill holds the picture's first record or
 beat and finds the unit's bank FREE. The fill takes the set at that edge and
 sizes the unit from it in the next two cycles, in which no other unit can
 claim the bank, and the bank then moves to FILL. A ``COMMIT`` made while the
-picture waits for a bank therefore applies to that picture.
+picture waits for a bank therefore applies to that picture. The take also
+includes a ``COMMIT`` that the register port executes at the same edge
+(``commit_write``), so that this ``COMMIT`` is not carried over to the next
+picture.
 
 
 Working buffer

@@ -97,15 +97,18 @@ The RTL changes since the freeze at 6b3f4c5, with their reasons and figures, are
 
 You need the installed tools of this machine: `signoff` (the sign-off command, required; only its SIGNOFF PASS
 signs the design off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, Python 3 with NumPy, and GNU make.
+read_slang, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
+Python 3 with NumPy, and GNU make.
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the bench, mutants and
-coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), the non-ADDB rate of the split-unit
-strips (`make rate-nonaddb`), the unit intervals of 256x256 pictures in both modes with long output stalls (`make
-rate-pictures`), then synthesis, floorplan and grid, the floorplan check (`make check-grid`) and the early sign-off
-run on the grid database (`make early-grid`). At the present cell count placement takes too long for CI, so CI
-stops at the grid. `.ci/run` on a clean clone of db9e178 passed in 27 minutes (1,631 s) with an empty HOME; the later commits change
-only documents and `signoff/pending`.
+coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), the formal check of the `COMMIT`
+take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
+256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
+the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
+present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of db9e178
+passed in 27 minutes (1,631 s) with an empty HOME. Of the later commits, e9d2e80 (the `COMMIT` take of design
+review L-18) changes the RTL and adds `make formal`, and has passed the bench and `make formal` but not yet
+`.ci/run`; the others change only documents and `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.
@@ -113,6 +116,7 @@ sign-off run, and records `runs/signoff.csv`.
 | target | what it does |
 |---|---|
 | `make bench`, `make mutants`, `make coverage` | sign-off bench checks on the RTL |
+| `make formal` | proof that a `COMMIT` executed at a picture start is taken by that picture, on the register port and unit control (a few seconds) |
 | `make rate-pictures`, `make rate-nonaddb` | unit intervals on full-size pictures, outside the sign-off command |
 | `make cases`, `make model` | regenerate the bench cases from the reference model, run the model's checks |
 | `make unit-cells` | generic cell count of each unit against the specification's budget |
@@ -125,6 +129,7 @@ sign-off run, and records `runs/signoff.csv`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, SRAM models, netlist testbenches for the reset and scan simulations |
+| `formal/` | formal check of the `COMMIT` take (SymbiYosys) |
 | `model/` | reference model, case generator, cycle model, full-size picture generator |
 | `tests/cases/` | generated bench cases (generator in `model/`) |
 | `constraints/` | SDC for the func, shift and capture modes |

@@ -506,12 +506,18 @@ needs no ``COMMIT``. A picture keeps the taken set through all of its units,
 and later pictures keep it until the next ``COMMIT``.
 
 A picture starts at the ``clk`` edge at which its first unit enters phase A.
-That needs a free bank and the picture's first record at the fill, so the
-start never comes before the picture's first record is transferred. To give
+That needs a free bank, a fill that has finished the picture before, and the
+picture's first record or first beat at the fill. The input links are
+independent, so the picture can start on its first beat while its records
+are still held back. With a free bank and an idle fill, the start comes at
+the ``clk`` edge after the first transfer on either input link. To give
 picture p a new set, you complete the writes and the ``COMMIT`` after the
-first output beat of picture p-1 and before the first record of picture p is
-sent. A ``COMMIT`` acknowledged at any other time applies to the first
-picture that starts after the access was executed.
+first output beat of picture p-1 and before either link transfers the first
+record or beat of picture p. A ``COMMIT`` executed after that transfer
+reaches picture p only while the picture waits for a bank or for the fill,
+and otherwise picture p keeps the set of picture p-1. A ``COMMIT``
+acknowledged at any other time applies to the first picture that starts
+after the access was executed.
 
 ``UNIT_COUNT`` counts the units whose last output beat has been transferred,
 and ``PICTURE_COUNT`` the pictures whose last unit has. ``picture_active`` is
@@ -549,11 +555,16 @@ that the outcome changes once over the sweep.
      - Taken with the set, because the take copies the programmed set at the
        start
      - ``pictures``, late ``COMMIT``
-   * - ``COMMIT`` or a write to the set after the picture's first record is
-       transferred, while its first unit waits for a free bank
+   * - ``COMMIT`` or a write to the set after the picture's first record or
+       beat is transferred, while its first unit waits for a free bank
      - Taken by that picture, because the picture starts only when its first
        unit enters phase A
      - ``pictures``, late ``COMMIT``
+   * - ``COMMIT`` executed after the picture's first beat is transferred,
+       with its records held back, a bank free and the fill idle
+     - The picture started at the edge after that beat and keeps the set
+       it took. ``COMMIT`` stays pending, and the next picture takes it.
+     - ``pictures``, ``COMMIT`` after the first beat
    * - ``COMMIT`` written while pending
      - No change, still pending
      - ``pictures``, late ``COMMIT``

@@ -594,6 +594,7 @@ module gloucester_dbf_tb;
   int sample_gap_percent = 0;
   int alf_stall_percent = 0;
   bit pause_info_link = 1'b0;
+  int info_hold_picture = -1;
   int info_pause_unit = -1;
   int info_pause_left = 0;
   int sample_pause_unit = -1;
@@ -620,6 +621,7 @@ module gloucester_dbf_tb;
         recon_info_valid <= 1'b0;
       end else if (info_next < pass_info_total
           && pass_unit_picture[pass_info_unit[info_next]] < pictures_released
+          && pass_unit_picture[pass_info_unit[info_next]] != info_hold_picture
           && pass_info_unit[info_next] < unit_limit
           && !chance(0, info_gap_percent)) begin
         recon_info_valid <= 1'b1;
@@ -928,6 +930,7 @@ module gloucester_dbf_tb;
     sample_pause_unit = -1;
     sample_pause_left = 0;
     pictures_released = 0;
+    info_hold_picture = -1;
     unit_limit = MAX_UNITS;
     configure_done = 1'b0;
     pass_aborted = 1'b0;
@@ -1434,6 +1437,8 @@ module gloucester_dbf_tb;
     run_commit_race("commit_race");
     core_reset_idle("pictures, before the late commit");
     run_late_commit("htdf_top_right");
+    core_reset_idle("pictures, before the commit after a first beat");
+    run_beat_first("commit_race");
   endtask
 
   // Register writes that meet a picture start, swept over the release of the picture's first record
@@ -1580,6 +1585,70 @@ module gloucester_dbf_tb;
     finish_pass("late commit");
     reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'd0, "late commit, taken by the new picture");
     check_idle_registers("late commit");
+  endtask
+
+  // COMMIT after the first beat of a picture whose records are held
+  // Picture 0 of the case is sent with its set committed, then the same unit twice, released by the bench.
+  // Picture 1 of the case differs only in MODE. Its set is written once both banks are free, and the first copy
+  // is released with its records held. A picture starts at its first transfer on either link, so the COMMIT
+  // that follows the first beat must stay pending, the first copy must keep the old set and the second copy,
+  // sent with no register write, must take the new one.
+  task automatic run_beat_first(input string name);
+    logic [31:0] data;
+    int first_record;
+    int first_beat;
+    int taken;
+    int next;
+    load_case(name);
+    clear_pass();
+    append_picture(0, 1'b1, 1'b0);
+    append_dual_picture(0, 1);
+    append_dual_picture(0, 1);
+    first_record = pass_unit_last_record[0] + 1;
+    first_beat = pass_unit_last_beat[0] + 1;
+    start_pass("beat first");
+
+    // Program the new set while the block is idle after the first picture
+    wait (expect_next >= pass_picture_first_beat[1]);
+    repeat (200) @(posedge clk);
+    write_picture_registers(1);
+
+    // Release the beats of the first copy alone, and commit once its first beat has been transferred
+    info_hold_picture = 1;
+    pictures_released = 2;
+    wait (sample_next > first_beat);
+    note($sformatf("beat first: beat %0d transferred, records held at %0d", first_beat, info_next));
+    reg_store(REG_COMMIT, 32'd1);
+    reg_load(REG_COMMIT, data);
+    note($sformatf("beat first: COMMIT reads %0d with %0d beats and %0d records of the copy taken", data[0],
+                   sample_next - first_beat, info_next - first_record));
+    if (info_next != first_record) begin
+      fail("beat first: a record of the copy was taken while the records were held");
+    end
+    if (data[0] !== 1'b1) begin
+      fail("beat first: COMMIT executed after the picture's first beat was not left pending");
+    end
+    reg_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "beat first, picture_active before any record");
+
+    // Release the records, then the second copy once the first is out
+    info_hold_picture = -1;
+    wait (expect_next >= pass_picture_first_beat[2]);
+    pictures_released = 3;
+    finish_pass("beat first");
+    taken = pass_picture_choice[1];
+    next = pass_picture_choice[2];
+    note($sformatf("beat first: first copy took set %0d, second copy set %0d (1 old, 2 committed)", taken, next));
+    if (taken == 0 || next == 0) begin
+      fail("beat first: the two sets give the same output, so the check shows nothing");
+    end
+    if (taken != 1) begin
+      fail("beat first: the picture took a COMMIT executed after its first beat");
+    end
+    if (next != 2) begin
+      fail("beat first: the COMMIT was lost instead of going to the next picture");
+    end
+    reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'h0, "beat first, taken by the second copy");
+    check_idle_registers("beat first");
   endtask
 
   // Test: sustained workload and its throughput figure

@@ -520,9 +520,13 @@ acknowledged at any other time applies to the first picture that starts
 after the access was executed.
 
 ``UNIT_COUNT`` counts the units whose last output beat has been transferred,
-and ``PICTURE_COUNT`` the pictures whose last unit has. ``picture_active`` is
-1 from the start of a picture until its last output beat is transferred. Both
-counts wrap at 2\ :sup:`32`, and a core reset clears them.
+and ``PICTURE_COUNT`` the pictures whose last unit has. ``picture_active``
+rises at the start of a picture and falls after its last output beat has
+been transferred, unless another picture has started. The transfer is
+registered before the counts, so the counts and ``picture_active`` change at
+the ``clk`` edge after the one at which the last beat is transferred. A read
+executed at either of these two edges returns the values from before the
+transfer. Both counts wrap at 2\ :sup:`32`, and a core reset clears them.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -592,7 +596,8 @@ that the outcome changes once over the sweep.
    * - Read of a count or ``STATUS`` while the last beat of a unit waits on
        ``alf_sample_*``
      - The unit is not counted, and ``picture_active`` stays 1 to the end of
-       its picture, until that beat is transferred
+       its picture. The counts and ``picture_active`` change at the edge
+       after that beat is transferred.
      - ``last_errors``, last beats held
    * - Output stalled while input continues
      - The block takes input until both banks hold a unit and the link skid

@@ -268,10 +268,47 @@ phase B from the records and the samples.
      - zero
      -
 
-A margin block (bx or by equal to -1) gets a compact record built from its
-16-bit line-buffer record, with the four edge bits 0, ``left_first`` 1, the
-motion bits 0 and the ``nofilt`` bits 0. A margin block is always on the P
-side, so these values do not enable any edge.
+A margin block (bx or by equal to -1) is the Q block of several edges that
+the unit filters, and these edges are decided from its record:
+
+- In ADDB mode, the vertical edges of the top margin, in luma rows 60 to 63
+  and chroma rows 30 and 31 of the unit above (section on row split), and
+  the horizontal edges of the left margin, in column 15 of the unit on the
+  left, from the edge above block (-1, 0) down.
+- In non-ADDB mode, the vertical luma edges of rows 62 and 63 in row -1, and
+  the horizontal edges of column -1, from the edge above block (-1, 0) down.
+
+A margin block's compact record is therefore rebuilt from its 16-bit
+line-buffer record (section on line buffers) as below. The rebuilt record
+enables exactly the edges that the 16-bit record marks, and gives the motion
+bit that the block's decoding order selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Compact record bits
+     - Value for a margin block
+   * - ``[9:0]``
+     - ``[9:0]`` of the 16-bit record
+   * - ``left_first``
+     - 1, so the left edge takes its motion bit from ``mv_left``
+   * - ``mv_left``, ``mv_top``
+     - Bits 11 and 13
+   * - ``mv_right``
+     - 0
+   * - ``cu_edge_left``, ``cu_edge_top``
+     - Bits 10 and 12
+   * - ``chroma_edge_left``, ``chroma_edge_top``
+     - Bits 14 and 15
+   * - ``nofilt_left``, ``nofilt_top``
+     - The inverse of bits 10 and 12
+   * - ``[23:20]``
+     - 0
+
+A ``nofilt`` bit set where the luma edge bit is clear also disables the
+chroma edge, which is correct because an edge of a chroma block is always a
+CU edge.
 
 
 Line buffers
@@ -308,9 +345,48 @@ at the same address. Block column c counts across the picture from 0.
 The luma store needs 960 words and the chroma and edge-record stores 480 each,
 which leaves addresses 192 to 255 of luma pair 3 and 224 to 255 of chroma pair
 1 and edge-record macro 1. Addresses 192 to 223 of luma pair 3's narrow macro
-hold column 63 of the HTDF output (section on ring stores). The 16-bit record
-is ``pred_mode`` in ``[1:0]``, ``cbf_luma`` in ``[2]``, ``ats`` in ``[3]``,
-``cu_qp`` in ``[9:4]`` and zero in ``[15:10]``.
+hold column 63 of the HTDF output (section on ring stores).
+
+The 16-bit record keeps bits ``[9:0]`` of the compact record and six edge
+flags. Each edge flag is already qualified by its ``nofilt`` bit, and the
+motion bit of the left edge is resolved when the record is written, so that
+a margin block needs neither its neighbours' records nor its decoding order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Content
+   * - 1:0
+     - ``pred_mode``
+   * - 2
+     - ``cbf_luma``
+   * - 3
+     - ``ats``
+   * - 9:4
+     - ``cu_qp``
+   * - 10
+     - The left edge is a luma edge to filter: ``cu_edge_left`` set and
+       ``nofilt_left`` clear
+   * - 11
+     - Motion bit of the left edge: ``mv_left`` when ``left_first`` is set
+       or the block is in block column 0 of its unit, else ``mv_right`` of
+       the left neighbour
+   * - 12
+     - The top edge is a luma edge to filter: ``cu_edge_top`` set and
+       ``nofilt_top`` clear
+   * - 13
+     - ``mv_top``
+   * - 14
+     - The left edge is a chroma edge to filter: ``chroma_edge_left`` set and
+       ``nofilt_left`` clear
+   * - 15
+     - The top edge is a chroma edge to filter: ``chroma_edge_top`` set and
+       ``nofilt_top`` clear
+
+The windows and the row pass pack the record in the same way, for the line
+buffer and for the margin store.
 
 The left margin of a unit is column bx = 15 of the previous unit. It is kept
 in the spare words in two sets, chosen by unit parity, so that a unit can
@@ -337,8 +413,8 @@ set.
 Phase B of unit n writes its bottom row into the block columns that held
 the row above, including block column 16n+15, which unit n+1 still needs as
 the corner block (-1, -1) of its top margin. Phase B of unit n therefore keeps
-that block (luma, chroma and 16-bit record) in a corner register when it
-reads its top margin. In the same way phase A keeps luma sample
+that block (luma, chroma and the compact record rebuilt from its 16-bit
+record) in a corner register when it reads its top margin. In the same way phase A keeps luma sample
 (64n+63, 64m-1) for the HTDF top ring of unit n+1, and the HTDF engine keeps
 sample (64, 64m-1) in its bottom row store for unit (0, m) of a picture two
 units wide.

@@ -12,7 +12,8 @@ check or the run that covers the finding. Findings R2-1 to R2-6 came from a
 second review of the changed architecture, held in the same way, and R3-1 to
 R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
 to L-18 were found later, by the reference model, the testbench, the mutant check, placement, routing and
-synthesis. Findings I-1 to I-10 came from a review of the implementation at commit
+synthesis, and L-19 to L-21 by a review of the merged redesign steps at a078089, which ran its own cases
+through the reference model and a Verilator build of the testbench. Findings I-1 to I-10 came from a review of the implementation at commit
 ce1e1bf, made by reading the repository, its run records, excerpts and pictures,
 without running a flow.
 
@@ -826,3 +827,58 @@ without running a flow.
        register port's clock, so the sweeps of the ``pictures`` run check
        only that the outcome changes once and nothing is lost.
      - ``pictures`` (sweep of ``COMMIT`` over the start edge)
+   * - L-19
+     - Case ``commit_race`` with both banks free: the beats of picture 1 are
+       sent with its records held, and ``COMMIT`` is executed once 4 beats
+       and no record have been taken. The interface had a picture start no
+       earlier than its first record and asked for the ``COMMIT`` before
+       that record, but the RTL (``picture_start`` in ``unit_control``) and
+       the specification (Phases and banks) start a picture on its first
+       record or beat. The picture kept the old set, and the ``COMMIT`` went
+       to the next picture.
+     - moderate
+     - Fixed in the interface in 4dfb997, with the RTL unchanged, because a
+       start on the first record alone would stall a source that sends a
+       unit's beats first. A picture starts at the edge after the first
+       transfer on either input link once a bank is free and the fill is
+       idle, the ``COMMIT`` must be complete before that transfer, and
+       "Where requests meet" has a row for a ``COMMIT`` after the first
+       beat. The ``pictures`` run checks that the picture keeps the old set,
+       the next picture takes the new one and every beat arrives. A copy of
+       the bench that expects the old rule fails on the same RTL.
+     - ``pictures`` (``COMMIT`` after the first beat)
+   * - L-20
+     - ``UNIT_COUNT``, ``PICTURE_COUNT`` and ``picture_active`` change at
+       the ``clk`` edge after the transfer of a unit's last output beat,
+       because b56211c registers the transfer before them. The interface
+       still had them change with the transfer, so a read executed at the
+       next edge returned the old value, which the interface did not allow.
+     - minor
+     - Fixed in the interface in 5faf2cf (Programmed and taken set, and the
+       row for reads while a last beat waits). The RTL keeps the register,
+       which takes ``alf_sample_ready``'s input delay out of the counters.
+     - ``last_errors`` (last beats held, ``UNIT_COUNT`` read while units
+       leave). The bench cannot aim a read at one edge, so the lag itself is
+       not tested.
+   * - L-21
+     - The specification gave the 16-bit line record as zero in ``[15:10]``
+       and rebuilt a margin block's compact record with every edge and
+       motion bit 0, because a margin block was said to be always on the P
+       side. The RTL packs six edge flags into ``[15:10]`` (``line_record``
+       in ``transpose_stage``), and ``buffer_access`` rebuilds the margin
+       record from them. The row pass needs them for the vertical luma edges
+       of rows 62 and 63 in row -1 and the horizontal edges of column -1,
+       from the edge above block (-1, 0), and the ADDB windows for the
+       vertical edges of the top margin and the horizontal edges of the left
+       margin. A model written from the specification would filter none of
+       these edges.
+     - minor
+     - Fixed in the specification in 68da4df. Line buffers gives the record
+       bit by bit as the RTL packs it, and Working buffer lists the edges
+       whose Q is a margin block and the rebuilt record. The reference model
+       decides every edge at picture level, has no line record and needed no
+       change. Leaving out the segments whose Q is a margin block changes
+       487 samples of ``addb_random`` and 2,094 of ``nonaddb_rows`` in the
+       model.
+     - ``addb_random``, ``nonaddb_order`` (case ``nonaddb_rows``),
+       ``partial`` (case ``unfiltered_rows``)

@@ -877,8 +877,8 @@ without running a flow.
        bit by bit as the RTL packs it, and Working buffer lists the edges
        whose Q is a margin block and the rebuilt record. The reference model
        decides every edge at picture level, has no line record and needed no
-       change. Leaving out the segments whose Q is a margin block changes
-       487 samples of ``addb_random`` and 2,094 of ``nonaddb_rows`` in the
+       change. Leaving out the lines whose Q is a margin block changes 487
+       samples of ``addb_random`` and 1,335 of ``nonaddb_rows`` in the
        model.
      - ``addb_random``, ``nonaddb_order`` (case ``nonaddb_rows``),
        ``partial`` (case ``unfiltered_rows``)

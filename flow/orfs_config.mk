@@ -26,7 +26,4 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nordff
-# ABC's area script maps with delay targets too. On the RTL of db9e178 it gave 224,754 cells and +73.0 ps at SS
-# against 227,262 and +21.2 ps with the speed script, in half the time.
-export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0

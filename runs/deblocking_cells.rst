@@ -389,9 +389,10 @@ db9e178).
 
 ABC's area script (``strash``, ``dch``, ``map -B 0.9``, then buffering and sizing) gave the RTL of b56211c 1.1%
 fewer cells, 3.7% less cell area (26,277 against 27,287 um2 without the macros, Yosys's ``stat``) and 52 ps more slack than the speed
-script's five rounds of restructuring, and ABC took 167 s instead of 391. The flow uses it since this record
-(``flow/orfs_config.mk``). Its effect on placed timing has not been measured. Of the speed script's 227,262 cells,
-28,793 are flip-flops and 19,518 are ``BUFx2``.
+script's five rounds of restructuring, and ABC took 167 s instead of 391. Its placement (run 24) stopped in
+detailed placement on one flop after global placement had diverged, so the flow keeps the speed script and its
+effect on placed timing is not known. Of the speed script's 227,262 cells, 28,793 are flip-flops and 19,518 are
+``BUFx2``.
 
 Two intermediate versions were synthesized and not committed. With the adders still shared and the
 strong sums chained, the worst was -50.9 ps at 860 endpoints, in the strong luma sums. With the strong sums apart

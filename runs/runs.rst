@@ -277,3 +277,15 @@ the last column.
      - not run
      - die 437.454 x 275.130 um; 256,441 cells, 63,404 um2, 54%; placement 98 minutes
      - `run23_placement_trial.rst <run23_placement_trial.rst>`__
+   * - 24
+     - a078089 with ``ABC_AREA=1`` (``make synth`` and ``make place``, 4 threads)
+     - a078089 (RTL of b56211c)
+     - synthesis with ABC's area script, placement stopped in detailed placement
+     - +73.0 synthesized
+     - 0.0 synthesized
+     - not measured
+     - 6.5% to 6.6% of tiles (placer's estimate)
+     - not run
+     - 224,754 synthesized cells; die 429.678 x 270.270 um; global placement diverged, one flop not legalized
+       (DPL-0036) after 83 minutes
+     - `run24_area_script_placement.rst <run24_area_script_placement.rst>`__

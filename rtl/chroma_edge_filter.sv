@@ -18,9 +18,16 @@ module chroma_edge_filter (
 
   localparam logic [2:0] BS_INTRA_STRONG = 3'd4;
 
-  // Test |d| < limit on a signed difference
-  function automatic logic inside_limit(input logic signed [10:0] difference, input logic [9:0] limit);
-    inside_limit = (12'(difference) < $signed({2'b00, limit})) && (12'(difference) > -$signed({2'b00, limit}));
+  // Test |d| < 4 k on a signed difference
+  // A negative difference is complemented, which is its magnitude less one, so its bound drops to k - 1 where
+  // the two low bits are zero. Only the quarter of the magnitude is compared.
+  function automatic logic inside_quarter(input logic signed [10:0] difference, input logic [7:0] quarter,
+                                          input logic signed [8:0] quarter_less);
+    logic [9:0]        magnitude;
+    logic signed [8:0] bound;
+    magnitude = difference[9:0] ^ {10{difference[10]}};
+    bound = (difference[10] && (difference[1:0] == 2'd0)) ? quarter_less : 9'(quarter);
+    inside_quarter = !bound[8] && (magnitude[9:2] < bound[7:0]);
   endfunction
 
   // Clip to the 10-bit sample range
@@ -43,6 +50,21 @@ module chroma_edge_filter (
     carry_save = {carry, sum};
   endfunction
 
+  // Clip a delta to +-limit
+  // The magnitude of a negative delta is compared as its complement, against the limit less one.
+  function automatic logic signed [6:0] clip_delta(input logic signed [10:0] delta, input logic [6:0] limit,
+                                                   input logic signed [7:0] limit_less);
+    logic [9:0]        magnitude;
+    logic signed [7:0] bound;
+    magnitude = delta[9:0] ^ {10{delta[10]}};
+    bound = delta[10] ? limit_less : 8'(limit);
+    if (bound[7] || (magnitude > 10'(bound[6:0]))) begin
+      clip_delta = delta[10] ? -7'(limit) : 7'(limit);
+    end else begin
+      clip_delta = 7'(delta);
+    end
+  endfunction
+
   // Transfers with no enabled segment leave both stage clocks off and raise no valid_out.
   // The caller keeps its own copy of the lines in that case.
   logic any_enabled;
@@ -57,12 +79,28 @@ module chroma_edge_filter (
   logic               decide_filter [8];
   logic               decide_strong [8];
   logic signed [10:0] decide_delta0 [8];
+  logic [7:0]         decide_alpha [4];
+  logic [8:0]         decide_alpha_less [4];
+  logic [7:0]         decide_beta [4];
+  logic [8:0]         decide_beta_less [4];
+
+  // Form the bounds of each segment
+  // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
+  // 24, beta in bits 18 to 14) and zeros below them.
+  for (genvar s = 0; s < 4; s++) begin : g_bound
+    assign decide_alpha[s] = param_in[32*s+24 +: 8];
+    assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
+    assign decide_beta[s] = 8'(param_in[32*s+14 +: 5]);
+    assign decide_beta_less[s] = 9'(decide_beta[s]) - 9'd1;
+  end
 
   for (genvar l = 0; l < 8; l++) begin : g_decide
     logic [31:0] param;
     logic [9:0]  p1, p0, q0, q1;
-    logic [9:0]  alpha;
-    logic [9:0]  beta;
+    logic [7:0]  alpha;
+    logic [8:0]  alpha_less;
+    logic [7:0]  beta;
+    logic [8:0]  beta_less;
     logic [2:0]  bs;
     logic        strong_segment;
     logic [13:0] edge_operand [5];
@@ -70,8 +108,10 @@ module chroma_edge_filter (
 
     assign param = param_in[32*(l/2) +: 32];
     assign bs = param[3:1];
-    assign beta = param[21:12];
-    assign alpha = param[31:22];
+    assign alpha = decide_alpha[l/2];
+    assign alpha_less = decide_alpha_less[l/2];
+    assign beta = decide_beta[l/2];
+    assign beta_less = decide_beta_less[l/2];
     assign strong_segment = (bs == BS_INTRA_STRONG);
 
     assign p1 = lines_in[10*(4*l)   +: 10];
@@ -80,8 +120,9 @@ module chroma_edge_filter (
     assign q1 = lines_in[10*(4*l+3) +: 10];
 
     // Test the line
-    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_limit(11'(p0) - 11'(q0), alpha)
-                              && inside_limit(11'(p1) - 11'(p0), beta) && inside_limit(11'(q1) - 11'(q0), beta);
+    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_quarter(11'(p0) - 11'(q0), alpha, alpha_less)
+                              && inside_quarter(11'(p1) - 11'(p0), beta, beta_less)
+                              && inside_quarter(11'(q1) - 11'(q0), beta, beta_less);
     assign decide_strong[l] = strong_segment;
     assign decide_samples[l] = lines_in[40*l +: 40];
 
@@ -105,6 +146,7 @@ module chroma_edge_filter (
   logic               apply_strong [8];
   logic signed [10:0] apply_delta0 [8];
   logic [6:0]         apply_limit [4];
+  logic [7:0]         apply_limit_less [4];
   logic [5:0]         apply_row_limit [4];
   logic               apply_take_left;
   logic               apply_take_right;
@@ -128,6 +170,7 @@ module chroma_edge_filter (
     end
     for (int s = 0; s < 4; s++) begin
       apply_limit[s] <= 7'(param_in[32*s+4 +: 8]);
+      apply_limit_less[s] <= 8'(7'(param_in[32*s+4 +: 8])) - 8'd1;
       apply_row_limit[s] <= row_limit_in[6*s +: 6];
     end
     apply_take_left <= row_take_left_in;
@@ -194,9 +237,7 @@ module chroma_edge_filter (
     end
 
     // Clip the ADDB delta
-    assign addb_delta0 = (apply_delta0[l] > $signed({4'b0000, apply_limit[l/2]})) ? 7'(apply_limit[l/2])
-                       : (apply_delta0[l] < -$signed({4'b0000, apply_limit[l/2]})) ? -7'(apply_limit[l/2])
-                       : 7'(apply_delta0[l]);
+    assign addb_delta0 = clip_delta(apply_delta0[l], apply_limit[l/2], apply_limit_less[l/2]);
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The

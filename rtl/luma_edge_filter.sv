@@ -16,9 +16,25 @@ module luma_edge_filter (
 
   localparam logic [2:0] BS_INTRA_STRONG = 3'd4;
 
+  // Test |d| < 4 k on a signed difference
+  // A negative difference is complemented, which is its magnitude less one, so its bound drops to k - 1 where
+  // the two low bits are zero. Only the quarter of the magnitude is compared.
+  function automatic logic inside_quarter(input logic signed [10:0] difference, input logic [7:0] quarter,
+                                          input logic signed [8:0] quarter_less);
+    logic [9:0]        magnitude;
+    logic signed [8:0] bound;
+    magnitude = difference[9:0] ^ {10{difference[10]}};
+    bound = (difference[10] && (difference[1:0] == 2'd0)) ? quarter_less : 9'(quarter);
+    inside_quarter = !bound[8] && (magnitude[9:2] < bound[7:0]);
+  endfunction
+
   // Test |d| < limit on a signed difference
-  function automatic logic inside_limit(input logic signed [10:0] difference, input logic [9:0] limit);
-    inside_limit = (12'(difference) < $signed({2'b00, limit})) && (12'(difference) > -$signed({2'b00, limit}));
+  // The bound of a negative difference is limit - 1, for the same reason.
+  function automatic logic inside_limit(input logic signed [10:0] difference, input logic [8:0] limit,
+                                        input logic [8:0] limit_less);
+    logic [9:0] magnitude;
+    magnitude = difference[9:0] ^ {10{difference[10]}};
+    inside_limit = magnitude < 10'(difference[10] ? limit_less : limit);
   endfunction
 
   // Clip to the 10-bit sample range
@@ -42,11 +58,15 @@ module luma_edge_filter (
   endfunction
 
   // Clip a delta to +-limit
-  function automatic logic signed [6:0] clip_delta(input logic signed [10:0] delta, input logic [6:0] limit);
-    if (delta > $signed({4'b0000, limit})) begin
-      clip_delta = 7'(limit);
-    end else if (delta < -$signed({4'b0000, limit})) begin
-      clip_delta = -7'(limit);
+  // The magnitude of a negative delta is compared as its complement, against the limit less one.
+  function automatic logic signed [6:0] clip_delta(input logic signed [10:0] delta, input logic [6:0] limit,
+                                                   input logic signed [7:0] limit_less);
+    logic [9:0]        magnitude;
+    logic signed [7:0] bound;
+    magnitude = delta[9:0] ^ {10{delta[10]}};
+    bound = delta[10] ? limit_less : 8'(limit);
+    if (bound[7] || (magnitude > 10'(bound[6:0]))) begin
+      clip_delta = delta[10] ? -7'(limit) : 7'(limit);
     end else begin
       clip_delta = 7'(delta);
     end
@@ -74,20 +94,37 @@ module luma_edge_filter (
   logic [11:0] decide_side_p [8];
   logic [11:0] decide_side_q [8];
   logic [6:0]  decide_limit [2][3];
+  logic [7:0]  decide_limit_less [2][3];
+  logic [7:0]  decide_alpha [2];
+  logic [8:0]  decide_alpha_less [2];
+  logic [7:0]  decide_beta [2];
+  logic [8:0]  decide_beta_less [2];
+  logic [8:0]  decide_near [2];
+  logic [8:0]  decide_near_less [2];
 
-  // Form the clipping bounds of each segment
-  // The tc limits are at most 54, so a bound fits in 7 bits.
+  // Form the bounds of each segment
+  // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
+  // 24, beta in bits 18 to 14) and zeros below them. The tc limits are at most 54, so a bound fits in 7 bits.
   for (genvar s = 0; s < 2; s++) begin : g_limit
+    assign decide_alpha[s] = param_in[32*s+24 +: 8];
+    assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
+    assign decide_beta[s] = 8'(param_in[32*s+14 +: 5]);
+    assign decide_beta_less[s] = 9'(decide_beta[s]) - 9'd1;
+    assign decide_near[s] = 9'(decide_alpha[s]) + 9'd2;
+    assign decide_near_less[s] = 9'(decide_alpha[s]) + 9'd1;
     for (genvar k = 0; k < 3; k++) begin : g_step
       assign decide_limit[s][k] = 7'(param_in[32*s+4 +: 8]) + 7'(2 * k);
+      assign decide_limit_less[s][k] = 8'(decide_limit[s][k]) - 8'd1;
     end
   end
 
   for (genvar l = 0; l < 8; l++) begin : g_decide
     logic [31:0]        param;
     logic [9:0]         p2, p1, p0, q0, q1, q2;
-    logic [9:0]         alpha;
-    logic [9:0]         beta;
+    logic [7:0]         alpha;
+    logic [8:0]         alpha_less;
+    logic [7:0]         beta;
+    logic [8:0]         beta_less;
     logic [2:0]         bs;
     logic               strong_segment;
     logic               near;
@@ -104,8 +141,10 @@ module luma_edge_filter (
 
     assign param = param_in[32*(l/4) +: 32];
     assign bs = param[3:1];
-    assign beta = param[21:12];
-    assign alpha = param[31:22];
+    assign alpha = decide_alpha[l/4];
+    assign alpha_less = decide_alpha_less[l/4];
+    assign beta = decide_beta[l/4];
+    assign beta_less = decide_beta_less[l/4];
     assign strong_segment = (bs == BS_INTRA_STRONG);
 
     assign p2 = lines_in[10*(8*l+1) +: 10];
@@ -117,12 +156,13 @@ module luma_edge_filter (
 
     // Test the line
     assign edge_step = 11'(p0) - 11'(q0);
-    assign decide_ap[l] = inside_limit(11'(p2) - 11'(p0), beta);
-    assign decide_aq[l] = inside_limit(11'(q2) - 11'(q0), beta);
-    assign near = inside_limit(edge_step, {2'b00, alpha[9:2]} + 10'd2);
+    assign decide_ap[l] = inside_quarter(11'(p2) - 11'(p0), beta, beta_less);
+    assign decide_aq[l] = inside_quarter(11'(q2) - 11'(q0), beta, beta_less);
+    assign near = inside_limit(edge_step, decide_near[l/4], decide_near_less[l/4]);
 
-    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_limit(edge_step, alpha)
-                              && inside_limit(11'(p1) - 11'(p0), beta) && inside_limit(11'(q1) - 11'(q0), beta);
+    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_quarter(edge_step, alpha, alpha_less)
+                              && inside_quarter(11'(p1) - 11'(p0), beta, beta_less)
+                              && inside_quarter(11'(q1) - 11'(q0), beta, beta_less);
     assign decide_strong[l] = strong_segment;
     assign decide_full_p[l] = decide_ap[l] && near;
     assign decide_full_q[l] = decide_aq[l] && near;
@@ -174,6 +214,7 @@ module luma_edge_filter (
   logic [11:0] apply_side_p [8];
   logic [11:0] apply_side_q [8];
   logic [6:0]  apply_limit [2][3];
+  logic [7:0]  apply_limit_less [2][3];
   logic [5:0]  apply_row_limit [2];
   logic        apply_valid;
   logic        apply_row;
@@ -205,6 +246,7 @@ module luma_edge_filter (
     for (int s = 0; s < 2; s++) begin
       for (int k = 0; k < 3; k++) begin
         apply_limit[s][k] <= decide_limit[s][k];
+        apply_limit_less[s][k] <= decide_limit_less[s][k];
       end
       apply_row_limit[s] <= row_limit_in[6*s +: 6];
     end
@@ -277,9 +319,12 @@ module luma_edge_filter (
 
     // Clip the ADDB deltas
     assign flat_sides = 2'(apply_ap[l]) + 2'(apply_aq[l]);
-    assign addb_delta0 = clip_delta(apply_edge[l][10:0], apply_limit[l/4][flat_sides]);
-    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_side_p[l][10:0], apply_limit[l/4][0]) : 7'sd0;
-    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_side_q[l][10:0], apply_limit[l/4][0]) : 7'sd0;
+    assign addb_delta0 = clip_delta(apply_edge[l][10:0], apply_limit[l/4][flat_sides],
+                                    apply_limit_less[l/4][flat_sides]);
+    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_side_p[l][10:0], apply_limit[l/4][0],
+                                                    apply_limit_less[l/4][0]) : 7'sd0;
+    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_side_q[l][10:0], apply_limit[l/4][0],
+                                                    apply_limit_less[l/4][0]) : 7'sd0;
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The

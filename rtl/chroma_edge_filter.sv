@@ -188,8 +188,8 @@ module chroma_edge_filter (
   end
 
   // Apply stage: normal and strong filters, and the non-ADDB filter
-  // The non-ADDB filter forms the step of each sample for both signs and selects late, on adders of its own
-  // to keep the mode select off the adders of the normal filter.
+  // p0 and q0 take the non-ADDB step or the normal filter's delta on shared adders, one for each direction,
+  // and select late by the sign.
   logic [319:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply
@@ -203,14 +203,17 @@ module chroma_edge_filter (
     logic               row_negative;
     logic [9:0]         row_step;
     logic [5:0]         row_limit;
-    logic [9:0]         limit;
+    logic [5:0]         limit;
+    logic [5:0]         rise;
+    logic [11:0]        fall_p0;
+    logic [11:0]        rise_q0;
+    logic               falling;
     logic [9:0]         p0_up;
     logic [9:0]         p0_down;
     logic [9:0]         q0_up;
     logic [9:0]         q0_down;
-    logic [9:0]         row_p0;
-    logic [9:0]         row_q0;
-    logic [9:0]         normal_p0, normal_q0;
+    logic [9:0]         p0_stepped;
+    logic [9:0]         q0_stepped;
     logic [11:0]        strong_p0, strong_q0;
 
     assign p1 = apply_samples[l][0  +: 10];
@@ -242,7 +245,8 @@ module chroma_edge_filter (
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
     // sum is kept in carry-save form and added out with both signs, to take the magnitude without a negation.
-    // The step is the magnitude up to the limit, then falls to zero at twice the limit.
+    // The step is the magnitude up to the limit, then falls to zero at twice the limit, so it never exceeds
+    // the 6-bit limit.
     assign row_limit = apply_row_limit[l/2];
     assign {row_carry[0], row_partial[0]} = carry_save(14'(row_samples[0 +: 10]), ~(14'(p0) << 2), 14'(q0) << 2);
     assign {row_carry[1], row_partial[1]} = carry_save(row_partial[0], row_carry[0], ~14'(row_samples[30 +: 10]));
@@ -253,21 +257,27 @@ module chroma_edge_filter (
     assign row_step = row_negative ? row_sum_negated[12:3] : row_sum[12:3];
     always_comb begin
       if (row_step <= {4'b0000, row_limit}) begin
-        limit = row_step;
+        limit = row_step[5:0];
       end else if (row_step < {3'b000, row_limit, 1'b0}) begin
-        limit = {3'b000, row_limit, 1'b0} - row_step;
+        limit = 6'({row_limit, 1'b0} - 7'(row_step));
       end else begin
-        limit = 10'd0;
+        limit = 6'd0;
       end
     end
-    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(limit));
-    assign p0_down = clip_sample(signed'({2'b0, p0}) - 12'(limit));
-    assign q0_up = clip_sample(signed'({2'b0, q0}) + 12'(limit));
-    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(limit));
 
-    // Normal filter
-    assign normal_p0 = clip_sample(signed'({2'b0, p0}) + 12'(addb_delta0));
-    assign normal_q0 = clip_sample(signed'({2'b0, q0}) - 12'(addb_delta0));
+    // Step p0 and q0 by the inner step or the normal filter's delta
+    // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
+    // or the delta and selects late by the sign. The mode is known from the start of the cycle.
+    assign falling = apply_row ? row_negative : addb_delta0[6];
+    assign rise = apply_row ? limit : 6'(addb_delta0);
+    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0);
+    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0);
+    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
+    assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
+    assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
+    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(rise));
+    assign p0_stepped = falling ? p0_down : p0_up;
+    assign q0_stepped = falling ? q0_up : q0_down;
 
     // Strong filter
     // The decide stage formed the strong p0.
@@ -276,12 +286,10 @@ module chroma_edge_filter (
 
     // Select the line result
     // The row pass reads only p0 and q0 of a chroma result.
-    assign row_p0 = row_negative ? p0_down : p0_up;
-    assign row_q0 = row_negative ? q0_up : q0_down;
-    assign lines_next[40*l +: 40] = apply_row ? {q1, row_q0, row_p0, p1}
+    assign lines_next[40*l +: 40] = apply_row ? {q1, q0_stepped, p0_stepped, p1}
                                   : !apply_filter[l] ? apply_samples[l]
                                   : apply_strong[l] ? {q1, strong_q0[9:0], strong_p0[9:0], p1}
-                                  : {q1, normal_q0, normal_p0, p1};
+                                  : {q1, q0_stepped, p0_stepped, p1};
   end
 
   // Register the output

@@ -263,8 +263,8 @@ module luma_edge_filter (
   end
 
   // Apply stage: normal and strong filters, and the non-ADDB filter
-  // The non-ADDB p0 and q0 take the step for both signs and select late, on adders of their own, to keep the
-  // mode select off the normal filter's adders. The outer step of p1 and q1 shares its adder with the normal
+  // p0 and q0 take the non-ADDB inner step or the normal filter's delta0 on shared adders, one for each
+  // direction, and select late by the sign. The outer step of p1 and q1 shares its adder with the normal
   // filter's delta1, and half the inner step takes one adder for both signs, whose sign is known early.
   logic [639:0] lines_next;
 
@@ -292,10 +292,16 @@ module luma_edge_filter (
     logic [11:0]        step_q1;
     logic [11:0]        half_step_p1;
     logic [11:0]        half_step_q1;
+    logic [5:0]         rise;
+    logic [11:0]        fall_p0;
+    logic [11:0]        rise_q0;
+    logic               falling;
     logic [9:0]         p0_up;
     logic [9:0]         p0_down;
     logic [9:0]         q0_up;
     logic [9:0]         q0_down;
+    logic [9:0]         p0_stepped;
+    logic [9:0]         q0_stepped;
     logic [9:0]         p1_stepped;
     logic [9:0]         q1_stepped;
     logic [9:0]         p1_halved;
@@ -373,18 +379,26 @@ module luma_edge_filter (
     assign p1_halved = clip_sample(signed'(12'(p1) + half_step_p1 + 12'(!outer_negative)));
     assign q1_halved = clip_sample(signed'(12'(q1) + half_step_q1 + 12'(outer_negative)));
 
-    // Form both signs of the non-ADDB inner step
-    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(limit));
-    assign p0_down = clip_sample(signed'({2'b0, p0}) - 12'(limit));
-    assign q0_up = clip_sample(signed'({2'b0, q0}) + 12'(limit));
-    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(limit));
+    // Step p0 and q0 by the inner step or the normal filter's delta0
+    // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
+    // or delta0 and selects late by the sign. The mode is known from the start of the cycle.
+    assign falling = apply_row ? row_negative : addb_delta0[6];
+    assign rise = apply_row ? limit : 6'(addb_delta0);
+    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0);
+    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0);
+    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
+    assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
+    assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
+    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(rise));
+    assign p0_stepped = falling ? p0_down : p0_up;
+    assign q0_stepped = falling ? q0_up : q0_down;
 
     // Normal filter
     assign normal_line[0  +: 10] = p3;
     assign normal_line[10 +: 10] = p2;
     assign normal_line[20 +: 10] = p1_stepped;
-    assign normal_line[30 +: 10] = clip_sample(signed'({2'b0, p0}) + 12'(addb_delta0));
-    assign normal_line[40 +: 10] = clip_sample(signed'({2'b0, q0}) - 12'(addb_delta0));
+    assign normal_line[30 +: 10] = p0_stepped;
+    assign normal_line[40 +: 10] = q0_stepped;
     assign normal_line[50 +: 10] = q1_stepped;
     assign normal_line[60 +: 10] = q2;
     assign normal_line[70 +: 10] = q3;
@@ -416,8 +430,8 @@ module luma_edge_filter (
                      : apply_strong[l]  ? strong_line
                      : normal_line;
     assign row_line[30 +: 10] = outer_smaller ? q1_stepped : q1_halved;
-    assign row_line[20 +: 10] = row_negative ? q0_up : q0_down;
-    assign row_line[10 +: 10] = row_negative ? p0_down : p0_up;
+    assign row_line[20 +: 10] = q0_stepped;
+    assign row_line[10 +: 10] = p0_stepped;
     assign row_line[0  +: 10] = outer_smaller ? p1_stepped : p1_halved;
     assign lines_next[80*l +: 80] = apply_row ? {apply_samples[l][60 +: 20], row_line, apply_samples[l][0 +: 20]}
                                   : addb_line;

@@ -309,10 +309,11 @@ module luma_edge_filter (
     logic [12:0]        full_p0, full_p1, full_p2;
     logic [12:0]        full_q0, full_q1, full_q2;
     logic [11:0]        short_p0, short_q0;
-    logic [79:0]        normal_line;
+    logic               stepped;
+    logic               halved_p1;
+    logic               halved_q1;
     logic [79:0]        strong_line;
-    logic [79:0]        addb_line;
-    logic [39:0]        row_line;
+    logic [79:0]        kept_line;
 
     assign p3 = apply_samples[l][0  +: 10];
     assign p2 = apply_samples[l][10 +: 10];
@@ -393,16 +394,6 @@ module luma_edge_filter (
     assign p0_stepped = falling ? p0_down : p0_up;
     assign q0_stepped = falling ? q0_up : q0_down;
 
-    // Normal filter
-    assign normal_line[0  +: 10] = p3;
-    assign normal_line[10 +: 10] = p2;
-    assign normal_line[20 +: 10] = p1_stepped;
-    assign normal_line[30 +: 10] = p0_stepped;
-    assign normal_line[40 +: 10] = q0_stepped;
-    assign normal_line[50 +: 10] = q1_stepped;
-    assign normal_line[60 +: 10] = q2;
-    assign normal_line[70 +: 10] = q3;
-
     // Strong filter, with the short form where the side is not flat
     // The decide stage's three sums each carry a rounding 2.
     assign full_p1 = 13'(apply_side_p[l]) >> 2;
@@ -424,17 +415,20 @@ module luma_edge_filter (
     assign strong_line[70 +: 10] = q3;
 
     // Select the line result
-    // A row transfer leaves p3, p2, q2 and q3 as they came. p1 and q1 take the outer step where it is the
-    // smaller, else half the inner step, and p0 and q0 take the inner step against the sign of the sum.
-    assign addb_line = !apply_filter[l] ? apply_samples[l]
-                     : apply_strong[l]  ? strong_line
-                     : normal_line;
-    assign row_line[30 +: 10] = outer_smaller ? q1_stepped : q1_halved;
-    assign row_line[20 +: 10] = q0_stepped;
-    assign row_line[10 +: 10] = p0_stepped;
-    assign row_line[0  +: 10] = outer_smaller ? p1_stepped : p1_halved;
-    assign lines_next[80*l +: 80] = apply_row ? {apply_samples[l][60 +: 20], row_line, apply_samples[l][0 +: 20]}
-                                  : addb_line;
+    // The normal filter and a row transfer take the stepped p1 to q1, a strong line the strong results, and
+    // the rest of the line stays. The late steps each pass one select, whose select is known early, except
+    // for half the inner step of p1 and q1, which a row transfer takes where the outer step is not the
+    // smaller. A row transfer leaves p3, p2, q2 and q3 as they came.
+    assign stepped = apply_row || (apply_filter[l] && !apply_strong[l]);
+    assign kept_line = (apply_filter[l] && apply_strong[l] && !apply_row) ? strong_line : apply_samples[l];
+    assign halved_p1 = apply_row && !outer_smaller;
+    assign halved_q1 = apply_row && !outer_smaller;
+    assign lines_next[80*l +: 80] = {kept_line[60 +: 20],
+                                     halved_q1 ? q1_halved : stepped ? q1_stepped : kept_line[50 +: 10],
+                                     stepped ? q0_stepped : kept_line[40 +: 10],
+                                     stepped ? p0_stepped : kept_line[30 +: 10],
+                                     halved_p1 ? p1_halved : stepped ? p1_stepped : kept_line[20 +: 10],
+                                     kept_line[0 +: 20]};
   end
 
   // Register the output

@@ -306,9 +306,9 @@ module luma_edge_filter (
     logic [9:0]         q1_stepped;
     logic [9:0]         p1_halved;
     logic [9:0]         q1_halved;
-    logic [12:0]        full_p0, full_p1, full_p2;
-    logic [12:0]        full_q0, full_q1, full_q2;
-    logic [11:0]        short_p0, short_q0;
+    logic [12:0]        full_p0, full_p1;
+    logic [12:0]        full_q0, full_q1;
+    logic [12:0]        strong_sum_p, strong_sum_q;
     logic               stepped;
     logic               halved_p1;
     logic               halved_q1;
@@ -395,23 +395,26 @@ module luma_edge_filter (
     assign q0_stepped = falling ? q0_up : q0_down;
 
     // Strong filter, with the short form where the side is not flat
-    // The decide stage's three sums each carry a rounding 2.
+    // The decide stage's three sums each carry a rounding 2. A side takes either the full form or the short
+    // one, so one sum gives its full p2 (2 p3 + 2 p2 + the side sum + 2) or its short p0 (2 p1 + p0 + q1 + 2).
     assign full_p1 = 13'(apply_side_p[l]) >> 2;
     assign full_p0 = (13'(apply_side_p[l]) + 13'(apply_edge[l])) >> 3;
-    assign full_p2 = ((13'(p3) << 1) + (13'(p2) << 1) + 13'(apply_side_p[l]) + 13'd2) >> 3;
     assign full_q1 = 13'(apply_side_q[l]) >> 2;
     assign full_q0 = (13'(apply_side_q[l]) + 13'(apply_edge[l])) >> 3;
-    assign full_q2 = ((13'(q3) << 1) + (13'(q2) << 1) + 13'(apply_side_q[l]) + 13'd2) >> 3;
-    assign short_p0 = ((12'(p1) << 1) + 12'(p0) + 12'(q1) + 12'd2) >> 2;
-    assign short_q0 = ((12'(q1) << 1) + 12'(q0) + 12'(p1) + 12'd2) >> 2;
+    assign strong_sum_p = (apply_full_p[l] ? 13'(p3) << 1 : 13'(p1) << 1)
+                        + (apply_full_p[l] ? 13'(p2) << 1 : 13'(p0))
+                        + (apply_full_p[l] ? 13'(apply_side_p[l]) : 13'(q1)) + 13'd2;
+    assign strong_sum_q = (apply_full_q[l] ? 13'(q3) << 1 : 13'(q1) << 1)
+                        + (apply_full_q[l] ? 13'(q2) << 1 : 13'(q0))
+                        + (apply_full_q[l] ? 13'(apply_side_q[l]) : 13'(p1)) + 13'd2;
 
     assign strong_line[0  +: 10] = p3;
-    assign strong_line[10 +: 10] = apply_full_p[l] ? full_p2[9:0] : p2;
+    assign strong_line[10 +: 10] = apply_full_p[l] ? strong_sum_p[12:3] : p2;
     assign strong_line[20 +: 10] = apply_full_p[l] ? full_p1[9:0] : p1;
-    assign strong_line[30 +: 10] = apply_full_p[l] ? full_p0[9:0] : short_p0[9:0];
-    assign strong_line[40 +: 10] = apply_full_q[l] ? full_q0[9:0] : short_q0[9:0];
+    assign strong_line[30 +: 10] = apply_full_p[l] ? full_p0[9:0] : strong_sum_p[11:2];
+    assign strong_line[40 +: 10] = apply_full_q[l] ? full_q0[9:0] : strong_sum_q[11:2];
     assign strong_line[50 +: 10] = apply_full_q[l] ? full_q1[9:0] : q1;
-    assign strong_line[60 +: 10] = apply_full_q[l] ? full_q2[9:0] : q2;
+    assign strong_line[60 +: 10] = apply_full_q[l] ? strong_sum_q[12:3] : q2;
     assign strong_line[70 +: 10] = q3;
 
     // Select the line result

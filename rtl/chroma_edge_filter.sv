@@ -214,7 +214,8 @@ module chroma_edge_filter (
     logic [9:0]         q0_down;
     logic [9:0]         p0_stepped;
     logic [9:0]         q0_stepped;
-    logic [11:0]        strong_p0, strong_q0;
+    logic [9:0]         strong_p0;
+    logic [11:0]        strong_q0;
     logic               stepped;
     logic [9:0]         kept_p0, kept_q0;
 
@@ -283,14 +284,14 @@ module chroma_edge_filter (
 
     // Strong filter
     // The decide stage formed the strong p0.
-    assign strong_p0 = 12'(apply_delta0[l][9:0]);
+    assign strong_p0 = apply_delta0[l][9:0];
     assign strong_q0 = ((12'(q1) << 1) + 12'(q0) + 12'(p1) + 12'd2) >> 2;
 
     // Select the line result
     // The stepped p0 and q0 pass one select, whose select is known early. The row pass reads only p0 and q0
     // of a chroma result.
     assign stepped = apply_row || (apply_filter[l] && !apply_strong[l]);
-    assign kept_p0 = apply_filter[l] ? strong_p0[9:0] : p0;
+    assign kept_p0 = apply_filter[l] ? strong_p0 : p0;
     assign kept_q0 = apply_filter[l] ? strong_q0[9:0] : q0;
     assign lines_next[40*l +: 40] = {q1, stepped ? q0_stepped : kept_q0, stepped ? p0_stepped : kept_p0, p1};
   end

@@ -285,7 +285,7 @@ module chroma_edge_filter (
     // Strong filter
     // The decide stage formed the strong p0.
     assign strong_p0 = apply_delta0[l][9:0];
-    assign strong_q0 = ((12'(q1) << 1) + 12'(q0) + 12'(p1) + 12'd2) >> 2;
+    assign strong_q0 = (12'(p1) + 12'(q0) + (12'(q1) << 1) + 12'd2) >> 2;
 
     // Select the line result
     // The stepped p0 and q0 pass one select, whose select is known early. The row pass reads only p0 and q0

@@ -86,7 +86,7 @@ module chroma_edge_filter (
 
   // Form the bounds of each segment
   // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
-  // 24, beta in bits 18 to 14) and zeros below them.
+  // 24, beta in bits 18 to 14) and zeros in the rest of their fields.
   for (genvar s = 0; s < 4; s++) begin : g_bound
     assign decide_alpha[s] = param_in[32*s+24 +: 8];
     assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
@@ -188,8 +188,8 @@ module chroma_edge_filter (
   end
 
   // Apply stage: normal and strong filters, and the non-ADDB filter
-  // p0 and q0 take the non-ADDB step or the normal filter's delta on shared adders, one for each direction,
-  // and select late by the sign.
+  // p0 and q0 take the non-ADDB step or the normal filter's delta on the same adders, one for each
+  // direction, and select late by the sign.
   logic [319:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply

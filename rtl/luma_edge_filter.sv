@@ -104,7 +104,8 @@ module luma_edge_filter (
 
   // Form the bounds of each segment
   // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
-  // 24, beta in bits 18 to 14) and zeros below them. The tc limits are at most 54, so a bound fits in 7 bits.
+  // 24, beta in bits 18 to 14) and zeros in the rest of their fields. The tc limits are at most 54, so a
+  // bound fits in 7 bits.
   for (genvar s = 0; s < 2; s++) begin : g_limit
     assign decide_alpha[s] = param_in[32*s+24 +: 8];
     assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
@@ -263,7 +264,7 @@ module luma_edge_filter (
   end
 
   // Apply stage: normal and strong filters, and the non-ADDB filter
-  // p0 and q0 take the non-ADDB inner step or the normal filter's delta0 on shared adders, one for each
+  // p0 and q0 take the non-ADDB inner step or the normal filter's delta0 on the same adders, one for each
   // direction, and select late by the sign. The outer step of p1 and q1 shares its adder with the normal
   // filter's delta1, and half the inner step takes one adder for both signs, whose sign is known early.
   logic [639:0] lines_next;

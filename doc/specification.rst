@@ -843,6 +843,28 @@ returns them two cycles later in its output register, the luma filter's
 lines as p3 to q3 and the chroma filter's as p1 to q1. Both stages are
 clock-gated, and a window's transfer with no enabled segment loads neither.
 
+Each segment of ``param_in`` is a word of the edge decision. The filters
+read alpha and beta as multiples of 4, as the edge decision scales them, so
+the bits below and above the table entries must be zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 0
+     - Segment enabled
+   * - 3:1
+     - bS
+   * - 11:4
+     - tc, scaled by 2 (the filters use bits 10:4)
+   * - 21:12
+     - beta, scaled by 4: the table entry in bits 18:14, zero in bits 21:19
+       and 13:12
+   * - 31:22
+     - alpha, scaled by 4: the table entry in bits 31:24, zero in bits 23:22
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -862,13 +884,26 @@ clock-gated, and a window's transfer with no enabled segment loads neither.
        terms, and the four-tap filter of a row transfer, then the select into
        the output register
 
+A test compares the magnitude of each difference once. A negative
+difference is taken as its complement, which is one less than its
+magnitude, so its bound is one less too. The alpha and beta tests compare
+only the quarter of the magnitude with the table entry, and there the bound
+drops by one only where the two low bits of the difference are zero. The
+delta clips compare magnitudes in the same way against the clipping bounds
+of the segment.
+
 The four-tap filter is formed in the apply stage alone, because the row
 pass's horizontal luma lines (4 to 7) and every chroma line reach the filter
 late in the cycle. Its p1 and q1 step shares an adder with the normal
-filter's delta1, and half the inner step takes one adder for both signs. The
+filter's delta1, and half the inner step takes one adder for both signs. Its
+p0 and q0 steps share their adders with the normal filter's delta0, one
+adder for each direction of each sample, with the mode selecting the operand
+from the start of the cycle and the sign selecting the result late. The
 four-tap sum, and for luma p1 - q1, are formed with both signs in parallel,
 to take their magnitudes without a negation on the path to the output
-register. A row
+register. Each output sample takes its stepped value through one select
+driven by registered bits. The strong filter's full p2 and short p0 of a
+side share one sum, because a side takes only one of the two forms. A row
 transfer returns p3, p2, q2 and q3 of a luma line as they came, whatever
 ``param_in`` holds.
 
@@ -1580,8 +1615,10 @@ Only the edge decision is within its budget (section on the cell budget). The
 two rows of 17 blocks (9,282 flip-flops), the write-back, line-word and chroma
 selects on the previous and current rows keep the transpose stage about four
 times over. The filters carry the four-tap filter of the row pass for both
-directions beside their ADDB logic, in the apply stage alone, and stay about
-twice over after sharing their adders between the modes. Where the cells of
+directions beside their ADDB logic, in the apply stage alone. After sharing
+their adders between the modes and testing magnitudes against the table
+entries (section on the filters), they stay 1.8 and 2.0 times over (29,486
+and 12,176 generic cells on 66df11f). Where the cells of
 the transpose stage and of the filters go is recorded in
 ``runs/deblocking_cells.rst``.
 
@@ -1838,7 +1875,10 @@ each on its own branch, lead to 9c62a2b:
 - Edge filters (af42416): the adders are shared between the normal, strong
   and four-tap filters (section on the filters). Both filters stay over
   their budgets, because each filters eight lines a cycle in both modes at a
-  latency of two cycles.
+  latency of two cycles. Later steps (ec2b663 to 66df11f) test magnitudes
+  against the table entries, share the p0 and q0 adders and the strong sums,
+  and select each output once, which takes the filters to 29,486 and 12,176
+  cells.
 
 The whole block is still about 2.3 times its budget, and 226,279 mapped
 cells are 1.5 times the sign-off bar (design review I-1).

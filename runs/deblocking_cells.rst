@@ -67,38 +67,57 @@ against 39,775 and 14,855 in ``make unit-cells``.
    * - part
      - luma, 908d17b
      - luma, af42416
+     - luma, 66df11f
      - chroma, 908d17b
      - chroma, af42416
+     - chroma, 66df11f
    * - whole filter
      - 39,862
      - 34,129
+     - 29,350
      - 14,857
      - 14,256
+     - 12,185
    * - flip-flops
      - 1,637
      - 1,661
+     - 1,703
      - 797
      - 797
+     - 829
    * - strong filter (bS 4)
      - 13,151
      - 9,005
+     - 6,867
      - 1,968
      - 1,610
+     - 1,466
    * - normal filter (bS 1 to 3), decide sums, clips and adds
      - 11,576
+     - not measured
+     - not measured
      - not measured
      - not measured
      - not measured
    * - four-tap filter of the row pass
      - 8,995
      - 6,585
+     - 6,512
      - 4,992
      - 4,686
+     - 3,832
    * - line tests (alpha, beta, flat sides, near edge)
      - 5,914
      - 5,743
+     - 3,979
      - 3,120
      - 3,235
+     - 2,299
+
+The column of 66df11f cuts the four-tap filter by holding the registered row bit at 0, and the line tests by
+putting one sample bit in place of each test, so that the logic behind the tests stays. The same cuts of
+a078089, whose filters are those of af42416, give 7,494 and 5,778 cells for luma and 4,692 and 3,257 for chroma,
+so only the four-tap row of luma was cut differently before.
 
 An adder takes about 5 generic cells per bit, so each two-input addition of samples costs 45 to 60 cells.
 On main the luma filter forms 36 such additions per line for the strong filter, 12 for the normal filter's
@@ -525,6 +544,212 @@ engine's output-register compare (two) and the clear of ``start_corner_valid`` a
 (``--only coverage -j 3``, on ab85d43, whose RTL is that of af42416) stays at 99.5% of lines and 98.6% of
 branches. The layout flow past synthesis was not run.
 
+Tests on quarters and common adders
+-----------------------------------
+
+On a078089 ``make unit-cells`` gives the luma filter 34,236 cells and the chroma filter 14,267, against budgets
+of 16,000 and 6,000. Four commits take logic out of the filters with the ports and their latency unchanged, and
+with every output unchanged for the parameter words that the edge decision forms:
+
+- ec2b663: the edge decision scales alpha and beta by 4, so the filters read only the table entries (bits 31:24
+  and 18:14 of a segment's word) and compare the quarter of each difference's magnitude with them. A negative
+  difference is taken as its complement, one less than its magnitude, against a bound one less where its two
+  low bits are zero. The near test and the delta clips compare the magnitude once in the same way, instead of
+  two signed compares. The specification now gives the word's fields (Deblocking, Filters).
+- 3c5f655: the normal filter's p0 and q0 share the four-tap filter's adders, one for each direction of each
+  sample. The registered mode selects the operand, the inner step or delta0, and the sign selects the result.
+- a6d7762: each output sample takes its stepped value through one select on registered bits, or else the
+  strong result or the sample as it came. The nested selects before had kept a copy of the line for each mode.
+- 66df11f: a side of a strong segment takes either the full form or the short one, so its full p2 and its
+  short p0 share one three-input sum.
+
+c263cb7 and 44dfd90 change no logic, only how two chroma terms are written, for a second run of the flat mapping
+(below). Two other changes were measured alone and left out. The half step of p1 and q1 without its clip, which
+never acts, gave 300 luma cells more, and a clip to 0 and 1023 read from the two top bits of the sum gave 16 and
+43 more.
+
+Each filter alone, with the script above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - luma
+     - chroma
+   * - a078089 (main)
+     - 34,129
+     - 14,256
+   * - ec2b663
+     - 32,191
+     - 13,189
+   * - 3c5f655
+     - 31,766
+     - 12,864
+   * - a6d7762
+     - 30,230
+     - 12,185
+   * - 66df11f
+     - 29,350
+     - 12,185
+
+``make unit-cells``, hierarchy kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - budget
+     - a078089 (main)
+     - ec2b663
+     - 3c5f655
+     - 66df11f
+     - 44dfd90
+   * - Luma edge filter
+     - 16,000
+     - 34,236
+     - 32,317
+     - 31,758
+     - 29,486
+     - 29,486
+   * - Chroma edge filter
+     - 6,000
+     - 14,267
+     - 13,261
+     - 12,868
+     - 12,176
+     - 12,225
+   * - Edge decision
+     - 8,000
+     - 8,026
+     - 7,967
+     - 8,011
+     - 7,983
+     - 8,008
+   * - Staging, windows, drain and row pass
+     - 16,000
+     - 64,029
+     - 65,140
+     - 65,343
+     - 65,314
+     - 65,059
+   * - Whole block
+     - 79,000
+     - 183,914
+     - 182,134
+     - 181,320
+     - 178,412
+     - 178,231
+
+The transpose stage and the edge decision did not change, yet they come out up to 1,314 and 59 cells away from
+their figures on a078089 (the edge decision on either side of its budget), which a second run on an export of a078089 reproduced exactly. Their RTL is the same,
+so the spread comes with the changes elsewhere in the design rather than from the run, and the whole-block
+figure falls by less than the filters do.
+
+``make synth``, then ``scripts/violating_paths.tcl`` under ``sta`` on ``build/flow/synth.v`` (SS, ``func.sdc``,
+pin loads only) and ``scripts/path_groups.py``. The worst slack of each filter stage comes from the same
+netlists, with ``-slack_max`` raised to 60 ps in a copy of the script outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - worst (ps)
+     - endpoints
+     - total (ns)
+     - cells
+     - luma decide
+     - luma output
+     - chroma decide
+     - chroma output
+   * - a078089 (main)
+     - none (worst +21.2)
+     - 0
+     - 0.0
+     - 227,262
+     - 29.9
+     - 21.2
+     - 41.3
+     - 24.7
+   * - ec2b663
+     - -31.7
+     - 60
+     - -0.5
+     - 223,520
+     - 3.2
+     - -12.8
+     - 6.0
+     - -31.7
+   * - 3c5f655
+     - none (worst +23.0)
+     - 0
+     - 0.0
+     - 224,946
+     - 43.9
+     - 23.0
+     - 44.9
+     - 25.0
+   * - a6d7762
+     - -9.3
+     - 10
+     - -0.0
+     - 224,961
+     - 12.3
+     - -9.3
+     - 22.6
+     - 9.3
+   * - 66df11f
+     - -28.6
+     - 26
+     - -0.2
+     - 223,102
+     - 18.6
+     - -0.9
+     - 18.0
+     - -28.6
+   * - c263cb7 (no logic change)
+     - the netlist of 66df11f
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 44dfd90 (no logic change)
+     - none (worst +38.6)
+     - 0
+     - 0.0
+     - 222,592
+     - 47.4
+     - 45.0
+     - above 60
+     - 38.6
+
+The flat mapping moves the filters' groups from run to run. The chroma output registers, whose RTL is the same
+from a6d7762 to c263cb7, ran at +9.3 ps in a6d7762's netlist and -28.6 ps in 66df11f's, and ec2b663, whose paths
+into the output registers are those of a078089 apart from the delta clips, missed by 31.7 ps where a078089 met
+with 21.2 ps to spare. Every miss of these runs lies in the filters' two stages: in ec2b663 and 66df11f the worst
+paths run from ``apply_take_left`` through the chroma forwarding select and the four-tap sum into the output
+register (25 of 26 endpoints in 66df11f), and in a6d7762 from luma q0 and q1 registers through the four-tap sum
+into p1, p0 and q1. c263cb7, which keeps
+the chroma strong p0 at 10 bits, gave the flow a netlist identical to 66df11f's, so it was no second run.
+44dfd90 puts the operands of the chroma strong q0 sum in another order, with the same logic, and meets
+everywhere with 38.6 ps to spare. Its logic is the branch's last.
+
+On every commit of these steps ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench`` with its own
+``--out`` (``-j 2``, and ``-j 1`` from c263cb7 on) passes 16 of 16 items, with lock not applicable in the
+worktree and 891 cycles a unit in ``workload``. Outside the repository the filters of each commit ran side by side
+with those of a078089 under Verilator on 400,000 random cycles of both modes, with resets, window and row
+transfers in any mix, parameter words in the edge decision's form (random table entries, bS 0 to 7, tc as the
+edge decision forms it or any 8-bit value), samples spread around one level per line with some at 0 and 1023,
+and random row limits and forwarding bits. Every output and valid bit matched in every cycle. Three single
+changes of the new RTL (a test bound, a carry, a rounding constant) were each caught by the same comparison.
+On 44dfd90 the mutant run (``--only lock,design,bench,mutants -j 2`` with its own ``--out``) catches 30 of 30
+drawn over all modules, with one more proved equivalent and replaced, and 20 of 20 in control logic. The four
+drawn in the filters and the one in the edge decision are caught. ``make rate-pictures`` and ``make
+rate-nonaddb`` were not run, because no step changes when a filter takes or returns lines. Coverage, the
+gate-level bench and the layout flow past synthesis were not run.
+
 What remains
 ------------
 
@@ -542,16 +767,14 @@ its own for timing.
 still about 101,000 cells, nearly all of it in the two rows of 17 blocks and the selects around them, which the
 single-port macros leave no room to replace by SRAM words at the pass's rate.
 
-The filters are still 2.1 and 2.4 times their budgets. Each must take and filter eight lines in one cycle in both
-modes at a fixed latency of two cycles. Of the luma filter's 34,129 cells alone, the line tests take 5,743, the
-strong filter 9,005 and the four-tap filter 6,585, and the normal filter's sums and clips most of the rest. Two
-steps would take them further, and neither is in this branch:
+The filters are still 1.8 and 2.0 times their budgets on 66df11f. Each must take and filter eight lines in one
+cycle in both modes at a fixed latency of two cycles. Of the luma filter's 29,350 cells alone, the line tests take
+3,979, the strong filter 6,867 and the four-tap filter 6,512, and the normal filter's sums and clips most of the
+rest. Of the two steps named here before, ec2b663 took the second, tests narrowed to the edge decision's words.
+The first is still open:
 
 - Present the row pass's horizontal luma lines and its chroma lines from registers, early in the cycle, as the
   vertical luma lines already are. The four-tap step could then be formed in the decide stage, and each output
   sample would take one adder in the apply stage in both modes. The first rewrite did this (27,168 and 12,415
   cells alone), but it also clipped the ADDB deltas in the decide stage, where they do not fit. This is a change
   of the transpose stage.
-- Narrow the tests to the parameter words that the edge decision forms (alpha and beta multiples of 4, beta at
-  most 72): one beta test takes 92 generic cells instead of 145. This changes the filters' outputs for other
-  words at their ports, so the specification would have to restrict ``param_in`` first.

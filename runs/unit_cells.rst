@@ -5,13 +5,14 @@ Cells of each unit
 unit's modules and clock gates. The table gives its output for the RTL at freeze, for the RTL before the
 redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps
 (6bb3dc9), for three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the
-HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), and for
-their merge (9c62a2b). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
-Runs of the same command move an unchanged module by up to about 200 cells.
+HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
+their merge (9c62a2b), and for the edge filter steps that end at 66df11f. The freeze figures were taken with the
+same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an unchanged module by up to about
+200 cells, and by up to about 1,300 when other modules change (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 10 10 10 10 10 10
+   :widths: 24 10 10 10 10 10 10 10 10 10
 
    * - Unit
      - Budget
@@ -22,6 +23,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 9859cb8
      - af42416
      - 9c62a2b
+     - 66df11f
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -31,6 +33,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 53,326
      - 55,816
      - 53,519
+     - 53,647
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -40,6 +43,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 99,913
      - 100,496
      - 64,120
+     - 65,314
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -49,6 +53,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 39,726
      - 34,186
      - 34,228
+     - 29,486
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -58,6 +63,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 14,857
      - 14,271
      - 14,267
+     - 12,176
    * - Edge decision
      - 8,000
      - 8,029
@@ -67,6 +73,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 8,047
      - 8,023
      - 7,981
+     - 7,983
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -75,6 +82,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 7,016
      - 7,428
      - not recorded
+     - 7,428
      - 7,428
    * - Control, register port and links
      - 3,500
@@ -85,6 +93,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 2,331
      - not recorded
      - 2,360
+     - 2,360
    * - Whole block
      - 79,000
      - 126,544
@@ -94,6 +103,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 225,646
      - 222,176
      - 183,921
+     - 178,412
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -250,3 +260,14 @@ four-tap filter's p1 and q1 steps share adders with the normal filter. The luma 
 chroma filter by 584. Both stay over budget, for the reasons in ``deblocking_cells.rst``. The other units moved by
 run-to-run noise only. On af42416 every bench run passes (16 of 16), ``make rate-pictures``
 passes 24 of 24 and ``make rate-nonaddb`` passes, with the same worst units as 6bb3dc9.
+
+Between a078089, whose RTL is that of b56211c, and 66df11f only the edge filters changed: the line tests and
+delta clips compare magnitudes against the table entries of the edge decision's words, the normal filter's p0
+and q0 share the four-tap filter's adders, each output sample takes its stepped value through one select, and
+a strong side's full p2 and short p0 share one sum (``deblocking_cells.rst``). The same command on a078089 gives
+34,236 and 14,267 for the filters and 183,914 for the whole block, so the filters fall by 4,750 and 2,091 cells.
+The transpose stage and the edge decision, whose RTL did not change, come out 1,285 cells larger and 43 smaller
+than on a078089, while a second run on a078089 reproduced its own figures exactly. Their spread therefore
+follows the changes in other modules, not the run alone. Both filters stay over budget (1.8 and 2.0 times).
+On 66df11f every bench run passes (16 of 16). 44dfd90 changes no logic after 66df11f and gives 29,486 and 12,225
+for the filters and 178,231 for the whole block, and its mutant run catches 30 of 30 and 20 of 20.

@@ -16,9 +16,25 @@ module luma_edge_filter (
 
   localparam logic [2:0] BS_INTRA_STRONG = 3'd4;
 
+  // Test |d| < 4 k on a signed difference
+  // A negative difference is complemented, which is its magnitude less one, so its bound drops to k - 1 where
+  // the two low bits are zero. Only the quarter of the magnitude is compared.
+  function automatic logic inside_quarter(input logic signed [10:0] difference, input logic [7:0] quarter,
+                                          input logic signed [8:0] quarter_less);
+    logic [9:0]        magnitude;
+    logic signed [8:0] bound;
+    magnitude = difference[9:0] ^ {10{difference[10]}};
+    bound = (difference[10] && (difference[1:0] == 2'd0)) ? quarter_less : 9'(quarter);
+    inside_quarter = !bound[8] && (magnitude[9:2] < bound[7:0]);
+  endfunction
+
   // Test |d| < limit on a signed difference
-  function automatic logic inside_limit(input logic signed [10:0] difference, input logic [9:0] limit);
-    inside_limit = (12'(difference) < $signed({2'b00, limit})) && (12'(difference) > -$signed({2'b00, limit}));
+  // The bound of a negative difference is limit - 1, for the same reason.
+  function automatic logic inside_limit(input logic signed [10:0] difference, input logic [8:0] limit,
+                                        input logic [8:0] limit_less);
+    logic [9:0] magnitude;
+    magnitude = difference[9:0] ^ {10{difference[10]}};
+    inside_limit = magnitude < 10'(difference[10] ? limit_less : limit);
   endfunction
 
   // Clip to the 10-bit sample range
@@ -42,11 +58,15 @@ module luma_edge_filter (
   endfunction
 
   // Clip a delta to +-limit
-  function automatic logic signed [6:0] clip_delta(input logic signed [10:0] delta, input logic [6:0] limit);
-    if (delta > $signed({4'b0000, limit})) begin
-      clip_delta = 7'(limit);
-    end else if (delta < -$signed({4'b0000, limit})) begin
-      clip_delta = -7'(limit);
+  // The magnitude of a negative delta is compared as its complement, against the limit less one.
+  function automatic logic signed [6:0] clip_delta(input logic signed [10:0] delta, input logic [6:0] limit,
+                                                   input logic signed [7:0] limit_less);
+    logic [9:0]        magnitude;
+    logic signed [7:0] bound;
+    magnitude = delta[9:0] ^ {10{delta[10]}};
+    bound = delta[10] ? limit_less : 8'(limit);
+    if (bound[7] || (magnitude > 10'(bound[6:0]))) begin
+      clip_delta = delta[10] ? -7'(limit) : 7'(limit);
     end else begin
       clip_delta = 7'(delta);
     end
@@ -74,20 +94,38 @@ module luma_edge_filter (
   logic [11:0] decide_side_p [8];
   logic [11:0] decide_side_q [8];
   logic [6:0]  decide_limit [2][3];
+  logic [7:0]  decide_limit_less [2][3];
+  logic [7:0]  decide_alpha [2];
+  logic [8:0]  decide_alpha_less [2];
+  logic [7:0]  decide_beta [2];
+  logic [8:0]  decide_beta_less [2];
+  logic [8:0]  decide_near [2];
+  logic [8:0]  decide_near_less [2];
 
-  // Form the clipping bounds of each segment
-  // The tc limits are at most 54, so a bound fits in 7 bits.
+  // Form the bounds of each segment
+  // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
+  // 24, beta in bits 18 to 14) and zeros in the rest of their fields. The tc limits are at most 54, so a
+  // bound fits in 7 bits.
   for (genvar s = 0; s < 2; s++) begin : g_limit
+    assign decide_alpha[s] = param_in[32*s+24 +: 8];
+    assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
+    assign decide_beta[s] = 8'(param_in[32*s+14 +: 5]);
+    assign decide_beta_less[s] = 9'(decide_beta[s]) - 9'd1;
+    assign decide_near[s] = 9'(decide_alpha[s]) + 9'd2;
+    assign decide_near_less[s] = 9'(decide_alpha[s]) + 9'd1;
     for (genvar k = 0; k < 3; k++) begin : g_step
       assign decide_limit[s][k] = 7'(param_in[32*s+4 +: 8]) + 7'(2 * k);
+      assign decide_limit_less[s][k] = 8'(decide_limit[s][k]) - 8'd1;
     end
   end
 
   for (genvar l = 0; l < 8; l++) begin : g_decide
     logic [31:0]        param;
     logic [9:0]         p2, p1, p0, q0, q1, q2;
-    logic [9:0]         alpha;
-    logic [9:0]         beta;
+    logic [7:0]         alpha;
+    logic [8:0]         alpha_less;
+    logic [7:0]         beta;
+    logic [8:0]         beta_less;
     logic [2:0]         bs;
     logic               strong_segment;
     logic               near;
@@ -104,8 +142,10 @@ module luma_edge_filter (
 
     assign param = param_in[32*(l/4) +: 32];
     assign bs = param[3:1];
-    assign beta = param[21:12];
-    assign alpha = param[31:22];
+    assign alpha = decide_alpha[l/4];
+    assign alpha_less = decide_alpha_less[l/4];
+    assign beta = decide_beta[l/4];
+    assign beta_less = decide_beta_less[l/4];
     assign strong_segment = (bs == BS_INTRA_STRONG);
 
     assign p2 = lines_in[10*(8*l+1) +: 10];
@@ -117,12 +157,13 @@ module luma_edge_filter (
 
     // Test the line
     assign edge_step = 11'(p0) - 11'(q0);
-    assign decide_ap[l] = inside_limit(11'(p2) - 11'(p0), beta);
-    assign decide_aq[l] = inside_limit(11'(q2) - 11'(q0), beta);
-    assign near = inside_limit(edge_step, {2'b00, alpha[9:2]} + 10'd2);
+    assign decide_ap[l] = inside_quarter(11'(p2) - 11'(p0), beta, beta_less);
+    assign decide_aq[l] = inside_quarter(11'(q2) - 11'(q0), beta, beta_less);
+    assign near = inside_limit(edge_step, decide_near[l/4], decide_near_less[l/4]);
 
-    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_limit(edge_step, alpha)
-                              && inside_limit(11'(p1) - 11'(p0), beta) && inside_limit(11'(q1) - 11'(q0), beta);
+    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_quarter(edge_step, alpha, alpha_less)
+                              && inside_quarter(11'(p1) - 11'(p0), beta, beta_less)
+                              && inside_quarter(11'(q1) - 11'(q0), beta, beta_less);
     assign decide_strong[l] = strong_segment;
     assign decide_full_p[l] = decide_ap[l] && near;
     assign decide_full_q[l] = decide_aq[l] && near;
@@ -174,6 +215,7 @@ module luma_edge_filter (
   logic [11:0] apply_side_p [8];
   logic [11:0] apply_side_q [8];
   logic [6:0]  apply_limit [2][3];
+  logic [7:0]  apply_limit_less [2][3];
   logic [5:0]  apply_row_limit [2];
   logic        apply_valid;
   logic        apply_row;
@@ -205,6 +247,7 @@ module luma_edge_filter (
     for (int s = 0; s < 2; s++) begin
       for (int k = 0; k < 3; k++) begin
         apply_limit[s][k] <= decide_limit[s][k];
+        apply_limit_less[s][k] <= decide_limit_less[s][k];
       end
       apply_row_limit[s] <= row_limit_in[6*s +: 6];
     end
@@ -221,8 +264,8 @@ module luma_edge_filter (
   end
 
   // Apply stage: normal and strong filters, and the non-ADDB filter
-  // The non-ADDB p0 and q0 take the step for both signs and select late, on adders of their own, to keep the
-  // mode select off the normal filter's adders. The outer step of p1 and q1 shares its adder with the normal
+  // p0 and q0 take the non-ADDB inner step or the normal filter's delta0 on the same adders, one for each
+  // direction, and select late by the sign. The outer step of p1 and q1 shares its adder with the normal
   // filter's delta1, and half the inner step takes one adder for both signs, whose sign is known early.
   logic [639:0] lines_next;
 
@@ -250,21 +293,28 @@ module luma_edge_filter (
     logic [11:0]        step_q1;
     logic [11:0]        half_step_p1;
     logic [11:0]        half_step_q1;
+    logic [5:0]         rise;
+    logic [11:0]        fall_p0;
+    logic [11:0]        rise_q0;
+    logic               falling;
     logic [9:0]         p0_up;
     logic [9:0]         p0_down;
     logic [9:0]         q0_up;
     logic [9:0]         q0_down;
+    logic [9:0]         p0_stepped;
+    logic [9:0]         q0_stepped;
     logic [9:0]         p1_stepped;
     logic [9:0]         q1_stepped;
     logic [9:0]         p1_halved;
     logic [9:0]         q1_halved;
-    logic [12:0]        full_p0, full_p1, full_p2;
-    logic [12:0]        full_q0, full_q1, full_q2;
-    logic [11:0]        short_p0, short_q0;
-    logic [79:0]        normal_line;
+    logic [12:0]        full_p0, full_p1;
+    logic [12:0]        full_q0, full_q1;
+    logic [12:0]        strong_sum_p, strong_sum_q;
+    logic               stepped;
+    logic               halved_p1;
+    logic               halved_q1;
     logic [79:0]        strong_line;
-    logic [79:0]        addb_line;
-    logic [39:0]        row_line;
+    logic [79:0]        kept_line;
 
     assign p3 = apply_samples[l][0  +: 10];
     assign p2 = apply_samples[l][10 +: 10];
@@ -277,9 +327,12 @@ module luma_edge_filter (
 
     // Clip the ADDB deltas
     assign flat_sides = 2'(apply_ap[l]) + 2'(apply_aq[l]);
-    assign addb_delta0 = clip_delta(apply_edge[l][10:0], apply_limit[l/4][flat_sides]);
-    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_side_p[l][10:0], apply_limit[l/4][0]) : 7'sd0;
-    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_side_q[l][10:0], apply_limit[l/4][0]) : 7'sd0;
+    assign addb_delta0 = clip_delta(apply_edge[l][10:0], apply_limit[l/4][flat_sides],
+                                    apply_limit_less[l/4][flat_sides]);
+    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_side_p[l][10:0], apply_limit[l/4][0],
+                                                    apply_limit_less[l/4][0]) : 7'sd0;
+    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_side_q[l][10:0], apply_limit[l/4][0],
+                                                    apply_limit_less[l/4][0]) : 7'sd0;
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
@@ -328,54 +381,58 @@ module luma_edge_filter (
     assign p1_halved = clip_sample(signed'(12'(p1) + half_step_p1 + 12'(!outer_negative)));
     assign q1_halved = clip_sample(signed'(12'(q1) + half_step_q1 + 12'(outer_negative)));
 
-    // Form both signs of the non-ADDB inner step
-    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(limit));
-    assign p0_down = clip_sample(signed'({2'b0, p0}) - 12'(limit));
-    assign q0_up = clip_sample(signed'({2'b0, q0}) + 12'(limit));
-    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(limit));
-
-    // Normal filter
-    assign normal_line[0  +: 10] = p3;
-    assign normal_line[10 +: 10] = p2;
-    assign normal_line[20 +: 10] = p1_stepped;
-    assign normal_line[30 +: 10] = clip_sample(signed'({2'b0, p0}) + 12'(addb_delta0));
-    assign normal_line[40 +: 10] = clip_sample(signed'({2'b0, q0}) - 12'(addb_delta0));
-    assign normal_line[50 +: 10] = q1_stepped;
-    assign normal_line[60 +: 10] = q2;
-    assign normal_line[70 +: 10] = q3;
+    // Step p0 and q0 by the inner step or the normal filter's delta0
+    // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
+    // or delta0 and selects late by the sign. The mode is known from the start of the cycle.
+    assign falling = apply_row ? row_negative : addb_delta0[6];
+    assign rise = apply_row ? limit : 6'(addb_delta0);
+    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0);
+    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0);
+    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
+    assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
+    assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
+    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(rise));
+    assign p0_stepped = falling ? p0_down : p0_up;
+    assign q0_stepped = falling ? q0_up : q0_down;
 
     // Strong filter, with the short form where the side is not flat
-    // The decide stage's three sums each carry a rounding 2.
+    // The decide stage's three sums each carry a rounding 2. A side takes either the full form or the short
+    // one, so one sum gives its full p2 (2 p3 + 2 p2 + the side sum + 2) or its short p0 (2 p1 + p0 + q1 + 2).
     assign full_p1 = 13'(apply_side_p[l]) >> 2;
     assign full_p0 = (13'(apply_side_p[l]) + 13'(apply_edge[l])) >> 3;
-    assign full_p2 = ((13'(p3) << 1) + (13'(p2) << 1) + 13'(apply_side_p[l]) + 13'd2) >> 3;
     assign full_q1 = 13'(apply_side_q[l]) >> 2;
     assign full_q0 = (13'(apply_side_q[l]) + 13'(apply_edge[l])) >> 3;
-    assign full_q2 = ((13'(q3) << 1) + (13'(q2) << 1) + 13'(apply_side_q[l]) + 13'd2) >> 3;
-    assign short_p0 = ((12'(p1) << 1) + 12'(p0) + 12'(q1) + 12'd2) >> 2;
-    assign short_q0 = ((12'(q1) << 1) + 12'(q0) + 12'(p1) + 12'd2) >> 2;
+    assign strong_sum_p = (apply_full_p[l] ? 13'(p3) << 1 : 13'(p1) << 1)
+                        + (apply_full_p[l] ? 13'(p2) << 1 : 13'(p0))
+                        + (apply_full_p[l] ? 13'(apply_side_p[l]) : 13'(q1)) + 13'd2;
+    assign strong_sum_q = (apply_full_q[l] ? 13'(q3) << 1 : 13'(q1) << 1)
+                        + (apply_full_q[l] ? 13'(q2) << 1 : 13'(q0))
+                        + (apply_full_q[l] ? 13'(apply_side_q[l]) : 13'(p1)) + 13'd2;
 
     assign strong_line[0  +: 10] = p3;
-    assign strong_line[10 +: 10] = apply_full_p[l] ? full_p2[9:0] : p2;
+    assign strong_line[10 +: 10] = apply_full_p[l] ? strong_sum_p[12:3] : p2;
     assign strong_line[20 +: 10] = apply_full_p[l] ? full_p1[9:0] : p1;
-    assign strong_line[30 +: 10] = apply_full_p[l] ? full_p0[9:0] : short_p0[9:0];
-    assign strong_line[40 +: 10] = apply_full_q[l] ? full_q0[9:0] : short_q0[9:0];
+    assign strong_line[30 +: 10] = apply_full_p[l] ? full_p0[9:0] : strong_sum_p[11:2];
+    assign strong_line[40 +: 10] = apply_full_q[l] ? full_q0[9:0] : strong_sum_q[11:2];
     assign strong_line[50 +: 10] = apply_full_q[l] ? full_q1[9:0] : q1;
-    assign strong_line[60 +: 10] = apply_full_q[l] ? full_q2[9:0] : q2;
+    assign strong_line[60 +: 10] = apply_full_q[l] ? strong_sum_q[12:3] : q2;
     assign strong_line[70 +: 10] = q3;
 
     // Select the line result
-    // A row transfer leaves p3, p2, q2 and q3 as they came. p1 and q1 take the outer step where it is the
-    // smaller, else half the inner step, and p0 and q0 take the inner step against the sign of the sum.
-    assign addb_line = !apply_filter[l] ? apply_samples[l]
-                     : apply_strong[l]  ? strong_line
-                     : normal_line;
-    assign row_line[30 +: 10] = outer_smaller ? q1_stepped : q1_halved;
-    assign row_line[20 +: 10] = row_negative ? q0_up : q0_down;
-    assign row_line[10 +: 10] = row_negative ? p0_down : p0_up;
-    assign row_line[0  +: 10] = outer_smaller ? p1_stepped : p1_halved;
-    assign lines_next[80*l +: 80] = apply_row ? {apply_samples[l][60 +: 20], row_line, apply_samples[l][0 +: 20]}
-                                  : addb_line;
+    // The normal filter and a row transfer take the stepped p1 to q1, a strong line the strong results, and
+    // the rest of the line stays. The late steps each pass one select, whose select is known early, except
+    // for half the inner step of p1 and q1, which a row transfer takes where the outer step is not the
+    // smaller. A row transfer leaves p3, p2, q2 and q3 as they came.
+    assign stepped = apply_row || (apply_filter[l] && !apply_strong[l]);
+    assign kept_line = (apply_filter[l] && apply_strong[l] && !apply_row) ? strong_line : apply_samples[l];
+    assign halved_p1 = apply_row && !outer_smaller;
+    assign halved_q1 = apply_row && !outer_smaller;
+    assign lines_next[80*l +: 80] = {kept_line[60 +: 20],
+                                     halved_q1 ? q1_halved : stepped ? q1_stepped : kept_line[50 +: 10],
+                                     stepped ? q0_stepped : kept_line[40 +: 10],
+                                     stepped ? p0_stepped : kept_line[30 +: 10],
+                                     halved_p1 ? p1_halved : stepped ? p1_stepped : kept_line[20 +: 10],
+                                     kept_line[0 +: 20]};
   end
 
   // Register the output

@@ -289,3 +289,14 @@ the last column.
      - 224,754 synthesized cells; die 429.678 x 270.270 um; global placement diverged, one flop not legalized
        (DPL-0036) after 83 minutes
      - `run24_area_script_placement.rst <run24_area_script_placement.rst>`__
+   * - 25
+     - scratch script on run 23's ``place.odb`` (4 threads)
+     - da75610, as run 23
+     - global route without a clock tree
+     - -588.1 (clock nets unbuilt)
+     - -2,242.1
+     - not measured
+     - none after 14 extra iterations; 32.7% of the capacity used
+     - not run
+     - as run 23; global route 24 minutes
+     - `run25_global_route_trial.rst <run25_global_route_trial.rst>`__

@@ -1054,7 +1054,7 @@ module htdf_engine #(
   //--------------------------------------------------------------------------
 
   logic [39:0] lane_window [LANES];
-  logic [51:0] lane_out [LANES];
+  logic [47:0] lane_out [LANES];
   logic [2:0]  lane_table;
 
   assign lane_table = patch_table;
@@ -1243,14 +1243,14 @@ module htdf_engine #(
         localparam int BIT = 5 * (ROW + 1) + COL + 1;
 
         if (ROW <= 3 && COL <= 3 && COL >= 0 && ROW >= 0) begin : g_inner
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(0, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(0, ROW, COL) % LANES][12 * q +: 12]));
         end else if (ROW == -1 && COL >= 0 && COL <= 3) begin : g_above
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(1, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(1, ROW, COL) % LANES][12 * q +: 12]));
         end else if (ROW == -1 && COL == -1) begin : g_corner
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
         end else if (COL == -1 && ROW <= 3) begin : g_left
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(2, ROW, COL) % LANES][13 * q +: 13]))
-                         | {15{final_window[1][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(2, ROW, COL) % LANES][12 * q +: 12]))
+                         | {15{final_window[1][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
         end else begin : g_none
           assign part[q] = '0;
         end

@@ -4,7 +4,7 @@ module htdf_lane (
   input  logic        clk,
   input  logic [39:0] window,
   input  logic [2:0]  table_index,
-  output logic [51:0] contribution
+  output logic [47:0] contribution
 );
 
   // Gain tables of the Hadamard transform domain filter, typed in from
@@ -44,27 +44,6 @@ module htdf_lane (
       endcase
     endcase
     return value;
-  endfunction
-
-  // Carry-select add of the two carry-save vectors, which bounds the carry
-  // chain to eight bits whatever adder the mapper picks
-  function automatic logic [14:0] add_select(input logic [14:0] a, input logic [14:0] b, input logic carry);
-    logic [7:0] low;
-    logic [7:0] high_zero;
-    logic [7:0] high_one;
-    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
-    high_zero = a[14:7] + b[14:7];
-    high_one = a[14:7] + b[14:7] + 8'd1;
-    return {low[7] ? high_one : high_zero, low[6:0]};
-  endfunction
-
-  // Three-to-two compressor, carry in the upper half
-  function automatic logic [29:0] carry_save(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
-    logic [14:0] sum;
-    logic [14:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
   endfunction
 
   // Threshold 2^L - 2^(L-4) with L = 6, 7, 7, 8, 8 per table
@@ -155,33 +134,35 @@ module htdf_lane (
     z0_q <= t0_q;
   end
 
-  // Inverse Hadamard with each output shifted on its own, as the standard does.
-  // A subtracted or negated value enters as its complement, and the carry of
-  // each complement goes into a free low bit of the carry-save tree.
-  localparam logic [3:0] SUBTRACT [4] = '{4'b0000, 4'b1010, 4'b1100, 4'b0110};
+  // Inverse Hadamard as a butterfly
+  // Each output is shifted on its own, as the standard does. The carry that completes a complemented table value
+  // enters one adder of each pair.
+  logic [13:0] m1;
+  logic [13:0] m2;
+  logic [13:0] m3;
+  logic [13:0] sum_first;
+  logic [13:0] difference_first;
+  logic [13:0] sum_second;
+  logic [13:0] difference_second;
+  logic [13:0] y [4];
+
+  assign m1 = 14'(magnitude_q[1]);
+  assign m2 = 14'(magnitude_q[2]);
+  assign m3 = 14'(magnitude_q[3]);
+
+  assign sum_first = {2'b0, z0_q} + m1 + 14'(negate_q[1]);
+  assign difference_first = {2'b0, z0_q} + ~m1 + 14'(!negate_q[1]);
+  assign sum_second = m2 + m3 + 14'(negate_q[2]);
+  assign difference_second = m2 + ~m3 + 14'(negate_q[2]);
+
+  assign y[0] = sum_first + sum_second + 14'(negate_q[3]);
+  assign y[1] = difference_first + difference_second + 14'(!negate_q[3]);
+  assign y[2] = sum_first + ~sum_second + 14'(!negate_q[3]);
+  assign y[3] = difference_first + ~difference_second + 14'(negate_q[3]);
 
   for (genvar k = 0; k < 4; k++) begin : g_output
-    logic               flip [1:3];
-    logic signed [14:0] term [1:3];
-    logic signed [14:0] total;
-
-    for (genvar i = 1; i <= 3; i++) begin : g_term
-      assign flip[i] = SUBTRACT[k][i] ^ negate_q[i];
-      assign term[i] = SUBTRACT[k][i] ? ~15'(magnitude_q[i]) : 15'(magnitude_q[i]);
-    end
-
-    // Carry-save reduction of four operands and three carries
-    logic [14:0] sum_a;
-    logic [14:0] carry_a;
-    logic [14:0] sum_b;
-    logic [14:0] carry_b;
-
-    assign {carry_a, sum_a} = carry_save({3'b0, z0_q}, term[1], term[2]);
-    assign {carry_b, sum_b} = carry_save(term[3], sum_a, {carry_a[14:1], flip[1]});
-    assign total = $signed(add_select(sum_b, {carry_b[14:1], flip[2]}, flip[3]));
-
     always_ff @(posedge clk) begin
-      contribution[13 * k +: 13] <= 13'(total >>> 2);
+      contribution[12 * k +: 12] <= 12'($signed(y[k]) >>> 2);
     end
   end
 

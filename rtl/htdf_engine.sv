@@ -84,38 +84,38 @@ module htdf_engine #(
   endfunction
 
   // Carry-select add of the two carry-save vectors, which bounds the carry
-  // chain to eight bits whatever adder the mapper picks
-  function automatic logic [14:0] add_select(input logic [14:0] a, input logic [14:0] b);
+  // chain to seven bits whatever adder the mapper picks
+  function automatic logic [13:0] add_select(input logic [13:0] a, input logic [13:0] b);
     logic [7:0] low;
-    logic [7:0] high_zero;
-    logic [7:0] high_one;
+    logic [6:0] high_zero;
+    logic [6:0] high_one;
     low = {1'b0, a[6:0]} + {1'b0, b[6:0]};
-    high_zero = a[14:7] + b[14:7];
-    high_one = a[14:7] + b[14:7] + 8'd1;
+    high_zero = a[13:7] + b[13:7];
+    high_one = a[13:7] + b[13:7] + 7'd1;
     return {low[7] ? high_one : high_zero, low[6:0]};
   endfunction
 
   // Add an accumulator and a slot sum, then round and clip to a sample. The
   // upper half is added and clipped for both carries of the lower half, and
   // the carry selects last.
-  function automatic logic [9:0] add_clip(input logic [14:0] a, input logic [14:0] b);
+  function automatic logic [9:0] add_clip(input logic [13:0] a, input logic [13:0] b);
     logic [8:0]  low;
-    logic [6:0]  high_zero;
-    logic [6:0]  high_one;
+    logic [5:0]  high_zero;
+    logic [5:0]  high_one;
     logic [9:0]  clip_zero;
     logic [9:0]  clip_one;
     low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
-    high_zero = a[14:8] + b[14:8];
-    high_one = a[14:8] + b[14:8] + 7'd1;
-    clip_zero = high_zero[6] ? 10'd0 : ((high_zero[5:4] != 2'b00) ? 10'd1023 : {high_zero[3:0], low[7:2]});
-    clip_one = high_one[6] ? 10'd0 : ((high_one[5:4] != 2'b00) ? 10'd1023 : {high_one[3:0], low[7:2]});
+    high_zero = a[13:8] + b[13:8];
+    high_one = a[13:8] + b[13:8] + 6'd1;
+    clip_zero = high_zero[5] ? 10'd0 : (high_zero[4] ? 10'd1023 : {high_zero[3:0], low[7:2]});
+    clip_one = high_one[5] ? 10'd0 : (high_one[4] ? 10'd1023 : {high_one[3:0], low[7:2]});
     return low[8] ? clip_one : clip_zero;
   endfunction
 
   // Three-to-two compressor, carry in the upper half
-  function automatic logic [29:0] carry_save(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
-    logic [14:0] sum;
-    logic [14:0] carry;
+  function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
@@ -1159,21 +1159,21 @@ module htdf_engine #(
   // Targets (i, k) with i and k in 0..4, at index 5i + k: the block's own
   // samples, and the row and column after it, which carry partial sums to
   // the block below and the block on the right
-  logic [14:0] slot_sum [25];
-  logic [14:0] slot_carry [25];
-  logic [14:0] accumulator [25];
-  logic [14:0] accumulator_carry [25];
-  logic [14:0] accumulated [25];
-  logic [14:0] accumulated_carry [25];
+  logic [13:0] slot_sum [25];
+  logic [13:0] slot_carry [25];
+  logic [13:0] accumulator [25];
+  logic [13:0] accumulator_carry [25];
+  logic [13:0] accumulated [25];
+  logic [13:0] accumulated_carry [25];
   logic [9:0]  filtered [16];
 
   // Partial sums carried into the block being accumulated
-  logic [13:0] carry_chain [16][4];
-  logic [13:0] vertical_carry [4];
-  logic [13:0] horizontal_carry [5];
+  logic [12:0] carry_chain [16][4];
+  logic [12:0] vertical_carry [4];
+  logic [12:0] horizontal_carry [5];
   logic        head_top;
   logic        head_left;
-  logic [14:0] carry_left;
+  logic [13:0] carry_left;
 
   assign head_top = flight_top[flight_head];
   assign head_left = flight_left[flight_head];
@@ -1230,11 +1230,11 @@ module htdf_engine #(
 
   for (genvar i = 0; i < 5; i++) begin : g_acc_row
     for (genvar k = 0; k < 5; k++) begin : g_acc_col
-      logic [14:0] part [4];
-      logic [14:0] sum_a;
-      logic [14:0] carry_a;
-      logic [14:0] sum_b;
-      logic [14:0] carry_b;
+      logic [13:0] part [4];
+      logic [13:0] sum_a;
+      logic [13:0] carry_a;
+      logic [13:0] sum_b;
+      logic [13:0] carry_b;
 
       // Contribution q of window (i - q / 2, k - q % 2), in whichever slot and lane its kind issues it
       for (genvar q = 0; q < 4; q++) begin : g_part
@@ -1243,14 +1243,14 @@ module htdf_engine #(
         localparam int BIT = 5 * (ROW + 1) + COL + 1;
 
         if (ROW <= 3 && COL <= 3 && COL >= 0 && ROW >= 0) begin : g_inner
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(0, ROW, COL) % LANES][12 * q +: 12]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(0, ROW, COL) % LANES][12 * q +: 12]));
         end else if (ROW == -1 && COL >= 0 && COL <= 3) begin : g_above
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(1, ROW, COL) % LANES][12 * q +: 12]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(1, ROW, COL) % LANES][12 * q +: 12]));
         end else if (ROW == -1 && COL == -1) begin : g_corner
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
         end else if (COL == -1 && ROW <= 3) begin : g_left
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(2, ROW, COL) % LANES][12 * q +: 12]))
-                         | {15{final_window[1][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(2, ROW, COL) % LANES][12 * q +: 12]))
+                         | {14{final_window[1][BIT]}} & 14'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
         end else begin : g_none
           assign part[q] = '0;
         end
@@ -1259,8 +1259,8 @@ module htdf_engine #(
       if (i == 4 || k == 4) begin : g_edge
         // A partial sum takes at most two windows of the block, so it is
         // added up as the slots arrive, one stage ahead of the own samples
-        logic [14:0] base;
-        logic [14:0] from_left;
+        logic [13:0] base;
+        logic [13:0] from_left;
 
         assign base = final_first ? '0 : accumulator[5 * i + k];
         assign from_left = (i == 4 && k == 0 && final_first && !final_left) ? carry_left : '0;
@@ -1281,10 +1281,10 @@ module htdf_engine #(
         end
       end
 
-      logic [14:0] sum_c;
-      logic [14:0] carry_c;
-      logic [14:0] sum_d;
-      logic [14:0] carry_d;
+      logic [13:0] sum_c;
+      logic [13:0] carry_c;
+      logic [13:0] sum_d;
+      logic [13:0] carry_d;
 
       assign {carry_c, sum_c} = carry_save(accumulator[5 * i + k], accumulator_carry[5 * i + k], slot_sum[5 * i + k]);
       assign {carry_d, sum_d} = carry_save(slot_carry[5 * i + k], carry_c, sum_c);
@@ -1293,16 +1293,16 @@ module htdf_engine #(
       // with the first slot. An own sample's accumulator holds the rounding
       // offset of 2 before each first slot.
       if (i == 0 || k == 0) begin : g_carry_in
-        logic [14:0] from_above;
-        logic [14:0] from_left;
-        logic [14:0] sum_e;
-        logic [14:0] carry_e;
+        logic [13:0] from_above;
+        logic [13:0] from_left;
+        logic [13:0] sum_e;
+        logic [13:0] carry_e;
 
-        assign from_above = (i == 0 && sum_first && !head_top) ? 15'($signed(vertical_carry[k])) : '0;
-        assign from_left = (k == 0 && sum_first && !head_left) ? 15'($signed(horizontal_carry[i])) : '0;
+        assign from_above = (i == 0 && sum_first && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
+        assign from_left = (k == 0 && sum_first && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
         if (i == 0 && k == 0) begin : g_both
-          logic [14:0] sum_f;
-          logic [14:0] carry_f;
+          logic [13:0] sum_f;
+          logic [13:0] carry_f;
 
           assign {carry_f, sum_f} = carry_save(from_above, carry_d, sum_d);
           assign {carry_e, sum_e} = carry_save(from_left, carry_f, sum_f);
@@ -1330,7 +1330,7 @@ module htdf_engine #(
   // The block on the left may finish in the cycle that the next block's first
   // slot adds its partial sums, and then its corner sum is still in the
   // accumulator
-  assign carry_left = accumulate_last ? accumulator[24] : 15'($signed(horizontal_carry[4]));
+  assign carry_left = accumulate_last ? accumulator[24] : 14'($signed(horizontal_carry[4]));
 
   // Load the rounding offset, or zero for the partial sums, after each last
   // slot, so that no first-slot select reaches the output path. The lane
@@ -1338,15 +1338,15 @@ module htdf_engine #(
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 25; t++) begin
-        accumulator[t] <= (t / 5 < 4 && t % 5 < 4) ? 15'd2 : 15'd0;
+        accumulator[t] <= (t / 5 < 4 && t % 5 < 4) ? 14'd2 : 14'd0;
         accumulator_carry[t] <= '0;
       end
     end else begin
       for (int t = 0; t < 25; t++) begin
         if (t / 5 < 4 && t % 5 < 4) begin
           if (stage_valid[3] && !hold) begin
-            accumulator[t] <= sum_last ? 15'd2 : accumulated[t];
-            accumulator_carry[t] <= sum_last ? 15'd0 : accumulated_carry[t];
+            accumulator[t] <= sum_last ? 14'd2 : accumulated[t];
+            accumulator_carry[t] <= sum_last ? 14'd0 : accumulated_carry[t];
           end
         end else if (stage_valid[2] && !hold) begin
           accumulator[t] <= accumulated[t];
@@ -1360,10 +1360,10 @@ module htdf_engine #(
   always_ff @(posedge lane_clk) begin
     if (accumulate_last) begin
       for (int i = 0; i < 5; i++) begin
-        horizontal_carry[i] <= accumulator[5 * i + 4][13:0];
+        horizontal_carry[i] <= accumulator[5 * i + 4][12:0];
       end
       for (int k = 0; k < 4; k++) begin
-        carry_chain[0][k] <= accumulator[20 + k][13:0];
+        carry_chain[0][k] <= accumulator[20 + k][12:0];
       end
       for (int m = 1; m < 16; m++) begin
         carry_chain[m] <= carry_chain[m - 1];

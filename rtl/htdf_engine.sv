@@ -152,13 +152,13 @@ module htdf_engine #(
   logic [2:0]  flight_count;
   logic [1:0]  flight_head;
   logic [1:0]  flight_tail;
-  logic [3:0]  flight_x0 [BLOCK_DEPTH];
   logic [3:0]  flight_y0 [BLOCK_DEPTH];
   logic [3:0]  flight_width_end [BLOCK_DEPTH];
-  logic [3:0]  flight_height_end [BLOCK_DEPTH];
   logic [1:0]  flight_cu [BLOCK_DEPTH];
   logic        flight_top [BLOCK_DEPTH];
   logic        flight_left [BLOCK_DEPTH];
+  logic        flight_right [BLOCK_DEPTH];
+  logic        flight_bottom [BLOCK_DEPTH];
   logic        flight_left_avail [BLOCK_DEPTH];
   logic        flight_right_avail [BLOCK_DEPTH];
   logic [1:0]  patch_cu;
@@ -490,15 +490,11 @@ module htdf_engine #(
 
   logic [247:0] wide_fifo [3];
   logic [1:0]   wide_count;
-  logic [1:0]   wide_head;
-  logic [1:0]   wide_tail;
   logic [247:0] wide_first;
   logic [247:0] wide_second;
   logic [1:0]   wide_inflight;
   logic [39:0]  narrow_fifo [3];
   logic [1:0]   narrow_count;
-  logic [1:0]   narrow_head;
-  logic [1:0]   narrow_tail;
   logic [39:0]  narrow_first;
   logic [39:0]  narrow_second;
   logic [1:0]   narrow_inflight;
@@ -1389,13 +1385,13 @@ module htdf_engine #(
       flight_by[flight_tail] <= gather_y0 + gather_b;
       flight_chroma[flight_tail] <= wide_first[239:160];
       flight_index[flight_tail] <= wide_first[247:240];
-      flight_x0[flight_tail] <= gather_x0;
       flight_y0[flight_tail] <= gather_y0;
       flight_width_end[flight_tail] <= gather_width_end;
-      flight_height_end[flight_tail] <= gather_height_end;
       flight_cu[flight_tail] <= patch_cu + 2'(cu_first_load);
       flight_top[flight_tail] <= gather_top;
       flight_left[flight_tail] <= gather_left;
+      flight_right[flight_tail] <= gather_right;
+      flight_bottom[flight_tail] <= gather_bottom;
       flight_left_avail[flight_tail] <= gather_avail[AV_LE];
       flight_right_avail[flight_tail] <= gather_avail[AV_RI];
     end
@@ -1450,9 +1446,9 @@ module htdf_engine #(
       out_index <= flight_index[flight_head];
       out_bx <= flight_bx[flight_head];
       out_by <= flight_by[flight_head];
-      out_last_row <= (flight_by[flight_head] == flight_y0[flight_head] + flight_height_end[flight_head]);
-      out_first_col <= (flight_bx[flight_head] == flight_x0[flight_head]);
-      out_last_col <= (flight_bx[flight_head] == flight_x0[flight_head] + flight_width_end[flight_head]);
+      out_last_row <= flight_bottom[flight_head];
+      out_first_col <= flight_left[flight_head];
+      out_last_col <= flight_right[flight_head];
       out_y0 <= flight_y0[flight_head];
       out_pass <= 1'b0;
       out_left_avail <= flight_left_avail[flight_head];
@@ -2081,44 +2077,49 @@ module htdf_engine #(
     end
   end
 
-  // Circular buffers of three entries, written only by returning read data
-  function automatic logic [1:0] step(input logic [1:0] index);
-    return (index == 2'd2) ? 2'd0 : index + 2'd1;
-  endfunction
+  // Shift the buffers down as their oldest entry is taken
+  // The oldest entry stays in entry 0, so the patch reads its blocks without a select, and returning read data
+  // goes into the first entry that is free after the shift.
+  logic [1:0] wide_free;
+  logic [1:0] narrow_free;
 
-  assign wide_first = wide_fifo[wide_head];
-  assign wide_second = wide_fifo[step(wide_head)];
-  assign narrow_first = narrow_fifo[narrow_head];
-  assign narrow_second = narrow_fifo[step(narrow_head)];
+  assign wide_free = wide_count - 2'(wide_pop);
+  assign narrow_free = narrow_count - 2'(narrow_pop);
+
+  assign wide_first = wide_fifo[0];
+  assign wide_second = wide_fifo[1];
+  assign narrow_first = narrow_fifo[0];
+  assign narrow_second = narrow_fifo[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || unit_start) begin
-      wide_head <= '0;
-      wide_tail <= '0;
-      narrow_head <= '0;
-      narrow_tail <= '0;
-    end else begin
-      if (wide_pop) begin
-        wide_head <= step(wide_head);
-      end
-      if (wide_push) begin
-        wide_tail <= step(wide_tail);
-      end
-      if (narrow_pop) begin
-        narrow_head <= step(narrow_head);
-      end
-      if (narrow_push) begin
-        narrow_tail <= step(narrow_tail);
-      end
+    if (wide_push && wide_free == 2'd0) begin
+      wide_fifo[0] <= wide_rdata[247:0];
+    end else if (wide_pop) begin
+      wide_fifo[0] <= wide_fifo[1];
+    end
+    if (wide_push && wide_free == 2'd1) begin
+      wide_fifo[1] <= wide_rdata[247:0];
+    end else if (wide_pop) begin
+      wide_fifo[1] <= wide_fifo[2];
+    end
+    if (wide_push && wide_free == 2'd2) begin
+      wide_fifo[2] <= wide_rdata[247:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wide_push) begin
-      wide_fifo[wide_tail] <= wide_rdata[247:0];
+    if (narrow_push && narrow_free == 2'd0) begin
+      narrow_fifo[0] <= narrow_rdata[39:0];
+    end else if (narrow_pop) begin
+      narrow_fifo[0] <= narrow_fifo[1];
     end
-    if (narrow_push) begin
-      narrow_fifo[narrow_tail] <= narrow_rdata[39:0];
+    if (narrow_push && narrow_free == 2'd1) begin
+      narrow_fifo[1] <= narrow_rdata[39:0];
+    end else if (narrow_pop) begin
+      narrow_fifo[1] <= narrow_fifo[2];
+    end
+    if (narrow_push && narrow_free == 2'd2) begin
+      narrow_fifo[2] <= narrow_rdata[39:0];
     end
   end
 

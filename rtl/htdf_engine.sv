@@ -1092,7 +1092,6 @@ module htdf_engine #(
   logic             final_first;
   logic             final_last;
   logic             final_left;
-  logic             sum_first;
   logic             sum_last;
 
   always_ff @(posedge clk) begin
@@ -1107,7 +1106,6 @@ module htdf_engine #(
       final_first <= 1'b0;
       final_last <= 1'b0;
       final_left <= 1'b0;
-      sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else if (!hold) begin
       stage_valid[0] <= issue;
@@ -1141,7 +1139,6 @@ module htdf_engine #(
           final_last <= 1'b1;
         end
       end
-      sum_first <= final_first;
       sum_last <= final_last;
     end
   end
@@ -1154,9 +1151,8 @@ module htdf_engine #(
 
   // Targets (i, k) with i and k in 0..4, at index 5i + k: the block's own
   // samples, and the row and column after it, which carry partial sums to
-  // the block below and the block on the right
-  logic [13:0] slot_sum [25];
-  logic [13:0] slot_carry [25];
+  // the block below and the block on the right. Own samples are kept as
+  // carry-save pairs, so that only the output adds.
   logic [13:0] accumulator [25];
   logic [13:0] accumulator_carry [25];
   logic [13:0] accumulated [25];
@@ -1254,7 +1250,7 @@ module htdf_engine #(
 
       if (i == 4 || k == 4) begin : g_edge
         // A partial sum takes at most two windows of the block, so it is
-        // added up as the slots arrive, one stage ahead of the own samples
+        // added up as the slots arrive
         logic [13:0] base;
         logic [13:0] from_left;
 
@@ -1264,55 +1260,48 @@ module htdf_engine #(
         assign {carry_b, sum_b} = carry_save(from_left, carry_a, sum_a);
         assign accumulated[5 * i + k] = add_select(sum_b, carry_b);
       end else begin : g_own
-      // Add the contributions of the slot
-      assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
-      assign {carry_b, sum_b} = carry_save(part[3], carry_a, sum_a);
+        // Add the slot to the accumulator pair, which takes the rounding
+        // offset of 2 in place of its old value at a first slot
+        logic [13:0] base;
+        logic [13:0] base_carry;
+        logic [13:0] sum_c;
+        logic [13:0] carry_c;
+        logic [13:0] sum_d;
+        logic [13:0] carry_d;
 
-      // Keep the slot sum and the accumulator as carry-save pairs, so that
-      // only the output adds
-      always_ff @(posedge lane_clk) begin
-        if (stage_valid[2] && !hold) begin
-          slot_sum[5 * i + k] <= sum_b;
-          slot_carry[5 * i + k] <= carry_b;
-        end
-      end
-
-      logic [13:0] sum_c;
-      logic [13:0] carry_c;
-      logic [13:0] sum_d;
-      logic [13:0] carry_d;
-
-      assign {carry_c, sum_c} = carry_save(accumulator[5 * i + k], accumulator_carry[5 * i + k], slot_sum[5 * i + k]);
-      assign {carry_d, sum_d} = carry_save(slot_carry[5 * i + k], carry_c, sum_c);
-
-      // Add the partial sums from the block above and the block on the left
-      // with the first slot. An own sample's accumulator holds the rounding
-      // offset of 2 before each first slot.
-      if (i == 0 || k == 0) begin : g_carry_in
-        logic [13:0] from_above;
-        logic [13:0] from_left;
-        logic [13:0] sum_e;
-        logic [13:0] carry_e;
-
-        assign from_above = (i == 0 && sum_first && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
-        assign from_left = (k == 0 && sum_first && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
-        if (i == 0 && k == 0) begin : g_both
-          logic [13:0] sum_f;
-          logic [13:0] carry_f;
-
-          assign {carry_f, sum_f} = carry_save(from_above, carry_d, sum_d);
-          assign {carry_e, sum_e} = carry_save(from_left, carry_f, sum_f);
-        end else begin : g_one
-          assign {carry_e, sum_e} = carry_save(from_above | from_left, carry_d, sum_d);
-        end
-        assign accumulated[5 * i + k] = sum_e;
-        assign accumulated_carry[5 * i + k] = carry_e;
-        assign filtered[4 * i + k] = add_clip(sum_e, carry_e);
-      end else begin : g_inner
+        assign base = final_first ? 14'd2 : accumulator[5 * i + k];
+        assign base_carry = final_first ? '0 : accumulator_carry[5 * i + k];
+        assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
+        assign {carry_b, sum_b} = carry_save(base, base_carry, part[3]);
+        assign {carry_c, sum_c} = carry_save(sum_a, carry_a, sum_b);
+        assign {carry_d, sum_d} = carry_save(carry_b, carry_c, sum_c);
         assign accumulated[5 * i + k] = sum_d;
         assign accumulated_carry[5 * i + k] = carry_d;
-        assign filtered[4 * i + k] = add_clip(sum_d, carry_d);
-      end
+
+        // Add the partial sums from the block above and the block on the left
+        // at the output, after the last slot
+        if (i == 0 || k == 0) begin : g_carry_in
+          logic [13:0] from_above;
+          logic [13:0] from_left;
+          logic [13:0] sum_e;
+          logic [13:0] carry_e;
+
+          assign from_above = (i == 0 && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
+          assign from_left = (k == 0 && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
+          if (i == 0 && k == 0) begin : g_both
+            logic [13:0] sum_f;
+            logic [13:0] carry_f;
+
+            assign {carry_f, sum_f} = carry_save(from_above, accumulator[5 * i + k], accumulator_carry[5 * i + k]);
+            assign {carry_e, sum_e} = carry_save(from_left, carry_f, sum_f);
+          end else begin : g_one
+            assign {carry_e, sum_e} = carry_save(from_above | from_left, accumulator[5 * i + k],
+                                                 accumulator_carry[5 * i + k]);
+          end
+          assign filtered[4 * i + k] = add_clip(sum_e, carry_e);
+        end else begin : g_inner
+          assign filtered[4 * i + k] = add_clip(accumulator[5 * i + k], accumulator_carry[5 * i + k]);
+        end
       end
     end
   end
@@ -1328,24 +1317,20 @@ module htdf_engine #(
   // accumulator
   assign carry_left = accumulate_last ? accumulator[24] : 14'($signed(horizontal_carry[4]));
 
-  // Load the rounding offset, or zero for the partial sums, after each last
-  // slot, so that no first-slot select reaches the output path. The lane
-  // clock runs during reset.
+  // Accumulate each slot as it leaves the lanes
+  // The output register takes an own sample from its pair one cycle later, while the next block's first slot may
+  // already be added. The lane clock runs during reset.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 25; t++) begin
-        accumulator[t] <= (t / 5 < 4 && t % 5 < 4) ? 14'd2 : 14'd0;
+        accumulator[t] <= '0;
         accumulator_carry[t] <= '0;
       end
-    end else begin
+    end else if (stage_valid[2] && !hold) begin
       for (int t = 0; t < 25; t++) begin
+        accumulator[t] <= accumulated[t];
         if (t / 5 < 4 && t % 5 < 4) begin
-          if (stage_valid[3] && !hold) begin
-            accumulator[t] <= sum_last ? 14'd2 : accumulated[t];
-            accumulator_carry[t] <= sum_last ? 14'd0 : accumulated_carry[t];
-          end
-        end else if (stage_valid[2] && !hold) begin
-          accumulator[t] <= accumulated[t];
+          accumulator_carry[t] <= accumulated_carry[t];
         end
       end
     end

@@ -83,33 +83,14 @@ module htdf_engine #(
     return (window_count(kind) + LANES - 1) / LANES;
   endfunction
 
-  // Carry-select add of the two carry-save vectors, which bounds the carry
-  // chain to seven bits whatever adder the mapper picks
-  function automatic logic [13:0] add_select(input logic [13:0] a, input logic [13:0] b);
-    logic [7:0] low;
-    logic [6:0] high_zero;
-    logic [6:0] high_one;
-    low = {1'b0, a[6:0]} + {1'b0, b[6:0]};
-    high_zero = a[13:7] + b[13:7];
-    high_one = a[13:7] + b[13:7] + 7'd1;
-    return {low[7] ? high_one : high_zero, low[6:0]};
-  endfunction
-
-  // Add an accumulator and a slot sum, then round and clip to a sample. The
-  // upper half is added and clipped for both carries of the lower half, and
-  // the carry selects last.
+  // Add an accumulator pair, then round and clip to a sample
   function automatic logic [9:0] add_clip(input logic [13:0] a, input logic [13:0] b);
-    logic [8:0]  low;
-    logic [5:0]  high_zero;
-    logic [5:0]  high_one;
-    logic [9:0]  clip_zero;
-    logic [9:0]  clip_one;
-    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
-    high_zero = a[13:8] + b[13:8];
-    high_one = a[13:8] + b[13:8] + 6'd1;
-    clip_zero = high_zero[5] ? 10'd0 : (high_zero[4] ? 10'd1023 : {high_zero[3:0], low[7:2]});
-    clip_one = high_one[5] ? 10'd0 : (high_one[4] ? 10'd1023 : {high_one[3:0], low[7:2]});
-    return low[8] ? clip_one : clip_zero;
+    logic [13:0] total;
+    total = a + b;
+    if (total[13]) begin
+      return 10'd0;
+    end
+    return total[12] ? 10'd1023 : total[11:2];
   endfunction
 
   // Three-to-two compressor, carry in the upper half
@@ -1258,7 +1239,7 @@ module htdf_engine #(
         assign from_left = (i == 4 && k == 0 && final_first && !final_left) ? carry_left : '0;
         assign {carry_a, sum_a} = carry_save(base, part[i == 4 ? 2 : 1], part[3]);
         assign {carry_b, sum_b} = carry_save(from_left, carry_a, sum_a);
-        assign accumulated[5 * i + k] = add_select(sum_b, carry_b);
+        assign accumulated[5 * i + k] = sum_b + carry_b;
       end else begin : g_own
         // Add the slot to the accumulator pair, which takes the rounding
         // offset of 2 in place of its old value at a first slot

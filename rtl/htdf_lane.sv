@@ -137,23 +137,16 @@ module htdf_lane (
   // Inverse Hadamard as a butterfly
   // Each output is shifted on its own, as the standard does. The carry that completes a complemented table value
   // enters one adder of each pair.
-  logic [13:0] m1;
-  logic [13:0] m2;
-  logic [13:0] m3;
   logic [13:0] sum_first;
   logic [13:0] difference_first;
   logic [13:0] sum_second;
   logic [13:0] difference_second;
   logic [13:0] y [4];
 
-  assign m1 = 14'(magnitude_q[1]);
-  assign m2 = 14'(magnitude_q[2]);
-  assign m3 = 14'(magnitude_q[3]);
-
-  assign sum_first = {2'b0, z0_q} + m1 + 14'(negate_q[1]);
-  assign difference_first = {2'b0, z0_q} + ~m1 + 14'(!negate_q[1]);
-  assign sum_second = m2 + m3 + 14'(negate_q[2]);
-  assign difference_second = m2 + ~m3 + 14'(negate_q[2]);
+  assign sum_first = {2'b0, z0_q} + 14'(magnitude_q[1]) + 14'(negate_q[1]);
+  assign difference_first = {2'b0, z0_q} + ~14'(magnitude_q[1]) + 14'(!negate_q[1]);
+  assign sum_second = 14'(magnitude_q[2]) + 14'(magnitude_q[3]) + 14'(negate_q[2]);
+  assign difference_second = 14'(magnitude_q[2]) + ~14'(magnitude_q[3]) + 14'(negate_q[2]);
 
   assign y[0] = sum_first + sum_second + 14'(negate_q[3]);
   assign y[1] = difference_first + difference_second + 14'(!negate_q[3]);

@@ -489,8 +489,38 @@ outside it. The partial sums of the column on the right go to the next
 block in a register. Those of the row below go into a chain of 16 entries,
 which the block below reads as many blocks later as the CU is wide. A block
 is therefore final after its own last slot and is written to the bank at
-once. Slot sums and accumulators are kept as carry-save pairs, and only the
-output adds.
+once.
+
+A lane works in three cycles: the forward transform, the table, and the
+inverse transform. With z0 the DC coefficient and m1 to m3 the AC
+coefficients after the table, the inverse transform is a butterfly that forms
+z0 + m1, z0 - m1, m2 + m3 and m2 - m3 once and adds or subtracts them for the
+four outputs.
+Each own sample of the block is a carry-save pair that takes every slot as it
+leaves the lanes, with the rounding offset of 2 at the block's first slot. The
+output register adds the pair and the partial sums from the block above and
+the block on the left, rounds and clips, one cycle after the last slot. The
+partial sums of the row below and the column on the right are added as their
+slots arrive. Before its shift, a window output is 4 times its sample plus
+the change that the table makes to each of the three AC coefficients, at most
+103 each (table index 4), which sets the widths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Value
+     - Bits
+     - Range
+   * - Lane output, one sample of a window
+     - 12
+     - -78 to 1,100
+   * - Own sample with the offset of 2, as a carry-save pair
+     - 2 x 14
+     - -310 to 4,402
+   * - Partial sum of a sample outside the block (one or two outputs)
+     - 14, 13 in the chain and the column to the right
+     - -156 to 2,200
 
 The engine keeps a queue of 16 CUs announced by the fill. While four or
 fewer entries are free, the fill stops taking records and
@@ -690,16 +720,17 @@ how often it is needed.
 Most of the misses are CUs coded right to left whose neighbours on both sides
 are decoded, where the side column holds only one of the two columns.
 
-The engine is over its budget by about 2.4 times, with 53,326 generic cells
-at 9 lanes (commit 9859cb8). The nine lanes take about 17,400 of them. Of
-the engine's own cells, the ring stores with their reads and writes take
-about 12,400 (2,696 flops, measured on ed7f740), and the accumulators, slot
-sums and partial-sum chain 1,995 flops. The read buffers, the blocks in
-flight (whose chroma is carried only to be written back), the queue, the
-patch and the output register take most of the other 2,800 flops. At 8 lanes
-the engine had 53,800 generic cells against 55,827 at 9 (commit 62dcea3),
-before the steps of 794cf09 to 9859cb8. The section on the cell budget gives
-the counts of every unit.
+The engine is over its budget by about 2.2 times, with 48,962 generic cells
+at 9 lanes (commit 2f37458, ``make unit-cells``). The nine lanes take about
+15,800 of them. Of the engine's own cells, the ring stores with their reads
+and writes take about 12,400 (2,696 flops, measured on ed7f740), and the
+accumulators and partial-sum chain about 1,470 flops. The read buffers, the
+blocks in flight (whose chroma is carried only to be written back), the
+queue, the patch and the output register take most of the other 2,700 flops.
+At 8 lanes the engine had 53,800 generic cells against 55,827 at 9 (commit
+62dcea3), before the steps of 794cf09 to 9859cb8. The steps that led to
+2f37458 are recorded in ``runs/unit_cells.rst``, and the section on the cell
+budget gives the counts of every unit.
 
 
 Deblocking

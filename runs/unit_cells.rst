@@ -5,13 +5,15 @@ Cells of each unit
 unit's modules and clock gates. The table gives its output for the RTL at freeze, for the RTL before the
 redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps
 (6bb3dc9), for three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the
-HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), and for
-their merge (9c62a2b). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``.
-Runs of the same command move an unchanged module by up to about 200 cells.
+HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
+their merge (9c62a2b), and for the HTDF engine steps of branch htdf4 (2f37458). The freeze figures were taken with
+the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an unchanged module by up to
+about 200 cells, and by up to about 700 in the transpose stage (an archive of a078089, whose RTL is that of
+9c62a2b apart from ``unit_control``, gave 64,029 there on the day of 2f37458).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 10 10 10 10 10 10
+   :widths: 24 9 9 9 9 9 9 9 9 9
 
    * - Unit
      - Budget
@@ -22,6 +24,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 9859cb8
      - af42416
      - 9c62a2b
+     - 2f37458
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -31,6 +34,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 53,326
      - 55,816
      - 53,519
+     - 48,962
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -40,6 +44,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 99,913
      - 100,496
      - 64,120
+     - 63,401
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -49,6 +54,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 39,726
      - 34,186
      - 34,228
+     - 34,213
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -58,6 +64,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 14,857
      - 14,271
      - 14,267
+     - 14,260
    * - Edge decision
      - 8,000
      - 8,029
@@ -67,6 +74,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 8,047
      - 8,023
      - 7,981
+     - 8,032
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -75,6 +83,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 7,016
      - 7,428
      - not recorded
+     - 7,428
      - 7,428
    * - Control, register port and links
      - 3,500
@@ -85,6 +94,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 2,331
      - not recorded
      - 2,360
+     - 2,360
    * - Whole block
      - 79,000
      - 126,544
@@ -94,6 +104,7 @@ Runs of the same command move an unchanged module by up to about 200 cells.
      - 225,646
      - 222,176
      - 183,921
+     - 178,674
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -250,3 +261,113 @@ four-tap filter's p1 and q1 steps share adders with the normal filter. The luma 
 chroma filter by 584. Both stay over budget, for the reasons in ``deblocking_cells.rst``. The other units moved by
 run-to-run noise only. On af42416 every bench run passes (16 of 16), ``make rate-pictures``
 passes 24 of 24 and ``make rate-nonaddb`` passes, with the same worst units as 6bb3dc9.
+
+HTDF engine steps of htdf4
+--------------------------
+
+The steps below change only ``htdf_lane.sv`` and ``htdf_engine.sv``. None of them moves a cycle, and after each
+one ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3`` passes 16 of 16 (``workload`` 891
+cycles a unit, lock not applicable in the worktree). The engine was synthesized alone after each step as in the
+previous section (Yosys ``read_slang`` and ``synth`` on ``htdf_engine``, ``htdf_lane`` and ``clock_gate``,
+hierarchy kept, 9 lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 14 14 14
+
+   * - Commit
+     - Change
+     - Own module, cells
+     - Own module, flops
+     - Nine lanes, cells
+   * - a078089
+     - none (the engine of 9c62a2b)
+     - 36,168
+     - 7,499
+     - 17,443
+   * - 351c50b
+     - Lane: inverse transform as a butterfly, outputs of 12 bits
+     - 36,000
+     - 7,467
+     - 15,775
+   * - 1b93afe
+     - Accumulators of 14 bits, partial sums of 13
+     - 35,111
+     - 7,357
+     - 15,787
+   * - 9cdca7d
+     - Read buffers that shift down, output flags carried from the load
+     - 34,948
+     - 7,321
+     - 15,775
+   * - 8527e8d
+     - Own samples accumulated as their slots leave the lanes, partial sums added at the output
+     - 34,142
+     - 6,897
+     - 15,776
+   * - 2f37458
+     - Plain adders at the output and in the edge sums
+     - 33,389
+     - 6,897
+     - 15,771
+
+The engine alone goes from 53,613 to 49,162 cells. ``make unit-cells`` gives the engine 48,962 and the block
+178,674 on 2f37458, and 53,550 and 183,914 on an archive of a078089's ``rtl/`` run the same day. 5482e65 only
+renames wires in the lane (no logic change).
+
+``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only)
+give the table below. a078089 was synthesized from an archive of its ``rtl/`` in a build folder of its own
+(``make synth BUILD=... RTL_FILES=...``). The engine column is the worst slack of any endpoint in
+``u_htdf_engine``, from ``find_timing_paths`` on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 14 42
+
+   * - Commit
+     - Cells
+     - Worst slack (ps)
+     - Violating endpoints
+     - Engine
+   * - a078089
+     - 227,280
+     - +21.2
+     - none
+     - +43.0, from ``patch_by`` into a lane's first registers
+   * - 2f37458
+     - 221,800
+     - +27.9
+     - none
+     - +56.8, from ``head_chain`` into ``out_luma``
+   * - 5482e65
+     - 221,980
+     - -12.7
+     - 16, all in the edge filters' ``lines_out`` (TNS -70.3 ps)
+     - +15.6, from ``patch_by`` into a lane's first registers
+
+2f37458 and 5482e65 have the same logic, so the spread between their two syntheses (40 ps in the edge filters,
+41 ps in the engine's path from the patch position into the lanes, which no step changed) is that of the
+mapping. No synthesis has a violating endpoint in the engine.
+
+``make rate-pictures`` passes 24 of 24 on 351c50b (``RATE_JOBS=3``) and on 2f37458 (``RATE_JOBS=1``), with the
+same interval in every unit (worst unit 998 cycles). ``make rate-nonaddb`` was not run on these commits.
+
+The lane's inverse transform shares z0 + m1, z0 - m1, m2 + m3 and m2 - m3 between its four outputs, with the
+carry of each complemented table value in one adder of each pair. A Yosys SAT proof (``sat -seq 4 -set-init-zero
+-prove``) shows the new lane's outputs, sign-extended, equal to those of the old lane for every window and table
+index from a zero start. The widths follow from the ranges in the specification (HTDF, Engine). With the slot sums
+gone, an own sample's output adds only its pair registers and at most two carry-save rows, so the carry-select
+adders went as well.
+
+These parts were weighed and left as they are:
+
+- The chroma of the blocks in flight (320 flops) cannot be read again at write time. The wide macro carries
+  three accesses in each block's three cycles in phase A (0.98 of the phase in ``workload``), and it has no write
+  mask.
+- Eight lanes still fail the ``htdf`` run (specification, Throughput): the top left block of a CU takes four slots,
+  and the fallback reads of ``htdf_extremes`` and ``htdf_ring`` cannot be made up while the fill runs.
+- A registered table of the current table index, read by a 16-way select in each lane, gave 1,804 cells a lane
+  against 1,756 with the tables as logic. Rounding the table index from the shifted magnitude gave 1,749 to 1,785,
+  within the spread of the tool.
+- Merging the lane selects of windows that several block kinds give to the same lane saved 81 cells, within the
+  spread, and was not kept.

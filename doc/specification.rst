@@ -1171,7 +1171,8 @@ expects in the ``VERSION`` register from the default of ``HTDF_LANES`` in
 default at 8 on the RTL of 908d17b, ``resets`` reads ``0x00080001`` and
 passes, and the ``htdf`` run, which now holds its cases to the limit, finds
 unit (2,1) of ``htdf_ring`` at 1,040 cycles and unit (2,0) of
-``htdf_extremes`` at 1,035 (at 9 lanes 999 and 1,017).
+``htdf_extremes`` at 1,035 (at 9 lanes 999 and 1,017). On the RTL of 5482e65
+at 8 lanes they take 1,029 and 1,001 cycles, and the run still fails.
 
 A picture one unit wide is the exception. Phase A of each unit waits for
 phase B of the unit above, so the two phases no longer overlap and a unit

@@ -313,7 +313,7 @@ hierarchy kept, 9 lanes).
 
 The engine alone goes from 53,613 to 49,162 cells. ``make unit-cells`` gives the engine 48,962 and the block
 178,674 on 2f37458, and 53,550 and 183,914 on an archive of a078089's ``rtl/`` run the same day. 5482e65 only
-renames wires in the lane (no logic change).
+renames wires in the lane (no logic change), and gives 48,973 and 178,376.
 
 ``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only)
 give the table below. a078089 was synthesized from an archive of its ``rtl/`` in a build folder of its own
@@ -350,7 +350,10 @@ give the table below. a078089 was synthesized from an archive of its ``rtl/`` in
 mapping. No synthesis has a violating endpoint in the engine.
 
 ``make rate-pictures`` passes 24 of 24 on 351c50b (``RATE_JOBS=3``) and on 2f37458 (``RATE_JOBS=1``), with the
-same interval in every unit (worst unit 998 cycles). ``make rate-nonaddb`` was not run on these commits.
+same interval in every unit (worst unit 998 cycles). On 5482e65 ``signoff run signoff/gloucester_dbf.toml --only
+lock,design,bench,mutants -j 3`` catches 30 of 30 mutants and 20 of 20 in control logic (one drawn mutant in the
+transpose stage was proved equivalent and replaced), in 12 minutes, and ``make rate-nonaddb`` passes (worst inner
+unit of ``suco_strips`` 826 cycles with ``MODE.addb`` set and 902 with it clear, as on 9859cb8).
 
 The lane's inverse transform shares z0 + m1, z0 - m1, m2 + m3 and m2 - m3 between its four outputs, with the
 carry of each complemented table value in one adder of each pair. A Yosys SAT proof (``sat -seq 4 -set-init-zero
@@ -364,8 +367,11 @@ These parts were weighed and left as they are:
 - The chroma of the blocks in flight (320 flops) cannot be read again at write time. The wide macro carries
   three accesses in each block's three cycles in phase A (0.98 of the phase in ``workload``), and it has no write
   mask.
-- Eight lanes still fail the ``htdf`` run (specification, Throughput): the top left block of a CU takes four slots,
-  and the fallback reads of ``htdf_extremes`` and ``htdf_ring`` cannot be made up while the fill runs.
+- Eight lanes still fail the ``htdf`` run. The top left block of a CU takes four slots, and the engine cannot make
+  up its waits for fallback reads while the fill runs (specification, Throughput). A copy of 5482e65's ``rtl/``
+  with ``HTDF_LANES`` 8 at the top, built by Verilator as ``make rate-nonaddb`` builds the bench and run with
+  ``+test=htdf`` alone, gives unit (2,0) of ``htdf_extremes`` 1,001 cycles and the corner unit (2,1) of
+  ``htdf_ring`` 1,029, so the run fails. Every output beat matched.
 - A registered table of the current table index, read by a 16-way select in each lane, gave 1,804 cells a lane
   against 1,756 with the tables as logic. Rounding the table index from the shifted magnitude gave 1,749 to 1,785,
   within the spread of the tool.

@@ -362,6 +362,10 @@ index from a zero start. The widths follow from the ranges in the specification 
 gone, an own sample's output adds only its pair registers and at most two carry-save rows, so the carry-select
 adders went as well.
 
+The accumulation is still the largest part after the ring stores. Cut from the engine of 5482e65 (the lane
+outputs taken straight to the output register, so the part selects, the carry-save pairs, the partial sums, the
+chain and the output adders go), the own module falls from 33,389 to 22,199 cells and from 6,897 to 5,412 flops.
+
 These parts were weighed and left as they are:
 
 - The chroma of the blocks in flight (320 flops) cannot be read again at write time. The wide macro carries

@@ -83,10 +83,8 @@ module htdf_engine #(
     return (window_count(kind) + LANES - 1) / LANES;
   endfunction
 
-  // Add an accumulator pair, then round and clip to a sample
-  function automatic logic [9:0] add_clip(input logic [13:0] a, input logic [13:0] b);
-    logic [13:0] total;
-    total = a + b;
+  // Round and clip an accumulated sample
+  function automatic logic [9:0] clip(input logic [13:0] total);
     if (total[13]) begin
       return 10'd0;
     end
@@ -1132,12 +1130,9 @@ module htdf_engine #(
 
   // Targets (i, k) with i and k in 0..4, at index 5i + k: the block's own
   // samples, and the row and column after it, which carry partial sums to
-  // the block below and the block on the right. Own samples are kept as
-  // carry-save pairs, so that only the output adds.
+  // the block below and the block on the right
   logic [13:0] accumulator [25];
-  logic [13:0] accumulator_carry [25];
   logic [13:0] accumulated [25];
-  logic [13:0] accumulated_carry [25];
   logic [9:0]  filtered [16];
 
   // Partial sums carried into the block being accumulated
@@ -1241,48 +1236,43 @@ module htdf_engine #(
         assign {carry_b, sum_b} = carry_save(from_left, carry_a, sum_a);
         assign accumulated[5 * i + k] = sum_b + carry_b;
       end else begin : g_own
-        // Add the slot to the accumulator pair, which takes the rounding
-        // offset of 2 in place of its old value at a first slot
+        // Add the slot to the accumulator, which takes the rounding offset
+        // of 2 in place of its old value at a first slot. The partial sums
+        // from the block above and the block on the left come with the last
+        // slot. A block takes at least two slots, so the block before has
+        // then left the lanes and its partial sums are in their registers.
         logic [13:0] base;
-        logic [13:0] base_carry;
+        logic [13:0] from_above;
+        logic [13:0] from_left;
         logic [13:0] sum_c;
         logic [13:0] carry_c;
-        logic [13:0] sum_d;
-        logic [13:0] carry_d;
 
         assign base = final_first ? 14'd2 : accumulator[5 * i + k];
-        assign base_carry = final_first ? '0 : accumulator_carry[5 * i + k];
+        assign from_above = (i == 0 && final_last && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
+        assign from_left = (k == 0 && final_last && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
         assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
-        assign {carry_b, sum_b} = carry_save(base, base_carry, part[3]);
-        assign {carry_c, sum_c} = carry_save(sum_a, carry_a, sum_b);
-        assign {carry_d, sum_d} = carry_save(carry_b, carry_c, sum_c);
-        assign accumulated[5 * i + k] = sum_d;
-        assign accumulated_carry[5 * i + k] = carry_d;
+        assign {carry_b, sum_b} = carry_save(base, part[3], sum_a);
+        assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
 
-        // Add the partial sums from the block above and the block on the left
-        // at the output, after the last slot
-        if (i == 0 || k == 0) begin : g_carry_in
-          logic [13:0] from_above;
-          logic [13:0] from_left;
+        if (i == 0 && k == 0) begin : g_both
+          logic [13:0] sum_d;
+          logic [13:0] carry_d;
           logic [13:0] sum_e;
           logic [13:0] carry_e;
 
-          assign from_above = (i == 0 && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
-          assign from_left = (k == 0 && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
-          if (i == 0 && k == 0) begin : g_both
-            logic [13:0] sum_f;
-            logic [13:0] carry_f;
+          assign {carry_d, sum_d} = carry_save(from_above, carry_c, sum_c);
+          assign {carry_e, sum_e} = carry_save(from_left, carry_d, sum_d);
+          assign accumulated[5 * i + k] = sum_e + carry_e;
+        end else if (i == 0 || k == 0) begin : g_one
+          logic [13:0] sum_d;
+          logic [13:0] carry_d;
 
-            assign {carry_f, sum_f} = carry_save(from_above, accumulator[5 * i + k], accumulator_carry[5 * i + k]);
-            assign {carry_e, sum_e} = carry_save(from_left, carry_f, sum_f);
-          end else begin : g_one
-            assign {carry_e, sum_e} = carry_save(from_above | from_left, accumulator[5 * i + k],
-                                                 accumulator_carry[5 * i + k]);
-          end
-          assign filtered[4 * i + k] = add_clip(sum_e, carry_e);
+          assign {carry_d, sum_d} = carry_save(from_above | from_left, carry_c, sum_c);
+          assign accumulated[5 * i + k] = sum_d + carry_d;
         end else begin : g_inner
-          assign filtered[4 * i + k] = add_clip(accumulator[5 * i + k], accumulator_carry[5 * i + k]);
+          assign accumulated[5 * i + k] = sum_c + carry_c;
         end
+        assign filtered[4 * i + k] = clip(accumulator[5 * i + k]);
       end
     end
   end
@@ -1299,20 +1289,16 @@ module htdf_engine #(
   assign carry_left = accumulate_last ? accumulator[24] : 14'($signed(horizontal_carry[4]));
 
   // Accumulate each slot as it leaves the lanes
-  // The output register takes an own sample from its pair one cycle later, while the next block's first slot may
-  // already be added. The lane clock runs during reset.
+  // The output register takes an own sample from the accumulator one cycle later, while the next block's first
+  // slot may already be added. The lane clock runs during reset.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 25; t++) begin
         accumulator[t] <= '0;
-        accumulator_carry[t] <= '0;
       end
     end else if (stage_valid[2] && !hold) begin
       for (int t = 0; t < 25; t++) begin
         accumulator[t] <= accumulated[t];
-        if (t / 5 < 4 && t % 5 < 4) begin
-          accumulator_carry[t] <= accumulated_carry[t];
-        end
       end
     end
   end

@@ -496,12 +496,14 @@ inverse transform. With z0 the DC coefficient and m1 to m3 the AC
 coefficients after the table, the inverse transform is a butterfly that forms
 z0 + m1, z0 - m1, m2 + m3 and m2 - m3 once and adds or subtracts them for the
 four outputs.
-Each own sample of the block is a carry-save pair that takes every slot as it
-leaves the lanes, with the rounding offset of 2 at the block's first slot. The
-output register adds the pair and the partial sums from the block above and
-the block on the left, rounds and clips, one cycle after the last slot. The
-partial sums of the row below and the column on the right are added as their
-slots arrive. Before its shift, a window output is 4 times its sample plus
+Each own sample of the block has an accumulator that adds every slot as it
+leaves the lanes, in carry-save rows and one adder. It takes the rounding
+offset of 2 in place of its old value at the block's first slot, and the
+partial sums from the block above and the block on the left with the last
+slot, when the block before has finished. The output register rounds and
+clips it one cycle after the last slot. The partial sums of the row below and
+the column on the right are added as their slots arrive in the same way.
+Before its shift, a window output is 4 times its sample plus
 the change that the table makes to each of the three AC coefficients, at most
 103 each (table index 4), which sets the widths below.
 
@@ -515,8 +517,8 @@ the change that the table makes to each of the three AC coefficients, at most
    * - Lane output, one sample of a window
      - 12
      - -78 to 1,100
-   * - Own sample with the offset of 2, as a carry-save pair
-     - 2 x 14
+   * - Own sample with the offset of 2
+     - 14
      - -310 to 4,402
    * - Partial sum of a sample outside the block (one or two outputs)
      - 14, 13 in the chain and the column to the right
@@ -720,16 +722,16 @@ how often it is needed.
 Most of the misses are CUs coded right to left whose neighbours on both sides
 are decoded, where the side column holds only one of the two columns.
 
-The engine is over its budget by about 2.2 times, with 48,962 generic cells
-at 9 lanes (commit 2f37458, ``make unit-cells``). The nine lanes take about
+The engine is over its budget by about 2.2 times, with 47,870 generic cells
+at 9 lanes (commit 9debe76, ``make unit-cells``). The nine lanes take about
 15,800 of them. Of the engine's own cells, the ring stores with their reads
 and writes take about 12,400 (2,696 flops, measured on ed7f740), and the
-accumulators and partial-sum chain about 1,470 flops. The read buffers, the
+accumulators and partial-sum chain about 1,250 flops. The read buffers, the
 blocks in flight (whose chroma is carried only to be written back), the
 queue, the patch and the output register take most of the other 2,700 flops.
 At 8 lanes the engine had 53,800 generic cells against 55,827 at 9 (commit
 62dcea3), before the steps of 794cf09 to 9859cb8. The steps that led to
-2f37458 are recorded in ``runs/unit_cells.rst``, and the section on the cell
+9debe76 are recorded in ``runs/unit_cells.rst``, and the section on the cell
 budget gives the counts of every unit.
 
 

@@ -6,10 +6,10 @@ unit's modules and clock gates. The table gives its output for the RTL at freeze
 redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps
 (6bb3dc9), for three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
-their merge (9c62a2b), and for the HTDF engine steps of branch htdf4 (2f37458). The freeze figures were taken with
+their merge (9c62a2b), and for the HTDF engine steps of branch htdf4 (9debe76). The freeze figures were taken with
 the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an unchanged module by up to
 about 200 cells, and by up to about 700 in the transpose stage (an archive of a078089, whose RTL is that of
-9c62a2b apart from ``unit_control``, gave 64,029 there on the day of 2f37458).
+9c62a2b apart from ``unit_control``, gave 64,029 there on the day of 9debe76).
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ about 200 cells, and by up to about 700 in the transpose stage (an archive of a0
      - 9859cb8
      - af42416
      - 9c62a2b
-     - 2f37458
+     - 9debe76
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -34,7 +34,7 @@ about 200 cells, and by up to about 700 in the transpose stage (an archive of a0
      - 53,326
      - 55,816
      - 53,519
-     - 48,962
+     - 47,870
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -44,7 +44,7 @@ about 200 cells, and by up to about 700 in the transpose stage (an archive of a0
      - 99,913
      - 100,496
      - 64,120
-     - 63,401
+     - 63,450
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -74,7 +74,7 @@ about 200 cells, and by up to about 700 in the transpose stage (an archive of a0
      - 8,047
      - 8,023
      - 7,981
-     - 8,032
+     - 8,023
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -104,7 +104,7 @@ about 200 cells, and by up to about 700 in the transpose stage (an archive of a0
      - 225,646
      - 222,176
      - 183,921
-     - 178,674
+     - 177,622
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -266,8 +266,8 @@ HTDF engine steps of htdf4
 --------------------------
 
 The steps below change only ``htdf_lane.sv`` and ``htdf_engine.sv``. None of them moves a cycle, and after each
-one ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3`` passes 16 of 16 (``workload`` 891
-cycles a unit, lock not applicable in the worktree). The engine was synthesized alone after each step as in the
+one ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench`` (``-j`` 1 to 3) passes 16 of 16
+(``workload`` 891 cycles a unit, lock not applicable in the worktree). The engine was synthesized alone after each step as in the
 previous section (Yosys ``read_slang`` and ``synth`` on ``htdf_engine``, ``htdf_lane`` and ``clock_gate``,
 hierarchy kept, 9 lanes).
 
@@ -310,10 +310,15 @@ hierarchy kept, 9 lanes).
      - 33,389
      - 6,897
      - 15,771
+   * - 9debe76
+     - Own samples in binary accumulators, partial sums added with the last slot
+     - 32,217
+     - 6,705
+     - 15,844
 
-The engine alone goes from 53,613 to 49,162 cells. ``make unit-cells`` gives the engine 48,962 and the block
-178,674 on 2f37458, and 53,550 and 183,914 on an archive of a078089's ``rtl/`` run the same day. 5482e65 only
-renames wires in the lane (no logic change), and gives 48,973 and 178,376.
+The engine alone goes from 53,613 to 48,063 cells. ``make unit-cells`` gives the engine 47,870 and the block
+177,622 on 9debe76, against 53,550 and 183,914 on an archive of a078089's ``rtl/`` run the same day. On 2f37458
+it gives 48,962 and 178,674, and on 5482e65, which only renames wires in the lane, 48,973 and 178,376.
 
 ``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only)
 give the table below. a078089 was synthesized from an archive of its ``rtl/`` in a build folder of its own
@@ -344,27 +349,37 @@ give the table below. a078089 was synthesized from an archive of its ``rtl/`` in
      - -12.7
      - 16, all in the edge filters' ``lines_out`` (TNS -70.3 ps)
      - +15.6, from ``patch_by`` into a lane's first registers
+   * - 9debe76
+     - 218,061
+     - +19.1
+     - none
+     - +37.3, from ``patch_bx`` into a lane's first registers (accumulators +40.0)
 
 2f37458 and 5482e65 have the same logic, so the spread between their two syntheses (40 ps in the edge filters,
 41 ps in the engine's path from the patch position into the lanes, which no step changed) is that of the
-mapping. No synthesis has a violating endpoint in the engine.
+mapping. No synthesis has a violating endpoint in the engine. On 9debe76 the accumulators, which now take a
+14-bit adder after three to five carry-save rows, meet with at least 40.0 ps to spare.
 
-``make rate-pictures`` passes 24 of 24 on 351c50b (``RATE_JOBS=3``) and on 2f37458 (``RATE_JOBS=1``), with the
-same interval in every unit (worst unit 998 cycles). On 5482e65 ``signoff run signoff/gloucester_dbf.toml --only
-lock,design,bench,mutants -j 3`` catches 30 of 30 mutants and 20 of 20 in control logic (one drawn mutant in the
-transpose stage was proved equivalent and replaced), in 12 minutes, and ``make rate-nonaddb`` passes (worst inner
-unit of ``suco_strips`` 826 cycles with ``MODE.addb`` set and 902 with it clear, as on 9859cb8).
+``make rate-pictures`` passes 24 of 24 on 351c50b (``RATE_JOBS=3``) and on 2f37458 and 9debe76
+(``RATE_JOBS=1``), with the same interval in every unit (worst unit 998 cycles). On 5482e65 and on 9debe76
+``signoff run signoff/gloucester_dbf.toml --only lock,design,bench,mutants -j 3`` catches 30 of 30 mutants and 20
+of 20 in control logic (in each run one drawn mutant in the transpose stage was proved equivalent and replaced),
+in 12 minutes. On 5482e65 and on 9debe76 ``make rate-nonaddb`` passes (worst inner unit of ``suco_strips`` 826
+cycles with ``MODE.addb`` set and 902 with it clear, as on 9859cb8).
 
 The lane's inverse transform shares z0 + m1, z0 - m1, m2 + m3 and m2 - m3 between its four outputs, with the
 carry of each complemented table value in one adder of each pair. A Yosys SAT proof (``sat -seq 4 -set-init-zero
 -prove``) shows the new lane's outputs, sign-extended, equal to those of the old lane for every window and table
-index from a zero start. The widths follow from the ranges in the specification (HTDF, Engine). With the slot sums
-gone, an own sample's output adds only its pair registers and at most two carry-save rows, so the carry-select
-adders went as well.
+index from a zero start. The widths follow from the ranges in the specification (HTDF, Engine). 8527e8d removed
+the registered slot sums, so that each own sample's carry-save pair took every slot and the output added the pair
+and the partial sums. With that, the output adder no longer needed its carry-select form (2f37458). 9debe76 then
+adds each slot into a single accumulator through one adder, and the partial sums come with the last slot, so the
+output only rounds and clips.
 
 The accumulation is still the largest part after the ring stores. Cut from the engine of 5482e65 (the lane
 outputs taken straight to the output register, so the part selects, the carry-save pairs, the partial sums, the
 chain and the output adders go), the own module falls from 33,389 to 22,199 cells and from 6,897 to 5,412 flops.
+9debe76 takes about 1,170 cells of it.
 
 These parts were weighed and left as they are:
 

@@ -83,39 +83,18 @@ module htdf_engine #(
     return (window_count(kind) + LANES - 1) / LANES;
   endfunction
 
-  // Carry-select add of the two carry-save vectors, which bounds the carry
-  // chain to eight bits whatever adder the mapper picks
-  function automatic logic [14:0] add_select(input logic [14:0] a, input logic [14:0] b);
-    logic [7:0] low;
-    logic [7:0] high_zero;
-    logic [7:0] high_one;
-    low = {1'b0, a[6:0]} + {1'b0, b[6:0]};
-    high_zero = a[14:7] + b[14:7];
-    high_one = a[14:7] + b[14:7] + 8'd1;
-    return {low[7] ? high_one : high_zero, low[6:0]};
-  endfunction
-
-  // Add an accumulator and a slot sum, then round and clip to a sample. The
-  // upper half is added and clipped for both carries of the lower half, and
-  // the carry selects last.
-  function automatic logic [9:0] add_clip(input logic [14:0] a, input logic [14:0] b);
-    logic [8:0]  low;
-    logic [6:0]  high_zero;
-    logic [6:0]  high_one;
-    logic [9:0]  clip_zero;
-    logic [9:0]  clip_one;
-    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
-    high_zero = a[14:8] + b[14:8];
-    high_one = a[14:8] + b[14:8] + 7'd1;
-    clip_zero = high_zero[6] ? 10'd0 : ((high_zero[5:4] != 2'b00) ? 10'd1023 : {high_zero[3:0], low[7:2]});
-    clip_one = high_one[6] ? 10'd0 : ((high_one[5:4] != 2'b00) ? 10'd1023 : {high_one[3:0], low[7:2]});
-    return low[8] ? clip_one : clip_zero;
+  // Round and clip an accumulated sample
+  function automatic logic [9:0] clip(input logic [13:0] total);
+    if (total[13]) begin
+      return 10'd0;
+    end
+    return total[12] ? 10'd1023 : total[11:2];
   endfunction
 
   // Three-to-two compressor, carry in the upper half
-  function automatic logic [29:0] carry_save(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
-    logic [14:0] sum;
-    logic [14:0] carry;
+  function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
@@ -152,13 +131,13 @@ module htdf_engine #(
   logic [2:0]  flight_count;
   logic [1:0]  flight_head;
   logic [1:0]  flight_tail;
-  logic [3:0]  flight_x0 [BLOCK_DEPTH];
   logic [3:0]  flight_y0 [BLOCK_DEPTH];
   logic [3:0]  flight_width_end [BLOCK_DEPTH];
-  logic [3:0]  flight_height_end [BLOCK_DEPTH];
   logic [1:0]  flight_cu [BLOCK_DEPTH];
   logic        flight_top [BLOCK_DEPTH];
   logic        flight_left [BLOCK_DEPTH];
+  logic        flight_right [BLOCK_DEPTH];
+  logic        flight_bottom [BLOCK_DEPTH];
   logic        flight_left_avail [BLOCK_DEPTH];
   logic        flight_right_avail [BLOCK_DEPTH];
   logic [1:0]  patch_cu;
@@ -490,15 +469,11 @@ module htdf_engine #(
 
   logic [247:0] wide_fifo [3];
   logic [1:0]   wide_count;
-  logic [1:0]   wide_head;
-  logic [1:0]   wide_tail;
   logic [247:0] wide_first;
   logic [247:0] wide_second;
   logic [1:0]   wide_inflight;
   logic [39:0]  narrow_fifo [3];
   logic [1:0]   narrow_count;
-  logic [1:0]   narrow_head;
-  logic [1:0]   narrow_tail;
   logic [39:0]  narrow_first;
   logic [39:0]  narrow_second;
   logic [1:0]   narrow_inflight;
@@ -1054,7 +1029,7 @@ module htdf_engine #(
   //--------------------------------------------------------------------------
 
   logic [39:0] lane_window [LANES];
-  logic [51:0] lane_out [LANES];
+  logic [47:0] lane_out [LANES];
   logic [2:0]  lane_table;
 
   assign lane_table = patch_table;
@@ -1096,7 +1071,6 @@ module htdf_engine #(
   logic             final_first;
   logic             final_last;
   logic             final_left;
-  logic             sum_first;
   logic             sum_last;
 
   always_ff @(posedge clk) begin
@@ -1111,7 +1085,6 @@ module htdf_engine #(
       final_first <= 1'b0;
       final_last <= 1'b0;
       final_left <= 1'b0;
-      sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else if (!hold) begin
       stage_valid[0] <= issue;
@@ -1145,7 +1118,6 @@ module htdf_engine #(
           final_last <= 1'b1;
         end
       end
-      sum_first <= final_first;
       sum_last <= final_last;
     end
   end
@@ -1159,21 +1131,17 @@ module htdf_engine #(
   // Targets (i, k) with i and k in 0..4, at index 5i + k: the block's own
   // samples, and the row and column after it, which carry partial sums to
   // the block below and the block on the right
-  logic [14:0] slot_sum [25];
-  logic [14:0] slot_carry [25];
-  logic [14:0] accumulator [25];
-  logic [14:0] accumulator_carry [25];
-  logic [14:0] accumulated [25];
-  logic [14:0] accumulated_carry [25];
+  logic [13:0] accumulator [25];
+  logic [13:0] accumulated [25];
   logic [9:0]  filtered [16];
 
   // Partial sums carried into the block being accumulated
-  logic [13:0] carry_chain [16][4];
-  logic [13:0] vertical_carry [4];
-  logic [13:0] horizontal_carry [5];
+  logic [12:0] carry_chain [16][4];
+  logic [12:0] vertical_carry [4];
+  logic [12:0] horizontal_carry [5];
   logic        head_top;
   logic        head_left;
-  logic [14:0] carry_left;
+  logic [13:0] carry_left;
 
   assign head_top = flight_top[flight_head];
   assign head_left = flight_left[flight_head];
@@ -1230,11 +1198,11 @@ module htdf_engine #(
 
   for (genvar i = 0; i < 5; i++) begin : g_acc_row
     for (genvar k = 0; k < 5; k++) begin : g_acc_col
-      logic [14:0] part [4];
-      logic [14:0] sum_a;
-      logic [14:0] carry_a;
-      logic [14:0] sum_b;
-      logic [14:0] carry_b;
+      logic [13:0] part [4];
+      logic [13:0] sum_a;
+      logic [13:0] carry_a;
+      logic [13:0] sum_b;
+      logic [13:0] carry_b;
 
       // Contribution q of window (i - q / 2, k - q % 2), in whichever slot and lane its kind issues it
       for (genvar q = 0; q < 4; q++) begin : g_part
@@ -1243,14 +1211,14 @@ module htdf_engine #(
         localparam int BIT = 5 * (ROW + 1) + COL + 1;
 
         if (ROW <= 3 && COL <= 3 && COL >= 0 && ROW >= 0) begin : g_inner
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(0, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(0, ROW, COL) % LANES][12 * q +: 12]));
         end else if (ROW == -1 && COL >= 0 && COL <= 3) begin : g_above
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(1, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(1, ROW, COL) % LANES][12 * q +: 12]));
         end else if (ROW == -1 && COL == -1) begin : g_corner
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
         end else if (COL == -1 && ROW <= 3) begin : g_left
-          assign part[q] = {15{final_window[0][BIT]}} & 15'($signed(lane_out[window_index(2, ROW, COL) % LANES][13 * q +: 13]))
-                         | {15{final_window[1][BIT]}} & 15'($signed(lane_out[window_index(3, ROW, COL) % LANES][13 * q +: 13]));
+          assign part[q] = {14{final_window[0][BIT]}} & 14'($signed(lane_out[window_index(2, ROW, COL) % LANES][12 * q +: 12]))
+                         | {14{final_window[1][BIT]}} & 14'($signed(lane_out[window_index(3, ROW, COL) % LANES][12 * q +: 12]));
         end else begin : g_none
           assign part[q] = '0;
         end
@@ -1258,65 +1226,53 @@ module htdf_engine #(
 
       if (i == 4 || k == 4) begin : g_edge
         // A partial sum takes at most two windows of the block, so it is
-        // added up as the slots arrive, one stage ahead of the own samples
-        logic [14:0] base;
-        logic [14:0] from_left;
+        // added up as the slots arrive
+        logic [13:0] base;
+        logic [13:0] from_left;
 
         assign base = final_first ? '0 : accumulator[5 * i + k];
         assign from_left = (i == 4 && k == 0 && final_first && !final_left) ? carry_left : '0;
         assign {carry_a, sum_a} = carry_save(base, part[i == 4 ? 2 : 1], part[3]);
         assign {carry_b, sum_b} = carry_save(from_left, carry_a, sum_a);
-        assign accumulated[5 * i + k] = add_select(sum_b, carry_b);
+        assign accumulated[5 * i + k] = sum_b + carry_b;
       end else begin : g_own
-      // Add the contributions of the slot
-      assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
-      assign {carry_b, sum_b} = carry_save(part[3], carry_a, sum_a);
+        // Add the slot to the accumulator, which takes the rounding offset
+        // of 2 in place of its old value at a first slot. The partial sums
+        // from the block above and the block on the left come with the last
+        // slot. A block takes at least two slots, so the block before has
+        // then left the lanes and its partial sums are in their registers.
+        logic [13:0] base;
+        logic [13:0] from_above;
+        logic [13:0] from_left;
+        logic [13:0] sum_c;
+        logic [13:0] carry_c;
 
-      // Keep the slot sum and the accumulator as carry-save pairs, so that
-      // only the output adds
-      always_ff @(posedge lane_clk) begin
-        if (stage_valid[2] && !hold) begin
-          slot_sum[5 * i + k] <= sum_b;
-          slot_carry[5 * i + k] <= carry_b;
-        end
-      end
+        assign base = final_first ? 14'd2 : accumulator[5 * i + k];
+        assign from_above = (i == 0 && final_last && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
+        assign from_left = (k == 0 && final_last && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
+        assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
+        assign {carry_b, sum_b} = carry_save(base, part[3], sum_a);
+        assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
 
-      logic [14:0] sum_c;
-      logic [14:0] carry_c;
-      logic [14:0] sum_d;
-      logic [14:0] carry_d;
-
-      assign {carry_c, sum_c} = carry_save(accumulator[5 * i + k], accumulator_carry[5 * i + k], slot_sum[5 * i + k]);
-      assign {carry_d, sum_d} = carry_save(slot_carry[5 * i + k], carry_c, sum_c);
-
-      // Add the partial sums from the block above and the block on the left
-      // with the first slot. An own sample's accumulator holds the rounding
-      // offset of 2 before each first slot.
-      if (i == 0 || k == 0) begin : g_carry_in
-        logic [14:0] from_above;
-        logic [14:0] from_left;
-        logic [14:0] sum_e;
-        logic [14:0] carry_e;
-
-        assign from_above = (i == 0 && sum_first && !head_top) ? 15'($signed(vertical_carry[k])) : '0;
-        assign from_left = (k == 0 && sum_first && !head_left) ? 15'($signed(horizontal_carry[i])) : '0;
         if (i == 0 && k == 0) begin : g_both
-          logic [14:0] sum_f;
-          logic [14:0] carry_f;
+          logic [13:0] sum_d;
+          logic [13:0] carry_d;
+          logic [13:0] sum_e;
+          logic [13:0] carry_e;
 
-          assign {carry_f, sum_f} = carry_save(from_above, carry_d, sum_d);
-          assign {carry_e, sum_e} = carry_save(from_left, carry_f, sum_f);
-        end else begin : g_one
-          assign {carry_e, sum_e} = carry_save(from_above | from_left, carry_d, sum_d);
+          assign {carry_d, sum_d} = carry_save(from_above, carry_c, sum_c);
+          assign {carry_e, sum_e} = carry_save(from_left, carry_d, sum_d);
+          assign accumulated[5 * i + k] = sum_e + carry_e;
+        end else if (i == 0 || k == 0) begin : g_one
+          logic [13:0] sum_d;
+          logic [13:0] carry_d;
+
+          assign {carry_d, sum_d} = carry_save(from_above | from_left, carry_c, sum_c);
+          assign accumulated[5 * i + k] = sum_d + carry_d;
+        end else begin : g_inner
+          assign accumulated[5 * i + k] = sum_c + carry_c;
         end
-        assign accumulated[5 * i + k] = sum_e;
-        assign accumulated_carry[5 * i + k] = carry_e;
-        assign filtered[4 * i + k] = add_clip(sum_e, carry_e);
-      end else begin : g_inner
-        assign accumulated[5 * i + k] = sum_d;
-        assign accumulated_carry[5 * i + k] = carry_d;
-        assign filtered[4 * i + k] = add_clip(sum_d, carry_d);
-      end
+        assign filtered[4 * i + k] = clip(accumulator[5 * i + k]);
       end
     end
   end
@@ -1330,27 +1286,19 @@ module htdf_engine #(
   // The block on the left may finish in the cycle that the next block's first
   // slot adds its partial sums, and then its corner sum is still in the
   // accumulator
-  assign carry_left = accumulate_last ? accumulator[24] : 15'($signed(horizontal_carry[4]));
+  assign carry_left = accumulate_last ? accumulator[24] : 14'($signed(horizontal_carry[4]));
 
-  // Load the rounding offset, or zero for the partial sums, after each last
-  // slot, so that no first-slot select reaches the output path. The lane
-  // clock runs during reset.
+  // Accumulate each slot as it leaves the lanes
+  // The output register takes an own sample from the accumulator one cycle later, while the next block's first
+  // slot may already be added. The lane clock runs during reset.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 25; t++) begin
-        accumulator[t] <= (t / 5 < 4 && t % 5 < 4) ? 15'd2 : 15'd0;
-        accumulator_carry[t] <= '0;
+        accumulator[t] <= '0;
       end
-    end else begin
+    end else if (stage_valid[2] && !hold) begin
       for (int t = 0; t < 25; t++) begin
-        if (t / 5 < 4 && t % 5 < 4) begin
-          if (stage_valid[3] && !hold) begin
-            accumulator[t] <= sum_last ? 15'd2 : accumulated[t];
-            accumulator_carry[t] <= sum_last ? 15'd0 : accumulated_carry[t];
-          end
-        end else if (stage_valid[2] && !hold) begin
-          accumulator[t] <= accumulated[t];
-        end
+        accumulator[t] <= accumulated[t];
       end
     end
   end
@@ -1360,10 +1308,10 @@ module htdf_engine #(
   always_ff @(posedge lane_clk) begin
     if (accumulate_last) begin
       for (int i = 0; i < 5; i++) begin
-        horizontal_carry[i] <= accumulator[5 * i + 4][13:0];
+        horizontal_carry[i] <= accumulator[5 * i + 4][12:0];
       end
       for (int k = 0; k < 4; k++) begin
-        carry_chain[0][k] <= accumulator[20 + k][13:0];
+        carry_chain[0][k] <= accumulator[20 + k][12:0];
       end
       for (int m = 1; m < 16; m++) begin
         carry_chain[m] <= carry_chain[m - 1];
@@ -1389,13 +1337,13 @@ module htdf_engine #(
       flight_by[flight_tail] <= gather_y0 + gather_b;
       flight_chroma[flight_tail] <= wide_first[239:160];
       flight_index[flight_tail] <= wide_first[247:240];
-      flight_x0[flight_tail] <= gather_x0;
       flight_y0[flight_tail] <= gather_y0;
       flight_width_end[flight_tail] <= gather_width_end;
-      flight_height_end[flight_tail] <= gather_height_end;
       flight_cu[flight_tail] <= patch_cu + 2'(cu_first_load);
       flight_top[flight_tail] <= gather_top;
       flight_left[flight_tail] <= gather_left;
+      flight_right[flight_tail] <= gather_right;
+      flight_bottom[flight_tail] <= gather_bottom;
       flight_left_avail[flight_tail] <= gather_avail[AV_LE];
       flight_right_avail[flight_tail] <= gather_avail[AV_RI];
     end
@@ -1450,9 +1398,9 @@ module htdf_engine #(
       out_index <= flight_index[flight_head];
       out_bx <= flight_bx[flight_head];
       out_by <= flight_by[flight_head];
-      out_last_row <= (flight_by[flight_head] == flight_y0[flight_head] + flight_height_end[flight_head]);
-      out_first_col <= (flight_bx[flight_head] == flight_x0[flight_head]);
-      out_last_col <= (flight_bx[flight_head] == flight_x0[flight_head] + flight_width_end[flight_head]);
+      out_last_row <= flight_bottom[flight_head];
+      out_first_col <= flight_left[flight_head];
+      out_last_col <= flight_right[flight_head];
       out_y0 <= flight_y0[flight_head];
       out_pass <= 1'b0;
       out_left_avail <= flight_left_avail[flight_head];
@@ -2081,44 +2029,49 @@ module htdf_engine #(
     end
   end
 
-  // Circular buffers of three entries, written only by returning read data
-  function automatic logic [1:0] step(input logic [1:0] index);
-    return (index == 2'd2) ? 2'd0 : index + 2'd1;
-  endfunction
+  // Shift the buffers down as their oldest entry is taken
+  // The oldest entry stays in entry 0, so the patch reads its blocks without a select, and returning read data
+  // goes into the first entry that is free after the shift.
+  logic [1:0] wide_free;
+  logic [1:0] narrow_free;
 
-  assign wide_first = wide_fifo[wide_head];
-  assign wide_second = wide_fifo[step(wide_head)];
-  assign narrow_first = narrow_fifo[narrow_head];
-  assign narrow_second = narrow_fifo[step(narrow_head)];
+  assign wide_free = wide_count - 2'(wide_pop);
+  assign narrow_free = narrow_count - 2'(narrow_pop);
+
+  assign wide_first = wide_fifo[0];
+  assign wide_second = wide_fifo[1];
+  assign narrow_first = narrow_fifo[0];
+  assign narrow_second = narrow_fifo[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || unit_start) begin
-      wide_head <= '0;
-      wide_tail <= '0;
-      narrow_head <= '0;
-      narrow_tail <= '0;
-    end else begin
-      if (wide_pop) begin
-        wide_head <= step(wide_head);
-      end
-      if (wide_push) begin
-        wide_tail <= step(wide_tail);
-      end
-      if (narrow_pop) begin
-        narrow_head <= step(narrow_head);
-      end
-      if (narrow_push) begin
-        narrow_tail <= step(narrow_tail);
-      end
+    if (wide_push && wide_free == 2'd0) begin
+      wide_fifo[0] <= wide_rdata[247:0];
+    end else if (wide_pop) begin
+      wide_fifo[0] <= wide_fifo[1];
+    end
+    if (wide_push && wide_free == 2'd1) begin
+      wide_fifo[1] <= wide_rdata[247:0];
+    end else if (wide_pop) begin
+      wide_fifo[1] <= wide_fifo[2];
+    end
+    if (wide_push && wide_free == 2'd2) begin
+      wide_fifo[2] <= wide_rdata[247:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wide_push) begin
-      wide_fifo[wide_tail] <= wide_rdata[247:0];
+    if (narrow_push && narrow_free == 2'd0) begin
+      narrow_fifo[0] <= narrow_rdata[39:0];
+    end else if (narrow_pop) begin
+      narrow_fifo[0] <= narrow_fifo[1];
     end
-    if (narrow_push) begin
-      narrow_fifo[narrow_tail] <= narrow_rdata[39:0];
+    if (narrow_push && narrow_free == 2'd1) begin
+      narrow_fifo[1] <= narrow_rdata[39:0];
+    end else if (narrow_pop) begin
+      narrow_fifo[1] <= narrow_fifo[2];
+    end
+    if (narrow_push && narrow_free == 2'd2) begin
+      narrow_fifo[2] <= narrow_rdata[39:0];
     end
   end
 

@@ -6,13 +6,14 @@ unit's modules and clock gates. The table gives its output for the RTL at freeze
 redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps
 (6bb3dc9), for three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
-their merge (9c62a2b), and for the edge filter steps that end at 66df11f. The freeze figures were taken with the
-same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an unchanged module by up to about
-200 cells, and by up to about 1,300 when other modules change (``deblocking_cells.rst``).
+their merge (9c62a2b), for the edge filter steps that end at 66df11f, and for the HTDF engine steps that end at
+9debe76. The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
+(``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 10 10 10 10 10 10 10
+   :widths: 24 9 9 9 9 9 9 9 9 9 9
 
    * - Unit
      - Budget
@@ -24,6 +25,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - af42416
      - 9c62a2b
      - 66df11f
+     - 9debe76
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -34,6 +36,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 55,816
      - 53,519
      - 53,647
+     - 47,870
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -44,6 +47,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 100,496
      - 64,120
      - 65,314
+     - 63,450
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -54,6 +58,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 34,186
      - 34,228
      - 29,486
+     - 34,213
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -64,6 +69,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 14,271
      - 14,267
      - 12,176
+     - 14,260
    * - Edge decision
      - 8,000
      - 8,029
@@ -74,6 +80,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 8,023
      - 7,981
      - 7,983
+     - 8,023
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -82,6 +89,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 7,016
      - 7,428
      - not recorded
+     - 7,428
      - 7,428
      - 7,428
    * - Control, register port and links
@@ -94,6 +102,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - not recorded
      - 2,360
      - 2,360
+     - 2,360
    * - Whole block
      - 79,000
      - 126,544
@@ -104,6 +113,7 @@ same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move a
      - 222,176
      - 183,921
      - 178,412
+     - 177,622
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -271,3 +281,137 @@ than on a078089, while a second run on a078089 reproduced its own figures exactl
 follows the changes in other modules, not the run alone. Both filters stay over budget (1.8 and 2.0 times).
 On 66df11f every bench run passes (16 of 16). 44dfd90 changes no logic after 66df11f and gives 29,486 and 12,225
 for the filters and 178,231 for the whole block, and its mutant run catches 30 of 30 and 20 of 20.
+HTDF engine steps of htdf4
+--------------------------
+
+The steps below change only ``htdf_lane.sv`` and ``htdf_engine.sv``. None of them moves a cycle, and after each
+one ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench`` (``-j`` 1 to 3) passes 16 of 16
+(``workload`` 891 cycles a unit, lock not applicable in the worktree). The engine was synthesized alone after each step as in the
+previous section (Yosys ``read_slang`` and ``synth`` on ``htdf_engine``, ``htdf_lane`` and ``clock_gate``,
+hierarchy kept, 9 lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 14 14 14
+
+   * - Commit
+     - Change
+     - Own module, cells
+     - Own module, flops
+     - Nine lanes, cells
+   * - a078089
+     - none (the engine of 9c62a2b)
+     - 36,168
+     - 7,499
+     - 17,443
+   * - 351c50b
+     - Lane: inverse transform as a butterfly, outputs of 12 bits
+     - 36,000
+     - 7,467
+     - 15,775
+   * - 1b93afe
+     - Accumulators of 14 bits, partial sums of 13
+     - 35,111
+     - 7,357
+     - 15,787
+   * - 9cdca7d
+     - Read buffers that shift down, output flags carried from the load
+     - 34,948
+     - 7,321
+     - 15,775
+   * - 8527e8d
+     - Own samples accumulated as their slots leave the lanes, partial sums added at the output
+     - 34,142
+     - 6,897
+     - 15,776
+   * - 2f37458
+     - Plain adders at the output and in the edge sums
+     - 33,389
+     - 6,897
+     - 15,771
+   * - 9debe76
+     - Own samples in binary accumulators, partial sums added with the last slot
+     - 32,217
+     - 6,705
+     - 15,844
+
+The engine alone goes from 53,613 to 48,063 cells. ``make unit-cells`` gives the engine 47,870 and the block
+177,622 on 9debe76, against 53,550 and 183,914 on an archive of a078089's ``rtl/`` run the same day. On 2f37458
+it gives 48,962 and 178,674, and on 5482e65, which only renames wires in the lane, 48,973 and 178,376.
+
+``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only)
+give the table below. a078089 was synthesized from an archive of its ``rtl/`` in a build folder of its own
+(``make synth BUILD=... RTL_FILES=...``). The engine column is the worst slack of any endpoint in
+``u_htdf_engine``, from ``find_timing_paths`` on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 14 42
+
+   * - Commit
+     - Cells
+     - Worst slack (ps)
+     - Violating endpoints
+     - Engine
+   * - a078089
+     - 227,280
+     - +21.2
+     - none
+     - +43.0, from ``patch_by`` into a lane's first registers
+   * - 2f37458
+     - 221,800
+     - +27.9
+     - none
+     - +56.8, from ``head_chain`` into ``out_luma``
+   * - 5482e65
+     - 221,980
+     - -12.7
+     - 16, all in the edge filters' ``lines_out`` (TNS -70.3 ps)
+     - +15.6, from ``patch_by`` into a lane's first registers
+   * - 9debe76
+     - 218,061
+     - +19.1
+     - none
+     - +37.3, from ``patch_bx`` into a lane's first registers (accumulators +40.0)
+
+2f37458 and 5482e65 have the same logic, so the spread between their two syntheses (40 ps in the edge filters,
+41 ps in the engine's path from the patch position into the lanes, which no step changed) is that of the
+mapping. No synthesis has a violating endpoint in the engine. On 9debe76 the accumulators, which now take a
+14-bit adder after three to five carry-save rows, meet with at least 40.0 ps to spare.
+
+``make rate-pictures`` passes 24 of 24 on 351c50b (``RATE_JOBS=3``) and on 2f37458 and 9debe76
+(``RATE_JOBS=1``), with the same interval in every unit (worst unit 998 cycles). On 5482e65 and on 9debe76
+``signoff run signoff/gloucester_dbf.toml --only lock,design,bench,mutants -j 3`` catches 30 of 30 mutants and 20
+of 20 in control logic (in each run one drawn mutant in the transpose stage was proved equivalent and replaced),
+in 12 minutes. On 5482e65 and on 9debe76 ``make rate-nonaddb`` passes (worst inner unit of ``suco_strips`` 826
+cycles with ``MODE.addb`` set and 902 with it clear, as on 9859cb8).
+
+The lane's inverse transform shares z0 + m1, z0 - m1, m2 + m3 and m2 - m3 between its four outputs, with the
+carry of each complemented table value in one adder of each pair. A Yosys SAT proof (``sat -seq 4 -set-init-zero
+-prove``) shows the new lane's outputs, sign-extended, equal to those of the old lane for every window and table
+index from a zero start. The widths follow from the ranges in the specification (HTDF, Engine). 8527e8d removed
+the registered slot sums, so that each own sample's carry-save pair took every slot and the output added the pair
+and the partial sums. With that, the output adder no longer needed its carry-select form (2f37458). 9debe76 then
+adds each slot into a single accumulator through one adder, and the partial sums come with the last slot, so the
+output only rounds and clips.
+
+The accumulation is still the largest part after the ring stores. Cut from the engine of 5482e65 (the lane
+outputs taken straight to the output register, so the part selects, the carry-save pairs, the partial sums, the
+chain and the output adders go), the own module falls from 33,389 to 22,199 cells and from 6,897 to 5,412 flops.
+9debe76 takes about 1,170 cells of it.
+
+These parts were weighed and left as they are:
+
+- The chroma of the blocks in flight (320 flops) cannot be read again at write time. The wide macro carries
+  three accesses in each block's three cycles in phase A (0.98 of the phase in ``workload``), and it has no write
+  mask.
+- Eight lanes still fail the ``htdf`` run. The top left block of a CU takes four slots, and the engine cannot make
+  up its waits for fallback reads while the fill runs (specification, Throughput). A copy of 5482e65's ``rtl/``
+  with ``HTDF_LANES`` 8 at the top, built by Verilator as ``make rate-nonaddb`` builds the bench and run with
+  ``+test=htdf`` alone, gives unit (2,0) of ``htdf_extremes`` 1,001 cycles and the corner unit (2,1) of
+  ``htdf_ring`` 1,029, so the run fails. Every output beat matched.
+- A registered table of the current table index, read by a 16-way select in each lane, gave 1,804 cells a lane
+  against 1,756 with the tables as logic. Rounding the table index from the shifted magnitude gave 1,749 to 1,785,
+  within the spread of the tool.
+- Merging the lane selects of windows that several block kinds give to the same lane saved 81 cells, within the
+  spread, and was not kept.

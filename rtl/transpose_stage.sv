@@ -2000,42 +2000,57 @@ module transpose_stage (
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
   // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
   // Word w of a line holds luma columns 2w + 1 and 2w + 2, and chroma columns 4(w >> 1) + 1 to 4(w >> 1) + 4.
-  // The lower luma block comes from the write-back select.
-  logic [159:0] line_luma_high [8];
-  logic         line_luma_high_pending [8];
+  // One select of column pairs for luma and of column quads for chroma serves both the line words and the
+  // write-back, which then takes its block from the selected pair or quad.
+  logic [159:0] pair_luma [8][2];
+  logic         pair_pending [8][2];
+  logic [79:0]  quad_chroma [4][4];
+  logic         quad_pending [4][4];
+  logic [159:0] write_pair_luma [2];
+  logic         write_pair_pending [2];
+  logic [79:0]  write_quad_chroma [4];
+  logic         write_quad_pending [4];
   logic [159:0] write_block_luma;
   logic [79:0]  write_block_chroma;
-
-  assign write_block_luma = settled_luma(prev_luma_right[write_index], luma_pending_right[write_index],
-                                         row_horizontal_prev_luma);
-  assign write_block_chroma = settled_chroma(prev_chroma_right[write_index], chroma_pending_right[write_index],
-                                             row_horizontal_prev_chroma);
-  logic [79:0]  line_chroma [4][4];
-  logic         line_chroma_pending [4][4];
   logic [23:0]  line_edge_record [4][4];
   logic [23:0]  line_edge_left [4][4];
 
-  for (genvar w = 0; w < 8; w++) begin : g_line_luma
-    assign line_luma_high[w] = prev_luma_right[2*w+1];
-    assign line_luma_high_pending[w] = luma_pending_right[2*w+1];
+  for (genvar w = 0; w < 8; w++) begin : g_pair
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign pair_luma[w][h] = prev_luma_right[2*w+h];
+      assign pair_pending[w][h] = luma_pending_right[2*w+h];
+    end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_line_chroma
+  for (genvar k = 0; k < 4; k++) begin : g_quad
     for (genvar i = 0; i < 4; i++) begin : g_block
-      assign line_chroma[i][k] = prev_chroma_right[4*k+i];
-      assign line_chroma_pending[i][k] = chroma_pending_right[4*k+i];
+      assign quad_chroma[k][i] = prev_chroma_right[4*k+i];
+      assign quad_pending[k][i] = chroma_pending_right[4*k+i];
       assign line_edge_record[i][k] = prev_record_right[4*k+i];
       assign line_edge_left[i][k] = prev_record[4*k+i];
     end
   end
 
+  for (genvar h = 0; h < 2; h++) begin : g_write_pair
+    assign write_pair_luma[h] = pair_luma[write_index[3:1]][h];
+    assign write_pair_pending[h] = pair_pending[write_index[3:1]][h];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_write_quad
+    assign write_quad_chroma[i] = quad_chroma[write_index[3:2]][i];
+    assign write_quad_pending[i] = quad_pending[write_index[3:2]][i];
+  end
+
+  assign write_block_luma = settled_luma(write_pair_luma[write_index[0]], write_pair_pending[write_index[0]],
+                                         row_horizontal_prev_luma);
+  assign write_block_chroma = settled_chroma(write_quad_chroma[write_index[1:0]],
+                                             write_quad_pending[write_index[1:0]], row_horizontal_prev_chroma);
+
   always_comb begin
-    row_write_luma = {settled_luma(line_luma_high[line_word], line_luma_high_pending[line_word],
-                                   row_horizontal_prev_luma),
+    row_write_luma = {settled_luma(write_pair_luma[1], write_pair_pending[1], row_horizontal_prev_luma),
                       write_block_luma};
     for (int i = 0; i < 4; i++) begin
-      row_write_chroma_word[80*i +: 80] = settled_chroma(line_chroma[i][line_word[2:1]],
-                                                         line_chroma_pending[i][line_word[2:1]],
+      row_write_chroma_word[80*i +: 80] = settled_chroma(write_quad_chroma[i], write_quad_pending[i],
                                                          row_horizontal_prev_chroma);
     end
     for (int i = 0; i < 4; i++) begin

@@ -1807,11 +1807,9 @@ module transpose_stage (
 
   // Collect the left-margin words
   // A margin word holds two block rows of luma and four of chroma. Each final margin block is written at once,
-  // so that a window can read it one row after it is final. The rows above it in the word come from held final
-  // blocks, and the rows below it from the word as last read, because the pass has not loaded them all yet.
-  logic [159:0] margin_luma;
-  logic [79:0]  margin_chroma [3];
-  logic [15:0]  margin_record [3];
+  // so that a window can read it one row after it is final. The word is read in the second block row that it
+  // holds, before the first of its margin writes, and each margin write puts its final block into that copy.
+  // The rows above a margin block then come from the copy as written, and the rows below it as read.
   logic [319:0] margin_luma_word;
   logic [319:0] margin_chroma_word;
   logic [63:0]  margin_edge_word;
@@ -2075,7 +2073,7 @@ module transpose_stage (
         end
       end
     end else if (write_step == 4'd1) begin
-      row_write_luma = prev_block_row[0] ? {row_left_luma, margin_luma}
+      row_write_luma = prev_block_row[0] ? {row_left_luma, margin_luma_word[159:0]}
                      : {margin_luma_word[319:160], row_left_luma};
       row_write_chroma_word = margin_chroma_word;
       row_write_edge = margin_edge_word;
@@ -2083,9 +2081,6 @@ module transpose_stage (
         if (q == int'(prev_block_row[1:0])) begin
           row_write_chroma_word[80*q +: 80] = row_left_chroma;
           row_write_edge[16*q +: 16] = line_record(prev_record[0]);
-        end else if (q < int'(prev_block_row[1:0])) begin
-          row_write_chroma_word[80*q +: 80] = margin_chroma[q];
-          row_write_edge[16*q +: 16] = margin_record[q];
         end
       end
     end
@@ -2338,23 +2333,29 @@ module transpose_stage (
     if (luma_arrival) begin
       arrival_record_p <= return_record;
       arrival_index_p <= return_index;
-      if (load_q2_column == 5'd0) begin
+    end
+
+    // Read each margin word once
+    // A luma word is read in its odd block row and a chroma word in its block row 4k + 1, which is where the
+    // margin write of its first block row happens. The rows below a margin block do not change before their
+    // own margin writes, so the copy read then still holds them.
+    if (luma_arrival && (load_q2_column == 5'd0)) begin
+      if (block_row[0]) begin
         margin_luma_word <= return_luma_word;
+      end
+      if (block_row[1:0] == 2'd1) begin
         margin_chroma_word <= return_chroma_word;
         margin_edge_word <= return_edge_word;
       end
     end
 
-
-    // Hold final margin blocks
+    // Keep final margin blocks in the copy
     if (margin_write) begin
       if (!prev_block_row[0]) begin
-        margin_luma <= row_left_luma;
+        margin_luma_word[159:0] <= row_left_luma;
       end
-      if (prev_block_row[1:0] != 2'd3) begin
-        margin_chroma[prev_block_row[1:0]] <= row_left_chroma;
-        margin_record[prev_block_row[1:0]] <= line_record(prev_record[0]);
-      end
+      margin_chroma_word[80*prev_block_row[1:0] +: 80] <= row_left_chroma;
+      margin_edge_word[16*prev_block_row[1:0] +: 16] <= line_record(prev_record[0]);
     end
 
     // Hold the right-column blocks of a word

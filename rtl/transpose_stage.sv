@@ -1001,7 +1001,8 @@ module transpose_stage (
   logic [159:0] chain_merged [17];
   logic [79:0]  cur_chroma [17];
   logic [23:0]  cur_record [17];
-  logic [7:0]   cur_key [17];
+  logic         cur_first [17];
+  logic [1:0]   cur_strength [17];
   logic         cur_luma_edge [17];
   logic         cur_chroma_edge [17];
   logic [3:0]   cur_cb_base [17];
@@ -1030,15 +1031,15 @@ module transpose_stage (
   logic [23:0]  cur_record_low [16];
   logic [159:0] prev_luma_low [16];
   logic [79:0]  prev_chroma_low [16];
-  logic [23:0]  prev_record_low [16];
   logic         horizontal_luma_low [16];
+  logic [1:0]   horizontal_strength_low [16];
+  logic [1:0]   vertical_strength_right [16];
   logic         horizontal_chroma_low [16];
   logic [3:0]   cb_base_low [16];
   logic [3:0]   cr_base_low [16];
   logic         landing_low [16];
   logic         pending_low [16];
   logic [79:0]  cur_chroma_right [16];
-  logic [23:0]  cur_record_right [16];
   logic [3:0]   cb_base_right [16];
   logic [3:0]   cr_base_right [16];
   logic         vertical_chroma_right [16];
@@ -1144,7 +1145,6 @@ module transpose_stage (
   logic       row_vertical_luma [17];
   logic       row_vertical_chroma [17];
   logic       row_vertical_first [17];
-  logic [7:0] row_vertical_key [17];
   logic [3:0] row_vertical_lines;
 
   assign row_vertical_lines = (row_number == 5'd0) ? 4'b1100
@@ -1153,7 +1153,6 @@ module transpose_stage (
 
   assign row_vertical_luma[0] = 1'b0;
   assign row_vertical_chroma[0] = 1'b0;
-  assign row_vertical_key[0] = '0;
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_segment
     logic present;
@@ -1161,14 +1160,17 @@ module transpose_stage (
     assign present = cur_valid && column_present[b-1] && column_present[b];
     assign row_vertical_luma[b] = present && cur_luma_edge[b];
     assign row_vertical_chroma[b] = present && (row_number != 5'd0) && cur_chroma_edge[b];
-    assign row_vertical_key[b] = cur_key[b];
   end
 
   // Test the edge on the left of each arriving block against the block before it
   // A chroma edge is ordered by the decoding index of the later CU, left first on a tie. The left margin belongs
-  // to the unit before, so the edge at the unit's left side takes the index of Q.
+  // to the unit before, so the edge at the unit's left side takes the index of Q. The order of two neighbouring
+  // edges is found as the right one's block arrives and kept as one bit.
   logic [23:0] arrival_record_p;
   logic [7:0]  arrival_index_p;
+  logic [7:0]  arrival_key;
+  logic [7:0]  arrival_key_p;
+  logic        arrival_first;
   logic        arrival_motion;
   logic [1:0]  arrival_row;
   logic        arrival_edge;
@@ -1178,9 +1180,13 @@ module transpose_stage (
   assign arrival_row = strength_row(arrival_record_p, return_record, arrival_motion);
   assign arrival_edge = !return_record[NOFILT_LEFT] && (arrival_row != 2'd3);
 
+  assign arrival_key = ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
+                     : arrival_index_p;
+  assign arrival_first = (arrival_key_p <= return_index) || (arrival_key_p <= arrival_index_p);
+
   for (genvar b = 0; b < 17; b++) begin : g_vertical_order
     if ((b >= 1) && (b <= 15)) begin : g_pair
-      assign row_vertical_first[b] = (row_vertical_key[b] <= row_vertical_key[b+1]);
+      assign row_vertical_first[b] = cur_first[b];
     end else begin : g_end
       assign row_vertical_first[b] = 1'b1;
     end
@@ -1264,8 +1270,9 @@ module transpose_stage (
   // Enable horizontal segments
   // Column 15 is left to the unit on the right, which still has to filter the vertical edge at its left side
   // first, except in the last unit column.
-  logic row_horizontal_luma [17];
-  logic row_horizontal_chroma [17];
+  logic       row_horizontal_luma [17];
+  logic       row_horizontal_chroma [17];
+  logic [1:0] row_horizontal_strength [17];
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_segment
     logic [1:0] row;
@@ -1273,6 +1280,7 @@ module transpose_stage (
 
     assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || rows_last_col);
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
+    assign row_horizontal_strength[b] = row;
     assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
     assign row_horizontal_chroma[b] = present && cur_record[b][CHROMA_TOP] && !cur_record[b][NOFILT_TOP]
                                   && (row != 2'd3);
@@ -1359,8 +1367,7 @@ module transpose_stage (
 
   assign luma_horizontal_p = luma_slot_end ? prev_luma[16][159:80] : prev_luma_low[luma_slot_index][159:80];
   assign luma_horizontal_record_q = luma_slot_end ? cur_record[16] : cur_record_low[luma_slot_index];
-  assign luma_horizontal_row = strength_row(luma_slot_end ? prev_record[16] : prev_record_low[luma_slot_index],
-                                            luma_horizontal_record_q, luma_horizontal_record_q[MV_TOP]);
+  assign luma_horizontal_row = luma_slot_end ? row_horizontal_strength[16] : horizontal_strength_low[luma_slot_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1541,15 +1548,15 @@ module transpose_stage (
     assign cur_record_low[b] = cur_record[b];
     assign prev_luma_low[b] = prev_luma[b];
     assign prev_chroma_low[b] = prev_chroma[b];
-    assign prev_record_low[b] = prev_record[b];
     assign horizontal_luma_low[b] = row_horizontal_luma[b];
+    assign horizontal_strength_low[b] = row_horizontal_strength[b];
+    assign vertical_strength_right[b] = cur_strength[b+1];
     assign horizontal_chroma_low[b] = row_horizontal_chroma[b];
     assign cb_base_low[b] = row_cb_base[b];
     assign cr_base_low[b] = row_cr_base[b];
     assign landing_low[b] = row_vertical_landing[b];
     assign pending_low[b] = row_vertical_pending[b];
     assign cur_chroma_right[b] = cur_chroma[b+1];
-    assign cur_record_right[b] = cur_record[b+1];
     assign cb_base_right[b] = row_cb_base[b+1];
     assign cr_base_right[b] = row_cr_base[b+1];
     assign vertical_chroma_right[b] = row_vertical_chroma[b+1];
@@ -1562,13 +1569,9 @@ module transpose_stage (
   // Gather the picked lines
   logic [79:0]  row_vertical_chroma_p;
   logic [79:0]  row_vertical_chroma_q;
-  logic [23:0]  row_vertical_record_p;
-  logic [23:0]  row_vertical_record_q;
   logic [1:0]   row_vertical_row;
   logic [79:0]  row_horizontal_chroma_p;
   logic [79:0]  row_horizontal_chroma_q;
-  logic [23:0]  row_horizontal_record_p;
-  logic [23:0]  row_horizontal_record_q;
   logic [1:0]   row_horizontal_row;
   logic [39:0]  row_vertical_chroma_line [4];
   logic [39:0]  row_vertical_chroma_bypass [4];
@@ -1576,16 +1579,10 @@ module transpose_stage (
   logic [39:0]  row_horizontal_chroma_line [4];
 
   assign row_vertical_chroma_p = cur_chroma_low[vertical_index];
-  assign row_vertical_record_p = cur_record_low[vertical_index];
   assign row_vertical_chroma_q = cur_chroma_right[vertical_index];
-  assign row_vertical_record_q = cur_record_right[vertical_index];
-  assign row_vertical_row = strength_row(row_vertical_record_p, row_vertical_record_q,
-                                     (row_vertical_record_q[LEFT_FIRST] || (row_vertical_pick == 5'd1))
-                                     ? row_vertical_record_q[MV_LEFT] : row_vertical_record_p[MV_RIGHT]);
+  assign row_vertical_row = vertical_strength_right[vertical_index];
 
   assign row_horizontal_chroma_p = row_horizontal_pick[4] ? prev_chroma[16] : prev_chroma_low[horizontal_index];
-  assign row_horizontal_record_p = row_horizontal_pick[4] ? prev_record[16] : prev_record_low[horizontal_index];
-  assign row_horizontal_record_q = row_horizontal_pick[4] ? cur_record[16] : cur_record_low[horizontal_index];
 
   // Forward a vertical result to the horizontal lane
   // A horizontal segment can start while the last vertical result of its block is still in the result stage,
@@ -1603,8 +1600,8 @@ module transpose_stage (
       end
     end
   end
-  assign row_horizontal_row = strength_row(row_horizontal_record_p, row_horizontal_record_q,
-                                          row_horizontal_record_q[MV_TOP]);
+  assign row_horizontal_row = row_horizontal_pick[4] ? row_horizontal_strength[16]
+                                                     : horizontal_strength_low[horizontal_index];
 
   for (genvar l = 0; l < 4; l++) begin : g_pick_line
     localparam int K = l / 2;
@@ -2245,14 +2242,12 @@ module transpose_stage (
   // segment starts only after both vertical segments of its block have left the filters. No horizontal result
   // is in the result stage when the row moves up, but the last vertical one can be.
   logic row_move;
-  logic [7:0] arrival_key;
 
   assign row_move = (row_state == ROW_STREAM) && row_stream_done;
-  assign arrival_key = ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
-                     : arrival_index_p;
 
   for (genvar b = 0; b < 17; b++) begin : g_row_column
     logic load_here;
+    logic load_right;
     logic base_here;
     logic vertical_left_here;
     logic vertical_right_here;
@@ -2260,6 +2255,7 @@ module transpose_stage (
     logic chroma_horizontal_here;
 
     assign load_here = block_arrival && (load_q2_column == 5'(b));
+    assign load_right = block_arrival && (load_q2_column == 5'(b + 1));
     assign base_here = load_q3 && (load_q3_column == 5'(b));
     assign vertical_left_here = row_vertical_result_valid && row_vertical_result_chroma_on
                                 && (row_vertical_result_column == 5'(b + 1));
@@ -2275,7 +2271,10 @@ module transpose_stage (
         cur_record[b] <= return_record;
         cur_luma_edge[b] <= arrival_edge && return_record[EDGE_LEFT];
         cur_chroma_edge[b] <= arrival_edge && return_record[CHROMA_LEFT];
-        cur_key[b] <= arrival_key;
+        cur_strength[b] <= arrival_row;
+      end
+      if (load_right) begin
+        cur_first[b] <= arrival_first;
       end
       if (base_here) begin
         cur_cb_base[b] <= load_cb_base;
@@ -2333,6 +2332,7 @@ module transpose_stage (
     if (luma_arrival) begin
       arrival_record_p <= return_record;
       arrival_index_p <= return_index;
+      arrival_key_p <= arrival_key;
     end
 
     // Read each margin word once

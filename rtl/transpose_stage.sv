@@ -1039,7 +1039,6 @@ module transpose_stage (
   logic [3:0]   cr_base_low [16];
   logic         landing_low [16];
   logic         pending_low [16];
-  logic [79:0]  cur_chroma_right [16];
   logic [3:0]   cb_base_right [16];
   logic [3:0]   cr_base_right [16];
   logic         vertical_chroma_right [16];
@@ -1056,11 +1055,16 @@ module transpose_stage (
   assign block_row = 4'(row_number - 5'd1);
   assign prev_block_row = 4'(row_number - 5'd2);
 
+  // Register the columns of the unit
+  // The pass's record settles by its first cycle and no step reads the columns before its second, so the
+  // copy starts the write-back pick and the segment enables at a register of this stage.
   for (genvar b = 0; b < 17; b++) begin : g_column
-    if (b == 0) begin : g_margin
-      assign column_present[b] = !rows_first_col;
-    end else begin : g_own
-      assign column_present[b] = (5'(b - 1) < {rows_width8, 1'b0});
+    always_ff @(posedge clk) begin
+      if (b == 0) begin
+        column_present[b] <= !rows_first_col;
+      end else begin
+        column_present[b] <= (5'(b - 1) < {rows_width8, 1'b0});
+      end
     end
   end
 
@@ -1556,7 +1560,6 @@ module transpose_stage (
     assign cr_base_low[b] = row_cr_base[b];
     assign landing_low[b] = row_vertical_landing[b];
     assign pending_low[b] = row_vertical_pending[b];
-    assign cur_chroma_right[b] = cur_chroma[b+1];
     assign cb_base_right[b] = row_cb_base[b+1];
     assign cr_base_right[b] = row_cr_base[b+1];
     assign vertical_chroma_right[b] = row_vertical_chroma[b+1];
@@ -1578,8 +1581,23 @@ module transpose_stage (
   logic [39:0]  row_horizontal_luma_line [4];
   logic [39:0]  row_horizontal_chroma_line [4];
 
-  assign row_vertical_chroma_p = cur_chroma_low[vertical_index];
-  assign row_vertical_chroma_q = cur_chroma_right[vertical_index];
+  // Take both blocks of a vertical chroma segment from one select
+  // Blocks i and i + 1 lie in the column pair that holds block i or in that pair and the column after it.
+  logic [79:0] vertical_pair [8][3];
+  logic [79:0] vertical_picked [3];
+
+  for (genvar k = 0; k < 8; k++) begin : g_vertical_pair
+    for (genvar h = 0; h < 3; h++) begin : g_block
+      assign vertical_pair[k][h] = cur_chroma[2*k+h];
+    end
+  end
+
+  for (genvar h = 0; h < 3; h++) begin : g_vertical_picked
+    assign vertical_picked[h] = vertical_pair[vertical_index[3:1]][h];
+  end
+
+  assign row_vertical_chroma_p = vertical_index[0] ? vertical_picked[1] : vertical_picked[0];
+  assign row_vertical_chroma_q = vertical_index[0] ? vertical_picked[2] : vertical_picked[1];
   assign row_vertical_row = vertical_strength_right[vertical_index];
 
   assign row_horizontal_chroma_p = row_horizontal_pick[4] ? prev_chroma[16] : prev_chroma_low[horizontal_index];

@@ -1356,9 +1356,14 @@ unit would write its column 15 into the set that those windows still read.
 
 The margin store holds two block rows of luma and four of chroma in one
 word. The pass writes each final margin block as soon as it is final,
-together with the final blocks above it in the word, which it holds, and the
-rows below it as they were last read from the word. Those rows are not yet
-loaded by the pass, so the word must keep them unchanged.
+together with the final blocks above it in the word and the rows below it as
+they were read. Those rows are column 15 of the unit on the left, which the
+pass has not yet loaded, so the word must keep them unchanged. The pass
+keeps one copy of the word. It reads the copy in the word's second block row
+(block row 2k + 1 for luma, 4k + 1 for chroma), which comes before the
+margin write of the word's first block row, and each margin write puts its
+final block into the copy. Nothing else writes the word during the pass, so
+the rows below stay as read.
 
 In the last block row of a unit that is not in the last unit row, only luma
 rows 60 and 61 are filtered vertically. Rows 62 and 63 go to the line buffer
@@ -1407,6 +1412,22 @@ chroma edges finish. The pass gives the same samples as with both rows held
 by column, and on the testbench every run ends each unit in the same cycle as
 before.
 
+The selects on the previous row and the current row's chroma reach only what
+their step can use:
+
+- A line word takes luma columns 2w + 1 and 2w + 2 and chroma columns
+  4(w >> 1) + 1 to 4(w >> 1) + 4. One select of column pairs for luma and of
+  column quads for chroma gives a line word whole, and the write-back takes
+  its block from the same pair and quad, because a row goes either to the
+  bank or to the line buffer.
+- The two blocks of a vertical chroma segment lie in the column pair that
+  holds its left block or in that pair and the next column, so one select of
+  three columns gives both.
+- The order of two neighbouring vertical chroma edges is found when the
+  block on the right of the right edge arrives, and the strength row of a
+  vertical edge when its right block arrives. A horizontal pick selects the
+  strength row that each column forms for its enable.
+
 The pass keeps its data in the registers of the next table. They stay
 flip-flops because in one cycle the pass can load a block at the head of the
 chain, merge a vertical and a horizontal luma result, write a vertical and a
@@ -1430,27 +1451,28 @@ line words, the margin store and the HTDF's ring fetch.
      - 2,720
    * - Current row, by column
      - 17 blocks of chroma and 24-bit record. For each block also the
-       order key and the luma and chroma tests of the edge on its left, and
-       the row 0 strength of each chroma component, all found as the block
-       arrives, so that a pick starts from registers
-     - 2,074
+       strength row and the luma and chroma tests of the edge on its left,
+       the row 0 strength of each chroma component, and whether the edge on
+       its left goes before the edge on its right, all found as the blocks
+       arrive, so that a pick starts from registers
+     - 1,987
    * - Previous row
      - 17 blocks of luma, chroma and record, until each goes back
      - 4,488
    * - Luma arrivals
-     - The column, record and CU index of the last block to arrive and the
-       strength row of the edge on its left, for the vertical luma segment
-       and the tests of the next arrival
-     - 40
+     - The column, record, CU index and order key of the last block to
+       arrive and the strength row of the edge on its left, for the vertical
+       luma segment and the tests of the next arrival
+     - 48
    * - Luma slots
      - The slot of each arrival until its horizontal luma edge issues, the
        horizontal luma segment in the filter and its result stage, and a
        done bit for each column
      - 42
    * - Margin word
-     - The margin word as read, and the final margin blocks above the current
-       one in that word (one luma, three chroma blocks and records)
-     - 1,152
+     - A copy of the margin word, read in its second block row, into which
+       each margin write puts its final block
+     - 704
    * - Right column
      - The column-15 blocks of a margin word for the next unit that are
        final before the word is written
@@ -1577,9 +1599,9 @@ Cells of the deblocking units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the edge decision is within its budget (section on the cell budget). The
-two rows of 17 blocks (9,282 flip-flops), the write-back, line-word and chroma
-selects on the previous and current rows keep the transpose stage about four
-times over. The filters carry the four-tap filter of the row pass for both
+two rows of 17 blocks (9,195 flip-flops), the write-back, line-word and chroma
+selects on the previous and current rows keep the transpose stage about three
+and a half times over. The filters carry the four-tap filter of the row pass for both
 directions beside their ADDB logic, in the apply stage alone, and stay about
 twice over after sharing their adders between the modes. Where the cells of
 the transpose stage and of the filters go is recorded in

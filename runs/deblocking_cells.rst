@@ -525,22 +525,149 @@ engine's output-register compare (two) and the clear of ``start_corner_valid`` a
 (``--only coverage -j 3``, on ab85d43, whose RTL is that of af42416) stays at 99.5% of lines and 98.6% of
 branches. The layout flow past synthesis was not run.
 
+Pair selects, margin copy and arrival state
+-------------------------------------------
+
+On main (a078089) a synthesis of the transpose stage alone gives 63,767 cells, 14,954 of them flip-flops (the
+script above with ``--top transpose_stage``, the filters, the edge decision and ``clock_gate.sv`` read beside it).
+Each combinational cell of that netlist was counted with the registers, submodule inputs and ports that it reaches,
+split evenly where it reaches several groups, the way the first table of this record was made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells, a078089
+     - flip-flops, a078089
+     - cells, f60f666
+     - flip-flops, f60f666
+   * - line, corner and tail words of the row pass
+     - 16,273
+     - 705
+     - 11,597
+     - 705
+   * - chroma picks into the chroma filter
+     - 11,215
+     - 0
+     - 9,302
+     - 0
+   * - previous row (luma, chroma, records) with its move and result writes
+     - 8,624
+     - 4,417
+     - 8,695
+     - 4,418
+   * - window gather, staging, drain and output
+     - 7,282
+     - 3,193
+     - 7,276
+     - 3,193
+   * - current row's chroma and per-column state
+     - 4,475
+     - 1,994
+     - 4,310
+     - 1,866
+   * - write-back to the bank
+     - 4,480
+     - 250
+     - 2,931
+     - 250
+   * - luma chain
+     - 4,007
+     - 2,720
+     - 4,007
+     - 2,720
+   * - luma picks into the luma filter
+     - 3,849
+     - 0
+     - 3,701
+     - 0
+   * - margin word and right column
+     - 1,518
+     - 1,344
+     - 2,559
+     - 1,152
+   * - control and the rest
+     - 2,044
+     - 331
+     - 2,042
+     - 400
+
+The line words were the largest group. Beside the 16-way write-back select, a line word chose its upper luma
+block 8 ways and its four chroma blocks 4 ways each. Four commits change the selects and the per-column state
+that feeds them:
+
+- aa3f734: one select of column pairs for luma and of column quads for chroma gives a line word whole, and the
+  write-back takes its block from the selected pair and quad.
+- d87a284: the margin word is read once, in its second block row, and each margin write puts its final block
+  into that copy, so the 448 bits of held margin blocks are gone. Synthesis had already removed the bits of the
+  held word that were never read, so the stage loses 191 flip-flops and no cells.
+- 02404cf: the order of two neighbouring vertical chroma edges is found as the right block arrives and kept as
+  one bit instead of an 8-bit key per column, each column keeps the strength row that its vertical edge had at
+  the arrival, and the horizontal picks select the strength row that each column forms for its enable.
+- f60f666: the vertical chroma pick takes both of its blocks from one 8-way select of three columns, and the
+  column presence is registered in the stage, so the write-back pick starts beside it and not at the width
+  compare on the unit control's record, where the worst placed path of run 23 begins.
+
+Counted with the transpose stage as top, as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - ``transpose_stage``
+     - flip-flops
+   * - a078089 (main)
+     - 63,767
+     - 14,954
+   * - aa3f734
+     - 58,218
+     - 14,954
+   * - d87a284
+     - 58,210
+     - 14,763
+   * - 02404cf
+     - 59,473
+     - 14,690
+   * - f60f666
+     - 56,422
+     - 14,704
+
+02404cf takes logic out of every pick, yet the count rose by 1,263, because the synthesis mapped the chroma picks
+to 1,166 fewer multiplexers and about 2,600 more AND and NAND cells. The same RTL with only its order bits gave
+59,819 cells, and with its vertical strength rows as well 59,085, so the mapping of the picks alone can move this
+stage by about 1,000 cells.
+
+The generic count charges a select by its inputs, and the flow maps it to complex ASAP7 gates. Mapped outside the
+flow with its settings (``synth -noabc -nordff``, ``abc`` with the ORFS speed script at 1,000 ps, the RVT SS
+libraries and the flow's ``DONT_USE_CELLS``, hierarchy kept), the stage alone goes from 93,509 cells on a078089
+to 88,320 on f60f666. In the same mapping a 16-way select of 80 bits takes 2,412 cells written as an index and
+1,924 written as an AND-OR of decoded terms, while its generic count rises from 2,110 to 2,504. The picks stay
+indexed, because the budget is counted in generic cells, but the sign-off bar would gain from the AND-OR form.
+
+On f60f666 ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3 --out build/so_c4`` passes 16 of
+16 items (lock not applicable, ``workload`` 891 cycles a unit), ``make rate-nonaddb`` passes (worst inner unit 826
+cycles with ``MODE.addb`` set and 902 with it clear, as on main), and ``make rate-pictures RATE_JOBS=3`` passes 24
+of 24 runs and prints the same lines as on an archive of a078089, so every interval is main's (worst unit 998
+cycles). The twelve bench runs, built by Verilator from each of the four commits and from a078089, print the same
+lines at the same cycles. ``make synth`` maps the design to 220,318 cells and the 18 macros (220,336 instances and
+56,012.9 um2 in its report), against 227,262 cells (227,280 instances, 56,652.9 um2) in the CI run of db9e178,
+whose RTL is main's, and ``scripts/violating_paths.tcl`` under ``sta`` on its ``synth.v`` finds no violating
+endpoint (worst +20.5 ps, main +21.2 ps), so ``scripts/path_groups.py`` stops with ``FAIL, no violating endpoint in
+the file``. The layout flow past synthesis was not run.
+
 What remains
 ------------
 
 Against budgets of 16,000, 16,000, 6,000 and 8,000 cells, only the edge decision is met. The transpose stage is
-63,571 cells. Its flip-flops alone are 14,955, of which the two rows of 17 blocks are 9,282, so no select or
-write structure around them brings it to 16,000. The budget needs fewer stored bits. In the steady state a block
-of the previous row goes back about three arrivals after the block below it comes in, so about 20 blocks are
-live, but a chroma chain decoded right to left holds the whole previous row until the current row is complete,
-and the bank's wide macro, busy 0.80 of phase B, leaves no room to write a block twice. The selects that remain
-are on the previous row (write-back, line words, the horizontal luma edge's upper block) and on the current
-row's chroma (vertical and horizontal picks), where the order of the chroma edges decides the column. The
-filters grew because each now carries the four-tap filter for eight lines beside its ADDB logic, with adders of
+56,113 cells (``make unit-cells`` on f60f666). Its flip-flops alone are 14,704, of which the two rows of 17 blocks
+are 9,195, so no select or write structure around them brings it to 16,000. The budget needs fewer stored bits. In
+the steady state a block of the previous row goes back about three arrivals after the block below it comes in, so
+about 20 blocks are live, but a chroma chain decoded right to left holds the whole previous row until the current
+row is complete, and the bank's wide macro, busy 0.80 of phase B, leaves no room to write a block twice. The
+selects that remain are on the previous row (write-back, line words, the horizontal luma edge's upper block) and on
+the current row's chroma (vertical and horizontal picks), where the order of the chroma edges decides the column.
+The filters grew because each now carries the four-tap filter for eight lines beside its ADDB logic, with adders of
 its own for timing.
-
-still about 101,000 cells, nearly all of it in the two rows of 17 blocks and the selects around them, which the
-single-port macros leave no room to replace by SRAM words at the pass's rate.
 
 The filters are still 2.1 and 2.4 times their budgets. Each must take and filter eight lines in one cycle in both
 modes at a fixed latency of two cycles. Of the luma filter's 34,129 cells alone, the line tests take 5,743, the

@@ -2372,8 +2372,12 @@ module transpose_stage (
       if (!prev_block_row[0]) begin
         margin_luma_word[159:0] <= row_left_luma;
       end
-      margin_chroma_word[80*prev_block_row[1:0] +: 80] <= row_left_chroma;
-      margin_edge_word[16*prev_block_row[1:0] +: 16] <= line_record(prev_record[0]);
+      for (int q = 0; q < 4; q++) begin
+        if (q == int'(prev_block_row[1:0])) begin
+          margin_chroma_word[80*q +: 80] <= row_left_chroma;
+          margin_edge_word[16*q +: 16] <= line_record(prev_record[0]);
+        end
+      end
     end
 
     // Hold the right-column blocks of a word

@@ -539,61 +539,61 @@ split evenly where it reaches several groups, the way the first table of this re
    * - group
      - cells, a078089
      - flip-flops, a078089
-     - cells, f60f666
-     - flip-flops, f60f666
+     - cells, e190492
+     - flip-flops, e190492
    * - line, corner and tail words of the row pass
      - 16,273
      - 705
-     - 11,597
+     - 11,839
      - 705
    * - chroma picks into the chroma filter
      - 11,215
      - 0
-     - 9,302
+     - 9,026
      - 0
    * - previous row (luma, chroma, records) with its move and result writes
      - 8,624
      - 4,417
-     - 8,695
-     - 4,418
+     - 8,712
+     - 4,417
    * - window gather, staging, drain and output
      - 7,282
      - 3,193
-     - 7,276
+     - 7,294
      - 3,193
    * - current row's chroma and per-column state
      - 4,475
      - 1,994
-     - 4,310
-     - 1,866
+     - 4,309
+     - 1,865
    * - write-back to the bank
      - 4,480
      - 250
-     - 2,931
+     - 3,014
      - 250
    * - luma chain
      - 4,007
      - 2,720
-     - 4,007
+     - 4,005
      - 2,720
    * - luma picks into the luma filter
      - 3,849
      - 0
-     - 3,701
+     - 3,788
      - 0
    * - margin word and right column
      - 1,518
      - 1,344
-     - 2,559
+     - 2,552
      - 1,152
    * - control and the rest
      - 2,044
      - 331
-     - 2,042
+     - 2,063
      - 400
 
 The line words were the largest group. Beside the 16-way write-back select, a line word chose its upper luma
-block 8 ways and its four chroma blocks 4 ways each. Four commits change the selects and the per-column state
+block 8 ways and its four chroma blocks 4 ways each. Five commits change the selects and the per-column state
 that feeds them:
 
 - aa3f734: one select of column pairs for luma and of column quads for chroma gives a line word whole, and the
@@ -607,6 +607,8 @@ that feeds them:
 - f60f666: the vertical chroma pick takes both of its blocks from one 8-way select of three columns, and the
   column presence is registered in the stage, so the write-back pick starts beside it and not at the width
   compare on the unit control's record, where the worst placed path of run 23 begins.
+- e190492: the copy of the margin word takes each final chroma block and record under a compare with its fixed
+  position instead of through a part-select whose base is the block row (see the checks below).
 
 Counted with the transpose stage as top, as above:
 
@@ -631,6 +633,9 @@ Counted with the transpose stage as top, as above:
    * - f60f666
      - 56,422
      - 14,704
+   * - e190492
+     - 56,601
+     - 14,702
 
 02404cf takes logic out of every pick, yet the count rose by 1,263, because the synthesis mapped the chroma picks
 to 1,166 fewer multiplexers and about 2,600 more AND and NAND cells. The same RTL with only its order bits gave
@@ -640,26 +645,44 @@ stage by about 1,000 cells.
 The generic count charges a select by its inputs, and the flow maps it to complex ASAP7 gates. Mapped outside the
 flow with its settings (``synth -noabc -nordff``, ``abc`` with the ORFS speed script at 1,000 ps, the RVT SS
 libraries and the flow's ``DONT_USE_CELLS``, hierarchy kept), the stage alone goes from 93,509 cells on a078089
-to 88,320 on f60f666. In the same mapping a 16-way select of 80 bits takes 2,412 cells written as an index and
+to 88,320 on f60f666 (e190492 was not mapped this way). In the same mapping a 16-way select of 80 bits takes 2,412 cells written as an index and
 1,924 written as an AND-OR of decoded terms, while its generic count rises from 2,110 to 2,504. The picks stay
 indexed, because the budget is counted in generic cells, but the sign-off bar would gain from the AND-OR form.
 
-On f60f666 ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3 --out build/so_c4`` passes 16 of
-16 items (lock not applicable, ``workload`` 891 cycles a unit), ``make rate-nonaddb`` passes (worst inner unit 826
-cycles with ``MODE.addb`` set and 902 with it clear, as on main), and ``make rate-pictures RATE_JOBS=3`` passes 24
-of 24 runs and prints the same lines as on an archive of a078089, so every interval is main's (worst unit 998
-cycles). The twelve bench runs, built by Verilator from each of the four commits and from a078089, print the same
-lines at the same cycles. ``make synth`` maps the design to 220,318 cells and the 18 macros (220,336 instances and
-56,012.9 um2 in its report), against 227,262 cells (227,280 instances, 56,652.9 um2) in the CI run of db9e178,
-whose RTL is main's, and ``scripts/violating_paths.tcl`` under ``sta`` on its ``synth.v`` finds no violating
-endpoint (worst +20.5 ps, main +21.2 ps), so ``scripts/path_groups.py`` stops with ``FAIL, no violating endpoint in
-the file``. The layout flow past synthesis was not run.
+On e190492 ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3 --out build/so_c5`` passes 16 of
+16 items (lock not applicable, ``workload`` 891 cycles a unit), and its twelve bench runs print the same lines at
+the same cycles as those of a078089 built by Verilator, as do the runs of each earlier commit of the branch. ``make
+rate-nonaddb`` passes (worst inner unit 826 cycles with ``MODE.addb`` set and 902 with it clear, as on main), and
+``make rate-pictures RATE_JOBS=3`` passes 24 of 24 runs and prints the same lines as on an archive of a078089, so
+every interval is main's (worst unit 998 cycles). ``make synth`` maps the design to 218,613 cells and the 18 macros
+(218,631 instances and 55,848.0 um2 in its report), against 227,262 cells (227,280 instances, 56,652.9 um2) in the
+CI run of db9e178, whose RTL is main's. The layout flow past synthesis was not run.
+
+``scripts/violating_paths.tcl`` under ``sta`` on that ``synth.v`` finds 8 violating endpoints, worst -7.5 ps and
+-14.6 ps in total, and ``scripts/path_groups.py`` puts them in three groups: 4 from the luma filter's
+``apply_samples`` to its ``lines_out`` (-7.5 ps), 3 from the chroma filter's ``apply_take_left`` and 1 from its
+``apply_take_right`` to its ``lines_out`` (-2.1 and -1.1 ps). Each starts and ends at a register of a filter, whose
+RTL the branch does not change, and no path from or to a register of the row pass misses. The RTL of f60f666
+differs from e190492's only in the margin copy's write, and its synthesis had no violating endpoint (worst +20.5
+ps, main +21.2 ps), so these are the flat ABC run moving the filters' apply stage, as on the earlier commits above.
+
+The first mutant run, on f60f666 (``--only lock,design,bench,mutants -j 3``), stopped before it drew a mutant. With
+no mutant on, the five non-ADDB bench runs (``htdf``, ``suco``, ``partial``, ``pictures``, ``nonaddb_order``)
+failed on the RTL as Yosys reads it (``htdf`` first at unit 7, window (0, 1), which reads the margin store).
+f60f666 wrote each final chroma block and record into the margin copy through a part-select whose base was the
+block row, which Yosys writes as a shift and a bit-wise select that reads outside the block, and that form does not
+simulate as the RTL does. e190492 writes each position under a compare. Read by Yosys (``read_slang``, ``proc``,
+``flatten``, ``write_verilog``) and simulated by Verilator, those five runs pass again. The flat synthesis of
+f60f666 was not simulated, so its netlist was not checked either way. On e190492 the mutant run (``--only
+lock,design,bench,mutants -j 3 --out build/so_mutants_c5``) passes: 30 of 30 mutants drawn over all modules and 20
+of 20 in control logic are caught, with one more drawn mutant replaced as proved equivalent (an address bit of the
+write to ``row_written``). Coverage, the gate-level bench and equivalence were not run.
 
 What remains
 ------------
 
 Against budgets of 16,000, 16,000, 6,000 and 8,000 cells, only the edge decision is met. The transpose stage is
-56,113 cells (``make unit-cells`` on f60f666). Its flip-flops alone are 14,704, of which the two rows of 17 blocks
+56,539 cells (``make unit-cells`` on e190492). Its flip-flops alone are 14,702, of which the two rows of 17 blocks
 are 9,195, so no select or write structure around them brings it to 16,000. The budget needs fewer stored bits. In
 the steady state a block of the previous row goes back about three arrivals after the block below it comes in, so
 about 20 blocks are live, but a chroma chain decoded right to left holds the whole previous row until the current

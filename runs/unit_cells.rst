@@ -6,7 +6,7 @@ modules and clock gates. The table gives its output for the RTL at freeze, for t
 design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps (6bb3dc9), for
 three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the HTDF engine steps
 that end at 9859cb8; the edge filters that share adders between their modes, af42416), for their merge (9c62a2b),
-and for the row pass's pair selects, margin copy and arrival state on their own branch (f60f666). The freeze
+and for the row pass's pair selects, margin copy and arrival state on their own branch (e190492). The freeze
 figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same command move an
 unchanged module by up to about 200 cells.
 
@@ -23,7 +23,7 @@ unchanged module by up to about 200 cells.
      - 9859cb8
      - af42416
      - 9c62a2b
-     - f60f666
+     - e190492
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -33,7 +33,7 @@ unchanged module by up to about 200 cells.
      - 53,326
      - 55,816
      - 53,519
-     - 53,681
+     - 53,588
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -43,7 +43,7 @@ unchanged module by up to about 200 cells.
      - 99,913
      - 100,496
      - 64,120
-     - 56,113
+     - 56,539
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -53,7 +53,7 @@ unchanged module by up to about 200 cells.
      - 39,726
      - 34,186
      - 34,228
-     - 34,245
+     - 34,233
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -63,7 +63,7 @@ unchanged module by up to about 200 cells.
      - 14,857
      - 14,271
      - 14,267
-     - 14,267
+     - 14,268
    * - Edge decision
      - 8,000
      - 8,029
@@ -73,7 +73,7 @@ unchanged module by up to about 200 cells.
      - 8,047
      - 8,023
      - 7,981
-     - 8,073
+     - 8,010
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -103,7 +103,7 @@ unchanged module by up to about 200 cells.
      - 225,646
      - 222,176
      - 183,921
-     - 176,185
+     - 176,444
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -133,17 +133,19 @@ words, corner, vertical luma lines and tail blocks reuse registers that the pass
 same intervals as before. The two rows of 17 blocks remain (9,282 flip-flops), and the transpose stage is still
 about four times its budget.
 
-What changed between b56211c and f60f666 (``transpose_stage.sv`` alone, on a branch from a078089, whose RTL is that
+What changed between b56211c and e190492 (``transpose_stage.sv`` alone, on a branch from a078089, whose RTL is that
 of b56211c): the line words and the write-back take their blocks from one select of column pairs and quads, the
 margin word is kept as one copy into which each margin write puts its block, the order of neighbouring vertical
 chroma edges and the strength row of each vertical edge are found as the blocks arrive, and the vertical chroma
 pick takes both of its blocks from one select of three columns (``deblocking_cells.rst``). On a078089 the same
-command gives the transpose stage 64,029 cells and the whole block 183,914; on f60f666 it gives 56,113 and 176,185,
-7,916 and 7,729 fewer, and the other units moved by the run-to-run spread only. The stage keeps 14,704 flip-flops,
-of which the two rows of 17 blocks are 9,195, and stays about 3.5 times its budget. On f60f666 every bench run
+command gives the transpose stage 64,029 cells and the whole block 183,914; on e190492 it gives 56,539 and 176,444,
+7,490 and 7,470 fewer, and the other units moved by the run-to-run spread only. The stage keeps 14,702 flip-flops,
+of which the two rows of 17 blocks are 9,195, and stays about 3.5 times its budget. On e190492 every bench run
 passes (16 of 16, ``signoff run --only lock,design,bench -j 3``), ``make rate-pictures RATE_JOBS=3`` passes 24 of
-24 with main's intervals, ``make rate-nonaddb`` passes (826 and 902), and ``make synth`` gives 220,318 cells
-(227,262 in CI of db9e178) with no violating endpoint in ``scripts/violating_paths.tcl``.
+24 with main's intervals, ``make rate-nonaddb`` passes (826 and 902), and ``make synth`` gives 218,613 cells
+(227,262 in CI of db9e178). Its timing by ``scripts/violating_paths.tcl`` misses at 8 endpoints inside the edge
+filters' apply stage by at most 7.5 ps, which the flat ABC run moves from one synthesis to the next
+(``deblocking_cells.rst``). The mutant run on e190492 catches 30 of 30 and 20 of 20.
 
 Where the engine's cells go
 ---------------------------

@@ -1001,7 +1001,8 @@ module transpose_stage (
   logic [159:0] chain_merged [17];
   logic [79:0]  cur_chroma [17];
   logic [23:0]  cur_record [17];
-  logic [7:0]   cur_key [17];
+  logic         cur_first [17];
+  logic [1:0]   cur_strength [17];
   logic         cur_luma_edge [17];
   logic         cur_chroma_edge [17];
   logic [3:0]   cur_cb_base [17];
@@ -1030,15 +1031,14 @@ module transpose_stage (
   logic [23:0]  cur_record_low [16];
   logic [159:0] prev_luma_low [16];
   logic [79:0]  prev_chroma_low [16];
-  logic [23:0]  prev_record_low [16];
   logic         horizontal_luma_low [16];
+  logic [1:0]   horizontal_strength_low [16];
+  logic [1:0]   vertical_strength_right [16];
   logic         horizontal_chroma_low [16];
   logic [3:0]   cb_base_low [16];
   logic [3:0]   cr_base_low [16];
   logic         landing_low [16];
   logic         pending_low [16];
-  logic [79:0]  cur_chroma_right [16];
-  logic [23:0]  cur_record_right [16];
   logic [3:0]   cb_base_right [16];
   logic [3:0]   cr_base_right [16];
   logic         vertical_chroma_right [16];
@@ -1055,11 +1055,16 @@ module transpose_stage (
   assign block_row = 4'(row_number - 5'd1);
   assign prev_block_row = 4'(row_number - 5'd2);
 
+  // Register the columns of the unit
+  // The pass's record settles by its first cycle and no step reads the columns before its second, so the
+  // copy starts the write-back pick and the segment enables at a register of this stage.
   for (genvar b = 0; b < 17; b++) begin : g_column
-    if (b == 0) begin : g_margin
-      assign column_present[b] = !rows_first_col;
-    end else begin : g_own
-      assign column_present[b] = (5'(b - 1) < {rows_width8, 1'b0});
+    always_ff @(posedge clk) begin
+      if (b == 0) begin
+        column_present[b] <= !rows_first_col;
+      end else begin
+        column_present[b] <= (5'(b - 1) < {rows_width8, 1'b0});
+      end
     end
   end
 
@@ -1144,7 +1149,6 @@ module transpose_stage (
   logic       row_vertical_luma [17];
   logic       row_vertical_chroma [17];
   logic       row_vertical_first [17];
-  logic [7:0] row_vertical_key [17];
   logic [3:0] row_vertical_lines;
 
   assign row_vertical_lines = (row_number == 5'd0) ? 4'b1100
@@ -1153,7 +1157,6 @@ module transpose_stage (
 
   assign row_vertical_luma[0] = 1'b0;
   assign row_vertical_chroma[0] = 1'b0;
-  assign row_vertical_key[0] = '0;
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_segment
     logic present;
@@ -1161,14 +1164,17 @@ module transpose_stage (
     assign present = cur_valid && column_present[b-1] && column_present[b];
     assign row_vertical_luma[b] = present && cur_luma_edge[b];
     assign row_vertical_chroma[b] = present && (row_number != 5'd0) && cur_chroma_edge[b];
-    assign row_vertical_key[b] = cur_key[b];
   end
 
   // Test the edge on the left of each arriving block against the block before it
   // A chroma edge is ordered by the decoding index of the later CU, left first on a tie. The left margin belongs
-  // to the unit before, so the edge at the unit's left side takes the index of Q.
+  // to the unit before, so the edge at the unit's left side takes the index of Q. The order of two neighbouring
+  // edges is found as the right one's block arrives and kept as one bit.
   logic [23:0] arrival_record_p;
   logic [7:0]  arrival_index_p;
+  logic [7:0]  arrival_key;
+  logic [7:0]  arrival_key_p;
+  logic        arrival_first;
   logic        arrival_motion;
   logic [1:0]  arrival_row;
   logic        arrival_edge;
@@ -1178,9 +1184,13 @@ module transpose_stage (
   assign arrival_row = strength_row(arrival_record_p, return_record, arrival_motion);
   assign arrival_edge = !return_record[NOFILT_LEFT] && (arrival_row != 2'd3);
 
+  assign arrival_key = ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
+                     : arrival_index_p;
+  assign arrival_first = (arrival_key_p <= return_index) || (arrival_key_p <= arrival_index_p);
+
   for (genvar b = 0; b < 17; b++) begin : g_vertical_order
     if ((b >= 1) && (b <= 15)) begin : g_pair
-      assign row_vertical_first[b] = (row_vertical_key[b] <= row_vertical_key[b+1]);
+      assign row_vertical_first[b] = cur_first[b];
     end else begin : g_end
       assign row_vertical_first[b] = 1'b1;
     end
@@ -1264,8 +1274,9 @@ module transpose_stage (
   // Enable horizontal segments
   // Column 15 is left to the unit on the right, which still has to filter the vertical edge at its left side
   // first, except in the last unit column.
-  logic row_horizontal_luma [17];
-  logic row_horizontal_chroma [17];
+  logic       row_horizontal_luma [17];
+  logic       row_horizontal_chroma [17];
+  logic [1:0] row_horizontal_strength [17];
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_segment
     logic [1:0] row;
@@ -1273,6 +1284,7 @@ module transpose_stage (
 
     assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || rows_last_col);
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
+    assign row_horizontal_strength[b] = row;
     assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
     assign row_horizontal_chroma[b] = present && cur_record[b][CHROMA_TOP] && !cur_record[b][NOFILT_TOP]
                                   && (row != 2'd3);
@@ -1359,8 +1371,7 @@ module transpose_stage (
 
   assign luma_horizontal_p = luma_slot_end ? prev_luma[16][159:80] : prev_luma_low[luma_slot_index][159:80];
   assign luma_horizontal_record_q = luma_slot_end ? cur_record[16] : cur_record_low[luma_slot_index];
-  assign luma_horizontal_row = strength_row(luma_slot_end ? prev_record[16] : prev_record_low[luma_slot_index],
-                                            luma_horizontal_record_q, luma_horizontal_record_q[MV_TOP]);
+  assign luma_horizontal_row = luma_slot_end ? row_horizontal_strength[16] : horizontal_strength_low[luma_slot_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1541,15 +1552,14 @@ module transpose_stage (
     assign cur_record_low[b] = cur_record[b];
     assign prev_luma_low[b] = prev_luma[b];
     assign prev_chroma_low[b] = prev_chroma[b];
-    assign prev_record_low[b] = prev_record[b];
     assign horizontal_luma_low[b] = row_horizontal_luma[b];
+    assign horizontal_strength_low[b] = row_horizontal_strength[b];
+    assign vertical_strength_right[b] = cur_strength[b+1];
     assign horizontal_chroma_low[b] = row_horizontal_chroma[b];
     assign cb_base_low[b] = row_cb_base[b];
     assign cr_base_low[b] = row_cr_base[b];
     assign landing_low[b] = row_vertical_landing[b];
     assign pending_low[b] = row_vertical_pending[b];
-    assign cur_chroma_right[b] = cur_chroma[b+1];
-    assign cur_record_right[b] = cur_record[b+1];
     assign cb_base_right[b] = row_cb_base[b+1];
     assign cr_base_right[b] = row_cr_base[b+1];
     assign vertical_chroma_right[b] = row_vertical_chroma[b+1];
@@ -1562,30 +1572,35 @@ module transpose_stage (
   // Gather the picked lines
   logic [79:0]  row_vertical_chroma_p;
   logic [79:0]  row_vertical_chroma_q;
-  logic [23:0]  row_vertical_record_p;
-  logic [23:0]  row_vertical_record_q;
   logic [1:0]   row_vertical_row;
   logic [79:0]  row_horizontal_chroma_p;
   logic [79:0]  row_horizontal_chroma_q;
-  logic [23:0]  row_horizontal_record_p;
-  logic [23:0]  row_horizontal_record_q;
   logic [1:0]   row_horizontal_row;
   logic [39:0]  row_vertical_chroma_line [4];
   logic [39:0]  row_vertical_chroma_bypass [4];
   logic [39:0]  row_horizontal_luma_line [4];
   logic [39:0]  row_horizontal_chroma_line [4];
 
-  assign row_vertical_chroma_p = cur_chroma_low[vertical_index];
-  assign row_vertical_record_p = cur_record_low[vertical_index];
-  assign row_vertical_chroma_q = cur_chroma_right[vertical_index];
-  assign row_vertical_record_q = cur_record_right[vertical_index];
-  assign row_vertical_row = strength_row(row_vertical_record_p, row_vertical_record_q,
-                                     (row_vertical_record_q[LEFT_FIRST] || (row_vertical_pick == 5'd1))
-                                     ? row_vertical_record_q[MV_LEFT] : row_vertical_record_p[MV_RIGHT]);
+  // Take both blocks of a vertical chroma segment from one select
+  // Blocks i and i + 1 lie in the column pair that holds block i or in that pair and the column after it.
+  logic [79:0] vertical_pair [8][3];
+  logic [79:0] vertical_picked [3];
+
+  for (genvar k = 0; k < 8; k++) begin : g_vertical_pair
+    for (genvar h = 0; h < 3; h++) begin : g_block
+      assign vertical_pair[k][h] = cur_chroma[2*k+h];
+    end
+  end
+
+  for (genvar h = 0; h < 3; h++) begin : g_vertical_picked
+    assign vertical_picked[h] = vertical_pair[vertical_index[3:1]][h];
+  end
+
+  assign row_vertical_chroma_p = vertical_index[0] ? vertical_picked[1] : vertical_picked[0];
+  assign row_vertical_chroma_q = vertical_index[0] ? vertical_picked[2] : vertical_picked[1];
+  assign row_vertical_row = vertical_strength_right[vertical_index];
 
   assign row_horizontal_chroma_p = row_horizontal_pick[4] ? prev_chroma[16] : prev_chroma_low[horizontal_index];
-  assign row_horizontal_record_p = row_horizontal_pick[4] ? prev_record[16] : prev_record_low[horizontal_index];
-  assign row_horizontal_record_q = row_horizontal_pick[4] ? cur_record[16] : cur_record_low[horizontal_index];
 
   // Forward a vertical result to the horizontal lane
   // A horizontal segment can start while the last vertical result of its block is still in the result stage,
@@ -1603,8 +1618,8 @@ module transpose_stage (
       end
     end
   end
-  assign row_horizontal_row = strength_row(row_horizontal_record_p, row_horizontal_record_q,
-                                          row_horizontal_record_q[MV_TOP]);
+  assign row_horizontal_row = row_horizontal_pick[4] ? row_horizontal_strength[16]
+                                                     : horizontal_strength_low[horizontal_index];
 
   for (genvar l = 0; l < 4; l++) begin : g_pick_line
     localparam int K = l / 2;
@@ -1807,11 +1822,9 @@ module transpose_stage (
 
   // Collect the left-margin words
   // A margin word holds two block rows of luma and four of chroma. Each final margin block is written at once,
-  // so that a window can read it one row after it is final. The rows above it in the word come from held final
-  // blocks, and the rows below it from the word as last read, because the pass has not loaded them all yet.
-  logic [159:0] margin_luma;
-  logic [79:0]  margin_chroma [3];
-  logic [15:0]  margin_record [3];
+  // so that a window can read it one row after it is final. The word is read in the second block row that it
+  // holds, before the first of its margin writes, and each margin write puts its final block into that copy.
+  // The rows above a margin block then come from the copy as written, and the rows below it as read.
   logic [319:0] margin_luma_word;
   logic [319:0] margin_chroma_word;
   logic [63:0]  margin_edge_word;
@@ -2000,42 +2013,57 @@ module transpose_stage (
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
   // after a line write reads it. The issue condition then drives the write valid bit and not this wide word.
   // Word w of a line holds luma columns 2w + 1 and 2w + 2, and chroma columns 4(w >> 1) + 1 to 4(w >> 1) + 4.
-  // The lower luma block comes from the write-back select.
-  logic [159:0] line_luma_high [8];
-  logic         line_luma_high_pending [8];
+  // One select of column pairs for luma and of column quads for chroma serves both the line words and the
+  // write-back, which then takes its block from the selected pair or quad.
+  logic [159:0] pair_luma [8][2];
+  logic         pair_pending [8][2];
+  logic [79:0]  quad_chroma [4][4];
+  logic         quad_pending [4][4];
+  logic [159:0] write_pair_luma [2];
+  logic         write_pair_pending [2];
+  logic [79:0]  write_quad_chroma [4];
+  logic         write_quad_pending [4];
   logic [159:0] write_block_luma;
   logic [79:0]  write_block_chroma;
-
-  assign write_block_luma = settled_luma(prev_luma_right[write_index], luma_pending_right[write_index],
-                                         row_horizontal_prev_luma);
-  assign write_block_chroma = settled_chroma(prev_chroma_right[write_index], chroma_pending_right[write_index],
-                                             row_horizontal_prev_chroma);
-  logic [79:0]  line_chroma [4][4];
-  logic         line_chroma_pending [4][4];
   logic [23:0]  line_edge_record [4][4];
   logic [23:0]  line_edge_left [4][4];
 
-  for (genvar w = 0; w < 8; w++) begin : g_line_luma
-    assign line_luma_high[w] = prev_luma_right[2*w+1];
-    assign line_luma_high_pending[w] = luma_pending_right[2*w+1];
+  for (genvar w = 0; w < 8; w++) begin : g_pair
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign pair_luma[w][h] = prev_luma_right[2*w+h];
+      assign pair_pending[w][h] = luma_pending_right[2*w+h];
+    end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_line_chroma
+  for (genvar k = 0; k < 4; k++) begin : g_quad
     for (genvar i = 0; i < 4; i++) begin : g_block
-      assign line_chroma[i][k] = prev_chroma_right[4*k+i];
-      assign line_chroma_pending[i][k] = chroma_pending_right[4*k+i];
+      assign quad_chroma[k][i] = prev_chroma_right[4*k+i];
+      assign quad_pending[k][i] = chroma_pending_right[4*k+i];
       assign line_edge_record[i][k] = prev_record_right[4*k+i];
       assign line_edge_left[i][k] = prev_record[4*k+i];
     end
   end
 
+  for (genvar h = 0; h < 2; h++) begin : g_write_pair
+    assign write_pair_luma[h] = pair_luma[write_index[3:1]][h];
+    assign write_pair_pending[h] = pair_pending[write_index[3:1]][h];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_write_quad
+    assign write_quad_chroma[i] = quad_chroma[write_index[3:2]][i];
+    assign write_quad_pending[i] = quad_pending[write_index[3:2]][i];
+  end
+
+  assign write_block_luma = settled_luma(write_pair_luma[write_index[0]], write_pair_pending[write_index[0]],
+                                         row_horizontal_prev_luma);
+  assign write_block_chroma = settled_chroma(write_quad_chroma[write_index[1:0]],
+                                             write_quad_pending[write_index[1:0]], row_horizontal_prev_chroma);
+
   always_comb begin
-    row_write_luma = {settled_luma(line_luma_high[line_word], line_luma_high_pending[line_word],
-                                   row_horizontal_prev_luma),
+    row_write_luma = {settled_luma(write_pair_luma[1], write_pair_pending[1], row_horizontal_prev_luma),
                       write_block_luma};
     for (int i = 0; i < 4; i++) begin
-      row_write_chroma_word[80*i +: 80] = settled_chroma(line_chroma[i][line_word[2:1]],
-                                                         line_chroma_pending[i][line_word[2:1]],
+      row_write_chroma_word[80*i +: 80] = settled_chroma(write_quad_chroma[i], write_quad_pending[i],
                                                          row_horizontal_prev_chroma);
     end
     for (int i = 0; i < 4; i++) begin
@@ -2060,7 +2088,7 @@ module transpose_stage (
         end
       end
     end else if (write_step == 4'd1) begin
-      row_write_luma = prev_block_row[0] ? {row_left_luma, margin_luma}
+      row_write_luma = prev_block_row[0] ? {row_left_luma, margin_luma_word[159:0]}
                      : {margin_luma_word[319:160], row_left_luma};
       row_write_chroma_word = margin_chroma_word;
       row_write_edge = margin_edge_word;
@@ -2068,9 +2096,6 @@ module transpose_stage (
         if (q == int'(prev_block_row[1:0])) begin
           row_write_chroma_word[80*q +: 80] = row_left_chroma;
           row_write_edge[16*q +: 16] = line_record(prev_record[0]);
-        end else if (q < int'(prev_block_row[1:0])) begin
-          row_write_chroma_word[80*q +: 80] = margin_chroma[q];
-          row_write_edge[16*q +: 16] = margin_record[q];
         end
       end
     end
@@ -2235,14 +2260,12 @@ module transpose_stage (
   // segment starts only after both vertical segments of its block have left the filters. No horizontal result
   // is in the result stage when the row moves up, but the last vertical one can be.
   logic row_move;
-  logic [7:0] arrival_key;
 
   assign row_move = (row_state == ROW_STREAM) && row_stream_done;
-  assign arrival_key = ((load_q2_column == 5'd1) || (return_index > arrival_index_p)) ? return_index
-                     : arrival_index_p;
 
   for (genvar b = 0; b < 17; b++) begin : g_row_column
     logic load_here;
+    logic load_right;
     logic base_here;
     logic vertical_left_here;
     logic vertical_right_here;
@@ -2250,6 +2273,7 @@ module transpose_stage (
     logic chroma_horizontal_here;
 
     assign load_here = block_arrival && (load_q2_column == 5'(b));
+    assign load_right = block_arrival && (load_q2_column == 5'(b + 1));
     assign base_here = load_q3 && (load_q3_column == 5'(b));
     assign vertical_left_here = row_vertical_result_valid && row_vertical_result_chroma_on
                                 && (row_vertical_result_column == 5'(b + 1));
@@ -2265,7 +2289,10 @@ module transpose_stage (
         cur_record[b] <= return_record;
         cur_luma_edge[b] <= arrival_edge && return_record[EDGE_LEFT];
         cur_chroma_edge[b] <= arrival_edge && return_record[CHROMA_LEFT];
-        cur_key[b] <= arrival_key;
+        cur_strength[b] <= arrival_row;
+      end
+      if (load_right) begin
+        cur_first[b] <= arrival_first;
       end
       if (base_here) begin
         cur_cb_base[b] <= load_cb_base;
@@ -2323,22 +2350,33 @@ module transpose_stage (
     if (luma_arrival) begin
       arrival_record_p <= return_record;
       arrival_index_p <= return_index;
-      if (load_q2_column == 5'd0) begin
+      arrival_key_p <= arrival_key;
+    end
+
+    // Read each margin word once
+    // A luma word is read in its odd block row and a chroma word in its block row 4k + 1, which is where the
+    // margin write of its first block row happens. The rows below a margin block do not change before their
+    // own margin writes, so the copy read then still holds them.
+    if (luma_arrival && (load_q2_column == 5'd0)) begin
+      if (block_row[0]) begin
         margin_luma_word <= return_luma_word;
+      end
+      if (block_row[1:0] == 2'd1) begin
         margin_chroma_word <= return_chroma_word;
         margin_edge_word <= return_edge_word;
       end
     end
 
-
-    // Hold final margin blocks
+    // Keep final margin blocks in the copy
     if (margin_write) begin
       if (!prev_block_row[0]) begin
-        margin_luma <= row_left_luma;
+        margin_luma_word[159:0] <= row_left_luma;
       end
-      if (prev_block_row[1:0] != 2'd3) begin
-        margin_chroma[prev_block_row[1:0]] <= row_left_chroma;
-        margin_record[prev_block_row[1:0]] <= line_record(prev_record[0]);
+      for (int q = 0; q < 4; q++) begin
+        if (q == int'(prev_block_row[1:0])) begin
+          margin_chroma_word[80*q +: 80] <= row_left_chroma;
+          margin_edge_word[16*q +: 16] <= line_record(prev_record[0]);
+        end
       end
     end
 

@@ -6,14 +6,15 @@ unit's modules and clock gates. The table gives its output for the RTL at freeze
 redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for the RTL after its first steps
 (6bb3dc9), for three later steps each measured on its own branch (the row pass on a luma chain, 901cc32; the
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
-their merge (9c62a2b), for the edge filter steps that end at 66df11f, and for the HTDF engine steps that end at
-9debe76. The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
+9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
+from a078089. The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 9 9 9 9 9 9 9 9 9 9
+   :widths: 24 8 8 8 8 8 8 8 8 8 8 8
 
    * - Unit
      - Budget
@@ -26,6 +27,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 9c62a2b
      - 66df11f
      - 9debe76
+     - e190492
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -37,6 +39,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 53,519
      - 53,647
      - 47,870
+     - 53,588
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -48,6 +51,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 64,120
      - 65,314
      - 63,450
+     - 56,539
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -59,6 +63,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 34,228
      - 29,486
      - 34,213
+     - 34,233
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -70,6 +75,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 14,267
      - 12,176
      - 14,260
+     - 14,268
    * - Edge decision
      - 8,000
      - 8,029
@@ -81,6 +87,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,981
      - 7,983
      - 8,023
+     - 8,010
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -89,6 +96,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,016
      - 7,428
      - not recorded
+     - 7,428
      - 7,428
      - 7,428
      - 7,428
@@ -103,6 +111,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,360
      - 2,360
      - 2,360
+     - 2,360
    * - Whole block
      - 79,000
      - 126,544
@@ -114,6 +123,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 183,921
      - 178,412
      - 177,622
+     - 176,444
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -142,6 +152,20 @@ words, corner, vertical luma lines and tail blocks reuse registers that the pass
 (``deblocking_cells.rst``). Every bench run and ``make rate-nonaddb`` and ``make rate-pictures`` pass with the
 same intervals as before. The two rows of 17 blocks remain (9,282 flip-flops), and the transpose stage is still
 about four times its budget.
+
+What changed between b56211c and e190492 (``transpose_stage.sv`` alone, on a branch from a078089, whose RTL is that
+of b56211c): the line words and the write-back take their blocks from one select of column pairs and quads, the
+margin word is kept as one copy into which each margin write puts its block, the order of neighbouring vertical
+chroma edges and the strength row of each vertical edge are found as the blocks arrive, and the vertical chroma
+pick takes both of its blocks from one select of three columns (``deblocking_cells.rst``). On a078089 the same
+command gives the transpose stage 64,029 cells and the whole block 183,914; on e190492 it gives 56,539 and 176,444,
+7,490 and 7,470 fewer, and the other units moved by the run-to-run spread only. The stage keeps 14,702 flip-flops,
+of which the two rows of 17 blocks are 9,195, and stays about 3.5 times its budget. On e190492 every bench run
+passes (16 of 16, ``signoff run --only lock,design,bench -j 3``), ``make rate-pictures RATE_JOBS=3`` passes 24 of
+24 with main's intervals, ``make rate-nonaddb`` passes (826 and 902), and ``make synth`` gives 218,613 cells
+(227,262 in CI of db9e178). Its timing by ``scripts/violating_paths.tcl`` misses at 8 endpoints inside the edge
+filters' apply stage by at most 7.5 ps, which the flat ABC run moves from one synthesis to the next
+(``deblocking_cells.rst``). The mutant run on e190492 catches 30 of 30 and 20 of 20.
 
 Where the engine's cells go
 ---------------------------

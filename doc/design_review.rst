@@ -529,8 +529,24 @@ without running a flow.
        row as a chain (901cc32) and edge filters that share adders between
        modes (af42416), the merge 9c62a2b has 183,921 generic and 226,279
        synthesized cells, every bench run bit-exact, 30 of 30 and 20 of 20
-       mutants caught. Those two steps have not had a review of their own
-       either.
+       mutants caught. A review of the merged steps at a078089 by a
+       reviewer outside them ran the 12 bench runs, 344 runs of its own
+       pictures in both modes under four stall settings, a 7680x128
+       picture in both modes and 200,000 filter vectors against the
+       reference model, and found no fault in the RTL. Its three findings
+       are L-19 to L-21. Three later steps, each on its own branch and
+       merged in af6bd97, take the block to 163,411 generic cells and
+       212,171 synthesized (CI of af6bd97): the HTDF
+       lanes' inverse transform as a butterfly, narrower sums and single
+       accumulators for the own samples (engine 47,831), the row pass's
+       selects of column pairs and quads, one margin copy and the order
+       bits found at arrival (56,120), and filters that test magnitudes
+       against the table entries and select each output once (29,415 and
+       12,233). Every bench run stays bit-exact and no unit's interval
+       moves. These three steps have not had a review of their own. The
+       two rows of 17 blocks (9,195 flops), the HTDF ring stores and
+       accumulation, and the eight-line filters keep the block about 2.1
+       times its budget.
      - ``runs/unit_cells.rst`` (per-unit counts before and after), the
        bench, ``make rate-pictures``
    * - I-2
@@ -890,3 +906,32 @@ without running a flow.
        model.
      - ``addb_random``, ``nonaddb_order`` (case ``nonaddb_rows``),
        ``partial`` (case ``unfiltered_rows``)
+   * - L-22
+     - In d87a284 to f60f666 the row pass wrote a chroma block into its copy
+       of the margin word through a part-select whose base was the block
+       row. Yosys turns that into a shift and mask that reach outside the
+       block, so the design as Yosys reads it failed the five non-ADDB bench
+       runs while the RTL passed them under Verilator. The ordinary bench
+       cannot see such a difference. The mutant run, which simulates the
+       design as Yosys reads it, stopped before drawing a mutant.
+     - moderate
+     - Fixed in e190492: each position is written under a compare with its
+       fixed position. The five runs pass on the design as Yosys reads and
+       flattens it, and the mutant run of e190492 and the CI of af6bd97
+       pass. The gate-level bench has not run on a netlist of af6bd97.
+     - ``mutants`` (its run without a mutant), ``nonaddb_order``,
+       ``partial``, ``suco``
+   * - L-23
+     - The edge filters' synthesized timing follows the flat ABC run more
+       than their RTL. The same logic gave -28.6 ps at 26 endpoints and
+       +38.6 ps at none in two syntheses (66df11f and 44dfd90, which
+       differ only in how two terms are written), and 5482e65, whose logic
+       is that of 2f37458, gave -12.7 ps where 2f37458 gave +27.9 ps. The
+       merge af6bd97 meets with +15.7 ps at SS with pin loads only.
+     - moderate
+     - Open. The margin of each filter stage is recorded for each netlist
+       (``runs/deblocking_cells.rst``), and no layout of these filters has
+       been timed. The cause is structural: the row pass's late lines reach
+       the four-tap step in the apply stage (``runs/deblocking_cells.rst``,
+       What remains), which a change of the transpose stage would move.
+     - ``scripts/violating_paths.tcl`` on each ``make synth`` netlist

@@ -14,8 +14,8 @@ Placement and pins
 
 The block is a rectangle of 1.6:1 with the long side east-west. The outline
 is not yet frozen. Its goal is the die of the first freeze, 391.014 x
-246.240 um (96,283.3 um2). The RTL of db9e178 still sizes it from its cell
-area to 433.296 x 272.430 um (CI of db9e178), so plan for the goal and
+246.240 um (96,283.3 um2). The RTL of af6bd97 still sizes it from its cell
+area to 426.600 x 268.380 um (CI of af6bd97), so plan for the goal and
 expect the final figure in these notes at release. Its macros stand
 along the north and south edges. The reconstruction links enter from the
 west, the loop-filter link leaves to the east, the register port is on the

@@ -1690,7 +1690,7 @@ accesses. Before the first window can start, the pass must have read rows -1,
 CUs and 89 for 4x16 CUs coded right to left.
 
 The figures below are last-beat intervals measured on the RTL in non-ADDB
-mode by ``make rate-pictures`` (commit f651506), which plays ``suco_strips``
+mode by ``make rate-pictures`` (CI of commit af6bd97), which plays ``suco_strips``
 and model-generated 256x256 pictures on the testbench outside the sign-off
 run. An inner unit is one in neither the last unit column nor the last
 unit row, other than the first unit of the picture, as the ``suco`` run counts
@@ -1712,8 +1712,8 @@ that case.
      - 998
      - 984
    * - 8x8 intra CUs
-     - 874 to 904
-     - 958 to 959
+     - 849 to 874
+     - 876 to 901
      - 970
      - 984
    * - 4x16 intra CUs coded left to right
@@ -1722,14 +1722,15 @@ that case.
      - 971
      - 984
    * - Random CUs down to 4x4, most splits coded right to left, inter CUs
-     - 847 to 878
-     - 876 to 903
+     - 847 to 890
+     - 876 to 904
      - 970 to 973
      - 984
 
 Every unit meets the limit of 1,000 cycles (design review R3-2). The last row of 4x16 CUs coded
-right to left has two cycles to spare. ``make rate-pictures`` on commit 901cc32, with the luma chain of
-the row pass, gives the same figures. Filtering the vertical luma edges as
+right to left has two cycles to spare. On commit f651506 the 8x8 intra row read 874 to 904 (inner) and
+958 to 959 (last column), and the random row 847 to 878 and 876 to 903. Which commit after f651506
+moved them was not traced. Filtering the vertical luma edges as
 the blocks arrive took 0 to 2 cycles off these figures against commit 9febccc. A corner unit drains 81 windows, 972
 cycles at the link rate. Its pass starts early, as the section on the row
 pass gives, so its lead is hidden when its bank is ready early enough. With
@@ -1738,10 +1739,11 @@ when phase B of the unit on its left starts, so the corner unit is ready only
 shortly before that unit's last beat, and its interval is 984 cycles (986 at
 9febccc).
 
-Phase A also sets the interval of the last unit column of 8x8 intra CUs.
-Phase B of such a unit takes 874 cycles and 942 in the last unit column, so
-the last column's interval is the fill time plus that difference, 958 or 959
-cycles with the early ring fetch of the section on port occupancy.
+On f651506 phase A also set the interval of the last unit column of 8x8
+intra CUs: phase B of such a unit took 874 cycles and 942 in the last unit
+column, so the last column's interval was the fill time plus that
+difference, 958 or 959 cycles. On af6bd97 that column takes 876 to 901
+cycles; the phase durations behind it were not measured again.
 
 Cells of the deblocking units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1926,64 +1928,74 @@ counted in generic cells of a Yosys synthesis with the hierarchy kept
 (``make unit-cells``), which counts each module's own logic without its
 submodules, and each unit's row adds up its modules and clock gates. The flat synthesis of the flow maps 250,473 generic cells of
 commit ce1e1bf to 266,997 ASAP7 cells, about 1.07 times as many, and the
-183,921 of commit 9c62a2b to 226,279, about 1.23 times as many: the selects
-that the redesign removed cost more generic cells than mapped ones. Scan,
+183,921 of commit 9c62a2b to 226,279, about 1.23 times as many, and the
+163,411 of af6bd97 to 212,171, about 1.30 times: the selects that the
+redesign removed cost more generic cells than mapped ones. Scan,
 clock tree and hold repair come on top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 15 15 15 15
+   :widths: 26 10 13 13 13 13 12
 
    * - Unit
      - Budget
+     - af6bd97
      - 9c62a2b
      - 6bb3dc9
      - ce1e1bf
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
+     - 47,831 (9 lanes)
      - 53,519 (9 lanes)
      - 55,803 (9 lanes)
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
+     - 56,120
      - 64,120
      - 100,531
      - 119,974
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
+     - 29,415
      - 34,228
      - 39,775
      - 34,298
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
+     - 12,233
      - 14,267
      - 14,855
      - 9,984
      - 9,752
    * - Edge decision
      - 8,000
+     - 7,980
      - 7,981
      - 8,035
      - 8,000
      - 8,029
    * - Buffer access and fill
      - 7,500
+     - 7,426
      - 7,428
      - 7,016
      - 7,016
      - 7,672
    * - Control, register port and links
      - 3,500
+     - 2,388
      - 2,360
      - 2,350
      - 2,350
      - 2,230
    * - Whole block
      - 79,000
+     - 163,411
      - 183,921
      - 228,383
      - 250,473
@@ -2015,8 +2027,16 @@ each on its own branch, lead to 9c62a2b:
   and select each output once, which takes the filters to 29,486 and 12,176
   cells.
 
-The whole block is still about 2.3 times its budget, and 226,279 mapped
-cells are 1.5 times the sign-off bar (design review I-1).
+Three steps after 9c62a2b, each on its own branch, lead to af6bd97. The
+HTDF lanes form the inverse transform as a butterfly, the sums are
+narrowed to their ranges, and each own sample has one accumulator (HTDF,
+Engine). The row pass takes its line words and write-back from one select of
+column pairs and quads, keeps one copy of the margin word and finds the
+order bits of its chroma edges as the blocks arrive (row pass section). The
+filters test magnitudes against the table entries and select each output
+once. The whole block is still about 2.1 times its budget, and its 212,171
+mapped cells (CI of af6bd97) are 1.41 times the sign-off bar (design review
+I-1).
 
 Floorplan
 ---------

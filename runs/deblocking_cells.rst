@@ -334,6 +334,11 @@ pin loads only), then ``scripts/path_groups.py``:
      - 0
      - 0.0
      - 227,262
+   * - af6bd97 (merge of the filter, HTDF and row pass branches with e9d2e80), CI netlist
+     - none (worst +15.7)
+     - 0
+     - 0.0
+     - 212,171
    * - a078089 (RTL of b56211c) with ABC's area script (``ABC_AREA = 1``)
      - none (worst +73.0)
      - 0

@@ -1,5 +1,5 @@
 Run 24: placement of the netlist from ABC's area script
-======================================================
+=======================================================
 
 What was run
 ------------

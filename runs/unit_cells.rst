@@ -8,13 +8,13 @@ redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for th
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
 their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
-from a078089. The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 8 8 8 8 8 8 8 8 8 8
+   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8
 
    * - Unit
      - Budget
@@ -28,6 +28,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 66df11f
      - 9debe76
      - e190492
+     - af6bd97 (merge)
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -40,6 +41,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 53,647
      - 47,870
      - 53,588
+     - 47,831
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -52,6 +54,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 65,314
      - 63,450
      - 56,539
+     - 56,120
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -64,6 +67,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 29,486
      - 34,213
      - 34,233
+     - 29,415
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -76,6 +80,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 12,176
      - 14,260
      - 14,268
+     - 12,233
    * - Edge decision
      - 8,000
      - 8,029
@@ -88,6 +93,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,983
      - 8,023
      - 8,010
+     - 7,980
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -100,6 +106,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
    * - Control, register port and links
      - 3,500
      - 2,230
@@ -112,6 +119,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,360
      - 2,360
      - 2,360
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -124,6 +132,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 178,412
      - 177,622
      - 176,444
+     - 163,411
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -166,6 +175,14 @@ passes (16 of 16, ``signoff run --only lock,design,bench -j 3``), ``make rate-pi
 (227,262 in CI of db9e178). Its timing by ``scripts/violating_paths.tcl`` misses at 8 endpoints inside the edge
 filters' apply stage by at most 7.5 ps, which the flat ABC run moves from one synthesis to the next
 (``deblocking_cells.rst``). The mutant run on e190492 catches 30 of 30 and 20 of 20.
+
+On the merge af6bd97 of the three branches with the ``COMMIT`` take of design review L-18 (e9d2e80), ``make
+unit-cells`` gives the whole block 163,411 cells, 20,503 fewer than a078089, against 19,445 from the three branches'
+own drops added up. ``.ci/run`` on a clean clone of af6bd97 (28 minutes) passes: bench 16 of 16, mutants 30 of 30
+and 20 of 20, coverage 99.5% of lines and 99.2% of branches, ``make formal``, ``make rate-nonaddb`` (826 and 902)
+and ``make rate-pictures`` (24 of 24, worst unit 998). Its ``make synth`` gives 212,171 cells, and
+``scripts/violating_paths.tcl`` on that netlist finds no violating endpoint (worst +15.7 ps). The block is still
+2.1 times its budget, and the synthesized count 1.41 times the sign-off bar of 150,000.
 
 Where the engine's cells go
 ---------------------------

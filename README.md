@@ -18,19 +18,23 @@ between them.
 
 The block is **not signed off**. Every miss is listed in `signoff/pending` with its figure and cause.
 
-The RTL with both deblocking modes passes every bench run, the mutant and coverage bars and the 1,000-cycle limit on
-every unit of full-size pictures that the specification holds to it (commits 9c62a2b and b56211c), but it
-synthesizes to 227,262 cells (CI of db9e178; 226,279 on 9c62a2b) against a plan of about 50,000 and a sign-off bar of 150,000. At that size placement
-alone takes about 100 minutes at 4 threads (run 23), and `make signoff` has not run to its end in one go. The design
-is being brought to the cell budget of the specification (Cell budget) with its function unchanged. The steps so
-far (the HTDF ring from stores addressed by position with each window issued once, the row pass on the window
-filters with its current luma row as a chain, the column-63 HTDF stores in spare line-buffer words, edge filters
-that share adders between modes) take the generic count from 250,473 to 183,921 (`make unit-cells`,
-runs/unit_cells.rst); the two rows of 17 blocks of the row pass, the HTDF engine's other ring stores and the
-eight-line filters are what remains over budget, and the later steps have not yet had their own design review.
+The RTL with both deblocking modes passes every bench run, the mutant and coverage bars, the formal check of the
+`COMMIT` take and the 1,000-cycle limit on every unit of full-size pictures that the specification holds to it (CI
+of af6bd97), but it synthesizes to 212,171 cells (CI of af6bd97) against a plan of about 50,000 and a sign-off bar of
+150,000. At that size placement alone takes about 100 minutes at 4 threads (runs 23 and 24), and `make signoff` has
+not run to its end in one go. The design is being brought to the cell budget of the specification (Cell budget)
+with its function unchanged. The steps so far (the HTDF ring from stores addressed by position with each window
+issued once, lanes as butterflies with one accumulator per own sample, the row pass on the window filters with its
+current luma row as a chain and its line words from column pairs, the column-63 HTDF stores in spare line-buffer
+words, edge filters that share adders and test magnitudes against the table entries) take the generic count from
+250,473 to 163,411 (`make unit-cells`, runs/unit_cells.rst). The two rows of 17 blocks of the row pass, the HTDF
+engine's ring stores and accumulation and the eight-line filters are what remains over budget. A review of the
+merged steps at a078089 found no RTL fault and three document faults, now fixed (design review L-19 to L-21); the
+three steps merged in af6bd97 have not yet had their own review.
 The clock tree is a designed structure (run 20), and the grid is sized for the specification's 132 mW and in the
 flow, with M6 across the band and a stage of about a minute (run 22: 1.79% and 1.77% by the flow's analysis on run
-18's placement, not signed off). The layout work of the closure follows on the smaller netlist.
+18's placement, not signed off); run 25 routes run 23's placement globally with no overflow. The layout work of the
+closure follows on the smaller netlist.
 
 Closed:
 - specification, interface, reference model and cycle model; the RTL of all units at full size with 18 macros;
@@ -53,26 +57,27 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. Run 23 places a first merge of the redesign steps (da75610). On 9c62a2b no mutant of the draw survives;
+`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. On af6bd97 no mutant of the draw survives;
 the survivors of earlier draws and their analysis are in design review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | CI, db9e178 | met |
-| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, CI, db9e178 | met |
-| cells | bar 150,000 synthesized (plan about 50,000) | 227,262 synthesized | CI, db9e178 | open |
-| die area | at most 96,283.3 um2 | 118,042.8 um2 (die 433.296 x 272.430 um) | CI floorplan, db9e178 | open |
-| bench on the RTL | every run passes | 16 of 16 | CI, db9e178 | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, db9e178 | met |
-| coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | CI, db9e178 | met |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | CI, af6bd97 | met |
+| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, CI, af6bd97 | met |
+| cells | bar 150,000 synthesized (plan about 50,000) | 212,171 synthesized | CI, af6bd97 | open |
+| die area | at most 96,283.3 um2 | 114,490.9 um2 (die 426.600 x 268.380 um) | CI floorplan, af6bd97 | open |
+| bench on the RTL | every run passes | 16 of 16 | CI, af6bd97 | met |
+| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, af6bd97 | met |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, af6bd97 | met |
+| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | CI, af6bd97 | met |
 | gate-level bench | every run passes | every run on the synthesized netlist | `signoff run --only gatesim`, 6c6ca0d | open (no final netlist) |
 | core insertion delay | at most 350 ps | 343.7 ps worst register, estimated after the tree | run 20, 8ec7c18 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 49.0 ps mean, estimated | run 20, 8ec7c18 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 6,908 | run 20, 8ec7c18 | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
-| starting utilization | 52% | 51.8% | CI floorplan, db9e178 | met |
+| starting utilization | 52% | 51.8% | CI floorplan, af6bd97 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
@@ -85,7 +90,7 @@ the survivors of earlier draws and their analysis are in design review I-9 and L
 | equivalence, synthesized to final netlist | pass | 6 of 6 | run 12, 71f50bc | met |
 | no control output unknown after reset | pass | pass on the final netlist | run 12, 71f50bc | met |
 | scan chains shift end to end | every chain | 16 of 16 | run 12, 71f50bc | met |
-| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, db9e178 | met |
+| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, af6bd97 | met |
 
 The insertion delay is counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps
 of the port driver. The design is flat, so the sign-off command's timing across levels does not apply.
@@ -105,10 +110,8 @@ coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), t
 take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
 256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
-present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of db9e178
-passed in 27 minutes (1,631 s) with an empty HOME. Of the later commits, e9d2e80 (the `COMMIT` take of design
-review L-18) changes the RTL and adds `make formal`, and has passed the bench and `make formal` but not yet
-`.ci/run`; the others change only documents and `signoff/pending`.
+present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of af6bd97
+passed in 28 minutes (1,699 s) with an empty HOME; the later commits change only documents and `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

@@ -918,7 +918,10 @@ without running a flow.
      - Fixed in e190492: each position is written under a compare with its
        fixed position. The five runs pass on the design as Yosys reads and
        flattens it, and the mutant run of e190492 and the CI of af6bd97
-       pass. The gate-level bench has not run on a netlist of af6bd97.
+       pass. The synthesized netlist of af6bd97 (from its CI) passes all 12
+       bench runs from all four starts (``signoff run --only gatesim -j 4``
+       with its own ``--out``; the final-netlist item cannot run without a
+       layout).
      - ``mutants`` (its run without a mutant), ``nonaddb_order``,
        ``partial``, ``suco``
    * - L-23

@@ -72,7 +72,7 @@ the survivors of earlier draws and their analysis are in design review I-9 and L
 | `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, af6bd97 | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, af6bd97 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | CI, af6bd97 | met |
-| gate-level bench | every run passes | every run on the synthesized netlist | `signoff run --only gatesim`, 6c6ca0d | open (no final netlist) |
+| gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of af6bd97 | open (no final netlist) |
 | core insertion delay | at most 350 ps | 343.7 ps worst register, estimated after the tree | run 20, 8ec7c18 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 49.0 ps mean, estimated | run 20, 8ec7c18 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 6,908 | run 20, 8ec7c18 | recorded |

@@ -13,7 +13,9 @@ second review of the changed architecture, held in the same way, and R3-1 to
 R3-6 from a third review of the non-ADDB row pass once it was built. Findings L-1
 to L-18 were found later, by the reference model, the testbench, the mutant check, placement, routing and
 synthesis, and L-19 to L-21 by a review of the merged redesign steps at a078089, which ran its own cases
-through the reference model and a Verilator build of the testbench. Findings I-1 to I-10 came from a review of the implementation at commit
+through the reference model and a Verilator build of the testbench. L-22 and L-23 were found in the steps
+merged in af6bd97 by the mutant run and by synthesis, and L-24 by a review of those steps at 4f2455b, held in
+the same way. Findings I-1 to I-10 came from a review of the implementation at commit
 ce1e1bf, made by reading the repository, its run records, excerpts and pictures,
 without running a flow.
 
@@ -543,7 +545,11 @@ without running a flow.
        bits found at arrival (56,120), and filters that test magnitudes
        against the table entries and select each output once (29,415 and
        12,233). Every bench run stays bit-exact and no unit's interval
-       moves. These three steps have not had a review of their own. The
+       moves. A review of these steps at 4f2455b ran the 12 bench runs,
+       86 cases of the earlier review and six HTDF stress pictures at 6,
+       9 and 12 lanes, checked the filters' quarter tests and clips
+       exhaustively and 300,000 filter vectors against the model, and
+       found one minor fault (L-24), fixed by stating the lane limit. The
        two rows of 17 blocks (9,195 flops), the HTDF ring stores and
        accumulation, and the eight-line filters keep the block about 2.1
        times its budget.
@@ -938,3 +944,21 @@ without running a flow.
        the four-tap step in the apply stage (``runs/deblocking_cells.rst``,
        What remains), which a change of the transpose stage would move.
      - ``scripts/violating_paths.tcl`` on each ``make synth`` netlist
+   * - L-24
+     - Since 9debe76 a block's last slot adds the partial sums from the
+       block above and the block on the left, which assumes that the block
+       before has passed its own last slot, so every block needs two slots.
+       Blocks issue 16, 20 or 25 windows, so this holds up to 15 lanes. With
+       ``HTDF_LANES`` at 16 and the bench's lane limit raised in a copy,
+       ``workload``, ``htdf`` and ``addb_random`` fail (output beats 19, 55
+       and 144), and the same runs pass on aab2618, the commit before. The
+       RTL built at 16 lanes without a warning, and the specification did
+       not state the limit. Found by the review of the steps merged in
+       af6bd97.
+     - minor
+     - Fixed by stating the limit: the specification (HTDF, Engine) gives 6
+       to 12 lanes and why, and ``htdf_engine`` stops elaboration with
+       ``$fatal`` outside that range. Yosys stops with "$fatal encountered"
+       and Verilator with USERFATAL at 16 lanes and at 5, and both build the
+       default of 9.
+     - Elaboration of ``htdf_engine`` (``make synth``, the bench build)

@@ -530,7 +530,12 @@ issues 16, 20 or 25 windows. The lanes take ``HTDF_LANES`` windows a cycle,
 one slot, and a block takes as many slots as its windows need. The sixteen
 inner windows go first, column by column, then the row above, and the
 column on the left last, so that the slots which wait for a ring sample of
-the CU decoded before come as late as possible.
+the CU decoded before come as late as possible. A block's last slot also
+adds the partial sums that the block before it wrote, so every block must
+take at least two slots. That holds up to 15 lanes, and the engine accepts
+6 to 12: ``htdf_engine`` stops elaboration with ``$fatal`` for any other
+count. At 16 lanes an inner block would take one slot and read those sums
+in the cycle in which they are written.
 
 .. list-table::
    :header-rows: 1

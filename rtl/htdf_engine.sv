@@ -39,6 +39,12 @@ module htdf_engine #(
 
   // Slots of a block with the most windows
   localparam int SLOTS = (25 + LANES - 1) / LANES;
+
+  // Accepted lane counts
+  // A block's last slot reads the sums that the block before wrote, so every block needs two slots.
+  if (LANES < 6 || LANES > 12) begin : g_lanes_check
+    $fatal(1, "htdf_engine: LANES must be 6 to 12");
+  end
   localparam int QUEUE_BITS = 4;
   localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
   localparam int BLOCK_DEPTH = 4;

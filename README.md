@@ -29,8 +29,9 @@ current luma row as a chain and its line words from column pairs, the column-63 
 words, edge filters that share adders and test magnitudes against the table entries) take the generic count from
 250,473 to 163,411 (`make unit-cells`, runs/unit_cells.rst). The two rows of 17 blocks of the row pass, the HTDF
 engine's ring stores and accumulation and the eight-line filters are what remains over budget. A review of the
-merged steps at a078089 found no RTL fault and three document faults, now fixed (design review L-19 to L-21); the
-three steps merged in af6bd97 have not yet had their own review.
+merged steps at a078089 found no RTL fault and three document faults, now fixed (design review L-19 to L-21). A
+review of the three steps merged in af6bd97 found one minor fault: the engine gave wrong samples at 16 lanes, outside
+the accepted 6 to 12, which the engine now refuses at elaboration (L-24).
 The clock tree is a designed structure (run 20), and the grid is sized for the specification's 132 mW and in the
 flow, with M6 across the band and a stage of about a minute (run 22: 1.79% and 1.77% by the flow's analysis on run
 18's placement, not signed off); run 25 routes run 23's placement globally with no overflow. The layout work of the

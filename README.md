@@ -20,7 +20,7 @@ The block is **not signed off**. Every miss is listed in `signoff/pending` with 
 
 The RTL with both deblocking modes passes every bench run, the mutant and coverage bars, the formal check of the
 `COMMIT` take and the 1,000-cycle limit on every unit of full-size pictures that the specification holds to it (CI
-of af6bd97), but it synthesizes to 212,171 cells (CI of af6bd97) against a plan of about 50,000 and a sign-off bar of
+of af6bd97 and 2a386b0), but it synthesizes to 212,171 cells (CI of both) against a plan of about 50,000 and a sign-off bar of
 150,000. At that size placement alone takes about 100 minutes at 4 threads (runs 23 and 24), and `make signoff` has
 not run to its end in one go. The design is being brought to the cell budget of the specification (Cell budget)
 with its function unchanged. The steps so far (the HTDF ring from stores addressed by position with each window
@@ -58,27 +58,27 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. On af6bd97 no mutant of the draw survives;
+`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. On af6bd97 and 2a386b0 no mutant of the draw survives;
 the survivors of earlier draws and their analysis are in design review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | CI, af6bd97 | met |
-| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, CI, af6bd97 | met |
-| cells | bar 150,000 synthesized (plan about 50,000) | 212,171 synthesized | CI, af6bd97 | open |
-| die area | at most 96,283.3 um2 | 114,490.9 um2 (die 426.600 x 268.380 um) | CI floorplan, af6bd97 | open |
-| bench on the RTL | every run passes | 16 of 16 | CI, af6bd97 | met |
-| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, af6bd97 | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, af6bd97 | met |
-| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | CI, af6bd97 | met |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | CI, 2a386b0 | met |
+| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, CI, 2a386b0 | met |
+| cells | bar 150,000 synthesized (plan about 50,000) | 212,171 synthesized | CI, 2a386b0 | open |
+| die area | at most 96,283.3 um2 | 114,490.9 um2 (die 426.600 x 268.380 um) | CI floorplan, 2a386b0 | open |
+| bench on the RTL | every run passes | 16 of 16 | CI, 2a386b0 | met |
+| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 2a386b0 | met |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, 2a386b0 | met |
+| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | CI, 2a386b0 | met |
 | gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of af6bd97 | open (no final netlist) |
 | core insertion delay | at most 350 ps | 343.7 ps worst register, estimated after the tree | run 20, 8ec7c18 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 49.0 ps mean, estimated | run 20, 8ec7c18 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 6,908 | run 20, 8ec7c18 | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
-| starting utilization | 52% | 51.8% | CI floorplan, af6bd97 | met |
+| starting utilization | 52% | 51.8% | CI floorplan, 2a386b0 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
@@ -91,7 +91,7 @@ the survivors of earlier draws and their analysis are in design review I-9 and L
 | equivalence, synthesized to final netlist | pass | 6 of 6 | run 12, 71f50bc | met |
 | no control output unknown after reset | pass | pass on the final netlist | run 12, 71f50bc | met |
 | scan chains shift end to end | every chain | 16 of 16 | run 12, 71f50bc | met |
-| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, af6bd97 | met |
+| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, 2a386b0 | met |
 
 The insertion delay is counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps
 of the port driver. The design is flat, so the sign-off command's timing across levels does not apply.
@@ -111,8 +111,9 @@ coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), t
 take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
 256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
-present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of af6bd97
-passed in 28 minutes (1,699 s) with an empty HOME; the later commits change only documents and `signoff/pending`.
+present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of 2a386b0
+passed in 32 minutes (1,918 s) with an empty HOME, with the same figures as on af6bd97 (2a386b0 adds only the
+elaboration check of the HTDF lane count); the later commits change only documents and `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

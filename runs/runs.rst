@@ -300,3 +300,14 @@ the last column.
      - not run
      - as run 23; global route 24 minutes
      - `run25_global_route_trial.rst <run25_global_route_trial.rst>`__
+   * - 26
+     - af6bd97 (``make place``, 8 threads, on CI's grid database)
+     - af6bd97 (the merge of the filter, HTDF and row pass steps)
+     - placement
+     - -318.5
+     - -992.6
+     - not measured
+     - 5.3% of tiles (placer's estimate)
+     - not run
+     - die 426.600 x 268.380 um; 230,472 cells, 59,854 um2, 54%; placement 89 minutes
+     - `run26_placement_af6bd97.rst <run26_placement_af6bd97.rst>`__

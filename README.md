@@ -34,7 +34,8 @@ review of the three steps merged in af6bd97 found one minor fault: the engine ga
 the accepted 6 to 12, which the engine now refuses at elaboration (L-24).
 The clock tree is a designed structure (run 20), and the grid is sized for the specification's 132 mW and in the
 flow, with M6 across the band and a stage of about a minute (run 22: 1.79% and 1.77% by the flow's analysis on run
-18's placement, not signed off); run 25 routes run 23's placement globally with no overflow. The layout work of the
+18's placement, not signed off); run 25 routes run 23's placement globally with no overflow, and run 26 places
+af6bd97 at -318.5 ps, worst where the row pass's write-back select fans out to its 240 data bits. The layout work of the
 closure follows on the smaller netlist.
 
 Closed:

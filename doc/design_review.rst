@@ -582,8 +582,10 @@ without running a flow.
        insertion is 289.3 to 343.7 ps to the registers (429.6 ps at most
        when the branch nets are estimated at single width), the macros lead
        by 49.0 ps on average, port-register spread is 43.5 ps at SS and the
-       worst clock-pin slew 49.2 ps at TT. None of this is routed or
-       extracted yet.
+       worst clock-pin slew 49.2 ps at TT. On af6bd97's own placement (run
+       27) the estimate is 271.2 to 331.7 ps to the registers over 8 buffer
+       levels, and the macros lead by 32.8 to 54.1 ps (46.7 on average).
+       None of this is routed or extracted yet.
      - ``scripts/check_insertion.tcl`` and the sign-off clock checks on the
        routed design
    * - I-4
@@ -591,9 +593,13 @@ without running a flow.
        inputs, about 10% of the placed cells.
      - serious
      - Partly fixed. With the designed tree of I-3, 6,908 hold buffers
-       (run 20, against 14,278 in run 18), still above the aim of 3,000;
-       their split between macro inputs, scan shift paths and other paths
-       is not yet measured.
+       (run 20, against 14,278 in run 18) and 7,055 on af6bd97 (run 27),
+       none of them at a macro input and 3,691 of the chains ending at a
+       scan input. ``flow/scan_reorder.tcl`` regroups the chains by clock
+       leaf after the tree, and hold repair may use the kit's delay cells:
+       1,342 hold buffers in a trial on run 27's database, most of the rest
+       on the ``cfg_clk`` register port's paths (240 ps hold uncertainty).
+       The whole stage has not yet run with both.
      - Hold-buffer count in each run record
    * - I-5
      - Detailed routing stops after round 2, which leaves 38,512 violations

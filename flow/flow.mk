@@ -49,7 +49,7 @@ $(FLOW_BUILD)/scan.inputs: FORCE
 	$(call content_stamp,$@,flow/scan_stitch.tcl flow/stage_setup.tcl constraints/func.sdc)
 
 $(FLOW_BUILD)/cts.inputs: FORCE
-	$(call content_stamp,$@,flow/cts.tcl flow/clock_wires.tcl flow/corner_setup.tcl constraints/func.sdc)
+	$(call content_stamp,$@,flow/cts.tcl flow/scan_reorder.tcl flow/clock_wires.tcl flow/corner_setup.tcl constraints/func.sdc)
 
 $(FLOW_BUILD)/grt.inputs: FORCE
 	$(call content_stamp,$@,flow/global_route.tcl flow/corner_setup.tcl constraints/func.sdc)
@@ -190,7 +190,7 @@ reset-sim: final
 	$(PYTHON) scripts/reset_sim.py $(FLOW_BUILD)/final.v --build $(BUILD)/sim/reset_final
 
 scan-shift: final
-	$(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains_cts.txt \
 		--build $(BUILD)/sim/scan_final
 
 # Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode

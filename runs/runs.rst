@@ -311,3 +311,15 @@ the last column.
      - not run
      - die 426.600 x 268.380 um; 230,472 cells, 59,854 um2, 54%; placement 89 minutes
      - `run26_placement_af6bd97.rst <run26_placement_af6bd97.rst>`__
+   * - 27
+     - af6bd97 (``make cts``, 4 threads, on run 26's placement)
+     - af6bd97
+     - clock tree and repair
+     - -216.5 (propagated clocks)
+     - -904.0
+     - +10.0 after 7,055 hold buffers (estimate)
+     - not measured
+     - not run
+     - 239,744 cells, 61,356 um2, 55%; insertion 271.2 to 331.7 ps to the registers; stage 81 minutes; trials of
+       the scan order by leaf: 1,342 hold buffers
+     - `run27_clock_tree_af6bd97.rst <run27_clock_tree_af6bd97.rst>`__

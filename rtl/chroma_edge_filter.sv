@@ -68,33 +68,58 @@ module chroma_edge_filter (
   // Transfers with no enabled segment leave both stage clocks off and raise no valid_out.
   // The caller keeps its own copy of the lines in that case.
   logic any_enabled;
+  logic addb_take;
 
   assign any_enabled = param_in[0] || param_in[32] || param_in[64] || param_in[96];
+  assign addb_take = valid_in && any_enabled;
 
-  // Decide stage: line tests and the edge sum
+  // Track the halves of an ADDB transfer
+  // The ADDB logic serves two segments a cycle. Lines 0 to 3 are decided from lines_in as the transfer comes,
+  // and lines 4 to 7 in the next cycle from the sample registers, while lines 0 to 3 are applied.
+  logic first_half;
+  logic second_half;
+  logic apply_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_half <= 1'b0;
+      second_half <= 1'b0;
+      apply_row <= 1'b0;
+    end else begin
+      first_half <= addb_take;
+      second_half <= first_half;
+      apply_row <= row_in;
+    end
+  end
+
+  // Decide stage: line tests and the edge sum of two segments
   // A segment with bS 4 takes the strong filter, so its sum is the strong p0 sum instead of the normal
   // filter's delta, on the same adders and scaled to the same register bits. The chroma tc is at most 52, so
   // the delta clipped in the apply stage fits in 7 bits.
-  logic [39:0]        decide_samples [8];
-  logic               decide_filter [8];
-  logic               decide_strong [8];
-  logic signed [10:0] decide_delta0 [8];
-  logic [7:0]         decide_alpha [4];
-  logic [8:0]         decide_alpha_less [4];
-  logic [7:0]         decide_beta [4];
-  logic [8:0]         decide_beta_less [4];
+  logic [39:0]        apply_samples [8];
+  logic [63:0]        held_param;
+  logic [31:0]        decide_param [2];
+  logic [39:0]        decide_lines [4];
+  logic               decide_filter [4];
+  logic               decide_strong [4];
+  logic signed [10:0] decide_delta0 [4];
+  logic [7:0]         decide_alpha [2];
+  logic [8:0]         decide_alpha_less [2];
+  logic [7:0]         decide_beta [2];
+  logic [8:0]         decide_beta_less [2];
 
   // Form the bounds of each segment
   // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
   // 24, beta in bits 18 to 14) and zeros in the rest of their fields.
-  for (genvar s = 0; s < 4; s++) begin : g_bound
-    assign decide_alpha[s] = param_in[32*s+24 +: 8];
-    assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
-    assign decide_beta[s] = 8'(param_in[32*s+14 +: 5]);
-    assign decide_beta_less[s] = 9'(decide_beta[s]) - 9'd1;
+  for (genvar g = 0; g < 2; g++) begin : g_bound
+    assign decide_param[g] = first_half ? held_param[32*g +: 32] : param_in[32*g +: 32];
+    assign decide_alpha[g] = decide_param[g][31:24];
+    assign decide_alpha_less[g] = 9'(decide_alpha[g]) - 9'd1;
+    assign decide_beta[g] = 8'(decide_param[g][18:14]);
+    assign decide_beta_less[g] = 9'(decide_beta[g]) - 9'd1;
   end
 
-  for (genvar l = 0; l < 8; l++) begin : g_decide
+  for (genvar s = 0; s < 4; s++) begin : g_decide
     logic [31:0] param;
     logic [9:0]  p1, p0, q0, q1;
     logic [7:0]  alpha;
@@ -106,25 +131,25 @@ module chroma_edge_filter (
     logic [13:0] edge_operand [5];
     logic [13:0] edge_term;
 
-    assign param = param_in[32*(l/2) +: 32];
+    assign decide_lines[s] = first_half ? apply_samples[4+s] : lines_in[40*s +: 40];
+    assign param = decide_param[s/2];
     assign bs = param[3:1];
-    assign alpha = decide_alpha[l/2];
-    assign alpha_less = decide_alpha_less[l/2];
-    assign beta = decide_beta[l/2];
-    assign beta_less = decide_beta_less[l/2];
+    assign alpha = decide_alpha[s/2];
+    assign alpha_less = decide_alpha_less[s/2];
+    assign beta = decide_beta[s/2];
+    assign beta_less = decide_beta_less[s/2];
     assign strong_segment = (bs == BS_INTRA_STRONG);
 
-    assign p1 = lines_in[10*(4*l)   +: 10];
-    assign p0 = lines_in[10*(4*l+1) +: 10];
-    assign q0 = lines_in[10*(4*l+2) +: 10];
-    assign q1 = lines_in[10*(4*l+3) +: 10];
+    assign p1 = decide_lines[s][0  +: 10];
+    assign p0 = decide_lines[s][10 +: 10];
+    assign q0 = decide_lines[s][20 +: 10];
+    assign q1 = decide_lines[s][30 +: 10];
 
     // Test the line
-    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_quarter(11'(p0) - 11'(q0), alpha, alpha_less)
+    assign decide_filter[s] = param[0] && (bs != 3'd0) && inside_quarter(11'(p0) - 11'(q0), alpha, alpha_less)
                               && inside_quarter(11'(p1) - 11'(p0), beta, beta_less)
                               && inside_quarter(11'(q1) - 11'(q0), beta, beta_less);
-    assign decide_strong[l] = strong_segment;
-    assign decide_samples[l] = lines_in[40*l +: 40];
+    assign decide_strong[s] = strong_segment;
 
     // Form the sum
     // The normal filter's term is 4 q0 - 4 p0 + p1 - q1 + 4, with each subtrahend complemented and its 1
@@ -135,67 +160,92 @@ module chroma_edge_filter (
     assign edge_operand[3] = strong_segment ? 14'(q1) << 1 : ~14'(q1);
     assign edge_operand[4] = strong_segment ? 14'd4 : 14'd6;
     assign edge_term = edge_operand[0] + edge_operand[1] + edge_operand[2] + edge_operand[3] + edge_operand[4];
-    assign decide_delta0[l] = edge_term[13:3];
+    assign decide_delta0[s] = edge_term[13:3];
+  end
+
+  // Hold the samples
+  // A transfer loads all eight lines, and in non-ADDB mode the row pass loads its picked lines every cycle,
+  // without the decide logic. The words of segments 2 and 3 are held for the second half.
+  logic [5:0] apply_row_limit [4];
+  logic       apply_take_left;
+  logic       apply_take_right;
+  logic       sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (addb_take || row_in || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      apply_samples[l] <= row_in ? row_lines_in[40*l +: 40] : lines_in[40*l +: 40];
+    end
+    for (int g = 0; g < 4; g++) begin
+      apply_row_limit[g] <= row_limit_in[6*g +: 6];
+    end
+    apply_take_left <= row_take_left_in;
+    apply_take_right <= row_take_right_in;
+    held_param <= param_in[127:64];
   end
 
   // Hold the decide stage
-  // In non-ADDB mode the row pass loads its picked lines into the sample registers every cycle, without the
-  // decide logic, and the apply stage filters them.
-  logic [39:0]        apply_samples [8];
-  logic               apply_filter [8];
-  logic               apply_strong [8];
-  logic signed [10:0] apply_delta0 [8];
-  logic [6:0]         apply_limit [4];
-  logic [7:0]         apply_limit_less [4];
-  logic [5:0]         apply_row_limit [4];
-  logic               apply_take_left;
-  logic               apply_take_right;
-  logic               apply_valid;
-  logic               apply_row;
+  logic               apply_filter [4];
+  logic               apply_strong [4];
+  logic signed [10:0] apply_delta0 [4];
+  logic [6:0]         apply_limit [2];
+  logic [7:0]         apply_limit_less [2];
   logic               decide_clk;
 
   clock_gate u_decide_gate (
     .clk         (clk),
-    .enable      ((valid_in && any_enabled) || row_in || !rst_n),
+    .enable      (addb_take || first_half || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (decide_clk)
   );
 
   always_ff @(posedge decide_clk) begin
-    for (int l = 0; l < 8; l++) begin
-      apply_samples[l] <= row_in ? row_lines_in[40*l +: 40] : decide_samples[l];
-      apply_filter[l] <= decide_filter[l];
-      apply_strong[l] <= decide_strong[l];
-      apply_delta0[l] <= decide_delta0[l];
-    end
     for (int s = 0; s < 4; s++) begin
-      apply_limit[s] <= 7'(param_in[32*s+4 +: 8]);
-      apply_limit_less[s] <= 8'(7'(param_in[32*s+4 +: 8])) - 8'd1;
-      apply_row_limit[s] <= row_limit_in[6*s +: 6];
+      apply_filter[s] <= decide_filter[s];
+      apply_strong[s] <= decide_strong[s];
+      apply_delta0[s] <= decide_delta0[s];
     end
-    apply_take_left <= row_take_left_in;
-    apply_take_right <= row_take_right_in;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_valid <= 1'b0;
-      apply_row <= 1'b0;
-    end else begin
-      apply_valid <= valid_in && any_enabled;
-      apply_row <= row_in;
+    for (int g = 0; g < 2; g++) begin
+      apply_limit[g] <= 7'(decide_param[g][11:4]);
+      apply_limit_less[g] <= 8'(7'(decide_param[g][11:4])) - 8'd1;
     end
   end
 
-  // Apply stage: normal and strong filters, and the non-ADDB filter
+  // Apply stage: clipped delta and strong results of two segments
+  logic signed [6:0] addb_delta0 [4];
+  logic [9:0]        strong_p0 [4];
+  logic [9:0]        strong_q0 [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_segment
+    logic [39:0] samples;
+    logic [11:0] strong_sum;
+
+    assign samples = second_half ? apply_samples[4+s] : apply_samples[s];
+
+    // Clip the ADDB delta
+    assign addb_delta0[s] = clip_delta(apply_delta0[s], apply_limit[s/2], apply_limit_less[s/2]);
+
+    // Strong filter
+    // The decide stage formed the strong p0.
+    assign strong_p0[s] = apply_delta0[s][9:0];
+    assign strong_sum = (12'(samples[0 +: 10]) + 12'(samples[20 +: 10]) + (12'(samples[30 +: 10]) << 1) + 12'd2) >> 2;
+    assign strong_q0[s] = strong_sum[9:0];
+  end
+
+  // Apply stage: steps of each line, and the non-ADDB filter
   // p0 and q0 take the non-ADDB step or the normal filter's delta on the same adders, one for each
-  // direction, and select late by the sign.
+  // direction, and select late by the sign. Lines 0 to 3 and 4 to 7 take the ADDB results in turn.
   logic [319:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply
     logic [9:0]         p1, p0, q0, q1;
     logic [39:0]        row_samples;
-    logic signed [6:0]  addb_delta0;
     logic signed [13:0] row_sum;
     logic signed [13:0] row_sum_negated;
     logic [13:0]        row_partial [3];
@@ -214,8 +264,6 @@ module chroma_edge_filter (
     logic [9:0]         q0_down;
     logic [9:0]         p0_stepped;
     logic [9:0]         q0_stepped;
-    logic [9:0]         strong_p0;
-    logic [11:0]        strong_q0;
     logic               stepped;
     logic [9:0]         kept_p0, kept_q0;
 
@@ -241,9 +289,6 @@ module chroma_edge_filter (
     end else begin : g_direct
       assign row_samples = apply_samples[l];
     end
-
-    // Clip the ADDB delta
-    assign addb_delta0 = clip_delta(apply_delta0[l], apply_limit[l/2], apply_limit_less[l/2]);
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
@@ -271,10 +316,10 @@ module chroma_edge_filter (
     // Step p0 and q0 by the inner step or the normal filter's delta
     // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
     // or the delta and selects late by the sign. The mode is known from the start of the cycle.
-    assign falling = apply_row ? row_negative : addb_delta0[6];
-    assign rise = apply_row ? limit : 6'(addb_delta0);
-    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0);
-    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0);
+    assign falling = apply_row ? row_negative : addb_delta0[l%4][6];
+    assign rise = apply_row ? limit : 6'(addb_delta0[l%4]);
+    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0[l%4]);
+    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0[l%4]);
     assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
     assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
     assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
@@ -282,39 +327,50 @@ module chroma_edge_filter (
     assign p0_stepped = falling ? p0_down : p0_up;
     assign q0_stepped = falling ? q0_up : q0_down;
 
-    // Strong filter
-    // The decide stage formed the strong p0.
-    assign strong_p0 = apply_delta0[l][9:0];
-    assign strong_q0 = (12'(p1) + 12'(q0) + (12'(q1) << 1) + 12'd2) >> 2;
-
     // Select the line result
     // The stepped p0 and q0 pass one select, whose select is known early. The row pass reads only p0 and q0
     // of a chroma result.
-    assign stepped = apply_row || (apply_filter[l] && !apply_strong[l]);
-    assign kept_p0 = apply_filter[l] ? strong_p0 : p0;
-    assign kept_q0 = apply_filter[l] ? strong_q0[9:0] : q0;
+    assign stepped = apply_row || (apply_filter[l%4] && !apply_strong[l%4]);
+    assign kept_p0 = apply_filter[l%4] ? strong_p0[l%4] : p0;
+    assign kept_q0 = apply_filter[l%4] ? strong_q0[l%4] : q0;
     assign lines_next[40*l +: 40] = {q1, stepped ? q0_stepped : kept_q0, stepped ? p0_stepped : kept_p0, p1};
   end
 
-  // Register the output
-  logic output_clk;
+  // Register the output, one half at a time in ADDB mode
+  logic         output_first_clk;
+  logic         output_second_clk;
+  logic [159:0] lines_first;
+  logic [159:0] lines_second;
 
-  clock_gate u_output_gate (
+  clock_gate u_output_first_gate (
     .clk         (clk),
-    .enable      (apply_valid || apply_row || !rst_n),
+    .enable      (first_half || apply_row || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (output_first_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    lines_out <= lines_next;
+  clock_gate u_output_second_gate (
+    .clk         (clk),
+    .enable      (second_half || apply_row || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_second_clk)
+  );
+
+  always_ff @(posedge output_first_clk) begin
+    lines_first <= lines_next[159:0];
   end
+
+  always_ff @(posedge output_second_clk) begin
+    lines_second <= lines_next[319:160];
+  end
+
+  assign lines_out = {lines_second, lines_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
     end else begin
-      valid_out <= apply_valid;
+      valid_out <= second_half;
     end
   end
 

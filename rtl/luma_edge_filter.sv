@@ -75,57 +75,77 @@ module luma_edge_filter (
   // Transfers with no enabled segment leave both stage clocks off and raise no valid_out.
   // The caller keeps its own copy of the lines in that case.
   logic any_enabled;
+  logic addb_take;
 
   assign any_enabled = param_in[0] || param_in[32];
+  assign addb_take = valid_in && any_enabled;
 
-  // Decide stage: line tests and sums
+  // Track the halves of an ADDB transfer
+  // The ADDB logic serves one segment a cycle. Lines 0 to 3 are decided from lines_in as the transfer comes,
+  // and lines 4 to 7 in the next cycle from the sample registers, while lines 0 to 3 are applied.
+  logic first_half;
+  logic second_half;
+  logic apply_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_half <= 1'b0;
+      second_half <= 1'b0;
+      apply_row <= 1'b0;
+    end else begin
+      first_half <= addb_take;
+      second_half <= first_half;
+      apply_row <= row_in;
+    end
+  end
+
+  // Decide stage: line tests and sums of one segment
   // A segment with bS 4 takes the strong filter, so its three sums are the strong filter's common terms
   // instead of the normal filter's deltas, on the same adders. Each sum is scaled so that the register takes
   // the same bits in both cases: p1 + p0 + q0 + q1 + 2 in place of delta0, and p2 + p1 + p0 + q0 + 2 and
   // q2 + q1 + q0 + p0 + 2 in place of the delta1 sums. The apply stage clips the deltas.
-  logic [79:0] decide_samples [8];
-  logic        decide_filter [8];
-  logic        decide_strong [8];
-  logic        decide_ap [8];
-  logic        decide_aq [8];
-  logic        decide_full_p [8];
-  logic        decide_full_q [8];
-  logic [11:0] decide_edge [8];
-  logic [11:0] decide_side_p [8];
-  logic [11:0] decide_side_q [8];
-  logic [6:0]  decide_limit [2][3];
-  logic [7:0]  decide_limit_less [2][3];
-  logic [7:0]  decide_alpha [2];
-  logic [8:0]  decide_alpha_less [2];
-  logic [7:0]  decide_beta [2];
-  logic [8:0]  decide_beta_less [2];
-  logic [8:0]  decide_near [2];
-  logic [8:0]  decide_near_less [2];
+  logic [79:0] apply_samples [8];
+  logic [31:0] held_param;
+  logic [31:0] decide_param;
+  logic [79:0] decide_lines [4];
+  logic        decide_filter [4];
+  logic        decide_strong [4];
+  logic        decide_ap [4];
+  logic        decide_aq [4];
+  logic        decide_full_p [4];
+  logic        decide_full_q [4];
+  logic [11:0] decide_edge [4];
+  logic [11:0] decide_side_p [4];
+  logic [11:0] decide_side_q [4];
+  logic [6:0]  decide_limit [3];
+  logic [7:0]  decide_limit_less [3];
+  logic [7:0]  decide_alpha;
+  logic [8:0]  decide_alpha_less;
+  logic [7:0]  decide_beta;
+  logic [8:0]  decide_beta_less;
+  logic [8:0]  decide_near;
+  logic [8:0]  decide_near_less;
 
-  // Form the bounds of each segment
+  assign decide_param = first_half ? held_param : param_in[31:0];
+
+  // Form the bounds of the segment
   // The edge decision scales alpha and beta by 4, so the word carries their quarters (alpha in bits 31 to
   // 24, beta in bits 18 to 14) and zeros in the rest of their fields. The tc limits are at most 54, so a
   // bound fits in 7 bits.
-  for (genvar s = 0; s < 2; s++) begin : g_limit
-    assign decide_alpha[s] = param_in[32*s+24 +: 8];
-    assign decide_alpha_less[s] = 9'(decide_alpha[s]) - 9'd1;
-    assign decide_beta[s] = 8'(param_in[32*s+14 +: 5]);
-    assign decide_beta_less[s] = 9'(decide_beta[s]) - 9'd1;
-    assign decide_near[s] = 9'(decide_alpha[s]) + 9'd2;
-    assign decide_near_less[s] = 9'(decide_alpha[s]) + 9'd1;
-    for (genvar k = 0; k < 3; k++) begin : g_step
-      assign decide_limit[s][k] = 7'(param_in[32*s+4 +: 8]) + 7'(2 * k);
-      assign decide_limit_less[s][k] = 8'(decide_limit[s][k]) - 8'd1;
-    end
+  assign decide_alpha = decide_param[31:24];
+  assign decide_alpha_less = 9'(decide_alpha) - 9'd1;
+  assign decide_beta = 8'(decide_param[18:14]);
+  assign decide_beta_less = 9'(decide_beta) - 9'd1;
+  assign decide_near = 9'(decide_alpha) + 9'd2;
+  assign decide_near_less = 9'(decide_alpha) + 9'd1;
+
+  for (genvar k = 0; k < 3; k++) begin : g_step
+    assign decide_limit[k] = 7'(decide_param[11:4]) + 7'(2 * k);
+    assign decide_limit_less[k] = 8'(decide_limit[k]) - 8'd1;
   end
 
-  for (genvar l = 0; l < 8; l++) begin : g_decide
-    logic [31:0]        param;
+  for (genvar s = 0; s < 4; s++) begin : g_decide
     logic [9:0]         p2, p1, p0, q0, q1, q2;
-    logic [7:0]         alpha;
-    logic [8:0]         alpha_less;
-    logic [7:0]         beta;
-    logic [8:0]         beta_less;
     logic [2:0]         bs;
     logic               strong_segment;
     logic               near;
@@ -140,34 +160,30 @@ module luma_edge_filter (
     logic [15:0]        side_term_p;
     logic [15:0]        side_term_q;
 
-    assign param = param_in[32*(l/4) +: 32];
-    assign bs = param[3:1];
-    assign alpha = decide_alpha[l/4];
-    assign alpha_less = decide_alpha_less[l/4];
-    assign beta = decide_beta[l/4];
-    assign beta_less = decide_beta_less[l/4];
+    assign decide_lines[s] = first_half ? apply_samples[4+s] : lines_in[80*s +: 80];
+    assign bs = decide_param[3:1];
     assign strong_segment = (bs == BS_INTRA_STRONG);
 
-    assign p2 = lines_in[10*(8*l+1) +: 10];
-    assign p1 = lines_in[10*(8*l+2) +: 10];
-    assign p0 = lines_in[10*(8*l+3) +: 10];
-    assign q0 = lines_in[10*(8*l+4) +: 10];
-    assign q1 = lines_in[10*(8*l+5) +: 10];
-    assign q2 = lines_in[10*(8*l+6) +: 10];
+    assign p2 = decide_lines[s][10 +: 10];
+    assign p1 = decide_lines[s][20 +: 10];
+    assign p0 = decide_lines[s][30 +: 10];
+    assign q0 = decide_lines[s][40 +: 10];
+    assign q1 = decide_lines[s][50 +: 10];
+    assign q2 = decide_lines[s][60 +: 10];
 
     // Test the line
     assign edge_step = 11'(p0) - 11'(q0);
-    assign decide_ap[l] = inside_quarter(11'(p2) - 11'(p0), beta, beta_less);
-    assign decide_aq[l] = inside_quarter(11'(q2) - 11'(q0), beta, beta_less);
-    assign near = inside_limit(edge_step, decide_near[l/4], decide_near_less[l/4]);
+    assign decide_ap[s] = inside_quarter(11'(p2) - 11'(p0), decide_beta, decide_beta_less);
+    assign decide_aq[s] = inside_quarter(11'(q2) - 11'(q0), decide_beta, decide_beta_less);
+    assign near = inside_limit(edge_step, decide_near, decide_near_less);
 
-    assign decide_filter[l] = param[0] && (bs != 3'd0) && inside_quarter(edge_step, alpha, alpha_less)
-                              && inside_quarter(11'(p1) - 11'(p0), beta, beta_less)
-                              && inside_quarter(11'(q1) - 11'(q0), beta, beta_less);
-    assign decide_strong[l] = strong_segment;
-    assign decide_full_p[l] = decide_ap[l] && near;
-    assign decide_full_q[l] = decide_aq[l] && near;
-    assign decide_samples[l] = lines_in[80*l +: 80];
+    assign decide_filter[s] = decide_param[0] && (bs != 3'd0)
+                              && inside_quarter(edge_step, decide_alpha, decide_alpha_less)
+                              && inside_quarter(11'(p1) - 11'(p0), decide_beta, decide_beta_less)
+                              && inside_quarter(11'(q1) - 11'(q0), decide_beta, decide_beta_less);
+    assign decide_strong[s] = strong_segment;
+    assign decide_full_p[s] = decide_ap[s] && near;
+    assign decide_full_q[s] = decide_aq[s] && near;
 
     // Form the sums
     // The normal filter's terms are 4 q0 - 4 p0 + p1 - q1 + 4 and 3 (p2 + p0 + q0) - 8 p1 - q1, with each
@@ -196,85 +212,146 @@ module luma_edge_filter (
     assign side_term_q = side_operand_q[0] + side_operand_q[1] + side_operand_q[2] + side_operand_q[3]
                        + side_operand_q[4];
 
-    assign decide_edge[l] = edge_term[14:3];
-    assign decide_side_p[l] = side_term_p[15:4];
-    assign decide_side_q[l] = side_term_q[15:4];
+    assign decide_edge[s] = edge_term[14:3];
+    assign decide_side_p[s] = side_term_p[15:4];
+    assign decide_side_q[s] = side_term_q[15:4];
+  end
+
+  // Hold the samples
+  // A transfer loads all eight lines, and in non-ADDB mode the row pass loads its picked lines every cycle,
+  // without the decide logic. The word of segment 1 is held for the second half.
+  logic [5:0] apply_row_limit [2];
+  logic       sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (addb_take || row_in || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      apply_samples[l] <= lines_in[80*l +: 80];
+      if (row_in) begin
+        apply_samples[l][20 +: 40] <= row_lines_in[40*l +: 40];
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      apply_row_limit[s] <= row_limit_in[6*s +: 6];
+    end
+    held_param <= param_in[63:32];
   end
 
   // Hold the decide stage
-  // In non-ADDB mode the row pass loads its picked lines into the sample registers every cycle, without the
-  // decide logic, and the apply stage filters them.
-  logic [79:0] apply_samples [8];
-  logic        apply_filter [8];
-  logic        apply_strong [8];
-  logic        apply_ap [8];
-  logic        apply_aq [8];
-  logic        apply_full_p [8];
-  logic        apply_full_q [8];
-  logic [11:0] apply_edge [8];
-  logic [11:0] apply_side_p [8];
-  logic [11:0] apply_side_q [8];
-  logic [6:0]  apply_limit [2][3];
-  logic [7:0]  apply_limit_less [2][3];
-  logic [5:0]  apply_row_limit [2];
-  logic        apply_valid;
-  logic        apply_row;
-  logic        decide_clk;
+  logic       apply_filter [4];
+  logic       apply_strong [4];
+  logic       apply_ap [4];
+  logic       apply_aq [4];
+  logic       apply_full_p [4];
+  logic       apply_full_q [4];
+  logic [11:0] apply_edge [4];
+  logic [11:0] apply_side_p [4];
+  logic [11:0] apply_side_q [4];
+  logic [6:0] apply_limit [3];
+  logic [7:0] apply_limit_less [3];
+  logic       decide_clk;
 
   clock_gate u_decide_gate (
     .clk         (clk),
-    .enable      ((valid_in && any_enabled) || row_in || !rst_n),
+    .enable      (addb_take || first_half || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (decide_clk)
   );
 
   always_ff @(posedge decide_clk) begin
-    for (int l = 0; l < 8; l++) begin
-      apply_samples[l] <= decide_samples[l];
-      if (row_in) begin
-        apply_samples[l][20 +: 40] <= row_lines_in[40*l +: 40];
-      end
-      apply_filter[l] <= decide_filter[l];
-      apply_strong[l] <= decide_strong[l];
-      apply_ap[l] <= decide_ap[l];
-      apply_aq[l] <= decide_aq[l];
-      apply_full_p[l] <= decide_full_p[l];
-      apply_full_q[l] <= decide_full_q[l];
-      apply_edge[l] <= decide_edge[l];
-      apply_side_p[l] <= decide_side_p[l];
-      apply_side_q[l] <= decide_side_q[l];
+    for (int s = 0; s < 4; s++) begin
+      apply_filter[s] <= decide_filter[s];
+      apply_strong[s] <= decide_strong[s];
+      apply_ap[s] <= decide_ap[s];
+      apply_aq[s] <= decide_aq[s];
+      apply_full_p[s] <= decide_full_p[s];
+      apply_full_q[s] <= decide_full_q[s];
+      apply_edge[s] <= decide_edge[s];
+      apply_side_p[s] <= decide_side_p[s];
+      apply_side_q[s] <= decide_side_q[s];
     end
-    for (int s = 0; s < 2; s++) begin
-      for (int k = 0; k < 3; k++) begin
-        apply_limit[s][k] <= decide_limit[s][k];
-        apply_limit_less[s][k] <= decide_limit_less[s][k];
-      end
-      apply_row_limit[s] <= row_limit_in[6*s +: 6];
+    for (int k = 0; k < 3; k++) begin
+      apply_limit[k] <= decide_limit[k];
+      apply_limit_less[k] <= decide_limit_less[k];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_valid <= 1'b0;
-      apply_row <= 1'b0;
-    end else begin
-      apply_valid <= valid_in && any_enabled;
-      apply_row <= row_in;
-    end
+  // Apply stage: clipped deltas and strong results of one segment
+  logic signed [6:0] addb_delta0 [4];
+  logic signed [6:0] addb_delta1_p [4];
+  logic signed [6:0] addb_delta1_q [4];
+  logic [79:0]       strong_line [4];
+  logic              addb_strong [4];
+  logic              addb_stepped [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_segment
+    logic [79:0] samples;
+    logic [9:0]  p3, p2, p1, p0, q0, q1, q2, q3;
+    logic [1:0]  flat_sides;
+    logic [12:0] full_p0, full_p1;
+    logic [12:0] full_q0, full_q1;
+    logic [12:0] strong_sum_p, strong_sum_q;
+
+    assign samples = second_half ? apply_samples[4+s] : apply_samples[s];
+    assign p3 = samples[0  +: 10];
+    assign p2 = samples[10 +: 10];
+    assign p1 = samples[20 +: 10];
+    assign p0 = samples[30 +: 10];
+    assign q0 = samples[40 +: 10];
+    assign q1 = samples[50 +: 10];
+    assign q2 = samples[60 +: 10];
+    assign q3 = samples[70 +: 10];
+
+    // Clip the ADDB deltas
+    assign flat_sides = 2'(apply_ap[s]) + 2'(apply_aq[s]);
+    assign addb_delta0[s] = clip_delta(apply_edge[s][10:0], apply_limit[flat_sides], apply_limit_less[flat_sides]);
+    assign addb_delta1_p[s] = apply_ap[s] ? clip_delta(apply_side_p[s][10:0], apply_limit[0], apply_limit_less[0])
+                                          : 7'sd0;
+    assign addb_delta1_q[s] = apply_aq[s] ? clip_delta(apply_side_q[s][10:0], apply_limit[0], apply_limit_less[0])
+                                          : 7'sd0;
+
+    // Strong filter, with the short form where the side is not flat
+    // The decide stage's three sums each carry a rounding 2. A side takes either the full form or the short
+    // one, so one sum gives its full p2 (2 p3 + 2 p2 + the side sum + 2) or its short p0 (2 p1 + p0 + q1 + 2).
+    assign full_p1 = 13'(apply_side_p[s]) >> 2;
+    assign full_p0 = (13'(apply_side_p[s]) + 13'(apply_edge[s])) >> 3;
+    assign full_q1 = 13'(apply_side_q[s]) >> 2;
+    assign full_q0 = (13'(apply_side_q[s]) + 13'(apply_edge[s])) >> 3;
+    assign strong_sum_p = (apply_full_p[s] ? 13'(p3) << 1 : 13'(p1) << 1)
+                        + (apply_full_p[s] ? 13'(p2) << 1 : 13'(p0))
+                        + (apply_full_p[s] ? 13'(apply_side_p[s]) : 13'(q1)) + 13'd2;
+    assign strong_sum_q = (apply_full_q[s] ? 13'(q3) << 1 : 13'(q1) << 1)
+                        + (apply_full_q[s] ? 13'(q2) << 1 : 13'(q0))
+                        + (apply_full_q[s] ? 13'(apply_side_q[s]) : 13'(p1)) + 13'd2;
+
+    assign strong_line[s][0  +: 10] = p3;
+    assign strong_line[s][10 +: 10] = apply_full_p[s] ? strong_sum_p[12:3] : p2;
+    assign strong_line[s][20 +: 10] = apply_full_p[s] ? full_p1[9:0] : p1;
+    assign strong_line[s][30 +: 10] = apply_full_p[s] ? full_p0[9:0] : strong_sum_p[11:2];
+    assign strong_line[s][40 +: 10] = apply_full_q[s] ? full_q0[9:0] : strong_sum_q[11:2];
+    assign strong_line[s][50 +: 10] = apply_full_q[s] ? full_q1[9:0] : q1;
+    assign strong_line[s][60 +: 10] = apply_full_q[s] ? strong_sum_q[12:3] : q2;
+    assign strong_line[s][70 +: 10] = q3;
+
+    assign addb_strong[s] = apply_filter[s] && apply_strong[s];
+    assign addb_stepped[s] = apply_filter[s] && !apply_strong[s];
   end
 
-  // Apply stage: normal and strong filters, and the non-ADDB filter
+  // Apply stage: steps of each line, and the non-ADDB filter
   // p0 and q0 take the non-ADDB inner step or the normal filter's delta0 on the same adders, one for each
   // direction, and select late by the sign. The outer step of p1 and q1 shares its adder with the normal
   // filter's delta1, and half the inner step takes one adder for both signs, whose sign is known early.
+  // Lines 0 to 3 and 4 to 7 take the ADDB results in turn.
   logic [639:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply
-    logic [9:0]         p3, p2, p1, p0, q0, q1, q2, q3;
-    logic [1:0]         flat_sides;
-    logic signed [6:0]  addb_delta0;
-    logic signed [6:0]  addb_delta1_p;
-    logic signed [6:0]  addb_delta1_q;
+    logic [9:0]         p1, p0, q0, q1;
     logic signed [13:0] row_sum;
     logic signed [13:0] row_sum_negated;
     logic [13:0]        row_partial [3];
@@ -307,32 +384,15 @@ module luma_edge_filter (
     logic [9:0]         q1_stepped;
     logic [9:0]         p1_halved;
     logic [9:0]         q1_halved;
-    logic [12:0]        full_p0, full_p1;
-    logic [12:0]        full_q0, full_q1;
-    logic [12:0]        strong_sum_p, strong_sum_q;
     logic               stepped;
     logic               halved_p1;
     logic               halved_q1;
-    logic [79:0]        strong_line;
     logic [79:0]        kept_line;
 
-    assign p3 = apply_samples[l][0  +: 10];
-    assign p2 = apply_samples[l][10 +: 10];
     assign p1 = apply_samples[l][20 +: 10];
     assign p0 = apply_samples[l][30 +: 10];
     assign q0 = apply_samples[l][40 +: 10];
     assign q1 = apply_samples[l][50 +: 10];
-    assign q2 = apply_samples[l][60 +: 10];
-    assign q3 = apply_samples[l][70 +: 10];
-
-    // Clip the ADDB deltas
-    assign flat_sides = 2'(apply_ap[l]) + 2'(apply_aq[l]);
-    assign addb_delta0 = clip_delta(apply_edge[l][10:0], apply_limit[l/4][flat_sides],
-                                    apply_limit_less[l/4][flat_sides]);
-    assign addb_delta1_p = apply_ap[l] ? clip_delta(apply_side_p[l][10:0], apply_limit[l/4][0],
-                                                    apply_limit_less[l/4][0]) : 7'sd0;
-    assign addb_delta1_q = apply_aq[l] ? clip_delta(apply_side_q[l][10:0], apply_limit[l/4][0],
-                                                    apply_limit_less[l/4][0]) : 7'sd0;
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
@@ -370,8 +430,10 @@ module luma_edge_filter (
     // Step p1 and q1 by the outer step or the normal filter's delta1
     // The outer step moves p1 against the sign of p1 - q1, and q1 the other way, so one of the two takes the
     // complement and a carry.
-    assign step_p1 = !apply_row ? 12'(addb_delta1_p) : outer_negative ? 12'(outer_half[4:0]) : ~12'(outer_half[4:0]);
-    assign step_q1 = !apply_row ? 12'(addb_delta1_q) : outer_negative ? ~12'(outer_half[4:0]) : 12'(outer_half[4:0]);
+    assign step_p1 = !apply_row ? 12'(addb_delta1_p[l%4])
+                   : outer_negative ? 12'(outer_half[4:0]) : ~12'(outer_half[4:0]);
+    assign step_q1 = !apply_row ? 12'(addb_delta1_q[l%4])
+                   : outer_negative ? ~12'(outer_half[4:0]) : 12'(outer_half[4:0]);
     assign p1_stepped = clip_sample(signed'(12'(p1) + step_p1 + 12'(apply_row && !outer_negative)));
     assign q1_stepped = clip_sample(signed'(12'(q1) + step_q1 + 12'(apply_row && outer_negative)));
 
@@ -384,10 +446,10 @@ module luma_edge_filter (
     // Step p0 and q0 by the inner step or the normal filter's delta0
     // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
     // or delta0 and selects late by the sign. The mode is known from the start of the cycle.
-    assign falling = apply_row ? row_negative : addb_delta0[6];
-    assign rise = apply_row ? limit : 6'(addb_delta0);
-    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0);
-    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0);
+    assign falling = apply_row ? row_negative : addb_delta0[l%4][6];
+    assign rise = apply_row ? limit : 6'(addb_delta0[l%4]);
+    assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0[l%4]);
+    assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0[l%4]);
     assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
     assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
     assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
@@ -395,36 +457,13 @@ module luma_edge_filter (
     assign p0_stepped = falling ? p0_down : p0_up;
     assign q0_stepped = falling ? q0_up : q0_down;
 
-    // Strong filter, with the short form where the side is not flat
-    // The decide stage's three sums each carry a rounding 2. A side takes either the full form or the short
-    // one, so one sum gives its full p2 (2 p3 + 2 p2 + the side sum + 2) or its short p0 (2 p1 + p0 + q1 + 2).
-    assign full_p1 = 13'(apply_side_p[l]) >> 2;
-    assign full_p0 = (13'(apply_side_p[l]) + 13'(apply_edge[l])) >> 3;
-    assign full_q1 = 13'(apply_side_q[l]) >> 2;
-    assign full_q0 = (13'(apply_side_q[l]) + 13'(apply_edge[l])) >> 3;
-    assign strong_sum_p = (apply_full_p[l] ? 13'(p3) << 1 : 13'(p1) << 1)
-                        + (apply_full_p[l] ? 13'(p2) << 1 : 13'(p0))
-                        + (apply_full_p[l] ? 13'(apply_side_p[l]) : 13'(q1)) + 13'd2;
-    assign strong_sum_q = (apply_full_q[l] ? 13'(q3) << 1 : 13'(q1) << 1)
-                        + (apply_full_q[l] ? 13'(q2) << 1 : 13'(q0))
-                        + (apply_full_q[l] ? 13'(apply_side_q[l]) : 13'(p1)) + 13'd2;
-
-    assign strong_line[0  +: 10] = p3;
-    assign strong_line[10 +: 10] = apply_full_p[l] ? strong_sum_p[12:3] : p2;
-    assign strong_line[20 +: 10] = apply_full_p[l] ? full_p1[9:0] : p1;
-    assign strong_line[30 +: 10] = apply_full_p[l] ? full_p0[9:0] : strong_sum_p[11:2];
-    assign strong_line[40 +: 10] = apply_full_q[l] ? full_q0[9:0] : strong_sum_q[11:2];
-    assign strong_line[50 +: 10] = apply_full_q[l] ? full_q1[9:0] : q1;
-    assign strong_line[60 +: 10] = apply_full_q[l] ? strong_sum_q[12:3] : q2;
-    assign strong_line[70 +: 10] = q3;
-
     // Select the line result
     // The normal filter and a row transfer take the stepped p1 to q1, a strong line the strong results, and
     // the rest of the line stays. The late steps each pass one select, whose select is known early, except
     // for half the inner step of p1 and q1, which a row transfer takes where the outer step is not the
     // smaller. A row transfer leaves p3, p2, q2 and q3 as they came.
-    assign stepped = apply_row || (apply_filter[l] && !apply_strong[l]);
-    assign kept_line = (apply_filter[l] && apply_strong[l] && !apply_row) ? strong_line : apply_samples[l];
+    assign stepped = apply_row || addb_stepped[l%4];
+    assign kept_line = (addb_strong[l%4] && !apply_row) ? strong_line[l%4] : apply_samples[l];
     assign halved_p1 = apply_row && !outer_smaller;
     assign halved_q1 = apply_row && !outer_smaller;
     assign lines_next[80*l +: 80] = {kept_line[60 +: 20],
@@ -435,25 +474,42 @@ module luma_edge_filter (
                                      kept_line[0 +: 20]};
   end
 
-  // Register the output
-  logic output_clk;
+  // Register the output, one half at a time in ADDB mode
+  logic output_first_clk;
+  logic output_second_clk;
 
-  clock_gate u_output_gate (
+  clock_gate u_output_first_gate (
     .clk         (clk),
-    .enable      (apply_valid || apply_row || !rst_n),
+    .enable      (first_half || apply_row || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (output_first_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    lines_out <= lines_next;
+  clock_gate u_output_second_gate (
+    .clk         (clk),
+    .enable      (second_half || apply_row || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_second_clk)
+  );
+
+  logic [319:0] lines_first;
+  logic [319:0] lines_second;
+
+  always_ff @(posedge output_first_clk) begin
+    lines_first <= lines_next[319:0];
   end
+
+  always_ff @(posedge output_second_clk) begin
+    lines_second <= lines_next[639:320];
+  end
+
+  assign lines_out = {lines_second, lines_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
     end else begin
-      valid_out <= apply_valid;
+      valid_out <= second_half;
     end
   end
 

@@ -955,10 +955,44 @@ The chroma filter changes p0 and q0. Every output is clipped to 0 to 1023.
 Filters
 ~~~~~~~
 
-Each filter takes eight lines in one cycle (``valid_in`` or ``row_in``) and
-returns them two cycles later in its output register, the luma filter's
-lines as p3 to q3 and the chroma filter's as p1 to q1. Both stages are
-clock-gated, and a window's transfer with no enabled segment loads neither.
+Each filter takes eight lines in one cycle (``valid_in`` or ``row_in``) into
+its output register, the luma filter's lines as p3 to q3 and the chroma
+filter's as p1 to q1. A row transfer returns all eight lines two cycles
+later, so the row pass can send one every cycle. The ADDB logic (line tests,
+sums, delta clips and strong results) serves four lines a cycle, because a
+window transfer comes at most one cycle in eight. An ADDB transfer is
+therefore decided in two halves: lines 0 to 3 (the first luma segment, the
+first two chroma segments) from ``lines_in`` as it comes, and lines 4 to 7 in
+the next cycle from the sample registers, with the words of their segments
+held from the transfer. Lines 0 to 3 reach the output register two cycles
+after ``valid_in``, lines 4 to 7 three cycles after it, and ``valid_out``
+rises with the second half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Transfer
+     - ``valid_out`` after
+     - Rule for the caller
+   * - ADDB (``valid_in`` with an enabled segment)
+     - 3 cycles
+     - No transfer in the next cycle. ``lines_in`` and ``param_in`` are read
+       only in the cycle of ``valid_in``.
+   * - Row pass (``row_in``)
+     - none, result 2 cycles later
+     - Never in the cycle of ``valid_in``.
+
+The staging registers wait for ``valid_out`` of both filters before the next
+pass, so a window takes one cycle more in each pass than with a latency of
+two. The windows of a unit still hide behind the drain's 12 beats, and a
+unit's interval grows by one or two cycles in ADDB mode (``make
+rate-pictures`` on commit ab7fe39: 1,000 cycles at the corner of a 256x256
+picture of 8x8 intra CUs, against 998 before). A block's vertical result
+reaches the horizontal decision 4 cycles after the vertical launch, within
+the architecture's 8. The sample, decide and output registers are each
+clock-gated, the output register in two halves, and a window's transfer with
+no enabled segment loads none of them.
 
 Each segment of ``param_in`` is a word of the edge decision. The filters
 read alpha and beta as multiples of 4, as the edge decision scales them, so
@@ -990,7 +1024,7 @@ the bits below and above the table entries must be zero.
      - What it forms
    * - Decide
      - The line tests, and three sums of each luma line (one of each chroma
-       line) from ``lines_in``. For a segment with bS 1 to 3 they are the
+       line) of the half. For a segment with bS 1 to 3 they are the
        normal filter's deltas before clipping. For bS 4 the same adders form
        the strong filter's common terms, p2 + p1 + p0 + q0, q2 + q1 + q0 +
        p0 and p1 + p0 + q0 + q1, each plus its rounding 2 (for chroma the
@@ -1757,10 +1791,11 @@ Only the edge decision is within its budget (section on the cell budget). The
 two rows of 17 blocks (9,195 flip-flops), the write-back, line-word and chroma
 selects on the previous and current rows keep the transpose stage about three
 and a half times over. The filters carry the four-tap filter of the row pass for both
-directions beside their ADDB logic, in the apply stage alone. After sharing
-their adders between the modes and testing magnitudes against the table
-entries (section on the filters), they stay 1.8 and 2.0 times over (29,486
-and 12,176 generic cells on 66df11f). Where the cells of
+directions and eight lines beside their ADDB logic, in the apply stage
+alone. After sharing their adders between the modes, testing magnitudes
+against the table entries and deciding an ADDB transfer in two halves of
+four lines (section on the filters), they stay 1.35 and 1.66 times over
+(21,566 and 9,966 generic cells on ab7fe39). Where the cells of
 the transpose stage and of the filters go is recorded in
 ``runs/deblocking_cells.rst``.
 
@@ -1940,10 +1975,11 @@ clock tree and hold repair come on top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 13 13 13 13 12
+   :widths: 24 9 11 11 11 11 11 12
 
    * - Unit
      - Budget
+     - ab7fe39
      - af6bd97
      - 9c62a2b
      - 6bb3dc9
@@ -1951,6 +1987,7 @@ clock tree and hold repair come on top.
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
+     - 47,923 (9 lanes)
      - 47,831 (9 lanes)
      - 53,519 (9 lanes)
      - 55,803 (9 lanes)
@@ -1958,6 +1995,7 @@ clock tree and hold repair come on top.
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
+     - 56,170
      - 56,120
      - 64,120
      - 100,531
@@ -1965,6 +2003,7 @@ clock tree and hold repair come on top.
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
+     - 21,566
      - 29,415
      - 34,228
      - 39,775
@@ -1972,6 +2011,7 @@ clock tree and hold repair come on top.
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
+     - 9,966
      - 12,233
      - 14,267
      - 14,855
@@ -1979,6 +2019,7 @@ clock tree and hold repair come on top.
      - 9,752
    * - Edge decision
      - 8,000
+     - 8,055
      - 7,980
      - 7,981
      - 8,035
@@ -1987,6 +2028,7 @@ clock tree and hold repair come on top.
    * - Buffer access and fill
      - 7,500
      - 7,426
+     - 7,426
      - 7,428
      - 7,016
      - 7,016
@@ -1994,12 +2036,14 @@ clock tree and hold repair come on top.
    * - Control, register port and links
      - 3,500
      - 2,388
+     - 2,388
      - 2,360
      - 2,350
      - 2,350
      - 2,230
    * - Whole block
      - 79,000
+     - 153,512
      - 163,411
      - 183,921
      - 228,383
@@ -2042,6 +2086,13 @@ filters test magnitudes against the table entries and select each output
 once. The whole block is still about 2.1 times its budget, and its 212,171
 mapped cells (CI of af6bd97) are 1.41 times the sign-off bar (design review
 I-1).
+
+On ab7fe39 the ADDB logic of each filter (line tests, decide sums, delta
+clips and strong results) serves four lines a cycle and takes a window
+transfer in two halves, while the four-tap filter keeps eight lines a cycle
+for the row pass (section on the filters). The filters fall by 7,849 and
+2,267 cells, the whole block to 153,512, and ``make synth`` maps it to
+202,928 cells, 1.35 times the sign-off bar.
 
 Floorplan
 ---------

@@ -68,32 +68,42 @@ against 39,775 and 14,855 in ``make unit-cells``.
      - luma, 908d17b
      - luma, af42416
      - luma, 66df11f
+     - luma, ab7fe39
      - chroma, 908d17b
      - chroma, af42416
      - chroma, 66df11f
+     - chroma, ab7fe39
    * - whole filter
      - 39,862
      - 34,129
      - 29,350
+     - 21,589
      - 14,857
      - 14,256
      - 12,185
+     - 9,997
    * - flip-flops
      - 1,637
      - 1,661
      - 1,703
+     - 1,524
      - 797
      - 797
      - 829
+     - 798
    * - strong filter (bS 4)
      - 13,151
      - 9,005
      - 6,867
+     - 4,678
      - 1,968
      - 1,610
      - 1,466
+     - 1,237
    * - normal filter (bS 1 to 3), decide sums, clips and adds
      - 11,576
+     - not measured
+     - not measured
      - not measured
      - not measured
      - not measured
@@ -103,21 +113,26 @@ against 39,775 and 14,855 in ``make unit-cells``.
      - 8,995
      - 6,585
      - 6,512
+     - 6,477
      - 4,992
      - 4,686
      - 3,832
+     - 4,196
    * - line tests (alpha, beta, flat sides, near edge)
      - 5,914
      - 5,743
      - 3,979
+     - 2,006
      - 3,120
      - 3,235
      - 2,299
+     - 1,193
 
 The column of 66df11f cuts the four-tap filter by holding the registered row bit at 0, and the line tests by
 putting one sample bit in place of each test, so that the logic behind the tests stays. The same cuts of
 a078089, whose filters are those of af42416, give 7,494 and 5,778 cells for luma and 4,692 and 3,257 for chroma,
-so only the four-tap row of luma was cut differently before.
+so only the four-tap row of luma was cut differently before. The column of ab7fe39 makes the same cuts, with
+the ADDB logic serving four lines (section on the two halves below).
 
 An adder takes about 5 generic cells per bit, so each two-input addition of samples costs 45 to 60 cells.
 On main the luma filter forms 36 such additions per line for the strong filter, 12 for the normal filter's
@@ -190,7 +205,7 @@ Counters in a copy of main's filters outside the repository, on bench runs built
 An ADDB transfer comes in at most one cycle in eight, but 91% of those in ``workload`` filter all eight lines
 at once, and a row transfer comes every cycle of the pass with both segments in 77% of them. The ports take and
 return eight lines with a fixed latency of two cycles, so a filter of four lines used twice would change the
-ports' timing. The eight lines stay.
+ports' timing. The eight lines stayed until ab7fe39, which decides an ADDB transfer in two halves (below).
 
 Changes
 -------
@@ -920,6 +935,131 @@ lock,design,bench,mutants -j 3 --out build/so_mutants_c5``) passes: 30 of 30 mut
 of 20 in control logic are caught, with one more drawn mutant replaced as proved equivalent (an address bit of the
 write to ``row_written``). Coverage, the gate-level bench and equivalence were not run.
 
+ADDB logic in two halves
+------------------------
+
+On main (e9caef8) ``make unit-cells`` gives the luma filter 29,415 cells and the chroma filter 12,233, against
+budgets of 16,000 and 6,000. A window transfer comes at most one cycle in eight, and the staging registers wait
+for ``valid_out`` before the next pass, so the ADDB logic need not serve eight lines a cycle. Before the change,
+each filter alone (the script above) was synthesized once as it stood and once with the decide stage's results of
+lines 4 to 7 held at 0 (filter, strong, flat-side and near bits, the three sums), so that their tests, sums, delta
+clips and strong results go and the four-tap filter and the shared adders stay. That took the luma filter from
+29,350 to 19,462 cells and the chroma filter from 12,154 to 8,972, so the split could save up to 9,888 and 3,182
+cells less its selects.
+
+ab7fe39 decides an ADDB transfer in two halves. Lines 0 to 3 are decided from ``lines_in`` as the transfer comes,
+and lines 4 to 7 in the next cycle from the sample registers, with the parameter words of their segments held from
+the transfer (the staging stage loads the horizontal words one cycle after the vertical launch). The apply stage
+clips the deltas and forms the strong results of the half in four slots, which feed the per-line adders of both
+halves, and each half of the output register has its own clock gate. ``valid_out`` rises three cycles after
+``valid_in`` instead of two. A row transfer still loads all eight lines and returns two cycles later. The transpose
+stage is not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - e9caef8 (main)
+     - ab7fe39
+   * - luma filter alone
+     - 29,350
+     - 21,589
+   * - chroma filter alone
+     - 12,154
+     - 9,997
+   * - luma filter, ``make unit-cells``
+     - 29,415
+     - 21,566
+   * - chroma filter, ``make unit-cells``
+     - 12,233
+     - 9,966
+   * - whole block, ``make unit-cells``
+     - 163,411
+     - 153,512
+   * - ``make synth``, mapped cells
+     - 212,171 (CI of af6bd97)
+     - 202,928
+
+The filters fall by 7,849 and 2,267 cells. The other units of ``make unit-cells`` moved by 50 to 92 cells with
+unchanged RTL. The selects of the halves cost about 2,100 luma and 1,000 chroma cells of the ceiling above. The
+flip-flops fall from 1,703 to 1,524 in the luma filter and from 829 to 798 in the chroma filter.
+
+``make synth`` (``FLOW_THREADS=2``) and ``scripts/violating_paths.tcl`` under ``sta`` on ``build/flow/synth.v``
+(SS, ``func.sdc``, pin loads only) find no violating endpoint (worst +11.4 ps, ``scripts/path_groups.py``: ``FAIL,
+no violating endpoint in the file``). With ``-slack_max`` raised to 60 ps in a copy of the script outside the
+repository, the worst endpoint of each filter stage is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - 44dfd90 (ps)
+     - ab7fe39 (ps)
+   * - luma decide stage
+     - 47.4
+     - 11.4, from ``first_half`` into ``apply_side_p``
+   * - luma output register
+     - 45.0
+     - 22.3
+   * - chroma decide stage
+     - above 60
+     - 54.5
+   * - chroma output register
+     - 38.6
+     - 19.5, from ``apply_take_left``
+
+The new worst path is the half select, which drives the samples and word of every slot into the luma decide
+stage. Only one synthesis was made, and the flat ABC run moves these paths by tens of picoseconds from run to run.
+
+``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 3 --out build/so_split`` passes 16 of 16
+items (lock not applicable in the worktree), with 892 cycles a unit in ``workload`` against 891 on main. ``make
+rate-pictures RATE_JOBS=3`` passes 24 of 24 runs. Against the same command on an export of main, every non-ADDB
+interval is unchanged and the ADDB intervals grow by 1 to 2 cycles. The corner unit of each ADDB picture takes
+1,000 cycles against 998, which meets the limit of at most 1,000 with no cycle to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ADDB case
+     - inner units, main
+     - inner units, ab7fe39
+     - corner, main
+     - corner, ab7fe39
+   * - ``intra_8x8_addb``
+     - 791 to 826
+     - 792 to 828
+     - 998
+     - 1,000
+   * - ``random_trees_addb``
+     - 791 to 894
+     - 792 to 895
+     - 998
+     - 1,000
+   * - ``suco_strips_addb``, ``strips_left_first_addb``
+     - 791 to 826
+     - 792 to 828
+     - 998
+     - 1,000
+
+Outside the repository the filters of ab7fe39 ran under Verilator beside those of e9caef8 on 400,000 random
+cycles of both modes, three times (seeds 1 and 2, and seed 3 with mostly row transfers), with resets, random
+parameter words in the edge decision's form, samples spread around one level per line with some at 0 and 1023,
+random row limits and forwarding bits, and new random ``lines_in`` and ``param_in`` in every cycle. The stimulus
+keeps the transpose stage's rules: no transfer in the cycle after an ADDB transfer, and never an ADDB and a row
+transfer together. Each ADDB result and ``valid_out`` of the new filters was held against the old ones one cycle
+earlier, and each row result in the same cycle. About 99,700 ADDB results and 133,300 to 188,400 row results
+matched in every run. At most two row results in a run were left out, where the chroma forwarding took a sample
+from an output register last loaded during reset, which nothing reads in the design because a waiting edge needs
+a vertical segment issued after reset. Three single changes were each caught by the same comparison (25,010,
+68,798 and 12,690 mismatches): the strong slots reading lines 0 to 3 in both halves, the chroma decide stage
+reading ``param_in`` instead of the held words in the second half, and the strong luma q-side rounding 2 made 3.
+
+The mutant run on ab7fe39 (``signoff run signoff/gloucester_dbf.toml --only lock,design,bench,mutants -j 3 --out
+build/so_mutants``) catches 30 of 30 mutants drawn over all modules and 20 of 20 in control logic, with one more
+drawn mutant proved equivalent and replaced (an address bit of the write to ``row_written``, as on e190492). The
+two drawn in the filters and the one on the luma filter's ``valid_out`` at the staging registers are caught.
+Coverage, ``make rate-nonaddb``, the gate-level bench and the layout flow past synthesis were not run.
+
 What remains
 ------------
 
@@ -934,8 +1074,8 @@ the current row's chroma (vertical and horizontal picks), where the order of the
 The filters grew because each now carries the four-tap filter for eight lines beside its ADDB logic, with adders of
 its own for timing.
 
-The filters are still 1.8 and 2.0 times their budgets on 66df11f. Each must take and filter eight lines in one
-cycle in both modes at a fixed latency of two cycles. Of the luma filter's 29,350 cells alone, the line tests take
+The filters were still 1.8 and 2.0 times their budgets on 66df11f, and are 1.35 and 1.66 times on ab7fe39, where
+the ADDB logic serves four lines a cycle and the four-tap filter of the row pass eight. Of the luma filter's 29,350 cells alone, the line tests take
 3,979, the strong filter 6,867 and the four-tap filter 6,512, and the normal filter's sums and clips most of the
 rest. Of the two steps named here before, ec2b663 took the second, tests narrowed to the edge decision's words.
 The first is still open:

@@ -8,13 +8,15 @@ redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for th
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
 their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
-from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and for the edge filters whose
+ADDB logic serves four lines a cycle (ab7fe39, on its own branch from e9caef8, whose RTL is af6bd97's apart from
+the HTDF lane check of 2a386b0). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8
+   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8 8
 
    * - Unit
      - Budget
@@ -29,6 +31,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 9debe76
      - e190492
      - af6bd97 (merge)
+     - ab7fe39 (filters5)
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -42,6 +45,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 47,870
      - 53,588
      - 47,831
+     - 47,923
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -55,6 +59,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 63,450
      - 56,539
      - 56,120
+     - 56,170
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -68,6 +73,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 34,213
      - 34,233
      - 29,415
+     - 21,566
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -81,6 +87,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 14,260
      - 14,268
      - 12,233
+     - 9,966
    * - Edge decision
      - 8,000
      - 8,029
@@ -94,6 +101,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,023
      - 8,010
      - 7,980
+     - 8,055
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -106,6 +114,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
    * - Control, register port and links
      - 3,500
@@ -120,6 +129,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,360
      - 2,360
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -133,6 +143,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 177,622
      - 176,444
      - 163,411
+     - 153,512
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -456,3 +467,14 @@ These parts were weighed and left as they are:
   within the spread of the tool.
 - Merging the lane selects of windows that several block kinds give to the same lane saved 81 cells, within the
   spread, and was not kept.
+
+Edge filters in two halves
+--------------------------
+
+Between e9caef8 and ab7fe39 only the edge filters changed. Each decides an ADDB transfer in two halves of four
+lines, a cycle apart, and returns it a cycle later than before, while the four-tap filter of the row pass keeps
+eight lines a cycle (``deblocking_cells.rst``, ADDB logic in two halves). ``make unit-cells`` gives the luma filter
+21,566 cells and the chroma filter 9,966, 7,849 and 2,267 fewer than on e9caef8, whose run in the same worktree
+reproduced its column of af6bd97 exactly. The other units moved by 0 to 92 cells with unchanged RTL, and the whole
+block falls by 9,899 to 153,512. Both filters stay over budget (1.35 and 1.66 times). ``make synth`` maps the
+design to 202,928 cells, against 212,171 in the CI run of af6bd97.

@@ -41,6 +41,16 @@ module chroma_edge_filter (
     end
   endfunction
 
+  // Clip a rising sample to 1023
+  function automatic logic [9:0] clip_above(input logic signed [11:0] value);
+    clip_above = (value > 12'sd1023) ? 10'd1023 : value[9:0];
+  endfunction
+
+  // Clip a falling sample to 0
+  function automatic logic [9:0] clip_below(input logic signed [11:0] value);
+    clip_below = (value < 12'sd0) ? 10'd0 : value[9:0];
+  endfunction
+
   // Add three vectors in carry-save form
   function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
     logic [13:0] sum;
@@ -316,14 +326,16 @@ module chroma_edge_filter (
     // Step p0 and q0 by the inner step or the normal filter's delta
     // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
     // or the delta and selects late by the sign. The mode is known from the start of the cycle.
+    // Each adder's result is taken only when its sample moves in its own direction, so it is clipped on that
+    // side alone.
     assign falling = apply_row ? row_negative : addb_delta0[l%4][6];
     assign rise = apply_row ? limit : 6'(addb_delta0[l%4]);
     assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0[l%4]);
     assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0[l%4]);
-    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
-    assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
-    assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
-    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(rise));
+    assign p0_up = clip_above(signed'({2'b0, p0}) + 12'(rise));
+    assign p0_down = clip_below(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
+    assign q0_up = clip_above(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
+    assign q0_down = clip_below(signed'({2'b0, q0}) - 12'(rise));
     assign p0_stepped = falling ? p0_down : p0_up;
     assign q0_stepped = falling ? q0_up : q0_down;
 

@@ -48,6 +48,16 @@ module luma_edge_filter (
     end
   endfunction
 
+  // Clip a rising sample to 1023
+  function automatic logic [9:0] clip_above(input logic signed [11:0] value);
+    clip_above = (value > 12'sd1023) ? 10'd1023 : value[9:0];
+  endfunction
+
+  // Clip a falling sample to 0
+  function automatic logic [9:0] clip_below(input logic signed [11:0] value);
+    clip_below = (value < 12'sd0) ? 10'd0 : value[9:0];
+  endfunction
+
   // Add three vectors in carry-save form
   function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
     logic [13:0] sum;
@@ -286,8 +296,15 @@ module luma_edge_filter (
   logic signed [6:0] addb_delta0 [4];
   logic signed [6:0] addb_delta1_p [4];
   logic signed [6:0] addb_delta1_q [4];
-  logic [79:0]       strong_line [4];
+  logic [9:0]        strong_p2 [4];
+  logic [9:0]        strong_p1 [4];
+  logic [9:0]        strong_p0 [4];
+  logic [9:0]        strong_q0 [4];
+  logic [9:0]        strong_q1 [4];
+  logic [9:0]        strong_q2 [4];
   logic              addb_strong [4];
+  logic              addb_full_p [4];
+  logic              addb_full_q [4];
   logic              addb_stepped [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_segment
@@ -330,16 +347,16 @@ module luma_edge_filter (
                         + (apply_full_q[s] ? 13'(q2) << 1 : 13'(q0))
                         + (apply_full_q[s] ? 13'(apply_side_q[s]) : 13'(p1)) + 13'd2;
 
-    assign strong_line[s][0  +: 10] = p3;
-    assign strong_line[s][10 +: 10] = apply_full_p[s] ? strong_sum_p[12:3] : p2;
-    assign strong_line[s][20 +: 10] = apply_full_p[s] ? full_p1[9:0] : p1;
-    assign strong_line[s][30 +: 10] = apply_full_p[s] ? full_p0[9:0] : strong_sum_p[11:2];
-    assign strong_line[s][40 +: 10] = apply_full_q[s] ? full_q0[9:0] : strong_sum_q[11:2];
-    assign strong_line[s][50 +: 10] = apply_full_q[s] ? full_q1[9:0] : q1;
-    assign strong_line[s][60 +: 10] = apply_full_q[s] ? strong_sum_q[12:3] : q2;
-    assign strong_line[s][70 +: 10] = q3;
+    assign strong_p2[s] = strong_sum_p[12:3];
+    assign strong_p1[s] = full_p1[9:0];
+    assign strong_p0[s] = apply_full_p[s] ? full_p0[9:0] : strong_sum_p[11:2];
+    assign strong_q0[s] = apply_full_q[s] ? full_q0[9:0] : strong_sum_q[11:2];
+    assign strong_q1[s] = full_q1[9:0];
+    assign strong_q2[s] = strong_sum_q[12:3];
 
     assign addb_strong[s] = apply_filter[s] && apply_strong[s];
+    assign addb_full_p[s] = addb_strong[s] && apply_full_p[s];
+    assign addb_full_q[s] = addb_strong[s] && apply_full_q[s];
     assign addb_stepped[s] = apply_filter[s] && !apply_strong[s];
   end
 
@@ -351,7 +368,7 @@ module luma_edge_filter (
   logic [639:0] lines_next;
 
   for (genvar l = 0; l < 8; l++) begin : g_apply
-    logic [9:0]         p1, p0, q0, q1;
+    logic [9:0]         p3, p2, p1, p0, q0, q1, q2, q3;
     logic signed [13:0] row_sum;
     logic signed [13:0] row_sum_negated;
     logic [13:0]        row_partial [3];
@@ -387,12 +404,20 @@ module luma_edge_filter (
     logic               stepped;
     logic               halved_p1;
     logic               halved_q1;
-    logic [79:0]        kept_line;
+    logic               strong_taken;
+    logic               full_p_taken;
+    logic               full_q_taken;
+    logic [9:0]         kept_p2, kept_p1, kept_p0;
+    logic [9:0]         kept_q0, kept_q1, kept_q2;
 
+    assign p3 = apply_samples[l][0  +: 10];
+    assign p2 = apply_samples[l][10 +: 10];
     assign p1 = apply_samples[l][20 +: 10];
     assign p0 = apply_samples[l][30 +: 10];
     assign q0 = apply_samples[l][40 +: 10];
     assign q1 = apply_samples[l][50 +: 10];
+    assign q2 = apply_samples[l][60 +: 10];
+    assign q3 = apply_samples[l][70 +: 10];
 
     // Bound the non-ADDB step
     // The divisions truncate toward zero, so the magnitude of the sum is shifted and its sign put back. The
@@ -446,32 +471,44 @@ module luma_edge_filter (
     // Step p0 and q0 by the inner step or the normal filter's delta0
     // Both modes share one adder for each direction of each sample, so each adder takes either the inner step
     // or delta0 and selects late by the sign. The mode is known from the start of the cycle.
+    // Each adder's result is taken only when its sample moves in its own direction, so it is clipped on that
+    // side alone.
     assign falling = apply_row ? row_negative : addb_delta0[l%4][6];
     assign rise = apply_row ? limit : 6'(addb_delta0[l%4]);
     assign fall_p0 = apply_row ? ~12'(limit) : 12'(addb_delta0[l%4]);
     assign rise_q0 = apply_row ? 12'(limit) : ~12'(addb_delta0[l%4]);
-    assign p0_up = clip_sample(signed'({2'b0, p0}) + 12'(rise));
-    assign p0_down = clip_sample(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
-    assign q0_up = clip_sample(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
-    assign q0_down = clip_sample(signed'({2'b0, q0}) - 12'(rise));
+    assign p0_up = clip_above(signed'({2'b0, p0}) + 12'(rise));
+    assign p0_down = clip_below(signed'({2'b0, p0}) + fall_p0 + 12'(apply_row));
+    assign q0_up = clip_above(signed'({2'b0, q0}) + rise_q0 + 12'(!apply_row));
+    assign q0_down = clip_below(signed'({2'b0, q0}) - 12'(rise));
     assign p0_stepped = falling ? p0_down : p0_up;
     assign q0_stepped = falling ? q0_up : q0_down;
 
     // Select the line result
-    // The normal filter and a row transfer take the stepped p1 to q1, a strong line the strong results, and
-    // the rest of the line stays. The late steps each pass one select, whose select is known early, except
-    // for half the inner step of p1 and q1, which a row transfer takes where the outer step is not the
-    // smaller. A row transfer leaves p3, p2, q2 and q3 as they came.
+    // The normal filter and a row transfer take the stepped p1 to q1, a strong line the strong results of its
+    // flat sides and its short p0 and q0, and the rest of the line stays. The late steps each pass one select,
+    // whose select is known early, except for half the inner step of p1 and q1, which a row transfer takes
+    // where the outer step is not the smaller. A row transfer leaves p3, p2, q2 and q3 as they came.
     assign stepped = apply_row || addb_stepped[l%4];
-    assign kept_line = (addb_strong[l%4] && !apply_row) ? strong_line[l%4] : apply_samples[l];
+    assign strong_taken = addb_strong[l%4] && !apply_row;
+    assign full_p_taken = addb_full_p[l%4] && !apply_row;
+    assign full_q_taken = addb_full_q[l%4] && !apply_row;
+    assign kept_p2 = full_p_taken ? strong_p2[l%4] : p2;
+    assign kept_p1 = full_p_taken ? strong_p1[l%4] : p1;
+    assign kept_p0 = strong_taken ? strong_p0[l%4] : p0;
+    assign kept_q0 = strong_taken ? strong_q0[l%4] : q0;
+    assign kept_q1 = full_q_taken ? strong_q1[l%4] : q1;
+    assign kept_q2 = full_q_taken ? strong_q2[l%4] : q2;
     assign halved_p1 = apply_row && !outer_smaller;
     assign halved_q1 = apply_row && !outer_smaller;
-    assign lines_next[80*l +: 80] = {kept_line[60 +: 20],
-                                     halved_q1 ? q1_halved : stepped ? q1_stepped : kept_line[50 +: 10],
-                                     stepped ? q0_stepped : kept_line[40 +: 10],
-                                     stepped ? p0_stepped : kept_line[30 +: 10],
-                                     halved_p1 ? p1_halved : stepped ? p1_stepped : kept_line[20 +: 10],
-                                     kept_line[0 +: 20]};
+    assign lines_next[80*l +: 80] = {q3,
+                                     kept_q2,
+                                     halved_q1 ? q1_halved : stepped ? q1_stepped : kept_q1,
+                                     stepped ? q0_stepped : kept_q0,
+                                     stepped ? p0_stepped : kept_p0,
+                                     halved_p1 ? p1_halved : stepped ? p1_stepped : kept_p1,
+                                     kept_p2,
+                                     p3};
   end
 
   // Register the output, one half at a time in ADDB mode

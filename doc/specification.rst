@@ -1053,7 +1053,9 @@ from the start of the cycle and the sign selecting the result late. The
 four-tap sum, and for luma p1 - q1, are formed with both signs in parallel,
 to take their magnitudes without a negation on the path to the output
 register. Each output sample takes its stepped value through one select
-driven by registered bits. The strong filter's full p2 and short p0 of a
+driven by registered bits, and each p0 and q0 adder clips only on the side
+of its own direction, because its result is taken only when the sample
+moves that way. The strong filter's full p2 and short p0 of a
 side share one sum, because a side takes only one of the two forms. A row
 transfer returns p3, p2, q2 and q3 of a luma line as they came, whatever
 ``param_in`` holds.
@@ -1794,8 +1796,8 @@ and a half times over. The filters carry the four-tap filter of the row pass for
 directions and eight lines beside their ADDB logic, in the apply stage
 alone. After sharing their adders between the modes, testing magnitudes
 against the table entries and deciding an ADDB transfer in two halves of
-four lines (section on the filters), they stay 1.35 and 1.66 times over
-(21,566 and 9,966 generic cells on ab7fe39). Where the cells of
+four lines (section on the filters), they stay 1.30 and 1.64 times over
+(20,850 and 9,819 generic cells on 994d5d7). Where the cells of
 the transpose stage and of the filters go is recorded in
 ``runs/deblocking_cells.rst``.
 
@@ -1979,7 +1981,7 @@ clock tree and hold repair come on top.
 
    * - Unit
      - Budget
-     - ab7fe39
+     - 994d5d7
      - af6bd97
      - 9c62a2b
      - 6bb3dc9
@@ -1987,7 +1989,7 @@ clock tree and hold repair come on top.
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
-     - 47,923 (9 lanes)
+     - 47,878 (9 lanes)
      - 47,831 (9 lanes)
      - 53,519 (9 lanes)
      - 55,803 (9 lanes)
@@ -1995,7 +1997,7 @@ clock tree and hold repair come on top.
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
-     - 56,170
+     - 56,161
      - 56,120
      - 64,120
      - 100,531
@@ -2003,7 +2005,7 @@ clock tree and hold repair come on top.
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
-     - 21,566
+     - 20,850
      - 29,415
      - 34,228
      - 39,775
@@ -2011,7 +2013,7 @@ clock tree and hold repair come on top.
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
-     - 9,966
+     - 9,819
      - 12,233
      - 14,267
      - 14,855
@@ -2019,7 +2021,7 @@ clock tree and hold repair come on top.
      - 9,752
    * - Edge decision
      - 8,000
-     - 8,055
+     - 8,012
      - 7,980
      - 7,981
      - 8,035
@@ -2043,7 +2045,7 @@ clock tree and hold repair come on top.
      - 2,230
    * - Whole block
      - 79,000
-     - 153,512
+     - 152,552
      - 163,411
      - 183,921
      - 228,383
@@ -2092,7 +2094,10 @@ clips and strong results) serves four lines a cycle and takes a window
 transfer in two halves, while the four-tap filter keeps eight lines a cycle
 for the row pass (section on the filters). The filters fall by 7,849 and
 2,267 cells, the whole block to 153,512, and ``make synth`` maps it to
-202,928 cells, 1.35 times the sign-off bar.
+202,928 cells, 1.35 times the sign-off bar. On 994d5d7 each p0 and q0 adder
+clips on one side and the luma strong results are selected per line, which
+takes the whole block to 152,552 generic cells, while the flat mapping gives
+204,506.
 
 Floorplan
 ---------

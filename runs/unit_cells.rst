@@ -9,14 +9,14 @@ HTDF engine steps that end at 9859cb8; the edge filters that share adders betwee
 their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
 from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and for the edge filters whose
-ADDB logic serves four lines a cycle (ab7fe39, on its own branch from e9caef8, whose RTL is af6bd97's apart from
+ADDB logic serves four lines a cycle (ab7fe39 and 994d5d7, on their own branch from e9caef8, whose RTL is af6bd97's apart from
 the HTDF lane check of 2a386b0). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8 8
+   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8 8 8
 
    * - Unit
      - Budget
@@ -32,6 +32,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - e190492
      - af6bd97 (merge)
      - ab7fe39 (filters5)
+     - 994d5d7 (filters5)
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -46,6 +47,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 53,588
      - 47,831
      - 47,923
+     - 47,878
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -60,6 +62,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 56,539
      - 56,120
      - 56,170
+     - 56,161
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -74,6 +77,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 34,233
      - 29,415
      - 21,566
+     - 20,850
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -88,6 +92,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 14,268
      - 12,233
      - 9,966
+     - 9,819
    * - Edge decision
      - 8,000
      - 8,029
@@ -102,6 +107,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,010
      - 7,980
      - 8,055
+     - 8,012
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -114,6 +120,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
      - 7,426
    * - Control, register port and links
@@ -130,6 +137,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,360
      - 2,388
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -144,6 +152,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 176,444
      - 163,411
      - 153,512
+     - 152,552
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -478,3 +487,7 @@ eight lines a cycle (``deblocking_cells.rst``, ADDB logic in two halves). ``make
 reproduced its column of af6bd97 exactly. The other units moved by 0 to 92 cells with unchanged RTL, and the whole
 block falls by 9,899 to 153,512. Both filters stay over budget (1.35 and 1.66 times). ``make synth`` maps the
 design to 202,928 cells, against 212,171 in the CI run of af6bd97.
+
+994d5d7 clips each p0 and q0 adder on its own side and selects the luma strong results per line. The filters fall
+to 20,850 and 9,819 cells and the whole block to 152,552 (1.30 and 1.64 times the filters' budgets), while ``make
+synth`` gives 204,506 cells, 1,578 more than ab7fe39 (``deblocking_cells.rst``).

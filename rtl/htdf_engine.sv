@@ -64,13 +64,15 @@ module htdf_engine #(
   // The sixteen inner windows go first, by columns, and the column on the
   // left last, so that a CU waits least for the side column of the CU
   // before it on either side.
+  // The inner columns go in the order 0, 2, 1, 3. Two windows that cover one sample from diagonal corners then
+  // seldom share a slot, so most samples add two terms a slot and not four.
   function automatic int window_index(input int kind, input int row, input int col);
     logic top;
     logic left;
     top = (kind % 2) == 1;
     left = kind >= 2;
     if (row >= 0 && col >= 0) begin
-      return 4 * col + row;
+      return 4 * (2 * (col % 2) + col / 2) + row;
     end
     if (row == -1 && col >= 0) begin
       return top ? 16 + col : -1;
@@ -104,6 +106,99 @@ module htdf_engine #(
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
+  endfunction
+
+  // Whether two windows can be issued in the same slot of some block kind
+  function automatic logic windows_meet(input int row_a, input int col_a, input int row_b, input int col_b);
+    logic meet;
+    int   index_a;
+    int   index_b;
+    meet = 1'b0;
+    for (int kind = 0; kind < 4; kind++) begin
+      index_a = window_index(kind, row_a, col_a);
+      index_b = window_index(kind, row_b, col_b);
+      if (index_a >= 0 && index_b >= 0 && index_a / LANES == index_b / LANES) begin
+        meet = 1'b1;
+      end
+    end
+    return meet;
+  endfunction
+
+  // Whether window (row, col) is issued by any block kind
+  function automatic logic window_used(input int row, input int col);
+    logic used;
+    used = 1'b0;
+    for (int kind = 0; kind < 4; kind++) begin
+      if (row <= 3 && col <= 3 && window_index(kind, row, col) >= 0) begin
+        used = 1'b1;
+      end
+    end
+    return used;
+  endfunction
+
+  // Term of target (i, k) that takes window (i - q / 2, k - q % 2)
+  // Windows that never share a slot share a term, so each term adds at most one window output a slot. Returns -1
+  // for a window that no block issues.
+  function automatic int term_of(input int i, input int k, input int q);
+    int term [4];
+    int count;
+    int found;
+    count = 0;
+    for (int w = 0; w <= q; w++) begin
+      term[w] = -1;
+      if (window_used(i - w / 2, k - w % 2)) begin
+        found = -1;
+        for (int t = 0; t < count; t++) begin
+          logic free;
+          free = 1'b1;
+          for (int v = 0; v < w; v++) begin
+            if (term[v] == t && windows_meet(i - w / 2, k - w % 2, i - v / 2, k - v % 2)) begin
+              free = 1'b0;
+            end
+          end
+          if (free && found < 0) begin
+            found = t;
+          end
+        end
+        if (found < 0) begin
+          found = count;
+          count = count + 1;
+        end
+        term[w] = found;
+      end
+    end
+    return term[q];
+  endfunction
+
+  function automatic int term_count(input int i, input int k);
+    int count;
+    count = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (term_of(i, k, q) + 1 > count) begin
+        count = term_of(i, k, q) + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // Add up to seven operands in carry-save rows and one adder
+  function automatic logic [13:0] add_operands(input logic [13:0] operand [7], input int count);
+    logic [13:0] row [7];
+    logic [27:0] pair;
+    int          left;
+    for (int n = 0; n < 7; n++) begin
+      row[n] = operand[n];
+    end
+    left = count;
+    for (int step = 0; step < 5; step++) begin
+      if (left > 2) begin
+        pair = carry_save(row[left - 3], row[left - 2], row[left - 1]);
+        row[left - 3] = pair[13:0];
+        row[left - 2] = pair[27:14];
+        left = left - 1;
+      end
+    end
+    return (left > 1) ? row[0] + row[1] : row[0];
   endfunction
 
   // Patch position of sample (row, col), row and col in -1..4
@@ -1204,11 +1299,21 @@ module htdf_engine #(
 
   for (genvar i = 0; i < 5; i++) begin : g_acc_row
     for (genvar k = 0; k < 5; k++) begin : g_acc_col
+      localparam int TERMS = term_count(i, k);
+      localparam int TERM0 = term_of(i, k, 0);
+      localparam int TERM1 = term_of(i, k, 1);
+      localparam int TERM2 = term_of(i, k, 2);
+      localparam int TERM3 = term_of(i, k, 3);
+      localparam int OWN = i < 4 && k < 4;
+      localparam int ABOVE = OWN && i == 0;
+      localparam int LEFT = (OWN && k == 0) || (i == 4 && k == 0);
+
       logic [13:0] part [4];
-      logic [13:0] sum_a;
-      logic [13:0] carry_a;
-      logic [13:0] sum_b;
-      logic [13:0] carry_b;
+      logic [13:0] term [4];
+      logic [13:0] base;
+      logic [13:0] from_above;
+      logic [13:0] from_left;
+      logic [13:0] operand [7];
 
       // Contribution q of window (i - q / 2, k - q % 2), in whichever slot and lane its kind issues it
       for (genvar q = 0; q < 4; q++) begin : g_part
@@ -1230,56 +1335,57 @@ module htdf_engine #(
         end
       end
 
-      if (i == 4 || k == 4) begin : g_edge
-        // A partial sum takes at most two windows of the block, so it is
-        // added up as the slots arrive
-        logic [13:0] base;
-        logic [13:0] from_left;
-
-        assign base = final_first ? '0 : accumulator[5 * i + k];
-        assign from_left = (i == 4 && k == 0 && final_first && !final_left) ? carry_left : '0;
-        assign {carry_a, sum_a} = carry_save(base, part[i == 4 ? 2 : 1], part[3]);
-        assign {carry_b, sum_b} = carry_save(from_left, carry_a, sum_a);
-        assign accumulated[5 * i + k] = sum_b + carry_b;
-      end else begin : g_own
-        // Add the slot to the accumulator, which takes the rounding offset
-        // of 2 in place of its old value at a first slot. The partial sums
-        // from the block above and the block on the left come with the last
-        // slot. A block takes at least two slots, so the block before has
-        // then left the lanes and its partial sums are in their registers.
-        logic [13:0] base;
-        logic [13:0] from_above;
-        logic [13:0] from_left;
-        logic [13:0] sum_c;
-        logic [13:0] carry_c;
-
-        assign base = final_first ? 14'd2 : accumulator[5 * i + k];
-        assign from_above = (i == 0 && final_last && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
-        assign from_left = (k == 0 && final_last && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
-        assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
-        assign {carry_b, sum_b} = carry_save(base, part[3], sum_a);
-        assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
-
-        if (i == 0 && k == 0) begin : g_both
-          logic [13:0] sum_d;
-          logic [13:0] carry_d;
-          logic [13:0] sum_e;
-          logic [13:0] carry_e;
-
-          assign {carry_d, sum_d} = carry_save(from_above, carry_c, sum_c);
-          assign {carry_e, sum_e} = carry_save(from_left, carry_d, sum_d);
-          assign accumulated[5 * i + k] = sum_e + carry_e;
-        end else if (i == 0 || k == 0) begin : g_one
-          logic [13:0] sum_d;
-          logic [13:0] carry_d;
-
-          assign {carry_d, sum_d} = carry_save(from_above | from_left, carry_c, sum_c);
-          assign accumulated[5 * i + k] = sum_d + carry_d;
-        end else begin : g_inner
-          assign accumulated[5 * i + k] = sum_c + carry_c;
-        end
-        assign filtered[4 * i + k] = clip(accumulator[5 * i + k]);
+      // Merge the contributions that never arrive in the same slot
+      for (genvar t = 0; t < 4; t++) begin : g_term
+        assign term[t] = (TERM0 == t ? part[0] : '0) | (TERM1 == t ? part[1] : '0)
+                       | (TERM2 == t ? part[2] : '0) | (TERM3 == t ? part[3] : '0);
       end
+
+      // Add the slot to the accumulator. An own sample takes the rounding
+      // offset of 2 in place of its old value at a first slot, and the
+      // partial sums from the block above and the block on the left with
+      // the last slot. A block takes at least two slots, so the block before
+      // has then left the lanes and its partial sums are in their registers.
+      // A partial sum of the row below takes the corner sum of the block on
+      // the left with the first slot.
+      if (OWN) begin : g_own
+        assign base = final_first ? 14'd2 : accumulator[5 * i + k];
+        assign filtered[4 * i + k] = clip(accumulator[5 * i + k]);
+      end else begin : g_edge
+        assign base = final_first ? '0 : accumulator[5 * i + k];
+      end
+
+      if (ABOVE) begin : g_above_sum
+        assign from_above = (final_last && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
+      end else begin : g_no_above_sum
+        assign from_above = '0;
+      end
+
+      if (OWN && LEFT) begin : g_left_sum
+        assign from_left = (final_last && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
+      end else if (LEFT) begin : g_corner_sum
+        assign from_left = (final_first && !final_left) ? carry_left : '0;
+      end else begin : g_no_left_sum
+        assign from_left = '0;
+      end
+
+      always_comb begin
+        for (int n = 0; n < 7; n++) begin
+          operand[n] = '0;
+        end
+        operand[0] = base;
+        for (int t = 0; t < TERMS; t++) begin
+          operand[1 + t] = term[t];
+        end
+        if (ABOVE) begin
+          operand[1 + TERMS] = from_above;
+        end
+        if (LEFT) begin
+          operand[1 + TERMS + ABOVE] = from_left;
+        end
+      end
+
+      assign accumulated[5 * i + k] = add_operands(operand, 1 + TERMS + ABOVE + LEFT);
     end
   end
 

@@ -885,25 +885,36 @@ module htdf_engine #(
   end
 
   // Read the ring stores at the patch position: columns 4X - 1 to 4X + 4 of
-  // the top and bottom rows, rows 4Y - 1 to 4Y + 4 of the side columns
-  logic [9:0] top_window [6];
-  logic [9:0] bottom_window [6];
+  // the row above, rows 4Y - 1 to 4Y + 4 of the side columns
+  // A CU at the unit's top reads the top row, any other CU the bottom row. The choice is made for the whole row
+  // before the six reads, so that the two rows share them.
+  logic [9:0] above_row [66];
+  logic [9:0] above_window [6];
   logic [9:0] left_window [6];
   logic [9:0] side_window [6];
   logic [5:0] tag_window [3];
 
   always_comb begin
+    for (int c = 0; c < 66; c++) begin
+      if (ring_y0 == 4'd0) begin
+        above_row[c] = top_row[c];
+      end else if (c >= 1 && c <= 64) begin
+        above_row[c] = bottom_row[c - 1];
+      end else begin
+        above_row[c] = '0;
+      end
+    end
+  end
+
+  always_comb begin
     for (int c = 0; c < 6; c++) begin
-      logic [9:0] top_column [16];
-      logic [9:0] bottom_column [16];
+      logic [9:0] above_column [16];
       logic [9:0] side_column [16];
       for (int k = 0; k < 16; k++) begin
-        top_column[k] = top_row[4 * k + c];
-        bottom_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? bottom_row[4 * k + c - 1] : '0;
+        above_column[k] = above_row[4 * k + c];
         side_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? side_value[4 * k + c - 1] : '0;
       end
-      top_window[c] = pick(top_column, patch_bx);
-      bottom_window[c] = pick(bottom_column, patch_bx);
+      above_window[c] = pick(above_column, patch_bx);
       side_window[c] = pick(side_column, patch_by);
     end
     for (int h = 0; h < 3; h++) begin
@@ -982,7 +993,7 @@ module htdf_engine #(
     // Row above: the top ring of the unit, the bottom store, or the saved corners
     for (int c = -1; c <= 4; c++) begin
       if (ring_y0 == 4'd0) begin
-        store_sample[position(-1, c)] = top_window[c + 1];
+        store_sample[position(-1, c)] = above_window[c + 1];
         store_hit[position(-1, c)] = 1'b1;
       end else if ((c == -1 && patch_j == 4'd0) || (c == 4 && patch_j == ring_width_end)) begin
         // Corner outside the CU columns
@@ -991,7 +1002,7 @@ module htdf_engine #(
           store_hit[position(-1, c)] = left_hit_above;
         end else if (c == -1 ? !ring_avail[AV_LE] : !ring_avail[AV_RI]) begin
           // The side is not decoded, so the sample is the lowest one of its column
-          store_sample[position(-1, c)] = bottom_window[c + 1];
+          store_sample[position(-1, c)] = above_window[c + 1];
           store_hit[position(-1, c)] = 1'b1;
         end else if (c == -1 && corner_hit) begin
           store_sample[position(-1, c)] = corner_sample;
@@ -1004,7 +1015,7 @@ module htdf_engine #(
           store_hit[position(-1, c)] = tag_window[0] == (c == -1 ? left_tag : right_tag);
         end
       end else begin
-        store_sample[position(-1, c)] = bottom_window[c + 1];
+        store_sample[position(-1, c)] = above_window[c + 1];
         store_hit[position(-1, c)] = 1'b1;
       end
     end

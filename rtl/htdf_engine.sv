@@ -47,7 +47,9 @@ module htdf_engine #(
   end
   localparam int QUEUE_BITS = 4;
   localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
-  localparam int BLOCK_DEPTH = 4;
+  // Blocks between load and output
+  // The patch holds one, and each block takes two or more slots, so at most two more are in the lanes.
+  localparam int BLOCK_DEPTH = 3;
 
   localparam int AV_LE = 0;
   localparam int AV_RI = 1;
@@ -230,8 +232,10 @@ module htdf_engine #(
   logic [79:0] flight_chroma [BLOCK_DEPTH];
   logic [7:0]  flight_index [BLOCK_DEPTH];
   logic [2:0]  flight_count;
+  logic        flight_valid [BLOCK_DEPTH];
   logic [1:0]  flight_head;
   logic [1:0]  flight_tail;
+  logic [1:0]  flight_after_head;
   logic [3:0]  flight_y0 [BLOCK_DEPTH];
   logic [3:0]  flight_width_end [BLOCK_DEPTH];
   logic [1:0]  flight_cu [BLOCK_DEPTH];
@@ -244,6 +248,10 @@ module htdf_engine #(
   logic [1:0]  patch_cu;
   logic        prior_in_flight;
   logic        cu_first_load;
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'(BLOCK_DEPTH - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
 
   // Select one of sixteen by a tree of two-way selects
   function automatic logic [9:0] pick(input logic [9:0] entry [16], input logic [3:0] index);
@@ -871,8 +879,7 @@ module htdf_engine #(
                                 || (dc == 0 && patch_bx == 4'd0) || (dc == 2 && patch_bx == 4'd15));
         near_flight[dr][dc] = 1'b0;
         for (int k = 0; k < BLOCK_DEPTH; k++) begin
-          if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == near_by[dr]
-              && flight_bx[2'(flight_head + 2'(k))] == near_bx[dc]) begin
+          if (flight_valid[k] && flight_by[k] == near_by[dr] && flight_bx[k] == near_bx[dc]) begin
             near_flight[dr][dc] = near_inside[dr][dc];
           end
         end
@@ -1255,6 +1262,7 @@ module htdf_engine #(
   logic        head_left;
   logic [13:0] carry_left;
 
+  assign flight_after_head = next_entry(flight_head);
   assign head_top = flight_top[flight_head];
   assign head_left = flight_left[flight_head];
 
@@ -1272,10 +1280,10 @@ module htdf_engine #(
 
   always_comb begin
     head_chain_load = 1'b1;
-    if (accumulate_last && load_selected && flight_tail == flight_head + 2'd1) begin
+    if (accumulate_last && load_selected && flight_tail == flight_after_head) begin
       next_head_width_end = gather_width_end;
     end else if (accumulate_last) begin
-      next_head_width_end = flight_width_end[flight_head + 2'd1];
+      next_head_width_end = flight_width_end[flight_after_head];
     end else if (load_selected && flight_count == 3'd0) begin
       next_head_width_end = gather_width_end;
     end else begin
@@ -1477,6 +1485,9 @@ module htdf_engine #(
       flight_count <= '0;
       flight_head <= '0;
       flight_tail <= '0;
+      for (int k = 0; k < BLOCK_DEPTH; k++) begin
+        flight_valid[k] <= 1'b0;
+      end
       out_new <= 1'b0;
       out_write <= 1'b0;
       out_column <= 1'b0;
@@ -1489,10 +1500,17 @@ module htdf_engine #(
         out_held <= 1'b1;
       end
       if (load_selected) begin
-        flight_tail <= flight_tail + 2'd1;
+        flight_tail <= next_entry(flight_tail);
       end
       if (accumulate_last) begin
-        flight_head <= flight_head + 2'd1;
+        flight_head <= flight_after_head;
+      end
+      for (int k = 0; k < BLOCK_DEPTH; k++) begin
+        if (load_selected && flight_tail == 2'(k)) begin
+          flight_valid[k] <= 1'b1;
+        end else if (accumulate_last && flight_head == 2'(k)) begin
+          flight_valid[k] <= 1'b0;
+        end
       end
       flight_count <= flight_count + 3'(load_selected) - 3'(accumulate_last);
       if (accumulate_last) begin
@@ -1750,7 +1768,7 @@ module htdf_engine #(
   always_comb begin
     prior_in_flight = 1'b0;
     for (int k = 0; k < BLOCK_DEPTH; k++) begin
-      if (3'(k) < flight_count && flight_cu[2'(flight_head + 2'(k))] != patch_cu) begin
+      if (flight_valid[k] && flight_cu[k] != patch_cu) begin
         prior_in_flight = 1'b1;
       end
     end

@@ -1043,9 +1043,11 @@ module htdf_engine #(
 
   // Take a ring sample from the output register or a fallback read when
   // either holds its block, else from the stores once its block is written
+  // The patch refresh and the lanes take the sample of either register through one select.
   logic [9:0]  ring_sample [36];
   logic [35:0] ring_sample_valid;
-
+  logic [9:0]  held_sample [36];
+  logic [35:0] held_hit;
 
   always_comb begin
     for (int p = 0; p < 36; p++) begin
@@ -1055,11 +1057,10 @@ module htdf_engine #(
       dr = ((p / 6) + 3) / 4;
       dc = ((p % 6) + 3) / 4;
       index = 4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4);
-      if (near_out[dr][dc]) begin
-        ring_sample[p] = out_luma[10 * index +: 10];
-        ring_sample_valid[p] = 1'b1;
-      end else if (near_fallback[dr][dc]) begin
-        ring_sample[p] = fallback_luma[10 * index +: 10];
+      held_sample[p] = near_out[dr][dc] ? out_luma[10 * index +: 10] : fallback_luma[10 * index +: 10];
+      held_hit[p] = near_out[dr][dc] || near_fallback[dr][dc];
+      if (held_hit[p]) begin
+        ring_sample[p] = held_sample[p];
         ring_sample_valid[p] = 1'b1;
       end else begin
         ring_sample[p] = store_sample[p];
@@ -1097,25 +1098,10 @@ module htdf_engine #(
   // The output-register compare is registered; the fallback compare uses registers only.
   always_comb begin
     for (int p = 0; p < 36; p++) begin
-      logic [4:0] row_block;
-      logic [4:0] col_block;
-      logic       fallback_match;
-      int         index;
-      row_block = 5'(patch_by) + 5'(((p / 6) + 3) / 4) - 5'd1;
-      col_block = 5'(patch_bx) + 5'(((p % 6) + 3) / 4) - 5'd1;
-      index = 4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4);
       out_match[p] = near_out_q[((p / 6) + 3) / 4][((p % 6) + 3) / 4];
-      fallback_match = fallback_held && !row_block[4] && !col_block[4] && row_block[3:0] == fallback_by
-                       && col_block[3:0] == fallback_bx;
       out_take[p] = patch_ring[p] && !patch_valid[p] && out_match[p];
-      fallback_take[p] = patch_ring[p] && !patch_valid[p] && !out_match[p] && fallback_match;
-      if (out_take[p]) begin
-        patch_now[p] = out_luma[10 * index +: 10];
-      end else if (fallback_take[p]) begin
-        patch_now[p] = fallback_luma[10 * index +: 10];
-      end else begin
-        patch_now[p] = patch[p];
-      end
+      fallback_take[p] = patch_ring[p] && !patch_valid[p] && !out_match[p] && held_hit[p];
+      patch_now[p] = (out_take[p] || fallback_take[p]) ? held_sample[p] : patch[p];
     end
   end
 

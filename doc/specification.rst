@@ -522,20 +522,20 @@ Engine
 ~~~~~~
 
 The engine works on one 4x4 block at a time, in raster order inside each
-selected CU and in decoding order over the CUs. Every window of a CU is
-issued once, by the block that holds its top left sample. A block in the
-CU's top block row also issues the windows on the row above the CU, and a
-block in its left block column those on the column to the left, so a block
-issues 16, 20 or 25 windows. The lanes take ``HTDF_LANES`` windows a cycle,
-one slot, and a block takes as many slots as its windows need. The sixteen
-inner windows go first, column by column, then the row above, and the
-column on the left last, so that the slots which wait for a ring sample of
-the CU decoded before come as late as possible. A block's last slot also
-adds the partial sums that the block before it wrote, so every block must
-take at least two slots. That holds up to 15 lanes, and the engine accepts
-6 to 12: ``htdf_engine`` stops elaboration with ``$fatal`` for any other
-count. At 16 lanes an inner block would take one slot and read those sums
-in the cycle in which they are written.
+selected CU and in decoding order over the CUs. Every window of a CU is issued
+once, by the block that holds its top left sample. A block in the CU's top
+block row also issues the windows on the row above the CU, and a block in its
+left block column those on the column to the left, so a block issues 16, 20 or
+25 windows. The lanes take ``HTDF_LANES`` windows a cycle, one slot, and a
+block takes as many slots as its windows need. The sixteen inner windows go
+first, column by column in the order 0, 2, 1, 3, then the row above, and the
+column on the left last, so that the slots which wait for a ring sample of the
+CU decoded before come as late as possible. A block's last slot also adds the
+partial sums that the block before it wrote, so every block must take at least
+two slots. That holds up to 15 lanes, and the engine accepts 6 to 12:
+``htdf_engine`` stops elaboration with ``$fatal`` for any other count. At 16
+lanes an inner block would take one slot and read those sums in the cycle in
+which they are written.
 
 .. list-table::
    :header-rows: 1
@@ -568,12 +568,16 @@ in the cycle in which they are written.
      - 3
 
 A window adds its four terms to the samples under it. The block accumulates
-its own 16 samples and the partial sums of the row and the column just
-outside it. The partial sums of the column on the right go to the next
-block in a register. Those of the row below go into a chain of 16 entries,
-which the block below reads as many blocks later as the CU is wide. A block
-is therefore final after its own last slot and is written to the bank at
-once.
+its own 16 samples and the partial sums of the row and the column just outside
+it. The partial sums of the column on the right go to the next block in a
+register. Those of the row below go into a chain of 16 entries, which the
+block below reads as many blocks later as the CU is wide. A block is therefore
+final after its own last slot and is written to the bank at once. The blocks
+between load and bank write are kept in three entries. The patch holds one
+block, and because every block takes two or more slots and its last slot
+leaves the lanes four cycles after it issues, at most two more are in the
+lanes. A block loaded at the edge at which the oldest one leaves takes that
+one's entry.
 
 A lane works in three cycles: the forward transform, the table, and the
 inverse transform. With z0 the DC coefficient and m1 to m3 the AC
@@ -581,7 +585,16 @@ coefficients after the table, the inverse transform is a butterfly that forms
 z0 + m1, z0 - m1, m2 + m3 and m2 - m3 once and adds or subtracts them for the
 four outputs.
 Each own sample of the block has an accumulator that adds every slot as it
-leaves the lanes, in carry-save rows and one adder. It takes the rounding
+leaves the lanes. The four windows over a sample give it four outputs, but
+windows that no block kind issues in the same slot share one term, which
+takes the output of whichever of them the slot holds. The accumulator adds
+its terms and its old value in carry-save rows and one adder. With the
+column order above, the windows at diagonal corners of a sample lie in
+columns of different parity and seldom share a slot. At 9 lanes an own
+sample adds two terms, except samples (1, 1) and (1, 2), which add three,
+and a partial sum one or two, 46 terms in all where four for each own sample
+and two for each partial sum would be 82. The terms are found at
+elaboration for any lane count. The accumulator takes the rounding
 offset of 2 in place of its old value at the block's first slot, and the
 partial sums from the block above and the block on the left with the last
 slot, when the block before has finished. The output register rounds and
@@ -731,14 +744,17 @@ sample is read from the bank.
      - No store holds it
      - Fallback read of its block
 
-The stores other than the left unit are flops because each is read at six
-positions in the cycle in which a block's ring is completed, often a few
-cycles after the output stage wrote the samples that it reads, and because
-the macros that could hold them are busy when the read is needed. In phase A
-the wide working-buffer macro already carries the fill write, the block read
-and the block write in the 3 cycles of a block, and the narrow macro carries
-the fill write and the read of the block below (0.49 to 0.57 of the phase).
-The 18 macros are fixed. The next table gives the reason for each store.
+The top and bottom rows share one set of reads. The CU's top block row chooses
+the top row at the unit's top and the bottom row elsewhere, for all 66
+columns, before the six reads at the patch's columns. The stores other than
+the left unit are flops because each is read at six positions in the cycle in
+which a block's ring is completed, often a few cycles after the output stage
+wrote the samples that it reads, and because the macros that could hold them
+are busy when the read is needed. In phase A the wide working-buffer macro
+already carries the fill write, the block read and the block write in the 3
+cycles of a block, and the narrow macro carries the fill write and the read of
+the block below (0.49 to 0.57 of the phase). The 18 macros are fixed. The next
+table gives the reason for each store.
 
 .. list-table::
    :header-rows: 1
@@ -806,17 +822,22 @@ how often it is needed.
 Most of the misses are CUs coded right to left whose neighbours on both sides
 are decoded, where the side column holds only one of the two columns.
 
-The engine is over its budget by about 2.2 times, with 47,870 generic cells
-at 9 lanes (commit 9debe76, ``make unit-cells``). The nine lanes take about
-15,800 of them. Of the engine's own cells, the ring stores with their reads
-and writes take about 12,400 (2,696 flops, measured on ed7f740), and the
-accumulators and partial-sum chain about 1,250 flops. The read buffers, the
-blocks in flight (whose chroma is carried only to be written back), the
-queue, the patch and the output register take most of the other 2,700 flops.
-At 8 lanes the engine had 53,800 generic cells against 55,827 at 9 (commit
-62dcea3), before the steps of 794cf09 to 9859cb8. The steps that led to
-9debe76 are recorded in ``runs/unit_cells.rst``, and the section on the cell
-budget gives the counts of every unit.
+The engine is over its budget by about 2.0 times, with 43,389 generic cells at
+9 lanes (commit fc57b7a, ``make unit-cells``), against 47,831 at commit
+e9caef8. The nine lanes take about 15,800 of them, and each lane's three gain
+tables about 500. The engine's own module, synthesized alone, has 27,738
+cells. On commit 470d70c, before the output and fallback registers shared
+their select, the CU queue with its three reads took about 1,800 of its cells,
+and those registers' paths into the patch and into the lanes about 1,000 each.
+The ring stores take 2,696 flops (measured on ed7f740) and the accumulators
+and partial-sum chain about 1,250. At 8 lanes the ``htdf`` run still fails
+(commits e9caef8 and 470d70c), with 1,001 cycles in unit (2, 0) of
+``htdf_extremes`` and 1,029 in unit (2, 1) of ``htdf_ring``, because the top
+left block of every CU takes four slots. A 4x16 or 16x4 CU then takes 13
+engine cycles against the fill's 12, and an 8x8 CU as many as the fill, so the
+engine cannot make up its waits. The steps are recorded in
+``runs/unit_cells.rst``, and the section on the cell budget gives the counts
+of every unit.
 
 
 Deblocking

@@ -8,13 +8,14 @@ redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for th
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
 their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
-from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+from a078089, for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and for the HTDF engine
+steps that end at fc57b7a, on their own branch from e9caef8, whose RTL gives the figures of af6bd97. The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8
+   :widths: 22 6 6 6 6 6 6 6 6 6 6 6 7 7
 
    * - Unit
      - Budget
@@ -29,6 +30,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 9debe76
      - e190492
      - af6bd97 (merge)
+     - fc57b7a
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -42,6 +44,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 47,870
      - 53,588
      - 47,831
+     - 43,389
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -55,6 +58,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 63,450
      - 56,539
      - 56,120
+     - 55,934
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -68,6 +72,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 34,213
      - 34,233
      - 29,415
+     - 29,441
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -81,6 +86,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 14,260
      - 14,268
      - 12,233
+     - 12,166
    * - Edge decision
      - 8,000
      - 8,029
@@ -94,6 +100,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,023
      - 8,010
      - 7,980
+     - 8,018
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -106,6 +113,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
    * - Control, register port and links
      - 3,500
@@ -120,6 +128,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,360
      - 2,360
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -133,6 +142,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 177,622
      - 176,444
      - 163,411
+     - 158,780
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -456,3 +466,130 @@ These parts were weighed and left as they are:
   within the spread of the tool.
 - Merging the lane selects of windows that several block kinds give to the same lane saved 81 cells, within the
   spread, and was not kept.
+
+HTDF engine steps of htdf5
+--------------------------
+
+The steps below change only ``htdf_engine.sv``, on a branch from e9caef8. None of them moves a cycle: after each
+one ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench`` (``-j 2`` or ``-j 3``, lock not
+applicable in the worktree) passes 16 of 16 with ``workload`` at 891 cycles a unit, and every run's log equals
+that of e9caef8 line for line apart from Verilator's own timing lines. The engine was synthesized alone after each
+step as in the sections above (Yosys ``read_slang`` and ``synth`` on ``htdf_engine``, ``htdf_lane`` and
+``clock_gate``, hierarchy kept, 9 lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 17 17
+
+   * - Commit
+     - Change
+     - Engine alone, cells
+     - Own module, cells
+   * - e9caef8
+     - none
+     - 48,063
+     - 32,217
+   * - d2f91ab
+     - Inner windows in column order 0, 2, 1, 3, and each sum adds only the terms whose windows can share a slot
+     - 45,925
+     - 30,091
+   * - 363996a
+     - Top and bottom rows chosen before one set of six reads
+     - 44,538
+     - 28,695
+   * - 470d70c
+     - Three entries for the blocks in flight
+     - 44,285
+     - 28,430
+   * - fc57b7a
+     - One select of the output and fallback registers for the patch refresh and the lanes
+     - 43,570
+     - 27,738
+
+The engine alone goes from 48,063 to 43,570 cells. ``make unit-cells`` gives the engine 43,389 and the block
+158,780 on fc57b7a, against 47,831 and 163,411 on an archive of e9caef8's ``rtl/`` run the same day, which
+reproduces the figures of af6bd97 exactly. On 470d70c it gives 44,126 and 159,638. The units whose RTL did not
+change move by up to 193 cells (the transpose stage 55,934 against 56,120), the spread that the first section
+describes.
+
+Of the four windows over a sample, the old accumulators added all four outputs in every slot, although most of
+those windows are never in the same slot. With the inner columns in the order 0, 2, 1, 3, the windows at
+diagonal corners of a sample are in columns of different parity. At elaboration each target puts the windows
+that share no slot in any block kind into one term by OR, in the order of the four windows, and its sum adds the
+terms, its old value and the partial sums in carry-save rows and one adder. At 9 lanes 46 terms remain of 82.
+Every slot holds windows that need the same samples as before, so the slots wait for the same ring samples and
+issue in the same cycles. The terms at other lane counts follow from the same rule: 47 at 6 lanes, 45 at 7 and
+8, 52 at 10, 57 at 11 and 61 at 12.
+
+At 6, 8 and 12 lanes (copies of the RTL with ``HTDF_LANES`` changed at the top) the bench on 470d70c gives every
+run's log as on e9caef8 with the same lane count: 16 of 16 at 12 lanes, 15 of 16 at 8 lanes, where ``htdf``
+fails on unit (2, 0) of ``htdf_extremes`` at 1,001 cycles and unit (2, 1) of ``htdf_ring`` at 1,029, and 13 of
+16 at 6 lanes, where ``htdf``, ``suco`` and ``workload`` (1,114 cycles a unit) miss the limit. Every output
+beat matches in all of them.
+
+``make rate-pictures`` passes 24 of 24 on d2f91ab (``RATE_JOBS=3``, worst unit 998 cycles) and on 470d70c and
+fc57b7a (``RATE_JOBS=2``), and on all three every run's log is the same. It was not run on 363996a alone.
+``make rate-nonaddb`` was not run.
+
+``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only,
+grouped by ``scripts/path_groups.py``) give the table below. The engine column is the worst slack of any
+endpoint in ``u_htdf_engine``, from ``find_timing_paths`` on the same netlist. Each commit was synthesized from
+an archive of its ``rtl/`` (``make synth FLOW_THREADS=3 RTL_FILES=...``, e9caef8 in a build folder of its own).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 22 34
+
+   * - Commit
+     - Cells
+     - Worst slack (ps)
+     - Violating endpoints
+     - Engine
+   * - e9caef8
+     - 212,189 (212,171 in CI of 2a386b0, the same RTL)
+     - +15.7
+     - none
+     - +33.2, from ``patch_by`` into a lane's first registers (accumulators +35.7)
+   * - 363996a
+     - 210,100
+     - -2.4
+     - 2, in the luma and chroma filters' ``lines_out`` (TNS -3.9 ps)
+     - +6.2, from ``patch_bx`` into a lane's first registers (accumulators +26.3)
+   * - 470d70c
+     - 210,004
+     - +32.5
+     - none
+     - +32.5, from ``head_chain`` into the accumulators
+   * - fc57b7a
+     - 210,349
+     - +29.2
+     - none
+     - +42.2, from ``patch_bx`` into a lane's first registers (accumulators more than +52)
+
+No synthesis has a violating endpoint in the engine. The two endpoints of 363996a are in the edge filters, which
+no step changed, and are gone on 470d70c, whose filters have the same RTL. That is the spread of the flat ABC
+mapping. The engine's paths also move by tens of picoseconds between syntheses: the path from the patch position
+into the lanes had +6.2 ps on 363996a, more than +62 ps on 470d70c and +42.2 ps on fc57b7a. The sums now add the
+late partial sums in the first carry-save row rather than the last, and still meet with at least +26.3 ps
+(+35.7 on e9caef8). The
+mapped count falls by 1,840 cells from e9caef8 to fc57b7a, less than the generic count, and rises by 345 cells from
+470d70c to fc57b7a, whose engine has 737 generic cells fewer.
+
+On fc57b7a ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench,mutants -j 3`` catches 30 of 30
+mutants and 20 of 20 in control logic, in 12 minutes. One drawn mutant, in the transpose stage, was proved
+equivalent and replaced.
+
+These were tried and not kept:
+
+- Lane windows selected by the binary slot and the block kind instead of AND-OR over one-hot selects: 84 cells
+  fewer in the engine alone, too few to tell from the spread of ``make unit-cells``.
+- The first missing ring sample found by a one-hot mark and its block taken from the neighbour positions: 115
+  cells fewer in the engine alone, for the same reason.
+
+What remains, from cuts of the engine alone on 470d70c (own module 28,430 cells): the CU queue with its three
+reads takes about 1,800 cells (cut by reading entry 0 only), the output and fallback registers' paths into the
+patch about 1,000 and into the lanes about 900 (fc57b7a shares about 700 of these), and in each lane the three
+gain tables about 500 of 1,754 cells and the adders of the inverse transform about 630. At 8 lanes the top left
+block of every CU takes four slots, so a 4x16 or 16x4 CU takes 13 engine cycles against the fill's 12, and the
+``htdf`` run fails as on e9caef8. The ninth lane can go only if the top left block's 25th window shares a slot
+with another block's windows, which the accumulation by block does not allow.

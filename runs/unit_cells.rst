@@ -529,7 +529,8 @@ beat matches in all of them.
 
 ``make rate-pictures`` passes 24 of 24 on d2f91ab (``RATE_JOBS=3``, worst unit 998 cycles) and on 470d70c and
 fc57b7a (``RATE_JOBS=2``), and on all three every run's log is the same. It was not run on 363996a alone.
-``make rate-nonaddb`` was not run.
+``make rate-nonaddb`` passes on fc57b7a (worst inner unit of ``suco_strips`` 826 cycles with ``MODE.addb`` set
+and 902 with it clear, as on 9859cb8), and was not run on the other steps.
 
 ``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only,
 grouped by ``scripts/path_groups.py``) give the table below. The engine column is the worst slack of any

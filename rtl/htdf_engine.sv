@@ -862,6 +862,7 @@ module htdf_engine #(
   logic       near_out [3][3];
   logic       near_out_q [3][3];
   logic       near_fallback [3][3];
+  logic       near_fallback_q [3][3];
   logic       near_blocked [3][3];
 
   assign near_by[0] = patch_by - 4'd1;
@@ -884,8 +885,7 @@ module htdf_engine #(
           end
         end
         near_out[dr][dc] = near_out_q[dr][dc];
-        near_fallback[dr][dc] = near_inside[dr][dc] && fallback_held
-                                && fallback_by == near_by[dr] && fallback_bx == near_bx[dc];
+        near_fallback[dr][dc] = near_fallback_q[dr][dc];
         near_blocked[dr][dc] = !near_inside[dr][dc] || near_flight[dr][dc] || (near_out[dr][dc] && out_write);
       end
     end
@@ -2133,6 +2133,27 @@ module htdf_engine #(
       fallback_held <= 1'b0;
     end else if (fallback_data) begin
       fallback_held <= 1'b1;
+    end
+  end
+
+  // Register which neighbour block of the patch sits in the fallback register
+  // The compare takes the values that the patch and fallback registers hold after this edge, so that the issue
+  // and load enables start from flops. A taken fallback read clears the held flag, so the old block address
+  // is the one compared.
+  logic next_fallback_held;
+
+  assign next_fallback_held = rst_n && !unit_start && !fallback_taken && (fallback_held || fallback_data);
+
+  always_ff @(posedge clk) begin
+    for (int dr = 0; dr < 3; dr++) begin
+      for (int dc = 0; dc < 3; dc++) begin
+        logic [4:0] row_block;
+        logic [4:0] col_block;
+        row_block = 5'(next_patch_by) + 5'(dr) - 5'd1;
+        col_block = 5'(next_patch_bx) + 5'(dc) - 5'd1;
+        near_fallback_q[dr][dc] <= next_fallback_held && !row_block[4] && !col_block[4]
+                                   && row_block[3:0] == fallback_by && col_block[3:0] == fallback_bx;
+      end
     end
   end
 

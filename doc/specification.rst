@@ -744,6 +744,12 @@ sample is read from the bank.
      - No store holds it
      - Fallback read of its block
 
+Whether the output register or the fallback register holds a neighbour block
+of the patch is kept in one flop per neighbour block and register. Each flop is
+loaded from the position that the patch takes at that edge and the block that
+the register holds after it, so the slot issue and the load of the next block
+start from flops.
+
 The top and bottom rows share one set of reads. The CU's top block row chooses
 the top row at the unit's top and the bottom row elsewhere, for all 66
 columns, before the six reads at the patch's columns. The stores other than

@@ -594,3 +594,93 @@ gain tables about 500 of 1,754 cells and the adders of the inverse transform abo
 block of every CU takes four slots, so a 4x16 or 16x4 CU takes 13 engine cycles against the fill's 12, and the
 ``htdf`` run fails as on e9caef8. The ninth lane can go only if the top left block's 25th window shares a slot
 with another block's windows, which the accumulation by block does not allow.
+
+Timing groups from the patch position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 26 placed main at -318.5 ps (SS, placement parasitics), and 2,526 of its 10,323 violating endpoints are in
+the engine. Nearly all of them start at ``patch_bx`` or ``patch_by`` and end in the wide read buffer, the
+flight entries, the patch, the corner registers and the lanes' first registers. In the netlist of fc57b7a the
+worst of these paths, from ``patch_bx`` into ``wide_fifo``, passes 25 cells: the compare of the patch's
+neighbour positions with the fallback register's block, the fallback take of each ring position, the slot
+issue, ``issue_last``, ``load_selected`` and ``wide_pop``, whose enables reach every entry of the wide buffer,
+the patch, the flight entries and the corner registers.
+
+Commit bc56d6a keeps the fallback compare in one flop per neighbour block, as the output-register compare
+already was. Each flop is loaded from the position that the patch takes at the edge and from the fallback
+register's held flag after it, so the slot issue and the load enables start from flops.
+
+The table counts the endpoints in each group that a path from ``patch_bx`` reaches in the synthesized netlist,
+with the worst slack of those paths (``sta`` with ``find_timing_paths -from -to``, SS, pin loads only, the same
+setup as ``scripts/violating_paths.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoints from ``patch_bx`` (flops in the group)
+     - fc57b7a
+     - bc56d6a
+   * - ``wide_fifo`` (248)
+     - 248, +173.7 ps
+     - none
+   * - ``flight_chroma`` (240)
+     - 240, +153.4 ps
+     - none
+   * - ``patch`` (360)
+     - 360, +146.5 ps
+     - 160, +339.0 ps
+   * - Corner values and columns (448)
+     - 448, +121.9 ps
+     - none
+   * - ``narrow_fifo`` (40)
+     - 40, +146.7 ps
+     - none
+   * - Lane registers ``t_q`` and ``t0_q`` (408)
+     - 405, +42.2 ps
+     - none
+   * - Neighbour compare flops (14)
+     - 7, +93.1 ps
+     - 14, +432.1 ps
+
+From ``patch_by`` the counts are the same, with +58.3 ps into the lanes and +109.1 ps into the patch on
+fc57b7a, and +175.3 ps into the patch on bc56d6a. The 160 patch flops that remain are reached through the
+ring-store selects and the flight compare of the refresh. ``ring_y0`` still reaches 60 patch flops and the 448
+corner flops through the corner selects, at +126.6 ps and more on bc56d6a. The seven fallback compare flops
+drive 1 to 6 loads each in ``build/flow/synth.v``, the output-register compare flops 2 to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Commit
+     - Cells (``make synth``)
+     - Worst slack (ps)
+     - Violating endpoints
+     - Accumulators (ps)
+   * - fc57b7a
+     - 210,349
+     - +29.2
+     - none
+     - +53.3, from ``final_window``
+   * - bc56d6a
+     - 209,533
+     - +14.5
+     - none
+     - +26.3, from ``head_chain``
+
+A copy of bc56d6a's ``rtl/`` outside the repository compared the fallback compare flops with the old
+combinational compare in every cycle after reset and stopped on the first difference. There was none in the
+12 bench runs (504,786 cycles, 27,020 of them with a hit) or the 24 picture-rate runs (675,296 cycles, 45,910
+with a hit).
+
+On bc56d6a ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 2`` passes 16 of 16 (lock not
+applicable in the worktree) with every run's log as on e9caef8 apart from Verilator's timing lines, and ``make
+rate-pictures RATE_JOBS=2`` passes 24 of 24, worst unit 998 cycles, with every log as on fc57b7a. The placed
+timing of run 26 was not repeated, and neither ``make unit-cells`` nor the mutant run was run on bc56d6a.
+
+The partial sums were also tried in the last carry-save rows of each accumulator, as on e9caef8, on top of
+bc56d6a. The bench (``-j 1``) and ``make rate-pictures`` passed as above, and ``make synth`` gave 209,437
+cells, but its netlist has one violating endpoint, -5.7 ps from ``head_chain`` into an accumulator, where
+bc56d6a has +26.3 ps. The order was not kept. The accumulators' margin is +53.3 ps on fc57b7a and +26.3 ps on
+bc56d6a, whose sums are the same, so it moves with the spread of the flat mapping.

@@ -47,7 +47,9 @@ module htdf_engine #(
   end
   localparam int QUEUE_BITS = 4;
   localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
-  localparam int BLOCK_DEPTH = 4;
+  // Blocks between load and output
+  // The patch holds one, and each block takes two or more slots, so at most two more are in the lanes.
+  localparam int BLOCK_DEPTH = 3;
 
   localparam int AV_LE = 0;
   localparam int AV_RI = 1;
@@ -64,13 +66,15 @@ module htdf_engine #(
   // The sixteen inner windows go first, by columns, and the column on the
   // left last, so that a CU waits least for the side column of the CU
   // before it on either side.
+  // The inner columns go in the order 0, 2, 1, 3. Two windows that cover one sample from diagonal corners then
+  // seldom share a slot, so most samples add two terms a slot and not four.
   function automatic int window_index(input int kind, input int row, input int col);
     logic top;
     logic left;
     top = (kind % 2) == 1;
     left = kind >= 2;
     if (row >= 0 && col >= 0) begin
-      return 4 * col + row;
+      return 4 * (2 * (col % 2) + col / 2) + row;
     end
     if (row == -1 && col >= 0) begin
       return top ? 16 + col : -1;
@@ -106,6 +110,99 @@ module htdf_engine #(
     return {carry, sum};
   endfunction
 
+  // Whether two windows can be issued in the same slot of some block kind
+  function automatic logic windows_meet(input int row_a, input int col_a, input int row_b, input int col_b);
+    logic meet;
+    int   index_a;
+    int   index_b;
+    meet = 1'b0;
+    for (int kind = 0; kind < 4; kind++) begin
+      index_a = window_index(kind, row_a, col_a);
+      index_b = window_index(kind, row_b, col_b);
+      if (index_a >= 0 && index_b >= 0 && index_a / LANES == index_b / LANES) begin
+        meet = 1'b1;
+      end
+    end
+    return meet;
+  endfunction
+
+  // Whether window (row, col) is issued by any block kind
+  function automatic logic window_used(input int row, input int col);
+    logic used;
+    used = 1'b0;
+    for (int kind = 0; kind < 4; kind++) begin
+      if (row <= 3 && col <= 3 && window_index(kind, row, col) >= 0) begin
+        used = 1'b1;
+      end
+    end
+    return used;
+  endfunction
+
+  // Term of target (i, k) that takes window (i - q / 2, k - q % 2)
+  // Windows that never share a slot share a term, so each term adds at most one window output a slot. Returns -1
+  // for a window that no block issues.
+  function automatic int term_of(input int i, input int k, input int q);
+    int term [4];
+    int count;
+    int found;
+    count = 0;
+    for (int w = 0; w <= q; w++) begin
+      term[w] = -1;
+      if (window_used(i - w / 2, k - w % 2)) begin
+        found = -1;
+        for (int t = 0; t < count; t++) begin
+          logic free;
+          free = 1'b1;
+          for (int v = 0; v < w; v++) begin
+            if (term[v] == t && windows_meet(i - w / 2, k - w % 2, i - v / 2, k - v % 2)) begin
+              free = 1'b0;
+            end
+          end
+          if (free && found < 0) begin
+            found = t;
+          end
+        end
+        if (found < 0) begin
+          found = count;
+          count = count + 1;
+        end
+        term[w] = found;
+      end
+    end
+    return term[q];
+  endfunction
+
+  function automatic int term_count(input int i, input int k);
+    int count;
+    count = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (term_of(i, k, q) + 1 > count) begin
+        count = term_of(i, k, q) + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // Add up to seven operands in carry-save rows and one adder
+  function automatic logic [13:0] add_operands(input logic [13:0] operand [7], input int count);
+    logic [13:0] row [7];
+    logic [27:0] pair;
+    int          left;
+    for (int n = 0; n < 7; n++) begin
+      row[n] = operand[n];
+    end
+    left = count;
+    for (int step = 0; step < 5; step++) begin
+      if (left > 2) begin
+        pair = carry_save(row[left - 3], row[left - 2], row[left - 1]);
+        row[left - 3] = pair[13:0];
+        row[left - 2] = pair[27:14];
+        left = left - 1;
+      end
+    end
+    return (left > 1) ? row[0] + row[1] : row[0];
+  endfunction
+
   // Patch position of sample (row, col), row and col in -1..4
   function automatic int position(input int row, input int col);
     return (row + 1) * 6 + col + 1;
@@ -135,8 +232,10 @@ module htdf_engine #(
   logic [79:0] flight_chroma [BLOCK_DEPTH];
   logic [7:0]  flight_index [BLOCK_DEPTH];
   logic [2:0]  flight_count;
+  logic        flight_valid [BLOCK_DEPTH];
   logic [1:0]  flight_head;
   logic [1:0]  flight_tail;
+  logic [1:0]  flight_after_head;
   logic [3:0]  flight_y0 [BLOCK_DEPTH];
   logic [3:0]  flight_width_end [BLOCK_DEPTH];
   logic [1:0]  flight_cu [BLOCK_DEPTH];
@@ -149,6 +248,10 @@ module htdf_engine #(
   logic [1:0]  patch_cu;
   logic        prior_in_flight;
   logic        cu_first_load;
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'(BLOCK_DEPTH - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
 
   // Select one of sixteen by a tree of two-way selects
   function automatic logic [9:0] pick(input logic [9:0] entry [16], input logic [3:0] index);
@@ -759,6 +862,7 @@ module htdf_engine #(
   logic       near_out [3][3];
   logic       near_out_q [3][3];
   logic       near_fallback [3][3];
+  logic       near_fallback_q [3][3];
   logic       near_blocked [3][3];
 
   assign near_by[0] = patch_by - 4'd1;
@@ -776,39 +880,48 @@ module htdf_engine #(
                                 || (dc == 0 && patch_bx == 4'd0) || (dc == 2 && patch_bx == 4'd15));
         near_flight[dr][dc] = 1'b0;
         for (int k = 0; k < BLOCK_DEPTH; k++) begin
-          if (3'(k) < flight_count && flight_by[2'(flight_head + 2'(k))] == near_by[dr]
-              && flight_bx[2'(flight_head + 2'(k))] == near_bx[dc]) begin
+          if (flight_valid[k] && flight_by[k] == near_by[dr] && flight_bx[k] == near_bx[dc]) begin
             near_flight[dr][dc] = near_inside[dr][dc];
           end
         end
         near_out[dr][dc] = near_out_q[dr][dc];
-        near_fallback[dr][dc] = near_inside[dr][dc] && fallback_held
-                                && fallback_by == near_by[dr] && fallback_bx == near_bx[dc];
+        near_fallback[dr][dc] = near_fallback_q[dr][dc];
         near_blocked[dr][dc] = !near_inside[dr][dc] || near_flight[dr][dc] || (near_out[dr][dc] && out_write);
       end
     end
   end
 
   // Read the ring stores at the patch position: columns 4X - 1 to 4X + 4 of
-  // the top and bottom rows, rows 4Y - 1 to 4Y + 4 of the side columns
-  logic [9:0] top_window [6];
-  logic [9:0] bottom_window [6];
+  // the row above, rows 4Y - 1 to 4Y + 4 of the side columns
+  // A CU at the unit's top reads the top row, any other CU the bottom row. The choice is made for the whole row
+  // before the six reads, so that the two rows share them.
+  logic [9:0] above_row [66];
+  logic [9:0] above_window [6];
   logic [9:0] left_window [6];
   logic [9:0] side_window [6];
   logic [5:0] tag_window [3];
 
   always_comb begin
+    for (int c = 0; c < 66; c++) begin
+      if (ring_y0 == 4'd0) begin
+        above_row[c] = top_row[c];
+      end else if (c >= 1 && c <= 64) begin
+        above_row[c] = bottom_row[c - 1];
+      end else begin
+        above_row[c] = '0;
+      end
+    end
+  end
+
+  always_comb begin
     for (int c = 0; c < 6; c++) begin
-      logic [9:0] top_column [16];
-      logic [9:0] bottom_column [16];
+      logic [9:0] above_column [16];
       logic [9:0] side_column [16];
       for (int k = 0; k < 16; k++) begin
-        top_column[k] = top_row[4 * k + c];
-        bottom_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? bottom_row[4 * k + c - 1] : '0;
+        above_column[k] = above_row[4 * k + c];
         side_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? side_value[4 * k + c - 1] : '0;
       end
-      top_window[c] = pick(top_column, patch_bx);
-      bottom_window[c] = pick(bottom_column, patch_bx);
+      above_window[c] = pick(above_column, patch_bx);
       side_window[c] = pick(side_column, patch_by);
     end
     for (int h = 0; h < 3; h++) begin
@@ -887,7 +1000,7 @@ module htdf_engine #(
     // Row above: the top ring of the unit, the bottom store, or the saved corners
     for (int c = -1; c <= 4; c++) begin
       if (ring_y0 == 4'd0) begin
-        store_sample[position(-1, c)] = top_window[c + 1];
+        store_sample[position(-1, c)] = above_window[c + 1];
         store_hit[position(-1, c)] = 1'b1;
       end else if ((c == -1 && patch_j == 4'd0) || (c == 4 && patch_j == ring_width_end)) begin
         // Corner outside the CU columns
@@ -896,7 +1009,7 @@ module htdf_engine #(
           store_hit[position(-1, c)] = left_hit_above;
         end else if (c == -1 ? !ring_avail[AV_LE] : !ring_avail[AV_RI]) begin
           // The side is not decoded, so the sample is the lowest one of its column
-          store_sample[position(-1, c)] = bottom_window[c + 1];
+          store_sample[position(-1, c)] = above_window[c + 1];
           store_hit[position(-1, c)] = 1'b1;
         end else if (c == -1 && corner_hit) begin
           store_sample[position(-1, c)] = corner_sample;
@@ -909,7 +1022,7 @@ module htdf_engine #(
           store_hit[position(-1, c)] = tag_window[0] == (c == -1 ? left_tag : right_tag);
         end
       end else begin
-        store_sample[position(-1, c)] = bottom_window[c + 1];
+        store_sample[position(-1, c)] = above_window[c + 1];
         store_hit[position(-1, c)] = 1'b1;
       end
     end
@@ -930,9 +1043,11 @@ module htdf_engine #(
 
   // Take a ring sample from the output register or a fallback read when
   // either holds its block, else from the stores once its block is written
+  // The patch refresh and the lanes take the sample of either register through one select.
   logic [9:0]  ring_sample [36];
   logic [35:0] ring_sample_valid;
-
+  logic [9:0]  held_sample [36];
+  logic [35:0] held_hit;
 
   always_comb begin
     for (int p = 0; p < 36; p++) begin
@@ -942,11 +1057,10 @@ module htdf_engine #(
       dr = ((p / 6) + 3) / 4;
       dc = ((p % 6) + 3) / 4;
       index = 4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4);
-      if (near_out[dr][dc]) begin
-        ring_sample[p] = out_luma[10 * index +: 10];
-        ring_sample_valid[p] = 1'b1;
-      end else if (near_fallback[dr][dc]) begin
-        ring_sample[p] = fallback_luma[10 * index +: 10];
+      held_sample[p] = near_out[dr][dc] ? out_luma[10 * index +: 10] : fallback_luma[10 * index +: 10];
+      held_hit[p] = near_out[dr][dc] || near_fallback[dr][dc];
+      if (held_hit[p]) begin
+        ring_sample[p] = held_sample[p];
         ring_sample_valid[p] = 1'b1;
       end else begin
         ring_sample[p] = store_sample[p];
@@ -984,25 +1098,10 @@ module htdf_engine #(
   // The output-register compare is registered; the fallback compare uses registers only.
   always_comb begin
     for (int p = 0; p < 36; p++) begin
-      logic [4:0] row_block;
-      logic [4:0] col_block;
-      logic       fallback_match;
-      int         index;
-      row_block = 5'(patch_by) + 5'(((p / 6) + 3) / 4) - 5'd1;
-      col_block = 5'(patch_bx) + 5'(((p % 6) + 3) / 4) - 5'd1;
-      index = 4 * (((p / 6) + 3) % 4) + (((p % 6) + 3) % 4);
       out_match[p] = near_out_q[((p / 6) + 3) / 4][((p % 6) + 3) / 4];
-      fallback_match = fallback_held && !row_block[4] && !col_block[4] && row_block[3:0] == fallback_by
-                       && col_block[3:0] == fallback_bx;
       out_take[p] = patch_ring[p] && !patch_valid[p] && out_match[p];
-      fallback_take[p] = patch_ring[p] && !patch_valid[p] && !out_match[p] && fallback_match;
-      if (out_take[p]) begin
-        patch_now[p] = out_luma[10 * index +: 10];
-      end else if (fallback_take[p]) begin
-        patch_now[p] = fallback_luma[10 * index +: 10];
-      end else begin
-        patch_now[p] = patch[p];
-      end
+      fallback_take[p] = patch_ring[p] && !patch_valid[p] && !out_match[p] && held_hit[p];
+      patch_now[p] = (out_take[p] || fallback_take[p]) ? held_sample[p] : patch[p];
     end
   end
 
@@ -1149,6 +1248,7 @@ module htdf_engine #(
   logic        head_left;
   logic [13:0] carry_left;
 
+  assign flight_after_head = next_entry(flight_head);
   assign head_top = flight_top[flight_head];
   assign head_left = flight_left[flight_head];
 
@@ -1166,10 +1266,10 @@ module htdf_engine #(
 
   always_comb begin
     head_chain_load = 1'b1;
-    if (accumulate_last && load_selected && flight_tail == flight_head + 2'd1) begin
+    if (accumulate_last && load_selected && flight_tail == flight_after_head) begin
       next_head_width_end = gather_width_end;
     end else if (accumulate_last) begin
-      next_head_width_end = flight_width_end[flight_head + 2'd1];
+      next_head_width_end = flight_width_end[flight_after_head];
     end else if (load_selected && flight_count == 3'd0) begin
       next_head_width_end = gather_width_end;
     end else begin
@@ -1204,11 +1304,21 @@ module htdf_engine #(
 
   for (genvar i = 0; i < 5; i++) begin : g_acc_row
     for (genvar k = 0; k < 5; k++) begin : g_acc_col
+      localparam int TERMS = term_count(i, k);
+      localparam int TERM0 = term_of(i, k, 0);
+      localparam int TERM1 = term_of(i, k, 1);
+      localparam int TERM2 = term_of(i, k, 2);
+      localparam int TERM3 = term_of(i, k, 3);
+      localparam int OWN = i < 4 && k < 4;
+      localparam int ABOVE = OWN && i == 0;
+      localparam int LEFT = (OWN && k == 0) || (i == 4 && k == 0);
+
       logic [13:0] part [4];
-      logic [13:0] sum_a;
-      logic [13:0] carry_a;
-      logic [13:0] sum_b;
-      logic [13:0] carry_b;
+      logic [13:0] term [4];
+      logic [13:0] base;
+      logic [13:0] from_above;
+      logic [13:0] from_left;
+      logic [13:0] operand [7];
 
       // Contribution q of window (i - q / 2, k - q % 2), in whichever slot and lane its kind issues it
       for (genvar q = 0; q < 4; q++) begin : g_part
@@ -1230,56 +1340,57 @@ module htdf_engine #(
         end
       end
 
-      if (i == 4 || k == 4) begin : g_edge
-        // A partial sum takes at most two windows of the block, so it is
-        // added up as the slots arrive
-        logic [13:0] base;
-        logic [13:0] from_left;
-
-        assign base = final_first ? '0 : accumulator[5 * i + k];
-        assign from_left = (i == 4 && k == 0 && final_first && !final_left) ? carry_left : '0;
-        assign {carry_a, sum_a} = carry_save(base, part[i == 4 ? 2 : 1], part[3]);
-        assign {carry_b, sum_b} = carry_save(from_left, carry_a, sum_a);
-        assign accumulated[5 * i + k] = sum_b + carry_b;
-      end else begin : g_own
-        // Add the slot to the accumulator, which takes the rounding offset
-        // of 2 in place of its old value at a first slot. The partial sums
-        // from the block above and the block on the left come with the last
-        // slot. A block takes at least two slots, so the block before has
-        // then left the lanes and its partial sums are in their registers.
-        logic [13:0] base;
-        logic [13:0] from_above;
-        logic [13:0] from_left;
-        logic [13:0] sum_c;
-        logic [13:0] carry_c;
-
-        assign base = final_first ? 14'd2 : accumulator[5 * i + k];
-        assign from_above = (i == 0 && final_last && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
-        assign from_left = (k == 0 && final_last && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
-        assign {carry_a, sum_a} = carry_save(part[0], part[1], part[2]);
-        assign {carry_b, sum_b} = carry_save(base, part[3], sum_a);
-        assign {carry_c, sum_c} = carry_save(carry_a, carry_b, sum_b);
-
-        if (i == 0 && k == 0) begin : g_both
-          logic [13:0] sum_d;
-          logic [13:0] carry_d;
-          logic [13:0] sum_e;
-          logic [13:0] carry_e;
-
-          assign {carry_d, sum_d} = carry_save(from_above, carry_c, sum_c);
-          assign {carry_e, sum_e} = carry_save(from_left, carry_d, sum_d);
-          assign accumulated[5 * i + k] = sum_e + carry_e;
-        end else if (i == 0 || k == 0) begin : g_one
-          logic [13:0] sum_d;
-          logic [13:0] carry_d;
-
-          assign {carry_d, sum_d} = carry_save(from_above | from_left, carry_c, sum_c);
-          assign accumulated[5 * i + k] = sum_d + carry_d;
-        end else begin : g_inner
-          assign accumulated[5 * i + k] = sum_c + carry_c;
-        end
-        assign filtered[4 * i + k] = clip(accumulator[5 * i + k]);
+      // Merge the contributions that never arrive in the same slot
+      for (genvar t = 0; t < 4; t++) begin : g_term
+        assign term[t] = (TERM0 == t ? part[0] : '0) | (TERM1 == t ? part[1] : '0)
+                       | (TERM2 == t ? part[2] : '0) | (TERM3 == t ? part[3] : '0);
       end
+
+      // Add the slot to the accumulator. An own sample takes the rounding
+      // offset of 2 in place of its old value at a first slot, and the
+      // partial sums from the block above and the block on the left with
+      // the last slot. A block takes at least two slots, so the block before
+      // has then left the lanes and its partial sums are in their registers.
+      // A partial sum of the row below takes the corner sum of the block on
+      // the left with the first slot.
+      if (OWN) begin : g_own
+        assign base = final_first ? 14'd2 : accumulator[5 * i + k];
+        assign filtered[4 * i + k] = clip(accumulator[5 * i + k]);
+      end else begin : g_edge
+        assign base = final_first ? '0 : accumulator[5 * i + k];
+      end
+
+      if (ABOVE) begin : g_above_sum
+        assign from_above = (final_last && !head_top) ? 14'($signed(vertical_carry[k])) : '0;
+      end else begin : g_no_above_sum
+        assign from_above = '0;
+      end
+
+      if (OWN && LEFT) begin : g_left_sum
+        assign from_left = (final_last && !head_left) ? 14'($signed(horizontal_carry[i])) : '0;
+      end else if (LEFT) begin : g_corner_sum
+        assign from_left = (final_first && !final_left) ? carry_left : '0;
+      end else begin : g_no_left_sum
+        assign from_left = '0;
+      end
+
+      always_comb begin
+        for (int n = 0; n < 7; n++) begin
+          operand[n] = '0;
+        end
+        operand[0] = base;
+        for (int t = 0; t < TERMS; t++) begin
+          operand[1 + t] = term[t];
+        end
+        if (ABOVE) begin
+          operand[1 + TERMS] = from_above;
+        end
+        if (LEFT) begin
+          operand[1 + TERMS + ABOVE] = from_left;
+        end
+      end
+
+      assign accumulated[5 * i + k] = add_operands(operand, 1 + TERMS + ABOVE + LEFT);
     end
   end
 
@@ -1360,6 +1471,9 @@ module htdf_engine #(
       flight_count <= '0;
       flight_head <= '0;
       flight_tail <= '0;
+      for (int k = 0; k < BLOCK_DEPTH; k++) begin
+        flight_valid[k] <= 1'b0;
+      end
       out_new <= 1'b0;
       out_write <= 1'b0;
       out_column <= 1'b0;
@@ -1372,10 +1486,17 @@ module htdf_engine #(
         out_held <= 1'b1;
       end
       if (load_selected) begin
-        flight_tail <= flight_tail + 2'd1;
+        flight_tail <= next_entry(flight_tail);
       end
       if (accumulate_last) begin
-        flight_head <= flight_head + 2'd1;
+        flight_head <= flight_after_head;
+      end
+      for (int k = 0; k < BLOCK_DEPTH; k++) begin
+        if (load_selected && flight_tail == 2'(k)) begin
+          flight_valid[k] <= 1'b1;
+        end else if (accumulate_last && flight_head == 2'(k)) begin
+          flight_valid[k] <= 1'b0;
+        end
       end
       flight_count <= flight_count + 3'(load_selected) - 3'(accumulate_last);
       if (accumulate_last) begin
@@ -1633,7 +1754,7 @@ module htdf_engine #(
   always_comb begin
     prior_in_flight = 1'b0;
     for (int k = 0; k < BLOCK_DEPTH; k++) begin
-      if (3'(k) < flight_count && flight_cu[2'(flight_head + 2'(k))] != patch_cu) begin
+      if (flight_valid[k] && flight_cu[k] != patch_cu) begin
         prior_in_flight = 1'b1;
       end
     end
@@ -2012,6 +2133,27 @@ module htdf_engine #(
       fallback_held <= 1'b0;
     end else if (fallback_data) begin
       fallback_held <= 1'b1;
+    end
+  end
+
+  // Register which neighbour block of the patch sits in the fallback register
+  // The compare takes the values that the patch and fallback registers hold after this edge, so that the issue
+  // and load enables start from flops. A taken fallback read clears the held flag, so the old block address
+  // is the one compared.
+  logic next_fallback_held;
+
+  assign next_fallback_held = rst_n && !unit_start && !fallback_taken && (fallback_held || fallback_data);
+
+  always_ff @(posedge clk) begin
+    for (int dr = 0; dr < 3; dr++) begin
+      for (int dc = 0; dc < 3; dc++) begin
+        logic [4:0] row_block;
+        logic [4:0] col_block;
+        row_block = 5'(next_patch_by) + 5'(dr) - 5'd1;
+        col_block = 5'(next_patch_bx) + 5'(dc) - 5'd1;
+        near_fallback_q[dr][dc] <= next_fallback_held && !row_block[4] && !col_block[4]
+                                   && row_block[3:0] == fallback_by && col_block[3:0] == fallback_bx;
+      end
     end
   end
 

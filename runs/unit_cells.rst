@@ -8,15 +8,16 @@ redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for th
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
 their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
-from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and for the edge filters whose
-ADDB logic serves four lines a cycle (ab7fe39 and 994d5d7, on their own branch from e9caef8, whose RTL is af6bd97's apart from
-the HTDF lane check of 2a386b0). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and, on their own
+branches from e9caef8 (whose RTL is af6bd97's apart from the HTDF lane check of 2a386b0), for the edge filters whose
+ADDB logic serves four lines a cycle (ab7fe39 and 994d5d7) and for the HTDF engine steps that end at fc57b7a.
+The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8 8 8
+   :widths: 22 6 6 6 6 6 6 6 6 6 6 6 7 7 7 7
 
    * - Unit
      - Budget
@@ -33,6 +34,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - af6bd97 (merge)
      - ab7fe39 (filters5)
      - 994d5d7 (filters5)
+     - fc57b7a
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -48,6 +50,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 47,831
      - 47,923
      - 47,878
+     - 43,389
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -63,6 +66,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 56,120
      - 56,170
      - 56,161
+     - 55,934
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -78,6 +82,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 29,415
      - 21,566
      - 20,850
+     - 29,441
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -93,6 +98,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 12,233
      - 9,966
      - 9,819
+     - 12,166
    * - Edge decision
      - 8,000
      - 8,029
@@ -108,6 +114,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,980
      - 8,055
      - 8,012
+     - 8,018
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -120,6 +127,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
      - 7,426
      - 7,426
@@ -138,6 +146,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,388
      - 2,388
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -153,6 +162,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 163,411
      - 153,512
      - 152,552
+     - 158,780
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -491,3 +501,220 @@ design to 202,928 cells, against 212,171 in the CI run of af6bd97.
 994d5d7 clips each p0 and q0 adder on its own side and selects the luma strong results per line. The filters fall
 to 20,850 and 9,819 cells and the whole block to 152,552 (1.30 and 1.64 times the filters' budgets), while ``make
 synth`` gives 204,506 cells, 1,578 more than ab7fe39 (``deblocking_cells.rst``).
+HTDF engine steps of htdf5
+--------------------------
+
+The steps below change only ``htdf_engine.sv``, on a branch from e9caef8. None of them moves a cycle: after each
+one ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench`` (``-j 2`` or ``-j 3``, lock not
+applicable in the worktree) passes 16 of 16 with ``workload`` at 891 cycles a unit, and every run's log equals
+that of e9caef8 line for line apart from Verilator's own timing lines. The engine was synthesized alone after each
+step as in the sections above (Yosys ``read_slang`` and ``synth`` on ``htdf_engine``, ``htdf_lane`` and
+``clock_gate``, hierarchy kept, 9 lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 17 17
+
+   * - Commit
+     - Change
+     - Engine alone, cells
+     - Own module, cells
+   * - e9caef8
+     - none
+     - 48,063
+     - 32,217
+   * - d2f91ab
+     - Inner windows in column order 0, 2, 1, 3, and each sum adds only the terms whose windows can share a slot
+     - 45,925
+     - 30,091
+   * - 363996a
+     - Top and bottom rows chosen before one set of six reads
+     - 44,538
+     - 28,695
+   * - 470d70c
+     - Three entries for the blocks in flight
+     - 44,285
+     - 28,430
+   * - fc57b7a
+     - One select of the output and fallback registers for the patch refresh and the lanes
+     - 43,570
+     - 27,738
+
+The engine alone goes from 48,063 to 43,570 cells. ``make unit-cells`` gives the engine 43,389 and the block
+158,780 on fc57b7a, against 47,831 and 163,411 on an archive of e9caef8's ``rtl/`` run the same day, which
+reproduces the figures of af6bd97 exactly. On 470d70c it gives 44,126 and 159,638. The units whose RTL did not
+change move by up to 193 cells (the transpose stage 55,934 against 56,120), the spread that the first section
+describes.
+
+Of the four windows over a sample, the old accumulators added all four outputs in every slot, although most of
+those windows are never in the same slot. With the inner columns in the order 0, 2, 1, 3, the windows at
+diagonal corners of a sample are in columns of different parity. At elaboration each target puts the windows
+that share no slot in any block kind into one term by OR, in the order of the four windows, and its sum adds the
+terms, its old value and the partial sums in carry-save rows and one adder. At 9 lanes 46 terms remain of 82.
+Every slot holds windows that need the same samples as before, so the slots wait for the same ring samples and
+issue in the same cycles. The terms at other lane counts follow from the same rule: 47 at 6 lanes, 45 at 7 and
+8, 52 at 10, 57 at 11 and 61 at 12.
+
+At 6, 8 and 12 lanes (copies of the RTL with ``HTDF_LANES`` changed at the top) the bench on 470d70c gives every
+run's log as on e9caef8 with the same lane count: 16 of 16 at 12 lanes, 15 of 16 at 8 lanes, where ``htdf``
+fails on unit (2, 0) of ``htdf_extremes`` at 1,001 cycles and unit (2, 1) of ``htdf_ring`` at 1,029, and 13 of
+16 at 6 lanes, where ``htdf``, ``suco`` and ``workload`` (1,114 cycles a unit) miss the limit. Every output
+beat matches in all of them.
+
+``make rate-pictures`` passes 24 of 24 on d2f91ab (``RATE_JOBS=3``, worst unit 998 cycles) and on 470d70c and
+fc57b7a (``RATE_JOBS=2``), and on all three every run's log is the same. It was not run on 363996a alone.
+``make rate-nonaddb`` passes on fc57b7a (worst inner unit of ``suco_strips`` 826 cycles with ``MODE.addb`` set
+and 902 with it clear, as on 9859cb8), and was not run on the other steps.
+
+``make synth`` and the timing of its netlist (``sta`` with ``scripts/violating_paths.tcl``, SS, pin loads only,
+grouped by ``scripts/path_groups.py``) give the table below. The engine column is the worst slack of any
+endpoint in ``u_htdf_engine``, from ``find_timing_paths`` on the same netlist. Each commit was synthesized from
+an archive of its ``rtl/`` (``make synth FLOW_THREADS=3 RTL_FILES=...``, e9caef8 in a build folder of its own).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 22 34
+
+   * - Commit
+     - Cells
+     - Worst slack (ps)
+     - Violating endpoints
+     - Engine
+   * - e9caef8
+     - 212,189 (212,171 in CI of 2a386b0, the same RTL)
+     - +15.7
+     - none
+     - +33.2, from ``patch_by`` into a lane's first registers (accumulators +35.7)
+   * - 363996a
+     - 210,100
+     - -2.4
+     - 2, in the luma and chroma filters' ``lines_out`` (TNS -3.9 ps)
+     - +6.2, from ``patch_bx`` into a lane's first registers (accumulators +26.3)
+   * - 470d70c
+     - 210,004
+     - +32.5
+     - none
+     - +32.5, from ``head_chain`` into the accumulators
+   * - fc57b7a
+     - 210,349
+     - +29.2
+     - none
+     - +42.2, from ``patch_bx`` into a lane's first registers (accumulators more than +52)
+
+No synthesis has a violating endpoint in the engine. The two endpoints of 363996a are in the edge filters, which
+no step changed, and are gone on 470d70c, whose filters have the same RTL. That is the spread of the flat ABC
+mapping. The engine's paths also move by tens of picoseconds between syntheses: the path from the patch position
+into the lanes had +6.2 ps on 363996a, more than +62 ps on 470d70c and +42.2 ps on fc57b7a. The sums now add the
+late partial sums in the first carry-save row rather than the last, and still meet with at least +26.3 ps
+(+35.7 on e9caef8). The
+mapped count falls by 1,840 cells from e9caef8 to fc57b7a, less than the generic count, and rises by 345 cells from
+470d70c to fc57b7a, whose engine has 737 generic cells fewer.
+
+On fc57b7a ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench,mutants -j 3`` catches 30 of 30
+mutants and 20 of 20 in control logic, in 12 minutes. One drawn mutant, in the transpose stage, was proved
+equivalent and replaced.
+
+These were tried and not kept:
+
+- Lane windows selected by the binary slot and the block kind instead of AND-OR over one-hot selects: 84 cells
+  fewer in the engine alone, too few to tell from the spread of ``make unit-cells``.
+- The first missing ring sample found by a one-hot mark and its block taken from the neighbour positions: 115
+  cells fewer in the engine alone, for the same reason.
+
+What remains, from cuts of the engine alone on 470d70c (own module 28,430 cells): the CU queue with its three
+reads takes about 1,800 cells (cut by reading entry 0 only), the output and fallback registers' paths into the
+patch about 1,000 and into the lanes about 900 (fc57b7a shares about 700 of these), and in each lane the three
+gain tables about 500 of 1,754 cells and the adders of the inverse transform about 630. At 8 lanes the top left
+block of every CU takes four slots, so a 4x16 or 16x4 CU takes 13 engine cycles against the fill's 12, and the
+``htdf`` run fails as on e9caef8. The ninth lane can go only if the top left block's 25th window shares a slot
+with another block's windows, which the accumulation by block does not allow.
+
+Timing groups from the patch position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 26 placed main at -318.5 ps (SS, placement parasitics), and 2,526 of its 10,323 violating endpoints are in
+the engine. Nearly all of them start at ``patch_bx`` or ``patch_by`` and end in the wide read buffer, the
+flight entries, the patch, the corner registers and the lanes' first registers. In the netlist of fc57b7a the
+worst of these paths, from ``patch_bx`` into ``wide_fifo``, passes 25 cells: the compare of the patch's
+neighbour positions with the fallback register's block, the fallback take of each ring position, the slot
+issue, ``issue_last``, ``load_selected`` and ``wide_pop``, whose enables reach every entry of the wide buffer,
+the patch, the flight entries and the corner registers.
+
+Commit bc56d6a keeps the fallback compare in one flop per neighbour block, as the output-register compare
+already was. Each flop is loaded from the position that the patch takes at the edge and from the fallback
+register's held flag after it, so the slot issue and the load enables start from flops.
+
+The table counts the endpoints in each group that a path from ``patch_bx`` reaches in the synthesized netlist,
+with the worst slack of those paths (``sta`` with ``find_timing_paths -from -to``, SS, pin loads only, the same
+setup as ``scripts/violating_paths.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoints from ``patch_bx`` (flops in the group)
+     - fc57b7a
+     - bc56d6a
+   * - ``wide_fifo`` (248)
+     - 248, +173.7 ps
+     - none
+   * - ``flight_chroma`` (240)
+     - 240, +153.4 ps
+     - none
+   * - ``patch`` (360)
+     - 360, +146.5 ps
+     - 160, +339.0 ps
+   * - Corner values and columns (448)
+     - 448, +121.9 ps
+     - none
+   * - ``narrow_fifo`` (40)
+     - 40, +146.7 ps
+     - none
+   * - Lane registers ``t_q`` and ``t0_q`` (408)
+     - 405, +42.2 ps
+     - none
+   * - Neighbour compare flops (14)
+     - 7, +93.1 ps
+     - 14, +432.1 ps
+
+From ``patch_by`` the counts are the same, with +58.3 ps into the lanes and +109.1 ps into the patch on
+fc57b7a, and +175.3 ps into the patch on bc56d6a. The 160 patch flops that remain are reached through the
+ring-store selects and the flight compare of the refresh. ``ring_y0`` still reaches 60 patch flops and the 448
+corner flops through the corner selects, at +126.6 ps and more on bc56d6a. The seven fallback compare flops
+drive 1 to 6 loads each in ``build/flow/synth.v``, the output-register compare flops 2 to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Commit
+     - Cells (``make synth``)
+     - Worst slack (ps)
+     - Violating endpoints
+     - Accumulators (ps)
+   * - fc57b7a
+     - 210,349
+     - +29.2
+     - none
+     - +53.3, from ``final_window``
+   * - bc56d6a
+     - 209,533
+     - +14.5
+     - none
+     - +26.3, from ``head_chain``
+
+A copy of bc56d6a's ``rtl/`` outside the repository compared the fallback compare flops with the old
+combinational compare in every cycle after reset and stopped on the first difference. There was none in the
+12 bench runs (504,786 cycles, 27,020 of them with a hit) or the 24 picture-rate runs (675,296 cycles, 45,910
+with a hit).
+
+On bc56d6a ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 2`` passes 16 of 16 (lock not
+applicable in the worktree) with every run's log as on e9caef8 apart from Verilator's timing lines, and ``make
+rate-pictures RATE_JOBS=2`` passes 24 of 24, worst unit 998 cycles, with every log as on fc57b7a. The placed
+timing of run 26 was not repeated, and neither ``make unit-cells`` nor the mutant run was run on bc56d6a.
+
+The partial sums were also tried in the last carry-save rows of each accumulator, as on e9caef8, on top of
+bc56d6a. The bench (``-j 1``) and ``make rate-pictures`` passed as above, and ``make synth`` gave 209,437
+cells, but its netlist has one violating endpoint, -5.7 ps from ``head_chain`` into an accumulator, where
+bc56d6a has +26.3 ps. The order was not kept. The accumulators' margin is +53.3 ps on fc57b7a and +26.3 ps on
+bc56d6a, whose sums are the same, so it moves with the spread of the flat mapping.

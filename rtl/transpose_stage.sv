@@ -1277,12 +1277,14 @@ module transpose_stage (
   logic       row_horizontal_luma [17];
   logic       row_horizontal_chroma [17];
   logic [1:0] row_horizontal_strength [17];
+  logic       horizontal_present [17];
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_segment
     logic [1:0] row;
     logic       present;
 
     assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || rows_last_col);
+    assign horizontal_present[b] = present;
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
     assign row_horizontal_strength[b] = row;
     assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
@@ -1784,38 +1786,101 @@ module transpose_stage (
   // Reads come first. Each block of the previous row goes back once its horizontal edge is done, the leftmost
   // such block first, so that the write-backs follow the edges in either direction.
   logic       row_written [17];
-  logic       row_write_ready [17];
   logic       row_write_pick_valid;
   logic [4:0] row_write_pick;
   logic       row_written_all;
   logic       row_bank_write;
   logic       bank_rows;
   logic       row_bottom;
+  logic       row_move;
+  logic       row_stream_done;
 
   // Send the bottom row of a unit above another to the line buffer only
   // No window reads block row 15 of such a unit, so the pass writes it to the line buffer straight from the
   // row registers and not to the bank.
   assign row_bottom = !cur_valid && !rows_last_row;
   assign bank_rows = prev_valid && (row_number != 5'd1) && !row_bottom;
-  assign row_write_ready[0] = 1'b0;
-
-  for (genvar b = 1; b < 17; b++) begin : g_write_ready
-    assign row_write_ready[b] = bank_rows && column_present[b] && row_horizontal_settled[b] && !row_written[b];
-  end
 
   always_comb begin
-    row_write_pick_valid = 1'b0;
-    row_write_pick = 5'd1;
     row_written_all = 1'b1;
-    for (int b = 16; b >= 1; b--) begin
-      if (row_write_ready[b]) begin
-        row_write_pick_valid = 1'b1;
-        row_write_pick = 5'(b);
-      end
+    for (int b = 1; b < 17; b++) begin
       if (bank_rows && column_present[b] && !row_written[b]) begin
         row_written_all = 1'b0;
       end
     end
+  end
+
+  // Pick the next write-back a cycle ahead
+  // The pick is formed from the values that the pass registers take at this edge and is registered, so that
+  // the write-back select reaches its 240 data bits from flip-flops alone. It names the same block in the same
+  // cycle as a pick formed from the registers themselves. Within a row a column's horizontal tests change only
+  // as its block arrives, and a row move clears every column except after the last row, which has no edges.
+  logic       row_final_move;
+  logic [4:0] loaded_new;
+  logic       write_ready_new [17];
+  logic       write_pick_valid_new;
+  logic [4:0] write_pick_new;
+
+  assign row_final_move = (row_state == ROW_STREAM) && row_stream_done && cur_valid && (row_number == row_final);
+  assign loaded_new = loaded + 5'(luma_arrival);
+  assign write_ready_new[0] = 1'b0;
+
+  for (genvar b = 1; b < 17; b++) begin : g_write_ready
+    logic       arriving;
+    logic [1:0] row;
+    logic       luma_new;
+    logic       chroma_new;
+    logic       luma_done_new;
+    logic       chroma_done_new;
+    logic       settled_new;
+    logic       written_new;
+
+    assign arriving = luma_arrival && (load_q2_column == 5'(b));
+    assign row = strength_row(prev_record[b], return_record, return_record[MV_TOP]);
+    assign luma_new = arriving ? (horizontal_present[b] && return_record[EDGE_TOP] && !return_record[NOFILT_TOP]
+                                  && (row != 2'd3))
+                               : row_horizontal_luma[b];
+    assign chroma_new = arriving ? (horizontal_present[b] && return_record[CHROMA_TOP] && !return_record[NOFILT_TOP]
+                                    && (row != 2'd3))
+                                 : row_horizontal_chroma[b];
+    assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
+    assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
+    assign settled_new = (loaded_new > 5'(b)) && (!luma_new || luma_done_new) && (!chroma_new || chroma_done_new);
+    assign written_new = row_written[b] || (row_bank_write && (row_write_pick == 5'(b)));
+    assign write_ready_new[b] = row_clear ? (row_final_move && rows_last_row && column_present[b])
+                                          : (bank_rows && column_present[b] && settled_new && !written_new);
+  end
+
+  always_comb begin
+    write_pick_valid_new = 1'b0;
+    write_pick_new = 5'd1;
+    for (int b = 16; b >= 1; b--) begin
+      if (write_ready_new[b]) begin
+        write_pick_valid_new = 1'b1;
+        write_pick_new = 5'(b);
+      end
+    end
+  end
+
+  // A horizontal result that lands in this cycle is still in the result stage when its block is written.
+  logic write_luma_pending;
+  logic write_chroma_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write_pick_valid <= 1'b0;
+      write_luma_pending <= 1'b0;
+      write_chroma_pending <= 1'b0;
+    end else begin
+      row_write_pick_valid <= write_pick_valid_new;
+      write_luma_pending <= luma_horizontal_valid && (luma_horizontal_column == write_pick_new);
+      write_chroma_pending <= row_horizontal_valid && row_horizontal_chroma_on
+                              && (row_horizontal_column == write_pick_new);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_write_pick <= write_pick_new;
   end
 
   assign row_bank_write = (row_state == ROW_STREAM) && row_write_pick_valid && !stream_read && row_go;
@@ -1842,6 +1907,7 @@ module transpose_stage (
   // Write line-buffer words
   logic [3:0]   write_step;
   logic [3:0]   write_step_next;
+  logic [3:0]   write_step_new;
   logic         write_due;
   logic         write_ready;
   logic         write_free;
@@ -1859,7 +1925,7 @@ module transpose_stage (
   logic [319:0] row_write_chroma_word;
   logic [63:0]  row_write_edge;
   logic         margin_write;
-  logic         row_stream_done;
+  logic         margin_copy;
   logic         row_start;
   logic         bottom_allowed;
 
@@ -1907,6 +1973,14 @@ module transpose_stage (
   assign write_issue = (row_state == ROW_STREAM) && (write_step <= 4'd9) && write_due && write_ready && write_free;
   assign write_step_next = ((write_step == 4'd1) && !row_line) ? 4'd10 : write_step + 4'd1;
   assign margin_write = write_issue && (write_step == 4'd1) && !row_top;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      margin_copy <= 1'b0;
+    end else begin
+      margin_copy <= margin_write;
+    end
+  end
   assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed
                    && !rows_ahead_taken;
   assign row_clear = row_start || row_ahead_start || ((row_state == ROW_STREAM) && row_stream_done);
@@ -1939,12 +2013,17 @@ module transpose_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_step_new = write_step;
     if (!rst_n || row_clear) begin
-      write_step <= '0;
+      write_step_new = '0;
     end else if ((row_state == ROW_STREAM) && (write_step <= 4'd9) && (write_issue || !write_due)) begin
-      write_step <= write_step_next;
+      write_step_new = write_step_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_step <= write_step_new;
   end
 
   always_ff @(posedge clk) begin
@@ -2006,8 +2085,17 @@ module transpose_stage (
 
   // Let the line words share the write-back select
   // The pass writes a row either to the bank or to the line buffer, so in a line row the write-back select
-  // takes column 2w + 1 of line word w.
-  assign write_index = row_line ? {line_word, 1'b0} : 4'(row_write_pick - 5'd1);
+  // takes column 2w + 1 of line word w. The index is registered with the pick, from the row and write step
+  // that this edge gives, so that the select is driven by flip-flops.
+  logic row_line_new;
+
+  assign row_line_new = row_clear ? (row_move && cur_valid && ((row_number == 5'd0)
+                                                              || ((row_number == row_final) && !rows_last_row)))
+                                  : row_line;
+
+  always_ff @(posedge clk) begin
+    write_index <= row_line_new ? {3'(write_step_new - 4'd2), 1'b0} : 4'(write_pick_new - 5'd1);
+  end
 
   // Select the write data
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
@@ -2024,7 +2112,6 @@ module transpose_stage (
   logic [79:0]  write_quad_chroma [4];
   logic         write_quad_pending [4];
   logic [159:0] write_block_luma;
-  logic [79:0]  write_block_chroma;
   logic [23:0]  line_edge_record [4][4];
   logic [23:0]  line_edge_left [4][4];
 
@@ -2056,8 +2143,14 @@ module transpose_stage (
 
   assign write_block_luma = settled_luma(write_pair_luma[write_index[0]], write_pair_pending[write_index[0]],
                                          row_horizontal_prev_luma);
-  assign write_block_chroma = settled_chroma(write_quad_chroma[write_index[1:0]],
-                                             write_quad_pending[write_index[1:0]], row_horizontal_prev_chroma);
+
+  // Take the write-back block under the registered pending flags
+  logic [159:0] bank_block_luma;
+  logic [79:0]  bank_block_chroma;
+
+  assign bank_block_luma = settled_luma(write_pair_luma[write_index[0]], write_luma_pending, row_horizontal_prev_luma);
+  assign bank_block_chroma = settled_chroma(write_quad_chroma[write_index[1:0]], write_chroma_pending,
+                                            row_horizontal_prev_chroma);
 
   always_comb begin
     row_write_luma = {settled_luma(write_pair_luma[1], write_pair_pending[1], row_horizontal_prev_luma),
@@ -2121,7 +2214,7 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
-    bank_write_data <= {16'd0, write_block_chroma, write_block_luma};
+    bank_write_data <= {16'd0, bank_block_chroma, bank_block_luma};
   end
 
   // Take the corner from the margin word of the top margin
@@ -2259,8 +2352,6 @@ module transpose_stage (
   // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
   // segment starts only after both vertical segments of its block have left the filters. No horizontal result
   // is in the result stage when the row moves up, but the last vertical one can be.
-  logic row_move;
-
   assign row_move = (row_state == ROW_STREAM) && row_stream_done;
 
   for (genvar b = 0; b < 17; b++) begin : g_row_column
@@ -2368,13 +2459,15 @@ module transpose_stage (
     end
 
     // Keep final margin blocks in the copy
-    if (margin_write) begin
+    // The copy takes the block in the cycle after its margin write, from the row registers, which hold any
+    // result that was still in the result stage at the write.
+    if (margin_copy) begin
       if (!prev_block_row[0]) begin
-        margin_luma_word[159:0] <= row_left_luma;
+        margin_luma_word[159:0] <= prev_luma[0];
       end
       for (int q = 0; q < 4; q++) begin
         if (q == int'(prev_block_row[1:0])) begin
-          margin_chroma_word[80*q +: 80] <= row_left_chroma;
+          margin_chroma_word[80*q +: 80] <= prev_chroma[0];
           margin_edge_word[16*q +: 16] <= line_record(prev_record[0]);
         end
       end

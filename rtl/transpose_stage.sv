@@ -1815,15 +1815,22 @@ module transpose_stage (
   // the write-back select reaches its 240 data bits from flip-flops alone. It names the same block in the same
   // cycle as a pick formed from the registers themselves. Within a row a column's horizontal tests change only
   // as its block arrives, and a row move clears every column except after the last row, which has no edges.
+  // A block that arrives now lies to the right of every other block that can be ready, so its record, which
+  // comes late from the macros, enters the pick last.
   logic       row_final_move;
   logic [4:0] loaded_new;
-  logic       write_ready_new [17];
+  logic       write_ready_held [17];
+  logic       write_ready_arriving [17];
+  logic       write_pick_held_valid;
+  logic [4:0] write_pick_held;
+  logic       write_arrival_ready;
   logic       write_pick_valid_new;
   logic [4:0] write_pick_new;
 
   assign row_final_move = (row_state == ROW_STREAM) && row_stream_done && cur_valid && (row_number == row_final);
   assign loaded_new = loaded + 5'(luma_arrival);
-  assign write_ready_new[0] = 1'b0;
+  assign write_ready_held[0] = 1'b0;
+  assign write_ready_arriving[0] = 1'b0;
 
   for (genvar b = 1; b < 17; b++) begin : g_write_ready
     logic       arriving;
@@ -1834,35 +1841,48 @@ module transpose_stage (
     logic       chroma_done_new;
     logic       settled_new;
     logic       written_new;
+    logic       open_new;
 
+    // Test the edge above an arriving block
     assign arriving = luma_arrival && (load_q2_column == 5'(b));
     assign row = strength_row(prev_record[b], return_record, return_record[MV_TOP]);
-    assign luma_new = arriving ? (horizontal_present[b] && return_record[EDGE_TOP] && !return_record[NOFILT_TOP]
-                                  && (row != 2'd3))
-                               : row_horizontal_luma[b];
-    assign chroma_new = arriving ? (horizontal_present[b] && return_record[CHROMA_TOP] && !return_record[NOFILT_TOP]
-                                    && (row != 2'd3))
-                                 : row_horizontal_chroma[b];
+    assign luma_new = horizontal_present[b] && return_record[EDGE_TOP] && !return_record[NOFILT_TOP] && (row != 2'd3);
+    assign chroma_new = horizontal_present[b] && return_record[CHROMA_TOP] && !return_record[NOFILT_TOP]
+                        && (row != 2'd3);
+
+    // Settle a block that has arrived before
     assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
     assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
-    assign settled_new = (loaded_new > 5'(b)) && (!luma_new || luma_done_new) && (!chroma_new || chroma_done_new);
+    assign settled_new = (loaded_new > 5'(b)) && (!row_horizontal_luma[b] || luma_done_new)
+                         && (!row_horizontal_chroma[b] || chroma_done_new);
+
     assign written_new = row_written[b] || (row_bank_write && (row_write_pick == 5'(b)));
-    assign write_ready_new[b] = row_clear ? (row_final_move && rows_last_row && column_present[b])
-                                          : (bank_rows && column_present[b] && settled_new && !written_new);
+    assign open_new = bank_rows && column_present[b] && !written_new;
+    assign write_ready_held[b] = row_clear ? (row_final_move && rows_last_row && column_present[b])
+                                           : (!arriving && open_new && settled_new);
+    assign write_ready_arriving[b] = !row_clear && arriving && open_new && !luma_new && !chroma_new;
   end
 
   always_comb begin
-    write_pick_valid_new = 1'b0;
-    write_pick_new = 5'd1;
+    write_pick_held_valid = 1'b0;
+    write_pick_held = 5'd1;
+    write_arrival_ready = 1'b0;
     for (int b = 16; b >= 1; b--) begin
-      if (write_ready_new[b]) begin
-        write_pick_valid_new = 1'b1;
-        write_pick_new = 5'(b);
+      if (write_ready_held[b]) begin
+        write_pick_held_valid = 1'b1;
+        write_pick_held = 5'(b);
+      end
+      if (write_ready_arriving[b]) begin
+        write_arrival_ready = 1'b1;
       end
     end
   end
 
+  assign write_pick_valid_new = write_pick_held_valid || write_arrival_ready;
+  assign write_pick_new = (!write_pick_held_valid && write_arrival_ready) ? load_q2_column : write_pick_held;
+
   // A horizontal result that lands in this cycle is still in the result stage when its block is written.
+  // An arriving block has no result yet, so the flags follow the held blocks alone.
   logic write_luma_pending;
   logic write_chroma_pending;
 
@@ -1873,9 +1893,10 @@ module transpose_stage (
       write_chroma_pending <= 1'b0;
     end else begin
       row_write_pick_valid <= write_pick_valid_new;
-      write_luma_pending <= luma_horizontal_valid && (luma_horizontal_column == write_pick_new);
-      write_chroma_pending <= row_horizontal_valid && row_horizontal_chroma_on
-                              && (row_horizontal_column == write_pick_new);
+      write_luma_pending <= luma_horizontal_valid && write_pick_held_valid
+                            && (luma_horizontal_column == write_pick_held);
+      write_chroma_pending <= row_horizontal_valid && row_horizontal_chroma_on && write_pick_held_valid
+                              && (row_horizontal_column == write_pick_held);
     end
   end
 

@@ -1820,66 +1820,80 @@ module transpose_stage (
   logic       row_final_move;
   logic [4:0] loaded_new;
   logic       write_ready_held [17];
-  logic       write_ready_arriving [17];
+  logic       write_open_new [17];
   logic       write_pick_held_valid;
   logic [4:0] write_pick_held;
   logic       write_arrival_ready;
+  logic       write_arrival_pick;
   logic       write_pick_valid_new;
   logic [4:0] write_pick_new;
 
   assign row_final_move = (row_state == ROW_STREAM) && row_stream_done && cur_valid && (row_number == row_final);
   assign loaded_new = loaded + 5'(luma_arrival);
   assign write_ready_held[0] = 1'b0;
-  assign write_ready_arriving[0] = 1'b0;
+  assign write_open_new[0] = 1'b0;
 
   for (genvar b = 1; b < 17; b++) begin : g_write_ready
-    logic       arriving;
-    logic [1:0] row;
-    logic       luma_new;
-    logic       chroma_new;
-    logic       luma_done_new;
-    logic       chroma_done_new;
-    logic       settled_new;
-    logic       written_new;
-    logic       open_new;
+    logic luma_done_new;
+    logic chroma_done_new;
+    logic settled_new;
+    logic written_new;
 
-    // Test the edge above an arriving block
-    assign arriving = luma_arrival && (load_q2_column == 5'(b));
-    assign row = strength_row(prev_record[b], return_record, return_record[MV_TOP]);
-    assign luma_new = horizontal_present[b] && return_record[EDGE_TOP] && !return_record[NOFILT_TOP] && (row != 2'd3);
-    assign chroma_new = horizontal_present[b] && return_record[CHROMA_TOP] && !return_record[NOFILT_TOP]
-                        && (row != 2'd3);
-
-    // Settle a block that has arrived before
     assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
     assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
     assign settled_new = (loaded_new > 5'(b)) && (!row_horizontal_luma[b] || luma_done_new)
                          && (!row_horizontal_chroma[b] || chroma_done_new);
-
     assign written_new = row_written[b] || (row_bank_write && (row_write_pick == 5'(b)));
-    assign open_new = bank_rows && column_present[b] && !written_new;
+    assign write_open_new[b] = bank_rows && column_present[b] && !written_new;
     assign write_ready_held[b] = row_clear ? (row_final_move && rows_last_row && column_present[b])
-                                           : (!arriving && open_new && settled_new);
-    assign write_ready_arriving[b] = !row_clear && arriving && open_new && !luma_new && !chroma_new;
+                                           : (!(luma_arrival && (load_q2_column == 5'(b))) && write_open_new[b]
+                                              && settled_new);
   end
+
+  // Test the edge above the arriving block
+  // An edge is filtered unless both blocks are inter without a coded residual and the motion bit is clear,
+  // which is strength row 3.
+  logic above_open;
+  logic above_present;
+  logic above_prev_coded;
+  logic above_coded;
+  logic above_edge;
+
+  always_comb begin
+    above_open = 1'b0;
+    above_present = 1'b0;
+    above_prev_coded = 1'b0;
+    for (int b = 1; b < 17; b++) begin
+      if (load_q2_column == 5'(b)) begin
+        above_open = write_open_new[b];
+        above_present = horizontal_present[b];
+        above_prev_coded = (prev_record[b][PRED_MODE +: 2] == 2'd1) || (prev_record[b][PRED_MODE +: 2] == 2'd2)
+                           || prev_record[b][CBF_LUMA];
+      end
+    end
+  end
+
+  assign above_coded = (return_record[PRED_MODE +: 2] == 2'd1) || (return_record[PRED_MODE +: 2] == 2'd2)
+                       || return_record[CBF_LUMA] || return_record[MV_TOP];
+  assign above_edge = above_present && (return_record[EDGE_TOP] || return_record[CHROMA_TOP])
+                      && !return_record[NOFILT_TOP] && (above_prev_coded || above_coded);
 
   always_comb begin
     write_pick_held_valid = 1'b0;
     write_pick_held = 5'd1;
-    write_arrival_ready = 1'b0;
     for (int b = 16; b >= 1; b--) begin
       if (write_ready_held[b]) begin
         write_pick_held_valid = 1'b1;
         write_pick_held = 5'(b);
       end
-      if (write_ready_arriving[b]) begin
-        write_arrival_ready = 1'b1;
-      end
     end
   end
 
+  // No block arrives in a cycle that clears the row.
+  assign write_arrival_ready = luma_arrival && above_open && !above_edge;
+  assign write_arrival_pick = !write_pick_held_valid && write_arrival_ready;
   assign write_pick_valid_new = write_pick_held_valid || write_arrival_ready;
-  assign write_pick_new = (!write_pick_held_valid && write_arrival_ready) ? load_q2_column : write_pick_held;
+  assign write_pick_new = write_arrival_pick ? load_q2_column : write_pick_held;
 
   // A horizontal result that lands in this cycle is still in the result stage when its block is written.
   // An arriving block has no result yet, so the flags follow the held blocks alone.
@@ -2115,7 +2129,13 @@ module transpose_stage (
                                   : row_line;
 
   always_ff @(posedge clk) begin
-    write_index <= row_line_new ? {3'(write_step_new - 4'd2), 1'b0} : 4'(write_pick_new - 5'd1);
+    if (write_arrival_pick) begin
+      write_index <= 4'(load_q2_column - 5'd1);
+    end else if (row_line_new) begin
+      write_index <= {3'(write_step_new - 4'd2), 1'b0};
+    end else begin
+      write_index <= 4'(write_pick_held - 5'd1);
+    end
   end
 
   // Select the write data

@@ -1462,6 +1462,9 @@ the windows drain with every edge off.
        the margin store, and column 15 to the margin store of the next unit.
        The writes to the line buffers and margin stores go beside the bank
        accesses, in cycles in which no line buffer is read.
+       The pick of each cycle is formed one cycle ahead, from the values that
+       the registers take at the clock edge, and is registered, so the data
+       select starts at flip-flops.
    * - Move
      - The current row becomes the previous row once every write of the
        previous row has left, and the next row is read.
@@ -1514,9 +1517,10 @@ they were read. Those rows are column 15 of the unit on the left, which the
 pass has not yet loaded, so the word must keep them unchanged. The pass
 keeps one copy of the word. It reads the copy in the word's second block row
 (block row 2k + 1 for luma, 4k + 1 for chroma), which comes before the
-margin write of the word's first block row, and each margin write puts its
-final block into the copy. Nothing else writes the word during the pass, so
-the rows below stay as read.
+margin write of the word's first block row, and in the cycle after each
+margin write the copy takes the final block from the row registers, which
+hold it by then. Nothing else writes the word during the pass, so the rows
+below stay as read.
 
 In the last block row of a unit that is not in the last unit row, only luma
 rows 60 and 61 are filtered vertically. Rows 62 and 63 go to the line buffer
@@ -1573,6 +1577,18 @@ their step can use:
   column quads for chroma gives a line word whole, and the write-back takes
   its block from the same pair and quad, because a row goes either to the
   bank or to the line buffer.
+- That select is driven by a registered index. The write-back pick, the
+  index and the flags of a block whose horizontal result is in a filter's
+  output register are formed a cycle ahead from the next values of the
+  arrivals, the done bits, the written bits and the row counters, and name
+  the same block in the same cycle as a pick on the registers would. Within a
+  row a column's horizontal tests change only as its block arrives, and a
+  row move clears every column except after the last row, whose blocks have
+  no horizontal edge left. A block that arrives in that cycle lies to the
+  right of every block that can be ready, so its record, which comes late
+  from the macros, enters only the last select of the pick. A late pick would
+  otherwise reach the 240 bits of the bank write data through a select net
+  spread across the band (run 26).
 - The two blocks of a vertical chroma segment lie in the column pair that
   holds its left block or in that pair and the next column, so one select of
   three columns gives both.
@@ -1624,8 +1640,14 @@ line words, the margin store and the HTDF's ring fetch.
      - 42
    * - Margin word
      - A copy of the margin word, read in its second block row, into which
-       each margin write puts its final block
-     - 704
+       each margin write puts its final block a cycle later, and the enable
+       of that cycle
+     - 705
+   * - Write-back pick
+     - The picked column and its valid bit, the select index of the
+       write-back and line words, and whether the picked block's luma and
+       chroma results are in the filters' output registers
+     - 12
    * - Right column
      - The column-15 blocks of a margin word for the next unit that are
        final before the word is written

@@ -945,3 +945,167 @@ The first is still open:
   sample would take one adder in the apply stage in both modes. The first rewrite did this (27,168 and 12,415
   cells alone), but it also clipped the ADDB deltas in the decide stage, where they do not fit. This is a change
   of the transpose stage.
+
+Registered write-back pick
+--------------------------
+
+Run 26 places af6bd97 at -318.5 ps. Its worst path starts at ``cur_valid``, takes about 460 ps through the
+write-back pick, and the select then reaches the 240 bits of ``bank_write_data`` through seven buffers. The next
+groups of that run end at ``row_write_luma_q`` and ``row_write_chroma_q``, which share that select for the line
+words, and at the margin copy, whose enable came from the write issue. Three commits on ``transpose_stage.sv``
+alone, from main (e9caef8), move these decisions ahead of their fan-out without changing a cycle:
+
+- 48d7d98: the pick is formed from the values that the pass registers take at the edge (arrivals, landing
+  horizontal results, the write-back of the cycle, the row move) and is registered with the select index of the
+  write-back and line words and the two pending flags. The margin copy takes its final block from the row
+  registers a cycle after the margin write, under a registered enable.
+- 2631102: a block that arrives lies to the right of every other block that can be ready, so the held blocks
+  are picked without it and the arriving block is taken only when none is ready. This answers a -8.4 ps miss of
+  48d7d98 from the edge-record line buffer's macro through ``return_record`` to ``write_chroma_pending``.
+- 5a3d6d8: the arriving block's column selects its presence, open state and the previous row's record test, and
+  the record is tested once after that select. This answers a -18.7 ps miss of 2631102 at two bits of
+  ``write_index`` on the same path.
+
+The specification (non-ADDB mode, row pass) gives the argument that the registered pick names the same block
+in the same cycle. Outside the repository a copy of 5a3d6d8 with the old pick beside the new one compared pick,
+valid bit, index and pending flags in every cycle of the pass in the ``suco``, ``htdf``, ``partial``,
+``pictures`` and ``nonaddb_order`` runs (73,410 cycles) and found no difference.
+
+Pin-load timing of the synthesized netlist (``make synth``, then ``report_checks`` in ``sta`` to each register
+group, SS, ``func.sdc``; the netlist before is that of the CI run of 2a386b0, whose RTL is main's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - before (2a386b0)
+     - 5a3d6d8
+   * - ``bank_write_data`` (240)
+     - +102.1 ps, from ``column_present[15]``
+     - +482.9 ps, from ``write_index[2]``
+   * - ``row_write_luma_q`` (320)
+     - +81.8 ps
+     - +303.6 ps
+   * - ``row_write_chroma_q`` (320)
+     - +81.5 ps
+     - +460.1 ps
+   * - margin copy (704)
+     - +69.2 ps
+     - +398.8 ps
+   * - ``write_index`` (4)
+     - not present
+     - +81.3 ps, from the edge-record macro
+   * - ``row_write_pick`` and its valid bit (6)
+     - not present
+     - +107.7 ps, from the edge-record macro
+   * - pending flags (2)
+     - not present
+     - +80.8 ps, from ``row_number``
+   * - whole design, ``scripts/violating_paths.tcl``
+     - no violating endpoint, worst +15.7 ps
+     - no violating endpoint, worst +32.5 ps
+   * - cells of ``make synth``
+     - 212,171
+     - 212,385
+
+Before, the worst ``bank_write_data`` path reaches its data flop at 849.9 ps, and the select signal that it takes
+546 ps after the clock edge drives 925 loads through four buffer levels. On 5a3d6d8 the data flop is reached at
+479.0 ps. The 240 data bits are selected by the four ``write_index`` flops (643, 2,725, 2,572 and 1,288 loads
+through five to eight buffer levels, shared with the line words) and the two pending flags (160 and 80 loads),
+with no logic in front of any of them. The lines of both reports are in
+``excerpts/rowpass5_write_back_paths.txt``. Pin loads cannot show the placed fan-out, so the gain at placement
+is not measured here. The registers of the pick now take the late paths instead, with 80.8 to 107.7 ps to
+spare on 12 flops, from the edge-record macro's read among others, which a placement may narrow.
+
+The transpose stage alone (script above with ``--top transpose_stage``) and its cells by group, counted as in the
+table of a078089:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells, e9caef8 (main)
+     - flip-flops, e9caef8
+     - cells, 5a3d6d8
+     - flip-flops, 5a3d6d8
+   * - line, corner and tail words of the row pass
+     - 11,771
+     - 704
+     - 11,665
+     - 704
+   * - chroma picks into the chroma filter
+     - 9,154
+     - 0
+     - 9,121
+     - 0
+   * - previous row (luma, chroma, records) with its move and result writes
+     - 8,580
+     - 4,417
+     - 8,647
+     - 4,417
+   * - window gather, staging, drain and output
+     - 7,280
+     - 3,187
+     - 7,289
+     - 3,187
+   * - current row's chroma and per-column state
+     - 4,429
+     - 1,912
+     - 4,446
+     - 1,912
+   * - luma chain
+     - 4,007
+     - 2,720
+     - 4,008
+     - 2,720
+   * - luma picks into the luma filter
+     - 3,863
+     - 0
+     - 3,844
+     - 0
+   * - write-back to the bank
+     - 2,962
+     - 250
+     - 2,975
+     - 250
+   * - margin word and right column
+     - 2,613
+     - 1,152
+     - 2,462
+     - 1,152
+   * - control and the rest, with the write-back pick
+     - 2,021
+     - 360
+     - 2,611
+     - 373
+   * - ``transpose_stage``
+     - 56,680
+     - 14,702
+     - 57,069
+     - 14,715
+
+The copy of the margin word loses about 150 cells, because it now takes its block from the row registers and not
+through the pending select. The pick on the next values of the registers adds about 590, so the stage grows by
+389 cells here and by 787 under ``make unit-cells`` (56,907 against 56,120 on af6bd97, whole block 164,355
+against 163,411), a difference that is within the run-to-run spread of that command for the rest.
+
+No step of this branch removes cells. Taking the previous row's chroma at the move from the current row's next
+value (the same vertical merge written once) gave 57,011 cells against 56,737 and was dropped. The groups above
+are where the bits are: the line words choose their upper luma block and chroma quad among 8 pairs and 4 quads
+and then among the tail, right-column and margin words, with 704 registers for the data (about 11,700 cells), and
+the chroma picks select two blocks of three columns for the vertical segment and one of 17 for each side of the
+horizontal one (about 9,100). Each select is already narrowed to the columns that its step can reach, so the
+budget still needs fewer stored bits, as the section above gives.
+
+Run 26 has further row-pass groups that this branch does not change: the row move from ``prev_valid`` into the
+previous row (2,325, 1,350 and 262 endpoints, worst -133.4 ps), the chroma picks into the chroma filter (-251.0
+ps from ``cur_valid``, -236.1 ps from ``loaded``) and the luma filter's inputs from ``loaded`` (-236.8 ps).
+The move, like the pick, is decided late (``row_stream_done``) and then reaches every bit of the previous row.
+
+On 5a3d6d8 ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j 2 --out build/so_pick3`` passes
+16 of 16 items (lock not applicable, ``workload`` 891 cycles a unit), and every line of its twelve runs, cycle
+stamps included, is that of the CI run of 2a386b0, as for 48d7d98 and 2631102 (``-j 3``). ``make rate-nonaddb``
+passes (worst inner unit 826 cycles with ``MODE.addb`` set and 902 with it clear), and ``make rate-pictures
+RATE_JOBS=3`` passes 24 of 24 runs with the intervals of the specification (worst unit 998 cycles, the last unit
+row of 4x16 CUs coded right to left). The layout flow past synthesis, the gate-level bench, coverage and
+equivalence were not run.

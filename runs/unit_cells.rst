@@ -8,13 +8,13 @@ redesign of design review finding I-1 (ce1e1bf, the same RTL as 976f5be), for th
 HTDF engine steps that end at 9859cb8; the edge filters that share adders between their modes, af42416), for
 their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HTDF engine steps that end at
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
-from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
+from a078089, for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and for the row pass's registered write-back pick (5a3d6d8, on its own branch from main at e9caef8, whose RTL is that of af6bd97 with an elaboration check). The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 7 7 7 7 7 7 7 7 7 8
+   :widths: 20 6 7 7 7 7 7 7 7 7 7 7 8 8
 
    * - Unit
      - Budget
@@ -29,6 +29,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 9debe76
      - e190492
      - af6bd97 (merge)
+     - 5a3d6d8 (rowpass5)
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -42,6 +43,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 47,870
      - 53,588
      - 47,831
+     - 47,915
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -55,6 +57,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 63,450
      - 56,539
      - 56,120
+     - 56,907
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -68,6 +71,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 34,213
      - 34,233
      - 29,415
+     - 29,438
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -80,6 +84,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 12,176
      - 14,260
      - 14,268
+     - 12,233
      - 12,233
    * - Edge decision
      - 8,000
@@ -94,6 +99,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,023
      - 8,010
      - 7,980
+     - 8,030
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -106,6 +112,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
    * - Control, register port and links
      - 3,500
@@ -120,6 +127,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,360
      - 2,360
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -133,6 +141,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 177,622
      - 176,444
      - 163,411
+     - 164,355
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -183,6 +192,15 @@ and 20 of 20, coverage 99.5% of lines and 99.2% of branches, ``make formal``, ``
 and ``make rate-pictures`` (24 of 24, worst unit 998). Its ``make synth`` gives 212,171 cells, and
 ``scripts/violating_paths.tcl`` on that netlist finds no violating endpoint (worst +15.7 ps). The block is still
 2.1 times its budget, and the synthesized count 1.41 times the sign-off bar of 150,000.
+
+What changed between e9caef8 and 5a3d6d8 (``transpose_stage.sv`` alone): the row pass forms its write-back pick
+a cycle ahead and registers it with the select index and the pending flags, and its margin copy takes each
+final block a cycle after the margin write (``deblocking_cells.rst``). The change is for placed timing, not for
+cells. The transpose stage gains 787 cells against af6bd97 (13 flip-flops and the pick on the next values of
+the pass registers), and the other units moved by the run-to-run spread only. Every bench run prints the same
+lines at the same cycles as on main, ``make rate-nonaddb`` passes (826 and 902), ``make rate-pictures
+RATE_JOBS=3`` passes 24 of 24 with the intervals of the specification (worst unit 998), and ``make synth`` gives
+212,385 cells with no violating endpoint under ``scripts/violating_paths.tcl`` (worst +32.5 ps).
 
 Where the engine's cells go
 ---------------------------

@@ -969,7 +969,8 @@ alone, from main (e9caef8), move these decisions ahead of their fan-out without 
 The specification (non-ADDB mode, row pass) gives the argument that the registered pick names the same block
 in the same cycle. Outside the repository a copy of 5a3d6d8 with the old pick beside the new one compared pick,
 valid bit, index and pending flags in every cycle of the pass in the ``suco``, ``htdf``, ``partial``,
-``pictures`` and ``nonaddb_order`` runs (73,410 cycles) and found no difference.
+``pictures`` and ``nonaddb_order`` runs and in the 24 runs of ``make rate-pictures`` (304,867 cycles of the
+pass in all) and found no difference.
 
 Pin-load timing of the synthesized netlist (``make synth``, then ``report_checks`` in ``sta`` to each register
 group, SS, ``func.sdc``; the netlist before is that of the CI run of 2a386b0, whose RTL is main's):
@@ -1015,7 +1016,9 @@ through five to eight buffer levels, shared with the line words) and the two pen
 with no logic in front of any of them. The lines of both reports are in
 ``excerpts/rowpass5_write_back_paths.txt``. Pin loads cannot show the placed fan-out, so the gain at placement
 is not measured here. The registers of the pick now take the late paths instead, with 80.8 to 107.7 ps to
-spare on 12 flops, from the edge-record macro's read among others, which a placement may narrow.
+spare on 12 flops, from the edge-record macro's read among others, which a placement may narrow. The
+netlists of 48d7d98, 2631102 and 5a3d6d8 map to 213,438, 214,180 and 212,385 cells, so the flat ABC run moves
+the mapped count by about 1,800 cells between RTL that differ by a few hundred generic cells.
 
 The transpose stage alone (script above with ``--top transpose_stage``) and its cells by group, counted as in the
 table of a078089:
@@ -1107,5 +1110,8 @@ On 5a3d6d8 ``signoff run signoff/gloucester_dbf.toml --only lock,design,bench -j
 stamps included, is that of the CI run of 2a386b0, as for 48d7d98 and 2631102 (``-j 3``). ``make rate-nonaddb``
 passes (worst inner unit 826 cycles with ``MODE.addb`` set and 902 with it clear), and ``make rate-pictures
 RATE_JOBS=3`` passes 24 of 24 runs with the intervals of the specification (worst unit 998 cycles, the last unit
-row of 4x16 CUs coded right to left). The layout flow past synthesis, the gate-level bench, coverage and
-equivalence were not run.
+row of 4x16 CUs coded right to left). ``signoff run signoff/gloucester_dbf.toml --only
+lock,design,bench,mutants -j 3 --out build/so_mutants`` on 5a3d6d8 passes: 30 of 30 mutants drawn over all
+modules and 20 of 20 in control logic are caught, with one more drawn mutant replaced as proved equivalent (an
+address bit of the write to ``row_written``, as on e190492), and its bench runs again print main's lines. The
+layout flow past synthesis, the gate-level bench, coverage and equivalence were not run.

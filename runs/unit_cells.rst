@@ -200,7 +200,8 @@ cells. The transpose stage gains 787 cells against af6bd97 (13 flip-flops and th
 the pass registers), and the other units moved by the run-to-run spread only. Every bench run prints the same
 lines at the same cycles as on main, ``make rate-nonaddb`` passes (826 and 902), ``make rate-pictures
 RATE_JOBS=3`` passes 24 of 24 with the intervals of the specification (worst unit 998), and ``make synth`` gives
-212,385 cells with no violating endpoint under ``scripts/violating_paths.tcl`` (worst +32.5 ps).
+212,385 cells with no violating endpoint under ``scripts/violating_paths.tcl`` (worst +32.5 ps). The mutant run
+catches 30 of 30 and 20 of 20.
 
 Where the engine's cells go
 ---------------------------

@@ -952,7 +952,7 @@ Registered write-back pick
 Run 26 places af6bd97 at -318.5 ps. Its worst path starts at ``cur_valid``, takes about 460 ps through the
 write-back pick, and the select then reaches the 240 bits of ``bank_write_data`` through seven buffers. The next
 groups of that run end at ``row_write_luma_q`` and ``row_write_chroma_q``, which share that select for the line
-words, and at the margin copy, whose enable came from the write issue. Three commits on ``transpose_stage.sv``
+words, and at the margin copy, whose enable came from the decision to write. Three commits on ``transpose_stage.sv``
 alone, from main (e9caef8), move these decisions ahead of their fan-out without changing a cycle:
 
 - 48d7d98: the pick is formed from the values that the pass registers take at the edge (arrivals, landing
@@ -1012,7 +1012,7 @@ group, SS, ``func.sdc``; the netlist before is that of the CI run of 2a386b0, wh
 Before, the worst ``bank_write_data`` path reaches its data flop at 849.9 ps, and the select signal that it takes
 546 ps after the clock edge drives 925 loads through four buffer levels. On 5a3d6d8 the data flop is reached at
 479.0 ps. The 240 data bits are selected by the four ``write_index`` flops (643, 2,725, 2,572 and 1,288 loads
-through five to eight buffer levels, shared with the line words) and the two pending flags (160 and 80 loads),
+through five to eight buffer levels, which the line words also use) and the two pending flags (160 and 80 loads),
 with no logic in front of any of them. The lines of both reports are in
 ``excerpts/rowpass5_write_back_paths.txt``. Pin loads cannot show the placed fan-out, so the gain at placement
 is not measured here. The registers of the pick now take the late paths instead, with 80.8 to 107.7 ps to

@@ -2087,10 +2087,74 @@ module transpose_stage (
   assign window_partial = (row_state == ROW_STREAM) && prev_valid && !row_top && ({1'b0, prev_block_row} == window_rows)
                           && column_final[window_column] && column_final[window_column + 5'd1];
 
-  assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
-                           && !row_vertical_valid && !luma_vertical_valid && !row_horizontal_valid
-                           && !row_horizontal_result_valid && !luma_horizontal_valid && !luma_horizontal_result_valid
-                           && row_written_all && (write_step == 4'd10);
+  // Decide the row move a cycle ahead
+  // The move enable reaches every register of the previous row, so the end of the row is found from the values
+  // that the pass registers take at this edge and registered. A row never ends in the cycle after a move,
+  // because the move restarts the write steps. The edges of a block that arrives now are tested from its
+  // returned record.
+  logic vertical_settled_new [17];
+  logic horizontal_settled_new [17];
+  logic rows_settled_new;
+  logic row_stream_done_new;
+
+  assign vertical_settled_new[0] = 1'b1;
+
+  for (genvar b = 1; b < 17; b++) begin : g_vertical_settled
+    logic arrival_here;
+    logic present;
+    logic luma_new;
+    logic chroma_new;
+    logic luma_done_new;
+    logic chroma_done_new;
+
+    assign arrival_here = luma_arrival && (load_q2_column == 5'(b));
+    assign present = cur_valid && column_present[b-1] && column_present[b];
+    assign luma_new = arrival_here ? (present && arrival_edge && return_record[EDGE_LEFT]) : row_vertical_luma[b];
+    assign chroma_new = arrival_here ? (present && (row_number != 5'd0) && arrival_edge && return_record[CHROMA_LEFT])
+                                     : row_vertical_chroma[b];
+    assign luma_done_new = luma_vertical_done[b] || (luma_vertical_valid && (luma_vertical_column == 5'(b)));
+    assign chroma_done_new = row_vertical_done[b] || (row_vertical_valid && (row_vertical_column == 5'(b)));
+    assign vertical_settled_new[b] = (!luma_new || luma_done_new) && (!chroma_new || chroma_done_new);
+  end
+
+  // A block that arrives now has no horizontal segment issued yet, and no row ends before column 16 is in.
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_settled
+    logic luma_done_new;
+    logic chroma_done_new;
+    logic held;
+
+    assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
+    assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
+    assign held = (!row_horizontal_luma[b] || luma_done_new) && (!row_horizontal_chroma[b] || chroma_done_new);
+    if (b == 0) begin : g_margin
+      assign horizontal_settled_new[b] = held;
+    end else begin : g_block
+      assign horizontal_settled_new[b] = (luma_arrival && (load_q2_column == 5'(b))) ? !above_edge : held;
+    end
+  end
+
+  always_comb begin
+    rows_settled_new = 1'b1;
+    for (int b = 0; b < 17; b++) begin
+      if (!vertical_settled_new[b] || !horizontal_settled_new[b] || write_open_new[b]) begin
+        rows_settled_new = 1'b0;
+      end
+    end
+  end
+
+  // No read issues once the step has passed column 16, so only the read in flight can still arrive.
+  assign row_stream_done_new = (row_state == ROW_STREAM) && (write_step_new == 4'd10) && (step > 5'd16) && !load_q1
+                               && (loaded_new > 5'd16) && rows_settled_new
+                               && !row_vertical_issue && !luma_vertical_issue && !row_horizontal_issue
+                               && !luma_horizontal_issue && !row_horizontal_valid && !luma_horizontal_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_stream_done <= 1'b0;
+    end else begin
+      row_stream_done <= row_stream_done_new;
+    end
+  end
 
   always_comb begin
     row_line_write = 1'b0;
@@ -2395,6 +2459,21 @@ module transpose_stage (
   // is in the result stage when the row moves up, but the last vertical one can be.
   assign row_move = (row_state == ROW_STREAM) && row_stream_done;
 
+  // Give each column its own copy of the move enable
+  // Synthesis would merge these equal registers into one that drives every register of the previous row.
+  logic row_move_column [17];
+
+  for (genvar b = 0; b < 17; b++) begin : g_move_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_move_column[b] <= 1'b0;
+      end else begin
+        row_move_column[b] <= row_stream_done_new;
+      end
+    end
+  end
+
   for (genvar b = 0; b < 17; b++) begin : g_row_column
     logic load_here;
     logic load_right;
@@ -2461,7 +2540,7 @@ module transpose_stage (
           prev_chroma[b][40*(l/2) + 10*(2+l%2) +: 10] <= row_horizontal_chroma_result[l][19:10];
         end
       end
-      if (row_move) begin
+      if (row_move_column[b]) begin
         prev_luma[b] <= chain_merged[16 - b];
         prev_chroma[b] <= cur_chroma[b];
         prev_record[b] <= cur_record[b];

@@ -1058,15 +1058,31 @@ module transpose_stage (
   // Register the columns of the unit
   // The pass's record settles by its first cycle and no step reads the columns before its second, so the
   // copy starts the write-back pick and the segment enables at a register of this stage.
+  logic column_present_new [17];
+
   for (genvar b = 0; b < 17; b++) begin : g_column
+    if (b == 0) begin : g_margin
+      assign column_present_new[b] = !rows_first_col;
+    end else begin : g_block
+      assign column_present_new[b] = (5'(b - 1) < {rows_width8, 1'b0});
+    end
+
     always_ff @(posedge clk) begin
-      if (b == 0) begin
-        column_present[b] <= !rows_first_col;
-      end else begin
-        column_present[b] <= (5'(b - 1) < {rows_width8, 1'b0});
-      end
+      column_present[b] <= column_present_new[b];
     end
   end
+
+  // Register the segment enables of each column
+  // The row's presence bits reach every segment enable and through them the picks of the filter lines, so
+  // each column takes them from registers loaded with the next values of the row counters.
+  logic       cur_valid_new;
+  logic       prev_valid_new;
+  logic [4:0] row_number_new;
+  logic [4:0] loaded_next;
+  logic       vertical_present [17];
+  logic       vertical_chroma_present [17];
+  logic       horizontal_present [17];
+  logic       loaded_above [17];
 
 
   // Issue block reads
@@ -1159,11 +1175,8 @@ module transpose_stage (
   assign row_vertical_chroma[0] = 1'b0;
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_segment
-    logic present;
-
-    assign present = cur_valid && column_present[b-1] && column_present[b];
-    assign row_vertical_luma[b] = present && cur_luma_edge[b];
-    assign row_vertical_chroma[b] = present && (row_number != 5'd0) && cur_chroma_edge[b];
+    assign row_vertical_luma[b] = vertical_present[b] && cur_luma_edge[b];
+    assign row_vertical_chroma[b] = vertical_chroma_present[b] && cur_chroma_edge[b];
   end
 
   // Test the edge on the left of each arriving block against the block before it
@@ -1277,14 +1290,12 @@ module transpose_stage (
   logic       row_horizontal_luma [17];
   logic       row_horizontal_chroma [17];
   logic [1:0] row_horizontal_strength [17];
-  logic       horizontal_present [17];
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_segment
     logic [1:0] row;
     logic       present;
 
-    assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || rows_last_col);
-    assign horizontal_present[b] = present;
+    assign present = horizontal_present[b];
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
     assign row_horizontal_strength[b] = row;
     assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
@@ -1326,7 +1337,6 @@ module transpose_stage (
   logic [4:0]   luma_horizontal_pick;
   logic [3:0]   luma_slot_index;
   logic         luma_horizontal_on;
-  logic [4:0]   luma_horizontal_position;
   logic [79:0]  luma_horizontal_q;
   logic [79:0]  luma_horizontal_p;
   logic [23:0]  luma_horizontal_record_q;
@@ -1359,13 +1369,12 @@ module transpose_stage (
   assign luma_horizontal_on = luma_slot_end ? row_horizontal_luma[16] : horizontal_luma_low[luma_slot_index];
   assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0))) && luma_horizontal_on
                                  && (row_state == ROW_STREAM);
-  assign luma_horizontal_position = loaded - 5'd1 - luma_horizontal_pick;
 
   // Take rows 0 and 1 of the lower block from the chain and rows 2 and 3 of the upper one from the previous row
   always_comb begin
     luma_horizontal_q = chain_merged[0][79:0];
     for (int p = 1; p < 4; p++) begin
-      if (luma_horizontal_position == 5'(p)) begin
+      if (luma_horizontal_at[p]) begin
         luma_horizontal_q = chain_merged[p][79:0];
       end
     end
@@ -1403,29 +1412,71 @@ module transpose_stage (
   // Merge the results that land in the chain
   // A vertical result lands three cycles after its right block arrives and a horizontal one five cycles after,
   // so their blocks are within the first four and six positions.
-  logic [4:0] vertical_position;
-  logic [4:0] horizontal_position;
+  // Register the chain positions of the landing results
+  // The positions follow the returned-block count, and the merge selects of the first six chain positions take
+  // them decoded from registers. Entry k of vertical_at is position k - 1, which is where the right half of the
+  // segment's left block lies.
+  logic [4:0] vertical_position_new;
+  logic [4:0] horizontal_position_new;
+  logic [4:0] luma_horizontal_position_new;
+  logic       luma_slot_end_new;
+  logic [4:0] luma_horizontal_pick_new;
+  logic       vertical_at [5];
+  logic       horizontal_at [6];
+  logic       luma_horizontal_at [4];
 
-  assign vertical_position = loaded - 5'd1 - luma_vertical_result_column;
-  assign horizontal_position = loaded - 5'd1 - luma_horizontal_result_column;
+  assign luma_slot_end_new = rst_n && !row_clear && luma_slot && (luma_slot_column == 5'd16);
+  assign luma_horizontal_pick_new = luma_slot_end_new ? 5'd16 : {1'b0, 4'(luma_slot_middle_column - 5'd1)};
+  assign vertical_position_new = loaded_next - 5'd1 - luma_vertical_column;
+  assign horizontal_position_new = loaded_next - 5'd1 - luma_horizontal_column;
+  assign luma_horizontal_position_new = loaded_next - 5'd1 - luma_horizontal_pick_new;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      vertical_at[k] <= (vertical_position_new == 5'(k - 1));
+    end
+    for (int k = 0; k < 6; k++) begin
+      horizontal_at[k] <= (horizontal_position_new == 5'(k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      luma_horizontal_at[k] <= (luma_horizontal_position_new == 5'(k));
+    end
+  end
 
   for (genvar p = 0; p < 17; p++) begin : g_chain_merge
-    always_comb begin
-      chain_merged[p] = chain_luma[p];
-      for (int l = 0; l < 4; l++) begin
-        if ((p < 4) && luma_vertical_result_valid && luma_vertical_result_mask[l]) begin
-          if (vertical_position == 5'(p)) begin
-            chain_merged[p][10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+    if (p < 6) begin : g_front
+      logic vertical_here;
+      logic vertical_before;
+      logic horizontal_here;
+
+      if (p < 4) begin : g_vertical
+        assign vertical_here = luma_vertical_result_valid && vertical_at[p+1];
+        assign vertical_before = luma_vertical_result_valid && vertical_at[p];
+      end else begin : g_no_vertical
+        assign vertical_here = 1'b0;
+        assign vertical_before = 1'b0;
+      end
+      assign horizontal_here = luma_horizontal_result_valid && horizontal_at[p];
+
+      always_comb begin
+        chain_merged[p] = chain_luma[p];
+        for (int l = 0; l < 4; l++) begin
+          if (luma_vertical_result_mask[l]) begin
+            if (vertical_here) begin
+              chain_merged[p][10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+            end
+            if (vertical_before) begin
+              chain_merged[p][10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+            end
           end
-          if (vertical_position == 5'(p - 1)) begin
-            chain_merged[p][10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+          if (horizontal_here) begin
+            chain_merged[p][10*l +: 10] = row_horizontal_luma_result[l][29:20];
+            chain_merged[p][10*(4+l) +: 10] = row_horizontal_luma_result[l][39:30];
           end
-        end
-        if ((p < 6) && luma_horizontal_result_valid && (horizontal_position == 5'(p))) begin
-          chain_merged[p][10*l +: 10] = row_horizontal_luma_result[l][29:20];
-          chain_merged[p][10*(4+l) +: 10] = row_horizontal_luma_result[l][39:30];
         end
       end
+    end else begin : g_back
+      assign chain_merged[p] = chain_luma[p];
     end
   end
 
@@ -1465,8 +1516,8 @@ module transpose_stage (
     logic wait_left;
     logic wait_right;
 
-    assign known = (loaded > 5'((b == 16) ? 16 : b + 1));
-    assign row_vertical_settled[b] = (loaded > 5'(b)) && (!row_vertical_luma[b] || luma_vertical_done[b])
+    assign known = loaded_above[(b == 16) ? 16 : b + 1];
+    assign row_vertical_settled[b] = loaded_above[b] && (!row_vertical_luma[b] || luma_vertical_done[b])
                                      && (!row_vertical_chroma[b] || row_vertical_done[b]);
 
     if (b >= 2) begin : g_left
@@ -1487,9 +1538,9 @@ module transpose_stage (
   end
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_state
-    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!row_horizontal_luma[b] || luma_horizontal_done[b])
+    assign row_horizontal_settled[b] = loaded_above[b] && (!row_horizontal_luma[b] || luma_horizontal_done[b])
                                        && (!row_horizontal_chroma[b] || row_horizontal_done[b]);
-    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1]
+    assign row_horizontal_ready[b] = loaded_above[b] && row_vertical_settled[b] && row_vertical_settled[b+1]
                                      && row_horizontal_chroma[b] && !row_horizontal_issued[b];
   end
 
@@ -2090,8 +2141,7 @@ module transpose_stage (
   // Decide the row move a cycle ahead
   // The move enable reaches every register of the previous row, so the end of the row is found from the values
   // that the pass registers take at this edge and registered. A row never ends in the cycle after a move,
-  // because the move restarts the write steps. The edges of a block that arrives now are tested from its
-  // returned record.
+  // because the move restarts the write steps.
   logic vertical_settled_new [17];
   logic horizontal_settled_new [17];
   logic rows_settled_new;
@@ -2100,38 +2150,37 @@ module transpose_stage (
   assign vertical_settled_new[0] = 1'b1;
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_settled
-    logic arrival_here;
-    logic present;
-    logic luma_new;
-    logic chroma_new;
     logic luma_done_new;
     logic chroma_done_new;
 
-    assign arrival_here = luma_arrival && (load_q2_column == 5'(b));
-    assign present = cur_valid && column_present[b-1] && column_present[b];
-    assign luma_new = arrival_here ? (present && arrival_edge && return_record[EDGE_LEFT]) : row_vertical_luma[b];
-    assign chroma_new = arrival_here ? (present && (row_number != 5'd0) && arrival_edge && return_record[CHROMA_LEFT])
-                                     : row_vertical_chroma[b];
     assign luma_done_new = luma_vertical_done[b] || (luma_vertical_valid && (luma_vertical_column == 5'(b)));
     assign chroma_done_new = row_vertical_done[b] || (row_vertical_valid && (row_vertical_column == 5'(b)));
-    assign vertical_settled_new[b] = (!luma_new || luma_done_new) && (!chroma_new || chroma_done_new);
+    assign vertical_settled_new[b] = (luma_arrival && (load_q2_column == 5'(b)))
+                                     || ((!row_vertical_luma[b] || luma_done_new)
+                                         && (!row_vertical_chroma[b] || chroma_done_new));
   end
 
-  // A block that arrives now has no horizontal segment issued yet, and no row ends before column 16 is in.
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_settled
     logic luma_done_new;
     logic chroma_done_new;
-    logic held;
 
     assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
     assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
-    assign held = (!row_horizontal_luma[b] || luma_done_new) && (!row_horizontal_chroma[b] || chroma_done_new);
-    if (b == 0) begin : g_margin
-      assign horizontal_settled_new[b] = held;
-    end else begin : g_block
-      assign horizontal_settled_new[b] = (luma_arrival && (load_q2_column == 5'(b))) ? !above_edge : held;
-    end
+    assign horizontal_settled_new[b] = (luma_arrival && (load_q2_column == 5'(b)))
+                                       || ((!row_horizontal_luma[b] || luma_done_new)
+                                           && (!row_horizontal_chroma[b] || chroma_done_new));
   end
+
+  // Test the edges of the last block as it arrives
+  // A row can end in the cycle after column 16 arrives, and its record comes late from the macros, so its
+  // tests enter the decision last. A block that arrives has no segment issued yet, and an earlier column
+  // that arrives leaves the row incomplete.
+  logic last_arrival_open;
+
+  assign last_arrival_open = luma_arrival && (load_q2_column == 5'd16)
+                             && ((vertical_present[16] && arrival_edge
+                                  && (return_record[EDGE_LEFT] || ((row_number != 5'd0) && return_record[CHROMA_LEFT])))
+                                 || above_edge);
 
   always_comb begin
     rows_settled_new = 1'b1;
@@ -2146,7 +2195,8 @@ module transpose_stage (
   assign row_stream_done_new = (row_state == ROW_STREAM) && (write_step_new == 4'd10) && (step > 5'd16) && !load_q1
                                && (loaded_new > 5'd16) && rows_settled_new
                                && !row_vertical_issue && !luma_vertical_issue && !row_horizontal_issue
-                               && !luma_horizontal_issue && !row_horizontal_valid && !luma_horizontal_valid;
+                               && !luma_horizontal_issue && !row_horizontal_valid && !luma_horizontal_valid
+                               && !last_arrival_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2327,6 +2377,59 @@ module transpose_stage (
   // block and last chroma block hold column -1.
   assign corner_write_luma = row_write_luma_q[319:160];
   assign corner_write_chroma = row_write_chroma_q[319:240];
+
+  // Follow the row counters to their next values
+  always_comb begin
+    cur_valid_new = cur_valid;
+    prev_valid_new = prev_valid;
+    row_number_new = row_number;
+    loaded_next = loaded;
+    if (!rst_n) begin
+      cur_valid_new = 1'b0;
+      prev_valid_new = 1'b0;
+      row_number_new = '0;
+    end else if ((row_state == ROW_IDLE) && (row_start || row_ahead_start)) begin
+      cur_valid_new = 1'b1;
+      prev_valid_new = 1'b0;
+      row_number_new = rows_first_row ? 5'd1 : 5'd0;
+      loaded_next = '0;
+    end else if (row_state == ROW_STREAM) begin
+      if (luma_arrival) begin
+        loaded_next = loaded + 5'd1;
+      end
+      if (row_stream_done) begin
+        prev_valid_new = cur_valid;
+        row_number_new = row_number + 5'd1;
+        loaded_next = '0;
+        if (cur_valid && (row_number == row_final)) begin
+          cur_valid_new = 1'b0;
+          loaded_next = 5'd17;
+        end
+      end
+    end
+  end
+
+  assign vertical_present[0] = 1'b0;
+  assign vertical_chroma_present[0] = 1'b0;
+
+  for (genvar b = 1; b < 17; b++) begin : g_vertical_present
+    logic present_new;
+
+    assign present_new = cur_valid_new && column_present_new[b-1] && column_present_new[b];
+
+    always_ff @(posedge clk) begin
+      vertical_present[b] <= present_new;
+      vertical_chroma_present[b] <= present_new && (row_number_new != 5'd0);
+    end
+  end
+
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_present
+    always_ff @(posedge clk) begin
+      horizontal_present[b] <= prev_valid_new && cur_valid_new && column_present_new[b]
+                               && ((b != 16) || rows_last_col);
+      loaded_above[b] <= (loaded_next > 5'(b));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1026,7 +1026,7 @@ module transpose_stage (
   // reach, by an index of four or three bits, and takes column 16 apart where it can reach all 17.
   logic [3:0]   vertical_index;
   logic [3:0]   horizontal_index;
-  logic [3:0]   write_index;
+  logic [3:0]   write_index_new;
   logic [79:0]  cur_chroma_low [16];
   logic [23:0]  cur_record_low [16];
   logic [159:0] prev_luma_low [16];
@@ -2242,14 +2242,41 @@ module transpose_stage (
                                                               || ((row_number == row_final) && !rows_last_row)))
                                   : row_line;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (write_arrival_pick) begin
-      write_index <= 4'(load_q2_column - 5'd1);
+      write_index_new = 4'(load_q2_column - 5'd1);
     end else if (row_line_new) begin
-      write_index <= {3'(write_step_new - 4'd2), 1'b0};
+      write_index_new = {3'(write_step_new - 4'd2), 1'b0};
     end else begin
-      write_index <= 4'(write_pick_held - 5'd1);
+      write_index_new = 4'(write_pick_held - 5'd1);
     end
+  end
+
+  // Keep a copy of the index for each group of data bits
+  // One register per index bit would drive thousands of select inputs. Each luma row of the pair, each chroma
+  // block of the quad and the chroma block of the write-back get their own copy, which synthesis must not
+  // merge with the others.
+  logic [3:0] write_luma_index [4];
+  logic [3:2] write_quad_index [4];
+  logic [1:0] write_chroma_index;
+
+  for (genvar r = 0; r < 4; r++) begin : g_luma_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_luma_index[r] <= write_index_new;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_quad_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_quad_index[i] <= write_index_new[3:2];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_chroma_index <= write_index_new[1:0];
   end
 
   // Select the write data
@@ -2267,6 +2294,8 @@ module transpose_stage (
   logic [79:0]  write_quad_chroma [4];
   logic         write_quad_pending [4];
   logic [159:0] write_block_luma;
+  logic [159:0] write_block_luma_picked;
+  logic         write_block_pending;
   logic [23:0]  line_edge_record [4][4];
   logic [23:0]  line_edge_left [4][4];
 
@@ -2286,25 +2315,31 @@ module transpose_stage (
     end
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_write_pair
-    assign write_pair_luma[h] = pair_luma[write_index[3:1]][h];
-    assign write_pair_pending[h] = pair_pending[write_index[3:1]][h];
+  for (genvar r = 0; r < 4; r++) begin : g_write_row
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign write_pair_luma[h][40*r +: 40] = pair_luma[write_luma_index[r][3:1]][h][40*r +: 40];
+    end
+    assign write_block_luma_picked[40*r +: 40] = write_pair_luma[write_luma_index[r][0]][40*r +: 40];
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_write_pending
+    assign write_pair_pending[h] = pair_pending[write_luma_index[2][3:1]][h];
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_write_quad
-    assign write_quad_chroma[i] = quad_chroma[write_index[3:2]][i];
-    assign write_quad_pending[i] = quad_pending[write_index[3:2]][i];
+    assign write_quad_chroma[i] = quad_chroma[write_quad_index[i]][i];
+    assign write_quad_pending[i] = quad_pending[write_quad_index[i]][i];
   end
 
-  assign write_block_luma = settled_luma(write_pair_luma[write_index[0]], write_pair_pending[write_index[0]],
-                                         row_horizontal_prev_luma);
+  assign write_block_pending = write_pair_pending[write_luma_index[2][0]];
+  assign write_block_luma = settled_luma(write_block_luma_picked, write_block_pending, row_horizontal_prev_luma);
 
   // Take the write-back block under the registered pending flags
   logic [159:0] bank_block_luma;
   logic [79:0]  bank_block_chroma;
 
-  assign bank_block_luma = settled_luma(write_pair_luma[write_index[0]], write_luma_pending, row_horizontal_prev_luma);
-  assign bank_block_chroma = settled_chroma(write_quad_chroma[write_index[1:0]], write_chroma_pending,
+  assign bank_block_luma = settled_luma(write_block_luma_picked, write_luma_pending, row_horizontal_prev_luma);
+  assign bank_block_chroma = settled_chroma(write_quad_chroma[write_chroma_index], write_chroma_pending,
                                             row_horizontal_prev_chroma);
 
   always_comb begin

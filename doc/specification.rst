@@ -1467,7 +1467,9 @@ the windows drain with every edge off.
        select starts at flip-flops.
    * - Move
      - The current row becomes the previous row once every write of the
-       previous row has left, and the next row is read.
+       previous row has left, and the next row is read. The end of the row
+       is found one cycle ahead and registered, with one copy of the move
+       enable for each column.
 
 Lines 0 to 3 of the luma filter take the vertical luma segment, lines 0 to 3
 of the chroma filter the vertical chroma segment, and lines 4 to 7 of both the
@@ -1577,7 +1579,9 @@ their step can use:
   column quads for chroma gives a line word whole, and the write-back takes
   its block from the same pair and quad, because a row goes either to the
   bank or to the line buffer.
-- That select is driven by a registered index. The write-back pick, the
+- That select is driven by a registered index, held in nine copies: one for
+  each luma row of the pair, one for each chroma block of the quad and one for
+  the chroma block of the write-back. The write-back pick, the
   index and the flags of a block whose horizontal result is in a filter's
   output register are formed a cycle ahead from the next values of the
   arrivals, the done bits, the written bits and the row counters, and name
@@ -1589,6 +1593,17 @@ their step can use:
   from the macros, enters only the last select of the pick. A late pick would
   otherwise reach the 240 bits of the bank write data through a select net
   spread across the band (run 26).
+- The row ends once every column is settled, no segment is in the filters
+  and every write has left. This is found from the next values of the done,
+  written and issue bits and registered. A block of column 16 that arrives
+  in that cycle is tested from its returned record, which enters the
+  decision last. A move restarts the write steps, so a row never ends in the
+  cycle after a move.
+- The presence bits of each column's segments, the tests of the returned
+  block count against each column, and the chain positions at which the
+  vertical and horizontal luma results land and from which the horizontal
+  luma lane reads are registered from the next values of the row counters.
+  The picks and merges into the filter lines then start at flip-flops.
 - The two blocks of a vertical chroma segment lie in the column pair that
   holds its left block or in that pair and the next column, so one select of
   three columns gives both.
@@ -1644,10 +1659,16 @@ line words, the margin store and the HTDF's ring fetch.
        of that cycle
      - 705
    * - Write-back pick
-     - The picked column and its valid bit, the select index of the
-       write-back and line words, and whether the picked block's luma and
-       chroma results are in the filters' output registers
-     - 12
+     - The picked column and its valid bit, nine copies of the select index
+       of the write-back and line words, and whether the picked block's luma
+       and chroma results are in the filters' output registers
+     - 34
+   * - Row control
+     - The end of the row and a copy of the move enable for each column, the
+       presence bits of each column's vertical luma, vertical chroma and
+       horizontal segments, the tests of the block count against each
+       column, and the decoded landing and lane positions in the chain
+     - 99
    * - Right column
      - The column-15 blocks of a margin word for the next unit that are
        final before the word is written

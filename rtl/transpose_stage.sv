@@ -1026,7 +1026,7 @@ module transpose_stage (
   // reach, by an index of four or three bits, and takes column 16 apart where it can reach all 17.
   logic [3:0]   vertical_index;
   logic [3:0]   horizontal_index;
-  logic [3:0]   write_index;
+  logic [3:0]   write_index_new;
   logic [79:0]  cur_chroma_low [16];
   logic [23:0]  cur_record_low [16];
   logic [159:0] prev_luma_low [16];
@@ -1058,15 +1058,31 @@ module transpose_stage (
   // Register the columns of the unit
   // The pass's record settles by its first cycle and no step reads the columns before its second, so the
   // copy starts the write-back pick and the segment enables at a register of this stage.
+  logic column_present_new [17];
+
   for (genvar b = 0; b < 17; b++) begin : g_column
+    if (b == 0) begin : g_margin
+      assign column_present_new[b] = !rows_first_col;
+    end else begin : g_block
+      assign column_present_new[b] = (5'(b - 1) < {rows_width8, 1'b0});
+    end
+
     always_ff @(posedge clk) begin
-      if (b == 0) begin
-        column_present[b] <= !rows_first_col;
-      end else begin
-        column_present[b] <= (5'(b - 1) < {rows_width8, 1'b0});
-      end
+      column_present[b] <= column_present_new[b];
     end
   end
+
+  // Register the segment enables of each column
+  // The row's presence bits reach every segment enable and through them the picks of the filter lines, so
+  // each column takes them from registers loaded with the next values of the row counters.
+  logic       cur_valid_new;
+  logic       prev_valid_new;
+  logic [4:0] row_number_new;
+  logic [4:0] loaded_next;
+  logic       vertical_present [17];
+  logic       vertical_chroma_present [17];
+  logic       horizontal_present [17];
+  logic       loaded_above [17];
 
 
   // Issue block reads
@@ -1159,11 +1175,8 @@ module transpose_stage (
   assign row_vertical_chroma[0] = 1'b0;
 
   for (genvar b = 1; b < 17; b++) begin : g_vertical_segment
-    logic present;
-
-    assign present = cur_valid && column_present[b-1] && column_present[b];
-    assign row_vertical_luma[b] = present && cur_luma_edge[b];
-    assign row_vertical_chroma[b] = present && (row_number != 5'd0) && cur_chroma_edge[b];
+    assign row_vertical_luma[b] = vertical_present[b] && cur_luma_edge[b];
+    assign row_vertical_chroma[b] = vertical_chroma_present[b] && cur_chroma_edge[b];
   end
 
   // Test the edge on the left of each arriving block against the block before it
@@ -1282,7 +1295,7 @@ module transpose_stage (
     logic [1:0] row;
     logic       present;
 
-    assign present = prev_valid && cur_valid && column_present[b] && ((b != 16) || rows_last_col);
+    assign present = horizontal_present[b];
     assign row = strength_row(prev_record[b], cur_record[b], cur_record[b][MV_TOP]);
     assign row_horizontal_strength[b] = row;
     assign row_horizontal_luma[b] = present && cur_record[b][EDGE_TOP] && !cur_record[b][NOFILT_TOP] && (row != 2'd3);
@@ -1324,7 +1337,6 @@ module transpose_stage (
   logic [4:0]   luma_horizontal_pick;
   logic [3:0]   luma_slot_index;
   logic         luma_horizontal_on;
-  logic [4:0]   luma_horizontal_position;
   logic [79:0]  luma_horizontal_q;
   logic [79:0]  luma_horizontal_p;
   logic [23:0]  luma_horizontal_record_q;
@@ -1357,13 +1369,12 @@ module transpose_stage (
   assign luma_horizontal_on = luma_slot_end ? row_horizontal_luma[16] : horizontal_luma_low[luma_slot_index];
   assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0))) && luma_horizontal_on
                                  && (row_state == ROW_STREAM);
-  assign luma_horizontal_position = loaded - 5'd1 - luma_horizontal_pick;
 
   // Take rows 0 and 1 of the lower block from the chain and rows 2 and 3 of the upper one from the previous row
   always_comb begin
     luma_horizontal_q = chain_merged[0][79:0];
     for (int p = 1; p < 4; p++) begin
-      if (luma_horizontal_position == 5'(p)) begin
+      if (luma_horizontal_at[p]) begin
         luma_horizontal_q = chain_merged[p][79:0];
       end
     end
@@ -1401,29 +1412,71 @@ module transpose_stage (
   // Merge the results that land in the chain
   // A vertical result lands three cycles after its right block arrives and a horizontal one five cycles after,
   // so their blocks are within the first four and six positions.
-  logic [4:0] vertical_position;
-  logic [4:0] horizontal_position;
+  // Register the chain positions of the landing results
+  // The positions follow the returned-block count, and the merge selects of the first six chain positions take
+  // them decoded from registers. Entry k of vertical_at is position k - 1, which is where the right half of the
+  // segment's left block lies.
+  logic [4:0] vertical_position_new;
+  logic [4:0] horizontal_position_new;
+  logic [4:0] luma_horizontal_position_new;
+  logic       luma_slot_end_new;
+  logic [4:0] luma_horizontal_pick_new;
+  logic       vertical_at [5];
+  logic       horizontal_at [6];
+  logic       luma_horizontal_at [4];
 
-  assign vertical_position = loaded - 5'd1 - luma_vertical_result_column;
-  assign horizontal_position = loaded - 5'd1 - luma_horizontal_result_column;
+  assign luma_slot_end_new = rst_n && !row_clear && luma_slot && (luma_slot_column == 5'd16);
+  assign luma_horizontal_pick_new = luma_slot_end_new ? 5'd16 : {1'b0, 4'(luma_slot_middle_column - 5'd1)};
+  assign vertical_position_new = loaded_next - 5'd1 - luma_vertical_column;
+  assign horizontal_position_new = loaded_next - 5'd1 - luma_horizontal_column;
+  assign luma_horizontal_position_new = loaded_next - 5'd1 - luma_horizontal_pick_new;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      vertical_at[k] <= (vertical_position_new == 5'(k - 1));
+    end
+    for (int k = 0; k < 6; k++) begin
+      horizontal_at[k] <= (horizontal_position_new == 5'(k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      luma_horizontal_at[k] <= (luma_horizontal_position_new == 5'(k));
+    end
+  end
 
   for (genvar p = 0; p < 17; p++) begin : g_chain_merge
-    always_comb begin
-      chain_merged[p] = chain_luma[p];
-      for (int l = 0; l < 4; l++) begin
-        if ((p < 4) && luma_vertical_result_valid && luma_vertical_result_mask[l]) begin
-          if (vertical_position == 5'(p)) begin
-            chain_merged[p][10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+    if (p < 6) begin : g_front
+      logic vertical_here;
+      logic vertical_before;
+      logic horizontal_here;
+
+      if (p < 4) begin : g_vertical
+        assign vertical_here = luma_vertical_result_valid && vertical_at[p+1];
+        assign vertical_before = luma_vertical_result_valid && vertical_at[p];
+      end else begin : g_no_vertical
+        assign vertical_here = 1'b0;
+        assign vertical_before = 1'b0;
+      end
+      assign horizontal_here = luma_horizontal_result_valid && horizontal_at[p];
+
+      always_comb begin
+        chain_merged[p] = chain_luma[p];
+        for (int l = 0; l < 4; l++) begin
+          if (luma_vertical_result_mask[l]) begin
+            if (vertical_here) begin
+              chain_merged[p][10*(4*l) +: 20] = row_vertical_luma_result[l][39:20];
+            end
+            if (vertical_before) begin
+              chain_merged[p][10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+            end
           end
-          if (vertical_position == 5'(p - 1)) begin
-            chain_merged[p][10*(4*l+2) +: 20] = row_vertical_luma_result[l][19:0];
+          if (horizontal_here) begin
+            chain_merged[p][10*l +: 10] = row_horizontal_luma_result[l][29:20];
+            chain_merged[p][10*(4+l) +: 10] = row_horizontal_luma_result[l][39:30];
           end
-        end
-        if ((p < 6) && luma_horizontal_result_valid && (horizontal_position == 5'(p))) begin
-          chain_merged[p][10*l +: 10] = row_horizontal_luma_result[l][29:20];
-          chain_merged[p][10*(4+l) +: 10] = row_horizontal_luma_result[l][39:30];
         end
       end
+    end else begin : g_back
+      assign chain_merged[p] = chain_luma[p];
     end
   end
 
@@ -1463,8 +1516,8 @@ module transpose_stage (
     logic wait_left;
     logic wait_right;
 
-    assign known = (loaded > 5'((b == 16) ? 16 : b + 1));
-    assign row_vertical_settled[b] = (loaded > 5'(b)) && (!row_vertical_luma[b] || luma_vertical_done[b])
+    assign known = loaded_above[(b == 16) ? 16 : b + 1];
+    assign row_vertical_settled[b] = loaded_above[b] && (!row_vertical_luma[b] || luma_vertical_done[b])
                                      && (!row_vertical_chroma[b] || row_vertical_done[b]);
 
     if (b >= 2) begin : g_left
@@ -1485,9 +1538,9 @@ module transpose_stage (
   end
 
   for (genvar b = 0; b < 17; b++) begin : g_horizontal_state
-    assign row_horizontal_settled[b] = (loaded > 5'(b)) && (!row_horizontal_luma[b] || luma_horizontal_done[b])
+    assign row_horizontal_settled[b] = loaded_above[b] && (!row_horizontal_luma[b] || luma_horizontal_done[b])
                                        && (!row_horizontal_chroma[b] || row_horizontal_done[b]);
-    assign row_horizontal_ready[b] = (loaded > 5'(b)) && row_vertical_settled[b] && row_vertical_settled[b+1]
+    assign row_horizontal_ready[b] = loaded_above[b] && row_vertical_settled[b] && row_vertical_settled[b+1]
                                      && row_horizontal_chroma[b] && !row_horizontal_issued[b];
   end
 
@@ -1784,38 +1837,136 @@ module transpose_stage (
   // Reads come first. Each block of the previous row goes back once its horizontal edge is done, the leftmost
   // such block first, so that the write-backs follow the edges in either direction.
   logic       row_written [17];
-  logic       row_write_ready [17];
   logic       row_write_pick_valid;
   logic [4:0] row_write_pick;
   logic       row_written_all;
   logic       row_bank_write;
   logic       bank_rows;
   logic       row_bottom;
+  logic       row_move;
+  logic       row_stream_done;
 
   // Send the bottom row of a unit above another to the line buffer only
   // No window reads block row 15 of such a unit, so the pass writes it to the line buffer straight from the
   // row registers and not to the bank.
   assign row_bottom = !cur_valid && !rows_last_row;
   assign bank_rows = prev_valid && (row_number != 5'd1) && !row_bottom;
-  assign row_write_ready[0] = 1'b0;
-
-  for (genvar b = 1; b < 17; b++) begin : g_write_ready
-    assign row_write_ready[b] = bank_rows && column_present[b] && row_horizontal_settled[b] && !row_written[b];
-  end
 
   always_comb begin
-    row_write_pick_valid = 1'b0;
-    row_write_pick = 5'd1;
     row_written_all = 1'b1;
-    for (int b = 16; b >= 1; b--) begin
-      if (row_write_ready[b]) begin
-        row_write_pick_valid = 1'b1;
-        row_write_pick = 5'(b);
-      end
+    for (int b = 1; b < 17; b++) begin
       if (bank_rows && column_present[b] && !row_written[b]) begin
         row_written_all = 1'b0;
       end
     end
+  end
+
+  // Pick the next write-back a cycle ahead
+  // The pick is formed from the values that the pass registers take at this edge and is registered, so that
+  // the write-back select reaches its 240 data bits from flip-flops alone. It names the same block in the same
+  // cycle as a pick formed from the registers themselves. Within a row a column's horizontal tests change only
+  // as its block arrives, and a row move clears every column except after the last row, which has no edges.
+  // A block that arrives now lies to the right of every other block that can be ready, so its record, which
+  // comes late from the macros, enters the pick last.
+  logic       row_final_move;
+  logic [4:0] loaded_new;
+  logic       write_ready_held [17];
+  logic       write_open_new [17];
+  logic       write_pick_held_valid;
+  logic [4:0] write_pick_held;
+  logic       write_arrival_ready;
+  logic       write_arrival_pick;
+  logic       write_pick_valid_new;
+  logic [4:0] write_pick_new;
+
+  assign row_final_move = (row_state == ROW_STREAM) && row_stream_done && cur_valid && (row_number == row_final);
+  assign loaded_new = loaded + 5'(luma_arrival);
+  assign write_ready_held[0] = 1'b0;
+  assign write_open_new[0] = 1'b0;
+
+  for (genvar b = 1; b < 17; b++) begin : g_write_ready
+    logic luma_done_new;
+    logic chroma_done_new;
+    logic settled_new;
+    logic written_new;
+
+    assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
+    assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
+    assign settled_new = (loaded_new > 5'(b)) && (!row_horizontal_luma[b] || luma_done_new)
+                         && (!row_horizontal_chroma[b] || chroma_done_new);
+    assign written_new = row_written[b] || (row_bank_write && (row_write_pick == 5'(b)));
+    assign write_open_new[b] = bank_rows && column_present[b] && !written_new;
+    assign write_ready_held[b] = row_clear ? (row_final_move && rows_last_row && column_present[b])
+                                           : (!(luma_arrival && (load_q2_column == 5'(b))) && write_open_new[b]
+                                              && settled_new);
+  end
+
+  // Test the edge above the arriving block
+  // An edge is filtered unless both blocks are inter without a coded residual and the motion bit is clear,
+  // which is strength row 3.
+  logic above_open;
+  logic above_present;
+  logic above_prev_coded;
+  logic above_coded;
+  logic above_edge;
+
+  always_comb begin
+    above_open = 1'b0;
+    above_present = 1'b0;
+    above_prev_coded = 1'b0;
+    for (int b = 1; b < 17; b++) begin
+      if (load_q2_column == 5'(b)) begin
+        above_open = write_open_new[b];
+        above_present = horizontal_present[b];
+        above_prev_coded = (prev_record[b][PRED_MODE +: 2] == 2'd1) || (prev_record[b][PRED_MODE +: 2] == 2'd2)
+                           || prev_record[b][CBF_LUMA];
+      end
+    end
+  end
+
+  assign above_coded = (return_record[PRED_MODE +: 2] == 2'd1) || (return_record[PRED_MODE +: 2] == 2'd2)
+                       || return_record[CBF_LUMA] || return_record[MV_TOP];
+  assign above_edge = above_present && (return_record[EDGE_TOP] || return_record[CHROMA_TOP])
+                      && !return_record[NOFILT_TOP] && (above_prev_coded || above_coded);
+
+  always_comb begin
+    write_pick_held_valid = 1'b0;
+    write_pick_held = 5'd1;
+    for (int b = 16; b >= 1; b--) begin
+      if (write_ready_held[b]) begin
+        write_pick_held_valid = 1'b1;
+        write_pick_held = 5'(b);
+      end
+    end
+  end
+
+  // No block arrives in a cycle that clears the row.
+  assign write_arrival_ready = luma_arrival && above_open && !above_edge;
+  assign write_arrival_pick = !write_pick_held_valid && write_arrival_ready;
+  assign write_pick_valid_new = write_pick_held_valid || write_arrival_ready;
+  assign write_pick_new = write_arrival_pick ? load_q2_column : write_pick_held;
+
+  // A horizontal result that lands in this cycle is still in the result stage when its block is written.
+  // An arriving block has no result yet, so the flags follow the held blocks alone.
+  logic write_luma_pending;
+  logic write_chroma_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write_pick_valid <= 1'b0;
+      write_luma_pending <= 1'b0;
+      write_chroma_pending <= 1'b0;
+    end else begin
+      row_write_pick_valid <= write_pick_valid_new;
+      write_luma_pending <= luma_horizontal_valid && write_pick_held_valid
+                            && (luma_horizontal_column == write_pick_held);
+      write_chroma_pending <= row_horizontal_valid && row_horizontal_chroma_on && write_pick_held_valid
+                              && (row_horizontal_column == write_pick_held);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_write_pick <= write_pick_new;
   end
 
   assign row_bank_write = (row_state == ROW_STREAM) && row_write_pick_valid && !stream_read && row_go;
@@ -1842,6 +1993,7 @@ module transpose_stage (
   // Write line-buffer words
   logic [3:0]   write_step;
   logic [3:0]   write_step_next;
+  logic [3:0]   write_step_new;
   logic         write_due;
   logic         write_ready;
   logic         write_free;
@@ -1859,7 +2011,7 @@ module transpose_stage (
   logic [319:0] row_write_chroma_word;
   logic [63:0]  row_write_edge;
   logic         margin_write;
-  logic         row_stream_done;
+  logic         margin_copy;
   logic         row_start;
   logic         bottom_allowed;
 
@@ -1907,6 +2059,14 @@ module transpose_stage (
   assign write_issue = (row_state == ROW_STREAM) && (write_step <= 4'd9) && write_due && write_ready && write_free;
   assign write_step_next = ((write_step == 4'd1) && !row_line) ? 4'd10 : write_step + 4'd1;
   assign margin_write = write_issue && (write_step == 4'd1) && !row_top;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      margin_copy <= 1'b0;
+    end else begin
+      margin_copy <= margin_write;
+    end
+  end
   assign row_start = (row_state == ROW_IDLE) && (sequence_state == SEQ_IDLE) && drain_start && rows_needed
                    && !rows_ahead_taken;
   assign row_clear = row_start || row_ahead_start || ((row_state == ROW_STREAM) && row_stream_done);
@@ -1939,12 +2099,17 @@ module transpose_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_step_new = write_step;
     if (!rst_n || row_clear) begin
-      write_step <= '0;
+      write_step_new = '0;
     end else if ((row_state == ROW_STREAM) && (write_step <= 4'd9) && (write_issue || !write_due)) begin
-      write_step <= write_step_next;
+      write_step_new = write_step_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_step <= write_step_new;
   end
 
   always_ff @(posedge clk) begin
@@ -1973,10 +2138,73 @@ module transpose_stage (
   assign window_partial = (row_state == ROW_STREAM) && prev_valid && !row_top && ({1'b0, prev_block_row} == window_rows)
                           && column_final[window_column] && column_final[window_column + 5'd1];
 
-  assign row_stream_done = (step > 5'd16) && load_idle && !row_vertical_open && !row_horizontal_open
-                           && !row_vertical_valid && !luma_vertical_valid && !row_horizontal_valid
-                           && !row_horizontal_result_valid && !luma_horizontal_valid && !luma_horizontal_result_valid
-                           && row_written_all && (write_step == 4'd10);
+  // Decide the row move a cycle ahead
+  // The move enable reaches every register of the previous row, so the end of the row is found from the values
+  // that the pass registers take at this edge and registered. A row never ends in the cycle after a move,
+  // because the move restarts the write steps.
+  logic vertical_settled_new [17];
+  logic horizontal_settled_new [17];
+  logic rows_settled_new;
+  logic row_stream_done_new;
+
+  assign vertical_settled_new[0] = 1'b1;
+
+  for (genvar b = 1; b < 17; b++) begin : g_vertical_settled
+    logic luma_done_new;
+    logic chroma_done_new;
+
+    assign luma_done_new = luma_vertical_done[b] || (luma_vertical_valid && (luma_vertical_column == 5'(b)));
+    assign chroma_done_new = row_vertical_done[b] || (row_vertical_valid && (row_vertical_column == 5'(b)));
+    assign vertical_settled_new[b] = (luma_arrival && (load_q2_column == 5'(b)))
+                                     || ((!row_vertical_luma[b] || luma_done_new)
+                                         && (!row_vertical_chroma[b] || chroma_done_new));
+  end
+
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_settled
+    logic luma_done_new;
+    logic chroma_done_new;
+
+    assign luma_done_new = luma_horizontal_done[b] || (luma_horizontal_valid && (luma_horizontal_column == 5'(b)));
+    assign chroma_done_new = row_horizontal_done[b] || (row_horizontal_valid && (row_horizontal_column == 5'(b)));
+    assign horizontal_settled_new[b] = (luma_arrival && (load_q2_column == 5'(b)))
+                                       || ((!row_horizontal_luma[b] || luma_done_new)
+                                           && (!row_horizontal_chroma[b] || chroma_done_new));
+  end
+
+  // Test the edges of the last block as it arrives
+  // A row can end in the cycle after column 16 arrives, and its record comes late from the macros, so its
+  // tests enter the decision last. A block that arrives has no segment issued yet, and an earlier column
+  // that arrives leaves the row incomplete.
+  logic last_arrival_open;
+
+  assign last_arrival_open = luma_arrival && (load_q2_column == 5'd16)
+                             && ((vertical_present[16] && arrival_edge
+                                  && (return_record[EDGE_LEFT] || ((row_number != 5'd0) && return_record[CHROMA_LEFT])))
+                                 || above_edge);
+
+  always_comb begin
+    rows_settled_new = 1'b1;
+    for (int b = 0; b < 17; b++) begin
+      if (!vertical_settled_new[b] || !horizontal_settled_new[b] || write_open_new[b]) begin
+        rows_settled_new = 1'b0;
+      end
+    end
+  end
+
+  // No read issues once the step has passed column 16, so only the read in flight can still arrive.
+  assign row_stream_done_new = (row_state == ROW_STREAM) && (write_step_new == 4'd10) && (step > 5'd16) && !load_q1
+                               && (loaded_new > 5'd16) && rows_settled_new
+                               && !row_vertical_issue && !luma_vertical_issue && !row_horizontal_issue
+                               && !luma_horizontal_issue && !row_horizontal_valid && !luma_horizontal_valid
+                               && !last_arrival_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_stream_done <= 1'b0;
+    end else begin
+      row_stream_done <= row_stream_done_new;
+    end
+  end
 
   always_comb begin
     row_line_write = 1'b0;
@@ -2006,8 +2234,50 @@ module transpose_stage (
 
   // Let the line words share the write-back select
   // The pass writes a row either to the bank or to the line buffer, so in a line row the write-back select
-  // takes column 2w + 1 of line word w.
-  assign write_index = row_line ? {line_word, 1'b0} : 4'(row_write_pick - 5'd1);
+  // takes column 2w + 1 of line word w. The index is registered with the pick, from the row and write step
+  // that this edge gives, so that the select is driven by flip-flops.
+  logic row_line_new;
+
+  assign row_line_new = row_clear ? (row_move && cur_valid && ((row_number == 5'd0)
+                                                              || ((row_number == row_final) && !rows_last_row)))
+                                  : row_line;
+
+  always_comb begin
+    if (write_arrival_pick) begin
+      write_index_new = 4'(load_q2_column - 5'd1);
+    end else if (row_line_new) begin
+      write_index_new = {3'(write_step_new - 4'd2), 1'b0};
+    end else begin
+      write_index_new = 4'(write_pick_held - 5'd1);
+    end
+  end
+
+  // Keep a copy of the index for each group of data bits
+  // One register per index bit would drive thousands of select inputs. Each luma row of the pair, each chroma
+  // block of the quad and the chroma block of the write-back get their own copy, which synthesis must not
+  // merge with the others.
+  logic [3:0] write_luma_index [4];
+  logic [3:2] write_quad_index [4];
+  logic [1:0] write_chroma_index;
+
+  for (genvar r = 0; r < 4; r++) begin : g_luma_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_luma_index[r] <= write_index_new;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_quad_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_quad_index[i] <= write_index_new[3:2];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_chroma_index <= write_index_new[1:0];
+  end
 
   // Select the write data
   // The data follows the pass state and the write step alone and is taken every cycle, because only the cycle
@@ -2024,7 +2294,8 @@ module transpose_stage (
   logic [79:0]  write_quad_chroma [4];
   logic         write_quad_pending [4];
   logic [159:0] write_block_luma;
-  logic [79:0]  write_block_chroma;
+  logic [159:0] write_block_luma_picked;
+  logic         write_block_pending;
   logic [23:0]  line_edge_record [4][4];
   logic [23:0]  line_edge_left [4][4];
 
@@ -2044,20 +2315,32 @@ module transpose_stage (
     end
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_write_pair
-    assign write_pair_luma[h] = pair_luma[write_index[3:1]][h];
-    assign write_pair_pending[h] = pair_pending[write_index[3:1]][h];
+  for (genvar r = 0; r < 4; r++) begin : g_write_row
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign write_pair_luma[h][40*r +: 40] = pair_luma[write_luma_index[r][3:1]][h][40*r +: 40];
+    end
+    assign write_block_luma_picked[40*r +: 40] = write_pair_luma[write_luma_index[r][0]][40*r +: 40];
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_write_pending
+    assign write_pair_pending[h] = pair_pending[write_luma_index[2][3:1]][h];
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_write_quad
-    assign write_quad_chroma[i] = quad_chroma[write_index[3:2]][i];
-    assign write_quad_pending[i] = quad_pending[write_index[3:2]][i];
+    assign write_quad_chroma[i] = quad_chroma[write_quad_index[i]][i];
+    assign write_quad_pending[i] = quad_pending[write_quad_index[i]][i];
   end
 
-  assign write_block_luma = settled_luma(write_pair_luma[write_index[0]], write_pair_pending[write_index[0]],
-                                         row_horizontal_prev_luma);
-  assign write_block_chroma = settled_chroma(write_quad_chroma[write_index[1:0]],
-                                             write_quad_pending[write_index[1:0]], row_horizontal_prev_chroma);
+  assign write_block_pending = write_pair_pending[write_luma_index[2][0]];
+  assign write_block_luma = settled_luma(write_block_luma_picked, write_block_pending, row_horizontal_prev_luma);
+
+  // Take the write-back block under the registered pending flags
+  logic [159:0] bank_block_luma;
+  logic [79:0]  bank_block_chroma;
+
+  assign bank_block_luma = settled_luma(write_block_luma_picked, write_luma_pending, row_horizontal_prev_luma);
+  assign bank_block_chroma = settled_chroma(write_quad_chroma[write_chroma_index], write_chroma_pending,
+                                            row_horizontal_prev_chroma);
 
   always_comb begin
     row_write_luma = {settled_luma(write_pair_luma[1], write_pair_pending[1], row_horizontal_prev_luma),
@@ -2121,7 +2404,7 @@ module transpose_stage (
   always_ff @(posedge clk) begin
     bank_write_bank <= rows_bank;
     bank_write_address <= {prev_block_row, 4'(row_write_pick - 5'd1)};
-    bank_write_data <= {16'd0, write_block_chroma, write_block_luma};
+    bank_write_data <= {16'd0, bank_block_chroma, bank_block_luma};
   end
 
   // Take the corner from the margin word of the top margin
@@ -2129,6 +2412,59 @@ module transpose_stage (
   // block and last chroma block hold column -1.
   assign corner_write_luma = row_write_luma_q[319:160];
   assign corner_write_chroma = row_write_chroma_q[319:240];
+
+  // Follow the row counters to their next values
+  always_comb begin
+    cur_valid_new = cur_valid;
+    prev_valid_new = prev_valid;
+    row_number_new = row_number;
+    loaded_next = loaded;
+    if (!rst_n) begin
+      cur_valid_new = 1'b0;
+      prev_valid_new = 1'b0;
+      row_number_new = '0;
+    end else if ((row_state == ROW_IDLE) && (row_start || row_ahead_start)) begin
+      cur_valid_new = 1'b1;
+      prev_valid_new = 1'b0;
+      row_number_new = rows_first_row ? 5'd1 : 5'd0;
+      loaded_next = '0;
+    end else if (row_state == ROW_STREAM) begin
+      if (luma_arrival) begin
+        loaded_next = loaded + 5'd1;
+      end
+      if (row_stream_done) begin
+        prev_valid_new = cur_valid;
+        row_number_new = row_number + 5'd1;
+        loaded_next = '0;
+        if (cur_valid && (row_number == row_final)) begin
+          cur_valid_new = 1'b0;
+          loaded_next = 5'd17;
+        end
+      end
+    end
+  end
+
+  assign vertical_present[0] = 1'b0;
+  assign vertical_chroma_present[0] = 1'b0;
+
+  for (genvar b = 1; b < 17; b++) begin : g_vertical_present
+    logic present_new;
+
+    assign present_new = cur_valid_new && column_present_new[b-1] && column_present_new[b];
+
+    always_ff @(posedge clk) begin
+      vertical_present[b] <= present_new;
+      vertical_chroma_present[b] <= present_new && (row_number_new != 5'd0);
+    end
+  end
+
+  for (genvar b = 0; b < 17; b++) begin : g_horizontal_present
+    always_ff @(posedge clk) begin
+      horizontal_present[b] <= prev_valid_new && cur_valid_new && column_present_new[b]
+                               && ((b != 16) || rows_last_col);
+      loaded_above[b] <= (loaded_next > 5'(b));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2259,9 +2595,22 @@ module transpose_stage (
   // A vertical and a horizontal result never change the same samples in one cycle, because a horizontal
   // segment starts only after both vertical segments of its block have left the filters. No horizontal result
   // is in the result stage when the row moves up, but the last vertical one can be.
-  logic row_move;
-
   assign row_move = (row_state == ROW_STREAM) && row_stream_done;
+
+  // Give each column its own copy of the move enable
+  // Synthesis would merge these equal registers into one that drives every register of the previous row.
+  logic row_move_column [17];
+
+  for (genvar b = 0; b < 17; b++) begin : g_move_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_move_column[b] <= 1'b0;
+      end else begin
+        row_move_column[b] <= row_stream_done_new;
+      end
+    end
+  end
 
   for (genvar b = 0; b < 17; b++) begin : g_row_column
     logic load_here;
@@ -2329,7 +2678,7 @@ module transpose_stage (
           prev_chroma[b][40*(l/2) + 10*(2+l%2) +: 10] <= row_horizontal_chroma_result[l][19:10];
         end
       end
-      if (row_move) begin
+      if (row_move_column[b]) begin
         prev_luma[b] <= chain_merged[16 - b];
         prev_chroma[b] <= cur_chroma[b];
         prev_record[b] <= cur_record[b];
@@ -2368,13 +2717,15 @@ module transpose_stage (
     end
 
     // Keep final margin blocks in the copy
-    if (margin_write) begin
+    // The copy takes the block in the cycle after its margin write, from the row registers, which hold any
+    // result that was still in the result stage at the write.
+    if (margin_copy) begin
       if (!prev_block_row[0]) begin
-        margin_luma_word[159:0] <= row_left_luma;
+        margin_luma_word[159:0] <= prev_luma[0];
       end
       for (int q = 0; q < 4; q++) begin
         if (q == int'(prev_block_row[1:0])) begin
-          margin_chroma_word[80*q +: 80] <= row_left_chroma;
+          margin_chroma_word[80*q +: 80] <= prev_chroma[0];
           margin_edge_word[16*q +: 16] <= line_record(prev_record[0]);
         end
       end

@@ -10,14 +10,15 @@ their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HT
 9debe76, and for the row pass's pair selects, margin copy and arrival state (e190492), each on its own branch
 from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and, on their own
 branches from e9caef8 (whose RTL is af6bd97's apart from the HTDF lane check of 2a386b0), for the edge filters whose
-ADDB logic serves four lines a cycle (ab7fe39 and 994d5d7) and for the HTDF engine steps that end at fc57b7a.
+ADDB logic serves four lines a cycle (ab7fe39 and 994d5d7), for the HTDF engine steps that end at fc57b7a and for the
+row pass's registered write-back pick (5a3d6d8).
 The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 6 6 6 6 6 6 6 6 6 6 6 7 7 7 7
+   :widths: 20 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6
 
    * - Unit
      - Budget
@@ -35,6 +36,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - ab7fe39 (filters5)
      - 994d5d7 (filters5)
      - fc57b7a
+     - 5a3d6d8 (rowpass5)
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -51,6 +53,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 47,923
      - 47,878
      - 43,389
+     - 47,915
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -67,6 +70,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 56,170
      - 56,161
      - 55,934
+     - 56,907
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -83,6 +87,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 21,566
      - 20,850
      - 29,441
+     - 29,438
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -99,6 +104,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 9,966
      - 9,819
      - 12,166
+     - 12,233
    * - Edge decision
      - 8,000
      - 8,029
@@ -115,6 +121,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,055
      - 8,012
      - 8,018
+     - 8,030
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -127,6 +134,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
      - 7,426
      - 7,426
@@ -147,6 +155,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,388
      - 2,388
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -163,6 +172,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 153,512
      - 152,552
      - 158,780
+     - 164,355
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -213,6 +223,16 @@ and 20 of 20, coverage 99.5% of lines and 99.2% of branches, ``make formal``, ``
 and ``make rate-pictures`` (24 of 24, worst unit 998). Its ``make synth`` gives 212,171 cells, and
 ``scripts/violating_paths.tcl`` on that netlist finds no violating endpoint (worst +15.7 ps). The block is still
 2.1 times its budget, and the synthesized count 1.41 times the sign-off bar of 150,000.
+
+What changed between e9caef8 and 5a3d6d8 (``transpose_stage.sv`` alone): the row pass forms its write-back pick
+a cycle ahead and registers it with the select index and the pending flags, and its margin copy takes each
+final block a cycle after the margin write (``deblocking_cells.rst``). The change is for placed timing, not for
+cells. The transpose stage gains 787 cells against af6bd97 (13 flip-flops and the pick on the next values of
+the pass registers), and the other units moved by the run-to-run spread only. Every bench run prints the same
+lines at the same cycles as on main, ``make rate-nonaddb`` passes (826 and 902), ``make rate-pictures
+RATE_JOBS=3`` passes 24 of 24 with the intervals of the specification (worst unit 998), and ``make synth`` gives
+212,385 cells with no violating endpoint under ``scripts/violating_paths.tcl`` (worst +32.5 ps). The mutant run
+catches 30 of 30 and 20 of 20.
 
 Where the engine's cells go
 ---------------------------

@@ -1370,6 +1370,9 @@ module transpose_stage (
   assign luma_horizontal_issue = (luma_slot_end || (luma_slot && (luma_slot_column != 5'd0))) && luma_horizontal_on
                                  && (row_state == ROW_STREAM);
 
+  // Registered chain position of the horizontal luma lane (below)
+  logic       luma_horizontal_at [4];
+
   // Take rows 0 and 1 of the lower block from the chain and rows 2 and 3 of the upper one from the previous row
   always_comb begin
     luma_horizontal_q = chain_merged[0][79:0];
@@ -1423,7 +1426,6 @@ module transpose_stage (
   logic [4:0] luma_horizontal_pick_new;
   logic       vertical_at [5];
   logic       horizontal_at [6];
-  logic       luma_horizontal_at [4];
 
   assign luma_slot_end_new = rst_n && !row_clear && luma_slot && (luma_slot_column == 5'd16);
   assign luma_horizontal_pick_new = luma_slot_end_new ? 5'd16 : {1'b0, 4'(luma_slot_middle_column - 5'd1)};

@@ -2051,7 +2051,7 @@ clock tree and hold repair come on top.
 
    * - Unit
      - Budget
-     - 994d5d7
+     - 9b03685 (merge)
      - af6bd97
      - 9c62a2b
      - 6bb3dc9
@@ -2059,7 +2059,7 @@ clock tree and hold repair come on top.
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 22,000
-     - 47,878 (9 lanes)
+     - 43,468 (9 lanes)
      - 47,831 (9 lanes)
      - 53,519 (9 lanes)
      - 55,803 (9 lanes)
@@ -2067,7 +2067,7 @@ clock tree and hold repair come on top.
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 16,000
-     - 56,161
+     - 56,911
      - 56,120
      - 64,120
      - 100,531
@@ -2075,7 +2075,7 @@ clock tree and hold repair come on top.
      - 7,973
    * - Luma edge filter, both modes
      - 16,000
-     - 20,850
+     - 20,812
      - 29,415
      - 34,228
      - 39,775
@@ -2083,7 +2083,7 @@ clock tree and hold repair come on top.
      - 34,220
    * - Chroma edge filter, both modes
      - 6,000
-     - 9,819
+     - 9,808
      - 12,233
      - 14,267
      - 14,855
@@ -2091,7 +2091,7 @@ clock tree and hold repair come on top.
      - 9,752
    * - Edge decision
      - 8,000
-     - 8,012
+     - 8,015
      - 7,980
      - 7,981
      - 8,035
@@ -2115,7 +2115,7 @@ clock tree and hold repair come on top.
      - 2,230
    * - Whole block
      - 79,000
-     - 152,552
+     - 148,846
      - 163,411
      - 183,921
      - 228,383

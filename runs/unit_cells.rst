@@ -18,7 +18,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6
+   :widths: 18 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6
 
    * - Unit
      - Budget
@@ -37,6 +37,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 994d5d7 (filters5)
      - fc57b7a
      - 5a3d6d8 (rowpass5)
+     - 9b03685 (merge)
    * - HTDF engine with its lanes
      - 22,000
      - 56,650
@@ -54,6 +55,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 47,878
      - 43,389
      - 47,915
+     - 43,468
    * - Staging, windows, drain and row pass
      - 16,000
      - 7,973
@@ -71,6 +73,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 56,161
      - 55,934
      - 56,907
+     - 56,911
    * - Luma edge filter
      - 16,000
      - 34,220
@@ -88,6 +91,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 20,850
      - 29,441
      - 29,438
+     - 20,812
    * - Chroma edge filter
      - 6,000
      - 9,752
@@ -105,6 +109,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 9,819
      - 12,166
      - 12,233
+     - 9,808
    * - Edge decision
      - 8,000
      - 8,029
@@ -122,6 +127,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,012
      - 8,018
      - 8,030
+     - 8,015
    * - Buffer access and fill
      - 7,500
      - 7,672
@@ -134,6 +140,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,428
      - 7,428
      - 7,428
+     - 7,426
      - 7,426
      - 7,426
      - 7,426
@@ -156,6 +163,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,388
      - 2,388
      - 2,388
+     - 2,388
    * - Whole block
      - 79,000
      - 126,544
@@ -173,6 +181,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 152,552
      - 158,780
      - 164,355
+     - 148,846
 
 What changed between ce1e1bf and 6bb3dc9:
 
@@ -738,3 +747,12 @@ bc56d6a. The bench (``-j 1``) and ``make rate-pictures`` passed as above, and ``
 cells, but its netlist has one violating endpoint, -5.7 ps from ``head_chain`` into an accumulator, where
 bc56d6a has +26.3 ps. The order was not kept. The accumulators' margin is +53.3 ps on fc57b7a and +26.3 ps on
 bc56d6a, whose sums are the same, so it moves with the spread of the flat mapping.
+
+Merge of the filter, HTDF and row pass branches
+-----------------------------------------------
+
+1f0c9d5 merges the three branches from e9caef8: the edge filters up to 994d5d7, the HTDF engine up to bc56d6a and
+the row pass up to 065eeda (its registered write-back pick, row move, segment enables and index copies, whose cells
+the column of 5a3d6d8 does not yet hold). 9b03685 moves one declaration of the row pass before its first use, which
+``make unit-cells`` needs. Its column above is ``make unit-cells`` in a worktree of 9b03685: 148,846 generic cells
+against 163,411 on af6bd97: the filters and the engine 15,391 fewer, the transpose stage 791 more.

@@ -1347,6 +1347,12 @@ beat matched the model at each of them.
      - 888
      - 998, 24 of 24 runs pass
 
+The rows give the figures of the commits named in this section. On
+1f0c9d5 (CI), whose filters take an ADDB transfer in two halves, ``workload``
+averages 892 cycles a unit at 9 lanes, and the worst unit of ``make
+rate-pictures`` is the corner unit of the 8x8 intra picture with
+``MODE.addb`` set, at exactly the limit of 1,000 cycles.
+
 At 7 lanes an 8x8 CU takes 13 cycles against the fill's 12, and the last
 column and corner units of ``workload`` go over the limit, so 8 is the
 fewest lanes that hold it. The testbench takes the lane count that it
@@ -2041,8 +2047,9 @@ counted in generic cells of a Yosys synthesis with the hierarchy kept
 submodules, and each unit's row adds up its modules and clock gates. The flat synthesis of the flow maps 250,473 generic cells of
 commit ce1e1bf to 266,997 ASAP7 cells, about 1.07 times as many, and the
 183,921 of commit 9c62a2b to 226,279, about 1.23 times as many, and the
-163,411 of af6bd97 to 212,171, about 1.30 times: the selects that the
-redesign removed cost more generic cells than mapped ones. Scan,
+163,411 of af6bd97 to 212,171, about 1.30 times, and the 148,846 of
+9b03685 to 203,264 (CI of 1f0c9d5, the same netlist), about 1.37 times: the
+selects that the redesign removed cost more generic cells than mapped ones. Scan,
 clock tree and hold repair come on top.
 
 .. list-table::

@@ -20,23 +20,26 @@ The block is **not signed off**. Every miss is listed in `signoff/pending` with 
 
 The RTL with both deblocking modes passes every bench run, the mutant and coverage bars, the formal check of the
 `COMMIT` take and the 1,000-cycle limit on every unit of full-size pictures that the specification holds to it (CI
-of af6bd97 and 2a386b0), but it synthesizes to 212,171 cells (CI of both) against a plan of about 50,000 and a sign-off bar of
-150,000. At that size placement alone takes about 100 minutes at 4 threads (runs 23 and 24), and `make signoff` has
-not run to its end in one go. The design is being brought to the cell budget of the specification (Cell budget)
-with its function unchanged. The steps so far (the HTDF ring from stores addressed by position with each window
-issued once, lanes as butterflies with one accumulator per own sample, the row pass on the window filters with its
-current luma row as a chain and its line words from column pairs, the column-63 HTDF stores in spare line-buffer
-words, edge filters that share adders and test magnitudes against the table entries) take the generic count from
-250,473 to 163,411 (`make unit-cells`, runs/unit_cells.rst). The two rows of 17 blocks of the row pass, the HTDF
-engine's ring stores and accumulation and the eight-line filters are what remains over budget. A review of the
-merged steps at a078089 found no RTL fault and three document faults, now fixed (design review L-19 to L-21). A
-review of the three steps merged in af6bd97 found one minor fault: the engine gave wrong samples at 16 lanes, outside
-the accepted 6 to 12, which the engine now refuses at elaboration (L-24).
-The clock tree is a designed structure (run 20), and the grid is sized for the specification's 132 mW and in the
-flow, with M6 across the band and a stage of about a minute (run 22: 1.79% and 1.77% by the flow's analysis on run
-18's placement, not signed off); run 25 routes run 23's placement globally with no overflow, and run 26 places
-af6bd97 at -318.5 ps, worst where the row pass's write-back select fans out to its 240 data bits. The layout work of the
-closure follows on the smaller netlist.
+of 1f0c9d5), but it synthesizes to 203,264 cells (CI of 1f0c9d5) against a plan of about 50,000 and a sign-off bar
+of 150,000. At that size placement alone takes about 90 minutes (runs 23, 24 and 26), and `make signoff` has not
+run to its end in one go. The design is being brought to the cell budget of the specification (Cell budget) with
+its function unchanged. The steps so far (the HTDF ring from stores addressed by position with each window issued
+once, lanes as butterflies with one accumulator per own sample, the row pass on the window filters with its current
+luma row as a chain and its line words from column pairs, the column-63 HTDF stores in spare line-buffer words,
+edge filters that share adders, test magnitudes against the table entries and serve ADDB transfers four lines a
+cycle) take the generic count from 250,473 to 148,846 (`make unit-cells` on 9b03685, runs/unit_cells.rst). The two
+rows of 17 blocks of the row pass and the HTDF engine's ring stores and accumulation are what remains most over
+budget. The row pass now decides its write-back pick and its row move a cycle ahead and holds them in flops, which
+takes its worst paths of run 26 off the late control; that costs about 3,000 mapped cells and leaves five
+surviving mutants in the registered row end (design review L-25). Reviews of the earlier steps found no RTL fault
+and four document or range faults, now fixed (L-19 to L-21, L-24).
+
+The clock tree is a designed structure. On af6bd97's own placement (run 27) it reaches the registers in 271.2 to
+331.7 ps and the macros 46.7 ps ahead of their registers on average, estimated before routing; regrouping the scan
+chains by clock leaf and freeing the kit's delay cells for hold repair take its hold buffers from 7,061 to 1,342
+in trials on that database. The grid is sized for the specification's 132 mW (run 22: 1.79% and 1.77% by the
+flow's analysis on run 18's placement, not signed off); run 25 routes run 23's placement globally with no overflow.
+The layout work of the closure follows on the smaller netlist.
 
 Closed:
 - specification, interface, reference model and cycle model; the RTL of all units at full size with 18 macros;
@@ -47,8 +50,8 @@ Closed:
 
 Open, with the run that last measured each:
 - cell count and die area (the outline of the RTL freeze is now a sign-off goal);
-- setup and hold timing (run 18), clock insertion delay, macro clock lead and hold buffers (run 20, estimated before
-  routing);
+- setup and hold timing (run 18; placed -318.5 ps on af6bd97, run 26), clock insertion delay, macro clock lead and
+  hold buffers (run 27, estimated before routing);
 - detailed routing, DRC and LVS (run 16), static IR drop (run 12);
 - the gate-level bench on a final netlist with non-ADDB mode, and `make signoff` in one go;
 - hand-off views from a routed layout (`make check-views` has run only on a copy of run 18's globally routed
@@ -59,27 +62,28 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. On af6bd97 and 2a386b0 no mutant of the draw survives;
-the survivors of earlier draws and their analysis are in design review I-9 and L-16.
+`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. On 1f0c9d5 five mutants of the draw
+survive, all in the row pass's registered row end (design review L-25); the survivors of earlier draws and their analysis are in design
+review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 998 worst unit | CI, 2a386b0 | met |
-| throughput, sustained workload | at most 1,000 cycles per unit | 891 average | bench `workload`, CI, 2a386b0 | met |
-| cells | bar 150,000 synthesized (plan about 50,000) | 212,171 synthesized | CI, 2a386b0 | open |
-| die area | at most 96,283.3 um2 | 114,490.9 um2 (die 426.600 x 268.380 um) | CI floorplan, 2a386b0 | open |
-| bench on the RTL | every run passes | 16 of 16 | CI, 2a386b0 | met |
-| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 2a386b0 | met |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, 2a386b0 | met |
-| coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | CI, 2a386b0 | met |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner) | CI, 1f0c9d5 | met, no margin |
+| throughput, sustained workload | at most 1,000 cycles per unit | 892 average | bench `workload`, CI, 1f0c9d5 | met |
+| cells | bar 150,000 synthesized (plan about 50,000) | 203,264 synthesized | CI, 1f0c9d5 | open |
+| die area | at most 96,283.3 um2 | 112,205.7 um2 (die 422.334 x 265.680 um) | CI floorplan, 1f0c9d5 | open |
+| bench on the RTL | every run passes | 16 of 16 | CI, 1f0c9d5 | met |
+| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 1f0c9d5 | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | CI, 1f0c9d5 | met (5 survivors listed) |
+| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | CI, 1f0c9d5 | met |
 | gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of af6bd97 | open (no final netlist) |
-| core insertion delay | at most 350 ps | 343.7 ps worst register, estimated after the tree | run 20, 8ec7c18 | open (not routed) |
-| macro clock lead over interface registers | about 50 ps | 49.0 ps mean, estimated | run 20, 8ec7c18 | open (not routed) |
-| hold buffers | recorded (aim under 3,000) | 6,908 | run 20, 8ec7c18 | recorded |
+| core insertion delay | at most 350 ps | 331.7 ps worst register, estimated after the tree | run 27, af6bd97 | open (not routed) |
+| macro clock lead over interface registers | about 50 ps | 46.7 ps mean (32.8 to 54.1), estimated | run 27, af6bd97 | open (not routed) |
+| hold buffers | recorded (aim under 3,000) | 7,055; 1,342 in a trial with the scan order by leaf | run 27, af6bd97 | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
-| starting utilization | 52% | 51.8% | CI floorplan, 2a386b0 | met |
+| starting utilization | 52% | 51.8% | CI floorplan, 1f0c9d5 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
@@ -92,7 +96,7 @@ the survivors of earlier draws and their analysis are in design review I-9 and L
 | equivalence, synthesized to final netlist | pass | 6 of 6 | run 12, 71f50bc | met |
 | no control output unknown after reset | pass | pass on the final netlist | run 12, 71f50bc | met |
 | scan chains shift end to end | every chain | 16 of 16 | run 12, 71f50bc | met |
-| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, 2a386b0 | met |
+| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, 1f0c9d5 | met |
 
 The insertion delay is counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps
 of the port driver. The design is flat, so the sign-off command's timing across levels does not apply.

@@ -78,7 +78,7 @@ review I-9 and L-16.
 | `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 1f0c9d5 | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | CI, 1f0c9d5 | met (5 survivors listed) |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | CI, 1f0c9d5 | met |
-| gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of af6bd97 | open (no final netlist) |
+| gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of 1f0c9d5 | open (no final netlist) |
 | core insertion delay | at most 350 ps | 331.7 ps worst register, estimated after the tree | run 27, af6bd97 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 46.7 ps mean (32.8 to 54.1), estimated | run 27, af6bd97 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 7,055; 1,342 in a trial with the scan order by leaf | run 27, af6bd97 | recorded |

@@ -15,9 +15,9 @@ to L-18 were found later, by the reference model, the testbench, the mutant chec
 synthesis, and L-19 to L-21 by a review of the merged redesign steps at a078089, which ran its own cases
 through the reference model and a Verilator build of the testbench. L-22 and L-23 were found in the steps
 merged in af6bd97 by the mutant run and by synthesis, and L-24 by a review of those steps at 4f2455b, held in
-the same way. Findings I-1 to I-10 came from a review of the implementation at commit
-ce1e1bf, made by reading the repository, its run records, excerpts and pictures,
-without running a flow.
+the same way. L-25 records the survivors of the mutant run of 065eeda. Findings I-1 to I-10 came from a review
+of the implementation at commit ce1e1bf, made by reading the repository, its run records, excerpts and
+pictures, without running a flow.
 
 .. list-table::
    :header-rows: 1
@@ -968,3 +968,48 @@ without running a flow.
        and Verilator with USERFATAL at 16 lanes and at 5, and both build the
        default of 9.
      - Elaboration of ``htdf_engine`` (``make synth``, the bench build)
+   * - L-25
+     - The mutant run of 065eeda, whose row pass decides the end of a row a
+       cycle ahead and registers it, leaves five survivors in
+       ``transpose_stage``: #2 makes the horizontal chroma ready of column 4
+       read ``loaded_above[5]``, #22 counts column 11's vertical luma segment
+       as done when another column's segment leaves the filter, #29 holds
+       column 2's luma term of ``vertical_settled_new`` at 1, #95 holds
+       column 4's whole term at 1, and #103 holds column 8's
+       ``row_vertical_done`` at 1 in that term. The bars are met (27 of 30
+       and 18 of 20).
+     - minor
+     - None. No stimulus can kill them, because the mutated term never
+       decides the outcome in a reachable state, so they stay listed as
+       surviving. In #2 the ready term also takes
+       ``row_vertical_settled[4]`` and ``[5]``, which contain
+       ``loaded_above[4]`` and ``[5]``, so it is the same function with
+       either index. The other four reach only the end test, which also
+       needs ``loaded_new > 16``, so all 17 blocks of the row have arrived,
+       in column order and at most one a cycle. A vertical luma segment is
+       filtered two cycles after its right block arrives, so the luma
+       segments of columns 2, 4 and 11 are done at least two cycles before
+       column 16 arrives (#22, #29 and the luma half of #95). A vertical
+       chroma segment that is still open in a cycle with no chroma issue is
+       not ready. With every block up to column 15 loaded, it can only be
+       waiting for a neighbour that is itself open and not in the filter,
+       and that neighbour (column 3, 5, 7 or 9) holds the end test false by
+       itself (#103 and the chroma half of #95). Rows bounded by vertical
+       segments alone do not change this: tall 4-wide CUs coded right to left
+       (``suco_strips`` sent with ``MODE.addb`` clear) give rows bounded by
+       a reversed chroma chain alone, but the chain issues a segment in
+       every cycle until its last one, and stalls move arrivals, not the
+       filter's two-cycle step. Each mutant, applied by hand to a copy of
+       the RTL of 1f0c9d5, passes the 12 bench runs and three
+       ``backpressure`` runs (seeds 3, 5 and 11) that carry
+       ``nonaddb_rows``, ``suco_strips``, ``nonaddb_order`` and
+       ``nonaddb_clipped`` through the input gaps and output stalls. A
+       monitor in the unmutated copy evaluated each mutated end test beside
+       the real one in every cycle of those 15 runs: over 2,542 row ends it
+       never differed, and the rest of the end test never held while the
+       mutated column was open. The 15 runs also pass with every column's
+       term of ``vertical_settled_new`` held at 1, so the bench does not
+       show that any column's vertical term is needed. No formal proof was
+       made.
+     - ``mutants`` (the five are counted as survivors), ``suco``,
+       ``nonaddb_order``, ``partial``

@@ -977,7 +977,8 @@ pictures, without running a flow.
        column 2's luma term of ``vertical_settled_new`` at 1, #95 holds
        column 4's whole term at 1, and #103 holds column 8's
        ``row_vertical_done`` at 1 in that term. The bars are met (27 of 30
-       and 18 of 20).
+       and 18 of 20). The same run on the RTL of 1f0c9d5 draws the same
+       five, as #1, #23, #30, #95 and #102, with the same counts.
      - minor
      - None. No stimulus can kill them, because the mutated term never
        decides the outcome in a reachable state, so they stay listed as

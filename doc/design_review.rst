@@ -549,10 +549,24 @@ pictures, without running a flow.
        86 cases of the earlier review and six HTDF stress pictures at 6,
        9 and 12 lanes, checked the filters' quarter tests and clips
        exhaustively and 300,000 filter vectors against the model, and
-       found one minor fault (L-24), fixed by stating the lane limit. The
-       two rows of 17 blocks (9,195 flops), the HTDF ring stores and
-       accumulation, and the eight-line filters keep the block about 2.1
-       times its budget.
+       found one minor fault (L-24), fixed by stating the lane limit. Three
+       more steps, each on its own branch from e9caef8 and merged in
+       1f0c9d5, take the block to 148,846 generic cells (9b03685) and
+       203,264 synthesized (CI of 1f0c9d5): filters whose ADDB logic serves
+       four lines a cycle and takes a transfer in two halves (luma 20,812,
+       chroma 9,808), an engine with fewer terms and flight entries and
+       registered fallback compares (43,468), and a row pass that decides
+       its write-back pick and row move a cycle ahead (56,911, about 3,000
+       mapped cells more, for its placed paths). A review of these steps at
+       1f0c9d5 by a reviewer outside them ran 284 runs of its own pictures
+       with checkers of the filters' caller rule and of every registered
+       term against the form it replaced, 3.3 million filter lines against
+       the model under every legal spacing and resets between the halves,
+       and an exhaustive check of the merged HTDF terms at 6 to 12 lanes,
+       and found no fault. It noted the corner unit at exactly 1,000 cycles
+       (L-26). The mutant run leaves five survivors in the registered row
+       end (L-25). The two rows of 17 blocks and the HTDF ring stores and
+       accumulation keep the block about 1.9 times its budget.
      - ``runs/unit_cells.rst`` (per-unit counts before and after), the
        bench, ``make rate-pictures``
    * - I-2
@@ -980,9 +994,9 @@ pictures, without running a flow.
        and 18 of 20). The same run on the RTL of 1f0c9d5 draws the same
        five, as #1, #23, #30, #95 and #102, with the same counts.
      - minor
-     - None. No stimulus can kill them, because the mutated term never
-       decides the outcome in a reachable state, so they stay listed as
-       surviving. In #2 the ready term also takes
+     - None. By the argument below the mutated term never decides the
+       outcome in a reachable state, so no stimulus kills them, and they
+       stay listed as surviving. The argument is not a formal proof. In #2 the ready term also takes
        ``row_vertical_settled[4]`` and ``[5]``, which contain
        ``loaded_above[4]`` and ``[5]``, so it is the same function with
        either index. The other four reach only the end test, which also
@@ -1014,3 +1028,15 @@ pictures, without running a flow.
        made.
      - ``mutants`` (the five are counted as survivors), ``suco``,
        ``nonaddb_order``, ``partial``
+   * - L-26
+     - Since ab7fe39 the filters take an ADDB transfer in two halves and
+       return it three cycles after it enters, one more than before. The
+       corner unit of each 256x256 picture with ``MODE.addb`` set then takes
+       exactly 1,000 cycles in ``make rate-pictures`` (998 before), so the
+       limit of at most 1,000 is met with no margin. Found by the review of
+       the steps merged in 1f0c9d5 and by CI of 1f0c9d5.
+     - minor
+     - Open. The limit is met. Any further cycle on the corner unit's
+       window path breaks it, so a later change there must be judged by
+       ``make rate-pictures``.
+     - ``make rate-pictures`` in CI

@@ -31,8 +31,10 @@ cycle) take the generic count from 250,473 to 148,846 (`make unit-cells` on 9b03
 rows of 17 blocks of the row pass and the HTDF engine's ring stores and accumulation are what remains most over
 budget. The row pass now decides its write-back pick and its row move a cycle ahead and holds them in flops, which
 takes its worst paths of run 26 off the late control; that costs about 3,000 mapped cells and leaves five
-surviving mutants in the registered row end (design review L-25). Reviews of the earlier steps found no RTL fault
-and four document or range faults, now fixed (L-19 to L-21, L-24).
+surviving mutants in the registered row end, which by the argument of design review L-25 no stimulus can kill. A
+review of the three steps merged in 1f0c9d5 found no fault; it noted that the ADDB corner unit now takes exactly the
+limit of 1,000 cycles (L-26). Reviews of the earlier steps found no RTL fault and four document or range faults, now
+fixed (L-19 to L-21, L-24).
 
 The clock tree is a designed structure. On af6bd97's own placement (run 27) it reaches the registers in 271.2 to
 331.7 ps and the macros 46.7 ps ahead of their registers on average, estimated before routing; regrouping the scan
@@ -70,7 +72,7 @@ review I-9 and L-16.
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner) | CI, 1f0c9d5 | met, no margin |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner) | CI, 1f0c9d5 | met, no margin (L-26) |
 | throughput, sustained workload | at most 1,000 cycles per unit | 892 average | bench `workload`, CI, 1f0c9d5 | met |
 | cells | bar 150,000 synthesized (plan about 50,000) | 203,264 synthesized | CI, 1f0c9d5 | open |
 | die area | at most 96,283.3 um2 | 112,205.7 um2 (die 422.334 x 265.680 um) | CI floorplan, 1f0c9d5 | open |

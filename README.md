@@ -118,9 +118,9 @@ coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), t
 take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
 256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
-present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of 2a386b0
-passed in 32 minutes (1,918 s) with an empty HOME, with the same figures as on af6bd97 (2a386b0 adds only the
-elaboration check of the HTDF lane count); the later commits change only documents and `signoff/pending`.
+present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of faa5f83
+passed in 24 minutes (1,424 s) with an empty HOME, with the same figures as CI of 1f0c9d5 (26 minutes), whose RTL
+differs only by the declaration moved in 9b03685.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

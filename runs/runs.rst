@@ -323,3 +323,14 @@ the last column.
      - 239,744 cells, 61,356 um2, 55%; insertion 271.2 to 331.7 ps to the registers; stage 81 minutes; trials of
        the scan order by leaf: 1,342 hold buffers
      - `run27_clock_tree_af6bd97.rst <run27_clock_tree_af6bd97.rst>`__
+   * - 28
+     - e11f978 (``make place``, 6 threads, in a worktree)
+     - 9b03685, the netlist of CI of 1f0c9d5 (the filter, HTDF and row pass steps merged)
+     - placement
+     - -268.4
+     - -389.2
+     - not measured
+     - 5.7% of tiles (placer's estimate)
+     - not run
+     - die 422.334 x 265.680 um; 218,978 cells, 58,361 um2, 53%; 3,768 violating endpoints; placement 68 minutes
+     - `run28_placement_1f0c9d5.rst <run28_placement_1f0c9d5.rst>`__

@@ -30,7 +30,8 @@ edge filters that share adders, test magnitudes against the table entries and se
 cycle) take the generic count from 250,473 to 148,846 (`make unit-cells` on 9b03685, runs/unit_cells.rst). The two
 rows of 17 blocks of the row pass and the HTDF engine's ring stores and accumulation are what remains most over
 budget. The row pass now decides its write-back pick and its row move a cycle ahead and holds them in flops, which
-takes its worst paths of run 26 off the late control; that costs about 3,000 mapped cells and leaves five
+takes its worst paths of run 26 off the late control: run 28 places the merge at -268.4 ps (-389.2 ns, 3,768
+endpoints) against -318.5 ps (-992.6 ns, 10,323) in run 26. That costs about 3,000 mapped cells and leaves five
 surviving mutants in the registered row end, which by the argument of design review L-25 no stimulus can kill. A
 review of the three steps merged in 1f0c9d5 found no fault; it noted that the ADDB corner unit now takes exactly the
 limit of 1,000 cycles (L-26). Reviews of the earlier steps found no RTL fault and four document or range faults, now
@@ -52,7 +53,7 @@ Closed:
 
 Open, with the run that last measured each:
 - cell count and die area (the outline of the RTL freeze is now a sign-off goal);
-- setup and hold timing (run 18; placed -318.5 ps on af6bd97, run 26), clock insertion delay, macro clock lead and
+- setup and hold timing (run 18; placed -268.4 ps on 1f0c9d5, run 28), clock insertion delay, macro clock lead and
   hold buffers (run 27, estimated before routing);
 - detailed routing, DRC and LVS (run 16), static IR drop (run 12);
 - the gate-level bench on a final netlist with non-ADDB mode, and `make signoff` in one go;

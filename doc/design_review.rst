@@ -611,9 +611,10 @@ pictures, without running a flow.
        none of them at a macro input and 3,691 of the chains ending at a
        scan input. ``flow/scan_reorder.tcl`` regroups the chains by clock
        leaf after the tree, and hold repair may use the kit's delay cells:
-       1,342 hold buffers in a trial on run 27's database, most of the rest
-       on the ``cfg_clk`` register port's paths (240 ps hold uncertainty).
-       The whole stage has not yet run with both.
+       1,342 hold buffers on run 27's database, in a trial and again with
+       the whole stage (setup -220.1 ps after repair, against -216.5 ps),
+       most of the rest on the ``cfg_clk`` register port's paths (240 ps
+       hold uncertainty). Not yet routed or run on the netlist of 1f0c9d5.
      - Hold-buffer count in each run record
    * - I-5
      - Detailed routing stops after round 2, which leaves 38,512 violations

@@ -133,8 +133,17 @@ The reordered netlist of the second trial (``write_verilog`` of the trial databa
 each went through ``scripts/scan_shift.py`` with their ``scan_chains_cts.txt``. In both, the chains traced in
 the netlist equal the report, and all 16 chains shift 1,879 cycles without a mismatch (``scan_shift: PASS``).
 
+The whole stage
+---------------
+
+``flow/cts.tcl`` of 6f4308a, with the scan order by leaf and the delay cells freed, then ran whole on the same
+``scan.odb`` at 4 threads, in a scratch build folder (``excerpts/run27_whole_stage.txt``): 59 minutes against 81, setup -220.1 ps (-891.4 ns) after
+repair against -216.5 ps (-904.0 ns), 911 hold endpoints before repair and 1,342 hold buffers against 4,123 and
+7,055, and hold +9.2 ps after repair (estimate, with the 10 ps margin). The tree is the same, since the order
+changes only the scan links.
+
 What was not run
 ----------------
 
-The stage was not run whole with the new scan order, so its setup figures after repair and its hold-buffer
-count come from the trials only. Routing, extraction and every sign-off check of this tree have not run.
+Routing, extraction and every sign-off check of this tree. The stage has not yet run on the netlist of 1f0c9d5
+(run 28's placement).

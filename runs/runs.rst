@@ -320,8 +320,8 @@ the last column.
      - +10.0 after 7,055 hold buffers (estimate)
      - not measured
      - not run
-     - 239,744 cells, 61,356 um2, 55%; insertion 271.2 to 331.7 ps to the registers; stage 81 minutes; trials of
-       the scan order by leaf: 1,342 hold buffers
+     - 239,744 cells, 61,356 um2, 55%; insertion 271.2 to 331.7 ps to the registers; stage 81 minutes; with the
+       scan order by leaf (6f4308a): -220.1 ps, -891.4 ns, 1,342 hold buffers, stage 59 minutes
      - `run27_clock_tree_af6bd97.rst <run27_clock_tree_af6bd97.rst>`__
    * - 28
      - e11f978 (``make place``, 6 threads, in a worktree)

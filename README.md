@@ -39,8 +39,8 @@ fixed (L-19 to L-21, L-24).
 
 The clock tree is a designed structure. On af6bd97's own placement (run 27) it reaches the registers in 271.2 to
 331.7 ps and the macros 46.7 ps ahead of their registers on average, estimated before routing; regrouping the scan
-chains by clock leaf and freeing the kit's delay cells for hold repair take its hold buffers from 7,061 to 1,342
-in trials on that database. The grid is sized for the specification's 132 mW (run 22: 1.79% and 1.77% by the
+chains by clock leaf and freeing the kit's delay cells for hold repair take its hold buffers from 7,055 to 1,342
+on that database. The grid is sized for the specification's 132 mW (run 22: 1.79% and 1.77% by the
 flow's analysis on run 18's placement, not signed off); run 25 routes run 23's placement globally with no overflow.
 The layout work of the closure follows on the smaller netlist.
 
@@ -84,7 +84,7 @@ review I-9 and L-16.
 | gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of 1f0c9d5 | open (no final netlist) |
 | core insertion delay | at most 350 ps | 331.7 ps worst register, estimated after the tree | run 27, af6bd97 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 46.7 ps mean (32.8 to 54.1), estimated | run 27, af6bd97 | open (not routed) |
-| hold buffers | recorded (aim under 3,000) | 7,055; 1,342 in a trial with the scan order by leaf | run 27, af6bd97 | recorded |
+| hold buffers | recorded (aim under 3,000) | 1,342 with the scan order by leaf (7,055 before) | run 27, af6bd97, flow of 6f4308a | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
 | starting utilization | 52% | 51.8% | CI floorplan, 1f0c9d5 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |

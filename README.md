@@ -121,7 +121,8 @@ take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-non
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
 present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of faa5f83
 passed in 24 minutes (1,424 s) with an empty HOME, with the same figures as CI of 1f0c9d5 (26 minutes), whose RTL
-differs only by the declaration moved in 9b03685.
+differs only by the declaration moved in 9b03685. The commits after faa5f83 change only documents, run records and
+`signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

@@ -346,7 +346,7 @@ pictures, without running a flow.
        34,296 and 9,982 (runs/deblocking_cells.rst). The two rows of 17
        blocks, their write-back and line-word selects and the chroma and
        horizontal picks remain.
-     - ``cell_count`` in ``signoff/pending``
+     - ``gloucester_dbf:size`` in ``signoff/pending``
    * - R3-5
      - The case generator sets split-unit coding on any vertical split 8 to
        64 wide, including 8-wide and square nodes, which the standard cannot
@@ -507,7 +507,7 @@ pictures, without running a flow.
      - ``make rate-pictures`` on commit 9febccc
    * - I-1
      - The RTL of 976f5be synthesizes to 266,997 cells against about 50,000
-       planned, and the sign-off cell bar (1.5 times 100,000) fails. With the
+       planned, and the sign-off cell bar of 75,000 (1.5 times the plan) fails. With the
        hierarchy kept, Yosys gives the row pass's own logic in
        ``transpose_stage`` 119,965 generic cells, the luma filter 34,296, the
        HTDF engine 51,424 plus nine lanes of about 1,935 each, and the rest

@@ -2040,8 +2040,10 @@ Cell budget
 -----------
 
 The requirements plan about 50,000 cells, with the HTDF engine about a third
-of them, and the sign-off bar is 1.5 times 100,000. The design aims at about
-80,000 synthesized cells and holds every unit to the budget below. Budgets are
+of them, and the sign-off bar is 1.5 times that, 75,000 synthesized cells. The
+design aims at about 70,000 synthesized cells, which at the present ratio of
+mapped to generic cells (1.37) is 51,000 generic cells, and holds every unit
+to the budget below. Budgets are
 counted in generic cells of a Yosys synthesis with the hierarchy kept
 (``make unit-cells``), which counts each module's own logic without its
 submodules, and each unit's row adds up its modules and clock gates. The flat synthesis of the flow maps 250,473 generic cells of
@@ -2050,7 +2052,8 @@ commit ce1e1bf to 266,997 ASAP7 cells, about 1.07 times as many, and the
 163,411 of af6bd97 to 212,171, about 1.30 times, and the 148,846 of
 9b03685 to 203,264 (CI of 1f0c9d5, the same netlist), about 1.37 times: the
 selects that the redesign removed cost more generic cells than mapped ones. Scan,
-clock tree and hold repair come on top.
+clock tree and hold repair come on top. At its budget the HTDF engine cannot
+keep nine lanes of the present form, which take about 15,800 cells.
 
 .. list-table::
    :header-rows: 1
@@ -2065,7 +2068,7 @@ clock tree and hold repair come on top.
      - ce1e1bf
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
-     - 22,000
+     - 14,200
      - 43,468 (9 lanes)
      - 47,831 (9 lanes)
      - 53,519 (9 lanes)
@@ -2073,7 +2076,7 @@ clock tree and hold repair come on top.
      - 68,833 (9 lanes)
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
-     - 16,000
+     - 10,300
      - 56,911
      - 56,120
      - 64,120
@@ -2081,7 +2084,7 @@ clock tree and hold repair come on top.
      - 119,974
      - 7,973
    * - Luma edge filter, both modes
-     - 16,000
+     - 10,300
      - 20,812
      - 29,415
      - 34,228
@@ -2089,7 +2092,7 @@ clock tree and hold repair come on top.
      - 34,298
      - 34,220
    * - Chroma edge filter, both modes
-     - 6,000
+     - 3,900
      - 9,808
      - 12,233
      - 14,267
@@ -2097,7 +2100,7 @@ clock tree and hold repair come on top.
      - 9,984
      - 9,752
    * - Edge decision
-     - 8,000
+     - 5,200
      - 8,015
      - 7,980
      - 7,981
@@ -2105,7 +2108,7 @@ clock tree and hold repair come on top.
      - 8,000
      - 8,029
    * - Buffer access and fill
-     - 7,500
+     - 4,800
      - 7,426
      - 7,426
      - 7,428
@@ -2113,7 +2116,7 @@ clock tree and hold repair come on top.
      - 7,016
      - 7,672
    * - Control, register port and links
-     - 3,500
+     - 2,300
      - 2,388
      - 2,388
      - 2,360
@@ -2121,7 +2124,7 @@ clock tree and hold repair come on top.
      - 2,350
      - 2,230
    * - Whole block
-     - 79,000
+     - 51,000
      - 148,846
      - 163,411
      - 183,921
@@ -2163,7 +2166,7 @@ column pairs and quads, keeps one copy of the margin word and finds the
 order bits of its chroma edges as the blocks arrive (row pass section). The
 filters test magnitudes against the table entries and select each output
 once. The whole block is still about 2.1 times its budget, and its 212,171
-mapped cells (CI of af6bd97) are 1.41 times the sign-off bar (design review
+mapped cells (CI of af6bd97) are 2.83 times the sign-off bar (design review
 I-1).
 
 On ab7fe39 the ADDB logic of each filter (line tests, decide sums, delta
@@ -2171,7 +2174,7 @@ clips and strong results) serves four lines a cycle and takes a window
 transfer in two halves, while the four-tap filter keeps eight lines a cycle
 for the row pass (section on the filters). The filters fall by 7,849 and
 2,267 cells, the whole block to 153,512, and ``make synth`` maps it to
-202,928 cells, 1.35 times the sign-off bar. On 994d5d7 each p0 and q0 adder
+202,928 cells, 2.71 times the sign-off bar. On 994d5d7 each p0 and q0 adder
 clips on one side and the luma strong results are selected per line, which
 takes the whole block to 152,552 generic cells, while the flat mapping gives
 204,506.
@@ -2286,8 +2289,8 @@ is a static drop of 2.5% per rail, which is 17.5 mV at the 0.7 V typical supply.
 
 The grid is sized for 132 mW at the workload, 189 mA per rail. The macros take 68 mW (eight 256x256 at 6 mW and
 ten 256x64 at 2 mW, the sign-off configuration's figures). The cells' share comes from the only workload power
-measured on a layout, run 12's 157.9 mW at 140,175 synthesized cells, scaled by the cell count to the top of the
-redesign's range. Scan, clock tree and hold buffers are taken to grow with the cell count.
+measured on a layout, run 12's 157.9 mW at 140,175 synthesized cells, scaled by the cell count to 100,000
+synthesized cells, above the sign-off bar. Scan, clock tree and hold buffers are taken to grow with the cell count.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the bar is twice that
-cells = 100000
+# planned size, about 50,000 cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5

@@ -21,7 +21,7 @@ The block is **not signed off**. Every miss is listed in `signoff/pending` with 
 The RTL with both deblocking modes passes every bench run, the mutant and coverage bars, the formal check of the
 `COMMIT` take and the 1,000-cycle limit on every unit of full-size pictures that the specification holds to it (CI
 of 1f0c9d5), but it synthesizes to 203,264 cells (CI of 1f0c9d5) against a plan of about 50,000 and a sign-off bar
-of 150,000. At that size placement alone takes about 90 minutes (runs 23, 24 and 26), and `make signoff` has not
+of 75,000. At that size placement alone takes about 90 minutes (runs 23, 24 and 26), and `make signoff` has not
 run to its end in one go. The design is being brought to the cell budget of the specification (Cell budget) with
 its function unchanged. The steps so far (the HTDF ring from stores addressed by position with each window issued
 once, lanes as butterflies with one accumulator per own sample, the row pass on the window filters with its current
@@ -75,7 +75,7 @@ review I-9 and L-16.
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
 | throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner) | CI, 1f0c9d5 | met, no margin (L-26) |
 | throughput, sustained workload | at most 1,000 cycles per unit | 892 average | bench `workload`, CI, 1f0c9d5 | met |
-| cells | bar 150,000 synthesized (plan about 50,000) | 203,264 synthesized | CI, 1f0c9d5 | open |
+| cells | at most 75,000 synthesized (1.5 times the plan of 50,000) | 203,264 synthesized, 2.71 times the bar | CI, 1f0c9d5 | open |
 | die area | at most 96,283.3 um2 | 112,205.7 um2 (die 422.334 x 265.680 um) | CI floorplan, 1f0c9d5 | open |
 | bench on the RTL | every run passes | 16 of 16 | CI, 1f0c9d5 | met |
 | `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 1f0c9d5 | met |

@@ -152,8 +152,10 @@ Ports
      - ``cfg_clk``
      - Read data, valid while ``reg_ack`` is high
 
-The parameter ``HTDF_LANES`` (default 9, supported 6 to 12) sets the number of
-HTDF lanes and can be read back in the ``VERSION`` register.
+The parameter ``HTDF_LANES`` (default 9, accepted 6 to 12) sets the number of
+HTDF lanes and can be read back in the ``VERSION`` register. The limit of
+1,000 cycles per unit holds at 9 lanes. With 8 or fewer, units of small intra
+CUs take longer, up to 1,215 cycles at 6 lanes.
 
 Pins
 ~~~~
@@ -369,6 +371,9 @@ The block counts records and beats from the unit's clipped size, and
 ``_last`` before the counted last record or beat sets the link's early bit in
 ``STATUS``, and a counted last without ``_last`` sets its late bit. The unit
 is closed at its counted size and the following units are not affected.
+The bit is set at the ``clk`` edge after the block takes the record or beat
+from its input buffer, which is at or after its transfer and before the
+unit's first output beat.
 
 
 Register port
@@ -389,8 +394,11 @@ The port uses a four-phase handshake on ``cfg_clk``:
 
 The request crosses into the core clock domain and back through two-flop
 synchronizers, so the time to ``reg_ack`` varies by one edge and you must
-always wait for it. Edge T is the ``cfg_clk`` edge that samples ``reg_req``
-high with ``reg_ack`` low. A synchronizer whose first stage samples close to
+always wait for it. Edge T is the ``cfg_clk`` edge at which the request is
+taken, the first that samples ``reg_req`` high with ``reg_ack`` low and no
+earlier than 3 (4) edges after the previous ``reg_ack`` rose. The counts hold
+for ``clk`` at 1.0 GHz and ``cfg_clk`` at 125 MHz. At other ratios ``reg_ack``
+comes later. A synchronizer whose first stage samples close to
 a change takes one edge more, and such counts are written with the longer one
 in parentheses.
 
@@ -632,7 +640,8 @@ rising edge of that domain's clock that samples the pin at its new level.
 Fall edges count from the assertion and rise edges from the release.
 Outputs that follow the reset change just after edge 2, and flops take their
 reset values at fall edge 3. While ``test_mode`` is high the synchronizers
-are bypassed and a pin acts at edge 1.
+are bypassed. Outputs that follow a reset change when its pin changes, and
+flops take their reset values and leave reset at edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -741,8 +750,10 @@ register file, the links and the datapath are not affected.
 Both resets
 ~~~~~~~~~~~
 
-Each reset acts on its domain as described above, and the rules of both
-apply. At power-up you must assert both resets together and hold both for at
-least 4 ``cfg_clk`` cycles with both clocks running. The core side of the
+Each reset acts on its domain as described above, with one exception. An
+access that the core has not executed by fall edge 2 of ``rst_n`` is dropped.
+It is neither executed nor acknowledged. At power-up you must assert both
+resets together and hold both for at least 4 ``cfg_clk`` cycles with both
+clocks running. The core side of the
 register handshake is cleared only by the port reset, so the core must not
 leave its reset before the port reset has reached it.

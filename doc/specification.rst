@@ -1115,6 +1115,10 @@ output link. A window needs 12 beats, so a full unit of 64 windows drains in
 768 cycles, and the gather and the two filter cycles of the next window hide
 behind the drain. The unit interval is the longer of the two phases.
 
+A unit's interval is the number of ``clk`` cycles from the last output beat of
+the unit before to its own, with both input links offering every cycle and
+``alf_sample_ready`` high.
+
 The figures below come from the cycle model (``python3 model/cycle_model.py``),
 which follows the earlier schedule of 3 engine cycles per block with
 single-port macros, links that never stall and HTDF ring samples that are
@@ -1366,18 +1370,16 @@ at 8 lanes they take 1,029 and 1,001 cycles, and the run still fails.
 
 A picture one unit wide is the exception. Phase A of each unit waits for
 phase B of the unit above, so the two phases no longer overlap and a unit
-takes about 1,700 cycles (1,692 in the ``narrow`` case). The limit applies to
-pictures at least two units wide. In a picture two units wide the first unit
+takes up to 2,000 cycles in both modes, the last unit included. The limit
+applies to pictures at least two units wide. In a picture two units wide the first unit
 of a row does not wait (design review R4-1), and every unit of the 128-wide
 pictures checked takes at most 998 cycles in both modes.
 
 A picture whose last unit column is narrow is a second exception. The narrow
 unit drains in a few hundred cycles, and phase A of the next unit cannot start
 before the bank of the unit two places earlier is free, so that unit's
-interval also covers most of its own phase A. With random coding trees, unit
-(0,1) takes 1,391 cycles after a last-column unit 8 wide (200x136 picture,
-``MODE.addb`` set) and 968 to 1,099 after one 40 wide (104x192), while the
-two units together stay below 2,000.
+interval also covers most of its own phase A. The next unit and the narrow unit
+together take less than 2,000 cycles in both modes.
 
 The architecture also bounds one loop. A block's vertical-edge result must
 reach the horizontal-edge decision within 8 cycles. Here the horizontal pass

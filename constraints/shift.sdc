@@ -52,8 +52,9 @@ set_input_delay {*}$port_arrival 4000 [get_ports -filter "direction == input" re
 set_output_delay {*}$port_arrival 4000 [get_ports -filter "direction == output" reg_*]
 
 # Clock-domain crossings
-# The tester pulses clk and cfg_clk in separate cycles, so a path between them never launches and captures on one
-# edge. Each direction keeps the functional bound of one core period, and its hold check is cut.
+# With scan_en high every flop takes its scan input, and no chain crosses between the clk and cfg_clk flops, so
+# no path between the two clocks captures in shift even when both pulse together. Each direction keeps the
+# functional bound of one core period, and its hold check is cut.
 # The bound starts at the registers. In test mode each reset pin also reaches the other domain without a
 # synchronizer (rst_n through core_out_of_reset into the cfg_clk request and read-data registers, cfg_rst_n through
 # port_out_of_reset into the clk side of rtl/register_port.sv). The tester drives those pins 4 ns into its cycle,

@@ -55,6 +55,16 @@ tree to their registers against the insertion delay of the block, which the
 Liberty view carries. The uncertainty assumed inside the block is 30 ps for
 setup and 8 ps for hold on ``clk``, and 240 ps on ``cfg_clk``.
 
+In scan capture your tester must never pulse ``clk`` and ``cfg_clk`` in the
+same capture cycle. Give the two clocks capture cycles of their own (two
+clock groups in your pattern generator), or pulse one of them only. With
+``test_mode`` high the register port's synchronizers are bypassed, so
+``cfg_clk`` registers feed ``clk`` registers directly and the other way round,
+and the ``cfg_clk`` tree is about 200 ps shorter than the ``clk`` tree. On a
+shared edge those paths would race, and the capture constraints do not check
+their hold, because the rule above excludes it. In scan shift both clocks
+may pulse together, since no chain crosses between the two domains.
+
 
 Port timing
 -----------

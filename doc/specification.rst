@@ -1969,7 +1969,8 @@ shifted pattern.
      - Scan shift, ``test_mode`` and ``scan_en`` high
    * - ``capture``
      - both 100 MHz from the tester
-     - Stuck-at capture, ``test_mode`` high and ``scan_en`` low
+     - Stuck-at capture, ``test_mode`` high and ``scan_en`` low, ``clk`` and
+       ``cfg_clk`` never in the same capture cycle
 
 The insertion delay of ``clk`` is at most 350 ps, so that the block balances
 with reconstruction and the ALF on the same clock. The SRAM inputs need

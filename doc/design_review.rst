@@ -15,7 +15,8 @@ to L-18 were found later, by the reference model, the testbench, the mutant chec
 synthesis, and L-19 to L-21 by a review of the merged redesign steps at a078089, which ran its own cases
 through the reference model and a Verilator build of the testbench. L-22 and L-23 were found in the steps
 merged in af6bd97 by the mutant run and by synthesis, and L-24 by a review of those steps at 4f2455b, held in
-the same way. L-25 records the survivors of the mutant run of 065eeda. Findings I-1 to I-10 came from a review
+the same way. L-25 records the survivors of the mutant run of 065eeda, L-26 a result of CI of 1f0c9d5, and
+L-28 a reading of the capture constraints against the documents. Findings I-1 to I-10 came from a review
 of the implementation at commit ce1e1bf, made by reading the repository, its run records, excerpts and
 pictures, without running a flow.
 
@@ -1041,3 +1042,21 @@ pictures, without running a flow.
        window path breaks it, so a later change there must be judged by
        ``make rate-pictures``.
      - ``make rate-pictures`` in CI
+   * - L-28
+     - The capture constraints cut the hold check between ``clk`` and
+       ``cfg_clk`` on the condition that the tester pulses the two clocks in
+       separate cycles, and no document gave that condition. With
+       ``test_mode`` high the register port's paths from ``cfg_clk``
+       registers into ``clk`` registers (request address through the
+       read-data select into the response register, request write data into
+       the programmed set) have no synchronizer, and the ``cfg_clk`` tree is
+       about 200 ps shorter (run 27: ``cfg_clk`` registers at 95 to 97 ps,
+       ``clk`` registers at 271 to 332 ps). A test program that pulses both
+       clocks on one capture edge races on those paths, and sign-off does not
+       see it.
+     - moderate
+     - Fixed by a rule for the test program. The integration notes (Clocks)
+       and the specification's mode table state that ``clk`` and ``cfg_clk``
+       never pulse in the same capture cycle, and why.
+     - ``constraints/capture.sdc``, the integration notes (Clocks). No
+       simulation of a test program is run.

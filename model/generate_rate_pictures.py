@@ -9,13 +9,16 @@ import sys
 from concurrent.futures import ProcessPoolExecutor
 
 from block_stream import write_case
-from coding_tree import INTRA, SPLIT_BINARY_HORIZONTAL, SPLIT_BINARY_VERTICAL
+from coding_tree import (INTRA, SPLIT_BINARY_HORIZONTAL, SPLIT_BINARY_VERTICAL, SPLIT_TERNARY_HORIZONTAL,
+                         SPLIT_TERNARY_VERTICAL, UNIT_SIZE)
 from generate_cases import UnitFactory, empty_picture, random_picture, suco_strip_tree, synthesize, unit_positions
-from picture_model import FilterSettings, filter_picture
+from picture_model import BlockMap, FilterSettings, filter_picture, htdf_availability, htdf_selected
 from tree_builder import TreePolicy, explicit_tree, leaf, split, uniform_tree
 
 BV = SPLIT_BINARY_VERTICAL
 BH = SPLIT_BINARY_HORIZONTAL
+TV = SPLIT_TERNARY_VERTICAL
+TH = SPLIT_TERNARY_HORIZONTAL
 WIDTH = 256
 HEIGHT = 256
 
@@ -73,11 +76,77 @@ def strips_left_first():
     return strips(False)
 
 
+def check_intra_filtered(picture):
+    # Check that every CU is intra with a coded residual and that the HTDF filters every CU it can
+    for unit in picture.coding_units():
+        assert unit.pred_mode == INTRA and unit.cbf_luma, f"CU at ({unit.x}, {unit.y}) is not intra with cbf_luma"
+        if unit.width * unit.height >= 64:
+            assert htdf_selected(picture, unit)[0], f"HTDF skips the CU at ({unit.x}, {unit.y})"
+
+
+def pair_tree():
+    # Ternary CTU split: four 16x16 CUs, then 32x16 nodes split into right-first 16x16 pairs, then 16x16,
+    # 16x32 and 16x16 CUs
+    left = split(BH, split(BH, leaf(), leaf()), split(BH, leaf(), leaf()))
+    pair = split(BV, leaf(), leaf(), suco=True)
+    middle = split(BH, split(BH, pair, pair), split(BH, pair, pair))
+    right = split(TH, leaf(), leaf(), leaf())
+    return split(TV, left, middle, right)
+
+
+def check_pairs(picture):
+    # Check the HTDF sides of every right-first pair. The CU at x = 16 has both and the CU at x = 32 neither.
+    block_map = BlockMap(picture)
+    pairs = 0
+    for unit in picture.coding_units():
+        if not unit.suco:
+            continue
+        available = htdf_availability(picture, block_map, unit)
+        expected = unit.x % UNIT_SIZE == 16
+        assert available["left"] == expected and available["right"] == expected, \
+            f"CU at ({unit.x}, {unit.y}): LE {available['left']}, RI {available['right']}, expected {expected}"
+        pairs += expected
+    assert pairs == 4 * len(picture.trees), f"{pairs} right-first pairs, expected {4 * len(picture.trees)}"
+
+
+def right_first_pairs():
+    rng = random.Random(2105)
+    picture = empty_picture(WIDTH, HEIGHT, FilterSettings(addb=True, htdf=True))
+    for unit_column, unit_row in unit_positions(picture):
+        picture.trees.append(explicit_tree(pair_tree(), unit_column, unit_row, suco_rule=True,
+                                           pred_mode=INTRA, cbf_luma=True, cu_qp=40, slice_qp=32))
+    for unit in picture.coding_units():
+        unit.cu_qp = rng.randint(35, 45)
+        unit.slice_qp = rng.randint(24, 40)
+    synthesize(rng, picture, picture.coding_units(), step=20, noise=5)
+    check_intra_filtered(picture)
+    check_pairs(picture)
+    return picture
+
+
+def random_intra_suco():
+    # Intra CUs from 16 down to 4 wide, each with a coded residual. The split-unit flag is drawn only where
+    # the standard signals it and inherited elsewhere, so that every decoding order is one a stream can
+    # give. Seed 2125 gave the slowest unit of seeds 2106 to 2125 on the RTL of commit 866cd9b.
+    rng = random.Random(2125)
+    policy = TreePolicy(split_probability=0.3, large_split_probability=1.0, ternary_probability=0.6,
+                        suco_probability=0.9, intra_region_probability=1.0, suco_rule=True)
+    factory = UnitFactory(qp_low=35, qp_high=45, intra_weight=1.0, ibc_weight=0.0, cbf_probability=1.0)
+    picture = random_picture(rng, WIDTH, HEIGHT, FilterSettings(addb=True, htdf=True), policy, factory,
+                             step=24, noise=5)
+    for unit in picture.coding_units():
+        unit.slice_qp = rng.randint(24, 40)
+    check_intra_filtered(picture)
+    return picture
+
+
 PICTURES = {
     "intra_8x8": intra_8x8,
     "random_trees": random_trees,
     "suco_strips": suco_strips,
     "strips_left_first": strips_left_first,
+    "right_first_pairs": right_first_pairs,
+    "random_intra_suco": random_intra_suco,
 }
 
 MODES = {"addb": True, "nonaddb": False}

@@ -128,6 +128,7 @@ class TreePolicy:
     suco_probability: float = 0.3
     intra_region_probability: float = 0.5
     smallest_side: int = 4
+    suco_rule: bool = False
 
 
 def choose_split(rng, policy, width, height, constraint):
@@ -156,7 +157,7 @@ def choose_split(rng, policy, width, height, constraint):
 
 
 def random_node(rng, x, y, width, height, picture_width, picture_height, policy, make_unit,
-                constraint=MODE_ALL):
+                constraint=MODE_ALL, parent_suco=False):
     if x >= picture_width or y >= picture_height:
         return None
     inside = x + width <= picture_width and y + height <= picture_height
@@ -178,8 +179,13 @@ def random_node(rng, x, y, width, height, picture_width, picture_height, policy,
         unit = make_unit(rng, x, y, width, height, constraint)
         return Node(x, y, width, height, unit=unit)
 
+    # Draw the split-unit flag, or take it from the parent where it is not signalled
     node = Node(x, y, width, height, split=kind)
-    if kind in VERTICAL_SPLITS and 8 <= width <= 64:
+    if policy.suco_rule:
+        node.suco = parent_suco
+        if inside and suco_signalled(width, height, kind):
+            node.suco = rng.random() < policy.suco_probability
+    elif kind in VERTICAL_SPLITS and 8 <= width <= 64:
         node.suco = rng.random() < policy.suco_probability
 
     # Decide the prediction family when chroma cannot follow the split
@@ -194,7 +200,7 @@ def random_node(rng, x, y, width, height, picture_width, picture_height, policy,
 
     for rectangle in child_rectangles(x, y, width, height, kind):
         child = random_node(rng, *rectangle, picture_width, picture_height, policy, make_unit,
-                            child_constraint)
+                            child_constraint, node.suco)
         if child is not None:
             node.children.append(child)
     return node

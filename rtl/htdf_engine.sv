@@ -610,11 +610,14 @@ module htdf_engine #(
   logic [3:0]  left_row [4];
   logic        left_valid [4];
 
-  // One column per block row: the right column of a CU whose right neighbour
-  // is not yet decoded, else the left column of a CU whose left neighbour is
-  // not yet decoded. The tag gives the block column and which side it is.
-  logic [9:0] side_value [64];
-  logic [5:0] side_tag [16];
+  // Two columns per block row: the right column of the latest CU whose right
+  // neighbour is not yet decoded, and the left column of the latest CU whose
+  // left neighbour is not yet decoded. Each tag gives the block column, with
+  // its top bit set once written.
+  logic [9:0] right_column_value [64];
+  logic [4:0] right_column_tag [16];
+  logic [9:0] left_column_value [64];
+  logic [4:0] left_column_tag [16];
 
   // Sample above the top right corner of the latest CU whose top is block
   // row k, kept at entry k before its bottom row covers it, with the block
@@ -898,8 +901,10 @@ module htdf_engine #(
   logic [9:0] above_row [66];
   logic [9:0] above_window [6];
   logic [9:0] left_window [6];
-  logic [9:0] side_window [6];
-  logic [5:0] tag_window [3];
+  logic [9:0] right_column_window [6];
+  logic [9:0] left_column_window [6];
+  logic [4:0] right_tag_window [3];
+  logic [4:0] left_tag_window [3];
 
   always_comb begin
     for (int c = 0; c < 66; c++) begin
@@ -916,20 +921,26 @@ module htdf_engine #(
   always_comb begin
     for (int c = 0; c < 6; c++) begin
       logic [9:0] above_column [16];
-      logic [9:0] side_column [16];
+      logic [9:0] right_column [16];
+      logic [9:0] left_column [16];
       for (int k = 0; k < 16; k++) begin
         above_column[k] = above_row[4 * k + c];
-        side_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? side_value[4 * k + c - 1] : '0;
+        right_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? right_column_value[4 * k + c - 1] : '0;
+        left_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? left_column_value[4 * k + c - 1] : '0;
       end
       above_window[c] = pick(above_column, patch_bx);
-      side_window[c] = pick(side_column, patch_by);
+      right_column_window[c] = pick(right_column, patch_by);
+      left_column_window[c] = pick(left_column, patch_by);
     end
     for (int h = 0; h < 3; h++) begin
-      logic [9:0] tag_row [16];
+      logic [9:0] right_tag_row [16];
+      logic [9:0] left_tag_row [16];
       for (int k = 0; k < 16; k++) begin
-        tag_row[k] = (k + h - 1 >= 0 && k + h - 1 < 16) ? {4'd0, side_tag[k + h - 1]} : '0;
+        right_tag_row[k] = (k + h - 1 >= 0 && k + h - 1 < 16) ? {5'd0, right_column_tag[k + h - 1]} : '0;
+        left_tag_row[k] = (k + h - 1 >= 0 && k + h - 1 < 16) ? {5'd0, left_column_tag[k + h - 1]} : '0;
       end
-      tag_window[h] = 6'(pick(tag_row, patch_by));
+      right_tag_window[h] = 5'(pick(right_tag_row, patch_by));
+      left_tag_window[h] = 5'(pick(left_tag_row, patch_by));
     end
   end
 
@@ -956,14 +967,14 @@ module htdf_engine #(
 
   // Tags that the left and right ring columns need
   logic [4:0] ring_right;
-  logic [5:0] left_tag;
-  logic [5:0] right_tag;
+  logic [4:0] left_tag;
+  logic [4:0] right_tag;
   logic       corner_hit;
   logic       start_corner_hit;
 
-  assign left_tag = {2'b10, ring_x0 - 4'd1};
+  assign left_tag = {1'b1, ring_x0 - 4'd1};
   assign ring_right = {1'b0, ring_x0} + {1'b0, ring_width_end} + 5'd1;
-  assign right_tag = {2'b11, ring_right[3:0]};
+  assign right_tag = {1'b1, ring_right[3:0]};
 
   // Corner entries of the patch's top block row
   logic [9:0] corner_sample;
@@ -1018,8 +1029,8 @@ module htdf_engine #(
           store_sample[position(-1, c)] = start_corner_sample;
           store_hit[position(-1, c)] = 1'b1;
         end else begin
-          store_sample[position(-1, c)] = side_window[0];
-          store_hit[position(-1, c)] = tag_window[0] == (c == -1 ? left_tag : right_tag);
+          store_sample[position(-1, c)] = (c == -1) ? right_column_window[0] : left_column_window[0];
+          store_hit[position(-1, c)] = (c == -1) ? right_tag_window[0] == left_tag : left_tag_window[0] == right_tag;
         end
       end else begin
         store_sample[position(-1, c)] = above_window[c + 1];
@@ -1033,11 +1044,11 @@ module htdf_engine #(
         store_sample[position(r, -1)] = left_window[r + 1];
         store_hit[position(r, -1)] = (r < 4) ? left_hit_own : left_hit_below;
       end else begin
-        store_sample[position(r, -1)] = side_window[r + 1];
-        store_hit[position(r, -1)] = tag_window[r / 4 + 1] == left_tag;
+        store_sample[position(r, -1)] = right_column_window[r + 1];
+        store_hit[position(r, -1)] = right_tag_window[r / 4 + 1] == left_tag;
       end
-      store_sample[position(r, 4)] = side_window[r + 1];
-      store_hit[position(r, 4)] = tag_window[r / 4 + 1] == right_tag;
+      store_sample[position(r, 4)] = left_column_window[r + 1];
+      store_hit[position(r, 4)] = left_tag_window[r / 4 + 1] == right_tag;
     end
   end
 
@@ -1795,6 +1806,9 @@ module htdf_engine #(
   end
 
   // Corner writes, from a filtered CU's top blocks or from a CU passed through
+  // The top right block of a CU may read the start corner that the CU before left in this block row, so the
+  // sample above the first column of a CU wider than one block is kept until that block saves its corners.
+  logic [9:0] start_corner_kept;
   logic       corner_write;
   logic       start_corner_write;
   logic [3:0] corner_entry;
@@ -1806,11 +1820,11 @@ module htdf_engine #(
   always_comb begin
     if (corner_save) begin
       corner_write = patch_j == ring_width_end && !ring_right[4];
-      start_corner_write = patch_j == 4'd0 && ring_x0 != 4'd0;
+      start_corner_write = patch_j == ring_width_end && ring_x0 != 4'd0;
       corner_entry = ring_y0;
       corner_data = patch_now[position(-1, 3)];
       corner_data_column = ring_right[3:0];
-      start_corner_data = patch_now[position(-1, 0)];
+      start_corner_data = (patch_j == 4'd0) ? patch_now[position(-1, 0)] : start_corner_kept;
       start_corner_data_column = ring_x0;
     end else begin
       corner_write = out_new && out_pass && out_last_row && out_last_col && out_bx != 4'd15;
@@ -1823,32 +1837,60 @@ module htdf_engine #(
     end
   end
 
-  // Column that a CU decoded later will read
-  logic       side_write;
-  logic [5:0] side_write_tag;
-  logic [9:0] side_data [4];
+  always_ff @(posedge store_clk) begin
+    if (corner_save && patch_j == 4'd0) begin
+      start_corner_kept <= patch_now[position(-1, 0)];
+    end
+  end
+
+  // Columns that a CU decoded later will read
+  // The right blocks of a CU read the left column of its right neighbour, so the left column of a block that
+  // is not the last of its row is held until the row's last block leaves.
+  logic        right_column_write;
+  logic        left_column_hold;
+  logic        left_column_held;
+  logic [39:0] left_column_kept;
+  logic [3:0]  left_column_kept_bx;
+  logic        left_column_write;
+  logic [39:0] left_column_data;
+  logic [3:0]  left_column_bx;
+
+  assign right_column_write = out_new && out_last_col && !out_right_avail && out_bx != 4'd15;
+  assign left_column_hold = out_new && out_first_col && !out_last_col && !out_left_avail && out_bx != 4'd0;
+  assign left_column_write = out_new && out_last_col
+                             && (left_column_held || (out_first_col && !out_left_avail && out_bx != 4'd0));
 
   always_comb begin
-    side_write = 1'b0;
-    side_write_tag = {2'b10, out_bx};
     for (int r = 0; r < 4; r++) begin
-      side_data[r] = out_luma[10 * (4 * r + 3) +: 10];
+      left_column_data[10 * r +: 10] = left_column_held ? left_column_kept[10 * r +: 10] : out_luma[10 * 4 * r +: 10];
     end
-    if (out_new && out_last_col && !out_right_avail && out_bx != 4'd15) begin
-      side_write = 1'b1;
-    end else if (out_new && out_first_col && !out_left_avail && out_bx != 4'd0) begin
-      side_write = 1'b1;
-      side_write_tag = {2'b11, out_bx};
+    left_column_bx = left_column_held ? left_column_kept_bx : out_bx;
+  end
+
+  always_ff @(posedge store_clk) begin
+    if (!rst_n || unit_start) begin
+      left_column_held <= 1'b0;
+    end else if (left_column_hold) begin
+      left_column_held <= 1'b1;
+    end else if (out_new && out_last_col) begin
+      left_column_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge store_clk) begin
+    if (left_column_hold) begin
       for (int r = 0; r < 4; r++) begin
-        side_data[r] = out_luma[10 * 4 * r +: 10];
+        left_column_kept[10 * r +: 10] <= out_luma[10 * 4 * r +: 10];
       end
+      left_column_kept_bx <= out_bx;
     end
   end
 
   always_ff @(posedge store_clk) begin
     if (unit_start) begin
       for (int k = 0; k < 16; k++) begin
-        side_tag[k] <= '0;
+        right_column_tag[k] <= '0;
+        left_column_tag[k] <= '0;
         corner_valid[k] <= 1'b0;
         start_corner_valid[k] <= 1'b0;
       end
@@ -1884,11 +1926,17 @@ module htdf_engine #(
             bottom_row[4 * k + c] <= out_luma[10 * (12 + c) +: 10];
           end
         end
-        if (side_write && out_by == 4'(k)) begin
+        if (right_column_write && out_by == 4'(k)) begin
           for (int r = 0; r < 4; r++) begin
-            side_value[4 * k + r] <= side_data[r];
+            right_column_value[4 * k + r] <= out_luma[10 * (4 * r + 3) +: 10];
           end
-          side_tag[k] <= side_write_tag;
+          right_column_tag[k] <= {1'b1, out_bx};
+        end
+        if (left_column_write && out_by == 4'(k)) begin
+          for (int r = 0; r < 4; r++) begin
+            left_column_value[4 * k + r] <= left_column_data[10 * r +: 10];
+          end
+          left_column_tag[k] <= {1'b1, left_column_bx};
         end
       end
     end

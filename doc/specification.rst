@@ -662,20 +662,27 @@ block (a fallback read).
        the luma line buffer, each entry tagged with its block row
      - Block row, two low bits
      - 180
-   * - Side column
-     - One column of four samples per block row: the right column of the
-       latest CU whose right neighbour is not yet decoded, or else the left
-       column of the latest CU whose left neighbour is not yet decoded. Its
-       tag gives the block column and the side.
+   * - Right columns
+     - One column of four samples per block row, the right column of the
+       latest CU whose right neighbour is not yet decoded, tagged with its
+       block column
      - Block row
-     - 736
+     - 720
+   * - Left columns
+     - The same for the left column of the latest CU whose left neighbour is
+       not yet decoded, and the left column of one block held until the last
+       block of its row leaves
+     - Block row
+     - 765
    * - Corners
      - For the latest CU whose top is block row k, the samples above its top
        left and top right corners, with its block columns. A filtered CU
        keeps them from its patch as its top blocks issue, and a CU passed
        through from the bottom row store before its bottom row covers them.
+       The sample above a CU's first column is held until its top right
+       block issues.
      - Block row
-     - 480
+     - 490
 
 Decoding goes from top to bottom within every column, because split-unit
 coding order only swaps left and right. When a CU at (x, y) is filtered,
@@ -700,17 +707,42 @@ its block row. A sample that is still on its way keeps the slot waiting, and
 no fallback read is made for it.
 
 A decoded side column and the corners beside it are where coding right to
-left makes the latest write ambiguous. The left neighbour of a CU is the
-latest write in its block row when the CU's block row is decoded left to
-right, and so is the right neighbour when it is decoded right to left, but
-CUs on the far side can be decoded in between. The side column store
-therefore keeps its block column as a tag, and a sample is taken only when
-the tag is the one the CU needs. The sample above a corner whose side is
-decoded comes from the neighbour with the same top, which is the latest CU
-with that top until a CU further along the same row is decoded. A tag miss
-while a block of an earlier CU is still between load and write waits,
-because that block may write the sample. Otherwise the block that holds the
-sample is read from the bank.
+left makes the latest write ambiguous. Within one block row the decoded
+blocks form runs, and each edge between a decoded run and one not yet
+decoded is a column that a later CU reads: the right column of a run for the
+CU on its right, the left column for the CU on its left. The split-unit flag
+is signalled only for 64x32, 64x16 and 32x16 nodes and is inherited below
+them, and the unit's own vertical split is coded left to right. The order
+along one block row is therefore set by at most two nested choices, that of
+the unit's vertical split or of a 64-wide node and that of a 32x16 node
+inside it, and the row has at most three of these edges, either two right
+columns and one left or one right and two left. The ``right_first_pairs``
+picture has three in the block rows of each pair while the pair's left CU is
+filtered: the right column of the left 16x64 part, and the left and right
+columns of the pair's right CU. Without the signalling rule a block row could
+have seven.
+
+The engine keeps the latest right column and the latest left column of every
+block row, each tagged with its block column, and a sample is taken only when
+the tag is the one the CU needs. The left ring reads the right columns and
+the right ring the left columns. A block row with two right columns or two
+left columns still open keeps only the later one.
+
+The blocks of a CU leave in raster order, so the CU's first block in a row
+leaves before its last block in that row has read the left column of the CU's
+right neighbour. The left column of a first block that is not also the last
+of its row is therefore held in a register and written when the row's last
+block leaves. For the same reason the sample above the first column of a CU
+wider than one block is held until its top right block saves the corners,
+which may have read the start corner that the CU before left in that block
+row.
+
+The sample above a corner whose side is decoded comes from the neighbour with
+the same top, which is the latest CU with that top until a CU further along
+the same row is decoded, or else from the right or left column of the block
+row above. A tag miss while a block of an earlier CU is still between load
+and write waits, because that block may write the sample. Otherwise the
+block that holds the sample is read from the bank.
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +762,16 @@ sample is read from the bank.
      - Bottom row (top row at the unit's top)
    * - Corner above
      - Side decoded, below the unit's top
-     - Corners, else side column of the block row above
+     - Corners, else right or left column of the block row above
    * - Column on the left and its lower corner
      - CU at column 0
      - Left unit (also the corner above)
-   * - Side columns and lower corners
+   * - Left column and its lower corner
      - Otherwise
-     - Side column, with its tag
+     - Right columns, with their tags
+   * - Right column and its lower corner
+     - Always
+     - Left columns, with their tags
    * - Any ring sample
      - Its block is in the output register or the last fallback read
      - That register
@@ -782,7 +817,7 @@ table gives the reason for each store.
        Bits ``[39:0]`` of the block below are free once that block's CU has
        been read, but a write there must also carry the compact record in
        ``[63:40]``, and the fill may not yet have written the word.
-   * - Side column, corners
+   * - Right and left columns, corners
      - Written as a CU's edge blocks leave and read by the next CU on that
        side, which is often the very next CU, so a macro read would stand
        in every such ring.
@@ -797,46 +832,47 @@ table gives the reason for each store.
        address.
 
 The fallback read uses a cycle of the wide macro, and the table below counts
-how often it is needed.
+how often it is needed (commit ab669ae, counted in a Verilator build with a
+monitor that is not kept). The ``make rate-pictures`` pictures give the same
+counts with ``MODE.addb`` set and clear, because the HTDF runs in phase A.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - Run
-     - Fallback reads, position-addressed stores
-     - Fallback reads, tagged frontier (before)
+     - Fallback reads
    * - ``workload``
      - 0
-     - 0
    * - ``suco``
-     - 39
-     - 13
+     - 12
    * - ``narrow_bigcu``
-     - 51
-     - 20
+     - 26
    * - ``htdf``
-     - 186
-     - 102
-   * - 256x256 random coding trees (``make rate-pictures``, flag set)
-     - 233 in 16 units
-     - 75 in 16 units
-   * - 256x256 8x8 intra CUs and both strip pictures
+     - 61
+   * - ``random_trees`` (``make rate-pictures``)
+     - 114 in 16 units, at most 21 in one
+   * - ``right_first_pairs``
+     - 256 in 16 units, 16 in each
+   * - ``random_intra_suco``
+     - 63 in 16 units, at most 10 in one
+   * - ``intra_8x8`` and both strip pictures
      - 0
-     - not counted
 
-Most of the misses are CUs coded right to left whose neighbours on both sides
-are decoded, where the side column holds only one of the two columns.
+Most of the misses are corners above a CU that the right or left column of
+the block row above would give, after a later CU of that row has replaced
+the column with its own. In ``right_first_pairs`` they are the right column
+of the unit's left 16x64 part, which the right CU of each pair replaces with
+its own while the pair's left CU still needs it.
 
-The engine is over its budget by about 2.0 times, with 43,389 generic cells at
-9 lanes (commit fc57b7a, ``make unit-cells``), against 47,831 at commit
-e9caef8. The nine lanes take about 15,800 of them, and each lane's three gain
-tables about 500. The engine's own module, synthesized alone, has 27,738
-cells. On commit 470d70c, before the output and fallback registers shared
+The engine is over its budget by about 3.3 times, with 46,393 generic cells at
+9 lanes (commit ab669ae, ``make unit-cells``). The nine lanes take about
+15,800 of them, and each lane's three gain tables about 500. The engine's own module, without its lanes, has
+30,746 cells. On commit 470d70c, before the output and fallback registers shared
 their select, the CU queue with its three reads took about 1,800 of its cells,
 and those registers' paths into the patch and into the lanes about 1,000 each.
-The ring stores take 2,696 flops (measured on ed7f740) and the accumulators
-and partial-sum chain about 1,250. At 8 lanes the ``htdf`` run still fails
+The ring stores take 3,455 flops (table above) and the accumulators and
+partial-sum chain about 1,250. At 8 lanes the ``htdf`` run still fails
 (commits e9caef8 and 470d70c), with 1,001 cycles in unit (2, 0) of
 ``htdf_extremes`` and 1,029 in unit (2, 1) of ``htdf_ring``, because the top
 left block of every CU takes four slots. A 4x16 or 16x4 CU then takes 13

@@ -756,3 +756,61 @@ the row pass up to 065eeda (its registered write-back pick, row move, segment en
 the column of 5a3d6d8 does not yet hold). 9b03685 moves one declaration of the row pass before its first use, which
 ``make unit-cells`` needs. Its column above is ``make unit-cells`` in a worktree of 9b03685: 148,846 generic cells
 against 163,411 on af6bd97: the filters and the engine 15,391 fewer, the transpose stage 791 more.
+
+Side columns per side
+---------------------
+
+``make rate-pictures`` failed on the two pictures that the bench added for split-unit order. In
+``right_first_pairs`` the right CU of each 16x16 pair replaced the one side column of its block rows, the right
+column of the unit's left 16x64 part, with its own right column, and its left column was never kept, so the
+pair's left CU read both of its side columns back through fallback reads, 62 in each unit. In
+``random_intra_suco`` a CU coded right to left replaced, with the left column of its first block in a row, the
+left column of its right neighbour that its own last block in that row still had to read, and a CU wider than
+one block replaced the start corner of its row at its top left block before its top right block read it.
+
+ab669ae keeps one right column and one left column for each block row, holds the left column of a first block
+until the row's last block leaves, and holds the sample above a CU's first column until its top right block
+saves the corners. The columns are ``make unit-cells`` in this worktree, the intervals ``make rate-pictures
+RATE_JOBS=4`` and the fallback reads a Verilator build of the same bench with a monitor that is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 866cd9b
+     - ab669ae
+   * - HTDF engine with its lanes, generic cells
+     - 43,468
+     - 46,393
+   * - Whole block, generic cells
+     - 148,846
+     - 151,589
+   * - ``right_first_pairs``, slowest inner unit, ``MODE.addb`` set and clear
+     - 1,019 and 1,024
+     - 848 and 872
+   * - ``right_first_pairs``, corner unit, set and clear
+     - 1,120 and 1,092
+     - 1,000 and 984
+   * - ``random_intra_suco``, last unit column, set and clear
+     - 1,074 and 1,046
+     - 932 and 902
+   * - Fallback reads in one unit, ``right_first_pairs`` and ``random_intra_suco``
+     - 62 and 43 at most
+     - 16 and 10 at most
+   * - ``make rate-pictures``
+     - 32 of 36 runs pass
+     - 36 of 36, worst unit 1,000 (``intra_8x8`` and every other picture's ADDB corner)
+
+Two stores of tagged columns per block row, each written with the latest column of either side and read
+through a compare of both tags, were tried first, without the held column and corner. They took the engine to
+48,846 cells with two entries and 51,589 with three, and the last unit column of ``random_intra_suco`` to 1,019
+and 989 cycles with ``MODE.addb`` set. They were not kept.
+
+The remaining fallback reads of ``right_first_pairs`` are the right column of the left 16x64 part, which the
+pair's right CU still replaces with its own right column. A second right column per block row would remove them
+for about 2,700 more cells, and the pairs already take at most 941 cycles in a unit (last unit column, flag set),
+so it was not added. Pictures whose coding trees set the split-unit flag on any vertical split, which the
+standard does not allow, still reach 1,017 cycles at the corner unit (seed 1, split probability 0.5); with the
+flag drawn only where the standard signals it, six such pictures and four more seeds of ``random_intra_suco``'s
+trees stayed at or below 1,000 cycles. Mutants and the flow were not run on ab669ae.

@@ -619,6 +619,15 @@ module htdf_engine #(
   logic [9:0] left_column_value [64];
   logic [4:0] left_column_tag [16];
 
+  // A spare column per block row for the second open column of one side.
+  // Its tag also gives the side, set for a left column. A column is open
+  // while the block that it faces is not yet decoded.
+  logic [9:0] spare_column_value [64];
+  logic [5:0] spare_column_tag [16];
+  logic       right_column_open [16];
+  logic       left_column_open [16];
+  logic       spare_column_open [16];
+
   // Sample above the top right corner of the latest CU whose top is block
   // row k, kept at entry k before its bottom row covers it, with the block
   // column after the CU
@@ -903,6 +912,8 @@ module htdf_engine #(
   logic [9:0] left_window [6];
   logic [9:0] right_column_window [6];
   logic [9:0] left_column_window [6];
+  logic [9:0] spare_column_window [6];
+  logic [5:0] spare_tag_window [3];
   logic [4:0] right_tag_window [3];
   logic [4:0] left_tag_window [3];
 
@@ -923,24 +934,30 @@ module htdf_engine #(
       logic [9:0] above_column [16];
       logic [9:0] right_column [16];
       logic [9:0] left_column [16];
+      logic [9:0] spare_column [16];
       for (int k = 0; k < 16; k++) begin
         above_column[k] = above_row[4 * k + c];
         right_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? right_column_value[4 * k + c - 1] : '0;
         left_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? left_column_value[4 * k + c - 1] : '0;
+        spare_column[k] = (4 * k + c - 1 >= 0 && 4 * k + c - 1 < 64) ? spare_column_value[4 * k + c - 1] : '0;
       end
       above_window[c] = pick(above_column, patch_bx);
       right_column_window[c] = pick(right_column, patch_by);
       left_column_window[c] = pick(left_column, patch_by);
+      spare_column_window[c] = pick(spare_column, patch_by);
     end
     for (int h = 0; h < 3; h++) begin
       logic [9:0] right_tag_row [16];
       logic [9:0] left_tag_row [16];
+      logic [9:0] spare_tag_row [16];
       for (int k = 0; k < 16; k++) begin
         right_tag_row[k] = (k + h - 1 >= 0 && k + h - 1 < 16) ? {5'd0, right_column_tag[k + h - 1]} : '0;
         left_tag_row[k] = (k + h - 1 >= 0 && k + h - 1 < 16) ? {5'd0, left_column_tag[k + h - 1]} : '0;
+        spare_tag_row[k] = (k + h - 1 >= 0 && k + h - 1 < 16) ? {4'd0, spare_column_tag[k + h - 1]} : '0;
       end
       right_tag_window[h] = 5'(pick(right_tag_row, patch_by));
       left_tag_window[h] = 5'(pick(left_tag_row, patch_by));
+      spare_tag_window[h] = 6'(pick(spare_tag_row, patch_by));
     end
   end
 
@@ -996,6 +1013,28 @@ module htdf_engine #(
   end
 
   assign corner_hit = corner_key[4:0] == {1'b1, ring_x0};
+
+  // Side ring columns from the column of their side or the spare column
+  // Rows 4Y - 1 to 4Y + 4 lie in block rows Y - 1, Y and Y + 1.
+  logic [9:0] left_ring [6];
+  logic [9:0] right_ring [6];
+  logic       left_ring_hit [3];
+  logic       right_ring_hit [3];
+
+  always_comb begin
+    logic right_match [3];
+    logic left_match [3];
+    for (int h = 0; h < 3; h++) begin
+      right_match[h] = right_tag_window[h] == left_tag;
+      left_match[h] = left_tag_window[h] == right_tag;
+      left_ring_hit[h] = right_match[h] || spare_tag_window[h] == {left_tag[4], 1'b0, left_tag[3:0]};
+      right_ring_hit[h] = left_match[h] || spare_tag_window[h] == {right_tag[4], 1'b1, right_tag[3:0]};
+    end
+    for (int i = 0; i < 6; i++) begin
+      left_ring[i] = right_match[(i + 3) / 4] ? right_column_window[i] : spare_column_window[i];
+      right_ring[i] = left_match[(i + 3) / 4] ? left_column_window[i] : spare_column_window[i];
+    end
+  end
   assign start_corner_hit = !ring_right[4] && start_corner_key[4:0] == {1'b1, ring_right[3:0]};
 
   // Candidate of each ring position from the stores, and whether it is final
@@ -1029,8 +1068,8 @@ module htdf_engine #(
           store_sample[position(-1, c)] = start_corner_sample;
           store_hit[position(-1, c)] = 1'b1;
         end else begin
-          store_sample[position(-1, c)] = (c == -1) ? right_column_window[0] : left_column_window[0];
-          store_hit[position(-1, c)] = (c == -1) ? right_tag_window[0] == left_tag : left_tag_window[0] == right_tag;
+          store_sample[position(-1, c)] = (c == -1) ? left_ring[0] : right_ring[0];
+          store_hit[position(-1, c)] = (c == -1) ? left_ring_hit[0] : right_ring_hit[0];
         end
       end else begin
         store_sample[position(-1, c)] = above_window[c + 1];
@@ -1044,11 +1083,11 @@ module htdf_engine #(
         store_sample[position(r, -1)] = left_window[r + 1];
         store_hit[position(r, -1)] = (r < 4) ? left_hit_own : left_hit_below;
       end else begin
-        store_sample[position(r, -1)] = right_column_window[r + 1];
-        store_hit[position(r, -1)] = right_tag_window[r / 4 + 1] == left_tag;
+        store_sample[position(r, -1)] = left_ring[r + 1];
+        store_hit[position(r, -1)] = left_ring_hit[r / 4 + 1];
       end
-      store_sample[position(r, 4)] = left_column_window[r + 1];
-      store_hit[position(r, 4)] = left_tag_window[r / 4 + 1] == right_tag;
+      store_sample[position(r, 4)] = right_ring[r + 1];
+      store_hit[position(r, 4)] = right_ring_hit[r / 4 + 1];
     end
   end
 
@@ -1877,6 +1916,59 @@ module htdf_engine #(
     end
   end
 
+  // Choose the entry of each column write in the output block's row
+  // A column goes to its side's entry unless that entry holds another column that is still open. Split-unit
+  // order leaves at most three columns open in a block row, two of one side and one of the other, so the spare
+  // entry holds the second open column of one side.
+  logic [5:0] row_right;
+  logic [5:0] row_left;
+  logic [6:0] row_spare;
+  logic       right_to_spare;
+  logic       left_to_spare;
+  logic       right_closed;
+  logic       left_closed;
+  logic       spare_closed;
+  logic [39:0] spare_data;
+  logic [5:0]  spare_write_tag;
+
+  always_comb begin
+    logic [9:0] right_rows [16];
+    logic [9:0] left_rows [16];
+    logic [9:0] spare_rows [16];
+    for (int k = 0; k < 16; k++) begin
+      right_rows[k] = {4'd0, right_column_open[k], right_column_tag[k]};
+      left_rows[k] = {4'd0, left_column_open[k], left_column_tag[k]};
+      spare_rows[k] = {3'd0, spare_column_open[k], spare_column_tag[k]};
+    end
+    row_right = 6'(pick(right_rows, out_by));
+    row_left = 6'(pick(left_rows, out_by));
+    row_spare = 7'(pick(spare_rows, out_by));
+  end
+
+  // Each column is written once in a unit, so no write finds its own tag
+  assign right_to_spare = row_right[4] && row_right[5] && !(row_spare[5] && row_spare[6]);
+  assign left_to_spare = row_left[4] && row_left[5] && !(row_spare[5] && row_spare[6])
+                         && !(right_column_write && right_to_spare);
+
+  // Close the columns that face the output block
+  assign right_closed = out_new && row_right[4] && {1'b0, row_right[3:0]} + 5'd1 == {1'b0, out_bx};
+  assign left_closed = out_new && row_left[4] && {1'b0, row_left[3:0]} == {1'b0, out_bx} + 5'd1;
+  assign spare_closed = out_new && row_spare[5]
+                        && (row_spare[4] ? {1'b0, row_spare[3:0]} == {1'b0, out_bx} + 5'd1
+                                         : {1'b0, row_spare[3:0]} + 5'd1 == {1'b0, out_bx});
+
+  always_comb begin
+    if (right_column_write && right_to_spare) begin
+      for (int r = 0; r < 4; r++) begin
+        spare_data[10 * r +: 10] = out_luma[10 * (4 * r + 3) +: 10];
+      end
+      spare_write_tag = {2'b10, out_bx};
+    end else begin
+      spare_data = left_column_data;
+      spare_write_tag = {2'b11, left_column_bx};
+    end
+  end
+
   always_ff @(posedge store_clk) begin
     if (left_column_hold) begin
       for (int r = 0; r < 4; r++) begin
@@ -1891,6 +1983,10 @@ module htdf_engine #(
       for (int k = 0; k < 16; k++) begin
         right_column_tag[k] <= '0;
         left_column_tag[k] <= '0;
+        spare_column_tag[k] <= '0;
+        right_column_open[k] <= 1'b0;
+        left_column_open[k] <= 1'b0;
+        spare_column_open[k] <= 1'b0;
         corner_valid[k] <= 1'b0;
         start_corner_valid[k] <= 1'b0;
       end
@@ -1926,17 +2022,34 @@ module htdf_engine #(
             bottom_row[4 * k + c] <= out_luma[10 * (12 + c) +: 10];
           end
         end
-        if (right_column_write && out_by == 4'(k)) begin
-          for (int r = 0; r < 4; r++) begin
-            right_column_value[4 * k + r] <= out_luma[10 * (4 * r + 3) +: 10];
+        if (out_by == 4'(k)) begin
+          if (right_column_write && !right_to_spare) begin
+            for (int r = 0; r < 4; r++) begin
+              right_column_value[4 * k + r] <= out_luma[10 * (4 * r + 3) +: 10];
+            end
+            right_column_tag[k] <= {1'b1, out_bx};
+            right_column_open[k] <= 1'b1;
+          end else if (right_closed) begin
+            right_column_open[k] <= 1'b0;
           end
-          right_column_tag[k] <= {1'b1, out_bx};
-        end
-        if (left_column_write && out_by == 4'(k)) begin
-          for (int r = 0; r < 4; r++) begin
-            left_column_value[4 * k + r] <= left_column_data[10 * r +: 10];
+          if (left_column_write && !left_to_spare) begin
+            for (int r = 0; r < 4; r++) begin
+              left_column_value[4 * k + r] <= left_column_data[10 * r +: 10];
+            end
+            left_column_tag[k] <= {1'b1, left_column_bx};
+            left_column_open[k] <= 1'b1;
+          end else if (left_closed) begin
+            left_column_open[k] <= 1'b0;
           end
-          left_column_tag[k] <= {1'b1, left_column_bx};
+          if ((right_column_write && right_to_spare) || (left_column_write && left_to_spare)) begin
+            for (int r = 0; r < 4; r++) begin
+              spare_column_value[4 * k + r] <= spare_data[10 * r +: 10];
+            end
+            spare_column_tag[k] <= spare_write_tag;
+            spare_column_open[k] <= 1'b1;
+          end else if (spare_closed) begin
+            spare_column_open[k] <= 1'b0;
+          end
         end
       end
     end

@@ -610,8 +610,8 @@ module htdf_engine #(
   logic [3:0]  left_row [4];
   logic        left_valid [4];
 
-  // Two columns per block row: the right column of the latest CU whose right
-  // neighbour is not yet decoded, and the left column of the latest CU whose
+  // A right and a left column per block row: the right column of a CU whose
+  // right neighbour is not yet decoded, and the left column of a CU whose
   // left neighbour is not yet decoded. Each tag gives the block column, with
   // its top bit set once written.
   logic [9:0] right_column_value [64];
@@ -621,7 +621,7 @@ module htdf_engine #(
 
   // A spare column per block row for the second open column of one side.
   // Its tag also gives the side, set for a left column. A column is open
-  // while the block that it faces is not yet decoded.
+  // until the block that it faces leaves the engine.
   logic [9:0] spare_column_value [64];
   logic [5:0] spare_column_tag [16];
   logic       right_column_open [16];
@@ -1013,6 +1013,7 @@ module htdf_engine #(
   end
 
   assign corner_hit = corner_key[4:0] == {1'b1, ring_x0};
+  assign start_corner_hit = !ring_right[4] && start_corner_key[4:0] == {1'b1, ring_right[3:0]};
 
   // Side ring columns from the column of their side or the spare column
   // Rows 4Y - 1 to 4Y + 4 lie in block rows Y - 1, Y and Y + 1.
@@ -1035,7 +1036,6 @@ module htdf_engine #(
       right_ring[i] = left_match[(i + 3) / 4] ? left_column_window[i] : spare_column_window[i];
     end
   end
-  assign start_corner_hit = !ring_right[4] && start_corner_key[4:0] == {1'b1, ring_right[3:0]};
 
   // Candidate of each ring position from the stores, and whether it is final
   logic [9:0]  store_sample [36];

@@ -663,17 +663,22 @@ block (a fallback read).
      - Block row, two low bits
      - 180
    * - Right columns
-     - One column of four samples per block row, the right column of the
-       latest CU whose right neighbour is not yet decoded, tagged with its
-       block column
+     - One column of four samples per block row, the right column of a CU
+       whose right neighbour is not yet decoded, tagged with its block column
+       and marked open until the block it faces leaves
      - Block row
-     - 720
+     - 736
    * - Left columns
-     - The same for the left column of the latest CU whose left neighbour is
-       not yet decoded, and the left column of one block held until the last
-       block of its row leaves
+     - The same for the left column of a CU whose left neighbour is not yet
+       decoded, and the left column of one block held until the last block
+       of its row leaves
      - Block row
-     - 765
+     - 781
+   * - Spare columns
+     - One more column per block row, of either side, tagged with its side
+       and block column and marked open in the same way
+     - Block row
+     - 752
    * - Corners
      - For the latest CU whose top is block row k, the samples above its top
        left and top right corners, with its block columns. A filtered CU
@@ -722,11 +727,17 @@ filtered: the right column of the left 16x64 part, and the left and right
 columns of the pair's right CU. Without the signalling rule a block row could
 have seven.
 
-The engine keeps the latest right column and the latest left column of every
+The engine keeps a right column, a left column and a spare column for every
 block row, each tagged with its block column, and a sample is taken only when
-the tag is the one the CU needs. The left ring reads the right columns and
-the right ring the left columns. A block row with two right columns or two
-left columns still open keeps only the later one.
+the tag is the one the CU needs. The left ring reads the right column and the
+spare column of its rows, the right ring the left column and the spare
+column. A column is open until the block that it faces leaves the engine. A
+new column goes to the entry of its side unless that entry holds an open
+column, and then to the spare entry unless that holds an open column too.
+With at most three open columns in a block row, two of one side, no open
+column is replaced. Each column is written once in a unit, so a write never
+finds its own tag. A closed column stays until it is replaced, because the CU
+below its neighbour may still read its lowest sample as a corner.
 
 The blocks of a CU leave in raster order, so the CU's first block in a row
 leaves before its last block in that row has read the left column of the CU's
@@ -734,13 +745,12 @@ right neighbour. The left column of a first block that is not also the last
 of its row is therefore held in a register and written when the row's last
 block leaves. For the same reason the sample above the first column of a CU
 wider than one block is held until its top right block saves the corners,
-which may have read the start corner that the CU before left in that block
-row.
+because that block may still read the start corner that an earlier CU left in
+that block row.
 
 The sample above a corner whose side is decoded comes from the neighbour with
 the same top, which is the latest CU with that top until a CU further along
-the same row is decoded, or else from the right or left column of the block
-row above. A tag miss while a block of an earlier CU is still between load
+the same row is decoded, or else from the columns of the block row above. A tag miss while a block of an earlier CU is still between load
 and write waits, because that block may write the sample. Otherwise the
 block that holds the sample is read from the bank.
 
@@ -762,16 +772,16 @@ block that holds the sample is read from the bank.
      - Bottom row (top row at the unit's top)
    * - Corner above
      - Side decoded, below the unit's top
-     - Corners, else right or left column of the block row above
+     - Corners, else the columns of the block row above
    * - Column on the left and its lower corner
      - CU at column 0
      - Left unit (also the corner above)
    * - Left column and its lower corner
      - Otherwise
-     - Right columns, with their tags
+     - Right or spare columns, with their tags
    * - Right column and its lower corner
      - Always
-     - Left columns, with their tags
+     - Left or spare columns, with their tags
    * - Any ring sample
      - Its block is in the output register or the last fallback read
      - That register
@@ -817,7 +827,7 @@ table gives the reason for each store.
        Bits ``[39:0]`` of the block below are free once that block's CU has
        been read, but a write there must also carry the compact record in
        ``[63:40]``, and the fill may not yet have written the word.
-   * - Right and left columns, corners
+   * - Right, left and spare columns, corners
      - Written as a CU's edge blocks leave and read by the next CU on that
        side, which is often the very next CU, so a macro read would stand
        in every such ring.
@@ -832,8 +842,8 @@ table gives the reason for each store.
        address.
 
 The fallback read uses a cycle of the wide macro, and the table below counts
-how often it is needed (commit ab669ae, counted in a Verilator build with a
-monitor that is not kept). The ``make rate-pictures`` pictures give the same
+how often it is needed (commit 2a95e36, counted in a Verilator build with
+a monitor that is not kept). The ``make rate-pictures`` pictures give the same
 counts with ``MODE.addb`` set and clear, because the HTDF runs in phase A.
 
 .. list-table::
@@ -845,33 +855,32 @@ counts with ``MODE.addb`` set and clear, because the HTDF runs in phase A.
    * - ``workload``
      - 0
    * - ``suco``
-     - 12
+     - 10
    * - ``narrow_bigcu``
-     - 26
+     - 10
    * - ``htdf``
-     - 61
+     - 5
    * - ``random_trees`` (``make rate-pictures``)
-     - 114 in 16 units, at most 21 in one
-   * - ``right_first_pairs``
-     - 256 in 16 units, 16 in each
+     - 55 in 16 units, at most 11 in one
    * - ``random_intra_suco``
-     - 63 in 16 units, at most 10 in one
-   * - ``intra_8x8`` and both strip pictures
+     - 26 in 16 units, at most 4 in one
+   * - ``intra_8x8``, ``right_first_pairs`` and both strip pictures
      - 0
 
-Most of the misses are corners above a CU that the right or left column of
-the block row above would give, after a later CU of that row has replaced
-the column with its own. In ``right_first_pairs`` they are the right column
-of the unit's left 16x64 part, which the right CU of each pair replaces with
-its own while the pair's left CU still needs it.
+Most of the misses are corners above a CU that a closed column of the block
+row above would give, after a later column of that row has replaced it. The
+others are side columns in the random coding trees of the bench and of
+``random_trees``, which set the split-unit flag on vertical splits where the
+standard does not signal it, so that a block row can have more than three
+open columns.
 
-The engine is over its budget by about 3.3 times, with 46,393 generic cells at
-9 lanes (commit ab669ae, ``make unit-cells``). The nine lanes take about
+The engine is over its budget by about 3.6 times, with 51,447 generic cells at
+9 lanes (commit 2a95e36, ``make unit-cells``). The nine lanes take about
 15,800 of them, and each lane's three gain tables about 500. The engine's own module, without its lanes, has
-30,746 cells. On commit 470d70c, before the output and fallback registers shared
+35,817 cells. On commit 470d70c, before the output and fallback registers shared
 their select, the CU queue with its three reads took about 1,800 of its cells,
 and those registers' paths into the patch and into the lanes about 1,000 each.
-The ring stores take 3,455 flops (table above) and the accumulators and
+The ring stores take 4,239 flops (table above) and the accumulators and
 partial-sum chain about 1,250. At 8 lanes the ``htdf`` run still fails
 (commits e9caef8 and 470d70c), with 1,001 cycles in unit (2, 0) of
 ``htdf_extremes`` and 1,029 in unit (2, 1) of ``htdf_ring``, because the top

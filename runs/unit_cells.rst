@@ -770,47 +770,68 @@ one block replaced the start corner of its row at its top left block before its 
 
 ab669ae keeps one right column and one left column for each block row, holds the left column of a first block
 until the row's last block leaves, and holds the sample above a CU's first column until its top right block
-saves the corners. The columns are ``make unit-cells`` in this worktree, the intervals ``make rate-pictures
-RATE_JOBS=4`` and the fallback reads a Verilator build of the same bench with a monitor that is not kept.
+saves the corners. That leaves the block rows with two open columns of one side. ``right_first_pairs`` still
+made 16 fallback reads in each unit, and a picture of the same layout with 16x4 CUs in the pairs and on both
+sides (outside the repository) took 1,075 cycles at the corner unit, with 28 fallback reads in a unit.
+2a95e36 adds a spare column of either side per block row and an open flag per column, and a column goes to
+the spare entry when its side's entry holds an open column. A block row of a legal stream has at most three
+open columns, two of one side (section on ring stores), so no open column is replaced.
+
+The columns are ``make unit-cells`` in this worktree, the intervals ``make rate-pictures RATE_JOBS=4`` and the
+fallback reads a Verilator build of the same bench with a monitor that is not kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - 866cd9b
      - ab669ae
+     - 2a95e36
    * - HTDF engine with its lanes, generic cells
      - 43,468
      - 46,393
+     - 51,447
    * - Whole block, generic cells
      - 148,846
      - 151,589
+     - 156,309
    * - ``right_first_pairs``, slowest inner unit, ``MODE.addb`` set and clear
      - 1,019 and 1,024
      - 848 and 872
+     - 828 and 872
    * - ``right_first_pairs``, corner unit, set and clear
      - 1,120 and 1,092
+     - 1,000 and 984
      - 1,000 and 984
    * - ``random_intra_suco``, last unit column, set and clear
      - 1,074 and 1,046
      - 932 and 902
+     - 932 and 901
    * - Fallback reads in one unit, ``right_first_pairs`` and ``random_intra_suco``
      - 62 and 43 at most
      - 16 and 10 at most
+     - 0 and 4 at most
    * - ``make rate-pictures``
      - 32 of 36 runs pass
-     - 36 of 36, worst unit 1,000 (``intra_8x8`` and every other picture's ADDB corner)
+     - 36 of 36
+     - 36 of 36
+
+The worst unit of ``make rate-pictures`` is 1,000 cycles on both commits, the corner unit of every picture with
+``MODE.addb`` set, as on 866cd9b for the pictures that passed there. With the flag clear the worst is 998, the
+last unit row of ``suco_strips``. ``right_first_pairs`` now takes the intervals of ``intra_8x8`` in every unit.
+The other generic counts of ``make unit-cells`` moved by up to 532 cells between runs on the same RTL.
 
 Two stores of tagged columns per block row, each written with the latest column of either side and read
 through a compare of both tags, were tried first, without the held column and corner. They took the engine to
 48,846 cells with two entries and 51,589 with three, and the last unit column of ``random_intra_suco`` to 1,019
-and 989 cycles with ``MODE.addb`` set. They were not kept.
+and 989 cycles with ``MODE.addb`` set. A spare column that moves into its side's entry when that entry's column
+closes, and so needs no read select, was tried on top of 2a95e36. It lost the corners below the closed
+columns and took the 16x4 picture above to 1,018 cycles, so it was not kept.
 
-The remaining fallback reads of ``right_first_pairs`` are the right column of the left 16x64 part, which the
-pair's right CU still replaces with its own right column. A second right column per block row would remove them
-for about 2,700 more cells, and the pairs already take at most 941 cycles in a unit (last unit column, flag set),
-so it was not added. Pictures whose coding trees set the split-unit flag on any vertical split, which the
-standard does not allow, still reach 1,017 cycles at the corner unit (seed 1, split probability 0.5); with the
-flag drawn only where the standard signals it, six such pictures and four more seeds of ``random_intra_suco``'s
-trees stayed at or below 1,000 cycles. Mutants and the flow were not run on ab669ae.
+Pictures outside the repository were also played on 2a95e36, with and without ``MODE.addb``: six
+variants of the pair layout (halves of 16x8, 8x16 or 16x4 CUs, 8-wide pairs, and a picture of 16x4 CUs coded
+left to right), six random pictures with CUs up to 64x64 and the flag drawn where the standard signals it, four more
+seeds of ``random_intra_suco``'s trees, and 13 random pictures whose trees set the flag on any vertical split.
+Every unit took at most 1,000 cycles and every output beat matched the model. Mutants and the flow were not run
+on either commit.

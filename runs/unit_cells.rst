@@ -829,9 +829,10 @@ and 989 cycles with ``MODE.addb`` set. A spare column that moves into its side's
 closes, and so needs no read select, was tried on top of 2a95e36. It lost the corners below the closed
 columns and took the 16x4 picture above to 1,018 cycles, so it was not kept.
 
-Pictures outside the repository were also played on 2a95e36, with and without ``MODE.addb``: six
-variants of the pair layout (halves of 16x8, 8x16 or 16x4 CUs, 8-wide pairs, and a picture of 16x4 CUs coded
-left to right), six random pictures with CUs up to 64x64 and the flag drawn where the standard signals it, four more
-seeds of ``random_intra_suco``'s trees, and 13 random pictures whose trees set the flag on any vertical split.
-Every unit took at most 1,000 cycles and every output beat matched the model. Mutants and the flow were not run
-on either commit.
+Pictures outside the repository were also played on 2a95e36, with and without ``MODE.addb``: six variants of the
+pair layout (halves of 16x8, 8x16 or 16x4 CUs, 8-wide pairs, and a picture of 16x4 CUs coded left to right), two of
+its mirror image (64x32 halves coded right first around 32x16 nodes coded left first, with 16x16 or 16x4 CUs, 1,028
+and 1,122 cycles on 866cd9b and 1,000 and 1,005 on ab669ae), six random pictures with CUs up to 64x64 and the flag
+drawn where the standard signals it, four more seeds of ``random_intra_suco``'s trees, and 13 random pictures whose
+trees set the flag on any vertical split. Every unit took at most 1,000 cycles and every output beat matched the
+model. Mutants and the flow were not run on either commit.

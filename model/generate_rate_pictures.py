@@ -13,7 +13,7 @@ from coding_tree import (INTRA, SPLIT_BINARY_HORIZONTAL, SPLIT_BINARY_VERTICAL, 
                          SPLIT_TERNARY_VERTICAL, UNIT_SIZE)
 from generate_cases import UnitFactory, empty_picture, random_picture, suco_strip_tree, synthesize, unit_positions
 from picture_model import BlockMap, FilterSettings, filter_picture, htdf_availability, htdf_selected
-from tree_builder import TreePolicy, explicit_tree, leaf, split, uniform_tree
+from tree_builder import TreePolicy, explicit_tree, leaf, split, suco_signalled, uniform_tree
 
 BV = SPLIT_BINARY_VERTICAL
 BH = SPLIT_BINARY_HORIZONTAL
@@ -124,6 +124,89 @@ def right_first_pairs():
     return picture
 
 
+def quarter_rows():
+    # A 16x16 node split into four 16x4 CUs through two 16x8 nodes
+    half = split(BH, leaf(), leaf())
+    return split(BH, half, half)
+
+
+def pair_tree_16x4():
+    # The pair layout with every 16x16 CU split into four 16x4 CUs
+    square = quarter_rows()
+    left = split(BH, split(BH, square, square), split(BH, square, square))
+    pair = split(BV, square, square, suco=True)
+    middle = split(BH, split(BH, pair, pair), split(BH, pair, pair))
+    right = split(TH, square, split(BH, square, square), square)
+    return split(TV, left, middle, right)
+
+
+def mirror_tree_16x4():
+    # Two 64x32 halves, each split ternary vertically and coded right first, with the middle 32x32 split into
+    # 32x16 pairs coded left first, and 16x4 CUs
+    square = quarter_rows()
+    side = split(BH, square, square)
+    pair = split(BV, square, square, suco=False)
+    half = split(TV, side, split(BH, pair, pair), side, suco=True)
+    return split(BH, half, half)
+
+
+# HTDF sides (LE, RI) of a CU by its column in the unit. The left side of the picture's first column is never
+# available.
+PAIR_SIDES = {0: (True, False), 16: (True, True), 32: (False, False), 48: (True, False)}
+MIRROR_SIDES = {0: (True, True), 16: (False, False), 32: (True, True), 48: (False, False)}
+
+
+def check_sides_16x4(picture, flagged, sides):
+    # Check the nodes that set the flag, the CU sizes and the LE and RI sides of every CU
+    for tree in picture.trees:
+        found = set()
+        pending = [tree]
+        while pending:
+            node = pending.pop()
+            pending.extend(node.children)
+            if node.suco and suco_signalled(node.width, node.height, node.split):
+                found.add((node.x % UNIT_SIZE, node.y % UNIT_SIZE, node.width, node.height))
+        assert found == flagged, f"unit ({tree.x}, {tree.y}) sets the flag on {sorted(found)}"
+
+    block_map = BlockMap(picture)
+    units = picture.coding_units()
+    assert len(units) == 64 * len(picture.trees), f"{len(units)} CUs in {len(picture.trees)} units"
+    for unit in units:
+        assert (unit.width, unit.height) == (16, 4), f"CU at ({unit.x}, {unit.y}) is {unit.width}x{unit.height}"
+        left, right = sides[unit.x % UNIT_SIZE]
+        left = left and unit.x > 0
+        available = htdf_availability(picture, block_map, unit)
+        assert available["left"] == left and available["right"] == right, \
+            f"CU at ({unit.x}, {unit.y}): LE {available['left']}, RI {available['right']}, expected {left}, {right}"
+
+
+def picture_16x4(seed, tree, flagged, sides):
+    rng = random.Random(seed)
+    picture = empty_picture(WIDTH, HEIGHT, FilterSettings(addb=True, htdf=True))
+    for unit_column, unit_row in unit_positions(picture):
+        picture.trees.append(explicit_tree(tree, unit_column, unit_row, suco_rule=True,
+                                           pred_mode=INTRA, cbf_luma=True, cu_qp=40, slice_qp=32))
+    for unit in picture.coding_units():
+        unit.cu_qp = rng.randint(35, 45)
+        unit.slice_qp = rng.randint(24, 40)
+    synthesize(rng, picture, picture.coding_units(), step=20, noise=5)
+    check_intra_filtered(picture)
+    check_sides_16x4(picture, flagged, sides)
+    return picture
+
+
+def right_first_pairs_16x4():
+    # The four 32x16 pair nodes set the flag
+    flagged = {(16, y, 32, 16) for y in (0, 16, 32, 48)}
+    return picture_16x4(2126, pair_tree_16x4(), flagged, PAIR_SIDES)
+
+
+def mirror_pairs_16x4():
+    # Both 64x32 halves set the flag and the 32x16 pair nodes signal it clear
+    flagged = {(0, 0, 64, 32), (0, 32, 64, 32)}
+    return picture_16x4(2127, mirror_tree_16x4(), flagged, MIRROR_SIDES)
+
+
 def random_intra_suco():
     # Intra CUs from 16 down to 4 wide, each with a coded residual. The split-unit flag is drawn only where
     # the standard signals it and inherited elsewhere, so that every decoding order is one a stream can
@@ -147,6 +230,8 @@ PICTURES = {
     "strips_left_first": strips_left_first,
     "right_first_pairs": right_first_pairs,
     "random_intra_suco": random_intra_suco,
+    "right_first_pairs_16x4": right_first_pairs_16x4,
+    "mirror_pairs_16x4": mirror_pairs_16x4,
 }
 
 MODES = {"addb": True, "nonaddb": False}

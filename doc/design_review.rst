@@ -15,8 +15,9 @@ to L-18 were found later, by the reference model, the testbench, the mutant chec
 synthesis, and L-19 to L-21 by a review of the merged redesign steps at a078089, which ran its own cases
 through the reference model and a Verilator build of the testbench. L-22 and L-23 were found in the steps
 merged in af6bd97 by the mutant run and by synthesis, and L-24 by a review of those steps at 4f2455b, held in
-the same way. L-25 records the survivors of the mutant run of 065eeda, L-26 a result of CI of 1f0c9d5, and
-L-28 a reading of the capture constraints against the documents. Findings I-1 to I-10 came from a review
+the same way. L-25 records the survivors of the mutant run of 065eeda, L-26 a result of CI of 1f0c9d5, L-27
+the unit intervals of pictures coded in split-unit order, and L-28 a reading of the capture constraints against
+the documents. Findings I-1 to I-10 came from a review
 of the implementation at commit ce1e1bf, made by reading the repository, its run records, excerpts and
 pictures, without running a flow.
 
@@ -1042,6 +1043,34 @@ pictures, without running a flow.
        window path breaks it, so a later change there must be judged by
        ``make rate-pictures``.
      - ``make rate-pictures`` in CI
+   * - L-27
+     - 256x256 pictures whose middle 16x16 CUs are right-first pairs
+       (``right_first_pairs``: the CTU split ternary vertically, the middle
+       32x64 part into 32x16 nodes with the split-unit flag set, every CU
+       intra with a coded residual) took 1,019 cycles in an inner unit and
+       1,120 in the corner unit with ``MODE.addb`` set, 1,024 and 1,092 with
+       it clear, on 866cd9b. The same layout with 16x4 CUs took 1,262, and
+       its mirror image 1,122. The side column store kept one column per
+       block row, so the right CU of a pair replaced the column that its
+       partner needed on its left and its own left column was never kept.
+       Blocks also leave in raster order, so a CU coded right to left
+       replaced its right neighbour's left column and the start corner of
+       its row before its own last block had read them. The left CU of each
+       pair read both side columns back through fallback reads (62 a unit)
+       on the wide macro that the fill uses in every cycle of phase A.
+     - serious
+     - Fixed in 2a95e36. Each block row keeps a right, a left and a spare
+       column, each tagged and open until the block it faces leaves, and a
+       new column goes to the spare entry when its side's entry is open.
+       The left column of a first block and the start corner are held until
+       the CU's last block in that row has read them. Because the split-unit
+       flag is signalled only on 64x32, 64x16 and 32x16 nodes, a block row
+       of a legal stream has at most three open columns, two of one side
+       (specification, Ring stores). This is an argument, not a formal
+       proof. The engine grows from 43,468 to 51,447 generic cells.
+     - ``make rate-pictures`` (``right_first_pairs``,
+       ``right_first_pairs_16x4``, ``mirror_pairs_16x4``,
+       ``random_intra_suco``), each over the limit on 866cd9b
    * - L-28
      - The capture constraints cut the hold check between ``clk`` and
        ``cfg_clk`` on the condition that the tester pulses the two clocks in

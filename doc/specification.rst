@@ -1398,9 +1398,11 @@ beat matched the model at each of them.
 
 The rows give the figures of the commits named in this section. On
 1f0c9d5 (CI), whose filters take an ADDB transfer in two halves, ``workload``
-averages 892 cycles a unit at 9 lanes, and the worst unit of ``make
-rate-pictures`` is the corner unit of the 8x8 intra picture with
-``MODE.addb`` set, at exactly the limit of 1,000 cycles.
+averages 892 cycles a unit at 9 lanes. On ceb6ae5 ``make rate-pictures``
+plays eight pictures in both modes, among them right-first CU pairs and their
+mirror image in 16x16 and 16x4 CUs and random intra trees in split-unit
+order. Its worst unit is the corner unit of every picture with ``MODE.addb``
+set, at exactly the limit of 1,000 cycles, and 998 with the flag clear.
 
 At 7 lanes an 8x8 CU takes 13 cycles against the fill's 12, and the last
 column and corner units of ``workload`` go over the limit, so 8 is the

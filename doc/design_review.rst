@@ -1067,7 +1067,16 @@ pictures, without running a flow.
        flag is signalled only on 64x32, 64x16 and 32x16 nodes, a block row
        of a legal stream has at most three open columns, two of one side
        (specification, Ring stores). This is an argument, not a formal
-       proof. The engine grows from 43,468 to 51,447 generic cells.
+       proof. The engine grows from 43,468 to 51,447 generic cells. A
+       review of c736cf2 outside the change played 1,785 pictures of its own
+       in both modes (4,990 bench runs, 1,540 with long output stalls),
+       checked the argument against the standard's signalling rule, and
+       found no fault. Every output beat matched the model, and no unit held
+       to the limit took more than 1,000 cycles. It noted that a column
+       whose flag clears in the cycle of a write can be replaced, which
+       costs only a corner read (12 fallback reads in one unit at most),
+       and that the specification did not say how narrow a last unit column
+       must be to make the exception. Both are now stated there.
      - ``make rate-pictures`` (``right_first_pairs``,
        ``right_first_pairs_16x4``, ``mirror_pairs_16x4``,
        ``random_intra_suco``), each over the limit on 866cd9b

@@ -731,13 +731,17 @@ The engine keeps a right column, a left column and a spare column for every
 block row, each tagged with its block column, and a sample is taken only when
 the tag is the one the CU needs. The left ring reads the right column and the
 spare column of its rows, the right ring the left column and the spare
-column. A column is open until the block that it faces leaves the engine. A
-new column goes to the entry of its side unless that entry holds an open
-column, and then to the spare entry unless that holds an open column too.
-With at most three open columns in a block row, two of one side, no open
-column is replaced. Each column is written once in a unit, so a write never
-finds its own tag. A closed column stays until it is replaced, because the CU
-below its neighbour may still read its lowest sample as a corner.
+column. A column is open until the block that it faces leaves the engine,
+and a right column at the picture's right edge stays open to the end of the
+unit. A new column goes to the entry of its side unless that entry holds an
+open column, and then to the spare entry unless that holds an open column
+too. With at most three open columns in a block row, two of one side, no
+column is replaced while a CU beside it still needs it. One whose flag is
+cleared in the cycle of the write can be replaced, which can cost a fallback
+read for a corner below it (12 in one unit at most in the pictures played).
+Each column is written once in a unit, so a write never finds its own tag. A
+closed column stays until it is replaced, because the CU below its neighbour
+may still read its lowest sample as a corner.
 
 The blocks of a CU leave in raster order, so the CU's first block in a row
 leaves before its last block in that row has read the left column of the CU's
@@ -1422,11 +1426,11 @@ applies to pictures at least two units wide. In a picture two units wide the fir
 of a row does not wait (design review R4-1), and every unit of the 128-wide
 pictures checked takes at most 998 cycles in both modes.
 
-A picture whose last unit column is narrow is a second exception. The narrow
-unit drains in a few hundred cycles, and phase A of the next unit cannot start
-before the bank of the unit two places earlier is free, so that unit's
-interval also covers most of its own phase A. The next unit and the narrow unit
-together take less than 2,000 cycles in both modes.
+A picture whose last unit column is narrower than 64 samples is a second
+exception. The narrow unit drains in a few hundred cycles, and phase A of the
+next unit cannot start before the bank of the unit two places earlier is
+free, so that unit's interval also covers most of its own phase A. The next
+unit and the narrow unit together take less than 2,000 cycles in both modes.
 
 The architecture also bounds one loop. A block's vertical-edge result must
 reach the horizontal-edge decision within 8 cycles. Here the horizontal pass

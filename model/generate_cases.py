@@ -11,7 +11,8 @@ import numpy as np
 
 from block_stream import write_case
 from coding_tree import (IBC, INTER, INTRA, MODE_ONLY_INTER, MODE_ONLY_INTRA, SPLIT_BINARY_HORIZONTAL,
-                         SPLIT_BINARY_VERTICAL, SPLIT_TERNARY_HORIZONTAL, SPLIT_TERNARY_VERTICAL, CodingUnit)
+                         SPLIT_BINARY_VERTICAL, SPLIT_TERNARY_HORIZONTAL, SPLIT_TERNARY_VERTICAL, UNIT_SIZE,
+                         CodingUnit, leaves_in_decoding_order)
 from filters import htdf_filter, htdf_table_index
 from picture_model import FilterSettings, Picture, filter_picture, htdf_availability, htdf_selected
 from tree_builder import TreePolicy, explicit_tree, leaf, random_tree, split, uniform_tree
@@ -630,18 +631,15 @@ def second_column_unit():
     return split(BH, top, split(BV, bottom_left, leaf(pred_mode=INTRA)))
 
 
-def check_above_right(picture, result, unit, wrong_samples):
-    # Fail unless the filtered CU changes when its above-right ring sample takes any of the wrong values
+def extended_block(picture, result, unit):
+    # Rebuild the CU's extended block as the model does, and check it against the model's output
     block_map = result["block_map"]
     available = htdf_availability(picture, block_map, unit)
-    assert available["up_right"], f"CU at ({unit.x}, {unit.y}) has no above-right sample"
     selected, qp = htdf_selected(picture, unit)
     assert selected, f"CU at ({unit.x}, {unit.y}) is not filtered"
     x, y, w, h = unit.x, unit.y, unit.width, unit.height
     after = result["htdf_luma"]
     own = picture.luma[y:y + h, x:x + w].astype(np.int64)
-
-    # Rebuild the CU's extended block as the model does
     temp = np.zeros((h + 2, w + 2), dtype=np.int64)
     temp[1:h + 1, 1:w + 1] = own
     temp[1:h + 1, 0] = after[y:y + h, x - 1] if available["left"] else own[:, 0]
@@ -649,16 +647,23 @@ def check_above_right(picture, result, unit, wrong_samples):
     temp[0, 1:w + 1] = after[y - 1, x:x + w] if available["up"] else own[0, :]
     temp[h + 1, 1:w + 1] = own[h - 1, :]
     temp[0, 0] = after[y - 1, x - 1] if available["up_left"] else own[0, 0]
-    temp[0, w + 1] = after[y - 1, x + w]
+    temp[0, w + 1] = after[y - 1, x + w] if available["up_right"] else own[0, w - 1]
     temp[h + 1, 0] = after[y + h, x - 1] if available["low_left"] else own[h - 1, 0]
     temp[h + 1, w + 1] = after[y + h, x + w] if available["low_right"] else own[h - 1, w - 1]
     correct = htdf_filter(temp, htdf_table_index(qp))
     assert (correct == after[y:y + h, x:x + w]).all(), f"ring of the CU at ({x}, {y}) rebuilt wrongly"
+    return temp, htdf_table_index(qp), correct
 
+
+def check_above_right(picture, result, unit, wrong_samples):
+    # Fail unless the filtered CU changes when its above-right ring sample takes any of the wrong values
+    available = htdf_availability(picture, result["block_map"], unit)
+    assert available["up_right"], f"CU at ({unit.x}, {unit.y}) has no above-right sample"
+    temp, table_index, correct = extended_block(picture, result, unit)
     for wrong in wrong_samples:
-        temp[0, w + 1] = wrong
-        assert (htdf_filter(temp, htdf_table_index(qp)) != correct).any(), \
-            f"the CU at ({x}, {y}) does not show a wrong above-right sample {wrong}"
+        temp[0, unit.width + 1] = wrong
+        assert (htdf_filter(temp, table_index) != correct).any(), \
+            f"the CU at ({unit.x}, {unit.y}) does not show a wrong above-right sample {wrong}"
 
 
 def case_htdf_top_right():
@@ -695,6 +700,174 @@ def case_htdf_top_right():
         if (unit.x, unit.y - origin_y, unit.width) == (28, 16, 4) and unit.y >= 64:
             check_above_right(picture, result, unit, [after[unit.y - 64 - 1, 96]])
     return [picture, dataclasses.replace(picture, settings=FilterSettings(addb=False, htdf=True))]
+
+
+def sixteen_node(shape):
+    # One 16x16 node, a CU or four 16x4 CUs
+    if shape == "16x4":
+        return split(BH, split(BH, leaf(), leaf()), split(BH, leaf(), leaf()))
+    return leaf()
+
+
+def pair_unit(shape):
+    # Ternary CTU split into 16, 32 and 16 wide parts. The middle part holds 32x16 nodes coded right first,
+    # each of two 16x16 nodes.
+    def node():
+        return sixteen_node(shape)
+
+    left = split(BH, split(BH, node(), node()), split(BH, node(), node()))
+    pair = split(BV, node(), node(), suco=True)
+    middle = split(BH, split(BH, pair, pair), split(BH, pair, pair))
+    tall = leaf() if shape == "16x16" else split(BH, node(), node())
+    right = split(TH, node(), tall, node())
+    return split(TV, left, middle, right)
+
+
+def mirror_unit(shape):
+    # The pair layout mirrored: 64x32 halves split 16, 32 and 16 wide and coded right first, with the middle part
+    # of two 32x16 nodes split into 16x16 nodes coded left first
+    def node():
+        return sixteen_node(shape)
+
+    def side():
+        return split(BH, node(), node())
+
+    middle = split(BH, split(BV, node(), node()), split(BV, node(), node()))
+    half = split(TV, side(), middle, side(), suco=True)
+    return split(BH, half, half)
+
+
+def right_to_left_band(kind):
+    # A 64x16 band coded right to left. In "sixteen" the first blocks of the 16x16 CUs hold their left columns until
+    # the last block of the row leaves, and the top right blocks read the start corner of the CU on their right.
+    # "wide" has two 32x16 CUs. "eights" codes its left 32x16 node first and each 32x16 node right first with 8x16
+    # CUs, and "fours" does the same with 16x4 CUs.
+    def band(node, outer, inner):
+        return split(BV, split(BV, node(), node(), suco=inner), split(BV, node(), node(), suco=inner), suco=outer)
+
+    if kind == "sixteen":
+        return band(leaf, True, True)
+    if kind == "wide":
+        return split(BV, leaf(), leaf(), suco=True)
+    if kind == "eights":
+        return band(lambda: split(BV, leaf(), leaf()), False, True)
+    return band(lambda: sixteen_node("16x4"), False, True)
+
+
+def corner_unit(top, bottom, tall_left):
+    # A ternary horizontal CTU split with right-to-left bands above and below a 64x32 middle band coded left to
+    # right. The middle band is made of 16x32 nodes, each an 8x32 CU beside two 8x16 CUs. The lower 8x16 CU starts
+    # block row 8 beside the 8x32 CU, whose top is block row 4, so the latest corner entry of block row 8 is
+    # that of the node before, at another block column. With the 8x32 CU on the left the lower 8x16 CUs start
+    # at block columns 2, 6, 10 and 14, otherwise at 0, 4, 8 and 12.
+    column = split(BH, leaf(), leaf())
+    node = split(BV, leaf(), column) if tall_left else split(BV, column, leaf())
+    half = split(BV, node, node)
+    middle = split(BV, half, half, suco=False)
+    return split(TH, right_to_left_band(top), middle, right_to_left_band(bottom))
+
+
+def held_column_unit():
+    # 64x32 halves split 16, 32 and 16 wide and coded right first, with every 16x32 node split 8, 16 and 8 high
+    # and its 16x16 middle again. That leaves 8x8 CU pairs coded right to left in block rows 3 and 4, and 11 and
+    # 12, whose left CU reads the left column of the right CU's lower row while that row's first block is held.
+    def column():
+        return split(TH, leaf(), split(TH, leaf(), split(BV, leaf(), leaf()), leaf()), leaf())
+
+    half = split(TV, column(), split(BV, column(), column()), column(), suco=True)
+    return split(BH, half, half)
+
+
+def open_side_columns(picture):
+    # Largest count of open side columns in any block row of each unit, from the decoding order. A CU opens
+    # its right column when the block on its right is not yet decoded, and its left column likewise, except at
+    # the unit's edges. A column stays open until the CU that it faces is decoded.
+    counts = {}
+    for tree in picture.trees:
+        units = leaves_in_decoding_order(tree)
+        origin_x = tree.x
+        decoded = set()
+        open_columns = set()
+        largest = 0
+        for unit in units:
+            first = (unit.x - origin_x) // 4
+            last = first + unit.width // 4 - 1
+            rows = range(unit.y // 4, (unit.y + unit.height) // 4)
+            for row in rows:
+                largest = max(largest, sum(1 for side, column_row, _ in open_columns if column_row == row))
+            open_columns = {(side, row, column) for side, row, column in open_columns
+                            if not (row in rows and ((side == "right" and column == first - 1)
+                                                     or (side == "left" and column == last + 1)))}
+            for row in rows:
+                decoded.update((row, column) for column in range(first, last + 1))
+            for row in rows:
+                if last < 15 and (row, last + 1) not in decoded:
+                    open_columns.add(("right", row, last))
+                if first > 0 and (row, first - 1) not in decoded:
+                    open_columns.add(("left", row, first))
+        counts[tree.x // UNIT_SIZE, tree.y // UNIT_SIZE] = largest
+    return counts
+
+
+def stale_corners(tree, block_row):
+    # CUs starting block row block_row with their left side decoded while the latest CU with the same top ends at
+    # another block column, so that the corner entry of the row belongs to that CU. Each comes with the column of
+    # the sample that the entry holds, the one above that CU's last column.
+    decoded = set()
+    latest_end = None
+    stale = []
+    for unit in leaves_in_decoding_order(tree):
+        first = (unit.x - tree.x) // 4
+        top = (unit.y - tree.y) // 4
+        if top == block_row and first > 0 and (top, first - 1) in decoded:
+            if latest_end is not None and latest_end != first:
+                stale.append((unit, tree.x + 4 * latest_end - 1))
+        for row in range(top, top + unit.height // 4):
+            decoded.update((row, column) for column in range(first, first + unit.width // 4))
+        if top == block_row:
+            latest_end = first + unit.width // 4
+    return stale
+
+
+def case_htdf_pairs():
+    # Units whose block rows have three open side columns, two of one side, so that the spare column of each
+    # block row is used, two units of right-to-left bands around corner reads in block row 8, and a unit of
+    # right-to-left 8x8 pairs
+    rng = random.Random(1717)
+    picture = empty_picture(256, 128, FilterSettings(addb=True, htdf=True))
+    layouts = {(0, 0): corner_unit("sixteen", "fours", True), (1, 0): pair_unit("16x16"),
+               (2, 0): mirror_unit("16x16"), (3, 0): mirror_unit("16x4"),
+               (0, 1): corner_unit("wide", "eights", False), (1, 1): held_column_unit(),
+               (2, 1): pair_unit("16x4"), (3, 1): pair_unit("16x4")}
+    for unit_column, unit_row in unit_positions(picture):
+        picture.trees.append(explicit_tree(layouts[unit_column, unit_row], unit_column, unit_row, suco_rule=True,
+                                           pred_mode=INTRA, cbf_luma=True, cu_qp=44, slice_qp=44))
+    for unit in picture.coding_units():
+        unit.cu_qp = rng.randint(40, 48)
+        assert htdf_selected(picture, unit)[0], f"HTDF skips the CU at ({unit.x}, {unit.y})"
+
+    # Check that every pair and mirror unit has a block row with three open side columns
+    counts = open_side_columns(picture)
+    for position in ((1, 0), (2, 0), (3, 0), (2, 1), (3, 1)):
+        count = counts[position]
+        assert count == 3, f"unit {position} has at most {count} open side columns in a block row"
+
+    # Use strong noise, so that a ring sample taken from the wrong block moves the filtered output. Slice QP 44
+    # selects table 3, whose threshold of 240 is the highest, so that few windows pass their ring samples unchanged.
+    synthesize(rng, picture, picture.coding_units(), step=60, noise=48)
+
+    # Check that at every even block column from 4 a CU starting block row 8 would change its output if it
+    # took the corner entry of another CU for its above-left sample
+    result = filter_picture(picture)
+    shown = set()
+    for tree in picture.trees:
+        for unit, column in stale_corners(tree, 8):
+            temp, table_index, correct = extended_block(picture, result, unit)
+            temp[0, 0] = result["htdf_luma"][unit.y - 1, column]
+            if (htdf_filter(temp, table_index) != correct).any():
+                shown.add((unit.x - tree.x) // 4)
+    assert shown >= {4, 6, 8, 10, 12, 14}, f"a wrong corner entry of block row 8 shows only at {sorted(shown)}"
+    return [picture]
 
 
 def case_commit_race():
@@ -804,6 +977,7 @@ CASES = {
     "htdf_ring": case_htdf_ring,
     "htdf_queue": case_htdf_queue,
     "htdf_top_right": case_htdf_top_right,
+    "htdf_pairs": case_htdf_pairs,
     "commit_race": case_commit_race,
     "unfiltered_rows": case_unfiltered_rows,
 }

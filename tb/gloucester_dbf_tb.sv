@@ -1368,8 +1368,8 @@ module gloucester_dbf_tb;
   endtask
 
   // Test: HTDF cases, straight and paused before the second unit row, then ring samples from the block
-  // filtered just before, a full CU queue and the above-right sample of a first-column unit in a picture two
-  // units wide
+  // filtered just before, a full CU queue, the above-right sample of a first-column unit in a picture two
+  // units wide, and block rows with three open side columns
   // The straight passes are held to the unit limit. The paused ones are not, since the bench idles the links.
   task automatic run_htdf();
     interval_misses = 0;
@@ -1392,6 +1392,9 @@ module gloucester_dbf_tb;
     core_reset_idle("htdf, between passes");
     run_case("htdf_top_right");
     hold_unit_intervals("htdf_top_right");
+    core_reset_idle("htdf, between passes");
+    run_case("htdf_pairs");
+    hold_unit_intervals("htdf_pairs");
     check_interval_misses("htdf");
   endtask
 

@@ -1079,7 +1079,10 @@ pictures, without running a flow.
        must be to make the exception. Both are now stated there.
      - ``make rate-pictures`` (``right_first_pairs``,
        ``right_first_pairs_16x4``, ``mirror_pairs_16x4``,
-       ``random_intra_suco``), each over the limit on 866cd9b
+       ``random_intra_suco``), each over the limit on 866cd9b, and ``htdf``
+       (case ``htdf_pairs``: the pair layouts and their mirror, corners next
+       to a wider CU and held left columns, whose corner unit takes 1,075
+       cycles on ab669ae, the commit without the spare column)
    * - L-28
      - The capture constraints cut the hold check between ``clk`` and
        ``cfg_clk`` on the condition that the tester pulses the two clocks in

@@ -862,8 +862,8 @@ counts with ``MODE.addb`` set and clear, because the HTDF runs in phase A.
      - 10
    * - ``narrow_bigcu``
      - 10
-   * - ``htdf``
-     - 5
+   * - ``htdf`` (2 of them in ``htdf_pairs``)
+     - 7
    * - ``random_trees`` (``make rate-pictures``)
      - 55 in 16 units, at most 11 in one
    * - ``random_intra_suco``

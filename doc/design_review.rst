@@ -16,8 +16,8 @@ synthesis, and L-19 to L-21 by a review of the merged redesign steps at a078089,
 through the reference model and a Verilator build of the testbench. L-22 and L-23 were found in the steps
 merged in af6bd97 by the mutant run and by synthesis, and L-24 by a review of those steps at 4f2455b, held in
 the same way. L-25 records the survivors of the mutant run of 065eeda, L-26 a result of CI of 1f0c9d5, L-27
-the unit intervals of pictures coded in split-unit order, and L-28 a reading of the capture constraints against
-the documents. Findings I-1 to I-10 came from a review
+the unit intervals of pictures coded in split-unit order, L-28 a reading of the capture constraints against
+the documents, and L-29 the survivors of the mutant run of 37bcaf7. Findings I-1 to I-10 came from a review
 of the implementation at commit ce1e1bf, made by reading the repository, its run records, excerpts and
 pictures, without running a flow.
 
@@ -995,7 +995,9 @@ pictures, without running a flow.
        column 4's whole term at 1, and #103 holds column 8's
        ``row_vertical_done`` at 1 in that term. The bars are met (27 of 30
        and 18 of 20). The same run on the RTL of 1f0c9d5 draws the same
-       five, as #1, #23, #30, #95 and #102, with the same counts.
+       five, as #1, #23, #30, #95 and #102, with the same counts. CI of
+       37bcaf7 draws four of them, as #1, #25, #95 and #104, and not the
+       luma term of column 2.
      - minor
      - None. By the argument below the mutated term never decides the
        outcome in a reachable state, so no stimulus kills them, and they
@@ -1083,6 +1085,33 @@ pictures, without running a flow.
        (case ``htdf_pairs``: the pair layouts and their mirror, corners next
        to a wider CU and held left columns, whose corner unit takes 1,075
        cycles on ab669ae, the commit without the spare column)
+   * - L-29
+     - The mutant run of CI of 37bcaf7 leaves three survivors in the side
+       column stores of 2a95e36 (27 of 30 and 16 of 20 caught with the four
+       of L-25). #29 removes the only write of ``corner_column[8]``, which
+       has no reset and keeps its start value (15 in the mutant run). #96
+       holds the spare tag of block row 3 at its cleared value, so that
+       entry never answers. #106 holds the condition of the top-ring load
+       at 0 in the always block that also writes the held left column.
+     - minor
+     - None in the design. The case ``htdf_pairs`` was added for the fourth
+       survivor of the first draw (#21, a spare tag rewritten at every
+       output block), and kills it by an output mismatch. It also kills #29
+       when the start value is an even block column from 4 to 14, by a
+       wrong corner, but a start value of 15 is the column of no corner
+       that a CU can take: a 4-wide CU at an odd block column gets its
+       height from its parent's vertical split, so its left sibling has the
+       same top. #96 only turns that entry's hits into fallback reads of the
+       same filtered block, so the output cannot change, and it adds at
+       most about three reads to a unit (30 against 7 in the whole ``htdf``
+       run), with every interval of that run unchanged. It would show only
+       in a unit whose engine ends within a few cycles of the limit, and
+       none was found. #106 acts only when a block leaves the engine in the
+       cycle of the top-ring load, which cannot happen, because a block is
+       loaded only after the ring, and a monitor over the 12 bench runs saw
+       it zero times. These are arguments, not formal proofs, and the three
+       stay listed as survivors.
+     - ``mutants`` (counted as survivors), ``htdf`` (case ``htdf_pairs``)
    * - L-28
      - The capture constraints cut the hold check between ``clk`` and
        ``cfg_clk`` on the condition that the tester pulses the two clocks in

@@ -19,23 +19,22 @@ between them.
 The block is **not signed off**. Every miss is listed in `signoff/pending` with its figure and cause.
 
 The RTL with both deblocking modes passes every bench run, the mutant and coverage bars, the formal check of the
-`COMMIT` take and the 1,000-cycle limit on every unit of full-size pictures that the specification holds to it (CI
-of 1f0c9d5), but it synthesizes to 203,264 cells (CI of 1f0c9d5) against a plan of about 50,000 and a sign-off bar
-of 75,000. At that size placement alone takes about 90 minutes (runs 23, 24 and 26), and `make signoff` has not
-run to its end in one go. The design is being brought to the cell budget of the specification (Cell budget) with
-its function unchanged. The steps so far (the HTDF ring from stores addressed by position with each window issued
+`COMMIT` take and the 1,000-cycle limit on every unit of the full-size pictures that the specification holds to it,
+CUs coded in split-unit order included (CI of 37bcaf7). It synthesizes to 213,420 cells, 194,390 of them counted
+by sign-off without buffers and ties (CI of 37bcaf7), against a plan of about 50,000 and a sign-off bar of 75,000.
+At that size placement alone takes over an hour, and `make signoff` has not run to its end in one go. The steps
+toward the specification's cell budget (the HTDF ring from stores addressed by position with each window issued
 once, lanes as butterflies with one accumulator per own sample, the row pass on the window filters with its current
 luma row as a chain and its line words from column pairs, the column-63 HTDF stores in spare line-buffer words,
 edge filters that share adders, test magnitudes against the table entries and serve ADDB transfers four lines a
-cycle) take the generic count from 250,473 to 148,846 (`make unit-cells` on 9b03685, runs/unit_cells.rst). The two
-rows of 17 blocks of the row pass and the HTDF engine's ring stores and accumulation are what remains most over
-budget. The row pass now decides its write-back pick and its row move a cycle ahead and holds them in flops, which
-takes its worst paths of run 26 off the late control: run 28 places the merge at -268.4 ps (-389.2 ns, 3,768
-endpoints) against -318.5 ps (-992.6 ns, 10,323) in run 26. That costs about 3,000 mapped cells and leaves five
-surviving mutants in the registered row end, which by the argument of design review L-25 no stimulus can kill. A
-review of the three steps merged in 1f0c9d5 found no fault; it noted that the ADDB corner unit now takes exactly the
-limit of 1,000 cycles (L-26). Reviews of the earlier steps found no RTL fault and four document or range faults, now
-fixed (L-19 to L-21, L-24).
+cycle) took the generic count from 250,473 to 148,846. The HTDF engine now keeps a right, a left and a spare side
+column per block row, so that CUs coded in split-unit order find their ring samples without reads from the working
+buffer (design review L-27). Right-first CU pairs took up to 1,120 cycles a unit without them. They add about 8,000
+generic cells, to 156,309 (`make unit-cells` on 2a95e36, runs/unit_cells.rst). The two rows of 17 blocks of the row
+pass and the HTDF engine's ring stores and accumulation remain most over budget. Seven mutants of the draw survive,
+four in the row pass's registered row end (L-25) and three in the side column stores (L-29), each with an argument
+that no stimulus kills it. A review of the side column stores found no fault (L-27), and reviews of the earlier
+steps found no RTL fault and four document or range faults, now fixed (L-19 to L-21, L-24).
 
 The clock tree is a designed structure. On af6bd97's own placement (run 27) it reaches the registers in 271.2 to
 331.7 ps and the macros 46.7 ps ahead of their registers on average, estimated before routing; regrouping the scan
@@ -47,7 +46,8 @@ The layout work of the closure follows on the smaller netlist.
 Closed:
 - specification, interface, reference model and cycle model; the RTL of all units at full size with 18 macros;
 - the self-checking testbench with generated cases, mutants and coverage in CI; throughput in both modes;
-- constraints for the func, shift and capture modes; the seven-layer stack script; every flow stage from synthesis
+- constraints for the func, shift and capture modes, with the rule that a capture cycle never pulses both `clk` and
+  `cfg_clk` (integration notes, Clocks); the seven-layer stack script; every flow stage from synthesis
   to GDS, scan stitching; the project's own checks; a full sign-off run on a routed layout of the ADDB-only RTL
   (run 14, SIGNOFF OPEN).
 
@@ -65,28 +65,27 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. On 1f0c9d5 five mutants of the draw
-survive, all in the row pass's registered row end (design review L-25); the survivors of earlier draws and their analysis are in design
-review I-9 and L-16.
+`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. The
+survivors of earlier mutant draws and their analysis are in design review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
 | hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
-| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner) | CI, 1f0c9d5 | met, no margin (L-26) |
-| throughput, sustained workload | at most 1,000 cycles per unit | 892 average | bench `workload`, CI, 1f0c9d5 | met |
-| cells | at most 75,000 synthesized (1.5 times the plan of 50,000) | 203,264 synthesized, 2.71 times the bar | CI, 1f0c9d5 | open |
-| die area | at most 96,283.3 um2 | 112,205.7 um2 (die 422.334 x 265.680 um) | CI floorplan, 1f0c9d5 | open |
-| bench on the RTL | every run passes | 16 of 16 | CI, 1f0c9d5 | met |
-| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 1f0c9d5 | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | CI, 1f0c9d5 | met (5 survivors listed) |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | CI, 1f0c9d5 | met |
+| throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner of each picture), 998 with `MODE.addb` clear, 48 of 48 runs on eight pictures | CI, 37bcaf7 | met, no margin (L-26) |
+| throughput, sustained workload | at most 1,000 cycles per unit | 892 average | bench `workload`, CI, 37bcaf7 | met |
+| cells | at most 75,000 synthesized, buffers and ties aside (1.5 times the plan of 50,000) | 194,390 (213,420 in all), 2.59 times the bar | CI, 37bcaf7 | open |
+| die area | at most 96,283.3 um2 | 114,736.7 um2 (die 427.086 x 268.650 um) | CI floorplan, 37bcaf7 | open |
+| bench on the RTL | every run passes | 16 of 16 | CI, 37bcaf7 | met |
+| `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 37bcaf7 | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | CI, 37bcaf7 | met (7 survivors listed, L-25 and L-29) |
+| coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | CI, 37bcaf7 | met |
 | gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of 1f0c9d5 | open (no final netlist) |
 | core insertion delay | at most 350 ps | 331.7 ps worst register, estimated after the tree | run 27, af6bd97 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 46.7 ps mean (32.8 to 54.1), estimated | run 27, af6bd97 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 1,342 with the scan order by leaf (7,055 before) | run 27, af6bd97, flow of 6f4308a | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
-| starting utilization | 52% | 51.8% | CI floorplan, 1f0c9d5 | met |
+| starting utilization | 52% | 51.8% | CI floorplan, 37bcaf7 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
@@ -99,7 +98,7 @@ review I-9 and L-16.
 | equivalence, synthesized to final netlist | pass | 6 of 6 | run 12, 71f50bc | met |
 | no control output unknown after reset | pass | pass on the final netlist | run 12, 71f50bc | met |
 | scan chains shift end to end | every chain | 16 of 16 | run 12, 71f50bc | met |
-| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, 1f0c9d5 | met |
+| early sign-off run on the grid database | no failure | sdc, constrained, exceptions, placement pass | CI, 37bcaf7 | met |
 
 The insertion delay is counted from the start of the clock edge at the SDC's driving cell, so it includes the 49 ps
 of the port driver. The design is flat, so the sign-off command's timing across levels does not apply.
@@ -119,9 +118,8 @@ coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), t
 take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
 256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
-present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of faa5f83
-passed in 24 minutes (1,424 s) with an empty HOME, with the same figures as CI of 1f0c9d5 (26 minutes), whose RTL
-differs only by the declaration moved in 9b03685. The commits after faa5f83 change only documents, run records and
+present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of 37bcaf7
+passed in 26 minutes (1,589 s) with an empty HOME. The commits after 37bcaf7 change only documents and
 `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full

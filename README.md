@@ -80,7 +80,7 @@ survivors of earlier mutant draws and their analysis are in design review I-9 an
 | `COMMIT` taken by a picture that starts at its execution edge | proved | proved, with a cover trace | `make formal`, CI, 37bcaf7 | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | CI, 37bcaf7 | met (7 survivors listed, L-25 and L-29) |
 | coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | CI, 37bcaf7 | met |
-| gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of 1f0c9d5 | open (no final netlist) |
+| gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of 37bcaf7 | open (no final netlist) |
 | core insertion delay | at most 350 ps | 331.7 ps worst register, estimated after the tree | run 27, af6bd97 | open (not routed) |
 | macro clock lead over interface registers | about 50 ps | 46.7 ps mean (32.8 to 54.1), estimated | run 27, af6bd97 | open (not routed) |
 | hold buffers | recorded (aim under 3,000) | 1,342 with the scan order by leaf (7,055 before) | run 27, af6bd97, flow of 6f4308a | recorded |

@@ -334,3 +334,14 @@ the last column.
      - not run
      - die 422.334 x 265.680 um; 218,978 cells, 58,361 um2, 53%; 3,768 violating endpoints; placement 68 minutes
      - `run28_placement_1f0c9d5.rst <run28_placement_1f0c9d5.rst>`__
+   * - 29
+     - 37bcaf7 RTL (``make place``, 6 threads, main checkout)
+     - c736cf2, the netlist of CI of 37bcaf7 (side column stores)
+     - placement
+     - -290.5
+     - -225.0
+     - not measured
+     - 5.35% of tiles (placer's estimate)
+     - not run
+     - die 427.086 x 268.650 um; 228,179 cells, 59,901 um2, 54%; 3,357 violating endpoints; placement 74 minutes
+     - `run29_placement_37bcaf7.rst <run29_placement_37bcaf7.rst>`__

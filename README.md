@@ -53,7 +53,7 @@ Closed:
 
 Open, with the run that last measured each:
 - cell count and die area (the outline of the RTL freeze is now a sign-off goal);
-- setup and hold timing (run 18; placed -268.4 ps on 1f0c9d5, run 28), clock insertion delay, macro clock lead and
+- setup and hold timing (run 18; placed -290.5 ps and -225.0 ns on 37bcaf7, run 29), clock insertion delay, macro clock lead and
   hold buffers (run 27, estimated before routing);
 - detailed routing, DRC and LVS (run 16), static IR drop (run 12);
 - the gate-level bench on a final netlist with non-ADDB mode, and `make signoff` in one go;

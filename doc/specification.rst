@@ -2111,10 +2111,11 @@ keep nine lanes of the present form, which take about 15,800 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 9 11 11 11 11 11 12
+   :widths: 22 8 10 10 10 10 10 10 10
 
    * - Unit
      - Budget
+     - 2a95e36 (side columns)
      - 9b03685 (merge)
      - af6bd97
      - 9c62a2b
@@ -2123,6 +2124,7 @@ keep nine lanes of the present form, which take about 15,800 cells.
      - RTL freeze (6b3f4c5, ADDB only)
    * - HTDF engine with its lanes
      - 14,200
+     - 51,447 (9 lanes)
      - 43,468 (9 lanes)
      - 47,831 (9 lanes)
      - 53,519 (9 lanes)
@@ -2131,6 +2133,7 @@ keep nine lanes of the present form, which take about 15,800 cells.
      - 56,650 (9 lanes)
    * - Staging, windows, drain and row pass (``transpose_stage``)
      - 10,300
+     - 56,379
      - 56,911
      - 56,120
      - 64,120
@@ -2139,6 +2142,7 @@ keep nine lanes of the present form, which take about 15,800 cells.
      - 7,973
    * - Luma edge filter, both modes
      - 10,300
+     - 20,826
      - 20,812
      - 29,415
      - 34,228
@@ -2148,6 +2152,7 @@ keep nine lanes of the present form, which take about 15,800 cells.
    * - Chroma edge filter, both modes
      - 3,900
      - 9,808
+     - 9,808
      - 12,233
      - 14,267
      - 14,855
@@ -2155,6 +2160,7 @@ keep nine lanes of the present form, which take about 15,800 cells.
      - 9,752
    * - Edge decision
      - 5,200
+     - 8,017
      - 8,015
      - 7,980
      - 7,981
@@ -2165,6 +2171,7 @@ keep nine lanes of the present form, which take about 15,800 cells.
      - 4,800
      - 7,426
      - 7,426
+     - 7,426
      - 7,428
      - 7,016
      - 7,016
@@ -2173,12 +2180,14 @@ keep nine lanes of the present form, which take about 15,800 cells.
      - 2,300
      - 2,388
      - 2,388
+     - 2,388
      - 2,360
      - 2,350
      - 2,350
      - 2,230
    * - Whole block
      - 51,000
+     - 156,309
      - 148,846
      - 163,411
      - 183,921
@@ -2232,6 +2241,13 @@ for the row pass (section on the filters). The filters fall by 7,849 and
 clips on one side and the luma strong results are selected per line, which
 takes the whole block to 152,552 generic cells, while the flat mapping gives
 204,506.
+
+On 2a95e36 the engine keeps a right, a left and a spare side column for every
+block row, so that CUs coded in split-unit order find their ring samples
+without fallback reads (HTDF, Ring stores). That takes the engine to 51,447
+cells and the whole block to 156,309, and ``make synth`` maps it to 213,420
+cells (CI of 37bcaf7), 194,390 of them counted by sign-off without buffers
+and ties, 2.59 times the sign-off bar.
 
 Floorplan
 ---------

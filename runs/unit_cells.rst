@@ -11,14 +11,15 @@ their merge (9c62a2b), for the edge filter steps that end at 66df11f, for the HT
 from a078089, and for their merge with the ``COMMIT`` take of design review L-18 (af6bd97), and, on their own
 branches from e9caef8 (whose RTL is af6bd97's apart from the HTDF lane check of 2a386b0), for the edge filters whose
 ADDB logic serves four lines a cycle (ab7fe39 and 994d5d7), for the HTDF engine steps that end at fc57b7a and for the
-row pass's registered write-back pick (5a3d6d8).
+row pass's registered write-back pick (5a3d6d8), and for the HTDF side column stores (2a95e36). The budget column is
+the specification's present budget, derived from the sign-off bar of 75,000 synthesized cells.
 The freeze figures were taken with the same script on an archive of 6b3f4c5's ``rtl/``. Runs of the same
 command move an unchanged module by up to about 200 cells, and by up to about 1,300 when other modules change
 (``deblocking_cells.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6
+   :widths: 18 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6
 
    * - Unit
      - Budget
@@ -38,8 +39,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - fc57b7a
      - 5a3d6d8 (rowpass5)
      - 9b03685 (merge)
+     - 2a95e36 (htdf6)
    * - HTDF engine with its lanes
-     - 22,000
+     - 14,200
      - 56,650
      - 68,833
      - 55,803
@@ -56,8 +58,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 43,389
      - 47,915
      - 43,468
+     - 51,447
    * - Staging, windows, drain and row pass
-     - 16,000
+     - 10,300
      - 7,973
      - 119,974
      - 100,531
@@ -74,8 +77,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 55,934
      - 56,907
      - 56,911
+     - 56,379
    * - Luma edge filter
-     - 16,000
+     - 10,300
      - 34,220
      - 34,298
      - 39,775
@@ -92,8 +96,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 29,441
      - 29,438
      - 20,812
+     - 20,826
    * - Chroma edge filter
-     - 6,000
+     - 3,900
      - 9,752
      - 9,984
      - 14,855
@@ -110,8 +115,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 12,166
      - 12,233
      - 9,808
+     - 9,808
    * - Edge decision
-     - 8,000
+     - 5,200
      - 8,029
      - 8,000
      - 8,035
@@ -128,8 +134,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 8,018
      - 8,030
      - 8,015
+     - 8,017
    * - Buffer access and fill
-     - 7,500
+     - 4,800
      - 7,672
      - 7,016
      - 7,016
@@ -146,8 +153,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 7,426
      - 7,426
      - 7,426
+     - 7,426
    * - Control, register port and links
-     - 3,500
+     - 2,300
      - 2,230
      - 2,350
      - 2,350
@@ -164,8 +172,9 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 2,388
      - 2,388
      - 2,388
+     - 2,388
    * - Whole block
-     - 79,000
+     - 51,000
      - 126,544
      - 250,473
      - 228,383
@@ -182,6 +191,7 @@ command move an unchanged module by up to about 200 cells, and by up to about 1,
      - 158,780
      - 164,355
      - 148,846
+     - 156,309
 
 What changed between ce1e1bf and 6bb3dc9:
 

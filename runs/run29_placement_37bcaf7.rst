@@ -1,5 +1,5 @@
-Run 29: placement of the side column stores
-===========================================
+Run 29: placement and clock tree of the side column stores
+==========================================================
 
 What was run
 ------------
@@ -52,7 +52,44 @@ The side column stores cost area but no timing at placement. The fixes that run 
 read, the chroma pick's column and the filters' half selects) still apply, and the row move's column now needs its
 edge-record term registered as well.
 
+Clock tree
+----------
+
+``make cts FLOW_THREADS=6`` then ran on the same build (scan stitching, the designed tree of ``flow/cts.tcl``, the
+scan order by leaf of ``flow/scan_reorder.tcl``, setup and hold repair), and ``scripts/check_insertion.tcl`` on its
+``cts.odb`` with placement parasitics. The lines are in ``excerpts/run29_cts_log.txt`` and
+``excerpts/run29_cts_insertion.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 29 (37bcaf7)
+     - run 27 (af6bd97, with the scan order by leaf)
+   * - insertion to the clk registers
+     - 272.0 to 335.6 ps (mean 307.7, skew 63.6), 8 buffer levels
+     - 271.2 to 331.7 ps (mean 309.7, skew 60.5), 8 buffer levels
+   * - macros ahead of their interface registers
+     - 14.2 to 55.0 ps, 42.4 on average
+     - 32.8 to 54.1 ps, 46.7 on average
+   * - setup at SS before and after repair
+     - -442.8 ps at 6,420 endpoints, -168.7 ps (-169.0 ns) at 4,503 after
+     - -220.1 ps (-891.4 ns) after
+   * - hold
+     - 922 endpoints before repair, 1,375 hold buffers, +9.0 ps after (estimate)
+     - 1,342 hold buffers, +9.2 ps after
+   * - scan links between clock leaves
+     - 17,360 before the reorder, 2,373 after
+     - 16,992 before
+   * - cells, area, stage time
+     - 232,137 cells, 61,108 um2, 55%; 51 minutes at 6 threads
+     - 59 minutes at 4 threads
+
+The worst path after repair ends in the luma filter's second output half (``lines_second``), as in run 27. Before
+repair the worst endpoint is the enable of a leaf gate of the row registers (``u_gate_rows``). The macro behind
+``u_luma_line_wide_3`` leads its registers by only 14.2 ps, the least of the 18, against about 50 in the plan.
+
 What was not checked
 --------------------
 
-The clock tree, routing and every sign-off check of this placement.
+Routing, extraction and every sign-off check of this layout.

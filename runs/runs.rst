@@ -345,3 +345,14 @@ the last column.
      - not run
      - die 427.086 x 268.650 um; 228,179 cells, 59,901 um2, 54%; 3,357 violating endpoints; placement 74 minutes
      - `run29_placement_37bcaf7.rst <run29_placement_37bcaf7.rst>`__
+   * - 29
+     - 37bcaf7 RTL (``make cts``, 6 threads, on run 29's placement)
+     - c736cf2, the netlist of CI of 37bcaf7
+     - clock tree and repair
+     - -168.7 (propagated clocks)
+     - -169.0
+     - +9.0 after 1,375 hold buffers (estimate)
+     - not measured
+     - not run
+     - 232,137 cells, 61,108 um2, 55%; insertion 272.0 to 335.6 ps to the registers; stage 51 minutes
+     - `run29_placement_37bcaf7.rst <run29_placement_37bcaf7.rst>`__

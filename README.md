@@ -36,10 +36,10 @@ four in the row pass's registered row end (L-25) and three in the side column st
 that no stimulus kills it. A review of the side column stores found no fault (L-27), and reviews of the earlier
 steps found no RTL fault and four document or range faults, now fixed (L-19 to L-21, L-24).
 
-The clock tree is a designed structure. On af6bd97's own placement (run 27) it reaches the registers in 271.2 to
-331.7 ps and the macros 46.7 ps ahead of their registers on average, estimated before routing; regrouping the scan
-chains by clock leaf and freeing the kit's delay cells for hold repair take its hold buffers from 7,055 to 1,342
-on that database. The grid is sized for the specification's 132 mW (run 22: 1.79% and 1.77% by the
+The clock tree is a designed structure. On the placement of 37bcaf7's RTL (run 29) it reaches the registers in
+272.0 to 335.6 ps and the macros 42.4 ps ahead of their registers on average, estimated before routing, and setup
+repair leaves -168.7 ps with 1,375 hold buffers. Regrouping the scan chains by clock leaf and freeing the kit's delay
+cells for hold repair took the hold buffers from 7,055 to 1,342 on af6bd97's placement (run 27). The grid is sized for the specification's 132 mW (run 22: 1.79% and 1.77% by the
 flow's analysis on run 18's placement, not signed off); run 25 routes run 23's placement globally with no overflow.
 The layout work of the closure follows on the smaller netlist.
 
@@ -53,8 +53,8 @@ Closed:
 
 Open, with the run that last measured each:
 - cell count and die area (the outline of the RTL freeze is now a sign-off goal);
-- setup and hold timing (run 18; placed -290.5 ps and -225.0 ns on 37bcaf7, run 29), clock insertion delay, macro clock lead and
-  hold buffers (run 27, estimated before routing);
+- setup and hold timing (run 18; -168.7 ps after the tree on 37bcaf7, run 29), clock insertion delay, macro clock
+  lead and hold buffers (run 29, estimated before routing);
 - detailed routing, DRC and LVS (run 16), static IR drop (run 12);
 - the gate-level bench on a final netlist with non-ADDB mode, and `make signoff` in one go;
 - hand-off views from a routed layout (`make check-views` has run only on a copy of run 18's globally routed
@@ -81,9 +81,9 @@ survivors of earlier mutant draws and their analysis are in design review I-9 an
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | CI, 37bcaf7 | met (7 survivors listed, L-25 and L-29) |
 | coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | CI, 37bcaf7 | met |
 | gate-level bench | every run passes | 12 of 12 runs from all four starts on the synthesized netlist | `signoff run --only gatesim` on the CI netlist of 37bcaf7 | open (no final netlist) |
-| core insertion delay | at most 350 ps | 331.7 ps worst register, estimated after the tree | run 27, af6bd97 | open (not routed) |
-| macro clock lead over interface registers | about 50 ps | 46.7 ps mean (32.8 to 54.1), estimated | run 27, af6bd97 | open (not routed) |
-| hold buffers | recorded (aim under 3,000) | 1,342 with the scan order by leaf (7,055 before) | run 27, af6bd97, flow of 6f4308a | recorded |
+| core insertion delay | at most 350 ps | 335.6 ps worst register, estimated after the tree | run 29, 37bcaf7 | open (not routed) |
+| macro clock lead over interface registers | about 50 ps | 42.4 ps mean (14.2 to 55.0), estimated | run 29, 37bcaf7 | open (not routed) |
+| hold buffers | recorded (aim under 3,000) | 1,375 | run 29, 37bcaf7 | recorded |
 | SLVT share | at most 35% of cells | 6.0% placed | run 18, 7d27d6a | met |
 | starting utilization | 52% | 51.8% | CI floorplan, 37bcaf7 | met |
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |

@@ -118,9 +118,9 @@ coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), t
 take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
 256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
-present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on a clean clone of 37bcaf7
-passed in 26 minutes (1,589 s) with an empty HOME. The commits after 37bcaf7 change only documents and
-`signoff/pending`.
+present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on clean clones of 37bcaf7
+(1,589 s) and f72bc3b (1,487 s) passed with an empty HOME, with the same figures. The commits after f72bc3b change
+only documents, run records and `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

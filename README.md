@@ -8,11 +8,12 @@ filter. It is implemented flat on a seven-layer ASAP7 stack (signals on M2 to M7
 SRAM macros. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and
 what the chip must provide is in `doc/integration.rst`.
 
-![Routed layout, run 16](doc/layout_routed.png)
+![Placed layout, run 29](doc/layout_place.png)
 
-Routed layout of run 16 (commit 665a1d4, RTL of 94f6724, before non-ADDB mode): the luma line buffer on the north
-wall, the working buffer, chroma line buffer and edge-record macros on the south wall, and the logic in the band
-between them.
+Placed layout of run 29 (RTL of 37bcaf7, `make picture`): the luma line buffer on the north wall, the working
+buffer, chroma line buffer and edge-record macros on the south wall, and 228,179 cells in the band between them and
+in the channels. The last routed layout is that of run 16 (`doc/layout_routed.png`, RTL of 94f6724, before
+non-ADDB mode).
 
 ## Status
 

@@ -154,8 +154,9 @@ Ports
 
 The parameter ``HTDF_LANES`` (default 9, accepted 6 to 12) sets the number of
 HTDF lanes and can be read back in the ``VERSION`` register. The limit of
-1,000 cycles per unit holds at 9 lanes. With 8 or fewer, units of small intra
-CUs take longer, up to 1,215 cycles at 6 lanes.
+1,000 cycles per unit and the bounds for narrow pictures in the specification
+(Throughput and port occupancy) hold at 9 lanes. With fewer lanes units of
+small intra CUs take longer, and no bound is given.
 
 Pins
 ~~~~

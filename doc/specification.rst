@@ -1409,28 +1409,30 @@ order. Its worst unit is the corner unit of every picture with ``MODE.addb``
 set, at exactly the limit of 1,000 cycles, and 998 with the flag clear.
 
 At 7 lanes an 8x8 CU takes 13 cycles against the fill's 12, and the last
-column and corner units of ``workload`` go over the limit, so 8 is the
-fewest lanes that hold it. The testbench takes the lane count that it
-expects in the ``VERSION`` register from the default of ``HTDF_LANES`` in
-``rtl/gloucester_dbf.sv``, the only place where a build sets it. With that
-default at 8 on the RTL of 908d17b, ``resets`` reads ``0x00080001`` and
-passes, and the ``htdf`` run, which now holds its cases to the limit, finds
-unit (2,1) of ``htdf_ring`` at 1,040 cycles and unit (2,0) of
+column and corner units of ``workload`` go over the limit. At 8 lanes
+``workload`` holds it and the ``htdf`` run does not (below), so 9 is the
+fewest lanes at which every picture played holds the limit. The testbench
+takes the lane count that it expects in the ``VERSION`` register from the
+default of ``HTDF_LANES`` in ``rtl/gloucester_dbf.sv``, the only place where a
+build sets it. With that default at 8 on the RTL of 908d17b, ``resets`` reads
+``0x00080001`` and passes, and the ``htdf`` run, which now holds its cases to
+the limit, finds unit (2,1) of ``htdf_ring`` at 1,040 cycles and unit (2,0) of
 ``htdf_extremes`` at 1,035 (at 9 lanes 999 and 1,017). On the RTL of 5482e65
 at 8 lanes they take 1,029 and 1,001 cycles, and the run still fails.
 
-A picture one unit wide is the exception. Phase A of each unit waits for
-phase B of the unit above, so the two phases no longer overlap and a unit
-takes up to 2,000 cycles in both modes, the last unit included. The limit
-applies to pictures at least two units wide. In a picture two units wide the first unit
-of a row does not wait (design review R4-1), and every unit of the 128-wide
-pictures checked takes at most 998 cycles in both modes.
+A picture one unit wide is the exception. Phase A of each unit waits for phase
+B of the unit above, so the two phases no longer overlap, and at 9 lanes a
+unit takes up to 2,000 cycles in both modes, the last unit included. The limit
+applies to pictures at least two units wide. In a picture two units wide the
+first unit of a row does not wait (design review R4-1), and every unit of the
+128-wide pictures checked takes at most 998 cycles in both modes.
 
 A picture whose last unit column is narrower than 64 samples is a second
 exception. The narrow unit drains in a few hundred cycles, and phase A of the
-next unit cannot start before the bank of the unit two places earlier is
-free, so that unit's interval also covers most of its own phase A. The next
-unit and the narrow unit together take less than 2,000 cycles in both modes.
+next unit cannot start before the bank of the unit two places earlier is free,
+so that unit's interval also covers most of its own phase A. At 9 lanes the
+next unit and the narrow unit together take less than 2,000 cycles in both
+modes. For fewer lanes no bound is given for either kind of narrow picture.
 
 The architecture also bounds one loop. A block's vertical-edge result must
 reach the horizontal-edge decision within 8 cycles. Here the horizontal pass

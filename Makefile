@@ -79,7 +79,8 @@ unit-cells:
 
 include flow/flow.mk
 
-# Continuous integration: bench, mutants and coverage, the formal check, the non-ADDB rate and the picture rates, then synthesis, floorplan and grid with their checks
+# Continuous integration: bench, mutants and coverage, the formal check, the spacing check's self-test, the non-ADDB
+# rate and the picture rates, then synthesis, floorplan and grid with their checks
 # Placement of about 235,000 synthesized cells takes about 100 minutes at 4 threads (run 23), so CI stops at the grid. There it holds the
 # floorplan to its targets and runs the early sign-off run on the grid database. make signoff traces the chains on
 # the final database, and scan, check-scan-db and early remain targets of their own.
@@ -88,6 +89,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
 	@echo "ci: formal check of the COMMIT take"
 	$(MAKE) formal
+	@echo "ci: the layout spacing check on layouts with known gaps"
+	$(MAKE) check-spacing-test
 	@echo "ci: non-ADDB throughput on suco_strips"
 	$(MAKE) rate-nonaddb
 	@echo "ci: unit intervals of the 256x256 pictures, and long output stalls"
@@ -119,7 +122,7 @@ ir-map:
 
 # Own checks on the final layout
 # Every check runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := check-stack check-final-floorplan check-insertion check-vt-mix check-utilization count-cells check-gds \
+OWN_CHECKS := check-stack check-final-floorplan check-insertion check-vt-mix check-utilization count-cells check-gds check-spacing \
 	reset-sim scan-shift check-views
 
 own-checks: gds

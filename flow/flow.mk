@@ -160,7 +160,7 @@ early-grid: pdn
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: check-insertion check-vt-mix check-utilization count-cells check-gds check-scan-db
+.PHONY: check-insertion check-vt-mix check-utilization count-cells check-gds check-spacing check-spacing-test check-scan-db
 
 check-insertion: final
 	$(STAGE_ENV) CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef \
@@ -178,6 +178,18 @@ count-cells: final
 
 check-gds: gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(FLOW_BUILD)/final.gds --report $(REPORTS)/gds_layers.txt
+
+# Every metal gap of the whole GDS on M2 to M7 against the technology LEF's minimum spacing, gaps at short edges
+# included; the sign-off deck reads sampled windows and misses some gaps at short edges
+check-spacing: gds
+	$(PYTHON_EXE) scripts/check_spacing.py --gds $(FLOW_BUILD)/final.gds \
+		--lef $(PLATFORM_BUILD)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_BUILD)/KLayout/asap7.lyt \
+		--report $(REPORTS)/spacing.txt
+
+# The spacing check on layouts with known gaps: it must find each bad gap and pass the good layout
+check-spacing-test: $(PLATFORM_BUILD)/.done
+	$(PYTHON_EXE) scripts/check_spacing.py --self-test $(BUILD)/spacing_test \
+		--lef $(PLATFORM_BUILD)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_BUILD)/KLayout/asap7.lyt
 
 # Chains and floorplan targets on the stitched database
 check-scan-db: scan

@@ -2,11 +2,11 @@ Physical checks
 ===============
 
 The sign-off command does not measure every layout target of the
-specification. Five scripts of the block measure the rest: the core insertion
+specification. Six scripts of the block measure the rest: the core insertion
 delay, the Vt mix, the utilization, the cell counts that design review finding
-DR-13 asks for, and the absence of the removed layers from the GDS. Four run in
-OpenROAD on a database of the flow, and the GDS check runs in the KLayout
-Python module (``$PYTHON_EXE``). Each script prints what it reads and runs,
+DR-13 asks for, the absence of the removed layers from the GDS, and the metal
+spacing of the whole GDS. Four run in OpenROAD on a database of the flow, and
+the two GDS checks run in the KLayout Python module (``$PYTHON_EXE``). Each script prints what it reads and runs,
 prints its figures on lines that begin with the name of the check, writes the
 same lines to a small text report, and exits with status 1 when its limit is
 missed or when it cannot run. A missing file or library, a clock without a
@@ -51,6 +51,11 @@ from environment variables, and the GDS check from its options.
        ``--layer-properties`` (the ``.lyp`` beside the map), ``--top`` (the
        only top cell)
      - no shape on V7, M8, V8 or M9
+   * - ``scripts/check_spacing.py``
+     - ``--gds`` and ``--lef`` (required), ``--layer-map`` (as above),
+       ``--report``, ``--layers`` (``M2`` to ``M7``), ``--top``, or
+       ``--self-test DIR``
+     - no gap between metal shapes under the layer's minimum spacing
 
 Each OpenROAD script writes its report to ``CHECK_REPORT``, by default
 ``build/flow/reports/NAME.txt`` (``insertion``, ``vt_mix``, ``utilization``
@@ -62,6 +67,8 @@ and ``cells``). For example:
    PROJECT_ROOT=$PWD FLOW_BUILD=$PWD/build/flow PLATFORM_DIR=$PWD/build/platform/asap7_7layer \
        CHECK_DB=build/flow/final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_insertion.tcl
    $PYTHON_EXE scripts/check_gds_layers.py --gds build/flow/final.gds --report build/flow/reports/gds_layers.txt
+   $PYTHON_EXE scripts/check_spacing.py --gds build/flow/final.gds --lef build/platform/asap7_7layer/lef/asap7_tech_1x_201209.lef \
+       --layer-map build/platform/asap7_7layer/KLayout/asap7.lyt --report build/flow/reports/spacing.txt
 
 The last line of each run carries the verdict, which is ``PASS``, ``FAIL`` or,
 for the utilization without a bar, ``REPORT``:
@@ -73,6 +80,7 @@ for the utilization without a bar, ``REPORT``:
    utilization: placed 53.3%, start 51.8% (plan 52%), growth +1.6 points, no bar in gloucester_dbf.limits.toml REPORT
    cells: placed 84613 standard cells, 0 hold buffers, 0 clock buffers, 18 macros
    gds_layers: removed layers V7 M8 V8 M9: shapes none PASS
+   check_spacing: PASS, 0 gaps under the limit
 
 A failure that stops a check early is printed as ``NAME: FAIL`` with its
 reason.
@@ -208,6 +216,43 @@ from the number of placements of each cell. The check fails when the GDS, the
 map or the layer properties cannot be read, when the map lacks one of the four
 layers, when the GDS has more than one top cell and ``--top`` is not given,
 and when the top cell holds no shape.
+
+
+Metal spacing
+-------------
+
+The sign-off command's KLayout deck for ASAP7 reads 36 windows of 10 um or a
+fifth of a large die, whichever is more, and misses some gaps at short edges,
+so M2 and M3 gaps at line ends and jogs can pass it. The spacing check reads
+the whole GDS. For each of M2 to M7 it merges the drawn shapes and the pin
+shapes of the layer (datatypes from the kit's layer map, labels left out) into
+one metal, and measures every gap, between shapes and inside one shape (a
+notch), against the layer's minimum spacing. The limit is the first plain
+``SPACING`` statement of the layer in the technology LEF: 18 nm on M2 and M3,
+24 nm on M4 and M5, 32 nm on M6 and M7. The metric is Euclidean, with no
+bound on edge length or projection, so a gap between two line ends, between a
+line end and the side of a wire, and between two corners counts as much as one
+between long parallel runs. Gaps whose marker boxes touch are one place, and
+each place is counted once, at its smallest gap. ``make check-spacing`` runs
+it on ``build/flow/final.gds`` and is one of ``make own-checks``.
+
+The report lists the places of each layer, closest first (``--listed``, 2,000
+a layer by default), with their centre, gap and the lengths of the two edges.
+The check fails when a gap is under its limit, when a layer has no shape in
+the top cell, when a layer is missing from the layer map or has no
+``SPACING`` value in the LEF, and when the GDS cannot be read.
+
+``--self-test DIR`` (``make check-spacing-test``, in ``make ci``) writes two
+small layouts and checks them. The bad one holds five gaps: two M3 line ends
+16 nm apart (edges of 18 nm), two M3 corners 8 nm apart on both axes, an M2
+line end 10 nm from the side of a wire, a 14 nm notch inside one M2 shape, and
+two M2 pin shapes 17 nm apart. The good one holds the same shapes at 18 nm,
+and two overlapping M3 shapes. The self-test passes only if the bad layout
+fails with three places on M2 and two on M3, and the good one passes.
+
+The check measures the kit's basic spacing only. Spacings that depend on width,
+run length or line ends (the LEF's end-of-line, corner and width-table rules)
+are left to the router's checker and the sign-off deck.
 
 
 Test runs
@@ -370,6 +415,13 @@ Each check was run on a bad input and failed with exit status 1.
    * - GDS layers
      - the kit's standard-cell GDS, 212 top cells
      - ``FAIL ... has 212 top cells, name one with --top``
+   * - spacing
+     - the self-test's bad layout
+     - ``M2 ... 3``, ``M3 ... 2`` and ``check_spacing: FAIL, 5 gaps under the limit``
+   * - spacing
+     - the routed GDS of the flow's stock ``gcd`` design on ASAP7, which has no M7
+     - ``cannot judge: M7 has no shapes in the top cell`` and
+       ``check_spacing: FAIL, 0 gaps under the limit, 1 layers not judged``
    * - floorplan, grid stage (``CHECK_STAGE=grid``)
      - the floorplan database of a clean clone of 5002d0f, which has no grid yet
      - ``FAIL the highest supply strap is on level 0, not M7``

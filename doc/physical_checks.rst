@@ -239,8 +239,10 @@ it on ``build/flow/final.gds`` and is one of ``make own-checks``.
 The report lists the places of each layer, closest first (``--listed``, 2,000
 a layer by default), with their centre, gap and the lengths of the two edges.
 The check fails when a gap is under its limit, when a layer has no shape in
-the top cell, when a layer is missing from the layer map or has no
-``SPACING`` value in the LEF, and when the GDS cannot be read.
+the top cell, when a layer holds a path of zero width (a wire streamed without
+its LEF width has no area, so its gaps cannot be measured), when a layer is
+missing from the layer map or has no ``SPACING`` value in the LEF, and when the
+GDS cannot be read.
 
 ``--self-test DIR`` (``make check-spacing-test``, in ``make ci``) writes two
 small layouts and checks them. The bad one holds five gaps: two M3 line ends
@@ -248,7 +250,8 @@ small layouts and checks them. The bad one holds five gaps: two M3 line ends
 line end 10 nm from the side of a wire, a 14 nm notch inside one M2 shape, and
 two M2 pin shapes 17 nm apart. The good one holds the same shapes at 18 nm,
 and two overlapping M3 shapes. The self-test passes only if the bad layout
-fails with three places on M2 and two on M3, and the good one passes.
+fails with three places on M2 and two on M3, the good one passes, and the good
+one with an added M3 path of zero width fails as not judged.
 
 The check measures the kit's basic spacing only. Spacings that depend on width,
 run length or line ends (the LEF's end-of-line, corner and width-table rules)
@@ -418,6 +421,13 @@ Each check was run on a bad input and failed with exit status 1.
    * - spacing
      - the self-test's bad layout
      - ``M2 ... 3``, ``M3 ... 2`` and ``check_spacing: FAIL, 5 gaps under the limit``
+   * - spacing
+     - run 30's routed database streamed from a folder other than
+       ``build/flow``, where the KLayout technology file's relative LEF paths
+       did not resolve, so the wires lost their widths
+     - ``cannot judge: M3 has 1244610 paths of zero width (streamed without the
+       LEF's wire widths)``, the same on M2 and M4 to M7, and ``check_spacing:
+       FAIL, 1827 gaps under the limit, 6 layers not judged``
    * - spacing
      - the routed GDS of the flow's stock ``gcd`` design on ASAP7, which has no M7
      - ``cannot judge: M7 has no shapes in the top cell`` and

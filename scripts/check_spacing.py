@@ -10,8 +10,9 @@
 #   $PYTHON_EXE scripts/check_spacing.py --gds build/flow/final.gds --lef TECH.lef --report REPORT
 #   $PYTHON_EXE scripts/check_spacing.py --self-test DIR     (writes a layout with known gaps and checks it)
 #
-# The check passes only if every layer has shapes and no gap is under its limit. A layer without shapes, a missing
-# LEF value or a layer missing from the layer map fails it.
+# The check passes only if every layer has shapes and no gap is under its limit. A layer without shapes, a path of
+# zero width (a wire streamed without its LEF width, whose gaps cannot be measured), a missing LEF value or a layer
+# missing from the layer map fails it.
 
 import argparse
 import multiprocessing
@@ -71,10 +72,18 @@ def check_layer(job):
     layout.read(gds, options)
     top = layout.cell(top_name) if top_name else layout.top_cell()
     if top is None:
-        return name, -1, [], 0
+        return name, -1, [], 0, 0
     region = db.Region()
+    zero_width = 0
     for layer_index in layout.layer_indexes():
         region.insert(top.begin_shapes_rec(layer_index))
+        # A path of zero width is a wire streamed without its LEF width: it has no area, so it would hide its gaps
+        paths = top.begin_shapes_rec(layer_index)
+        paths.shape_flags = db.Shapes.SPaths
+        while not paths.at_end():
+            if paths.shape().path_width == 0:
+                zero_width += 1
+            paths.next()
     shapes = region.count()
     region.merge()
     limit = int(round(limit_um / layout.dbu))
@@ -116,7 +125,7 @@ def check_layer(job):
         markers.append((box.center().x * layout.dbu, box.center().y * layout.dbu, gap * layout.dbu,
                         first * layout.dbu, second * layout.dbu))
     markers.sort(key=lambda marker: (marker[2], marker[0], marker[1]))
-    return name, shapes, markers[:keep] if keep >= 0 else markers, len(markers)
+    return name, shapes, markers[:keep] if keep >= 0 else markers, len(markers), zero_width
 
 
 def run_check(gds, top, layer_map, spacing, names, report, threads, listed):
@@ -134,13 +143,15 @@ def run_check(gds, top, layer_map, spacing, names, report, threads, listed):
         results = pool.map(check_layer, jobs)
     lines = [f"spacing check of {gds}", "layer  limit_nm  shapes  markers"]
     total = 0
-    for name, shapes, markers, count in results:
+    for name, shapes, markers, count, zero_width in results:
         limit_nm = spacing[name] * 1000
         lines.append(f"{name:5}  {limit_nm:8.0f}  {shapes:6}  {count}")
         if shapes <= 0:
             problems.append(f"{name} has no shapes in the top cell")
+        if zero_width:
+            problems.append(f"{name} has {zero_width} paths of zero width (streamed without the LEF's wire widths)")
         total += count
-    for name, shapes, markers, count in results:
+    for name, shapes, markers, count, zero_width in results:
         if not markers:
             continue
         lines.append("")
@@ -168,8 +179,8 @@ def run_check(gds, top, layer_map, spacing, names, report, threads, listed):
 # Bad cases, each one marker: two M3 line ends 16 nm apart (edges of 18 nm), a line end 10 nm from the side of a
 # wire, two corners 12 nm apart on the diagonal, a notch of 14 nm inside one M2 shape, and two M2 pin shapes 17 nm
 # apart. Good cases, no marker: two line ends exactly 18 nm apart, corners 18 nm apart on the diagonal, and two
-# overlapping shapes of one net.
-def write_test_layout(path, bad):
+# overlapping shapes of one net. A third layout, the good one with one M3 path of zero width, must fail as not judged.
+def write_test_layout(path, bad, zero_width=False):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("spacing_test")
@@ -199,6 +210,9 @@ def write_test_layout(path, bad):
         shapes.append((layout.layer(layer, 0), 6000, 0, 6100, 100))
     for layer, x1, y1, x2, y2 in shapes:
         top.shapes(layer).insert(db.Box(x1, y1, x2, y2))
+    # A wire streamed without its width
+    if zero_width:
+        top.shapes(m3).insert(db.Path([db.Point(7000, 0), db.Point(7000, 500)], 0))
     layout.write(path)
 
 
@@ -220,6 +234,14 @@ def self_test(folder, layer_map, spacing, threads):
             failures.append("the good layout failed")
         if found != expected:
             failures.append(f"{'bad' if bad else 'good'} layout: markers {found}, expected {expected}")
+    # The good layout with one M3 path of zero width must fail as not judged
+    path = os.path.join(folder, "spacing_zero_width.gds")
+    write_test_layout(path, False, zero_width=True)
+    report = os.path.join(folder, "spacing_zero_width.txt")
+    status = run_check(path, None, layer_map, spacing, DEFAULT_LAYERS, report, threads, 100)
+    with open(report) as handle:
+        if status == 0 or "M3 has 1 paths of zero width" not in handle.read():
+            failures.append("the layout with a zero-width path was not failed for it")
     for failure in failures:
         print(f"check_spacing self-test: {failure}")
     print(f"check_spacing self-test: {'PASS' if not failures else 'FAIL'}")

@@ -17,7 +17,8 @@ through the reference model and a Verilator build of the testbench. L-22 and L-2
 merged in af6bd97 by the mutant run and by synthesis, and L-24 by a review of those steps at 4f2455b, held in
 the same way. L-25 records the survivors of the mutant run of 065eeda, L-26 a result of CI of 1f0c9d5, L-27
 the unit intervals of pictures coded in split-unit order, L-28 a reading of the capture constraints against
-the documents, and L-29 the survivors of the mutant run of 37bcaf7. Findings I-1 to I-10 came from a review
+the documents, L-29 the survivors of the mutant run of 37bcaf7, and L-30 the metal spacing of the routed GDS
+of fb04277. Findings I-1 to I-10 came from a review
 of the implementation at commit ce1e1bf, made by reading the repository, its run records, excerpts and
 pictures, without running a flow.
 
@@ -1130,3 +1131,28 @@ pictures, without running a flow.
        never pulse in the same capture cycle, and why.
      - ``constraints/capture.sdc``, the integration notes (Clocks). No
        simulation of a test program is run.
+   * - L-30
+     - The routed GDS of fb04277 (run 30, detailed routing bounded to round
+       2) holds M2 and M3 gaps under the kit's 18 nm at line ends and jogs,
+       for example on M3 at (2.889, 96.636) um (14 nm) and on M2 at
+       (207.999, 121.383) um (8 nm). The sign-off command's drc reads
+       sampled windows of a die this large (233 of 1,161 on run 30 with
+       ``--seed 6``), and its deck misses some gaps at short edges: that
+       run covered the first place and reported no M3 marker there, and no
+       M2.S.1 or M3.S.1 marker anywhere. No check of the project showed
+       them.
+     - serious
+     - The check is fixed, the layout is not. ``scripts/check_spacing.py``
+       measures every gap of the whole GDS on M2 to M7 against the
+       technology LEF's minimum spacing, short edges included, and is one of
+       ``make own-checks``, so ``make signoff`` fails on such gaps. On run
+       30 it finds 10,831 places (M2 1,553, M3 7,461, M4 to M7 1,817).
+       8,713 lie at markers of the detailed router, which left 99,865
+       violations after round 2; the rest have no marker in its report,
+       which leaves out markers beyond 10,000 of a type. As far as that
+       report shows, they are the router's unresolved violations, and they
+       are open until detailed routing runs to its end
+       (``signoff/pending``, detailed_routing and drc_whole_die_spacing).
+     - ``make check-spacing``; ``make check-spacing-test`` in CI (a layout
+       with five known gaps, one without, and one with a zero-width wire);
+       run 30 (``runs/run30_routed_spacing_fb04277.rst``)

@@ -223,7 +223,9 @@ Metal spacing
 
 The sign-off command's KLayout deck for ASAP7 reads 36 windows of 10 um or a
 fifth of a large die, whichever is more, and misses some gaps at short edges,
-so M2 and M3 gaps at line ends and jogs can pass it. The spacing check reads
+so M2 and M3 gaps at line ends and jogs can pass it (run 30: with ``--seed 6``
+it read a window that holds a 14 nm gap between M3 edges of 40 and 18 nm at
+(2.889, 96.636) um and reported no M3 marker there). The spacing check reads
 the whole GDS. For each of M2 to M7 it merges the drawn shapes and the pin
 shapes of the layer (datatypes from the kit's layer map, labels left out) into
 one metal, and measures every gap, between shapes and inside one shape (a
@@ -466,3 +468,7 @@ to the macros (FAIL), and the Vt mix (12.4% of 159,231 cells), utilization
 of 33) pass or report as before (``runs/run11_clean_make_signoff.rst``). The figures of ``place.odb``
 above are of the stand-in RTL, and none of the scratch figures belongs in the
 run table.
+
+On run 30's GDS (layout of fb04277, detailed routing bounded to round 2) the
+spacing check finds 10,831 places under the limit on M2 to M7 (FAIL); the run
+record gives them by layer (``runs/run30_routed_spacing_fb04277.rst``).

@@ -356,3 +356,14 @@ the last column.
      - not run
      - 232,137 cells, 61,108 um2, 55%; insertion 272.0 to 335.6 ps to the registers; stage 51 minutes
      - `run29_placement_37bcaf7.rst <run29_placement_37bcaf7.rst>`__
+   * - 30
+     - fb04277 (``make gds``, 12 threads, checkout of fb04277)
+     - c736cf2, the RTL of CI of 37bcaf7
+     - GDS, detailed routing to round 2
+     - -578.6 (global route estimate)
+     - -1,047.4
+     - -43.9 (global route estimate)
+     - none (global route)
+     - 99,865 router violations after round 2; 10,831 gaps under the minimum spacing on M2 to M7 of the whole GDS (``scripts/check_spacing.py``); sign-off drc with ``--seed 6``: 7,892 judged markers in 26 rules on 233 of 1,161 windows
+     - die 427.086 x 268.650 um; placement and tree as run 29; detailed route 77 minutes
+     - `run30_routed_spacing_fb04277.rst <run30_routed_spacing_fb04277.rst>`__

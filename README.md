@@ -12,8 +12,8 @@ what the chip must provide is in `doc/integration.rst`.
 
 Placed layout of run 29 (RTL of 37bcaf7, `make picture`): the luma line buffer on the north wall, the working
 buffer, chroma line buffer and edge-record macros on the south wall, and 228,179 cells in the band between them and
-in the channels. The last routed layout is that of run 16 (`doc/layout_routed.png`, RTL of 94f6724, before
-non-ADDB mode).
+in the channels. The last routed layout is that of run 30 (`doc/layout_routed.png`, `make picture-routed`, RTL of
+37bcaf7, detailed routing bounded to round 2).
 
 ## Status
 
@@ -37,6 +37,15 @@ four in the row pass's registered row end (L-25) and three in the side column st
 that no stimulus kills it. A review of the side column stores found no fault (L-27), and reviews of the earlier
 steps found no RTL fault and four document or range faults, now fixed (L-19 to L-21, L-24).
 
+Run 30 took the RTL and flow of fb04277 to the GDS (`make gds`, 12 threads, 3 hours 56 minutes), with detailed
+routing bounded to round 2 as the flow's route stage has it; the router left 99,865 violations. The project's metal
+spacing check (`make check-spacing`, one of the own checks) reads the whole GDS, where the sign-off deck reads
+sampled windows, and finds 10,831 places on M2 to M7 where two metal edges are closer than the layer's minimum
+spacing: 1,553 on M2, 7,461 on M3 and 1,817 on M4 to M7. Every M2 and M3 place lies at a short edge (a line end, a
+jog or a via pad). 8,713 places lie at markers of the router, 5,344 of them against VDD or VSS, and
+the rest have no marker in its report, which it cuts at 10,000 markers of a type. As far as that report shows, they
+are the router's unresolved violations, and they remain until detailed routing runs to its end (runs/run30_routed_spacing_fb04277.rst).
+
 The clock tree is a designed structure. On the placement of 37bcaf7's RTL (run 29) it reaches the registers in
 272.0 to 335.6 ps and the macros 42.4 ps ahead of their registers on average, estimated before routing, and setup
 repair leaves -168.7 ps with 1,375 hold buffers. Regrouping the scan chains by clock leaf and freeing the kit's delay
@@ -49,14 +58,16 @@ Closed:
 - the self-checking testbench with generated cases, mutants and coverage in CI; throughput in both modes;
 - constraints for the func, shift and capture modes, with the rule that a capture cycle never pulses both `clk` and
   `cfg_clk` (integration notes, Clocks); the seven-layer stack script; every flow stage from synthesis
-  to GDS, scan stitching; the project's own checks; a full sign-off run on a routed layout of the ADDB-only RTL
+  to GDS, scan stitching; the project's own checks, among them a metal spacing check of the whole GDS whose
+  self-test runs in CI; a full sign-off run on a routed layout of the ADDB-only RTL
   (run 14, SIGNOFF OPEN).
 
 Open, with the run that last measured each:
 - cell count and die area (the outline of the RTL freeze is now a sign-off goal);
-- setup and hold timing (run 18; -168.7 ps after the tree on 37bcaf7, run 29), clock insertion delay, macro clock
-  lead and hold buffers (run 29, estimated before routing);
-- detailed routing, DRC and LVS (run 16), static IR drop (run 12);
+- setup and hold timing (run 30: -578.6 ps and -43.9 ps at global route; -168.7 ps after the tree, run 29), clock
+  insertion delay, macro clock lead and hold buffers (run 29, estimated before routing);
+- detailed routing and DRC (run 30: 99,865 router violations after round 2, and 10,831 gaps under the minimum
+  spacing in the whole GDS), LVS (run 16), static IR drop (run 12);
 - the gate-level bench on a final netlist with non-ADDB mode, and `make signoff` in one go;
 - hand-off views from a routed layout (`make check-views` has run only on a copy of run 18's globally routed
   database, run 21).
@@ -66,13 +77,14 @@ Open, with the run that last measured each:
 Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts of the RTL of 94f6724, before
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
-`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally. The
+`runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally.
+Run 30 is `make gds` on a checkout of fb04277, whose RTL is that of CI of 37bcaf7. The
 survivors of earlier mutant draws and their analysis are in design review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -1,143.9 ps at global route | run 18, 7d27d6a | open |
-| hold at SS and FF | met, 8 ps uncertainty | -420.1 ps at global route | run 18, 7d27d6a | open |
+| core clock setup, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, 30 ps uncertainty | -578.6 ps at global route | run 30, fb04277 | open |
+| hold at SS and FF | met, 8 ps uncertainty | -43.9 ps at global route | run 30, fb04277 | open |
 | throughput, every unit of 256x256 pictures, both modes | at most 1,000 cycles per unit | 1,000 worst unit (ADDB corner of each picture), 998 with `MODE.addb` clear, 48 of 48 runs on eight pictures | CI, 37bcaf7 | met, no margin (L-26) |
 | throughput, sustained workload | at most 1,000 cycles per unit | 892 average | bench `workload`, CI, 37bcaf7 | met |
 | cells | at most 75,000 synthesized, buffers and ties aside (1.5 times the plan of 50,000) | 194,390 (213,420 in all), 2.59 times the bar | CI, 37bcaf7 | open |
@@ -90,8 +102,9 @@ survivors of earlier mutant draws and their analysis are in design review I-9 an
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
-| routing | no overflow, no violation | 38,512 violations after round 2 | run 16, 665a1d4 | open |
-| DRC | no class of error beyond a stock block's | 2,667 judged markers in 23 of 26 rules | run 16, 665a1d4 | open |
+| routing | no overflow, no violation | no overflow; 99,865 violations after round 2 | run 30, fb04277 | open |
+| DRC | no class of error beyond a stock block's | 7,892 judged markers in 26 broken rules, on 233 of the die's 1,161 windows (`--seed 6`) | run 30, fb04277 | open |
+| metal spacing of the whole GDS, M2 to M7 (own check, `make check-spacing`) | no gap under the layer's minimum spacing (18 nm on M2 and M3) | 10,831 places: M2 1,553, M3 7,461, M4 634, M5 776, M6 404, M7 3 | run 30, fb04277 | open |
 | LVS | clean | 752 shorts | run 16, 665a1d4 | open |
 | GDS without V7, M8, V8, M9 | no shape | none | run 12, 71f50bc | met |
 | antennas | clean | 0 violations | run 12, 71f50bc | met |
@@ -116,12 +129,15 @@ Python 3 with NumPy, and GNU make.
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the bench, mutants and
 coverage on the RTL (`signoff run --only lock,design,bench,mutants,coverage`), the formal check of the `COMMIT`
-take (`make formal`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
+take (`make formal`), the self-test of the metal spacing check on small layouts with and without known gaps
+(`make check-spacing-test`), the non-ADDB rate of the split-unit strips (`make rate-nonaddb`), the unit intervals of
 256x256 pictures in both modes with long output stalls (`make rate-pictures`), then synthesis, floorplan and grid,
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
 present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on clean clones of 37bcaf7
-(1,589 s) and f72bc3b (1,487 s) passed with an empty HOME, with the same figures. The commits after f72bc3b change
-only documents, run records and `signoff/pending`.
+(1,589 s) and f72bc3b (1,487 s) passed with an empty HOME, with the same figures. `.ci/run` on clean clones of
+3d75164 (1,382 s) and 2f76d9b (CI16 s), which add the spacing check and its self-test and change no RTL, test case
+or flow stage, passed with those figures again and the self-test passing. The commits after 2f76d9b change only
+documents, run records, the routed layout picture and `signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.
@@ -135,6 +151,7 @@ sign-off run, and records `runs/signoff.csv`.
 | `make unit-cells` | generic cell count of each unit against the specification's budget |
 | `make synth` ... `make gds` | flow stages (synth, floorplan, pdn, place, scan, cts, grt, route, final, gds); each saves a database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make own-checks` | the project's own checks on the final layout |
+| `make check-spacing`, `make check-spacing-test` | every metal gap of the whole GDS on M2 to M7 against the minimum spacing (`scripts/check_spacing.py`, one of the own checks), and its self-test |
 | `make views`, `make check-views` | hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode), and the check of the views against each other, the GDS and the interface |
 | `make path-groups`, `make ir`, `make picture`, `make picture-routed`, `make ir-map` | violating paths by group, drop estimate, layout pictures, drop map |
 

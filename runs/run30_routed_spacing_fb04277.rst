@@ -135,6 +135,8 @@ Not run
 The sign-off command's routing and lvs checks on this layout, the router's checker afresh (which would list every
 marker, without the cap), and the other sign-off checks. No change to the flow was made or tried in this run.
 
-A detailed route of run 30's routed database with up to nine rounds (``-droute_end_iter 8``, 10 threads, outside
-the flow), started at 22:31 to see whether the rounds after round 2 remove these gaps, began again from round 0
-and had not reached round 3 when this record was written. No figure of it is given.
+A ``detailed_route`` call on run 30's routed database (outside the flow, ``-droute_end_iter 8``, 10 threads),
+started at 22:31 to see whether rounds after round 2 remove these gaps, kept the routed wires: it counted 84,524
+violations after its round 0 and the same after its round 1, about 10 minutes a round. Called on a routed database,
+the router changed nothing in two rounds, so further rounds cannot be judged that way; the call was stopped in its
+round 2. Whether more rounds of the flow's own route stage remove the gaps has not been run.

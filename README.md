@@ -135,7 +135,7 @@ take (`make formal`), the self-test of the metal spacing check on small layouts 
 the floorplan check (`make check-grid`) and the early sign-off run on the grid database (`make early-grid`). At the
 present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on clean clones of 37bcaf7
 (1,589 s) and f72bc3b (1,487 s) passed with an empty HOME, with the same figures. `.ci/run` on clean clones of
-3d75164 (1,382 s) and 2f76d9b (CI16 s), which add the spacing check and its self-test and change no RTL, test case
+3d75164 (1,382 s) and 2f76d9b (1,458 s), which add the spacing check and its self-test and change no RTL, test case
 or flow stage, passed with those figures again and the self-test passing. The commits after 2f76d9b change only
 documents, run records, the routed layout picture and `signoff/pending`.
 

@@ -420,8 +420,12 @@ in parentheses.
    * - Next request taken
      - no earlier than 3 (4) ``cfg_clk`` edges after ``reg_ack`` rose
 
-``reg_rdata`` changes only at the edge at which ``reg_ack`` rises and holds
-until the next acknowledge. It is 0 after a write and after a port reset.
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, or at fall
+edge 2 or 3 of a port reset, and holds until the next acknowledge. At fall
+edge 2 it takes the data of an access whose response arrives at that edge,
+while ``reg_ack`` stays low, since that access is not acknowledged (see Port
+reset alone); at fall edge 3 it is cleared. It is 0 after a write and after a
+port reset.
 
 Register map
 ~~~~~~~~~~~~

@@ -2423,8 +2423,9 @@ placement moved into the 391.014 x 246.240 um outline, the macro walls kept and 
 profile at that share gives 15.2 mV (``scripts/grid_estimate.py --squeeze``, run 22).
 
 Each rail joins M7 through stacks of two cuts a layer. In a column of strap pitch p, rail i keeps its stack under
-strap j of its net only where i + j is a multiple of round(5.376 um / p), so each rail reaches a stack every 5.6
-to 6.1 um and every strap still draws current. Both end stacks of each rail segment stay. The macros' M4 stripes
+strap j of its net only where i + j is a multiple of round(11.6 um / p), which is 8 in both kinds of column, so
+each rail reaches a stack every 11.3 to 12.3 um and every strap still draws current. On run 30's placement this
+gives 14.6 mV (2.08%) on VDD by the flow's analysis, against 13.2 mV (1.89%) with every fourth stack (run 34). Both end stacks of each rail segment stay. The macros' M4 stripes
 reach M7 through the M5 and M6 straps, so every via lies where two straps cross and no stack leaves a landing pad
 on M6.
 

@@ -5,9 +5,10 @@
 # column of strap pitch p, rail i keeps its stack under strap j of its net (straps counted west to east) only
 # where i + j is a multiple of K = round(stack_spacing / p), so that every strap still draws current from every
 # K-th rail and each rail reaches a stack about every stack_spacing. A rail keeps both end stacks of each
-# segment, because a short rail beside a macro otherwise loses its only stacks. The M1 rail then carries at most
-# about 3 um of cells to a stack, which costs well under a millivolt.
-set stack_spacing 5.376
+# segment, because a short rail beside a macro otherwise loses its only stacks. K is 8 in both kinds of column,
+# so each rail reaches a stack about every 11 to 12 um and carries at most about 6 um of cells to one
+# (runs/run31_34_spacing_attempts.rst gives the router's violations and the drop against a K of 4).
+set stack_spacing 11.6
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]

@@ -478,12 +478,13 @@ pictures, without running a flow.
        VDD or VSS. The sign-off routing check finds 62,960 markers and
        11,193 shorts.
      - serious
-     - Open. In the heavy columns each rail now keeps its stack under
-       every fourth strap of its net, staggered from rail to rail so that
-       every strap still draws current, and both end stacks of each rail
-       segment (``flow/rail_stacks.tcl``). Run 16 left 38,512 violations
-       after round 2 against 63,611, for 0.5 to 0.7 mV more worst drop in
-       the flow's estimate. The macro grid's M6 enclosures and the light
+     - Open. Each rail now keeps its stack under every eighth strap of
+       its net, staggered from rail to rail so that every strap still
+       draws current, and both end stacks of each rail segment
+       (``flow/rail_stacks.tcl``). With every fourth, run 16 left 38,512
+       violations after round 2 against 63,611, for 0.5 to 0.7 mV more
+       worst drop in the flow's estimate; every eighth took run 30's
+       99,865 to 76,842 (run 34). The macro grid's M6 enclosures and the light
        columns' stacks are the next causes.
      - ``scripts/column_density.tcl`` on run 12's layout,
        ``scripts/stack_thinning_trial.tcl`` (drop estimates, and round 0
@@ -1153,6 +1154,13 @@ pictures, without running a flow.
        report shows, they are the router's unresolved violations, and they
        are open until detailed routing runs to its end
        (``signoff/pending``, detailed_routing and drc_whole_die_spacing).
+       Of three changes tried on run 30's databases, keeping every eighth
+       rail stack instead of every fourth (``flow/rail_stacks.tcl``) took
+       the violations after round 2 to 76,842 and the gaps to 7,670 (run
+       34); a graded global-route reserve cost 521 ps of estimated setup
+       (run 32), and a reroute of the marker nets rerouted the whole die
+       with more violations (run 33).
      - ``make check-spacing``; ``make check-spacing-test`` in CI (a layout
        with five known gaps, one without, and one with a zero-width wire);
-       run 30 (``runs/run30_routed_spacing_fb04277.rst``)
+       run 30 (``runs/run30_routed_spacing_fb04277.rst``); runs 31 to 34
+       (``runs/run31_34_spacing_attempts.rst``)

@@ -367,3 +367,47 @@ the last column.
      - 99,865 router violations after round 2; 10,831 gaps under the minimum spacing on M2 to M7 of the whole GDS (``scripts/check_spacing.py``); sign-off drc with ``--seed 6``: 7,892 judged markers in 26 rules on 233 of 1,161 windows
      - die 427.086 x 268.650 um; placement and tree as run 29; detailed route 77 minutes
      - `run30_routed_spacing_fb04277.rst <run30_routed_spacing_fb04277.rst>`__
+   * - 31
+     - run 30's clock-tree database, global-route reserve 0.45 / 0.35 / 0.20 on M2 / M3 / M4 (12 threads)
+     - c736cf2, the RTL of CI of 37bcaf7
+     - global route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - not ended after 105 minutes (overflow iteration 34 of 50)
+     - not run
+     - stopped in global route
+     - `run31_34_spacing_attempts.rst <run31_34_spacing_attempts.rst>`__
+   * - 32
+     - run 30's clock-tree database, global-route reserve 0.30 / 0.25 / 0.15 on M2 / M3 / M4 (12 threads)
+     - c736cf2, the RTL of CI of 37bcaf7
+     - global route
+     - -1,099.6 (global route estimate)
+     - -1,677.6
+     - -81.0 (global route estimate)
+     - none
+     - not run
+     - M2 demand 14% under run 30's; not routed
+     - `run31_34_spacing_attempts.rst <run31_34_spacing_attempts.rst>`__
+   * - 33
+     - run 30's routed database, ``flow/route_eco.tcl`` (6 threads)
+     - c736cf2, the RTL of CI of 37bcaf7
+     - reroute of 23,871 marker nets, stopped
+     - not measured
+     - not measured
+     - not measured
+     - as run 30
+     - 273,611 router violations after round 0
+     - stopped in round 1
+     - `run31_34_spacing_attempts.rst <run31_34_spacing_attempts.rst>`__
+   * - 34
+     - run 30's clock-tree database with every eighth rail stack kept (``make gds``, 12 threads)
+     - c736cf2, the RTL of CI of 37bcaf7
+     - GDS, detailed routing to round 2
+     - -900.8 (extracted)
+     - -1,406.6
+     - -57.9 (extracted)
+     - none (global route)
+     - 76,842 router violations after round 2; 7,670 gaps under the minimum spacing on M2 to M7 of the whole GDS (``scripts/check_spacing.py``); sign-off drc not run
+     - placement and tree as run 30; detailed route 73 minutes; drop 2.08% on run 30's placement (flow's analysis)
+     - `run31_34_spacing_attempts.rst <run31_34_spacing_attempts.rst>`__

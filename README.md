@@ -45,6 +45,12 @@ spacing: 1,553 on M2, 7,461 on M3 and 1,817 on M4 to M7. Every M2 and M3 place l
 jog or a via pad). 8,713 places lie at markers of the router, 5,344 of them against VDD or VSS, and
 the rest have no marker in its report, which it cuts at 10,000 markers of a type. As far as that report shows, they
 are the router's unresolved violations, and they remain until detailed routing runs to its end (runs/run30_routed_spacing_fb04277.rst).
+Runs 31 to 34 tried three changes on run 30's databases (runs/run31_34_spacing_attempts.rst). Keeping every eighth
+rail stack instead of every fourth (run 34, `flow/rail_stacks.tcl` now has it) took the violations after round 2
+to 76,842 and the gaps to 7,670 (M2 1,349, M3 5,243), with the drop by the flow's analysis at 2.08% against the
+limit of 2.5%. A graded global-route reserve cost 521 ps of estimated setup (run 32), and rerouting the nets of the
+router's markers rerouted the whole die and left more violations (run 33). The flow from the grid stage with the
+new thinning has not run; run 34 applied it to run 30's clock-tree database.
 
 The clock tree is a designed structure. On the placement of 37bcaf7's RTL (run 29) it reaches the registers in
 272.0 to 335.6 ps and the macros 42.4 ps ahead of their registers on average, estimated before routing, and setup
@@ -66,8 +72,8 @@ Open, with the run that last measured each:
 - cell count and die area (the outline of the RTL freeze is now a sign-off goal);
 - setup and hold timing (run 30: -578.6 ps and -43.9 ps at global route; -168.7 ps after the tree, run 29), clock
   insertion delay, macro clock lead and hold buffers (run 29, estimated before routing);
-- detailed routing and DRC (run 30: 99,865 router violations after round 2, and 10,831 gaps under the minimum
-  spacing in the whole GDS), LVS (run 16), static IR drop (run 12);
+- detailed routing and DRC (run 34: 76,842 router violations after round 2, and 7,670 gaps under the minimum
+  spacing in the whole GDS; run 30: 99,865 and 10,831), LVS (run 16), static IR drop (run 12);
 - the gate-level bench on a final netlist with non-ADDB mode, and `make signoff` in one go;
 - hand-off views from a routed layout (`make check-views` has run only on a copy of run 18's globally routed
   database, run 21).
@@ -78,7 +84,8 @@ Each figure comes from the run and commit in its row. Runs 11 to 16 are layouts 
 non-ADDB mode; runs 18 and 20 work on the RTL of 735b525, with non-ADDB mode (run 20 on a copy of run 18's placed
 and stitched database); CI figures are from `.ci/run` on a clean clone of the commit named. Run records are in
 `runs/`. Run 23 places a first merge of the redesign steps (da75610), and run 25 routes that placement globally.
-Run 30 is `make gds` on a checkout of fb04277, whose RTL is that of CI of 37bcaf7. The
+Run 30 is `make gds` on a checkout of fb04277, whose RTL is that of CI of 37bcaf7. Run 34 starts from run 30's
+clock-tree database with every eighth rail stack kept, as the grid stage now builds it. The
 survivors of earlier mutant draws and their analysis are in design review I-9 and L-16.
 
 | target | limit | measured | run, commit | status |
@@ -102,9 +109,9 @@ survivors of earlier mutant draws and their analysis are in design review I-9 an
 | clock skew at port registers | at most 50 ps | 119.7 ps | run 11, 551db39 | open |
 | clock slew | at most 60 ps | 477.1 ps | run 11, 551db39 | open |
 | slew, capacitance, fanout | within limits | 2,149 pins over the slew limit at SS | run 11, 551db39 | open |
-| routing | no overflow, no violation | no overflow; 99,865 violations after round 2 | run 30, fb04277 | open |
+| routing | no overflow, no violation | no overflow; 76,842 violations after round 2 | run 34, run 30's tree with every eighth rail stack | open |
 | DRC | no class of error beyond a stock block's | 7,892 judged markers in 26 broken rules, on 233 of the die's 1,161 windows (`--seed 6`) | run 30, fb04277 | open |
-| metal spacing of the whole GDS, M2 to M7 (own check, `make check-spacing`) | no gap under the layer's minimum spacing (18 nm on M2 and M3) | 10,831 places: M2 1,553, M3 7,461, M4 634, M5 776, M6 404, M7 3 | run 30, fb04277 | open |
+| metal spacing of the whole GDS, M2 to M7 (own check, `make check-spacing`) | no gap under the layer's minimum spacing (18 nm on M2 and M3) | 7,670 places: M2 1,349, M3 5,243, M4 399, M5 449, M6 229, M7 1 | run 34, run 30's tree with every eighth rail stack | open |
 | LVS | clean | 752 shorts | run 16, 665a1d4 | open |
 | GDS without V7, M8, V8, M9 | no shape | none | run 12, 71f50bc | met |
 | antennas | clean | 0 violations | run 12, 71f50bc | met |
@@ -136,8 +143,9 @@ the floorplan check (`make check-grid`) and the early sign-off run on the grid d
 present cell count placement takes too long for CI, so CI stops at the grid. `.ci/run` on clean clones of 37bcaf7
 (1,589 s) and f72bc3b (1,487 s) passed with an empty HOME, with the same figures. `.ci/run` on clean clones of
 3d75164 (1,382 s) and 2f76d9b (1,458 s), which add the spacing check and its self-test and change no RTL, test case
-or flow stage, passed with those figures again and the self-test passing. The commits after 2f76d9b change only
-documents, run records, the routed layout picture and `signoff/pending`.
+or flow stage, passed with those figures again and the self-test passing. The commits after 2f76d9b up to c2802f2
+change only documents, run records, the routed layout picture and `signoff/pending`. The grid stage that keeps
+every eighth rail stack comes after them; its CI run is named in the next commit that records one.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.

@@ -37,7 +37,7 @@ Runs 31 and 32: graded global-route reserve
 
 Cause aimed at: run 30's global route, with one reserve of 0.10 on every layer, filled M2 to 48% and M3 to 46%,
 and M5 to M7 to 17%, 27% and 4%. M2 and M3 also carry the cells' pin access and the rail stacks' landing pads,
-which the global router does not count, and the detailed router left 67% of its violations after round 2 on M2 and
+and the detailed router left 67% of its violations after round 2 on M2 and
 M3 (run 30's ``route.log``). A larger reserve on M2 and M3 moves demand to M4 to M6.
 
 Run 31 (``flow/global_route.tcl`` with the reserves in the table) derated M2 by 48% and M3 by 38%. Its global route
@@ -97,7 +97,9 @@ reached in five types) it destroyed the wires of 23,871 signal nets. The router'
 die, not over those nets alone: it took 46 minutes at 6 threads, gave 2,932,246 um of wire (run 30's round 0:
 2,925,492 um) and left 273,611 violations, more than run 30's 243,994 after round 0. The run was stopped in its
 round 1. A marker-driven reroute on this router is therefore a full reroute with a different start, and was not
-carried further.
+carried further. The script exits with an error when the report holds no marker (tried on an empty report) or names a
+net that the database lacks; its first form took the report's escaped bus brackets literally, stopped on 1,178 such
+names, and now reads them as the database spells them.
 
 Run 34: fewer rail stacks
 -------------------------
@@ -108,10 +110,13 @@ falling from 63,611 to 38,512 when the stacks were thinned to every fourth. ``fl
 i's stack under strap j of its net only where i + j is a multiple of K = round(stack_spacing / p); with
 ``stack_spacing`` 11.6 um instead of 5.376, K is 8 instead of 4 in both kinds of M7 column.
 
-The run applied that thinning to run 30's ``cts.odb`` by the same script, with the segment test widened to 13 um
-since only every fourth stack was left to test, and then ran ``make gds FLOW_THREADS=12`` from global route, with
-the flow's global and detailed route stages unchanged (reserve 0.10, detailed routing bounded to round 2), from
-02:29 to 04:20. Placement does not read the stack vias, so the placement and tree are run 30's. It removed 11,480
+The run applied that thinning to run 30's ``cts.odb`` with ``scripts/thin_rail_stacks_db.tcl`` (``THIN_SPACING``
+11.6, ``THIN_SEGMENT_GAP`` 13.0, since only every fourth stack was left to test), which runs the grid stage's own
+script with those two values, and then ran ``make gds FLOW_THREADS=12`` from global route, with the flow's global
+and detailed route stages unchanged (reserve 0.10, detailed routing bounded to round 2), from 02:29 to 04:20. The
+placement and tree are run 30's; the flow from the grid stage would place on the new grid, and that was not run.
+The script stops with FAIL on a ``flow/rail_stacks.tcl`` that lacks one of the two lines it replaces (tried once,
+on a copy without the ``segment_gap`` line). It removed 11,480
 of 26,489 VDD stacks and 11,522 of 26,581 VSS stacks. ``make pdn`` of the changed ``flow/rail_stacks.tcl`` on the
 floorplan of the same RTL keeps the same numbers, 15,009 VDD and 15,059 VSS stacks of 95,353 and 95,756.
 
@@ -145,7 +150,7 @@ routes differ from run 30's, and none of the eight places of run 30 named in its
 run 34's GDS. The places were not matched against run 34's marker report.
 
 The drop by the flow's analysis (``flow/ir.tcl``, 3 threads) on run 30's placement, with the grid of run 30 and
-with run 34's thinning applied to it, both at 132 mW:
+with the same thinning applied to it by ``scripts/thin_rail_stacks_db.tcl``, both at 132 mW:
 
 .. list-table::
    :header-rows: 1

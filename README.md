@@ -144,8 +144,12 @@ present cell count placement takes too long for CI, so CI stops at the grid. `.c
 (1,589 s) and f72bc3b (1,487 s) passed with an empty HOME, with the same figures. `.ci/run` on clean clones of
 3d75164 (1,382 s) and 2f76d9b (1,458 s), which add the spacing check and its self-test and change no RTL, test case
 or flow stage, passed with those figures again and the self-test passing. The commits after 2f76d9b up to c2802f2
-change only documents, run records, the routed layout picture and `signoff/pending`. The grid stage that keeps
-every eighth rail stack comes after them; its CI run is named in the next commit that records one.
+change only documents, run records, the routed layout picture and `signoff/pending`. `.ci/run` on a clean clone of
+cc2d7e6, whose grid stage keeps every eighth rail stack, passed with an empty HOME in 1,584 s with the same figures
+(bench 16 of 16, mutants 27 of 30 and 16 of 20, coverage 99.6% of lines and 99.2% of branches, formal, the spacing
+self-test, rate-nonaddb 828 and 902, rate-pictures 48 of 48, the grid checks and the early-grid run). The commits
+after cc2d7e6 add `scripts/thin_rail_stacks_db.tcl`, which CI does not run, and change only run records,
+`signoff/pending` and this file.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs the project's own checks and the full
 sign-off run, and records `runs/signoff.csv`.
